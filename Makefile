@@ -1,9 +1,7 @@
 BUILD ?= build
 YOSYS_DATDIR := $(shell yosys-config --datdir 2>/dev/null)
 
-RTL_PACKAGES := rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv
-RTL_SOURCES := $(RTL_PACKAGES) \
-  $(sort $(wildcard rtl/wrap/*.sv rtl/link/*.sv rtl/slice/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/top/*.sv))
+include mk/sources.mk
 
 .PHONY: test full
 

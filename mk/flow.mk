@@ -3,8 +3,7 @@ BUILD ?= build
 FLOW := $(BUILD)/flow
 YOSYS_DATDIR ?= $(shell yosys-config --datdir 2>/dev/null)
 
-RTL_SOURCES ?= rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv \
-  $(sort $(wildcard rtl/wrap/*.sv rtl/link/*.sv rtl/slice/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/top/*.sv))
+include mk/sources.mk
 FLOW_SOURCES ?= $(RTL_SOURCES)
 
 LPF := fpga/cqe_top.lpf

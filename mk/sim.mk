@@ -1,7 +1,6 @@
 BUILD ?= build
 YOSYS_DATDIR ?= $(shell yosys-config --datdir 2>/dev/null)
-RTL_SOURCES ?= rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv \
-  $(sort $(wildcard rtl/wrap/*.sv rtl/link/*.sv rtl/slice/*.sv rtl/core/*.sv rtl/mem/*.sv rtl/top/*.sv))
+include mk/sources.mk
 
 SIM := $(BUILD)/sim
 SIM_JOBS ?= 8
@@ -14,16 +13,19 @@ SIM_FAIL_FAST ?=
 TB_PACKAGES := $(sort $(wildcard tb/link/*_pkg.sv tb/bridge/*_pkg.sv)) tb/sdram/cqe_tb_sdram_pkg.sv tb/ref/cqe_tb_ref_pkg.sv
 TB_MODELS := $(sort $(filter-out %_pkg.sv,$(wildcard tb/link/*.sv tb/bridge/*.sv))) tb/sdram/cqe_tb_sdram.sv
 TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
+TB_TOP := tb/top/tb_top.sv $(wildcard tb/top/scenarios_*.svh)
+
+include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk
 
 VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ps/1ps
+  --timescale 1ps/1ps -Itb/top
 
 # short frames, each well under a minute of wall time
 SIM_SCENARIOS := smoke runs_one_to_eight runs_broken ring_wrap dr01_four_queues dr05_first_completions \
   dr04_forty_queues dr04_burst_one_queue dr07_staging_burst stalls drifting_clocks \
   dr03_training_phases dr10_header_error link_error_replay reset_engine reset_memory \
   reset_link_left reset_link_right reset_bridge ring_full_open_run reset_memory_events \
-  reset_memory_sweep
+  reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST)
 
 # A scenario passes only with its own PASS line and a zero exit code, so a crash, an
 # assertion stop or a time-out fails it.
@@ -54,7 +56,7 @@ endef
 
 .PHONY: sim sim-build sim-one sim-long coverage sim-gate sim-four-state
 
-$(SIM)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) tb/top/tb_top.sv mk/sim.mk
+$(SIM)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
 	@mkdir -p $(SIM)
 	$(VERILATOR_SIM) -j $(SIM_JOBS) -Mdir $(SIM)/obj --top-module tb_top \
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(SIM)/build.log 2>&1 \
@@ -76,7 +78,8 @@ sim-one: sim-build
 	$(call run_scenarios,$(SIM),$(SCENARIO),$(SIM_TIMEOUT),)
 
 # rate runs, outside ci
-SIM_LONG_SCENARIOS := dr04_burst_one_queue dr07_staging_burst stalls dr08_aligned_rings reclaim_after_burst
+SIM_LONG_SCENARIOS := dr04_burst_one_queue dr07_staging_burst stalls dr08_aligned_rings reclaim_after_burst \
+  $(SIM_LONG_SCENARIOS_CONSUMER) $(SIM_LONG_SCENARIOS_HOST)
 sim-long: sim-build
 	$(call run_scenarios,$(SIM),$(SIM_LONG_SCENARIOS),3600,+scale=16 +timeout_us=200000)
 
@@ -84,7 +87,7 @@ sim-long: sim-build
 COVERAGE := $(BUILD)/coverage
 COVERAGE_MIN ?= 90
 
-$(COVERAGE)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) tb/top/tb_top.sv mk/sim.mk
+$(COVERAGE)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
 	@mkdir -p $(COVERAGE)
 	$(VERILATOR_SIM) --coverage-line -j $(SIM_JOBS) -Mdir $(COVERAGE)/obj --top-module tb_top \
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(COVERAGE)/build.log 2>&1 \
@@ -114,7 +117,7 @@ $(SIM_GATE)/cqe_top_netlist.v: $(BUILD)/flow/cqe_top.json
 	@mkdir -p $(SIM_GATE)
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
 
-$(SIM_GATE)/obj/Vtb_top: $(SIM_GATE)/cqe_top_netlist.v $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) tb/top/tb_top.sv mk/sim.mk
+$(SIM_GATE)/obj/Vtb_top: $(SIM_GATE)/cqe_top_netlist.v $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
 	@test -f $(GATE_CELLS) || { echo "sim-gate: no cells_sim.v under the Yosys data directory"; exit 1; }
 	@grep -qs "^module DP16KD" $(TB_PRIMS) || { echo "sim-gate: no DP16KD model in tb/prims"; exit 1; }
 	$(VERILATOR_SIM) -j $(SIM_JOBS) -Mdir $(SIM_GATE)/obj --top-module tb_top -Wno-MODDUP -Wno-MULTIDRIVEN \

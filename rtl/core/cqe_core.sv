@@ -28,11 +28,14 @@ module cqe_core
   output logic                 read_valid,
   input  logic                 read_ready,
   output logic [LINE_ADDR_W-1:0] read_line,
+  output logic                 read_single,
+  output logic                 read_half,
   output logic [3:0]           read_tag,
   input  logic                 read_data_valid,
   input  logic [127:0]         read_data,
   input  logic [3:0]           read_data_tag,
   input  logic [1:0]           read_data_beat,
+  input  logic                 memory_restart,
 
   // register bus, engine side
   input  logic                 reg_request_valid,
@@ -42,6 +45,17 @@ module cqe_core
   output logic                 reg_response_valid,
   output logic                 reg_response_status,
   output logic [31:0]          reg_response_data,
+
+  // trace capture
+  output trace_tap_t           trace_tap,
+  output logic                 trace_reg_valid,
+  output logic                 trace_reg_write,
+  output logic [3:0]           trace_reg_address,
+  output logic [31:0]          trace_reg_data,
+  input  logic                 trace_reg_response_valid,
+  input  logic [31:0]          trace_reg_response_data,
+  input  logic [15:0]          trace_ecc_single,
+  input  logic [15:0]          trace_ecc_double,
 
   // status
   input  link_status_t         link_status_engine,
@@ -92,6 +106,24 @@ module cqe_core
   logic [13:0]     eq_doorbell_index;
   slice_status_t [3:0] slice_status;
   event_status_t   event_status;
+  logic            cq_config_valid;
+  cq_config_t      cq_config;
+  logic            consumer_cq_doorbell_valid;
+  logic            consumer_cq_doorbell_ready;
+  cq_doorbell_t    consumer_cq_doorbell;
+  logic            consumer_eq_doorbell_valid;
+  logic            consumer_eq_doorbell_ready;
+  eq_doorbell_t    consumer_eq_doorbell;
+  logic            consumer_reg_valid;
+  logic            unit_reg_write;
+  logic [6:0]      unit_reg_address;
+  logic [31:0]     unit_reg_data;
+  logic            consumer_reg_response_valid;
+  logic [31:0]     consumer_reg_response_data;
+  logic [15:0]     consumer_ecc_single;
+  logic [15:0]     consumer_ecc_double;
+  logic            consumer_error_valid;
+  logic [9:0]      consumer_error_cq;
 
   cqe_regs regs (
     .clk                  (clk_engine),
@@ -119,6 +151,27 @@ module cqe_core
     .eq_doorbell_valid    (eq_doorbell_valid),
     .eq_doorbell_eq       (eq_doorbell_eq),
     .eq_doorbell_index    (eq_doorbell_index),
+    .cq_config_valid      (cq_config_valid),
+    .cq_config            (cq_config),
+    .consumer_cq_doorbell_valid  (consumer_cq_doorbell_valid),
+    .consumer_cq_doorbell_ready  (consumer_cq_doorbell_ready),
+    .consumer_cq_doorbell        (consumer_cq_doorbell),
+    .consumer_eq_doorbell_valid  (consumer_eq_doorbell_valid),
+    .consumer_eq_doorbell_ready  (consumer_eq_doorbell_ready),
+    .consumer_eq_doorbell        (consumer_eq_doorbell),
+    .consumer_reg_valid          (consumer_reg_valid),
+    .unit_reg_write              (unit_reg_write),
+    .unit_reg_address            (unit_reg_address),
+    .unit_reg_data               (unit_reg_data),
+    .consumer_reg_response_valid (consumer_reg_response_valid),
+    .consumer_reg_response_data  (consumer_reg_response_data),
+    .trace_reg_valid             (trace_reg_valid),
+    .trace_reg_response_valid    (trace_reg_response_valid),
+    .trace_reg_response_data     (trace_reg_response_data),
+    .consumer_ecc_single         (consumer_ecc_single),
+    .consumer_ecc_double         (consumer_ecc_double),
+    .trace_ecc_single            (trace_ecc_single),
+    .trace_ecc_double            (trace_ecc_double),
     .slice_status         (slice_status),
     .event_status         (event_status),
     .link_status          (link_status_engine),
@@ -190,12 +243,73 @@ module cqe_core
     .status               (event_status)
   );
 
-  // host-side consumer is not built yet
-  assign read_valid = 1'b0;
-  assign read_line = '0;
-  assign read_tag = '0;
+  // host-side consumer
+  eq_config_t eq_config;
 
-  logic unused_consumer;
-  assign unused_consumer = ^{read_ready, read_data_valid, read_data, read_data_tag, read_data_beat};
+  assign eq_config.eq        = eq_config_eq;
+  assign eq_config.base      = eq_config_base;
+  assign eq_config.log2_size = eq_config_log2_size;
+  assign eq_config.enable    = eq_config_enable;
+
+  cqe_consumer consumer (
+    .clk                (clk_engine),
+    .rst_n              (rst_engine_n),
+    .cq_config_valid    (cq_config_valid),
+    .cq_config          (cq_config),
+    .eq_config_valid    (eq_config_valid),
+    .eq_config          (eq_config),
+    .read_valid         (read_valid),
+    .read_ready         (read_ready),
+    .read_line          (read_line),
+    .read_single        (read_single),
+    .read_half          (read_half),
+    .read_tag           (read_tag),
+    .read_data_valid    (read_data_valid),
+    .read_data          (read_data),
+    .read_data_tag      (read_data_tag),
+    .read_data_beat     (read_data_beat),
+    .memory_restart     (memory_restart),
+    .cq_doorbell_valid  (consumer_cq_doorbell_valid),
+    .cq_doorbell_ready  (consumer_cq_doorbell_ready),
+    .cq_doorbell        (consumer_cq_doorbell),
+    .eq_doorbell_valid  (consumer_eq_doorbell_valid),
+    .eq_doorbell_ready  (consumer_eq_doorbell_ready),
+    .eq_doorbell        (consumer_eq_doorbell),
+    .reg_valid          (consumer_reg_valid),
+    .reg_write          (unit_reg_write),
+    .reg_address        (unit_reg_address),
+    .reg_data           (unit_reg_data),
+    .reg_response_valid (consumer_reg_response_valid),
+    .reg_response_data  (consumer_reg_response_data),
+    .error_valid        (consumer_error_valid),
+    .error_cq           (consumer_error_cq),
+    .ecc_single         (consumer_ecc_single),
+    .ecc_double         (consumer_ecc_double)
+  );
+
+  // trace taps
+  assign trace_reg_write   = unit_reg_write;
+  assign trace_reg_address = unit_reg_address[3:0];
+  assign trace_reg_data    = unit_reg_data;
+
+  always_comb begin
+    trace_tap                      = '0;
+    trace_tap.completion_valid     = slice_valid & slice_ready;
+    trace_tap.completion           = slice_record;
+    trace_tap.flush_valid          = flush_valid & flush_ready;
+    trace_tap.flush                = flush;
+    trace_tap.event_request_valid  = event_valid & event_ready;
+    trace_tap.event_request        = event_request;
+    trace_tap.event_write_valid    = event_write_valid && event_write_ready;
+    trace_tap.event_write          = event_write;
+    trace_tap.op_valid             = slice_op_valid & slice_op_ready;
+    trace_tap.op                   = slice_op;
+    trace_tap.arm_valid            = arm_valid;
+    trace_tap.arm_cq               = arm_cq;
+    trace_tap.consumer_error_valid = consumer_error_valid;
+    trace_tap.consumer_error_cq    = consumer_error_cq;
+    trace_tap.release_valid        = release_valid;
+    trace_tap.memory_restart       = memory_restart;
+  end
 
 endmodule

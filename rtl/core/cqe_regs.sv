@@ -28,6 +28,31 @@ module cqe_regs
   output logic                    eq_doorbell_valid,
   output logic [5:0]              eq_doorbell_eq,
   output logic [EQ_INDEX_W-1:0]   eq_doorbell_index,
+  output logic                    cq_config_valid,
+  output cq_config_t              cq_config,
+
+  // doorbells of the consumer, taken when no register access needs the same path
+  input  logic                    consumer_cq_doorbell_valid,
+  output logic                    consumer_cq_doorbell_ready,
+  input  cq_doorbell_t            consumer_cq_doorbell,
+  input  logic                    consumer_eq_doorbell_valid,
+  output logic                    consumer_eq_doorbell_ready,
+  input  eq_doorbell_t            consumer_eq_doorbell,
+
+  // register ranges served by the consumer (0x0080 to 0x00ff) and the trace (0x0070 to 0x007f)
+  output logic                    consumer_reg_valid,
+  output logic                    unit_reg_write,
+  output logic [6:0]              unit_reg_address,
+  output logic [31:0]             unit_reg_data,
+  input  logic                    consumer_reg_response_valid,
+  input  logic [31:0]             consumer_reg_response_data,
+  output logic                    trace_reg_valid,
+  input  logic                    trace_reg_response_valid,
+  input  logic [31:0]             trace_reg_response_data,
+  input  logic [15:0]             consumer_ecc_single,
+  input  logic [15:0]             consumer_ecc_double,
+  input  logic [15:0]             trace_ecc_single,
+  input  logic [15:0]             trace_ecc_double,
 
   input  slice_status_t [3:0]     slice_status,
   input  event_status_t           event_status,
@@ -57,7 +82,6 @@ module cqe_regs
   localparam logic [15:0] ADDRESS_EVENT_STATUS         = 16'h0050;
   localparam logic [15:0] ADDRESS_ECC_SINGLE           = 16'h0060;
   localparam logic [15:0] ADDRESS_ECC_DOUBLE           = 16'h0061;
-  localparam logic [15:0] ADDRESS_TRACE_CONTROL        = 16'h0070;
 
   // configuration staging
   logic [BASE_W-1:0]      cq_base;
@@ -69,7 +93,6 @@ module cqe_regs
   logic [LINE_ADDR_W-1:0] eq_base;
   logic [3:0]             eq_log2_size;
   logic                   eq_enable;
-  logic [2:0]             trace_control;
 
   // ecc sums
   logic [31:0] ecc_single_sum;
@@ -77,9 +100,9 @@ module cqe_regs
 
   always_comb begin
     ecc_single_sum = 32'(link_status.ecc_single) + 32'(memory_status.ecc_single)
-                   + 32'(event_status.ecc_single);
+                   + 32'(event_status.ecc_single) + 32'(consumer_ecc_single) + 32'(trace_ecc_single);
     ecc_double_sum = 32'(link_status.ecc_double) + 32'(memory_status.ecc_double)
-                   + 32'(event_status.ecc_double);
+                   + 32'(event_status.ecc_double) + 32'(consumer_ecc_double) + 32'(trace_ecc_double);
     for (int k = 0; k < NUM_SLICES; k++) begin
       ecc_single_sum = ecc_single_sum + 32'(slice_status[k].ecc_single);
       ecc_double_sum = ecc_double_sum + 32'(slice_status[k].ecc_double);
@@ -116,9 +139,35 @@ module cqe_regs
       ADDRESS_EVENT_STATUS:         read_value = {event_status.dropped, event_status.written};
       ADDRESS_ECC_SINGLE:           read_value = ecc_single_sum;
       ADDRESS_ECC_DOUBLE:           read_value = ecc_double_sum;
-      ADDRESS_TRACE_CONTROL:        read_value = {29'd0, trace_control};
-            default:                      read_value = '0;
+      default:                      read_value = '0;
     endcase
+  end
+
+  // unit ranges
+  logic request_consumer;
+  logic request_trace;
+  logic request_unit;
+
+  assign request_consumer = request_address[15:7] == 9'd1;
+  assign request_trace    = request_address[15:4] == 12'h007;
+  assign request_unit     = request_consumer || request_trace;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      consumer_reg_valid <= 1'b0;
+      trace_reg_valid    <= 1'b0;
+      unit_reg_write     <= 1'b0;
+      unit_reg_address   <= '0;
+      unit_reg_data      <= '0;
+    end else begin
+      consumer_reg_valid <= request_valid && request_consumer;
+      trace_reg_valid    <= request_valid && request_trace;
+      if (request_valid && request_unit) begin
+        unit_reg_write   <= request_write;
+        unit_reg_address <= request_address[6:0];
+        unit_reg_data    <= request_data;
+      end
+    end
   end
 
   // slice operations
@@ -131,7 +180,10 @@ module cqe_regs
   logic      cq_command_configure;
   logic      cq_command_disable;
   logic      op_issue;
+  logic      op_from_consumer;
+  logic      consumer_op_issue;
   slice_op_t op_next;
+  logic      eq_doorbell_write;
 
   assign write_cq_doorbell    = request_valid && request_write
                                 && request_address == ADDRESS_CQ_DOORBELL;
@@ -142,6 +194,13 @@ module cqe_regs
   assign op_issue             = write_cq_doorbell
                                 || (write_cq_command && (cq_command_configure || cq_command_disable));
   assign op_taken             = |(slice_op_valid & slice_op_ready);
+  assign eq_doorbell_write    = request_valid && request_write
+                                && request_address == ADDRESS_EQ_DOORBELL;
+
+  // a consumer doorbell waits for a free operation slot
+  assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !op_pending;
+  assign consumer_cq_doorbell_ready = consumer_op_issue;
+  assign consumer_eq_doorbell_ready = consumer_eq_doorbell_valid && !eq_doorbell_write;
 
   always_comb begin
     op_next                  = '0;
@@ -172,7 +231,6 @@ module cqe_regs
       eq_base             <= '0;
       eq_log2_size        <= '0;
       eq_enable           <= 1'b0;
-      trace_control       <= '0;
       slice_op_valid      <= '0;
       slice_op            <= '0;
       op_pending          <= 1'b0;
@@ -190,6 +248,9 @@ module cqe_regs
       eq_doorbell_valid   <= 1'b0;
       eq_doorbell_eq      <= '0;
       eq_doorbell_index   <= '0;
+      op_from_consumer    <= 1'b0;
+      cq_config_valid     <= 1'b0;
+      cq_config           <= '0;
       response_valid  <= 1'b0;
       response_status <= 1'b0;
       response_data   <= '0;
@@ -198,6 +259,7 @@ module cqe_regs
       cq_map_valid       <= 1'b0;
       eq_config_valid    <= 1'b0;
       eq_doorbell_valid  <= 1'b0;
+      cq_config_valid    <= 1'b0;
       response_valid <= 1'b0;
 
       // register writes
@@ -230,9 +292,13 @@ module cqe_regs
             eq_doorbell_eq    <= request_data[5:0];
             eq_doorbell_index <= request_data[29:16];
           end
-          ADDRESS_TRACE_CONTROL: trace_control <= request_data[2:0];
           default: ;
         endcase
+      end
+      if (consumer_eq_doorbell_ready) begin
+        eq_doorbell_valid <= 1'b1;
+        eq_doorbell_eq    <= consumer_eq_doorbell.eq;
+        eq_doorbell_index <= consumer_eq_doorbell.consumer_index;
       end
 
       // the arm follows the doorbell, so the event unit sees the new consumer index first
@@ -245,23 +311,50 @@ module cqe_regs
         cq_map_eq <= cq_eq;
       end
 
+      if (consumer_op_issue) begin
+        arm_cq      <= consumer_cq_doorbell.cq;
+        arm_pending <= consumer_cq_doorbell.arm;
+      end
+
       if (op_issue) begin
-        op_pending     <= 1'b1;
-        slice_op       <= op_next;
-        slice_op_valid <= 4'b0001 << request_data[9:8];
+        op_pending       <= 1'b1;
+        op_from_consumer <= 1'b0;
+        slice_op         <= op_next;
+        slice_op_valid   <= 4'b0001 << request_data[9:8];
+      end else if (consumer_op_issue) begin
+        op_pending                <= 1'b1;
+        op_from_consumer          <= 1'b1;
+        slice_op                  <= '0;
+        slice_op.kind             <= SLICE_OP_DOORBELL;
+        slice_op.cq               <= consumer_cq_doorbell.cq;
+        slice_op.consumer_index   <= consumer_cq_doorbell.consumer_index;
+        slice_op_valid            <= 4'b0001 << consumer_cq_doorbell.cq[9:8];
       end else if (op_taken) begin
-        op_pending     <= 1'b0;
-        slice_op_valid <= '0;
-        arm_valid      <= slice_op.kind == SLICE_OP_DOORBELL && arm_pending;
-        cq_map_valid   <= slice_op.kind == SLICE_OP_CONFIGURE;
+        op_pending      <= 1'b0;
+        slice_op_valid  <= '0;
+        arm_valid       <= slice_op.kind == SLICE_OP_DOORBELL && arm_pending;
+        cq_map_valid    <= slice_op.kind == SLICE_OP_CONFIGURE;
+        cq_config_valid <= slice_op.kind != SLICE_OP_DOORBELL;
+        cq_config.cq        <= slice_op.cq;
+        cq_config.enable    <= slice_op.kind == SLICE_OP_CONFIGURE;
+        cq_config.base      <= slice_op.base;
+        cq_config.log2_size <= slice_op.log2_size;
+        cq_config.layout    <= slice_op.layout;
+        cq_config.eq        <= cq_map_eq;
       end
 
       // responses
-      if (request_valid && !op_issue) begin
+      if (request_valid && request_unit) begin
+        // answered by the unit
+      end else if (consumer_reg_response_valid || trace_reg_response_valid) begin
+        response_valid  <= 1'b1;
+        response_status <= 1'b0;
+        response_data   <= consumer_reg_response_valid ? consumer_reg_response_data : trace_reg_response_data;
+      end else if (request_valid && !op_issue) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= request_write ? '0 : read_value;
-      end else if (op_pending && op_taken) begin
+      end else if (op_pending && op_taken && !op_from_consumer) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= '0;

@@ -38,11 +38,14 @@ module cqe_memory
   input  logic                    read_valid,
   output logic                    read_ready,
   input  logic [LINE_ADDR_W-1:0]  read_line,
+  input  logic                    read_single,
+  input  logic                    read_half,
   input  logic [3:0]              read_tag,
   output logic                    read_data_valid,
   output logic [127:0]            read_data,
   output logic [3:0]              read_data_tag,
   output logic [1:0]              read_data_beat,
+  output logic                    memory_restart,
 
   output logic                    sdram_a_clk,
   output logic                    sdram_a_cke,
@@ -70,6 +73,12 @@ module cqe_memory
 );
 
   localparam int READ_W    = 128 + 4 + 2;
+
+  // single-burst reads and the restart after a memory reset are not built yet
+  assign memory_restart = 1'b0;
+
+  logic unused_read_size;
+  assign unused_read_size = read_single ^ read_half;
   localparam int READ_DEPTH = 1 << READ_DEPTH_LOG2;
 
   // writer, engine clock
@@ -180,8 +189,8 @@ module cqe_memory
   logic                         read_room;
   logic [1:0][15:0]             beat_single;
   logic [1:0][15:0]             beat_double;
-  logic [15:0]                  read_single;
-  logic [15:0]                  read_double;
+  logic [15:0]                  read_ecc_single;
+  logic [15:0]                  read_ecc_double;
 
   logic [1:0]        pin_clk;
   logic [1:0]        pin_cke;
@@ -407,8 +416,8 @@ module cqe_memory
     .read_data   ({read_data_tag, read_data_beat, read_data}),
     .write_count (read_fill),
     .read_count  (),
-    .single_count (read_single),
-    .double_count (read_double)
+    .single_count (read_ecc_single),
+    .double_count (read_ecc_double)
   );
 
   // status, engine side counters brought over to the memory clock
@@ -417,7 +426,7 @@ module cqe_memory
   cqe_bus_sync #(.WIDTH(32)) engine_count_sync (
     .source_clk   (clk_engine),
     .source_rst_n (rst_engine_n),
-    .source_data  ({order_double + read_double, order_single + read_single}),
+    .source_data  ({order_double + read_ecc_double, order_single + read_ecc_single}),
     .dest_clk     (clk_mem),
     .dest_rst_n   (rst_mem_n),
     .dest_data    (engine_counts)

@@ -131,6 +131,10 @@ module cqe_sdram_controller
 
   // current and next request
   mem_request_t          current;
+
+  // single-burst requests are not built yet
+  logic unused_size;
+  assign unused_size = current.single ^ current.half;
   logic                  current_valid;
   logic [1:0]            current_age;
   logic                  current_burst;

@@ -157,6 +157,8 @@ package cqe_pkg;
   // writer to controller request, one line
   typedef struct packed {
     logic        read;
+    logic        single;
+    logic        half;
     logic [CHIP_LINE_W-1:0] chip_line;
     logic        counted;
     logic [1:0]  slice;
@@ -209,6 +211,55 @@ package cqe_pkg;
     logic [15:0] ecc_single;
     logic [15:0] ecc_double;
   } event_status_t;
+
+  // configuration taken by a slice, seen by the consumer
+  typedef struct packed {
+    logic [9:0]        cq;
+    logic              enable;
+    logic [BASE_W-1:0] base;
+    logic [3:0]        log2_size;
+    logic              layout;
+    logic [5:0]        eq;
+  } cq_config_t;
+
+  typedef struct packed {
+    logic [5:0]             eq;
+    logic [LINE_ADDR_W-1:0] base;
+    logic [3:0]             log2_size;
+    logic                   enable;
+  } eq_config_t;
+
+  // doorbells from the consumer
+  typedef struct packed {
+    logic [9:0]              cq;
+    logic [RING_INDEX_W-1:0] consumer_index;
+    logic                    arm;
+  } cq_doorbell_t;
+
+  typedef struct packed {
+    logic [5:0]            eq;
+    logic [EQ_INDEX_W-1:0] consumer_index;
+  } eq_doorbell_t;
+
+  // engine events offered to trace capture, each valid for one cycle per handshake
+  typedef struct packed {
+    logic [3:0]           completion_valid;
+    record_t              completion;
+    logic [3:0]           flush_valid;
+    flush_t [3:0]         flush;
+    logic [3:0]           event_request_valid;
+    event_request_t [3:0] event_request;
+    logic                 event_write_valid;
+    event_write_t         event_write;
+    logic [3:0]           op_valid;
+    slice_op_t            op;
+    logic                 arm_valid;
+    logic [9:0]           arm_cq;
+    logic                 consumer_error_valid;
+    logic [9:0]           consumer_error_cq;
+    logic [3:0]           release_valid;
+    logic                 memory_restart;
+  } trace_tap_t;
 
   // chip of a line address
   function automatic logic line_chip(input logic [LINE_ADDR_W-1:0] line_addr);

@@ -252,7 +252,10 @@ module cqe_top
   logic                       read_valid;
   logic                       read_ready;
   logic [LINE_ADDR_W-1:0]     read_line;
+  logic                       read_single;
+  logic                       read_half;
   logic [3:0]                 read_tag;
+  logic                       memory_restart;
   logic                       read_data_valid;
   logic [127:0]               read_data;
   logic [3:0]                 read_data_tag;
@@ -282,11 +285,14 @@ module cqe_top
     .read_valid        (read_valid),
     .read_ready        (read_ready),
     .read_line         (read_line),
+    .read_single       (read_single),
+    .read_half         (read_half),
     .read_tag          (read_tag),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .read_data_tag     (read_data_tag),
     .read_data_beat    (read_data_beat),
+    .memory_restart    (memory_restart),
     .sdram_a_clk       (sdram_a_clk),
     .sdram_a_cke       (sdram_a_cke),
     .sdram_a_cs_n      (sdram_a_cs_n),
@@ -411,6 +417,31 @@ module cqe_top
     .reg_response_data   (reg_response_data)
   );
 
+  // trace capture, not built yet
+  trace_tap_t  trace_tap;
+  logic        trace_reg_valid;
+  logic        trace_reg_write;
+  logic [3:0]  trace_reg_address;
+  logic [31:0] trace_reg_data;
+  logic        trace_reg_response_valid;
+  logic [31:0] trace_reg_response_data;
+  logic [15:0] trace_ecc_single;
+  logic [15:0] trace_ecc_double;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
+    if (!rst_engine_n)
+      trace_reg_response_valid <= 1'b0;
+    else
+      trace_reg_response_valid <= trace_reg_valid;
+  end
+
+  assign trace_reg_response_data = '0;
+  assign trace_ecc_single        = '0;
+  assign trace_ecc_double        = '0;
+
+  logic unused_trace;
+  assign unused_trace = ^{trace_tap, trace_reg_write, trace_reg_address, trace_reg_data};
+
   // engine
   cqe_core core (
     .clk_engine           (clk_engine),
@@ -434,11 +465,14 @@ module cqe_top
     .read_valid           (read_valid),
     .read_ready           (read_ready),
     .read_line            (read_line),
+    .read_single          (read_single),
+    .read_half            (read_half),
     .read_tag             (read_tag),
     .read_data_valid      (read_data_valid),
     .read_data            (read_data),
     .read_data_tag        (read_data_tag),
     .read_data_beat       (read_data_beat),
+    .memory_restart       (memory_restart),
     .reg_request_valid    (reg_request_valid),
     .reg_request_write    (reg_request_write),
     .reg_request_address  (reg_request_address),
@@ -446,6 +480,15 @@ module cqe_top
     .reg_response_valid   (reg_response_valid),
     .reg_response_status  (reg_response_status),
     .reg_response_data    (reg_response_data),
+    .trace_tap                (trace_tap),
+    .trace_reg_valid          (trace_reg_valid),
+    .trace_reg_write          (trace_reg_write),
+    .trace_reg_address        (trace_reg_address),
+    .trace_reg_data           (trace_reg_data),
+    .trace_reg_response_valid (trace_reg_response_valid),
+    .trace_reg_response_data  (trace_reg_response_data),
+    .trace_ecc_single         (trace_ecc_single),
+    .trace_ecc_double         (trace_ecc_double),
     .link_status_engine   (link_status_engine),
     .memory_status_engine (memory_status_engine),
     .pll_lock             (pll_lock_engine)

@@ -1242,6 +1242,10 @@ module tb_top;
     if (covered < 12) fail($sformatf("resets met only %0d of the 16 slots of a group", covered));
   endtask
 
+  // scenario groups of their own files
+  `include "scenarios_consumer.svh"
+  `include "scenarios_host.svh"
+
   int timeout_us = 5000;
 
   initial begin
@@ -1292,7 +1296,12 @@ module tb_top;
       "reclaim_after_burst":    scenario_reclaim_after_burst();
       "reset_memory_events":    scenario_reset_memory_events();
       "reset_memory_sweep":     scenario_reset_memory_sweep();
-      default:                  fail($sformatf("unknown scenario %s", scenario));
+      default: begin
+        bit found = 0;
+        dispatch_consumer(scenario, found);
+        if (!found) dispatch_host(scenario, found);
+        if (!found) fail($sformatf("unknown scenario %s", scenario));
+      end
     endcase
     phase = "closing queues";
     close_queues();
