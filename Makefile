@@ -12,8 +12,10 @@ include mk/lint.mk
 -include mk/faults.mk
 -include mk/unit.mk
 
-# ci: lint, short frames, whole-design synthesis and pack
-test: lint sim synth pack faults
+# ci: lint, short frames, whole-design synthesis and pack, planted faults, script checks
+# The parts run side by side, and the scenarios of make sim run six at a time.
+test:
+	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs
-full: pnr-seeds bit coverage sim-gate sim-four-state sim-long unit model
+full: pnr-seeds bit coverage sim-gate sim-four-state sim-long unit model hold-check

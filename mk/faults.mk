@@ -2,4 +2,5 @@
 
 # planted faults, each on its own copy of the committed tree
 faults: $(BUILD)/flow/cqe_top.json
-	CQE_NETLIST=$(abspath $(BUILD)/flow/cqe_top.json) python3 tools/faults.py run --build $(BUILD)/faults
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL CQE_NETLIST=$(abspath $(BUILD)/flow/cqe_top.json) SIM_PARALLEL=4 SIM_JOBS=6 \
+	  python3 tools/faults.py run --build $(BUILD)/faults --parallel 3

@@ -12,7 +12,7 @@ SEED ?= 1
 EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
-.PHONY: synth pack pnr bit pnr-seeds
+.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
@@ -62,11 +62,11 @@ REQUIRED_CLOCKS := $(foreach clock,clk_engine clk_mem clk_bridge link.side_clk[0
 $(FLOW)/timing_seed%.txt: $(FLOW)/cqe_top.json $(LPF)
 	rm -f $(FLOW)/report_seed$*.json $(FLOW)/routed_seed$*.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
-	  --report $(FLOW)/report_seed$*.json \
+	  --report $(FLOW)/report_seed$*.json --detailed-timing-report \
 	  --write $(FLOW)/routed_seed$*.json --textcfg $(FLOW)/cqe_top_seed$*.config \
 	  2>&1 | tee $(FLOW)/pnr_seed$*.log; \
 	  pnr_status=$${PIPESTATUS[0]}; \
-	  python3 fpga/timing_summary.py $(REQUIRED_CLOCKS) $(FLOW)/report_seed$*.json \
+	  python3 fpga/timing_summary.py $(REQUIRED_CLOCKS) --log $(FLOW)/pnr_seed$*.log $(FLOW)/report_seed$*.json \
 	  > $@.tmp 2>&1; timing_status=$$?; \
 	  echo "nextpnr exit status $$pnr_status" >> $@.tmp; \
 	  echo $$((pnr_status | timing_status)) > $(FLOW)/timing_seed$*.status
@@ -96,3 +96,32 @@ pnr-seeds: $(foreach seed,$(SEED) $(EXTRA_SEEDS),$(FLOW)/timing_seed$(seed).txt)
 	  test "$$(cat $(FLOW)/timing_seed$$seed.status)" = 0 && passed=$$((passed + 1)); \
 	done; echo "pnr-seeds: $$passed of $(words $(EXTRA_SEEDS)) other seeds meet timing"; \
 	test $$passed -ge 1
+
+# nextpnr's hold check on two cases built to fail it, one with the launch clock and one with the
+# capture clock delayed through ten LUTs; the first must be flagged, the outcome of the second is
+# printed (nextpnr 0.11.1 does not flag it, which is why timing_summary refuses related clocks)
+HOLD_CASE := $(BUILD)/hold_case
+HOLD_CASE_DEVICE := --85k --package CABGA554 --speed 7 --lpf tests/cases/hold/hold_case.lpf
+
+hold-check: tests/cases/hold/hold_launch_late.v tests/cases/hold/hold_capture_late.v tests/cases/hold/hold_case.lpf
+	@mkdir -p $(HOLD_CASE)
+	@for name in hold_launch_late hold_capture_late; do \
+	  yosys -q -p "read_verilog tests/cases/hold/$$name.v; synth_ecp5 -top hold_case -json $(HOLD_CASE)/$$name.json" \
+	    || exit 1; \
+	  nextpnr-ecp5 $(HOLD_CASE_DEVICE) --json $(HOLD_CASE)/$$name.json --log $(HOLD_CASE)/$$name.log \
+	    > /dev/null 2>&1; \
+	  echo "$$name: nextpnr exit status $$?, $$(grep -c 'Hold/min time violation for' $(HOLD_CASE)/$$name.log) hold violation(s)"; \
+	done
+	@grep -q "Hold/min time violation for path" $(HOLD_CASE)/hold_launch_late.log \
+	  || { echo "hold-check: nextpnr did not flag the launch-late case"; exit 1; }
+
+# the timing summary against its own cases, each bad one must fail
+timing-summary-check:
+	python3 fpga/timing_summary.py tests/cases/timing/report_good.json --log tests/cases/timing/log_good.txt > /dev/null
+	@for bad in "report_crossing_above.json log_good.txt" "report_good.json log_hold.txt" \
+	  "report_good.json log_truncated.txt" "report_no_net_timings.json log_good.txt"; do \
+	  set -- $$bad; \
+	  if python3 fpga/timing_summary.py tests/cases/timing/$$1 --log tests/cases/timing/$$2 > /dev/null 2>&1; then \
+	    echo "timing-summary-check: $$1 with $$2 passed, it must fail"; exit 1; \
+	  fi; \
+	done; echo "timing-summary-check: good case passes, 4 bad cases fail"

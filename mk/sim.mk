@@ -27,31 +27,11 @@ SIM_SCENARIOS := smoke runs_one_to_eight runs_broken ring_wrap dr01_four_queues 
   reset_link_left reset_link_right reset_bridge ring_full_open_run reset_memory_events \
   reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST)
 
-# A scenario passes only with its own PASS line and a zero exit code, so a crash, an
-# assertion stop or a time-out fails it.
+SIM_PARALLEL ?= 1
+
 define run_scenarios
-	@mkdir -p $(1)/logs; passed=0; failed=0; \
-	for scenario in $(2); do \
-	  log=$(1)/logs/$$scenario.log; start=$$(date +%s); \
-	  if [ "$$scenario" = selftest ]; then \
-	    timeout $(SIM_TIMEOUT) $(SIM)/selftest/Vtb_selftest > $$log 2>&1; code=$$?; \
-	  else \
-	    timeout $(3) $(1)/obj/Vtb_top +scenario=$$scenario +seed=$(SIM_SEED) $(4) > $$log 2>&1; code=$$?; \
-	  fi; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$code -eq 0 ] && grep -q "^RESULT $$scenario PASS" $$log; then \
-	    passed=$$((passed + 1)); echo "PASS $$scenario ($$seconds s) $$(grep '^RESULT' $$log | cut -d' ' -f4-)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    reason=$$(grep -m1 -E '^(FAIL|MISMATCH|ORDER|SDRAM VIOLATION|%Error|%Fatal)' $$log); \
-	    [ $$code -eq 124 ] && reason="time-out after $(3) s"; \
-	    [ -z "$$reason" ] && reason="exit code $$code, no result line"; \
-	    echo "FAIL $$scenario ($$seconds s) $$reason"; \
-	    [ -n "$(SIM_FAIL_FAST)" ] && break; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@SIM_PARALLEL=$(SIM_PARALLEL) SIM_FAIL_FAST=$(SIM_FAIL_FAST) SIM_SEED=$(SIM_SEED) \
+	  bash tools/run_scenarios.sh $(1) $(SIM)/selftest/Vtb_selftest $(3) "$(4)" $(2)
 endef
 
 .PHONY: sim sim-build sim-one sim-long coverage sim-gate sim-four-state
@@ -95,7 +75,7 @@ $(COVERAGE)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) 
 
 coverage: $(COVERAGE)/obj/Vtb_top
 	@rm -f $(COVERAGE)/*.dat
-	-$(call run_scenarios,$(COVERAGE),$(SIM_SCENARIOS),$(SIM_TIMEOUT),+verilator+coverage+file+$(COVERAGE)/$$scenario.dat)
+	-$(call run_scenarios,$(COVERAGE),$(SIM_SCENARIOS),$(SIM_TIMEOUT),+verilator+coverage+file+$(COVERAGE)/@scenario@.dat)
 	verilator_coverage --write-info $(COVERAGE)/coverage.info $(COVERAGE)/*.dat
 	@awk -F'[:,]' -v minimum=$(COVERAGE_MIN) '/^SF:/ { keep = ($$2 ~ /(^|\/)rtl\//) } \
 	  keep && /^DA:/ { found++; if ($$3 > 0) hit++ } \

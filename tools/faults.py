@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import random
 import re
@@ -160,6 +161,7 @@ def run(arguments):
                            capture_output=True, text=True, check=True).stdout.split()
     files = [name for name in files if os.path.isfile(name)]
     missed = 0
+    jobs = []
     for row in rows:
         if arguments.only and row["id"] not in arguments.only:
             continue
@@ -190,21 +192,36 @@ def run(arguments):
         lines[index] = faulty
         with open(path, "w") as source:
             source.write("\n".join(lines))
+        jobs.append((row, copy))
+
+    # the copies are checked side by side
+    def check(job):
+        row, copy = job
         log = os.path.join(arguments.build, row["id"] + ".log")
         with open(log, "w") as output:
-            result = subprocess.run(row["check"], shell=True, cwd=copy, stdout=output,
-                                    stderr=subprocess.STDOUT, timeout=arguments.timeout,
-                                    env=dict(os.environ, SIM_FAIL_FAST="1"))
+            try:
+                result = subprocess.run(row["check"], shell=True, cwd=copy, stdout=output,
+                                        stderr=subprocess.STDOUT, timeout=arguments.timeout,
+                                        env=dict(os.environ, SIM_FAIL_FAST="1"))
+                code = result.returncode
+            except subprocess.TimeoutExpired:
+                code = None
         with open(log) as output:
-            text = output.read()
+            return row, code, output.read()
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.parallel)) as pool:
+        outcomes = list(pool.map(check, jobs))
+    for row, code, text in outcomes:
         # a faulty copy that does not build proves nothing, so the row must be redrawn
         if "obj/Vtb_top] Error" in text or "Cannot find file containing module" in text:
             print(f"faults: {row['id']} {row['file']}:{row['line']} {row['operator']} does not build")
             missed += 1
             continue
-        caught = result.returncode != 0
+        # a check that times out has not caught anything
+        caught = code is not None and code != 0
         print(f"faults: {row['id']} {row['file']}:{row['line']} {row['operator']} "
-              f"{'caught' if caught else 'MISSED'} by '{row['check']}'", flush=True)
+              f"{'caught' if caught else 'MISSED'} by '{row['check']}'"
+              + ("" if code is not None else " (time-out)"), flush=True)
         missed += 0 if caught else 1
     print(f"faults: {len(rows) - missed} caught, {missed} missed or not built")
     sys.exit(1 if missed else 0)
@@ -223,6 +240,7 @@ def main():
     run_parser.add_argument("--build", default="build/faults")
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--parallel", type=int, default=1)
     arguments = parser.parse_args()
     draw(arguments) if arguments.command == "draw" else run(arguments)
 
