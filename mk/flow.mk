@@ -36,6 +36,8 @@ $(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk
 	  opt_clean; \
 	  tee -o $(FLOW)/utilization_flat.txt stat; \
 	  write_json $@.tmp"
+	@! grep -m3 -E "ABC: execution of command .* failed|Assertion .* failed" $(FLOW)/synth.log \
+	  || { echo "synth: ABC failed on a module, its netlist is not trusted"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 # pin plan against the netlist ports and the device database

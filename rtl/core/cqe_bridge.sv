@@ -22,6 +22,17 @@ module cqe_bridge (
   input  logic        response_status,
   input  logic [31:0] response_data,
 
+  input  logic        trace_up,
+  output logic        trace_request_valid,
+  input  logic        trace_request_ready,
+  output logic [13:0] trace_request_start,
+  output logic [7:0]  trace_request_count,
+  input  logic        trace_answer_valid,
+  input  logic [7:0]  trace_answer_count,
+  input  logic        trace_entry_valid,
+  output logic        trace_entry_ready,
+  input  logic [79:0] trace_entry,
+
   output logic [4:0]  control,
   output logic        activity
 );
@@ -33,10 +44,11 @@ module cqe_bridge (
   localparam logic [3:0] OP_READ  = 4'h2;
   localparam logic [3:0] OP_TRACE = 4'h3;
 
-  localparam logic [3:0] REPLY_WRITE = 4'h9;
-  localparam logic [3:0] REPLY_READ  = 4'hA;
-  localparam logic [3:0] REPLY_TRACE = 4'hB;
-  localparam logic [3:0] REPLY_ERROR = 4'hF;
+  localparam logic [3:0] REPLY_WRITE  = 4'h9;
+  localparam logic [3:0] REPLY_READ   = 4'hA;
+  localparam logic [3:0] REPLY_TRACE  = 4'hB;
+  localparam logic [3:0] REPLY_STATUS = 4'hC;
+  localparam logic [3:0] REPLY_ERROR  = 4'hF;
 
   // The FIFO chip is never reset from here, because it supplies usb_clk and PLL 2.
   assign usb_reset_n  = 1'b1;
@@ -69,9 +81,9 @@ module cqe_bridge (
     end
   end
 
-  // A word moves at an edge where the strobe and the flag are both low. Both are seen one
-  // cycle later, so a strobe is issued only every other cycle and its outcome is known
-  // before the next one is committed.
+  // A word moves at an edge where the strobe and the flag are both low. The flag after a
+  // transfer reaches the logic two cycles later, so a strobe waits for both strobe copies to
+  // be idle and is never asserted while the device may have become empty or full.
   logic read_taken;
   logic write_taken;
 
@@ -178,10 +190,10 @@ module cqe_bridge (
 
       // the chip drives the bus one cycle after usb_oe_n falls, so usb_rd_n waits for it
       BUS_READ: begin
-        if (!read_strobe && output_enable) begin
+        if (!read_strobe && !read_strobed && output_enable) begin
           if (read_more) begin
             rd_n_next = 1'b0;
-          end else if (!read_strobed) begin
+          end else begin
             bus_phase_next     = BUS_IDLE;
             oe_n_next = 1'b1;
           end
@@ -189,10 +201,10 @@ module cqe_bridge (
       end
 
       BUS_WRITE: begin
-        if (!write_strobe) begin
+        if (!write_strobe && !write_strobed) begin
           if (write_more) begin
             wr_n_next = 1'b0;
-          end else if (!write_strobed && transmit_left == '0) begin
+          end else if (transmit_left == '0) begin
             bus_phase_next = BUS_IDLE;
             drive_next     = 1'b0;
           end
@@ -240,7 +252,12 @@ module cqe_bridge (
     COMMAND_WAIT,
     COMMAND_READ_LOW,
     COMMAND_READ_HIGH,
-    COMMAND_REPLY
+    COMMAND_REPLY,
+    COMMAND_STATUS,
+    COMMAND_TRACE_REQUEST,
+    COMMAND_TRACE_ANSWER,
+    COMMAND_TRACE_ENTRY,
+    COMMAND_TRACE_WORD
   } command_state_t;
 
   command_state_t command_state;
@@ -254,6 +271,11 @@ module cqe_bridge (
   logic           transmit_room;
   logic           local_access;
 
+  // trace entries, five words each
+  logic [79:0]    entry_held;
+  logic [2:0]     entry_word;
+  logic [15:0]    entry_word_value;
+
   assign transmit_room = transmit_count < 3'(FIFO_DEPTH);
   assign local_access  = access_address == CONTROL_ADDRESS;
 
@@ -261,6 +283,21 @@ module cqe_bridge (
   assign request_address = access_address;
   assign request_data    = access_data;
   assign request_valid   = command_state == COMMAND_ACCESS && !local_access;
+
+  assign trace_request_valid = command_state == COMMAND_TRACE_REQUEST && trace_up;
+  assign trace_request_start = access_address[13:0];
+  assign trace_request_count = command_count;
+  assign trace_entry_ready   = command_state == COMMAND_TRACE_ENTRY;
+
+  always_comb begin
+    unique case (entry_word)
+      3'd0:    entry_word_value = entry_held[15:0];
+      3'd1:    entry_word_value = entry_held[31:16];
+      3'd2:    entry_word_value = entry_held[47:32];
+      3'd3:    entry_word_value = entry_held[63:48];
+      default: entry_word_value = entry_held[79:64];
+    endcase
+  end
 
   always_comb begin
     receive_pop   = 1'b0;
@@ -283,9 +320,17 @@ module cqe_bridge (
         unique case (command_op)
           OP_WRITE: transmit_word = {REPLY_WRITE, command_tag, command_status};
           OP_READ:  transmit_word = {REPLY_READ, command_tag, command_count};
-          OP_TRACE: transmit_word = {REPLY_TRACE, command_tag, 8'd0};
+          OP_TRACE: transmit_word = {REPLY_TRACE, command_tag, command_left};
           default:  transmit_word = {REPLY_ERROR, command_tag, 8'd0};
         endcase
+      end
+      COMMAND_STATUS: begin
+        transmit_push = transmit_room;
+        transmit_word = {REPLY_STATUS, command_tag, command_status};
+      end
+      COMMAND_TRACE_WORD: begin
+        transmit_push = transmit_room;
+        transmit_word = entry_word_value;
       end
       default: ;
     endcase
@@ -301,6 +346,8 @@ module cqe_bridge (
       command_status <= '0;
       access_address <= '0;
       access_data    <= '0;
+      entry_held     <= '0;
+      entry_word     <= '0;
       control        <= '0;
       activity       <= 1'b0;
     end else begin
@@ -320,6 +367,8 @@ module cqe_bridge (
             command_status <= '0;
             if (command_op == OP_WRITE && command_count != '0)
               command_state <= COMMAND_DATA_LOW;
+            else if (command_op == OP_TRACE)
+              command_state <= COMMAND_TRACE_REQUEST;
             else
               command_state <= COMMAND_REPLY;
           end
@@ -379,7 +428,7 @@ module cqe_bridge (
           if (transmit_push) begin
             access_address <= access_address + 16'd1;
             command_left   <= command_left - 8'd1;
-            if (command_left == 8'd1) command_state <= COMMAND_HEADER;
+            if (command_left == 8'd1) command_state <= COMMAND_STATUS;
             else                      command_state <= COMMAND_ACCESS;
           end
         end
@@ -388,8 +437,57 @@ module cqe_bridge (
           if (transmit_push) begin
             if (command_op == OP_READ && command_left != '0)
               command_state <= COMMAND_ACCESS;
+            else if (command_op == OP_READ)
+              command_state <= COMMAND_STATUS;
+            else if (command_op == OP_TRACE && command_left != '0)
+              command_state <= COMMAND_TRACE_ENTRY;
             else
               command_state <= COMMAND_HEADER;
+          end
+        end
+
+        COMMAND_STATUS: begin
+          if (transmit_push) command_state <= COMMAND_HEADER;
+        end
+
+        // the trace answers with the entry count, or 0 when its bridge side is in reset
+        COMMAND_TRACE_REQUEST: begin
+          if (!trace_up) begin
+            command_left  <= '0;
+            command_state <= COMMAND_REPLY;
+          end else if (trace_request_ready) begin
+            command_state <= COMMAND_TRACE_ANSWER;
+          end
+        end
+
+        COMMAND_TRACE_ANSWER: begin
+          if (trace_answer_valid) begin
+            command_left  <= trace_answer_count;
+            command_state <= COMMAND_REPLY;
+          end else if (!trace_up) begin
+            command_left  <= '0;
+            command_state <= COMMAND_REPLY;
+          end
+        end
+
+        // CONTROL changes only between commands, so the trace side stays up from its answer
+        // to the last entry
+        COMMAND_TRACE_ENTRY: begin
+          entry_word <= '0;
+          if (trace_entry_valid) begin
+            entry_held    <= trace_entry;
+            command_state <= COMMAND_TRACE_WORD;
+          end
+        end
+
+        COMMAND_TRACE_WORD: begin
+          if (transmit_push) begin
+            entry_word <= entry_word + 3'd1;
+            if (entry_word == 3'd4) begin
+              command_left <= command_left - 8'd1;
+              if (command_left == 8'd1) command_state <= COMMAND_HEADER;
+              else                      command_state <= COMMAND_TRACE_ENTRY;
+            end
           end
         end
 

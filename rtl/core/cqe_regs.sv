@@ -184,6 +184,10 @@ module cqe_regs
   logic      consumer_op_issue;
   slice_op_t op_next;
   logic      eq_doorbell_write;
+  logic      held_valid;
+  slice_op_t held_op;
+  logic      held_arm;
+  logic      register_issue;
 
   assign write_cq_doorbell    = request_valid && request_write
                                 && request_address == ADDRESS_CQ_DOORBELL;
@@ -197,8 +201,11 @@ module cqe_regs
   assign eq_doorbell_write    = request_valid && request_write
                                 && request_address == ADDRESS_EQ_DOORBELL;
 
-  // a consumer doorbell waits for a free operation slot
-  assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !op_pending;
+  // A register operation that finds a consumer doorbell pending is held until the slice
+  // takes the doorbell, and then goes ahead of further consumer doorbells.
+  assign register_issue             = (op_issue || held_valid) && !op_pending;
+  assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !held_valid
+                                      && !op_pending;
   assign consumer_cq_doorbell_ready = consumer_op_issue;
   assign consumer_eq_doorbell_ready = consumer_eq_doorbell_valid && !eq_doorbell_write;
 
@@ -249,6 +256,9 @@ module cqe_regs
       eq_doorbell_eq      <= '0;
       eq_doorbell_index   <= '0;
       op_from_consumer    <= 1'b0;
+      held_valid          <= 1'b0;
+      held_op             <= '0;
+      held_arm            <= 1'b0;
       cq_config_valid     <= 1'b0;
       cq_config           <= '0;
       response_valid  <= 1'b0;
@@ -301,26 +311,33 @@ module cqe_regs
         eq_doorbell_index <= consumer_eq_doorbell.consumer_index;
       end
 
-      // the arm follows the doorbell, so the event unit sees the new consumer index first
-      if (write_cq_doorbell) begin
-        arm_cq      <= request_data[9:0];
-        arm_pending <= request_data[31];
-      end
       if (write_cq_command && cq_command_configure) begin
         cq_map_cq <= request_data[9:0];
         cq_map_eq <= cq_eq;
       end
 
-      if (consumer_op_issue) begin
-        arm_cq      <= consumer_cq_doorbell.cq;
-        arm_pending <= consumer_cq_doorbell.arm;
+      if (op_issue && op_pending) begin
+        held_valid <= 1'b1;
+        held_op    <= op_next;
+        held_arm   <= write_cq_doorbell && request_data[31];
       end
 
-      if (op_issue) begin
+      // the arm follows the doorbell, so the event unit sees the new consumer index first
+      if (register_issue) begin
+        held_valid       <= 1'b0;
         op_pending       <= 1'b1;
         op_from_consumer <= 1'b0;
-        slice_op         <= op_next;
-        slice_op_valid   <= 4'b0001 << request_data[9:8];
+        if (held_valid) begin
+          slice_op       <= held_op;
+          slice_op_valid <= 4'b0001 << held_op.cq[9:8];
+          arm_cq         <= held_op.cq;
+          arm_pending    <= held_arm;
+        end else begin
+          slice_op       <= op_next;
+          slice_op_valid <= 4'b0001 << request_data[9:8];
+          arm_cq         <= request_data[9:0];
+          arm_pending    <= write_cq_doorbell && request_data[31];
+        end
       end else if (consumer_op_issue) begin
         op_pending                <= 1'b1;
         op_from_consumer          <= 1'b1;
@@ -329,6 +346,8 @@ module cqe_regs
         slice_op.cq               <= consumer_cq_doorbell.cq;
         slice_op.consumer_index   <= consumer_cq_doorbell.consumer_index;
         slice_op_valid            <= 4'b0001 << consumer_cq_doorbell.cq[9:8];
+        arm_cq                    <= consumer_cq_doorbell.cq;
+        arm_pending               <= consumer_cq_doorbell.arm;
       end else if (op_taken) begin
         op_pending      <= 1'b0;
         slice_op_valid  <= '0;

@@ -167,14 +167,18 @@ module cqe_top
     .rst_n       (rst_hold_n)
   );
 
-  // soft reset bits from CONTROL, bit 4 waits for trace capture
+  // soft reset bits from CONTROL
   logic [4:0] control;
   logic       soft_engine;
   logic       soft_memory;
   logic [1:0] soft_link;
-  logic       unused_trace_reset;
+  logic       rst_trace_n;
 
-  assign unused_trace_reset = control[4];
+  cqe_reset_sync trace_reset_sync (
+    .clk         (clk_bridge),
+    .async_rst_n (rst_bridge_n & ~control[4]),
+    .rst_n       (rst_trace_n)
+  );
 
   cqe_sync #(.WIDTH(1)) engine_soft_sync (
     .clk   (clk_engine),
@@ -365,6 +369,16 @@ module cqe_top
   logic [15:0] usb_data_out;
   logic        usb_data_enable;
   logic        bridge_activity;
+  logic        trace_up;
+  logic        trace_request_valid;
+  logic        trace_request_ready;
+  logic [13:0] trace_request_start;
+  logic [7:0]  trace_request_count;
+  logic        trace_answer_valid;
+  logic [7:0]  trace_answer_count;
+  logic        trace_entry_valid;
+  logic        trace_entry_ready;
+  logic [79:0] trace_entry;
 
   // the FIFO chip drives the bus only while usb_oe_n is low
   assign usb_data = usb_data_enable ? usb_data_out : 'z;
@@ -391,6 +405,16 @@ module cqe_top
     .response_valid   (bridge_response_valid),
     .response_status  (bridge_response_status),
     .response_data    (bridge_response_data),
+    .trace_up            (trace_up),
+    .trace_request_valid (trace_request_valid),
+    .trace_request_ready (trace_request_ready),
+    .trace_request_start (trace_request_start),
+    .trace_request_count (trace_request_count),
+    .trace_answer_valid  (trace_answer_valid),
+    .trace_answer_count  (trace_answer_count),
+    .trace_entry_valid   (trace_entry_valid),
+    .trace_entry_ready   (trace_entry_ready),
+    .trace_entry         (trace_entry),
     .control          (control),
     .activity         (bridge_activity)
   );
@@ -417,7 +441,7 @@ module cqe_top
     .reg_response_data   (reg_response_data)
   );
 
-  // trace capture, not built yet
+  // trace capture
   trace_tap_t  trace_tap;
   logic        trace_reg_valid;
   logic        trace_reg_write;
@@ -428,19 +452,31 @@ module cqe_top
   logic [15:0] trace_ecc_single;
   logic [15:0] trace_ecc_double;
 
-  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
-    if (!rst_engine_n)
-      trace_reg_response_valid <= 1'b0;
-    else
-      trace_reg_response_valid <= trace_reg_valid;
-  end
-
-  assign trace_reg_response_data = '0;
-  assign trace_ecc_single        = '0;
-  assign trace_ecc_double        = '0;
-
-  logic unused_trace;
-  assign unused_trace = ^{trace_tap, trace_reg_write, trace_reg_address, trace_reg_data};
+  cqe_trace trace (
+    .clk_engine         (clk_engine),
+    .rst_engine_n       (rst_engine_n),
+    .tap                (trace_tap),
+    .reg_valid          (trace_reg_valid),
+    .reg_write          (trace_reg_write),
+    .reg_address        (trace_reg_address),
+    .reg_data           (trace_reg_data),
+    .reg_response_valid (trace_reg_response_valid),
+    .reg_response_data  (trace_reg_response_data),
+    .ecc_single         (trace_ecc_single),
+    .ecc_double         (trace_ecc_double),
+    .clk_bridge         (clk_bridge),
+    .rst_bridge_n       (rst_trace_n),
+    .up                 (trace_up),
+    .request_valid      (trace_request_valid),
+    .request_ready      (trace_request_ready),
+    .request_start      (trace_request_start),
+    .request_count      (trace_request_count),
+    .answer_valid       (trace_answer_valid),
+    .answer_count       (trace_answer_count),
+    .entry_valid        (trace_entry_valid),
+    .entry_ready        (trace_entry_ready),
+    .entry              (trace_entry)
+  );
 
   // engine
   cqe_core core (

@@ -1,0 +1,66 @@
+# nextpnr pre-place script: memory-clock blocks beside their pins
+# Only logic, flip-flop and LUT RAM cells are constrained. I/O cells, their IOLOGIC and block
+# RAM keep their own sites. Cells that the packer keeps together (a LUT and the flip-flop it
+# feeds, a carry chain, LUT RAM and its LUTs) get one region or none, decided by the group's
+# majority, because a group split over two regions never legalises.
+REGIONS = [
+    # name, cell name prefix, x0, y0, x1, y1
+    ("sdram_a", "memory.chip[0].", 4, 1, 64, 22),
+    ("sdram_b", "memory.chip[1].", 96, 44, 125, 93),
+]
+
+FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+TIED_PORTS = {"DI", "M", "FCI", "WAD0", "WAD1", "WAD2", "WAD3", "WDI0", "WDI1", "WDI2", "WDI3",
+              "WCK", "WRE"}
+
+cells = {}
+for name, cell in ctx.cells:
+    if str(cell.type) in FABRIC:
+        cells[str(name)] = cell
+parent = {}
+for name in cells:
+    parent[name] = name
+
+
+def find(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+# groups joined through the ports that the packer ties to their driver
+for name, cell in cells.items():
+    for entry in cell.ports:
+        port_name, port = entry.first, entry.second
+        if str(port_name) not in TIED_PORTS or port.net is None:
+            continue
+        driver = port.net.driver.cell
+        if driver is None or str(driver.name) not in cells:
+            continue
+        parent[find(name)] = find(str(driver.name))
+
+votes = {}
+for name in cells:
+    region = None
+    for region_name, prefix, *_ in REGIONS:
+        if name.startswith(prefix):
+            region = region_name
+            break
+    group = votes.setdefault(find(name), {})
+    group[region] = group.get(region, 0) + 1
+
+for name, prefix, x0, y0, x1, y1 in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+counts = {}
+for name in cells:
+    group = votes[find(name)]
+    region = max(group, key=lambda key: group[key])
+    if region is None:
+        continue
+    ctx.constrainCellToRegion(name, region)
+    counts[region] = counts.get(region, 0) + 1
+
+for region, count in sorted(counts.items()):
+    print("floorplan: %d cells in region %s" % (count, region))
