@@ -207,7 +207,24 @@ module cqe_regs
   assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !held_valid
                                       && !op_pending;
   assign consumer_cq_doorbell_ready = consumer_op_issue;
-  assign consumer_eq_doorbell_ready = consumer_eq_doorbell_valid && !eq_doorbell_write;
+  // A consumer EQ doorbell keeps clear of an EQ configure until the event unit has applied it,
+  // which takes at most its three pipeline stages.
+  logic       eq_config_write;
+  logic [2:0] eq_config_quiet;
+
+  assign eq_config_write            = request_valid && request_write
+                                      && request_address == ADDRESS_EQ_CONFIG_COMMAND;
+  assign consumer_eq_doorbell_ready = consumer_eq_doorbell_valid && !eq_doorbell_write
+                                      && !eq_config_write && eq_config_quiet == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      eq_config_quiet <= '0;
+    else if (eq_config_write)
+      eq_config_quiet <= 3'd7;
+    else if (eq_config_quiet != '0)
+      eq_config_quiet <= eq_config_quiet - 3'd1;
+  end
 
   always_comb begin
     op_next                  = '0;

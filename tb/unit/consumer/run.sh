@@ -1,0 +1,79 @@
+#!/bin/bash
+# Runs the consumer testbench on two seeds, then once per planted fault, each of which
+# must make it fail.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${CONSUMER_UNIT_DIR:-$root/build/consumer/unit}
+mkdir -p "$out"
+
+command -v verilator > /dev/null || { echo "run.sh: verilator not found"; exit 1; }
+
+build() {
+  local name=$1 source=$2
+  rm -rf "$out/$name"
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_consumer -Mdir "$out/$name" \
+    "$root/rtl/pkg/cqe_secded_pkg.sv" "$root/rtl/pkg/cqe_pkg.sv" "$root"/rtl/wrap/*.sv \
+    "$source"/cqe_consumer*.sv "$root/tb/unit/consumer/tb_consumer.sv" > "$out/$name.build.log" 2>&1
+}
+
+# a run passes only if the binary exits cleanly and prints PASS
+run() {
+  local name=$1 seed=$2
+  timeout 900 "$out/$name/Vtb_consumer" +seed="$seed" > "$out/$name.$seed.log" 2>&1 \
+    && grep -q '^PASS' "$out/$name.$seed.log"
+}
+
+status=0
+
+if build clean "$root/rtl/consumer"; then
+  for seed in 1 2; do
+    if run clean "$seed"; then
+      echo "PASS clean seed $seed: $(grep '^traffic' "$out/clean.$seed.log")"
+    else
+      echo "FAIL clean seed $seed: see $out/clean.$seed.log"
+      status=1
+    fi
+  done
+else
+  echo "FAIL clean: build, see $out/clean.build.log"
+  status=1
+fi
+
+# planted faults: name, file, search, replacement, split at #
+faults=(
+  "crc_polynomial#cqe_consumer_check.sv#32'hEDB88320#32'hEDB88321"
+  "owner_position#cqe_consumer_check.sv#assign owner_expected = !position_wide#assign owner_expected = position_wide"
+  "no_repeat_after_restart#cqe_consumer.sv#tag_state[tag]    <= TAG_ISSUE;#tag_state[tag]    <= TAG_WAIT;"
+  "poll_owner#cqe_consumer_poll.sv#&& beat_data[127] == slot_owner[beat_slot]#"
+  "read_ahead#cqe_consumer.sv#assign issue_lines = issue_producer - issue_position.consumer_index;#assign issue_lines = issue_producer - issue_position.consumer_index + 13'd1;"
+  "doorbell_index#cqe_consumer_check.sv#cq_doorbell.consumer_index <= head_end;#cq_doorbell.consumer_index <= head_end - 13'd1;"
+)
+
+for fault in "${faults[@]}"; do
+  IFS='#' read -r name file search replace <<< "$fault"
+  copy="$out/$name.rtl"
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$root"/rtl/consumer/cqe_consumer*.sv "$copy"
+  SEARCH="$search" REPLACE="$replace" perl -0pi -e 's/\Q$ENV{SEARCH}\E/$ENV{REPLACE}/' "$copy/$file"
+  if cmp -s "$root/rtl/consumer/$file" "$copy/$file"; then
+    echo "FAIL $name: fault not planted, the line is gone"
+    status=1
+    continue
+  fi
+  if ! build "$name" "$copy"; then
+    echo "FAIL $name: build, see $out/$name.build.log"
+    status=1
+    continue
+  fi
+  if run "$name" 1; then
+    echo "FAIL $name: the planted fault was not caught"
+    status=1
+  else
+    echo "caught $name: $(grep -m1 -E 'ERROR|Fatal|time-out' "$out/$name.1.log" || echo 'no message')"
+  fi
+done
+
+exit $status
