@@ -4,18 +4,23 @@ olenek-cqe design review
 
 The architecture was reviewed before any RTL was written, by working concrete
 cases through it: rates, buffer depths, clock crossings, resources and pins.
-Each finding below is a case that fails in the plan as first written, and
-each fix is part of the specification. No requirement was eased.
+Each finding of a review is a case that fails in the plan as first written,
+and each fix is part of the specification. No requirement was eased.
 
 The last column names what covers each case. Scenarios in lower case with
 underscores are those of the top-level testbench in tb/top/, run in short
 form by ``make sim`` in CI. ``make sim-long`` runs the rate runs outside CI,
 which are dr04_burst_one_queue, dr07_staging_burst and stalls at greater
 length and dr08_aligned_rings and reclaim_after_burst, which run only
-there. The protocol models are checked by
-``make model``, and each mutant named below is a planted fault that
-``make model-mutants`` must see fail. tb_slice and tb_cqe_memory are the unit
-testbenches of the queue slice and the memory unit.
+there. The scenarios named host\_ reach the device only through its pins,
+with every register access made by the bridge host model, and their results
+are given under Host-side top-level scenarios. The protocol models are
+checked by ``make model``, and each mutant named below is a planted fault that
+``make model-mutants`` must see fail. tb_slice, tb_event_unit,
+tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit
+testbenches of the queue slice, the event unit, the link receiver, the record
+FIFO and the memory unit, and a planted fault named with one of them is a
+change to a copy of the RTL on which that testbench must fail.
 
 First review
 ============
@@ -59,7 +64,8 @@ First review
        once every lane has word lock, and all lanes must hold the marker
        within the deskew window of the first.
      - dr03_training_phases (16 start phases with skews of 0 to 4 symbols,
-       then a clock stop on each side), reset_link_left, reset_link_right
+       then a clock stop on each side), reset_link_left, reset_link_right,
+       host_reset_access (a link reset of each side)
    * - DR-04
      - Forty queues in turn on one slice. With 32 slots bound to queues the
        33rd queue stalls the slice and dispatch until a moderation timer
@@ -117,7 +123,9 @@ First review
        domain, and the writer repeats every write that its chip had not
        issued.
      - reset_memory, tb_cqe_memory (configuration memory), run record
-       *Memory-domain reset with replay of unissued writes*
+       *Memory-domain reset with replay of unissued writes*,
+       host_reset_access (LINK_COMMITTED and LANE_LOCK read through a memory
+       reset)
    * - DR-10
      - A two-bit error turns one sequence byte of a header into another valid
        character, which 8b/10b does not flag. Good records are discarded,
@@ -132,13 +140,15 @@ First review
      - The memory budget gave all 700 MB/s to entries. With one event per run
        of eight at 20 M/s the load reaches 720 MB/s.
      - medium
-     - Events have their own row in the budget. With events charged for a
-       whole-line write and read, the runs at 20 M/s use one event per 64
-       completions and those at 5 M/s one per 32, for 680 and 660 of
-       700 MB/s.
-     - rate runs (``make sim-long``), with entry and event bandwidth
-       reported apart. The first figures, without a consumer, are in the run
-       record *First top-level simulation*.
+     - Events have their own row in the budget at 64 bytes each. An event is
+       written as one burst with only the beat of its entry enabled and read
+       back by the consumer as one burst. At one event per 32 completions the
+       load is 650 MB/s at 5 M/s and 680 MB/s at 20 M/s, of 700 MB/s.
+     - tb_cqe_memory (every event is written by exactly one burst of the half
+       that holds its entry, and event entries are read back as single
+       bursts, planted fault event_whole_line). Rate runs with the consumer
+       (``make sim-long``) report entry and event bandwidth apart. They have
+       not been run with single-burst events.
    * - DR-12
      - A slice needs 16 EBRs of staging, 4 for context words and a deadline
        table with its own read port, 21 against the 18 estimated.
@@ -151,9 +161,12 @@ First review
 Second review
 =============
 
-A second review of the plan found six further cases by reading the plan and
-the requirements. Each case was given a directed test and a planted fault that the
-test must catch. The results are in the run record *Second review cases*.
+A second review of the plan found cases 1 to 6 by reading the plan and the
+requirements. Each case was given a directed test and a planted fault that
+the test must catch, and the results are in the run record *Second review
+cases*. Cases 7 to 16 were found later, by the unit testbenches, the
+place-and-route runs and the host-side scenarios. Each has a directed test,
+and a planted fault where one is named.
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +206,15 @@ test must catch. The results are in the run record *Second review cases*.
      - A memory-domain reset empties the request FIFOs and loses event writes
        and consumer reads.
      - high
-     - Fixed for event writes. The writer logs every line and event write it
-       pushes and repeats those not issued after a memory-domain reset.
-       Consumer reads are not repeated, which is listed as a known weakness
-       in the specification.
+     - Fixed. The writer logs every line and event write it pushes and
+       repeats those not issued after a memory-domain reset. Consumer reads
+       are not logged. The memory unit drops every read in flight, including
+       one it holds itself, takes no read until a one-cycle restart pulse,
+       and a read not finished before the pulse returns nothing after it.
+       The consumer then asks again for each such read.
      - reset_memory_events, reset_memory, tb_cqe_memory (configuration
-       memory)
+       memory, whose third reset falls while a read has returned part of its
+       beats, planted fault reads_never_close)
    * - 5
      - An asynchronous assertion of the memory-domain soft reset can catch
        the held link counters in mid-update.
@@ -207,7 +223,8 @@ test must catch. The results are in the run record *Second review cases*.
        raises its hold before its own reset. Only the full reset asserts
        asynchronously.
      - reset_memory_sweep (32 resets over all 16 slots of a group),
-       reset_memory
+       reset_memory, host_reset_access (LINK_COMMITTED read right after the
+       release of a memory reset)
    * - 6
      - The path from the SDRAM capture clock to the memory clock was not
        timed.
@@ -217,5 +234,240 @@ test must catch. The results are in the run record *Second review cases*.
        the eye.
      - specification, section Timing budgets, SDRAM, the run record *SDRAM
        pad registers in the I/O cells* and fpga/check_io_registers.py on the
-       routed netlist. The check fails on the whole design, because the read
-       capture registers are removed while the consumer is not built.
+       routed netlist. It has not been run on a routed whole design with
+       the consumer, which keeps the read capture registers.
+   * - 7
+     - An engine reset is followed by 1,024 cycles in which the event unit
+       clears its arm state and takes no arm. The slices complete doorbells
+       with the arm bit meanwhile (status 0), and their arms fill the arm
+       FIFO of four entries. The fifth is dropped, and an event for that CQ
+       stays pending for good. The same happens with arms to many CQs back to
+       back while the output FIFO of the event unit is full.
+     - high
+     - Fixed at the cause. Every arm is written into a pending-arm table, one
+       waiting bit and one repeat bit per CQ, in the cycle it arrives, and
+       the table is moved row by row into the arm FIFO, which can therefore
+       never overflow. Arms during the clear take effect after it. Two arms
+       that wait together act as two arms in a row.
+     - tb_event_unit (66 arms during the clear, the first in the first cycle
+       after reset and the last in its last cycle, an arm to each of the
+       1,024 CQs in consecutive cycles followed by one event each, pending
+       events for all 1,024 CQs and then their arms with the writer stalled,
+       a repeated arm with the arm FIFO full, every arm at the port traced to
+       its operation), planted faults arm_into_dead_row, arm_beside_take and
+       repeat_arm_lost, host_arms (48 arm doorbells queued behind the release
+       of an engine reset), host_arms_all (1,024 arm doorbells back to back,
+       each releasing a pending event)
+   * - 8
+     - A bit flip in the flush FIFO, event FIFO, deadline table or opening
+       order of a slice, or in the EQ tables of the event unit, which were
+       LUT RAM without check bits, sends a flush to a wrong line or an event
+       with a wrong producer index, or loses a deadline, and is neither
+       corrected nor counted.
+     - medium
+     - Fixed. Each of these memories is a LUT RAM wrapper with SECDED, and
+       its flags are added to the correction counters of its unit. The FIFOs
+       decode their head entry into an output register, and the EQ tables
+       are used one stage after they are read, so the decoders do not
+       lengthen the engine clock paths. The pending-arm table stays without
+       code because it stands for flip-flops of the chip.
+     - tb_slice (single errors planted in a waiting flush entry and event
+       entry, a live deadline and an opening, double errors in check bits,
+       each counted with the data still right), tb_event_unit (single errors
+       in the EQ base and producer index, a double error in the consumer
+       index), planted faults fifo_flags_dropped, table_flags_dropped,
+       fifo_one_bank, fifo_count_never_drops and no_producer_forward
+   * - 9
+     - The four-way staging select of the writer follows the SECDED decoders
+       of the staging EBRs in the same cycle. In the whole design this path
+       sets the engine clock, with 0.61 to 2.05 ns of slack at 50 MHz over
+       four seeds.
+     - medium
+     - Fixed in the slice. The decoded staging row and its error flags are
+       registered once more, and the writer waits the extra cycle. The slice
+       decodes the staging code words itself, with the syndrome in two
+       one-hot groups, so that the path from the EBR to that register fits
+       the cycle.
+     - tb_slice (both rows of every buffer read back to back, each checked in
+       the cycle it is valid, a single and a double error planted in a
+       staging row, planted fault stage_unregistered), the staging model of
+       tb_cqe_memory, run record *Engine units out of context, second
+       closure*
+   * - 10
+     - The deskew decision reads the heads and fills of all 20 lane FIFOs in
+       one cycle and drives every read pointer back, across the device from
+       the left lanes to the right. In the whole design the memory clock
+       reaches 85.68 MHz on the committed seed against 125 MHz, with paths of
+       6 to 7 LUT levels and over 9 ns of routing.
+     - high
+     - Fixed. Each side keeps its lane FIFO read ends, a head register per
+       lane, its flags and its slot half. Only registered side flags travel
+       to the middle, and the state and read command of the middle are
+       registered again in each side.
+     - run record *Link memory clock, third closure out of context*,
+       tb_link_receiver (12 seeds), the link trial of the unit test of the
+       stimulus board model
+   * - 11
+     - With the extra register on the way back, a side still shows the
+       markers of a released search for one cycle, and its flags take two
+       more cycles to reach the middle. A search that read the flags at once
+       would see all lanes held from the old markers and align on them.
+     - high
+     - Fixed. The middle ignores the flags for three cycles after a drain or
+       a release, which is exactly the delay, so the window stays 16 memory
+       cycles and alignment still cannot alias.
+     - tb_link_receiver (training at random start phases with skews of 0 to
+       4 symbols, at most four releases), dr03_training_phases
+   * - 12
+     - The fill that decides a slot read is four cycles old when the sides
+       act on it. With a read every cycle, four reads could fall in that time
+       and a lane with three symbols would run dry, so the lanes would be
+       read out of step.
+     - high
+     - Fixed. Reads are at least two cycles apart, so three symbols at the
+       sample cover the two reads in flight. The latest lane then holds at
+       most five symbols at a read and a lane FIFO at most 13 of 16.
+     - tb_link_receiver, the link trial of the unit test of the stimulus
+       board model
+   * - 13
+     - The engine reset asserted at any cycle of the way of a record out of
+       the record FIFO (memory read, output buffer load, valid, handshake)
+       could move the engine-side pointers, which are kept through that
+       reset, and lose or repeat a record.
+     - medium
+     - No fault found. The soft engine reset is asserted on an engine clock
+       edge, and the output valid is cleared at once through the
+       asynchronous reset of its gate flop, so no handshake completes while
+       the consumer of the FIFO is in reset. The pointers, the output buffer
+       and the read pointer crossing are reset only by the full reset and
+       see no change of the handshake inside a cycle. The path from the
+       engine reset through the asynchronous clear of that flop to the
+       pointers has a whole engine cycle, and whether the place-and-route
+       timer covers it has not been checked.
+     - tb_link_record_fifo (48 resets on a clock edge and 16 between edges,
+       after each of the four steps at delays of 0 to 3 cycles and for 1 to
+       3 cycles, 4,000 records checked for loss and repeats on four seeds,
+       planted faults gate cleared on a clock edge and pointers reset by the
+       engine reset), host_engine_reset_records (24 engine resets in bursts
+       of records, each record read before the reset or dropped after it
+       exactly once)
+   * - 14
+     - Acting on a group check error in the same cycle puts the whole
+       decision (code, misplaced character, header sequence, replay, credit)
+       and the mode change into one path of over four LUT levels.
+     - medium
+     - Fixed. The error is registered and acted on a cycle later, as given
+       in the specification, section Commit and replay.
+     - tb_link_receiver (CRC, code and sequence errors, replays, memory
+       reset), the link trial of the unit test of the stimulus board model
+   * - 15
+     - A link reset or a clock stop empties the lanes of a side while its
+       registered flags still show three symbols, so a slot read can find an
+       empty head register. A simulation assertion stopped there in a link
+       reset of host_reset_access.
+     - medium
+     - Fixed. A read that finds an empty head gives the empty lanes the
+       error bit of the decoder, so the slot is a code error, the link
+       retrains and the stimulus board replays the uncommitted group.
+     - host_reset_access (a link reset of each side with register reads
+       during and right after it), reset_link_left, reset_link_right
+   * - 16
+     - LANE_LOCK reads 0 during a memory reset, although the interface
+       stated that it keeps its value through one.
+     - low
+     - None in the design. The memory reset restarts the link PHY (edge
+       clock stop, divider reset), so the lanes lose word lock until it
+       ends. The interface now states that LANE_LOCK reads 0 during a memory
+       reset. Its copy of the word lock is synchronized with the full-reset
+       hold, like the link counters, so it follows the lanes at once.
+     - host_reset_access (LANE_LOCK 0 during a memory reset and 0xfffff
+       after it)
+
+Host-side top-level scenarios
+=============================
+
+The host\_ scenarios drive the pins of ``cqe_top`` through the bridge host
+model, the stimulus board model and the SDRAM models, and end with the common
+checks of the top-level testbench (ring contents, events, write order,
+counters, SDRAM timing and the protocol errors of the models). The bridge
+host model fails on any transfer outside the bridge port protocol of
+*olenek-cqe interface* and on every framing error, a missing or malformed read
+status word included. Its own unit testbench (tb/unit/bridge_host) passes
+against a device written there to the letter of the protocol and fails on
+each of eleven planted faults of that device. With the argument
+``+host_plant`` one expectation of each scenario is made wrong, and every
+scenario then fails.
+
+The results below are those of one run on commit 4ac563a with the later
+changes to the bridge, the event unit (pending-arm table), the trace, the
+link, the memory unit and the slice in the working tree. They predate the two
+fixes of cases 15 and 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Scenario
+     - Coverage
+     - Result
+   * - host_protocol
+     - 600 records with both FIFO flags of the bridge stalling at 40%, and 60
+       rounds of ID reads and configuration writes with read-back
+     - pass
+   * - host_registers
+     - every register after bring-up, read in long and single-word commands,
+       read-back of RW fields and reserved bits, write-only and read-only
+       registers, every unlisted address from 0x0000 to 0x00ff, aliases
+       above it, commands of count 0 and unknown ops
+     - pass
+   * - host_requests_meet
+     - the ordered outcomes of *olenek-cqe interface*, section Requests that
+       meet: reconfigure and disable with an open run, a pending event and an
+       arm kept through a configure, an EQ that fills and is freed by an EQ
+       doorbell
+     - pass
+   * - host_reset_access
+     - register access during and right after engine, memory, link and
+       bridge resets, and reset values after an engine reset (cases 15 and
+       16, DR-03, DR-09, case 5 of the second review)
+     - fail: LANE_LOCK read 0 during the memory reset (case 16), then the
+       run stopped in the first link reset on the empty lane head (case 15),
+       so the link and bridge parts did not run to their end
+   * - host_arms
+     - 48 arm doorbells queued behind the release of an engine reset (case 7)
+     - fail: no arm was issued within the 1,024-cycle clear, because the
+       first doorbell was taken 10,188 engine cycles after the end of the
+       reset. No arm was lost, and all 48 events were written
+   * - host_arms_all
+     - 1,024 pending events, then 1,024 arm doorbells back to back (case 7)
+     - pass, 1,024 events written
+   * - host_engine_reset_records
+     - 24 engine resets in bursts of records with 0 to 90% idle time, the
+       state of the record FIFO output handshake at each reset binned
+       (case 13)
+     - pass, 11 resets during a record handshake
+   * - host_timer_moderation
+     - time moderation on four queues, a count event followed by a timer
+       event, an expiry on a disarmed queue, 16 queues of one slice expiring
+       in one scan, against the bounds of the specification, section Scanner
+     - pass, 25 expiries
+   * - host_trace
+     - completions captured from a trigger in mid-traffic until the trace
+       wraps, then all 8,192 entries read through the pins in 33 trace reads
+       and compared field by field with the records in stimulus order
+     - pass, no entry different
+
+The pins show when the event unit takes an event request, not when the slice
+writes it into its event FIFO, where the bound of the section Scanner holds.
+host_timer_moderation therefore allows 400 ns (20 engine cycles) more for
+every request of the same slice taken ahead of it.
+
+The host-side scenarios leave out the following. The first engine cycle after
+an engine reset cannot be reached from the pins, and arms during the clear of
+the event unit are covered only by tb_event_unit. Requests that meet in one
+cycle (a doorbell and a completion, a re-arm and a moderation event) cannot
+be aligned from the pins, so only their ordered outcomes are checked. The
+trace is run with completions only, so the priority between kinds and
+TRACE_LOST are checked only at 0, and stop_on_trigger, stop_when_full,
+queue_filter and a reset of the bridge side of the trace during a trace read
+are not exercised at the top level.

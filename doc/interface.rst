@@ -96,22 +96,29 @@ write data change on clk_mem. The SDRAM clock is clk_sdram through an output
 DDR register. From a full or memory reset until init_done, the port issues
 only NOP, PRECHARGE ALL, AUTO REFRESH and LOAD MODE, in the power-up order of
 the specification, the 200 us wait included. DQM masks whole 16-byte beats
-(four words of a burst). A line write leaves every word unmasked, and an
-event write unmasks only the four words of its entry.
+(four words of a burst). A line write is two bursts with every word unmasked.
+An event write is one burst, to the half line that holds its entry, and
+unmasks only the four words of the entry. A consumer read is either a whole
+line (two bursts) or one burst of a half line.
 
 Bridge port
 -----------
 
 The bridge moves one 16-bit word at a rising edge of usb_clk at which
 usb_rd_n and usb_rxf_n are both low (host to device) or usb_wr_n and
-usb_txe_n are both low (device to host). Because the flags are seen one
-cycle late, a strobe is asserted at most every other cycle, which gives
-50 M words/s in each direction. To receive, the bridge lowers usb_oe_n and
-asserts usb_rd_n from the next cycle. To send, it drives usb_data and usb_be
-from the cycle before the first usb_wr_n. It never drives the bus while
-usb_oe_n is low. Words waiting to be sent go ahead of words to be received.
-While the bridge domain is in reset, usb_rd_n, usb_wr_n and usb_oe_n are
-high and the bus is not driven.
+usb_txe_n are both low (device to host). The FIFO device raises usb_rxf_n
+only when a read empties it and usb_txe_n only when a write fills it. The
+flags are registered at the pins and so are seen one cycle late. The bridge
+asserts a strobe only when the flag sampled after the previous transfer edge
+shows the device ready, so usb_rd_n is never low at an edge where usb_rxf_n
+is high, and usb_wr_n is never low at an edge where usb_txe_n is high.
+Strobes of one direction are therefore at least three cycles apart, which
+gives 33.3 M words/s in each direction. To receive, the bridge lowers
+usb_oe_n and asserts usb_rd_n from the next cycle. To send, it drives
+usb_data and usb_be from the cycle before the first usb_wr_n. It never drives
+the bus while usb_oe_n is low. Words waiting to be sent go ahead of words to
+be received. While the bridge domain is in reset, usb_rd_n, usb_wr_n and
+usb_oe_n are high and the bus is not driven.
 
 Ports during reset
 ------------------
@@ -130,8 +137,14 @@ memory             Lane symbols are dropped and the return link is silent. A
                    undriven.
 engine             The register crossing refuses accesses as described under
                    Register access and resets. Records stay in the record FIFO.
+                   The consumer makes no read and rings no doorbell, and after
+                   the reset none until its 1,024-cycle sweep has finished and
+                   CONSUMER_CONTROL.enable is set.
 bridge             usb_rd_n, usb_wr_n and usb_oe_n are high, usb_data and usb_be
                    are undriven, and CONTROL reads 0 afterwards.
+trace, bridge      While CONTROL bit 4 is 1 the bridge side of the trace is in
+side               reset. Trace reads return n = 0, and its correction counters
+                   restart at 0. Capture on the engine side goes on.
 =================  ==============================================================
 
 Command framing
@@ -140,36 +153,95 @@ Command framing
 The host sends commands as 16-bit words. Every command has a header word
 {op, tag, count} in bits 15:12, 11:8 and 7:0 and an address word. The bridge
 executes one command at a time, in arrival order, and one register access at
-a time.
+a time. The response to ops 1 to 3 starts with a header word whose op field
+is the op of the command plus 8, and every response word carries the tag of
+the command.
 
-========  ==================  ===================================================================
-op        Command             Device response
-========  ==================  ===================================================================
-1         write               After all count accesses: {0x9, tag, status}.
-2         read                First {0xA, tag, count}, then for each of count words the low and
-                              the high half.
-3         trace read          {0xB, tag, count}, then five words per entry, with count the number
-                              of entries returned. Until the trace is built, count is 0.
-other     none                The address word is consumed and {0xF, tag, 0} is returned.
-========  ==================  ===================================================================
+=====  ==========  =============================================================  =========
+op     Command     Device response                                                Words
+=====  ==========  =============================================================  =========
+1      write       {0x9, tag, status} after all count accesses                    1
+2      read        {0xA, tag, count}, then the low and the high half of each of   2 + 2 ×
+                   count words, then the status word {0xC, tag, status}           count
+3      trace read  {0xB, tag, n}, then five words for each of n entries           1 + 5n
+                   (section Trace reads)
+other  none        the address word is consumed and {0xF, tag, 0} is returned     1
+=====  ==========  =============================================================  =========
 
 A write sends count pairs of words (low half, high half) after the address
 word, and the accesses go to consecutive word addresses. A read returns count
-consecutive words. A count of 0 gives the response header alone. The status
-of a write is 0 if every access completed and 1 if any access was refused
-because the unit behind it was in reset. The data of a refused read is 0. The
-read response does not carry a status, so a host that must tell a refused
-read from a zero reads CONTROL and STATUS first.
+consecutive words. A write or read with a count of 0 makes no access, and its
+response is the header alone (write) or the header and the status word 0
+(read).
+
+The status of a write or a read is 0 if every access of the command
+completed and 1 if any access was refused because the engine domain was in
+reset or had just left it (section Register access and resets). Bits 7:1 of
+the status are 0. A refused write is ignored, and a refused read returns the
+data word 0 in its place, so the host tells a refused read from a register
+that reads 0 by the status word. The status word of a read always follows the
+last data word, also when no access was refused.
 
 Registers
 =========
 
 Registers are 32 bits at 16-bit word addresses. CONTROL is held in the bridge
 domain and answers at any time. Every other register is served by the engine
-domain through the register crossing. Unlisted addresses read 0 and ignore
-writes, with status 0. A write to a read-only register is ignored with status
-0, and a write-only register reads 0. Reset values are those after the reset
-of the domain that holds the register.
+domain through the register crossing, the trace registers by the trace unit
+and the consumer registers by the consumer. Unlisted addresses read 0 and
+ignore writes, with status 0, also inside the trace and consumer ranges. A
+write to a read-only register is ignored with status 0, and a write-only
+register reads 0. Reset values are those after the reset of the domain that
+holds the register.
+
+===============  ==========================  ======  ======  ==========================================
+Address          Name                        Access  Domain  Content
+===============  ==========================  ======  ======  ==========================================
+0x0000           ID                          RO      engine  0x43514531
+0x0001           CONTROL                     RW      bridge  soft resets
+0x0002           STATUS                      RO      engine  PLL lock, link running, SDRAM ready
+0x0003           LANE_LOCK                   RO      engine  word lock of the 20 lanes
+0x0004           LINK_COMMITTED              RO      engine  committed record count
+0x0005           LINK_ERRORS                 RO      engine  code and group errors
+0x0006           LINK_RETRAINS               RO      engine  retrains and clock losses
+0x0007           LINK_REPLAYS                RO      engine  replayed records discarded
+0x0010           CQ_DOORBELL                 WO      engine  CQ consumer index and arm
+0x0011           EQ_DOORBELL                 WO      engine  EQ consumer index
+0x0020           CQ_CONFIG_BASE              RW      engine  ring base for the next CQ command
+0x0021           CQ_CONFIG_RING              RW      engine  ring size, layout, EQ
+0x0022           CQ_CONFIG_MODERATION        RW      engine  moderation count and time
+0x0023           CQ_CONFIG_COMMAND           WO      engine  configure or disable one CQ
+0x0030           EQ_CONFIG_BASE              RW      engine  EQ base line
+0x0031           EQ_CONFIG_RING              RW      engine  EQ size and enable
+0x0032           EQ_CONFIG_COMMAND           WO      engine  configure one EQ
+0x0040 - 0x0043  SLICE_STATUS_0 to 3         RO      engine  free buffers, open runs, dropped
+0x0044 - 0x0047  SLICE_RING_FULL_0 to 3      RO      engine  ring-full errors
+0x0050           EVENT_STATUS                RO      engine  events written and dropped
+0x0060           ECC_SINGLE                  RO      engine  single-bit corrections
+0x0061           ECC_DOUBLE                  RO      engine  double-bit detections
+0x0070           TRACE_CONTROL               RW      engine  run, trigger modes, clear
+0x0071           TRACE_SELECT                RW      engine  captured kinds, queue filter
+0x0072           TRACE_TRIGGER               RW      engine  trigger kind and queue
+0x0073           TRACE_POST                  RW      engine  entries after the trigger
+0x0074           TRACE_STATUS                RO      engine  write pointer, entries, state flags
+0x0075           TRACE_TRIGGER_POINTER       RO      engine  pointer of the trigger entry
+0x0076           TRACE_LOST                  RO      engine  entries lost to priority
+0x0077           TRACE_TIME                  RO      engine  engine cycle count, bits 47:16
+0x0080           CONSUMER_CONTROL            RW      engine  enable, stall, rearm, clear
+0x0081           CONSUMER_RATE               RW      engine  minimum gaps of line reads and EQ polls
+0x0082           CONSUMER_COMPLETIONS        RO      engine  completions checked
+0x0083           CONSUMER_ERRORS             RO      engine  errors, first error
+0x0084           CONSUMER_EVENTS             RO      engine  events consumed
+0x0085           CONSUMER_READS              RO      engine  line reads and EQ polls
+0x0086           CONSUMER_QUEUE_SELECT       RW      engine  queue of the three registers below
+0x0087           CONSUMER_QUEUE_COUNT        RO      engine  completions checked for the queue
+0x0088           CONSUMER_QUEUE_CRC          RO      engine  CRC-32 of the queue's expanded stream
+0x0089           CONSUMER_QUEUE_STATE        RO      engine  consumer index, next WQE counter
+0x0090           CONSUMER_EVENT_OTHER        RO      engine  ring-full events, events of disabled queues
+0x0091           CONSUMER_RESTARTS           RO      engine  memory restarts, reads repeated
+0x0092           CONSUMER_STATUS             RO      engine  idle, reads, polls and events held
+0x0093           CONSUMER_BACKOFF            RW      engine  highest backoff level of EQ polls
+===============  ==========================  ======  ======  ==========================================
 
 ID (0x0000)
 -----------
@@ -190,8 +262,7 @@ Bits   Name          Access  Reset  Function
 1      memory        RW      0      holds the memory domain in reset while 1 (hold, then reset)
 2      link_left     RW      0      holds the left link domain in reset while 1
 3      link_right    RW      0      holds the right link domain in reset while 1
-4      trace         RW      0      holds the bridge side of the trace in reset while 1 (no
-                                    effect until the trace is built)
+4      trace         RW      0      holds the bridge side of the trace in reset while 1
 31:5   reserved      RO      0
 =====  ============  ======  =====  ===========================================================
 
@@ -232,7 +303,9 @@ Address  Bits   Name             Access  Reset  Function
 =======  =====  ===============  ======  =====  ====================================================
 0x0004   31:0   committed        RO      0      records committed since the full reset (the
                                                 acknowledgement)
-0x0005   15:0   code_errors      RO      0      code and disparity errors
+0x0005   15:0   code_errors      RO      0      code and disparity errors, and slot reads that
+                                                find an empty lane head (specification, section
+                                                Training and deskew)
 0x0005   31:16  group_errors     RO      0      header CRC, sequence and misplaced control errors
 0x0006   15:0   retrains         RO      0      entries into training
 0x0006   31:16  clock_losses     RO      0      forwarded clock losses
@@ -352,24 +425,354 @@ Address  Bits   Name    Access  Reset  Function
 =======  =====  ======  ======  =====  ==================================================
 
 Each sum adds the saturating 16-bit counters of the link receiver, the
-memory unit, the event unit and the four slices. A counter restarts at 0 when
+memory unit, the event unit, the four slices, the consumer and the trace. A counter restarts at 0 when
 its own domain is reset, so the counts of the write-beat checks in the memory
 unit restart at 0 after a memory reset.
 
-Trace (0x0070, 0x0071)
-----------------------
+Trace registers (0x0070 to 0x007f)
+----------------------------------
 
-The trace is not built yet. The registers below are decoded as stated and
-have no other effect.
+The trace unit serves these registers in the engine domain. Every engine
+reset returns them to the values below, and nothing else returns the write
+pointer to 0. The entries and the rules of capture are given in section
+Trace entries, the reads in section Trace reads.
 
-=======  =====  =======  ======  =====  =============================================
-Address  Bits   Name     Access  Reset  Function
-=======  =====  =======  ======  =====  =============================================
-0x0070   0      enable   RW      0      capture enabled
-0x0070   1      trigger  RW      0      start capture on the trigger condition
-0x0070   2      stop     RW      0      stop capture
-0x0071   13:0   entries  RO      0      entries captured, reads 0 until built
-=======  =====  =======  ======  =====  =============================================
+=======  ======  ================  ======  ======  ==========================================================
+Address  Bits    Name              Access  Reset   Function
+=======  ======  ================  ======  ======  ==========================================================
+0x0070   0       run               RW      0       capture while 1, cleared by the trace when capture stops
+0x0070   1       start_on_trigger  RW      0       write no entry before the trigger entry
+0x0070   2       stop_on_trigger   RW      0       stop after the trigger entry and TRACE_POST more entries
+0x0070   3       stop_when_full    RW      0       stop when 8,192 entries have been captured
+0x0070   4       clear             WO      0       write 1: entries, wrapped, triggered, stopped, trigger
+                                                   pointer and TRACE_LOST to 0
+0x0071   9:0     kinds             RW      0x3FE   capture entries of kind k while bit k is 1
+0x0071   15      queue_filter      RW      0       capture kinds 1 to 7 only for queue cq
+0x0071   25:16   cq                RW      0       queue of the filter
+0x0072   3:0     kind              RW      0       kind of the trigger entry
+0x0072   4       queue_match       RW      0       the trigger entry must also carry queue cq
+0x0072   25:16   cq                RW      0       queue of the trigger
+0x0073   12:0    post              RW      0       entries written after the trigger entry when
+                                                   stop_on_trigger is set
+0x0074   13:0    pointer           RO      0       write pointer, entries written modulo 16,384
+0x0074   27:14   entries           RO      0       entries captured since the last clear, 0 to 8,192
+0x0074   28      running           RO      0       run bit
+0x0074   29      triggered         RO      0       the trigger entry has been written in this run
+0x0074   30      stopped           RO      0       capture was stopped by the trigger or by a full trace
+0x0074   31      wrapped           RO      0       an entry captured since the last clear was
+                                                   overwritten
+0x0075   13:0    trigger_pointer   RO      0       pointer of the trigger entry
+0x0076   31:0    lost              RO      0       entries lost to a higher-priority entry, saturating
+0x0077   31:0    time              RO      0       bits 47:16 of the engine cycle count
+=======  ======  ================  ======  ======  ==========================================================
+
+Bits not listed are reserved, read 0 and are ignored on write. A write of
+TRACE_CONTROL with run 1 while run is 0 starts a run and clears triggered
+and stopped. A write with clear 1 applies the clear before the other bits,
+so run, clear and the mode bits can be written at once. The trace takes no
+entry while run is 0.
+
+One TRACE_STATUS read locates the entries of a trace. The captured entries
+have the pointers pointer − entries to pointer − 1, modulo 16,384, oldest
+first. The entry with pointer p is held in trace index p modulo 8,192.
+
+Trace entries
+-------------
+
+Every entry has 64 data bits. Bits 63:60 hold the kind and bits 59:44 the
+time, which is bits 15:0 of the engine cycle count in the cycle of the
+handshake that the entry records. The cycle count is 48 bits wide and
+restarts at 0 with an engine reset. Kinds 1 to 7 carry their queue in bits
+43:34. Fields not listed are 0.
+
+====  ================  ======  ======================================================================
+Kind  Name              Bits    Field
+====  ================  ======  ======================================================================
+0     TIME              31:0    engine cycle count bits 47:16, written when bits 15:0 of the count are
+                                0, once every 65,536 cycles, so its time field is 0
+1     COMPLETION        43:34   cq
+                        33:32   source
+                        31:24   opcode
+                        23:16   status
+                        15:0    WQE counter
+2     FLUSH             43:34   cq (the slice is bits 9:8)
+                        33:28   staging buffer
+                        27:24   run length, 1 to 8
+                        23      mini layout
+                        22      owner bit of the first line
+                        20:0    address of the first line
+3     EVENT_REQUEST     43:34   cq
+                        33:30   event kind (0 completion, 1 ring full)
+                        29:17   producer index
+                        15:0    flush mark
+4     EVENT_WRITE       43:34   cq
+                        33:30   event kind
+                        29      owner bit
+                        28:27   entry within the EQ line
+                        20:0    EQ line address
+5     OPERATION         43:34   cq
+                        33:32   operation (0 doorbell, 1 configure, 2 disable)
+                        31      mini layout carried by the operation
+                        30:13   ring base carried by the operation
+                        12:0    consumer index (doorbell), log2_size (configure, disable)
+6     ARM               43:34   cq
+7     CONSUMER_ERROR    43:34   cq
+8     RELEASE           3:0     bit k set when slice k's buffer was released in that cycle
+9     MEMORY_RESTART    none    the memory unit takes reads again after a memory reset
+====  ================  ======  ======================================================================
+
+A completion is recorded when its slice takes it, a flush when the writer
+takes it, an event request when the event unit takes it, an event write when
+the writer takes it, an operation (register or consumer doorbell, configure,
+disable) when its slice takes it, and an arm when it is issued to the event
+unit.
+
+One entry is written per engine cycle at most. When several recorded
+handshakes of selected kinds fall in one cycle, the entry of highest priority
+is written and each other one adds 1 to TRACE_LOST. The priority, highest
+first, is: TIME, MEMORY_RESTART, CONSUMER_ERROR, ARM, OPERATION, EVENT_WRITE,
+EVENT_REQUEST of slices 0 to 3, FLUSH of slices 0 to 3, RELEASE, COMPLETION.
+A kind whose bit in TRACE_SELECT is 0, and with queue_filter set an entry of
+kinds 1 to 7 for another queue, takes no part and is not counted.
+
+The trigger entry is the first entry of a run, among those offered for
+writing, whose kind equals TRACE_TRIGGER.kind and, with queue_match set, whose
+kind is 1 to 7 and whose queue equals TRACE_TRIGGER.cq. A kind that
+TRACE_SELECT leaves out can never trigger. With start_on_trigger set, entries
+before the trigger entry are neither written nor counted as lost. With
+stop_on_trigger set, the trace writes the trigger entry and then TRACE_POST
+further entries, then clears run and sets stopped. With stop_when_full set,
+the trace clears run and sets stopped when it writes the entry that makes
+entries 8,192.
+
+Host-side consumer (0x0080 to 0x00ff)
+-------------------------------------
+
+The consumer stands in for host software. It polls the enabled event queues,
+reads the CQ lines that each completion event covers, expands them into
+completion records, checks the stream of each queue, and returns CQ and EQ
+doorbells. It sees host memory only through reads and learns the ring layout
+from the CQ and EQ configure commands as they pass to the slices and the
+event unit. After an engine reset it is disabled, so it makes no read and
+rings no doorbell until enable is set.
+
+The register block passes each access in this range to the consumer, which
+answers it once, one or more cycles later, with status 0. Reads of 0x0087 to
+0x0089 take three engine cycles more than the others, because they read the
+per-queue memories.
+
+=======  ======  ================  ======  ==========  ==========================================================
+Address  Bits    Name              Access  Reset       Function
+=======  ======  ================  ======  ==========  ==========================================================
+0x0080   0       enable            RW      0           0: no poll or line read is started and no doorbell is
+                                                       sent. Reads already requested complete and their data is
+                                                       processed. Doorbells that fall due wait until enable is
+                                                       set again.
+0x0080   1       stall             RW      0           1: no poll or line read is started. Reads already
+                                                       requested complete, and their events and completions are
+                                                       checked and their doorbells sent. Once they are done the
+                                                       consumer returns no more CQ space, so a ring can be
+                                                       filled on purpose.
+0x0080   2       rearm             RW      0           a CQ doorbell made while this bit is 1 carries the arm
+                                                       bit
+0x0080   3       clear             RW      0           write 1 to clear the counters and the per-queue count
+                                                       and CRC (section Clear and reset). Reads 1 from the
+                                                       write until the clear has finished, and during the
+                                                       1,024-cycle sweep after an engine reset.
+0x0081   15:0    line_gap          RW      0           least number of engine cycles from one CQ line read to
+                                                       the next (0 and 1 both allow one per cycle)
+0x0081   31:16   poll_gap          RW      0           the same for EQ polls
+0x0082   31:0    completions       RO      0           completions expanded and checked, all queues, wrapping
+0x0083   15:0    errors            RO      0           errors counted, saturating at 0xFFFF
+0x0083   25:16   error_queue       RO      0           queue of the first error counted
+0x0083   31:28   error_kind        RO      0           kind of the first error counted, 0 while there is none
+0x0084   31:0    events            RO      0           event entries taken from the EQs, wrapping
+0x0085   15:0    line_reads        RO      0           CQ line reads, wrapping
+0x0085   31:16   polls             RO      0           EQ polls, wrapping
+0x0086   9:0     queue             RW      0           queue shown by 0x0087 to 0x0089
+0x0087   31:0    queue_count       RO      0           completions checked for the queue, wrapping
+0x0088   31:0    queue_crc         RO      0xFFFFFFFF  CRC-32 of the expanded stream of the queue
+0x0089   12:0    consumer_index    RO      0           consumer index of the queue, in lines
+0x0089   31:16   next_wqe          RO      0           next expected WQE counter of the queue
+0x0090   15:0    ring_full_events  RO      0           ring-full events, wrapping
+0x0090   31:16   disabled_events   RO      0           events for a queue that is not enabled, wrapping
+0x0091   15:0    restarts          RO      0           restarts of the memory unit seen, wrapping
+0x0091   31:16   repeated_reads    RO      0           reads requested again after them, wrapping
+0x0092   0       idle              RO      1           no read, event, check or doorbell is held
+0x0092   11:8    reads_held        RO      0           line reads held, 0 to 8
+0x0092   14:12   polls_held        RO      0           polls held, 0 to 2
+0x0092   19:16   events_waiting    RO      0           events waiting, 0 to 8
+0x0092   22:20   events_active     RO      0           events being read or checked, 0 to 4
+0x0093   2:0     backoff           RW      6           highest backoff level of an EQ poll, 0 to 6 (larger
+                                                       values are taken as 6)
+=======  ======  ================  ======  ==========  ==========================================================
+
+Bits not listed are reserved, read 0 and are ignored on write. A read
+repeated after a memory restart is not counted again in CONSUMER_READS. The
+host can wait for idle before it reads the counters.
+
+Queue state
+~~~~~~~~~~~
+
+The consumer keeps for each CQ its ring (base, size, layout), an enable bit,
+its consumer index, the next expected WQE counter, a completion count and a
+CRC. A CQ configure seen on its way to the slice sets the ring, enables the
+queue, and sets the consumer index and expected WQE counter to 0, the count to
+0 and the CRC to 0xFFFFFFFF. A CQ disable clears only the enable bit, so the
+count, CRC and state of a disabled queue stay readable. A configure or
+disable also cancels the work in progress for that queue. Lines already
+requested for its events are read and discarded, no state is written back
+and no CQ doorbell is sent for them. Events of the queue that were taken from
+an EQ before the command and not yet started are handled afterwards with the
+new configuration. A queue should therefore be reconfigured only while it has
+no event outstanding.
+
+An EQ configure seen on its way to the event unit sets the base, size (log2
+sizes above 11 are taken as 11) and enable of the EQ, its consumer index to 0
+and its backoff level to 0. A poll in flight for that EQ is then discarded,
+and its EQ doorbell is not sent. For eight engine cycles after any EQ
+configure the consumer sends no EQ doorbell, and the register block takes no
+consumer EQ doorbell in the cycle of an EQ configure write or the seven cycles
+after it, so that no doorbell reaches the event unit while the configuration
+is pending there.
+
+QUEUE_COUNT, QUEUE_CRC and QUEUE_STATE give the values written back when the
+last event of the queue finished its check. They do not show an event in
+progress.
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, reflected, initial value
+0xFFFFFFFF and no final inversion, updated for each completion over the 16
+bytes of its expanded record, least significant byte first. In the expanded
+record the reserved bits are 0, flow_hash is 0 for a queue of layout 0, and
+checksum is 0 for a queue of layout 1, for full entries as well as for
+mini-entries. The register holds the CRC value itself, so a host that uses a
+library CRC-32 (which inverts its result) compares against the inverse.
+
+Polling event queues
+~~~~~~~~~~~~~~~~~~~~
+
+For an EQ of 2\ :sup:`n` lines with consumer index c (in entries, modulo
+2\ :sup:`14`), a poll is a single-burst read of line base +
+(c / 4 mod 2\ :sup:`n`), half c bit 1. It returns the two entries of that
+half. The entry at index c is taken when its owner bit equals the inverse of
+c bit n+2, and c then advances by one. The second entry of the half is taken
+the same way, against the advanced index, if the first was taken. At most one
+poll per EQ and two polls in all are outstanding. When the last beat of a
+poll has arrived and at least one entry was taken, an EQ doorbell with the
+new consumer index is sent.
+
+A scan visits the 64 EQ numbers in turn, one per engine cycle. A round is one
+pass over all 64. An enabled EQ with no poll outstanding is polled in round R
+when (R + eq) mod 2\ :sup:`level` = 0, where level is the backoff level of
+the EQ. A poll that takes an entry sets the level to 0. A poll that takes
+none raises it by one, up to CONSUMER_BACKOFF. An EQ that is due is polled
+only when the poll gap has passed since the previous poll, a poll slot is
+free and the event buffer has room for two events from this poll and from
+each poll outstanding. The scan waits on that EQ until then. An idle EQ at
+level 6 is polled once in 64 rounds, that is at least every 4,096 engine
+cycles (82 us).
+
+Reading and checking CQ lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events are handled in the order in which they were taken from the EQs.
+
+======================  ==============================================================
+Event                   Action of the consumer
+======================  ==============================================================
+completion, queue       reads the lines from the consumer index of the queue up to the
+enabled                 producer index of the event, then sends a CQ doorbell with the
+                        producer index as consumer index and the arm bit from
+                        CONSUMER_CONTROL.rearm
+completion, no new      sends the CQ doorbell alone
+lines
+ring full (kind 1)      counts it in CONSUMER_EVENT_OTHER, reads nothing and sends no
+                        doorbell, so the queue stays where it was until it is
+                        reconfigured
+queue not enabled       counts it in CONSUMER_EVENT_OTHER, nothing else
+producer index more     counts a range error, reads nothing and sends no doorbell
+than the ring size
+ahead
+other kind              counts an event kind error, nothing else
+======================  ==============================================================
+
+The line at ring position p of a ring of 2\ :sup:`n` lines is read at line
+address base × 8 + (p mod 2\ :sup:`n`), modulo 2\ :sup:`21`, as a whole
+line, in ring order. At most eight line reads are outstanding. Line reads for
+the next event of a queue start only after the previous event of that queue
+has been checked and written back.
+
+The consumer never arms a CQ on its own. The host arms each CQ once after
+configuring it (CQ_DOORBELL with the arm bit). From then on, with rearm set,
+each consumer CQ doorbell arms the CQ again, and the event unit writes at most
+one event of a CQ until the consumer has checked it.
+
+Each line is checked against its ring position and the queue. A full entry
+gives one completion. A title entry and the mini slot after it give the
+run length of the title in completions, rebuilt from the shared fields of the
+title and the mini-entries. Every completion is compared with the expected
+WQE counter, then counted and added to the CRC, and the expected counter
+becomes its WQE counter plus one. At most one error is counted for a line,
+the first that applies of owner, line kind, layout, count, queue and split, in
+that order. A line or run with an error is not expanded, so its completions
+are not counted, and the next completion of the queue usually reports a gap
+as well.
+
+====  ==========  ============================================================================
+Kind  Name        Counted when
+====  ==========  ============================================================================
+1     gap         the WQE counter of a completion is 1 to 32,767 ahead of the expected one
+                  (modulo 2\ :sup:`16`)
+2     repeat      the WQE counter of a completion is 1 to 32,768 behind the expected one,
+                  that is 32,768 to 65,535 ahead
+3     owner       the owner bit of a line is not the inverse of bit n of its ring position
+4     line kind   a mini slot or kind 3 where a full entry or title is due, or anything but
+                  a mini slot after a title
+5     count       a full entry with a count other than 1, a title with a run length outside
+                  2 to 8, or a mini slot whose count differs from the run length of its
+                  title
+6     layout      a trailer whose layout bit differs from the layout of the queue
+7     queue       a full entry or title whose cq field is not the queue of the event
+8     split       a title in the last line that the event covers
+9     range       an event whose producer index is more than the ring size ahead of the
+                  consumer index
+10    event kind  an event of kind 2 to 15
+====  ==========  ============================================================================
+
+A title with an error other than split makes the next line be taken as its
+mini slot and dropped unchecked. Padding that the specification requires to be
+zero (unused words, unused mini-entries) is not checked. Every error counted
+asserts error_valid for one cycle with error_cq set to the queue, which the
+trace can capture (entry kind CONSUMER_ERROR).
+
+Clear and reset
+~~~~~~~~~~~~~~~
+
+A clear waits until the checker is between two events. It then zeroes
+CONSUMER_COMPLETIONS, ERRORS, EVENTS, READS, EVENT_OTHER and RESTARTS, and
+sets the count of every queue to 0 and its CRC to 0xFFFFFFFF in a sweep of
+1,024 engine cycles, during which no event is checked (polls, line reads and
+EQ doorbells go on). It keeps the enable bits, rings, consumer indices and
+expected WQE counters of the queues, the EQ state and the control, rate and
+backoff registers, so the consumer keeps following the engine.
+
+An engine reset clears all of the consumer. Its registers return to their
+reset values, every CQ and EQ is disabled, and every read and doorbell is
+dropped. For 1,024 engine cycles after the reset the consumer sets the
+consumer index, expected WQE counter and count of every queue to 0 and its
+CRC to 0xFFFFFFFF, and starts no read meanwhile. Configure commands seen
+during the sweep are kept.
+
+Memory restart
+~~~~~~~~~~~~~~
+
+The consumer keeps every read until all its beats have arrived. When the
+memory unit takes reads again after a memory reset (memory_restart), each
+read that was accepted and has not returned all its beats is requested again,
+with the same tag, line and half, and the beats it had returned are
+discarded. A request waiting for the memory unit to take it is kept as it is.
+A restarted poll takes only entries not taken before, because entries are
+taken by the consumer index of the EQ.
 
 Requests that meet
 ==================
@@ -425,12 +828,17 @@ Arm and events
 * An EQ configuration and events for that EQ. The configuration waits until
   no event is in flight in the event unit, so every event is written with
   either the old or the new configuration.
-* Arms and events of the same cycle for different CQs. The arm is taken
-  first, and the event one cycle later.
-* Arms wait in a FIFO of four entries in the event unit. After an engine
-  reset the event unit takes no arm or event for 1,024 cycles while it clears
-  its arm state, and an arm that finds the FIFO full is lost although its
-  doorbell completed with status 0.
+* Arms and events for different CQs do not affect each other, and the order
+  in which they are taken is free.
+* Every arm is kept, whatever the rate of arms and however long the event
+  unit cannot take them. An event request that is at the head of the event
+  FIFO of its slice when the arm reaches the event unit is applied no later
+  than the arm.
+* Arms that arrive while the event unit clears its arm state after an engine
+  reset (1,024 cycles) take effect after the clear.
+* Two or more arms to one CQ that arrive while the first of them still waits
+  act as two arms in a row. A pending event, if there is one, is written, and
+  the CQ ends armed.
 
 Host memory
 -----------
@@ -453,20 +861,60 @@ apart. The consumer reads a CQ line only after it has read back an event that
 covers the line, so it never races the write of that line. Rings that overlap
 are a configuration error, and their lines are written in merge order.
 
+Consumer
+--------
+
+* A CQ configure or disable and events of that queue in the consumer. The
+  command cancels the events being read or checked, as given under Queue
+  state. Events not yet started are read with the new configuration.
+* An EQ configure and a poll of that EQ in flight. The data of the poll is
+  discarded, and the EQ is polled again from index 0.
+* A memory reset with consumer reads outstanding. They are requested again
+  when the memory unit takes reads again, as given under Memory restart.
+
+Register bus
+------------
+
+* A register CQ doorbell, configure or disable and a consumer CQ doorbell.
+  They share one slice operation path. A register operation offered while
+  no operation is pending is issued at once and a consumer doorbell of the
+  same cycle waits. A register operation offered while a consumer doorbell is
+  pending waits until the slice takes the doorbell (and its arm is issued),
+  and is then issued before any further consumer doorbell. Its register
+  response follows when its slice takes it.
+* A register EQ_DOORBELL write and a consumer EQ doorbell in one cycle. The
+  register write is taken first and the consumer doorbell one cycle later. A
+  host that writes EQ_DOORBELL for an EQ that the consumer polls makes the
+  two consumer indices disagree.
+* A read of a counter in the cycle in which it changes returns the value
+  before or after the change, and the order is free.
+* A write of TRACE_CONTROL, TRACE_SELECT, TRACE_TRIGGER or TRACE_POST
+  applies to handshakes from the engine cycle after the write. A handshake of
+  the two cycles before the write may still be captured under the old
+  settings, and the order is free.
+* A write of TRACE_CONTROL in the cycle in which the trace stops capture
+  itself. The written run bit is kept, and stopped is set unless the write
+  also clears.
+* A clear in a cycle in which an entry is written. The entry is written and
+  the pointer advances, but entries reads 0 after the clear.
+
 Register access and resets
 --------------------------
 
 An access to a register of the engine domain while that domain is in reset,
-and for at least three engine cycles after the reset ends, completes with
-status 1. A write is ignored and a read returns 0. The bridge side gives this
-answer itself, so the bridge never waits on a domain in reset. After the reset
-the engine side waits three cycles for its synchronizer to refill and then for
-any request left from before the reset to drop. Only then does it report
-itself up, and the bridge sees that through a two-stage synchronizer. An
-access that the engine has taken when its domain enters reset also completes
-with status 1. CONTROL is served at any time with status 0. The link counters
-and LANE_LOCK are readable through a memory reset and keep their values.
-STATUS bits 4:3 read 0 during a memory reset.
+and for at least three engine cycles after the reset ends, is refused. A
+write is ignored, a read returns the data word 0, and the status of the
+command (the write response or the status word of the read) is 1. The bridge
+side of the register crossing gives this answer itself, so the bridge never
+waits on a domain in reset. After the reset the engine side waits three
+cycles for its synchronizer to refill and then for any request left from
+before the reset to drop. Only then does it report itself up, and the bridge
+sees that through a two-stage synchronizer. An access that the engine has
+taken when its domain enters reset is also refused. CONTROL is served at any
+time and is never refused. The link counters are readable through a memory
+reset and keep their values. LANE_LOCK stays readable, but it reads 0 during
+a memory reset, because that reset restarts the link PHY and the lanes find
+word lock again after it. STATUS bits 4:3 read 0 during a memory reset.
 
 A CQ doorbell, configure or disable for a slice that is clearing its contexts
 after an engine reset (256 cycles) completes when the slice takes it after
@@ -475,9 +923,39 @@ the clearing.
 Trace reads
 -----------
 
-The trace is not built yet, and a trace read returns a count of 0. The rule
-that will apply is the following. A trace read returns the entries from its
-start index up to, but not including, the write pointer sampled when the
-command is decoded, at most count entries. Entries written after that sample
-are not returned by the command, and the response count says how many
-entries follow.
+A trace read carries in bits 13:0 of its address word the pointer S of its
+first entry, and bits 15:14 are ignored. The bridge side of the trace keeps
+its own copy P of the write pointer, which crosses from the engine clock as
+a Gray code and lags the engine by up to about eight bridge cycles. When the
+command is decoded, D = (P − S) modulo 16,384 is formed. The response count n
+is the smaller of the command's count and D, and n is 0 when D exceeds 8,192,
+when the bridge side of the trace is in reset (CONTROL bit 4 or a bridge
+reset), or when the engine side of the trace is not up. The n entries
+returned are those with the pointers S to S + n − 1, each as five words:
+
+====  ===================================================================
+Word  Content
+====  ===================================================================
+0     entry bits 15:0
+1     entry bits 31:16
+2     entry bits 47:32
+3     entry bits 63:48
+4     bit 15 uncorrectable (double-bit error), bit 14 corrected (single-bit
+      error), bits 13:0 the pointer of the entry
+====  ===================================================================
+
+Entries written after the sample of P are not returned by the command. A
+trace read returns whatever the trace holds at those pointers, so the host
+reads the pointer and the entry count from TRACE_STATUS and asks only for
+captured entries. While run is 1 and the trace has wrapped, an entry can be
+overwritten between the sample and its read, and is then returned with its
+new content. A host that reads a wrapped trace clears run first.
+
+The engine side of the trace reports itself up four engine cycles after its
+reset ends, and the bridge side sees that through a two-stage synchronizer.
+An engine reset during a trace read does not stop it, because the entries are
+read on the bridge clock, but the following commands return n = 0 until the
+engine side is up again, with its pointer restarted at 0. CONTROL changes
+only between commands, so the bridge side of the trace cannot enter reset
+during a trace read except through a bridge reset, which discards the
+response.

@@ -24,11 +24,13 @@ and trace readout.
 The engine is ASIC RTL in SystemVerilog. Every memory, clock gate and the
 timer divider is instantiated through a wrapper, so that the same source maps
 to EBR, clock enables and a tick enable when the macro ``CQE_FPGA`` is set.
-Every block RAM holds SECDED code words of up to 64 data bits, and the
-single-bit corrections and double-bit detections are counted per memory. The
-small tables and FIFOs in LUT RAM have no check bits, which is listed under
-Known weaknesses. The formats below are defined as packed types in the
-package ``cqe_pkg``.
+Every block RAM holds SECDED code words of up to 64 data bits, and so do the
+tables and FIFOs in LUT RAM of the queue slices and the event unit. The
+single-bit corrections and double-bit detections are counted per unit. The
+memories of the slices and the event unit are listed under Block RAM and
+logic. The pending-arm table of the event unit and the LUT RAM tables of the
+consumer have no check bits, which is listed under Known weaknesses. The
+formats below are defined as packed types in the package ``cqe_pkg``.
 
 The signals at the ports and the registers are specified in *olenek-cqe
 interface*. The findings of the design review and their tests are listed in
@@ -249,6 +251,7 @@ Word             Bits 15:12  Bits 11:8  Bits 7:0
 ===============  ==========  =========  ===================================
 command header   op          tag        count
 response header  0x8 + op    tag        status (write) or count (reads)
+read status      0xC         tag        status
 ===============  ==========  =========  ===================================
 
 ====  ============  ================================  ==========================================
@@ -258,50 +261,68 @@ op    Command       Host sends after the header       Device answers
                     (low half, high half) for
                     consecutive addresses
 2     read          word address                      header with count, then count pairs
-                                                      (low half, high half)
+                                                      (low half, high half), then the
+                                                      read status word
 3     trace read    trace start index                 header with count, then five words per
                                                       entry
 ====  ============  ================================  ==========================================
 
 A header with any other op is answered with {0xF, tag, 0} after its address
-word. Status 0 means that every access of the command completed. Status 1 means
-that at least one access found the unit behind it in reset and was ignored.
-The register fields and the outcome of each access are given in *olenek-cqe
-interface*.
+word. Status 0 means that every access of the command completed. Status 1
+means that at least one access found the engine domain in reset and was
+ignored, or returned the data word 0. The register fields and the outcome of
+each access are given in *olenek-cqe interface*.
+
+The bridge asserts a strobe only when the flag sampled after the previous
+transfer shows the device ready. The flags reach the logic two cycles after a
+transfer edge, so strobes of one direction are at least three cycles apart
+and each direction carries at most 33.3 M words/s.
 
 Register map
 ------------
 
 Registers are 32 bits at 16-bit word addresses.
 
-===============  ====================  ======  =====================================
-Address          Name                  Access  Content
-===============  ====================  ======  =====================================
-0x0000           ID                    RO      0x43514531
-0x0001           CONTROL               RW      soft resets
-0x0002           STATUS                RO      PLL lock, link running, SDRAM ready
-0x0003           LANE_LOCK             RO      word lock of the 20 lanes
-0x0004           LINK_COMMITTED        RO      committed record count
-0x0005           LINK_ERRORS           RO      code and group errors
-0x0006           LINK_RETRAINS         RO      retrains and clock losses
-0x0007           LINK_REPLAYS          RO      replayed records discarded
-0x0010           CQ_DOORBELL           WO      CQ consumer index and arm
-0x0011           EQ_DOORBELL           WO      EQ consumer index
-0x0020           CQ_CONFIG_BASE        RW      ring base for the next CQ command
-0x0021           CQ_CONFIG_RING        RW      ring size, layout, EQ
-0x0022           CQ_CONFIG_MODERATION  RW      moderation count and time
-0x0023           CQ_CONFIG_COMMAND     WO      configure or disable one CQ
-0x0030           EQ_CONFIG_BASE        RW      EQ base line
-0x0031           EQ_CONFIG_RING        RW      EQ size and enable
-0x0032           EQ_CONFIG_COMMAND     WO      configure one EQ
-0x0040 - 0x0043  SLICE_STATUS_0 to 3   RO      free buffers, open runs, dropped
-0x0044 - 0x0047  SLICE_RING_FULL_0..3  RO      ring-full errors
-0x0050           EVENT_STATUS          RO      events written and dropped
-0x0060           ECC_SINGLE            RO      single-bit corrections
-0x0061           ECC_DOUBLE            RO      double-bit detections
-0x0070           TRACE_CONTROL         RW      trace enable, trigger, stop
-0x0071           TRACE_STATUS          RO      trace entries
-===============  ====================  ======  =====================================
+===============  ======================  ======  =====================================
+Address          Name                    Access  Content
+===============  ======================  ======  =====================================
+0x0000           ID                      RO      0x43514531
+0x0001           CONTROL                 RW      soft resets
+0x0002           STATUS                  RO      PLL lock, link running, SDRAM ready
+0x0003           LANE_LOCK               RO      word lock of the 20 lanes
+0x0004           LINK_COMMITTED          RO      committed record count
+0x0005           LINK_ERRORS             RO      code and group errors
+0x0006           LINK_RETRAINS           RO      retrains and clock losses
+0x0007           LINK_REPLAYS            RO      replayed records discarded
+0x0010           CQ_DOORBELL             WO      CQ consumer index and arm
+0x0011           EQ_DOORBELL             WO      EQ consumer index
+0x0020           CQ_CONFIG_BASE          RW      ring base for the next CQ command
+0x0021           CQ_CONFIG_RING          RW      ring size, layout, EQ
+0x0022           CQ_CONFIG_MODERATION    RW      moderation count and time
+0x0023           CQ_CONFIG_COMMAND       WO      configure or disable one CQ
+0x0030           EQ_CONFIG_BASE          RW      EQ base line
+0x0031           EQ_CONFIG_RING          RW      EQ size and enable
+0x0032           EQ_CONFIG_COMMAND       WO      configure one EQ
+0x0040 - 0x0043  SLICE_STATUS_0 to 3     RO      free buffers, open runs, dropped
+0x0044 - 0x0047  SLICE_RING_FULL_0..3    RO      ring-full errors
+0x0050           EVENT_STATUS            RO      events written and dropped
+0x0060           ECC_SINGLE              RO      single-bit corrections
+0x0061           ECC_DOUBLE              RO      double-bit detections
+0x0070           TRACE_CONTROL           RW      run, trigger modes, clear
+0x0071           TRACE_SELECT            RW      captured kinds, queue filter
+0x0072           TRACE_TRIGGER           RW      trigger kind and queue
+0x0073           TRACE_POST              RW      entries after the trigger
+0x0074           TRACE_STATUS            RO      write pointer, entries, state flags
+0x0075           TRACE_TRIGGER_POINTER   RO      pointer of the trigger entry
+0x0076           TRACE_LOST              RO      entries lost to priority
+0x0077           TRACE_TIME              RO      engine cycle count, bits 47:16
+0x0080 - 0x00ff  CONSUMER_*              RW, RO  consumer control, counters and
+                                                 per-queue state
+===============  ======================  ======  =====================================
+
+The register block passes every access from 0x0070 to 0x007f to the trace and
+from 0x0080 to 0x00ff to the consumer, one cycle after it takes the access,
+and returns the unit's answer with status 0.
 
 Queue context
 -------------
@@ -470,8 +491,26 @@ run is then no longer reclaimed. A reclaim that finds the run already closed
 does nothing.
 
 Flush requests and event requests wait in FIFOs of 64 and 32 entries in LUT
-RAM. The flush FIFO has two banks of alternate entries, so that both flush
-requests of one operation are written in the same cycle.
+RAM with SECDED. The flush FIFO has two banks of alternate entries, so that
+both flush requests of one operation are written in the same cycle. The head
+entry of each FIFO is decoded into an output register, which is refilled in
+the cycle it is taken, so a request written at the end of one cycle is offered
+at the start of the next but one. The entry counts that admission checks
+include the output register.
+
+Staging read port
+-----------------
+
+The writer reads one staging row (the full entry row or the mini row of a
+buffer) with stage_read, stage_buffer and stage_row. The corrected row and its
+error flags are registered after the SECDED decoders of the eight lanes, so
+stage_data is valid two engine cycles after the cycle in which stage_read is
+asserted. The register keeps the decoders out of the staging select of the
+writer. The lanes are stored through the memory wrapper without its code, and
+the slice forms and checks the code words itself with the SECDED encoder of
+the package. Its decoder splits the syndrome into a 3-bit and a 4-bit one-hot
+group, so each data bit is corrected by a single lookup, which keeps the path
+from the EBR within the cycle.
 
 Moderation and events
 =====================
@@ -526,24 +565,45 @@ CQ, and the base, size, enable, producer index and consumer index of each EQ.
    the event is applied first and then the arm. A disarmed CQ gets one event
    written and stays disarmed. An armed CQ gets its event written and ends
    armed again.
+5. Two or more arms to one CQ that wait together in the pending-arm table
+   act as two arms in a row. A pending event, if there is one, is written,
+   and the CQ ends armed.
 
-Arm requests wait in a FIFO of four entries, because the register block
-cannot be held off. The arm at the head of that FIFO takes priority over
-event requests, and an event request for the same CQ is taken with it.
-Otherwise the event requests of the four slices are taken in turn. An arm
-that finds the FIFO full is lost.
+No arm is ever lost. The register block cannot hold an arm back, so each arm
+is written into the pending-arm table in the cycle it arrives. The table keeps
+a waiting bit and a repeat bit for each CQ in 64 lanes of LUT RAM, lane
+cq[9:4] holding the 16 CQs of rows cq[3:0], and a live bit for each row in
+flip-flops. In every cycle one row is read and written. It is the row of the
+arriving arm or, when no arm arrives, the next live row in round-robin order.
+While the work register is empty, that row is moved into it whole, together
+with the arriving arm, and the row is no longer live. Otherwise the arm sets
+its waiting bit, and also its repeat bit if the waiting bit was already set.
+A row that is not live holds no arm whatever its RAM contents, so the table
+needs no clearing after a reset. The work register hands its arms, lowest
+lane first, to an arm FIFO of four entries. An arm can reach the head of that
+FIFO two cycles after it arrives.
+
+The arm at the head of the arm FIFO takes priority over event requests, and
+an event request for the same CQ is taken with it and applied first.
+Otherwise the event requests of the four slices are taken in turn.
 
 After reset the event unit clears the arm bits and pending events of the
 1,024 CQs in 1,024 cycles and takes no arm or event meanwhile, so pending
-events are lost on an engine reset. The CQ to EQ map is not cleared and keeps
-its contents through a reset. A CQ configure writes only the map entry. The
-arm bit and a pending event of the CQ are kept, so an event left pending from
-before the configure is written, with its old producer index, when the CQ is
-next armed.
+events are lost on an engine reset. Arms that arrive during the clear wait in
+the pending-arm table and take effect after it. Arms still waiting when an
+engine reset is asserted are lost with the pending events. The CQ to EQ map
+is not cleared and keeps its contents through a reset. A CQ configure writes
+only the map entry. The arm bit and a pending event of the CQ are kept, so an
+event left pending from before the configure is written, with its old
+producer index, when the CQ is next armed.
 
 An EQ configuration is applied only when no operation is in flight in the
 event unit. It sets the base, size and enable and clears both indices. Sizes
-above 2,048 lines (log2 size above 11) are taken as 2,048.
+above 2,048 lines (log2 size above 11) are taken as 2,048. The EQ tables are
+read in the decision stage and used one stage later, where the event is
+written or dropped. A write to the same EQ in that later stage is forwarded
+to the read, so consecutive events for one EQ take consecutive entries. An EQ
+doorbell in the cycle of the read is seen by the next event.
 
 For an EQ of 2\ :sup:`n` lines, the event at EQ producer index i is entry e =
 i mod (4 × 2\ :sup:`n`), written in line base + e / 4 as sub-entry e mod 4.
@@ -628,15 +688,40 @@ symbols from its SCLK to the memory clock.
 Training and deskew
 -------------------
 
-The receiver enters training after a full reset, a link reset and every error
-listed below. On entry it empties the lane FIFOs and reports training on the
-return link. The deskew search starts once all 20 lanes have word lock. Each
-lane then holds its FIFO output at K28.3. When all 20 lanes hold it within the
-deskew window of the first, all lanes are read together from then on.
-Otherwise every lane is released and the search starts again at the next
-marker. The window is derived in the section Sizes and margins. The receiver then reports running and waits for a slot with K27.7
-on lane 0, which it takes as slot 0 of the first group. Slots before it must
-be K28.5 or K28.3 on every lane.
+The memory-clock logic of the receiver is split by side. Each side keeps the
+read ends of its ten lane FIFOs, a head register per lane and its own flags
+and slot register. The deskew control, the group check and the record FIFO
+sit between the sides. A side sends the middle only registered flags (all
+lanes hold the marker, any lane holds it, every lane holds three symbols, all
+lanes have word lock) and its registered part of the slot. The middle sends
+back its state and a read command, which each side registers on arrival. No
+memory-clock path runs from one side to the other.
+
+Each lane writes its symbols, with a flag that marks K28.3, into its FIFO and
+moves them into its head register. The receiver enters training after a full
+reset, a link reset and every error listed below. On entry it drains the lane
+FIFOs and reports training on the return link. The deskew search starts once
+all 20 lanes have word lock. Each lane then holds its head register at K28.3.
+When all 20 lanes hold it within the deskew window of the first, all lanes
+are read together from then on. Otherwise every lane is released and the
+search starts again at the next marker. A side sees a release or a drain one
+cycle after the middle decides it, and its flags reach the middle two cycles
+after its heads, so the middle ignores the flags for the first three cycles
+of each search. The window is derived in the section Sizes and margins. The
+receiver then reports running and waits for a slot with K27.7 on lane 0,
+which it takes as slot 0 of the first group. Slots before it must be K28.5 or
+K28.3 on every lane.
+
+After alignment the middle issues a read at most every other memory cycle,
+while both sides report that every lane holds at least three symbols in its
+FIFO and head register. Both sides take the read in the same cycle, and their
+slot halves reach the middle together two cycles later. The group check takes
+a slot in the cycle it arrives or in the next one, so no slot waits for it.
+
+The lane flags lag a link reset or a clock stop by a few cycles, so a read
+can still find an empty head register in some lanes. Those lanes then carry
+the error bit of the decoder, the slot is taken as a code error, the link
+retrains and the stimulus board replays the uncommitted group.
 
 Commit and replay
 -----------------
@@ -664,6 +749,14 @@ its credit count and the record FIFO. The engine keeps all queue state. After
 realignment the stimulus board replays from the last acknowledgement, so no
 record is lost or repeated.
 
+An error found by the group check is acted on one memory cycle later. In that
+cycle a record may still be written beyond the last commit, which the return
+to training discards, and a header may still pass its sequence check, which
+commits nothing because the receiver is already training when its CRC result
+is due. Replay discards and error counts are not counted in that cycle. The
+header CRC is compared three cycles after the slot of the header is taken,
+once the last slot of the previous group has been folded in.
+
 Credits and return link
 -----------------------
 
@@ -682,15 +775,78 @@ SDRAM controllers
 Each of the two 512 Mbit, 32-bit SDR SDRAMs has its own controller on the
 memory clock. A controller issues its requests in FIFO order, keeps rows open,
 opens and precharges the bank of the next request during the current burst,
-and refreshes. A line is two BL8 bursts on one chip. Every write is a whole
-line of four beats of 16 bytes. Byte enables are whole beats, and the tag of
-a write request carries the beat mask (bit i enables beat i). The controller
-drives DQM high through every word of a masked beat. A line write enables all
-four beats and an event write only the beat of its entry. Reads are whole
-lines and return four beats of 128 bits with the 4-bit tag of the request.
+and refreshes. A request is either a whole line, which is two BL8 bursts on
+one chip, or a single burst of 32 bytes, one half of the line (half 0 holds
+bytes 0 to 31, half 1 bytes 32 to 63). A write request carries four write
+beats of 16 bytes for a whole line and two for a single burst (beats 2h and
+2h + 1 of half h, in that order). Byte enables are whole beats, and the tag of
+a write request carries the beat mask (bit b enables beat b). The controller
+drives DQM high through every word of a masked beat. Line writes are whole
+lines with all four beats enabled. An event write is a single burst of the
+half that holds its entry, with only the beat of the entry enabled. Reads are
+whole lines or single bursts and return their beats with the 4-bit tag of the
+request and the index of each beat in the line.
 
 The merge of ordering rule 4 is a plain round robin and does not group reads
-and writes to save bus turnarounds.
+and writes to save bus turnarounds. Grouping would keep ordering rules 3 and
+4, because both hold for any single merge order, but it must bound how long a
+requester of the other direction waits, and its effect on the rates can only
+be judged with the consumer's read traffic in the rate runs. It is left until
+the rate runs have been made with the consumer.
+
+A controller issues at most one command in every four memory cycles. The four
+cycles form a slot, and each cycle of the slot is one pipeline stage of the
+command choice, so that every stage starts from registers.
+
+=====  ===============================================================================
+Cycle  Work
+=====  ===============================================================================
+0      row compares of the current and the next request against the four open rows,
+       bank and timer flags per bank, column readiness (timers, read room or write
+       data, dependency hold)
+1      what the current request may issue (access, precharge or activate), what the
+       next request may issue in another bank, precharge all and refresh
+2      the choice, a per-bank copy of the command for the timers and the bank state,
+       and whether the next request moves up
+3      the command leaves the controller's pin registers, and the bank state, the
+       timers and the request registers change at the end of the cycle
+=====  ===============================================================================
+
+The current request has priority. The bank of the request behind it is
+precharged or activated only in a slot in which the current request has no
+command ready and its bank differs from the current one. A request moves up
+only at the end of an issue cycle, so that no slot sees the current or the
+next request change. Its first access can issue two slots later, once the
+dependency hold, four cycles behind the request, has been read.
+
+A timer reads ready three cycles ahead of the issue it allows, so a limit of T
+cycles between two commands loads its timer with T − 3, and a limit of four
+cycles or less is met by the slot alone. The limits between two issues are
+the part figures below, and in addition:
+
+==========================  ===========================================
+Limit                       Cycles between the two commands
+==========================  ===========================================
+WRITE to PRECHARGE          8 + tWR = 10
+READ to PRECHARGE           8
+READ or WRITE to READ       8 (one burst)
+WRITE to WRITE              8
+READ to WRITE               8 + CAS latency + 1 = 12
+AUTO REFRESH to ACTIVE      tRFC = 9
+==========================  ===========================================
+
+Rounded up to whole slots these give 12, 8, 8, 8, 12 and 12 cycles. Because
+accesses are eight cycles apart, a whole line whose bank the look-ahead has
+prepared follows the line before it without a gap. tRRD and tMRD must not
+exceed four cycles, which the controller checks at elaboration.
+
+Refresh falls due at the interval of the part figures. Once it is due, no new
+line is started, the line in progress finishes, all banks are precharged and
+AUTO REFRESH is issued. The due time is counted from the previous due time,
+so refreshes keep their average spacing while each one may be late by the
+time that the line in progress and the write recovery take. No refresh may
+come more than 80 cycles after its due time, and no two refreshes more than
+1,040 cycles apart.
 
 The part figures below are assumed for a -7 grade part at 125 MHz and are
 used by the controllers and the SDRAM models.
@@ -729,6 +885,345 @@ Byte k of a line is in burst k / 32, beat (k mod 32) / 4, on DQ bits
 8 × (k mod 4) + 7 down to 8 × (k mod 4). A write beat of the writer is a
 quarter line (16 bytes, data bits 7:0 = the first byte) with 16 byte
 enables.
+
+Memory writer
+-------------
+
+The writer takes one job at a time from the round robin of ordering rule 4 and
+pushes its requests and write beats into the per-chip FIFOs. The table gives
+the engine cycles of each job when the FIFOs have room.
+
+=========================  ======  ====================================================
+Job                        Cycles  Steps
+=========================  ======  ====================================================
+flush of one line          8       pick, staging read of the full-entry row, staging
+                                   decode in the slice, row taken, four beats
+flush of two lines         12      as above, then four beats of the mini slot
+event write                5       pick, order table read, order table word taken,
+                                   two beats
+consumer read              2       pick, request
+=========================  ======  ====================================================
+
+The staging read port of each slice (section Staging read port) is driven
+from writer flops, and stage_data is used only in the cycle in which it is
+valid. The writer reads the full-entry row in the cycle after the pick and the
+mini row in the next cycle, and takes the mini row in the first beat cycle,
+which the title or full entry of line 0 does not need.
+
+The writer returns each staging buffer to its slice once every line of the
+buffer has been issued. The release queue of each slice holds, in merge order,
+the buffer and the number of its lines on each chip. The four queues share one
+block RAM of 256 words of 10 data bits with SECDED, 64 words per slice, and
+its correction and detection counters are added to those of the memory unit.
+The head of each queue is held in a register, which is refilled from the RAM
+in a fetch slot that visits the four slices in turn. An entry is fetched only
+at an edge after the one that wrote it, so the behaviour of the RAM on a read
+of the address being written never matters. While releases are due, a slice
+releases a buffer at least once in six cycles, and it merges at most one
+flush in eight.
+
+Consumer read port
+------------------
+
+The consumer reads host memory through the memory unit on the engine clock.
+Directions are seen from the memory unit.
+
+=====================  =========  ============================================================
+Signal                 Direction  Meaning
+=====================  =========  ============================================================
+read_valid             in         a read request is offered
+read_ready             out        the request is taken in this cycle
+read_line[20:0]        in         line address
+read_single            in         1: one burst (32 bytes), 0: the whole line
+read_half              in         with read_single, 0: bytes 0 to 31, 1: bytes 32 to 63
+read_tag[3:0]          in         tag of the request, one per outstanding read
+read_data_valid        out        one beat of 16 bytes
+read_data[127:0]       out        bytes 16b to 16b + 15 of the line
+read_data_tag[3:0]     out        tag of the read
+read_data_beat[1:0]    out        beat index b in the line
+memory_restart         out        one-cycle pulse when reads are taken again
+=====================  =========  ============================================================
+
+A whole read returns beats 0 to 3 and a single read of half h returns beats
+2h and 2h + 1, in beat order. Reads to one chip complete in request order, and
+reads to different chips complete in any order. The data beats have no flow
+control, and the consumer takes one beat per cycle. The memory unit grants a
+read only while read_valid is asserted in the granting cycle.
+
+A controller starts a read burst only while the read-data FIFO (16 beats) has
+room for its two beats. Its flag is true while the FIFO fill, the beats
+promised by bursts already started and a margin of 6 beats add up to at most
+16. The flag is registered and sees a started burst three memory cycles after
+the READ is chosen, and a controller chooses at most one read in eight cycles,
+so at most two bursts, or four beats, are ever unaccounted. The fill is taken
+from the write side of the FIFO, where the read pointer arrives late, which
+can only overstate it. The beats of both chips wait in one register per chip
+in front of the FIFO, which writes one beat per memory cycle, while a chip
+delivers at most one beat in four memory cycles. The FIFO is read at one beat
+per engine cycle, and the beat leaves the memory unit from an engine clock
+register.
+
+The memory unit takes reads only between a restart pulse and the next
+memory-domain reset. memory_restart is asserted for one cycle when the memory
+side is out of reset, both controllers have finished their power-up sequence
+and the engine side has seen both. This happens once after every engine reset
+and once after every memory-domain reset, however short. read_ready is low
+before the first pulse after an engine reset, and from at most five engine
+cycles after the memory domain enters reset until the next pulse.
+
+A read taken before a restart pulse that has not returned all its beats
+before the pulse returns no beat after it. The consumer drops the partial
+beats of such a read and asks for it again after the pulse. The rule holds
+because a memory-domain reset empties every place where a read or its beats
+can wait: the per-chip request FIFOs, the request registers and capture
+pipeline of each controller, the beat registers in front of the read-data
+FIFO and the FIFO itself. A read that the writer holds when it sees the reset
+is dropped rather than resumed after the replay of logged writes, and no read
+is taken again before the pulse.
+
+Host-side consumer
+==================
+
+The consumer stands in for host software. It runs on the engine clock and
+sees only what software could see: host memory through the read port of the
+memory unit, the doorbells it returns, and the CQ and EQ configurations as
+they pass from the register block to the slices and the event unit. It polls
+the event queues, reads the CQ lines that each completion event covers,
+rebuilds the 128-bit completions from full entries, titles and mini slots,
+checks the stream of each queue, and returns CQ and EQ doorbells. It is
+disabled after reset and is started by register. Its registers and the
+checks it makes are given in *olenek-cqe interface*, section Host-side
+consumer.
+
+The unit has three parts. The poller scans the EQs, reads the half line that
+holds the next entry of an EQ and places new entries in an event buffer of
+eight. The issuer takes one event at a time, looks up the queue and requests
+the lines of the event in ring order. The checker takes the lines back in the
+same order, expands and checks them, and at the end of each event writes the
+state of the queue back and rings the CQ doorbell. Events pass from the
+issuer to the checker through a queue of four, so the issuer can request the
+lines of the next event while the checker works on the current one.
+
+===========================  ===========================================================
+Part                         Content
+===========================  ===========================================================
+poller                       64-entry scan, two poll slots (tags 8 and 9), EQ ring and
+                             progress tables, event buffer, EQ doorbell register
+issuer                       queue lookup, range check, line tags 0 to 7 with their line
+                             addresses and ring positions, read request register
+checker                      event queue, line sequencer, expansion pipeline, CRC,
+                             write-back, CQ doorbell register
+per-queue memories           ring, position and totals of 1,024 CQs, enable bits
+===========================  ===========================================================
+
+Polling
+-------
+
+A poll is a single-burst read of the half line that holds entry c of the EQ,
+where c is the consumer index of the EQ. Of the two entries returned, the one
+at c is taken when its owner bit is that of pass c (the inverse of bit n+2 of
+c for an EQ of 2\ :sup:`n` lines), and the other one is then taken under the
+same rule against c+1. Because each beat is compared with the current
+consumer index of the EQ, a poll repeated after a memory restart cannot take
+an entry twice.
+
+The scan visits one EQ number per engine cycle, so a round of all 64 takes at
+least 64 cycles. Each EQ has a backoff level from 0 to 6. A poll that takes
+an entry sets the level to 0, and one that takes none raises it by one, up to
+CONSUMER_BACKOFF. An EQ at level L is polled in one round out of
+2\ :sup:`L`, with the phase set by its number so that idle EQs do not poll in
+the same round. At most one poll per EQ and two in all are outstanding, and
+the poll gap of CONSUMER_RATE is kept between polls. Two poll slots take
+2 M polls/s at a read latency of 50 engine cycles, three times the event rate
+of the budget at 20 M/s even at one entry per poll.
+
+Lines, expansion and checks
+---------------------------
+
+For a completion event the issuer reads the ring and position words of the
+queue and computes the lines to read as the producer index of the event minus
+the consumer index of the queue, modulo 2\ :sup:`13`. An event that reports
+more lines than the ring holds is counted as a range error. Otherwise the
+lines are requested one per free tag, in ring order, as whole-line reads.
+
+The checker reads for each line first the trailer (beat 3) and then word 0,
+and decides in a third cycle. A full entry gives one completion. A title is
+held and the next line must be its mini slot, whose count must equal the run
+length. A run is then emitted one completion per cycle. The expansion
+pipeline has three stages: the beat, the rebuilt record, and the stream check
+with the count and the CRC terms.
+
+The CRC over 128 bits is split in two linear parts. The term of the record is
+computed in the stage after the record register, and only the 32-bit register
+update, F(crc) xor term, stays in the loop. Each bit of the update is a flat
+XOR of at most 21 inputs (three LUT levels), and each bit of the record term
+one of 55 to 69 inputs, which has its own pipeline stage. Written as the
+unrolled bit-serial register, the same function was mapped to a chain of over
+twenty LUT levels.
+
+A line error is counted only in a cycle in which no completion is checked, so
+that at most one error is counted per cycle and the first error is defined. A
+line or run with an error is dropped, and a title with an error takes its
+mini slot with it.
+
+Ordering of reads
+-----------------
+
+The consumer reads a CQ line only after it has read back an event whose
+producer index lies beyond the line. By ordering rule 5 the event is written
+only after both chips have issued the lines that it covers, and the line read
+is merged after the event read has returned, so it is issued after the line
+write on the chip of the line. Line reads for the next event of a queue start
+only after the checker has written back the previous event of that queue.
+With rearm set, the event unit writes no further event of a CQ until the
+doorbell of the consumer has armed it again, so at most one event per CQ is
+in the consumer.
+
+Because reads to different chips return in any order, the checker takes the
+lines of the tag ring in request order, so the stream check sees them in ring
+order.
+
+Memory restart and resets
+-------------------------
+
+Every read keeps its tag until all its beats have arrived. The state of a tag
+is free, waiting to issue, in the request register, accepted, or complete. At
+memory_restart each accepted tag that has not completed returns to waiting to
+issue, with its received beats cleared, and is requested again with its
+stored line. A request held in the request register stays there.
+
+An engine reset clears the consumer. The queue enable bits (1,024 bits in LUT
+RAM) are cleared in the first 64 cycles, which end long before a slice takes
+its first configure (256 cycles). The position and totals memories are set to
+their configure values in 1,024 cycles. A configure seen during that sweep
+writes the same values, so the order of the two does not matter. The ring
+memory is not swept, because a queue is read only when its enable bit is set,
+and a configure writes its ring. The EQ enable bits are flip-flops and clear
+at once.
+
+Memories
+--------
+
+==========================  ==================  ================  =====
+Memory                      Words × bits        Kind              EBRs
+==========================  ==================  ================  =====
+ring (base, size, layout)   1,024 × (23 + 6)    EBR, SECDED       2
+position (consumer index,   1,024 × (29 + 6)    EBR, SECDED       2
+expected WQE counter)
+totals (count, CRC)         1,024 × (64 + 8)    EBR, SECDED       4
+queue enable bits           64 × 16             LUT RAM           0
+line buffer                 32 × 128            LUT RAM           0
+EQ ring, EQ progress        64 × 25, 64 × 17    LUT RAM           0
+event buffer                8 × 27              LUT RAM           0
+tag line and position       8 × 21, 8 × 13      LUT RAM           0
+==========================  ==================  ================  =====
+
+The three EBR memories take the 8 EBRs of the budget of the unit. Their
+single-bit corrections and double-bit detections are summed into the counters
+of the consumer in ECC_SINGLE and ECC_DOUBLE. The LUT RAM tables have no
+check bits.
+
+Trace capture
+=============
+
+The trace records engine events on the engine clock into 8,192 entries of 64
+data bits and 8 check bits, and the host reads them on the bridge clock by
+trace-read commands. The unit (``cqe_trace``) has an engine side
+(``cqe_trace_capture``), the storage, and a bridge side
+(``cqe_trace_reader``). The entry formats, the registers and the read rules
+are given in *olenek-cqe interface*, sections Trace registers, Trace entries
+and Trace reads.
+
+Capture
+-------
+
+The engine core offers sixteen sources to the trace, each valid for one cycle
+per handshake: the completion taken by a slice, the flush and the event
+request of each of the four slices, the event write, the slice operation, the
+arm, the consumer error, the buffer releases, the memory restart, and a time
+mark that the trace makes itself every 65,536 cycles. The capture path has
+three stages.
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+T0     Every source is registered with its 44 entry field bits, masked by the kind
+       select, together with bits 15:0 of the 48-bit cycle count.
+T1     Queue filter, priority choice, trigger match, write decision, pointer and
+       entry count update, stop. The chosen entry is registered with its index.
+T2     SECDED coding and the write into the bank of the index.
+=====  ===========================================================================
+
+The tap is registered in T0 before any decision, so the trace adds no logic
+to the handshake paths of the engine. The trigger is matched for each source
+in parallel and selected with the grant, which keeps the comparators off the
+priority chain. At most one entry is written per cycle. The other candidates
+of that cycle are counted in TRACE_LOST one cycle later, off the T1 path. At
+50 M entries/s the trace fills in 164 us, so a long capture needs the kind
+select or the queue filter, or a trigger with a post count.
+
+The write pointer counts entries modulo 16,384, one bit more than the index,
+so that a read can tell the whole buffer (8,192 entries behind the pointer)
+from an empty one. A clear resets the entry count and the flags but never the
+pointer, because the pointer crosses as a Gray code and must only step by
+one. Only an engine reset returns the pointer to 0.
+
+Storage
+-------
+
+The 8,192 × 72 bits are four banks of 2,048 words, one dual-clock memory
+wrapper each, written on the engine clock and read on the bridge clock. Each
+bank maps to eight DP16KD blocks in 2,048 × 9 mode, so the trace takes the
+32 EBRs of its budget. The wrappers store plain 72-bit words without SECDED
+of their own. The check bits are made in T2 from the entry, and the reader
+checks them in its own pipeline. A single wrapper of 8,192 words would unroll
+its initialization loop past the elaboration limit of the Yosys front end,
+and its decoder would follow the block RAM output in the same bridge cycle.
+
+Read path
+---------
+
+The reader takes one trace read at a time from the bridge. It forms
+D = (P − S) modulo 16,384 from its copy P of the pointer and the start
+pointer S of the command, answers with the entry count, and then reads the
+entries one at a time through five bridge cycles.
+
+=====  =========================================================================
+Cycle  Work
+=====  =========================================================================
+R0     Read enable and index to all four banks.
+R1     The four bank outputs are registered as they leave the EBRs.
+R2     The bank of the index is selected and registered.
+R3     The check bits are recomputed and the syndrome is registered.
+R4     The single-bit error is located and corrected, the entry and its two
+       error flags are registered and offered to the bridge.
+=====  =========================================================================
+
+The block RAM clock-to-output time is 5.05 ns, so nothing but a register
+follows it in R1. An entry leaves the reader about seven cycles after the
+previous one was taken, while the bridge needs 15 cycles to send its five
+words, so the reader never limits the readout. The whole trace is 40,960
+words and takes 1.23 ms at 33.3 M words/s, in 33 commands.
+
+Crossings and resets
+--------------------
+
+The pointer crosses to the bridge clock through a 14-bit Gray count sender
+and receiver, and it steps by one per engine cycle at most (ordering rule 6).
+An entry is written one engine cycle before the Gray word that makes it
+visible, so a read never overtakes its write. The engine side raises an
+engine-up level four cycles after its reset ends, and the reader uses a
+pointer sample only in a cycle where the synchronized level is high. The
+sample is taken one cycle after the level, so a Gray word caught while an
+engine reset clears the sender is never used. The correction counters of the
+reader return to the engine clock for the ECC sums through a handshake
+snapshot.
+
+An engine reset returns the settings, pointer, counts and flags of the engine
+side to their reset values, and the stored entries are no longer reachable.
+The bridge side is held in reset by the bridge reset and by CONTROL bit 4,
+through a reset synchronizer on the bridge clock. While it is in reset, trace
+reads answer with no entries. Capture goes on through it.
 
 Clocks, crossings and resets
 ============================
@@ -785,10 +1280,15 @@ bound of 10 ns.
      - Cell
      - Instances
    * - link SCLK to memory, lane symbols
-     - asynchronous FIFO, 16 symbols in flops, Gray pointers
+     - asynchronous FIFO, 16 words of 11 bits (symbol and marker flag) in
+       flops, Gray pointers
      - 20
-   * - link SCLK to memory, word lock
-     - level synchronizer, 20 bits
+   * - link SCLK to memory, word lock for the deskew
+     - level synchronizer, 10 bits, one per side
+     - 2
+   * - link SCLK to memory, word lock for LANE_LOCK
+     - level synchronizer, 20 bits, reset only by the full reset, like the
+       held link counters
      - 1
    * - link SCLK to memory, clock activity
      - level synchronizer of an SCLK counter bit
@@ -813,7 +1313,11 @@ bound of 10 ns.
        the FIFO and checked after it)
      - 2
    * - memory to engine, read data
-     - asynchronous FIFO, 16 entries in flops
+     - asynchronous FIFO, 16 entries in flops, beats registered on the engine
+       clock after the FIFO
+     - 1
+   * - memory to engine, controllers initialized
+     - level synchronizer, 2 bits
      - 1
    * - memory to engine, issued counts
      - Gray count, 16 bits, per slice and chip (rule 6)
@@ -845,15 +1349,51 @@ bound of 10 ns.
      - reset synchronizer
      - 4
    * - engine reset to the memory side of the memory unit (request stream,
-       issued counts)
-     - reset synchronizer
+       issued counts, request and read-data FIFOs)
+     - reset synchronizer, fed from an engine clock flop of the memory unit
      - 2
    * - memory reset to the writer
-     - reset synchronizer, then level synchronizer
+     - reset synchronizer, fed from a memory clock flop that holds the memory
+       domain and controller reset, then level synchronizer
      - 1
-   * - engine to bridge, trace
-     - dual-clock EBR with Gray pointers
-     - 1, not built yet
+   * - engine to bridge, trace entries
+     - dual-clock EBR, four banks of 2,048 × 72 bits (SECDED coded before the
+       memory and checked after it)
+     - 4
+   * - engine to bridge, trace write pointer
+     - Gray count, 14 bits (rule 6)
+     - 1
+   * - engine to bridge, trace engine-up level
+     - level synchronizer
+     - 1
+   * - bridge to engine, trace correction counters
+     - handshake snapshot
+     - 1
+   * - bridge to trace, CONTROL bit 4 with the bridge reset
+     - reset synchronizer
+     - 1
+
+In the memory unit every crossing starts at a flop. The engine reset enters
+the memory side from one flop of the memory unit (engine_reset), which the
+placer keeps next to the synchronizers it feeds, and inside the memory side it
+is combined with other resets only after synchronization. The memory-domain
+reset leaves for the engine clock from one flop (memory_reset) that already
+holds the reset of the controllers. Both flops are active high, because the
+reset input of an ECP5 flop is, and Yosys puts an inverter LUT behind an
+active-low source. One LUT remains between a launching flop and the first
+destination flop inside each asynchronous FIFO cell, which combines the
+resets of its two sides before the reset synchronizer of each side, and the
+flop FIFOs read their storage through the read-pointer multiplexer.
+
+In the run record *Second full-size place and route, four seeds* the longest
+path from clk_engine to clk_mem, 8.95 ns against the bound of 8 ns, ran from
+the top-level engine reset flop across the device and through an inverter
+LUT into the issued-count reset synchronizer of the memory unit. With the
+memory unit placed alone (run record *Memory writer, third closure out of
+context*) that synchronizer is fed straight from engine_reset, and the
+longest paths between the two clocks are 2.26 and 1.98 ns, both through the
+reset LUT of the read-data FIFO. No whole-design run has been made since the
+change.
 
 Reset plan
 ----------
@@ -889,7 +1429,9 @@ memory domain is back, the writer pushes again every logged write that its
 chip had not issued, in the original order and with the original predecessor
 index and snapshot, and then resumes the job that the reset interrupted. No
 new job is taken while fewer than four log entries are free. Consumer reads
-are not logged, so a read in flight at a memory reset is lost. The run record
+are not logged. A read in flight at a memory reset is lost, and the consumer
+asks for it again after the restart pulse (section Consumer read port). The
+run record
 *Memory-domain reset with replay of unissued writes* gives the first
 results.
 
@@ -911,9 +1453,11 @@ so the SDRAM contents survive a memory reset that is released within
      - Dispatch, slices, event unit, writer, consumer and registers restart.
        Each slice clears its 256 contexts to disabled in 256 cycles, and the
        event unit clears its arm bits and pending events in 1,024 cycles and
-       disables every EQ, before they accept requests. Staged runs, the
-       records held in dispatch (up to two), pending events and lines not
-       yet issued are lost. The per-chip FIFOs are
+       disables every EQ, before they accept requests. The settings, pointer,
+       entry count and flags of the trace return to their reset values, and
+       capture stops until run is written again. Staged runs, the
+       records held in dispatch (up to two), pending events, arms waiting in
+       the event unit and lines not yet issued are lost. The per-chip FIFOs are
        emptied, and the issued counts restart with the sent counts. Records
        read after the reset go to disabled queues and are dropped and
        counted.
@@ -927,7 +1471,8 @@ so the SDRAM contents survive a memory reset that is released within
        group is discarded and the stimulus board replays. The per-chip FIFOs
        are emptied. The writer pushes again every line and event write that
        its chip had not issued, in the original order. Consumer reads in
-       flight are lost.
+       flight are lost, and the consumer repeats them after the restart
+       pulse.
      - Link sequence, commit and credit counters, committed records, issued
        counts. SDRAM contents, if the reset is released within 0.85 ms.
        Engine state.
@@ -944,6 +1489,11 @@ so the SDRAM contents survive a memory reset that is released within
        held inactive.
      - Every other domain. An access already taken by the engine side
        completes there, and its response is discarded.
+   * - trace, bridge side
+     - bridge reset, CONTROL[4]
+     - The reader drops a read in progress, its correction counters restart
+       at 0, and trace reads answer with no entries until it is back.
+     - Stored entries, pointer, settings and capture on the engine side.
 
 Register accesses while the engine domain is in reset, and for at least
 three engine cycles after it, are answered by the bridge side of the register
@@ -1051,8 +1601,8 @@ SDRAM
 
 Commands, addresses, masks and write data leave registers in the I/O cells on
 clk_mem, and the SDRAM clock leaves an ODDRX1F on clk_sdram, φ after clk_mem.
-Read data is captured in the input registers of the I/O cells on clk_mem.
-Times are counted from the clk_mem edge at the PLL output. The assumed
+Read data is captured in the input register of each data pad (32 per chip)
+on clk_mem. Times are counted from the clk_mem edge at the PLL output. The assumed
 figures are as follows.
 
 ========================================================  ==============
@@ -1074,15 +1624,19 @@ taken by the SDRAM clock edge at φ + 4.4 to φ + 5.6 ns. Its setup margin is
 (φ + 4.4) − 5.6 − 1.5 = φ − 2.7 ns, and its hold margin is
 (8 + 4.4) − (φ + 5.6) − 0.8 = 6.0 − φ ns.
 
-The READ command leaves its I/O register on memory edge 0. With CAS latency 3
-the first word is driven from tAC after the second SDRAM edge after the one
-that takes the READ and held until tOH after the third. At the FPGA pins it
-is valid from φ + 27.6 ns at the latest to φ + 31.5 ns at the earliest. The
-controller captures it on memory edge 4 (32 ns, CAPTURE_DELAY = 4), whose
-clock reaches the input registers at 34.5 to 35.5 ns. The word must be at the
-pins by 32 + 2.5 − 1.2 − 0.5 = 32.8 ns and stay until
-32 + 3.5 − 0.8 + 1.0 = 35.7 ns, which gives a setup margin of 5.2 − φ and a
-hold margin of φ − 4.2.
+The READ command leaves its I/O register on memory edge 0, which is two memory
+cycles after the controller issues it. The SDRAM takes it on the clock edge
+that arrives at φ + 4.4 to φ + 5.6 ns. With CAS latency 3 the first word is
+driven tAC after the second SDRAM edge after that one and held until tOH
+after the third. Adding the board flight back to the FPGA, the word is at
+the FPGA pins from φ + 5.6 + 16 + 5.4 + 0.6 = φ + 27.6 ns at the latest until
+φ + 4.4 + 24 + 2.7 + 0.4 = φ + 31.5 ns at the earliest.
+
+The controller captures it on memory edge 4 (32 ns, CAPTURE_DELAY = 4). That
+edge reaches the input registers at 34.5 to 35.5 ns, so the word must be at
+the pins by 32 + 2.5 − 1.2 − 0.5 = 32.8 ns and stay until
+32 + 3.5 − 0.8 + 1.0 = 35.7 ns. Every figure in these sums except the 8 ns
+period is one of the assumed figures (a) of the table above.
 
 =====================================  ===============  ===========
 Check                                  Margin           φ = 4.75 ns
@@ -1101,6 +1655,19 @@ largest smallest margin, 0.45 ns. The steps on either side leave 0.3 ns
 (4.5 ns) and 0.2 ns (5.0 ns). The capture edge depends on the board delays,
 so it is a parameter of the controller, and the SDRAM models of the
 testbench must apply delays that place the first word at the same edge.
+
+With the nominal figures (clock network 3.0 ns, output 1.5 ns, flight 0.5 ns,
+pin to register 1.0 ns) read data reaches the input registers 3.5 ns later,
+relative to the capture clock, than it would with no delays. The controller
+testbench applies φ = 4.75 ns and that 3.5 ns delay to the read data of its
+SDRAM model, which drives tAC 5.4 ns and tOH 2.5 ns with an invalid value in
+between, so the capture edge falls 2.35 ns after the word becomes valid and
+2.75 ns before it ends.
+
+The words of a burst follow at memory edges 5 to 11. Single and whole reads
+use the same capture. Synthesis keeps the 64 input registers only while the
+read data reaches a user (the consumer), and fpga/check_io_registers.py checks
+on the routed netlist that they are placed in their I/O cells.
 
 USB FIFO bridge
 ---------------
@@ -1152,16 +1719,29 @@ Lane FIFO and deskew
 Lane-to-lane skew is up to four symbols, from the unaligned start of the
 stimulus board's serializers. The two sides have independent SCLKs and each
 lane FIFO adds up to one symbol of uncertainty in its pointer crossing, so the
-receiver may see up to six. The window counts 15 memory cycles on lane flags
-that are registered twice, and it accepts a lane up to 16 memory cycles (128
-ns, 6.4 symbol times) behind the first. The bounds below take seven symbols. A
-false alignment would need a marker of another period within the window, but
-markers of adjacent periods are at least 16 − 7 = 9 symbols apart. Because 7 <
-9, alignment cannot alias. After alignment a slot is read only while every
-lane FIFO holds at least three symbols, and the earliest lane holds up to
+receiver may see up to six. A lane holds when the marker reaches its head
+register, and its flag reaches the window count two memory cycles later,
+through the side register and the middle register, for every lane alike. The
+window counts 15 memory cycles from the first hold that the middle sees, and
+it accepts a lane up to 16 memory cycles (128 ns, 6.4 symbol times) behind
+the first. The bounds below take seven symbols. A false alignment would need
+a marker of another period within the window, but markers of adjacent
+periods are at least 16 − 7 = 9 symbols apart. Because 7 < 9, alignment
+cannot alias.
+
+After alignment the fill that decides a read is four memory cycles old when
+the sides act on it: one cycle in the lane count register, one in the side
+flag, one in the read register of the middle and one in the command register
+of the side. Reads are at least two cycles apart, so at most two reads fall
+in those four cycles, and three symbols at the sample leave at least one for
+the read. A symbol arrives every 2.5 memory cycles, so at most two arrive in
+the same four cycles, and the latest lane holds at most 3 + 2 = 5 symbols in
+its FIFO and head register when a slot is read. The earliest lane holds up to
 seven more than the latest. With up to two symbols hidden in the pointer
-crossing, a lane FIFO holds at most 3 + 7 + 2 = 12 symbols, so the depth of 16
-keeps a margin of four.
+crossing, a lane holds at most 5 + 7 + 2 = 14 symbols, one of them in the
+head register, so its FIFO of 16 holds at most 13 and keeps a margin of
+three. Reads at most every other cycle give 0.5 slots per memory cycle
+against 0.4 arriving.
 
 Staging
 -------
@@ -1185,25 +1765,79 @@ Traffic                               Arithmetic                      Rate
 ====================================  ==============================  ==========
 full entries                          700 MB/s / (64 B + 64 B)        5.47 M/s
 runs of eight                         700 MB/s / (256 B / 8)          21.9 M/s
-events, at 5 M/s, one per 32          156 k/s × (64 B + 64 B)         20 MB/s
-events, at 20 M/s, one per 64         313 k/s × (64 B + 64 B)         40 MB/s
-load at 5 M/s                         640 + 20 MB/s                   660 MB/s
+events, at 5 M/s, one per 32          156 k/s × (32 B + 32 B)         10 MB/s
+events, at 20 M/s, one per 32         625 k/s × (32 B + 32 B)         40 MB/s
+load at 5 M/s                         640 + 10 MB/s                   650 MB/s
 load at 20 M/s                        640 + 40 MB/s                   680 MB/s
 ====================================  ==============================  ==========
 
 The requirements give 5 M/s and 20 M/s, while 700 MB/s at 128 and 32 bytes per
 completion gives 5.47 M/s and 21.9 M/s. The stated rates are the targets, and
-the 60 MB/s (8.6%) that they leave over carries the events. An event costs a
-whole-line write of 64 bytes (only its 16 bytes are enabled) and a whole-line
-read of 64 bytes by the consumer, 128 bytes in all. The architecture charged
-64 bytes per event, which at one event per 32 completions gave 10 and 40 MB/s
-of events and loads of 650 and 680 MB/s. At 128 bytes the same event rate
-gives 20 and 80 MB/s, and the load at 20 M/s would be 640 + 80 = 720 MB/s,
-above 700. The rate runs at 20 M/s therefore use count moderation of 64 (one
-event per eight runs of eight), which keeps the load at 680 MB/s, and the runs
-at 5 M/s keep 32, for 660 MB/s. These figures are targets until the rate runs
-(``make sim-long``) show them with a consumer. The first rate runs, without a
-consumer, are in the run record *First top-level simulation*.
+the 60 MB/s (8.6%) that they leave over carries the events. An event is
+written as one burst of 32 bytes and read back by the consumer as one burst,
+64 bytes of bus time, as the architecture charges. At one event per 32
+completions the load is 650 MB/s at 5 M/s and 680 MB/s at 20 M/s. These
+figures are targets until the rate runs (``make sim-long``) show them with the
+consumer. The first rate runs, without a consumer, are in the run record
+*First top-level simulation*.
+
+The controller testbench measures how much of the bus time a stream of one
+kind of request uses, with every request on a new row of its bank (a row miss
+each time) and the banks taken in turn. The run record *Memory clock, third
+closure out of context* gives the figures of the streams of one direction.
+
+========================================  ===========
+Stream                                    Data cycles
+========================================  ===========
+whole-line writes                         96.0%
+whole-line reads                          97.1%
+single-burst writes                       65.0%
+single-burst reads                        65.0%
+whole lines, writes and reads in turn     86.0%
+single bursts, writes and reads in turn   65.4%
+========================================  ===========
+
+A whole line leaves two slots between its accesses for the precharge and
+activate of the next line, so row misses cost nothing while the banks differ.
+A single burst leaves one slot, so a row miss that needs both a precharge and
+an activate costs four cycles per burst. A READ followed by a WRITE costs the
+four cycles of bus turnaround, which the merge does not avoid by grouping.
+Events are 40 MB/s of the 680 MB/s at 20 M/s, so at 65% they take about 6% of
+the bus time of both chips.
+
+Consumer polling and checking
+-----------------------------
+
+An event read back by a poll that takes one entry costs one 32-byte burst, as
+charged above. A poll that takes two entries costs 16 bytes per event on the
+read side. Polls that find no new entry add to the load.
+
+=========================================  ======================================  ============
+Item                                       Arithmetic                              Figure
+=========================================  ======================================  ============
+CQ line reads, runs of eight               20 M/s × 128 B / 8                      320 MB/s
+empty polls, one idle EQ at level 6        32 B / (64 rounds × 64 cycles × 20 ns)  0.39 MB/s
+empty polls, 64 idle EQs at level 6        64 × 0.39 MB/s                          25 MB/s
+all polls, poll gap g cycles               32 B × 50 MHz / g                       25 MB/s at
+                                                                                   g = 64
+=========================================  ======================================  ============
+
+The empty polls of a few idle EQs add less than 2 MB/s. With all 64 EQs
+enabled and idle they reach 25 MB/s, and a poll gap bounds them further. A
+busy EQ stays at level 0 and is polled about once per round, which takes up
+to 1.56 M entries/s (two per poll every 64 cycles), so one EQ keeps up with
+625 k events/s. For the rate runs at 20 M/s a poll gap of 64 cycles bounds
+all polls to 781 k/s and 25 MB/s, above the event rate, and a busy EQ is
+polled once in every round of at least 64 cycles.
+
+The checker takes four cycles per full entry and three per title, three plus
+one per completion for a mini slot, and ten between the last completion of
+one event and the first line of the next. An event of 32 completions in runs
+of eight (eight lines) takes 4 × 14 + 10 = 66 cycles, or 24.2 M
+completions/s against 20 M/s. An event of 32 full entries takes
+4 × 32 + 10 = 138 cycles, or 11.6 M/s against 5 M/s. Eight line reads
+outstanding sustain 5 M lines/s, the line rate of both cases, up to a read
+latency of 80 engine cycles (1.6 us).
 
 Block RAM and logic
 -------------------
@@ -1234,20 +1868,131 @@ the total is 148 of the 208 EBRs of the device (71%), and the trace alone
 needs 8,192 × 72 bits = 32 EBRs. The logic estimate is 49,200 of 83,640 LUTs
 (59%). No multipliers are used.
 
-One slice placed and routed alone (run record *Slice out-of-context timing,
-first closure*, version 5) takes 20 EBRs, as budgeted, and 6,599 LUT4s, within
-the estimate of 7,000. Counted as logic cells, with its carry chains and LUT
-RAM, it takes 8,545, which is above the estimate. The same run reaches 70.19
-to 72.16 MHz out of context against the 50 MHz engine clock. The event unit
-placed and routed alone (run record *Event unit out-of-context timing, first
-closure*) takes 4 EBRs of its budget of 6, 2,003 LUT4s or 2,639 logic cells
-against 2,500, and reaches 74.07 MHz on one seed. In the memory unit each per-
-chip part takes 4 EBRs and the writer 6, four of them for the replay log (run
-record *Memory clock, second closure out of context*), so the unit takes 14
-EBRs against its budget of 12. The memory-domain part of the link receiver
-(run record *Link receiver, memory domain out of context*) takes 4 EBRs and
-5,494 logic cells, with 159 LUT4s per lane on top, against 4,500 for the whole
-link, and reaches 118.9 MHz against the 125 MHz memory clock.
+The memories of the queue slice and the event unit are listed below. Sizes
+are entries times data and check bits. SECDED code words carry at most 64
+data bits, and a wider entry is split into words of equal width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 14 24
+
+   * - Memory
+     - Unit
+     - Size
+     - Kind
+     - Protection
+   * - context
+     - slice
+     - 256 × (128 + 16)
+     - EBR, 4
+     - SECDED, counted
+   * - staging, eight lanes
+     - slice
+     - 8 × 128 × (64 + 8)
+     - EBR, 16
+     - SECDED, counted
+   * - flush FIFO, two banks
+     - slice
+     - 2 × 32 × (65 + 14)
+     - LUT RAM
+     - SECDED, counted
+   * - event FIFO, two banks
+     - slice
+     - 2 × 16 × (43 + 7)
+     - LUT RAM
+     - SECDED, counted
+   * - deadline table
+     - slice
+     - 256 × (17 + 6)
+     - LUT RAM
+     - SECDED, counted
+   * - opening order
+     - slice
+     - 128 × (18 + 6)
+     - LUT RAM
+     - SECDED, counted
+   * - free mask, open bits, generations, ready buffers
+     - slice
+     - 64 × 1, 64 × 1, 64 × 4, 3 × 6
+     - flip-flops
+     - none
+   * - arm state
+     - event unit
+     - 1,024 × (35 + 7)
+     - EBR, 3
+     - SECDED, counted
+   * - CQ to EQ map
+     - event unit
+     - 1,024 × (6 + 5)
+     - EBR, 1
+     - SECDED, counted
+   * - EQ base and size
+     - event unit
+     - 64 × (25 + 6)
+     - LUT RAM
+     - SECDED, counted
+   * - EQ producer index, EQ consumer index
+     - event unit
+     - 2 × 64 × (14 + 6)
+     - LUT RAM
+     - SECDED, counted
+   * - pending-arm table
+     - event unit
+     - 16 × 64 × 2 and 16 live bits
+     - LUT RAM
+     - none, flip-flops in the chip
+   * - arm FIFO, output FIFO, EQ enables
+     - event unit
+     - 4 × 11, 5 × 69, 64 × 1
+     - flip-flops
+     - none
+
+The pending-arm table has no check bits because it would be flip-flops in
+the chip. An arm writes two bits of one lane, and a code word over a row or a
+lane could follow such a write only by reading the word first, in the cycle
+of the arm, while the read port of the same cycle serves the row being taken.
+
+The single-bit and double-bit flags of every memory of a unit are registered
+and added into the saturating counters of the unit (ecc_single and
+ecc_double). A flag counts only for a read whose data is used: a FIFO entry
+when it moves into the output register, a deadline on every scan, an opening
+when it first reaches the head of the order, and the EQ tables when an event
+is written or dropped.
+
+One slice placed and routed alone (run record *Engine units out of context,
+second closure*) takes 20 EBRs, as budgeted, and 7,931 LUT4s or 10,155 logic
+cells, above the estimate of 7,000. It reaches 70.78 to 72.36 MHz on four
+seeds against the 50 MHz engine clock. The event unit placed and routed alone
+in the same run record takes 4 EBRs of its budget of 6 and 2,890 LUT4s or
+3,920 logic cells against 2,500, and reaches 74.24 to 81.65 MHz on four
+seeds. Most of the growth over the first closure comes from the SECDED codes
+of the LUT RAM memories and from the pending-arm table. In the memory unit
+each per-chip part takes 4 EBRs and the writer 7: four for the replay log,
+two for the order table and one for the release queues (run record *Memory
+writer, third closure out of context*), so the unit takes 15 EBRs against its
+budget of 12. The memory-clock part of the link, receiver and return link
+together (run record *Link memory clock, third closure out of context*),
+takes 4 EBRs, 3,655 LUT4s, 608 carry cells and 4,363 flip-flops, and reaches
+143.47 to 155.81 MHz on three seeds. The SCLK logic adds 159 LUT4s per lane
+(run record *Link receiver, memory domain out of context*), so the link
+exceeds its estimate of 4,500 LUTs.
+
+The consumer placed and routed alone (run record *Host-side consumer
+out-of-context timing, first closure*, version 5) takes 8 EBRs, as budgeted,
+and 4,165 LUT4s, 309 carry cells, 145 LUT RAM cells and 2,269 flip-flops, or
+5,811 logic cells, against the estimate of 3,000 LUTs. In a synthesis that
+kept the hierarchy (version 2), the SECDED encoders and decoders of its three
+memories took 472 LUT4s and the read multiplexers of the LUT RAM tables about
+320. The unit reaches 72.64 to 73.66 MHz out of context on three seeds, and
+its worst paths run from an EBR through the SECDED decoder of the wrapper into
+the first register.
+
+The trace placed and routed alone (run record *Trace capture out-of-context
+timing, first closure*) takes its 32 EBRs, as budgeted, and 1,661 LUT4s, 136
+carry cells and 1,698 flip-flops, or 1,995 logic cells, against the estimate
+of 2,000. On three seeds it reaches 76.94 to 79.25 MHz on the engine clock
+and 162.87 to 166.83 MHz on the bridge clock. In the synthesis of the whole
+design it takes 1,640 LUT4s and its 32 EBRs.
 
 The first place and route of the whole design (run record *First full-size
 place and route*, seed 1, before the replay log and the second closure of the
@@ -1255,6 +2000,12 @@ memory unit) takes 42,661 LUT4s, 54,988 of the 83,640 logic cells (65%) and 98
 of the 208 EBRs, without the consumer and the trace. It meets the engine clock
 at 52.03 MHz and the bridge clock at 159.87 MHz, and it misses the memory
 clock at 64.03 MHz and the two link SCLKs at 117.54 and 118.37 MHz.
+
+The second place and route of the whole design (run record *Second full-size
+place and route, four seeds*, also without the consumer and the trace) takes
+44,268 LUT4s, 57,722 logic cells (69%) and 102 EBRs. On all four seeds it
+meets every clock but the memory clock, the engine clock at 51.57 to
+55.72 MHz, while the memory clock reaches 81.87 to 89.29 MHz.
 
 Changes from the architecture
 =============================
@@ -1280,17 +2031,19 @@ findings behind several of them are listed in *olenek-cqe design review*.
    mid-update. The issued counts are reset with the engine domain only.
 5. The ring-full check counts the lines of the open run, and reclaim is
    triggered by free plus closed buffers rather than free buffers alone.
-6. Events are charged 128 bytes each (a whole-line write and a whole-line
-   read) instead of 64, so the rate runs at 20 M/s use one event per 64
-   completions.
-7. The slice pipeline has five stages instead of four, because the context
+6. The slice pipeline has five stages instead of four, because the context
    RAM read takes a stage of its own. The context leaving the write stage is
    therefore held for two cycles instead of one.
-8. The read pointer of the record FIFO is kept through an engine reset, so
+7. The read pointer of the record FIFO is kept through an engine reset, so
    that the credit limit never steps back.
-9. The writer repeats outstanding writes after a memory reset from a replay
+8. The writer repeats outstanding writes after a memory reset from a replay
    log of its last 64 pushed writes, rather than from the staging buffers,
-   so that event writes are repeated as well.
+   so that event writes are repeated as well. Consumer reads are not
+   repeated by the writer. The memory unit gives a restart pulse, and the
+   consumer asks again for every read not finished before it.
+9. SECDED corrections and detections are counted per unit rather than per
+   memory. The flags of every memory of a unit are added into one pair of
+   counters.
 
 Known weaknesses
 ================
@@ -1304,17 +2057,9 @@ kept with its reason.
 
    * - Weakness
      - Effect and reason
-   * - The flush FIFO (64 entries) and event FIFO (32 entries) of each
-       slice, the deadline table and opening order of each slice, the EQ
-       tables of the event unit and the release queues of the writer are LUT
-       RAM without SECDED.
-     - A bit error there is neither corrected nor counted, which departs
-       from the rule that every memory holds SECDED code words. The LUT RAM
-       wrapper has no code, and the flush FIFO must take two writes per
-       cycle.
-   * - A refused register read returns 0 with no flag.
-     - The read response has no status field, so the host cannot tell a
-       refused read from a zero without reading CONTROL and STATUS.
+   * - The pending-arm table of the event unit has no SECDED.
+     - It stands for flip-flops of the chip, which carry no code. A bit
+       error there can lose or invent one arm.
    * - A CQ configure keeps the arm bit and the pending event of the CQ.
      - An event pending from the old configuration can be written after the
        configure, because the configure path writes only the map entry and not
@@ -1322,32 +2067,75 @@ kept with its reason.
    * - The merge does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. The
        rates with a consumer are not yet shown.
-   * - Consumer reads are not repeated after a memory reset.
-     - A read in flight at the reset never returns.
-   * - An arm that finds the arm FIFO of the event unit full is lost.
-     - The CQ doorbell has completed with status 0. This can happen while
-       the event unit clears its state for 1,024 cycles after an engine
-       reset, when doorbells are already taken by the slices.
-   * - The memory clock and the two link SCLKs miss 125 MHz in the first
-       full-size place and route.
-     - The figures are given under Block RAM and logic. The per-chip part of
-       the memory unit has since reached 157.01 to 161.26 MHz out of context,
-       and no full-size run after that change is recorded.
-   * - The trace capture and the host-side consumer are not built.
-     - Trace reads return no entries, and nothing reads the rings back in
-       the device. With the consumer read port tied off, synthesis removes
-       the SDRAM read capture registers, so the read timing of the routed
-       design is unchecked.
+   * - The memory clock misses 125 MHz in the second full-size place and
+       route on all four seeds, and there the path from clk_engine to clk_mem
+       through the issued-count reset synchronizer exceeds its bound of 8 ns.
+     - The figures are given under Block RAM and logic and under Crossings.
+       The worst memory-clock paths are routing between blocks placed far
+       apart. The per-chip part of the memory unit has since reached 160.15
+       to 165.51 MHz out of context (run record *Memory clock, third closure
+       out of context*), the deskew of the link has been split by side
+       (section Training and deskew), the crossing path is shorter with the
+       memory unit placed alone, and the blocks of each chip are kept in a
+       region. No
+       whole-design run has been made since, and none with the consumer and
+       the trace, so the SDRAM read capture has not been checked on a routed
+       design.
+   * - Some memory-clock paths of the link keep five to seven LUT levels,
+       and the link alone misses the 167 MHz asked of a memory-clock block
+       out of context.
+     - The figures are given under Block RAM and logic. The read side of the
+       lane FIFO wrapper, the SECDED encoder of the record memory and the
+       Gray conversion of the read count are wrapper cells, and the mapper
+       stretches the error decision of the group check and the table lookup
+       of the return link to the depth of the deepest cone. The run record
+       *Link memory clock, third closure out of context* gives the paths and
+       a registered read side for the FIFO wrapper. No whole-design run has
+       been made with the split link.
+   * - The two request FIFOs (16 entries of 65 bits each) and the read-data
+       FIFO (16 entries of 134 bits) of the memory unit have no SECDED, and
+       synthesis maps their flop arrays to LUT RAM.
+     - In the chip they are flip-flops. A dual-clock FIFO of 16 entries is a
+       register array with Gray-coded pointers, and its read side takes the
+       word at its pointer in the same cycle, which an SRAM macro does not
+       provide. Flops are not coded in the chip either, so the FPGA mapping
+       adds no weakness.
+   * - The LUT RAM tables of the consumer (line buffer, EQ tables, event
+       buffer, tag tables and queue enable bits) have no SECDED.
+     - A bit error there is neither corrected nor counted. The line buffer
+       is written once per cycle without flow control and the EQ tables are
+       written and read in the same cycle, which the EBR budget of eight
+       does not leave room for.
+   * - An event taken from an EQ before a configure of its CQ is handled
+       with the new configuration.
+     - Its producer index belongs to the old ring, so it can report errors.
+       A queue should be reconfigured only while it has no event
+       outstanding.
+   * - An EQ doorbell that the consumer hands over in the cycle of an EQ
+       configure reaches the event unit while that configuration is pending.
+     - The configuration clears the consumer index anyway, so the doorbell
+       has no effect, but the simulation check of the event unit reports it.
+   * - The consumer takes more logic than its estimate.
+     - The figures are given under Block RAM and logic. The unit is sized by
+       its function.
 
 Floorplan
 =========
 
 Link left and link right sit at the upper left and right edges beside their
-IDDRX2F cells. Deskew, group check and the record FIFO sit between them at
-the top. The controller of SDRAM A sits at the top edge and that of SDRAM B at
-the lower right. The four slices fill the centre, each next to its staging
-EBRs, with the writer between them and the two controllers. Trace and bridge
-sit at the lower left.
+IDDRX2F cells, together with the memory-clock logic of each side (the read
+ends of its lane FIFOs, the head registers, the side flags and the slot
+half). The deskew control, group check and record FIFO write side sit between
+the two sides at the top. The link has no regions, because only registered
+flags, commands and slot halves cross between its sides, and region
+constraints on it did not legalise in nextpnr (run record *Link memory clock,
+third closure out of context*). The memory-clock block of each chip (request
+and beat FIFO read sides, beat prefetch, controller and pad registers) is
+kept in a region beside its pins, SDRAM A along the top edge over banks 0 and
+1 and SDRAM B at the lower right over banks 3 and 4. The regions are given in
+the pre-place script of nextpnr. The four slices fill the centre, each next
+to its staging EBRs, with the writer between them and the two controllers.
+Trace and bridge sit at the lower left.
 
 Protocol models
 ===============

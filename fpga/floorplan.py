@@ -5,7 +5,7 @@
 # majority, because a group split over two regions never legalises.
 REGIONS = [
     # name, cell name prefix, x0, y0, x1, y1
-    ("sdram_a", "memory.chip[0].", 4, 1, 64, 22),
+    ("sdram_a", "memory.chip[0].", 28, 1, 100, 22),
     ("sdram_b", "memory.chip[1].", 96, 44, 125, 93),
 ]
 

@@ -57,13 +57,14 @@ $(FLOW)/pack.log: $(FLOW)/cqe_top.json $(LPF) $(FLOW)/pins.txt
 # so nextpnr reports no Fmax for them.
 REQUIRED_CLOCKS := $(foreach clock,clk_engine clk_mem clk_bridge link.side_clk[0] link.side_clk[1],--require '$(clock)')
 
-# No floorplan regions are set. With region constraints from a pre-place script the
-# static placer did not finish strict legalisation of the whole design.
+# floorplan regions from a pre-place script, none with FLOORPLAN=
+FLOORPLAN ?= fpga/floorplan.py
 # nextpnr exits with an error when a clock misses. The rule records that and goes on, so
 # that pnr-seeds can show all four seeds, and the status file carries the verdict.
-$(FLOW)/timing_seed%.txt: $(FLOW)/cqe_top.json $(LPF)
+$(FLOW)/timing_seed%.txt: $(FLOW)/cqe_top.json $(LPF) $(FLOORPLAN)
 	rm -f $(FLOW)/report_seed$*.json $(FLOW)/routed_seed$*.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* \
+	  $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	  --report $(FLOW)/report_seed$*.json --detailed-timing-report \
 	  --write $(FLOW)/routed_seed$*.json --textcfg $(FLOW)/cqe_top_seed$*.config \
 	  2>&1 | tee $(FLOW)/pnr_seed$*.log; \

@@ -4,5 +4,5 @@ LINT_CELLS := $(sort $(wildcard tb/prims/*.sv))
 
 lint:
 	@test -n "$(LINT_CELLS)" || { echo "lint: no primitive models in tb/prims"; exit 1; }
-	verilator --lint-only -Wall -DCQE_FPGA --top-module cqe_top \
+	verilator --lint-only -Wall -DCQE_FPGA -DCQE_PRIMITIVE_MODELS --top-module cqe_top \
 	  lint/waivers.vlt $(LINT_CELLS) $(RTL_SOURCES)

@@ -17,7 +17,7 @@ TB_TOP := tb/top/tb_top.sv $(wildcard tb/top/scenarios_*.svh)
 
 include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk
 
-VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps -Itb/top
 
 # short frames, each well under a minute of wall time
@@ -119,6 +119,6 @@ sim-four-state: $(FOUR_STATE)/tb.vvp
 
 $(FOUR_STATE)/tb.vvp: $(RTL_SOURCES) $(TB_PRIMS) tb/four_state/tb_four_state.sv mk/sim.mk
 	@mkdir -p $(FOUR_STATE)
-	iverilog -g2012 -DCQE_FPGA -o $@ -s tb_four_state $(RTL_SOURCES) $(TB_PRIMS) \
+	iverilog -g2012 -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -o $@ -s tb_four_state $(RTL_SOURCES) $(TB_PRIMS) \
 	  tb/four_state/tb_four_state.sv > $(FOUR_STATE)/build.log 2>&1 \
 	  || { grep -m20 -i error $(FOUR_STATE)/build.log; exit 1; }

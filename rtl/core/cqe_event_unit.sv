@@ -33,7 +33,9 @@ module cqe_event_unit
 );
 
   localparam int ARM_DEPTH = 4;
-  localparam int OUT_DEPTH = 4;
+  localparam int OUT_DEPTH = 5;
+  localparam int TABLE_ROWS = 16;
+  localparam int TABLE_LANES = NUM_CQ / TABLE_ROWS;
   localparam logic [3:0] LOG2_SIZE_MAX = 4'd11;
 
   typedef struct packed {
@@ -61,13 +63,131 @@ module cqe_event_unit
     end
   end
 
-  // arm requests wait here, the register block cannot be held off
+  // pending arms, a waiting and a repeat bit per CQ
+  // The register block cannot hold an arm back, so each arm is written here in the cycle it
+  // arrives. Lane cq[9:4] is a 16 x 2 LUT RAM addressed by cq[3:0], and one row is read and
+  // written per cycle. A row whose live bit is clear holds no arm whatever the RAM says, so the
+  // table needs no clearing after reset.
+  logic [TABLE_ROWS-1:0]      row_live;
+  logic [3:0]                 row_pointer;
+  logic [3:0]                 scan_row;
+  logic                       scan_found;
+  logic [3:0]                 table_row;
+  logic                       table_take;
+  logic [TABLE_LANES-1:0]     row_waiting;
+  logic [TABLE_LANES-1:0]     row_again;
+  logic [TABLE_LANES-1:0]     arrival_lane;
+  logic [TABLE_LANES-1:0]     work_waiting;
+  logic [TABLE_LANES-1:0]     work_again;
+  logic [3:0]                 work_row;
+  logic                       work_empty;
+
+  function automatic logic [3:0] first_row(input logic [TABLE_ROWS-1:0] rows);
+    first_row = '0;
+    for (int row = TABLE_ROWS - 1; row >= 0; row--)
+      if (rows[row])
+        first_row = 4'(row);
+  endfunction
+
+  function automatic logic [5:0] first_lane(input logic [TABLE_LANES-1:0] lanes);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_first;
+    logic [2:0]      group;
+    for (int index = 0; index < 8; index++) begin
+      group_any[index] = |lanes[8*index +: 8];
+      group_first[index] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--)
+        if (lanes[8*index + bit_index])
+          group_first[index] = 3'(bit_index);
+    end
+    group = '0;
+    for (int index = 7; index >= 0; index--)
+      if (group_any[index])
+        group = 3'(index);
+    return {group, group_first[group]};
+  endfunction
+
+  // next live row after the last one taken
+  // The choice is registered to keep it off the table address, so a row taken in one cycle can
+  // be chosen again in the next, where it is found dead.
+  logic [3:0] pick_row;
+
+  always_comb begin
+    logic [TABLE_ROWS-1:0] ahead;
+    for (int row = 0; row < TABLE_ROWS; row++)
+      ahead[row] = row_live[row] && 4'(row) >= row_pointer;
+    pick_row = ahead != '0 ? first_row(ahead) : first_row(row_live);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      scan_row <= '0;
+    else
+      scan_row <= pick_row;
+  end
+
+  assign scan_found = row_live[scan_row];
+  assign work_empty = work_waiting == '0;
+  assign table_row = arm_valid ? arm_cq[3:0] : scan_row;
+  assign table_take = work_empty && (arm_valid || scan_found);
+  assign arrival_lane = TABLE_LANES'(arm_valid) << arm_cq[9:4];
+
+  for (genvar lane = 0; lane < TABLE_LANES; lane++) begin : g_lane
+    logic       lane_write;
+    logic [1:0] lane_data;
+    logic [1:0] lane_read;
+
+    // a take clears the row, an arm into a dead row clears its other lanes
+    assign lane_write = table_take || (arm_valid && (arrival_lane[lane] || !row_live[table_row]));
+    assign lane_data = table_take || !arrival_lane[lane] ? 2'b00
+                     : {row_live[table_row] && lane_read[0], 1'b1};
+
+    cqe_lutram #(.DEPTH(TABLE_ROWS), .WIDTH(2)) arms (
+      .write_clk     (clk),
+      .write_enable  (lane_write),
+      .write_address (table_row),
+      .write_data    (lane_data),
+      .read_address  (table_row),
+      .read_data     (lane_read)
+    );
+
+    assign row_waiting[lane] = row_live[table_row] && lane_read[0];
+    assign row_again[lane] = row_live[table_row] && lane_read[1];
+  end
+
+  // work register, one row of arms handed to the arm FIFO one at a time
   logic [ARM_DEPTH-1:0][9:0] arm_queue;
+  logic [ARM_DEPTH-1:0]      arm_queue_again;
   logic [2:0]                arm_count;
   logic                      arm_pop;
   logic                      arm_push;
+  logic [5:0]                push_lane;
 
-  assign arm_push = arm_valid && (arm_count != 3'(ARM_DEPTH) || arm_pop);
+  assign push_lane = first_lane(work_waiting);
+  assign arm_push = !work_empty && arm_count != 3'(ARM_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_live <= '0;
+      row_pointer <= '0;
+      work_waiting <= '0;
+      work_again <= '0;
+      work_row <= '0;
+    end else begin
+      if (table_take) begin
+        row_live[table_row] <= 1'b0;
+        row_pointer <= table_row + 4'd1;
+        work_waiting <= row_waiting | arrival_lane;
+        work_again <= row_again | (row_waiting & arrival_lane);
+        work_row <= table_row;
+      end else begin
+        if (arm_valid)
+          row_live[table_row] <= 1'b1;
+        if (arm_push)
+          work_waiting[push_lane] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -79,11 +199,15 @@ module cqe_event_unit
 
   always_ff @(posedge clk) begin
     if (arm_pop) begin
-      for (int i = 0; i < ARM_DEPTH - 1; i++)
+      for (int i = 0; i < ARM_DEPTH - 1; i++) begin
         arm_queue[i] <= arm_queue[i + 1];
+        arm_queue_again[i] <= arm_queue_again[i + 1];
+      end
     end
-    if (arm_push)
-      arm_queue[2'(arm_count - 3'(arm_pop))] <= arm_cq;
+    if (arm_push) begin
+      arm_queue[2'(arm_count - 3'(arm_pop))] <= {push_lane, work_row};
+      arm_queue_again[2'(arm_count - 3'(arm_pop))] <= work_again[push_lane];
+    end
   end
 
   // EQ configuration waits until no event is in flight
@@ -117,12 +241,14 @@ module cqe_event_unit
   logic                     stage1_valid;
   logic                     stage1_event;
   logic                     stage1_arm;
+  logic                     stage1_again;
   logic [9:0]               stage1_cq;
   event_request_t           stage1_request;
 
   logic                     stage2_valid;
   logic                     stage2_event;
   logic                     stage2_arm;
+  logic                     stage2_again;
   logic [9:0]               stage2_cq;
   event_request_t           stage2_request;
   arm_state_t               stage2_read;
@@ -134,6 +260,8 @@ module cqe_event_unit
   logic                     older_valid;
   logic [9:0]               older_cq;
   arm_state_t               older_state;
+
+  logic                     stage3_valid;
 
   logic [$clog2(OUT_DEPTH+1)-1:0] out_count;
 
@@ -175,7 +303,8 @@ module cqe_event_unit
     end
   end
 
-  assign room = 32'(out_count) + 32'(stage1_valid) + 32'(stage2_valid) < OUT_DEPTH;
+  assign room = 32'(out_count) + 32'(stage1_valid) + 32'(stage2_valid) + 32'(stage3_valid)
+              < OUT_DEPTH;
   assign admit = !clearing && !config_pending && room && (take_arm || take_event);
   assign arm_pop = admit && take_arm;
   assign select_cq = take_arm ? arm_queue[0] : event_request[event_slice].cq;
@@ -202,10 +331,6 @@ module cqe_event_unit
   logic       arm_double;
   logic       map_single;
   logic       map_double;
-  logic [15:0] arm_single_count;
-  logic [15:0] arm_double_count;
-  logic [15:0] map_single_count;
-  logic [15:0] map_double_count;
 
   cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(ARM_STATE_W)) arm_memory (
     .clk           (clk),
@@ -218,8 +343,8 @@ module cqe_event_unit
     .read_data     (arm_read),
     .read_single   (arm_single),
     .read_double   (arm_double),
-    .single_count  (arm_single_count),
-    .double_count  (arm_double_count),
+    .single_count  (),
+    .double_count  (),
     .count_clear   (1'b0)
   );
 
@@ -234,8 +359,8 @@ module cqe_event_unit
     .read_data     (map_read),
     .read_single   (map_single),
     .read_double   (map_double),
-    .single_count  (map_single_count),
-    .double_count  (map_double_count),
+    .single_count  (),
+    .double_count  (),
     .count_clear   (1'b0)
   );
 
@@ -254,11 +379,13 @@ module cqe_event_unit
     if (admit) begin
       stage1_event <= take_event;
       stage1_arm <= take_arm;
+      stage1_again <= arm_queue_again[0];
       stage1_cq <= select_cq;
       stage1_request <= event_request[event_slice];
     end
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
+    stage2_again <= stage1_again;
     stage2_cq <= stage1_cq;
     stage2_request <= stage1_request;
     stage2_read <= arm_read;
@@ -281,7 +408,7 @@ module cqe_event_unit
     else
       state = stage2_read;
 
-    // event first, then the arm
+    // event first, then the arm, then the repeated arm
     next_state = state;
     emit = 1'b0;
     emit_kind = stage2_request.kind;
@@ -305,7 +432,7 @@ module cqe_event_unit
         emit_producer = next_state.producer_index;
         emit_mark = next_state.flush_mark;
         next_state.pending = 1'b0;
-        next_state.armed = 1'b0;
+        next_state.armed = stage2_again;
       end else begin
         next_state.armed = 1'b1;
       end
@@ -333,14 +460,32 @@ module cqe_event_unit
     older_state <= write_state;
   end
 
-  // EQ tables
+  // EQ tables, read in the decision stage and used one stage later
+  typedef struct packed {
+    logic [20:0] base;
+    logic [3:0]  log2_size;
+  } eq_shape_t;
+
   logic [NUM_EQ-1:0] eq_enable;
-  logic [20:0]       eq_base;
-  logic [3:0]        eq_log2_size;
-  logic [13:0]       eq_producer;
-  logic [13:0]       eq_consumer;
+  eq_shape_t         shape_read;
+  logic [13:0]       producer_read;
+  logic [13:0]       consumer_read;
+  logic              table_read;
+  logic [2:0]        table_single;
+  logic [2:0]        table_double;
   logic              post;
   logic              drop;
+
+  logic                     stage3_emit;
+  logic [9:0]               stage3_cq;
+  logic [5:0]               stage3_eq;
+  logic [3:0]               stage3_kind;
+  logic [RING_INDEX_W-1:0]  stage3_producer_index;
+  logic [ORDER_COUNT_W-1:0] stage3_mark;
+  logic                     stage3_enable;
+  eq_shape_t                stage3_shape;
+  logic [13:0]              stage3_producer;
+  logic [13:0]              stage3_consumer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -350,34 +495,78 @@ module cqe_event_unit
     end
   end
 
-  assign config_apply = config_pending && !stage1_valid && !stage2_valid;
+  assign config_apply = config_pending && !stage1_valid && !stage2_valid && !stage3_valid;
+  assign table_read = stage2_valid && emit && eq_enable[stage2_eq];
 
-  cqe_lutram #(.DEPTH(NUM_EQ), .WIDTH(25)) eq_shape (
-    .write_clk     (clk),
+  cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH($bits(eq_shape_t))) eq_shape (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (config_apply),
     .write_address (config_eq),
     .write_data    ({config_base, config_log2_size}),
+    .read_enable   (table_read),
     .read_address  (stage2_eq),
-    .read_data     ({eq_base, eq_log2_size})
+    .read_data     (shape_read),
+    .read_single   (table_single[0]),
+    .read_double   (table_double[0]),
+    .single_count  (),
+    .double_count  (),
+    .count_clear   (1'b0)
   );
 
-  cqe_lutram #(.DEPTH(NUM_EQ), .WIDTH(14)) eq_producer_table (
-    .write_clk     (clk),
+  cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH(14)) eq_producer_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (config_apply || post),
-    .write_address (config_apply ? config_eq : stage2_eq),
-    .write_data    (config_apply ? 14'd0 : eq_producer + 14'd1),
+    .write_address (config_apply ? config_eq : stage3_eq),
+    .write_data    (config_apply ? 14'd0 : stage3_producer + 14'd1),
+    .read_enable   (table_read),
     .read_address  (stage2_eq),
-    .read_data     (eq_producer)
+    .read_data     (producer_read),
+    .read_single   (table_single[1]),
+    .read_double   (table_double[1]),
+    .single_count  (),
+    .double_count  (),
+    .count_clear   (1'b0)
   );
 
-  cqe_lutram #(.DEPTH(NUM_EQ), .WIDTH(14)) eq_consumer_table (
-    .write_clk     (clk),
+  cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH(14)) eq_consumer_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (config_apply || eq_doorbell_valid),
     .write_address (config_apply ? config_eq : eq_doorbell_eq),
     .write_data    (config_apply ? 14'd0 : eq_doorbell_index),
+    .read_enable   (table_read),
     .read_address  (stage2_eq),
-    .read_data     (eq_consumer)
+    .read_data     (consumer_read),
+    .read_single   (table_single[2]),
+    .read_double   (table_double[2]),
+    .single_count  (),
+    .double_count  (),
+    .count_clear   (1'b0)
   );
+
+  // the table read misses a post to the same EQ in the stage ahead, which is forwarded
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_emit <= emit;
+    stage3_cq <= stage2_cq;
+    stage3_eq <= stage2_eq;
+    stage3_kind <= emit_kind;
+    stage3_producer_index <= emit_producer;
+    stage3_mark <= emit_mark;
+    stage3_enable <= eq_enable[stage2_eq];
+    stage3_shape <= shape_read;
+    stage3_producer <= post && stage3_eq == stage2_eq ? stage3_producer + 14'd1 : producer_read;
+    stage3_consumer <= consumer_read;
+  end
 
   // full when the ring holds 4 << log2_size entries
   logic [13:0] eq_used;
@@ -385,25 +574,25 @@ module cqe_event_unit
   logic [11:0] line_mask;
   logic        eq_full;
 
-  assign eq_used = eq_producer - eq_consumer;
-  assign eq_entries = 14'd4 << eq_log2_size;
+  assign eq_used = stage3_producer - stage3_consumer;
+  assign eq_entries = 14'd4 << stage3_shape.log2_size;
   assign eq_full = eq_used >= eq_entries;
-  assign line_mask = 12'((13'd1 << eq_log2_size) - 13'd1);
+  assign line_mask = 12'((13'd1 << stage3_shape.log2_size) - 13'd1);
 
-  assign post = stage2_valid && emit && eq_enable[stage2_eq] && !eq_full;
-  assign drop = stage2_valid && emit && !(eq_enable[stage2_eq] && !eq_full);
+  assign post = stage3_valid && stage3_emit && stage3_enable && !eq_full;
+  assign drop = stage3_valid && stage3_emit && !(stage3_enable && !eq_full);
 
   event_write_t post_write;
 
   always_comb begin
-    post_write.slice = stage2_cq[9:8];
-    post_write.flush_mark = emit_mark;
-    post_write.cq = stage2_cq;
-    post_write.kind = emit_kind;
-    post_write.producer_index = emit_producer;
-    post_write.line_addr = eq_base + LINE_ADDR_W'(eq_producer[13:2] & line_mask);
-    post_write.sub = eq_producer[1:0];
-    post_write.owner = !eq_producer[eq_log2_size + 4'd2];
+    post_write.slice = stage3_cq[9:8];
+    post_write.flush_mark = stage3_mark;
+    post_write.cq = stage3_cq;
+    post_write.kind = stage3_kind;
+    post_write.producer_index = stage3_producer_index;
+    post_write.line_addr = stage3_shape.base + LINE_ADDR_W'(stage3_producer[13:2] & line_mask);
+    post_write.sub = stage3_producer[1:0];
+    post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd2];
   end
 
   // output FIFO, admission keeps room for everything in flight
@@ -428,43 +617,53 @@ module cqe_event_unit
         out_queue[i] <= out_queue[i + 1];
     end
     if (post)
-      out_queue[2'(out_count - $bits(out_count)'(out_pop))] <= post_write;
+      out_queue[out_count - $bits(out_count)'(out_pop)] <= post_write;
   end
 
-  // status
+  // status, error flags registered before they are counted
   logic [15:0] written;
   logic [15:0] dropped;
+  logic [4:0]  single_flags;
+  logic [4:0]  double_flags;
+  logic [15:0] ecc_single;
+  logic [15:0] ecc_double;
+
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] flags);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'($countones(flags));
+    return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
       dropped <= '0;
+      single_flags <= '0;
+      double_flags <= '0;
+      ecc_single <= '0;
+      ecc_double <= '0;
     end else begin
       written <= written + 16'(post);
       dropped <= dropped + 16'(drop);
+      single_flags <= {table_single, map_single, arm_single};
+      double_flags <= {table_double, map_double, arm_double};
+      ecc_single <= saturating_add(ecc_single, single_flags);
+      ecc_double <= saturating_add(ecc_double, double_flags);
     end
   end
 
-  function automatic logic [15:0] saturating_sum(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[16] ? 16'hffff : sum[15:0];
-  endfunction
-
   assign status.written = written;
   assign status.dropped = dropped;
-  assign status.ecc_single = saturating_sum(arm_single_count, map_single_count);
-  assign status.ecc_double = saturating_sum(arm_double_count, map_double_count);
+  assign status.ecc_single = ecc_single;
+  assign status.ecc_double = ecc_double;
 
   logic unused;
-  assign unused = ^{arm_single, arm_double, map_single, map_double, stage2_request.cq};
+  assign unused = ^{stage2_request.cq};
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      if (arm_valid && !arm_push)
-        $error("event unit %m lost an arm request for cq %0d", arm_cq);
       if ((eq_config_valid || eq_doorbell_valid) && config_pending)
         $error("event unit %m took an EQ command while a configuration was pending");
     end

@@ -2,21 +2,26 @@ module cqe_link_deskew #(
   parameter int LANES = 20,
   parameter int WINDOW = 15
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  retrain,
-  input  logic [LANES-1:0]      locked,
-  input  logic [LANES-1:0]      lane_valid,
-  input  logic [LANES-1:0][9:0] lane_symbol,
-  input  logic [LANES-1:0][4:0] lane_count,
-  output logic [LANES-1:0]      lane_ready,
-  output logic                  aligned,
-  output logic                  slot_valid,
-  input  logic                  slot_ready,
-  output logic [LANES-1:0][9:0] slot
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          retrain,
+  input  logic [1:0]                    side_locked,
+  input  logic [1:0]                    side_all_held,
+  input  logic [1:0]                    side_any_held,
+  input  logic [1:0]                    side_all_deep,
+  input  logic [1:0]                    side_slot_valid,
+  input  logic [1:0][LANES/2-1:0][11:0] side_slot,
+  input  logic [1:0]                    side_slot_training,
+  input  logic [1:0]                    side_slot_bad,
+  output logic [1:0]                    mode,
+  output logic                          read,
+  output logic                          aligned,
+  output logic                          slot_valid,
+  input  logic                          slot_ready,
+  output logic [LANES-1:0][11:0]        slot,
+  output logic                          slot_training,
+  output logic                          slot_bad
 );
-
-  localparam logic [9:0] MARKER = {1'b0, 1'b1, 8'h7C};
 
   typedef enum logic [1:0] {
     DRAIN,
@@ -25,48 +30,27 @@ module cqe_link_deskew #(
     ALIGNED
   } state_t;
 
-  state_t                 state;
-  logic [LANES-1:0]       holding;
-  logic [LANES-1:0]       held;
-  logic [LANES-1:0]       held_seen;
-  logic [LANES-1:0]       deep;
-  logic [LANES-1:0]       deep_seen;
-  logic                   all_held;
-  logic                   any_held;
-  logic                   all_deep;
+  state_t                      state;
+  logic                        all_held;
+  logic                        any_held;
   logic [$clog2(WINDOW+2)-1:0] window;
-  logic                   window_open;
+  logic                        window_open;
 
-  // a lane holds once its fifo head is the training marker
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold
-    assign holding[lane] = lane_valid[lane] && lane_symbol[lane] == MARKER;
-    assign deep[lane] = |lane_count[lane][4:2] || &lane_count[lane][1:0];
-  end
-
-  // the state decisions use registered lane flags: a lane popped in this
-  // cycle does not count as held, and a slot is read only while every fifo
-  // held three words two cycles earlier, so at most two reads have come in
-  // between
-  assign held = holding & ~lane_ready;
-
+  // side flags arrive registered and are registered once more here, so a
+  // lane's hold reaches the decision two cycles after its head shows the
+  // marker, as with a single fifo bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       all_held <= 1'b0;
       any_held <= 1'b0;
-      all_deep <= 1'b0;
-      deep_seen <= '0;
-      held_seen <= '0;
     end else begin
-      deep_seen <= deep;
-      held_seen <= held;
-      all_held <= &held_seen;
-      any_held <= |held_seen;
-      all_deep <= &deep_seen;
+      all_held <= &side_all_held;
+      any_held <= |side_any_held;
     end
   end
 
-  // the flags trail the lanes by two cycles, so a search ignores them for
-  // its first two cycles
+  // a search ignores the flags for three cycles: the side sees a release or
+  // drain one cycle late and its flags take two more
   logic [1:0] settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,7 +59,7 @@ module cqe_link_deskew #(
       window <= '0;
       window_open <= 1'b0;
       settle <= '0;
-    end else if (retrain || !(&locked)) begin
+    end else if (retrain || !(&side_locked)) begin
       state <= DRAIN;
       window_open <= 1'b0;
     end else begin
@@ -83,7 +67,7 @@ module cqe_link_deskew #(
         DRAIN: begin
           state <= SEARCH;
           window_open <= 1'b0;
-          settle <= 2'd2;
+          settle <= 2'd3;
         end
         SEARCH: begin
           if (settle != 2'd0) begin
@@ -103,41 +87,52 @@ module cqe_link_deskew #(
         end
         RELEASE: begin
           state <= SEARCH;
-          settle <= 2'd2;
+          settle <= 2'd3;
         end
         default: ;
       endcase
     end
   end
 
-  // lanes drain freely until aligned, held lanes wait, a release pops the markers
-  logic take_slot;
-
-  always_comb begin
-    case (state)
-      SEARCH:  lane_ready = ~holding;
-      ALIGNED: lane_ready = {LANES{all_deep && take_slot}};
-      default: lane_ready = '1;
-    endcase
-  end
-
+  assign mode = state;
   assign aligned = state == ALIGNED;
 
-  // slot register, so the fifo read paths end here
-  assign take_slot = !slot_valid || slot_ready;
+  // slot reads at most every other cycle, which the group always takes in
+  // time, while both sides hold three symbols in every lane
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read <= 1'b0;
+    else
+      read <= state == ALIGNED && !retrain && &side_all_deep && !read;
+  end
 
+  // slot register, filled from the side registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       slot_valid <= 1'b0;
     else if (state != ALIGNED || retrain)
       slot_valid <= 1'b0;
-    else if (take_slot)
-      slot_valid <= all_deep;
+    else if (side_slot_valid[0])
+      slot_valid <= 1'b1;
+    else if (slot_ready)
+      slot_valid <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (take_slot)
-      slot <= lane_symbol;
+    if (side_slot_valid[0]) begin
+      slot <= side_slot;
+      slot_training <= &side_slot_training;
+      slot_bad <= |side_slot_bad;
+    end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (side_slot_valid[0] != side_slot_valid[1])
+      $error("%m: the sides delivered slots in different cycles");
+    if (state == ALIGNED && side_slot_valid[0] && slot_valid && !slot_ready)
+      $error("%m: slot overwritten before the group took it");
+  end
+`endif
 
 endmodule

@@ -8,7 +8,9 @@ module cqe_link_group #(
   input  logic                   aligned,
   input  logic                   slot_valid,
   output logic                   slot_ready,
-  input  logic [LANES-1:0][9:0]  slot,
+  input  logic [LANES-1:0][11:0] slot,
+  input  logic                   slot_training,
+  input  logic                   slot_bad,
   input  logic [9:0]             read_count,
   output logic                   retrain,
   output logic                   running,
@@ -22,9 +24,6 @@ module cqe_link_group #(
   output logic [31:0]            replay_discards
 );
 
-  localparam logic [9:0] HEADER_MARK = {1'b0, 1'b1, 8'hFB};
-  localparam logic [9:0] IDLE = {1'b0, 1'b1, 8'hBC};
-  localparam logic [9:0] TRAINING = {1'b0, 1'b1, 8'h7C};
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
   // reflected CRC-32 over 10 bytes, byte 0 and bit 0 first; the update is
@@ -69,38 +68,29 @@ module cqe_link_group #(
   logic  error_code;
   logic  error_group;
   logic  error_any;
+  logic  error_seen;
   logic  aligned_previous;
 
   assign running = mode != TRAIN;
 
   // slot to position gear, 4 slots give 5 positions
   logic [1:0]             phase;
-  logic [11:0][9:0]       carry;
+  logic [11:0][11:0]      carry;
   logic                   second;
-  logic [15:0][9:0]       second_chars;
+  logic [15:0][11:0]      second_chars;
   logic                   slot_take;
   logic                   slot_header;
-  logic                   slot_training;
-  logic                   slot_bad;
   logic                   assemble;
-  logic [15:0][9:0]       assembled;
+  logic [15:0][11:0]      assembled;
 
-  logic [LANES-1:0] lane_training;
-  logic [LANES-1:0] lane_error;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot_lane
-    assign lane_training[lane] = slot[lane] == IDLE || slot[lane] == TRAINING;
-    assign lane_error[lane] = slot[lane][9];
-  end
-
-  assign slot_training = &lane_training;
-  assign slot_bad = |lane_error;
+  // a slot character is {header mark, idle, symbol}, the two flags formed
+  // on the lane side so that the position checks start from flops
 
   logic crc_first_half;
 
   assign slot_ready = !second && !crc_first_half;
   assign slot_take = slot_valid && slot_ready;
-  assign slot_header = slot[0] == HEADER_MARK;
+  assign slot_header = slot[0][11];
   assign assemble = slot_take && (mode == GROUP || (mode == WAIT && slot_header));
 
   always_comb begin
@@ -115,7 +105,8 @@ module cqe_link_group #(
   // position register
   logic             position_valid;
   logic [4:0]       position_index;
-  logic [15:0][9:0] position;
+  logic             position_first;
+  logic [15:0][11:0] position;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,15 +114,19 @@ module cqe_link_group #(
       second <= 1'b0;
       position_valid <= 1'b0;
       position_index <= '0;
+      position_first <= 1'b1;
     end else if (mode == TRAIN) begin
       phase <= '0;
       second <= 1'b0;
       position_valid <= 1'b0;
       position_index <= '0;
+      position_first <= 1'b1;
     end else begin
       position_valid <= assemble || second;
-      if (position_valid)
+      if (position_valid) begin
         position_index <= (position_index == 5'd19) ? 5'd0 : position_index + 5'd1;
+        position_first <= position_index == 5'd19;
+      end
       if (second)
         second <= 1'b0;
       else if (assemble) begin
@@ -167,8 +162,6 @@ module cqe_link_group #(
   logic         check_misplaced;
   logic [127:0] check_bytes;
   logic         check_sequence_match;
-  logic         check_replay_ahead;
-  logic         check_replay_some;
   logic [31:0]  check_replay_gap;
 
   logic         position_error;
@@ -184,7 +177,7 @@ module cqe_link_group #(
   for (genvar index = 0; index < 16; index++) begin : g_character
     assign character_error[index] = position[index][9];
     assign character_control[index] = position[index][8];
-    assign character_idle[index] = position[index] == IDLE;
+    assign character_idle[index] = position[index][10];
     assign position_bytes[8*index +: 8] = position[index][7:0];
   end
 
@@ -197,7 +190,7 @@ module cqe_link_group #(
     if (!rst_n)
       check_valid <= 1'b0;
     else
-      check_valid <= position_valid && !error_any && mode != TRAIN;
+      check_valid <= position_valid && !error_seen && mode != TRAIN;
   end
 
   // header comparisons made a stage early: the sequence against the value the
@@ -205,24 +198,36 @@ module cqe_link_group #(
   // which only the first header uses, while the accepted count stands still
   logic [31:0] position_sequence;
   logic [31:0] position_gap;
-  logic [31:0] sequence_at_check;
+  logic        advance_sequence;
+  logic        sequence_match;
+  logic        sequence_match_plus;
+
+  // the compares are kept in 2-bit pieces, because the mapper otherwise
+  // chains them into seven LUT levels
+  (* keep *) logic [15:0] sequence_piece;
+  (* keep *) logic [15:0] sequence_piece_plus;
 
   assign position_sequence = position_bytes[47:16];
   assign position_gap = accepted - position_sequence;
-  assign sequence_at_check = (check_valid && check_record) ? next_sequence_plus : next_sequence;
+  assign advance_sequence = check_valid && check_record;
+  for (genvar piece = 0; piece < 16; piece++) begin : g_sequence_piece
+    assign sequence_piece[piece] = position_sequence[2*piece +: 2] == next_sequence[2*piece +: 2];
+    assign sequence_piece_plus[piece] = position_sequence[2*piece +: 2] == next_sequence_plus[2*piece +: 2];
+  end
+
+  assign sequence_match = &sequence_piece;
+  assign sequence_match_plus = &sequence_piece_plus;
 
   always_ff @(posedge clk) begin
     if (position_valid) begin
-      check_header <= position_index == 5'd0;
-      check_record <= position_index != 5'd0 && !position_any_control;
+      check_header <= position_first;
+      check_record <= !position_first && !position_any_control;
       check_code_error <= position_error;
-      check_misplaced <= (position_index == 5'd0)
-                         ? (position[0] != HEADER_MARK || position_tail_control)
+      check_misplaced <= position_first
+                         ? (!position[0][11] || position_tail_control)
                          : (position_any_control && !position_idle);
       check_bytes <= position_bytes;
-      check_sequence_match <= position_sequence == sequence_at_check;
-      check_replay_ahead <= position_gap[31];
-      check_replay_some <= position_gap != 32'd0;
+      check_sequence_match <= advance_sequence ? sequence_match_plus : sequence_match;
       check_replay_gap <= position_gap;
     end
   end
@@ -235,9 +240,13 @@ module cqe_link_group #(
   logic        replaying;
   logic [9:0]  credit_used;
   logic        credit_below;
-  logic        credit_below_next;
+  logic        credit_below_one;
+  logic        credit_below_two;
+  logic        credit_ok_idle;
+  logic        credit_ok_busy;
   logic        took;
   logic        credit_ok;
+  logic        check_clean;
   logic [31:0] replay_left;
   logic        take_record;
   logic        discard_record;
@@ -250,53 +259,42 @@ module cqe_link_group #(
 
   assign header_sequence = check_bytes[47:16];
   assign header_crc = check_bytes[127:96];
-  assign credit_used = accepted[9:0] - read_count;
+  // the credit check uses the fill of two cycles ago and the records taken
+  // since, to keep the subtraction and its compare out of the take decision;
+  // the outcome for a take in the last cycle or none is registered ahead, and
+  // the read count only grows, so the check is never looser than the true one
+  always_comb begin
+    credit_below = !credit_used[9];
+    credit_below_one = !credit_used[9] && credit_used[8:0] != 9'h1FF;
+    credit_below_two = !credit_used[9] && credit_used[8:1] != 8'hFF;
+  end
 
-  // the credit check uses last cycle's fill and whether a record was taken
-  // since, to keep the subtraction out of the take decision; the read count
-  // only grows, so the check is never looser than the true one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit_below <= 1'b0;
-      credit_below_next <= 1'b0;
+      credit_used <= '0;
+      credit_ok_idle <= 1'b0;
+      credit_ok_busy <= 1'b0;
       took <= 1'b0;
     end else begin
-      credit_below <= !credit_used[9];
-      credit_below_next <= !credit_used[9] && credit_used[8:0] != 9'h1FF;
+      credit_used <= accepted[9:0] - read_count;
+      credit_ok_idle <= took ? credit_below_one : credit_below;
+      credit_ok_busy <= took ? credit_below_two : credit_below_one;
       took <= take_record;
     end
   end
 
-  assign credit_ok = took ? credit_below_next : credit_below;
+  assign credit_ok = took ? credit_ok_busy : credit_ok_idle;
 
-  always_comb begin
-    error_code = 1'b0;
-    error_group = 1'b0;
-    header_checked = 1'b0;
-    take_record = 1'b0;
-    discard_record = 1'b0;
-    if (check_valid) begin
-      if (check_code_error)
-        error_code = 1'b1;
-      else if (check_misplaced)
-        error_group = 1'b1;
-      else if (check_header) begin
-        if (first_header)
-          error_group = check_replay_ahead;
-        else if (!check_sequence_match)
-          error_group = 1'b1;
-        else
-          header_checked = 1'b1;
-      end else if (check_record) begin
-        if (replaying)
-          discard_record = 1'b1;
-        else if (!credit_ok)
-          error_group = 1'b1;
-        else
-          take_record = 1'b1;
-      end
-    end
-  end
+  // a header and a record position exclude each other
+  assign check_clean = check_valid && !check_code_error && !check_misplaced;
+  assign error_code = check_valid && check_code_error;
+  assign error_group = check_valid && !check_code_error
+                       && (check_misplaced
+                           || (check_header && (first_header ? check_replay_gap[31] : !check_sequence_match))
+                           || (check_record && !replaying && !credit_ok));
+  assign header_checked = check_clean && check_header && !first_header && check_sequence_match;
+  assign take_record = check_clean && check_record && !replaying && credit_ok;
+  assign discard_record = check_clean && check_record && replaying && !error_seen;
 
   // before the first header only training characters may arrive; the check
   // is registered, which is harmless because nothing is committed before the
@@ -314,26 +312,52 @@ module cqe_link_group #(
     end
   end
 
-  // a lane losing lock drops alignment, which ends the group like an error
+  // a lane losing lock drops alignment, which ends the group like an error;
+  // an error is acted on from a register a cycle later, and what the extra
+  // cycle lets through is harmless: a record taken lies beyond the commit,
+  // a header checked cannot commit once the mode is training, and discards
+  // and error counts are held back
   assign error_any = error_code || error_group || crc_error || wait_fault
                      || (mode != TRAIN && !aligned);
 
-  // the header CRC is compared into a register and acted on a cycle later;
-  // the commit takes the accepted count from the header's own cycle, and a
-  // record taken in between lies beyond the commit and is dropped on an error
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      error_seen <= 1'b0;
+    else
+      error_seen <= error_any;
+  end
+
+  // the header CRC is compared a cycle after the check, once the last slot of
+  // the group before is folded in, into a register that is acted on a cycle
+  // later; the commit takes the accepted count from the header's own cycle,
+  // and a record taken in between lies beyond the commit and is dropped on an
+  // error
+  logic        header_pending;
+  logic [31:0] header_crc_held;
+
+  (* keep *) logic [15:0] header_crc_piece;
+
+  for (genvar piece = 0; piece < 16; piece++) begin : g_header_crc_piece
+    assign header_crc_piece[piece] = ~crc[2*piece +: 2] == header_crc_held[2*piece +: 2];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      header_pending <= 1'b0;
       header_waiting <= 1'b0;
       header_crc_good <= 1'b0;
     end else begin
-      header_waiting <= header_checked && mode != TRAIN;
-      header_crc_good <= ~crc == header_crc;
+      header_pending <= header_checked && mode != TRAIN;
+      header_waiting <= header_pending && mode != TRAIN;
+      header_crc_good <= &header_crc_piece;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_checked)
+    if (header_checked) begin
       accepted_at_header <= accepted;
+      header_crc_held <= header_crc;
+    end
   end
 
   assign header_pass = header_waiting && header_crc_good && mode != TRAIN;
@@ -350,9 +374,9 @@ module cqe_link_group #(
       count_group <= 1'b0;
       count_retrain <= 1'b0;
     end else begin
-      count_code <= error_code || (wait_fault && wait_fault_code);
-      count_group <= error_group || crc_error || (wait_fault && !wait_fault_code);
-      count_retrain <= mode != TRAIN && error_any;
+      count_code <= !error_seen && (error_code || (wait_fault && wait_fault_code));
+      count_group <= !error_seen && (error_group || crc_error || (wait_fault && !wait_fault_code));
+      count_retrain <= mode != TRAIN && error_seen;
     end
   end
 
@@ -365,7 +389,7 @@ module cqe_link_group #(
     end else begin
       aligned_previous <= aligned;
       retrain <= 1'b0;
-      if (error_any) begin
+      if (error_seen && mode != TRAIN) begin
         mode <= TRAIN;
         retrain <= 1'b1;
         first_header <= 1'b1;
@@ -401,27 +425,32 @@ module cqe_link_group #(
       replaying <= 1'b0;
     end else if (check_valid && check_header && first_header) begin
       replay_left <= check_replay_gap;
-      replaying <= check_replay_some;
+      replaying <= check_replay_gap != 32'd0;
     end else if (discard_record) begin
       replay_left <= replay_left - 32'd1;
       replaying <= replay_left != 32'd1;
     end
   end
 
-  // crc over each slot in two halves of 10 bytes, one slot every two cycles;
-  // a header is checked two cycles after its slot is taken and its own slot
-  // is folded in one cycle later, so the check sees the final value of the
-  // group before it
+  // crc over each slot in two halves of 10 bytes, one slot every two cycles,
+  // each half in four registered parts of 20 bits, so no XOR tree is wider
+  // than the 32 state bits; a slot is folded in four and five cycles after
+  // it is taken, and the header CRC is compared three cycles after its slot
+  // is taken, after the group before it is complete and before its own slot
+  // restarts the value
   logic [3:0]  slot_number;
   logic [79:0] crc_low;
   logic [79:0] crc_high;
   logic        crc_second_half;
   logic        crc_group_start;
+  logic        chunk_valid;
+  logic        chunk_start;
   logic        partial_valid;
   logic        partial_start;
+  logic [3:0][31:0] chunk;
   logic [31:0] partial;
+  logic [3:0][31:0] chunk_data;
   logic [159:0] slot_bytes;
-  logic [31:0] crc_data;
   logic [31:0] crc_state;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot_byte
@@ -434,6 +463,8 @@ module cqe_link_group #(
       crc_first_half <= 1'b0;
       crc_second_half <= 1'b0;
       crc_group_start <= 1'b0;
+      chunk_valid <= 1'b0;
+      chunk_start <= 1'b0;
       partial_valid <= 1'b0;
       partial_start <= 1'b0;
     end else if (mode == TRAIN) begin
@@ -441,6 +472,8 @@ module cqe_link_group #(
       crc_first_half <= 1'b0;
       crc_second_half <= 1'b0;
       crc_group_start <= 1'b0;
+      chunk_valid <= 1'b0;
+      chunk_start <= 1'b0;
       partial_valid <= 1'b0;
       partial_start <= 1'b0;
     end else begin
@@ -449,8 +482,10 @@ module cqe_link_group #(
       crc_first_half <= assemble;
       crc_second_half <= crc_first_half;
       crc_group_start <= assemble && slot_number == 4'd0;
-      partial_valid <= crc_first_half || crc_second_half;
-      partial_start <= crc_first_half && crc_group_start;
+      chunk_valid <= crc_first_half || crc_second_half;
+      chunk_start <= crc_first_half && crc_group_start;
+      partial_valid <= chunk_valid;
+      partial_start <= chunk_start;
     end
   end
 
@@ -461,20 +496,27 @@ module cqe_link_group #(
     end else begin
       crc_low <= crc_high;
     end
-    partial <= crc_data;
+    chunk <= chunk_data;
+    partial <= chunk[0] ^ chunk[1] ^ chunk[2] ^ chunk[3];
     if (partial_valid)
       crc <= crc_state ^ partial;
   end
 
-  logic [31:0] crc_from;
-
-  assign crc_from = partial_start ? 32'hFFFFFFFF : crc;
+  // the state term is kept in 4-bit pieces, because the mapper otherwise
+  // chains the XOR trees of the 32 outputs into six LUT levels
+  (* keep *) logic [31:0][7:0] crc_piece;
 
   for (genvar output_index = 0; output_index < 32; output_index++) begin : g_crc
     localparam logic [CRC_INPUTS-1:0] ROW = CRC_MATRIX[output_index*CRC_INPUTS +: CRC_INPUTS];
+    localparam logic START = ^ROW[31:0];
 
-    assign crc_data[output_index] = ^(ROW[CRC_INPUTS-1:32] & crc_low);
-    assign crc_state[output_index] = ^(ROW[31:0] & crc_from);
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      assign chunk_data[part][output_index] = ^(ROW[32 + 20*part +: 20] & crc_low[20*part +: 20]);
+    end
+    for (genvar piece = 0; piece < 8; piece++) begin : g_piece
+      assign crc_piece[output_index][piece] = ^(ROW[4*piece +: 4] & crc[4*piece +: 4]);
+    end
+    assign crc_state[output_index] = partial_start ? START : ^crc_piece[output_index];
   end
 
   // held state, updated only while hold_n is high

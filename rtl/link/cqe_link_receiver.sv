@@ -48,62 +48,82 @@ module cqe_link_receiver #(
   assign hold_n = mem_run && run_delay[3];
   assign rst_link_n = run_delay[0];
 
-  // lane fifos
-  logic [LANES-1:0]       lane_valid;
-  logic [LANES-1:0]       lane_ready;
-  logic [LANES-1:0][9:0]  lane_symbol;
-  logic [LANES-1:0][4:0]  lane_count;
+  // each side keeps its lane fifos and their read logic; the middle sees
+  // only registered side flags and sends registered commands back
+  logic [1:0]                 side_all_locked;
+  logic [1:0]                 side_all_held;
+  logic [1:0]                 side_any_held;
+  logic [1:0]                 side_all_deep;
+  logic [1:0]                 side_slot_valid;
+  logic [1:0][HALF-1:0][11:0] side_slot;
+  logic [1:0]                 side_slot_training;
+  logic [1:0]                 side_slot_bad;
+  logic [1:0]                 deskew_mode;
+  logic                       deskew_read;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int SIDE = lane / HALF;
-
-    cqe_async_fifo #(.WIDTH(10), .DEPTH_LOG2(4), .ECC(1'b0), .MEMORY("flops")) fifo (
-      .write_clk    (side_clk[SIDE]),
-      .write_rst_n  (side_rst_n[SIDE]),
-      .write_valid  (symbol_valid[lane]),
-      .write_ready  (),
-      .write_data   (symbol[lane]),
-      .write_count  (),
-      .read_clk     (clk_mem),
-      .read_rst_n   (rst_link_n),
-      .read_valid   (lane_valid[lane]),
-      .read_ready   (lane_ready[lane]),
-      .read_data    (lane_symbol[lane]),
-      .read_count   (lane_count[lane]),
-      .single_count (),
-      .double_count ()
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    cqe_link_side #(.LANES(HALF)) lanes (
+      .clk_mem       (clk_mem),
+      .rst_n         (rst_link_n),
+      .side_clk      (side_clk[side]),
+      .side_rst_n    (side_rst_n[side]),
+      .symbol_valid  (symbol_valid[HALF*side +: HALF]),
+      .symbol        (symbol[HALF*side +: HALF]),
+      .lane_locked   (lane_locked[HALF*side +: HALF]),
+      .mode          (deskew_mode),
+      .read          (deskew_read),
+      .locked        (),
+      .all_locked    (side_all_locked[side]),
+      .all_held      (side_all_held[side]),
+      .any_held      (side_any_held[side]),
+      .all_deep      (side_all_deep[side]),
+      .slot_valid    (side_slot_valid[side]),
+      .slot          (side_slot[side]),
+      .slot_training (side_slot_training[side]),
+      .slot_bad      (side_slot_bad[side])
     );
   end
 
-  logic [LANES-1:0] locked_at_mem;
 
-  cqe_sync #(.WIDTH(LANES)) lock_sync (
+  // LANE_LOCK keeps reading through a memory reset, so its copy is held like the counters
+  logic [LANES-1:0] locked_status;
+
+  cqe_sync #(.WIDTH(LANES)) lock_status_sync (
     .clk   (clk_mem),
-    .rst_n (rst_link_n),
+    .rst_n (rst_hold_n),
     .d     (lane_locked),
-    .q     (locked_at_mem)
+    .q     (locked_status)
   );
 
   // deskew
-  logic                  retrain;
-  logic                  aligned;
-  logic                  slot_valid;
-  logic                  slot_ready;
-  logic [LANES-1:0][9:0] slot;
+  logic                   retrain;
+  logic                   aligned;
+  logic                   slot_valid;
+  logic                   slot_ready;
+  logic [LANES-1:0][11:0] slot;
+  logic                   slot_training;
+  logic                   slot_bad;
 
   cqe_link_deskew #(.LANES(LANES)) deskew (
-    .clk         (clk_mem),
-    .rst_n       (rst_link_n),
-    .retrain     (retrain),
-    .locked      (locked_at_mem),
-    .lane_valid  (lane_valid),
-    .lane_symbol (lane_symbol),
-    .lane_count  (lane_count),
-    .lane_ready  (lane_ready),
-    .aligned     (aligned),
-    .slot_valid  (slot_valid),
-    .slot_ready  (slot_ready),
-    .slot        (slot)
+    .clk                (clk_mem),
+    .rst_n              (rst_link_n),
+    .retrain            (retrain),
+    .side_locked        (side_all_locked),
+    .side_all_held      (side_all_held),
+    .side_any_held      (side_any_held),
+    .side_all_deep      (side_all_deep),
+    .side_slot_valid    (side_slot_valid),
+    .side_slot          (side_slot),
+    .side_slot_training (side_slot_training),
+    .side_slot_bad      (side_slot_bad),
+    .mode               (deskew_mode),
+    .read               (deskew_read),
+    .aligned            (aligned),
+    .slot_valid         (slot_valid),
+    .slot_ready         (slot_ready),
+    .slot               (slot),
+    .slot_training      (slot_training),
+    .slot_bad           (slot_bad)
   );
 
   // group check and commit
@@ -127,6 +147,8 @@ module cqe_link_receiver #(
     .slot_valid      (slot_valid),
     .slot_ready      (slot_ready),
     .slot            (slot),
+    .slot_training   (slot_training),
+    .slot_bad        (slot_bad),
     .read_count      (read_count),
     .retrain         (retrain),
     .running         (running),
@@ -214,7 +236,7 @@ module cqe_link_receiver #(
   end
 
   assign status.running = running;
-  assign status.lane_locked = locked_at_mem;
+  assign status.lane_locked = locked_status;
   assign status.committed = committed;
   assign status.code_errors = code_errors;
   assign status.group_errors = group_errors;

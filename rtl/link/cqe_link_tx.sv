@@ -12,22 +12,39 @@ module cqe_link_tx (
 
   // message timing, 5 cycles per symbol and 6 symbols per message
   // The count leaves reset at pair 1 of the last symbol, so that the first
-  // K28.5 has passed both encoder registers when the shift registers load.
+  // K28.5 has passed the three encoder registers when the shift registers load.
+  // The byte selection is decoded a cycle ahead from the next count.
   logic [2:0] pair;
   logic [2:0] symbol;
+  logic [2:0] pair_next;
+  logic [2:0] symbol_next;
   logic       message_start;
+  logic [5:0] symbol_select;
+  logic       lane_select_next;
 
   assign message_start = pair == 3'd4 && symbol == 3'd5;
+
+  always_comb begin
+    if (pair == 3'd4) begin
+      pair_next = '0;
+      symbol_next = (symbol == 3'd5) ? 3'd0 : symbol + 3'd1;
+    end else begin
+      pair_next = pair + 3'd1;
+      symbol_next = symbol;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair <= 3'd1;
       symbol <= 3'd5;
-    end else if (pair == 3'd4) begin
-      pair <= '0;
-      symbol <= (symbol == 3'd5) ? 3'd0 : symbol + 3'd1;
+      symbol_select <= 6'b100000;
+      lane_select_next <= 1'b1;
     end else begin
-      pair <= pair + 3'd1;
+      pair <= pair_next;
+      symbol <= symbol_next;
+      symbol_select <= 6'b1 << symbol_next;
+      lane_select_next <= pair_next == 3'd1;
     end
   end
 
@@ -69,46 +86,89 @@ module cqe_link_tx (
   end
 
   // symbol contents per lane
-  logic [1:0][7:0] next_byte;
-  logic [1:0]      next_control;
+  logic [5:0][7:0] lane_bytes;
+  logic [7:0]      next_byte;
+  logic            next_control;
 
-  always_comb begin
-    next_control = '0;
-    case (symbol)
-      3'd5: begin
-        next_byte = {K28_5, K28_5};
-        next_control = 2'b11;
-      end
-      3'd0: next_byte = {limit_held[7:0], status};
-      3'd1: next_byte = {limit_held[15:8], acknowledge_held[7:0]};
-      3'd2: next_byte = {limit_held[23:16], acknowledge_held[15:8]};
-      3'd3: next_byte = {limit_held[31:24], acknowledge_held[23:16]};
-      default: next_byte = {crc, acknowledge_held[31:24]};
-    endcase
-  end
+  assign lane_bytes = lane_select_next
+                      ? {K28_5, crc, limit_held[31:24], limit_held[23:16], limit_held[15:8], limit_held[7:0]}
+                      : {K28_5, acknowledge_held[31:24], acknowledge_held[23:16], acknowledge_held[15:8],
+                         acknowledge_held[7:0], status};
 
-  // both disparity forms are encoded a cycle ahead and the running disparity
-  // only picks one, lane 0 in the fourth cycle of a symbol and lane 1 in the
-  // fifth, so that no path runs through the byte selection and the code tables
+  assign next_byte = ({8{symbol_select[0]}} & lane_bytes[0]) | ({8{symbol_select[1]}} & lane_bytes[1])
+                     | ({8{symbol_select[2]}} & lane_bytes[2]) | ({8{symbol_select[3]}} & lane_bytes[3])
+                     | ({8{symbol_select[4]}} & lane_bytes[4]) | ({8{symbol_select[5]}} & lane_bytes[5]);
+
+  assign next_control = symbol_select[5];
+
+  // the byte is looked up in the sub-block tables two cycles ahead and both
+  // disparity forms are made from the registered lookup a cycle ahead; the
+  // running disparity only picks one, lane 0 in the fourth cycle of a symbol
+  // and lane 1 in the fifth, so that no path runs through the byte selection
+  // and the code tables
   logic [7:0]      encode_data;
   logic            encode_control;
+  logic [5:0]      table_six;
+  logic            table_six_balanced;
+  logic            table_six_flip;
+  logic            table_k28;
+  logic            table_alternate_low;
+  logic            table_alternate_high;
+  logic [2:0]      table_high;
+  logic [5:0]      lookup_six;
+  logic            lookup_six_balanced;
+  logic            lookup_six_flip;
+  logic            lookup_k28;
+  logic            lookup_alternate_low;
+  logic            lookup_alternate_high;
+  logic [2:0]      lookup_high;
+  logic            lookup_control;
   logic [1:0][9:0] form_code;
   logic [1:0]      form_disparity;
   logic [1:0][9:0] encoded_code;
   logic [1:0]      encoded_disparity;
 
   always_ff @(posedge clk) begin
-    encode_data <= next_byte[pair == 3'd2];
-    encode_control <= next_control[pair == 3'd2];
+    encode_data <= next_byte;
+    encode_control <= next_control;
+  end
+
+  cqe_link_encoder_tables tables (
+    .data           (encode_data),
+    .control        (encode_control),
+    .six_minus      (table_six),
+    .six_balanced   (table_six_balanced),
+    .six_flip       (table_six_flip),
+    .k28            (table_k28),
+    .alternate_low  (table_alternate_low),
+    .alternate_high (table_alternate_high),
+    .high           (table_high)
+  );
+
+  always_ff @(posedge clk) begin
+    lookup_six <= table_six;
+    lookup_six_balanced <= table_six_balanced;
+    lookup_six_flip <= table_six_flip;
+    lookup_k28 <= table_k28;
+    lookup_alternate_low <= table_alternate_low;
+    lookup_alternate_high <= table_alternate_high;
+    lookup_high <= table_high;
+    lookup_control <= encode_control;
   end
 
   for (genvar form = 0; form < 2; form++) begin : g_form
-    cqe_link_encoder encoder (
-      .data          (encode_data),
-      .control       (encode_control),
-      .disparity_in  (1'(form)),
-      .code          (form_code[form]),
-      .disparity_out (form_disparity[form])
+    cqe_link_encoder_forms encoder (
+      .six_minus      (lookup_six),
+      .six_balanced   (lookup_six_balanced),
+      .six_flip       (lookup_six_flip),
+      .k28            (lookup_k28),
+      .alternate_low  (lookup_alternate_low),
+      .alternate_high (lookup_alternate_high),
+      .high           (lookup_high),
+      .control        (lookup_control),
+      .disparity_in   (1'(form)),
+      .code           (form_code[form]),
+      .disparity_out  (form_disparity[form])
     );
   end
 

@@ -29,7 +29,10 @@ module cqe_mem_writer
   input  logic                           read_valid,
   output logic                           read_ready,
   input  logic [LINE_ADDR_W-1:0]         read_line,
+  input  logic                           read_single,
+  input  logic                           read_half,
   input  logic [3:0]                     read_tag,
+  output logic                           memory_restart,
 
   output logic [1:0]                     request_valid,
   input  logic [1:0]                     request_ready,
@@ -41,13 +44,14 @@ module cqe_mem_writer
   input  logic [3:0][1:0][COUNT_W-1:0]   issued,
   input  logic [1:0][WRITE_COUNT_W-1:0]  written,
   input  logic                           memory_up,
+  input  logic                           memory_initialized,
 
   output logic [15:0]                    ecc_single,
   output logic [15:0]                    ecc_double
 );
 
-  typedef enum logic [3:0] {CLEAR, PICK, FETCH_WAIT, FETCH_FULL, FETCH_MINI, PUSH, REPLAY_NEXT, REPLAY_LOAD,
-                            RESUME} state_t;
+  typedef enum logic [3:0] {CLEAR, PICK, FETCH_WAIT, FETCH_DECODE, FETCH_FULL, FETCH_MINI, PUSH, REPLAY_NEXT,
+                            REPLAY_LOAD, RESUME} state_t;
 
   localparam int RELEASE_W = (COUNT_W < 8) ? COUNT_W : 8;
 
@@ -65,6 +69,8 @@ module cqe_mem_writer
   logic                        event_chip;
   logic                        read_chip;
   logic [3:0]                  job_read_tag;
+  logic                        job_read_single;
+  logic                        job_read_half;
   record_t                     record;
   logic [7:1][55:0]            mini_row;
   logic                        line_index;
@@ -185,10 +191,29 @@ module cqe_mem_writer
       event_gate <= event_write_valid && !event_write_ready && !event_waits;
   end
 
+  // reads are taken from one restart pulse to the next loss of the memory side, so that no
+  // beat of a read taken before a restart can arrive after it
+  logic reads_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_open     <= 1'b0;
+      memory_restart <= 1'b0;
+    end else begin
+      memory_restart <= 1'b0;
+      if (!memory_up || !memory_initialized) begin
+        reads_open <= 1'b0;
+      end else if (!reads_open) begin
+        reads_open     <= 1'b1;
+        memory_restart <= 1'b1;
+      end
+    end
+  end
+
   // round robin over four slices, events and reads
-  // the choice is registered. a requester seen valid keeps its head until it is granted, and
-  // every grant is followed by at least two cycles outside PICK, so the registered choice is
-  // never stale when it is used.
+  // the choice is registered. a slice or the event unit keeps its head until it is granted,
+  // and every grant to one of them is followed by at least two cycles outside PICK, so the
+  // registered choice is never stale when it is used. a read is checked again when granted.
   logic [5:0] candidates;
   logic [5:0] choice;
   logic [5:0] choice_q;
@@ -197,7 +222,7 @@ module cqe_mem_writer
   logic [1:0] grant_slice;
   logic [2:0] grant_index;
 
-  assign candidates = {read_valid, event_eligible, flush_valid};
+  assign candidates = {read_valid && reads_open, event_eligible, flush_valid};
 
   always_comb begin
     choice = '0;
@@ -216,7 +241,8 @@ module cqe_mem_writer
       choice_q <= (state == PICK && choice_q != '0) ? '0 : choice;
   end
 
-  assign grant = (state == PICK && pick_allowed) ? choice_q : '0;
+  // a read is granted only while it is still offered and reads are open
+  assign grant = (state == PICK && pick_allowed) ? choice_q & {read_valid && reads_open, 5'b11111} : '0;
 
   always_comb begin
     grant_index = 3'd0;
@@ -231,7 +257,9 @@ module cqe_mem_writer
 
   // staging and order table reads
   // the read ports are driven straight from flops, since the slices lie across the device. a
-  // read set up in PICK or RESUME returns its data in FETCH_FULL, two cycles later.
+  // slice returns the decoded staging word two cycles after its read, so a read set up in PICK
+  // or RESUME returns its data in FETCH_FULL, three cycles later, and the mini row one cycle
+  // after that.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_read         <= '0;
@@ -263,6 +291,9 @@ module cqe_mem_writer
   logic                   line_has_data;
   logic                   line_counted;
   logic                   line_last;
+  logic                   line_single;
+  logic                   line_half;
+  logic                   beat_last;
 
   always_comb begin
     case (job_kind)
@@ -278,6 +309,10 @@ module cqe_mem_writer
     line_has_data   = job_kind != JOB_READ;
     line_counted    = job_kind == JOB_FLUSH;
     line_last       = job_kind != JOB_FLUSH || line_index || job_flush.length <= 4'd1;
+    // an event is one burst with two beats, of which only the beat of its entry is enabled
+    line_single     = job_kind == JOB_EVENT || job_kind == JOB_READ && job_read_single;
+    line_half       = (job_kind == JOB_EVENT) ? job_event.sub[1] : job_read_half;
+    beat_last       = line_single ? beat[0] : beat == 2'd3;
   end
 
   // line contents
@@ -321,7 +356,7 @@ module cqe_mem_writer
   always_comb begin
     beat_data = '0;
     if (job_kind == JOB_EVENT) begin
-      if (job_event.sub == beat) beat_data = entry;
+      if (job_event.sub[0] == beat[0]) beat_data = entry;
     end else if (line_index) begin
       case (beat)
         2'd0: beat_data = {8'd0, minis[1], 8'd0, minis[0]};
@@ -349,7 +384,7 @@ module cqe_mem_writer
       if (!line_has_data) begin
         request_valid[line_chip_index] = 1'b1;
         push_request = request_ready[line_chip_index];
-      end else if (beat != 2'd3) begin
+      end else if (!beat_last) begin
         beat_valid[line_chip_index] = 1'b1;
         push_beat = beat_ready[line_chip_index];
       end else begin
@@ -369,6 +404,8 @@ module cqe_mem_writer
   always_comb begin
     request                 = '0;
     request.read            = job_kind == JOB_READ;
+    request.single          = line_single;
+    request.half            = line_half;
     request.chip_line       = chip_line(line_addr);
     request.counted         = line_counted;
     request.slice           = job_slice;
@@ -404,15 +441,27 @@ module cqe_mem_writer
     end
   end
 
-  // release queues, one per slice
+  // release queues
+  // the four queues share one memory with SECDED, a quarter each. the head of every queue is
+  // held in a register, refilled in a fetch slot that visits the slices in turn.
   logic [3:0]                   release_push;
   logic [9:0]                   release_entry;
+  logic [3:0][5:0]              release_tail;
+  logic [3:0][5:0]              release_fetch;
+  logic [3:0][6:0]              release_stored;
+  logic [3:0]                   release_head_valid;
   logic [3:0][9:0]              release_head;
-  logic [3:0][5:0]              release_read;
-  logic [3:0][5:0]              release_write;
-  logic [3:0][6:0]              release_count;
   logic [3:0]                   release_go;
   logic [1:0][1:0]              final_lines;
+  logic [1:0]                   fetch_slot;
+  logic                         fetch_read;
+  logic                         fetch_loading;
+  logic [1:0]                   fetch_loading_slot;
+  logic [9:0]                   fetch_data;
+  logic                         release_single;
+  logic                         release_double;
+  logic [15:0]                  release_single_count;
+  logic [15:0]                  release_double_count;
 
   always_comb begin
     final_lines = chip_lines;
@@ -420,6 +469,38 @@ module cqe_mem_writer
   end
 
   assign release_entry = {final_lines[1], final_lines[0], job_flush.buffer};
+
+  // an entry written at an edge is read at a later edge only, so the memory's behaviour on a
+  // read of the address being written does not matter
+  assign fetch_read = release_stored[fetch_slot] != '0 && !release_head_valid[fetch_slot];
+
+  cqe_mem #(.DEPTH(4 * NUM_BUFFERS), .WIDTH(10), .ECC(1)) release_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_enable  (release_push != '0),
+    .write_address ({job_slice, release_tail[job_slice]}),
+    .write_data    (release_entry),
+    .read_enable   (fetch_read),
+    .read_address  ({fetch_slot, release_fetch[fetch_slot]}),
+    .read_data     (fetch_data),
+    .read_single   (release_single),
+    .read_double   (release_double),
+    .single_count  (release_single_count),
+    .double_count  (release_double_count),
+    .count_clear   (1'b0)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_slot         <= '0;
+      fetch_loading      <= 1'b0;
+      fetch_loading_slot <= '0;
+    end else begin
+      fetch_slot         <= fetch_slot + 1'b1;
+      fetch_loading      <= fetch_read;
+      fetch_loading_slot <= fetch_slot;
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : release_queue
     // released counts, and the same plus one, so that the test is an equality. a slice has
@@ -429,17 +510,12 @@ module cqe_mem_writer
     logic [1:0]              one_issued;
     logic [1:0]              two_issued;
     logic [1:0]              chip_done;
+    logic                    fetched;
+    logic                    loaded;
 
     assign release_push[k] = push_request && line_counted && line_last && !replaying && job_slice == 2'(k);
-
-    cqe_lutram #(.DEPTH(NUM_BUFFERS), .WIDTH(10)) entries (
-      .write_clk     (clk),
-      .write_enable  (release_push[k]),
-      .write_address (release_write[k]),
-      .write_data    (release_entry),
-      .read_address  (release_read[k]),
-      .read_data     (release_head[k])
-    );
+    assign fetched         = fetch_read && fetch_slot == 2'(k);
+    assign loaded          = fetch_loading && fetch_loading_slot == 2'(k);
 
     for (genvar c = 0; c < 2; c++) begin : chip
       logic [1:0] lines;
@@ -449,30 +525,39 @@ module cqe_mem_writer
       assign chip_done[c]  = lines == 2'd0 || lines == 2'd1 && one_issued[c] || two_issued[c];
     end
 
-    assign release_go[k] = release_count[k] != '0 && chip_done == 2'b11;
+    assign release_go[k] = release_head_valid[k] && chip_done == 2'b11;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        release_read[k]   <= '0;
-        release_write[k]  <= '0;
-        release_count[k]  <= '0;
-        released          <= '0;
-        released_next     <= {RELEASE_W'(1), RELEASE_W'(1)};
-        release_valid[k]  <= 1'b0;
-        release_buffer[k] <= '0;
+        release_tail[k]       <= '0;
+        release_fetch[k]      <= '0;
+        release_stored[k]     <= '0;
+        release_head_valid[k] <= 1'b0;
+        release_head[k]       <= '0;
+        released              <= '0;
+        released_next         <= {RELEASE_W'(1), RELEASE_W'(1)};
+        release_valid[k]      <= 1'b0;
+        release_buffer[k]     <= '0;
       end else begin
         release_valid[k]  <= release_go[k];
         release_buffer[k] <= release_head[k][5:0];
         if (release_push[k])
-          release_write[k] <= release_write[k] + 1'b1;
+          release_tail[k] <= release_tail[k] + 1'b1;
+        if (fetched)
+          release_fetch[k] <= release_fetch[k] + 1'b1;
+        release_stored[k] <= release_stored[k] + 7'(release_push[k]) - 7'(fetched);
+        if (loaded) begin
+          release_head_valid[k] <= 1'b1;
+          release_head[k]       <= fetch_data;
+        end else if (release_go[k]) begin
+          release_head_valid[k] <= 1'b0;
+        end
         if (release_go[k]) begin
-          release_read[k] <= release_read[k] + 1'b1;
           for (int c = 0; c < 2; c++) begin
             released[c]      <= released[c] + RELEASE_W'(release_head[k][7 + 2 * c -: 2]);
             released_next[c] <= released_next[c] + RELEASE_W'(release_head[k][7 + 2 * c -: 2]);
           end
         end
-        release_count[k] <= release_count[k] + 7'(release_push[k]) - 7'(release_go[k]);
       end
     end
   end
@@ -608,7 +693,9 @@ module cqe_mem_writer
           end
         end
 
-        FETCH_WAIT: state <= FETCH_FULL;
+        FETCH_WAIT: state <= (job_kind == JOB_FLUSH) ? FETCH_DECODE : FETCH_FULL;
+
+        FETCH_DECODE: state <= FETCH_FULL;
 
         FETCH_FULL: begin
           if (!replaying && !resuming)
@@ -629,7 +716,8 @@ module cqe_mem_writer
             // beats pushed before the reset were lost with the fifo, so the line starts again
             beat <= '0;
             if (memory_up && !memory_lost) begin
-              if (!replaying) begin
+              // a read in hand is dropped, and the consumer asks again after the restart
+              if (!replaying && job_kind != JOB_READ) begin
                 suspended        <= 1'b1;
                 saved_kind       <= job_kind;
                 saved_slice      <= job_slice;
@@ -743,6 +831,8 @@ module cqe_mem_writer
       job_event     <= event_write;
       job_read_line <= read_line;
       job_read_tag  <= read_tag;
+      job_read_single <= read_single;
+      job_read_half <= read_half;
       flush_chip    <= {line_chip(flush[grant_slice].line1_addr), line_chip(flush[grant_slice].line0_addr)};
       event_chip    <= line_chip(event_write.line_addr);
       read_chip     <= line_chip(read_line);
@@ -770,10 +860,10 @@ module cqe_mem_writer
         mini_row[i] <= stage_selected[64 * i +: 56];
   end
 
-  assign ecc_single = order_single_count + log_single_count;
-  assign ecc_double = order_double_count + log_double_count;
+  assign ecc_single = order_single_count + log_single_count + release_single_count;
+  assign ecc_double = order_double_count + log_double_count + release_double_count;
 
-  wire unused = &{1'b0, order_single, order_double, log_single, log_double, job_event.slice,
-                  job_event.flush_mark};
+  wire unused = &{1'b0, order_single, order_double, log_single, log_double, release_single, release_double,
+                  job_event.slice, job_event.flush_mark};
 
 endmodule

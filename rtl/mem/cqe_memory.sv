@@ -73,13 +73,21 @@ module cqe_memory
 );
 
   localparam int READ_W    = 128 + 4 + 2;
-
-  // single-burst reads and the restart after a memory reset are not built yet
-  assign memory_restart = 1'b0;
-
-  logic unused_read_size;
-  assign unused_read_size = read_single ^ read_half;
   localparam int READ_DEPTH = 1 << READ_DEPTH_LOG2;
+
+  // engine reset as seen by the memory side
+  // it is taken from a flop of this unit, so that every reset crossing into the memory clock
+  // starts next to its synchronizer. the flop is active high, because the flop reset inputs
+  // are, and an active-low source would put an inverter on each crossing.
+  logic engine_reset;
+  logic engine_rst_n;
+
+  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
+    if (!rst_engine_n) engine_reset <= 1'b1;
+    else               engine_reset <= 1'b0;
+  end
+
+  assign engine_rst_n = !engine_reset;
 
   // writer, engine clock
   logic [1:0]                   writer_request_valid;
@@ -91,6 +99,7 @@ module cqe_memory
   logic [3:0][1:0][COUNT_W-1:0] issued_engine;
   logic [1:0][WRITE_COUNT_W-1:0] written_engine;
   logic                         memory_up;
+  logic [1:0]                   init_engine;
   logic [15:0]                  order_single;
   logic [15:0]                  order_double;
 
@@ -114,7 +123,10 @@ module cqe_memory
     .read_valid        (read_valid),
     .read_ready        (read_ready),
     .read_line         (read_line),
+    .read_single       (read_single),
+    .read_half         (read_half),
     .read_tag          (read_tag),
+    .memory_restart    (memory_restart),
     .request_valid     (writer_request_valid),
     .request_ready     (writer_request_ready),
     .request           (writer_request),
@@ -124,6 +136,7 @@ module cqe_memory
     .issued            (issued_engine),
     .written           (written_engine),
     .memory_up         (memory_up),
+    .memory_initialized (init_engine == 2'b11),
     .ecc_single        (order_single),
     .ecc_double        (order_double)
   );
@@ -135,30 +148,41 @@ module cqe_memory
   logic                    both_rst_n;
   logic [DRAIN_CYCLES-1:0] drain;
   logic                    controller_rst_n;
+  logic                    memory_reset;
   logic                    memory_rst_n;
   logic                    stream_rst_n;
   logic                    count_rst_n;
 
-  assign both_rst_n       = rst_engine_n | rst_mem_n;
+  // issued counts and their senders restart only with the engine side
+  cqe_reset_sync count_reset (
+    .clk         (clk_mem),
+    .async_rst_n (engine_rst_n),
+    .rst_n       (count_rst_n)
+  );
+
+  // the engine reset enters the logic below only through count_rst_n, a memory clock flop
+  assign both_rst_n       = count_rst_n | rst_mem_n;
   assign controller_rst_n = drain[DRAIN_CYCLES-1];
-  assign memory_rst_n     = rst_mem_n & controller_rst_n;
 
   always_ff @(posedge clk_mem or negedge both_rst_n) begin
     if (!both_rst_n) drain <= '0;
     else             drain <= {drain[DRAIN_CYCLES-2:0], rst_mem_n};
   end
 
+  // the memory domain or the controllers in reset, kept in one active-high flop because it
+  // leaves for the engine clock. it follows the drain stage before the controllers' own, so
+  // memory_rst_n equals rst_mem_n & controller_rst_n.
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) memory_reset <= 1'b1;
+    else            memory_reset <= !drain[DRAIN_CYCLES-2];
+  end
+
+  assign memory_rst_n = !memory_reset;
+
   cqe_reset_sync stream_reset (
     .clk         (clk_mem),
-    .async_rst_n (rst_engine_n & controller_rst_n),
+    .async_rst_n (count_rst_n & controller_rst_n),
     .rst_n       (stream_rst_n)
-  );
-
-  // issued counts and their senders restart only with the engine side
-  cqe_reset_sync count_reset (
-    .clk         (clk_mem),
-    .async_rst_n (rst_engine_n),
-    .rst_n       (count_rst_n)
   );
 
   // the writer learns of a memory reset however short it is
@@ -177,9 +201,18 @@ module cqe_memory
     .q     (memory_up)
   );
 
+  // reads are taken only once both controllers have run their power-up sequence
+  logic [1:0] init_done;
+
+  cqe_sync #(.WIDTH(2)) init_sync (
+    .clk   (clk_engine),
+    .rst_n (rst_engine_n),
+    .d     (init_done),
+    .q     (init_engine)
+  );
+
   // per chip crossing, controller and pads
   logic [1:0][3:0][COUNT_W-1:0] issued_memory;
-  logic [1:0]                   init_done;
   logic [1:0][15:0]             refreshes;
   logic [1:0]                   read_burst;
   logic [1:0]                   chip_beat_valid;
@@ -227,7 +260,7 @@ module cqe_memory
       .BEAT_DEPTH_LOG2    (BEAT_DEPTH_LOG2)
     ) memory_chip (
       .clk_engine       (clk_engine),
-      .rst_engine_n     (rst_engine_n),
+      .rst_engine_n     (engine_rst_n),
       .clk_mem          (clk_mem),
       .rst_mem_n        (rst_mem_n),
       .memory_rst_n     (memory_rst_n),
@@ -398,6 +431,9 @@ module cqe_memory
         pending[c] <= {chip_beat_tag[c], chip_beat_index[c], chip_beat_data[c]};
   end
 
+  logic              fifo_read_valid;
+  logic [READ_W-1:0] fifo_read_data;
+
   cqe_async_fifo #(
     .WIDTH      (READ_W),
     .DEPTH_LOG2 (READ_DEPTH_LOG2),
@@ -410,15 +446,33 @@ module cqe_memory
     .write_ready (read_write_ready),
     .write_data  (pending[read_pick]),
     .read_clk    (clk_engine),
-    .read_rst_n  (rst_engine_n),
-    .read_valid  (read_data_valid),
+    .read_rst_n  (engine_rst_n),
+    .read_valid  (fifo_read_valid),
     .read_ready  (1'b1),
-    .read_data   ({read_data_tag, read_data_beat, read_data}),
+    .read_data   (fifo_read_data),
     .write_count (read_fill),
     .read_count  (),
     .single_count (read_ecc_single),
     .double_count (read_ecc_double)
   );
+
+  // the beats leave from a register, so the crossing path from the fifo storage ends here
+  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
+    if (!rst_engine_n) begin
+      read_data_valid <= 1'b0;
+      read_data_tag   <= '0;
+      read_data_beat  <= '0;
+    end else begin
+      read_data_valid <= fifo_read_valid;
+      if (fifo_read_valid)
+        {read_data_tag, read_data_beat} <= fifo_read_data[READ_W-1:128];
+    end
+  end
+
+  always_ff @(posedge clk_engine) begin
+    if (fifo_read_valid)
+      read_data <= fifo_read_data[127:0];
+  end
 
   // status, engine side counters brought over to the memory clock
   logic [31:0] engine_counts;

@@ -96,10 +96,11 @@ module cqe_memory_chip
   end
 
   cqe_async_fifo #(
-    .WIDTH      (144),
-    .DEPTH_LOG2 (BEAT_DEPTH_LOG2),
-    .ECC        (0),
-    .MEMORY     ("ebr")
+    .WIDTH           (144),
+    .DEPTH_LOG2      (BEAT_DEPTH_LOG2),
+    .ECC             (0),
+    .MEMORY          ("ebr"),
+    .OUTPUT_REGISTER (1)
   ) beat_fifo (
     .write_clk    (clk_engine),
     .write_rst_n  (rst_engine_n),

@@ -66,12 +66,30 @@ module cqe_sdram_controller
   // burst of 8, sequential, CAS latency, burst write
   localparam logic [12:0] MODE_WORD = 13'({3'b000, 1'b0, 2'b00, 3'(CAS_LATENCY), 1'b0, 3'b011});
 
+  // Commands issue only in the last cycle of a four-cycle slot. The slot reads the timers
+  // three cycles ahead of the issue, so a limit of T cycles between two issues loads its
+  // timer with T - 3, and limits of four cycles or less hold by the slot alone.
+  localparam int SLOT_LEAD    = 3;
   localparam int READ_DELAY   = 2 + CAPTURE_DELAY;
   localparam int WRITE_TO_PRE = 8 + T_WR;
+  localparam int READ_TO_PRE  = 8;
   localparam int READ_TO_WRITE = 8 + CAS_LATENCY + 1;
+  localparam int BURST_GAP    = 8;
   localparam int TIMER_W      = 5;
+  localparam int WAIT_W       = 12;
   localparam int POWER_W      = $clog2(POWER_UP_CYCLES + 1);
   localparam int REFRESH_W    = $clog2(REFRESH_INTERVAL + 1);
+
+  function automatic logic [TIMER_W-1:0] slot_wait(input int limit);
+    return TIMER_W'((limit > SLOT_LEAD + 1) ? limit - SLOT_LEAD : 1);
+  endfunction
+
+  if (T_RRD > 4 || T_MRD > 4) begin : g_slot_limits
+    $error("tRRD and tMRD must fit in one command slot");
+  end
+  if (READ_TO_WRITE - SLOT_LEAD > WAIT_W || T_RFC - SLOT_LEAD > WAIT_W || WRITE_TO_PRE - SLOT_LEAD > WAIT_W) begin : g_wait_limits
+    $error("a timer limit exceeds the timer width");
+  end
 
   // power-up sequence, one-hot
   localparam int INIT_WAIT      = 0;
@@ -125,21 +143,24 @@ module cqe_sdram_controller
     end
   end
 
+  // slot phase, one-hot: 0 bank compares, 1 command flags, 2 choice, 3 issue
+  logic [3:0]            phase;
+
   // refresh timer
   logic [REFRESH_W-1:0]  refresh_count;
   logic                  refresh_due;
 
-  // current and next request
+  // current request and the one behind it
   mem_request_t          current;
-
-  // single-burst requests are not built yet
-  logic unused_size;
-  assign unused_size = current.single ^ current.half;
   logic                  current_valid;
-  logic [1:0]            current_age;
+  logic [3:0]            current_age;
   logic                  current_burst;
+  logic                  current_column;
+  logic                  current_last;
   logic                  current_hold;
-  logic                  head_settled;
+  mem_request_t          head;
+  logic                  head_valid;
+  logic                  head_take;
   logic                  line_written;
   logic                  request_written;
   logic [1:0]            line_written_slice;
@@ -149,193 +170,202 @@ module cqe_sdram_controller
   logic [1:0]            next_bank;
   logic [12:0]           next_row;
 
-  // request head, a register so that the look-ahead does not start at the fifo storage
-  mem_request_t          head;
-  logic                  head_valid;
-  logic                  head_take;
+  assign current_bank   = current.chip_line[6:5];
+  assign current_row    = current.chip_line[19:7];
+  assign next_bank      = head.chip_line[6:5];
+  assign next_row       = head.chip_line[19:7];
+  assign current_column = current.single ? current.half : current_burst;
+  assign current_last   = current.single || current_burst;
 
-  assign head_take     = head_valid && !current_valid && running;
-  assign request_ready = request_valid && (!head_valid || head_take);
+  // a request moves up only at the issue edge, so a slot never sees it change. ready is a
+  // register, set from the next values of the head flags.
+  logic head_valid_next;
+  logic head_take_next;
 
-  assign current_bank = current.chip_line[6:5];
-  assign current_row  = current.chip_line[19:7];
-  assign next_bank    = head.chip_line[6:5];
-  assign next_row     = head.chip_line[19:7];
+  assign head_valid_next = request_valid && request_ready || head_valid && !head_take;
 
-  // bank state, with row compares one cycle behind
+  // bank state
   logic [3:0]            bank_open;
   logic [3:0][12:0]      bank_row;
-  logic [3:0]            bank_touched;
-  logic                  current_touched;
-  logic                  next_touched;
-  logic                  current_can_access;
-  logic                  current_can_close;
-  logic                  current_can_open;
-  logic                  next_can_close;
-  logic                  next_can_open;
-  logic                  current_open;
-  logic                  current_hit;
-  logic                  next_open;
-  logic                  next_hit;
-  logic                  next_elsewhere;
 
   // write data staging
   logic [127:0]          write_beat;
   logic                  write_beat_valid;
   logic                  write_active;
   logic [2:0]            write_word;
-  logic [3:0]            write_mask;
-  logic                  write_burst_index;
+  logic [1:0]            write_mask;
 
-  // dependency hold, two stages behind the request it checks
+  // dependency hold, four stages behind the request it checks
+  logic [3:0][COUNT_W-1:0] other_issued_held;
+  logic [COUNT_W-1:0]    depend_issued;
+  logic [COUNT_W-1:0]    depend_snapshot;
+  logic [COUNT_W-1:0]    depend_index;
+  logic                  depend_first;
   logic [COUNT_W-1:0]    snapshot_lead;
   logic [COUNT_W-1:0]    predecessor_lead;
   logic                  depend_stage;
+  logic                  depend_checked;
   logic                  predecessor_pending;
+  logic                  predecessor_any;
+  logic                  predecessor_window;
+  logic                  snapshot_behind;
 
   // a stale predecessor number outside the window of lines merged before this one only
   // delays the line until the other chip has issued that window, so it can never hang.
-  assign predecessor_pending = predecessor_lead != '0 && predecessor_lead <= snapshot_lead;
+  assign predecessor_pending = predecessor_any && predecessor_lead <= snapshot_lead;
 
-  // timers
+  // issued command, one-hot
   logic                  issue_access;
   logic                  issue_read;
   logic                  issue_write;
-  logic                  issue_activate;
+  logic                  current_precharge;
+  logic                  current_activate;
+  logic                  ahead_precharge;
+  logic                  ahead_activate;
   logic                  issue_precharge;
+  logic                  issue_activate;
   logic                  issue_precharge_all;
   logic                  issue_refresh;
   logic [1:0]            command_bank;
+
+  // timers, each ready three cycles ahead of the issue it allows
   logic [3:0]            bank_activate;
   logic [3:0]            bank_precharge;
   logic [3:0]            bank_access;
-  logic [3:0]            to_close;
-  logic [3:0]            to_recover;
-  logic [3:0]            to_open;
-  logic [3:0]            to_cycle;
-  logic [3:0]            soon_access;
-  logic [3:0]            soon_close;
-  logic [3:0]            soon_recover;
-  logic [3:0]            soon_open;
-  logic [3:0]            soon_cycle;
-  logic                  to_activate;
-  logic                  to_read;
-  logic                  to_write;
+  logic [3:0]            rcd_ready;
+  logic [3:0]            ras_ready;
+  logic [3:0]            rc_ready;
+  logic [3:0]            recovery_ready;
+  logic [3:0]            rp_ready;
+  logic                  read_ready;
+  logic                  write_ready;
 
   for (genvar b = 0; b < 4; b++) begin : bank
-    assign bank_activate[b]  = issue_activate && command_bank == 2'(b);
-    assign bank_precharge[b] = issue_precharge_all || issue_precharge && command_bank == 2'(b);
-    assign bank_access[b]    = issue_access && current_bank == 2'(b);
-
-    cqe_sdram_timer #(.WIDTH(TIMER_W)) rcd_timer (
-      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (TIMER_W'(T_RCD - 1)), .ready (), .ready_next (soon_access[b]));
-    cqe_sdram_timer #(.WIDTH(TIMER_W)) ras_timer (
-      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (TIMER_W'(T_RAS - 1)), .ready (to_close[b]), .ready_next (soon_close[b]));
-    cqe_sdram_timer #(.WIDTH(TIMER_W)) rc_timer (
-      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (TIMER_W'(T_RC - 1)), .ready (to_cycle[b]), .ready_next (soon_cycle[b]));
-    cqe_sdram_timer #(.WIDTH(TIMER_W)) recovery_timer (
+    cqe_sdram_timer #(.WIDTH(WAIT_W)) rcd_timer (
+      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (slot_wait(T_RCD)), .ready (rcd_ready[b]));
+    cqe_sdram_timer #(.WIDTH(WAIT_W)) ras_timer (
+      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (slot_wait(T_RAS)), .ready (ras_ready[b]));
+    cqe_sdram_timer #(.WIDTH(WAIT_W)) rc_timer (
+      .clk (clk), .rst_n (rst_n), .load (bank_activate[b]), .cycles (slot_wait(T_RC)), .ready (rc_ready[b]));
+    cqe_sdram_timer #(.WIDTH(WAIT_W)) recovery_timer (
       .clk (clk), .rst_n (rst_n), .load (bank_access[b]),
-      .cycles (current.read ? TIMER_W'(7) : TIMER_W'(WRITE_TO_PRE - 1)), .ready (to_recover[b]), .ready_next (soon_recover[b]));
-    cqe_sdram_timer #(.WIDTH(TIMER_W)) rp_timer (
+      .cycles (current.read ? slot_wait(READ_TO_PRE) : slot_wait(WRITE_TO_PRE)), .ready (recovery_ready[b]));
+    cqe_sdram_timer #(.WIDTH(WAIT_W)) rp_timer (
       .clk (clk), .rst_n (rst_n), .load (bank_precharge[b] || issue_refresh),
-      .cycles (issue_refresh ? TIMER_W'(T_RFC - 1) : TIMER_W'(T_RP - 1)), .ready (to_open[b]), .ready_next (soon_open[b]));
+      .cycles (issue_refresh ? slot_wait(T_RFC) : slot_wait(T_RP)), .ready (rp_ready[b]));
   end
 
-  cqe_sdram_timer #(.WIDTH(TIMER_W)) rrd_timer (
-    .clk (clk), .rst_n (rst_n), .load (issue_activate), .cycles (TIMER_W'(T_RRD - 1)), .ready (to_activate),
-    .ready_next ());
-  cqe_sdram_timer #(.WIDTH(TIMER_W)) read_timer (
-    .clk (clk), .rst_n (rst_n), .load (issue_access), .cycles (TIMER_W'(7)), .ready (to_read),
-    .ready_next ());
-  cqe_sdram_timer #(.WIDTH(TIMER_W)) write_timer (
+  cqe_sdram_timer #(.WIDTH(WAIT_W)) read_timer (
+    .clk (clk), .rst_n (rst_n), .load (issue_access), .cycles (slot_wait(BURST_GAP)), .ready (read_ready));
+  cqe_sdram_timer #(.WIDTH(WAIT_W)) write_timer (
     .clk (clk), .rst_n (rst_n), .load (issue_access),
-    .cycles (current.read ? TIMER_W'(READ_TO_WRITE - 1) : TIMER_W'(7)), .ready (to_write),
-    .ready_next ());
+    .cycles (current.read ? slot_wait(READ_TO_WRITE) : slot_wait(BURST_GAP)), .ready (write_ready));
 
-  // write data for a burst chosen now, counting the beat that the running burst may take at
-  // this edge
-  logic write_data_ready;
+  // slot stage 1: bank compares and timer flags, registered
+  logic [3:0]            current_row_equal;
+  logic [3:0]            next_row_equal;
+  logic [3:0]            current_access_bank;
+  logic [3:0]            current_close_bank;
+  logic [3:0]            current_open_bank;
+  logic [3:0]            next_close_bank;
+  logic [3:0]            next_open_bank;
+  logic                  any_open;
+  logic                  all_closable;
+  logic                  all_openable;
+  logic                  column_ready;
+  logic                  next_elsewhere;
+  logic                  refresh_wait;
+  logic                  refresh_pending;
+  logic                  write_data_ready;
 
-  assign write_data_ready = (write_active && write_word[1:0] == 2'd3 || !write_beat_valid) ? beat_pair : beat_valid;
+  // write data for a burst issued three cycles on, counting the beat that a running burst
+  // takes before then
+  assign write_data_ready = beat_pair || !write_active && write_beat_valid && beat_valid;
 
-  // command choice
-  logic        all_closable;
-  logic        all_openable;
-  logic        current_ready;
-  logic        next_ready;
-  logic        access_ready;
-  logic        quiet;
-
-  always_comb begin
-    all_closable = bank_touched == '0;
-    all_openable = bank_touched == '0 && bank_open == '0;
-    for (int b = 0; b < 4; b++) begin
-      if (bank_open[b] && !(to_close[b] && to_recover[b])) all_closable = 1'b0;
-      if (!(to_open[b] && to_cycle[b])) all_openable = 1'b0;
-    end
-
-    quiet         = refresh_due && !current_burst;
-    current_ready = current_valid && current_age[0] && !current_touched && !quiet;
-    next_ready    = current_valid && head_settled && next_elsewhere && !next_touched && !refresh_due;
-
-    if (current.read)
-      access_ready = to_read && read_room;
-    else
-      access_ready = to_write && write_data_ready && (current_burst || !current_hold);
-    access_ready = access_ready && current_age[1] && current_can_access;
-  end
-
-  // the command is chosen one cycle and issued from registers the next, and no command is
-  // chosen while one is being issued, because the bank state does not show it yet
-  logic choose_access;
-  logic choose_current_precharge;
-  logic choose_current_activate;
-  logic choose_ahead_precharge;
-  logic choose_ahead_activate;
-  logic choose_precharge_all;
-  logic choose_refresh;
-  logic current_precharge;
-  logic current_activate;
-  logic ahead_precharge;
-  logic ahead_activate;
-  logic command_pending;
-
-  assign command_pending = issue_access || current_precharge || current_activate || ahead_precharge
-                         || ahead_activate || issue_precharge_all || issue_refresh;
-
-  always_comb begin
-    choose_access            = 1'b0;
-    choose_current_precharge = 1'b0;
-    choose_current_activate  = 1'b0;
-    choose_precharge_all     = 1'b0;
-    choose_refresh           = 1'b0;
-
-    if (running && !command_pending) begin
-      if (quiet && bank_open != '0)
-        choose_precharge_all = all_closable;
-      else if (quiet)
-        choose_refresh = all_openable;
-      else if (current_ready && current_hit)
-        choose_access = access_ready;
-      else if (current_ready && current_open)
-        choose_current_precharge = current_can_close;
-      else if (current_ready)
-        choose_current_activate = current_can_open && to_activate;
-    end
-
-    // bank look-ahead for the request behind the current one, when the current has no command
-    choose_ahead_precharge = 1'b0;
-    choose_ahead_activate  = 1'b0;
-    if (running && !command_pending && !quiet && next_ready
-        && !(current_ready && (current_hit ? access_ready
-                                           : current_open ? current_can_close
-                                                          : current_can_open && to_activate))) begin
-      if (next_open && !next_hit)
-        choose_ahead_precharge = next_can_close;
-      else if (!next_open)
-        choose_ahead_activate = next_can_open && to_activate;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_row_equal   <= '0;
+      next_row_equal      <= '0;
+      current_access_bank <= '0;
+      current_close_bank  <= '0;
+      current_open_bank   <= '0;
+      next_close_bank     <= '0;
+      next_open_bank      <= '0;
+      any_open            <= 1'b0;
+      all_closable        <= 1'b0;
+      all_openable        <= 1'b0;
+      column_ready        <= 1'b0;
+      next_elsewhere      <= 1'b0;
+      refresh_wait        <= 1'b0;
+      refresh_pending     <= 1'b0;
+    end else begin
+      // row compares and bank flags stay apart until stage 2
+      for (int b = 0; b < 4; b++) begin
+        current_row_equal[b]   <= bank_row[b] == current_row;
+        next_row_equal[b]      <= bank_row[b] == next_row;
+        current_access_bank[b] <= current_valid && current_bank == 2'(b) && bank_open[b] && rcd_ready[b];
+        current_close_bank[b]  <= current_valid && current_bank == 2'(b) && bank_open[b] && ras_ready[b]
+                                  && recovery_ready[b];
+        current_open_bank[b]   <= current_valid && current_bank == 2'(b) && !bank_open[b] && rp_ready[b] && rc_ready[b];
+        next_close_bank[b]     <= head_valid && next_bank == 2'(b) && bank_open[b] && ras_ready[b] && recovery_ready[b];
+        next_open_bank[b]      <= head_valid && next_bank == 2'(b) && !bank_open[b] && rp_ready[b] && rc_ready[b];
+      end
+      any_open     <= bank_open != '0;
+      all_closable <= &(~bank_open | (ras_ready & recovery_ready));
+      all_openable <= &(rp_ready & rc_ready);
+      // the dependency hold is valid four cycles after the request moved up
+      if (current.read)
+        column_ready <= current_age[3] && read_ready && read_room;
+      else
+        column_ready <= current_age[3] && write_ready && write_data_ready && (current_burst || !current_hold);
+      next_elsewhere  <= current_valid && head_valid && next_bank != current_bank;
+      refresh_wait    <= refresh_due && !(current_valid && current_burst);
+      refresh_pending <= refresh_due;
     end
   end
+
+  // slot stage 2: what the current request, the one behind it and refresh may issue
+  logic                  access_now;
+  logic                  close_now;
+  logic                  open_now;
+  logic                  may_access;
+  logic                  may_close;
+  logic                  may_open;
+  logic                  may_close_ahead;
+  logic                  may_open_ahead;
+  logic                  may_close_all;
+  logic                  may_refresh;
+
+  // the bank look-ahead only when the current request has nothing to issue
+  assign access_now = running && !refresh_wait && column_ready && (current_access_bank & current_row_equal) != '0;
+  assign close_now  = running && !refresh_wait && (current_close_bank & ~current_row_equal) != '0;
+  assign open_now   = running && !refresh_wait && current_open_bank != '0;
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      may_access      <= 1'b0;
+      may_close       <= 1'b0;
+      may_open        <= 1'b0;
+      may_close_ahead <= 1'b0;
+      may_open_ahead  <= 1'b0;
+      may_close_all   <= 1'b0;
+      may_refresh     <= 1'b0;
+    end else begin
+      may_access      <= access_now;
+      may_close       <= close_now;
+      may_open        <= open_now;
+      may_close_ahead <= running && !refresh_pending && next_elsewhere && (next_close_bank & ~next_row_equal) != '0
+                         && !(access_now || close_now || open_now);
+      may_open_ahead  <= running && !refresh_pending && next_elsewhere && next_open_bank != '0
+                         && !(access_now || close_now || open_now);
+      may_close_all   <= running && refresh_wait && any_open && all_closable;
+      may_refresh     <= running && refresh_wait && !any_open && all_openable;
+    end
+  end
+
+  // slot stage 3: the choice. the timers and bank state take a per-bank copy of the command.
+
+  assign head_take_next = phase[2] && running && head_valid && (!current_valid || may_access && current_last);
 
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
@@ -346,14 +376,26 @@ module cqe_sdram_controller
       ahead_activate      <= 1'b0;
       issue_precharge_all <= 1'b0;
       issue_refresh       <= 1'b0;
+      head_take           <= 1'b0;
+      bank_activate       <= '0;
+      bank_precharge      <= '0;
+      bank_access         <= '0;
     end else begin
-      issue_access        <= choose_access;
-      current_precharge   <= choose_current_precharge;
-      current_activate    <= choose_current_activate;
-      ahead_precharge     <= choose_ahead_precharge;
-      ahead_activate      <= choose_ahead_activate;
-      issue_precharge_all <= choose_precharge_all;
-      issue_refresh       <= choose_refresh;
+      issue_access        <= phase[2] && may_access;
+      current_precharge   <= phase[2] && may_close;
+      current_activate    <= phase[2] && may_open;
+      ahead_precharge     <= phase[2] && may_close_ahead;
+      ahead_activate      <= phase[2] && may_open_ahead;
+      issue_precharge_all <= phase[2] && may_close_all;
+      issue_refresh       <= phase[2] && may_refresh;
+      head_take           <= head_take_next;
+      for (int b = 0; b < 4; b++) begin
+        bank_activate[b]  <= phase[2] && (may_open && current_bank == 2'(b)
+                                          || may_open_ahead && next_bank == 2'(b));
+        bank_precharge[b] <= phase[2] && (may_close_all || may_close && current_bank == 2'(b)
+                                          || may_close_ahead && next_bank == 2'(b));
+        bank_access[b]    <= phase[2] && may_access && current_bank == 2'(b);
+      end
     end
   end
 
@@ -380,7 +422,7 @@ module cqe_sdram_controller
   assign command              = {1'b0, !row_command, !column_command, !write_enable_command};
   assign command_bank         = (ahead_precharge || ahead_activate) ? next_bank : current_bank;
 
-  assign pin_addr_next = ({13{issue_access}} & {4'b0000, current.chip_line[4:0], current_burst, 3'b000})
+  assign pin_addr_next = ({13{issue_access}} & {4'b0000, current.chip_line[4:0], current_column, 3'b000})
                        | ({13{current_activate}} & current_row)
                        | ({13{ahead_activate}} & next_row)
                        | ({13{all_banks}} & 13'h400)
@@ -389,27 +431,25 @@ module cqe_sdram_controller
 
   // write data words
   logic        write_word_now;
-  logic [2:0]  word_index;
+  logic [1:0]  word_index;
   logic [31:0] word_data;
   logic [3:0]  word_mask;
   logic        beat_consumed;
 
-  assign write_word_now = write_active || issue_access && !current.read;
-  assign word_index     = write_active ? write_word : 3'd0;
-  assign word_data      = write_beat[32 * word_index[1:0] +: 32];
-  assign beat_consumed  = write_active && write_word[1:0] == 2'd3;
+  assign write_word_now = write_active || issue_write;
+  assign word_index     = write_active ? write_word[1:0] : 2'd0;
+  assign word_data      = write_beat[32 * word_index +: 32];
 
-  logic [1:0] line_beat;
-  logic [3:0] line_beats;
+  // beats of the burst that the current request issues next, kept a cycle ahead of the issue
+  logic [1:0] column_beats;
 
-  assign line_beat  = write_active ? {write_burst_index, word_index[2]} : {current_burst, 1'b0};
-  assign line_beats = write_active ? write_mask : current.tag;
-  assign word_mask  = line_beats[line_beat] ? 4'b0000 : 4'b1111;
+  assign word_mask = (write_active ? write_mask[write_word[2]] : column_beats[0]) ? 4'b0000 : 4'b1111;
 
   assign beat_ready = beat_valid && (!write_beat_valid || beat_consumed);
 
   // read data window for the mask pins
   logic [TIMER_W-1:0] read_window;
+  logic               read_window_open;
 
   // capture pipeline
   logic [READ_DELAY-1:0]       read_mark;
@@ -427,30 +467,27 @@ module cqe_sdram_controller
       init_expired      <= 1'b0;
       init_done         <= 1'b0;
       running           <= 1'b0;
+      phase             <= 4'b0001;
       bank_open         <= '0;
       bank_row          <= '0;
-      bank_touched      <= '0;
-      current_touched   <= 1'b0;
-      next_touched      <= 1'b0;
-      current_can_access <= 1'b0;
-      current_can_close <= 1'b0;
-      current_can_open  <= 1'b0;
-      next_can_close    <= 1'b0;
-      next_can_open     <= 1'b0;
-      current_open      <= 1'b0;
-      current_hit       <= 1'b0;
-      next_open         <= 1'b0;
-      next_hit          <= 1'b0;
-      next_elsewhere    <= 1'b0;
-      head_settled      <= 1'b0;
       refresh_count     <= REFRESH_W'(REFRESH_INTERVAL - 1);
       refresh_due       <= 1'b0;
       refreshes         <= '0;
       current_hold      <= 1'b1;
+      other_issued_held <= '0;
+      depend_issued     <= '0;
+      depend_snapshot   <= '0;
+      depend_index      <= '0;
+      depend_first      <= 1'b0;
       snapshot_lead     <= '0;
       predecessor_lead  <= '0;
+      predecessor_any   <= 1'b0;
       depend_stage      <= 1'b0;
+      depend_checked    <= 1'b0;
+      predecessor_window <= 1'b0;
+      snapshot_behind   <= 1'b0;
       read_window       <= '0;
+      read_window_open  <= 1'b0;
       pin_cke           <= 1'b0;
       {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n} <= COMMAND_NOP;
       pin_ba            <= '0;
@@ -461,49 +498,32 @@ module cqe_sdram_controller
       // power-up
       init_state     <= init_state_next;
       init_count     <= init_count_next;
-      init_expired   <= init_expired ? init_count_next == '0 : init_count == POWER_W'(1);
+      // a loaded count is a constant of the state, so its expiry is known without a compare
+      if (!init_expired)
+        init_expired <= init_count == POWER_W'(1);
+      else if (init_state[INIT_PRECHARGE])
+        init_expired <= T_RP <= 1;
+      else if (init_state[INIT_REFRESH_1] || init_state[INIT_REFRESH_2])
+        init_expired <= T_RFC <= 1;
+      else if (init_state[INIT_MODE])
+        init_expired <= T_MRD <= 1;
       if (init_state[INIT_SETTLE] && init_expired) begin
         init_done <= 1'b1;
         running   <= 1'b1;
       end
       if (halt)
         running <= 1'b0;
+      phase <= {phase[2:0], phase[3]};
 
       // bank state
-      bank_touched <= '0;
-      // a closed bank keeps taking the row that an activate would open, which keeps the
-      // command choice off the row register enables.
       for (int b = 0; b < 4; b++) begin
-        if (!bank_open[b])
-          bank_row[b] <= (current_bank == 2'(b)) ? current_row : next_row;
-        if (current_activate && current_bank == 2'(b) || ahead_activate && next_bank == 2'(b)) begin
-          bank_open[b]    <= 1'b1;
-          bank_touched[b] <= 1'b1;
+        if (bank_activate[b]) begin
+          bank_open[b] <= 1'b1;
+          bank_row[b]  <= ahead_activate ? next_row : current_row;
         end
-        if (current_precharge && current_bank == 2'(b) || ahead_precharge && next_bank == 2'(b)) begin
-          bank_open[b]    <= 1'b0;
-          bank_touched[b] <= 1'b1;
-        end
+        if (bank_precharge[b] || issue_refresh)
+          bank_open[b] <= 1'b0;
       end
-      if (issue_precharge_all || issue_refresh) begin
-        bank_open    <= '0;
-        bank_touched <= '1;
-      end
-
-      current_open   <= bank_open[current_bank];
-      current_hit    <= bank_open[current_bank] && bank_row[current_bank] == current_row;
-      next_open      <= bank_open[next_bank];
-      next_hit       <= bank_row[next_bank] == next_row;
-      next_elsewhere <= head_valid && next_bank != current_bank;
-      head_settled   <= head_valid && !head_take;
-
-      current_touched    <= issue_precharge_all || issue_refresh || current_precharge || current_activate;
-      next_touched       <= issue_precharge_all || issue_refresh || ahead_precharge || ahead_activate;
-      current_can_access <= soon_access[current_bank];
-      current_can_close  <= soon_close[current_bank] && soon_recover[current_bank];
-      current_can_open   <= soon_open[current_bank] && soon_cycle[current_bank];
-      next_can_close     <= soon_close[next_bank] && soon_recover[next_bank];
-      next_can_open      <= soon_open[next_bank] && soon_cycle[next_bank];
 
       // refresh interval
       if (running) begin
@@ -519,16 +539,27 @@ module cqe_sdram_controller
         refreshes   <= refreshes + 1'b1;
       end
 
-      // dependency hold
-      snapshot_lead    <= COUNT_W'(current.depend_snapshot) - other_issued[current.depend_slice];
-      predecessor_lead <= COUNT_W'(current.depend_index) - other_issued[current.depend_slice];
-      depend_stage     <= current.depend;
-      current_hold     <= depend_stage && !snapshot_lead[COUNT_W-1] && predecessor_pending;
+      // dependency hold, the other chip's counts held once because that chip sits at the far
+      // side of the device; a late count only delays a line
+      other_issued_held <= other_issued;
+      depend_issued     <= other_issued_held[current.depend_slice];
+      depend_snapshot   <= COUNT_W'(current.depend_snapshot);
+      depend_index      <= COUNT_W'(current.depend_index);
+      depend_first      <= current.depend;
+      snapshot_lead     <= depend_snapshot - depend_issued;
+      predecessor_lead  <= depend_index - depend_issued;
+      predecessor_any   <= depend_index != depend_issued;
+      depend_stage      <= depend_first;
+      depend_checked    <= depend_stage;
+      predecessor_window <= predecessor_pending;
+      snapshot_behind   <= snapshot_lead[COUNT_W-1];
+      current_hold      <= depend_checked && !snapshot_behind && predecessor_window;
 
       if (issue_read)
         read_window <= TIMER_W'(CAS_LATENCY + 5);
       else if (read_window != '0)
         read_window <= read_window - 1'b1;
+      read_window_open <= issue_read || read_window > TIMER_W'(1);
 
       // pins
       pin_cke <= 1'b1;
@@ -538,7 +569,7 @@ module cqe_sdram_controller
       pin_dq_oe <= write_word_now;
       if (write_word_now)
         pin_dqm <= word_mask;
-      else if (issue_read || read_window != '0)
+      else if (issue_read || read_window_open)
         pin_dqm <= 4'b0000;
       else
         pin_dqm <= 4'b1111;
@@ -551,6 +582,7 @@ module cqe_sdram_controller
     if (!stream_rst_n) begin
       head               <= '0;
       head_valid         <= 1'b0;
+      request_ready      <= 1'b1;
       current            <= '0;
       current_valid      <= 1'b0;
       current_age        <= '0;
@@ -561,32 +593,34 @@ module cqe_sdram_controller
       write_beat_valid   <= 1'b0;
       write_active       <= 1'b0;
       write_word         <= '0;
+      beat_consumed      <= 1'b0;
       write_mask         <= '0;
-      write_burst_index  <= 1'b0;
+      column_beats       <= '0;
       read_burst         <= 1'b0;
     end else begin
       // request in hand
-      current_age <= {current_age[0], current_valid};
-      if (request_ready) begin
-        head       <= request;
-        head_valid <= 1'b1;
-      end else if (head_take) begin
-        head_valid <= 1'b0;
+      current_age <= {current_age[2:0], current_valid};
+      if (request_valid && request_ready)
+        head <= request;
+      head_valid    <= head_valid_next;
+      // ready assumes that a request offered now is taken, which keeps the fifo's valid
+      // off this register; at worst the head waits one cycle more
+      request_ready <= request_ready ? head_take_next : !head_valid || head_take || head_take_next;
+      if (issue_access) begin
+        current_burst <= !current_burst;
+        if (current_last)
+          current_valid <= 1'b0;
       end
       if (head_take) begin
         current       <= head;
         current_valid <= 1'b1;
         current_age   <= '0;
         current_burst <= 1'b0;
-      end else if (issue_access) begin
-        current_burst <= !current_burst;
-        if (current_burst)
-          current_valid <= 1'b0;
       end
 
-      // issued counts step one cycle after the second write, off the command path
-      line_written       <= issue_write && current_burst && current.counted;
-      request_written    <= issue_write && current_burst;
+      // issued counts step one cycle after the last write of a request, off the command path
+      line_written       <= issue_write && current_last && current.counted;
+      request_written    <= issue_write && current_last;
       line_written_slice <= current.slice;
 
       // write burst data
@@ -595,17 +629,19 @@ module cqe_sdram_controller
       end else if (beat_consumed) begin
         write_beat_valid <= 1'b0;
       end
+      // the last word of a beat goes out next cycle, registered to keep beat ready one lookup
+      beat_consumed <= !issue_write && write_active && write_word[1:0] == 2'd2;
       if (issue_write) begin
         write_active      <= 1'b1;
         write_word        <= 3'd1;
-        write_mask        <= current.tag;
-        write_burst_index <= current_burst;
+        write_mask        <= column_beats;
       end else if (write_active) begin
         write_word <= write_word + 1'b1;
         if (write_word == 3'd7) write_active <= 1'b0;
       end
 
-      read_burst <= issue_read;
+      column_beats <= current.tag[2 * current_column +: 2];
+      read_burst   <= issue_read;
     end
   end
 
@@ -615,8 +651,9 @@ module cqe_sdram_controller
       issued  <= '0;
       written <= '0;
     end else begin
-      if (line_written)
-        issued[line_written_slice] <= issued[line_written_slice] + 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (line_written && line_written_slice == 2'(k))
+          issued[k] <= issued[k] + 1'b1;
       if (request_written)
         written <= written + 1'b1;
     end
@@ -643,7 +680,7 @@ module cqe_sdram_controller
     end else begin
       read_mark       <= {read_mark[READ_DELAY-2:0], issue_read};
       read_mark_tag   <= {read_mark_tag[READ_DELAY-2:0], current.tag};
-      read_mark_burst <= {read_mark_burst[READ_DELAY-2:0], current_burst};
+      read_mark_burst <= {read_mark_burst[READ_DELAY-2:0], current_column};
 
       read_beat_valid <= 1'b0;
       if (read_mark[READ_DELAY-1]) begin

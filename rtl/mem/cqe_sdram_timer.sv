@@ -1,30 +1,34 @@
 module cqe_sdram_timer #(
-  parameter int WIDTH = 4
+  parameter int WIDTH = 12
 ) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             load,
-  input  logic [WIDTH-1:0] cycles,
-  output logic             ready,
-  output logic             ready_next
+  input  logic [4:0]       cycles,
+  output logic             ready
 );
 
-  // ready is a flop, so a command can be chosen without waiting for a compare
-  logic [WIDTH-1:0] count;
+  // the cycles left are a thermometer code, so that ready and every count bit are one
+  // lookup from registers
+  logic [WIDTH-1:0] pending;
+  logic [WIDTH-1:0] loaded;
 
-  // the value ready takes next cycle unless the timer is loaded now
-  assign ready_next = (count != '0) ? count == WIDTH'(1) : ready;
+  always_comb begin
+    loaded = '0;
+    for (int i = 0; i < WIDTH; i++)
+      if (i + 1 < int'(cycles)) loaded[i] = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
-      ready <= 1'b1;
+      pending <= '0;
+      ready   <= 1'b1;
     end else if (load) begin
-      count <= cycles - 1'b1;
-      ready <= cycles <= WIDTH'(1);
-    end else if (count != '0) begin
-      count <= count - 1'b1;
-      ready <= count == WIDTH'(1);
+      pending <= loaded;
+      ready   <= cycles <= 5'd1;
+    end else begin
+      pending <= pending >> 1;
+      ready   <= !pending[1];
     end
   end
 

@@ -608,6 +608,14 @@ module cqe_slice
   logic   flush_write_first;
   logic   flush_write_second;
   flush_t flush_write_first_data;
+  logic   flush_single;
+  logic   flush_double;
+  logic   event_single;
+  logic   event_double;
+  logic   deadline_single;
+  logic   deadline_double;
+  logic   order_single;
+  logic   order_double;
 
   assign flush_write_first = write_valid && (write_stage.flush_first || write_stage.flush_second);
   assign flush_write_second = write_valid && write_stage.flush_first && write_stage.flush_second;
@@ -623,7 +631,9 @@ module cqe_slice
     .read_valid        (flush_valid),
     .read_ready        (flush_ready),
     .read_data         (flush),
-    .count             (flush_count)
+    .count             (flush_count),
+    .read_single       (flush_single),
+    .read_double       (flush_double)
   );
 
   // event requests
@@ -649,7 +659,9 @@ module cqe_slice
     .read_valid        (event_valid),
     .read_ready        (event_ready),
     .read_data         (event_request),
-    .count             (event_count)
+    .count             (event_count),
+    .read_single       (event_single),
+    .read_double       (event_double)
   );
 
   // staging writes
@@ -728,7 +740,9 @@ module cqe_slice
     .write_delay   (write_stage.value.moderation_time),
     .request_valid (timer_request_valid),
     .request_queue (timer_request_queue),
-    .request_taken (timer_taken)
+    .request_taken (timer_taken),
+    .read_single   (deadline_single),
+    .read_double   (deadline_double)
   );
 
   // open runs in order of opening
@@ -744,7 +758,9 @@ module cqe_slice
     .head_buffer   (head_buffer),
     .head_queue    (head_queue),
     .crowded       (order_crowded),
-    .count         (open_runs)
+    .count         (open_runs),
+    .read_single   (order_single),
+    .read_double   (order_double)
   );
 
   // reclaim, one operation in flight at a time, also when the opening order list runs short of room
@@ -770,12 +786,12 @@ module cqe_slice
   end
 
   // reset sweep and counters
-  logic [8:0] single_flags;
-  logic [8:0] double_flags;
-  logic [3:0] single_pulses;
-  logic [3:0] double_pulses;
+  logic [12:0] single_flags;
+  logic [12:0] double_flags;
+  logic [3:0]  single_pulses;
+  logic [3:0]  double_pulses;
 
-  // error flags come straight from the decoders behind the block RAM, so they are registered before counting
+  // error flags come straight from the decoders, so they are registered before counting
   assign single_pulses = 4'($countones(single_flags));
   assign double_pulses = 4'($countones(double_flags));
 
@@ -807,8 +823,10 @@ module cqe_slice
       if (write_valid && write_stage.ring_full)
         ring_full_errors <= ring_full_errors + 1'b1;
 
-      single_flags <= {stage_single, context_single};
-      double_flags <= {stage_double, context_double};
+      single_flags <= {order_single, deadline_single, event_single, flush_single, stage_single,
+                       context_single};
+      double_flags <= {order_double, deadline_double, event_double, flush_double, stage_double,
+                       context_double};
       ecc_single <= 17'(ecc_single) + 17'(single_pulses) > 17'hffff ? 16'hffff
                   : ecc_single + 16'(single_pulses);
       ecc_double <= 17'(ecc_double) + 17'(double_pulses) > 17'hffff ? 16'hffff

@@ -11,17 +11,27 @@ module cqe_slice_fifo #(
   output logic                read_valid,
   input  logic                read_ready,
   output logic [WIDTH-1:0]    read_data,
-  output logic [DEPTH_LOG2:0] count
+  output logic [DEPTH_LOG2:0] count,
+  output logic                read_single,
+  output logic                read_double
 );
 
   localparam int BANK_LOG2 = DEPTH_LOG2 - 1;
 
   logic [DEPTH_LOG2:0] write_pointer;
   logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2:0] stored;
   logic [DEPTH_LOG2-1:1] write_pointer_next;
   logic [1:0][WIDTH-1:0] bank_data;
+  logic [1:0]          bank_single;
+  logic [1:0]          bank_double;
+  logic                load;
 
   assign write_pointer_next = write_pointer[DEPTH_LOG2-1:1] + (DEPTH_LOG2 - 1)'(write_pointer[0]);
+  assign stored = write_pointer - read_pointer;
+
+  // the head entry is decoded into a register, which refills whenever it is empty or taken
+  assign load = stored != '0 && (!read_valid || read_ready);
 
   // two banks of alternate entries, so two entries can be written per cycle
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -36,29 +46,49 @@ module cqe_slice_fifo #(
                                     : write_pointer_next;
     assign bank_write_data = own_first ? write_first_data : write_second_data;
 
-    cqe_lutram #(.DEPTH(1 << BANK_LOG2), .WIDTH(WIDTH)) bank_memory (
-      .write_clk     (clk),
+    cqe_lutram_ecc #(.DEPTH(1 << BANK_LOG2), .WIDTH(WIDTH)) bank_memory (
+      .clk           (clk),
+      .rst_n         (rst_n),
       .write_enable  (bank_write),
       .write_address (bank_address),
       .write_data    (bank_write_data),
+      .read_enable   (load && read_pointer[0] == bank[0]),
       .read_address  (read_pointer[DEPTH_LOG2-1:1]),
-      .read_data     (bank_data[bank])
+      .read_data     (bank_data[bank]),
+      .read_single   (bank_single[bank]),
+      .read_double   (bank_double[bank]),
+      .single_count  (),
+      .double_count  (),
+      .count_clear   (1'b0)
     );
   end
 
-  assign read_data = bank_data[read_pointer[0]];
-  assign count = write_pointer - read_pointer;
-  assign read_valid = count != '0;
+  assign read_single = |bank_single;
+  assign read_double = |bank_double;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_valid <= 1'b0;
+      count <= '0;
     end else begin
       write_pointer <= write_pointer + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second);
-      if (read_valid && read_ready)
+      // entries in the banks and the output register, kept as a register for admission
+      count <= count + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second)
+             - (DEPTH_LOG2 + 1)'(read_valid && read_ready);
+      if (load)
         read_pointer <= read_pointer + 1'b1;
+      if (load)
+        read_valid <= 1'b1;
+      else if (read_ready)
+        read_valid <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load)
+      read_data <= bank_data[read_pointer[0]];
   end
 
 endmodule

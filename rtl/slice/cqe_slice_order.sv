@@ -12,7 +12,9 @@ module cqe_slice_order #(
   output logic [5:0] head_buffer,
   output logic [7:0] head_queue,
   output logic       crowded,
-  output logic [6:0] count
+  output logic [6:0] count,
+  output logic       read_single,
+  output logic       read_double
 );
 
   typedef struct packed {
@@ -36,13 +38,21 @@ module cqe_slice_order #(
   logic             pop;
 
   // openings in order, closed runs are dropped when they reach the head
-  cqe_lutram #(.DEPTH(1 << DEPTH_LOG2), .WIDTH($bits(opening_t))) openings (
-    .write_clk     (clk),
+  // The head is read again every cycle, so an error is counted only on its first read.
+  cqe_lutram_ecc #(.DEPTH(1 << DEPTH_LOG2), .WIDTH($bits(opening_t))) openings (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (insert_valid),
     .write_address (write_pointer[DEPTH_LOG2-1:0]),
     .write_data    ({generation[insert_buffer] + 4'd1, insert_buffer, insert_queue}),
+    .read_enable   (used != '0 && !head_current),
     .read_address  (read_pointer[DEPTH_LOG2-1:0]),
-    .read_data     (head)
+    .read_data     (head),
+    .read_single   (read_single),
+    .read_double   (read_double),
+    .single_count  (),
+    .double_count  (),
+    .count_clear   (1'b0)
   );
 
   assign used = write_pointer - read_pointer;

@@ -9,7 +9,9 @@ module cqe_slice_timer (
   input  logic [7:0] write_delay,
   output logic       request_valid,
   output logic [7:0] request_queue,
-  input  logic       request_taken
+  input  logic       request_taken,
+  output logic       read_single,
+  output logic       read_double
 );
 
   logic [15:0] now;
@@ -23,13 +25,20 @@ module cqe_slice_timer (
   logic        advance;
 
   // deadline table, valid and microsecond time
-  cqe_lutram #(.DEPTH(256), .WIDTH(17)) deadlines (
-    .write_clk     (clk),
+  cqe_lutram_ecc #(.DEPTH(256), .WIDTH(17)) deadlines (
+    .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (write_enable),
     .write_address (write_queue),
     .write_data    ({write_set, now + 16'(write_delay)}),
+    .read_enable   (advance),
     .read_address  (scan_index),
-    .read_data     (entry)
+    .read_data     (entry),
+    .read_single   (read_single),
+    .read_double   (read_double),
+    .single_count  (),
+    .double_count  (),
+    .count_clear   (1'b0)
   );
 
   // deadlines lie at most 255 us ahead, so anything outside that window has passed

@@ -2,7 +2,8 @@ module cqe_async_fifo #(
   parameter int    WIDTH = 32,
   parameter int    DEPTH_LOG2 = 4,
   parameter bit    ECC = 1,
-  parameter string MEMORY = "ebr"
+  parameter string MEMORY = "ebr",
+  parameter bit    OUTPUT_REGISTER = 0
 ) (
   input  logic                  write_clk,
   input  logic                  write_rst_n,
@@ -60,13 +61,6 @@ module cqe_async_fifo #(
     .gray   (write_gray)
   );
 
-  cqe_count_receive #(.WIDTH(POINTER_W)) write_receive (
-    .clk   (read_clk),
-    .rst_n (read_local_rst_n),
-    .gray  (write_gray),
-    .count (write_pointer_at_read)
-  );
-
   cqe_count_send #(.WIDTH(POINTER_W)) read_send (
     .clk    (read_clk),
     .rst_n  (read_local_rst_n),
@@ -108,16 +102,134 @@ module cqe_async_fifo #(
   end
 
   // read side
-  assign empty = read_pointer == write_pointer_at_read;
+  if (MEMORY == "ebr" && OUTPUT_REGISTER) begin : g_registered
+    // The memory output register is the fifo head and the memory read stage sits ahead of it.
+    // Whether words are waiting is a register, set from Gray compares against the pointer
+    // before and after this cycle's fetch, so the fetch is one lookup.
+    logic                 stage_valid;
+    logic                 output_valid;
+    logic                 advance;
+    logic                 waiting;
+    logic                 ahead_now;
+    logic                 ahead_after;
+    (* keep *) logic      fetch_kept;
+    logic [POINTER_W-1:0] read_pointer_after;
+    logic [POINTER_W-1:0] read_gray_now;
+    logic [POINTER_W-1:0] read_gray_after;
+    logic [POINTER_W-1:0] read_pointer_later;
+    logic [POINTER_W-1:0] write_gray_at_read;
 
-  always_ff @(posedge read_clk or negedge read_local_rst_n) begin
-    if (!read_local_rst_n)
-      read_pointer <= '0;
-    else if (fetch)
-      read_pointer <= read_pointer + 1'b1;
+    // the write pointer is synchronized here and not by cqe_count_receive, because the
+    // compares need its Gray word
+    cqe_sync #(.WIDTH(POINTER_W)) write_sync (
+      .clk   (read_clk),
+      .rst_n (read_local_rst_n),
+      .d     (write_gray),
+      .q     (write_gray_at_read)
+    );
+
+    for (genvar bit_index = 0; bit_index < POINTER_W; bit_index++) begin : g_bit
+      assign write_pointer_at_read[bit_index] = ^write_gray_at_read[POINTER_W-1:bit_index];
+    end
+
+    assign empty = !waiting;
+    assign advance = stage_valid && (!output_valid || read_ready);
+    assign fetch_kept = !empty && (!stage_valid || !output_valid || read_ready);
+    assign fetch = fetch_kept;
+
+    // The compares are kept as two-bit pieces and the fetch on its own, so that the flag is
+    // the fetch select of two three-level compares and not the deeper form the mapper picks
+    // otherwise.
+    localparam int PAIRS = (POINTER_W + 1) / 2;
+
+    logic [2*PAIRS-1:0]        gray_written;
+    logic [2*PAIRS-1:0]        gray_now;
+    logic [2*PAIRS-1:0]        gray_after;
+    (* keep *) logic [PAIRS-1:0] pair_now;
+    (* keep *) logic [PAIRS-1:0] pair_after;
+
+    assign gray_written = (2*PAIRS)'(write_gray_at_read);
+    assign gray_now = (2*PAIRS)'(read_gray_now);
+    assign gray_after = (2*PAIRS)'(read_gray_after);
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign pair_now[pair] = gray_written[2*pair +: 2] != gray_now[2*pair +: 2];
+      assign pair_after[pair] = gray_written[2*pair +: 2] != gray_after[2*pair +: 2];
+    end
+
+    assign ahead_now = |pair_now;
+    assign ahead_after = |pair_after;
+    assign read_pointer_later = read_pointer_after + 1'b1;
+
+    always_ff @(posedge read_clk or negedge read_local_rst_n) begin
+      if (!read_local_rst_n) begin
+        read_pointer <= '0;
+        read_pointer_after <= POINTER_W'(1);
+        read_gray_now <= '0;
+        read_gray_after <= POINTER_W'(1);
+        waiting <= 1'b0;
+        stage_valid <= 1'b0;
+        output_valid <= 1'b0;
+      end else begin
+        if (fetch) begin
+          read_pointer <= read_pointer_after;
+          read_pointer_after <= read_pointer_later;
+          read_gray_now <= read_gray_after;
+          read_gray_after <= read_pointer_later ^ (read_pointer_later >> 1);
+        end
+        waiting <= fetch ? ahead_after : ahead_now;
+        if (fetch)
+          stage_valid <= 1'b1;
+        else if (advance)
+          stage_valid <= 1'b0;
+        if (advance)
+          output_valid <= 1'b1;
+        else if (read_ready)
+          output_valid <= 1'b0;
+      end
+    end
+
+    cqe_mem_dual #(.DEPTH(DEPTH), .WIDTH(WIDTH), .ECC(ECC), .OUTPUT_REGISTER(1)) memory (
+      .write_clk          (write_clk),
+      .write_rst_n        (write_local_rst_n),
+      .write_enable       (write_fire),
+      .write_address      (write_pointer[DEPTH_LOG2-1:0]),
+      .write_data         (write_data),
+      .read_clk           (read_clk),
+      .read_rst_n         (read_local_rst_n),
+      .read_enable        (fetch),
+      .read_output_enable (advance),
+      .read_address       (read_pointer[DEPTH_LOG2-1:0]),
+      .read_data          (read_data),
+      .read_single        (),
+      .read_double        (),
+      .single_count       (single_count),
+      .double_count       (double_count),
+      .count_clear        (1'b0)
+    );
+
+    assign read_valid = output_valid;
+    assign read_count = write_pointer_at_read - read_pointer + POINTER_W'(stage_valid)
+                      + POINTER_W'(output_valid);
+  end else begin : g_read_pointer
+    cqe_count_receive #(.WIDTH(POINTER_W)) write_receive (
+      .clk   (read_clk),
+      .rst_n (read_local_rst_n),
+      .gray  (write_gray),
+      .count (write_pointer_at_read)
+    );
+
+    assign empty = read_pointer == write_pointer_at_read;
+
+    always_ff @(posedge read_clk or negedge read_local_rst_n) begin
+      if (!read_local_rst_n)
+        read_pointer <= '0;
+      else if (fetch)
+        read_pointer <= read_pointer + 1'b1;
+    end
   end
 
-  if (MEMORY == "ebr") begin : g_ebr
+  if (MEMORY == "ebr" && !OUTPUT_REGISTER) begin : g_ebr
     logic output_valid;
 
     // the memory output register is the fifo head
@@ -152,7 +264,7 @@ module cqe_async_fifo #(
 
     assign read_valid = output_valid;
     assign read_count = write_pointer_at_read - read_pointer + POINTER_W'(output_valid);
-  end else begin : g_flops
+  end else if (MEMORY != "ebr") begin : g_flops
     logic [WIDTH-1:0] storage [DEPTH];
 
     always_ff @(posedge write_clk) begin

@@ -85,6 +85,34 @@ module cqe_tb_stimulus (
     if (protocol_errors <= 20) $display("%0t stimulus error: %s", $realtime, message);
   endfunction
 
+  // per-queue completion numbering and the CRC of the expanded stream, as the consumer keeps them
+  int          queue_count [1024];
+  logic [31:0] queue_crc [1024];
+  bit          queue_layout [1024];
+
+  initial
+    for (int cq = 0; cq < 1024; cq++) begin
+      queue_count[cq] = 0;
+      queue_crc[cq] = 32'hffff_ffff;
+      queue_layout[cq] = 0;
+    end
+
+  function automatic void start_queue(input int cq, input bit layout);
+    queue_count[cq] = 0;
+    queue_crc[cq] = 32'hffff_ffff;
+    queue_layout[cq] = layout;
+  endfunction
+
+  // gives the record the next wqe counter of its queue
+  function automatic cqe_pkg::record_t numbered(input cqe_pkg::record_t record);
+    int cq;
+    cq = int'(record.cq);
+    record.wqe_counter = 16'(queue_count[cq]);
+    queue_count[cq]++;
+    queue_crc[cq] = cqe_tb_ref_pkg::stream_crc(queue_crc[cq], record, queue_layout[cq]);
+    return record;
+  endfunction
+
   task automatic send_record(input cqe_pkg::record_t record);
     records.push_back(record);
     records_queued++;

@@ -22,6 +22,27 @@ package cqe_tb_ref_pkg;
     return int'(address);
   endfunction
 
+  // CRC-32 of IEEE 802.3, reflected, initial value all ones and no final inversion
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] value);
+    /*verilator no_inline_task*/
+    crc ^= 32'(value);
+    for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hedb8_8320 : crc >> 1;
+    return crc;
+  endfunction
+
+  // The tail field of the other layout and the reserved bits are not carried by runs, so the
+  // expanded record has them at zero whichever way the completion was written.
+  function automatic logic [31:0] stream_crc(input logic [31:0] crc, input record_t record, input bit layout);
+    /*verilator no_inline_task*/
+    record_t expanded;
+    expanded = record;
+    expanded.reserved = '0;
+    if (layout) expanded.checksum = '0;
+    else expanded.flow_hash = '0;
+    for (int i = 0; i < 16; i++) crc = crc_byte(crc, expanded[8 * i +: 8]);
+    return crc;
+  endfunction
+
   function automatic string record_text(input record_t r);
     return $sformatf("cq %0d source %0d opcode %02h status %02h flow %06h wqe %04h bytes %06h checksum %04h hash %04h reserved %0h",
                      r.cq, r.source, r.opcode, r.status, r.flow, r.wqe_counter, r.byte_count, r.checksum,
@@ -112,6 +133,8 @@ package cqe_tb_ref_pkg;
     logic [511:0] lines [$];
     record_t accepted [$];
     event_t events [$];
+    event_t due [$];
+    bit consumer_live;
     int dropped;
     int ring_full;
 
@@ -191,6 +214,10 @@ package cqe_tb_ref_pkg;
 
     function void post_event(input int kind, input int index);
       event_t entry;
+      entry.cq = cq;
+      entry.kind = kind;
+      entry.producer_index = index & 13'h1fff;
+      due.push_back(entry);
       if (armed) begin
         entry.cq = cq;
         entry.kind = kind;
@@ -232,7 +259,8 @@ package cqe_tb_ref_pkg;
       end
       extend = same_run(r);
       added = extend ? (run.size() == 1 ? 1 : 0) : 1;
-      if (producer - consumer + open_lines() + added > size()) begin
+      // A consumer in the device frees lines as it goes, so only a harness-kept index sees a full ring.
+      if (!consumer_live && producer - consumer + open_lines() + added > size()) begin
         close_run();
         state = 2;
         ring_full++;
@@ -261,6 +289,8 @@ package cqe_tb_ref_pkg;
     int eq_log2_size [int];
     int errors;
     int order_violations;
+    bit consumer_live;
+    int events_logged;
 
     function void fail(input string text);
       if (errors < 4 * REPORT_LIMIT) $display("MISMATCH %s", text);
@@ -280,6 +310,7 @@ package cqe_tb_ref_pkg;
         current[cq].state = 0;
       end
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
+      ring.consumer_live = consumer_live;
       rings.push_back(ring);
       current[cq] = ring;
       return ring;
@@ -461,11 +492,95 @@ package cqe_tb_ref_pkg;
                          expected[cq][0].producer_index));
     endfunction
 
+    // Events with the consumer re-arming. Queues with an abandoned ring are left out. Every EQ entry index is written exactly once, at its
+    // position and with the owner bit of its pass, though entries on different chips may land
+    // in either order. Taken in index order, the events of a queue are those of its due events
+    // that found it armed, so they form a subsequence of them that ends with the last one.
+    function void check_events_live(ref write_entry_t log [$]);
+      int eq_of [int];
+      int passes [int][int];
+      event_t written [int][int];
+      event_t seen [int][$];
+      event_t expected [int][$];
+      bit unchecked [int];
+      events_logged = 0;
+      foreach (rings[i]) if (rings[i].abandoned) unchecked[rings[i].cq] = 1;
+      foreach (eq_base[eq])
+        for (int j = 0; j < (1 << eq_log2_size[eq]); j++) eq_of[eq_base[eq] + j] = eq;
+      foreach (log[k]) begin
+        int address, eq;
+        address = line_address_of(log[k].chip, log[k].chip_line);
+        if (!eq_of.exists(address)) continue;
+        eq = eq_of[address];
+        for (int sub = 0; sub < 4; sub++) begin
+          event_entry_t entry;
+          event_t taken;
+          int entries, position, pass, index;
+          if (log[k].byte_mask[16 * sub +: 16] == 0) continue;
+          entries = 4 << eq_log2_size[eq];
+          position = 4 * (address - eq_base[eq]) + sub;
+          pass = passes[eq].exists(position) ? passes[eq][position] : 0;
+          passes[eq][position] = pass + 1;
+          index = pass * entries + position;
+          entry = log[k].data[128 * sub +: 128];
+          if (entry.owner != !(pass & 1))
+            fail($sformatf("%0t ps: eq %0d entry %0d written with owner %0d on pass %0d", log[k].time_ps, eq, position,
+                           entry.owner, pass));
+          taken.cq = int'(entry.cq);
+          taken.kind = int'(entry.kind);
+          taken.producer_index = int'(entry.producer_index);
+          written[eq][index] = taken;
+          events_logged++;
+        end
+      end
+      foreach (written[eq]) begin
+        int count = written[eq].size();
+        for (int index = 0; index < count; index++) begin
+          if (!written[eq].exists(index)) begin
+            fail($sformatf("eq %0d: entry index %0d never written, %0d written in all", eq, index, count));
+            break;
+          end
+          seen[written[eq][index].cq].push_back(written[eq][index]);
+        end
+      end
+      foreach (rings[i])
+        if (!rings[i].abandoned) foreach (rings[i].due[k]) expected[rings[i].cq].push_back(rings[i].due[k]);
+      foreach (seen[cq]) begin
+        int next = 0;
+        if (unchecked.exists(cq)) continue;
+        if (!expected.exists(cq)) begin
+          fail($sformatf("cq %0d: %0d events written, none due", cq, seen[cq].size()));
+          continue;
+        end
+        foreach (seen[cq][k]) begin
+          while (next < expected[cq].size() && (expected[cq][next].producer_index != seen[cq][k].producer_index ||
+                                                expected[cq][next].kind != seen[cq][k].kind)) next++;
+          if (next == expected[cq].size()) begin
+            fail($sformatf("cq %0d event %0d (producer %0d kind %0d) is not a due event in order", cq, k,
+                           seen[cq][k].producer_index, seen[cq][k].kind));
+            break;
+          end
+          next++;
+        end
+      end
+      foreach (expected[cq]) begin
+        event_t last;
+        if (unchecked.exists(cq)) continue;
+        last = expected[cq][expected[cq].size() - 1];
+        if (!seen.exists(cq) || seen[cq][seen[cq].size() - 1].producer_index != last.producer_index ||
+            seen[cq][seen[cq].size() - 1].kind != last.kind)
+          fail($sformatf("cq %0d: last due event (producer %0d kind %0d) never written", cq, last.producer_index,
+                         last.kind));
+      end
+    endfunction
+
     // ordering from the write logs of both chips, merged by time
     function void check_order(ref write_entry_t log [$]);
       int ring_of [int];
       int eq_of [int];
       int index;
+      // the newest ring of each queue that has a line written so far, for queues configured again
+      int written_ring [int];
       foreach (rings[i]) begin
         rings[i].completed = 0;
         rings[i].rewrites = 0;
@@ -511,9 +626,9 @@ package cqe_tb_ref_pkg;
               entry = log[k].data[128*sub +: 128];
               if (log[k].byte_mask[16*sub +: 16] != '1)
                 order_fail($sformatf("eq %0d line %0d: partial event write", eq_of[address], address));
-              if (current.exists(int'(entry.cq))) begin
+              if (written_ring.exists(int'(entry.cq)) || current.exists(int'(entry.cq))) begin
                 cqe_tb_ring ring;
-                ring = current[int'(entry.cq)];
+                ring = written_ring.exists(int'(entry.cq)) ? rings[written_ring[int'(entry.cq)]] : current[int'(entry.cq)];
                 if (((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
                   order_fail($sformatf("%0t ps: event for cq %0d producer %0d written with only %0d lines written",
                                        log[k].time_ps, entry.cq, entry.producer_index, ring.completed));
@@ -521,7 +636,11 @@ package cqe_tb_ref_pkg;
             end
           end
         end
-        foreach (advance[a]) rings[advance[a]].completed++;
+        foreach (advance[a]) begin
+          rings[advance[a]].completed++;
+          if (!written_ring.exists(rings[advance[a]].cq) || written_ring[rings[advance[a]].cq] < advance[a])
+            written_ring[rings[advance[a]].cq] = advance[a];
+        end
         index = group_end;
       end
     endfunction

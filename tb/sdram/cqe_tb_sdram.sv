@@ -5,6 +5,12 @@ module cqe_tb_sdram #(
   parameter string NAME = "sdram",
   parameter int    T_AC_PS = 5400,
   parameter int    T_OH_PS = 2500,
+  // Read data reaches the capture registers later than the model drives it, by the path to
+  // the SDRAM clock pin (4.4 to 5.6 ns after clk_mem) and the way back (1.2 to 1.8 ns), less
+  // the 2.5 to 3.5 ns of the capture clock network, none of which the simulation has. The
+  // middle of each range gives 3.5 ns, so the first word is valid from 29.65 to 34.75 ns
+  // after the READ leaves on a clk_mem edge, around the capture edge at 32 ns.
+  parameter int    READ_DELAY_PS = 3500,
   parameter int    REPORT_LIMIT = 10,
   // every row is refreshed once per window, 8192 AUTO REFRESH per 64 ms
   parameter int     REFRESH_COUNT = 8192,
@@ -29,6 +35,11 @@ module cqe_tb_sdram #(
   logic [31:0] words [int];
 
   cqe_tb_sdram_pkg::write_entry_t write_log [$];
+  cqe_tb_sdram_pkg::read_entry_t  read_log [$];
+
+  // planted read corruption: the next read of a word returns it with these bits inverted
+  logic [31:0] read_corruption [int];
+  int          corruptions_applied;
 
   int violations;
   int refreshes;
@@ -157,6 +168,10 @@ module cqe_tb_sdram #(
     return line;
   endfunction
 
+  function automatic void corrupt_next_read(input int chip_line, input int column, input logic [31:0] bits);
+    read_corruption[(chip_line << 4) | (column & 15)] = bits;
+  endfunction
+
   function automatic void write_line(input int chip_line, input logic [511:0] line);
     for (int c = 0; c < 16; c++) words[(chip_line << 4) | c] = line[32*c +: 32];
   endfunction
@@ -188,12 +203,22 @@ module cqe_tb_sdram #(
     return latest;
   endfunction
 
-  function automatic void drop_read_beats(input int bank, input longint from_cycle);
+  // A beat dropped here is one that the controller asked for and never gets.
+  function automatic void drop_read_beats(input int bank, input longint from_cycle, input string command);
     read_beat_t kept [$];
+    int dropped = 0;
     foreach (read_beats[i])
       if (!(read_beats[i].cycle >= from_cycle && (bank < 0 || read_beats[i].bank == bank)))
         kept.push_back(read_beats[i]);
+      else
+        dropped++;
     read_beats = kept;
+    if (dropped != 0) violation($sformatf("%s cuts a read burst short by %0d words", command, dropped));
+  endfunction
+
+  function automatic void write_cut(input string command);
+    if (write_active && write_beat < BURST)
+      violation($sformatf("%s cuts a write burst short after %0d words", command, write_beat));
   endfunction
 
   function automatic bit beat_driven(input longint at_cycle);
@@ -236,15 +261,16 @@ module cqe_tb_sdram #(
     if (cycle - last_mode < T_MRD) violation($sformatf("tMRD before %s", name));
 
     // a new column command ends the previous burst
+    write_cut(name);
     end_write_burst();
     if (write) begin
       if (beat_driven(cycle) || beat_driven(cycle + 1) || (read_pending(cycle) && !(dqm_history.exists(cycle - 1) && dqm_history[cycle - 1]))) begin
         violation("bus contention, WRITE while read data is driven");
         contentions++;
       end
-      drop_read_beats(-1, cycle);
+      drop_read_beats(-1, cycle, name);
     end else begin
-      drop_read_beats(-1, cycle + CAS_LATENCY);
+      drop_read_beats(-1, cycle + CAS_LATENCY, name);
     end
 
     if (bank_active[bank]) begin
@@ -266,6 +292,14 @@ module cqe_tb_sdram #(
           beat.key = beat_key(line, address[8:0], b);
           read_beats.push_back(beat);
         end
+        begin
+          cqe_tb_sdram_pkg::read_entry_t entry;
+          entry.time_ps = $time;
+          entry.chip = CHIP;
+          entry.chip_line = line;
+          entry.half = int'(address[3]);
+          read_log.push_back(entry);
+        end
         read_bursts++;
       end
       if (address[10]) begin
@@ -283,8 +317,11 @@ module cqe_tb_sdram #(
         if (cycle - bank_write_cycle[b] < T_WR) violation($sformatf("tWR before PRECHARGE bank %0d", b));
         bank_precharge_cycle[b] = cycle;
       end
-      if (write_active && write_bank == b) end_write_burst();
-      drop_read_beats(b, cycle + CAS_LATENCY);
+      if (write_active && write_bank == b) begin
+        write_cut("PRECHARGE");
+        end_write_burst();
+      end
+      drop_read_beats(b, cycle + CAS_LATENCY, "PRECHARGE");
       bank_active[b] = 0;
       bank_auto_precharge[b] = 0;
     end
@@ -367,8 +404,9 @@ module cqe_tb_sdram #(
           3'b001: command_refresh();
           3'b000: command_mode(pins.ba, pins.addr);
           3'b110: begin
+            write_cut("BURST TERMINATE");
             end_write_burst();
-            drop_read_beats(-1, cycle + CAS_LATENCY - 1);
+            drop_read_beats(-1, cycle + CAS_LATENCY - 1, "BURST TERMINATE");
           end
           default: ;
         endcase
@@ -399,17 +437,31 @@ module cqe_tb_sdram #(
       if (read_beats[i].cycle == cycle + 1) begin
         next_enable = !(dqm_history.exists(cycle - 1) && dqm_history[cycle - 1]);
         next_value = words.exists(read_beats[i].key) ? words[read_beats[i].key] : 32'h0;
+        if (read_corruption.exists(read_beats[i].key)) begin
+          next_value ^= read_corruption[read_beats[i].key];
+          read_corruption.delete(read_beats[i].key);
+          corruptions_applied++;
+        end
       end
     while (read_beats.size() > 0 && read_beats[0].cycle <= cycle) void'(read_beats.pop_front());
   end
 
-  // output data is held for tOH after the edge and valid tAC after it
+  // Output data is held for tOH after the edge and valid tAC after it, both later by the
+  // read delay. The beat is taken just after the edge, because with the delay its output
+  // runs into the next clock cycle.
   always @(posedge clk) begin
-    #(T_OH_PS);
-    if (drive_enable) drive_value = ~drive_value;
-    #(T_AC_PS - T_OH_PS);
-    drive_enable = next_enable;
-    drive_value = next_value;
+    #1;
+    fork
+      begin
+        automatic logic enable = next_enable;
+        automatic logic [31:0] value = next_value;
+        #(T_OH_PS + READ_DELAY_PS - 1);
+        if (drive_enable) drive_value = ~drive_value;
+        #(T_AC_PS - T_OH_PS);
+        drive_enable = enable;
+        drive_value = value;
+      end
+    join_none
   end
 
 endmodule

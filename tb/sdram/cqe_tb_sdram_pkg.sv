@@ -9,6 +9,14 @@ package cqe_tb_sdram_pkg;
     logic [511:0] data;
   } write_entry_t;
 
+  // one read burst, stamped with its READ command
+  typedef struct {
+    longint time_ps;
+    int     chip;
+    int     chip_line;
+    int     half;
+  } read_entry_t;
+
   // assumed part figures, memory clock cycles
   localparam int CAS_LATENCY = 3;
   localparam int BURST       = 8;

@@ -171,6 +171,7 @@ module tb_top;
   int              used_cqs [$];
   bit              credit_stall_seen;
   bit              check_counters = 1;
+  bit              consumer_checks;
   int              scale = 1;
   int              host_errors_at_start;
   string           phase = "bring-up";
@@ -214,16 +215,68 @@ module tb_top;
       credit_stall_seen = 1;
   end
 
-  // register access
+  // Register accesses are carried out one after the other by a single process. Verilator
+  // inlines every task at each of its call sites, and with the host model's tasks inlined
+  // there the scenario block grows past what the C++ compiler builds in reasonable time.
+  localparam int ACCESS_WRITE = 0;
+  localparam int ACCESS_READ = 1;
+  localparam int ACCESS_RELEASE = 2;
+
+  typedef struct {
+    int          kind;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] control;
+    int          spacers;
+    logic [3:0]  op;
+  } access_t;
+
+  access_t     access_queue [$];
+  int          accesses_issued;
+  int          accesses_done;
+  logic [31:0] access_values [int];
+  int          access_statuses [int];
+
+  initial forever begin
+    access_t access;
+    logic [31:0] value;
+    int status;
+    while (accesses_done == accesses_issued) @(posedge usb_clk_host);
+    access = access_queue.pop_front();
+    value = 0;
+    case (access.kind)
+      ACCESS_WRITE: host.write_register(access.address, access.data, status);
+      ACCESS_READ: host.read_register(access.address, value, status);
+      default: release_and_access_now(access.control, access.spacers, access.op, access.address, access.data,
+                                      status, value);
+    endcase
+    access_values[accesses_done] = value;
+    access_statuses[accesses_done] = status;
+    accesses_done++;
+  end
+
+  task automatic register_access(input access_t access, output logic [31:0] value, output int status);
+    int number;
+    number = accesses_issued;
+    access_queue.push_back(access);
+    accesses_issued++;
+    while (accesses_done <= number) @(posedge usb_clk_host);
+    value = access_values[number];
+    status = access_statuses[number];
+    access_values.delete(number);
+    access_statuses.delete(number);
+  endtask
+
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     int status;
-    host.write_register(address, data, status);
+    logic [31:0] value;
+    register_access('{kind: ACCESS_WRITE, address: address, data: data, control: 0, spacers: 0, op: 0}, value, status);
     if (status != 0) fail($sformatf("register write %04h = %08h returned status %0d", address, data, status));
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     int status;
-    host.read_register(address, data, status);
+    register_access('{kind: ACCESS_READ, address: address, data: 0, control: 0, spacers: 0, op: 0}, data, status);
     if (status != 0) fail($sformatf("register read %04h returned status %0d", address, status));
   endtask
 
@@ -282,6 +335,7 @@ module tb_top;
     reg_write(REG_CQ_CONFIG_MODERATION, 32'(moderation_count));
     reg_write(REG_CQ_CONFIG_COMMAND, 32'h8000_0000 | 32'(cq));
     void'(reference.configure_cq(cq, base, log2_size, layout, moderation_count, 0, eq));
+    stimulus.start_queue(cq, layout);
     used_cqs.push_back(cq);
     if (arm) doorbell(cq, 0, 1);
   endtask
@@ -320,11 +374,11 @@ module tb_top;
     r.opcode = key.opcode;
     r.status = key.status;
     r.flow = key.flow;
-    r.wqe_counter = 16'(records_sent);
     r.byte_count = 24'(random());
     r.checksum = 16'(random());
     r.flow_hash = 16'(random());
     r.reserved = 4'(random());
+    r = stimulus.numbered(r);
     if (first_send_ps < 0) first_send_ps = $time;
     stimulus.send_record(r);
     reference.completion(r);
@@ -400,10 +454,11 @@ module tb_top;
     return line_chip(21'(line_address)) ? sdram_b.read_line(line_address >> 1) : sdram_a.read_line(line_address >> 1);
   endfunction
 
+  // The consumer in the device owns the consumer indices and the arms once it runs.
   task automatic close_queues();
     foreach (used_cqs[i])
       if (reference.current.exists(used_cqs[i])) begin
-        doorbell(used_cqs[i], reference.current[used_cqs[i]].consumer, 1);
+        if (!consumer_checks) doorbell(used_cqs[i], reference.current[used_cqs[i]].consumer, 1);
         disable_cq(used_cqs[i]);
       end
   endtask
@@ -439,7 +494,7 @@ module tb_top;
     reference.needed_lines(addresses);
     foreach (addresses[i]) image[addresses[i]] = host_line(addresses[i]);
     reference.check_rings(image);
-    reference.check_events(image);
+    if (!consumer_checks) reference.check_events(image);
 
     a = 0;
     b = 0;
@@ -454,6 +509,7 @@ module tb_top;
       end
     end
     reference.check_order(merged);
+    if (consumer_checks) reference.check_events_live(merged);
 
     if (check_counters) begin
       for (int slice = 0; slice < 4; slice++) begin
@@ -466,7 +522,9 @@ module tb_top;
                          reference.slice_ring_full(slice)));
       end
       reg_read(REG_EVENT_STATUS, value);
-      if (int'(value[15:0]) != reference.event_count())
+      if (consumer_checks && int'(value[15:0]) != (reference.events_logged & 16'hffff))
+        fail($sformatf("%0d events counted, %0d in the write logs", value[15:0], reference.events_logged));
+      if (!consumer_checks && int'(value[15:0]) != reference.event_count())
         fail($sformatf("%0d events written, expected %0d", value[15:0], reference.event_count()));
       if (value[31:16] != 0) fail($sformatf("%0d events dropped", value[31:16]));
     end
@@ -781,7 +839,25 @@ module tb_top;
   // crossing within a few cycles of the end of the engine reset. A write is either refused
   // with status 1 and ignored, or accepted with status 0 and in effect.
   task automatic release_and_write(input int spacers, input logic [31:0] pattern, output int status);
-    logic [15:0] word;
+    logic [31:0] value;
+    release_and_access(0, spacers, 4'h1, REG_CQ_CONFIG_BASE, pattern, status, value);
+  endtask
+
+  // The same for any command: CONTROL is written with control (spacers + 1 times), and the
+  // command of op 1 (write of data), 2 (read) or 3 (trace read of 8 entries from address)
+  // follows in the same stream. Status is that of the write or the read, or the entry count
+  // of the trace read, and -1 for a malformed response.
+  task automatic release_and_access(input logic [31:0] control, input int spacers, input logic [3:0] op,
+                                    input logic [15:0] address, input logic [31:0] data, output int status,
+                                    output logic [31:0] value);
+    register_access('{kind: ACCESS_RELEASE, address: address, data: data, control: control, spacers: spacers, op: op},
+                value, status);
+  endtask
+
+  task automatic release_and_access_now(input logic [31:0] control, input int spacers, input logic [3:0] op,
+                                        input logic [15:0] address, input logic [31:0] data, output int status,
+                                        output logic [31:0] value);
+    logic [15:0] word, low;
     int ok;
     while (host.busy) @(posedge usb_clk_host);
     host.busy = 1;
@@ -789,21 +865,42 @@ module tb_top;
     for (int i = 0; i <= spacers; i++) begin
       host.to_device.push_back({4'h1, 4'hc, 8'd1});
       host.to_device.push_back(REG_CONTROL);
-      host.to_device.push_back(16'h0);
-      host.to_device.push_back(16'h0);
+      host.to_device.push_back(control[15:0]);
+      host.to_device.push_back(control[31:16]);
     end
-    host.to_device.push_back({4'h1, 4'hd, 8'd1});
-    host.to_device.push_back(REG_CQ_CONFIG_BASE);
-    host.to_device.push_back(pattern[15:0]);
-    host.to_device.push_back(pattern[31:16]);
+    host.to_device.push_back({op, 4'hd, op == 4'h3 ? 8'd8 : 8'd1});
+    host.to_device.push_back(address);
+    if (op == 4'h1) begin
+      host.to_device.push_back(data[15:0]);
+      host.to_device.push_back(data[31:16]);
+    end
     status = -1;
-    for (int i = 0; i <= spacers + 1; i++) begin
+    value = 0;
+    for (int i = 0; i <= spacers; i++) begin
       host.next_word(word, ok);
       if (ok != 0 || word[15:12] != 4'h9) begin
         fail($sformatf("spacer %0d: response %04h", i, word));
-        break;
+        host.finish_command();
+        return;
       end
-      if (i == spacers + 1) status = int'(word[7:0]);
+    end
+    host.next_word(word, ok);
+    if (ok != 0 || word[15:12] != (op | 4'h8) || word[11:8] != 4'hd) begin
+      fail($sformatf("command of op %0d after the release: response %04h", op, word));
+    end else begin
+      status = int'(word[7:0]);
+      if (op == 4'h2) begin
+        if (status != 1) fail($sformatf("read after the release returned %0d words", status));
+        host.next_word(low, ok);
+        if (ok == 0) host.next_word(word, ok);
+        value = {word, low};
+        if (ok == 0) host.next_word(word, ok);
+        status = (ok == 0 && word[15:8] == 8'hcd) ? int'(word[7:0]) : -1;
+      end else if (op == 4'h3) begin
+        if (status > 8) fail($sformatf("trace read of 8 entries answered with %0d", status));
+        for (int i = 0; i < 5 * status && ok == 0; i++) host.next_word(word, ok);
+        if (ok != 0) status = -1;
+      end
     end
     host.finish_command();
   endtask
@@ -902,10 +999,10 @@ module tb_top;
     foreach (cqs[i]) configure_cq(cqs[i], 3, i % 2, 200);
     for (int i = 0; i < 3; i++) begin
       key_t key;
-      first_counter[i] = records_sent;
+      first_counter[i] = stimulus.queue_count[cqs[i]];
       for (int n = 0; n < 7; n++) send(cqs[i], random_key());
       key = random_key();
-      opened_counter[i] = records_sent;
+      opened_counter[i] = stimulus.queue_count[cqs[i]];
       send(cqs[i], key);
       if (i > 0) wait_drain();
       if (i == 2) doorbell(cqs[i], 1, 0);
@@ -942,9 +1039,11 @@ module tb_top;
     end
   endtask
 
-  // completions and runs in the write logs whose first completion was sent at or after
-  // first_record, and the time of the last such line
-  task automatic written_runs(input int cqs [$], input int first_record, output int completions,
+  typedef int queue_counts_t [1024];
+
+  // completions and runs in the write logs whose first completion had at least the wqe counter
+  // of its queue in first_counter, and the time of the last such line
+  task automatic written_runs(input int cqs [$], input queue_counts_t first_counter, output int completions,
                               output int runs, output longint last_ps);
     int ring_of [int];
     completions = 0;
@@ -952,7 +1051,7 @@ module tb_top;
     last_ps = 0;
     foreach (cqs[i]) begin
       int base = reference.current[cqs[i]].base * 8;
-      for (int j = 0; j < reference.current[cqs[i]].size(); j++) ring_of[base + j] = 1;
+      for (int j = 0; j < reference.current[cqs[i]].size(); j++) ring_of[base + j] = cqs[i];
     end
     for (int chip = 0; chip < 2; chip++) begin
       int entries = chip == 0 ? sdram_a.write_log.size() : sdram_b.write_log.size();
@@ -974,7 +1073,7 @@ module tb_top;
           counter = int'(mini.wqe_counter);
           length = int'(trailer.count);
         end else continue;
-        if (counter < first_record) continue;
+        if (counter < first_counter[ring_of[line_address_of(entry.chip, entry.chip_line)]]) continue;
         completions += length;
         runs++;
         if (entry.time_ps > last_ps) last_ps = entry.time_ps;
@@ -990,7 +1089,8 @@ module tb_top;
     key_t keys [16];
     int burst_groups = 16;
     int paced_groups = 30 * scale;
-    int burst_first, paced_first, completions, runs;
+    queue_counts_t burst_first, paced_first;
+    int completions, runs;
     int burst_completions, burst_runs;
     longint paced_start_ps, last_ps, burst_last_ps;
     real rate, mean_length;
@@ -1000,10 +1100,10 @@ module tb_top;
       configure_cq(256 + 16 + i, 6 + $clog2(scale), 0, 64);
       cqs.push_back(256 + 16 + i);
     end
-    if (records_sent + 128 * (burst_groups + paced_groups) > 65536) fail("wqe counters would wrap, use a smaller scale");
+    if (8 * (burst_groups + paced_groups) > 65536) fail("wqe counters would wrap, use a smaller scale");
 
     // burst, sixteen runs open at a time
-    burst_first = records_sent;
+    burst_first = stimulus.queue_count;
     for (int group = 0; group < burst_groups; group++) begin
       foreach (keys[j]) keys[j] = random_key();
       for (int round = 0; round < 8; round++)
@@ -1018,7 +1118,7 @@ module tb_top;
 
     // paced runs of eight
     phase = "paced";
-    paced_first = records_sent;
+    paced_first = stimulus.queue_count;
     paced_start_ps = $time;
     for (int group = 0; group < paced_groups; group++) begin
       foreach (keys[j]) keys[j] = random_key();

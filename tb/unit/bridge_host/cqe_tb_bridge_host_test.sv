@@ -30,11 +30,10 @@ module cqe_tb_bridge_host_test;
   logic [31:0] response_data = '0;
   logic [4:0]  control;
   logic        activity;
-  logic        rogue = 1'b0;
 
-  assign usb_data = usb_data_enable ? usb_data_out : rogue ? 16'hBAD0 : 16'hzzzz;
+  assign usb_data = usb_data_enable ? usb_data_out : 16'hzzzz;
   assign usb_be = usb_data_enable ? 2'b11 : 2'bzz;
-  assign usb_wr_n = bridge_wr_n & ~rogue;
+  assign usb_wr_n = bridge_wr_n;
 
   // bridge clock through PLL 2 settings of the top level, as on the board
   wire clk_bridge;
@@ -63,7 +62,6 @@ module cqe_tb_bridge_host_test;
 
   logic [31:0] registers[int];
   int response_delay = 3;
-  bit silent = 0;
   bit in_reset_window = 0;
 
   assign request_ready = 1'b1;
@@ -76,7 +74,7 @@ module cqe_tb_bridge_host_test;
       fork
         begin
           repeat (response_delay) @(posedge clk_bridge);
-          if (!silent) begin
+          begin
             #1000;
             response_status = in_reset_window;
             response_data = in_reset_window ? 32'h0 : (registers.exists(address) ? registers[address] : 32'h0);
@@ -142,32 +140,41 @@ module cqe_tb_bridge_host_test;
 
     // stalls on the chip side
     host.txe_stall_percent = 60;
+    host.rxf_gap_percent = 60;
     for (int i = 0; i < 10; i++) begin
       host.read_register(16'h0020 + i, data, status);
       check(status == 0, "read under stalls");
     end
     host.txe_stall_percent = 0;
+    host.rxf_gap_percent = 0;
+
+    // commands of count 0
+    begin
+      logic [31:0] none [$];
+      host.write_registers(16'h0020, none, status);
+      check(status == 0, $sformatf("write of count 0, status %0d", status));
+      host.read_registers(16'h0000, 0, none, status);
+      check(status == 0 && none.size() == 0, $sformatf("read of count 0, status %0d", status));
+    end
+
+    // unknown ops, each answered {0xf, tag, 0} after its address word
+    for (int i = 0; i < 6; i++) begin
+      logic [3:0] ops [6] = '{4'h0, 4'h4, 4'h7, 4'h8, 4'hc, 4'hf};
+      logic [15:0] response [$];
+      int ok;
+      host.raw_command(ops[i], 2, '{16'h0020}, 1, response, ok);
+      check(ok == 0 && response.size() == 1 && response[0][15:12] == 4'hf && response[0][7:0] == 0,
+            $sformatf("op %h answered %p", ops[i], response));
+    end
+    host.read_register(16'h0020, data, status);
+    check(status == 0 && data == expected[16'h0020], "read after the unknown ops");
 
     host.read_trace(0, 4, trace);
     $display("trace read returned %0d words", trace.size());
 
-    // planted faults
-    if ($test$plusargs("plant_silent")) begin
-      silent = 1;
-      host.read_register(16'h0021, data, status);
-      silent = 0;
-    end
-    if ($test$plusargs("plant_rogue")) begin
-      @(posedge usb_clk);
-      #1000 rogue = 1'b1;
-      @(posedge usb_clk);
-      #1000 rogue = 1'b0;
-      repeat (4) @(posedge usb_clk);
-    end
-
     #100000;
-    $display("bridge host: %0d commands, %0d words sent, %0d received, %0d over-reads, %0d protocol errors",
-             host.commands, host.words_sent, host.words_received, host.overreads, host.protocol_errors);
+    $display("bridge host: %0d commands, %0d words sent, %0d received, %0d strobes checked, %0d protocol errors",
+             host.commands, host.words_sent, host.words_received, host.strobes_checked, host.protocol_errors);
     check(host.protocol_errors == 0, "bridge host protocol errors");
     if (errors != 0) $fatal(1, "bridge host: FAIL");
     $display("bridge host: PASS");

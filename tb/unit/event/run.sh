@@ -39,7 +39,12 @@ faults=(
   "no_older_bypass#cqe_event_unit.sv#else if (older_valid && older_cq == stage2_cq)#else if (1'b0)"
   "pending_kept#cqe_event_unit.sv#next_state.pending = 1'b0;#next_state.pending = 1'b1;"
   "full_off_by_one#cqe_event_unit.sv#assign eq_full = eq_used >= eq_entries;#assign eq_full = eq_used > eq_entries;"
-  "owner_bit#cqe_event_unit.sv#post_write.owner = !eq_producer[eq_log2_size + 4'd2];#post_write.owner = !eq_producer[eq_log2_size + 4'd1];"
+  "owner_bit#cqe_event_unit.sv#post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd2];#post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd1];"
+  "repeat_arm_lost#cqe_event_unit.sv#next_state.armed = stage2_again;#next_state.armed = 1'b0;"
+  "arm_into_dead_row#cqe_event_unit.sv#          row_live[table_row] <= 1'b1;#          row_live[table_row] <= row_live[table_row];"
+  "arm_beside_take#cqe_event_unit.sv#work_waiting <= row_waiting | arrival_lane;#work_waiting <= row_waiting;"
+  "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == stage2_eq ?#1'b0 ?"
+  "table_flags_dropped#cqe_event_unit.sv#single_flags <= {table_single, map_single, arm_single};#single_flags <= {3'b000, map_single, arm_single};"
   "wrong_slice#cqe_dispatch.sv#main_record.cq[9:8] == 2'(slice)#main_record.cq[8:7] == 2'(slice)"
 )
 

@@ -73,10 +73,13 @@ module tb_event_unit;
   event_write_t   expected [$];
   int             expected_dropped = 0;
   int             written = 0;
+  int             ecc_single_expected = 0;
+  int             ecc_double_expected = 0;
 
   typedef struct {
     bit             has_event;
     bit             has_arm;
+    bit             again;
     logic [9:0]     cq;
     event_request_t request;
   } operation_t;
@@ -103,7 +106,7 @@ module tb_event_unit;
         emit = 1;
         data = state.request;
         state.pending = 0;
-        state.armed = 0;
+        state.armed = op.again;
       end else begin
         state.armed = 1;
       end
@@ -139,10 +142,13 @@ module tb_event_unit;
         else
           apply(selected.pop_front());
       end
+      if (dut.admit && dut.clearing)
+        fail("operation admitted while the arm state was cleared");
       if (dut.admit) begin
         operation_t op;
         op.has_event = dut.take_event;
         op.has_arm = dut.take_arm;
+        op.again = dut.take_arm && dut.arm_queue_again[0];
         op.cq = dut.select_cq;
         op.request = event_request[dut.event_slice];
         if (op.has_event && op.request.cq != op.cq)
@@ -161,6 +167,64 @@ module tb_event_unit;
       end
     end
   end
+
+  // Every arm at the port must reach the decision stage. Arms to one CQ that wait together in the
+  // pending-arm table leave it as one operation, flagged as repeated when there were two or more.
+  int arm_waiting [1024];
+  int arm_groups [1024][$];
+  int arms_sent = 0;
+  int arms_applied = 0;
+  int writes_per_cq [1024];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (arm_valid) begin
+        arm_waiting[arm_cq]++;
+        arms_sent++;
+      end
+      if (dut.table_take)
+        for (int lane = 0; lane < 64; lane++) begin
+          int cq;
+          cq = lane * 16 + int'(dut.table_row);
+          if (arm_waiting[cq] != 0) begin
+            arm_groups[cq].push_back(arm_waiting[cq]);
+            arm_waiting[cq] = 0;
+          end
+        end
+      if (dut.admit && dut.take_arm) begin
+        int cq;
+        int count;
+        cq = int'(dut.select_cq);
+        if (arm_groups[cq].size() == 0) begin
+          fail($sformatf("arm for cq %0d taken that was never sent", cq));
+        end else begin
+          count = arm_groups[cq].pop_front();
+          arms_applied += count;
+          if (dut.arm_queue_again[0] != (count >= 2))
+            fail($sformatf("arm for cq %0d stands for %0d arms, repeat flag %0d", cq, count,
+                           dut.arm_queue_again[0]));
+        end
+      end
+      if (event_write_valid && event_write_ready)
+        writes_per_cq[event_write.cq]++;
+    end
+  end
+
+  task automatic forget_arms();
+    for (int cq = 0; cq < 1024; cq++) begin
+      arm_waiting[cq] = 0;
+      arm_groups[cq].delete();
+    end
+    arms_sent = 0;
+    arms_applied = 0;
+  endtask
+
+  function automatic int arms_outstanding();
+    int count = 0;
+    for (int cq = 0; cq < 1024; cq++)
+      count += arm_waiting[cq] + arm_groups[cq].size();
+    return count;
+  endfunction
 
   // stimulus tasks
   task automatic tick(input int count = 1);
@@ -212,7 +276,8 @@ module tb_event_unit;
 
   task automatic drain(input int limit = 200);
     int waited = 0;
-    while ((expected.size() != 0 || selected.size() != 0 || dut.out_count != 0) && waited < limit) begin
+    while ((expected.size() != 0 || selected.size() != 0 || dut.out_count != 0
+            || arms_sent != arms_applied) && waited < limit) begin
       tick();
       waited++;
     end
@@ -306,6 +371,127 @@ module tb_event_unit;
     expect_writes(1, "after the EQ doorbell");
   endtask
 
+
+  // one event request per queue, each through its own slice
+  task automatic request_each(input int first, input int count, input int producer_base);
+    for (int cq = first; cq < first + count; cq++)
+      request(cq, (cq ^ producer_base) & 16'h1fff, cq);
+  endtask
+
+  function automatic void clear_histogram();
+    for (int cq = 0; cq < 1024; cq++) writes_per_cq[cq] = 0;
+  endfunction
+
+  task automatic expect_one_write_each(input int first, input int count, input string name);
+    for (int cq = 0; cq < 1024; cq++) begin
+      int wanted = (cq >= first && cq < first + count) ? 1 : 0;
+      if (writes_per_cq[cq] != wanted)
+        fail($sformatf("%s: cq %0d has %0d event writes, expected %0d", name, cq, writes_per_cq[cq], wanted));
+    end
+    clear_histogram();
+  endtask
+
+  // An arm to each of the 1,024 queues in consecutive cycles, then one event for each, which
+  // every arm must allow. Then pending events first and the arms after, with the writer stalled
+  // for a while so that the arms pile up behind a full output FIFO.
+  task automatic arm_every_queue();
+    configure_eq(20, 21'h40000, 11);
+    for (int cq = 0; cq < 1024; cq++) map_cq(cq, 20);
+    tick(4);
+    drain();
+    case_start = written;
+    clear_histogram();
+
+    for (int cq = 0; cq < 1024; cq++) begin
+      arm_valid = 1; arm_cq = 10'(cq);
+      tick();
+    end
+    arm_valid = 0;
+    drain(4000);
+    for (int cq = 0; cq < 1024; cq++)
+      if (!arm_state[cq].armed)
+        fail($sformatf("arm every queue: cq %0d not armed", cq));
+    request_each(0, 1024, 'h155);
+    expect_writes(1024, "arm every queue, arms first");
+    expect_one_write_each(0, 1024, "arm every queue, arms first");
+
+    request_each(0, 1024, 'h0aa);
+    expect_writes(0, "arm every queue, requests pending");
+    event_write_ready = 0;
+    for (int cq = 1023; cq >= 0; cq--) begin
+      arm_valid = 1; arm_cq = 10'(cq);
+      if (cq == 600) event_write_ready = 1;
+      tick();
+    end
+    arm_valid = 0;
+    drain(4000);
+    expect_writes(1024, "arm every queue, pending first");
+    expect_one_write_each(0, 1024, "arm every queue, pending first");
+    for (int cq = 0; cq < 1024; cq++)
+      if (arm_state[cq].armed || arm_state[cq].pending)
+        fail($sformatf("arm every queue: cq %0d left armed or pending", cq));
+  endtask
+
+  // Two arms to one queue with a pending event, while the arm FIFO and the work register are
+  // full: both wait in the table and act as two arms, so the event is written and the queue
+  // stays armed.
+  task automatic repeated_arm();
+    case_start = written;
+    request(10'h2f0, 40, 400);
+    for (int k = 0; k < 5; k++) request(10'h2e0 + k, 50 + k, 500 + k);
+    expect_writes(0, "repeated arm, pending");
+    event_write_ready = 0;
+    for (int k = 0; k < 5; k++) arm(10'h2e0 + k);
+    tick(8);
+    for (int k = 0; k < 8; k++) arm(10'h1e0 + k);
+    arm(10'h2f0);
+    arm(10'h2f0);
+    tick(10);
+    if (dut.arm_count != 3'(4) || dut.work_empty)
+      fail("repeated arm: the arms did not back up");
+    event_write_ready = 1;
+    expect_writes(6, "repeated arm, released");
+    if (!arm_state[10'h2f0].armed)
+      fail("repeated arm: queue not left armed");
+    request(10'h2f0, 41, 401);
+    expect_writes(1, "repeated arm, next event");
+    for (int k = 0; k < 8; k++) begin
+      request(10'h1e0 + k, 60 + k, 600 + k);
+    end
+    expect_writes(8, "repeated arm, other queues");
+  endtask
+
+  // single-bit errors in the EQ tables are corrected and counted, double-bit errors counted
+
+  task automatic table_errors();
+    case_start = written;
+    arm(10'h2ff);
+    dut.eq_producer_table.memory.storage[7] = dut.eq_producer_table.memory.storage[7] ^ 20'h00008;
+    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ 31'h00100000;
+    request(10'h2ff, 77, 77);
+    expect_writes(1, "corrected table");
+    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ 31'h00100000;
+    ecc_single_expected += 2;
+    tick(3);
+    if (status.ecc_single != 16'(ecc_single_expected) || status.ecc_double != 16'(ecc_double_expected))
+      fail($sformatf("table errors: %0d single and %0d double counted, expected %0d and %0d",
+                     status.ecc_single, status.ecc_double, ecc_single_expected, ecc_double_expected));
+    // two check bits of the consumer index, the data itself stays right
+    arm(10'h2ff);
+    dut.eq_consumer_table.memory.storage[7] = dut.eq_consumer_table.memory.storage[7] ^ 20'hc0000;
+    request(10'h2ff, 78, 78);
+    expect_writes(1, "double error in the check bits");
+    ecc_double_expected += 1;
+    tick(3);
+    if (status.ecc_single != 16'(ecc_single_expected) || status.ecc_double != 16'(ecc_double_expected))
+      fail($sformatf("table errors: %0d single and %0d double counted, expected %0d and %0d",
+                     status.ecc_single, status.ecc_double, ecc_single_expected, ecc_double_expected));
+    // the doorbell rewrites the consumer entry with a good code word
+    eq_doorbell_valid = 1; eq_doorbell_eq = 6'd7; eq_doorbell_index = eq_consumer[7];
+    tick();
+    eq_doorbell_valid = 0;
+  endtask
+
   // random traffic, checked against the reference in the selected order
   task automatic random_traffic(input int cycles);
     int queues [3] = '{0, 1, 2};
@@ -318,7 +504,7 @@ module tb_event_unit;
         event_request[slice].producer_index = 13'($urandom);
         event_request[slice].flush_mark = 16'($urandom);
       end
-      arm_valid = dut.arm_count < 3 && $urandom_range(2) == 0;
+      arm_valid = $urandom_range(2) == 0;
       arm_cq = 10'(($urandom_range(3) << 8) | queues[$urandom_range(2)]);
       eq_doorbell_valid = $urandom_range(15) == 0;
       eq_doorbell_eq = $urandom_range(1) ? 6'd7 : 6'd12;
@@ -365,6 +551,9 @@ module tb_event_unit;
     arm_valid = 0;
     selected.delete();
     expected.delete();
+    forget_arms();
+    ecc_single_expected = 0;
+    ecc_double_expected = 0;
     written = 0;
     expected_dropped = 0;
     for (int cq = 0; cq < 1024; cq++) arm_state[cq] = '{0, 0, '0};
@@ -456,18 +645,33 @@ module tb_event_unit;
     tick(3);
     rst_n = 1;
 
-    // no request is taken while the arm state is being cleared
+    // No request is taken while the arm state is being cleared. Arms sent meanwhile, the first
+    // in the first cycle after reset and the last in the last cycle of the clear, wait for it.
     event_valid[2] = 1;
     event_request[2].cq = 10'h200;
-    tick(1000);
-    if (taken_last != 0 || event_ready != 0)
-      fail("request taken during the clear after reset");
+    for (int k = 0; k < 64; k++) begin
+      arm_valid = 1; arm_cq = 10'h300 + 10'(k);
+      tick();
+    end
+    arm_cq = 10'h300;
+    tick();
+    arm_valid = 0;
+    while (dut.clearing) begin
+      if (taken_last != 0 || event_ready != 0)
+        fail("request taken during the clear after reset");
+      arm_valid = dut.clear_address == 10'd1023;
+      arm_cq = 10'h340;
+      tick();
+      arm_valid = 0;
+    end
+    if (arms_sent != 66)
+      fail($sformatf("%0d arms sent during the clear, 66 intended", arms_sent));
     event_valid[2] = 0;
-    while (dut.clearing) tick();
     tick();
 
     configure_eq(7, 21'h01000, 1);
     configure_eq(12, 21'h1ffff0, 3);
+    configure_eq(30, 21'h20000, 7);
     for (int slice = 0; slice < 4; slice++) begin
       for (int k = 0; k < 3; k++) map_cq((slice << 8) | k, slice[0] ? 12 : 7);
       map_cq((slice << 8) | 5, 7);
@@ -475,12 +679,28 @@ module tb_event_unit;
       map_cq((slice << 8) | 8'hff, 7);
     end
     map_cq(10'h105, 12);
+    for (int cq = 10'h300; cq <= 10'h340; cq++) map_cq(cq, 30);
+    for (int cq = 10'h2e0; cq <= 10'h2f0; cq++) map_cq(cq, 30);
+    for (int cq = 10'h1e0; cq <= 10'h1e7; cq++) map_cq(cq, 30);
     tick(4);
 
+    drain();
+    if (arms_sent != arms_applied)
+      fail($sformatf("arms during the clear: %0d of %0d applied", arms_applied, arms_sent));
+    case_start = written;
+    clear_histogram();
+    request_each(10'h300, 65, 'h33);
+    expect_writes(65, "arms during the clear");
+    expect_one_write_each(10'h300, 65, "arms during the clear");
+    clear_histogram();
+
     directed();
+    repeated_arm();
+    table_errors();
     random_traffic(CYCLES);
     reset_in_traffic();
     random_traffic(2000);
+    arm_every_queue();
     dispatch_traffic(2000);
 
     drain();
@@ -488,8 +708,10 @@ module tb_event_unit;
       fail($sformatf("status counts %0d written, monitor %0d", status.written, written));
     if (status.dropped != 16'(expected_dropped))
       fail($sformatf("status counts %0d dropped, expected %0d", status.dropped, expected_dropped));
-    if (status.ecc_single != 0 || status.ecc_double != 0)
+    if (status.ecc_single != 16'(ecc_single_expected) || status.ecc_double != 16'(ecc_double_expected))
       fail("ECC errors counted on clean memories");
+    if (arms_sent != arms_applied || arms_outstanding() != 0)
+      fail($sformatf("%0d of %0d arms applied", arms_applied, arms_sent));
 
     $display("events written %0d, dropped %0d, records dispatched %0d", written, expected_dropped, dispatched);
     if (errors == 0)

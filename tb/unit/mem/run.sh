@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the memory unit testbench in its four configurations, then once per planted fault,
+# Runs the memory unit testbench in its six configurations, then once per planted fault,
 # each of which must make it fail.
 set -euo pipefail
 
@@ -56,7 +56,7 @@ for config in full small reset memory aged fpga; do
   fi
   if run "$config"; then
     echo "PASS $config: $(grep '^flushes' "$out/$config.log")"
-    grep -E '^aged|^engine reset:|^memory reset:' "$out/$config.log" || true
+    grep -E '^reads|^aged|^engine reset:|^memory reset:' "$out/$config.log" || true
   else
     echo "FAIL $config: see $out/$config.log"
     status=1
@@ -78,6 +78,9 @@ faults=(
   "replay_issued#cqe_mem_writer.sv#assign walk_issued = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];#assign walk_issued = 1'b0;#memory"
   "no_drain#cqe_memory.sv#assign controller_rst_n = drain[DRAIN_CYCLES-1];#assign controller_rst_n = rst_mem_n;#memory"
   "counts_with_memory#cqe_memory_chip.sv#.count_rst_n     (count_rst_n),#.count_rst_n     (stream_rst_n),#memory"
+  "stage_early#cqe_mem_writer.sv#FETCH_WAIT: state <= (job_kind == JOB_FLUSH) ? FETCH_DECODE : FETCH_FULL;#FETCH_WAIT: state <= FETCH_FULL;#full"
+  "event_whole_line#cqe_mem_writer.sv#line_single     = job_kind == JOB_EVENT || #line_single     = #full"
+  "reads_never_close#cqe_mem_writer.sv#if (!memory_up || !memory_initialized) begin#if (!memory_initialized && !reads_open) begin#memory"
 )
 
 [ "${MEM_UNIT_FAULTS:-1}" = 0 ] && exit $status

@@ -63,7 +63,10 @@ module tb_cqe_memory;
   logic                   read_valid;
   logic                   read_ready;
   logic [20:0]            read_line;
+  logic                   read_single;
+  logic                   read_half;
   logic [3:0]             read_tag;
+  logic                   memory_restart;
   logic                   read_data_valid;
   logic [127:0]           read_data;
   logic [3:0]             read_data_tag;
@@ -113,7 +116,10 @@ module tb_cqe_memory;
     .read_valid        (read_valid),
     .read_ready        (read_ready),
     .read_line         (read_line),
+    .read_single       (read_single),
+    .read_half         (read_half),
     .read_tag          (read_tag),
+    .memory_restart    (memory_restart),
     .read_data_valid   (read_data_valid),
     .read_data         (read_data),
     .read_data_tag     (read_data_tag),
@@ -246,6 +252,11 @@ module tb_cqe_memory;
 
   int engine_cycle = 0;
 
+  // a slice registers its decoded staging word, which is valid two cycles after the cycle of
+  // its read and holds noise otherwise
+  logic [3:0][511:0] stage_early;
+  logic [3:0]        stage_early_valid = '0;
+
   // inputs change 1 ps after the edge, so the device samples the values of the cycle before
   always @(posedge clk_engine) begin
     logic [3:0]      taken;
@@ -263,8 +274,13 @@ module tb_cqe_memory;
     #1;
     engine_cycle++;
     for (int k = 0; k < 4; k++) begin
+      if (stage_early_valid[k])
+        stage_data[k] = stage_early[k];
+      else
+        for (int w = 0; w < 16; w++) stage_data[k][32 * w +: 32] = $urandom;
+      stage_early_valid[k] = read_now[k];
       if (read_now[k])
-        stage_data[k] = read_row[k] ? mini_row[k][read_buffer[k]] : full_row[k][read_buffer[k]];
+        stage_early[k] = read_row[k] ? mini_row[k][read_buffer[k]] : full_row[k][read_buffer[k]];
       if (taken[k])
         void'(flush_queue[k].pop_front());
       if (released[k]) begin
@@ -438,10 +454,13 @@ module tb_cqe_memory;
       if (read_data_valid) $display("%0t read data tag %0d beat %0d", $time, read_data_tag, read_data_beat);
     end
 
-  // consumer reads of finished lines
+  // consumer reads of finished lines, whole or one half, with the beats to compare
   typedef struct {
     logic [20:0]  line;
     logic [511:0] data;
+    bit           single;
+    bit           half;
+    logic [3:0]   check;
   } read_request_t;
 
   read_request_t read_queue [$];
@@ -449,27 +468,46 @@ module tb_cqe_memory;
   bit            tag_busy [16];
   int            read_beats [16];
   int            next_tag = 0;
-
-  bit reads_paused = 1'b0;
+  int            single_reads = 0;
+  int            whole_reads = 0;
+  int            event_reads = 0;
+  int            restarts = 0;
+  int            reads_repeated = 0;
+  int            partial_reads_repeated = 0;
 
   always_comb begin
-    read_valid = read_queue.size() != 0 && !tag_busy[next_tag] && !reads_paused;
-    read_line  = read_queue.size() != 0 ? read_queue[0].line : '0;
-    read_tag   = 4'(next_tag);
+    read_valid  = read_queue.size() != 0 && !tag_busy[next_tag];
+    read_line   = read_queue.size() != 0 ? read_queue[0].line : '0;
+    read_single = read_queue.size() != 0 && read_queue[0].single;
+    read_half   = read_queue.size() != 0 && read_queue[0].half;
+    read_tag    = 4'(next_tag);
   end
+
+  // reads are open from a restart pulse until the memory domain has been in reset for a few
+  // engine cycles, which is as long as the engine side takes to see it
+  bit reads_allowed = 1'b0;
+  int memory_down_cycles = 0;
 
   always @(posedge clk_engine) begin
     bit           taken;
     bit           data_valid;
+    bit           restart;
     int           tag;
     logic [127:0] data;
     int           beat;
     taken      = read_valid && read_ready;
     data_valid = read_data_valid;
+    restart    = memory_restart;
     tag        = read_data_tag;
     data       = read_data;
     beat       = read_data_beat;
+    if (read_ready && !reads_allowed)
+      fail("read taken while the memory side is down or before its restart");
+    if (restart && (!rst_mem_n || status.init_done != 2'b11))
+      fail("restart while the memory side is down");
     #1;
+    memory_down_cycles = rst_mem_n ? 0 : memory_down_cycles + 1;
+    if (memory_down_cycles > 4) reads_allowed = 1'b0;
     if (taken) begin
       read_outstanding[next_tag] = read_queue.pop_front();
       tag_busy[next_tag]   = 1'b1;
@@ -480,17 +518,59 @@ module tb_cqe_memory;
       if (!tag_busy[tag])
         fail($sformatf("read data for idle tag %0d", tag));
       else begin
-        if (data !== read_outstanding[tag].data[128 * beat +: 128])
-          fail($sformatf("read of line %h beat %0d: got %h expected %h", read_outstanding[tag].line,
-                         beat, data, read_outstanding[tag].data[128 * beat +: 128]));
+        read_request_t r;
+        int            expected_beat;
+        r = read_outstanding[tag];
+        expected_beat = r.single ? 2 * r.half + read_beats[tag] : read_beats[tag];
+        if (beat != expected_beat)
+          fail($sformatf("read of line %h tag %0d: beat %0d where %0d was due", r.line, tag, beat, expected_beat));
+        else if (r.check[beat] && data !== r.data[128 * beat +: 128])
+          fail($sformatf("read of line %h beat %0d: got %h expected %h", r.line,
+                         beat, data, r.data[128 * beat +: 128]));
         read_beats[tag]++;
-        if (read_beats[tag] == 4) begin
+        if (read_beats[tag] == (r.single ? 2 : 4)) begin
           tag_busy[tag] = 1'b0;
           reads_done++;
+          if (r.single) single_reads++;
+          else whole_reads++;
+        end
+      end
+    end
+    // reads not finished at a restart are dropped and asked for again
+    if (restart) begin
+      restarts++;
+      reads_allowed = 1'b1;
+      for (int t = 15; t >= 0; t--) begin
+        int k;
+        k = (next_tag + t) % 16;
+        if (tag_busy[k]) begin
+          tag_busy[k] = 1'b0;
+          reads_repeated++;
+          if (read_beats[k] != 0) partial_reads_repeated++;
+          read_queue.push_front(read_outstanding[k]);
         end
       end
     end
   end
+
+  function automatic bit partial_read();
+    for (int t = 0; t < 16; t++)
+      if (tag_busy[t] && read_beats[t] != 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic queue_read(input int chip, input int chip_line_value, input logic [511:0] data,
+                            input bit single, input bit half, input logic [3:0] check);
+    read_request_t request;
+    request.line = {chip_line_value[19:0], 1'b0};
+    request.line[0] = chip[0] ^ request.line[5] ^ request.line[10] ^ request.line[15] ^ request.line[20];
+    request.data   = data;
+    request.single = single;
+    request.half   = half;
+    request.check  = check;
+    read_queue.push_back(request);
+    reads_total++;
+  endtask
 
   // SDRAM models
   logic [31:0] memory_word [int];
@@ -516,6 +596,10 @@ module tb_cqe_memory;
   bit          launch_valid [2][int];
   logic [3:0]  dqm_at [2][int];
   logic [511:0] line_image [2][int];
+  bit          burst_finishes [2];
+  int          event_bursts = 0;
+  logic [511:0] event_image [int];
+  logic [63:0]  event_enabled [int];
 
   function automatic int word_key(input int chip, input int bank, input int row, input int column);
     return (chip << 30) | (bank << 28) | (row << 10) | column;
@@ -542,6 +626,19 @@ module tb_cqe_memory;
       return;
     end
     entry = expected[key].pop_front();
+    // an event line is checked in every entry written so far, so that an event write that
+    // disturbs its neighbours is seen
+    if (entry.is_event) begin
+      if (!event_image.exists(key)) begin
+        event_image[key]   = '0;
+        event_enabled[key] = '0;
+      end
+      for (int b = 0; b < 64; b++)
+        if (entry.enable[b]) event_image[key][8 * b +: 8] = entry.data[8 * b +: 8];
+      event_enabled[key] |= entry.enable;
+      entry.data   = event_image[key];
+      entry.enable = event_enabled[key];
+    end
     for (int b = 0; b < 64; b++)
       if (entry.enable[b] && data[8 * b +: 8] !== entry.data[8 * b +: 8]) begin
         fail($sformatf("chip %0d line %h byte %0d: got %h expected %h (queue %0d)", chip, chip_line_value,
@@ -549,21 +646,41 @@ module tb_cqe_memory;
         break;
       end
     if (entry.is_event) begin
+      int sub;
       events_written++;
+      sub = event_sub(key, entry);
+      if ($urandom_range(0, 1) == 0 && read_queue.size() < 8) begin
+        queue_read(chip, chip_line_value, data, 1'b1, sub[1], 4'b0001 << sub);
+        event_reads++;
+      end
     end else begin
       lines_written++;
       line_done[entry.cq][entry.position_in_queue] = 1'b1;
       buffer_lines_done[entry.slice][entry.buffer]++;
       if ($urandom_range(0, 3) == 0 && read_queue.size() < 8) begin
-        read_request_t request;
-        request.line = {chip_line_value[19:0], 1'b0};
-        request.line[0] = chip[0] ^ request.line[5] ^ request.line[10] ^ request.line[15] ^ request.line[20];
-        request.data = data;
-        read_queue.push_back(request);
-        reads_total++;
+        bit single;
+        bit half;
+        single = 1'($urandom_range(0, 1));
+        half   = 1'($urandom_range(0, 1));
+        queue_read(chip, chip_line_value, data, single, half, single ? (half ? 4'b1100 : 4'b0011) : 4'b1111);
       end
     end
   endtask
+
+  // the entry of an event, from the beat it enables
+  function automatic int event_sub(input int key, input expected_line_t entry);
+    for (int sub = 0; sub < 4; sub++)
+      if (entry.enable[16 * sub]) return sub;
+    return 0;
+  endfunction
+
+  // entry of the oldest event expected on a line, or -1 when the line expects no event next
+  function automatic int head_event_sub(input int chip, input int chip_line_value);
+    int key;
+    key = line_key(chip[0], 20'(chip_line_value));
+    if (!expected.exists(key) || expected[key].size() == 0 || !expected[key][0].is_event) return -1;
+    return event_sub(key, expected[key][0]);
+  endfunction
 
   // lines of the address regions used before an engine reset
   function automatic bit before_reset(input int chip_line_value);
@@ -652,7 +769,7 @@ module tb_cqe_memory;
         if (!sd_dqm[chip][b]) old[8 * b +: 8] = (chip == 0 ? sdram_a_dq[8 * b +: 8] : sdram_b_dq[8 * b +: 8]);
       memory_word[key] = old;
       burst_left[chip]--;
-      if (burst_left[chip] == 0 && (burst_base[chip] & 8) != 0)
+      if (burst_left[chip] == 0 && burst_finishes[chip])
         line_finished(chip, burst_chip_line[chip]);
     end else if (burst_left[chip] > 0) begin
       burst_left[chip]--;
@@ -699,7 +816,17 @@ module tb_cqe_memory;
         burst_base[chip]      = word_key(chip, bank, row, column);
         burst_chip_line[chip] = (row << 7) | (bank << 5) | (column >> 4);
         if (write) begin
-          if ((column & 8) == 0) line_started(chip, burst_chip_line[chip]);
+          int sub;
+          // an event is one burst, the half that holds its entry
+          sub = head_event_sub(chip, burst_chip_line[chip]);
+          burst_finishes[chip] = sub >= 0 || (column & 8) != 0;
+          if (sub >= 0) begin
+            event_bursts++;
+            if (((column & 8) != 0) != (sub >= 2))
+              fail($sformatf("chip %0d line %h: event burst at column %0d for entry %0d", chip,
+                             burst_chip_line[chip], column & 15, sub));
+            line_started(chip, burst_chip_line[chip]);
+          end else if ((column & 8) == 0) line_started(chip, burst_chip_line[chip]);
           else line_issued_now(chip, burst_chip_line[chip]);
           last_write_end[chip][bank] = n + 7;
           // this edge takes the first word
@@ -771,6 +898,13 @@ module tb_cqe_memory;
   always @(posedge sd_clk[0]) model_edge(0);
   always @(posedge sd_clk[1]) model_edge(1);
 
+  // the consumer takes every beat, so the read path must never lose one for want of room
+  always @(posedge clk_mem)
+    for (int c = 0; c < 2; c++)
+      if (dut.chip_beat_valid[c] && dut.pending_valid[c]
+          && !(dut.read_write_valid && dut.read_write_ready && dut.read_pick == 1'(c)))
+        fail($sformatf("read beat of chip %0d lost for want of room", c));
+
   // aged predecessor numbers, counted on unbounded copies of the sent counts
   int true_sent [4][2];
   int true_last [int];
@@ -821,6 +955,7 @@ module tb_cqe_memory;
   // address regions, and writes that were already in the memory side may still land in the old ones.
   task automatic engine_reset();
     rst_engine_n = 1'b0;
+    reads_allowed = 1'b0;
     repeat (3) @(posedge clk_engine);
     #2;
     for (int k = 0; k < 4; k++) begin
@@ -849,6 +984,7 @@ module tb_cqe_memory;
     lines_written  = 0;
     events_total   = 0;
     events_written = 0;
+    event_bursts   = 0;
     event_count    = 0;
     releases       = 0;
     flushes_epoch  = 0;
@@ -863,19 +999,13 @@ module tb_cqe_memory;
   endtask
 
   // memory reset in mid-traffic. the first lands on a write burst, the second while the writer
-  // repeats the writes lost in the first. consumer reads are drained beforehand, because the
-  // unit does not repeat them.
+  // repeats the writes lost in the first, the third while a read has returned some of its
+  // beats.
   int memory_resets = 0;
   int repeated_writes = 0;
 
   always @(posedge clk_engine)
     if (dut.writer.replaying && dut.writer.push_request) repeated_writes++;
-
-  function automatic int busy_tags();
-    int count = 0;
-    for (int t = 0; t < 16; t++) count += tag_busy[t];
-    return count;
-  endfunction
 
   // the chip of the oldest logged write has a request in hand without a burst, and the other
   // chip has issued a later write and is on a write burst
@@ -893,17 +1023,17 @@ module tb_cqe_memory;
            && burst_left[!head] > 0 && burst_write[!head];
   endfunction
 
-  task automatic memory_reset(input bit on_burst, input int length);
+  task automatic memory_reset(input bit on_burst, input bit on_read, input int length);
     int limit;
-    reads_paused = 1'b1;
-    limit = engine_cycle + 5000;
-    while (busy_tags() != 0 && engine_cycle < limit) @(posedge clk_engine);
     // the first reset waits until the log holds an issued write behind an unissued one
     limit = engine_cycle + 50000;
     @(posedge clk_mem);
     while (on_burst && !issued_behind_head() && engine_cycle < limit)
       @(posedge clk_mem);
     if (engine_cycle >= limit) fail("no write burst to reset in");
+    while (on_read && !partial_read() && engine_cycle < limit)
+      @(posedge clk_mem);
+    if (engine_cycle >= limit) fail("no read in flight to reset in");
     rst_mem_n <= 1'b0;
     memory_resets++;
     $display("%0t memory reset %0d", $time, memory_resets);
@@ -952,12 +1082,17 @@ module tb_cqe_memory;
       #2;
       if (ENGINE_RESET && epoch == 0 && flushes_made >= FLUSHES / 2) engine_reset();
       if (MEMORY_RESET && memory_resets == 0 && flushes_made >= FLUSHES / 2) begin
-        memory_reset(1'b1, 150);
+        memory_reset(1'b1, 1'b0, 150);
         // the writer starts its repeat a few cycles after the memory side leaves reset
         repeat (40) @(posedge clk_mem);
-        memory_reset(1'b0, 20);
+        memory_reset(1'b0, 1'b0, 20);
         wait (status.init_done == 2'b11);
-        reads_paused = 1'b0;
+        @(posedge clk_engine);
+        #2;
+      end
+      if (MEMORY_RESET && memory_resets == 2 && flushes_made >= 3 * FLUSHES / 4) begin
+        memory_reset(1'b0, 1'b1, 60);
+        wait (status.init_done == 2'b11);
         @(posedge clk_engine);
         #2;
       end
@@ -1025,10 +1160,21 @@ module tb_cqe_memory;
           if (true_last.exists(0)) begin
             int other_chip;
             int distance;
+            int queued_other;
+            bit queued_own;
             other_chip = true_last_chip[0];
-            distance = true_sent[0][other_chip] - true_last[0];
+            // the lines that flushes already waiting will push to the other chip first
+            queued_other = 0;
+            queued_own = 1'b0;
+            foreach (flush_queue[0][i]) begin
+              if (flush_queue[0][i].cq == 10'd0) queued_own = 1'b1;
+              if (line_chip(flush_queue[0][i].line0_addr) == other_chip[0]) queued_other++;
+              if (flush_queue[0][i].length > 4'd1 && line_chip(flush_queue[0][i].line1_addr) == other_chip[0])
+                queued_other++;
+            end
+            distance = true_sent[0][other_chip] + queued_other - true_last[0];
             same_chip = line_chip(21'(cq_base(0) * 8 + cq_index[0] % 4096)) == other_chip[0];
-            aliased = !same_chip && distance >= (1 << (COUNT_W - 1)) && distance % (1 << COUNT_W) < 2;
+            aliased = !same_chip && !queued_own && distance >= (1 << (COUNT_W - 1)) && distance % (1 << COUNT_W) < 2;
           end
           // a next line on the same chip has no predecessor to wait for, so move queue 0 on
           if (aliased || same_chip) begin
@@ -1049,6 +1195,8 @@ module tb_cqe_memory;
     $display("flushes %0d lines %0d/%0d events %0d/%0d releases %0d reads %0d/%0d refreshes %0d/%0d held %0d",
              flushes_made, lines_written, lines_total, events_written, events_total, releases,
              reads_done, reads_total, refresh_count[0], refresh_count[1], held_cycles);
+    $display("reads whole %0d single %0d of events %0d, event bursts %0d, restarts %0d, reads repeated %0d (%0d partly returned)",
+             whole_reads, single_reads, event_reads, event_bursts, restarts, reads_repeated, partial_reads_repeated);
     foreach (aged_key[key]) if (held_key.exists(key)) aged_held++;
     $display("aged predecessor numbers %0d, of which held %0d, directed rounds %0d, aliased rounds %0d", aged_lines,
              aged_held, directed_rounds, aliased_rounds);
@@ -1056,8 +1204,16 @@ module tb_cqe_memory;
     if (MEMORY_RESET)
       $display("memory reset: %0d resets, %0d writes repeated, chips initialized again %0d and %0d times",
                memory_resets, repeated_writes, reinitialized[0], reinitialized[1]);
-    if (MEMORY_RESET && (memory_resets != 2 || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
+    if (MEMORY_RESET && (memory_resets != 3 || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
       fail("memory reset case not exercised");
+    if (MEMORY_RESET && (restarts < 3 || partial_reads_repeated == 0))
+      fail("no read in flight at a memory restart");
+    if (lines_total > 100 && (whole_reads == 0 || single_reads == 0))
+      fail("whole or single reads not exercised");
+    if (events_written > 20 && event_reads == 0)
+      fail("no event entry read back");
+    if (event_bursts != events_written)
+      fail($sformatf("%0d bursts written for %0d events", event_bursts, events_written));
     if (ENGINE_RESET && epoch == 0) fail("engine reset was not applied");
     if (RARE_CQ != 0 && aged_lines == 0) fail("no aged predecessor number was exercised");
     if (RARE_CQ != 0 && aged_held == 0) fail("no aged predecessor number was held by the window");

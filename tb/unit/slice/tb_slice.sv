@@ -90,14 +90,20 @@ module tb_slice;
     return {value.source, value.opcode, value.status, value.flow};
   endfunction
 
-  task automatic read_row(input logic [5:0] buffer, input logic row, output logic [511:0] data);
+  // both rows back to back, as the writer reads them, each valid two cycles after its read
+  task automatic read_rows(input logic [5:0] buffer, output logic [511:0] full_row,
+                           output logic [511:0] mini_row);
     @(negedge clk);
     stage_read = 1'b1;
     stage_buffer = buffer;
-    stage_row = row;
+    stage_row = 1'b0;
+    @(negedge clk);
+    stage_row = 1'b1;
     @(negedge clk);
     stage_read = 1'b0;
-    data = stage_data;
+    full_row = stage_data;
+    @(negedge clk);
+    mini_row = stage_data;
   endtask
 
   task automatic check_flush(input flush_t request);
@@ -147,7 +153,7 @@ module tb_slice;
       fail($sformatf("queue %0d layout", queue));
 
     // staged full entry
-    read_row(request.buffer, 1'b0, full_row);
+    read_rows(request.buffer, full_row, mini_row);
     if (full_row[127:0] != run[0])
       fail($sformatf("queue %0d full entry %h, expected %h", queue, full_row[127:0], run[0]));
     if (full_row[447:128] != '0)
@@ -160,7 +166,6 @@ module tb_slice;
 
     // staged mini-entries
     if (length > 1) begin
-      read_row(request.buffer, 1'b1, mini_row);
       for (int entry = 1; entry < length; entry++) begin
         mini = lane(mini_row, entry);
         if (shared_fields(run[entry]) != shared_fields(run[0]))
@@ -393,6 +398,114 @@ module tb_slice;
   endtask
 
   int event_total;
+
+  // bit errors planted in the LUT RAM tables, which must be corrected and counted
+  task automatic flip_flush(input int position, input logic [79:0] bits);
+    int address;
+    address = position[5:1];
+    if (position[0] == 0)
+      dut.flush_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 79'(bits);
+    else
+      dut.flush_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 79'(bits);
+  endtask
+
+  task automatic flip_event(input int position, input logic [79:0] bits);
+    int address;
+    address = position[4:1];
+    if (position[0] == 0)
+      dut.event_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 50'(bits);
+    else
+      dut.event_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 50'(bits);
+  endtask
+
+  task automatic expect_counts(input string name, input int single_count, input int double_count);
+    if (int'(ecc_single) != single_count || int'(ecc_double) != double_count)
+      fail($sformatf("%s: %0d single and %0d double errors counted, expected %0d and %0d", name,
+                     ecc_single, ecc_double, single_count, double_count));
+  endtask
+
+  task automatic table_errors();
+    int single_count;
+    int double_count;
+    int position;
+    single_count = int'(ecc_single);
+    double_count = int'(ecc_double);
+    completion_gap_percent = 0;
+    release_delay_max = 12;
+
+    // flush and event FIFOs: the head register holds the first entry, the next two wait in the banks
+    configure(90, 8, 'h6000, 1'b0, 0, 0);
+    clear_log();
+    events.delete();
+    flush_ready_percent = 0;
+    event_ready = 1'b0;
+    complete(90, 1);
+    complete(90, 2);
+    complete(90, 3);
+    drain_completions();
+    repeat (20) @(negedge clk);
+    if (!flush_valid || !event_valid || dut.flush_fifo.stored != 2 || dut.event_fifo.stored != 2)
+      fail("table errors: the FIFOs do not hold the entries the case needs");
+    // the staging rows of the first run: a data bit of lane 0 and two check bits of lane 3
+    dut.staging.g_lane[0].memory.memory.g_inferred.storage[{flush.buffer, 1'b0}] ^= 73'h20;
+    dut.staging.g_lane[3].memory.memory.g_inferred.storage[{flush.buffer, 1'b0}] ^= 73'h3 << 64;
+    position = int'(dut.flush_fifo.read_pointer);
+    flip_flush(position, 80'h1 << 9);
+    flip_flush(position + 1, 80'h3 << 65);
+    position = int'(dut.event_fifo.read_pointer);
+    flip_event(position, 80'h1 << 20);
+    flip_event(position + 1, 80'h3 << 43);
+    flush_ready_percent = 100;
+    event_ready = 1'b1;
+    wait_idle();
+    expect_lengths("table errors, FIFOs", '{1, 1, 1});
+    if (events.size() != 3)
+      fail($sformatf("table errors: %0d events", events.size()));
+    check_events();
+    single_count += 3;
+    double_count += 3;
+    expect_counts("FIFOs and staging", single_count, double_count);
+    disable_queue(90);
+    wait_idle();
+
+    // deadline table: an error in a live deadline is counted on every scan until it is rewritten
+    configure(91, 8, 'h6100, 1'b0, 0, 200);
+    complete(91, 1);
+    wait_idle();
+    dut.timer.deadlines.memory.storage[91] ^= 23'h00010;
+    repeat (600) @(negedge clk);
+    if (int'(ecc_single) < single_count + 2 || int'(ecc_double) != double_count)
+      fail($sformatf("deadline table: %0d single and %0d double errors counted", ecc_single, ecc_double));
+    disable_queue(91);
+    wait_idle();
+    clear_log();
+    single_count = int'(ecc_single);
+    repeat (600) @(negedge clk);
+    expect_counts("deadline rewritten", single_count, double_count);
+
+    // opening order: the second opening is read once when it reaches the head
+    configure(92, 8, 'h6200, 1'b0, 200, 0);
+    configure(93, 8, 'h6300, 1'b0, 200, 0);
+    position = int'(dut.order.write_pointer);
+    complete(92, 1);
+    complete(93, 1);
+    wait_idle();
+    dut.order.openings.memory.storage[(position + 1) % 128] ^= 24'h00004;
+    repeat (10) @(negedge clk);
+    expect_counts("opening order, not yet at the head", single_count, double_count);
+    complete(92, 2);
+    wait_idle();
+    repeat (10) @(negedge clk);
+    single_count += 1;
+    expect_counts("opening order", single_count, double_count);
+    if (dut.order.head_queue != 8'd93)
+      fail($sformatf("opening order: head queue %0d", dut.order.head_queue));
+    disable_queue(92);
+    disable_queue(93);
+    wait_idle();
+    clear_log();
+    check_drained("table errors");
+  endtask
 
   initial begin
     for (int queue = 0; queue < 256; queue++) begin
@@ -659,6 +772,7 @@ module tb_slice;
       fail("a bypass source, a double flush or a reclaim was never exercised");
     if (ecc_single != 0 || ecc_double != 0)
       fail("ecc counters moved");
+    table_errors();
     if (flushes_pushed != 16'(flushes_taken))
       fail($sformatf("flushes_pushed %0d, flushes taken %0d", flushes_pushed, flushes_taken));
     if (errors != 0)
