@@ -185,9 +185,12 @@ module cqe_core
   event_request_t [3:0]       event_request;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
-    cqe_slice #(.SLICE(slice)) queue_slice (
+    // The slice number is a port rather than a parameter, so that the four slices are one
+    // module in synthesis. ABC crashed mapping the copy built for slice 2.
+    cqe_slice queue_slice (
       .clk            (clk_engine),
       .rst_n          (rst_engine_n),
+      .slice_number   (2'(slice)),
       .tick           (tick),
       .cpl_valid      (slice_valid[slice]),
       .cpl_ready      (slice_ready[slice]),

@@ -131,11 +131,14 @@ module cqe_link_side #(
   logic [LANES-1:0] head_idle;
   logic [LANES-1:0] head_training;
   logic [LANES-1:0] head_error;
+  logic [LANES-1:0][11:0] next_slot;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_flag
     assign head_idle[lane] = head_symbol[lane] == IDLE;
     assign head_training[lane] = head_symbol[lane] == IDLE || head_symbol[lane] == MARKER;
     assign head_error[lane] = head_symbol[lane][9];
+    assign next_slot[lane] = {head_symbol[lane] == HEADER_MARK, head_idle[lane],
+                              head_symbol[lane][9] || !head_valid[lane], head_symbol[lane][8:0]};
   end
 
   always_ff @(posedge clk_mem or negedge rst_n) begin
@@ -148,8 +151,7 @@ module cqe_link_side #(
   always_ff @(posedge clk_mem) begin
     if (read_here) begin
       for (int lane = 0; lane < LANES; lane++)
-        slot[lane] <= {head_symbol[lane] == HEADER_MARK, head_idle[lane],
-                       head_symbol[lane][9] || !head_valid[lane], head_symbol[lane][8:0]};
+        slot[lane] <= next_slot[lane];
       slot_training <= &head_training;
       // A read that finds an empty head comes from flags that lag a link reset or a clock
       // stop by a few cycles. The empty lanes carry the decoder's error bit, so the link

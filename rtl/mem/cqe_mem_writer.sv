@@ -693,7 +693,11 @@ module cqe_mem_writer
           end
         end
 
-        FETCH_WAIT: state <= (job_kind == JOB_FLUSH) ? FETCH_DECODE : FETCH_FULL;
+        FETCH_WAIT:
+          if (job_kind == JOB_FLUSH)
+            state <= FETCH_DECODE;
+          else
+            state <= FETCH_FULL;
 
         FETCH_DECODE: state <= FETCH_FULL;
 

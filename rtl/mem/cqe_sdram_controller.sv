@@ -640,7 +640,7 @@ module cqe_sdram_controller
         if (write_word == 3'd7) write_active <= 1'b0;
       end
 
-      column_beats <= current.tag[2 * current_column +: 2];
+      column_beats <= current_column ? current.tag[3:2] : current.tag[1:0];
       read_burst   <= issue_read;
     end
   end

@@ -1,10 +1,9 @@
 module cqe_slice
   import cqe_pkg::*;
-#(
-  parameter int SLICE = 0
-) (
+(
   input  logic           clk,
   input  logic           rst_n,
+  input  logic [1:0]     slice_number,
   input  logic           tick,
 
   input  logic           cpl_valid,
@@ -585,7 +584,7 @@ module cqe_slice
 
   always_comb begin
     flush_first_entry = '0;
-    flush_first_entry.cq = {2'(SLICE), write_stage.cq};
+    flush_first_entry.cq = {slice_number, write_stage.cq};
     flush_first_entry.buffer = write_stage.flush_first_buffer;
     flush_first_entry.length = write_stage.flush_first_length;
     flush_first_entry.layout = write_stage.geometry_layout;
@@ -597,7 +596,7 @@ module cqe_slice
     end
 
     flush_second_entry = '0;
-    flush_second_entry.cq = {2'(SLICE), write_stage.cq};
+    flush_second_entry.cq = {slice_number, write_stage.cq};
     flush_second_entry.buffer = write_stage.new_buffer;
     flush_second_entry.length = 4'd1;
     flush_second_entry.layout = write_stage.geometry_layout;
@@ -643,7 +642,7 @@ module cqe_slice
   assign flushes_pushed   = flush_total;
 
   always_comb begin
-    event_entry.cq = {2'(SLICE), write_stage.cq};
+    event_entry.cq = {slice_number, write_stage.cq};
     event_entry.kind = write_stage.event_kind;
     event_entry.producer_index = write_stage.value.producer_index;
     event_entry.flush_mark = flush_total_next;

@@ -68,6 +68,10 @@ module cqe_trace
   logic [BANKS-1:0][71:0] read_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [71:0] bank_data;
+
+    assign read_data[bank] = bank_data;
+
     cqe_mem_dual #(.DEPTH(2048), .WIDTH(72), .ECC(0)) memory (
       .write_clk     (clk_engine),
       .write_rst_n   (rst_engine_n),
@@ -78,7 +82,7 @@ module cqe_trace
       .read_rst_n    (rst_bridge_n),
       .read_enable   (read_enable),
       .read_address  (read_index),
-      .read_data     (read_data[bank]),
+      .read_data     (bank_data),
       .read_single   (),
       .read_double   (),
       .single_count  (),

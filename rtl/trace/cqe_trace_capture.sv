@@ -33,8 +33,8 @@ module cqe_trace_capture
   localparam logic [3:0] KIND_RELEASE        = 4'd8;
   localparam logic [3:0] KIND_RESTART        = 4'd9;
 
-  // sources in priority order, highest first
-  localparam logic [SOURCES-1:0][3:0] SOURCE_KIND = {
+  // sources in priority order, highest first, four bits each (flat, for Icarus)
+  localparam logic [4*SOURCES-1:0] SOURCE_KIND = {
     KIND_COMPLETION, KIND_RELEASE,
     KIND_FLUSH, KIND_FLUSH, KIND_FLUSH, KIND_FLUSH,
     KIND_EVENT_REQUEST, KIND_EVENT_REQUEST, KIND_EVENT_REQUEST, KIND_EVENT_REQUEST,
@@ -80,6 +80,18 @@ module cqe_trace_capture
   logic [SOURCES-1:0]       source_valid;
   logic [SOURCES-1:0][43:0] source_fields;
 
+  function automatic logic [43:0] event_fields(input event_request_t request);
+    return {request.cq, request.kind, request.producer_index, 1'b0, request.flush_mark};
+  endfunction
+
+  // the second line of a flush is not traced
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [43:0] flush_fields(input flush_t flushed);
+    return {flushed.cq, flushed.buffer, flushed.length, flushed.layout, flushed.line0_owner, 1'b0,
+            flushed.line0_addr};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
     source_valid  = '0;
     source_fields = '0;
@@ -104,17 +116,24 @@ module cqe_trace_capture
     source_fields[5] = {tap.event_write.cq, tap.event_write.kind, tap.event_write.owner,
                         tap.event_write.sub, 6'd0, tap.event_write.line_addr};
 
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      source_valid[6 + k]  = tap.event_request_valid[k];
-      source_fields[6 + k] = {tap.event_request[k].cq, tap.event_request[k].kind,
-                              tap.event_request[k].producer_index, 1'b0,
-                              tap.event_request[k].flush_mark};
+    // written out per slice, because Icarus takes no member of a variably indexed struct
+    source_valid[6]  = tap.event_request_valid[0];
+    source_valid[7]  = tap.event_request_valid[1];
+    source_valid[8]  = tap.event_request_valid[2];
+    source_valid[9]  = tap.event_request_valid[3];
+    source_fields[6] = event_fields(tap.event_request[0]);
+    source_fields[7] = event_fields(tap.event_request[1]);
+    source_fields[8] = event_fields(tap.event_request[2]);
+    source_fields[9] = event_fields(tap.event_request[3]);
 
-      source_valid[10 + k]  = tap.flush_valid[k];
-      source_fields[10 + k] = {tap.flush[k].cq, tap.flush[k].buffer, tap.flush[k].length,
-                               tap.flush[k].layout, tap.flush[k].line0_owner, 1'b0,
-                               tap.flush[k].line0_addr};
-    end
+    source_valid[10]  = tap.flush_valid[0];
+    source_valid[11]  = tap.flush_valid[1];
+    source_valid[12]  = tap.flush_valid[2];
+    source_valid[13]  = tap.flush_valid[3];
+    source_fields[10] = flush_fields(tap.flush[0]);
+    source_fields[11] = flush_fields(tap.flush[1]);
+    source_fields[12] = flush_fields(tap.flush[2]);
+    source_fields[13] = flush_fields(tap.flush[3]);
 
     source_valid[14]  = |tap.release_valid;
     source_fields[14] = {40'd0, tap.release_valid};
@@ -134,7 +153,7 @@ module cqe_trace_capture
       offered <= '0;
     end else begin
       for (int i = 0; i < SOURCES; i++)
-        offered[i] <= source_valid[i] && select_kinds[SOURCE_KIND[i]];
+        offered[i] <= source_valid[i] && select_kinds[SOURCE_KIND[4*i +: 4]];
     end
   end
 
@@ -153,14 +172,21 @@ module cqe_trace_capture
   logic               any_candidate;
   logic               trigger_hit;
 
+  // queue field of each offered source, taken apart outside the loop for Icarus
+  logic [SOURCES-1:0][9:0] offered_queue;
+
+  for (genvar source = 0; source < SOURCES; source++) begin : g_queue
+    assign offered_queue[source] = offered_fields[source][43:34];
+  end
+
   always_comb begin
     for (int i = 0; i < SOURCES; i++) begin
-      has_queue[i] = SOURCE_KIND[i] >= KIND_COMPLETION && SOURCE_KIND[i] <= KIND_CONSUMER_ERROR;
+      has_queue[i] = SOURCE_KIND[4*i +: 4] >= KIND_COMPLETION && SOURCE_KIND[4*i +: 4] <= KIND_CONSUMER_ERROR;
       candidate[i] = offered[i]
-                     && !(queue_filter && has_queue[i] && offered_fields[i][43:34] != filter_cq);
-      trigger_match[i]   = SOURCE_KIND[i] == trigger_kind
+                     && !(queue_filter && has_queue[i] && offered_queue[i] != filter_cq);
+      trigger_match[i]   = SOURCE_KIND[4*i +: 4] == trigger_kind
                      && !(trigger_queue_match
-                          && !(has_queue[i] && offered_fields[i][43:34] == trigger_cq));
+                          && !(has_queue[i] && offered_queue[i] == trigger_cq));
     end
     grant = candidate & (~candidate + 1'b1);
 
@@ -169,7 +195,7 @@ module cqe_trace_capture
     for (int i = 0; i < SOURCES; i++) begin
       if (grant[i]) begin
         chosen_fields = chosen_fields | offered_fields[i];
-        chosen_kind   = chosen_kind | SOURCE_KIND[i];
+        chosen_kind   = chosen_kind | SOURCE_KIND[4*i +: 4];
       end
     end
     any_candidate = candidate != '0;

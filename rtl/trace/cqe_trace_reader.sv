@@ -175,7 +175,10 @@ module cqe_trace_reader (
             entry_valid <= 1'b0;
             address     <= address + 14'd1;
             left        <= left - 8'd1;
-            state       <= (left == 8'd1) ? READER_IDLE : READER_READ;
+            if (left == 8'd1)
+              state <= READER_IDLE;
+            else
+              state <= READER_READ;
           end
         end
 

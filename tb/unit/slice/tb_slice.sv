@@ -33,7 +33,9 @@ module tb_slice;
   logic [15:0]    ecc_double;
   logic [15:0]    flushes_pushed;
 
-  cqe_slice #(.SLICE(0)) dut (.*);
+  logic [1:0] slice_number = 2'd0;
+
+  cqe_slice dut (.*);
 
   always #5 clk = !clk;
 
@@ -447,8 +449,8 @@ module tb_slice;
     if (!flush_valid || !event_valid || dut.flush_fifo.stored != 2 || dut.event_fifo.stored != 2)
       fail("table errors: the FIFOs do not hold the entries the case needs");
     // the staging rows of the first run: a data bit of lane 0 and two check bits of lane 3
-    dut.staging.g_lane[0].memory.memory.g_inferred.storage[{flush.buffer, 1'b0}] ^= 73'h20;
-    dut.staging.g_lane[3].memory.memory.g_inferred.storage[{flush.buffer, 1'b0}] ^= 73'h3 << 64;
+    dut.staging.g_lane[0].memory.memory.storage[{flush.buffer, 1'b0}] ^= 73'h20;
+    dut.staging.g_lane[3].memory.memory.storage[{flush.buffer, 1'b0}] ^= 73'h3 << 64;
     position = int'(dut.flush_fifo.read_pointer);
     flip_flush(position, 80'h1 << 9);
     flip_flush(position + 1, 80'h3 << 65);
