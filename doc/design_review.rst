@@ -11,10 +11,16 @@ The last column names what covers each case. Scenarios in lower case with
 underscores are those of the top-level testbench in tb/top/, run in short
 form by ``make sim`` in CI. ``make sim-long`` runs the rate runs outside CI,
 which are dr04_burst_one_queue, dr07_staging_burst and stalls at greater
-length and dr08_aligned_rings and reclaim_after_burst, which run only
-there. The scenarios named host\_ reach the device only through its pins,
-with every register access made by the bridge host model, and their results
-are given under Host-side top-level scenarios. The protocol models are
+length and dr08_aligned_rings, reclaim_after_burst and the four rate runs
+with the consumer (rate\_), which run only there. The scenarios named
+consumer\_ run the whole device with the consumer reading back every
+completion, and they are described under Consumer-side top-level scenarios.
+The scenarios named host\_ reach the device only through its pins, with
+every register access made by the bridge host model, and their results are
+given under Host-side top-level scenarios. All 39 scenarios of ``make sim``,
+the self-test included, passed on the tree of 20 December 2026, 22:33 UTC
+(commit 4ef56a5 with the LANE_LOCK expectation of host_reset_access changed
+to 0 during a memory reset). The protocol models are
 checked by ``make model``, and each mutant named below is a planted fault that
 ``make model-mutants`` must see fail. tb_slice, tb_event_unit,
 tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit
@@ -65,7 +71,8 @@ First review
        within the deskew window of the first.
      - dr03_training_phases (16 start phases with skews of 0 to 4 symbols,
        then a clock stop on each side), reset_link_left, reset_link_right,
-       host_reset_access (a link reset of each side)
+       host_reset_access (a link reset of each side), consumer_reset_links
+       (a link reset of each side with read beats owed to the consumer)
    * - DR-04
      - Forty queues in turn on one slice. With 32 slots bound to queues the
        33rd queue stalls the slice and dispatch until a moderation timer
@@ -111,7 +118,9 @@ First review
        previous line of its own queue (ordering rules 2 and 3).
      - rate runs dr08_aligned_rings and dr04_burst_one_queue
        (``make sim-long``). The first figures, without a consumer, are in the
-       run record *First top-level simulation*.
+       run record *First top-level simulation*. With the consumer the case is
+       run by rate_full_entries (section Consumer-side top-level scenarios).
+       For its figures see runs/rates-read-back.md.
    * - DR-09
      - A memory-domain reset in mid-traffic empties the record FIFO and
        clears the link counters. Acknowledged records are lost, each replay
@@ -125,7 +134,7 @@ First review
      - reset_memory, tb_cqe_memory (configuration memory), run record
        *Memory-domain reset with replay of unissued writes*,
        host_reset_access (LINK_COMMITTED and LANE_LOCK read through a memory
-       reset)
+       reset), consumer_reset_memory (reads repeated after memory_restart)
    * - DR-10
      - A two-bit error turns one sequence byte of a header into another valid
        character, which 8b/10b does not flag. Good records are discarded,
@@ -146,9 +155,11 @@ First review
        load is 650 MB/s at 5 M/s and 680 MB/s at 20 M/s, of 700 MB/s.
      - tb_cqe_memory (every event is written by exactly one burst of the half
        that holds its entry, and event entries are read back as single
-       bursts, planted fault event_whole_line). Rate runs with the consumer
-       (``make sim-long``) report entry and event bandwidth apart. They have
-       not been run with single-burst events.
+       bursts, planted fault event_whole_line). The rate runs
+       rate_runs_of_eight and rate_full_entries (``make sim-long``) report
+       the bus time of entry writes, event writes, CQ line reads and EQ
+       polls apart (section Consumer-side top-level scenarios). For their
+       figures see runs/rates-read-back.md.
    * - DR-12
      - A slice needs 16 EBRs of staging, 4 for context words and a deadline
        table with its own read port, 21 against the 18 estimated.
@@ -214,7 +225,9 @@ and a planted fault where one is named.
        The consumer then asks again for each such read.
      - reset_memory_events, reset_memory, tb_cqe_memory (configuration
        memory, whose third reset falls while a read has returned part of its
-       beats, planted fault reads_never_close)
+       beats, planted fault reads_never_close), consumer_reset_memory (a
+       memory reset with 28 read beats owed, every read repeated after the
+       restart pulse)
    * - 5
      - An asynchronous assertion of the memory-domain soft reset can catch
        the held link counters in mid-update.
@@ -235,7 +248,10 @@ and a planted fault where one is named.
      - specification, section Timing budgets, SDRAM, the run record *SDRAM
        pad registers in the I/O cells* and fpga/check_io_registers.py on the
        routed netlist. It has not been run on a routed whole design with
-       the consumer, which keeps the read capture registers.
+       the consumer, which keeps the read capture registers. In simulation
+       the consumer\_ scenarios read every line back through the capture,
+       with the read delay of the specification, section Timing budgets,
+       SDRAM, in the SDRAM models.
    * - 7
      - An engine reset is followed by 1,024 cycles in which the event unit
        clears its arm state and takes no arm. The slices complete doorbells
@@ -377,11 +393,150 @@ and a planted fault where one is named.
      - low
      - None in the design. The memory reset restarts the link PHY (edge
        clock stop, divider reset), so the lanes lose word lock until it
-       ends. The interface now states that LANE_LOCK reads 0 during a memory
+       ends. The interface states that LANE_LOCK reads 0 during a memory
        reset. Its copy of the word lock is synchronized with the full-reset
        hold, like the link counters, so it follows the lanes at once.
      - host_reset_access (LANE_LOCK 0 during a memory reset and 0xfffff
        after it)
+
+Consumer-side top-level scenarios
+=================================
+
+The consumer\_ scenarios run the whole device with the consumer enabled and
+rearm set, so every completion is read back, expanded and checked in the
+device. The stimulus numbers the completions of each queue from 0 in the WQE
+counter field and keeps the count and the CRC-32 of each queue's expanded
+stream, as the consumer keeps them. A scenario passes when
+CONSUMER_COMPLETIONS reaches the number of completions sent, each queue's
+CONSUMER_QUEUE_COUNT, CONSUMER_QUEUE_CRC and CONSUMER_QUEUE_STATE equal the
+count, CRC and producer index of the stimulus, CONSUMER_ERRORS is 0 and
+CONSUMER_EVENTS equals the events written. The common checks of the
+top-level testbench run as well (ring contents against the reference model,
+line order, SDRAM timing and the slice counters).
+
+Which events are written depends on when the consumer arms each queue, so
+with the consumer running the event check takes each EQ's entries in index
+order. Every index must be written once with the owner bit of its pass, and
+each queue's events must form a subsequence of its due events that ends with
+the last one. At the end of a scenario each queue gets the completions that
+bring it to its moderation count, so that an event covers every completion
+sent.
+
+============================  ==============================================================
+Model                         Behaviour for the consumer
+============================  ==============================================================
+stimulus                      WQE counters numbered per queue from its configure, count and
+                              CRC per queue
+SDRAM model                   read log per burst, single-burst (BL8) reads and writes with
+                              word masks, a read or write burst cut short is a violation, a
+                              planted read corruption, read data delayed by 3.5 ns as in the
+                              specification, section Timing budgets, SDRAM
+reference model               no ring-full prediction for rings whose consumer is in the
+                              device, all due events kept, event check for a consumer that
+                              re-arms, events of a queue configured again checked against
+                              the ring written at the time
+harness                       register accesses made by one process, the release of a soft
+                              reset followed by any command in the same stream
+============================  ==============================================================
+
+Without the read delay the models drove read data early, the controller
+captured the invalid value of the model and every read returned inverted
+data. No scenario had read the SDRAM before the consumer.
+
+The self-test (selftest) adds a single-burst write with two words masked and
+its read-back, the read log, a planted corruption that is read once only, a
+read burst cut by PRECHARGE, a write burst cut by READ, the check value of
+the stream CRC (0x340BC6D9 for "123456789", no final inversion), and the
+event check on one correct event log and four wrong ones. It fails when a
+planted violation is not flagged or a legal sequence is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Scenario
+     - Coverage
+   * - consumer_readback
+     - 12 queues over four slices, both layouts, moderation 1 to 32, a burst
+       at the link rate into rings of 256 and 512 lines, then 300 paced
+       completions into rings of 8 and 16 lines taken round several times,
+       EQs of 16 and 32 entries that wrap, CONSUMER_BACKOFF 0
+   * - consumer_ring_fill
+     - a ring of 16 lines filled exactly with the consumer stalled, checked
+       by the reference model, which keeps the consumer index here, and no
+       read made while stalled, then read back once the stall is cleared,
+       filled again from the consumer's doorbell index and stalled again
+       during the second read-back, with the count held at 96 of 128
+   * - consumer_corruption
+     - the SDRAM model inverts, on the way out, WQE counter bit 1 of one
+       queue's first full entry and a byte count bit of another queue's
+       first mini slot. The consumer counts 2 errors, the first a gap
+       (kind 1) on the first queue, both queues' CRCs differ from the
+       stimulus, and two clean queues match
+   * - consumer_reset_engine
+     - engine reset with 28 read beats owed to the consumer. The first write
+       after the release enables the consumer (taken with status 0,
+       CONSUMER_CONTROL reads 0xd during the sweep), the counters read 0, and
+       a second set of 8 queues is read back
+   * - consumer_reset_memory
+     - memory reset with 28 beats owed. STATUS read straight after the
+       release gives 0x3 (SDRAMs not ready), the committed count is kept,
+       reads are repeated after memory_restart, and 3,080 completions are
+       read back
+   * - consumer_reset_links
+     - left, then right link reset with 12 and 11 beats owed. LANE_LOCK read
+       straight after each release gives 0xffc00 and 0x003ff, so the other
+       side keeps lock, the link retrains, and 3,080 completions are read
+       back
+   * - consumer_reset_bridge
+     - trace entries captured, then CONTROL[4]. A trace read in the reset
+       returns 0 entries and the ones after the release return entries. A
+       bridge reset by stopping usb_clk with beats owed, after which CONTROL
+       reads 0 and the first command reads CONSUMER_COMPLETIONS, and 3,080
+       completions are read back
+
+The rate runs with the consumer are in ``make sim-long`` (+scale=16). A rate
+is taken between the times at which a quarter and three quarters of the
+completions were written, from the write logs of the SDRAM models. The bus
+time in the same window counts 32 bytes per burst, split by address into
+entry writes, event writes, CQ line reads and EQ polls, against 700 MB/s.
+For the figures and results see runs/rates-read-back.md.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Scenario
+     - Traffic
+   * - rate_full_entries
+     - full entries at 5 M/s round robin over 1,024 queues, rings of 32 lines
+       at aligned bases, one event per 16 completions (DR-08), 65,536
+       completions
+   * - rate_runs_of_eight
+     - runs of eight at 20 M/s over 64 queues, one event per 32 completions
+       (DR-11), 32,768 completions
+   * - rate_staging_burst
+     - 8 bursts of 1,536 completions in runs of eight at the link rate over 64
+       queues, each drained and read back
+   * - rate_hot_queue
+     - one queue with a ring of 1,024 lines, runs of eight in paced steps of
+       16,384 completions from 8 M/s upwards. The queue is configured afresh
+       for each step, and the run stops at the first step that is not
+       sustained, that is, with a ring full, a completion not read back or
+       lines written below 95% of the offered rate
+
+The per-queue count, CRC, state and consumer index checks,
+CONSUMER_COMPLETIONS, the events count and the planted-corruption count have
+been seen to fail on a tree whose consumer was a stub and on one whose read
+data was inverted. consumer_corruption with ``+plant_no_corruption`` fails
+on the missing error, the kind and queue of the first error and both CRC
+comparisons. consumer_ring_fill with ``+plant_no_stall`` fails on the reads
+made while stalled and on the count moving during the second stall. The
+ring-full counters failed in consumer_readback while its small rings were
+fed during the burst, and the read-pace check failed in rate_full_entries.
+The checks of the reset scenarios (status of the first access, STATUS and
+LANE_LOCK after the release, reads in flight at the reset, retraining, trace
+counts, CONTROL after the bridge reset) have not been seen to fail.
 
 Host-side top-level scenarios
 =============================
@@ -398,10 +553,10 @@ each of eleven planted faults of that device. With the argument
 ``+host_plant`` one expectation of each scenario is made wrong, and every
 scenario then fails.
 
-The results below are those of one run on commit 4ac563a with the later
-changes to the bridge, the event unit (pending-arm table), the trace, the
-link, the memory unit and the slice in the working tree. They predate the two
-fixes of cases 15 and 16.
+Every host\_ scenario passed on the tree of 20 December 2026, 22:33 UTC
+(commit 4ef56a5 with the LANE_LOCK expectation changed). The counts in the
+Result column are those of an earlier run on commit 4ac563a, in which
+host_reset_access and host_arms failed as described below.
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +585,14 @@ fixes of cases 15 and 16.
      - register access during and right after engine, memory, link and
        bridge resets, and reset values after an engine reset (cases 15 and
        16, DR-03, DR-09, case 5 of the second review)
-     - fail: LANE_LOCK read 0 during the memory reset (case 16), then the
-       run stopped in the first link reset on the empty lane head (case 15),
-       so the link and bridge parts did not run to their end
+     - pass. It first failed because it expected LANE_LOCK to keep its
+       value through the memory reset (case 16), and then stopped in the
+       first link reset on the empty lane head (case 15).
    * - host_arms
      - 48 arm doorbells queued behind the release of an engine reset (case 7)
-     - fail: no arm was issued within the 1,024-cycle clear, because the
-       first doorbell was taken 10,188 engine cycles after the end of the
-       reset. No arm was lost, and all 48 events were written
+     - pass. It first failed because the scenario did not put the engine
+       into reset before its release, so no arm was issued within the
+       1,024-cycle clear. No arm was lost, and all 48 events were written.
    * - host_arms_all
      - 1,024 pending events, then 1,024 arm doorbells back to back (case 7)
      - pass, 1,024 events written

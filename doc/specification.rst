@@ -36,6 +36,54 @@ The signals at the ports and the registers are specified in *olenek-cqe
 interface*. The findings of the design review and their tests are listed in
 *olenek-cqe design review*.
 
+Block RAM output register
+-------------------------
+
+The dual-clock memory wrapper ``cqe_mem_dual`` and the asynchronous FIFO
+``cqe_async_fifo`` take a parameter ``OUTPUT_REGISTER`` (default 0). With 1
+the wrapper uses the output register of the block RAM (DP16KD with
+``REGMODE_A`` and ``REGMODE_B`` set to ``OUTREG``). The speed grade 7
+database gives 0.78 to 0.86 ns from clock to output with it and 4.80 to
+5.05 ns without it (run record *Memory clock, third closure out of
+context*).
+
+=====================  ====  ==========================================================
+Port                   Dir   Use with ``OUTPUT_REGISTER`` = 1
+=====================  ====  ==========================================================
+read_enable            in    reads the word at read_address into the first read stage
+read_output_enable     in    moves the first read stage into the output register, which
+                             otherwise holds its word (default 1, unused with 0)
+read_data              out   the decoded output register
+read_single,           out   the SECDED flags of the output register, asserted in the
+read_double                  cycle after read_output_enable
+=====================  ====  ==========================================================
+
+The error counters count each word once, in the cycle after it is moved
+into the output register, however long it stays there. With ``CQE_FPGA``
+the wrapper places the block RAMs itself in synthesis, as 36-bit pseudo dual
+port memories (write on port A, read on port B), because Yosys does not
+infer the output register. It then takes at most 512 words. The low half of
+a 36-bit word leaves on the port A pins, so both ports need ``REGMODE`` set.
+A simulation uses the primitive only where it defines
+``CQE_PRIMITIVE_MODELS`` and compiles the DP16KD model, and otherwise the
+same two stages in plain code, which is also the form that ``make lint``
+checks.
+
+In the FIFO the output register is the head and the first read stage holds
+the word behind it. Whether the memory holds words not yet fetched is a
+register, set each cycle by comparing the synchronized Gray write pointer
+with the Gray codes of the read pointer before and after the fetch of that
+cycle, so a fetch depends on four flops only. The flag lags the synchronized
+write pointer by one cycle. A word written into an empty FIFO therefore
+reaches the head five read cycles after its Gray pointer leaves the write
+side (two synchronizer flops, the flag, the read stage and the output
+register), against three cycles in a FIFO without the output register. Once
+words are waiting the FIFO delivers one word per cycle.
+
+Only the write-beat FIFO of each chip sets ``OUTPUT_REGISTER``. The link lane
+FIFOs, the record FIFO, the read-data FIFO of the memory unit and the trace
+memories keep the default.
+
 Formats
 =======
 
@@ -428,6 +476,14 @@ Dispatch offers the records in record FIFO order, one at a time, each to the
 slice of its queue (cq bits 9:8). A slice that does not take its record holds
 back the records for the other slices as well.
 
+The four slices are instances of one module, which takes its slice number on
+an input port (slice_number) and places it in bits 9:8 of the queue in its
+flush and event requests. Synthesis therefore builds one slice module. With
+the number as a parameter it built one copy per slice, and ABC crashed on an
+assertion in abc_global.h (Abc_LitIsCompl) while mapping the copy of slice 2.
+The synthesis flow fails when ABC crashes on any module, because the netlist
+of that module cannot be trusted.
+
 Flush decision
 --------------
 
@@ -791,8 +847,9 @@ The merge of ordering rule 4 is a plain round robin and does not group reads
 and writes to save bus turnarounds. Grouping would keep ordering rules 3 and
 4, because both hold for any single merge order, but it must bound how long a
 requester of the other direction waits, and its effect on the rates can only
-be judged with the consumer's read traffic in the rate runs. It is left until
-the rate runs have been made with the consumer.
+be judged with the consumer's read traffic. The rate runs with the consumer
+(section Memory bandwidth) give that traffic, and their figures are in
+runs/rates-read-back.md.
 
 A controller issues at most one command in every four memory cycles. The four
 cycles form a slot, and each cycle of the slot is one pipeline stage of the
@@ -1309,8 +1366,8 @@ bound of 10 ns.
      - asynchronous FIFO per chip, 16 entries in flops
      - 2
    * - engine to memory, write beats
-     - asynchronous FIFO per chip, 512 × 144 bits in EBR (SECDED coded before
-       the FIFO and checked after it)
+     - asynchronous FIFO per chip, 512 × 144 bits in EBR with its output
+       register (SECDED coded before the FIFO and checked after it)
      - 2
    * - memory to engine, read data
      - asynchronous FIFO, 16 entries in flops, beats registered on the engine
@@ -1372,6 +1429,12 @@ bound of 10 ns.
    * - bridge to trace, CONTROL bit 4 with the bridge reset
      - reset synchronizer
      - 1
+
+The Gray count sender ``cqe_count_send`` steps its sent count by one in
+every cycle in which it differs from the target, and the Gray word is
+registered from the sent count. The next value is kept in a register that
+holds the sent count plus one, so the compare of the sent and target counts
+drives only clock enables.
 
 In the memory unit every crossing starts at a flop. The engine reset enters
 the memory side from one flop of the memory unit (engine_reset), which the
@@ -1659,10 +1722,13 @@ testbench must apply delays that place the first word at the same edge.
 With the nominal figures (clock network 3.0 ns, output 1.5 ns, flight 0.5 ns,
 pin to register 1.0 ns) read data reaches the input registers 3.5 ns later,
 relative to the capture clock, than it would with no delays. The controller
-testbench applies φ = 4.75 ns and that 3.5 ns delay to the read data of its
-SDRAM model, which drives tAC 5.4 ns and tOH 2.5 ns with an invalid value in
-between, so the capture edge falls 2.35 ns after the word becomes valid and
-2.75 ns before it ends.
+testbench and the SDRAM models of the top-level testbench apply φ = 4.75 ns
+and that 3.5 ns delay to read data. A model drives tAC 5.4 ns and tOH 2.5 ns
+with an invalid value in between, so the first word is valid from 29.65 to
+34.75 ns after the READ leaves on a clk_mem edge. The capture edge at 32 ns
+falls 2.35 ns after the word becomes valid and 2.75 ns before it ends.
+Without the delay the word would be valid from 26.15 to 31.25 ns, and the
+capture would take the invalid value of the model.
 
 The words of a burst follow at memory edges 5 to 11. Single and whole reads
 use the same capture. Synthesis keeps the 64 input registers only while the
@@ -1776,10 +1842,20 @@ completion gives 5.47 M/s and 21.9 M/s. The stated rates are the targets, and
 the 60 MB/s (8.6%) that they leave over carries the events. An event is
 written as one burst of 32 bytes and read back by the consumer as one burst,
 64 bytes of bus time, as the architecture charges. At one event per 32
-completions the load is 650 MB/s at 5 M/s and 680 MB/s at 20 M/s. These
-figures are targets until the rate runs (``make sim-long``) show them with the
-consumer. The first rate runs, without a consumer, are in the run record
-*First top-level simulation*.
+completions the load is 650 MB/s at 5 M/s and 680 MB/s at 20 M/s.
+
+The rate runs of ``make sim-long`` measure these loads with the consumer
+reading back every line. rate_full_entries sends full entries at 5 M/s round
+robin over 1,024 queues with rings of 32 lines at aligned bases and one event
+per 16 completions. rate_runs_of_eight sends runs of eight at 20 M/s over 64
+queues with one event per 32 completions. rate_staging_burst sends bursts at
+the link rate that are drained and read back, and rate_hot_queue raises the
+rate into one queue step by step until it is no longer sustained. Each run
+reports the bus time of entry writes, event writes, CQ line reads and EQ
+polls apart, as described in *olenek-cqe design review*, section
+Consumer-side top-level scenarios. For the figures see
+runs/rates-read-back.md. The first rate runs, without a consumer, are in the
+run record *First top-level simulation*.
 
 The controller testbench measures how much of the bus time a stream of one
 kind of request uses, with every request on a new row of its bank (a row miss
@@ -1970,7 +2046,11 @@ of the LUT RAM memories and from the pending-arm table. In the memory unit
 each per-chip part takes 4 EBRs and the writer 7: four for the replay log,
 two for the order table and one for the release queues (run record *Memory
 writer, third closure out of context*), so the unit takes 15 EBRs against its
-budget of 12. The memory-clock part of the link, receiver and return link
+budget of 12. The per-chip block placed and routed alone, with the output
+register of the block RAM in its write-beat FIFO, takes 1,858 LUT4s and
+reaches 179.82 to 201.29 MHz on three seeds against the 167 MHz asked of a
+memory-clock block (run record *Memory clock, third closure out of
+context*). The memory-clock part of the link, receiver and return link
 together (run record *Link memory clock, third closure out of context*),
 takes 4 EBRs, 3,655 LUT4s, 608 carry cells and 4,363 flip-flops, and reaches
 143.47 to 155.81 MHz on three seeds. The SCLK logic adds 159 LUT4s per lane
@@ -2065,15 +2145,16 @@ kept with its reason.
        configure, because the configure path writes only the map entry and not
        the arm memory.
    * - The merge does not group reads and writes.
-     - Every change of direction on a chip costs a bus turnaround. The
-       rates with a consumer are not yet shown.
+     - Every change of direction on a chip costs a bus turnaround. Its cost
+       with the consumer's reads is measured by rate_full_entries and
+       rate_runs_of_eight (see runs/rates-read-back.md).
    * - The memory clock misses 125 MHz in the second full-size place and
        route on all four seeds, and there the path from clk_engine to clk_mem
        through the issued-count reset synchronizer exceeds its bound of 8 ns.
      - The figures are given under Block RAM and logic and under Crossings.
        The worst memory-clock paths are routing between blocks placed far
-       apart. The per-chip part of the memory unit has since reached 160.15
-       to 165.51 MHz out of context (run record *Memory clock, third closure
+       apart. The per-chip part of the memory unit has since reached 179.82
+       to 201.29 MHz out of context (run record *Memory clock, third closure
        out of context*), the deskew of the link has been split by side
        (section Training and deskew), the crossing path is shorter with the
        memory unit placed alone, and the blocks of each chip are kept in a

@@ -16,10 +16,10 @@ DEVICE := --85k --package CABGA554 --speed 7
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
-# netlist is flattened only before it is written. The slices are mapped to LUTs by the older
-# abc pass, because abc9 crashed (Abc_LitIsCompl assertion) on slice modules of the whole
-# design; every other module is mapped by abc9, as synth_ecp5 does.
-UNITS := cqe_link cqe_memory cqe_core cqe_dispatch cqe_slice cqe_event_unit cqe_regs \
+# netlist is flattened only before it is written. The slices are flattened into the engine
+# core, because abc9 crashed (Abc_LitIsCompl assertion) on the slice modules when each was kept
+# as a unit of its own; the core's count therefore includes the four slices.
+UNITS := cqe_link cqe_memory cqe_core cqe_dispatch cqe_event_unit cqe_regs \
   cqe_bridge cqe_reg_crossing cqe_trace cqe_consumer
 
 synth: $(FLOW)/cqe_top.json
@@ -31,12 +31,7 @@ $(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk
 	    $(FLOW_SOURCES); \
 	  hierarchy -top cqe_top; \
 	  setattr -mod -set keep_hierarchy 1 $(foreach unit,$(UNITS),$(unit)\$$*); \
-	  synth_ecp5 -nowidelut -top cqe_top -run begin:map_luts; \
-	  techmap -map +/lattice/latches_map.v; \
-	  abc9 -W 300 * cqe_slice\$$* %d; \
-	  abc -lut 4 cqe_slice\$$*; \
-	  clean; \
-	  synth_ecp5 -nowidelut -top cqe_top -run map_cells:; \
+	  synth_ecp5 -nowidelut -top cqe_top; \
 	  tee -o $(FLOW)/utilization.txt stat -top cqe_top; \
 	  setattr -mod -unset keep_hierarchy *; \
 	  flatten; \

@@ -185,8 +185,7 @@ module cqe_core
   event_request_t [3:0]       event_request;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
-    // The slice number is a port rather than a parameter, so that the four slices are one
-    // module in synthesis. ABC crashed mapping the copy built for slice 2.
+    // the slice number comes in on a port, so the four slices are one module
     cqe_slice queue_slice (
       .clk            (clk_engine),
       .rst_n          (rst_engine_n),

@@ -43,3 +43,31 @@ Version 3 halved the poll slots to save LUTs. Two polls in flight take 2 M polls
 The unit takes 4,165 LUT4s and 5,811 logic cells against the estimate of 3,000 LUTs, and 8 EBRs as budgeted. In a synthesis that kept the hierarchy (version 2), the checker took 1,442 LUT4s, the poller 838 (four slots), the top level with the issuer, tags, counters and register file 1,288, the SECDED encoders and decoders of the three per-queue memories 472, and the read multiplexers of the LUT RAM tables about 320.
 
 Not checked: hold timing, the unit inside the whole design, and the timing of the output ports, which out of context are not constrained.
+
+## Fourteen line tags
+
+The full-entry rate run (5 M completions/s over 1,024 rings, run with `+scale=16 +timeout_us=200000`) reads lines back at 281.5 MB/s against 314.0 MB/s of entry writes, and 59,216 of 65,536 completions are checked. A simulation-only monitor in the consumer measured the line reads of that run with eight line tags: 59,216 reads, 27.4 engine cycles mean from read accept to the last beat (21 minimum, 52 maximum), and all eight tags held in 504,006 of the 563,563 cycles in which any tag was held.
+
+Version 6 raised the line tags to 14 (tags 0 to 13, in ring order, wrapping at 14), with the two polls on tags 14 and 15, told apart by tag bits 3:1. The line buffer grew to 56 beats. It was synthesized and routed with the commands above.
+
+| Version | Change | Seed 1 | Seed 2 | Seed 3 | LUT4 | Carry | LUT RAM | FF | EBR | Logic cells |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 5 | as above | 72.64 MHz | 73.48 MHz | 73.66 MHz | 4,165 | 309 | 145 | 2,269 | 8 | 5,811 |
+| 6 | fourteen line tags, polls on tags 14 and 15 | 68.66 MHz | 68.23 MHz | 68.99 MHz | 4,653 | 309 | 209 | 2,314 | 8 | 6,683 |
+
+The worst path on all three seeds is still the totals memory output through the SECDED decoder into `totals_held` (seed 1: 7.33 ns logic, 7.23 ns routing), so the margin lost is placement, not a new path through the tag logic.
+
+| Full-entry rate run | Eight tags | Fourteen tags |
+|---|---|---|
+| entry writes | 314.0 MB/s | 315.8 MB/s |
+| line reads | 281.5 MB/s | 281.7 MB/s |
+| completions checked | 59,216 of 65,536 | 59,456 of 65,536 |
+| cycles with every line tag held | 504,006 of 563,563 | 502,810 of 562,480 |
+
+More tags did not raise the line read rate, so the read latency is not the limit. Eight tags at 27.4 cycles carry about 14 M lines/s, and the run needs 5 M/s. The limit is the job sequencer of the memory writer, which takes one job at a time in the engine clock: 8 cycles per one-line flush, 5 per event write and 2 per consumer read. At the rates of the fourteen-tag run (4.93 M line flushes/s, 0.27 M event writes/s and 4.40 M line reads/s) that is 39.5 + 1.4 + 8.8 = 49.7 M cycles/s, the whole of the 50 MHz engine clock. The run needs 5 × 8 + 1.6 + 5 × 2 = 51.6 M cycles/s. The consumer's read requests wait for read_ready while the tags fill up behind them, which is why every tag stays held.
+
+Version 6 is not taken into the tree. It passes the unit testbench (both seeds, every planted fault caught), lint, and the consumer_readback and consumer_reset_memory scenarios, but it costs 488 LUT4s, 64 LUT RAM cells and about 4 MHz of margin for no gain in this run.
+
+A shorter run of version 6 at `+scale=8` (two events per ring, all 32,768 completions checked, line reads behind in the middle half) split the time a line tag is held: 32.3 cycles from allocation to read accept, 39.0 from accept to the last beat (79 at most) and 40.1 from the last beat to the end of its check. A line request waited for read_ready in 162,410 of its 639,310 engine cycles.
+
+Not checked: that split in the steady state of the full-length run, the occupancy of the writer's sequencer measured directly rather than derived from the rates, hold timing, and the unit inside the whole design.

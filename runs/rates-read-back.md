@@ -1,0 +1,40 @@
+# Rates with read-back
+
+The full-length rate runs of `make sim-long` were run in Verilator on the RTL of commit 46ace20
+(`+scale=16 +timeout_us=200000`, nine scenarios side by side), with the host-side consumer
+reading every line and event back. Bandwidths are counted by the SDRAM models over the middle
+half of each run and set against the 700 MB/s of the memory budget.
+
+| Scenario | Offered | Reached | Entry writes | Event writes | Line reads | EQ polls | Total | Result |
+|---|---|---|---|---|---|---|---|---|
+| rate_full_entries, full entries over 1,024 aligned rings (DR-08) | 5 M/s | 4.91 M/s | 314.0 MB/s | 9.0 MB/s | 281.5 MB/s | 4.4 MB/s | 608.9 MB/s | fail |
+| rate_runs_of_eight, runs of eight, one event per 32 (DR-11) | 20 M/s | 20.00 M/s | 320.0 MB/s | 20.0 MB/s | 320.5 MB/s | 11.0 MB/s | 671.5 MB/s | pass |
+| rate_staging_burst, eight bursts of 1,536 at link rate | 50 M/s per burst | 49.82 to 50.03 M/s taken by dispatch | 297.6 MB/s | 6.5 MB/s | 89.7 MB/s | 2.8 MB/s | 396.7 MB/s | pass |
+| rate_hot_queue, one queue, 8 to 20 M/s in steps | 20 M/s | 16 M/s sustained with read-back | 256.0 MB/s | 3.2 MB/s | 253.3 MB/s | 12.5 MB/s | 525.0 MB/s | pass |
+
+```
+RATE rate_runs_of_eight: entry writes 320.0 MB/s, event writes 20.0 MB/s, line reads 320.5 MB/s, EQ reads 11.0 MB/s, total 671.5 of 700 MB/s
+RATE rate_full_entries: entry writes 314.0 MB/s, event writes 9.0 MB/s, line reads 281.5 MB/s, EQ reads 4.4 MB/s, total 608.9 of 700 MB/s
+FAIL rate_full_entries: line reads at 281.5 MB/s fall behind entry writes at 314.0 MB/s
+RATE rate_hot_queue: 20 M/s offered, 10176 completions written in 509.2 us at 19.98 M/s, entry writes 319.5 MB/s, ... line reads 218.5 MB/s, ... not sustained
+```
+
+At 5 M/s of full entries the consumer's line reads fall behind the writes, 174 rings of slice 3
+fill, and 59,216 of 65,536 completions are checked by the end. The memory is not the limit
+(608.9 of 700 MB/s), nor the consumer's read tags: its eight line reads wait 27.4 engine cycles
+on average from accept to last beat, and a copy with fourteen tags gave 281.7 MB/s, the same
+figure (runs/consumer-ooc-first-closure.md, section Fourteen line tags). The limit is the memory
+writer, which takes one job at a time on the engine clock: 8 cycles per one-line flush, 5 per
+event and 2 per consumer read. At 4.9 M flushes and 4.4 M reads per second that is 49.7 M of the
+50 M engine cycles each second. A writer that takes consumer reads beside its flush jobs, or a
+shorter flush job, is the next step; the miss is listed in the README's known issues.
+
+The 16 M/s figure of one hot queue is limited the same way: a run of eight is one flush of two
+lines (12 writer cycles) and two line reads for every eight completions.
+
+The runs of the earlier scenarios in the same target pass with read-back traffic absent:
+dr04_burst_one_queue (8,192 completions at 24.21 M/s), dr07_staging_burst, dr08_aligned_rings
+(6.41 M/s of full entries without read-back), reclaim_after_burst (mean run 8.00 at 19.96 M/s)
+and stalls.
+
+Not run: rates at other seeds, and rates on the netlist.
