@@ -120,7 +120,7 @@ First review
        (``make sim-long``). The first figures, without a consumer, are in the
        run record *First top-level simulation*. With the consumer the case is
        run by rate_full_entries (section Consumer-side top-level scenarios).
-       For its figures see runs/rates-read-back.md.
+       For its figures see the run record *Rates with read-back*.
    * - DR-09
      - A memory-domain reset in mid-traffic empties the record FIFO and
        clears the link counters. Acknowledged records are lost, each replay
@@ -159,7 +159,7 @@ First review
        rate_runs_of_eight and rate_full_entries (``make sim-long``) report
        the bus time of entry writes, event writes, CQ line reads and EQ
        polls apart (section Consumer-side top-level scenarios). For their
-       figures see runs/rates-read-back.md.
+       figures see the run record *Rates with read-back*.
    * - DR-12
      - A slice needs 16 EBRs of staging, 4 for context words and a deadline
        table with its own read port, 21 against the 18 estimated.
@@ -500,7 +500,7 @@ is taken between the times at which a quarter and three quarters of the
 completions were written, from the write logs of the SDRAM models. The bus
 time in the same window counts 32 bytes per burst, split by address into
 entry writes, event writes, CQ line reads and EQ polls, against 700 MB/s.
-For the figures and results see runs/rates-read-back.md.
+For the figures and results see the run record *Rates with read-back*.
 
 .. list-table::
    :header-rows: 1

@@ -478,11 +478,13 @@ back the records for the other slices as well.
 
 The four slices are instances of one module, which takes its slice number on
 an input port (slice_number) and places it in bits 9:8 of the queue in its
-flush and event requests. Synthesis therefore builds one slice module. With
-the number as a parameter it built one copy per slice, and ABC crashed on an
-assertion in abc_global.h (Abc_LitIsCompl) while mapping the copy of slice 2.
-The synthesis flow fails when ABC crashes on any module, because the netlist
-of that module cannot be trusted.
+flush and event requests. With the number as a parameter, and with each slice
+kept as a unit of its own in synthesis, ABC crashed on an assertion in
+abc_global.h (Abc_LitIsCompl) while mapping slice modules. Synthesis therefore
+flattens the slices into the engine core, which maps without a crash, and the
+utilization report counts them with the core. The synthesis flow fails when
+ABC crashes on any module, because the netlist of that module cannot be
+trusted.
 
 Flush decision
 --------------
@@ -848,8 +850,8 @@ and writes to save bus turnarounds. Grouping would keep ordering rules 3 and
 4, because both hold for any single merge order, but it must bound how long a
 requester of the other direction waits, and its effect on the rates can only
 be judged with the consumer's read traffic. The rate runs with the consumer
-(section Memory bandwidth) give that traffic, and their figures are in
-runs/rates-read-back.md.
+(section Memory bandwidth) give that traffic, and their figures are in the
+run record *Rates with read-back*.
 
 A controller issues at most one command in every four memory cycles. The four
 cycles form a slot, and each cycle of the slot is one pipeline stage of the
@@ -1853,8 +1855,8 @@ the link rate that are drained and read back, and rate_hot_queue raises the
 rate into one queue step by step until it is no longer sustained. Each run
 reports the bus time of entry writes, event writes, CQ line reads and EQ
 polls apart, as described in *olenek-cqe design review*, section
-Consumer-side top-level scenarios. For the figures see
-runs/rates-read-back.md. The first rate runs, without a consumer, are in the
+Consumer-side top-level scenarios. For the figures see the run
+record *Rates with read-back*. The first rate runs, without a consumer, are in the
 run record *First top-level simulation*.
 
 The controller testbench measures how much of the bus time a stream of one
@@ -2147,7 +2149,7 @@ kept with its reason.
    * - The merge does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
-       rate_runs_of_eight (see runs/rates-read-back.md).
+       rate_runs_of_eight (run record *Rates with read-back*).
    * - The memory clock misses 125 MHz in the second full-size place and
        route on all four seeds, and there the path from clk_engine to clk_mem
        through the issued-count reset synchronizer exceeds its bound of 8 ns.

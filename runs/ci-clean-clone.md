@@ -23,3 +23,30 @@ ci: wall time 1420 s
 | wall time | not finished | 1,420 s (23.7 min) |
 
 The second run shared the machine with a unit testbench run, so its wall time is an upper figure. It is above the 20-minute aim, mostly because each RTL fault copy builds the testbench again.
+
+## After the parallel run and the new scenarios
+
+`make test` now runs lint, the scenarios, synthesis and pack, the timing summary check and the
+planted faults side by side (`make -j4`), the scenarios six at a time (tools/run_scenarios.sh),
+and the three fault copies at once. The scenario list grew from 23 to 39 with the selftest.
+
+The third run, of commit 3e01651, on a fresh clone with an empty HOME and CI=true, passed while
+four place-and-route seeds and a netlist simulation shared the machine:
+
+```
+39 passed, 0 failed
+timing-summary-check: good case passes, 4 bad cases fail
+faults: F01 rtl/slice/cqe_slice.sv:415 swap_logic caught by 'make sim'
+faults: F02 rtl/link/cqe_link_group.sv:496 swap_arithmetic caught by 'make sim'
+faults: F03 fpga/cqe_top.lpf:195 drop_line caught by 'python3 fpga/check_pins.py fpga/cqe_top.lpf "$CQE_NETLIST"'
+faults: 3 caught, 0 missed or not built
+ci: wall time 1082 s
+```
+
+| Run | Commit | Scenarios | Wall time |
+|---|---|---|---|
+| second | 1ca6fe7 | 23, one at a time | 1,420 s (23.7 min) |
+| third | 3e01651 | 39, six at a time, parts in parallel | 1,082 s (18.0 min) |
+
+The fault copy F02 reports the line number of the table (496); the line has moved to 538 in the
+current source, and the runner found it by its unique text.
