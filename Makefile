@@ -18,4 +18,4 @@ test:
 	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs
-full: pnr-seeds bit coverage sim-gate sim-four-state sim-long unit model hold-check
+full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long unit model hold-check

@@ -12,7 +12,7 @@ SEED ?= 1
 EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
-.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check
+.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
@@ -130,3 +130,7 @@ timing-summary-check:
 	    echo "timing-summary-check: $$1 with $$2 passed, it must fail"; exit 1; \
 	  fi; \
 	done; echo "timing-summary-check: good case passes, 4 bad cases fail"
+
+# every SDRAM pin registered in its I/O cell on the committed seed's routed design
+io-check: $(FLOW)/timing_seed$(SEED).txt
+	python3 fpga/check_io_registers.py $(FLOW)/routed_seed$(SEED).json
