@@ -2089,6 +2089,15 @@ place and route, four seeds*, also without the consumer and the trace) takes
 meets every clock but the memory clock, the engine clock at 51.57 to
 55.72 MHz, while the memory clock reaches 81.87 to 89.29 MHz.
 
+The third place and route (run record *Third full-size place and route, four
+seeds*) is the first with the consumer and the trace. It takes 57,243 LUT4s,
+73,887 logic cells (88%) and 143 EBRs. Placement legalised on all four seeds
+with the two SDRAM regions, but at this logic use routing runs several times
+slower than in the second run, and no seed had finished routing when the
+record was written. Its placement estimates are the only figures of this
+design: 44.19 to 52.42 MHz for the engine clock and 62.20 to 86.80 MHz for the
+memory clock.
+
 Changes from the architecture
 =============================
 
@@ -2160,10 +2169,11 @@ kept with its reason.
        out of context*), the deskew of the link has been split by side
        (section Training and deskew), the crossing path is shorter with the
        memory unit placed alone, and the blocks of each chip are kept in a
-       region. No
-       whole-design run has been made since, and none with the consumer and
-       the trace, so the SDRAM read capture has not been checked on a routed
-       design.
+       region. The third whole-design run, the first with the consumer and
+       the trace, had not finished routing when its record was written, so
+       the memory clock, the crossings and the SDRAM read capture have not
+       been checked on a routed design of this RTL. Packing places all 64
+       SDRAM data inputs in their I/O registers.
    * - Some memory-clock paths of the link keep five to seven LUT levels,
        and the link alone misses the 167 MHz asked of a memory-clock block
        out of context.

@@ -1,6 +1,6 @@
 # olenek-cqe
 
-olenek-cqe is a pre-silicon prototype of a NIC completion queue engine on a Lattice LFE5U-85F (speed grade 7, CABGA554), with the engine clock at 50 MHz. Completion records arrive on 20 LVDS lanes from a stimulus board, are staged per queue in SECDED SRAM, merged into title and mini-entry runs, moderated, and written with their event-queue entries to two SDR SDRAMs that stand in for host memory. A 16-bit USB FIFO bridge carries register access. The engine is ASIC RTL in SystemVerilog; memories, clock gates and the timer divider sit behind wrappers that map to EBR and clock enables on the ECP5.
+olenek-cqe is a pre-silicon prototype of a NIC completion queue engine on a Lattice LFE5U-85F (speed grade 7, CABGA554), with the engine clock at 50 MHz. Completion records arrive on 20 LVDS lanes from a stimulus board, are staged per queue in SECDED SRAM, merged into title and mini-entry runs, moderated, and written with their event-queue entries to two SDR SDRAMs that stand in for host memory. A host-side consumer in the same device reads the entries and events back, expands and checks them and returns doorbells, and a trace unit captures engine events. A 16-bit USB FIFO bridge carries register access and trace readout. The engine is ASIC RTL in SystemVerilog; memories, clock gates and the timer divider sit behind wrappers that map to EBR and clock enables on the ECP5.
 
 The design is described in doc/specification.rst, its ports and registers in doc/interface.rst, the protocol models in doc/protocol_models.rst and the review findings with their tests in doc/design_review.rst. Run records are in runs/.
 
@@ -8,18 +8,20 @@ The design is described in doc/specification.rst, its ports and registers in doc
 
 | Folder | Content |
 |---|---|
-| rtl/pkg | formats (record, lines, context, requests) and SECDED functions |
-| rtl/wrap | memory, clock gate, timer divider, synchronizer and crossing wrappers |
-| rtl/link | LVDS receive, deskew, group check, record FIFO, return link |
+| rtl/pkg | formats (record, lines, context, requests, doorbells, trace taps) and SECDED functions |
+| rtl/wrap | memory, LUT RAM, clock gate, timer divider, synchronizer and crossing wrappers |
+| rtl/link | LVDS receive, per-side lane FIFOs, deskew, group check, record FIFO, return link |
 | rtl/slice | queue slice: context pipeline, staging, free mask, reclaim, moderation |
 | rtl/core | dispatch, event unit, register block, bridge port, engine core |
 | rtl/mem | memory writer, order tracking, SDRAM controllers and I/O |
+| rtl/consumer | host-side consumer: event polling, line reads, expansion, checks, doorbells |
+| rtl/trace | trace capture and its bridge-side reader |
 | rtl/top | ECP5 top level, PLLs, reset sequencing |
-| fpga | constraint file, pin check, timing summary, placement picture |
-| tb | top-level testbench, stimulus board, SDRAM and bridge host models, primitive models, unit testbenches |
+| fpga | constraint file, floorplan script, pin check, timing summary, I/O register check, placement picture |
+| tb | top-level testbench and its scenario groups, stimulus board, SDRAM and bridge host models, reference model, primitive models, unit testbenches |
 | model | Murphi models of the link protocol and the slice pipeline |
-| tests | planted-fault table, model counterexample traces |
-| tools | planted-fault draw and run script |
+| tests | planted-fault table, model counterexample traces, timing summary and hold cases |
+| tools | planted-fault draw and run script, parallel scenario runner |
 
 ## Build and test
 
@@ -31,15 +33,17 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its short scenarios, synthesizes the whole design for the LFE5U-85F, checks the pin plan, packs the netlist with nextpnr, and runs the planted faults of tests/faults.tsv, each of which must make its check fail.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 39 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan, packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
 | Target | Work |
 |---|---|
 | `make sim-one SCENARIO=name` | one testbench scenario |
-| `make pnr SEED=n` | place and route one seed, with the timing summary |
-| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, unit testbenches, protocol models |
+| `make pnr SEED=n` | place and route one seed with the floorplan script, with the timing summary (clocks, crossings, hold) |
+| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, unit testbenches, protocol models, hold check |
+| `make sim-long` | the rate runs with read-back |
+| `make hold-check` | nextpnr's hold check on two cases built to fail it |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
 
@@ -47,50 +51,50 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The timing, utilization, testbench and coverage figures below come from the RTL of commit 5b366a4 (later commits change documents, testbenches and scripts only); the rate figures come from earlier RTL, as their run records say.
+The figures below come from the RTL of commit 3e01651 unless the row names another run; the rate runs used commit 46ace20, whose RTL differs from it by one comment.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | 55.72 MHz on the committed seed 1; 51.57 to 54.73 on seeds 2 to 4 | met on all four seeds | runs/full-second-place-route.md |
-| memory clock 125 MHz | 85.68 MHz on seed 1; best 89.29 on seed 3 | missed on all four seeds | runs/full-second-place-route.md |
-| link left and right SCLK 125 MHz | 162.60 and 176.83 MHz on seed 1; at least 150.97 on every seed | met on all four seeds | runs/full-second-place-route.md |
-| bridge clock 100 MHz | 168.15 MHz on seed 1; at least 146.41 on every seed | met on all four seeds | runs/full-second-place-route.md |
-| hold on every clock | not analysed, nextpnr-ecp5 reports none | open | |
-| logic | 44,268 LUT4, 2,567 CCU2C, 1,028 LUT RAM cells, 25,715 FF; 57,722 of 83,640 logic cells (69%) | within the device, above the requirements' unit estimates | runs/full-second-place-route.md |
-| block RAM | 102 of 208 EBRs (consumer and trace not built) | within the plan's 148 | runs/full-second-place-route.md |
+| engine clock 50 MHz | no routed figure for this RTL: routing of the four seeds had not finished when this was written; placement estimates 44.19 to 52.42 MHz | open | runs/full-third-place-route.md |
+| memory clock 125 MHz | no routed figure for this RTL; placement estimates 62.20 to 86.80 MHz; the earlier RTL routed at 85.68 to 89.29 MHz | missed after three attempts | runs/full-third-place-route.md, runs/full-second-place-route.md |
+| link left and right SCLK 125 MHz | placement estimates 112.30 to 131.11 (left) and 80.75 to 94.89 MHz (right) | open | runs/full-third-place-route.md |
+| bridge clock 100 MHz | placement estimates 80.41 to 95.06 MHz | open | runs/full-third-place-route.md |
+| hold and crossings | the timing summary fails a run on a hold violation or a crossing path above the shorter period (runs/hold-analysis-check.md); not yet reported for this RTL | open | runs/full-third-place-route.md |
+| bitstream | not packed | open | |
+| logic | 57,243 LUT4, 2,965 CCU2C, 1,407 LUT RAM cells, 33,907 FF after synthesis; 73,887 of 83,640 logic cells (88%) after packing | within the device, above the requirements' unit estimates | `make synth`, pnr logs |
+| block RAM | 143 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 80 | within the plan's 148 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204; the specification counts them per bank), every port with its site, I/O standard and bank voltage | met | runs/top_pin_plan.rst, fpga/check_pins.py |
-| slice alone, 67 MHz out of context | 70.2 to 72.2 MHz on three seeds | met | runs/slice-ooc-first-closure.md |
-| top-level testbench | 23 scenarios pass: 11,135 completions, 6,822 lines and 524 events checked field by field, one to 40 queues per slice, runs of one to eight | met | `make sim` |
-| line coverage of rtl/, 90% required | 95.1% (2,339 of 2,459 lines) over the CI scenarios | met | `make coverage` |
-| smoke test on the synthesized netlist | passes, 19 completions checked | met | `make sim-gate` |
-| unit testbenches | all nine pass | met | `make unit` |
+| engine-clock units alone, 67 MHz | slice 70.78 to 72.36 MHz, event unit 74.24 to 81.65, consumer 72.64 to 73.66, writer 75.10 and 75.44, trace write side 76.94 to 79.25 | met | runs/engine-ooc-second-closure.md, runs/consumer-ooc-first-closure.md, runs/mem-writer-ooc-third-closure.md, runs/trace-ooc-first-closure.md |
+| memory-clock blocks alone, 167 MHz | each SDRAM chip block 179.82 to 201.29 MHz; link memory-clock part 143.47 to 155.81 MHz | met for the SDRAM blocks, missed for the link | runs/mem-ooc-third-closure.md, runs/link-mem-ooc-third-closure.md |
+| top-level testbench | 39 CI scenarios pass: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 7 consumer-side (read-back, ring fill, corruption, a reset of each domain), with the selftest | met | `make sim` |
+| line coverage of rtl/, 90% required | 95.8% (3,760 of 3,924 lines) over the 38 CI scenarios | met | `make coverage` |
+| smoke test on the synthesized netlist | passes on the netlist of commit 3e01651, 19 completions checked | met | `make sim-gate` |
+| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap) | met | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 120 s, pipeline 1,736,342 states in 56 s | met | runs/model-protocol-checks.md |
+| protocol models under five minutes | link 6,242,384 states in 93 s, pipeline 1,736,342 states in 48 s | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| rates | runs of eight to one queue 34.8 M/s, full entries 8.3 M/s, 1,024 aligned rings 6.5 M/s, reclaim after a burst 19.97 M/s at a mean run of 8.00, all without read-back | partly shown | runs/tb-top-first-sim.md, runs/review-cases.md |
-| CI wall time | 1,420 s (23.7 min) for lint, 23 scenarios, synthesis, pin check, pack and three planted faults | above the 20-minute aim | runs/ci-clean-clone.md |
+| rates with read-back against 700 MB/s | runs of eight 20.00 M/s (671.5 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s; full entries over 1,024 aligned rings 4.91 M/s with read-back behind (281.5 against 314.0 MB/s) | met except full entries (DR-08) | runs/rates-read-back.md |
+| CI wall time, 20-minute aim | 1,082 s (18.0 min) on a clean clone for lint, 39 scenarios, synthesis, pin check, pack, the timing summary check and three planted faults | met | runs/ci-clean-clone.md |
 
-Design review rows with their tests: DR-01 to DR-07, DR-09, DR-10 and DR-12 have theirs (doc/design_review.rst). DR-08 and DR-11 have first rate figures without the consumer's read-back, which is not built.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown for the write side but not with read-back at 5 M/s.
 
 ## Known issues
 
-1. The memory clock misses 125 MHz in the whole design: 85.68 MHz on the committed seed and 89.29 MHz at best, with routing taking over 9 of about 11.5 ns on the worst paths (SDRAM controller bank timers, link deskew), because the memory-domain blocks are spread over the device. Its worst paths and the changes that followed are in runs/full-first-place-route.md, runs/mem-ooc-second-closure.md and runs/full-second-place-route.md.
-2. The bitstream is not packed from the full-size run, because `make bit` requires the committed seed to meet every clock.
-3. The engine clock meets 50 MHz by 0.61 to 2.05 ns over the four seeds, short of the third of margin aimed at for out-of-context units; its worst paths run from a slice's staging EBR through the SECDED decoder into the writer's four-way staging select.
-4. Hold timing is not analysed, because nextpnr-ecp5 reports no hold figures.
-5. The host-side consumer is not built. Its read port is tied off, synthesis removes the SDRAM read path, and fpga/check_io_registers.py therefore fails on the 64 SDRAM data inputs of the routed design. Consumer reads are neither logged nor repeated after a memory reset.
-6. Trace capture is not built. A trace read is answered with no entries, and TRACE_STATUS reads 0.
-7. The rate runs carry no read-back traffic, so DR-08 and DR-11 are shown only for the write side. An event costs 128 bytes of bus time (a whole-line write and a whole-line read), so the 20 M/s case needs one event per 64 completions to stay within 700 MB/s.
-8. The link receiver (about 9,000 LUTs against 4,500), the memory unit (about 8,800 LUT4 and 14 EBRs against 4,200 and 12) and the slices with their carry and LUT RAM cells exceed the requirements' unit estimates.
-9. The flush, event, deadline, reclaim-order, EQ-table and release-queue memories are LUT RAM without SECDED.
-10. A register read refused during an engine reset returns 0 with no status flag, because the read response carries none.
-11. An arm request is dropped when the event unit's 4-entry arm FIFO is full, for example during its 1,024-cycle clear after reset, although its doorbell completes with status 0. A CQ configure keeps the arm bit and any pending event.
-12. The merge does not group reads and writes to limit bus turnarounds.
-13. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
-14. Timer moderation and the deadline scanner are exercised by the slice's unit testbench only, not by a top-level scenario.
-15. The static placer did not legalize the whole design with floorplan regions, so no regions are set.
-16. The deskew window accepts about 6.4 symbol times of lane difference against the stated 6; the margin arithmetic in the specification still closes.
-17. All external part and board timing figures in the specification's budgets are assumed.
-18. The bridge strobes usb_rd_n once after usb_rxf_n rises at the end of each command; the host model counts these over-reads but does not fail on them.
-19. An engine reset asserted in the middle of a record handshake could disturb the held engine-side read pointer of the record FIFO; no test covers it.
-20. CI takes 23.7 minutes against the aim of 20, mostly because each RTL fault copy builds the testbench again.
+1. The whole design has no routed timing figures for this RTL: at 88% logic use routing is several times slower than in the second full-size run, and the four seeds had not finished routing when this was written (runs/full-third-place-route.md). Clocks, hold, crossings and the bitstream are therefore open, and the placement estimates are the only figures. Logic use is the cause to work on next, together with routing time.
+2. The memory clock misses 125 MHz. Three attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), then the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), and now a restructure in which each SDRAM chip block reaches 179.82 to 201.29 MHz alone with registered timer flags, the block RAM output register on its beat FIFO and a floorplan region beside its pins, and the link's memory-clock logic is split into sides and a middle with registered hops. The whole design's placement estimate of this RTL is 62.20 to 86.80 MHz. The miss stays listed with the best routed figure, 89.29 MHz, and its cause: memory-clock paths crossing a crowded device, routing-dominated.
+3. The link's memory-clock part reaches 143.47 to 155.81 MHz alone against the 167 MHz aimed at, and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so only the two SDRAM blocks have regions.
+4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
+5. 5 M completions/s of full entries over 1,024 aligned rings is not sustained with read-back (DR-08): 4.91 M/s written and 281.5 MB/s read back against 314.0 MB/s written. The memory writer's one-job sequencer (8 engine cycles per one-line flush, 2 per consumer read) uses the whole engine clock at this rate, and raising the consumer's outstanding reads from 8 to 14 gained nothing (runs/rates-read-back.md). One hot queue sustains 16 M/s with read-back for the same reason.
+6. The link (6,826 LUT4), the memory unit (8,559 LUT4, 15 EBRs), the slices (about 7,900 LUT4 each), the event unit (2,862) and the consumer (4,173) exceed the requirements' unit estimates.
+7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
+8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
+9. A CQ configure keeps the queue's arm bit and pending event, and an event taken by the consumer before its CQ is reconfigured is checked against the new configuration and can count errors.
+10. The merge does not group reads and writes to limit bus turnarounds; the specification gives the reason.
+11. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
+12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources, and a trace read while capture wraps can return entries overwritten after the pointer sample. At the top level only the completion kind, a trigger and wrap are exercised.
+13. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
+14. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation, and host_timer_moderation measures the timer bound where the event unit takes the request, with an allowance of 400 ns per request ahead of it that the specification does not state.
+15. The first event on an idle EQ can wait up to 82 us at the consumer's top poll backoff level; behind a link-rate burst this is long enough to fill an 8-line ring, and a full ring stops that queue until it is reconfigured.
+16. The checks of the consumer-side reset scenarios (first-access status, STATUS and LANE_LOCK after release, reads in flight at the reset, retrain, trace counts, CONTROL after a bridge reset) and the burst dispatch-rate check of rate_staging_burst have not yet been seen to fail on a bad input.
+17. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
+18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.

@@ -72,7 +72,7 @@ Each ends at a synchronizer, a Gray-coded count register, a handshake's held-dat
 
 ## Placement
 
-img/placement-seed1.png shows seed 1: link in red, memory unit in blue, slices in four greens, the other core units in orange and the bridge in purple.
+The placement picture of seed 1 that this record showed has been replaced by that of the third full-size run.
 
 ## Not checked
 
