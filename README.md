@@ -80,7 +80,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. The whole design has no routed timing figures for this RTL: at 88% logic use routing is several times slower than in the second full-size run, and the four seeds had not finished routing when this was written (runs/full-third-place-route.md). Clocks, hold, crossings and the bitstream are therefore open, and the placement estimates are the only figures. Logic use is the cause to work on next, together with routing time.
+1. The whole design has no routed timing figures for this RTL: at 88% logic use routing is several times slower than in the second full-size run, and after about 95 minutes of routing the four seeds still had 68,000 to 146,000 arcs left each, while a router2 try on six threads stopped improving (runs/full-third-place-route.md). Clocks, hold, crossings and the bitstream are therefore open, and the placement estimates are the only figures. Logic use is the cause to work on next, together with routing time.
 2. The memory clock misses 125 MHz. Three attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), then the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), and now a restructure in which each SDRAM chip block reaches 179.82 to 201.29 MHz alone with registered timer flags, the block RAM output register on its beat FIFO and a floorplan region beside its pins, and the link's memory-clock logic is split into sides and a middle with registered hops. The whole design's placement estimate of this RTL is 62.20 to 86.80 MHz. The miss stays listed with the best routed figure, 89.29 MHz, and its cause: memory-clock paths crossing a crowded device, routing-dominated.
 3. The link's memory-clock part reaches 143.47 to 155.81 MHz alone against the 167 MHz aimed at, and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so only the two SDRAM blocks have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.

@@ -61,9 +61,11 @@ of routing in the second run. An intermediate netlist of the same work, routed o
 earlier, still had 87,000 and 158,000 arcs left after 80 minutes. A copy of seed 1 with
 router2 on six threads was started beside them.
 
-When this record was written the four seeds had been routing for about an hour and still had
-140,000 to 182,000 arcs to route each, so no seed has routed figures, hold or crossing results
-yet, and no bitstream was packed. The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is
+When this record was written the four seeds had been routing for about 95 minutes and still
+had 68,000 to 146,000 arcs to route each, at about 1,000 arcs a minute on the fastest seed and
+slowing. The router2 copy of seed 1 on six threads kept about 21,000 overused wires from its
+seventh to its twelfth iteration. No seed has routed figures, hold or crossing results, and no
+bitstream was packed. The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is
 from a placement-only run of seed 1 with the same netlist and floorplan.
 
 Not done: routed timing, hold, the crossing table and `make io-check` on a routed design.
