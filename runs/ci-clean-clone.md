@@ -50,3 +50,6 @@ ci: wall time 1082 s
 
 The fault copy F02 reports the line number of the table (496); the line has moved to 538 in the
 current source, and the runner found it by its unique text.
+
+A fourth run, of commit bf09b84 (documents, run records and full-size make targets changed
+since 3e01651), passed the same way on an otherwise idle machine in 1,130 s (18.8 min).
