@@ -175,8 +175,9 @@ Second review
 A second review of the plan found cases 1 to 6 by reading the plan and the
 requirements. Each case was given a directed test and a planted fault that
 the test must catch, and the results are in the run record *Second review
-cases*. Cases 7 to 16 were found later, by the unit testbenches, the
-place-and-route runs and the host-side scenarios. Each has a directed test,
+cases*. Cases 7 to 17 were found later, by the unit testbenches, the
+place-and-route runs and the host-side scenarios, and case 18 from the
+behaviour of the block RAM. Each has a directed test,
 and a planted fault where one is named.
 
 .. list-table::
@@ -286,7 +287,8 @@ and a planted fault where one is named.
        decode their head entry into an output register, and the EQ tables
        are used one stage after they are read, so the decoders do not
        lengthen the engine clock paths. The pending-arm table stays without
-       code because it stands for flip-flops of the chip.
+       code because it stands for flip-flops of the chip. The slice
+       memories later moved into block RAM with the same code (case 17).
      - tb_slice (single errors planted in a waiting flush entry and event
        entry, a live deadline and an opening, double errors in check bits,
        each counted with the data still right), tb_event_unit (single errors
@@ -398,6 +400,31 @@ and a planted fault where one is named.
        hold, like the link counters, so it follows the lanes at once.
      - host_reset_access (LANE_LOCK 0 during a memory reset and 0xfffff
        after it)
+   * - 17
+     - With the slice FIFOs, deadline tables and opening orders in LUT RAM
+       with SECDED, the whole design packs to 88% of the logic cells, and
+       router1 had not finished any of four seeds after 95 minutes of
+       routing.
+     - high
+     - Fixed. These memories moved into block RAM, 10 EBRs per slice, which
+       brings the packed design to 79% of the logic cells and 187 of 208
+       EBRs. The FIFOs gained a fetch stage and the opening order a decode
+       stage, both described in the specification.
+     - tb_slice (4 seeds, planted faults fifo_flags_dropped,
+       fifo_count_never_drops and fifo_one_bank), every scenario of ``make
+       sim``, run record *Fourth full-size place and route*
+   * - 18
+     - A block RAM read that meets a write to the same address on the other
+       port returns an undefined word. The deadline scanner reads one entry
+       per cycle while completions and timer operations write the table, and
+       the opening order is read at an entry that a full list overwrites.
+     - medium
+     - Fixed. A scanner read that meets a write to its entry is dropped and
+       the entry is read on the next pass. The write either clears the
+       deadline or sets a new one, so no due deadline is delayed. The
+       opening order does not read while a full list takes an insert.
+     - none in simulation, because the memory model returns the old word on
+       such a read. The case rests on the reasoning given here.
 
 Consumer-side top-level scenarios
 =================================

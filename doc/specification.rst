@@ -25,7 +25,7 @@ The engine is ASIC RTL in SystemVerilog. Every memory, clock gate and the
 timer divider is instantiated through a wrapper, so that the same source maps
 to EBR, clock enables and a tick enable when the macro ``CQE_FPGA`` is set.
 Every block RAM holds SECDED code words of up to 64 data bits, and so do the
-tables and FIFOs in LUT RAM of the queue slices and the event unit. The
+EQ tables in LUT RAM of the event unit. The
 single-bit corrections and double-bit detections are counted per unit. The
 memories of the slices and the event unit are listed under Block RAM and
 logic. The pending-arm table of the event unit and the LUT RAM tables of the
@@ -541,20 +541,23 @@ pipeline slot.
 A reclaim operation closes the oldest open run, in order of opening. Reclaim
 operations are made, one at a time, while the free buffers plus the closed
 buffers waiting for the writer are below 8, that is, while more than 56 runs
-are open. The order of opening is kept in a FIFO of 128 entries in LUT RAM.
-An entry whose run has been closed in the meantime is dropped when it reaches
+are open. The order of opening is kept in a FIFO of 128 entries in block
+RAM with SECDED. Each head entry is read once, decoded in the next cycle and
+then held, so after a pop the next head is examined three cycles later. An
+entry whose run has been closed in the meantime is dropped when it reaches
 the head. A reclaim of the head is also made while the FIFO holds 112 entries
 or more, and when it is full a new opening pushes out the oldest entry, whose
 run is then no longer reclaimed. A reclaim that finds the run already closed
 does nothing.
 
-Flush requests and event requests wait in FIFOs of 64 and 32 entries in LUT
-RAM with SECDED. The flush FIFO has two banks of alternate entries, so that
+Flush requests and event requests wait in FIFOs of 64 and 32 entries in
+block RAM with SECDED. Each FIFO has two banks of alternate entries, so that
 both flush requests of one operation are written in the same cycle. The head
-entry of each FIFO is decoded into an output register, which is refilled in
-the cycle it is taken, so a request written at the end of one cycle is offered
-at the start of the next but one. The entry counts that admission checks
-include the output register.
+entry is read from its bank into a fetch stage and decoded into an output
+register in the next cycle, which is refilled in the cycle it is taken. A
+request written at the end of one cycle is therefore offered two cycles
+later, and the FIFO still delivers one entry per cycle. The entry counts that
+admission checks include the fetch stage and the output register.
 
 Staging read port
 -----------------
@@ -585,7 +588,8 @@ unsignaled and clears the deadline.
 
 The first unsignaled completion of a queue with time moderation on writes the
 deadline now + moderation_time into the deadline table of the slice (256
-entries of a valid bit and a 16-bit microsecond time, in LUT RAM). The
+entries of a valid bit and a 16-bit microsecond time, in block RAM with
+SECDED). The
 microsecond counter advances on the 1 us tick of the timer divider (50 engine
 cycles).
 
@@ -600,6 +604,12 @@ for the queue and waits until the slice takes it. Because the scan period
 exceeds the pipeline depth, a timer operation is never injected twice for one
 deadline. A timer operation that finds unsignaled at 0 only clears the
 deadline.
+
+A scanner read that meets a write to the same entry in the same cycle returns
+an undefined word from the block RAM, so that read is dropped and neither
+checked nor counted as an error. The write clears the deadline or sets a new
+one, which the next pass finds, as it would have found it after reading the
+old word.
 
 The counter steps once per microsecond, so the deadline is reached between
 moderation_time − 1 us and moderation_time after the first unsignaled
@@ -1929,26 +1939,31 @@ Unit                                        Count  LUTs    EBRs      Total
 ==========================================  =====  ======  ========  =======
 link receive, deskew, 8b/10b, credits       1      4,500   4         4
 dispatch and order tracking                 1      2,500   4         4
-queue slice                                 4      7,000   20        80
+queue slice                                 4      7,000   30        120
 event unit and arm state                    1      2,500   6         6
 memory writer, two SDRAM controllers        1      4,200   12        12
 host-side consumer                          1      3,000   8         8
 trace capture                               1      2,000   32        32
 register bus, bridge, wrappers, resets      1      2,500   2         2
-total                                              49,200            148
+total                                              49,200            188
 ==========================================  =====  ======  ========  =======
 
-A slice needs 20 EBRs, not the 18 of the requirements' unit table: 16 for
-staging (8 lanes × 128 words of 72 bits, two EBRs of 36 bits per lane) and 4
-for the contexts (256 × 144 bits). The deadline table is in LUT RAM. The
-requirements' total of 140 EBRs follows from 18 per slice. With 20 per slice
-the total is 148 of the 208 EBRs of the device (71%), and the trace alone
-needs 8,192 × 72 bits = 32 EBRs. The logic estimate is 49,200 of 83,640 LUTs
-(59%). No multipliers are used.
+A slice needs 30 EBRs, not the 18 of the requirements' unit table: 16 for
+staging (8 lanes × 128 words of 72 bits, two EBRs of 36 bits per lane), 4 for
+the contexts (256 × 144 bits) and 10 for its FIFOs and tables. The plan held
+those in LUT RAM and budgeted the slice at 20 EBRs, but with the SECDED codes
+the LUT RAM brought the packed design to 88% of the logic cells, at which the
+router did not finish (design review, second review, case 17). The
+requirements' total of 140 EBRs follows from 18 per slice. With 30 per slice
+the budget is 188 of the 208 EBRs of the device (90%), and synthesis uses 187,
+because the event unit takes 4 of its 6 and the memory unit 15 against 12.
+The trace alone needs 8,192 × 72 bits = 32 EBRs. The logic estimate is 49,200
+of 83,640 LUTs (59%). No multipliers are used.
 
 The memories of the queue slice and the event unit are listed below. Sizes
 are entries times data and check bits. SECDED code words carry at most 64
-data bits, and a wider entry is split into words of equal width.
+data bits. The block RAM wrapper splits a wider entry into words of 64 bits
+and the rest, the LUT RAM wrapper into words of equal width.
 
 .. list-table::
    :header-rows: 1
@@ -1971,23 +1986,23 @@ data bits, and a wider entry is split into words of equal width.
      - SECDED, counted
    * - flush FIFO, two banks
      - slice
-     - 2 × 32 × (65 + 14)
-     - LUT RAM
+     - 2 × 32 × (65 + 11)
+     - EBR, 4
      - SECDED, counted
    * - event FIFO, two banks
      - slice
      - 2 × 16 × (43 + 7)
-     - LUT RAM
+     - EBR, 4
      - SECDED, counted
    * - deadline table
      - slice
      - 256 × (17 + 6)
-     - LUT RAM
+     - EBR, 1
      - SECDED, counted
    * - opening order
      - slice
      - 128 × (18 + 6)
-     - LUT RAM
+     - EBR, 1
      - SECDED, counted
    * - free mask, open bits, generations, ready buffers
      - slice

@@ -19,19 +19,22 @@ module cqe_slice_fifo #(
   localparam int BANK_LOG2 = DEPTH_LOG2 - 1;
 
   logic [DEPTH_LOG2:0] write_pointer;
-  logic [DEPTH_LOG2:0] read_pointer;
-  logic [DEPTH_LOG2:0] stored;
+  logic [DEPTH_LOG2:0] fetch_pointer;
   logic [DEPTH_LOG2-1:1] write_pointer_next;
   logic [1:0][WIDTH-1:0] bank_data;
   logic [1:0]          bank_single;
   logic [1:0]          bank_double;
-  logic                load;
+  logic                fetch;
+  logic                fetched_valid;
+  logic                fetched_bank;
+  logic                move;
 
   assign write_pointer_next = write_pointer[DEPTH_LOG2-1:1] + (DEPTH_LOG2 - 1)'(write_pointer[0]);
-  assign stored = write_pointer - read_pointer;
 
-  // the head entry is decoded into a register, which refills whenever it is empty or taken
-  assign load = stored != '0 && (!read_valid || read_ready);
+  // The head entry is read from its bank a cycle ahead and decoded into the output register,
+  // because the block RAM returns its word one cycle after the read.
+  assign move = fetched_valid && (!read_valid || read_ready);
+  assign fetch = write_pointer != fetch_pointer && (!fetched_valid || move);
 
   // two banks of alternate entries, so two entries can be written per cycle
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -39,21 +42,23 @@ module cqe_slice_fifo #(
     logic                 bank_write;
     logic [BANK_LOG2-1:0] bank_address;
     logic [WIDTH-1:0]     bank_write_data;
+    logic                 bank_read;
 
     assign own_first = write_pointer[0] == bank[0];
     assign bank_write = own_first ? write_first : write_second;
     assign bank_address = own_first ? write_pointer[DEPTH_LOG2-1:1]
                                     : write_pointer_next;
     assign bank_write_data = own_first ? write_first_data : write_second_data;
+    assign bank_read = fetch && fetch_pointer[0] == bank[0];
 
-    cqe_lutram_ecc #(.DEPTH(1 << BANK_LOG2), .WIDTH(WIDTH)) bank_memory (
+    cqe_mem #(.DEPTH(1 << BANK_LOG2), .WIDTH(WIDTH), .ECC(1)) bank_memory (
       .clk           (clk),
       .rst_n         (rst_n),
       .write_enable  (bank_write),
       .write_address (bank_address),
       .write_data    (bank_write_data),
-      .read_enable   (load && read_pointer[0] == bank[0]),
-      .read_address  (read_pointer[DEPTH_LOG2-1:1]),
+      .read_enable   (bank_read),
+      .read_address  (fetch_pointer[DEPTH_LOG2-1:1]),
       .read_data     (bank_data[bank]),
       .read_single   (bank_single[bank]),
       .read_double   (bank_double[bank]),
@@ -69,17 +74,25 @@ module cqe_slice_fifo #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      fetch_pointer <= '0;
+      fetched_valid <= 1'b0;
+      fetched_bank <= 1'b0;
       read_valid <= 1'b0;
       count <= '0;
     end else begin
       write_pointer <= write_pointer + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second);
-      // entries in the banks and the output register, kept as a register for admission
+      // entries in the banks, the fetch stage and the output register, kept as a register for admission
       count <= count + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second)
              - (DEPTH_LOG2 + 1)'(read_valid && read_ready);
-      if (load)
-        read_pointer <= read_pointer + 1'b1;
-      if (load)
+      if (fetch) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+        fetched_bank <= fetch_pointer[0];
+      end
+      if (fetch)
+        fetched_valid <= 1'b1;
+      else if (move)
+        fetched_valid <= 1'b0;
+      if (move)
         read_valid <= 1'b1;
       else if (read_ready)
         read_valid <= 1'b0;
@@ -87,8 +100,8 @@ module cqe_slice_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (load)
-      read_data <= bank_data[read_pointer[0]];
+    if (move)
+      read_data <= bank_data[fetched_bank];
   end
 
 endmodule

@@ -30,7 +30,11 @@ module cqe_slice_order #(
   logic [DEPTH_LOG2:0] used;
   opening_t         head;
   opening_t         head_held;
+  logic [DEPTH_LOG2:0] fetch_pointer;
   logic [DEPTH_LOG2:0] head_pointer;
+  logic             fetched;
+  logic             fetch;
+  logic             fetch_arrived;
   logic             head_written;
   logic             head_current;
   logic             head_live;
@@ -38,14 +42,15 @@ module cqe_slice_order #(
   logic             pop;
 
   // openings in order, closed runs are dropped when they reach the head
-  // The head is read again every cycle, so an error is counted only on its first read.
-  cqe_lutram_ecc #(.DEPTH(1 << DEPTH_LOG2), .WIDTH($bits(opening_t))) openings (
+  // Each head is fetched once, decoded a cycle later and then held, so an error is counted once
+  // and the block RAM read stays off the liveness check.
+  cqe_mem #(.DEPTH(1 << DEPTH_LOG2), .WIDTH($bits(opening_t)), .ECC(1)) openings (
     .clk           (clk),
     .rst_n         (rst_n),
     .write_enable  (insert_valid),
     .write_address (write_pointer[DEPTH_LOG2-1:0]),
     .write_data    ({generation[insert_buffer] + 4'd1, insert_buffer, insert_queue}),
-    .read_enable   (used != '0 && !head_current),
+    .read_enable   (fetch),
     .read_address  (read_pointer[DEPTH_LOG2-1:0]),
     .read_data     (head),
     .read_single   (read_single),
@@ -57,7 +62,8 @@ module cqe_slice_order #(
 
   assign used = write_pointer - read_pointer;
   assign full = used[DEPTH_LOG2];
-  // the head entry is held a cycle to keep the table read off the liveness check
+  // a full list that takes an insert overwrites the head entry, which is then not read
+  assign fetch = used != '0 && !(fetched && fetch_pointer == read_pointer) && !(full && insert_valid);
   assign head_current = head_written && head_pointer == read_pointer;
   assign head_live = head_current && open[head_held.buffer]
                   && generation[head_held.buffer] == head_held.generation;
@@ -93,13 +99,23 @@ module cqe_slice_order #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetched <= 1'b0;
+      fetch_pointer <= '0;
+      fetch_arrived <= 1'b0;
       head_held <= '0;
       head_pointer <= '0;
       head_written <= 1'b0;
     end else begin
-      head_held <= head;
-      head_pointer <= read_pointer;
-      head_written <= used != '0;
+      fetch_arrived <= fetch;
+      if (fetch) begin
+        fetched <= 1'b1;
+        fetch_pointer <= read_pointer;
+      end
+      if (fetch_arrived) begin
+        head_held <= head;
+        head_pointer <= fetch_pointer;
+        head_written <= 1'b1;
+      end
     end
   end
 

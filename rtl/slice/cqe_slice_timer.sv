@@ -17,15 +17,16 @@ module cqe_slice_timer (
   logic [15:0] now;
   logic [7:0]  scan_index;
   logic [16:0] entry;
+  logic        entry_single;
+  logic        entry_double;
   logic        probe_valid;
   logic [7:0]  probe_queue;
-  logic [15:0] probe_deadline;
   logic [15:0] remaining;
   logic        probe_hit;
   logic        advance;
 
-  // deadline table, valid and microsecond time
-  cqe_lutram_ecc #(.DEPTH(256), .WIDTH(17)) deadlines (
+  // deadline table, valid and microsecond time, read by the scanner one entry per advance
+  cqe_mem #(.DEPTH(256), .WIDTH(17), .ECC(1)) deadlines (
     .clk           (clk),
     .rst_n         (rst_n),
     .write_enable  (write_enable),
@@ -34,16 +35,21 @@ module cqe_slice_timer (
     .read_enable   (advance),
     .read_address  (scan_index),
     .read_data     (entry),
-    .read_single   (read_single),
-    .read_double   (read_double),
+    .read_single   (entry_single),
+    .read_double   (entry_double),
     .single_count  (),
     .double_count  (),
     .count_clear   (1'b0)
   );
 
+  // A read that meets a write to the same entry returns an undefined word from the block RAM,
+  // so that probe is dropped and the entry is looked at again on the next pass.
+  assign read_single = probe_valid && entry_single;
+  assign read_double = probe_valid && entry_double;
+
   // deadlines lie at most 255 us ahead, so anything outside that window has passed
-  assign remaining = probe_deadline - now;
-  assign probe_hit = probe_valid && (remaining == '0 || remaining[15:8] != '0);
+  assign remaining = entry[15:0] - now;
+  assign probe_hit = probe_valid && entry[16] && (remaining == '0 || remaining[15:8] != '0);
 
   assign advance = enable && (!request_valid || request_taken);
 
@@ -53,7 +59,6 @@ module cqe_slice_timer (
       scan_index <= '0;
       probe_valid <= 1'b0;
       probe_queue <= '0;
-      probe_deadline <= '0;
       request_valid <= 1'b0;
       request_queue <= '0;
     end else begin
@@ -64,8 +69,7 @@ module cqe_slice_timer (
         request_valid <= 1'b0;
 
       if (advance) begin
-        probe_valid <= entry[16];
-        probe_deadline <= entry[15:0];
+        probe_valid <= !(write_enable && write_queue == scan_index);
         probe_queue <= scan_index;
         scan_index <= scan_index + 1'b1;
         if (probe_hit) begin

@@ -37,7 +37,7 @@ faults=(
     read_data = corrected;"
   "fifo_flags_dropped#cqe_slice_fifo.sv#assign read_single = |bank_single;#assign read_single = 1'b0;"
   "fifo_count_never_drops#cqe_slice_fifo.sv#- (DEPTH_LOG2 + 1)'(read_valid && read_ready);#- (DEPTH_LOG2 + 1)'(1'b0);"
-  "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[read_pointer[0]];#read_data <= bank_data[0];"
+  "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[fetched_bank];#read_data <= bank_data[0];"
 )
 
 status=0

@@ -406,9 +406,9 @@ module tb_slice;
     int address;
     address = position[5:1];
     if (position[0] == 0)
-      dut.flush_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 79'(bits);
+      dut.flush_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 76'(bits);
     else
-      dut.flush_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 79'(bits);
+      dut.flush_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 76'(bits);
   endtask
 
   task automatic flip_event(input int position, input logic [79:0] bits);
@@ -435,7 +435,7 @@ module tb_slice;
     completion_gap_percent = 0;
     release_delay_max = 12;
 
-    // flush and event FIFOs: the head register holds the first entry, the next two wait in the banks
+    // flush and event FIFOs: the output and fetch registers hold the first two entries, the next two wait in the banks
     configure(90, 8, 'h6000, 1'b0, 0, 0);
     clear_log();
     events.delete();
@@ -444,24 +444,27 @@ module tb_slice;
     complete(90, 1);
     complete(90, 2);
     complete(90, 3);
+    complete(90, 4);
     drain_completions();
     repeat (20) @(negedge clk);
-    if (!flush_valid || !event_valid || dut.flush_fifo.stored != 2 || dut.event_fifo.stored != 2)
+    if (!flush_valid || !event_valid
+        || 7'(dut.flush_fifo.write_pointer - dut.flush_fifo.fetch_pointer) != 2
+        || 6'(dut.event_fifo.write_pointer - dut.event_fifo.fetch_pointer) != 2)
       fail("table errors: the FIFOs do not hold the entries the case needs");
     // the staging rows of the first run: a data bit of lane 0 and two check bits of lane 3
     dut.staging.g_lane[0].memory.memory.storage[{flush.buffer, 1'b0}] ^= 73'h20;
     dut.staging.g_lane[3].memory.memory.storage[{flush.buffer, 1'b0}] ^= 73'h3 << 64;
-    position = int'(dut.flush_fifo.read_pointer);
+    position = int'(dut.flush_fifo.fetch_pointer);
     flip_flush(position, 80'h1 << 9);
     flip_flush(position + 1, 80'h3 << 65);
-    position = int'(dut.event_fifo.read_pointer);
+    position = int'(dut.event_fifo.fetch_pointer);
     flip_event(position, 80'h1 << 20);
     flip_event(position + 1, 80'h3 << 43);
     flush_ready_percent = 100;
     event_ready = 1'b1;
     wait_idle();
-    expect_lengths("table errors, FIFOs", '{1, 1, 1});
-    if (events.size() != 3)
+    expect_lengths("table errors, FIFOs", '{1, 1, 1, 1});
+    if (events.size() != 4)
       fail($sformatf("table errors: %0d events", events.size()));
     check_events();
     single_count += 3;
