@@ -2048,9 +2048,9 @@ of the arm, while the read port of the same cycle serves the row being taken.
 The single-bit and double-bit flags of every memory of a unit are registered
 and added into the saturating counters of the unit (ecc_single and
 ecc_double). A flag counts only for a read whose data is used: a FIFO entry
-when it moves into the output register, a deadline on every scan, an opening
-when it first reaches the head of the order, and the EQ tables when an event
-is written or dropped.
+when it is fetched from its bank, a deadline on every scan unless the read met
+a write, an opening when it is fetched as the head of the order, and the EQ
+tables when an event is written or dropped.
 
 One slice placed and routed alone (run record *Engine units out of context,
 second closure*) takes 20 EBRs, as budgeted, and 7,931 LUT4s or 10,155 logic
