@@ -597,7 +597,9 @@ Scanner
 -------
 
 The scanner reads one deadline per engine cycle and visits every queue of the
-slice once per 256 cycles (5.12 us). Deadlines lie at most 255 us ahead, so a
+slice once per 256 cycles (5.12 us). An entry is read, decoded into a probe
+register and compared on three successive advances, so the block RAM and its
+decoder stay off the compare. Deadlines lie at most 255 us ahead, so a
 deadline has been reached when the deadline minus the counter, modulo
 2\ :sup:`16`, is 0 or at least 256. The scanner then offers a timer operation
 for the queue and waits until the slice takes it. Because the scan period
@@ -2052,9 +2054,9 @@ when it is fetched from its bank, a deadline on every scan unless the read met
 a write, an opening when it is fetched as the head of the order, and the EQ
 tables when an event is written or dropped.
 
-One slice placed and routed alone (run record *Engine units out of context,
-second closure*) takes 20 EBRs, as budgeted, and 7,931 LUT4s or 10,155 logic
-cells, above the estimate of 7,000. It reaches 70.78 to 72.36 MHz on four
+One slice placed and routed alone (run record *Queue slice out of context,
+tables in block RAM*) takes 32 EBRs, 7,550 LUT4s and 8,264 logic cells,
+above the estimate of 7,000 LUTs. It reaches 67.76 to 69.93 MHz on four
 seeds against the 50 MHz engine clock. The event unit placed and routed alone
 in the same run record takes 4 EBRs of its budget of 6 and 2,890 LUT4s or
 3,920 logic cells against 2,500, and reaches 74.24 to 81.65 MHz on four

@@ -19,8 +19,11 @@ module cqe_slice_timer (
   logic [16:0] entry;
   logic        entry_single;
   logic        entry_double;
+  logic        read_valid;
+  logic [7:0]  read_queue;
   logic        probe_valid;
   logic [7:0]  probe_queue;
+  logic [16:0] probe_entry;
   logic [15:0] remaining;
   logic        probe_hit;
   logic        advance;
@@ -43,22 +46,26 @@ module cqe_slice_timer (
   );
 
   // A read that meets a write to the same entry returns an undefined word from the block RAM,
-  // so that probe is dropped and the entry is looked at again on the next pass.
-  assign read_single = probe_valid && entry_single;
-  assign read_double = probe_valid && entry_double;
+  // so that read is dropped and the entry is looked at again on the next pass.
+  assign read_single = read_valid && entry_single;
+  assign read_double = read_valid && entry_double;
 
   // deadlines lie at most 255 us ahead, so anything outside that window has passed
-  assign remaining = entry[15:0] - now;
-  assign probe_hit = probe_valid && entry[16] && (remaining == '0 || remaining[15:8] != '0);
+  assign remaining = probe_entry[15:0] - now;
+  assign probe_hit = probe_valid && probe_entry[16] && (remaining == '0 || remaining[15:8] != '0);
 
   assign advance = enable && (!request_valid || request_taken);
 
+  // read, decoded probe and request move together on each advance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       now <= '0;
       scan_index <= '0;
+      read_valid <= 1'b0;
+      read_queue <= '0;
       probe_valid <= 1'b0;
       probe_queue <= '0;
+      probe_entry <= '0;
       request_valid <= 1'b0;
       request_queue <= '0;
     end else begin
@@ -69,9 +76,12 @@ module cqe_slice_timer (
         request_valid <= 1'b0;
 
       if (advance) begin
-        probe_valid <= !(write_enable && write_queue == scan_index);
-        probe_queue <= scan_index;
+        read_valid <= !(write_enable && write_queue == scan_index);
+        read_queue <= scan_index;
         scan_index <= scan_index + 1'b1;
+        probe_valid <= read_valid;
+        probe_queue <= read_queue;
+        probe_entry <= entry;
         if (probe_hit) begin
           request_valid <= 1'b1;
           request_queue <= probe_queue;
