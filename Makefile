@@ -7,6 +7,7 @@ include mk/sources.mk
 
 include mk/lint.mk
 -include mk/sim.mk
+-include mk/breaks.mk
 -include mk/flow.mk
 -include mk/model.mk
 -include mk/faults.mk
@@ -17,5 +18,5 @@ include mk/lint.mk
 test:
 	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check
 
-# release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs
-full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long unit model hold-check
+# release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, broken checks
+full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long unit model hold-check sim-check-breaks

@@ -86,6 +86,319 @@
   always @(negedge dut.rst_bridge_n) owed_at_bridge_reset = consumer_beats_owed;
 `endif
 
+  // +break=<name> disturbs the design or a model so that one named check of the consumer
+  // reset scenarios, or the dispatch rate check of rate_staging_burst, must fail. Without
+  // it break_at does nothing.
+  string          break_check = "";
+  memory_status_t break_memory_status;
+  link_status_t   break_link_status;
+  logic [31:0]    break_completions;
+  bit             break_slices_slow;
+  bit             break_slices_held;
+
+  initial void'($value$plusargs("break=%s", break_check));
+
+  function automatic void break_applied(input string point);
+    $display("INFO break %s applied at %s", break_check, point);
+  endfunction
+
+  // consumer stalled until no read is in flight
+  task automatic break_drain_reads(input string point);
+`ifndef GATE_NETLIST
+    force dut.core.consumer.stall = 1'b1;
+    for (int waited = 0; consumer_beats_owed != 0 && waited < 50; waited++) #1_000_000;
+    break_applied($sformatf("%s with %0d beats owed", point, consumer_beats_owed));
+`endif
+  endtask
+
+  // Each slice admits a completion in every other engine cycle at most. The force is
+  // toggled on the falling edge, so that the slice and dispatch both see one value at
+  // the rising edge.
+`ifndef GATE_NETLIST
+  always @(negedge dut.clk_engine)
+    if (break_slices_slow) begin
+      break_slices_held = !break_slices_held;
+      if (break_slices_held) begin
+        force dut.core.g_slice[0].queue_slice.cpl_ready = 1'b0;
+        force dut.core.g_slice[1].queue_slice.cpl_ready = 1'b0;
+        force dut.core.g_slice[2].queue_slice.cpl_ready = 1'b0;
+        force dut.core.g_slice[3].queue_slice.cpl_ready = 1'b0;
+      end else begin
+        release dut.core.g_slice[0].queue_slice.cpl_ready;
+        release dut.core.g_slice[1].queue_slice.cpl_ready;
+        release dut.core.g_slice[2].queue_slice.cpl_ready;
+        release dut.core.g_slice[3].queue_slice.cpl_ready;
+      end
+    end
+`endif
+
+  // Every task is inlined at each of its call sites, so the scenarios only hand the point
+  // to one process that applies the break.
+  string break_point;
+  int    break_side;
+  bit    break_pending;
+
+  task automatic break_at(input string point, input int side = 0);
+`ifndef GATE_NETLIST
+    if (break_check == "") return;
+    break_point = point;
+    break_side = side;
+    break_pending = 1;
+    wait (!break_pending);
+`endif
+  endtask
+
+`ifndef GATE_NETLIST
+  initial forever begin
+    wait (break_pending);
+    break_apply(break_point, break_side);
+    break_pending = 0;
+  end
+`endif
+
+  task automatic break_apply(input string point, input int side);
+`ifndef GATE_NETLIST
+    case (break_check)
+
+      // engine reset
+      "engine_enable_lost":
+        if (point == "engine access") begin
+          force dut.core.consumer.enable = 1'b0;
+          break_applied(point);
+        end else if (point == "engine control read") begin
+          release dut.core.consumer.enable;
+        end
+      "engine_refusal_taken":
+        if (point == "engine access") begin
+          force dut.reg_crossing.response_status = 1'b1;
+          break_applied(point);
+        end else if (point == "engine access done") begin
+          release dut.reg_crossing.response_status;
+        end
+      "engine_status_garbled":
+        if (point == "engine access") begin
+          force dut.bridge.command_status = 8'd2;
+          break_applied(point);
+        end else if (point == "engine access done") begin
+          release dut.bridge.command_status;
+        end
+      "engine_idle_at_reset":
+        if (point == "engine reset") begin
+          break_drain_reads(point);
+        end else if (point == "engine access") begin
+          force dut.core.consumer.stall = 1'b0;
+          release dut.core.consumer.stall;
+        end
+      "engine_completions_kept":
+        if (point == "engine reset") begin
+          break_completions = dut.core.consumer.completions;
+          force dut.core.consumer.completions = break_completions;
+          break_applied(point);
+        end else if (point == "engine counters read") begin
+          force dut.core.consumer.completions = 32'd0;
+          release dut.core.consumer.completions;
+        end
+      "engine_errors_kept":
+        if (point == "engine reset") begin
+          force dut.core.consumer.errors = 16'd1;
+          break_applied(point);
+        end else if (point == "engine counters read") begin
+          force dut.core.consumer.errors = 16'd0;
+          release dut.core.consumer.errors;
+        end
+      "engine_reset_suppressed":
+        if (point == "engine reset") begin
+          force dut.engine_soft_sync.q = 1'b0;
+          break_applied(point);
+        end else if (point == "engine counters read") begin
+          release dut.engine_soft_sync.q;
+        end
+      // the reset is real, only the harness's record of it is cleared
+      "engine_reset_unseen":
+        if (point == "engine counters read") begin
+          reset_seen[0] = 0;
+          break_applied(point);
+        end
+
+      // memory reset
+      "memory_status_refused":
+        if (point == "memory access") begin
+          force dut.reg_crossing.response_status = 1'b1;
+          break_applied(point);
+        end else if (point == "memory access done") begin
+          release dut.reg_crossing.response_status;
+        end
+      "memory_ready_early":
+        if (point == "memory access") begin
+          break_memory_status = dut.memory_status_sync.dest_data;
+          break_memory_status.init_done = 2'b11;
+          force dut.memory_status_sync.dest_data = break_memory_status;
+          break_applied(point);
+        end else if (point == "memory access done") begin
+          release dut.memory_status_sync.dest_data;
+        end
+      "memory_lock_lost":
+        if (point == "memory access") begin
+          force dut.pll_lock_sync.q = 2'b10;
+          break_applied(point);
+        end else if (point == "memory access done") begin
+          release dut.pll_lock_sync.q;
+        end
+      "memory_committed_cleared":
+        if (point == "memory committed") begin
+          break_link_status = dut.link_status_sync.dest_data;
+          break_link_status.committed = 32'd0;
+          force dut.link_status_sync.dest_data = break_link_status;
+          break_applied(point);
+        end else if (point == "memory committed read") begin
+          release dut.link_status_sync.dest_data;
+        end
+      "memory_idle_at_reset":
+        if (point == "memory reset") begin
+          break_drain_reads(point);
+        end else if (point == "memory access") begin
+          force dut.core.consumer.stall = 1'b0;
+          release dut.core.consumer.stall;
+        end
+      "memory_reset_suppressed":
+        if (point == "memory reset") begin
+          force dut.memory_soft_sync.q = 3'b000;
+          break_applied(point);
+        end else if (point == "memory committed read") begin
+          release dut.memory_soft_sync.q;
+        end
+      "memory_reset_unseen":
+        if (point == "memory committed read") begin
+          reset_seen[1] = 0;
+          break_applied(point);
+        end
+      "memory_restart_lost":
+        if (point == "memory reset") begin
+          force dut.memory.writer.memory_restart = 1'b0;
+          break_applied(point);
+        end
+
+      // link resets
+      "links_status_refused":
+        if (point == "link access" && side == LEFT) begin
+          force dut.reg_crossing.response_status = 1'b1;
+          break_applied(point);
+        end else if (point == "link access done") begin
+          release dut.reg_crossing.response_status;
+        end
+      "links_left_spills", "links_right_spills":
+        if (point == "link reset" && side == (break_check == "links_left_spills" ? LEFT : RIGHT)) begin
+          force dut.link.soft_reset = 2'b11;
+          break_applied(point);
+        end else if (point == "link access done") begin
+          release dut.link.soft_reset;
+        end
+      "links_left_unreset", "links_right_unreset":
+        if (point == "link request" && side == (break_check == "links_left_unreset" ? LEFT : RIGHT)) begin
+          force dut.link.soft_reset = 2'b00;
+          break_applied(point);
+        end else if (point == "link access done") begin
+          release dut.link.soft_reset;
+        end
+
+      // trace and bridge resets
+      "bridge_trace_dropped":
+        if (point == "trace capture") begin
+          force dut.core.trace_tap = '0;
+          break_applied(point);
+        end else if (point == "trace captured") begin
+          release dut.core.trace_tap;
+        end
+      "bridge_control_misread":
+        if (point == "trace reset") begin
+          force dut.bridge.control = 5'h00;
+          break_applied(point);
+        end else if (point == "trace control read") begin
+          force dut.bridge.control = 5'h10;
+          release dut.bridge.control;
+        end
+      "bridge_trace_unreset":
+        if (point == "trace reset") begin
+          force dut.trace_reset_sync.rst_n = 1'b1;
+          break_applied(point);
+        end else if (point == "trace read in reset done") begin
+          release dut.trace_reset_sync.rst_n;
+        end
+      "bridge_words_lost":
+        if (point == "trace read at release") begin
+          int words = host.words_received;
+          break_applied(point);
+          fork
+            begin
+              // the spacer's reply and the trace reply header pass, the entries do not
+              while (host.words_received < words + 2) @(posedge usb_clk_host);
+              force dut.bridge.usb_wr_n = 1'b1;
+            end
+          join_none
+        end else if (point == "trace read at release done") begin
+          release dut.bridge.usb_wr_n;
+        end
+      "bridge_trace_held":
+        if (point == "trace read later") begin
+          force dut.trace_reset_sync.rst_n = 1'b0;
+          break_applied(point);
+        end else if (point == "trace read later done") begin
+          release dut.trace_reset_sync.rst_n;
+        end
+      "bridge_status_refused":
+        if (point == "trace status read") begin
+          force dut.reg_crossing.response_status = 1'b1;
+          break_applied(point);
+        end else if (point == "trace status read done") begin
+          release dut.reg_crossing.response_status;
+        end
+      "bridge_data_lost":
+        if (point == "bridge clock back") begin
+          force dut.reg_crossing.response_data = 32'd0;
+          break_applied(point);
+        end else if (point == "bridge completions read") begin
+          release dut.reg_crossing.response_data;
+        end
+      "bridge_control_kept":
+        if (point == "bridge clock stop") begin
+          force dut.bridge.control = 5'h10;
+          break_applied(point);
+        end else if (point == "bridge control read") begin
+          force dut.bridge.control = 5'h00;
+          release dut.bridge.control;
+        end
+      "bridge_reset_suppressed":
+        if (point == "bridge clock stop") begin
+          force dut.bridge_reset_sync.rst_n = 1'b1;
+          break_applied(point);
+        end else if (point == "bridge control read") begin
+          release dut.bridge_reset_sync.rst_n;
+        end
+      "bridge_reset_unseen":
+        if (point == "bridge control read") begin
+          reset_seen[2] = 0;
+          break_applied(point);
+        end
+
+      // staging bursts
+      "dispatch_slowed":
+        if (point == "bursts") begin
+          break_slices_slow = 1;
+          break_applied(point);
+        end else if (point == "bursts done") begin
+          break_slices_slow = 0;
+          @(negedge dut.clk_engine);
+          release dut.core.g_slice[0].queue_slice.cpl_ready;
+          release dut.core.g_slice[1].queue_slice.cpl_ready;
+          release dut.core.g_slice[2].queue_slice.cpl_ready;
+          release dut.core.g_slice[3].queue_slice.cpl_ready;
+        end
+
+      default: ;
+    endcase
+`endif
+  endtask
+
   // The reference must know before the queues are configured that the device consumer frees
   // their lines.
   task automatic consumer_start(input logic [31:0] control = CONSUMER_RUN, input bit live = 1);
@@ -390,12 +703,16 @@
     logic [31:0] value;
     reset_traffic_setup(first);
     wait_reads_in_flight(30);
+    break_at("engine reset");
     reset_seen[0] = 0;
     reg_write(REG_CONTROL, 32'h1);
     background_stop = 1;
     #1_000_000;
+    break_at("engine access");
     release_and_access(0, 0, 4'h1, REG_CONSUMER_CONTROL, CONSUMER_RUN, status, value);
+    break_at("engine access done");
     reg_read(REG_CONSUMER_CONTROL, value);
+    break_at("engine control read");
     $display("INFO engine reset with %0d consumer beats owed, first access status %0d, CONSUMER_CONTROL then %08h",
              owed_at_engine_reset, status, value);
     if (status == 0 && value[2:0] != CONSUMER_RUN[2:0])
@@ -407,6 +724,7 @@
     reg_read(REG_CONSUMER_COMPLETIONS, value);
     if (value != 0) fail($sformatf("CONSUMER_COMPLETIONS %0d after the engine reset", value));
     reg_read(REG_CONSUMER_ERRORS, value);
+    break_at("engine counters read");
     if (value != 0) fail($sformatf("CONSUMER_ERRORS %08h after the engine reset", value));
     if (!reset_seen[0]) fail("engine reset never asserted");
 
@@ -431,25 +749,32 @@
   task automatic scenario_consumer_reset_memory();
     int cqs [$] = '{20, 21, 276, 277, 532, 533, 788, 789};
     int status;
+    int restarts_before;
     logic [31:0] committed_before, value;
     reset_traffic_setup(cqs);
     wait_reads_in_flight(30);
     reg_read(REG_LINK_COMMITTED, committed_before);
+    break_at("memory reset");
+    restarts_before = memory_restarts;
     reset_seen[1] = 0;
     reg_write(REG_CONTROL, 32'h2);
     #2_000_000;
+    break_at("memory access");
     release_and_access(0, 0, 4'h2, REG_STATUS, 0, status, value);
+    break_at("memory access done");
     $display("INFO memory reset with %0d consumer beats owed, STATUS %08h straight after the release", owed_at_memory_reset,
              value);
     if (status != 0) fail($sformatf("STATUS read after the memory reset answered status %0d", status));
     if (value[4:3] != 0) fail($sformatf("STATUS %08h reports an SDRAM ready straight after the memory reset", value));
     if (value[1:0] != 2'b11) fail($sformatf("STATUS %08h lost a PLL lock over the memory reset", value));
+    break_at("memory committed");
     reg_read(REG_LINK_COMMITTED, value);
+    break_at("memory committed read");
     if (value < committed_before) fail($sformatf("committed count went back from %0d to %0d", committed_before, value));
     if (owed_at_memory_reset <= 0) fail("no consumer read in flight when the memory reset was asserted");
     if (!reset_seen[1]) fail("memory domain reset never asserted");
     reset_traffic_finish(cqs);
-    if (memory_restarts == 0) fail("the consumer never saw memory_restart");
+    if (memory_restarts == restarts_before) fail("the consumer never saw memory_restart");
   endtask
 
   // Each link side is reset alone with reads in flight. LANE_LOCK is read straight after
@@ -463,10 +788,14 @@
       logic [31:0] value;
       wait_reads_in_flight(consumer_reads_taken + 20);
       retrains_before = stimulus.retrains;
+      break_at("link request", side);
       reg_write(REG_CONTROL, 32'h4 << side);
+      break_at("link reset", side);
       owed = consumer_beats_owed;
       #1_000_000;
+      break_at("link access", side);
       release_and_access(0, 0, 4'h2, REG_LANE_LOCK, 0, status, value);
+      break_at("link access done", side);
       $display("INFO link %s reset with %0d consumer beats owed, LANE_LOCK %05h straight after the release",
                side == LEFT ? "left" : "right", owed, value[19:0]);
       if (status != 0) fail($sformatf("LANE_LOCK read after the link reset answered status %0d", status));
@@ -495,37 +824,52 @@
     logic [31:0] value, control;
     reset_traffic_setup(cqs);
     wait_reads_in_flight(30);
+    break_at("trace capture");
     reg_write(REG_TRACE_CONTROL, 32'h1);
     #5_000_000;
     reg_write(REG_TRACE_CONTROL, 32'h0);
+    break_at("trace captured");
     reg_read(REG_TRACE_STATUS, value);
     $display("INFO trace holds %0d entries, pointer %0d", value[27:14], value[13:0]);
     if (value[27:14] < 8) fail($sformatf("only %0d trace entries captured in 5 us of traffic", value[27:14]));
     reg_write(REG_CONTROL, 32'h10);
+    break_at("trace reset");
     reg_read(REG_CONTROL, control);
+    break_at("trace control read");
     if (control != 32'h10) fail($sformatf("CONTROL %08h with the trace held in reset", control));
     release_and_access(32'h10, 0, 4'h3, 16'h0000, 0, status, value);
+    break_at("trace read in reset done");
     if (status != 0) fail($sformatf("trace read in the trace reset returned %0d entries", status));
+    break_at("trace read at release");
     release_and_access(0, 0, 4'h3, 16'h0000, 0, status, value);
+    break_at("trace read at release done");
     $display("INFO trace reset: the trace read straight after the release returned %0d entries", status);
     if (status < 0) fail("trace read after the trace reset malformed");
     #2_000_000;
+    break_at("trace read later");
     release_and_access(0, 0, 4'h3, 16'h0000, 0, status, value);
+    break_at("trace read later done");
     if (status != 8) fail($sformatf("trace read 2 us after the trace reset returned %0d of 8 entries", status));
+    break_at("trace status read");
     release_and_access(32'h10, 0, 4'h2, REG_TRACE_STATUS, 0, status, value);
+    break_at("trace status read done");
     if (status != 0) fail($sformatf("TRACE_STATUS read in the trace reset answered status %0d", status));
 
     wait_reads_in_flight(consumer_reads_taken + 50);
     reg_write(REG_CONTROL, 32'h10);
     reset_seen[2] = 0;
+    break_at("bridge clock stop");
     usb_clock_stopped = 1;
     #3_000_000;
     usb_clock_stopped = 0;
+    break_at("bridge clock back");
     reg_read(REG_CONSUMER_COMPLETIONS, value);
+    break_at("bridge completions read");
     $display("INFO bridge reset with %0d consumer beats owed, CONSUMER_COMPLETIONS %0d in the first command after it",
              owed_at_bridge_reset, value);
     if (value == 0 || value > 32'(records_sent)) fail($sformatf("CONSUMER_COMPLETIONS %0d after the bridge reset", value));
     reg_read(REG_CONTROL, value);
+    break_at("bridge control read");
     if (value != 0) fail($sformatf("CONTROL %08h after the bridge reset", value));
     if (!reset_seen[2]) fail("bridge reset never asserted");
     reset_traffic_finish(cqs);
@@ -676,6 +1020,7 @@
         configure_cq(256 * slice + 160 + i, 8, i % 2, 32, 0);
         cqs.push_back(256 * slice + 160 + i);
       end
+    break_at("bursts");
     for (int burst = 0; burst < bursts; burst++) begin
       int first_dispatched;
       longint start_ps;
@@ -694,6 +1039,7 @@
                scenario, burst, rate, credit_stall_seen);
       if (rate < 45.0) fail($sformatf("burst %0d taken at %0.2f M/s, below the 50 M/s engine rate", burst, rate));
     end
+    break_at("bursts done");
     pad_to_events(cqs);
     wait_drain(20000);
     consumer_wait(queue_total(cqs), 20000);
