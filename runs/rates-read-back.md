@@ -38,3 +38,22 @@ dr04_burst_one_queue (8,192 completions at 24.21 M/s), dr07_staging_burst, dr08_
 and stalls.
 
 Not run: rates at other seeds, and rates on the netlist.
+
+## Rerun with the slice tables in block RAM
+
+`make sim-long` was run again on the RTL of commit 150ae10, in which the slice FIFOs gained a
+fetch stage, the opening order a decode stage and the deadline scanner a probe register. The
+figures moved by less than 1%, and the same scenario fails:
+
+```
+RATE rate_full_entries: 61984 completions, middle half 6311.0 us at 4.91 M/s (offered 5.00 M/s)
+RATE rate_full_entries: entry writes 314.3 MB/s, event writes 9.0 MB/s, line reads 281.0 MB/s, EQ reads 4.4 MB/s, total 608.7 of 700 MB/s
+FAIL rate_full_entries: consumer checked 59152 of 65536 completions after 20000 us
+RATE rate_runs_of_eight: entry writes 319.9 MB/s, event writes 20.0 MB/s, line reads 320.8 MB/s, EQ reads 11.0 MB/s, total 671.6 of 700 MB/s
+RATE rate_staging_burst: burst 6, 1,536 completions taken by dispatch at 49.82 M/s, credits ran out 0
+RATE rate_hot_queue: highest rate sustained with read-back 16 M/s
+RATE reclaim_after_burst: burst 2048 completions in 256 runs, mean 8.00; paced 61440 completions in 7680 runs, mean 8.00, 19.96 M/s offered 20.00 M/s
+```
+
+The other scenarios of the target (dr04_burst_one_queue, dr07_staging_burst, dr08_aligned_rings,
+stalls) passed as before.
