@@ -41,7 +41,8 @@ Other targets:
 |---|---|
 | `make sim-one SCENARIO=name` | one testbench scenario |
 | `make pnr SEED=n` | place and route one seed with the floorplan script, with the timing summary (clocks, crossings, hold) |
-| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, unit testbenches, protocol models, hold check |
+| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, unit testbenches, protocol models, hold check, broken checks |
+| `make sim-check-breaks` | each check of the consumer reset scenarios and the burst rate run once against a disturbance it must catch |
 | `make sim-long` | the rate runs with read-back |
 | `make hold-check` | nextpnr's hold check on two cases built to fail it |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
@@ -51,7 +52,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The figures below come from the RTL of commit 3e01651 unless the row names another run; the rate runs used commit 46ace20, whose RTL differs from it by one comment.
+The figures below come from the RTL of commit 150ae10 unless the row names another run. Later commits change only the testbench, scripts and documents.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -61,19 +62,20 @@ The figures below come from the RTL of commit 3e01651 unless the row names anoth
 | bridge clock 100 MHz | placement estimates 80.41 to 95.06 MHz | open | runs/full-third-place-route.md |
 | hold and crossings | the timing summary fails a run on a hold violation or a crossing path above the shorter period (runs/hold-analysis-check.md); not yet reported for this RTL | open | runs/full-third-place-route.md |
 | bitstream | not packed | open | |
-| logic | 57,243 LUT4, 2,965 CCU2C, 1,407 LUT RAM cells, 33,907 FF after synthesis; 73,887 of 83,640 logic cells (88%) after packing | within the device, above the requirements' unit estimates | `make synth`, pnr logs |
-| block RAM | 143 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 80 | within the plan's 148 | `make synth` |
+| logic | 55,808 LUT4, 2,933 CCU2C, 409 LUT RAM cells, 36,113 FF after synthesis; 66,364 of 83,640 logic cells (79%) after packing | within the device, above the requirements' unit estimates | `make synth`, runs/full-fourth-place-route.md |
+| block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204; the specification counts them per bank), every port with its site, I/O standard and bank voltage | met | runs/top_pin_plan.rst, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | slice 70.78 to 72.36 MHz, event unit 74.24 to 81.65, consumer 72.64 to 73.66, writer 75.10 and 75.44, trace write side 76.94 to 79.25 | met | runs/engine-ooc-second-closure.md, runs/consumer-ooc-first-closure.md, runs/mem-writer-ooc-third-closure.md, runs/trace-ooc-first-closure.md |
+| engine-clock units alone, 67 MHz | slice 67.76 to 69.93 MHz, event unit 74.24 to 81.65, consumer 72.64 to 73.66, writer 75.10 and 75.44, trace write side 76.94 to 79.25 | met | runs/slice-ooc-block-ram-tables.md, runs/engine-ooc-second-closure.md, runs/consumer-ooc-first-closure.md, runs/mem-writer-ooc-third-closure.md, runs/trace-ooc-first-closure.md |
 | memory-clock blocks alone, 167 MHz | each SDRAM chip block 179.82 to 201.29 MHz; link memory-clock part 143.47 to 155.81 MHz | met for the SDRAM blocks, missed for the link | runs/mem-ooc-third-closure.md, runs/link-mem-ooc-third-closure.md |
 | top-level testbench | 39 CI scenarios pass: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 7 consumer-side (read-back, ring fill, corruption, a reset of each domain), with the selftest | met | `make sim` |
-| line coverage of rtl/, 90% required | 95.8% (3,760 of 3,924 lines) over the 38 CI scenarios | met | `make coverage` |
-| smoke test on the synthesized netlist | passes on the netlist of commit 3e01651, 19 completions checked | met | `make sim-gate` |
+| line coverage of rtl/, 90% required | 95.9% (3,781 of 3,943 lines) over the 38 CI scenarios | met | `make coverage` |
+| smoke test on the synthesized netlist | passes, 19 completions checked | met | `make sim-gate` |
 | unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap) | met | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown | met | `make sim-four-state` |
 | protocol models under five minutes | link 6,242,384 states in 93 s, pipeline 1,736,342 states in 48 s | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| rates with read-back against 700 MB/s | runs of eight 20.00 M/s (671.5 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s; full entries over 1,024 aligned rings 4.91 M/s with read-back behind (281.5 against 314.0 MB/s) | met except full entries (DR-08) | runs/rates-read-back.md |
+| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: 5 clean runs pass, 32 disturbed runs fail on their own check | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
+| rates with read-back against 700 MB/s | runs of eight 19.99 M/s (671.6 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s; full entries over 1,024 aligned rings 4.91 M/s with read-back behind (281.0 against 314.3 MB/s) | met except full entries (DR-08) | runs/rates-read-back.md |
 | CI wall time, 20-minute aim | 1,082 s (18.0 min) on a clean clone for lint, 39 scenarios, synthesis, pin check, pack, the timing summary check and three planted faults | met | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown for the write side but not with read-back at 5 M/s.
@@ -85,7 +87,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 3. The link's memory-clock part reaches 143.47 to 155.81 MHz alone against the 167 MHz aimed at, and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so only the two SDRAM blocks have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
 5. 5 M completions/s of full entries over 1,024 aligned rings is not sustained with read-back (DR-08): 4.91 M/s written and 281.5 MB/s read back against 314.0 MB/s written. The memory writer's one-job sequencer (8 engine cycles per one-line flush, 2 per consumer read) uses the whole engine clock at this rate, and raising the consumer's outstanding reads from 8 to 14 gained nothing (runs/rates-read-back.md). One hot queue sustains 16 M/s with read-back for the same reason.
-6. The link (6,826 LUT4), the memory unit (8,559 LUT4, 15 EBRs), the slices (about 7,900 LUT4 each), the event unit (2,862) and the consumer (4,173) exceed the requirements' unit estimates.
+6. The link (6,826 LUT4), the memory unit (8,559 LUT4, 15 EBRs), the slices (about 7,550 LUT4 each), the event unit (2,862) and the consumer (4,173) exceed the requirements' unit estimates.
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
 9. A CQ configure keeps the queue's arm bit and pending event, and an event taken by the consumer before its CQ is reconfigured is checked against the new configuration and can count errors.
@@ -95,6 +97,6 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 13. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
 14. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation, and host_timer_moderation measures the timer bound where the event unit takes the request, with an allowance of 400 ns per request ahead of it that the specification does not state.
 15. The first event on an idle EQ can wait up to 82 us at the consumer's top poll backoff level; behind a link-rate burst this is long enough to fill an 8-line ring, and a full ring stops that queue until it is reconfigured.
-16. The checks of the consumer-side reset scenarios (first-access status, STATUS and LANE_LOCK after release, reads in flight at the reset, retrain, trace counts, CONTROL after a bridge reset) and the burst dispatch-rate check of rate_staging_burst have not yet been seen to fail on a bad input.
-17. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
-18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
+16. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
+17. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
+18. The memory wrapper's simulation model returns the old word when a read meets a write to the same address on the other port, while the EBR returns an undefined word. The slice's deadline scanner and opening order avoid such reads (design review, second review, case 18), but the context RAM of the slice is read in S0 while S3 writes it, and although the held S3 result replaces the data, the SECDED flags of that read would count on the device. No simulation shows either case.
