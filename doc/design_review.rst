@@ -412,7 +412,8 @@ and a planted fault where one is named.
        stage, both described in the specification.
      - tb_slice (4 seeds, planted faults fifo_flags_dropped,
        fifo_count_never_drops and fifo_one_bank), every scenario of ``make
-       sim``, run record *Fourth full-size place and route*
+       sim``, run record *Fourth full-size place and route, four seeds*
+       (79% of the logic cells, seed 4 routed in 196 minutes)
    * - 18
      - A block RAM read that meets a write to the same address on the other
        port returns an undefined word. The deadline scanner reads one entry

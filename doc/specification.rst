@@ -1469,8 +1469,14 @@ LUT into the issued-count reset synchronizer of the memory unit. With the
 memory unit placed alone (run record *Memory writer, third closure out of
 context*) that synchronizer is fed straight from engine_reset, and the
 longest paths between the two clocks are 2.26 and 1.98 ns, both through the
-reset LUT of the read-data FIFO. No whole-design run has been made since the
-change.
+reset LUT of the read-data FIFO. In the whole design (run record *Fourth
+full-size place and route, four seeds*, seed 4) the longest path from
+clk_engine to clk_mem is 2.19 ns. The longest path from clk_bridge to
+clk_engine there is 15.10 ns against its bound of 10 ns. It starts at the held
+address of the register crossing and runs through the address decode of the
+register block. The address is held for the whole handshake, so the path is
+sampled two synchronizer cycles after it is launched, but the bound applies to
+every crossing path, and the path is listed under Known weaknesses.
 
 Reset plan
 ----------
@@ -2115,6 +2121,14 @@ record was written. Its placement estimates are the only figures of this
 design: 44.19 to 52.42 MHz for the engine clock and 62.20 to 86.80 MHz for the
 memory clock.
 
+The fourth place and route (run record *Fourth full-size place and route,
+four seeds*) has the slice tables in block RAM and takes 55,808 LUT4s, 66,364
+logic cells (79%) and 187 EBRs. Seed 4 finished routing after 196 minutes and
+meets the engine clock at 57.99 MHz, the bridge clock at 148.81 MHz and the
+left SCLK at 145.05 MHz. It misses the memory clock at 99.34 MHz and the
+right SCLK at 114.06 MHz. The other three seeds had not finished routing when
+the record was written.
+
 Changes from the architecture
 =============================
 
@@ -2123,7 +2137,7 @@ findings behind several of them are listed in *olenek-cqe design review*.
 
 1. The context is 128 data bits instead of 144. The ring base moved into the
    context, the CQ to EQ map and the arm state moved into the event unit, the
-   deadline moved into a LUT RAM table, and the sequence number of the last
+   deadline moved into a table of its own, and the sequence number of the last
    flushed line was dropped. The context still takes four EBRs per slice with
    its check bits.
 2. The line number that a slice gave each flushed line is replaced by the
@@ -2152,6 +2166,10 @@ findings behind several of them are listed in *olenek-cqe design review*.
 9. SECDED corrections and detections are counted per unit rather than per
    memory. The flags of every memory of a unit are added into one pair of
    counters.
+10. The deadline table, the opening order and the flush and event FIFOs of
+    each slice are in block RAM rather than LUT RAM, and the slice takes 30
+    EBRs instead of 20. With SECDED the LUT RAM packed the whole design to
+    88% of the logic cells, at which the router did not finish.
 
 Known weaknesses
 ================
@@ -2176,9 +2194,9 @@ kept with its reason.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
        rate_runs_of_eight (run record *Rates with read-back*).
-   * - The memory clock misses 125 MHz in the second full-size place and
-       route on all four seeds, and there the path from clk_engine to clk_mem
-       through the issued-count reset synchronizer exceeds its bound of 8 ns.
+   * - The memory clock misses 125 MHz in every full-size place and route.
+       In the second, the path from clk_engine to clk_mem through the
+       issued-count reset synchronizer exceeded its bound of 8 ns.
      - The figures are given under Block RAM and logic and under Crossings.
        The worst memory-clock paths are routing between blocks placed far
        apart. The per-chip part of the memory unit has since reached 179.82
@@ -2186,11 +2204,10 @@ kept with its reason.
        out of context*), the deskew of the link has been split by side
        (section Training and deskew), the crossing path is shorter with the
        memory unit placed alone, and the blocks of each chip are kept in a
-       region. The third whole-design run, the first with the consumer and
-       the trace, had not finished routing when its record was written, so
-       the memory clock, the crossings and the SDRAM read capture have not
-       been checked on a routed design of this RTL. Packing places all 64
-       SDRAM data inputs in their I/O registers.
+       region. In the fourth whole-design run the memory clock reaches
+       99.34 MHz on the one seed that finished routing, with most of its
+       worst path in routing, and all 64 SDRAM data inputs are in their I/O
+       registers of the routed design.
    * - Some memory-clock paths of the link keep five to seven LUT levels,
        and the link alone misses the 167 MHz asked of a memory-clock block
        out of context.
@@ -2228,6 +2245,18 @@ kept with its reason.
    * - The consumer takes more logic than its estimate.
      - The figures are given under Block RAM and logic. The unit is sized by
        its function.
+   * - The path from the held address of the register crossing through
+       the address decode of the register block is 15.10 ns in the fourth
+       whole-design run, against the crossing bound of 10 ns.
+     - The address is held for the whole handshake, so the decode settles
+       two synchronizer cycles before it is used, but the bound of the
+       section Crossings is exceeded. The held address and data should be
+       taken into engine-domain flops when the synchronized request arrives.
+   * - The slices have no floorplan regions.
+     - The placer spreads them in patches over the whole device, so routing
+       of the whole design takes over three hours per seed. A trial with one
+       region per slice routed faster (run record *Fourth full-size place
+       and route, four seeds*).
 
 Floorplan
 =========
@@ -2245,6 +2274,8 @@ kept in a region beside its pins, SDRAM A along the top edge over banks 0 and
 1 and SDRAM B at the lower right over banks 3 and 4. The regions are given in
 the pre-place script of nextpnr. The four slices fill the centre, each next
 to its staging EBRs, with the writer between them and the two controllers.
+The slices have no regions yet, and the placer spreads them in patches over
+the device.
 Trace and bridge sit at the lower left.
 
 Protocol models

@@ -65,8 +65,8 @@ When this record was written the four seeds had been routing for about 95 minute
 had 68,000 to 146,000 arcs to route each, at about 1,000 arcs a minute on the fastest seed and
 slowing. The router2 copy of seed 1 on six threads kept about 21,000 overused wires from its
 seventh to its twelfth iteration. No seed has routed figures, hold or crossing results, and no
-bitstream was packed. The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is
-from a placement-only run of seed 1 with the same netlist and floorplan.
+bitstream was packed. A placement picture from a placement-only run of seed 1 with the same netlist and floorplan was
+kept until the fourth run replaced it.
 
 Not done: routed timing, hold, the crossing table and `make io-check` on a routed design.
 Packing alone places every SDRAM pin, the 64 data inputs included, in its I/O registers
