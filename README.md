@@ -77,13 +77,13 @@ The figures below come from the RTL of commit 150ae10 unless the row names anoth
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
 | checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: 5 clean runs pass, 32 disturbed runs fail on their own check | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
 | rates with read-back against 700 MB/s | runs of eight 19.99 M/s (671.6 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s; full entries over 1,024 aligned rings 4.91 M/s with read-back behind (281.0 against 314.3 MB/s) | met except full entries (DR-08) | runs/rates-read-back.md |
-| CI wall time, 20-minute aim | 1,082 s (18.0 min) on a clean clone for lint, 39 scenarios, synthesis, pin check, pack, the timing summary check and three planted faults | met | runs/ci-clean-clone.md |
+| CI wall time, 20-minute aim | 1,705 s (28.4 min) on a clean clone of commit b9c3a9b while eight place-and-route runs shared the machine; 1,082 to 1,130 s on a quieter machine for earlier commits | missed under load | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown for the write side but not with read-back at 5 M/s.
 
 ## Known issues
 
-1. Only one seed of the whole design has routed figures. With the slice tables in block RAM the design packs to 79% of the logic cells (88% before), but router1 remains slow: seed 4 finished after 196 minutes of routing, and the committed seed 1 and seeds 2 and 3 still had 71,797 to 98,869 of about 274,000 arcs left after 202 to 205 minutes (runs/full-fourth-place-route.md). The four-seed verdict and the bitstream are therefore open. The slices lie in patches over the whole device, and a trial with a floorplan region for each slice routed faster than any seed without (85,932 arcs left after an hour against 124,370 to 173,706), so slice regions are the next step. The heap placer and router2 were tried as well and did not finish.
+1. Only one seed of the whole design has routed figures. With the slice tables in block RAM the design packs to 79% of the logic cells (88% before), but router1 remains slow: seed 4 finished after 196 minutes of routing, and the committed seed 1 and seeds 2 and 3 still had 61,198 to 97,910 of about 274,000 arcs left after 230 to 232 minutes (runs/full-fourth-place-route.md). The four-seed verdict and the bitstream are therefore open. The slices lie in patches over the whole device, and a trial with a floorplan region for each slice routed faster than any seed without (85,932 arcs left after an hour against 124,370 to 173,706), so slice regions are the next step. The heap placer and router2 were tried as well and did not finish.
 2. The memory clock misses 125 MHz. Three attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), then the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), and now a restructure in which each SDRAM chip block reaches 179.82 to 201.29 MHz alone with registered timer flags, the block RAM output register on its beat FIFO and a floorplan region beside its pins, and the link's memory-clock logic is split into sides and a middle with registered hops. The whole design of this RTL reaches 99.34 MHz on seed 4, the best routed figure so far. The miss stays listed with that figure and its cause: memory-clock paths crossing a crowded device, with 7.27 of the 10.07 ns of the worst path in routing (the memory unit's read-data FIFO pointer to the chip 0 controller). The right link SCLK misses 125 MHz on the same seed, 114.06 MHz, on a path of one LUT level and 7.47 ns of routing.
 3. The link's memory-clock part reaches 143.47 to 155.81 MHz alone against the 167 MHz aimed at, and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so only the two SDRAM blocks have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.

@@ -53,3 +53,18 @@ current source, and the runner found it by its unique text.
 
 A fourth run, of commit bf09b84 (documents, run records and full-size make targets changed
 since 3e01651), passed the same way on an otherwise idle machine in 1,130 s (18.8 min).
+
+## With the slice tables in block RAM
+
+Two runs on fresh clones with an empty HOME and CI=true, both while eight place-and-route runs
+(and in the first also the rate runs) shared the machine:
+
+| Run | Commit | Scenarios | Wall time |
+|---|---|---|---|
+| fifth | 94c9a85 | 39, six at a time, parts in parallel | 1,362 s (22.7 min) |
+| sixth | b9c3a9b | 39, six at a time, parts in parallel | 1,705 s (28.4 min) |
+
+Both passed with the same lines as the third run (39 scenarios, the timing summary check, three
+faults caught). The 20-minute aim was met only on a quieter machine; under this load the
+scenario runs and the fault copies take about half as long again. The commits after b9c3a9b
+change only documents.

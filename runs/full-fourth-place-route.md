@@ -32,19 +32,19 @@ The floorplan script placed 6,518 cells in the SDRAM A region and 5,202 in the S
 
 ## Routing
 
-Routing at 79% logic use is still far slower than in the second run (69%, about 30 minutes per seed). Each seed had about 274,000 arcs to route. The table gives the arcs left after 30, 60 and 120 minutes of routing and when this record was written. Routing speed fell throughout, as router1 spent more and more of its iterations ripping up arcs in congested areas (on seed 4 the last 1,000 arcs took 76 s, against 2 s at the start).
+Routing at 79% logic use is still far slower than in the second run (69%, about 30 minutes per seed). Each seed had about 274,000 arcs to route. The table gives the arcs left after 30, 60 and 120 minutes of routing and when this record was written. A clean-clone CI run and other runs shared the machine during the last hour, which slowed every router. Routing speed fell throughout, as router1 spent more and more of its iterations ripping up arcs in congested areas (on seed 4 the last 1,000 arcs took 76 s, against 2 s at the start).
 
 | Run | Arcs | Left at 30 min | 60 min | 120 min | Last figure |
 |---|---|---|---|---|---|
-| static seed 1 | 274,276 | 195,435 | 160,114 | 115,260 | 84,298 after 202 min |
-| static seed 2 | 274,212 | 215,267 | 173,706 | 126,829 | 71,797 after 204 min |
-| static seed 3 | 274,270 | 190,952 | 160,950 | 133,603 | 98,869 after 205 min |
+| static seed 1 | 274,276 | 195,435 | 160,114 | 115,260 | 75,919 after 230 min |
+| static seed 2 | 274,212 | 215,267 | 173,706 | 126,829 | 61,198 after 232 min |
+| static seed 3 | 274,270 | 190,952 | 160,950 | 133,603 | 97,910 after 232 min |
 | static seed 4 | 274,359 | 172,196 | 124,370 | 54,465 | 0 after 196 min |
-| heap seed 1 | 274,855 | 209,370 | 193,405 | 173,458 | 166,469 after 154 min |
-| heap seed 2 | 274,859 | 151,787 | 103,238 | 45,884 | 19,745 after 160 min |
-| heap seed 3 | 274,707 | 146,133 | 88,305 |  | 48,760 after 120 min |
-| heap seed 4 | 274,984 | 168,564 | 138,000 |  | 92,637 after 117 min |
-| static seed 1 with slice regions | 273,979 | 149,403 | 85,932 |  | 68,777 after 70 min |
+| heap seed 1 | 274,855 | 209,370 | 193,405 | 173,458 | 161,861 after 182 min |
+| heap seed 2 | 274,859 | 151,787 | 103,238 | 45,884 | 6,625 after 188 min |
+| heap seed 3 | 274,707 | 146,133 | 88,305 | 48,662 | 35,522 after 148 min |
+| heap seed 4 | 274,984 | 168,564 | 138,000 | 91,732 | 78,583 after 144 min |
+| static seed 1 with slice regions | 273,979 | 149,403 | 85,932 |  | 42,069 after 97 min |
 
 Seed 4 finished routing after 196 minutes, the other three seeds of the committed flow had not when this record was written, so the committed seed 1 has no routed figures and no bitstream was packed. `fpga/timing_summary.py` on seed 4:
 
