@@ -57,10 +57,10 @@ The figures below come from the RTL of commit 150ae10 unless the row names anoth
 | Target | Figure | Status | Source |
 |---|---|---|---|
 | engine clock 50 MHz | 57.99 MHz on seed 4, the only seed of four that finished routing; the committed seed 1 and seeds 2 and 3 did not finish | met on seed 4, open on the committed seed | runs/full-fourth-place-route.md |
-| memory clock 125 MHz | 99.34 MHz on seed 4, the best routed figure so far (89.29 MHz in the second run) | missed after three attempts | runs/full-fourth-place-route.md |
+| memory clock 125 MHz | 99.34 MHz on seed 4; 101.47 MHz on seed 2 of a trial with the heap placer, the best routed figure so far (89.29 MHz in the second run) | missed after three attempts | runs/full-fourth-place-route.md |
 | link left and right SCLK 125 MHz | 145.05 MHz (left) and 114.06 MHz (right) on seed 4 | left met, right missed | runs/full-fourth-place-route.md |
 | bridge clock 100 MHz | 148.81 MHz on seed 4 | met on seed 4 | runs/full-fourth-place-route.md |
-| hold and crossings | seed 4: no hold violation, shortest same-clock arrival 0.47 ns; every crossing within the shorter period except clk_bridge to clk_engine, 15.10 ns against 10 ns, from the held address of the register crossing | hold met, one crossing above its bound | runs/full-fourth-place-route.md |
+| hold and crossings | seed 4: no hold violation, shortest same-clock arrival 0.47 ns; every crossing within the shorter period except clk_bridge to clk_engine, 15.10 ns against 10 ns (17.51 ns on the heap trial), from the held address of the register crossing | hold met, one crossing above its bound | runs/full-fourth-place-route.md |
 | bitstream | not packed, because the committed seed did not finish routing and the memory clock misses | open | |
 | SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 4) | met | fpga/check_io_registers.py, runs/full-fourth-place-route.md |
 | logic | 55,808 LUT4, 2,933 CCU2C, 409 LUT RAM cells, 36,113 FF after synthesis; 66,364 of 83,640 logic cells (79%) after packing | within the device, above the requirements' unit estimates | `make synth`, runs/full-fourth-place-route.md |
@@ -83,8 +83,8 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. Only one seed of the whole design has routed figures. With the slice tables in block RAM the design packs to 79% of the logic cells (88% before), but router1 remains slow: seed 4 finished after 196 minutes of routing, and the committed seed 1 and seeds 2 and 3 still had 61,198 to 97,910 of about 274,000 arcs left after 230 to 232 minutes (runs/full-fourth-place-route.md). The four-seed verdict and the bitstream are therefore open. The slices lie in patches over the whole device, and a trial with a floorplan region for each slice routed faster than any seed without (85,932 arcs left after an hour against 124,370 to 173,706), so slice regions are the next step. The heap placer and router2 were tried as well and did not finish.
-2. The memory clock misses 125 MHz. Three attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), then the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), and now a restructure in which each SDRAM chip block reaches 179.82 to 201.29 MHz alone with registered timer flags, the block RAM output register on its beat FIFO and a floorplan region beside its pins, and the link's memory-clock logic is split into sides and a middle with registered hops. The whole design of this RTL reaches 99.34 MHz on seed 4, the best routed figure so far. The miss stays listed with that figure and its cause: memory-clock paths crossing a crowded device, with 7.27 of the 10.07 ns of the worst path in routing (the memory unit's read-data FIFO pointer to the chip 0 controller). The right link SCLK misses 125 MHz on the same seed, 114.06 MHz, on a path of one LUT level and 7.47 ns of routing.
+1. Only one seed of the whole design has routed figures. With the slice tables in block RAM the design packs to 79% of the logic cells (88% before), but router1 remains slow: seed 4 finished after 196 minutes of routing, and the committed seed 1 and seeds 2 and 3 still had 61,198 to 97,910 of about 274,000 arcs left after 230 to 232 minutes (runs/full-fourth-place-route.md). The four-seed verdict and the bitstream are therefore open. The slices lie in patches over the whole device, and a trial with a floorplan region for each slice routed faster than any seed without (85,932 arcs left after an hour against 124,370 to 173,706), so slice regions are the next step. Seed 2 of a trial with the heap placer also finished routing (engine 53.68 MHz, bridge 90.27 MHz, memory clock 101.47 MHz), and router2 did not converge.
+2. The memory clock misses 125 MHz. Three attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), then the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), and now a restructure in which each SDRAM chip block reaches 179.82 to 201.29 MHz alone with registered timer flags, the block RAM output register on its beat FIFO and a floorplan region beside its pins, and the link's memory-clock logic is split into sides and a middle with registered hops. The whole design of this RTL reaches 99.34 MHz on seed 4 and 101.47 MHz on seed 2 of a trial with the heap placer, the best routed figures so far. The miss stays listed with that figure and its cause: memory-clock paths crossing a crowded device, with 7.27 of the 10.07 ns of the worst path in routing (the memory unit's read-data FIFO pointer to the chip 0 controller). The right link SCLK misses 125 MHz on the same seed, 114.06 MHz, on a path of one LUT level and 7.47 ns of routing.
 3. The link's memory-clock part reaches 143.47 to 155.81 MHz alone against the 167 MHz aimed at, and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so only the two SDRAM blocks have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
 5. 5 M completions/s of full entries over 1,024 aligned rings is not sustained with read-back (DR-08): 4.91 M/s written and 281.5 MB/s read back against 314.0 MB/s written. The memory writer's one-job sequencer (8 engine cycles per one-line flush, 2 per consumer read) uses the whole engine clock at this rate, and raising the consumer's outstanding reads from 8 to 14 gained nothing (runs/rates-read-back.md). One hot queue sustains 16 M/s with read-back for the same reason.

@@ -83,7 +83,20 @@ The placement picture (img/placement-seed4.png: link red, memory unit blue, slic
 
 Three other flows were tried on the same netlist beside the four seeds.
 
-- The heap placer with a maximum density of 0.7 (`--placer heap --placer-heap-beta 0.7`), router1, seeds 1 to 4. Its placement estimates were lower (clk_engine 41.76 to 47.97 MHz, clk_mem 64.48 to 67.90 MHz), and routing was faster on two seeds of four (table above).
+- The heap placer with a maximum density of 0.7 (`--placer heap --placer-heap-beta 0.7`), router1, seeds 1 to 4. Its placement estimates were lower (clk_engine 41.76 to 47.97 MHz, clk_mem 64.48 to 67.90 MHz), and routing was faster on two seeds of four (table above). Its seed 2 finished routing after 189 minutes, just after the table was taken:
+
+```
+clock                              achieved     target    slack  result
+clk_bridge                         90.27 MHz 100.00 MHz -1.08 ns  MISSED
+clk_engine                         53.68 MHz  50.00 MHz  1.37 ns  met
+clk_mem                           101.47 MHz 125.00 MHz -1.85 ns  MISSED
+link.side_clk[0]                  174.64 MHz 125.00 MHz  2.27 ns  met
+link.side_clk[1]                  161.71 MHz 125.00 MHz  1.82 ns  met
+clk_bridge           clk_engine            17.51 ns  10.00 ns  ABOVE
+hold violations reported by nextpnr: 0
+```
+
+  Every other crossing was within its bound. The memory clock's 101.47 MHz is the best routed figure of any run, and the same crossing from clk_bridge to clk_engine is above its bound.
 - router2 on six threads after the static placement of seed 1. Its overused wires fell from 98,369 in the first iteration to 22,554 in the eighth and then stayed between 22,167 and 23,064 up to the twelfth, when it was stopped.
 - Regions for the four slices, one quarter of the centre each (x 2 to 94, y 23 to 93), added to the floorplan script, seed 1. Placement legalised with 11,643 to 12,687 cells in each slice region. The estimates were clk_engine 43.05 MHz and clk_mem 72.50 MHz, and both link SCLKs met 125 MHz. Its routing ran faster than any seed without them, with 85,932 arcs left after an hour against 124,370 to 173,706 for the committed flow. Regions that keep each slice together are the next step for routing time, since the congestion follows from the slices' rows crossing the device.
 
