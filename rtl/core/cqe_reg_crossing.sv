@@ -95,9 +95,13 @@ module cqe_reg_crossing (
   );
 
   // engine side
-  logic       request_engine;
-  logic       busy;
-  logic [1:0] settle;
+  logic        request_engine;
+  logic        busy;
+  logic [1:0]  settle;
+  logic        take_request;
+  logic        engine_write;
+  logic [15:0] engine_address;
+  logic [31:0] engine_data;
 
   cqe_sync #(.WIDTH(1)) to_engine_sync (
     .clk   (clk_engine),
@@ -124,7 +128,7 @@ module cqe_reg_crossing (
       end else if (!engine_up) begin
         engine_up <= ~request_engine;
       end else begin
-        if (request_engine && !busy && !acknowledge_level) begin
+        if (take_request) begin
           busy              <= 1'b1;
           reg_request_valid <= 1'b1;
         end
@@ -141,9 +145,22 @@ module cqe_reg_crossing (
     end
   end
 
-  // held bridge registers, stable from two engine cycles before the request pulse
-  assign reg_request_write   = held_write;
-  assign reg_request_address = held_address;
-  assign reg_request_data    = held_data;
+  assign take_request = engine_up & (settle == 2'd3) & request_engine & ~busy & ~acknowledge_level;
+
+  // The held bridge registers are stable from two engine cycles before take_request, so
+  // they are copied into engine-clock flops in that cycle. The only paths between the
+  // clocks are then these register-to-register copies, and the register block decodes the
+  // address from engine flops alone.
+  always_ff @(posedge clk_engine) begin
+    if (take_request) begin
+      engine_write   <= held_write;
+      engine_address <= held_address;
+      engine_data    <= held_data;
+    end
+  end
+
+  assign reg_request_write   = engine_write;
+  assign reg_request_address = engine_address;
+  assign reg_request_data    = engine_data;
 
 endmodule
