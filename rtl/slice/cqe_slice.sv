@@ -234,10 +234,18 @@ module cqe_slice
   logic       context_double;
   logic [15:0] unused_context_single_count;
   logic [15:0] unused_context_double_count;
+  logic       context_collision;
 
   assign context_write = init_busy || write_valid;
   assign context_write_address = init_busy ? init_index : write_stage.cq;
   assign context_write_data = init_busy ? '0 : write_stage.value;
+
+  // A read in S0 that meets the S3 write of its queue gets an undefined word from the block
+  // RAM. The hold registers replace that word before the decision, so its SECDED flags are
+  // not counted.
+  always_ff @(posedge clk) begin
+    context_collision <= admit && context_write && context_write_address == admit_op.cq;
+  end
 
   cqe_mem #(.DEPTH(QUEUES_PER_SLICE), .WIDTH($bits(context_t)), .ECC(1)) contexts (
     .clk           (clk),
@@ -823,9 +831,9 @@ module cqe_slice
         ring_full_errors <= ring_full_errors + 1'b1;
 
       single_flags <= {order_single, deadline_single, event_single, flush_single, stage_single,
-                       context_single};
+                       context_single & ~context_collision};
       double_flags <= {order_double, deadline_double, event_double, flush_double, stage_double,
-                       context_double};
+                       context_double & ~context_collision};
       ecc_single <= 17'(ecc_single) + 17'(single_pulses) > 17'hffff ? 16'hffff
                   : ecc_single + 16'(single_pulses);
       ecc_double <= 17'(ecc_double) + 17'(double_pulses) > 17'hffff ? 16'hffff

@@ -91,10 +91,21 @@ module cqe_mem_dual #(
       storage[write_address] <= store_in;
   end
 
+`ifdef CQE_MEM_COLLISION_UNDEFINED
+  // Simulation only: a read that meets a write to its address on the other port returns the
+  // stored word with its two lowest bits inverted, a double error under SECDED, in place of
+  // the undefined word of the block RAM, so that a test can show which reads meet writes.
+  always_ff @(posedge read_clk) begin
+    if (read_enable)
+      store_read <= storage[read_address]
+                  ^ STORE_W'((write_enable && write_address == read_address) ? 3 : 0);
+  end
+`else
   always_ff @(posedge read_clk) begin
     if (read_enable)
       store_read <= storage[read_address];
   end
+`endif
 
   // The block RAM primitive is placed only in synthesis, or where a simulation brings its
   // model (CQE_PRIMITIVE_MODELS), because not every testbench compiles the primitive models.
