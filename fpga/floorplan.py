@@ -1,4 +1,4 @@
-# nextpnr pre-place script: memory-clock blocks beside their pins
+# nextpnr pre-place script: memory-clock blocks beside their pins, queue slices in quarters
 # Only logic, flip-flop and LUT RAM cells are constrained. I/O cells, their IOLOGIC and block
 # RAM keep their own sites. Cells that the packer keeps together (a LUT and the flip-flop it
 # feeds, a carry chain, LUT RAM and its LUTs) get one region or none, decided by the group's
@@ -7,6 +7,11 @@ REGIONS = [
     # name, cell name prefix, x0, y0, x1, y1
     ("sdram_a", "memory.chip[0].", 28, 1, 100, 22),
     ("sdram_b", "memory.chip[1].", 96, 44, 125, 93),
+    # each queue slice in a quarter of the middle of the device, clear of the SDRAM regions
+    ("slice_0", "core.g_slice[0].", 2, 23, 47, 58),
+    ("slice_1", "core.g_slice[1].", 48, 23, 94, 58),
+    ("slice_2", "core.g_slice[2].", 2, 59, 47, 93),
+    ("slice_3", "core.g_slice[3].", 48, 59, 94, 93),
 ]
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
