@@ -331,6 +331,14 @@ module cqe_event_unit
   logic       arm_double;
   logic       map_single;
   logic       map_double;
+  logic       arm_collision;
+
+  // A read in the admit stage that meets the write of its queue from the decision stage gets
+  // an undefined word from the block RAM. The bypass from the last two writes replaces that
+  // word, so its SECDED flags are not counted.
+  always_ff @(posedge clk) begin
+    arm_collision <= admit && arm_write_enable && arm_write_address == select_cq;
+  end
 
   cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(ARM_STATE_W)) arm_memory (
     .clk           (clk),
@@ -645,8 +653,8 @@ module cqe_event_unit
     end else begin
       written <= written + 16'(post);
       dropped <= dropped + 16'(drop);
-      single_flags <= {table_single, map_single, arm_single};
-      double_flags <= {table_double, map_double, arm_double};
+      single_flags <= {table_single, map_single, arm_single & ~arm_collision};
+      double_flags <= {table_double, map_double, arm_double & ~arm_collision};
       ecc_single <= saturating_add(ecc_single, single_flags);
       ecc_double <= saturating_add(ecc_double, double_flags);
     end
