@@ -34,7 +34,7 @@ define run_scenarios
 	  bash tools/run_scenarios.sh $(1) $(SIM)/selftest/Vtb_selftest $(3) "$(4)" $(2)
 endef
 
-.PHONY: sim sim-build sim-one sim-long coverage sim-gate sim-four-state
+.PHONY: sim sim-build sim-one sim-long sim-collision coverage sim-gate sim-four-state
 
 $(SIM)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
 	@mkdir -p $(SIM)
@@ -62,6 +62,21 @@ SIM_LONG_SCENARIOS := dr04_burst_one_queue dr07_staging_burst stalls dr08_aligne
   $(SIM_LONG_SCENARIOS_CONSUMER) $(SIM_LONG_SCENARIOS_HOST)
 sim-long: sim-build
 	$(call run_scenarios,$(SIM),$(SIM_LONG_SCENARIOS),3600,+scale=16 +timeout_us=200000)
+
+# The CI scenarios once more with the memory models returning a double error wherever a read
+# meets a write to its address (CQE_MEM_COLLISION_UNDEFINED), which the device leaves
+# undefined. Every scenario checks that the SECDED counters stay at zero, and corrupted words
+# of memories without SECDED fail the data checks. Outside ci.
+SIM_COLLISION := $(BUILD)/sim_collision
+
+$(SIM_COLLISION)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
+	@mkdir -p $(SIM_COLLISION)
+	$(VERILATOR_SIM) -DCQE_MEM_COLLISION_UNDEFINED -j $(SIM_JOBS) -Mdir $(SIM_COLLISION)/obj --top-module tb_top \
+	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(SIM_COLLISION)/build.log 2>&1 \
+	  || { grep -m20 '%Error' $(SIM_COLLISION)/build.log; exit 1; }
+
+sim-collision: $(SIM_COLLISION)/obj/Vtb_top
+	$(call run_scenarios,$(SIM_COLLISION),$(SIM_SCENARIOS),$(SIM_TIMEOUT),)
 
 # line coverage of rtl/ over the ci scenarios
 COVERAGE := $(BUILD)/coverage

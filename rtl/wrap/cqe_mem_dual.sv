@@ -99,6 +99,8 @@ module cqe_mem_dual #(
     if (read_enable)
       store_read <= storage[read_address]
                   ^ STORE_W'((write_enable && write_address == read_address) ? 3 : 0);
+    if (read_enable && write_enable && write_address == read_address)
+      $display("COLLISION %m address %0d at %0t", read_address, $time);
   end
 `else
   always_ff @(posedge read_clk) begin

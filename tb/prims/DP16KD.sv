@@ -446,7 +446,18 @@ module DP16KD (
         register_wide <= latch_wide;
       end
       if (enable_b && WIDE) begin
+`ifdef CQE_MEM_COLLISION_UNDEFINED
+        // a read that meets a port A write to its address on the same edge returns the word
+        // with its two lowest bits inverted, in place of the undefined word of the device
+        if (WEB !== 1'b1)
+          latch_wide <= read_wide(address_b)
+                      ^ ((rise_a && enable_a && WEA === 1'b1 && address_a[13:5] == address_b[13:5])
+                         ? 36'h3 : 36'h0);
+        if (WEB !== 1'b1 && rise_a && enable_a && WEA === 1'b1 && address_a[13:5] == address_b[13:5])
+          $display("COLLISION %m address %0d at %0t", address_b[13:5], $time);
+`else
         if (WEB !== 1'b1) latch_wide <= read_wide(address_b);
+`endif
       end else if (enable_b && WEB === 1'b1) begin
         rows[row_of(address_b)] <= merge_narrow(DATA_WIDTH_B, address_b, data_in_b);
         if (THROUGH_B) latch_b <= data_in_b;
