@@ -18,5 +18,6 @@ include mk/lint.mk
 test:
 	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check
 
-# release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, broken checks
-full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long unit model hold-check sim-check-breaks
+# release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
+# broken checks
+full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks
