@@ -417,15 +417,26 @@ and a planted fault where one is named.
    * - 18
      - A block RAM read that meets a write to the same address on the other
        port returns an undefined word. The deadline scanner reads one entry
-       per cycle while completions and timer operations write the table, and
-       the opening order is read at an entry that a full list overwrites.
+       per cycle while completions and timer operations write the table, the
+       opening order is read at an entry that a full list overwrites, the
+       slice's context RAM is read in S0 while S4 writes the same queue, and
+       the event unit's arm state is read in the cycle in which the decision
+       stage writes the same CQ. In the last two the bypass replaces the
+       word, but its SECDED flags were counted.
      - medium
      - Fixed. A scanner read that meets a write to its entry is dropped and
        the entry is read on the next pass. The write either clears the
        deadline or sets a new one, so no due deadline is delayed. The
-       opening order does not read while a full list takes an insert.
-     - none in simulation, because the memory model returns the old word on
-       such a read. The case rests on the reasoning given here.
+       opening order does not read while a full list takes an insert. The
+       context and arm-state reads keep the bypassed word, and a registered
+       compare of the read and write addresses keeps their SECDED flags out
+       of the counters.
+     - ``make sim-collision``: the 38 CI scenarios with memory models that
+       return a double error wherever a read meets a write to its address.
+       All 38 pass. With the two flag masks removed, smoke,
+       dr04_burst_one_queue and consumer_readback fail on 6, 508 and 363
+       double-bit detections (run record *Block RAM read and write
+       collisions in simulation*).
 
 Consumer-side top-level scenarios
 =================================

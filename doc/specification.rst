@@ -454,9 +454,11 @@ S4     context write, staging write, deadline table write, flush and event
 The decision in S3 uses the context that S3 produced for the previous
 operation on the same queue, through the S4 register. This one-cycle loop
 sets the engine clock. A context read misses the four operations ahead of it,
-so S2 takes the newest of S4 and the two hold registers, and S3 takes S4. The
-context RAM returns the old word when one address is read and written in the
-same cycle, which is why the second hold register is needed.
+so S2 takes the newest of S4 and the two hold registers, and S3 takes S4. A
+read in S0 can meet the S4 write of its own queue, and the block RAM then
+returns an undefined word. The second hold register replaces that word in
+S2, and the SECDED flags of such a read are not counted, because a
+registered compare of the two addresses masks them.
 
 Admission
 ---------
@@ -656,6 +658,14 @@ FIFO two cycles after it arrives.
 The arm at the head of the arm FIFO takes priority over event requests, and
 an event request for the same CQ is taken with it and applied first.
 Otherwise the event requests of the four slices are taken in turn.
+
+The arm state of a CQ is read in the cycle a request is taken and written
+two cycles later, in the decision stage. The decision takes the newer of the
+last two writes of its CQ in place of the word read, since the read misses
+both. When the read meets the write of its own CQ in one cycle, the block RAM
+returns an undefined word, which the older of those writes replaces, and a
+registered compare of the two addresses keeps the SECDED flags of that read
+out of the counters.
 
 After reset the event unit clears the arm bits and pending events of the
 1,024 CQs in 1,024 cycles and takes no arm or event meanwhile, so pending
@@ -1403,8 +1413,9 @@ bound of 10 ns.
      - handshake snapshot
      - 2
    * - bridge and engine, register bus
-     - request and acknowledge levels (four-phase) with held data, engine-up
-       level
+     - request and acknowledge levels (four-phase) with held data, which
+       the engine side copies into its own flops when it takes the
+       synchronized request, engine-up level
      - 1
    * - bridge to engine and memory, CONTROL bits
      - level synchronizer

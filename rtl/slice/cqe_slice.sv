@@ -240,7 +240,7 @@ module cqe_slice
   assign context_write_address = init_busy ? init_index : write_stage.cq;
   assign context_write_data = init_busy ? '0 : write_stage.value;
 
-  // A read in S0 that meets the S3 write of its queue gets an undefined word from the block
+  // A read in S0 that meets the S4 write of its queue gets an undefined word from the block
   // RAM. The hold registers replace that word before the decision, so its SECDED flags are
   // not counted.
   always_ff @(posedge clk) begin
