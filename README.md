@@ -41,9 +41,10 @@ Other targets:
 |---|---|
 | `make sim-one SCENARIO=name` | one testbench scenario |
 | `make pnr SEED=n` | place and route one seed with the floorplan script, with the timing summary (clocks, crossings, hold) |
-| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, unit testbenches, protocol models, hold check, broken checks |
+| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run, unit testbenches, protocol models, hold check, broken checks |
 | `make sim-check-breaks` | each check of the consumer reset scenarios and the burst rate run once against a disturbance it must catch |
 | `make sim-long` | the rate runs with read-back |
+| `make sim-collision` | the CI scenarios with memory models that return a double error where a read meets a write to its address |
 | `make hold-check` | nextpnr's hold check on two cases built to fail it |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
