@@ -94,18 +94,70 @@ module cqe_regs
   logic [3:0]             eq_log2_size;
   logic                   eq_enable;
 
-  // ecc sums
+  // The access is registered once more with its address decoded, so that the decode of the
+  // address that the register crossing has just taken does not lie in front of the doorbell
+  // handshakes with the consumer. Each access is answered one cycle later for it.
+  logic        access_valid;
+  logic        access_write;
+  logic [15:0] access_address;
+  logic [31:0] access_data;
+  logic        hit_cq_doorbell;
+  logic        hit_cq_command;
+  logic        hit_eq_doorbell;
+  logic        hit_eq_command;
+  logic        hit_consumer;
+  logic        hit_trace;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      access_valid <= 1'b0;
+    else
+      access_valid <= request_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    access_write    <= request_write;
+    access_address  <= request_address;
+    access_data     <= request_data;
+    hit_cq_doorbell <= request_address == ADDRESS_CQ_DOORBELL;
+    hit_cq_command  <= request_address == ADDRESS_CQ_CONFIG_COMMAND;
+    hit_eq_doorbell <= request_address == ADDRESS_EQ_DOORBELL;
+    hit_eq_command  <= request_address == ADDRESS_EQ_CONFIG_COMMAND;
+    hit_consumer    <= request_address[15:7] == 9'd1;
+    hit_trace       <= request_address[15:4] == 12'h007;
+  end
+
+  // ECC sums over two registered levels, because the counters lie all over the device: the
+  // four slices in pairs, the link with the memory unit, and the event unit with the consumer
+  // and trace. ECC_SINGLE and ECC_DOUBLE read the counts of two cycles before.
+  logic [17:0] ecc_single_part [4];
+  logic [17:0] ecc_double_part [4];
   logic [31:0] ecc_single_sum;
   logic [31:0] ecc_double_sum;
 
-  always_comb begin
-    ecc_single_sum = 32'(link_status.ecc_single) + 32'(memory_status.ecc_single)
-                   + 32'(event_status.ecc_single) + 32'(consumer_ecc_single) + 32'(trace_ecc_single);
-    ecc_double_sum = 32'(link_status.ecc_double) + 32'(memory_status.ecc_double)
-                   + 32'(event_status.ecc_double) + 32'(consumer_ecc_double) + 32'(trace_ecc_double);
-    for (int k = 0; k < NUM_SLICES; k++) begin
-      ecc_single_sum = ecc_single_sum + 32'(slice_status[k].ecc_single);
-      ecc_double_sum = ecc_double_sum + 32'(slice_status[k].ecc_double);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        ecc_single_part[k] <= '0;
+        ecc_double_part[k] <= '0;
+      end
+      ecc_single_sum <= '0;
+      ecc_double_sum <= '0;
+    end else begin
+      ecc_single_part[0] <= 18'(slice_status[0].ecc_single) + 18'(slice_status[1].ecc_single);
+      ecc_single_part[1] <= 18'(slice_status[2].ecc_single) + 18'(slice_status[3].ecc_single);
+      ecc_single_part[2] <= 18'(link_status.ecc_single) + 18'(memory_status.ecc_single);
+      ecc_single_part[3] <= 18'(event_status.ecc_single) + 18'(consumer_ecc_single)
+                          + 18'(trace_ecc_single);
+      ecc_double_part[0] <= 18'(slice_status[0].ecc_double) + 18'(slice_status[1].ecc_double);
+      ecc_double_part[1] <= 18'(slice_status[2].ecc_double) + 18'(slice_status[3].ecc_double);
+      ecc_double_part[2] <= 18'(link_status.ecc_double) + 18'(memory_status.ecc_double);
+      ecc_double_part[3] <= 18'(event_status.ecc_double) + 18'(consumer_ecc_double)
+                          + 18'(trace_ecc_double);
+      ecc_single_sum <= 32'(ecc_single_part[0]) + 32'(ecc_single_part[1])
+                      + 32'(ecc_single_part[2]) + 32'(ecc_single_part[3]);
+      ecc_double_sum <= 32'(ecc_double_part[0]) + 32'(ecc_double_part[1])
+                      + 32'(ecc_double_part[2]) + 32'(ecc_double_part[3]);
     end
   end
 
@@ -118,7 +170,7 @@ module cqe_regs
 
   always_comb begin
     read_value = '0;
-    unique casez (request_address)
+    unique casez (access_address)
       ADDRESS_ID:                   read_value = ID_VALUE;
       ADDRESS_STATUS:               read_value = {27'd0, memory_status.init_done,
                                                   link_status.running, pll_lock};
@@ -132,10 +184,10 @@ module cqe_regs
       ADDRESS_CQ_CONFIG_MODERATION: read_value = {16'd0, cq_moderation_time, cq_moderation_count};
       ADDRESS_EQ_CONFIG_BASE:       read_value = {11'd0, eq_base};
       ADDRESS_EQ_CONFIG_RING:       read_value = {23'd0, eq_enable, 4'd0, eq_log2_size};
-      16'b0000_0000_0100_00??:      read_value = {slice_status[request_address[1:0]].dropped, 1'b0,
-                                                  slice_status[request_address[1:0]].open_runs, 1'b0,
-                                                  slice_status[request_address[1:0]].free_buffers};
-      16'b0000_0000_0100_01??:      read_value = {16'd0, slice_status[request_address[1:0]].ring_full_errors};
+      16'b0000_0000_0100_00??:      read_value = {slice_status[access_address[1:0]].dropped, 1'b0,
+                                                  slice_status[access_address[1:0]].open_runs, 1'b0,
+                                                  slice_status[access_address[1:0]].free_buffers};
+      16'b0000_0000_0100_01??:      read_value = {16'd0, slice_status[access_address[1:0]].ring_full_errors};
       ADDRESS_EVENT_STATUS:         read_value = {event_status.dropped, event_status.written};
       ADDRESS_ECC_SINGLE:           read_value = ecc_single_sum;
       ADDRESS_ECC_DOUBLE:           read_value = ecc_double_sum;
@@ -148,8 +200,8 @@ module cqe_regs
   logic request_trace;
   logic request_unit;
 
-  assign request_consumer = request_address[15:7] == 9'd1;
-  assign request_trace    = request_address[15:4] == 12'h007;
+  assign request_consumer = hit_consumer;
+  assign request_trace    = hit_trace;
   assign request_unit     = request_consumer || request_trace;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,12 +212,12 @@ module cqe_regs
       unit_reg_address   <= '0;
       unit_reg_data      <= '0;
     end else begin
-      consumer_reg_valid <= request_valid && request_consumer;
-      trace_reg_valid    <= request_valid && request_trace;
-      if (request_valid && request_unit) begin
-        unit_reg_write   <= request_write;
-        unit_reg_address <= request_address[6:0];
-        unit_reg_data    <= request_data;
+      consumer_reg_valid <= access_valid && request_consumer;
+      trace_reg_valid    <= access_valid && request_trace;
+      if (access_valid && request_unit) begin
+        unit_reg_write   <= access_write;
+        unit_reg_address <= access_address[6:0];
+        unit_reg_data    <= access_data;
       end
     end
   end
@@ -189,17 +241,14 @@ module cqe_regs
   logic      held_arm;
   logic      register_issue;
 
-  assign write_cq_doorbell    = request_valid && request_write
-                                && request_address == ADDRESS_CQ_DOORBELL;
-  assign write_cq_command     = request_valid && request_write
-                                && request_address == ADDRESS_CQ_CONFIG_COMMAND;
-  assign cq_command_configure = request_data[31];
-  assign cq_command_disable   = request_data[30] && !request_data[31];
+  assign write_cq_doorbell    = access_valid && access_write && hit_cq_doorbell;
+  assign write_cq_command     = access_valid && access_write && hit_cq_command;
+  assign cq_command_configure = access_data[31];
+  assign cq_command_disable   = access_data[30] && !access_data[31];
   assign op_issue             = write_cq_doorbell
                                 || (write_cq_command && (cq_command_configure || cq_command_disable));
   assign op_taken             = |(slice_op_valid & slice_op_ready);
-  assign eq_doorbell_write    = request_valid && request_write
-                                && request_address == ADDRESS_EQ_DOORBELL;
+  assign eq_doorbell_write    = access_valid && access_write && hit_eq_doorbell;
 
   // A register operation that finds a consumer doorbell pending is held until the slice
   // takes the doorbell, and then goes ahead of further consumer doorbells.
@@ -212,8 +261,7 @@ module cqe_regs
   logic       eq_config_write;
   logic [2:0] eq_config_quiet;
 
-  assign eq_config_write            = request_valid && request_write
-                                      && request_address == ADDRESS_EQ_CONFIG_COMMAND;
+  assign eq_config_write            = access_valid && access_write && hit_eq_command;
   assign consumer_eq_doorbell_ready = consumer_eq_doorbell_valid && !eq_doorbell_write
                                       && !eq_config_write && eq_config_quiet == '0;
 
@@ -228,7 +276,7 @@ module cqe_regs
 
   always_comb begin
     op_next                  = '0;
-    op_next.cq               = request_data[9:0];
+    op_next.cq               = access_data[9:0];
     op_next.layout           = cq_layout;
     op_next.log2_size        = cq_log2_size;
     op_next.base             = cq_base;
@@ -236,7 +284,7 @@ module cqe_regs
     op_next.moderation_time  = cq_moderation_time;
     if (write_cq_doorbell) begin
       op_next.kind           = SLICE_OP_DOORBELL;
-      op_next.consumer_index = request_data[28:16];
+      op_next.consumer_index = access_data[28:16];
     end else if (cq_command_configure) begin
       op_next.kind = SLICE_OP_CONFIGURE;
     end else begin
@@ -290,34 +338,34 @@ module cqe_regs
       response_valid <= 1'b0;
 
       // register writes
-      if (request_valid && request_write) begin
-        unique case (request_address)
-          ADDRESS_CQ_CONFIG_BASE: cq_base <= request_data[BASE_W-1:0];
+      if (access_valid && access_write) begin
+        unique case (access_address)
+          ADDRESS_CQ_CONFIG_BASE: cq_base <= access_data[BASE_W-1:0];
           ADDRESS_CQ_CONFIG_RING: begin
-            cq_log2_size <= request_data[3:0];
-            cq_layout    <= request_data[8];
-            cq_eq        <= request_data[21:16];
+            cq_log2_size <= access_data[3:0];
+            cq_layout    <= access_data[8];
+            cq_eq        <= access_data[21:16];
           end
           ADDRESS_CQ_CONFIG_MODERATION: begin
-            cq_moderation_count <= request_data[7:0];
-            cq_moderation_time  <= request_data[15:8];
+            cq_moderation_count <= access_data[7:0];
+            cq_moderation_time  <= access_data[15:8];
           end
-          ADDRESS_EQ_CONFIG_BASE: eq_base <= request_data[LINE_ADDR_W-1:0];
+          ADDRESS_EQ_CONFIG_BASE: eq_base <= access_data[LINE_ADDR_W-1:0];
           ADDRESS_EQ_CONFIG_RING: begin
-            eq_log2_size <= request_data[3:0];
-            eq_enable    <= request_data[8];
+            eq_log2_size <= access_data[3:0];
+            eq_enable    <= access_data[8];
           end
           ADDRESS_EQ_CONFIG_COMMAND: begin
-            eq_config_valid     <= request_data[31];
-            eq_config_eq        <= request_data[5:0];
+            eq_config_valid     <= access_data[31];
+            eq_config_eq        <= access_data[5:0];
             eq_config_base      <= eq_base;
             eq_config_log2_size <= eq_log2_size;
             eq_config_enable    <= eq_enable;
           end
           ADDRESS_EQ_DOORBELL: begin
             eq_doorbell_valid <= 1'b1;
-            eq_doorbell_eq    <= request_data[5:0];
-            eq_doorbell_index <= request_data[29:16];
+            eq_doorbell_eq    <= access_data[5:0];
+            eq_doorbell_index <= access_data[29:16];
           end
           default: ;
         endcase
@@ -329,14 +377,14 @@ module cqe_regs
       end
 
       if (write_cq_command && cq_command_configure) begin
-        cq_map_cq <= request_data[9:0];
+        cq_map_cq <= access_data[9:0];
         cq_map_eq <= cq_eq;
       end
 
       if (op_issue && op_pending) begin
         held_valid <= 1'b1;
         held_op    <= op_next;
-        held_arm   <= write_cq_doorbell && request_data[31];
+        held_arm   <= write_cq_doorbell && access_data[31];
       end
 
       // the arm follows the doorbell, so the event unit sees the new consumer index first
@@ -351,9 +399,9 @@ module cqe_regs
           arm_pending    <= held_arm;
         end else begin
           slice_op       <= op_next;
-          slice_op_valid <= 4'b0001 << request_data[9:8];
-          arm_cq         <= request_data[9:0];
-          arm_pending    <= write_cq_doorbell && request_data[31];
+          slice_op_valid <= 4'b0001 << access_data[9:8];
+          arm_cq         <= access_data[9:0];
+          arm_pending    <= write_cq_doorbell && access_data[31];
         end
       end else if (consumer_op_issue) begin
         op_pending                <= 1'b1;
@@ -380,16 +428,16 @@ module cqe_regs
       end
 
       // responses
-      if (request_valid && request_unit) begin
+      if (access_valid && request_unit) begin
         // answered by the unit
       end else if (consumer_reg_response_valid || trace_reg_response_valid) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= consumer_reg_response_valid ? consumer_reg_response_data : trace_reg_response_data;
-      end else if (request_valid && !op_issue) begin
+      end else if (access_valid && !op_issue) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
-        response_data   <= request_write ? '0 : read_value;
+        response_data   <= access_write ? '0 : read_value;
       end else if (op_pending && op_taken && !op_from_consumer) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
