@@ -425,9 +425,11 @@ Address  Bits   Name    Access  Reset  Function
 =======  =====  ======  ======  =====  ==================================================
 
 Each sum adds the saturating 16-bit counters of the link receiver, the
-memory unit, the event unit, the four slices, the consumer and the trace. A counter restarts at 0 when
-its own domain is reset, so the counts of the write-beat checks in the memory
-unit restart at 0 after a memory reset.
+memory unit, the event unit, the four slices, the consumer and the trace. The
+sum is formed over two registered stages, so a read returns the counts of two
+engine cycles before. A counter restarts at 0 when its own domain is reset, so
+the counts of the write-beat checks in the memory unit restart at 0 after a
+memory reset.
 
 Trace registers (0x0070 to 0x007f)
 ----------------------------------

@@ -368,9 +368,13 @@ Address          Name                    Access  Content
                                                  per-queue state
 ===============  ======================  ======  =====================================
 
-The register block passes every access from 0x0070 to 0x007f to the trace and
-from 0x0080 to 0x00ff to the consumer, one cycle after it takes the access,
-and returns the unit's answer with status 0.
+The register block registers each access from the register crossing once
+more, together with the decode of the addresses that start doorbells,
+commands and unit accesses, and acts on it one cycle later, so that no
+address decode lies between the crossing's engine-side flops and the
+doorbell handshakes with the consumer. It passes every access from 0x0070 to
+0x007f to the trace and from 0x0080 to 0x00ff to the consumer one cycle
+after that, and returns the unit's answer with status 0.
 
 Queue context
 -------------
