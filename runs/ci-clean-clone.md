@@ -68,3 +68,12 @@ Both passed with the same lines as the third run (39 scenarios, the timing summa
 faults caught). The 20-minute aim was met only on a quieter machine; under this load the
 scenario runs and the fault copies take about half as long again. The commits after b9c3a9b
 change only documents.
+
+## With the collision masks and the register crossing's engine-side copy
+
+A seventh run, of commit e0b6308, on a fresh clone with an empty HOME and CI=true, passed while
+four place-and-route seeds were placing and a coverage run shared the machine: 39 scenarios,
+the timing summary check, and the three planted faults caught (F01 found by its text at line 423
+after the context collision mask moved it). Wall time 2,485 s (41.4 min), the longest so far,
+all of it under that load; the 20-minute aim is missed under load and was last met on an idle
+machine (1,130 s, commit bf09b84).
