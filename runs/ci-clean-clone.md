@@ -73,7 +73,8 @@ change only documents.
 
 A seventh run, of commit e0b6308, on a fresh clone with an empty HOME and CI=true, passed while
 four place-and-route seeds were placing and a coverage run shared the machine: 39 scenarios,
-the timing summary check, and the three planted faults caught (F01 found by its text at line 423
-after the context collision mask moved it). Wall time 2,485 s (41.4 min), the longest so far,
+the timing summary check, and the three planted faults caught (F01 reported at the table's line
+415 and found by its unique text, since the context collision mask had moved it to line 423; the
+table now gives 423). Wall time 2,485 s (41.4 min), the longest so far,
 all of it under that load; the 20-minute aim is missed under load and was last met on an idle
 machine (1,130 s, commit bf09b84).
