@@ -1352,10 +1352,11 @@ The routed delay of each crossing path, from the source register to the first
 destination register, must not exceed the shorter of the two clock periods
 (8 ns between link and memory, memory and engine, memory and bridge, 10 ns
 between engine and bridge). A Gray-coded count then changes at most one bit
-within a destination sampling window. In the run record *First full-size
-place and route* every worst path between two clocks ends at one of the cells
-below, and the longest is 8.76 ns from clk_bridge to clk_engine, against its
-bound of 10 ns.
+within a destination sampling window. ``fpga/timing_summary.py`` bounds every
+worst path between two clocks of a routed design by this limit and fails the
+run on any path above it. In the run record *Fifth full-size place and route,
+slice regions, four seeds* every crossing is within its bound on every routed
+seed; the longest is 7.28 ns from clk_mem to clk_engine, against 8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -1487,11 +1488,12 @@ longest paths between the two clocks are 2.26 and 1.98 ns, both through the
 reset LUT of the read-data FIFO. In the whole design (run record *Fourth
 full-size place and route, four seeds*, seed 4) the longest path from
 clk_engine to clk_mem is 2.19 ns. The longest path from clk_bridge to
-clk_engine there is 15.10 ns against its bound of 10 ns. It starts at the held
-address of the register crossing and runs through the address decode of the
-register block. The address is held for the whole handshake, so the path is
-sampled two synchronizer cycles after it is launched, but the bound applies to
-every crossing path, and the path is listed under Known weaknesses.
+clk_engine there was 15.10 ns against its bound of 10 ns, from the held
+address of the register crossing through the address decode of the register
+block. The engine side of the register crossing now copies the held request
+into its own flops when it takes the synchronized request, and the register
+block decodes from those, so the only register-bus paths from clk_bridge to
+clk_engine are these copies: 1.44 to 1.82 ns in the fifth run.
 
 Reset plan
 ----------
@@ -2144,6 +2146,17 @@ left SCLK at 145.05 MHz. It misses the memory clock at 99.34 MHz and the
 right SCLK at 114.06 MHz. The other three seeds had not finished routing when
 the record was written.
 
+The fifth place and route (run record *Fifth full-size place and route,
+slice regions, four seeds*) adds a floorplan region for each slice and was
+run on two netlists: run A with the register crossing's engine-side copy and
+the collision masks, and run B, the RTL of this specification, which also
+registers the register block's access and sums the ECC counters over two
+registered levels. Run B takes 55,679 LUT4s, 66,469 logic cells (79%) and 187
+EBRs. Three of its seeds routed, meeting the engine clock at 52.06 to 55.34
+MHz; the fourth was stopped while routing. Every crossing is within its bound, no hold violation is
+reported, and the memory clock misses on every seed, at 106.62 to 119.59 MHz
+over both runs.
+
 Changes from the architecture
 =============================
 
@@ -2219,10 +2232,10 @@ kept with its reason.
        out of context*), the deskew of the link has been split by side
        (section Training and deskew), the crossing path is shorter with the
        memory unit placed alone, and the blocks of each chip are kept in a
-       region. In the fourth whole-design run the memory clock reaches
-       99.34 MHz on the one seed that finished routing, with most of its
-       worst path in routing, and all 64 SDRAM data inputs are in their I/O
-       registers of the routed design.
+       region. In the fifth whole-design run the memory clock reaches
+       115.46 MHz on the committed seed and 119.59 MHz at best, with most of
+       its worst path in routing, and all 64 SDRAM data inputs are in their
+       I/O registers of the routed design.
    * - Some memory-clock paths of the link keep five to seven LUT levels,
        and the link alone misses the 167 MHz asked of a memory-clock block
        out of context.
@@ -2260,18 +2273,13 @@ kept with its reason.
    * - The consumer takes more logic than its estimate.
      - The figures are given under Block RAM and logic. The unit is sized by
        its function.
-   * - The path from the held address of the register crossing through
-       the address decode of the register block is 15.10 ns in the fourth
-       whole-design run, against the crossing bound of 10 ns.
-     - The address is held for the whole handshake, so the decode settles
-       two synchronizer cycles before it is used, but the bound of the
-       section Crossings is exceeded. The held address and data should be
-       taken into engine-domain flops when the synchronized request arrives.
-   * - The slices have no floorplan regions.
-     - The placer spreads them in patches over the whole device, so routing
-       of the whole design takes over three hours per seed. A trial with one
-       region per slice routed faster (run record *Fourth full-size place
-       and route, four seeds*).
+   * - Each slice is held in a floorplan region, a quarter of the middle of
+       the device.
+     - Handshakes between the event unit and dispatch in the middle and the
+       slices in their quarters cross up to a quarter of the device; the
+       worst engine path of the fifth run is the event request handshake
+       into a slice's event FIFO, 18.07 ns of which 15.65 ns are routing on
+       the committed seed.
 
 Floorplan
 =========

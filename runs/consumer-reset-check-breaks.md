@@ -80,3 +80,8 @@ ends with (consumer_wait, consumer_check_queues and consumer_summary) have no ro
 although the read-back checks are seen to fail in the memory_restart_lost row. The netlist
 simulation, which compiles the breaks out, was not built; its branches were only linted with
 GATE_NETLIST defined.
+
+## On the RTL of commit 489341a
+
+`make sim-check-breaks` was run again on the RTL of commit 489341a (collision masks, the register
+crossing's engine-side copy and the register block's registered access): 37 of 37 rows behaved.

@@ -29,3 +29,11 @@ pre-routing figures, which are lower than routed ones):
 These two regions alone move the engine and left link logic aside, so the regions of the
 whole-design run are set with the link's memory-clock logic and the new units, and judged on
 routed figures.
+
+## Slice regions
+
+A region for each of the four slices (one quarter of the middle of the device, x 2 to 47 and 48
+to 94, y 23 to 58 and 59 to 93, clear of the two SDRAM regions) was tried on seed 1 of the
+fourth run's netlist and then added to fpga/floorplan.py. Legalisation passed on every seed of
+the fifth run with 11,696 to 12,701 cells in each slice region, and every seed of its final RTL
+routed (run record *Fifth full-size place and route, slice regions, four seeds*).

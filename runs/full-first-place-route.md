@@ -76,4 +76,4 @@ The same netlist was also placed with `--placer heap` on seed 1 beside the stati
 
 The error counters of every memory wrapper now count the flags one cycle late, which takes the decoder off the counter path.
 
-The repository keeps one placement picture, that of the latest full-size run (img/placement-seed4.png).
+The repository keeps one placement picture, that of the latest full-size run (img/placement-seed1.png).

@@ -77,7 +77,7 @@ The crossing from clk_bridge to clk_engine, 15.10 ns against the bound of 10 ns,
 
 No hold violation was reported, and the shortest same-clock arrivals were 0.47 to 0.74 ns. `fpga/check_io_registers.py` on the routed seed 4 found every SDRAM pin in its I/O cell registers: 114 output, 64 tristate and 64 input registers, none missing.
 
-The placement picture (img/placement-seed4.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is of the routed seed 4. The four slices lie in patches over the whole device, interleaved with each other and with the memory unit, so their 512-bit staging rows travel far to the writer's four-way select.
+The placement picture of this run, no longer kept (the repository keeps that of the latest full-size run; colours: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is of the routed seed 4. The four slices lie in patches over the whole device, interleaved with each other and with the memory unit, so their 512-bit staging rows travel far to the writer's four-way select.
 
 ## Other flows
 

@@ -57,3 +57,25 @@ RATE reclaim_after_burst: burst 2048 completions in 256 runs, mean 8.00; paced 6
 
 The other scenarios of the target (dr04_burst_one_queue, dr07_staging_burst, dr08_aligned_rings,
 stalls) passed as before.
+
+## Rerun on the RTL of commit 489341a
+
+`make sim-long` (nine scenarios side by side) on the RTL of commit 489341a, which adds the
+collision masks, the register crossing's engine-side copy and the register block's registered
+access:
+
+```
+RATE rate_full_entries: 61968 completions, middle half 6307.6 us at 4.91 M/s (offered 5.00 M/s)
+RATE rate_full_entries: entry writes 314.4 MB/s, event writes 9.0 MB/s, line reads 280.5 MB/s, EQ reads 4.4 MB/s, total 608.3 of 700 MB/s
+FAIL rate_full_entries: consumer checked 59120 of 65536 completions after 20000 us
+RATE rate_runs_of_eight: entry writes 320.1 MB/s, event writes 20.0 MB/s, line reads 319.7 MB/s, EQ reads 11.0 MB/s, total 670.8 of 700 MB/s
+RATE rate_staging_burst: burst 2, 1,536 completions taken by dispatch at 49.82 M/s, credits ran out 0
+RATE rate_hot_queue: 20 M/s offered, 16384 completions written in 818.8 us at 20.01 M/s, entry writes 320.0 MB/s, event writes 1.6 MB/s, line reads 310.6 MB/s, EQ reads 7.8 MB/s, 16384 read back, ring-full 0,     sustained
+RATE rate_hot_queue: 24 M/s offered, 5088 completions written in 215.6 us at 23.60 M/s, entry writes 377.1 MB/s, event writes 0.4 MB/s, line reads 95.6 MB/s, EQ reads 2.4 MB/s, 3744 read back, ring-full 1, not sustained
+RATE rate_hot_queue: highest rate sustained with read-back 20 M/s
+```
+
+rate_full_entries fails as before (DR-08, 4.91 M/s). One hot queue now sustains 20 M/s with
+read-back, against 16 M/s on commit 150ae10; the run at 20 M/s read back every completion with
+line reads at 310.6 MB/s against 320.0 MB/s of entry writes, close to the limit. The cause of
+the change was not analysed. The other scenarios of the target passed.
