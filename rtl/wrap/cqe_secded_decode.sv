@@ -22,10 +22,50 @@ module cqe_secded_decode #(
 
   assign parity_error = ^{data, check};
 
+  // A bit is corrected when the parity fails and the syndrome is its position. The compare is
+  // split into 4-bit pieces of {parity_error, syndrome}, each decoded once into kept flags, one
+  // for every value that some bit's position takes, which all bits share, so that a bit's
+  // correction is one lookup of its flags and its data bit behind the parity tree; the mapper otherwise chains each bit's compare into the parity tree
+  // and reached ten LUT levels from a block RAM output (run record *Units out of context on
+  // the final RTL*).
+  localparam int KEY_W = HAMMING_W + 1;
+  localparam int PIECES = (KEY_W + 3) / 4;
+
+  function automatic logic [15:0] used_values(input int piece);
+    logic [15:0] used;
+    logic [4*PIECES-1:0] target;
+    used = '0;
+    for (int bit_index = 0; bit_index < DATA_W; bit_index++) begin
+      target = (4*PIECES)'({1'b1, HAMMING_W'(cqe_secded_pkg::data_position(bit_index))});
+      used[target[4*piece +: 4]] = 1'b1;
+    end
+    return used;
+  endfunction
+
+  logic [4*PIECES-1:0] key;
+  (* keep *) logic [PIECES-1:0][15:0] piece_equal;
+
+  assign key = (4*PIECES)'({parity_error, syndrome});
+
+  for (genvar piece = 0; piece < PIECES; piece++) begin : g_piece
+    localparam logic [15:0] USED = used_values(piece);
+    for (genvar value = 0; value < 16; value++) begin : g_value
+      if (USED[value]) begin : g_used
+        assign piece_equal[piece][value] = key[4*piece +: 4] == 4'(value);
+      end else begin : g_unused
+        assign piece_equal[piece][value] = 1'b0;
+      end
+    end
+  end
+
   for (genvar bit_index = 0; bit_index < DATA_W; bit_index++) begin : g_correct
-    localparam logic [HAMMING_W-1:0] POSITION =
-      HAMMING_W'(cqe_secded_pkg::data_position(bit_index));
-    assign corrected[bit_index] = data[bit_index] ^ (parity_error && syndrome == POSITION);
+    localparam logic [4*PIECES-1:0] TARGET = (4*PIECES)'({1'b1,
+      HAMMING_W'(cqe_secded_pkg::data_position(bit_index))});
+    logic [PIECES-1:0] hit;
+    for (genvar piece = 0; piece < PIECES; piece++) begin : g_hit
+      assign hit[piece] = piece_equal[piece][TARGET[4*piece +: 4]];
+    end
+    assign corrected[bit_index] = data[bit_index] ^ (&hit);
   end
 
   assign single_error = parity_error;
