@@ -12,12 +12,14 @@ include mk/lint.mk
 -include mk/model.mk
 -include mk/faults.mk
 -include mk/unit.mk
+-include mk/ooc.mk
+-include mk/equiv.mk
 
 # ci: lint, short frames, whole-design synthesis and pack, planted faults, script checks
 # The parts run side by side, and the scenarios of make sim run six at a time.
 test:
-	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check
+	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check secded-equiv
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
 # broken checks
-full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks
+full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks ooc

@@ -1037,12 +1037,22 @@ read only while read_valid is asserted in the granting cycle.
 
 A controller starts a read burst only while the read-data FIFO (16 beats) has
 room for its two beats. Its flag is true while the FIFO fill, the beats
-promised by bursts already started and a margin of 6 beats add up to at most
-16. The flag is registered and sees a started burst three memory cycles after
-the READ is chosen, and a controller chooses at most one read in eight cycles,
-so at most two bursts, or four beats, are ever unaccounted. The fill is taken
-from the write side of the FIFO, where the read pointer arrives late, which
-can only overstate it. The beats of both chips wait in one register per chip
+promised by bursts already started and a margin of 7 beats add up to at most
+16. The controllers sit beside their pins at the sides of the device and the
+flag is formed in the memory unit between them, so every signal of the loop
+is registered at both ends: each controller's burst flag and the FIFO fill
+are registered before the sum, the flag is registered, and each chip block
+registers it once more before its controller reads it. A burst chosen in
+cycle k is in the flag from cycle k + 4, and a choice in cycle c reads the
+flag of cycle c - 4. A controller chooses at most one read in eight cycles,
+so its own last burst is always seen and at most one burst of each chip, or
+four beats, is unaccounted. The margin holds those four beats, the two of the
+burst being chosen, and one beat for the fill, which is a cycle old and can
+miss the beat written in that cycle while the promised count has already
+dropped it. The fill is taken from the write side of the FIFO, where the read
+pointer arrives late, which can only overstate it. In simulation the memory
+unit stops with an error if a beat meets a full register in front of the
+FIFO. The beats of both chips wait in one register per chip
 in front of the FIFO, which writes one beat per memory cycle, while a chip
 delivers at most one beat in four memory cycles. The FIFO is read at one beat
 per engine cycle, and the beat leaves the memory unit from an engine clock

@@ -74,6 +74,7 @@ module cqe_memory
 
   localparam int READ_W    = 128 + 4 + 2;
   localparam int READ_DEPTH = 1 << READ_DEPTH_LOG2;
+  localparam int READ_MARGIN = 7;
 
   // engine reset as seen by the memory side
   // it is taken from a flop of this unit, so that every reset crossing into the memory clock
@@ -399,16 +400,20 @@ module cqe_memory
   logic                       read_write_ready;
   logic                       read_pick;
   logic [READ_DEPTH_LOG2:0]   read_fill;
+  logic [READ_DEPTH_LOG2:0]   read_fill_seen;
   logic [READ_DEPTH_LOG2+2:0] read_promised;
+  logic [1:0]                 read_burst_seen;
 
   assign read_pick        = pending_valid[1] && !pending_valid[0];
   assign read_write_valid = pending_valid != '0;
 
   always_ff @(posedge clk_mem or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
-      pending_valid <= '0;
-      read_promised <= '0;
-      read_room     <= 1'b0;
+      pending_valid   <= '0;
+      read_promised   <= '0;
+      read_room       <= 1'b0;
+      read_fill_seen  <= '0;
+      read_burst_seen <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         if (chip_beat_valid[c])
@@ -416,12 +421,19 @@ module cqe_memory
         else if (read_write_valid && read_write_ready && read_pick == 1'(c))
           pending_valid[c] <= 1'b0;
       end
+      // The burst flags of the two controllers, which sit at the sides of the device, and the
+      // fill of the FIFO are registered before they are added, so the sum starts from
+      // registers next to it. Two bursts can start unseen while the flag is in flight (one
+      // per chip), each of two beats, the burst being chosen needs two, and the fill is a
+      // cycle old, which can understate it by the one beat written in that cycle: 7 beats.
+      read_burst_seen <= read_burst;
+      read_fill_seen  <= read_fill;
       read_promised <= read_promised
-                     + (READ_DEPTH_LOG2 + 3)'({read_burst[0], 1'b0})
-                     + (READ_DEPTH_LOG2 + 3)'({read_burst[1], 1'b0})
+                     + (READ_DEPTH_LOG2 + 3)'({read_burst_seen[0], 1'b0})
+                     + (READ_DEPTH_LOG2 + 3)'({read_burst_seen[1], 1'b0})
                      - (READ_DEPTH_LOG2 + 3)'(read_write_valid && read_write_ready);
-      // two bursts can start unseen while this flag is in flight
-      read_room <= (READ_DEPTH_LOG2 + 3)'(read_fill) + read_promised + 'd6 <= (READ_DEPTH_LOG2 + 3)'(READ_DEPTH);
+      read_room <= (READ_DEPTH_LOG2 + 3)'(read_fill_seen) + read_promised
+                   <= (READ_DEPTH_LOG2 + 3)'(READ_DEPTH - READ_MARGIN);
     end
   end
 
@@ -430,6 +442,18 @@ module cqe_memory
       if (chip_beat_valid[c])
         pending[c] <= {chip_beat_tag[c], chip_beat_index[c], chip_beat_data[c]};
   end
+
+`ifndef SYNTHESIS
+  // a beat that meets a full register in front of the FIFO would overwrite the one waiting there,
+  // which the read room flag must rule out
+  always @(posedge clk_mem or negedge stream_rst_n) begin
+    if (stream_rst_n)
+      for (int c = 0; c < 2; c++)
+        if (chip_beat_valid[c] && pending_valid[c]
+            && !(read_write_valid && read_write_ready && read_pick == 1'(c)))
+          $error("memory read beat of chip %0d overwrites a waiting beat", c);
+  end
+`endif
 
   logic              fifo_read_valid;
   logic [READ_W-1:0] fifo_read_data;
@@ -486,9 +510,28 @@ module cqe_memory
     .dest_data    (engine_counts)
   );
 
-  assign status.init_done  = init_done;
-  assign status.refreshes  = refreshes[0] + refreshes[1];
-  assign status.ecc_single = engine_counts[15:0] + beat_single[0] + beat_single[1];
-  assign status.ecc_double = engine_counts[31:16] + beat_double[0] + beat_double[1];
+  // The counts of the two chips come from the sides of the device, so they are registered
+  // before they are summed and the sums are registered before they leave; the status lags the
+  // counters by two memory cycles.
+  logic [1:0][15:0] refreshes_seen;
+  logic [1:0][15:0] beat_single_seen;
+  logic [1:0][15:0] beat_double_seen;
+
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      refreshes_seen   <= '0;
+      beat_single_seen <= '0;
+      beat_double_seen <= '0;
+      status           <= '0;
+    end else begin
+      refreshes_seen    <= refreshes;
+      beat_single_seen  <= beat_single;
+      beat_double_seen  <= beat_double;
+      status.init_done  <= init_done;
+      status.refreshes  <= refreshes_seen[0] + refreshes_seen[1];
+      status.ecc_single <= engine_counts[15:0] + beat_single_seen[0] + beat_single_seen[1];
+      status.ecc_double <= engine_counts[31:16] + beat_double_seen[0] + beat_double_seen[1];
+    end
+  end
 
 endmodule

@@ -140,6 +140,17 @@ module cqe_memory_chip
   // controller
   logic [WRITE_COUNT_W-1:0] written;
 
+  // The read room flag comes from the memory unit in the middle of the device. It is
+  // registered once more here, beside the controller, so that the long wire ends at a flop.
+  logic read_room_near;
+
+  always_ff @(posedge clk_mem or negedge stream_rst_n) begin
+    if (!stream_rst_n)
+      read_room_near <= 1'b0;
+    else
+      read_room_near <= read_room;
+  end
+
   cqe_sdram_controller #(
     .COUNT_W          (COUNT_W),
     .WRITE_COUNT_W    (WRITE_COUNT_W),
@@ -159,7 +170,7 @@ module cqe_memory_chip
     .beat_pair       (next_beat_pair),
     .beat_ready      (next_beat_ready),
     .beat_data       (next_beat),
-    .read_room       (read_room),
+    .read_room       (read_room_near),
     .read_burst      (read_burst),
     .read_beat_valid (read_beat_valid),
     .read_beat_data  (read_beat_data),

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the memory unit testbench in its six configurations, then once per planted fault,
+# Runs the memory unit testbench in its seven configurations, then once per planted fault,
 # each of which must make it fail.
 set -euo pipefail
 
@@ -32,6 +32,9 @@ SMALL=(-GCOUNT_W=6 -GBUFFERS=8 -GRARE_CQ=1 -GFLUSHES=4000)
 RESET=(-GENGINE_RESET=1 -GFLUSHES=3000)
 MEMORY=(-GMEMORY_RESET=1 -GFLUSHES=3000)
 AGED=(-GAGED_EVENT=1 -GFLUSHES=0)
+# reads asked for sixteen times over with the engine clock at 12.5 MHz, so the read beats outrun
+# the drain of the read-data FIFO and only the read room flag keeps it from overflowing
+STORM=(-GAGED_EVENT=1 -GFLUSHES=0 -GENGINE_HALF_PERIOD=40000 -GREAD_COPIES=16)
 
 arguments() {
   case $1 in
@@ -39,6 +42,7 @@ arguments() {
     reset) args=("${RESET[@]}") ;;
     memory) args=("${MEMORY[@]}") ;;
     aged)  args=("${AGED[@]}") ;;
+    storm) args=("${STORM[@]}") ;;
     fpga)  args=(-DCQE_FPGA) ;;
     *)     args=() ;;
   esac
@@ -47,7 +51,7 @@ arguments() {
 status=0
 
 # configurations
-for config in full small reset memory aged fpga; do
+for config in full small reset memory aged storm fpga; do
   arguments "$config"
   if ! build "$config" "$root/rtl/mem" "${args[@]}"; then
     echo "FAIL $config: build, see $out/$config.build.log"
@@ -72,14 +76,15 @@ faults=(
   "swapped_tail#cqe_mem_writer.sv#record.flow_hash : record.checksum#record.checksum : record.flow_hash#full"
   "short_ras#cqe_sdram_controller.sv#T_RAS            = 6#T_RAS            = 4#full"
   "read_mask#cqe_sdram_controller.sv#pin_dqm <= 4'b0000;#pin_dqm <= 4'b0011;#full"
-  "naive_window#cqe_sdram_controller.sv#predecessor_lead != '0 && predecessor_lead <= snapshot_lead;#predecessor_lead != '0 && !predecessor_lead[COUNT_W-1];#small"
+  "naive_window#cqe_sdram_controller.sv#predecessor_any && predecessor_lead <= snapshot_lead;#predecessor_any && !predecessor_lead[COUNT_W-1];#small"
   "stale_stream#cqe_memory.sv#.stream_rst_n     (stream_rst_n),#.stream_rst_n     (rst_mem_n),#reset"
   "no_replay#cqe_mem_writer.sv#replay_wanted <= 1'b1;#replay_wanted <= 1'b0;#memory"
   "replay_issued#cqe_mem_writer.sv#assign walk_issued = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];#assign walk_issued = 1'b0;#memory"
   "no_drain#cqe_memory.sv#assign controller_rst_n = drain[DRAIN_CYCLES-1];#assign controller_rst_n = rst_mem_n;#memory"
   "counts_with_memory#cqe_memory_chip.sv#.count_rst_n     (count_rst_n),#.count_rst_n     (stream_rst_n),#memory"
-  "stage_early#cqe_mem_writer.sv#FETCH_WAIT: state <= (job_kind == JOB_FLUSH) ? FETCH_DECODE : FETCH_FULL;#FETCH_WAIT: state <= FETCH_FULL;#full"
+  "stage_early#cqe_mem_writer.sv#state <= FETCH_DECODE;#state <= FETCH_FULL;#full"
   "event_whole_line#cqe_mem_writer.sv#line_single     = job_kind == JOB_EVENT || #line_single     = #full"
+  "room_margin_lost#cqe_memory.sv#localparam int READ_MARGIN = 7;#localparam int READ_MARGIN = -64;#storm"
   "reads_never_close#cqe_mem_writer.sv#if (!memory_up || !memory_initialized) begin#if (!memory_initialized && !reads_open) begin#memory"
 )
 

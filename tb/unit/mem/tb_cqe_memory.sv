@@ -12,6 +12,11 @@ module tb_cqe_memory;
   parameter bit ENGINE_RESET = 0;
   parameter bit MEMORY_RESET = 0;
   parameter bit AGED_EVENT   = 0;
+  // half period of the engine clock in ps; a slow engine clock lets the read beats outrun the
+  // read-data FIFO drain, so that the read room flag is what keeps the FIFO from overflowing
+  parameter int ENGINE_HALF_PERIOD = 10000;
+  // each read is asked for this many times, so that reads can outnumber line writes
+  parameter int READ_COPIES = 1;
 
   localparam int CQS_PER_SLICE = 8;
   localparam int POWER_UP      = 200;
@@ -23,7 +28,7 @@ module tb_cqe_memory;
   logic clk_mem    = 1'b0;
   logic clk_sdram  = 1'b0;
 
-  always #10000 clk_engine = ~clk_engine;
+  always #(ENGINE_HALF_PERIOD) clk_engine = ~clk_engine;
   always #4000  clk_mem    = ~clk_mem;
   initial begin
     #7500;
@@ -568,8 +573,10 @@ module tb_cqe_memory;
     request.single = single;
     request.half   = half;
     request.check  = check;
-    read_queue.push_back(request);
-    reads_total++;
+    for (int copy = 0; copy < READ_COPIES; copy++) begin
+      read_queue.push_back(request);
+      reads_total++;
+    end
   endtask
 
   // SDRAM models
@@ -649,7 +656,7 @@ module tb_cqe_memory;
       int sub;
       events_written++;
       sub = event_sub(key, entry);
-      if ($urandom_range(0, 1) == 0 && read_queue.size() < 8) begin
+      if ($urandom_range(0, 1) == 0 && read_queue.size() < 8 * READ_COPIES) begin
         queue_read(chip, chip_line_value, data, 1'b1, sub[1], 4'b0001 << sub);
         event_reads++;
       end
@@ -657,7 +664,7 @@ module tb_cqe_memory;
       lines_written++;
       line_done[entry.cq][entry.position_in_queue] = 1'b1;
       buffer_lines_done[entry.slice][entry.buffer]++;
-      if ($urandom_range(0, 3) == 0 && read_queue.size() < 8) begin
+      if ($urandom_range(0, 3) == 0 && read_queue.size() < 8 * READ_COPIES) begin
         bit single;
         bit half;
         single = 1'($urandom_range(0, 1));

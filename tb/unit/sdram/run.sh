@@ -80,7 +80,7 @@ faults=(
   "turnaround#cqe_sdram_controller.sv#localparam int READ_TO_WRITE = 8 + CAS_LATENCY + 1;#localparam int READ_TO_WRITE = 8;"
   "write_recovery#cqe_sdram_controller.sv#localparam int WRITE_TO_PRE = 8 + T_WR;#localparam int WRITE_TO_PRE = 8;"
   "half_ignored#cqe_sdram_controller.sv#current.single ? current.half : current_burst#current_burst"
-  "mask_of_burst#cqe_sdram_controller.sv#current.tag[2 * current_column +: 2]#current.tag[1:0]"
+  "mask_of_burst#cqe_sdram_controller.sv#column_beats <= current_column ? current.tag[3:2] : current.tag[1:0];#column_beats <= current.tag[1:0];"
   "capture_late#cqe_sdram_controller.sv#localparam int READ_DELAY   = 2 + CAPTURE_DELAY;#localparam int READ_DELAY   = 3 + CAPTURE_DELAY;"
   "refresh_late#cqe_sdram_controller.sv#refresh_count <= REFRESH_W'(REFRESH_INTERVAL - 1);#refresh_count <= REFRESH_W'(REFRESH_INTERVAL + 63);"
   "room_ignored#cqe_sdram_controller.sv#current_age[3] && read_ready && read_room;#current_age[3] && read_ready;"

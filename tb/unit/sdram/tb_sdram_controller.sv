@@ -324,12 +324,13 @@ module tb_sdram_controller
       fail("write burst has no second beat");
   end
 
-  // read room: a READ leaves only when room was shown when its slot began
+  // read room: a READ leaves only when room was shown when its slot began; the chip block
+  // registers the flag once before the controller sees it, so that is five cycles back
   logic [7:0] room_history = '1;
 
   always @(posedge clk_mem) begin
     room_history <= {room_history[6:0], read_room};
-    if (read_burst && !room_history[3]) fail("read burst started without read room");
+    if (read_burst && !room_history[4]) fail("read burst started without read room");
   end
 
   // command monitor at the SDRAM: refresh spacing and data bus use
