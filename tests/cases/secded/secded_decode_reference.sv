@@ -1,5 +1,6 @@
 // The SECDED decoder as first written, one compare of the syndrome per data bit, kept as the
-// reference that the mapped form of cqe_secded_decode is proved equal to (make secded-equiv).
+// reference that the mapped form of cqe_secded_decode is proved equal to (make secded-equiv),
+// which also makes a broken copy of it that must be found different.
 module secded_decode_reference #(
   parameter int DATA_W = 64,
   parameter int CHECK_W = cqe_secded_pkg::check_width(DATA_W)
