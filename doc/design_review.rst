@@ -430,13 +430,17 @@ and a planted fault where one is named.
        opening order does not read while a full list takes an insert. The
        context and arm-state reads keep the bypassed word, and a registered
        compare of the read and write addresses keeps their SECDED flags out
-       of the counters.
+       of the counters. A host read of the consumer's queue position and
+       totals waits while that queue is being written.
      - ``make sim-collision``: the 38 CI scenarios with memory models that
        return a double error wherever a read meets a write to its address.
        All 38 pass. With the two flag masks removed, smoke,
        dr04_burst_one_queue and consumer_readback fail on 6, 508 and 363
        double-bit detections (run record *Block RAM read and write
-       collisions in simulation*).
+       collisions in simulation*). Without the wait of the host read,
+       consumer_corruption failed on 2 double-bit detections on the RTL of
+       commit b014412, whose memory timing let a host read of queue 330
+       meet its writeback.
 
 Consumer-side top-level scenarios
 =================================

@@ -1222,6 +1222,13 @@ single-bit corrections and double-bit detections are summed into the counters
 of the consumer in ECC_SINGLE and ECC_DOUBLE. The LUT RAM tables have no
 check bits.
 
+A host read of QUEUE_COUNT, QUEUE_CRC or QUEUE_STATE reads the position and
+totals of the selected queue. Where a configure, a writeback or a sweep step
+writes that queue in the same cycle, the block RAM would return an undefined
+word, so the read waits for the next cycle without such a write; each of those
+writes takes one cycle. In simulation the consumer stops with an error if a
+host read waits more than 16 cycles.
+
 Trace capture
 =============
 

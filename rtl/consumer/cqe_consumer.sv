@@ -173,6 +173,8 @@ module cqe_consumer
 
   // per-queue memories
   logic            queue_read;
+  logic            queue_read_pending;
+  logic            queue_collision;
   logic            issue_read;
   logic            totals_read;
   logic            totals_grant;
@@ -198,7 +200,7 @@ module cqe_consumer
   logic [9:0]      checker_cq;
 
   assign writeback_grant = !config_write;
-  assign totals_grant    = !queue_read;
+  assign totals_grant    = !queue_read_pending;
   assign sweep_step      = sweeping && !config_write && !writeback;
 
   always_comb begin
@@ -229,8 +231,30 @@ module cqe_consumer
     end
   end
 
-  assign position_read_address = queue_read ? queue_select : issue_read_cq;
-  assign totals_read_address   = queue_read ? queue_select : checker_cq;
+  assign position_read_address = queue_read_pending ? queue_select : issue_read_cq;
+  assign totals_read_address   = queue_read_pending ? queue_select : checker_cq;
+
+  // A block RAM read that meets a write to its address returns an undefined word, so a host
+  // read of the selected queue waits while its position or totals are being written, and
+  // takes the next cycle without such a write. A queue is written by a configure, a
+  // writeback or a sweep step, each a single cycle; simulation stops if a read waits more
+  // than 16 cycles.
+  assign queue_collision = position_write && position_write_address == queue_select
+                        || totals_write && totals_write_address == queue_select;
+
+`ifndef SYNTHESIS
+  int queue_read_waited;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_read_waited <= 0;
+    else begin
+      queue_read_waited <= (queue_read_pending && !queue_read) ? queue_read_waited + 1 : 0;
+      if (queue_read_waited > 16)
+        $error("host read of queue %0d waited %0d cycles for writes to it", queue_select, queue_read_waited);
+    end
+  end
+`endif
 
   logic [2:0][15:0] memory_single;
   logic [2:0][15:0] memory_double;
@@ -562,7 +586,7 @@ module cqe_consumer
 
   assign issue_read_cq = issue_state == ISSUE_IDLE ? event_cq : issue_cq;
   assign issue_read    = issue_state == ISSUE_IDLE && event_valid && !initializing && job_room
-                         && !query_busy && !config_write && !queue_read;
+                         && !query_busy && !config_write && !queue_read_pending;
   assign event_pop     = issue_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -810,7 +834,6 @@ module cqe_consumer
   end
 
   // register access
-  logic        queue_read_pending;
   logic        queue_read_wait;
   logic        queue_read_data;
   logic [6:0]  queue_read_address;
@@ -818,7 +841,7 @@ module cqe_consumer
   logic [31:0] status_word;
   logic [31:0] read_word;
 
-  assign queue_read = queue_read_pending;
+  assign queue_read = queue_read_pending && !queue_collision;
 
   assign idle = tags_held == '0 && slots_held == '0 && events_waiting == '0 && jobs_held == '0
                 && issue_state == ISSUE_IDLE && !read_valid && !doorbell_pending;
@@ -867,8 +890,8 @@ module cqe_consumer
       reg_response_data  <= '0;
     end else begin
       reg_response_valid <= 1'b0;
-      queue_read_pending <= 1'b0;
-      queue_read_wait    <= queue_read_pending;
+      queue_read_pending <= queue_read_pending && !queue_read;
+      queue_read_wait    <= queue_read;
       queue_read_data    <= queue_read_wait;
 
       if (clear_start)

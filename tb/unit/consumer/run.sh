@@ -49,6 +49,7 @@ faults=(
   "poll_owner#cqe_consumer_poll.sv#&& beat_data[127] == slot_owner[beat_slot]#"
   "read_ahead#cqe_consumer.sv#assign issue_lines = issue_producer - issue_position.consumer_index;#assign issue_lines = issue_producer - issue_position.consumer_index + 13'd1;"
   "doorbell_index#cqe_consumer_check.sv#cq_doorbell.consumer_index <= head_end;#cq_doorbell.consumer_index <= head_end - 13'd1;"
+  "queue_read_starved#cqe_consumer.sv#assign queue_collision = position_write#assign queue_collision = 1'b1 || position_write"
 )
 
 for fault in "${faults[@]}"; do
@@ -72,7 +73,7 @@ for fault in "${faults[@]}"; do
     echo "FAIL $name: the planted fault was not caught"
     status=1
   else
-    echo "caught $name: $(grep -m1 -E 'ERROR|Fatal|time-out' "$out/$name.1.log" || echo 'no message')"
+    echo "caught $name: $(grep -m1 -E 'ERROR|%Error|Fatal|time-out' "$out/$name.1.log" || echo 'no message')"
   fi
 done
 

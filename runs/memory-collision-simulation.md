@@ -27,6 +27,18 @@ FAIL consumer_readback (27 s) FAIL consumer_readback: 363 double-bit detections
 
 The first run of `make sim-collision`, before the arm-state mask was added, failed consumer_readback on 35 double-bit detections, which is how the arm-state case was found. The context RAM case had been found by reasoning and listed as a known issue.
 
+## A host read of the consumer's queue tables
+
+`make sim-collision` on the RTL of commit b014412, which registers the memory unit's read room loop at both ends and so shifts the read-back timing by a cycle or two, failed one scenario:
+
+```
+COLLISION tb_top.dut.core.consumer.totals_memory.memory address 330 at 241404105
+COLLISION tb_top.dut.core.consumer.position_memory.memory address 330 at 241404105
+FAIL consumer_corruption (12 s) FAIL consumer_corruption: 2 double-bit detections
+```
+
+The host read the QUEUE registers of queue 330 in the cycle in which the consumer wrote back that queue's position and totals. On the device the read would return an undefined word to the host and count a double error. The read now waits for a cycle without a write to the selected queue (specification, section on the consumer's memories). With that change `make sim-collision` passed 38 of 38 and `make sim` 39 of 39; the consumer testbench has a planted fault that blocks the read forever, which its 16-cycle wait check catches.
+
 ## Not covered
 
 A collision that no CI scenario produces is not shown. Reads of two-clock memories are compared with the write port's enable and address at the read edge, or at a coinciding edge in the DP16KD model, not over the device's collision window between two clocks; the asynchronous FIFOs rest on their pointers, which let a read reach only entries written at least two synchronizer cycles before. The model's double error stands for an undefined word; a word that happens to decode as a single error or as correct data is not tried.
