@@ -88,6 +88,17 @@ module cqe_link_phy #(
   phase_t     phase;
   logic [7:0] timer;
   logic [3:0] edges;
+  logic       soft_reset_near;
+
+  // The soft reset comes from the register block's synchronizer in the middle of the device,
+  // while this phy sits at its side beside the link pins. It is registered here first, so that
+  // the long wire ends at a flop and not at the enables of the state below.
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n)
+      soft_reset_near <= 1'b0;
+    else
+      soft_reset_near <= soft_reset;
+  end
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
@@ -103,7 +114,7 @@ module cqe_link_phy #(
       timer <= timer + 8'd1;
       if (activity_edge)
         timer <= '0;
-      if (soft_reset) begin
+      if (soft_reset_near) begin
         phase <= RESET;
         timer <= '0;
         eclk_stop <= 1'b0;
