@@ -1538,6 +1538,10 @@ release the link logic leaves reset first and the hold follows three cycles
 later. The held logic is reset only by the full reset, which alone asserts
 asynchronously.
 
+The soft reset of a link side leaves its synchronizer in the middle of the
+device and is registered again in the side's PHY at the device edge, so the
+PHY restarts its capture one memory cycle after the synchronizer output.
+
 In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst
 on the pins ends with all its data. They leave reset 12 cycles after it and

@@ -79,3 +79,19 @@ rate_full_entries fails as before (DR-08, 4.91 M/s). One hot queue now sustains 
 read-back, against 16 M/s on commit 150ae10; the run at 20 M/s read back every completion with
 line reads at 310.6 MB/s against 320.0 MB/s of entry writes, close to the limit. The cause of
 the change was not analysed. The other scenarios of the target passed.
+
+## Rerun on the RTL of commit b014412
+
+`make sim-long` on a clean clone of commit b014412, whose memory unit registers the read room loop at both ends (margin 7 beats instead of 6) and whose wrappers use the shared-flag SECDED decoder:
+
+```
+RATE rate_full_entries: 61936 completions, middle half 6301.7 us at 4.91 M/s (offered 5.00 M/s)
+RATE rate_full_entries: entry writes 314.5 MB/s, event writes 9.0 MB/s, line reads 280.1 MB/s, EQ reads 4.4 MB/s, total 608.1 of 700 MB/s
+FAIL rate_full_entries: consumer checked 59040 of 65536 completions after 20000 us
+RATE rate_runs_of_eight: entry writes 320.0 MB/s, event writes 20.0 MB/s, line reads 320.0 MB/s, EQ reads 11.0 MB/s, total 671.0 of 700 MB/s
+RATE rate_hot_queue: 16 M/s offered, 16384 completions written in 1023.4 us at 16.01 M/s, entry writes 256.0 MB/s, event writes 3.2 MB/s, line reads 253.1 MB/s, EQ reads 12.4 MB/s, 16384 read back, ring-full 0,     sustained
+RATE rate_hot_queue: 20 M/s offered, 8160 completions written in 408.6 us at 19.97 M/s, entry writes 319.2 MB/s, event writes 0.5 MB/s, line reads 193.2 MB/s, EQ reads 3.1 MB/s, 6272 read back, ring-full 1, not sustained
+RATE rate_hot_queue: highest rate sustained with read-back 16 M/s
+```
+
+rate_full_entries fails as before (DR-08). One hot queue sustains 16 M/s with read-back, as on commit 150ae10; on commit 489341a it had sustained 20 M/s. At 20 M/s the line reads fell behind (193.2 MB/s) and the ring filled. The cause was not analysed; the read room loop now holds one beat more in reserve and sees a burst a cycle later, which is a candidate. The other scenarios of the target passed, the staging bursts at 49.82 to 50.02 M/s.
