@@ -2174,13 +2174,26 @@ the record was written.
 The fifth place and route (run record *Fifth full-size place and route,
 slice regions, four seeds*) adds a floorplan region for each slice and was
 run on two netlists: run A with the register crossing's engine-side copy and
-the collision masks, and run B, the RTL of this specification, which also
+the collision masks, and run B, which also
 registers the register block's access and sums the ECC counters over two
 registered levels. Run B takes 55,679 LUT4s, 66,469 logic cells (79%) and 187
 EBRs. Three of its seeds routed, meeting the engine clock at 52.06 to 55.34
 MHz; the fourth was stopped while routing. Every crossing is within its bound, no hold violation is
 reported, and the memory clock misses on every seed, at 106.62 to 119.59 MHz
 over both runs.
+
+The sixth place and route (run record *Sixth full-size place and route,
+clean checkouts, read room hops*) repeated run B's netlist from a clean
+checkout as run C, with identical figures on the seeds that run B had
+routed, and placed and routed run D, which registers the read room loop at
+both ends and decodes SECDED corrections from shared flags. Run D takes
+55,858 LUT4s, 66,672 logic cells (79%) and 187 EBRs. Its committed seed
+meets the engine clock at 53.88 MHz and reaches 122.85 MHz on the memory
+clock, which still misses 125 MHz; seed 4 misses the engine clock at 49.19
+MHz on the event-request handshake into a slice. Every crossing is within its
+bound and no hold violation is reported. The RTL of this specification adds
+to run D the consumer's queue read wait and the PHY's soft reset register,
+which were not placed and routed.
 
 Changes from the architecture
 =============================

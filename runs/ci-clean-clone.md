@@ -78,3 +78,12 @@ the timing summary check, and the three planted faults caught (F01 reported at t
 table now gives 423). Wall time 2,485 s (41.4 min), the longest so far,
 all of it under that load; the 20-minute aim is missed under load and was last met on an idle
 machine (1,130 s, commit bf09b84).
+
+## With the SECDED equivalence proof in the test command
+
+An eighth run, of commit 2ede454, on a fresh clone with an empty HOME and CI=true, passed while
+six place-and-route seeds routed on the machine: lint, 39 scenarios, synthesis and packing,
+the timing summary check, `make secded-equiv` (decoder equal to its reference at widths 1 to 64,
+broken copy found different), and the three planted faults caught (F01 at line 423, F02 at
+line 496, F03 at line 195). Wall time 1,601 s (26.7 min); the 20-minute aim is missed under
+that load. The commits after 2ede454 change only documents and run records.
