@@ -58,3 +58,7 @@ The memory unit misses 167 MHz on seed 2 at 163.69 MHz inside chip 0, from the c
 The link's memory-clock part misses 167 MHz as before (143.47 to 155.81 MHz in its third closure). Its worst paths are placement-bound: on seed 1 the group's sequence compare, six LUT levels with 5.46 of 7.17 ns in routing; on the earlier RTL the group's assemble enable of the 192 second-character flops, three LUT levels with 5.5 to 6.0 ns of routing between a flop and the enable logic 16 to 26 columns apart.
 
 Not run: seeds beyond 3; the units inside the whole design are timed in the full-size runs.
+
+## Consumer with the queue read wait
+
+After the host read of the consumer's queue tables was made to wait while that queue is written (commit 8061192, run record *Block RAM read and write collisions in simulation*), the consumer alone was run again the same way: 72.18, 73.39 and 69.12 MHz on seeds 1 to 3 against 67 MHz.
