@@ -89,7 +89,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). Registering the event unit's ready towards the slices, with a skid entry in each slice, would take the handshake out of one cycle; it is not done. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it had 40,803 arcs left after 140 minutes when this was written).
+1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). Registering the event unit's ready towards the slices, with a skid entry in each slice, would take the handshake out of one cycle; it is not done. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it still had 11,840 arcs left after 202 minutes and has no routed figures).
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
 3. The link's memory-clock part reaches 139.55 to 161.08 MHz alone against the 167 MHz aimed at (`make ooc` on commit b014412; 143.47 to 155.81 MHz in its third closure), with placement-bound worst paths of three to six LUT levels and over 5 ns of routing (runs/units-ooc-final-rtl.md), and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.

@@ -40,7 +40,7 @@ Per unit in run D (LUT4, EBR): engine core with the four slices 30,348 and 124, 
 
 Run C reproduced run B: its placement estimates and its routed figures on seeds 1, 2 and 4 are those of run B to the last digit, so the flow is deterministic for a given netlist and seed.
 
-Routed figures (MHz), as `fpga/timing_summary.py` reports them. Seed 3 of run D was still routing when this record was written (40,803 arcs of about 274,600 left after 140 minutes of routing) and has no routed figures.
+Routed figures (MHz), as `fpga/timing_summary.py` reports them. Seed 3 of run D was still routing when this record was last updated (11,840 arcs of about 274,600 left after 202 minutes of routing) and has no routed figures.
 
 | Run, seed | clk_engine 50 | clk_mem 125 | side_clk[0] 125 | side_clk[1] 125 | clk_bridge 100 | Verdict |
 |---|---|---|---|---|---|---|
