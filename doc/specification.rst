@@ -908,6 +908,18 @@ only at the end of an issue cycle, so that no slot sees the current or the
 next request change. Its first access can issue two slots later, once the
 dependency hold, four cycles behind the request, has been read.
 
+The next request is loaded from the chip's request FIFO. The chip block
+registers the FIFO's valid once before the controller sees it, so that the
+load and the next request's flag start from registers and not from the FIFO's
+pointer compare. The controller's ready is a register that is never asserted
+in two cycles running, so a request that was in the FIFO one cycle earlier and
+has not been taken since is still there. The registered valid is cleared with
+the read side of the FIFO, which a memory-domain reset resets while the
+controller still drains. A request that finds the FIFO empty waits one cycle
+longer before it is loaded. While requests wait in the FIFO, the next request
+is loaded at the end of the issue cycle in which the one before it moves up,
+so the command rate is set by the slots alone.
+
 A timer reads ready three cycles ahead of the issue it allows, so a limit of T
 cycles between two commands loads its timer with T − 3, and a limit of four
 cycles or less is met by the slot alone. The limits between two issues are

@@ -57,6 +57,8 @@ module cqe_memory_chip
 
   // requests
   mem_request_t head_request;
+  logic         fifo_request_valid;
+  logic         fifo_request_ready;
   logic         head_valid;
   logic         head_ready;
 
@@ -73,14 +75,39 @@ module cqe_memory_chip
     .write_data   (request),
     .read_clk     (clk_mem),
     .read_rst_n   (memory_rst_n),
-    .read_valid   (head_valid),
-    .read_ready   (head_ready),
+    .read_valid   (fifo_request_valid),
+    .read_ready   (fifo_request_ready),
     .read_data    (head_request),
     .write_count  (),
     .read_count   (),
     .single_count (),
     .double_count ()
   );
+
+  // The controller sees the FIFO's valid a cycle late, so that its request take starts from
+  // registers and not from the Gray compare behind the valid. This is exact because the
+  // controller's ready is never high in two cycles running: a word seen one cycle ago and not
+  // taken since is still there. The flag clears with the FIFO's own read reset, which a memory
+  // reset asserts while the controller still drains.
+  logic request_rst_n;
+
+  assign request_rst_n = memory_rst_n & stream_rst_n;
+
+  always_ff @(posedge clk_mem or negedge request_rst_n) begin
+    if (!request_rst_n)
+      head_valid <= 1'b0;
+    else
+      head_valid <= fifo_request_valid;
+  end
+
+  assign fifo_request_ready = head_valid && head_ready;
+
+`ifndef SYNTHESIS
+  always @(posedge clk_mem) begin
+    if (fifo_request_ready && !fifo_request_valid)
+      $error("request taken from an empty request FIFO");
+  end
+`endif
 
   // write beats, coded here and checked after a register on the read side
   logic [15:0]  beat_check;

@@ -455,8 +455,8 @@ module cqe_sdram_controller
   logic [READ_DELAY-1:0]       read_mark;
   logic [READ_DELAY-1:0][3:0]  read_mark_tag;
   logic [READ_DELAY-1:0]       read_mark_burst;
-  logic                        capture_active;
-  logic [2:0]                  capture_word;
+  logic [7:1]                  capture_step;
+  logic [3:0]                  capture_enable;
   logic [3:0]                  capture_tag;
   logic                        capture_burst;
 
@@ -665,13 +665,16 @@ module cqe_sdram_controller
   end
 
   // read capture
+  // The words of a burst arrive in the eight cycles from the last read mark on. Each step of
+  // the burst and each word's enable of the beat register is a flop of its own, set a cycle
+  // ahead, so the 128 enables start from registers and not from a word count.
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
       read_mark       <= '0;
       read_mark_tag   <= '0;
       read_mark_burst <= '0;
-      capture_active  <= 1'b0;
-      capture_word    <= '0;
+      capture_step    <= '0;
+      capture_enable  <= '0;
       capture_tag     <= '0;
       capture_burst   <= 1'b0;
       read_beat_valid <= 1'b0;
@@ -682,29 +685,26 @@ module cqe_sdram_controller
       read_mark_tag   <= {read_mark_tag[READ_DELAY-2:0], current.tag};
       read_mark_burst <= {read_mark_burst[READ_DELAY-2:0], current_column};
 
-      read_beat_valid <= 1'b0;
+      capture_step   <= {capture_step[6:1], read_mark[READ_DELAY-1]};
+      capture_enable <= {capture_step[2] || capture_step[6], capture_step[1] || capture_step[5],
+                         read_mark[READ_DELAY-1] || capture_step[4], read_mark[READ_DELAY-2] || capture_step[3]};
       if (read_mark[READ_DELAY-1]) begin
-        capture_active <= 1'b1;
-        capture_word   <= 3'd1;
-        capture_tag    <= read_mark_tag[READ_DELAY-1];
-        capture_burst  <= read_mark_burst[READ_DELAY-1];
-      end else if (capture_active) begin
-        capture_word <= capture_word + 1'b1;
-        if (capture_word == 3'd7) capture_active <= 1'b0;
-        if (capture_word[1:0] == 2'd3) begin
-          read_beat_valid <= 1'b1;
-          read_beat_tag   <= capture_tag;
-          read_beat_index <= {capture_burst, capture_word[2]};
-        end
+        capture_tag   <= read_mark_tag[READ_DELAY-1];
+        capture_burst <= read_mark_burst[READ_DELAY-1];
+      end
+
+      read_beat_valid <= capture_step[3] || capture_step[7];
+      if (capture_step[3] || capture_step[7]) begin
+        read_beat_tag   <= capture_tag;
+        read_beat_index <= {capture_burst, capture_step[7]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] word;
-    word = read_mark[READ_DELAY-1] ? 2'd0 : capture_word[1:0];
-    if (read_mark[READ_DELAY-1] || capture_active)
-      read_beat_data[32 * word +: 32] <= pin_dq_in;
+    for (int word = 0; word < 4; word++)
+      if (capture_enable[word])
+        read_beat_data[32 * word +: 32] <= pin_dq_in;
   end
 
 endmodule
