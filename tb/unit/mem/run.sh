@@ -86,6 +86,7 @@ faults=(
   "event_whole_line#cqe_mem_writer.sv#line_single     = job_kind == JOB_EVENT || #line_single     = #full"
   "room_margin_lost#cqe_memory.sv#localparam int READ_MARGIN = 7;#localparam int READ_MARGIN = -64;#storm"
   "reads_never_close#cqe_mem_writer.sv#if (!memory_up || !memory_initialized) begin#if (!memory_initialized && !reads_open) begin#memory"
+  "take_in_reset#cqe_memory_chip.sv#assign request_rst_n = memory_rst_n & stream_rst_n;#assign request_rst_n = stream_rst_n;#memory"
 )
 
 [ "${MEM_UNIT_FAULTS:-1}" = 0 ] && exit $status

@@ -1007,7 +1007,7 @@ module tb_cqe_memory;
 
   // memory reset in mid-traffic. the first lands on a write burst, the second while the writer
   // repeats the writes lost in the first, the third while a read has returned some of its
-  // beats.
+  // beats, the fourth just before a controller takes a request from its FIFO.
   int memory_resets = 0;
   int repeated_writes = 0;
 
@@ -1030,7 +1030,13 @@ module tb_cqe_memory;
            && burst_left[!head] > 0 && burst_write[!head];
   endfunction
 
-  task automatic memory_reset(input bit on_burst, input bit on_read, input int length);
+  // a controller takes a request at the next edge on the request FIFO valid seen a cycle ago
+  function automatic bit request_take_next();
+    return dut.chip[0].memory_chip.head_valid && dut.chip[0].memory_chip.head_ready
+        || dut.chip[1].memory_chip.head_valid && dut.chip[1].memory_chip.head_ready;
+  endfunction
+
+  task automatic memory_reset(input bit on_burst, input bit on_read, input bit on_take, input int length);
     int limit;
     // the first reset waits until the log holds an issued write behind an unissued one
     limit = engine_cycle + 50000;
@@ -1041,7 +1047,18 @@ module tb_cqe_memory;
     while (on_read && !partial_read() && engine_cycle < limit)
       @(posedge clk_mem);
     if (engine_cycle >= limit) fail("no read in flight to reset in");
-    rst_mem_n <= 1'b0;
+    // the take reset falls between the edge that set up a take and the edge that makes it
+    if (on_take) begin
+      #1;
+      while (!request_take_next() && engine_cycle < limit) begin
+        @(posedge clk_mem);
+        #1;
+      end
+      if (engine_cycle >= limit) fail("no request take to reset in");
+      rst_mem_n = 1'b0;
+    end else begin
+      rst_mem_n <= 1'b0;
+    end
     memory_resets++;
     $display("%0t memory reset %0d", $time, memory_resets);
     repeat (length) @(posedge clk_mem);
@@ -1089,16 +1106,22 @@ module tb_cqe_memory;
       #2;
       if (ENGINE_RESET && epoch == 0 && flushes_made >= FLUSHES / 2) engine_reset();
       if (MEMORY_RESET && memory_resets == 0 && flushes_made >= FLUSHES / 2) begin
-        memory_reset(1'b1, 1'b0, 150);
+        memory_reset(1'b1, 1'b0, 1'b0, 150);
         // the writer starts its repeat a few cycles after the memory side leaves reset
         repeat (40) @(posedge clk_mem);
-        memory_reset(1'b0, 1'b0, 20);
+        memory_reset(1'b0, 1'b0, 1'b0, 20);
         wait (status.init_done == 2'b11);
         @(posedge clk_engine);
         #2;
       end
       if (MEMORY_RESET && memory_resets == 2 && flushes_made >= 3 * FLUSHES / 4) begin
-        memory_reset(1'b0, 1'b1, 60);
+        memory_reset(1'b0, 1'b1, 1'b0, 60);
+        wait (status.init_done == 2'b11);
+        @(posedge clk_engine);
+        #2;
+      end
+      if (MEMORY_RESET && memory_resets == 3 && flushes_made >= 7 * FLUSHES / 8) begin
+        memory_reset(1'b0, 1'b0, 1'b1, 30);
         wait (status.init_done == 2'b11);
         @(posedge clk_engine);
         #2;
@@ -1211,7 +1234,7 @@ module tb_cqe_memory;
     if (MEMORY_RESET)
       $display("memory reset: %0d resets, %0d writes repeated, chips initialized again %0d and %0d times",
                memory_resets, repeated_writes, reinitialized[0], reinitialized[1]);
-    if (MEMORY_RESET && (memory_resets != 3 || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
+    if (MEMORY_RESET && (memory_resets != 4 || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
       fail("memory reset case not exercised");
     if (MEMORY_RESET && (restarts < 3 || partial_reads_repeated == 0))
       fail("no read in flight at a memory restart");
