@@ -265,6 +265,17 @@ module cqe_event_unit
 
   logic [$clog2(OUT_DEPTH+1)-1:0] out_count;
 
+  // request entries, a holding and a skid entry per slice
+  // The ready towards each slice comes from a flop and the requests land in flops, so both
+  // wires between the slices and the middle of the device start and end at registers. A
+  // request that arrives while the holding entry waits goes to the skid entry, and ready falls
+  // from the next cycle.
+  logic [3:0]           hold_valid;
+  event_request_t [3:0] hold_request;
+  logic [3:0]           skid_valid;
+  event_request_t [3:0] skid_request;
+  logic [3:0]           hold_free;
+
   // selection: arm first, and an event of the same CQ in the same cycle goes with it
   logic [1:0] round_robin;
   logic       take_arm;
@@ -281,7 +292,7 @@ module cqe_event_unit
     candidate = round_robin;
     take_arm = arm_count != '0;
     for (int slice = 0; slice < NUM_SLICES; slice++)
-      same_cq[slice] = event_valid[slice] && event_request[slice].cq == arm_queue[0];
+      same_cq[slice] = hold_valid[slice] && hold_request[slice].cq == arm_queue[0];
 
     take_event = 1'b0;
     event_slice = '0;
@@ -295,7 +306,7 @@ module cqe_event_unit
     end else begin
       for (int offset = NUM_SLICES - 1; offset >= 0; offset--) begin
         candidate = round_robin + 2'(offset);
-        if (event_valid[candidate]) begin
+        if (hold_valid[candidate]) begin
           take_event = 1'b1;
           event_slice = candidate;
         end
@@ -307,10 +318,34 @@ module cqe_event_unit
               < OUT_DEPTH;
   assign admit = !clearing && !config_pending && room && (take_arm || take_event);
   assign arm_pop = admit && take_arm;
-  assign select_cq = take_arm ? arm_queue[0] : event_request[event_slice].cq;
+  assign select_cq = take_arm ? arm_queue[0] : hold_request[event_slice].cq;
 
-  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_ready
-    assign event_ready[slice] = admit && take_event && event_slice == 2'(slice);
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_entry
+    logic accept;
+
+    assign hold_free[slice] = !hold_valid[slice] || (admit && take_event && event_slice == 2'(slice));
+    assign accept = event_valid[slice] && event_ready[slice];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid[slice] <= 1'b0;
+        skid_valid[slice] <= 1'b0;
+        event_ready[slice] <= 1'b0;
+      end else begin
+        if (hold_free[slice])
+          hold_valid[slice] <= skid_valid[slice] || accept;
+        skid_valid[slice] <= !hold_free[slice] && (skid_valid[slice] || accept);
+        event_ready[slice] <= hold_free[slice] || !(skid_valid[slice] || accept);
+      end
+    end
+
+    // accept is never high while the skid entry is full, so the entries load without it
+    always_ff @(posedge clk) begin
+      if (hold_free[slice])
+        hold_request[slice] <= skid_valid[slice] ? skid_request[slice] : event_request[slice];
+      if (!skid_valid[slice])
+        skid_request[slice] <= event_request[slice];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -389,7 +424,7 @@ module cqe_event_unit
       stage1_arm <= take_arm;
       stage1_again <= arm_queue_again[0];
       stage1_cq <= select_cq;
-      stage1_request <= event_request[event_slice];
+      stage1_request <= hold_request[event_slice];
     end
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
