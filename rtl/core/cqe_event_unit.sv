@@ -370,10 +370,10 @@ module cqe_event_unit
 
   // A read in the admit stage that meets the write of its queue from the decision stage gets
   // an undefined word from the block RAM. The bypass from the last two writes replaces that
-  // word, so its SECDED flags are not counted.
-  always_ff @(posedge clk) begin
-    arm_collision <= admit && arm_write_enable && arm_write_address == select_cq;
-  end
+  // word, so its SECDED flags are not counted. The compare is made one stage later, of stage 1
+  // with the registered write, to keep it off the select of the CQ. Nothing is admitted while
+  // the arm state is cleared, so every write that a read can meet is one of the decision stage.
+  assign arm_collision = stage1_valid && write_valid && write_cq == stage1_cq;
 
   cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(ARM_STATE_W)) arm_memory (
     .clk           (clk),

@@ -242,10 +242,10 @@ module cqe_slice
 
   // A read in S0 that meets the S4 write of its queue gets an undefined word from the block
   // RAM. The hold registers replace that word before the decision, so its SECDED flags are
-  // not counted.
-  always_ff @(posedge clk) begin
-    context_collision <= admit && context_write && context_write_address == admit_op.cq;
-  end
+  // not counted. The compare is made one stage later, of S1 with the first hold register, to
+  // keep it off the admission. Nothing is admitted during the reset sweep, so every write that
+  // a read can meet is one of S4 and reaches that register.
+  assign context_collision = read_valid && hold_valid[0] && hold_queue[0] == read_op.cq;
 
   cqe_mem #(.DEPTH(QUEUES_PER_SLICE), .WIDTH($bits(context_t)), .ECC(1)) contexts (
     .clk           (clk),
@@ -843,5 +843,14 @@ module cqe_slice
 
   logic unused_candidate;
   assign unused_candidate = candidate_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (admit && init_busy) begin
+      $error("slice %m admitted an operation during its reset sweep");
+    end
+  end
+`endif
 
 endmodule
