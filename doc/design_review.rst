@@ -176,8 +176,9 @@ A second review of the plan found cases 1 to 6 by reading the plan and the
 requirements. Each case was given a directed test and a planted fault that
 the test must catch, and the results are in the run record *Second review
 cases*. Cases 7 to 17 were found later, by the unit testbenches, the
-place-and-route runs and the host-side scenarios, and case 18 from the
-behaviour of the block RAM. Each has a directed test,
+place-and-route runs and the host-side scenarios, case 18 from the
+behaviour of the block RAM, and case 19 from the sixth full-size place and
+route. Each has a directed test,
 and a planted fault where one is named.
 
 .. list-table::
@@ -428,19 +429,45 @@ and a planted fault where one is named.
        the entry is read on the next pass. The write either clears the
        deadline or sets a new one, so no due deadline is delayed. The
        opening order does not read while a full list takes an insert. The
-       context and arm-state reads keep the bypassed word, and a registered
-       compare of the read and write addresses keeps their SECDED flags out
-       of the counters. A host read of the consumer's queue position and
-       totals waits while that queue is being written.
+       context and arm-state reads keep the bypassed word, and a compare of
+       the read and write addresses and enables, each as registered one
+       stage later, keeps their SECDED flags out of the counters without a
+       compare on the admission or the select of the CQ. A host read of the
+       consumer's queue position and totals waits while that queue is being
+       written.
      - ``make sim-collision``: the 38 CI scenarios with memory models that
        return a double error wherever a read meets a write to its address.
        All 38 pass. With the two flag masks removed, smoke,
        dr04_burst_one_queue and consumer_readback fail on 6, 508 and 363
        double-bit detections (run record *Block RAM read and write
-       collisions in simulation*). Without the wait of the host read,
+       collisions in simulation*). On the RTL with the compares one stage
+       later, removing the masks fails the same three on 6, 508 and 352 and
+       host_engine_reset_records on 124 (run record *Registered event
+       request handshake and later collision compares*). Without the wait
+       of the host read,
        consumer_corruption failed on 2 double-bit detections on the RTL of
        commit b014412, whose memory timing let a host read of queue 330
        meet its writeback.
+   * - 19
+     - The event unit formed each slice's event_ready from its selection in
+       the same cycle (same-CQ compare against the head of the arm FIFO,
+       round robin, admission and room), and the slice's event FIFO used it
+       in its fetch and count logic. From the slice's output register to the
+       middle of the device and back into the slice's quarter, the path had
+       eight LUT levels, and on seed 4 of run D of the sixth full-size run it
+       missed the engine clock at 49.19 MHz (20.33 ns, 17.91 ns of routing).
+     - high
+     - Fixed in the event unit. event_ready comes from a flip-flop that is
+       high while the slice's skid entry is empty, and each slice has a
+       holding and a skid entry in flip-flops, from which alone the
+       selection takes. Both wires start and end at flip-flops, as given in
+       the specification, section Arm state and event writes. Nothing in the
+       engine relied on the slice event FIFOs being empty.
+     - tb_event_unit and tb_slice (the event request port as given in the
+       specification), every scenario of ``make sim``, ``make ooc`` of the
+       event unit and the slice (run record *Registered event request
+       handshake and later collision compares*). The whole design has not
+       been placed and routed with it.
 
 Consumer-side top-level scenarios
 =================================

@@ -524,7 +524,8 @@ Kind  Name              Bits    Field
 ====  ================  ======  ======================================================================
 
 A completion is recorded when its slice takes it, a flush when the writer
-takes it, an event request when the event unit takes it, an event write when
+takes it, an event request when the event unit accepts it from its slice
+into a holding or skid entry, an event write when
 the writer takes it, an operation (register or consumer doorbell, configure,
 disable) when its slice takes it, and an arm when it is issued to the event
 unit.
@@ -832,10 +833,20 @@ Arm and events
   either the old or the new configuration.
 * Arms and events for different CQs do not affect each other, and the order
   in which they are taken is free.
+* Event requests of the four slices. Each slice hands its requests to the
+  event unit over event_valid, event_request and event_ready, where
+  event_ready comes from a flip-flop and is high while the slice's skid
+  entry in the event unit is empty. A slice can hand over one request per
+  cycle while the event unit takes them, and at most two beyond those taken
+  when it stops taking. The requests of one slice are applied in the order
+  of its event FIFO, and the order between slices is free. event_ready is
+  low during an engine reset, which empties both entries.
 * Every arm is kept, whatever the rate of arms and however long the event
-  unit cannot take them. An event request that is at the head of the event
-  FIFO of its slice when the arm reaches the event unit is applied no later
-  than the arm.
+  unit cannot take them. An event request for the CQ that is in the holding
+  entry of its slice when the arm is at the head of the arm FIFO is applied
+  no later than the arm. A request behind an older one of its slice, in the
+  skid entry or still in the slice's event FIFO, can be applied after the
+  arm.
 * Arms that arrive while the event unit clears its arm state after an engine
   reset (1,024 cycles) take effect after the clear.
 * Two or more arms to one CQ that arrive while the first of them still waits

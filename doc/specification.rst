@@ -465,8 +465,11 @@ sets the engine clock. A context read misses the four operations ahead of it,
 so S2 takes the newest of S4 and the two hold registers, and S3 takes S4. A
 read in S0 can meet the S4 write of its own queue, and the block RAM then
 returns an undefined word. The second hold register replaces that word in
-S2, and the SECDED flags of such a read are not counted, because a
-registered compare of the two addresses masks them.
+S2, and the SECDED flags of such a read are not counted. They are masked by
+a compare in S1 of the registered read (S1 valid and queue) with the first
+hold register, which holds the S4 write one cycle later, so no compare sits
+on the admission. Nothing is admitted during the reset sweep, so its writes
+need no compare.
 
 Admission
 ---------
@@ -663,17 +666,48 @@ needs no clearing after a reset. The work register hands its arms, lowest
 lane first, to an arm FIFO of four entries. An arm can reach the head of that
 FIFO two cycles after it arrives.
 
+Each slice hands its event requests to the event unit over a valid and
+ready pair at the output register of its event FIFO (event_valid,
+event_request and event_ready). A request is transferred in a cycle in which
+both are high. For each slice the event unit keeps two entries in
+flip-flops, a holding entry and a skid entry, and drives event_ready from a
+flip-flop that is high while the skid entry is empty. A request accepted
+while the holding entry is empty, or taken in the same cycle, goes into the
+holding entry, and any other accepted request goes into the skid entry, so
+event_ready falls from the next cycle. When the holding entry is taken, the
+skid entry moves into it and event_ready rises from the next cycle. The
+selection takes requests only from the holding entries. A slice can
+therefore hand over one request per cycle while the event unit takes them,
+and at most two beyond those taken when the unit stops taking (output FIFO
+full, EQ configuration pending, arm state clear). Requests of one slice are
+never lost, repeated or reordered. The wires between the slices in their
+floorplan regions and the event unit in the middle of the device start and
+end at flip-flops, because this handshake was the worst engine path of the
+whole design when the ready was formed from the selection in the same cycle.
+
+The two entries act as the last entries of the slice's event FIFO. No part
+of the engine waits for the slice event FIFOs to be empty. An engine reset
+clears the slices and the event unit together, an EQ configuration waits
+only for the stages after the selection, and the admission of a slice counts
+the entries of its own FIFO, whose room the two entries do not take. An
+engine reset empties both entries and holds event_ready low until the reset
+ends, so requests in them are lost with the pending events.
+
 The arm at the head of the arm FIFO takes priority over event requests, and
-an event request for the same CQ is taken with it and applied first.
-Otherwise the event requests of the four slices are taken in turn.
+an event request for the same CQ in a holding entry is taken with it and
+applied first. Otherwise the holding entries of the four slices are taken in
+turn.
 
 The arm state of a CQ is read in the cycle a request is taken and written
 two cycles later, in the decision stage. The decision takes the newer of the
 last two writes of its CQ in place of the word read, since the read misses
 both. When the read meets the write of its own CQ in one cycle, the block RAM
-returns an undefined word, which the older of those writes replaces, and a
-registered compare of the two addresses keeps the SECDED flags of that read
-out of the counters.
+returns an undefined word, which the older of those writes replaces. The
+SECDED flags of that read are kept out of the counters by a compare one
+stage later, of stage 1 (valid and CQ) with the registered write of the
+decision stage, so the compare stays off the select of the CQ. Nothing is
+admitted while the arm state is cleared, so the writes of the clear need no
+compare.
 
 After reset the event unit clears the arm bits and pending events of the
 1,024 CQs in 1,024 cycles and takes no arm or event meanwhile, so pending
@@ -2314,10 +2348,13 @@ kept with its reason.
    * - Each slice is held in a floorplan region, a quarter of the middle of
        the device.
      - Handshakes between the event unit and dispatch in the middle and the
-       slices in their quarters cross up to a quarter of the device; the
-       worst engine path of the fifth run is the event request handshake
-       into a slice's event FIFO, 18.07 ns of which 15.65 ns are routing on
-       the committed seed.
+       slices in their quarters cross up to a quarter of the device. The
+       event request handshake into a slice's event FIFO was the worst
+       engine path of the fifth run (18.07 ns, of which 15.65 ns routing, on
+       the committed seed) and of seed 4 of the sixth run's run D (20.33 ns,
+       of which 17.91 ns routing). The event unit registers that handshake
+       at both ends (section Arm state and event writes), which has not been
+       placed and routed in the whole design.
 
 Floorplan
 =========

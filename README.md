@@ -55,7 +55,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The place-and-route figures below come from run D of runs/full-sixth-place-route.md, the RTL of commit 422efb9, placed and routed from a clean clone; run C of the same record is the RTL of commit 489341a on all four seeds. The RTL of main differs from run D's in two changes made after it (a host read of the consumer's queue tables waits while that queue is written, commit 8061192, and each link PHY registers its soft reset, commit 06b3e86), which were simulated but not placed and routed. Rows that name another commit or run take their figures from it.
+The place-and-route figures below come from run D of runs/full-sixth-place-route.md, the RTL of commit 422efb9, placed and routed from a clean clone; run C of the same record is the RTL of commit 489341a on all four seeds. The RTL of main differs from run D's in three changes made after it (a host read of the consumer's queue tables waits while that queue is written, commit 8061192, each link PHY registers its soft reset, commit 06b3e86, and the event request handshake is registered at both ends with the collision compares one stage later, runs/event-request-registered-ready.md), which were simulated but not placed and routed in the whole design. Rows that name another commit or run take their figures from it.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -69,7 +69,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204; the specification counts them per bank), every port with its site, I/O standard and bank voltage | met | runs/top_pin_plan.rst, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up | met | `make ooc`, runs/units-ooc-final-rtl.md |
+| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; with the registered event request handshake, slice 66.29, 67.39 and 70.46 MHz, event unit 75.50 to 76.14 | met on commit b014412; the slice misses on seed 1 with the registered handshake | `make ooc`, runs/units-ooc-final-rtl.md, runs/event-request-registered-ready.md |
 | memory-clock blocks alone, 167 MHz | on commit b014412: SDRAM chip block 182.22 to 199.92 MHz; memory unit 163.69 to 178.95 (seed 2 misses); link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block, missed for the memory unit on one seed of three and for the link | `make ooc`, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
@@ -89,7 +89,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). Registering the event unit's ready towards the slices, with a skid entry in each slice, would take the handshake out of one cycle; it is not done. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it still had 11,840 arcs left after 202 minutes and has no routed figures).
+1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). The event unit now drives event_ready from a flip-flop and takes each slice's requests into a holding and a skid entry of its own, so the handshake starts and ends at flip-flops (runs/event-request-registered-ready.md); this has not been placed and routed in the whole design, so whether it leaves the worst engine path is not shown. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it still had 11,840 arcs left after 202 minutes and has no routed figures).
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
 3. The link's memory-clock part reaches 139.55 to 161.08 MHz alone against the 167 MHz aimed at (`make ooc` on commit b014412; 143.47 to 155.81 MHz in its third closure), with placement-bound worst paths of three to six LUT levels and over 5 ns of routing (runs/units-ooc-final-rtl.md), and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
@@ -106,8 +106,8 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 15. The first event on an idle EQ can wait up to 82 us at the consumer's top poll backoff level; behind a link-rate burst this is long enough to fill an 8-line ring, and a full ring stops that queue until it is reconfigured.
 16. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
 17. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
-18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 38 CI scenarios pass that way (runs/memory-collision-simulation.md), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and the compares that mask the SECDED flags of the slice context and arm-state reads lie on the event unit's select of the CQ: on seed 3 of the fifth run's run A the arm-state compare ends the worst engine path (18.00 ns, met). Comparing registered addresses one stage later would take it off that path; it is not done.
-19. The RTL of main has two changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192) and each link PHY registers its soft reset (commit 06b3e86). Both passed `make sim`, the collision run (the first) and their unit testbenches; the consumer alone still reaches 69.12 to 73.39 MHz, but neither change was placed and routed in the whole design.
+18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 38 CI scenarios pass that way (runs/memory-collision-simulation.md), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and on seed 3 of the fifth run's run A the arm-state compare that masks the SECDED flags ended the worst engine path (18.00 ns, met). The context and arm-state compares now take the registered addresses one stage later, which a simulation check found equal to the old compares in every cycle out of reset of the 38 collision scenarios (runs/event-request-registered-ready.md), but this was not placed and routed in the whole design.
+19. The RTL of main has three changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192), each link PHY registers its soft reset (commit 06b3e86), and the event request handshake is registered at both ends with the collision compares one stage later (runs/event-request-registered-ready.md). The first two passed `make sim`, the collision run (the first) and their unit testbenches, and the consumer alone still reaches 69.12 to 73.39 MHz. The third passed `make sim`, `make sim-collision` and tb_slice, while tb_event_unit still assumes the old handshake in three places and fails. None of the three was placed and routed in the whole design.
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit alone misses 167 MHz on seed 2 of three (163.69 MHz), inside chip 0's block from the controller's read mark through the capture word count into the read beat register's enable, with 4.42 of 6.11 ns in routing; the chip block alone meets it on every seed (182.22 to 199.92 MHz), and in the whole design each chip block has a floorplan region that this run lacks (runs/units-ooc-final-rtl.md).
-22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz). Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
+22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz), and with the registered event request handshake the slice misses it on seed 1 (66.29 MHz) on the same kind of path, which that change does not touch. Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
