@@ -15,10 +15,11 @@ include mk/lint.mk
 -include mk/ooc.mk
 -include mk/equiv.mk
 
-# ci: lint, short frames, whole-design synthesis and pack, planted faults, script checks
+# ci: lint, short frames, whole-design synthesis and pack, planted faults, script checks, pin plan
 # The parts run side by side, and the scenarios of make sim run six at a time.
 test:
-	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check secded-equiv
+	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check \
+	  pin-plan-check secded-equiv
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
 # broken checks

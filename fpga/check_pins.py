@@ -13,11 +13,15 @@ DIFFERENTIAL = {"LVDS"}
 
 # bank plan by port name, first match wins
 PLAN = [
-    (r"^(link_left_|return_)", {7}),
-    (r"^link_right_", {2}),
-    (r"^(sdram_a_|clk_osc$)", {0, 1}),
-    (r"^sdram_b_", {3, 4}),
-    (r"^(usb_|reset_button_n$|led\[)", {6}),
+    (r"^link_left_", {7}, "link left"),
+    (r"^return_", {7}, "return link"),
+    (r"^link_right_", {2}, "link right"),
+    (r"^sdram_a_", {0, 1}, "SDRAM A"),
+    (r"^clk_osc$", {0, 1}, "oscillator"),
+    (r"^sdram_b_", {3, 4}, "SDRAM B"),
+    (r"^usb_", {6}, "USB FIFO bridge"),
+    (r"^reset_button_n$", {6}, "reset button"),
+    (r"^led\[", {6}, "LEDs"),
 ]
 
 # pin functions that clock inputs need
@@ -129,23 +133,25 @@ def read_device(path):
     return pins, by_place
 
 
-def main():
-    parser = argparse.ArgumentParser(description="check the pin and bank plan of cqe_top")
-    parser.add_argument("lpf")
-    parser.add_argument("netlist", help="Yosys JSON netlist whose top module gives the ports")
-    parser.add_argument("--iodb", default=DEFAULT_IODB)
-    args = parser.parse_args()
+def interface_of(port):
+    for pattern, banks, interface in PLAN:
+        if re.search(pattern, port):
+            return interface, banks
+    return None, None
 
+
+def check(lpf, netlist, iodb):
     errors = []
-    sites, iobufs, declared = read_lpf(args.lpf, errors)
-    ports = read_ports(args.netlist)
-    pins, by_place = read_device(args.iodb)
+    sites, iobufs, declared = read_lpf(lpf, errors)
+    ports = read_ports(netlist)
+    pins, by_place = read_device(iodb)
 
     for port in sorted(set(sites) | set(iobufs)):
         if port not in ports:
             errors.append("%s is constrained but is not a port" % port)
 
     used = {}
+    placed = {}
     bank_types = collections.defaultdict(set)
     bank_pins = collections.Counter()
     for port, direction in sorted(ports.items()):
@@ -190,15 +196,14 @@ def main():
             used[leg] = port
             bank_pins[pins[leg]["bank"]] += 1
         bank_types[pin["bank"]].add(io_type)
+        placed[port] = legs
 
-        for pattern, banks in PLAN:
-            if re.search(pattern, port):
-                if pin["bank"] not in banks:
-                    errors.append("%s is in bank %d, the plan puts it in %s" % (
-                        port, pin["bank"], " or ".join(str(bank) for bank in sorted(banks))))
-                break
-        else:
+        interface, banks = interface_of(port)
+        if interface is None:
             errors.append("%s has no place in the bank plan" % port)
+        elif pin["bank"] not in banks:
+            errors.append("%s is in bank %d, the plan puts it in %s" % (
+                port, pin["bank"], " or ".join(str(bank) for bank in sorted(banks))))
 
         if port in CLOCK_PINS and not re.search(CLOCK_PINS[port], pin.get("function", "")):
             errors.append("%s is on %s (%s), not a clock input of the plan" % (
@@ -213,6 +218,21 @@ def main():
             errors.append("bank %d has no VCCIO statement" % bank)
         elif declared[bank] not in voltages:
             errors.append("bank %d is declared %s V but its ports need %s V" % (bank, declared[bank], voltages.pop()))
+
+    return argparse.Namespace(errors=errors, ports=ports, sites=sites, iobufs=iobufs,
+                              declared=declared, pins=pins, placed=placed, bank_pins=bank_pins)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check the pin and bank plan of cqe_top")
+    parser.add_argument("lpf")
+    parser.add_argument("netlist", help="Yosys JSON netlist whose top module gives the ports")
+    parser.add_argument("--iodb", default=DEFAULT_IODB)
+    args = parser.parse_args()
+
+    result = check(args.lpf, args.netlist, args.iodb)
+    errors, ports, pins = result.errors, result.ports, result.pins
+    declared, bank_pins = result.declared, result.bank_pins
 
     totals = collections.Counter(pin["bank"] for pin in pins.values())
     print("%-6s %-7s %6s %6s  %s" % ("bank", "side", "used", "pins", "VCCIO"))

@@ -12,7 +12,7 @@ SEED ?= 1
 EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
-.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check
+.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check pin-plan pin-plan-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
@@ -42,10 +42,43 @@ $(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk
 	  || { echo "synth: ABC failed on a module, its netlist is not trusted"; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# pin plan against the netlist ports and the device database
-$(FLOW)/pins.txt: $(FLOW)/cqe_top.json $(LPF) fpga/check_pins.py
+# pin plan against the netlist ports and the device database, and the committed plan document
+# against a fresh one
+PIN_PLAN := doc/pin_plan.rst
+
+$(FLOW)/pins.txt: $(FLOW)/cqe_top.json $(LPF) fpga/check_pins.py fpga/pin_plan.py $(PIN_PLAN)
 	python3 fpga/check_pins.py $(LPF) $< > $@.tmp
+	python3 fpga/pin_plan.py $(LPF) $< --compare $(PIN_PLAN) >> $@.tmp
 	mv $@.tmp $@
+
+pin-plan: $(FLOW)/cqe_top.json $(LPF) fpga/check_pins.py fpga/pin_plan.py
+	python3 fpga/pin_plan.py $(LPF) $< --output $(PIN_PLAN)
+
+# disturbed copies of the constraints and of the plan document, each must fail with its own message
+PIN_CASES := tests/cases/pins/cases.tsv
+PIN_CASE_DIR := $(FLOW)/pin_cases
+
+pin-plan-check: $(FLOW)/cqe_top.json $(LPF) $(PIN_PLAN) $(PIN_CASES) fpga/check_pins.py fpga/pin_plan.py
+	python3 fpga/pin_plan.py $(LPF) $< --compare $(PIN_PLAN)
+	@mkdir -p $(PIN_CASE_DIR)
+	@cases=0; while IFS=$$'\t' read -r name target edit expected; do \
+	  case "$$name" in ""|"#"*) continue;; esac; \
+	  cp $(LPF) $(PIN_CASE_DIR)/$$name.lpf; \
+	  cp $(PIN_PLAN) $(PIN_CASE_DIR)/$$name.rst; \
+	  sed -E -i "$$edit" $(PIN_CASE_DIR)/$$name.$$target || exit 1; \
+	  if cmp -s $(PIN_CASE_DIR)/$$name.lpf $(LPF) && cmp -s $(PIN_CASE_DIR)/$$name.rst $(PIN_PLAN); then \
+	    echo "pin-plan-check: case $$name changes nothing"; exit 1; \
+	  fi; \
+	  if python3 fpga/pin_plan.py $(PIN_CASE_DIR)/$$name.lpf $< --compare $(PIN_CASE_DIR)/$$name.rst \
+	    > $(PIN_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "pin-plan-check: case $$name passed, it must fail"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $(PIN_CASE_DIR)/$$name.log \
+	    || { echo "pin-plan-check: case $$name failed without '$$expected'"; cat $(PIN_CASE_DIR)/$$name.log; exit 1; }; \
+	  echo "pin-plan-check: case $$name fails: $$expected"; \
+	  cases=$$((cases + 1)); \
+	done < $(PIN_CASES); \
+	test $$cases -gt 0 || { echo "pin-plan-check: no cases in $(PIN_CASES)"; exit 1; }
 
 # packing only, for ci
 pack: $(FLOW)/pack.log
