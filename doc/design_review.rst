@@ -60,7 +60,8 @@ First review
      - Every Gray-coded count steps by at most one per source cycle towards
        its target (ordering rule 6).
      - assertion in rtl/wrap/cqe_count_send.sv, active in every scenario, and the
-       crossing list in the specification, section Crossings
+       crossing list in *olenek-cqe clock and reset plan*, section
+       Crossings
    * - DR-03
      - Lane 19 lags by three symbols and training starts just after lane 0
        has passed its marker. The lanes align a whole marker period apart and

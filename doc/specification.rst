@@ -1380,343 +1380,17 @@ reads answer with no entries. Capture goes on through it.
 Clocks, crossings and resets
 ============================
 
-Clocks
-------
-
-=================  =========  ================================  =========================================
-Clock              Frequency  Source                            Logic
-=================  =========  ================================  =========================================
-clk_engine         50 MHz     PLL 1 CLKOS                       dispatch, slices, event unit, writer,
-                                                                consumer, registers, trace write
-clk_mem            125 MHz    PLL 1 CLKOP                       SDRAM controllers and read capture,
-                                                                deskew, group check, record FIFO
-                                                                write, return link
-clk_sdram          125 MHz    PLL 1 CLKOS2, 4.75 ns after       SDRAM clock pins only (ODDRX1F)
-                              clk_mem
-link left, right   250 MHz    forwarded clock, ECLKSYNCB and    gearbox, alignment, decode, lane FIFO
-                   ECLK,      CLKDIVF                           write
-                   125 MHz
-                   SCLK
-clk_bridge         100 MHz    PLL 2, zero-delay feedback from   bridge port, CONTROL, trace read
-                              usb_clk
-=================  =========  ================================  =========================================
-
-PLL 1 takes the 25 MHz oscillator and runs its VCO at 500 MHz. The phase of
-clk_sdram is set in steps of 0.25 ns (one eighth of the VCO period) and is
-derived in the section Timing budgets. SDRAM read data is captured in the
-input registers on clk_mem, so there is no separate capture clock and no
-capture crossing. The clock domains are treated as asynchronous to each
-other, although the engine and memory clocks come from one PLL.
-The link units take the divided clock SCLK itself at their boundary, and the
-1 us timer divider makes a tick enable, not a clock. Closure at these
-frequencies is a target until the place-and-route runs report it.
-
-Crossings
----------
-
-Every crossing is made through a crossing cell of the wrapper library.
-The routed delay of each crossing path, from the source register to the first
-destination register, must not exceed the shorter of the two clock periods
-(8 ns between link and memory, memory and engine, memory and bridge, 10 ns
-between engine and bridge). A Gray-coded count then changes at most one bit
-within a destination sampling window. ``fpga/timing_summary.py`` bounds every
-worst path between two clocks of a routed design by this limit and fails the
-run on any path above it. In the run record *Fifth full-size place and route,
-slice regions, four seeds* every crossing is within its bound on every routed
-seed; the longest is 7.28 ns from clk_mem to clk_engine, against 8 ns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 46 20
-
-   * - Crossing
-     - Cell
-     - Instances
-   * - link SCLK to memory, lane symbols
-     - asynchronous FIFO, 16 words of 11 bits (symbol and marker flag) in
-       flops, Gray pointers
-     - 20
-   * - link SCLK to memory, word lock for the deskew
-     - level synchronizer, 10 bits, one per side
-     - 2
-   * - link SCLK to memory, word lock for LANE_LOCK
-     - level synchronizer, 20 bits, reset only by the full reset, like the
-       held link counters
-     - 1
-   * - link SCLK to memory, clock activity
-     - level synchronizer of an SCLK counter bit
-     - 2
-   * - memory to link SCLK, reset
-     - reset synchronizer
-     - 2
-   * - memory to engine, records
-     - dual-clock EBR, 512 × 128 bits with SECDED
-     - 1
-   * - memory to engine, commit pointer
-     - Gray count, 10 bits (rule 6)
-     - 1
-   * - engine to memory, read pointer for the credit limit
-     - Gray count, 10 bits (rule 6)
-     - 1
-   * - engine to memory, requests
-     - asynchronous FIFO per chip, 16 entries in flops
-     - 2
-   * - engine to memory, write beats
-     - asynchronous FIFO per chip, 512 × 144 bits in EBR with its output
-       register (SECDED coded before the FIFO and checked after it)
-     - 2
-   * - memory to engine, read data
-     - asynchronous FIFO, 16 entries in flops, beats registered on the engine
-       clock after the FIFO
-     - 1
-   * - memory to engine, controllers initialized
-     - level synchronizer, 2 bits
-     - 1
-   * - memory to engine, issued counts
-     - Gray count, 16 bits, per slice and chip (rule 6)
-     - 8
-   * - memory to engine, writes issued for the replay log
-     - Gray count, 8 bits, per chip (rule 6)
-     - 2
-   * - memory to engine, link and memory status
-     - handshake snapshot
-     - 2
-   * - engine to memory, ECC counters of engine-side memories
-     - handshake snapshot
-     - 2
-   * - bridge and engine, register bus
-     - request and acknowledge levels (four-phase) with held data, which
-       the engine side copies into its own flops when it takes the
-       synchronized request, engine-up level
-     - 1
-   * - bridge to engine and memory, CONTROL bits
-     - level synchronizer
-     - 2
-   * - bridge to engine, command activity lamp
-     - level synchronizer
-     - 1
-   * - PLL lock to engine
-     - level synchronizer
-     - 1
-   * - reset button and PLL lock to bridge, engine and memory, full reset to
-       the engine side of the record FIFO
-     - reset synchronizer
-     - 4
-   * - engine reset to the memory side of the memory unit (request stream,
-       issued counts, request and read-data FIFOs)
-     - reset synchronizer, fed from an engine clock flop of the memory unit
-     - 2
-   * - memory reset to the writer
-     - reset synchronizer, fed from a memory clock flop that holds the memory
-       domain and controller reset, then level synchronizer
-     - 1
-   * - engine to bridge, trace entries
-     - dual-clock EBR, four banks of 2,048 × 72 bits (SECDED coded before the
-       memory and checked after it)
-     - 4
-   * - engine to bridge, trace write pointer
-     - Gray count, 14 bits (rule 6)
-     - 1
-   * - engine to bridge, trace engine-up level
-     - level synchronizer
-     - 1
-   * - bridge to engine, trace correction counters
-     - handshake snapshot
-     - 1
-   * - bridge to trace, CONTROL bit 4 with the bridge reset
-     - reset synchronizer
-     - 1
-
-The Gray count sender ``cqe_count_send`` steps its sent count by one in
-every cycle in which it differs from the target, and the Gray word is
-registered from the sent count. The next value is kept in a register that
-holds the sent count plus one, so the compare of the sent and target counts
-drives only clock enables.
-
-In the memory unit every crossing starts at a flop. The engine reset enters
-the memory side from one flop of the memory unit (engine_reset), which the
-placer keeps next to the synchronizers it feeds, and inside the memory side it
-is combined with other resets only after synchronization. The memory-domain
-reset leaves for the engine clock from one flop (memory_reset) that already
-holds the reset of the controllers. Both flops are active high, because the
-reset input of an ECP5 flop is, and Yosys puts an inverter LUT behind an
-active-low source. One LUT remains between a launching flop and the first
-destination flop inside each asynchronous FIFO cell, which combines the
-resets of its two sides before the reset synchronizer of each side, and the
-flop FIFOs read their storage through the read-pointer multiplexer.
-
-In the run record *Second full-size place and route, four seeds* the longest
-path from clk_engine to clk_mem, 8.95 ns against the bound of 8 ns, ran from
-the top-level engine reset flop across the device and through an inverter
-LUT into the issued-count reset synchronizer of the memory unit. With the
-memory unit placed alone (run record *Memory writer, third closure out of
-context*) that synchronizer is fed straight from engine_reset, and the
-longest paths between the two clocks are 2.26 and 1.98 ns, both through the
-reset LUT of the read-data FIFO. In the whole design (run record *Fourth
-full-size place and route, four seeds*, seed 4) the longest path from
-clk_engine to clk_mem is 2.19 ns. The longest path from clk_bridge to
-clk_engine there was 15.10 ns against its bound of 10 ns, from the held
-address of the register crossing through the address decode of the register
-block. The engine side of the register crossing now copies the held request
-into its own flops when it takes the synchronized request, and the register
-block decodes from those, so the only register-bus paths from clk_bridge to
-clk_engine are these copies: 1.44 to 1.82 ns in the fifth run.
-
-Reset plan
-----------
-
-Every domain has one active-low reset, asserted asynchronously and released
-synchronously on its own clock. The memory soft reset is the one exception,
-described below. The full reset comes from the reset button,
-from the loss of lock of PLL 1 (engine, memory and both link domains) and of
-PLL 2 (bridge). The soft reset bits in CONTROL are levels on the bridge
-clock. They hold a domain in reset until they are written back to 0. A
-domain in reset drives not ready on every port it owns, and no port accepts a
-transfer while the logic behind it is in reset. A FIFO between two domains is
-emptied when either side is reset, and each side stays not ready until both
-have left reset.
-
-The memory soft reset is applied on a clk_mem edge, never asynchronously.
-The link derives from it its own reset and a hold. On entry the hold is
-raised first, which freezes the link sequence, commit and credit counters and
-the record FIFO write side, and the link logic is reset one cycle later. On
-release the link logic leaves reset first and the hold follows three cycles
-later. The held logic is reset only by the full reset, which alone asserts
-asynchronously.
-
-The soft reset of a link side leaves its synchronizer in the middle of the
-device and is registered again in the side's PHY at the device edge, so the
-PHY restarts its capture one memory cycle after the synchronizer output.
-
-In the memory unit the SDRAM controllers stop taking requests at once but
-enter reset 12 memory cycles after the memory domain, so that a write burst
-on the pins ends with all its data. They leave reset 12 cycles after it and
-then run the whole power-up sequence again, the 200 us wait included. The
-issued counts and their Gray senders are reset only with the engine domain.
-The writer keeps a replay log of the last 64 line and event writes that it
-has pushed. An entry is retired when its chip reports one more write issued,
-which the chip counts in a separate 8-bit count of all writes. When the
-memory domain is back, the writer pushes again every logged write that its
-chip had not issued, in the original order and with the original predecessor
-index and snapshot, and then resumes the job that the reset interrupted. No
-new job is taken while fewer than four log entries are free. Consumer reads
-are not logged. A read in flight at a memory reset is lost, and the consumer
-asks for it again after the restart pulse (section Consumer read port). The
-run record
-*Memory-domain reset with replay of unissued writes* gives the first
-results.
-
-Refresh covers all rows in 62.9 ms, 1.09 ms inside the 64 ms of the part. A
-memory reset stops refresh for its own length plus the 200 us power-up wait,
-so the SDRAM contents survive a memory reset that is released within
-0.85 ms.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 42 30
-
-   * - Domain
-     - Sources
-     - A reset of this domain alone
-     - Kept
-   * - engine
-     - full reset, CONTROL[0]
-     - Dispatch, slices, event unit, writer, consumer and registers restart.
-       Each slice clears its 256 contexts to disabled in 256 cycles, and the
-       event unit clears its arm bits and pending events in 1,024 cycles and
-       disables every EQ, before they accept requests. The settings, pointer,
-       entry count and flags of the trace return to their reset values, and
-       capture stops until run is written again. Staged runs, the
-       records held in dispatch (up to two), pending events, arms waiting in
-       the event unit and lines not yet issued are lost. The per-chip FIFOs are
-       emptied, and the issued counts restart with the sent counts. Records
-       read after the reset go to disabled queues and are dropped and
-       counted.
-     - Record FIFO contents and read pointer, so the credit limit never steps
-       back. CQ to EQ map. SDRAM and its contents, bank state and refresh.
-       Link state.
-   * - memory
-     - full reset, CONTROL[1] (on a clock edge)
-     - A write burst on the pins is completed, then the SDRAM controllers run
-       the whole power-up sequence again. The lanes realign, the uncommitted
-       group is discarded and the stimulus board replays. The per-chip FIFOs
-       are emptied. The writer pushes again every line and event write that
-       its chip had not issued, in the original order. Consumer reads in
-       flight are lost, and the consumer repeats them after the restart
-       pulse.
-     - Link sequence, commit and credit counters, committed records, issued
-       counts. SDRAM contents, if the reset is released within 0.85 ms.
-       Engine state.
-   * - link left, link right
-     - full reset, CONTROL[2], CONTROL[3], loss of the forwarded clock
-     - The SCLK logic of that side and its PHY start-up sequence restart, its
-       lane FIFOs are emptied and the link retrains.
-     - Everything in the memory and engine domains. No record is lost or
-       repeated.
-   * - bridge
-     - full reset, PLL 2 lock
-     - A partly received command and its response are discarded. CONTROL
-       returns to 0, which releases every soft reset. The USB strobes are
-       held inactive.
-     - Every other domain. An access already taken by the engine side
-       completes there, and its response is discarded.
-   * - trace, bridge side
-     - bridge reset, CONTROL[4]
-     - The reader drops a read in progress, its correction counters restart
-       at 0, and trace reads answer with no entries until it is back.
-     - Stored entries, pointer, settings and capture on the engine side.
-
-Register accesses while the engine domain is in reset, and for at least
-three engine cycles after it, are answered by the bridge side of the register
-crossing as given in *olenek-cqe interface*.
+The clocks and PLL settings, every clock crossing with its cell and bound,
+and the reset domains with their sources and the effect of each reset alone
+are given in *olenek-cqe clock and reset plan*, which is part of this
+specification.
 
 Pins and banks
 ==============
 
-The LVDS lanes sit on the left and right sides at VCCIO 2.5 V, and the
-memories, the bridge and the board signals at 3.3 V, one voltage per bank.
-The exact sites are in the constraint file. The bank capacities are those of
-the CABGA554 package in the device database of the place-and-route tools.
-
-=====  ===========  =====  ===================================================  ===========
-Bank   Position     VCCIO  Use                                                  Pins used
-=====  ===========  =====  ===================================================  ===========
-7      left upper   2.5 V  lanes 0 to 9 and their clock in, return link out     28 of 32
-2      right upper  2.5 V  lanes 10 to 19 and their clock in                    22 of 32
-0, 1   top          3.3 V  SDRAM A, 25 MHz oscillator at a PLL input            58 of 72
-3, 4   right lower  3.3 V  SDRAM B                                              57 of 62
-       and bottom
-6      left lower   3.3 V  USB FIFO bridge with usb_clk at a PLL input, reset   35 of 48
-                           button, 8 LEDs
-8      bottom       3.3 V  configuration only                                   0 of 13
-=====  ===========  =====  ===================================================  ===========
-
-=====================  =========================================================
-Signals                I/O standard
-=====================  =========================================================
-LVDS lanes, clocks     LVDS input, 100 ohm on-die differential termination
-                       (DIFFRESISTOR=100), forwarded clocks on PCLK pins
-return link            LVDS output (true LVDS), on A/B pairs of bank 7
-SDRAM A and B          LVCMOS33, fast slew on every output, DQ bidirectional
-USB FIFO bridge        LVCMOS33, data and byte enables bidirectional
-clk_osc, reset button  LVCMOS33 inputs, pull-up on the reset button
-LEDs                   LVCMOS33 outputs, 8 mA
-=====================  =========================================================
-
-Each SDRAM uses 57 pins: 32 DQ, 4 DQM, 13 address, 2 bank, clock, clock
-enable and four command pins (CS, RAS, CAS, WE). The USB bridge uses 26 pins:
-the clock, 16 data, 2 byte enables and 7 control pins. The return link uses
-three LVDS output pairs (two data and the clock). True LVDS outputs are only
-on the A/B pairs of the left and right banks at 2.5 V, so the return link is
-placed in bank 7 beside the left lanes. Bank 7 then holds 14 pairs (ten
-lanes, the clock and three outputs) and bank 2 holds 11. In all 200 of the
-259 I/O are used, 150 single-ended and 25 LVDS pairs. The sites in the
-constraint file give the same count per bank when they are looked up in the
-device database of the place-and-route tools, and the run record *Pin plan
-and host port run* reports the same table from the pin check and a routed
-top level. The requirements estimate
-about 204 of 259. The count of 200 follows from the port list, and no pins
-are added to reach the estimate.
+The pins, banks, I/O standards and bank voltages are given in *olenek-cqe pin
+and bank plan*, which is generated from the constraint file and checked
+against the device database.
 
 Timing budgets
 ==============
@@ -1820,12 +1494,14 @@ command and write hold at the SDRAM    6.0 ns − φ       1.25 ns
 
 The read checks are balanced at φ = 4.7 ns. The phase is set in steps of
 0.25 ns, one eighth of the 2 ns VCO period, by the top-level parameter
-SDRAM_PHASE_EIGHTHS. The value 19 gives φ = 4.75 ns (CLKOS2 CPHASE 5 and
-FPHASE 3, against CPHASE 3 and FPHASE 0 of clk_mem), the step with the
+SDRAM_PHASE_EIGHTHS. The value 19 gives φ = 4.75 ns, the step with the
 largest smallest margin, 0.45 ns. The steps on either side leave 0.3 ns
-(4.5 ns) and 0.2 ns (5.0 ns). The capture edge depends on the board delays,
-so it is a parameter of the controller, and the SDRAM models of the
-testbench must apply delays that place the first word at the same edge.
+(4.5 ns) and 0.2 ns (5.0 ns). The PLL settings that the value makes are
+given in *olenek-cqe clock and reset plan*, section PLL settings.
+
+The capture edge depends on the board delays, so it is a parameter of the
+controller, and the SDRAM models of the testbench must apply delays that
+place the first word at the same edge.
 
 With the nominal figures (clock network 3.0 ns, output 1.5 ns, flight 0.5 ns,
 pin to register 1.0 ns) read data reaches the input registers 3.5 ns later,
@@ -2309,7 +1985,8 @@ kept with its reason.
    * - The memory clock misses 125 MHz in every full-size place and route.
        In the second, the path from clk_engine to clk_mem through the
        issued-count reset synchronizer exceeded its bound of 8 ns.
-     - The figures are given under Block RAM and logic and under Crossings.
+     - The figures are given under Block RAM and logic and in *olenek-cqe
+       clock and reset plan*, section Crossings.
        The worst memory-clock paths are routing between blocks placed far
        apart. The per-chip part of the memory unit has since reached 179.82
        to 201.29 MHz out of context (run record *Memory clock, third closure
@@ -2371,22 +2048,8 @@ kept with its reason.
 Floorplan
 =========
 
-Link left and link right sit at the upper left and right edges beside their
-IDDRX2F cells, together with the memory-clock logic of each side (the read
-ends of its lane FIFOs, the head registers, the side flags and the slot
-half). The deskew control, group check and record FIFO write side sit between
-the two sides at the top. The link has no regions, because only registered
-flags, commands and slot halves cross between its sides, and region
-constraints on it did not legalise in nextpnr (run record *Link memory clock,
-third closure out of context*). The memory-clock block of each chip (request
-and beat FIFO read sides, beat prefetch, controller and pad registers) is
-kept in a region beside its pins, SDRAM A along the top edge over banks 0 and
-1 and SDRAM B at the lower right over banks 3 and 4. The regions are given in
-the pre-place script of nextpnr. The four slices fill the centre, each next
-to its staging EBRs, with the writer between them and the two controllers.
-The slices have no regions yet, and the placer spreads them in patches over
-the device.
-Trace and bridge sit at the lower left.
+The placement regions and what they constrain are given in *olenek-cqe
+floorplan*.
 
 Protocol models
 ===============
