@@ -1,0 +1,96 @@
+====================
+olenek-cqe floorplan
+====================
+
+The memory-clock block of each SDRAM chip is kept in a region beside its
+pins, and each of the four queue slices in a quarter of the middle of the
+device. Every other unit is placed freely by nextpnr's static placer. The
+regions are set by the pre-place script ``fpga/floorplan.py``, which
+``make pnr`` passes to nextpnr with ``--pre-place`` (``FLOORPLAN=`` runs
+without it).
+
+Regions
+=======
+
+Coordinates are nextpnr tile coordinates of the LFE5U-85F, x from 0 (left
+edge) to 126 (right edge) and y from 0 (top edge) to 95 (bottom edge). Both
+bounds of a range are inside the region. A cell belongs to a region when its
+name starts with the prefix.
+
+==========  ====================  ========  ========  ===========================================
+Region      Cell name prefix      x         y         Content
+==========  ====================  ========  ========  ===========================================
+sdram_a     ``memory.chip[0].``   28–100    1–22      SDRAM A chip block (request and beat FIFO
+                                                      read sides, beat prefetch, controller),
+                                                      engine-side receivers of its counts, along
+                                                      the top edge over banks 0 and 1
+sdram_b     ``memory.chip[1].``   96–125    44–93     SDRAM B chip block and the receivers of its
+                                                      counts, at the lower right over banks 3
+                                                      and 4
+slice_0     ``core.g_slice[0].``  2–47      23–58     queue slice 0, upper left quarter
+slice_1     ``core.g_slice[1].``  48–94     23–58     queue slice 1, upper right quarter
+slice_2     ``core.g_slice[2].``  2–47      59–93     queue slice 2, lower left quarter
+slice_3     ``core.g_slice[3].``  48–94     59–93     queue slice 3, lower right quarter
+==========  ====================  ========  ========  ===========================================
+
+The slice regions lie clear of both SDRAM regions. The SDRAM A region shares
+columns 96 to 100 with the SDRAM B region but no rows.
+
+What is constrained
+===================
+
+Only logic, flip-flop and LUT RAM cells (TRELLIS_COMB, TRELLIS_FF and
+TRELLIS_RAMW) are given a region. I/O cells and their IOLOGIC keep the sites
+of the constraint file, and the block RAMs of a region's units (the slice
+staging, context, FIFO and deadline memories, the beat FIFO of a chip) are
+placed freely by nextpnr. The SDRAM pad
+registers are in the IOLOGIC of their pins and so lie outside the region
+rules as well.
+
+Cells that the packer keeps together must share one region or have none,
+because a group split between a region and none, or between two regions,
+never legalises in the static placer. Such a group is a LUT and the
+flip-flop that it feeds, a carry chain, or LUT RAM with its LUTs. The script
+joins cells through the ports that the packer ties to their driver (DI, M,
+FCI and the LUT RAM write ports WAD0 to WAD3, WDI0 to WDI3, WCK and WRE),
+counts the cells of each group by region, with no region counted as a
+choice of its own, and gives the whole group the region of the majority. A
+cell of a region's unit can therefore end up outside the region, and a cell
+of another unit inside it, when it is packed with the other unit's logic.
+The script prints the number of cells placed in each region at the start of
+every run. In run D of the run record *Sixth full-size place and route,
+clean checkouts, read room hops* these were 6,441 cells in sdram_a, 5,178
+in sdram_b and 11,715, 12,589, 11,768 and 11,749 in slice_0 to slice_3, and
+legalisation passed on every seed.
+
+What is not constrained
+=======================
+
+The link has no region. Its SCLK logic is pulled to the upper left and
+right edges by the IDDRX2F cells of its pins, and only registered flags,
+commands and slot halves cross between the memory-clock logic of a side (the
+read ends of its lane FIFOs, the head registers, the side flags and the slot
+half) and the deskew control, group check and record FIFO write side. Regions
+for the link sides and its middle did not legalise in the static placer
+(run record *Link memory clock, third closure out of context*), because its
+global placement has no region term and the strict legaliser searches
+outward from each cell's solver position.
+
+Dispatch, the event unit, the writer, the consumer, the register block, the
+register crossing, the bridge, the trace and the rest of the memory unit
+(writer, read-data FIFO and the crossings outside the chip blocks) have no
+region either. In the picture of routed seed 1 of run D (runs/img, described
+in its run record) the link fills the top rows across the whole width, the
+memory unit spreads between the link and the slices and down the right
+side, the consumer sits at the right edge beside the sdram_b region, and the
+trace and bridge lie inside the lower slice quarters.
+
+Placement of the release run
+============================
+
+The placement picture of the release run belongs here, made by
+``fpga/placement_png.py`` from the routed netlist of the committed seed,
+with the run, its commit and its command named under it. No run of the
+present RTL has been placed and routed in the whole design, so the picture
+is missing. The pictures in runs/img belong to earlier runs and their
+records, and do not show the design as it stands.
