@@ -4,9 +4,10 @@ olenek-cqe interface
 
 This manual gives what is seen at the ports and registers of the top level,
 ``cqe_top``. The formats that cross the ports (records, groups, return-link
-messages, host memory lines and event entries) and the clock and reset plan
-are defined in *olenek-cqe completion queue engine*, the specification. The
-pin sites are in the constraint file.
+messages, host memory lines and event entries) are defined in *olenek-cqe
+completion queue engine*, the specification, and the clocks and resets in
+*olenek-cqe clock and reset plan*. The site, bank and I/O attributes of every
+pin are given in *olenek-cqe pin and bank plan*.
 
 Ports
 =====
@@ -14,51 +15,51 @@ Ports
 All LVDS ports are the positive legs of their pairs. The negative legs are
 placed with them by the place-and-route tool.
 
-===================  =====  ===  =====  ==============  ============  ==================================================
-Name                 Width  Dir  Bank   I/O standard    Clock         Function
-===================  =====  ===  =====  ==============  ============  ==================================================
-clk_osc              1      in   0      LVCMOS33        own           25 MHz oscillator, reference of PLL 1
-reset_button_n       1      in   6      LVCMOS33,       none          full reset while low
-                                        pull-up
-led                  8      out  6      LVCMOS33, 8 mA  clk_engine    status lamps, see below
-link_left_clk        1      in   7      LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 0 to 9
-link_left_data       10     in   7      LVDS, 100 ohm   link left     lanes 0 to 9, 500 Mb/s, 8b/10b
-link_right_clk       1      in   2      LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 10 to 19
-link_right_data      10     in   2      LVDS, 100 ohm   link right    lanes 10 to 19, 500 Mb/s, 8b/10b
-return_clk           1      out  7      LVDS            clk_mem       125 MHz forwarded clock of the return link
-return_data          2      out  7      LVDS            clk_mem       return link, 250 Mb/s per lane, 8b/10b
-sdram_a_clk          1      out  0, 1   LVCMOS33, fast  clk_sdram     SDRAM A clock
-sdram_a_cke          1      out  0, 1   LVCMOS33, fast  clk_mem       clock enable
-sdram_a_cs_n         1      out  0, 1   LVCMOS33, fast  clk_mem       chip select
-sdram_a_ras_n        1      out  0, 1   LVCMOS33, fast  clk_mem       command
-sdram_a_cas_n        1      out  0, 1   LVCMOS33, fast  clk_mem       command
-sdram_a_we_n         1      out  0, 1   LVCMOS33, fast  clk_mem       command
-sdram_a_ba           2      out  0, 1   LVCMOS33, fast  clk_mem       bank address
-sdram_a_addr         13     out  0, 1   LVCMOS33, fast  clk_mem       row, column and mode address
-sdram_a_dqm          4      out  0, 1   LVCMOS33, fast  clk_mem       byte masks, high masks a byte
-sdram_a_dq           32     io   0, 1   LVCMOS33, fast  clk_mem       data
-sdram_b_clk          1      out  3, 4   LVCMOS33, fast  clk_sdram     SDRAM B clock
-sdram_b_cke          1      out  3, 4   LVCMOS33, fast  clk_mem       clock enable
-sdram_b_cs_n         1      out  3, 4   LVCMOS33, fast  clk_mem       chip select
-sdram_b_ras_n        1      out  3, 4   LVCMOS33, fast  clk_mem       command
-sdram_b_cas_n        1      out  3, 4   LVCMOS33, fast  clk_mem       command
-sdram_b_we_n         1      out  3, 4   LVCMOS33, fast  clk_mem       command
-sdram_b_ba           2      out  3, 4   LVCMOS33, fast  clk_mem       bank address
-sdram_b_addr         13     out  3, 4   LVCMOS33, fast  clk_mem       row, column and mode address
-sdram_b_dqm          4      out  3, 4   LVCMOS33, fast  clk_mem       byte masks
-sdram_b_dq           32     io   3, 4   LVCMOS33, fast  clk_mem       data
-usb_clk              1      in   6      LVCMOS33        own           100 MHz from the FIFO device, reference of PLL 2
-usb_data             16     io   6      LVCMOS33        clk_bridge    FIFO data
-usb_be               2      io   6      LVCMOS33        clk_bridge    byte enables, driven 11 with every word sent,
-                                                                      ignored on receive
-usb_txe_n            1      in   6      LVCMOS33        clk_bridge    low while the device can take a word
-usb_rxf_n            1      in   6      LVCMOS33        clk_bridge    low while the device holds a word
-usb_wr_n             1      out  6      LVCMOS33        clk_bridge    write strobe
-usb_rd_n             1      out  6      LVCMOS33        clk_bridge    read strobe
-usb_oe_n             1      out  6      LVCMOS33        clk_bridge    device output enable
-usb_reset_n          1      out  6      LVCMOS33        none          held high
-usb_wakeup_n         1      out  6      LVCMOS33        none          held high
-===================  =====  ===  =====  ==============  ============  ==================================================
+===================  =====  ===  ==============  ============  ==================================================
+Name                 Width  Dir  I/O standard    Clock         Function
+===================  =====  ===  ==============  ============  ==================================================
+clk_osc              1      in   LVCMOS33        own           25 MHz oscillator, reference of PLL 1
+reset_button_n       1      in   LVCMOS33,       none          full reset while low
+                                 pull-up
+led                  8      out  LVCMOS33, 8 mA  clk_engine    status lamps, see below
+link_left_clk        1      in   LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 0 to 9
+link_left_data       10     in   LVDS, 100 ohm   link left     lanes 0 to 9, 500 Mb/s, 8b/10b
+link_right_clk       1      in   LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 10 to 19
+link_right_data      10     in   LVDS, 100 ohm   link right    lanes 10 to 19, 500 Mb/s, 8b/10b
+return_clk           1      out  LVDS            clk_mem       125 MHz forwarded clock of the return link
+return_data          2      out  LVDS            clk_mem       return link, 250 Mb/s per lane, 8b/10b
+sdram_a_clk          1      out  LVCMOS33, fast  clk_sdram     SDRAM A clock
+sdram_a_cke          1      out  LVCMOS33, fast  clk_mem       clock enable
+sdram_a_cs_n         1      out  LVCMOS33, fast  clk_mem       chip select
+sdram_a_ras_n        1      out  LVCMOS33, fast  clk_mem       command
+sdram_a_cas_n        1      out  LVCMOS33, fast  clk_mem       command
+sdram_a_we_n         1      out  LVCMOS33, fast  clk_mem       command
+sdram_a_ba           2      out  LVCMOS33, fast  clk_mem       bank address
+sdram_a_addr         13     out  LVCMOS33, fast  clk_mem       row, column and mode address
+sdram_a_dqm          4      out  LVCMOS33, fast  clk_mem       byte masks, high masks a byte
+sdram_a_dq           32     io   LVCMOS33, fast  clk_mem       data
+sdram_b_clk          1      out  LVCMOS33, fast  clk_sdram     SDRAM B clock
+sdram_b_cke          1      out  LVCMOS33, fast  clk_mem       clock enable
+sdram_b_cs_n         1      out  LVCMOS33, fast  clk_mem       chip select
+sdram_b_ras_n        1      out  LVCMOS33, fast  clk_mem       command
+sdram_b_cas_n        1      out  LVCMOS33, fast  clk_mem       command
+sdram_b_we_n         1      out  LVCMOS33, fast  clk_mem       command
+sdram_b_ba           2      out  LVCMOS33, fast  clk_mem       bank address
+sdram_b_addr         13     out  LVCMOS33, fast  clk_mem       row, column and mode address
+sdram_b_dqm          4      out  LVCMOS33, fast  clk_mem       byte masks
+sdram_b_dq           32     io   LVCMOS33, fast  clk_mem       data
+usb_clk              1      in   LVCMOS33        own           100 MHz from the FIFO device, reference of PLL 2
+usb_data             16     io   LVCMOS33, fast  clk_bridge    FIFO data
+usb_be               2      io   LVCMOS33, fast  clk_bridge    byte enables, driven 11 with every word sent,
+                                                               ignored on receive
+usb_txe_n            1      in   LVCMOS33        clk_bridge    low while the device can take a word
+usb_rxf_n            1      in   LVCMOS33        clk_bridge    low while the device holds a word
+usb_wr_n             1      out  LVCMOS33, fast  clk_bridge    write strobe
+usb_rd_n             1      out  LVCMOS33, fast  clk_bridge    read strobe
+usb_oe_n             1      out  LVCMOS33, fast  clk_bridge    device output enable
+usb_reset_n          1      out  LVCMOS33, fast  none          held high
+usb_wakeup_n         1      out  LVCMOS33, fast  none          held high
+===================  =====  ===  ==============  ============  ==================================================
 
 The FIFO device supplies usb_clk, which also feeds PLL 2, so the device is
 never reset from the FPGA.

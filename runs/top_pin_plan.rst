@@ -2,6 +2,10 @@
 Pin plan and host port run
 ==========================
 
+This record describes an early run with placeholder modules, and its pin
+table is superseded by *olenek-cqe pin and bank plan*, which is generated
+from the design as it stands.
+
 The pin and bank plan was placed and routed with the real constraint file on
 the real top level. cqe_top, cqe_core, cqe_regs, cqe_bridge, cqe_reg_crossing,
 cqe_link_phy and the wrappers were used as they stood before the first commit.
