@@ -43,9 +43,8 @@ Only logic, flip-flop and LUT RAM cells (TRELLIS_COMB, TRELLIS_FF and
 TRELLIS_RAMW) are given a region. I/O cells and their IOLOGIC keep the sites
 of the constraint file, and the block RAMs of a region's units (the slice
 staging, context, FIFO and deadline memories, the beat FIFO of a chip) are
-placed freely by nextpnr. The SDRAM pad
-registers are in the IOLOGIC of their pins and so lie outside the region
-rules as well.
+placed freely by nextpnr. The SDRAM pad registers are in the IOLOGIC of
+their pins and so lie outside the region rules as well.
 
 Cells that the packer keeps together must share one region or have none,
 because a group split between a region and none, or between two regions,
@@ -57,8 +56,8 @@ counts the cells of each group by region, with no region counted as a
 choice of its own, and gives the whole group the region of the majority. A
 cell of a region's unit can therefore end up outside the region, and a cell
 of another unit inside it, when it is packed with the other unit's logic.
-The script prints the number of cells placed in each region at the start of
-every run. In run D of the run record *Sixth full-size place and route,
+The script prints the number of cells constrained to each region at the
+start of every run. In run D of the run record *Sixth full-size place and route,
 clean checkouts, read room hops* these were 6,441 cells in sdram_a, 5,178
 in sdram_b and 11,715, 12,589, 11,768 and 11,749 in slice_0 to slice_3, and
 legalisation passed on every seed.
@@ -76,10 +75,10 @@ for the link sides and its middle did not legalise in the static placer
 global placement has no region term and the strict legaliser searches
 outward from each cell's solver position.
 
-Dispatch, the event unit, the writer, the consumer, the register block, the
-register crossing, the bridge, the trace and the rest of the memory unit
-(writer, read-data FIFO and the crossings outside the chip blocks) have no
-region either. In the picture of routed seed 1 of run D (runs/img, described
+Dispatch, the event unit, the consumer, the register block, the register
+crossing, the bridge, the trace and the rest of the memory unit (writer,
+read-data FIFO and the crossings outside the chip blocks) have no region
+either. In the picture of routed seed 1 of run D (runs/img, described
 in its run record) the link fills the top rows across the whole width, the
 memory unit spreads between the link and the slices and down the right
 side, the consumer sits at the right edge beside the sdram_b region, and the
@@ -92,5 +91,5 @@ The placement picture of the release run belongs here, made by
 ``fpga/placement_png.py`` from the routed netlist of the committed seed,
 with the run, its commit and its command named under it. No run of the
 present RTL has been placed and routed in the whole design, so the picture
-is missing. The pictures in runs/img belong to earlier runs and their
-records, and do not show the design as it stands.
+is missing. The picture in runs/img belongs to run D and its record, and
+does not show the design as it stands.
