@@ -17,10 +17,10 @@ The design is described in doc/specification.rst, its ports and registers in doc
 | rtl/consumer | host-side consumer: event polling, line reads, expansion, checks, doorbells |
 | rtl/trace | trace capture and its bridge-side reader |
 | rtl/top | ECP5 top level, PLLs, reset sequencing |
-| fpga | constraint file, floorplan script, pin check, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
+| fpga | constraint file, floorplan script, pin check and pin plan generator, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
 | tb | top-level testbench and its scenario groups, stimulus board, SDRAM and bridge host models, reference model, primitive models, unit testbenches |
 | model | Murphi models of the link protocol and the slice pipeline |
-| tests | planted-fault table, model counterexample traces, timing summary and hold cases, SECDED decoder reference |
+| tests | planted-fault table, model counterexample traces, timing summary, hold and pin plan cases, SECDED decoder reference |
 | tools | planted-fault draw and run script, parallel scenario runner |
 
 ## Build and test
