@@ -3,7 +3,8 @@ module cqe_async_fifo #(
   parameter int    DEPTH_LOG2 = 4,
   parameter bit    ECC = 1,
   parameter string MEMORY = "ebr",
-  parameter bit    OUTPUT_REGISTER = 0
+  parameter bit    OUTPUT_REGISTER = 0,
+  parameter bit    EMPTY_REGISTER = 0
 ) (
   input  logic                  write_clk,
   input  logic                  write_rst_n,
@@ -102,17 +103,15 @@ module cqe_async_fifo #(
   end
 
   // read side
-  if (MEMORY == "ebr" && OUTPUT_REGISTER) begin : g_registered
-    // The memory output register is the fifo head and the memory read stage sits ahead of it.
-    // Whether words are waiting is a register, set from Gray compares against the pointer
-    // before and after this cycle's fetch, so the fetch is one lookup.
-    logic                 stage_valid;
-    logic                 output_valid;
-    logic                 advance;
+  // Whether words are waiting is a register, set from Gray compares against the pointer before
+  // and after this cycle's fetch, so the fetch is one lookup. The block RAM with its output
+  // register always takes this form, and the flop memory with EMPTY_REGISTER.
+  localparam bit WAITING_REGISTER = MEMORY == "ebr" ? OUTPUT_REGISTER : EMPTY_REGISTER;
+
+  if (WAITING_REGISTER) begin : g_waiting
     logic                 waiting;
     logic                 ahead_now;
     logic                 ahead_after;
-    (* keep *) logic      fetch_kept;
     logic [POINTER_W-1:0] read_pointer_after;
     logic [POINTER_W-1:0] read_gray_now;
     logic [POINTER_W-1:0] read_gray_after;
@@ -128,18 +127,18 @@ module cqe_async_fifo #(
       .q     (write_gray_at_read)
     );
 
+    // The write pointer in binary is needed for the count only. It is registered, so the count
+    // lags the synchronized pointer by one cycle like the flag.
+    logic [POINTER_W-1:0] write_pointer_converted;
+
     for (genvar bit_index = 0; bit_index < POINTER_W; bit_index++) begin : g_bit
-      assign write_pointer_at_read[bit_index] = ^write_gray_at_read[POINTER_W-1:bit_index];
+      assign write_pointer_converted[bit_index] = ^write_gray_at_read[POINTER_W-1:bit_index];
     end
 
     assign empty = !waiting;
-    assign advance = stage_valid && (!output_valid || read_ready);
-    assign fetch_kept = !empty && (!stage_valid || !output_valid || read_ready);
-    assign fetch = fetch_kept;
 
-    // The compares are kept as two-bit pieces and the fetch on its own, so that the flag is
-    // the fetch select of two three-level compares and not the deeper form the mapper picks
-    // otherwise.
+    // The compares are kept as two-bit pieces, so that the flag is the fetch select of two
+    // three-level compares and not the deeper form the mapper picks otherwise.
     localparam int PAIRS = (POINTER_W + 1) / 2;
 
     logic [2*PAIRS-1:0]        gray_written;
@@ -168,9 +167,9 @@ module cqe_async_fifo #(
         read_gray_now <= '0;
         read_gray_after <= POINTER_W'(1);
         waiting <= 1'b0;
-        stage_valid <= 1'b0;
-        output_valid <= 1'b0;
+        write_pointer_at_read <= '0;
       end else begin
+        write_pointer_at_read <= write_pointer_converted;
         if (fetch) begin
           read_pointer <= read_pointer_after;
           read_pointer_after <= read_pointer_later;
@@ -178,6 +177,42 @@ module cqe_async_fifo #(
           read_gray_after <= read_pointer_later ^ (read_pointer_later >> 1);
         end
         waiting <= fetch ? ahead_after : ahead_now;
+      end
+    end
+  end else begin : g_read_pointer
+    cqe_count_receive #(.WIDTH(POINTER_W)) write_receive (
+      .clk   (read_clk),
+      .rst_n (read_local_rst_n),
+      .gray  (write_gray),
+      .count (write_pointer_at_read)
+    );
+
+    assign empty = read_pointer == write_pointer_at_read;
+
+    always_ff @(posedge read_clk or negedge read_local_rst_n) begin
+      if (!read_local_rst_n)
+        read_pointer <= '0;
+      else if (fetch)
+        read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  if (MEMORY == "ebr" && OUTPUT_REGISTER) begin : g_registered
+    // the memory output register is the fifo head and the memory read stage sits ahead of it
+    logic      stage_valid;
+    logic      output_valid;
+    logic      advance;
+    (* keep *) logic fetch_kept;
+
+    assign advance = stage_valid && (!output_valid || read_ready);
+    assign fetch_kept = !empty && (!stage_valid || !output_valid || read_ready);
+    assign fetch = fetch_kept;
+
+    always_ff @(posedge read_clk or negedge read_local_rst_n) begin
+      if (!read_local_rst_n) begin
+        stage_valid <= 1'b0;
+        output_valid <= 1'b0;
+      end else begin
         if (fetch)
           stage_valid <= 1'b1;
         else if (advance)
@@ -211,25 +246,7 @@ module cqe_async_fifo #(
     assign read_valid = output_valid;
     assign read_count = write_pointer_at_read - read_pointer + POINTER_W'(stage_valid)
                       + POINTER_W'(output_valid);
-  end else begin : g_read_pointer
-    cqe_count_receive #(.WIDTH(POINTER_W)) write_receive (
-      .clk   (read_clk),
-      .rst_n (read_local_rst_n),
-      .gray  (write_gray),
-      .count (write_pointer_at_read)
-    );
-
-    assign empty = read_pointer == write_pointer_at_read;
-
-    always_ff @(posedge read_clk or negedge read_local_rst_n) begin
-      if (!read_local_rst_n)
-        read_pointer <= '0;
-      else if (fetch)
-        read_pointer <= read_pointer + 1'b1;
-    end
-  end
-
-  if (MEMORY == "ebr" && !OUTPUT_REGISTER) begin : g_ebr
+  end else if (MEMORY == "ebr") begin : g_ebr
     logic output_valid;
 
     // the memory output register is the fifo head
