@@ -131,7 +131,6 @@ module cqe_link_receiver #(
   logic [8:0]   write_address;
   logic [127:0] write_data;
   logic [31:0]  committed;
-  logic [9:0]   read_count_received;
   logic [9:0]   read_count;
   logic [15:0]  code_errors;
   logic [15:0]  group_errors;
@@ -173,7 +172,7 @@ module cqe_link_receiver #(
     .write_address (write_address),
     .write_data    (write_data),
     .committed     (committed[9:0]),
-    .read_count    (read_count_received),
+    .read_count    (read_count),
     .clk_engine    (clk_engine),
     .rst_engine_n  (rst_engine_n),
     .record_valid  (record_valid),
@@ -182,14 +181,6 @@ module cqe_link_receiver #(
     .ecc_single    (ecc_single_engine),
     .ecc_double    (ecc_double_engine)
   );
-
-  // the Gray to binary conversion ends in a register before any arithmetic
-  always_ff @(posedge clk_mem or negedge rst_hold_n) begin
-    if (!rst_hold_n)
-      read_count <= '0;
-    else
-      read_count <= read_count_received;
-  end
 
   logic [31:0] ecc_at_mem;
 

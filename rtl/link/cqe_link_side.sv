@@ -55,6 +55,8 @@ module cqe_link_side #(
   logic [LANES-1:0]        head_valid;
   logic [LANES-1:0]        head_marker;
   logic [LANES-1:0][9:0]   head_symbol;
+  logic [LANES-1:0]        head_idle;
+  logic [LANES-1:0]        head_header;
   logic [LANES-1:0]        pop;
   logic [LANES-1:0]        held;
   logic [LANES-1:0][4:0]   count_seen;
@@ -62,7 +64,13 @@ module cqe_link_side #(
   logic [LANES-1:0]        deep;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    cqe_async_fifo #(.WIDTH(11), .DEPTH_LOG2(4), .ECC(1'b0), .MEMORY("flops")) fifo (
+    cqe_async_fifo #(
+      .WIDTH          (11),
+      .DEPTH_LOG2     (4),
+      .ECC            (1'b0),
+      .MEMORY         ("flops"),
+      .EMPTY_REGISTER (1'b1)
+    ) fifo (
       .write_clk    (side_clk),
       .write_rst_n  (side_rst_n),
       .write_valid  (symbol_valid[lane]),
@@ -90,9 +98,13 @@ module cqe_link_side #(
         head_valid[lane] <= fifo_valid[lane] || (head_valid[lane] && !pop[lane]);
     end
 
+    // the character flags of the group check are formed as the head loads
     always_ff @(posedge clk_mem) begin
-      if (fifo_ready[lane])
+      if (fifo_ready[lane]) begin
         {head_marker[lane], head_symbol[lane]} <= fifo_data[lane];
+        head_idle[lane] <= fifo_data[lane][9:0] == IDLE;
+        head_header[lane] <= fifo_data[lane][9:0] == HEADER_MARK;
+      end
     end
 
     // three or more symbols in the fifo and the head, as registered
@@ -128,16 +140,14 @@ module cqe_link_side #(
 
   // slot of this side with the character flags of the group check,
   // registered before it travels to the middle
-  logic [LANES-1:0] head_idle;
   logic [LANES-1:0] head_training;
   logic [LANES-1:0] head_error;
   logic [LANES-1:0][11:0] next_slot;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_flag
-    assign head_idle[lane] = head_symbol[lane] == IDLE;
-    assign head_training[lane] = head_symbol[lane] == IDLE || head_symbol[lane] == MARKER;
+    assign head_training[lane] = head_idle[lane] || head_marker[lane];
     assign head_error[lane] = head_symbol[lane][9];
-    assign next_slot[lane] = {head_symbol[lane] == HEADER_MARK, head_idle[lane],
+    assign next_slot[lane] = {head_header[lane], head_idle[lane],
                               head_symbol[lane][9] || !head_valid[lane], head_symbol[lane][8:0]};
   end
 
