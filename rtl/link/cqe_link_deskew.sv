@@ -51,43 +51,58 @@ module cqe_link_deskew #(
 
   // a search ignores the flags for three cycles: the side sees a release or
   // drain one cycle late and its flags take two more
+  // The end of the settling time and of the window are kept as flags of their
+  // own, so that the next state is a function of ten flops.
   logic [1:0] settle;
+  logic       settled;
+  logic       window_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DRAIN;
       window <= '0;
       window_open <= 1'b0;
+      window_end <= 1'b0;
       settle <= '0;
+      settled <= 1'b1;
     end else if (retrain || !(&side_locked)) begin
       state <= DRAIN;
       window_open <= 1'b0;
+      window_end <= 1'b0;
     end else begin
       case (state)
         DRAIN: begin
           state <= SEARCH;
           window_open <= 1'b0;
+          window_end <= 1'b0;
           settle <= 2'd3;
+          settled <= 1'b0;
         end
         SEARCH: begin
-          if (settle != 2'd0) begin
+          if (!settled) begin
             settle <= settle - 2'd1;
+            settled <= settle == 2'd1;
           end else if (all_held) begin
             state <= ALIGNED;
             window_open <= 1'b0;
-          end else if (window_open && window == WINDOW[$bits(window)-1:0]) begin
+            window_end <= 1'b0;
+          end else if (window_end) begin
             state <= RELEASE;
             window_open <= 1'b0;
+            window_end <= 1'b0;
           end else if (any_held && !window_open) begin
             window_open <= 1'b1;
             window <= '0;
+            window_end <= WINDOW == 0;
           end else if (window_open) begin
             window <= window + 1'b1;
+            window_end <= window + 1'b1 == WINDOW[$bits(window)-1:0];
           end
         end
         RELEASE: begin
           state <= SEARCH;
           settle <= 2'd3;
+          settled <= 1'b0;
         end
         default: ;
       endcase

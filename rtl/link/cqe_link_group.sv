@@ -88,10 +88,36 @@ module cqe_link_group #(
 
   logic crc_first_half;
 
+  // Whether a slot would be taken in this cycle is registered from the next
+  // state of the mode, the second cycle and the CRC half, so that the take
+  // is one lookup of four flops: accept_any is slot_ready in GROUP and
+  // accept_header is slot_ready in WAIT.
+  logic accept_any;
+  logic accept_header;
+
   assign slot_ready = !second && !crc_first_half;
   assign slot_take = slot_valid && slot_ready;
   assign slot_header = slot[0][11];
-  assign assemble = slot_take && (mode == GROUP || (mode == WAIT && slot_header));
+  assign assemble = slot_valid && (accept_any || (accept_header && slot_header));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_any <= 1'b0;
+      accept_header <= 1'b0;
+    end else begin
+      accept_any <= mode == GROUP && !error_seen && !assemble;
+      accept_header <= (mode == TRAIN && aligned && !aligned_previous)
+                       || (mode == WAIT && !error_seen && !assemble);
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && (accept_any != (slot_ready && mode == GROUP)
+                  || accept_header != (slot_ready && mode == WAIT)))
+      $error("%m: registered take flags differ from the mode and slot_ready");
+  end
+`endif
 
   always_comb begin
     case (phase)
@@ -136,17 +162,21 @@ module cqe_link_group #(
     end
   end
 
+  // Only the carry waits for the take itself. The position register loads in
+  // every cycle and is used only while position_valid is set, and the second
+  // half of a phase 3 slot loads while such a slot waits, because the slot
+  // register holds it until it is taken. The take then reaches 144 enables
+  // and not over 600 spread across the group.
   always_ff @(posedge clk) begin
-    if (second)
-      position <= second_chars;
-    else if (assemble)
-      position <= assembled;
+    position <= second ? second_chars : assembled;
+    if (slot_valid && phase == 2'd3)
+      second_chars <= slot[19:4];
     if (assemble) begin
       case (phase)
         2'd0: carry[3:0] <= slot[19:16];
         2'd1: carry[7:0] <= slot[19:12];
         2'd2: carry <= slot[19:8];
-        default: second_chars <= slot[19:4];
+        default: ;
       endcase
     end
   end
@@ -162,6 +192,7 @@ module cqe_link_group #(
   logic         check_misplaced;
   logic [127:0] check_bytes;
   logic         check_sequence_match;
+  logic [1:0]   check_sequence_half;
   logic [31:0]  check_replay_gap;
 
   logic         position_error;
@@ -199,8 +230,8 @@ module cqe_link_group #(
   logic [31:0] position_sequence;
   logic [31:0] position_gap;
   logic        advance_sequence;
-  logic        sequence_match;
-  logic        sequence_match_plus;
+  logic [1:0]  sequence_match;
+  logic [1:0]  sequence_match_plus;
 
   // the compares are kept in 2-bit pieces, because the mapper otherwise
   // chains them into seven LUT levels
@@ -215,8 +246,11 @@ module cqe_link_group #(
     assign sequence_piece_plus[piece] = position_sequence[2*piece +: 2] == next_sequence_plus[2*piece +: 2];
   end
 
-  assign sequence_match = &sequence_piece;
-  assign sequence_match_plus = &sequence_piece_plus;
+  // each half of the compare is registered on its own and the halves are
+  // joined where the flag is used
+  assign sequence_match = {&sequence_piece[15:8], &sequence_piece[7:0]};
+  assign sequence_match_plus = {&sequence_piece_plus[15:8], &sequence_piece_plus[7:0]};
+  assign check_sequence_match = &check_sequence_half;
 
   always_ff @(posedge clk) begin
     if (position_valid) begin
@@ -227,7 +261,7 @@ module cqe_link_group #(
                          ? (!position[0][11] || position_tail_control)
                          : (position_any_control && !position_idle);
       check_bytes <= position_bytes;
-      check_sequence_match <= advance_sequence ? sequence_match_plus : sequence_match;
+      check_sequence_half <= advance_sequence ? sequence_match_plus : sequence_match;
       check_replay_gap <= position_gap;
     end
   end
@@ -489,12 +523,14 @@ module cqe_link_group #(
     end
   end
 
+  // the halves load from the slot register in every cycle but the one after a
+  // take, in which the low half takes the high one
   always_ff @(posedge clk) begin
-    if (assemble) begin
+    if (crc_first_half) begin
+      crc_low <= crc_high;
+    end else begin
       crc_low <= slot_bytes[79:0];
       crc_high <= slot_bytes[159:80];
-    end else begin
-      crc_low <= crc_high;
     end
     chunk <= chunk_data;
     partial <= chunk[0] ^ chunk[1] ^ chunk[2] ^ chunk[3];

@@ -13,14 +13,20 @@ module cqe_link_tx (
   // message timing, 5 cycles per symbol and 6 symbols per message
   // The count leaves reset at pair 1 of the last symbol, so that the first
   // K28.5 has passed the three encoder registers when the shift registers load.
-  // The byte selection is decoded a cycle ahead from the next count.
+  // The byte is selected into a register a cycle ahead, from a selection
+  // decoded two cycles ahead from a second count that runs a cycle early.
   logic [2:0] pair;
   logic [2:0] symbol;
   logic [2:0] pair_next;
   logic [2:0] symbol_next;
+  logic [2:0] pair_ahead;
+  logic [2:0] symbol_ahead;
+  logic [2:0] pair_after;
+  logic [2:0] symbol_after;
   logic       message_start;
+  logic       starting;
   logic [5:0] symbol_select;
-  logic       lane_select_next;
+  logic       byte_lane_select;
 
   assign message_start = pair == 3'd4 && symbol == 3'd5;
 
@@ -32,19 +38,32 @@ module cqe_link_tx (
       pair_next = pair + 3'd1;
       symbol_next = symbol;
     end
+    if (pair_ahead == 3'd4) begin
+      pair_after = '0;
+      symbol_after = (symbol_ahead == 3'd5) ? 3'd0 : symbol_ahead + 3'd1;
+    end else begin
+      pair_after = pair_ahead + 3'd1;
+      symbol_after = symbol_ahead;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair <= 3'd1;
       symbol <= 3'd5;
+      pair_ahead <= 3'd2;
+      symbol_ahead <= 3'd5;
+      starting <= 1'b0;
       symbol_select <= 6'b100000;
-      lane_select_next <= 1'b1;
+      byte_lane_select <= 1'b0;
     end else begin
       pair <= pair_next;
       symbol <= symbol_next;
-      symbol_select <= 6'b1 << symbol_next;
-      lane_select_next <= pair_next == 3'd1;
+      pair_ahead <= pair_after;
+      symbol_ahead <= symbol_after;
+      starting <= pair_ahead == 3'd4 && symbol_ahead == 3'd5;
+      symbol_select <= 6'b1 << symbol_after;
+      byte_lane_select <= pair_after == 3'd1;
     end
   end
 
@@ -85,28 +104,40 @@ module cqe_link_tx (
     end
   end
 
-  // symbol contents per lane
+  // symbol contents per lane, selected into a register a cycle before the
+  // byte is looked up; the status byte of a message is selected in the cycle
+  // that snapshots it, so it is taken from its source then
   logic [5:0][7:0] lane_bytes;
+  logic [7:0]      selected_byte;
   logic [7:0]      next_byte;
   logic            next_control;
 
-  assign lane_bytes = lane_select_next
+  assign lane_bytes = byte_lane_select
                       ? {K28_5, crc, limit_held[31:24], limit_held[23:16], limit_held[15:8], limit_held[7:0]}
                       : {K28_5, acknowledge_held[31:24], acknowledge_held[23:16], acknowledge_held[15:8],
                          acknowledge_held[7:0], status};
 
-  assign next_byte = ({8{symbol_select[0]}} & lane_bytes[0]) | ({8{symbol_select[1]}} & lane_bytes[1])
-                     | ({8{symbol_select[2]}} & lane_bytes[2]) | ({8{symbol_select[3]}} & lane_bytes[3])
-                     | ({8{symbol_select[4]}} & lane_bytes[4]) | ({8{symbol_select[5]}} & lane_bytes[5]);
+  assign selected_byte = ({8{symbol_select[0]}} & lane_bytes[0]) | ({8{symbol_select[1]}} & lane_bytes[1])
+                         | ({8{symbol_select[2]}} & lane_bytes[2]) | ({8{symbol_select[3]}} & lane_bytes[3])
+                         | ({8{symbol_select[4]}} & lane_bytes[4]) | ({8{symbol_select[5]}} & lane_bytes[5]);
 
-  assign next_control = symbol_select[5];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_byte <= K28_5;
+      next_control <= 1'b1;
+    end else begin
+      next_byte <= starting ? {7'd0, running} : selected_byte;
+      next_control <= symbol_select[5];
+    end
+  end
 
   // the byte is looked up in the sub-block tables two cycles ahead and both
   // disparity forms are made from the registered lookup a cycle ahead; the
   // running disparity only picks one, lane 0 in the fourth cycle of a symbol
   // and lane 1 in the fifth, so that no path runs through the byte selection
   // and the code tables
-  logic [7:0]      encode_data;
+  logic [2:0]      encode_high;
+  logic [1:0]      encode_choice;
   logic            encode_control;
   logic [5:0]      table_six;
   logic            table_six_balanced;
@@ -128,22 +159,37 @@ module cqe_link_tx (
   logic [1:0][9:0] encoded_code;
   logic [1:0]      encoded_disparity;
 
+  // The tables are split across the byte register. Each output is looked up from the low four
+  // bits of the next byte for both values of bit 4 and of the control flag, and the register
+  // keeps all four, so that one select is left after it. In one piece behind the register the
+  // tables were mapped up to seven LUT levels deep.
+  logic [3:0][10:0] choice_next;
+  logic [3:0][10:0] choice_held;
+
+  for (genvar choice = 0; choice < 4; choice++) begin : g_choice
+    cqe_link_encoder_tables tables (
+      .data           ({next_byte[7:5], 1'(choice / 2), next_byte[3:0]}),
+      .control        (1'(choice % 2)),
+      .six_minus      (choice_next[choice][10:5]),
+      .six_balanced   (choice_next[choice][4]),
+      .six_flip       (choice_next[choice][3]),
+      .k28            (choice_next[choice][2]),
+      .alternate_low  (choice_next[choice][1]),
+      .alternate_high (choice_next[choice][0]),
+      .high           ()
+    );
+  end
+
   always_ff @(posedge clk) begin
-    encode_data <= next_byte;
+    choice_held <= choice_next;
+    encode_high <= next_byte[7:5];
+    encode_choice <= {next_byte[4], next_control};
     encode_control <= next_control;
   end
 
-  cqe_link_encoder_tables tables (
-    .data           (encode_data),
-    .control        (encode_control),
-    .six_minus      (table_six),
-    .six_balanced   (table_six_balanced),
-    .six_flip       (table_six_flip),
-    .k28            (table_k28),
-    .alternate_low  (table_alternate_low),
-    .alternate_high (table_alternate_high),
-    .high           (table_high)
-  );
+  assign {table_six, table_six_balanced, table_six_flip, table_k28, table_alternate_low,
+          table_alternate_high} = choice_held[encode_choice];
+  assign table_high = encode_high;
 
   always_ff @(posedge clk) begin
     lookup_six <= table_six;
