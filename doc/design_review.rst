@@ -344,7 +344,9 @@ and a planted fault where one is named.
      - high
      - Fixed. Reads are at least two cycles apart, so three symbols at the
        sample cover the two reads in flight. The latest lane then holds at
-       most five symbols at a read and a lane FIFO at most 13 of 16.
+       most five symbols at a read and a lane FIFO at most 14 of 16, with
+       the write pointer converted in a register of its own (13 of 16
+       before).
      - tb_link_receiver, the link trial of the unit test of the stimulus
        board model
    * - 13

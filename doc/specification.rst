@@ -84,9 +84,17 @@ side (two synchronizer flops, the flag, the read stage and the output
 register), against three cycles in a FIFO without the output register. Once
 words are waiting the FIFO delivers one word per cycle.
 
-Only the write-beat FIFO of each chip sets ``OUTPUT_REGISTER``. The link lane
-FIFOs, the record FIFO, the read-data FIFO of the memory unit and the trace
-memories keep the default.
+The FIFO in flops takes a parameter ``EMPTY_REGISTER`` (default 0). With 1
+the same registered flag decides a fetch, and the word at the read pointer
+leaves the LUT RAM as before, so a word written into an empty FIFO reaches
+the reader one cycle later than with the default. In both forms with the
+registered flag the read count is formed from the converted write pointer of
+the cycle before, so it lags the synchronized pointer by one cycle like the
+flag, and never shows a word that the flag does not.
+
+Only the write-beat FIFO of each chip sets ``OUTPUT_REGISTER``, and only the
+link lane FIFOs set ``EMPTY_REGISTER``. The record FIFO, the read-data FIFO of
+the memory unit and the trace memories keep the defaults.
 
 Formats
 =======
@@ -786,7 +794,8 @@ back its state and a read command, which each side registers on arrival. No
 memory-clock path runs from one side to the other.
 
 Each lane writes its symbols, with a flag that marks K28.3, into its FIFO and
-moves them into its head register. The receiver enters training after a full
+moves them into its head register, where the flags of the group check (K28.5
+and K27.7) are formed as the symbol loads. The receiver enters training after a full
 reset, a link reset and every error listed below. On entry it drains the lane
 FIFOs and reports training on the return link. The deskew search starts once
 all 20 lanes have word lock. Each lane then holds its head register at K28.3.
@@ -824,7 +833,14 @@ as replays and counted. A sequence number above the expected count is a
 protocol error. A record position that finds the record FIFO full (512
 records written past the read pointer) is also a protocol error and is never
 written, because a corrupted header can number positions beyond the limit
-before its CRC is checked. Group boundaries come from the slot count fixed at
+before its CRC is checked.
+
+A record enters the record memory one memory cycle after the group check
+writes it. The write stage holds the record with the parity of each 16-bit
+part of each half for every SECDED check bit, and the parts are folded as
+the word enters the memory. The committed count passes through the same
+stage on its way to the engine, so the engine never sees a commit before the
+last record it covers is in the memory. Group boundaries come from the slot count fixed at
 training and never from the content of the link, so a lost or damaged
 position spoils the CRC of its own group.
 
@@ -1404,13 +1420,14 @@ seed; the longest is 7.28 ns from clk_mem to clk_engine, against 8 ns.
      - reset synchronizer
      - 2
    * - memory to engine, records
-     - dual-clock EBR, 512 × 128 bits with SECDED
+     - dual-clock EBR, 512 × 128 bits with SECDED, coded in a write stage
+       ahead of the memory wrapper
      - 1
    * - memory to engine, commit pointer
      - Gray count, 10 bits (rule 6)
      - 1
    * - engine to memory, read pointer for the credit limit
-     - Gray count, 10 bits (rule 6)
+     - Gray count, 10 bits (rule 6), converted over a register
      - 1
    * - engine to memory, requests
      - asynchronous FIFO per chip, 16 entries in flops
@@ -1486,6 +1503,13 @@ every cycle in which it differs from the target, and the Gray word is
 registered from the sent count. The next value is kept in a register that
 holds the sent count plus one, so the compare of the sent and target counts
 drives only clock enables.
+
+The receiver ``cqe_count_receive`` converts the synchronized Gray word to
+binary in the same cycle by default. With ``SPLIT`` = 1 it registers the
+Gray word together with the parity of each group of four bits from the top,
+and forms each count bit from them in one LUT level, one cycle later. The
+read count of the record FIFO uses this form in place of the register that
+followed the conversion, so the credit limit keeps its timing.
 
 In the memory unit every crossing starts at a flop. The engine reset enters
 the memory side from one flop of the memory unit (engine_reset), which the
@@ -1865,10 +1889,14 @@ in those four cycles, and three symbols at the sample leave at least one for
 the read. A symbol arrives every 2.5 memory cycles, so at most two arrive in
 the same four cycles, and the latest lane holds at most 3 + 2 = 5 symbols in
 its FIFO and head register when a slot is read. The earliest lane holds up to
-seven more than the latest. With up to two symbols hidden in the pointer
-crossing, a lane holds at most 5 + 7 + 2 = 14 symbols, one of them in the
-head register, so its FIFO of 16 holds at most 13 and keeps a margin of
-three. Reads at most every other cycle give 0.5 slots per memory cycle
+seven more than the latest. The pointer crossing hides the symbols written
+in the last six cycles at most (the two registers of the Gray sender, up to
+one cycle of phase, the two synchronizer flops and the registered conversion
+of the write pointer), which is up to three symbols. A lane therefore holds
+at most 5 + 7 + 3 = 15 symbols, one of them in the head register, so its FIFO
+of 16 holds at most 14 and keeps a margin of two. The registered conversion
+makes the count lower than the fill, never higher, so it does not weaken the
+check that three symbols are there. Reads at most every other cycle give 0.5 slots per memory cycle
 against 0.4 arriving.
 
 Staging
@@ -2118,9 +2146,9 @@ register of the block RAM in its write-beat FIFO, takes 1,858 LUT4s and
 reaches 179.82 to 201.29 MHz on three seeds against the 167 MHz asked of a
 memory-clock block (run record *Memory clock, third closure out of
 context*). The memory-clock part of the link, receiver and return link
-together (run record *Link memory clock, third closure out of context*),
-takes 4 EBRs, 3,655 LUT4s, 608 carry cells and 4,363 flip-flops, and reaches
-143.47 to 155.81 MHz on three seeds. The SCLK logic adds 159 LUT4s per lane
+together (run record *Link memory clock, fourth closure out of context*),
+takes 4 EBRs, 3,852 LUT4s, 608 carry cells, 60 LUT RAM cells and 5,269
+flip-flops, and reaches 162.68 to 180.64 MHz on three seeds. The SCLK logic adds 159 LUT4s per lane
 (run record *Link receiver, memory domain out of context*), so the link
 exceeds its estimate of 4,500 LUTs.
 
@@ -2274,17 +2302,18 @@ kept with its reason.
        115.46 MHz on the committed seed and 119.59 MHz at best, with most of
        its worst path in routing, and all 64 SDRAM data inputs are in their
        I/O registers of the routed design.
-   * - Some memory-clock paths of the link keep five to seven LUT levels,
-       and the link alone misses the 167 MHz asked of a memory-clock block
-       out of context.
-     - The figures are given under Block RAM and logic. The read side of the
-       lane FIFO wrapper, the SECDED encoder of the record memory and the
-       Gray conversion of the read count are wrapper cells, and the mapper
-       stretches the error decision of the group check and the table lookup
-       of the return link to the depth of the deepest cone. The run record
-       *Link memory clock, third closure out of context* gives the paths and
-       a registered read side for the FIFO wrapper. No whole-design run has
-       been made with the split link.
+   * - Some memory-clock paths of the link keep five or six LUT levels, and
+       the link alone misses the 167 MHz asked of a memory-clock block out
+       of context on one seed of three.
+     - The mapper takes the deepest cone of the netlist as its delay target,
+       which out of context is the SECDED decoder of the record FIFO on the
+       engine clock (six and seven levels), and deepens other cones up to it
+       where that saves LUTs. The lane FIFO read side, the record memory
+       encoder, the read count conversion, the return link lookup, the
+       deskew search and the group's slot take are now cut by registers
+       (run record *Link memory clock, fourth closure out of context*). The
+       group's error decision and sequence compare still reach five and six
+       levels. No whole-design run has been made with the split link.
    * - The two request FIFOs (16 entries of 65 bits each) and the read-data
        FIFO (16 entries of 134 bits) of the memory unit have no SECDED, and
        synthesis maps their flop arrays to LUT RAM.

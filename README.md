@@ -91,7 +91,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). Registering the event unit's ready towards the slices, with a skid entry in each slice, would take the handshake out of one cycle; it is not done. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it still had 11,840 arcs left after 202 minutes and has no routed figures).
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
-3. The link's memory-clock part reaches 139.55 to 161.08 MHz alone against the 167 MHz aimed at (`make ooc` on commit b014412; 143.47 to 155.81 MHz in its third closure), with placement-bound worst paths of three to six LUT levels and over 5 ns of routing (runs/units-ooc-final-rtl.md), and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
+3. The link's memory-clock part reaches 176.03, 162.68 and 180.64 MHz alone on seeds 1 to 3 against the 167 MHz aimed at (commit 7f26eed; 139.55 to 161.08 MHz before), so seed 2 misses by 0.16 ns (runs/link-mem-ooc-fourth-closure.md). The lane FIFO read side, the record memory's SECDED encoder, the read-count Gray conversion, the return link lookup, the deskew search and the group's slot take are now cut by registers, and 22 register inputs remain behind more than four LUT levels (163 before), 19 of them in the group check (CRC, sequence compare, error decision). The mapper deepens cones up to the deepest one in the netlist, the record FIFO's SECDED decoder on the engine clock, and the error flag cannot take a register without acting on errors a cycle later. Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
 5. 5 M completions/s of full entries over 1,024 aligned rings is not sustained with read-back (DR-08): 4.91 M/s written and 280.1 MB/s read back against 314.5 MB/s written (commit b014412; 280.5 against 314.4 MB/s on RTL 489341a). The memory writer's one-job sequencer (8 engine cycles per one-line flush, 2 per consumer read) uses the whole engine clock at this rate, and raising the consumer's outstanding reads from 8 to 14 gained nothing (runs/rates-read-back.md). One hot queue sustains 16 M/s with read-back on commit b014412, as on RTL 150ae10, and sustained 20 M/s on RTL 489341a, close to the same limit; the read room loop of b014412 holds one beat more in reserve and sees a burst a cycle later, which is a candidate cause of the change, not analysed.
 6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
