@@ -795,19 +795,19 @@ memory-clock path runs from one side to the other.
 
 Each lane writes its symbols, with a flag that marks K28.3, into its FIFO and
 moves them into its head register, where the flags of the group check (K28.5
-and K27.7) are formed as the symbol loads. The receiver enters training after a full
-reset, a link reset and every error listed below. On entry it drains the lane
-FIFOs and reports training on the return link. The deskew search starts once
-all 20 lanes have word lock. Each lane then holds its head register at K28.3.
-When all 20 lanes hold it within the deskew window of the first, all lanes
-are read together from then on. Otherwise every lane is released and the
-search starts again at the next marker. A side sees a release or a drain one
-cycle after the middle decides it, and its flags reach the middle two cycles
-after its heads, so the middle ignores the flags for the first three cycles
-of each search. The window is derived in the section Sizes and margins. The
-receiver then reports running and waits for a slot with K27.7 on lane 0,
-which it takes as slot 0 of the first group. Slots before it must be K28.5 or
-K28.3 on every lane.
+and K27.7) are formed as the symbol loads. The receiver enters training after
+a full reset, a link reset and every error listed below. On entry it drains
+the lane FIFOs and reports training on the return link. The deskew search
+starts once all 20 lanes have word lock. Each lane then holds its head
+register at K28.3. When all 20 lanes hold it within the deskew window of the
+first, all lanes are read together from then on. Otherwise every lane is
+released and the search starts again at the next marker. A side sees a release
+or a drain one cycle after the middle decides it, and its flags reach the
+middle two cycles after its heads, so the middle ignores the flags for the
+first three cycles of each search. The window is derived in the section Sizes
+and margins. The receiver then reports running and waits for a slot with K27.7
+on lane 0, which it takes as slot 0 of the first group. Slots before it must
+be K28.5 or K28.3 on every lane.
 
 After alignment the middle issues a read at most every other memory cycle,
 while both sides report that every lane holds at least three symbols in its
@@ -833,16 +833,16 @@ as replays and counted. A sequence number above the expected count is a
 protocol error. A record position that finds the record FIFO full (512
 records written past the read pointer) is also a protocol error and is never
 written, because a corrupted header can number positions beyond the limit
-before its CRC is checked.
+before its CRC is checked. Group boundaries come from the slot count fixed at
+training and never from the content of the link, so a lost or damaged
+position spoils the CRC of its own group.
 
 A record enters the record memory one memory cycle after the group check
 writes it. The write stage holds the record with the parity of each 16-bit
 part of each half for every SECDED check bit, and the parts are folded as
 the word enters the memory. The committed count passes through the same
 stage on its way to the engine, so the engine never sees a commit before the
-last record it covers is in the memory. Group boundaries come from the slot count fixed at
-training and never from the content of the link, so a lost or damaged
-position spoils the CRC of its own group.
+last record it covers is in the memory.
 
 The following return the link to training: loss of a forwarded clock (seen by
 an activity monitor on the memory clock), loss of word lock on any lane, a
@@ -1896,8 +1896,8 @@ of the write pointer), which is up to three symbols. A lane therefore holds
 at most 5 + 7 + 3 = 15 symbols, one of them in the head register, so its FIFO
 of 16 holds at most 14 and keeps a margin of two. The registered conversion
 makes the count lower than the fill, never higher, so it does not weaken the
-check that three symbols are there. Reads at most every other cycle give 0.5 slots per memory cycle
-against 0.4 arriving.
+check that three symbols are there. Reads at most every other cycle give 0.5
+slots per memory cycle against 0.4 arriving.
 
 Staging
 -------
@@ -2148,9 +2148,9 @@ memory-clock block (run record *Memory clock, third closure out of
 context*). The memory-clock part of the link, receiver and return link
 together (run record *Link memory clock, fourth closure out of context*),
 takes 4 EBRs, 3,852 LUT4s, 608 carry cells, 60 LUT RAM cells and 5,269
-flip-flops, and reaches 162.68 to 180.64 MHz on three seeds. The SCLK logic adds 159 LUT4s per lane
-(run record *Link receiver, memory domain out of context*), so the link
-exceeds its estimate of 4,500 LUTs.
+flip-flops, and reaches 162.68 to 180.64 MHz on three seeds. The SCLK logic
+adds 159 LUT4s per lane (run record *Link receiver, memory domain out of
+context*), so the link exceeds its estimate of 4,500 LUTs.
 
 The consumer placed and routed alone (run record *Host-side consumer
 out-of-context timing, first closure*, version 5) takes 8 EBRs, as budgeted,

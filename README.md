@@ -111,3 +111,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit alone misses 167 MHz on seed 2 of three (163.69 MHz), inside chip 0's block from the controller's read mark through the capture word count into the read beat register's enable, with 4.42 of 6.11 ns in routing; the chip block alone meets it on every seed (182.22 to 199.92 MHz), and in the whole design each chip block has a floorplan region that this run lacks (runs/units-ooc-final-rtl.md).
 22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz). Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
+23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
