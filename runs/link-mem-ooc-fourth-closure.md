@@ -162,8 +162,15 @@ on every seed:
 The memory unit's seed 2 now meets 167 MHz. With unchanged logic this is placement variation
 from the renamed wrapper cells, not a gain.
 
+## Whole design
+
+`make synth` of commit 1e017ed finished without an ABC failure in 7 minutes 17 seconds. The
+link unit takes 6,986 LUT4s, 616 carry cells and 6,966 flip-flops (6,815 LUT4s in run D of the
+sixth full-size run), and the flat netlist 56,025 LUT4s and 37,152 flip-flops (55,858 LUT4s in
+run D).
+
 ## Not checked
 
-No whole-design place and route was run with these changes. Four-state simulation of the new
+No whole-design place and route was run with these changes, and `make pack` was not run. Four-state simulation of the new
 link was not run. The slice, consumer and other units that use `cqe_secded_encode` are not
 affected, because the encoder itself was not changed.
