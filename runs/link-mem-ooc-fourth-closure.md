@@ -164,7 +164,7 @@ from the renamed wrapper cells, not a gain.
 
 ## Whole design
 
-`make synth` of commit 1e017ed finished without an ABC failure in 7 minutes 17 seconds. The
+`make synth` of the RTL of commit 7f26eed finished without an ABC failure in 7 minutes 17 seconds. The
 link unit takes 6,986 LUT4s, 616 carry cells and 6,966 flip-flops (6,815 LUT4s in run D of the
 sixth full-size run), and the flat netlist 56,025 LUT4s and 37,152 flip-flops (55,858 LUT4s in
 run D).
