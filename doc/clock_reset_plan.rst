@@ -147,7 +147,8 @@ clock and are not timed. Their synchronizers are listed with the others.
      - link.g_side[s].phy.sclk_reset
      - 2
    * - memory to engine, records
-     - cqe_mem_dual, 512 × 128 bits in EBR with SECDED
+     - cqe_mem_dual, 512 × 128 bits in EBR with SECDED, coded in a write
+       stage ahead of the memory
      - link.receiver.record_fifo.record_memory
      - 1
    * - memory to engine, commit pointer
@@ -156,7 +157,8 @@ clock and are not timed. Their synchronizers are listed with the others.
      - link.receiver.record_fifo.commit_send, commit_receive
      - 1
    * - engine to memory, read pointer for the credit limit
-     - cqe_count_send and cqe_count_receive, Gray count of 10 bits (rule 6)
+     - cqe_count_send and cqe_count_receive, Gray count of 10 bits (rule 6),
+       converted over a register
      - link.receiver.record_fifo.read_send, read_receive
      - 1
    * - engine to memory, requests
@@ -263,6 +265,13 @@ every cycle in which it differs from the target, and the Gray word is
 registered from the sent count. The next value is kept in a register that
 holds the sent count plus one, so the compare of the sent and target counts
 drives only clock enables.
+
+The receiver ``cqe_count_receive`` converts the synchronized Gray word to
+binary in the same cycle by default. With ``SPLIT`` = 1 it registers the
+Gray word together with the parity of each group of four bits from the top,
+and forms each count bit from them in one LUT level, one cycle later. The
+read count of the record FIFO uses this form in place of the register that
+followed the conversion, so the credit limit keeps its timing.
 
 In the memory unit every crossing starts at a flop. The engine reset enters
 the memory side from one flop of the memory unit (engine_reset), which the
