@@ -399,6 +399,89 @@ module tb_slice;
     $display("%s: done, %0d errors so far", name, errors);
   endtask
 
+  // event port under back-pressure
+  // With no moderation every completion makes one event, so completions taken less events
+  // taken counts the events in the event FIFO and in the pipeline. Admission keeps that count
+  // within the FIFO's 32 entries.
+  bit pressure_on = 1'b0;
+  int pressure_accepted = 0;
+  int pressure_taken = 0;
+  int pressure_most = 0;
+
+  always @(posedge clk)
+    if (pressure_on) begin
+      if (cpl_valid && cpl_ready)
+        pressure_accepted++;
+      if (event_valid && event_ready)
+        pressure_taken++;
+      if (pressure_accepted - pressure_taken > pressure_most)
+        pressure_most = pressure_accepted - pressure_taken;
+    end
+
+  // The ready pattern follows the event unit's registered ready: low for long stretches while
+  // the unit is stopped, high for single cycles while it takes one request at a time from four
+  // slices, and high for runs while this slice is alone.
+  task automatic event_back_pressure(input int count);
+    int waited;
+    configure(230, 12, 'ha000, 1'b0, 0, 0);
+    configure(231, 12, 'ha200, 1'b1, 0, 0);
+    clear_log();
+    events.delete();
+    completion_gap_percent = 0;
+    flush_ready_percent = 100;
+    release_delay_max = 12;
+    pressure_accepted = 0;
+    pressure_taken = 0;
+    pressure_most = 0;
+    pressure_on = 1'b1;
+    for (int entry = 0; entry < count; entry++)
+      complete(230 + entry % 2, entry % 3);
+    for (int round = 0; round < 3 || completions.size() != 0; round++) begin
+      event_ready = 1'b0;
+      repeat (150) @(negedge clk);
+      repeat (20) begin
+        event_ready = 1'b1;
+        @(negedge clk);
+        event_ready = 1'b0;
+        repeat ($urandom_range(12, 1)) @(negedge clk);
+      end
+      repeat (10) begin
+        event_ready = 1'b1;
+        repeat ($urandom_range(30, 2)) @(negedge clk);
+        event_ready = 1'b0;
+        repeat ($urandom_range(5, 1)) @(negedge clk);
+      end
+    end
+    event_ready = 1'b1;
+    waited = 0;
+    while (pressure_taken < count && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_idle();
+    pressure_on = 1'b0;
+    $display("back-pressure: %0d events for %0d completions, at most %0d held", events.size(), count,
+             pressure_most);
+
+    if (events.size() != count)
+      fail($sformatf("back-pressure: %0d events for %0d completions", events.size(), count));
+    foreach (events[index])
+      if (index > 0 && events[index].flush_mark != events[index - 1].flush_mark + 16'd1) begin
+        fail($sformatf("back-pressure: event %0d marks flush %0d after %0d", index,
+                       events[index].flush_mark, events[index - 1].flush_mark));
+        break;
+      end
+    check_events();
+    if (pressure_most != 1 << dut.EVENT_DEPTH_LOG2)
+      fail($sformatf("back-pressure: at most %0d events held, the event FIFO holds %0d", pressure_most,
+                     1 << dut.EVENT_DEPTH_LOG2));
+    disable_queue(230);
+    disable_queue(231);
+    wait_idle();
+    clear_log();
+    check_drained("back-pressure");
+  endtask
+
   int event_total;
 
   // bit errors planted in the LUT RAM tables, which must be corrected and counted
@@ -777,6 +860,7 @@ module tb_slice;
       fail("a bypass source, a double flush or a reclaim was never exercised");
     if (ecc_single != 0 || ecc_double != 0)
       fail("ecc counters moved");
+    event_back_pressure(600);
     table_errors();
     if (flushes_pushed != 16'(flushes_taken))
       fail($sformatf("flushes_pushed %0d, flushes taken %0d", flushes_pushed, flushes_taken));
