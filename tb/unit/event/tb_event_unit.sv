@@ -537,6 +537,19 @@ module tb_event_unit;
       end
   endtask
 
+  // what an engine reset clears in the unit
+  task automatic forget_reference();
+    selected.delete();
+    expected.delete();
+    forget_arms();
+    ecc_single_expected = 0;
+    ecc_double_expected = 0;
+    written = 0;
+    expected_dropped = 0;
+    for (int cq = 0; cq < 1024; cq++) arm_state[cq] = '{0, 0, '0};
+    for (int eq = 0; eq < 64; eq++) eq_enabled[eq] = 0;
+  endtask
+
   // engine reset in mid-traffic: arm state cleared, map kept, EQs disabled
   task automatic reset_in_traffic();
     for (int slice = 0; slice < 4; slice++) begin
@@ -549,15 +562,7 @@ module tb_event_unit;
     #3 rst_n = 0;
     event_valid = '0;
     arm_valid = 0;
-    selected.delete();
-    expected.delete();
-    forget_arms();
-    ecc_single_expected = 0;
-    ecc_double_expected = 0;
-    written = 0;
-    expected_dropped = 0;
-    for (int cq = 0; cq < 1024; cq++) arm_state[cq] = '{0, 0, '0};
-    for (int eq = 0; eq < 64; eq++) eq_enabled[eq] = 0;
+    forget_reference();
     tick(2);
     rst_n = 1;
     event_valid = '1;
@@ -620,6 +625,342 @@ module tb_event_unit;
     tick(10);
     if (dispatched != count)
       fail($sformatf("dispatch delivered %0d of %0d records", dispatched, count));
+  endtask
+
+  // port scoreboard
+  // Each request taken at a slice port is written once, in the order of its slice. The cases
+  // below arm every queue before its request, so that each request becomes exactly one write.
+  bit             port_check = 0;
+  int             port_errors = 0;
+  event_request_t port_sent [4][$];
+
+  task automatic port_fail(input string message);
+    port_errors++;
+    if (port_errors <= 3) fail(message);
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n && (event_valid & event_ready) != 0)
+      fail($sformatf("request taken during the engine reset, ready %b", event_ready));
+    if (rst_n && port_check) begin
+      for (int slice = 0; slice < 4; slice++)
+        if (event_valid[slice] && event_ready[slice])
+          port_sent[slice].push_back(event_request[slice]);
+      if (event_write_valid && event_write_ready) begin
+        event_request_t sent;
+        if (port_sent[event_write.slice].size() == 0) begin
+          port_fail($sformatf("port: write for cq %0d producer %0d, no request of slice %0d outstanding",
+                              event_write.cq, event_write.producer_index, event_write.slice));
+        end else begin
+          sent = port_sent[event_write.slice].pop_front();
+          if (event_write.cq != sent.cq || event_write.kind != sent.kind
+              || event_write.producer_index != sent.producer_index
+              || event_write.flush_mark != sent.flush_mark)
+            port_fail($sformatf("port: write for cq %0d producer %0d, next request of slice %0d is cq %0d producer %0d",
+                                event_write.cq, event_write.producer_index, event_write.slice,
+                                sent.cq, sent.producer_index));
+        end
+      end
+    end
+  end
+
+  task automatic port_begin();
+    offers_left = '{1000, 1000, 1000, 1000};
+    for (int slice = 0; slice < 4; slice++) port_sent[slice].delete();
+    port_errors = 0;
+    port_check = 1;
+  endtask
+
+  task automatic port_end(input string name);
+    drain(2000);
+    for (int slice = 0; slice < 4; slice++)
+      if (port_sent[slice].size() != 0)
+        fail($sformatf("%s: %0d requests of slice %0d taken and never written", name,
+                       port_sent[slice].size(), slice));
+    if (port_errors > 3)
+      fail($sformatf("%s: %0d port errors in all", name, port_errors));
+    port_check = 0;
+  endtask
+
+  // armed queues, each good for one event
+  int ready_queues [4][$];
+  int next_queue [4] = '{16, 16, 16, 16};
+  int serial = 0;
+
+  task automatic stock(input int count);
+    eq_doorbell_valid = 1; eq_doorbell_eq = 6'd20; eq_doorbell_index = eq_producer[20];
+    tick();
+    eq_doorbell_valid = 0;
+    for (int slice = 0; slice < 4; slice++)
+      while (ready_queues[slice].size() < count) begin
+        int cq;
+        cq = (slice << 8) | next_queue[slice];
+        next_queue[slice] = next_queue[slice] == 255 ? 16 : next_queue[slice] + 1;
+        arm(cq);
+        ready_queues[slice].push_back(cq);
+      end
+    drain(4000);
+  endtask
+
+  function automatic event_request_t next_request(input int cq);
+    event_request_t value;
+    value.cq = 10'(cq);
+    value.kind = serial[0] ? EVENT_RING_FULL : EVENT_COMPLETION;
+    value.producer_index = 13'(serial);
+    value.flush_mark = 16'(serial * 3);
+    serial++;
+    return value;
+  endfunction
+
+  // called just after an edge: a slice whose request was taken, or that had none, offers its next
+  int offers_left [4] = '{0, 0, 0, 0};
+
+  task automatic offer(input bit [3:0] mask);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (event_valid[slice] && !taken_last[slice]) continue;
+      event_valid[slice] = 0;
+      if (mask[slice] && offers_left[slice] != 0 && ready_queues[slice].size() != 0) begin
+        event_valid[slice] = 1;
+        event_request[slice] = next_request(ready_queues[slice].pop_front());
+        offers_left[slice]--;
+      end
+    end
+  endtask
+
+  task automatic settle();
+    int waited = 0;
+    event_valid &= ~taken_last;
+    while (event_valid != 0 && waited < 2000) begin
+      tick();
+      event_valid &= ~taken_last;
+      waited++;
+    end
+    if (event_valid != 0)
+      fail($sformatf("requests of slices %b never taken", event_valid));
+    event_valid = '0;
+  endtask
+
+  // Back to back with the unit free. The selection takes one request per cycle, so one slice
+  // alone gets every cycle with ready high throughout, and each of four slices gets every
+  // fourth cycle once the first three requests of each are in.
+  task automatic back_to_back(input bit [3:0] mask, input int count, input string name);
+    int accepted [4] = '{0, 0, 0, 0};
+    int last_cycle [4] = '{0, 0, 0, 0};
+    int period = $countones(mask);
+    int cycle = 0;
+    int ready_low = 0;
+    int wrong_gaps = 0;
+    stock(count);
+    port_begin();
+    offers_left = '{count, count, count, count};
+    event_write_ready = 1;
+    offer(mask);
+    while (event_valid != 0 && cycle < 8 * count) begin
+      #1;
+      for (int slice = 0; slice < 4; slice++)
+        if (period == 1 && mask[slice] && !event_ready[slice]) ready_low++;
+      tick();
+      for (int slice = 0; slice < 4; slice++)
+        if (taken_last[slice]) begin
+          if (accepted[slice] >= 3 && cycle - last_cycle[slice] != period) begin
+            if (wrong_gaps == 0)
+              fail($sformatf("%s: slice %0d took requests %0d cycles apart, expected %0d", name,
+                             slice, cycle - last_cycle[slice], period));
+            wrong_gaps++;
+          end
+          accepted[slice]++;
+          last_cycle[slice] = cycle;
+        end
+      cycle++;
+      offer(mask);
+    end
+    settle();
+    port_end(name);
+    $display("%s: %0d requests from slices %b in %0d cycles", name, count * period, mask, cycle);
+    for (int slice = 0; slice < 4; slice++)
+      if (mask[slice] && accepted[slice] != count)
+        fail($sformatf("%s: slice %0d took %0d of %0d requests", name, slice, accepted[slice], count));
+    if (period == 1 && (ready_low != 0 || cycle != count))
+      fail($sformatf("%s: %0d requests in %0d cycles, ready low in %0d", name, count, cycle, ready_low));
+    if (wrong_gaps != 0)
+      fail($sformatf("%s: %0d requests off the round-robin rate", name, wrong_gaps));
+  endtask
+
+  // Ready comes from a flip-flop. Within each cycle the valids, requests and the writer's ready
+  // are changed twice and put back before the edge, and ready must not move.
+  task automatic ready_registered(input int cycles);
+    logic [3:0]           kept_valid;
+    event_request_t [3:0] kept_request;
+    logic                 kept_write_ready;
+    logic [3:0]           seen [5];
+    int                   moved = 0;
+    stock(80);
+    port_begin();
+    event_write_ready = 1;
+    tick(2);
+    #1;
+    if (event_ready != 4'hf)
+      fail($sformatf("ready registered: idle unit gives ready %b, every skid entry is empty", event_ready));
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      offer(4'($urandom));
+      event_write_ready = $urandom_range(3) != 0;
+      kept_valid = event_valid;
+      kept_request = event_request;
+      kept_write_ready = event_write_ready;
+      #1 seen[0] = event_ready;
+      #2 event_valid = ~kept_valid;
+      event_request = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      event_write_ready = !kept_write_ready;
+      #1 seen[1] = event_ready;
+      #2 event_valid = 4'($urandom);
+      event_request = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      #1 seen[2] = event_ready;
+      #2 event_valid = kept_valid;
+      event_request = kept_request;
+      event_write_ready = kept_write_ready;
+      #1 seen[3] = event_ready;
+      #8 seen[4] = event_ready;
+      if (seen[1] != seen[0] || seen[2] != seen[0] || seen[3] != seen[0] || seen[4] != seen[0]) begin
+        if (moved == 0)
+          fail($sformatf("ready registered: ready %b %b %b %b %b within one cycle", seen[0], seen[1],
+                         seen[2], seen[3], seen[4]));
+        moved++;
+      end
+      tick();
+    end
+    event_write_ready = 1;
+    settle();
+    port_end("ready registered");
+    if (moved != 0)
+      fail($sformatf("ready registered: ready moved within %0d of %0d cycles", moved, cycles));
+  endtask
+
+  // With the writer stopped the unit fills, and then each slice that keeps offering gets exactly
+  // its two entries: the holding entry while it is empty, then the skid entry while ready is still
+  // high. Ready is then low for as long as the writer stays stopped. On release all comes out.
+  task automatic full_output();
+    int accepted [4] = '{0, 0, 0, 0};
+    int ready_high [4] = '{0, 0, 0, 0};
+    int filled = 0;
+    int quiet = 0;
+    int waited = 0;
+    stock(40);
+    port_begin();
+    event_write_ready = 0;
+
+    // slice 1 alone until nothing more is taken
+    while (quiet < 20 && waited < 300) begin
+      offer(4'b0010);
+      tick();
+      quiet = taken_last[1] ? 0 : quiet + 1;
+      filled += int'(taken_last[1]);
+      waited++;
+    end
+    if (quiet < 20)
+      fail("full: slice 1 kept being taken with the writer stopped");
+    $display("full: slice 1 alone, %0d requests taken before ready stayed low", filled);
+
+    // the unit takes nothing now
+    repeat (40) begin
+      offer(4'b1111);
+      #1;
+      for (int slice = 0; slice < 4; slice++)
+        if ((slice == 1 || accepted[slice] >= 2) && event_ready[slice]) ready_high[slice]++;
+      tick();
+      for (int slice = 0; slice < 4; slice++)
+        if (taken_last[slice]) accepted[slice]++;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      if (accepted[slice] != (slice == 1 ? 0 : 2))
+        fail($sformatf("full: slice %0d took %0d requests with the unit full, expected %0d", slice,
+                       accepted[slice], slice == 1 ? 0 : 2));
+      if (ready_high[slice] != 0)
+        fail($sformatf("full: slice %0d ready in %0d cycles with both entries held", slice,
+                       ready_high[slice]));
+    end
+
+    // released
+    event_write_ready = 1;
+    repeat (60) begin
+      offer(4'b1111);
+      tick();
+    end
+    settle();
+    port_end("full");
+  endtask
+
+  // random stops of the writer while all four slices offer
+  task automatic output_stalls(input int cycles);
+    int first;
+    stock(100);
+    first = serial;
+    port_begin();
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      offer(4'($urandom));
+      event_write_ready = $urandom_range(2) == 0;
+      tick();
+    end
+    event_write_ready = 1;
+    settle();
+    port_end("output stalls");
+    $display("output stalls: %0d requests", serial - first);
+  endtask
+
+  // An engine reset with both entries of every slice held. Ready is low in the reset, and the
+  // held requests are gone after it, so arming their queues writes nothing. A request offered
+  // in the first cycle after the reset is kept and written when its queue is armed.
+  task automatic reset_with_entries_held();
+    int stale_queues [$];
+    int quiet = 0;
+    int waited = 0;
+    int late_queue = (2 << 8) | 8;
+    stock(8);
+    port_begin();
+    event_write_ready = 0;
+    while (quiet < 20 && waited < 300) begin
+      offer(4'b1111);
+      tick();
+      quiet = taken_last != 0 ? 0 : quiet + 1;
+      waited++;
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (port_sent[slice][index]) stale_queues.push_back(int'(port_sent[slice][index].cq));
+      if (event_valid[slice]) stale_queues.push_back(int'(event_request[slice].cq));
+      ready_queues[slice].delete();
+    end
+
+    #2 rst_n = 0;
+    #1;
+    if (event_ready != 0)
+      fail($sformatf("reset with entries held: ready %b as the reset is asserted", event_ready));
+    forget_reference();
+    for (int slice = 0; slice < 4; slice++) port_sent[slice].delete();
+    repeat (3) begin
+      @(negedge clk);
+      if (event_ready != 0)
+        fail($sformatf("reset with entries held: ready %b in the reset", event_ready));
+      tick();
+    end
+
+    // first cycle after the reset
+    rst_n = 1;
+    event_valid = 4'b0100;
+    event_request[2] = next_request(late_queue);
+    event_write_ready = 1;
+    do begin
+      tick();
+      waited++;
+    end while (!taken_last[2] && waited < 3000);
+    event_valid = '0;
+    if (!taken_last[2])
+      fail("reset with entries held: the request after the reset was never taken");
+    tick(1100);
+    configure_eq(20, 21'h40000, 11);
+    case_start = written;
+    foreach (stale_queues[index]) arm(stale_queues[index]);
+    arm(late_queue);
+    expect_writes(1, "reset with entries held");
+    port_end("reset with entries held");
   endtask
 
   initial begin
@@ -701,6 +1042,12 @@ module tb_event_unit;
     reset_in_traffic();
     random_traffic(2000);
     arm_every_queue();
+    back_to_back(4'b0001, 200, "one slice back to back");
+    back_to_back(4'b1111, 100, "four slices back to back");
+    ready_registered(300);
+    full_output();
+    output_stalls(400);
+    reset_with_entries_held();
     dispatch_traffic(2000);
 
     drain();
