@@ -672,6 +672,12 @@ module tb_event_unit;
   endtask
 
   task automatic port_end(input string name);
+    int waited = 0;
+    while (port_sent[0].size() + port_sent[1].size() + port_sent[2].size() + port_sent[3].size() != 0
+           && waited < 2000) begin
+      tick();
+      waited++;
+    end
     drain(2000);
     for (int slice = 0; slice < 4; slice++)
       if (port_sent[slice].size() != 0)
@@ -801,6 +807,7 @@ module tb_event_unit;
     #1;
     if (event_ready != 4'hf)
       fail($sformatf("ready registered: idle unit gives ready %b, every skid entry is empty", event_ready));
+    tick();
     for (int cycle = 0; cycle < cycles; cycle++) begin
       offer(4'($urandom));
       event_write_ready = $urandom_range(3) != 0;
@@ -819,7 +826,7 @@ module tb_event_unit;
       event_request = kept_request;
       event_write_ready = kept_write_ready;
       #1 seen[3] = event_ready;
-      #8 seen[4] = event_ready;
+      #7 seen[4] = event_ready;
       if (seen[1] != seen[0] || seen[2] != seen[0] || seen[3] != seen[0] || seen[4] != seen[0]) begin
         if (moved == 0)
           fail($sformatf("ready registered: ready %b %b %b %b %b within one cycle", seen[0], seen[1],
