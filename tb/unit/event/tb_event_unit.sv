@@ -913,9 +913,10 @@ module tb_event_unit;
     $display("output stalls: %0d requests", serial - first);
   endtask
 
-  // An engine reset with both entries of every slice held. Ready is low in the reset, and the
-  // held requests are gone after it, so arming their queues writes nothing. A request offered
-  // in the first cycle after the reset is kept and written when its queue is armed.
+  // An engine reset with both entries of slices 0 to 2 held and slice 3 ready. Ready is low in
+  // the reset, and the held requests are gone after it, so arming their queues writes nothing.
+  // A request offered in the first cycle after the reset is kept and written when its queue is
+  // armed.
   task automatic reset_with_entries_held();
     int stale_queues [$];
     int quiet = 0;
@@ -925,18 +926,24 @@ module tb_event_unit;
     port_begin();
     event_write_ready = 0;
     while (quiet < 20 && waited < 300) begin
-      offer(4'b1111);
+      offer(4'b0111);
       tick();
       quiet = taken_last != 0 ? 0 : quiet + 1;
       waited++;
     end
+
+    // slice 3 offers with its ready high as the reset comes
+    offer(4'b1000);
+    #1;
+    if (event_ready[3] != 1'b1)
+      fail("reset with entries held: slice 3 not ready before the reset");
     for (int slice = 0; slice < 4; slice++) begin
       foreach (port_sent[slice][index]) stale_queues.push_back(int'(port_sent[slice][index].cq));
       if (event_valid[slice]) stale_queues.push_back(int'(event_request[slice].cq));
       ready_queues[slice].delete();
     end
 
-    #2 rst_n = 0;
+    #1 rst_n = 0;
     #1;
     if (event_ready != 0)
       fail($sformatf("reset with entries held: ready %b as the reset is asserted", event_ready));
