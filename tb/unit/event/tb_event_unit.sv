@@ -150,7 +150,7 @@ module tb_event_unit;
         op.has_arm = dut.take_arm;
         op.again = dut.take_arm && dut.arm_queue_again[0];
         op.cq = dut.select_cq;
-        op.request = event_request[dut.event_slice];
+        op.request = dut.hold_request[dut.event_slice];
         if (op.has_event && op.request.cq != op.cq)
           fail("selected event belongs to another cq");
         selected.push_back(op);
@@ -270,13 +270,19 @@ module tb_event_unit;
   bit [3:0] taken_last;
   always @(posedge clk) taken_last <= event_valid & event_ready;
 
+  int transfers [4] = '{0, 0, 0, 0};
+  always @(posedge clk)
+    if (rst_n)
+      for (int slice = 0; slice < 4; slice++)
+        if (event_valid[slice] && event_ready[slice]) transfers[slice]++;
+
   function automatic bit request_taken(input int slice);
     return taken_last[slice];
   endfunction
 
   task automatic drain(input int limit = 200);
     int waited = 0;
-    while ((expected.size() != 0 || selected.size() != 0 || dut.out_count != 0
+    while ((expected.size() != 0 || selected.size() != 0 || dut.out_count != 0 || dut.hold_valid != 0
             || arms_sent != arms_applied) && waited < limit) begin
       tick();
       waited++;
@@ -552,6 +558,7 @@ module tb_event_unit;
 
   // engine reset in mid-traffic: arm state cleared, map kept, EQs disabled
   task automatic reset_in_traffic();
+    int before_clear [4];
     for (int slice = 0; slice < 4; slice++) begin
       event_valid[slice] = 1;
       event_request[slice].cq = 10'(slice << 8);
@@ -569,11 +576,13 @@ module tb_event_unit;
     event_write_ready = 1;
     if (event_ready != 0 || event_write_valid)
       fail("unit ready in the first cycle after reset");
+    before_clear = transfers;
     tick();
-    while (dut.clearing) begin
-      if (taken_last != 0) fail("request taken while the arm state was cleared");
-      tick();
-    end
+    while (dut.clearing) tick();
+    for (int slice = 0; slice < 4; slice++)
+      if (transfers[slice] - before_clear[slice] > 2)
+        fail($sformatf("%0d requests of slice %0d taken while the arm state was cleared",
+                       transfers[slice] - before_clear[slice], slice));
     event_valid = '0;
     tick();
     if (status.written != 0 || status.dropped != 0)
@@ -1000,8 +1009,9 @@ module tb_event_unit;
     tick(3);
     rst_n = 1;
 
-    // No request is taken while the arm state is being cleared. Arms sent meanwhile, the first
-    // in the first cycle after reset and the last in the last cycle of the clear, wait for it.
+    // No request is selected while the arm state is being cleared, and a slice that keeps
+    // offering fills only its two entries. Arms sent meanwhile, the first in the first cycle
+    // after reset and the last in the last cycle of the clear, wait for it.
     event_valid[2] = 1;
     event_request[2].cq = 10'h200;
     for (int k = 0; k < 64; k++) begin
@@ -1012,8 +1022,6 @@ module tb_event_unit;
     tick();
     arm_valid = 0;
     while (dut.clearing) begin
-      if (taken_last != 0 || event_ready != 0)
-        fail("request taken during the clear after reset");
       arm_valid = dut.clear_address == 10'd1023;
       arm_cq = 10'h340;
       tick();
@@ -1021,6 +1029,8 @@ module tb_event_unit;
     end
     if (arms_sent != 66)
       fail($sformatf("%0d arms sent during the clear, 66 intended", arms_sent));
+    if (transfers[2] > 2)
+      fail($sformatf("%0d requests of slice 2 taken during the clear after reset", transfers[2]));
     event_valid[2] = 0;
     tick();
 
