@@ -46,6 +46,9 @@ faults=(
   "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == stage2_eq ?#1'b0 ?"
   "table_flags_dropped#cqe_event_unit.sv#single_flags <= {table_single, map_single, arm_single & ~arm_collision};#single_flags <= {3'b000, map_single, arm_single & ~arm_collision};"
   "wrong_slice#cqe_dispatch.sv#main_record.cq[9:8] == 2'(slice)#main_record.cq[8:7] == 2'(slice)"
+  "skid_overwritten#cqe_event_unit.sv#if (!skid_valid[slice])#if (1'b1)"
+  "skid_kept_in_reset#cqe_event_unit.sv#skid_valid[slice] <= 1'b0;#skid_valid[slice] <= skid_valid[slice];"
+  "ready_kept_in_reset#cqe_event_unit.sv#event_ready[slice] <= 1'b0;#event_ready[slice] <= event_ready[slice];"
 )
 
 for fault in "${faults[@]}"; do
