@@ -642,6 +642,7 @@ module tb_event_unit;
   bit             port_check = 0;
   int             port_errors = 0;
   event_request_t port_sent [4][$];
+  int             offers_left [4] = '{0, 0, 0, 0};
 
   task automatic port_fail(input string message);
     port_errors++;
@@ -728,8 +729,6 @@ module tb_event_unit;
   endfunction
 
   // called just after an edge: a slice whose request was taken, or that had none, offers its next
-  int offers_left [4] = '{0, 0, 0, 0};
-
   task automatic offer(input bit [3:0] mask);
     for (int slice = 0; slice < 4; slice++) begin
       if (event_valid[slice] && !taken_last[slice]) continue;
