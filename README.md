@@ -107,7 +107,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 16. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
 17. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
 18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 38 CI scenarios pass that way (runs/memory-collision-simulation.md), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and on seed 3 of the fifth run's run A the arm-state compare that masks the SECDED flags ended the worst engine path (18.00 ns, met). The context and arm-state compares now take the registered addresses one stage later, which a simulation check found equal to the old compares in every cycle out of reset of the 38 collision scenarios (runs/event-request-registered-ready.md), but this was not placed and routed in the whole design.
-19. The RTL of main has three changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192), each link PHY registers its soft reset (commit 06b3e86), and the event request handshake is registered at both ends with the collision compares one stage later (runs/event-request-registered-ready.md). The first two passed `make sim`, the collision run (the first) and their unit testbenches, and the consumer alone still reaches 69.12 to 73.39 MHz. The third passed `make sim`, `make sim-collision` and tb_slice, while tb_event_unit still assumes the old handshake in three places and fails. None of the three was placed and routed in the whole design.
+19. The RTL of main has three changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192), each link PHY registers its soft reset (commit 06b3e86), and the event request handshake is registered at both ends with the collision compares one stage later (runs/event-request-registered-ready.md). The first two passed `make sim`, the collision run (the first) and their unit testbenches, and the consumer alone still reaches 69.12 to 73.39 MHz. The third passed `make sim`, `make sim-collision`, tb_slice and tb_event_unit, whose selection monitor, drain and clear check now follow the holding and skid entries and whose port checks cover them (back to back, writer stopped, ready within a cycle, engine reset with both entries held). None of the three was placed and routed in the whole design.
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit alone misses 167 MHz on seed 2 of three (163.69 MHz), inside chip 0's block from the controller's read mark through the capture word count into the read beat register's enable, with 4.42 of 6.11 ns in routing; the chip block alone meets it on every seed (182.22 to 199.92 MHz), and in the whole design each chip block has a floorplan region that this run lacks (runs/units-ooc-final-rtl.md).
 22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz), and with the registered event request handshake the slice misses it on seed 1 (66.29 MHz) on the same kind of path, which that change does not touch. Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
