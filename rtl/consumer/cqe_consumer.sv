@@ -76,6 +76,7 @@ module cqe_consumer
   localparam logic [2:0] TAG_DONE  = 3'd4;
 
   typedef struct packed {
+    logic [GENERATION_W-1:0] generation;
     logic                    layout;
     logic [3:0]              log2_size;
     logic [BASE_W-1:0]       base;
@@ -205,7 +206,7 @@ module cqe_consumer
 
   always_comb begin
     ring_write      = config_write && config_held.enable;
-    ring_write_data = {config_held.layout, config_held.log2_size, config_held.base};
+    ring_write_data = {config_held.generation, config_held.layout, config_held.log2_size, config_held.base};
 
     position_write         = 1'b0;
     position_write_address = sweep_address;
@@ -353,6 +354,7 @@ module cqe_consumer
   logic [9:0]              event_cq;
   logic [RING_INDEX_W-1:0] event_producer;
   logic [3:0]              event_kind;
+  logic [GENERATION_W-1:0] event_generation;
   logic                    event_pop;
   logic                    poll_started;
   logic                    event_taken;
@@ -388,6 +390,7 @@ module cqe_consumer
     .event_cq          (event_cq),
     .event_producer    (event_producer),
     .event_kind        (event_kind),
+    .event_generation  (event_generation),
     .event_pop         (event_pop),
     .eq_doorbell_valid (eq_doorbell_valid),
     .eq_doorbell_ready (eq_doorbell_ready),
@@ -567,6 +570,7 @@ module cqe_consumer
   logic                    issue_cancel;
   logic [RING_INDEX_W-1:0] issue_producer;
   logic [3:0]              issue_kind;
+  logic [GENERATION_W-1:0] issue_generation;
   logic                    issue_enabled;
   queue_ring_t             issue_ring;
   queue_position_t         issue_position;
@@ -609,7 +613,7 @@ module cqe_consumer
       if (issue_kind != EVENT_COMPLETION && issue_kind != EVENT_RING_FULL) begin
         push_valid = 1'b1;
         push_error = ERROR_EVENT_KIND;
-      end else if (!issue_enabled) begin
+      end else if (!issue_enabled || issue_generation != issue_ring.generation) begin
         ignored_event = 1'b1;
       end else if (issue_kind == EVENT_RING_FULL) begin
         ring_full_event = 1'b1;
@@ -633,6 +637,7 @@ module cqe_consumer
       issue_cancel    <= 1'b0;
       issue_producer  <= '0;
       issue_kind      <= '0;
+      issue_generation <= '0;
       issue_enabled   <= 1'b0;
       issue_ring      <= '0;
       issue_position  <= '0;
@@ -646,6 +651,7 @@ module cqe_consumer
             issue_cancel   <= 1'b0;
             issue_producer <= event_producer;
             issue_kind     <= event_kind;
+            issue_generation <= event_generation;
             issue_enabled  <= bitmap_word[event_cq[3:0]];
             issue_state    <= ISSUE_READ;
           end

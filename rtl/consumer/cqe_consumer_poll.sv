@@ -39,6 +39,7 @@ module cqe_consumer_poll
   output logic [9:0]              event_cq,
   output logic [RING_INDEX_W-1:0] event_producer,
   output logic [3:0]              event_kind,
+  output logic [GENERATION_W-1:0] event_generation,
   input  logic                    event_pop,
 
   output logic                    eq_doorbell_valid,
@@ -411,13 +412,13 @@ module cqe_consumer_poll
   // event buffer
   logic [EVENT_W-1:0] event_head;
   logic [EVENT_W-1:0] event_tail;
-  logic [26:0]        event_head_data;
+  logic [32:0]        event_head_data;
 
-  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(27)) event_buffer (
+  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(33)) event_buffer (
     .write_clk     (clk),
     .write_enable  (beat_take),
     .write_address (event_tail),
-    .write_data    ({beat_data[35:32], beat_data[28:16], beat_data[9:0]}),
+    .write_data    ({beat_data[15:10], beat_data[35:32], beat_data[28:16], beat_data[9:0]}),
     .read_address  (event_head),
     .read_data     (event_head_data)
   );
@@ -442,10 +443,11 @@ module cqe_consumer_poll
   assign event_cq       = event_head_data[9:0];
   assign event_producer = event_head_data[22:10];
   assign event_kind     = event_head_data[26:23];
+  assign event_generation = event_head_data[32:27];
   assign events_waiting = event_count;
 
   logic unused;
-  assign unused = ^{beat_data[126:36], beat_data[31:29], beat_data[15:10], config_held.enable};
+  assign unused = ^{beat_data[126:36], beat_data[31:29], config_held.enable};
 
   always_comb begin
     slots_held = '0;

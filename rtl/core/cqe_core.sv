@@ -96,6 +96,7 @@ module cqe_core
   logic            cq_map_valid;
   logic [9:0]      cq_map_cq;
   logic [5:0]      cq_map_eq;
+  logic [GENERATION_W-1:0] cq_map_generation;
   logic            eq_config_valid;
   logic [5:0]      eq_config_eq;
   logic [20:0]     eq_config_base;
@@ -143,6 +144,7 @@ module cqe_core
     .cq_map_valid         (cq_map_valid),
     .cq_map_cq            (cq_map_cq),
     .cq_map_eq            (cq_map_eq),
+    .cq_map_generation    (cq_map_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),
     .eq_config_base       (eq_config_base),
@@ -231,6 +233,7 @@ module cqe_core
     .cq_map_valid         (cq_map_valid),
     .cq_map_cq            (cq_map_cq),
     .cq_map_eq            (cq_map_eq),
+    .cq_map_generation    (cq_map_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),
     .eq_config_base       (eq_config_base),

@@ -14,6 +14,7 @@ module cqe_event_unit
   input  logic                 cq_map_valid,
   input  logic [9:0]           cq_map_cq,
   input  logic [5:0]           cq_map_eq,
+  input  logic [GENERATION_W-1:0] cq_map_generation,
 
   input  logic                 eq_config_valid,
   input  logic [5:0]           eq_config_eq,
@@ -44,6 +45,7 @@ module cqe_event_unit
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
     logic [ORDER_COUNT_W-1:0] flush_mark;
+    logic [GENERATION_W-1:0] generation;
   } arm_state_t;
 
   localparam int ARM_STATE_W = $bits(arm_state_t);
@@ -253,6 +255,7 @@ module cqe_event_unit
   event_request_t           stage2_request;
   arm_state_t               stage2_read;
   logic [5:0]               stage2_eq;
+  logic [GENERATION_W-1:0]  stage2_generation;
 
   logic                     write_valid;
   logic [9:0]               write_cq;
@@ -323,7 +326,7 @@ module cqe_event_unit
 
   // arm state and CQ to EQ map
   arm_state_t arm_read;
-  logic [5:0] map_read;
+  logic [GENERATION_W+5:0] map_read;
   logic       arm_write_enable;
   logic [9:0] arm_write_address;
   arm_state_t arm_write_data;
@@ -356,12 +359,12 @@ module cqe_event_unit
     .count_clear   (1'b0)
   );
 
-  cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(6)) map_memory (
+  cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(GENERATION_W + 6)) map_memory (
     .clk           (clk),
     .rst_n         (rst_n),
     .write_enable  (cq_map_valid),
     .write_address (cq_map_cq),
-    .write_data    (cq_map_eq),
+    .write_data    ({cq_map_generation, cq_map_eq}),
     .read_enable   (admit),
     .read_address  (select_cq),
     .read_data     (map_read),
@@ -397,7 +400,7 @@ module cqe_event_unit
     stage2_cq <= stage1_cq;
     stage2_request <= stage1_request;
     stage2_read <= arm_read;
-    stage2_eq <= map_read;
+    {stage2_generation, stage2_eq} <= map_read;
   end
 
   // decision: bypass from the last two writes, the older one missed the read
@@ -416,8 +419,15 @@ module cqe_event_unit
     else
       state = stage2_read;
 
+    // a configure since the arm state was written voids its arm and pending event
+    if (state.generation != stage2_generation) begin
+      state.armed = 1'b0;
+      state.pending = 1'b0;
+    end
+
     // event first, then the arm, then the repeated arm
     next_state = state;
+    next_state.generation = stage2_generation;
     emit = 1'b0;
     emit_kind = stage2_request.kind;
     emit_producer = stage2_request.producer_index;
@@ -490,6 +500,7 @@ module cqe_event_unit
   logic [3:0]               stage3_kind;
   logic [RING_INDEX_W-1:0]  stage3_producer_index;
   logic [ORDER_COUNT_W-1:0] stage3_mark;
+  logic [GENERATION_W-1:0]  stage3_generation;
   logic                     stage3_enable;
   eq_shape_t                stage3_shape;
   logic [13:0]              stage3_producer;
@@ -570,6 +581,7 @@ module cqe_event_unit
     stage3_kind <= emit_kind;
     stage3_producer_index <= emit_producer;
     stage3_mark <= emit_mark;
+    stage3_generation <= stage2_generation;
     stage3_enable <= eq_enable[stage2_eq];
     stage3_shape <= shape_read;
     stage3_producer <= post && stage3_eq == stage2_eq ? stage3_producer + 14'd1 : producer_read;
@@ -598,6 +610,7 @@ module cqe_event_unit
     post_write.cq = stage3_cq;
     post_write.kind = stage3_kind;
     post_write.producer_index = stage3_producer_index;
+    post_write.generation = stage3_generation;
     post_write.line_addr = stage3_shape.base + LINE_ADDR_W'(stage3_producer[13:2] & line_mask);
     post_write.sub = stage3_producer[1:0];
     post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd2];

@@ -20,6 +20,7 @@ module cqe_regs
   output logic                    cq_map_valid,
   output logic [9:0]              cq_map_cq,
   output logic [5:0]              cq_map_eq,
+  output logic [GENERATION_W-1:0] cq_map_generation,
   output logic                    eq_config_valid,
   output logic [5:0]              eq_config_eq,
   output logic [LINE_ADDR_W-1:0]  eq_config_base,
@@ -240,6 +241,7 @@ module cqe_regs
   slice_op_t held_op;
   logic      held_arm;
   logic      register_issue;
+  logic [GENERATION_W-1:0] configure_generation;
 
   assign write_cq_doorbell    = access_valid && access_write && hit_cq_doorbell;
   assign write_cq_command     = access_valid && access_write && hit_cq_command;
@@ -312,6 +314,8 @@ module cqe_regs
       cq_map_valid        <= 1'b0;
       cq_map_cq           <= '0;
       cq_map_eq           <= '0;
+      cq_map_generation   <= '0;
+      configure_generation <= '0;
       eq_config_valid     <= 1'b0;
       eq_config_eq        <= '0;
       eq_config_base      <= '0;
@@ -418,6 +422,9 @@ module cqe_regs
         slice_op_valid  <= '0;
         arm_valid       <= slice_op.kind == SLICE_OP_DOORBELL && arm_pending;
         cq_map_valid    <= slice_op.kind == SLICE_OP_CONFIGURE;
+        cq_map_generation <= configure_generation;
+        if (slice_op.kind == SLICE_OP_CONFIGURE)
+          configure_generation <= configure_generation + GENERATION_W'(1);
         cq_config_valid <= slice_op.kind != SLICE_OP_DOORBELL;
         cq_config.cq        <= slice_op.cq;
         cq_config.enable    <= slice_op.kind == SLICE_OP_CONFIGURE;
@@ -425,6 +432,7 @@ module cqe_regs
         cq_config.log2_size <= slice_op.log2_size;
         cq_config.layout    <= slice_op.layout;
         cq_config.eq        <= cq_map_eq;
+        cq_config.generation <= configure_generation;
       end
 
       // responses

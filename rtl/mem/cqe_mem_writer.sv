@@ -350,6 +350,7 @@ module cqe_mem_writer
     entry.owner          = job_event.owner;
     entry.kind           = job_event.kind;
     entry.producer_index = job_event.producer_index;
+    entry.generation     = job_event.generation;
     entry.cq             = job_event.cq;
   end
 

@@ -19,6 +19,7 @@ package cqe_pkg;
   localparam int EQ_INDEX_W    = 14;
   localparam int BASE_W        = 18;
   localparam int ORDER_COUNT_W = 16;
+  localparam int GENERATION_W  = 6;
 
   // completion record, queue number in the low bits
   typedef struct packed {
@@ -77,7 +78,7 @@ package cqe_pkg;
     logic [3:0]  kind;
     logic [2:0]  zero_mid;
     logic [12:0] producer_index;
-    logic [5:0]  zero_low;
+    logic [5:0]  generation;
     logic [9:0]  cq;
   } event_entry_t;
 
@@ -133,6 +134,7 @@ package cqe_pkg;
     logic [9:0]  cq;
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
+    logic [GENERATION_W-1:0] generation;
     logic [LINE_ADDR_W-1:0] line_addr;
     logic [1:0]  sub;
     logic        owner;
@@ -220,6 +222,7 @@ package cqe_pkg;
     logic [3:0]        log2_size;
     logic              layout;
     logic [5:0]        eq;
+    logic [GENERATION_W-1:0] generation;
   } cq_config_t;
 
   typedef struct packed {

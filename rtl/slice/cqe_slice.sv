@@ -174,6 +174,7 @@ module cqe_slice
   logic [FLUSH_DEPTH_LOG2:0] flush_count;
   logic       room_ok;
   logic       buffer_ok;
+  logic       configure_wait;
   logic       admit;
   logic       admit_register;
   logic       admit_completion;
@@ -191,9 +192,14 @@ module cqe_slice
                 && 32'(flush_count) + 2 * (32'(ops_in_flight) + 1) <= (1 << FLUSH_DEPTH_LOG2);
   assign buffer_ok = free_buffers > 7'(completions_in_flight);
 
+  // A configure waits until every event request made before it has left for the event unit,
+  // so that none of them meets the new CQ to EQ map and generation there.
+  assign configure_wait = op_valid && op.kind == SLICE_OP_CONFIGURE
+                       && (event_count != '0 || ops_in_flight != '0);
+
   assign reclaim_taken = room_ok && reclaim_pending;
   assign timer_taken = room_ok && !reclaim_pending && timer_request_valid;
-  assign admit_register = room_ok && !reclaim_pending && !timer_request_valid;
+  assign admit_register = room_ok && !reclaim_pending && !timer_request_valid && !configure_wait;
   assign op_ready = admit_register;
   assign cpl_ready = admit_register && !op_valid && buffer_ok;
   assign admit_completion = cpl_ready && cpl_valid;

@@ -12,6 +12,7 @@
   localparam logic [15:0] REG_CONSUMER_QUEUE_COUNT  = 16'h0087;
   localparam logic [15:0] REG_CONSUMER_QUEUE_CRC    = 16'h0088;
   localparam logic [15:0] REG_CONSUMER_QUEUE_STATE  = 16'h0089;
+  localparam logic [15:0] REG_CONSUMER_EVENT_OTHER  = 16'h0090;
   localparam logic [15:0] REG_CONSUMER_BACKOFF      = 16'h0093;
 
   localparam logic [31:0] CONSUMER_ENABLE = 32'h1;
@@ -1132,6 +1133,120 @@
     if (best == 0) fail("one queue sustained none of the rates with read-back");
   endtask
 
+  // each queue's count in the consumer reaching what the stimulus sent it
+  task automatic consumer_wait_queues(input int cqs [$], input int timeout_us);
+    logic [31:0] count, crc, state;
+    phase = "consumer read-back of each queue";
+    for (int waited = 0; ; waited += 5) begin
+      bit done = 1;
+      foreach (cqs[i]) begin
+        consumer_queue(cqs[i], count, crc, state);
+        if (count != 32'(stimulus.queue_count[cqs[i]])) done = 0;
+      end
+      if (done) break;
+      if (waited >= timeout_us) begin
+        fail($sformatf("consumer had not read back every queue after %0d us", waited));
+        break;
+      end
+      #5_000_000;
+    end
+  endtask
+
+  task automatic expect_events_written(input int expected, input string when);
+    logic [31:0] value;
+    reg_read(REG_EVENT_STATUS, value);
+    if (int'(value[15:0]) != expected)
+      fail($sformatf("%0d events written %s, expected %0d", value[15:0], when, expected));
+  endtask
+
+  // Each queue is configured afresh in one of the states a queue can be in: armed and idle,
+  // disarmed with an event pending, with entries staged, and in the error state after a full
+  // ring. The consumer is stalled meanwhile, so the first events of the pending and ring-full
+  // queues wait in the EQ, written under the old configuration. The configure must disarm
+  // each queue and drop its pending event, and the consumer must pass over the two old events
+  // and then read back the new rings without an error. +plant_idle_queues leaves out the
+  // traffic that sets up the pending, staged and ring-full states, which the checks of those
+  // states must catch.
+  task automatic scenario_consumer_reconfigure();
+    int armed_cq = 101;
+    int pending_cq = 358;
+    int staged_cq = 615;
+    int full_cq = 872;
+    int cqs [$] = '{101, 358, 615, 872};
+    int written;
+    logic [31:0] value;
+    consumer_start();
+    reg_write(REG_CONSUMER_BACKOFF, 0);
+    configure_eq(0, 4);
+    configure_cq(armed_cq, 5, 0, 4);
+    configure_cq(pending_cq, 5, 1, 4);
+    configure_cq(staged_cq, 5, 0, 200);
+    reference.consumer_live = 0;
+    configure_cq(full_cq, 3, 1, 4);
+    reference.consumer_live = 1;
+
+    // armed: read back, and armed again by the consumer's doorbells
+    for (int n = 0; n < 16; n++) send(armed_cq, random_key());
+    consumer_wait(16);
+    #3_000_000;
+    reg_read(REG_EVENT_STATUS, value);
+    written = int'(value[15:0]);
+
+    // stalled: one event written and one pending, four lines written and a run staged, and
+    // a full ring with its ring-full event pending
+    reg_write(REG_CONSUMER_CONTROL, CONSUMER_RUN | CONSUMER_STALL);
+    if (!$test$plusargs("plant_idle_queues")) begin
+      for (int n = 0; n < 8; n++) send(pending_cq, random_key());
+      for (int n = 0; n < 5; n++) send(staged_cq, random_key());
+      for (int n = 0; n < 12; n++) send(full_cq, random_key());
+    end
+    wait_drain();
+    reg_read(REG_SLICE_STATUS + 16'(staged_cq / 256), value);
+    if (value[14:8] != 1) fail($sformatf("%0d runs open in the slice of cq %0d, expected 1", value[14:8], staged_cq));
+    reg_read(REG_SLICE_RING_FULL + 16'(full_cq / 256), value);
+    if (value != 1) fail($sformatf("cq %0d: %0d ring-full errors before the configure, expected 1", full_cq, value));
+    expect_events_written(written + 2, "with the consumer stalled");
+    written += 2;
+
+    phase = "configures";
+    configure_cq(armed_cq, 4, 1, 4, 0, 0);
+    configure_cq(pending_cq, 4, 0, 4, 0, 0);
+    configure_cq(staged_cq, 4, 1, 4, 0, 0);
+    configure_cq(full_cq, 3, 0, 4, 0, 0);
+    #2_000_000;
+
+    // arms find no event of the old rings to write
+    doorbell(pending_cq, 0, 1);
+    doorbell(full_cq, 0, 1);
+    #3_000_000;
+    expect_events_written(written, "after arming the reconfigured pending and ring-full queues");
+
+    // an event due in every queue is written only where the host has armed it since
+    foreach (cqs[i]) for (int n = 0; n < 4; n++) send(cqs[i], random_key());
+    wait_drain();
+    expect_events_written(written + 2, "with two of the four reconfigured queues armed");
+    doorbell(armed_cq, 0, 1);
+    doorbell(staged_cq, 0, 1);
+    #3_000_000;
+    expect_events_written(written + 4, "after arming all four");
+
+    phase = "read-back after the configures";
+    reg_write(REG_CONSUMER_CONTROL, CONSUMER_RUN);
+    for (int n = 0; n < 160; n++) begin
+      send(cqs[n % 4], random_key());
+      #1_000_000;
+    end
+    pad_to_events(cqs);
+    consumer_wait_queues(cqs, 1000);
+    consumer_check_queues(cqs);
+    reg_read(REG_CONSUMER_EVENT_OTHER, value);
+    $display("INFO consumer: %0d events passed over as disabled or of an earlier configuration, %0d ring-full events",
+             value[31:16], value[15:0]);
+    if (value[31:16] != 2) fail($sformatf("%0d events passed over, expected the 2 written before the configures", value[31:16]));
+    if (value[15:0] != 0) fail($sformatf("%0d ring-full events reached the consumer", value[15:0]));
+    consumer_summary();
+  endtask
+
   task automatic dispatch_consumer(input string name, inout bit found);
     found = 1;
     case (name)
@@ -1142,6 +1257,7 @@
       "consumer_reset_memory":  scenario_consumer_reset_memory();
       "consumer_reset_links":   scenario_consumer_reset_links();
       "consumer_reset_bridge":  scenario_consumer_reset_bridge();
+      "consumer_reconfigure":   scenario_consumer_reconfigure();
       "rate_full_entries":      scenario_rate_full_entries();
       "rate_runs_of_eight":     scenario_rate_runs_of_eight();
       "rate_staging_burst":     scenario_rate_staging_burst();

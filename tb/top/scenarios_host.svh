@@ -479,8 +479,8 @@
     if (keep) used_cqs.push_back(cq);
   endtask
 
-  // A configure keeps the arm bit and the pending event of the CQ, which the reference
-  // model does not carry from one ring to the next.
+  // the arm bit and pending event carried into the new ring, the wrong expectation that
+  // +host_plant sets up, since a configure disarms the CQ and drops its pending event
   function automatic void host_carry_arm(input int cq, input cqe_tb_ring old_ring);
     cqe_tb_ring ring = reference.current[cq];
     ring.armed = old_ring.armed;
@@ -519,9 +519,7 @@
     key = random_key();
     send_run(60, 3, key);
     host_wait_taken();
-    old_ring = reference.current[60];
     host_configure_cq(60, 5, 200, 0, 0, 1);
-    host_carry_arm(60, old_ring);
     send_run(60, 5, key);
     send_run(60, 2, random_key());
 
@@ -530,7 +528,6 @@
     host_write_ok(REG_CQ_CONFIG_COMMAND, 32'h3fff_fc00 | 32'd60, "CQ_CONFIG_COMMAND without command bits");
     send_run(60, 2, key);
     host_wait_taken();
-    old_ring = reference.current[60];
     begin
       int base = allocate_ring(4);
       host_write_ok(REG_CQ_CONFIG_BASE, 32'(base), "register write");
@@ -538,28 +535,24 @@
       host_write_ok(REG_CQ_CONFIG_MODERATION, 32'd3, "register write");
       host_write_ok(REG_CQ_CONFIG_COMMAND, 32'hc000_0000 | 32'd60, "register write");
       void'(reference.configure_cq(60, base, 4, 0, 3, 0, 0));
-      host_carry_arm(60, old_ring);
     end
     send_mixed('{60}, 9, 3);
 
-    // a pending event survives a configure and is written, with its old producer index,
-    // when the queue is next armed
+    // a configure drops a pending event, so the next arm writes none of the old ring
     host_configure_cq(317, 4, 1, 0, 0);
     send(317, random_key());
     host_wait_taken();
     old_ring = reference.current[317];
     host_configure_cq(317, 4, 200, 0, 0);
-    if (!host_plant) host_carry_arm(317, old_ring);
+    if (host_plant) host_carry_arm(317, old_ring);
     for (int i = 0; i < 3; i++) send(317, random_key());
     host_wait_taken();
     host_step(HOST_DO_DOORBELL, '{317, 0, 1});
 
-    // an armed queue stays armed through a configure
+    // a configure disarms an armed queue, so its next event waits for an arm
     host_configure_cq(575, 4, 200, 0, 0);
     host_step(HOST_DO_DOORBELL, '{575, 0, 1});
-    old_ring = reference.current[575];
     host_configure_cq(575, 4, 2, 0, 0);
-    host_carry_arm(575, old_ring);
     send_run(575, 2, random_key());
 
     // disable with an open run, then completions that are dropped and counted
@@ -816,44 +809,65 @@
     if (host_arm_watch && dut.trace_tap.arm_valid) host_arm_cycles.push_back(int'(($time - host_engine_up_ps) / 20_000));
 `endif
 
-  // Arms written during the event unit's clear after an engine reset, then one arm for
-  // each of the 1,024 queues, each releasing a pending event.
+  // Queues configured and armed during the event unit's clear after an engine reset, then
+  // one arm for each of the 1,024 queues, each releasing a pending event.
   task automatic scenario_host_arms();
     int armed [$];
+    int queues [48];
+    int bases [48];
     int status;
     logic [15:0] word;
-    int ok;
+    int configure_statuses [$];
     int statuses [$];
 
-    // engine held in reset, then the release and a stream of arm doorbells behind it
+    // engine held in reset, then the release and a stream behind it that configures 48 queues
+    // and arms each one, the first arms landing in the clear of the event unit
     host_write_ok(REG_CONTROL, 32'h1, "CONTROL engine reset");
     #1_000_000;
+    foreach (queues[k]) begin
+      queues[k] = k * 21 % 1024;
+      bases[k] = allocate_ring(3);
+    end
     begin
       logic [31:0] stream [$];
       logic [31:0] responses [$];
       stream = '{{4'h1, 4'h1, 8'd1}, REG_CONTROL, 0, 0};
-      for (int cq = 0; cq < 48; cq++) begin
-        stream.push_back({4'h1, 4'(cq), 8'd1});
+      foreach (queues[k]) begin
+        stream.push_back({4'h1, 4'(k), 8'd4});
+        stream.push_back(REG_CQ_CONFIG_BASE);
+        stream.push_back(32'(bases[k] & 16'hffff));
+        stream.push_back(32'(bases[k] >> 16));
+        stream.push_back(32'd3);
+        stream.push_back(32'd0);
+        stream.push_back(32'd1);
+        stream.push_back(32'd0);
+        stream.push_back(32'(queues[k]));
+        stream.push_back(32'h8000);
+        stream.push_back({4'h1, 4'(k), 8'd1});
         stream.push_back(REG_CQ_DOORBELL);
-        stream.push_back(32'(cq * 21 % 1024));
+        stream.push_back(32'(queues[k]));
         stream.push_back(32'h8000);
       end
       host_arm_watch = 1;
-      host_call(HOST_DO_STREAM, '{49}, stream, responses, status);
+      host_call(HOST_DO_STREAM, '{97}, stream, responses, status);
       host_arm_watch = 0;
-      for (int cq = 0; cq < 48; cq++) begin
-        word = 16'(responses[cq + 1]);
-        statuses.push_back(responses[cq + 1] == 32'hffff_ffff ? -1 : int'(word[7:0]));
-        if (word[15:8] != {4'h9, 4'(cq)}) fail($sformatf("arm %0d answered %04h", cq, word));
+      foreach (queues[k]) begin
+        for (int command = 0; command < 2; command++) begin
+          logic [31:0] response = responses[2 * k + command + 1];
+          word = 16'(response);
+          if (command == 0) configure_statuses.push_back(response == 32'hffff_ffff ? -1 : int'(word[7:0]));
+          else statuses.push_back(response == 32'hffff_ffff ? -1 : int'(word[7:0]));
+          if (word[15:8] != {4'h9, 4'(k)}) fail($sformatf("command %0d of queue %0d answered %04h", command, k, word));
+        end
       end
     end
     begin
       longint cycles = ($time - host_engine_up_ps) / 20_000;
       int taken = 0;
       int in_clear = 0;
-      foreach (statuses[i]) if (statuses[i] == 0) taken++;
+      foreach (statuses[i]) if (statuses[i] == 0 && configure_statuses[i] == 0) taken++;
       foreach (host_arm_cycles[i]) if (host_arm_cycles[i] < 1024) in_clear++;
-      $display("INFO %0d of 48 arms answered with status 0 within %0d engine cycles of the engine reset, issued at cycles %p",
+      $display("INFO %0d of 48 queues configured and armed with status 0 within %0d engine cycles of the engine reset, arms issued at cycles %p",
                taken, cycles, host_arm_cycles);
       if (taken < 8) fail($sformatf("only %0d arms taken after the engine reset", taken));
 `ifndef GATE_NETLIST
@@ -863,18 +877,17 @@
     reference.engine_reset();
     check_counters = 0;
 
-    // each queue whose arm completed with status 0 must write its first event at once
+    // each queue whose configure and arm completed with status 0 must write its first event
+    // at once
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 9});
-    for (int cq = 0; cq < 48; cq++) begin
-      host_configure_cq(cq * 21 % 1024, 3, 1, 0, 0, 0, 0);
-    end
-    for (int cq = 0; cq < 48; cq++) begin
-      int queue = cq * 21 % 1024;
-      if (statuses[cq] == 0) armed.push_back(queue);
+    foreach (queues[k]) begin
+      if (configure_statuses[k] != 0) continue;
+      void'(reference.configure_cq(queues[k], bases[k], 3, 0, 1, 0, 0));
+      if (statuses[k] == 0) armed.push_back(queues[k]);
     end
     $display("INFO queues armed with status 0 after the engine reset: %p", armed);
     if (!host_plant) foreach (armed[i]) reference.current[armed[i]].armed = 1;
-    for (int cq = 0; cq < 48; cq++) send(cq * 21 % 1024, random_key());
+    foreach (queues[k]) send(queues[k], random_key());
     host_wait_taken();
   endtask
 

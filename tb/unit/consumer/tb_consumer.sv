@@ -262,7 +262,7 @@ module tb_consumer;
     @(posedge clk);
     cq_config_valid <= 1'b1;
     cq_config <= '{cq: 10'(cq), enable: 1'b1, base: BASE_W'(base), log2_size: 4'(log2_size),
-                   layout: layout, eq: 6'(eq)};
+                   layout: layout, eq: 6'(eq), generation: '0};
     @(posedge clk);
     cq_config_valid <= 1'b0;
     repeat (4) @(posedge clk);
@@ -271,7 +271,7 @@ module tb_consumer;
   task automatic disable_cq(input int cq);
     @(posedge clk);
     cq_config_valid <= 1'b1;
-    cq_config <= '{cq: 10'(cq), enable: 1'b0, base: '0, log2_size: '0, layout: 1'b0, eq: '0};
+    cq_config <= '{cq: 10'(cq), enable: 1'b0, base: '0, log2_size: '0, layout: 1'b0, eq: '0, generation: '0};
     @(posedge clk);
     cq_config_valid <= 1'b0;
     repeat (4) @(posedge clk);

@@ -20,6 +20,7 @@ module tb_event_unit;
   logic                 cq_map_valid;
   logic [9:0]           cq_map_cq;
   logic [5:0]           cq_map_eq;
+  logic [GENERATION_W-1:0] cq_map_generation = '0;
   logic                 eq_config_valid;
   logic [5:0]           eq_config_eq;
   logic [20:0]          eq_config_base;
