@@ -373,6 +373,8 @@ module cqe_consumer
     .backoff_max       (backoff_max),
     .eq_config_valid   (eq_config_valid),
     .eq_config         (eq_config),
+    .cq_config_valid   (cq_config_valid),
+    .cq_config         (cq_config),
     .request_valid     (poll_request_valid),
     .request_slot      (poll_request_slot),
     .request_line      (poll_request_line),

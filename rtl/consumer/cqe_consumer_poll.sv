@@ -16,6 +16,8 @@ module cqe_consumer_poll
 
   input  logic                    eq_config_valid,
   input  eq_config_t              eq_config,
+  input  logic                    cq_config_valid,
+  input  cq_config_t              cq_config,
 
   // request to the read arbiter
   output logic                    request_valid,
@@ -118,6 +120,29 @@ module cqe_consumer_poll
 
   assign level_cap = backoff_max > 3'(LEVEL_TOP) ? 3'(LEVEL_TOP) : backoff_max;
 
+  // top level of each EQ from the smallest ring configured onto it, log2 size minus 3
+  // A ring of 2^n lines lasts at least 2^(n-3) rounds of the scan at the line rate of host
+  // memory, so an EQ is never left longer than that between polls. A disable or a move to
+  // another EQ does not raise the level again before an engine reset.
+  logic [NUM_EQ-1:0][2:0] ring_cap;
+  logic [2:0]             config_ring_cap;
+  logic [2:0]             done_cap;
+  logic [2:0]             scan_cap;
+
+  assign config_ring_cap = cq_config.log2_size <= 4'd3 ? 3'd0
+                         : cq_config.log2_size >= 4'(LEVEL_TOP + 3) ? 3'(LEVEL_TOP)
+                         : 3'(cq_config.log2_size - 4'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ring_cap <= {NUM_EQ{3'(LEVEL_TOP)}};
+    else if (cq_config_valid && cq_config.enable && config_ring_cap < ring_cap[cq_config.eq])
+      ring_cap[cq_config.eq] <= config_ring_cap;
+  end
+
+  assign done_cap = ring_cap[slot_eq[done_slot]] < level_cap ? ring_cap[slot_eq[done_slot]] : level_cap;
+  assign scan_cap = ring_cap[scan_eq] < level_cap ? ring_cap[scan_eq] : level_cap;
+
   always_comb begin
     progress_write      = config_write || (done_write && !slot_cancel[done_slot]);
     progress_write_eq   = config_write ? config_held.eq : slot_eq[done_slot];
@@ -126,8 +151,8 @@ module cqe_consumer_poll
       progress_write_data.index = slot_index[done_slot];
       if (slot_taken[done_slot])
         progress_write_data.level = 3'd0;
-      else if (slot_level[done_slot] >= level_cap)
-        progress_write_data.level = level_cap;
+      else if (slot_level[done_slot] >= done_cap)
+        progress_write_data.level = done_cap;
       else
         progress_write_data.level = slot_level[done_slot] + 3'd1;
     end
@@ -192,7 +217,7 @@ module cqe_consumer_poll
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_state[slot] != SLOT_FREE && slot_eq[slot] == scan_eq)
         scan_busy = 1'b1;
-    level_mask = 6'((7'd1 << scan_progress.level) - 7'd1);
+    level_mask = 6'((7'd1 << (scan_progress.level < scan_cap ? scan_progress.level : scan_cap)) - 7'd1);
     line_mask  = 12'((13'd1 << scan_ring.log2_size) - 13'd1);
     scan_due   = eq_enabled[scan_eq] && !scan_busy && ((round + scan_eq) & level_mask) == 6'd0;
   end
@@ -447,7 +472,8 @@ module cqe_consumer_poll
   assign events_waiting = event_count;
 
   logic unused;
-  assign unused = ^{beat_data[126:36], beat_data[31:29], config_held.enable};
+  assign unused = ^{beat_data[126:36], beat_data[31:29], config_held.enable, cq_config.cq, cq_config.base,
+                    cq_config.layout, cq_config.generation};
 
   always_comb begin
     slots_held = '0;

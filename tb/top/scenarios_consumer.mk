@@ -1,3 +1,3 @@
 SIM_SCENARIOS_CONSUMER := consumer_readback consumer_ring_fill consumer_corruption consumer_reset_engine \
-  consumer_reset_memory consumer_reset_links consumer_reset_bridge consumer_reconfigure
+  consumer_reset_memory consumer_reset_links consumer_reset_bridge consumer_reconfigure consumer_idle_burst
 SIM_LONG_SCENARIOS_CONSUMER := rate_full_entries rate_runs_of_eight rate_staging_burst rate_hot_queue

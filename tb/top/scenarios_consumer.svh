@@ -1247,6 +1247,57 @@
     consumer_summary();
   endtask
 
+  // Eight queues with rings of 8 lines share EQ 1, which has been idle long enough to reach
+  // the top backoff level of the consumer's reset settings. A link-rate burst of four full
+  // entries per queue starts right behind a poll of EQ 1 and is followed by one completion
+  // per queue every 4 us. No ring may fill. +plant_no_poll disables the consumer, so that
+  // the wait for the poll of EQ 1 must fail.
+  task automatic scenario_consumer_idle_burst();
+    int cqs [$];
+    int polled;
+    longint idle_ps;
+    logic [31:0] value;
+    consumer_start();
+    configure_eq(0, 4);
+    configure_eq(1, 4);
+    for (int slice = 0; slice < 4; slice++)
+      for (int i = 0; i < 2; i++) begin
+        configure_cq(256 * slice + 40 + i, 3, i, 2, 1);
+        cqs.push_back(256 * slice + 40 + i);
+      end
+
+    phase = "idle EQ";
+    idle_ps = $time;
+    if ($test$plusargs("plant_no_poll")) reg_write(REG_CONSUMER_CONTROL, 0);
+    #120_000_000;
+    polled = 0;
+`ifndef GATE_NETLIST
+    for (int waited = 0; waited < 10_000 && polled == 0; waited++) begin
+      @(posedge dut.clk_engine);
+      if (dut.core.consumer.poll.allocate && dut.core.consumer.poll.visit_eq == 6'd1) polled = 1;
+    end
+    if (polled == 0) fail("EQ 1 not polled within 200 us after 120 us idle");
+`endif
+    $display("INFO EQ 1 polled %0.1f us after its queues were configured", real'($time - idle_ps) / 1.0e6);
+
+    phase = "burst";
+    for (int round = 0; round < 4; round++) foreach (cqs[i]) send(cqs[i], random_key());
+    for (int round = 0; round < 12; round++)
+      foreach (cqs[i]) begin
+        send(cqs[i], random_key());
+        #500_000;
+      end
+    pad_to_events(cqs);
+    wait_drain();
+    for (int slice = 0; slice < 4; slice++) begin
+      reg_read(REG_SLICE_RING_FULL + 16'(slice), value);
+      if (value != 0) fail($sformatf("slice %0d: %0d rings of 8 lines filled behind the burst", slice, value));
+    end
+    consumer_wait_queues(cqs, 500);
+    consumer_check_queues(cqs);
+    consumer_summary();
+  endtask
+
   task automatic dispatch_consumer(input string name, inout bit found);
     found = 1;
     case (name)
@@ -1258,6 +1309,7 @@
       "consumer_reset_links":   scenario_consumer_reset_links();
       "consumer_reset_bridge":  scenario_consumer_reset_bridge();
       "consumer_reconfigure":   scenario_consumer_reconfigure();
+      "consumer_idle_burst":    scenario_consumer_idle_burst();
       "rate_full_entries":      scenario_rate_full_entries();
       "rate_runs_of_eight":     scenario_rate_runs_of_eight();
       "rate_staging_burst":     scenario_rate_staging_burst();
