@@ -17,10 +17,9 @@ consumer\_ run the whole device with the consumer reading back every
 completion, and they are described under Consumer-side top-level scenarios.
 The scenarios named host\_ reach the device only through its pins, with
 every register access made by the bridge host model, and their results are
-given under Host-side top-level scenarios. All 39 scenarios of ``make sim``,
-the self-test included, passed on the tree of 20 December 2026, 22:33 UTC
-(commit 4ef56a5 with the LANE_LOCK expectation of host_reset_access changed
-to 0 during a memory reset). The protocol models are
+given under Host-side top-level scenarios. All 41 scenarios of ``make sim``,
+the self-test included, passed on commit 940636a (``make sim
+SIM_PARALLEL=3``). The protocol models are
 checked by ``make model``, and each mutant named below is a planted fault that
 ``make model-mutants`` must see fail. tb_slice, tb_event_unit,
 tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit
@@ -176,8 +175,9 @@ A second review of the plan found cases 1 to 6 by reading the plan and the
 requirements. Each case was given a directed test and a planted fault that
 the test must catch, and the results are in the run record *Second review
 cases*. Cases 7 to 17 were found later, by the unit testbenches, the
-place-and-route runs and the host-side scenarios, and case 18 from the
-behaviour of the block RAM. Each has a directed test,
+place-and-route runs and the host-side scenarios, case 18 from the
+behaviour of the block RAM, and cases 19 and 20 from the consumer standing in
+for host software. Each has a directed test,
 and a planted fault where one is named.
 
 .. list-table::
@@ -272,9 +272,9 @@ and a planted fault where one is named.
        events for all 1,024 CQs and then their arms with the writer stalled,
        a repeated arm with the arm FIFO full, every arm at the port traced to
        its operation), planted faults arm_into_dead_row, arm_beside_take and
-       repeat_arm_lost, host_arms (48 arm doorbells queued behind the release
-       of an engine reset), host_arms_all (1,024 arm doorbells back to back,
-       each releasing a pending event)
+       repeat_arm_lost, host_arms (48 queues configured and armed behind the
+       release of an engine reset), host_arms_all (1,024 arm doorbells back
+       to back, each releasing a pending event)
    * - 8
      - A bit flip in the flush FIFO, event FIFO, deadline table or opening
        order of a slice, or in the EQ tables of the event unit, which were
@@ -434,13 +434,48 @@ and a planted fault where one is named.
        totals waits while that queue is being written.
      - ``make sim-collision``: the 38 CI scenarios with memory models that
        return a double error wherever a read meets a write to its address.
-       All 38 pass. With the two flag masks removed, smoke,
-       dr04_burst_one_queue and consumer_readback fail on 6, 508 and 363
-       double-bit detections (run record *Block RAM read and write
+       All 38 pass, and all 40 of commit 940636a. With the two flag masks
+       removed, smoke, dr04_burst_one_queue and consumer_readback fail on 6,
+       508 and 363 double-bit detections (run record *Block RAM read and write
        collisions in simulation*). Without the wait of the host read,
        consumer_corruption failed on 2 double-bit detections on the RTL of
-       commit b014412, whose memory timing let a host read of queue 330
-       meet its writeback.
+       commit b014412, whose memory timing let a host read of queue 330 meet
+       its writeback.
+   * - 19
+     - A CQ is configured afresh while it is armed, while an event is
+       pending, with entries staged, or in the ring-full error state, after
+       one of its events was written and not yet taken. The configure kept
+       the arm bit and the pending event, so an armed CQ wrote its next event
+       without a host arm, the host's arm wrote the pending event with its
+       old producer index, and a ring-full event pending from the old ring
+       left the queue stopped in the consumer. The consumer checked the
+       events of the old ring against the new one and counted errors.
+     - medium
+     - Fixed. A configure disarms the CQ and drops its pending event. Each
+       configure gets a configure generation (modulo 64) that the event unit
+       keeps in the CQ to EQ map and in every arm-state word, and an arm
+       state of another generation counts as disarmed with nothing pending.
+       Events carry the generation in bits 15:10, and the consumer passes
+       over events of an earlier one. A slice admits a configure only once
+       its earlier event requests have gone to the event unit.
+     - consumer_reconfigure (the four states on four queues, the consumer
+       stalled across the configures), host_requests_meet (a pending event
+       dropped and an armed queue disarmed by a configure)
+   * - 20
+     - An idle EQ backs off to level 6 and is polled every 82 us. A burst at
+       the link rate into queues with rings of 8 lines on that EQ fills
+       every ring before the first poll, and each full ring stops its queue
+       until it is configured again.
+     - medium
+     - Fixed. The backoff level of each EQ is capped at n − 3 for the
+       smallest ring of 2\ :sup:`n` lines configured onto it, which keeps
+       the poll wait within the time the ring takes to fill at 5.47 M
+       lines/s (specification, section Consumer polling and checking). The
+       cap covers the poll wait alone, and a ring of 8 lines that one queue
+       fills at the full line rate still fills.
+     - consumer_idle_burst (eight rings of 8 lines on an EQ idle for
+       120 us, a burst of four full entries per queue right behind a poll of
+       that EQ, then one completion per queue every 4 us)
 
 Consumer-side top-level scenarios
 =================================
@@ -537,6 +572,20 @@ planted violation is not flagged or a legal sequence is.
        bridge reset by stopping usb_clk with beats owed, after which CONTROL
        reads 0 and the first command reads CONSUMER_COMPLETIONS, and 3,080
        completions are read back
+   * - consumer_reconfigure
+     - four queues, one per slice, configured afresh with the consumer
+       stalled: one armed and idle, one with an event written and another
+       pending, one with four lines written and a run staged, one with a
+       ring of 8 lines in the ring-full state. No event is written by the
+       arms of the pending and ring-full queues, an event due in each queue
+       is written only for the two armed since, the consumer passes over the
+       2 events written before the configures, and 176 completions are read
+       back without an error (case 19)
+   * - consumer_idle_burst
+     - eight queues with rings of 8 lines on EQ 1, idle for 120 us at
+       CONSUMER_BACKOFF 6, then a burst of 32 full entries at the link rate
+       right behind a poll of EQ 1 and 96 more at one per queue every 4 us.
+       No ring fills and all 128 completions are read back (case 20)
 
 The rate runs with the consumer are in ``make sim-long`` (+scale=16). A rate
 is taken between the times at which a quarter and three quarters of the
@@ -581,6 +630,24 @@ The checks of the reset scenarios (status of the first access, STATUS and
 LANE_LOCK after the release, reads in flight at the reset, retraining, trace
 counts, CONTROL after the bridge reset) have not been seen to fail.
 
+The checks of consumer_reconfigure and consumer_idle_burst were run against
+disturbed copies. On the RTL of commit f992535, from before the configure
+generation and the backoff cap, consumer_reconfigure fails on the events
+written after the arms and with two queues armed, the read-back, the queue
+counts and CRCs, 5 consumer errors (the first an owner error on cq 358), the
+2 old events not passed over and 2 ring-full events reaching the consumer,
+and consumer_idle_burst fails with all eight rings full and 2 of 16
+completions read back per queue. The idle burst fails the same way on the
+configure generation with the old backoff alone. On a copy whose event unit
+does not write the generation into the arm state, consumer_reconfigure also
+fails on the event count after arming all four queues. ``+plant_idle_queues``
+(no traffic before the configures) fails the checks of the staged run, the
+ring-full error and the events written while stalled, and ``+plant_no_poll``
+(consumer disabled) fails the wait for the poll of EQ 1. host_requests_meet
+fails on the RTL of commit f992535 (4 mismatches) and with ``+host_plant``
+(the old pending event expected). The configure wait in slice admission is
+not exercised by any scenario in a way that fails without it.
+
 Host-side top-level scenarios
 =============================
 
@@ -597,9 +664,10 @@ each of eleven planted faults of that device. With the argument
 scenario then fails.
 
 Every host\_ scenario passed on the tree of 20 December 2026, 22:33 UTC
-(commit 4ef56a5 with the LANE_LOCK expectation changed). The counts in the
-Result column are those of an earlier run on commit 4ac563a, in which
-host_reset_access and host_arms failed as described below.
+(commit 4ef56a5 with the LANE_LOCK expectation changed), and again on commit
+940636a, where host_requests_meet and host_arms expect a configure to disarm
+its CQ. The counts in the Result column are those of an earlier run on commit
+4ac563a, in which host_reset_access and host_arms failed as described below.
 
 .. list-table::
    :header-rows: 1
@@ -620,9 +688,9 @@ host_reset_access and host_arms failed as described below.
      - pass
    * - host_requests_meet
      - the ordered outcomes of *olenek-cqe interface*, section Requests that
-       meet: reconfigure and disable with an open run, a pending event and an
-       arm kept through a configure, an EQ that fills and is freed by an EQ
-       doorbell
+       meet: reconfigure and disable with an open run, a pending event dropped
+       and an armed queue disarmed by a configure, an EQ that fills and is
+       freed by an EQ doorbell
      - pass
    * - host_reset_access
      - register access during and right after engine, memory, link and
@@ -632,7 +700,10 @@ host_reset_access and host_arms failed as described below.
        value through the memory reset (case 16), and then stopped in the
        first link reset on the empty lane head (case 15).
    * - host_arms
-     - 48 arm doorbells queued behind the release of an engine reset (case 7)
+     - 48 queues configured and armed in one command stream behind the
+       release of an engine reset, 14 of the arms issued within the
+       1,024-cycle clear (case 7). Before a configure disarmed its CQ the
+       stream held the arms alone, ahead of the configures.
      - pass. It first failed because the scenario did not put the engine
        into reset before its release, so no arm was issued within the
        1,024-cycle clear. No arm was lost, and all 48 events were written.

@@ -363,11 +363,18 @@ Address  Bits   Name              Access  Reset  Function
 
 Bits not listed are reserved, read 0 and are ignored on write. A
 CQ_CONFIG_COMMAND write with neither bit 30 nor bit 31 set does nothing. A
-configure or disable completes when the slice takes it. A configure sets the
-CQ to EQ map one cycle later. A log2_size of 13 to 15 is not supported,
-because the producer index has 13 bits, and is not checked. The ring of such
-a queue is undefined. Values 0 to 2 give rings of 1 to 4 lines and are not
-tested.
+configure or disable completes when the slice takes it. A slice takes a
+configure only after every event request that it made before has gone to the
+event unit, so a configure can wait while the event unit is held. A configure
+sets the CQ to EQ map one cycle later, disarms the CQ and drops its pending
+event. The host therefore arms the CQ after each configure. Each configure
+taken gets the next configure generation (0 to 63, wrapping, restarting at 0
+with an engine reset), and every event written for the CQ until its next
+configure carries that generation in bits 15:10 of the entry (specification,
+section Event entry), so events written before the configure can be told
+apart. A log2_size of 13 to 15 is not supported, because the producer index
+has 13 bits, and is not checked. The ring of such a queue is undefined. Values
+0 to 2 give rings of 1 to 4 lines and are not tested.
 
 EQ configuration (0x0030 to 0x0032)
 -----------------------------------
@@ -597,7 +604,8 @@ Address  Bits    Name              Access  Reset       Function
 0x0089   12:0    consumer_index    RO      0           consumer index of the queue, in lines
 0x0089   31:16   next_wqe          RO      0           next expected WQE counter of the queue
 0x0090   15:0    ring_full_events  RO      0           ring-full events, wrapping
-0x0090   31:16   disabled_events   RO      0           events for a queue that is not enabled, wrapping
+0x0090   31:16   disabled_events   RO      0           events for a queue that is not enabled or of an earlier
+                                                       configure generation, wrapping
 0x0091   15:0    restarts          RO      0           restarts of the memory unit seen, wrapping
 0x0091   31:16   repeated_reads    RO      0           reads requested again after them, wrapping
 0x0092   0       idle              RO      1           no read, event, check or doorbell is held
@@ -606,7 +614,8 @@ Address  Bits    Name              Access  Reset       Function
 0x0092   19:16   events_waiting    RO      0           events waiting, 0 to 8
 0x0092   22:20   events_active     RO      0           events being read or checked, 0 to 4
 0x0093   2:0     backoff           RW      6           highest backoff level of an EQ poll, 0 to 6 (larger
-                                                       values are taken as 6)
+                                                       values are taken as 6), lowered per EQ by its smallest
+                                                       ring (section Polling event queues)
 =======  ======  ================  ======  ==========  ==========================================================
 
 Bits not listed are reserved, read 0 and are ignored on write. A read
@@ -624,10 +633,11 @@ queue, and sets the consumer index and expected WQE counter to 0, the count to
 count, CRC and state of a disabled queue stay readable. A configure or
 disable also cancels the work in progress for that queue. Lines already
 requested for its events are read and discarded, no state is written back
-and no CQ doorbell is sent for them. Events of the queue that were taken from
-an EQ before the command and not yet started are handled afterwards with the
-new configuration. A queue should therefore be reconfigured only while it has
-no event outstanding.
+and no CQ doorbell is sent for them. The consumer also keeps the configure
+generation of each CQ from its last configure and passes over an event of
+another generation, which was written before that configure. Such an event is
+counted in disabled_events of CONSUMER_EVENT_OTHER, nothing is read for it and
+no doorbell is sent, as for a queue that is not enabled.
 
 An EQ configure seen on its way to the event unit sets the base, size (log2
 sizes above 11 are taken as 11) and enable of the EQ, its consumer index to 0
@@ -667,12 +677,17 @@ A scan visits the 64 EQ numbers in turn, one per engine cycle. A round is one
 pass over all 64. An enabled EQ with no poll outstanding is polled in round R
 when (R + eq) mod 2\ :sup:`level` = 0, where level is the backoff level of
 the EQ. A poll that takes an entry sets the level to 0. A poll that takes
-none raises it by one, up to CONSUMER_BACKOFF. An EQ that is due is polled
+none raises it by one, up to the cap of the EQ. The cap is the smaller of
+CONSUMER_BACKOFF and n − 3 for the smallest ring of 2\ :sup:`n` lines (0 for
+rings of 8 lines or fewer) that a CQ configure has placed on the EQ since the
+engine reset. A disable or a configure onto another EQ does not raise it. A
+level above the cap counts as the cap in the scan. An EQ that is due is polled
 only when the poll gap has passed since the previous poll, a poll slot is
 free and the event buffer has room for two events from this poll and from
 each poll outstanding. The scan waits on that EQ until then. An idle EQ at
-level 6 is polled once in 64 rounds, that is at least every 4,096 engine
-cycles (82 us).
+level L is polled once in 2\ :sup:`L` rounds, at least every 64 ×
+2\ :sup:`L` engine cycles: 1.28 us for an EQ with a ring of 8 lines and 82 us
+at level 6.
 
 Reading and checking CQ lines
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,6 +707,8 @@ ring full (kind 1)      counts it in CONSUMER_EVENT_OTHER, reads nothing and sen
                         doorbell, so the queue stays where it was until it is
                         reconfigured
 queue not enabled       counts it in CONSUMER_EVENT_OTHER, nothing else
+generation of an        counts it in CONSUMER_EVENT_OTHER, nothing else
+earlier configure
 producer index more     counts a range error, reads nothing and sends no doorbell
 than the ring size
 ahead
@@ -808,11 +825,13 @@ producer index. Lines in the flush FIFO or the writer are written at their old
 addresses. No event is made for them, but the next event of the queue is
 issued only after them, because the writer takes the queue's last line from
 its order table as the event's predecessor. Completions taken after the
-command use the new context, starting at producer index 0. An event request
-made before a configure and still queued when the CQ to EQ map changes may be
-written to the old or the new EQ, and the order is free. A configure does
-not change the arm bit of the CQ or clear its pending event, as given in the
-specification, section Arm state and event writes.
+command use the new context, starting at producer index 0. Every event
+request made before a configure reaches the event unit before the CQ to EQ
+map changes. If the CQ is armed, the event is written to the old EQ with the
+old generation, and otherwise it becomes pending and the configure drops it.
+Once the map has changed, the CQ is disarmed and has no pending event. An arm
+that the slice took before the configure and that still waits in the event
+unit at that point arms the CQ afterwards.
 
 Arm and events
 --------------
@@ -868,7 +887,8 @@ Consumer
 
 * A CQ configure or disable and events of that queue in the consumer. The
   command cancels the events being read or checked, as given under Queue
-  state. Events not yet started are read with the new configuration.
+  state. Events not yet started carry the old generation after a configure
+  and are passed over.
 * An EQ configure and a poll of that EQ in flight. The data of the poll is
   discarded, and the EQ is polled again from index 0.
 * A memory reset with consumer reads outstanding. They are requested again

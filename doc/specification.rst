@@ -192,7 +192,8 @@ An event entry is 16 bytes. Entry j of an EQ line is bytes 16j to 16j+15.
 Bits      Field           Value
 ========  ==============  =================================================
 9:0       cq              queue that the event reports
-15:10     zero
+15:10     generation      generation of the CQ's configure (section Arm state
+                          and event writes)
 28:16     producer_index  CQ producer index after the lines the event covers
 31:29     zero
 35:32     kind            0 completion, 1 ring full
@@ -532,9 +533,12 @@ counted. An error queue leaves that state only by a configure operation.
 
 A configure operation closes and flushes any open run with the old context,
 then writes the new fields with both indices 0, unsignaled 0, no open run and
-state active, and clears the deadline. A disable operation closes any open run,
-clears unsignaled and the deadline and sets the state to disabled. A doorbell sets the consumer index in any
-state.
+state active, and clears the deadline. S0 admits a configure only while the
+event FIFO of the slice is empty and S1 to S4 hold no operation, so that
+every event request made before it has been taken by the event unit before
+the configure changes the CQ's map entry there. A disable operation closes
+any open run, clears unsignaled and the deadline and sets the state to
+disabled. A doorbell sets the consumer index in any state.
 
 Buffers and reclaim
 -------------------
@@ -680,10 +684,22 @@ After reset the event unit clears the arm bits and pending events of the
 events are lost on an engine reset. Arms that arrive during the clear wait in
 the pending-arm table and take effect after it. Arms still waiting when an
 engine reset is asserted are lost with the pending events. The CQ to EQ map
-is not cleared and keeps its contents through a reset. A CQ configure writes
-only the map entry. The arm bit and a pending event of the CQ are kept, so an
-event left pending from before the configure is written, with its old
-producer index, when the CQ is next armed.
+is not cleared and keeps its contents through a reset.
+
+A configure disarms its CQ and drops the CQ's pending event. The register
+block numbers the configures that the slices take, modulo 64, and sends the
+number (the configure generation) with the map entry to the event unit and
+with the configuration to the consumer. The map holds the EQ and the
+generation of each CQ, and every arm-state word is written with the generation
+read from the map. The decision stage takes a word of another generation as
+disarmed with no pending event, so a configure needs no write of its own to
+the arm memory. An event carries the generation of its CQ into the EQ entry,
+and the consumer passes over an event whose generation is not that of the CQ's
+last configure. Because the slice admits a configure only after its earlier
+event requests have left, none of them is taken under the new generation. An
+arm that the slice took before the configure and that still waits in the
+pending-arm table when the map entry is written takes effect afterwards and
+leaves the CQ armed.
 
 An EQ configuration is applied only when no operation is in flight in the
 event unit. It sets the base, size and enable and clears both indices. Sizes
@@ -1127,21 +1143,28 @@ consumer index of the EQ, a poll repeated after a memory restart cannot take
 an entry twice.
 
 The scan visits one EQ number per engine cycle, so a round of all 64 takes at
-least 64 cycles. Each EQ has a backoff level from 0 to 6. A poll that takes
-an entry sets the level to 0, and one that takes none raises it by one, up to
-CONSUMER_BACKOFF. An EQ at level L is polled in one round out of
-2\ :sup:`L`, with the phase set by its number so that idle EQs do not poll in
-the same round. At most one poll per EQ and two in all are outstanding, and
-the poll gap of CONSUMER_RATE is kept between polls. Two poll slots take
-2 M polls/s at a read latency of 50 engine cycles, three times the event rate
-of the budget at 20 M/s even at one entry per poll.
+least 64 cycles. Each EQ has a backoff level from 0 to 6. A poll that takes an
+entry sets the level to 0, and one that takes none raises it by one, up to
+CONSUMER_BACKOFF and up to n − 3 for the smallest ring (2\ :sup:`n` lines)
+configured onto the EQ since the engine reset. The second bound is derived
+under Sizes and margins, section Consumer polling and checking. It is kept per
+EQ in flip-flops, lowered by each CQ configure and raised only by an engine
+reset, and it applies to the scan at once. An EQ at level L is polled in one
+round out of 2\ :sup:`L`, with the phase set by its number so that idle EQs do
+not poll in the same round. At most one poll per EQ and two in all are
+outstanding, and the poll gap of CONSUMER_RATE is kept between polls. Two poll
+slots take 2 M polls/s at a read latency of 50 engine cycles, three times the
+event rate of the budget at 20 M/s even at one entry per poll.
 
 Lines, expansion and checks
 ---------------------------
 
 For a completion event the issuer reads the ring and position words of the
 queue and computes the lines to read as the producer index of the event minus
-the consumer index of the queue, modulo 2\ :sup:`13`. An event that reports
+the consumer index of the queue, modulo 2\ :sup:`13`. An event whose
+generation differs from the one that the ring word holds from the queue's last
+configure belongs to an earlier ring. It is counted with the events of
+disabled queues and nothing else is done for it. An event that reports
 more lines than the ring holds is counted as a range error. Otherwise the
 lines are requested one per free tag, in ring order, as whole-line reads.
 
@@ -1206,14 +1229,15 @@ Memories
 ==========================  ==================  ================  =====
 Memory                      Words × bits        Kind              EBRs
 ==========================  ==================  ================  =====
-ring (base, size, layout)   1,024 × (23 + 6)    EBR, SECDED       2
+ring (base, size, layout,   1,024 × (29 + 7)    EBR, SECDED       2
+generation)
 position (consumer index,   1,024 × (29 + 6)    EBR, SECDED       2
 expected WQE counter)
 totals (count, CRC)         1,024 × (64 + 8)    EBR, SECDED       4
 queue enable bits           64 × 16             LUT RAM           0
 line buffer                 32 × 128            LUT RAM           0
 EQ ring, EQ progress        64 × 25, 64 × 17    LUT RAM           0
-event buffer                8 × 27              LUT RAM           0
+event buffer                8 × 33              LUT RAM           0
 tag line and position       8 × 21, 8 × 13      LUT RAM           0
 ==========================  ==================  ================  =====
 
@@ -1956,6 +1980,7 @@ Item                                       Arithmetic                           
 CQ line reads, runs of eight               20 M/s × 128 B / 8                      320 MB/s
 empty polls, one idle EQ at level 6        32 B / (64 rounds × 64 cycles × 20 ns)  0.39 MB/s
 empty polls, 64 idle EQs at level 6        64 × 0.39 MB/s                          25 MB/s
+empty polls, one idle EQ at level 0        32 B / (64 cycles × 20 ns)              25 MB/s
 all polls, poll gap g cycles               32 B × 50 MHz / g                       25 MB/s at
                                                                                    g = 64
 =========================================  ======================================  ============
@@ -1967,6 +1992,31 @@ to 1.56 M entries/s (two per poll every 64 cycles), so one EQ keeps up with
 625 k events/s. For the rate runs at 20 M/s a poll gap of 64 cycles bounds
 all polls to 781 k/s and 25 MB/s, above the event rate, and a busy EQ is
 polled once in every round of at least 64 cycles.
+
+The backoff level of an EQ is bounded by the smallest ring configured onto
+it. At the stated rates the lines of a queue reach host memory at no more
+than 5.47 M lines/s. Full entries at 5 M/s are 5 M lines/s, runs of eight at
+20 M/s are two lines per eight completions, also 5 M lines/s, and a burst at
+50 M/s lands in staging and leaves it at the memory's rate of 5.47 M lines/s
+with read-back (section Memory bandwidth). A ring of 2\ :sup:`n` lines
+therefore takes at least 2\ :sup:`n` / 5.47 M lines/s =
+2\ :sup:`n` × 0.183 us to fill, 1.46 us for the smallest ring of 8 lines. An
+EQ at level L is polled once in 2\ :sup:`L` rounds of 64 cycles, so an event
+waits up to 2\ :sup:`L` × 1.28 us for its poll. With L = n − 3 that wait is
+2\ :sup:`n` × 0.16 us, within the fill time for every ring size, and at
+L = n − 2 it is 2\ :sup:`n` × 0.32 us, beyond it. The level of an EQ is
+therefore capped at n − 3 for its smallest ring: 0 for 8 lines, 3 for 64
+lines and 6, the top of CONSUMER_BACKOFF (82 us), from 512 lines up.
+
+The cap bounds only the wait that the backoff adds. The event write, the
+poll read and the line reads take about one memory latency each, 150 engine
+cycles or 3 us at the 50 cycles of the budget, so a ring of 8 lines that
+takes the whole line rate of one queue still fills. A ring counts a line when
+the slice closes it, so a burst that puts more lines into one queue than its
+ring holds fills the ring in staging, before any line is written. A round is
+also longer than 64 cycles while the scan waits for a poll slot or the poll
+gap. An idle EQ at level 0 costs 25 MB/s of polls, as much as 64 idle EQs at
+level 6, and the poll gap bounds the sum.
 
 The checker takes four cycles per full entry and three per title, three plus
 one per completion for a mini slot, and ten between the last completion of
@@ -2061,12 +2111,12 @@ and the rest, the LUT RAM wrapper into words of equal width.
      - none
    * - arm state
      - event unit
-     - 1,024 × (35 + 7)
+     - 1,024 × (41 + 7)
      - EBR, 3
      - SECDED, counted
-   * - CQ to EQ map
+   * - CQ to EQ map and configure generations
      - event unit
-     - 1,024 × (6 + 5)
+     - 1,024 × (12 + 6)
      - EBR, 1
      - SECDED, counted
    * - EQ base and size
@@ -2086,7 +2136,7 @@ and the rest, the LUT RAM wrapper into words of equal width.
      - none, flip-flops in the chip
    * - arm FIFO, output FIFO, EQ enables
      - event unit
-     - 4 × 11, 5 × 69, 64 × 1
+     - 4 × 11, 5 × 75, 64 × 1
      - flip-flops
      - none
 
@@ -2192,8 +2242,9 @@ meets the engine clock at 53.88 MHz and reaches 122.85 MHz on the memory
 clock, which still misses 125 MHz; seed 4 misses the engine clock at 49.19
 MHz on the event-request handshake into a slice. Every crossing is within its
 bound and no hold violation is reported. The RTL of this specification adds
-to run D the consumer's queue read wait and the PHY's soft reset register,
-which were not placed and routed.
+to run D the consumer's queue read wait, the PHY's soft reset register, the
+configure generation and the consumer's backoff cap per EQ, which were not
+placed and routed.
 
 Changes from the architecture
 =============================
@@ -2252,10 +2303,24 @@ kept with its reason.
    * - The pending-arm table of the event unit has no SECDED.
      - It stands for flip-flops of the chip, which carry no code. A bit
        error there can lose or invent one arm.
-   * - A CQ configure keeps the arm bit and the pending event of the CQ.
-     - An event pending from the old configuration can be written after the
-       configure, because the configure path writes only the map entry and not
-       the arm memory.
+   * - Configure generations are counted modulo 64 over all CQs.
+     - An event written before a configure of its CQ is taken for a current
+       one when a multiple of 64 configures, of any queues, lie between the
+       configure under which it was written and the CQ's last one, and it is
+       then checked against the new ring. Six bits keep the CQ to EQ map in
+       one EBR word of 18 bits.
+   * - An arm that waits in the pending-arm table across a configure of its
+       CQ takes effect after the configure.
+     - The table keeps no order between arms and configures. The CQ is then
+       armed, and its next event is written without a host arm, which a host
+       that arms after every configure does not notice. Such an arm, taken in
+       the cycle in which the map entry is written, reads an undefined map
+       word, and the SECDED flags of that read are counted.
+   * - A CQ configure waits in its slice until the slice's event FIFO is
+       empty.
+     - While the event unit is held (an EQ configuration pending, its output
+       FIFO full behind the writer), the register access of the configure
+       and the completions behind it wait as well.
    * - The merge does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
@@ -2299,11 +2364,12 @@ kept with its reason.
        is written once per cycle without flow control and the EQ tables are
        written and read in the same cycle, which the EBR budget of eight
        does not leave room for.
-   * - An event taken from an EQ before a configure of its CQ is handled
-       with the new configuration.
-     - Its producer index belongs to the old ring, so it can report errors.
-       A queue should be reconfigured only while it has no event
-       outstanding.
+   * - A ring of 8 lines into which one queue writes at the full line rate
+       fills before the consumer returns its doorbell.
+     - The poll wait is within the fill time of every ring size (section
+       Consumer polling and checking), but the event write, the poll and
+       line reads and the doorbell take about 3 us more, against 1.46 us for
+       8 lines at 5.47 M lines/s.
    * - An EQ doorbell that the consumer hands over in the cycle of an EQ
        configure reaches the event unit while that configuration is pending.
      - The configuration clears the consumer index anyway, so the doorbell

@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 39 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan, packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 41 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan, packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -55,7 +55,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The place-and-route figures below come from run D of runs/full-sixth-place-route.md, the RTL of commit 422efb9, placed and routed from a clean clone; run C of the same record is the RTL of commit 489341a on all four seeds. The RTL of main differs from run D's in two changes made after it (a host read of the consumer's queue tables waits while that queue is written, commit 8061192, and each link PHY registers its soft reset, commit 06b3e86), which were simulated but not placed and routed. Rows that name another commit or run take their figures from it.
+The place-and-route figures below come from run D of runs/full-sixth-place-route.md, the RTL of commit 422efb9, placed and routed from a clean clone; run C of the same record is the RTL of commit 489341a on all four seeds. The RTL of main differs from run D's in changes made after it (a host read of the consumer's queue tables waits while that queue is written, commit 8061192; each link PHY registers its soft reset, commit 06b3e86; a configure disarms its CQ through a configure generation, commit f99da3b; the consumer caps each EQ's poll backoff by its smallest ring, commit 940636a), which were simulated but not placed and routed. Rows that name another commit or run take their figures from it.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -73,10 +73,10 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | memory-clock blocks alone, 167 MHz | on commit b014412: SDRAM chip block 182.22 to 199.92 MHz; memory unit 163.69 to 178.95 (seed 2 misses); link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block, missed for the memory unit on one seed of three and for the link | `make ooc`, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 39 CI scenarios pass on the RTL of main: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 7 consumer-side (read-back, ring fill, corruption, a reset of each domain), with the selftest | met | `make sim` |
+| top-level testbench | 41 CI scenarios pass on commit 940636a: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.8% (3,845 of 4,015 lines) over the 38 CI scenarios, commit b014412 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 38 CI scenarios pass with memory models that return a double error on such a read (commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| reads that meet a write to their address in block RAM | the 40 CI scenarios pass with memory models that return a double error on such a read (commit 940636a, 38 on commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
 | unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes | met | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown (commit b014412) | met | `make sim-four-state` |
 | protocol models under five minutes | link 6,242,384 states in 189 s, pipeline 1,736,342 states in 66 s on a loaded machine (93 s and 48 s before) | met | `make model`, runs/model-protocol-checks.md |
@@ -97,17 +97,17 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
-9. A CQ configure keeps the queue's arm bit and pending event, and an event taken by the consumer before its CQ is reconfigured is checked against the new configuration and can count errors.
+9. A CQ configure disarms the queue and drops its pending event, and events carry a configure generation counted modulo 64 over all queues, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm still waiting in the event unit's pending-arm table when a configure of its queue reaches the map arms the queue afterwards, and such an arm taken in the cycle of the map write reads an undefined map word. A configure waits in its slice until the slice's event FIFO is empty, so it also waits while the event unit is held.
 10. The merge does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 11. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
 12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources, and a trace read while capture wraps can return entries overwritten after the pointer sample. At the top level only the completion kind, a trigger and wrap are exercised.
 13. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
 14. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation, and host_timer_moderation measures the timer bound where the event unit takes the request, with an allowance of 400 ns per request ahead of it that the specification does not state.
-15. The first event on an idle EQ can wait up to 82 us at the consumer's top poll backoff level; behind a link-rate burst this is long enough to fill an 8-line ring, and a full ring stops that queue until it is reconfigured.
+15. The consumer caps the poll backoff of each EQ at n − 3 for the smallest ring of 2^n lines configured onto it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s (a poll every 1.28 us for a ring of 8 lines, which fills in 1.46 us at that rate, specification section Consumer polling and checking). The event write, poll read and line reads add about 3 us, so a ring of 8 lines into which one queue writes at the whole line rate still fills, and a burst of more lines into one queue than its ring holds fills it in staging. An idle EQ at level 0 costs 25 MB/s of empty polls, and the cap is not raised again by a disable before an engine reset.
 16. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
 17. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
-18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 38 CI scenarios pass that way (runs/memory-collision-simulation.md), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and the compares that mask the SECDED flags of the slice context and arm-state reads lie on the event unit's select of the CQ: on seed 3 of the fifth run's run A the arm-state compare ends the worst engine path (18.00 ns, met). Comparing registered addresses one stage later would take it off that path; it is not done.
-19. The RTL of main has two changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192) and each link PHY registers its soft reset (commit 06b3e86). Both passed `make sim`, the collision run (the first) and their unit testbenches; the consumer alone still reaches 69.12 to 73.39 MHz, but neither change was placed and routed in the whole design.
+18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 40 CI scenarios pass that way on commit 940636a (runs/memory-collision-simulation.md for the first run), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and the compares that mask the SECDED flags of the slice context and arm-state reads lie on the event unit's select of the CQ: on seed 3 of the fifth run's run A the arm-state compare ends the worst engine path (18.00 ns, met). Comparing registered addresses one stage later would take it off that path; it is not done.
+19. The RTL of main has changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192) and each link PHY registers its soft reset (commit 06b3e86). Both passed `make sim`, the collision run (the first) and their unit testbenches; the consumer alone still reaches 69.12 to 73.39 MHz, but neither change was placed and routed in the whole design. The configure generation (a 6-bit compare in the event unit's decision stage, wider CQ to EQ map, arm-state and consumer ring words, a configure wait in slice admission) and the consumer's per-EQ backoff cap (commits f99da3b and 940636a) were simulated and synthesized but not placed and routed, and no unit was timed with them. `make synth` of commit 940636a gives 56,836 LUT4, 36,825 FF and 187 EBRs against 55,940, 36,507 and 187 on commit f992535; the consumer grows from 4,190 to 4,829 LUT4 (the cap table and its two selects), the event unit from 2,933 to 3,083.
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit alone misses 167 MHz on seed 2 of three (163.69 MHz), inside chip 0's block from the controller's read mark through the capture word count into the read beat register's enable, with 4.42 of 6.11 ns in routing; the chip block alone meets it on every seed (182.22 to 199.92 MHz), and in the whole design each chip block has a floorplan region that this run lacks (runs/units-ooc-final-rtl.md).
 22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz). Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
