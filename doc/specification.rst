@@ -978,38 +978,391 @@ enables.
 Memory writer
 -------------
 
-The writer takes one job at a time from the round robin of ordering rule 4 and
-pushes its requests and write beats into the per-chip FIFOs. The table gives
-the engine cycles of each job when the FIFOs have room.
+The writer is a merge stage, a replay log, a fetch stage and a push stage in
+a row. The merge stage takes the flush requests of the four slices and the
+event writes in turn and makes every decision that concerns order: the place
+of each write in the log, its predecessor and snapshot (ordering rule 3), and
+the sent and merged counts. The log holds every write from its merge until
+its chip reports it issued. The fetch stage reads the log in order, reads the
+staging rows of each line and composes the line in one of two line slots,
+while the push stage drives the beats and the request of the other slot into
+the per-chip FIFOs at one beat per engine cycle. No stage after the merge
+changes the order of the writes, so each chip receives its writes in log
+order. Consumer reads pass through none of these stages. A read is held in a
+read register and enters the request FIFO of its chip in a cycle in which the
+push stage sends no request.
 
-=========================  ======  ====================================================
-Job                        Cycles  Steps
-=========================  ======  ====================================================
-flush of one line          8       pick, staging read of the full-entry row, staging
-                                   decode in the slice, row taken, four beats
-flush of two lines         12      as above, then four beats of the mini slot
-event write                5       pick, order table read, order table word taken,
-                                   two beats
-consumer read              2       pick, request
-=========================  ======  ====================================================
+==========  ============================================================  ==========================
+Stage       Work                                                          Rate
+==========  ============================================================  ==========================
+merge       round robin over the four flush heads and the event head,     one job in three cycles
+            order table, sent and merged counts, release queues, log
+            entries
+log         64 writes in merge order, with the chip of each in flops      one write and one read
+                                                                          per cycle
+fetch       next-line register, staging reads, composition of a line or   one decision in three
+            an event into a slot                                          cycles, while a slot is
+                                                                          free
+push        beats and request of each slot in turn, consumer reads in     one beat per cycle
+            cycles without a write request
+==========  ============================================================  ==========================
 
-The staging read port of each slice (section Staging read port) is driven
-from writer flops, and stage_data is used only in the cycle in which it is
-valid. The writer reads the full-entry row in the cycle after the pick and the
-mini row in the next cycle, and takes the mini row in the first beat cycle,
-which the title or full entry of line 0 does not need.
+Merge stage
+~~~~~~~~~~~
+
+The candidates are the flush heads of the four slices and the event head,
+which is a candidate only while the gate of ordering rule 5 lets it pass.
+The gate is registered one cycle behind the event head. A round robin over
+the five candidates chooses one each cycle, and the choice is registered. The
+choice register reads zero in the two cycles after a grant, so the next grant
+falls in cycle G+3 at the earliest, on a choice made from the heads of G+2,
+and never uses a head that an earlier grant has taken. No grant is made
+while fewer than four log entries are free (tail − head > 60, from a
+registered compare) or while the order table is being cleared after an
+engine reset (1,024 cycles). A memory reset does not stop the merge stage.
+
+=====  ==============================================================================
+Cycle  Work
+=====  ==============================================================================
+G      The registered choice is granted (flush_ready or event_write_ready). The flush
+       request or event write is loaded into the job register, the chips of its
+       lines are computed from their addresses, and the order table address (the cq)
+       is registered.
+G+1    The order table word of the cq is read.
+G+2    The decoded word is registered as the predecessor (chip p, index i). The sent
+       counts of the job's slice k are registered as sent[k][c], sent[k][c] + 1 and
+       sent[k][c] + 2 for both chips, so that G+3 selects without adding.
+G+3    The fields below are selected. For a flush, the order table, sent[k][c] and
+       merged[k] are written and the release entry is pushed. The log entry of line
+       0 or of the event is written. The next grant can be made in this cycle.
+G+4    For a flush of two lines, the log entry of line 1 is written.
+=====  ==============================================================================
+
+A job writes the order table at the end of its cycle G+3, and the next job
+reads the table in its own cycle G+1, which is the cycle after at the
+earliest. A job therefore always reads the word of the job
+before it, and the table needs no bypass. The sent counts of a job's slice
+are final by its cycle G+1, because the job before it updates them at the
+end of its own G+3.
+
+=========  ==================  ==================================  =============================
+Write      Chip                Sent index                          Predecessor fields
+=========  ==================  ==================================  =============================
+line 0     c0 of line0_addr    i0 = sent[k][c0] + 1                if p ≠ c0: depend, index i,
+                                                                   snapshot sent[k][p]
+line 1     c1 of line1_addr    i1 = sent[k][c0] + 2 if c1 = c0,    if c1 ≠ c0: depend, index i0,
+                               otherwise sent[k][c1] + 1           snapshot i0
+event      chip of line_addr   none, not counted                   if p ≠ chip: depend, index i,
+                                                                   snapshot sent[k][p]
+=========  ==================  ==================================  =============================
+
+A flush then leaves sent[k][c] raised by its lines on chip c, merged[k]
+raised by one, and the order table entry of its cq set to the chip and sent
+index of its last line. An event write changes none of them. The slice k of
+an event write is the slice of its cq. The sent counts count lines merged,
+not lines pushed, but every line merged before a line L is pushed before L
+and none merged after it is, so each index and snapshot equals the value
+that ordering rule 3 defines at the push of L. The event gate of rule 5
+compares the flush mark with merged[k], which advances at the end of G+3, so
+an event is granted only after the order table holds the last line of every
+flush it covers.
+
+Replay log
+~~~~~~~~~~
+
+The log is a ring of 64 entries in block RAM with SECDED (106 data bits in
+two code words, four EBRs). Entries are written at the tail by the merge
+stage, read at the fetch pointer by the fetch stage and retired at the head.
+The chip of each entry is also kept in a flop per entry, for the retire and
+skip tests.
+
+==============  ====  ===================================================
+Field           Bits  Content
+==============  ====  ===================================================
+kind            1     line or event write
+slice           2     slice k of the flush, or of the cq of the event
+line            1     0 for the full or title line, 1 for the mini slot
+depend          1     the predecessor is on the other chip
+depend_index    16    sent index of the predecessor
+snapshot        16    sent[k][c'] taken at the merge
+payload         69    the flush request or the event write
+==============  ====  ===================================================
+
+The head entry retires when the fetch pointer has passed it and its chip has
+issued one write more than the log has retired for that chip (written[c] ≠
+retired[c]). Each chip issues its writes in push order, which is log order,
+so the writes that a chip has reported are always its oldest entries in the
+log, and a head entry of chip c has been issued exactly when written[c] ≠
+retired[c]. The fetch pointer condition matters only during a replay walk,
+where it keeps the head from passing entries not yet walked, whose places
+the merge stage could otherwise write again.
+
+Fetch stage
+~~~~~~~~~~~
+
+The next-line register holds the decoded log entry that is fetched next.
+While it is empty, no log read is in flight, the fetch pointer differs from
+the registered tail and no memory reset is pending, the fetch stage reads the
+entry at the fetch pointer and advances the pointer. The decoded entry is
+loaded into the register at the end of the following cycle. An entry
+written at one edge is therefore read at a later edge only.
+
+A decision takes the entry in the next-line register into the slot at the
+fill index, which alternates between the two slots. It is made in a cycle D
+in which the register is full, that slot is free and no memory reset is
+pending. The slot is reserved at D, so the staging data always has a place
+to land, and its descriptor (the request fields, the trailer, the kind of
+line and the chip) is loaded from the entry. The staging read port of each
+slice (section Staging read port) is driven from writer flops set at the end
+of D.
+
+=========================  ==========================  ===========================  ===============
+Entry                      Staging reads               Landing                      Slot ready from
+=========================  ==========================  ===========================  ===============
+line 0 (full or title)     full row in D+1             D+3                          D+4
+line 1 after its line 0    mini row in D+1             D+3                          D+4
+line 1 alone               full row in D+1, mini row   full row D+3, mini row D+4   D+5
+                           in D+2
+event write                none                        D (composed from the entry)  D+1
+=========================  ==========================  ===========================  ===============
+
+stage_data is valid two cycles after stage_read is asserted and is used only
+in that cycle. A landing pipe of flops carries the slot, the slice and the
+row of each read from D to its landing. At the landing the line is composed
+into the slot as follows:
+
+* a full entry: the record, bits 127:0 of the full row;
+* a title: the title word, built from the full row;
+* a mini slot: mini-entries 0 to 7, where mini-entry 0 is taken from the
+  mini-0 register, mini-entries 1 to length − 1 from lanes 1 to 7 of the mini
+  row, and the others are zero;
+* an event write: the event entry (owner, kind, producer_index, cq), loaded at
+  D.
+
+The mini-0 register (56 bits) is loaded with mini-entry 0 of a run (tail,
+byte_count and wqe_counter, the tail by the layout of the flush) whenever the
+full row of a title or of a lone line 1 lands. A line 1 is taken as following
+its line 0 when the decision before it was that title line. Otherwise, which
+happens only when a replay walk has skipped the title, it is a lone line 1
+and reads the full row first. A lone line 1 also uses the staging port in
+D+2, which is free because decisions are at least three cycles apart. A slot holds 448 data bits (eight lanes
+of 56 bits, of which a full entry, a title or an event uses bits 127:0) and
+a descriptor of 75 bits.
+
+Push stage
+~~~~~~~~~~
+
+The push stage sends the slot at the push index, which alternates like the
+fill index, from the cycle in which the slot is ready. Its beats are those of
+section Host memory lines. The trailer is formed from the descriptor in the
+last beat.
+
+===========  =====  ==========================================================
+Write        Beats  Content
+===========  =====  ==========================================================
+full entry   4      beat 0 the record, beats 1 and 2 zero, beat 3 the trailer
+title        4      beat 0 the title word, beats 1 and 2 zero, beat 3 the
+                    trailer
+mini slot    4      beat b mini-entries 2b and 2b + 1, beat 3 also the trailer
+event write  2      beats 2h and 2h + 1 of half h = sub[1], the entry in beat
+                    sub[0] of the half, tag 1 << sub
+===========  =====  ==========================================================
+
+A beat before the last is pushed when the FIFO of the chip takes it. The
+request goes with the last beat, as a pair: request_valid follows beat_ready
+and beat_valid follows request_ready, and both move in the same cycle. The
+slot is then free, the push index moves on and the beat count returns to 0.
+The request carries the fields of the log entry unchanged (chip line,
+counted, slice, depend, depend_slice = slice, depend_index, depend_snapshot,
+single, half, tag). The request and beat buses are shared by both chips, so
+at most one request and one beat leave the writer per cycle.
+
+Consumer reads
+~~~~~~~~~~~~~~
+
+The read register holds one read (line, single, half, tag and chip).
+read_ready is asserted while reads are open and the register is empty, both
+from flops, and a read offered with read_ready is loaded into the register.
+The register drives the request bus to its chip in any cycle in which the
+push stage does not (no slot ready, a beat before the last, or a memory reset
+pending), and it empties when the chip takes the request. A read therefore
+needs no cycle of the merge, fetch or push stages, and the register takes a
+read at most every second cycle. When reads close at a memory reset, a read
+in the register is dropped, and the consumer asks for it again after the
+restart pulse (section Consumer read port).
+
+Reads are not ordered against the writes in the writer. A CQ line is read
+only after the consumer has read back an event that covers it (section
+Ordering of reads), and by ordering rule 5 that event was issued after the
+line, so the line write has been issued before its read is taken. A poll can
+pass an event write still in the writer and then finds the owner bit of the
+earlier pass, as it would if it had been issued first. Reads are uncounted
+and carry no predecessor, so a line can only wait for a line merged before
+it, and the argument of ordering rule 4 is unchanged. A read at the head of
+a chip FIFO waits only for read room, which the engine always frees, so a
+read cannot hold a line for good.
+
+Where order is decided
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The grant in cycle G fixes the merge order of all writes, which is the log
+  order, the push order and the order of the writes in each chip FIFO.
+* Cycle G+3 fixes the predecessor, sent index and snapshot of each write and
+  advances merged[k], from which the event gate of rule 5 is formed.
+* The controllers hold a line by rule 3 and issue in FIFO order.
+* Consumer reads enter a chip FIFO between writes at the push stage, in the
+  order in which they were taken. Their order against writes follows from
+  the consumer, not from the writer.
+
+Replay after a memory reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the writer sees the memory side go down (memory_up falls), it sets
+replay_wanted. From that cycle the push stage drives no request and no beat,
+both slots are freed, the landing pipe, the next-line register and any log
+read in flight are dropped, the push and fill indices and the beat count
+return to 0, and reads close. The merge stage goes on while the log has room.
+
+In the first cycle in which memory_up is high again with replay_wanted set,
+the writer captures written[c] of both chips as replay_written[c], sets
+walk_position[c] to retired[c] and the fetch pointer to the log head, and
+clears replay_wanted. The written counts are final by then, because no write
+is issued from the halt of the controllers to the end of their power-up
+sequence, and the count senders run on through the reset. The fetch stage
+then works as in normal operation with one more test. An entry of chip c is
+skipped, without a log read, while replay_written[c] − walk_position[c]
+(modulo 2\ :sup:`8`) lies between 1 and 127, and each skip adds one to
+walk_position[c]. Every other entry is fetched, composed and pushed from its
+log entry with its original predecessor index and snapshot, in log order.
+The skipped entries are exactly the writes that each chip issued before the
+reset, because each chip issues in log order. Entries that had never been
+pushed are fetched like the others, and a write cut by the reset in the
+middle of its beats is an unissued entry as well, so no job is saved and
+resumed. Once a chip's issued entries have been passed, its difference stays
+0 until the next capture, so the test needs no end of walk. A second memory
+reset during the walk starts it again from the head.
+
+Every line that the walk fetches still has its staging buffer, because a
+buffer is released only when all its lines are issued. The sent counts, the
+order table, merged[k] and the release queues are written only by the merge
+stage, so a repeated write changes none of them. A line that had one burst
+written before the reset is written again in full.
+
+Buffer release
+~~~~~~~~~~~~~~
 
 The writer returns each staging buffer to its slice once every line of the
-buffer has been issued. The release queue of each slice holds, in merge order,
-the buffer and the number of its lines on each chip. The four queues share one
-block RAM of 256 words of 10 data bits with SECDED, 64 words per slice, and
-its correction and detection counters are added to those of the memory unit.
-The head of each queue is held in a register, which is refilled from the RAM
-in a fetch slot that visits the four slices in turn. An entry is fetched only
-at an edge after the one that wrote it, so the behaviour of the RAM on a read
-of the address being written never matters. While releases are due, a slice
-releases a buffer at least once in six cycles, and it merges at most one
-flush in eight.
+buffer has been issued. The release queue of each slice holds, in merge
+order, the buffer and the number of its lines on each chip, pushed in cycle
+G+3. The four queues share one block RAM of 256 words of 10 data bits with
+SECDED, 64 words per slice, and its correction and detection counters are
+added to those of the memory unit. The head of each queue is held in a
+register, which is refilled from the RAM in a fetch slot that visits the
+four slices in turn. An entry is fetched only at an edge after the one that
+wrote it, so the behaviour of the RAM on a read of the address being written
+never matters. While releases are due, a slice releases a buffer at least
+once in six cycles (8.3 M buffers/s). That is above the line rate of full
+entries with read-back that the memory carries (5.47 M/s) and the buffer
+rate of runs of eight at 20 M/s (2.5 M/s).
+
+Storage
+~~~~~~~
+
+=====================  ==========================  =================  ========
+Store                  Entries × bits              Kind               EBRs
+=====================  ==========================  =================  ========
+replay log             64 × (106 + 15)             EBR, SECDED        4
+order table            1,024 × (17 + 6)            EBR, SECDED        2
+release queues         256 × (10 + 5)              EBR, SECDED        1
+log chip bits          64 × 1                      flops              0
+next-line register     1 × 106                     flops              0
+line slots             2 × (448 + 75)              flops              0
+mini-0 register        1 × 56                      flops              0
+landing pipe           4 × 7                       flops              0
+read register          1 × 29                      flops              0
+=====================  ==========================  =================  ========
+
+The flops of the fetch and push stages replace the job, record, mini row and
+saved job registers of a writer that takes one job at a time, and add about
+500 flip-flops and 500 LUT4 to the 4,564 LUT4 and 1,772 flip-flops of the
+writer in the run record *Units out of context on the final RTL*. The figure
+is an estimate until the writer is synthesized.
+
+Cycles and rates
+~~~~~~~~~~~~~~~~
+
+The table gives the engine cycles of each job in steady state, while the
+per-chip FIFOs take every beat and request offered. The stages work in
+parallel, and the push stage, at one beat per cycle, sets the rate.
+
+=========================  ==========  ======  ===========  ============================
+Job                        Push stage  Merge   Request bus  Notes
+=========================  ==========  ======  ===========  ============================
+flush of one line          4           3       1
+flush of two lines         8           3       2
+event write                2 to 4      3       1            up to 2 idle push cycles
+                                                            when a line follows it
+consumer read              0           0       1            read register, one read in
+                                                            two cycles at most
+=========================  ==========  ======  ===========  ============================
+
+A line is decided in the cycle after the line two places before it has
+pushed its last beat, and is ready four cycles later, when the line before
+it has pushed its four beats, so lines follow each other without a gap. A line
+that follows an event write is decided when the line before the event has
+finished, four cycles before it is ready, while the event takes two, which
+gives the idle cycles in the table. The rates below count each event write
+as 4 push cycles and take the polls at their limit of 781 k/s (section
+Consumer polling and checking).
+
+==============================  ===================================  =================  =====================
+Traffic                         Push stage                           Merge stage        Request bus
+==============================  ===================================  =================  =====================
+full entries at 5 M/s, one      5 M × 4 + 0.31 M × 4 = 21.3 M        5.31 M × 3         5.31 M + 5 M reads
+event per 16, read back         cycles/s, 42.5% of 50 M              = 15.9 M, 32%      + 0.78 M = 11.1 M, 22%
+runs of eight at 20 M/s, one    2.5 M × 8 + 0.63 M × 4 = 22.5 M,     3.13 M × 3         5.63 M + 5 M reads
+event per 32, read back         45%                                  = 9.4 M, 19%       + 0.78 M = 11.4 M, 23%
+runs of eight at 50 M/s in a    6.25 M × 8 = 50 M, 100%              6.25 M × 3         12.5 M, 25%
+burst                                                                = 18.8 M, 38%
+==============================  ===================================  =================  =====================
+
+With read-back, the writer alone would carry full entries up to 50 M / 4.25
+= 11.8 M/s and runs of eight up to 50 M / 1.125 = 44 M/s, so at the rates of
+the requirements it leaves more than half of the engine cycles of each stage
+free, and the memory, whose loads of 650 to 680 MB/s against 700 MB/s are
+given under Memory bandwidth, sets the limit. The writer does not change the
+bytes of any request, so those loads hold. Reads enter the chip FIFOs as
+they are taken, so a chip sees a read between two line writes more often
+than with a merge that took reads in turn. The cost of that is the row
+"whole lines, writes and reads in turn" of the controller figures (86.0% data
+cycles), above the 70% efficiency of the budget.
+
+A burst at the link rate in runs of eight asks for 12.5 M lines/s, which the
+push stage carries at 100% but the memory cannot (10.9 M lines/s at
+700 MB/s with no reads). The memory therefore sets the rate at which staging
+fills during a burst and drains after it, as given under Staging, and the
+writer drains at the rate the memory takes. For one slice alone the release
+rate of 8.3 M buffers/s bounds the drain of full entries, which is above the
+memory's rate with read-back.
+
+The example gives the cycles of a one-line flush A, an event write E and a
+two-line flush B (lines B0 and B1) offered together to an idle writer with
+empty FIFOs. E covers flushes merged before A.
+
+=====  ====================  =====================  ====================  ==========================
+Write  Grant, log write      Log read, next-line    Decision, slot        Beats pushed
+                             register full
+=====  ====================  =====================  ====================  ==========================
+A      0, 3                  4, 6                   6, slot 0             10 to 13
+E      3, 6                  7, 9                   9, slot 1             14 and 15
+B0     6, 9                  10, 12                 14, slot 0            18 to 21
+B1     6, 10                 15, 17                 17, slot 1            22 to 25
+=====  ====================  =====================  ====================  ==========================
+
+B0 waits for slot 0 until A has finished at cycle 13, and cycles 16 and 17
+are idle. B1 is decided at 17, when E has freed slot 1, reads the mini row in
+18, lands it in 20 with mini-entry 0 from the mini-0 register loaded at
+the landing of B0 in 17, and follows B0 without a gap.
 
 Consumer read port
 ------------------
