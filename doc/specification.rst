@@ -875,13 +875,14 @@ half that holds its entry, with only the beat of the entry enabled. Reads are
 whole lines or single bursts and return their beats with the 4-bit tag of the
 request and the index of each beat in the line.
 
-The merge of ordering rule 4 is a plain round robin and does not group reads
-and writes to save bus turnarounds. Grouping would keep ordering rules 3 and
-4, because both hold for any single merge order, but it must bound how long a
-requester of the other direction waits, and its effect on the rates can only
-be judged with the consumer's read traffic. The rate runs with the consumer
-(section Memory bandwidth) give that traffic, and their figures are in the
-run record *Rates with read-back*.
+The writer does not group reads and writes to save bus turnarounds. Its merge
+stage is a plain round robin over the writes, and consumer reads enter the
+chip FIFOs as they are taken (section Memory writer). Grouping would keep
+ordering rules 3 and 4, because both hold for any single merge order, but it
+must bound how long a requester of the other direction waits, and its effect
+on the rates can only be judged with the consumer's read traffic. The rate
+runs with the consumer (section Memory bandwidth) give that traffic, and their
+figures are in the run record *Rates with read-back*.
 
 A controller issues at most one command in every four memory cycles. The four
 cycles form a slot, and each cycle of the slot is one pipeline stage of the
@@ -1896,22 +1897,19 @@ device and is registered again in the side's PHY at the device edge, so the
 PHY restarts its capture one memory cycle after the synchronizer output.
 
 In the memory unit the SDRAM controllers stop taking requests at once but
-enter reset 12 memory cycles after the memory domain, so that a write burst
-on the pins ends with all its data. They leave reset 12 cycles after it and
-then run the whole power-up sequence again, the 200 us wait included. The
-issued counts and their Gray senders are reset only with the engine domain.
-The writer keeps a replay log of the last 64 line and event writes that it
-has pushed. An entry is retired when its chip reports one more write issued,
-which the chip counts in a separate 8-bit count of all writes. When the
-memory domain is back, the writer pushes again every logged write that its
-chip had not issued, in the original order and with the original predecessor
-index and snapshot, and then resumes the job that the reset interrupted. No
-new job is taken while fewer than four log entries are free. Consumer reads
-are not logged. A read in flight at a memory reset is lost, and the consumer
-asks for it again after the restart pulse (section Consumer read port). The
-run record
-*Memory-domain reset with replay of unissued writes* gives the first
-results.
+enter reset 12 memory cycles after the memory domain, so that a write burst on
+the pins ends with all its data. They leave reset 12 cycles after it and then
+run the whole power-up sequence again, the 200 us wait included. The issued
+counts and their Gray senders are reset only with the engine domain. The
+writer keeps every line and event write that it merges in a replay log of 64
+entries until its chip reports one more write issued, which the chip counts in
+a separate 8-bit count of all writes. When the memory domain is back, the
+writer pushes again every logged write that its chip had not issued, merged
+writes never pushed included, in log order and with the original predecessor
+index and snapshot (section Memory writer). Consumer reads are not logged. A
+read in flight at a memory reset is lost, and the consumer asks for it again
+after the restart pulse (section Consumer read port). The run record
+*Memory-domain reset with replay of unissued writes* gives the first results.
 
 Refresh covers all rows in 62.9 ms, 1.09 ms inside the 64 ms of the part. A
 memory reset stops refresh for its own length plus the 200 us power-up wait,
@@ -2578,9 +2576,9 @@ findings behind several of them are listed in *olenek-cqe design review*.
 7. The read pointer of the record FIFO is kept through an engine reset, so
    that the credit limit never steps back.
 8. The writer repeats outstanding writes after a memory reset from a replay
-   log of its last 64 pushed writes, rather than from the staging buffers,
-   so that event writes are repeated as well. Consumer reads are not
-   repeated by the writer. The memory unit gives a restart pulse, and the
+   log of the writes it has merged and its chips have not yet issued, rather
+   than from the staging buffers, so that event writes are repeated as well.
+   Consumer reads are not repeated by the writer. The memory unit gives a restart pulse, and the
    consumer asks again for every read not finished before it.
 9. SECDED corrections and detections are counted per unit rather than per
    memory. The flags of every memory of a unit are added into one pair of
@@ -2589,6 +2587,11 @@ findings behind several of them are listed in *olenek-cqe design review*.
     each slice are in block RAM rather than LUT RAM, and the slice takes 30
     EBRs instead of 20. With SECDED the LUT RAM packed the whole design to
     88% of the logic cells, at which the router did not finish.
+11. The merge point of ordering rule 4 takes the flushes and the event
+    writes only. Consumer reads enter the chip FIFOs at the push stage of the
+    writer, and the writer fetches the staging rows of the next line while it
+    pushes a line, so that a line takes four engine cycles instead of eight
+    (section Memory writer).
 
 Known weaknesses
 ================
@@ -2609,7 +2612,7 @@ kept with its reason.
      - An event pending from the old configuration can be written after the
        configure, because the configure path writes only the map entry and not
        the arm memory.
-   * - The merge does not group reads and writes.
+   * - The writer does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
        rate_runs_of_eight (run record *Rates with read-back*).
