@@ -50,39 +50,7 @@ module cqe_mem_writer
   output logic [15:0]                    ecc_double
 );
 
-  typedef enum logic [3:0] {CLEAR, PICK, FETCH_WAIT, FETCH_DECODE, FETCH_FULL, FETCH_MINI, PUSH, REPLAY_NEXT,
-                            REPLAY_LOAD, RESUME} state_t;
-
-  localparam int RELEASE_W = (COUNT_W < 8) ? COUNT_W : 8;
-
-  localparam logic [1:0] JOB_FLUSH = 2'd0;
-  localparam logic [1:0] JOB_EVENT = 2'd1;
-  localparam logic [1:0] JOB_READ  = 2'd2;
-
-  state_t                      state;
-  logic [1:0]                  job_kind;
-  logic [1:0]                  job_slice;
-  flush_t                      job_flush;
-  event_write_t                job_event;
-  logic [LINE_ADDR_W-1:0]      job_read_line;
-  logic [1:0]                  flush_chip;
-  logic                        event_chip;
-  logic                        read_chip;
-  logic [3:0]                  job_read_tag;
-  logic                        job_read_single;
-  logic                        job_read_half;
-  record_t                     record;
-  logic [7:1][55:0]            mini_row;
-  logic                        line_index;
-  logic [1:0]                  beat;
-  logic                        pred_chip;
-  logic [COUNT_W-1:0]          pred_index;
-  logic [1:0][1:0]             chip_lines;
-  logic [2:0]                  round_robin;
-  logic [9:0]                  clear_address;
-  logic [7:0][COUNT_W-1:0]      sent;
-
-  // replay log
+  localparam int RELEASE_W   = (COUNT_W < 8) ? COUNT_W : 8;
   localparam int LOG_INDEX_W = $clog2(LOG_DEPTH);
   localparam int PAYLOAD_W   = $bits(event_write_t);
 
@@ -96,53 +64,159 @@ module cqe_mem_writer
     logic [PAYLOAD_W-1:0]     payload;
   } log_entry_t;
 
-  log_entry_t               log_write_data;
-  log_entry_t               log_entry;
-  flush_t                   log_flush;
-  logic                     log_write;
-  logic                     log_read;
-  logic [LOG_INDEX_W:0]     log_head;
-  logic [LOG_INDEX_W:0]     log_tail;
-  logic [LOG_INDEX_W:0]     log_walk;
-  logic [LOG_DEPTH-1:0]     log_chip;
-  logic                     log_room;
-  logic                     log_retire;
-  logic                     head_chip;
-  logic [1:0][WRITE_COUNT_W-1:0] retired;
-  logic                     log_single;
-  logic                     log_double;
-  logic [15:0]              log_single_count;
-  logic [15:0]              log_double_count;
+  // what a line slot needs besides its data
+  typedef struct packed {
+    mem_request_t request;
+    logic         chip;
+    trailer_t     trailer;
+    logic         single;
+    logic         mini;
+    logic         event_beat;
+  } slot_descriptor_t;
 
   // memory reset seen from the engine side
+  // the writer halts in the cycle in which memory_up falls, and captures the written counts in
+  // the first cycle in which it is high again
   logic memory_up_q;
   logic memory_lost;
   logic replay_wanted;
-  logic replaying;
-  logic suspended;
-  logic resuming;
+  logic halt;
+  logic capture;
 
-  // replay walk, against the writes of each chip issued when the memory side left reset
-  logic [1:0][WRITE_COUNT_W-1:0] replay_written;
-  logic [1:0][WRITE_COUNT_W-1:0] walk_position;
-  logic [WRITE_COUNT_W-1:0]      walk_lag;
-  logic                          walk_chip;
-  logic                          walk_done;
-  logic                          walk_issued;
-  logic                          replay_chip;
+  assign memory_lost = memory_up_q && !memory_up;
+  assign halt        = memory_lost || replay_wanted;
+  assign capture     = replay_wanted && memory_up;
 
-  logic                     replay_depend;
-  logic [ORDER_COUNT_W-1:0] replay_depend_index;
-  logic [ORDER_COUNT_W-1:0] replay_depend_snapshot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_up_q   <= 1'b0;
+      replay_wanted <= 1'b0;
+    end else begin
+      memory_up_q <= memory_up;
+      if (memory_lost)
+        replay_wanted <= 1'b1;
+      else if (capture)
+        replay_wanted <= 1'b0;
+    end
+  end
 
-  // the job that a memory reset interrupted
-  logic [1:0]   saved_kind;
-  logic [1:0]   saved_slice;
-  logic         saved_line_index;
-  flush_t       saved_flush;
-  event_write_t saved_event;
+  // reads are taken from one restart pulse to the next loss of the memory side, so that no
+  // beat of a read taken before a restart can arrive after it
+  logic reads_open;
 
-  // order table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_open     <= 1'b0;
+      memory_restart <= 1'b0;
+    end else begin
+      memory_restart <= 1'b0;
+      if (!memory_up || !memory_initialized) begin
+        reads_open <= 1'b0;
+      end else if (!reads_open) begin
+        reads_open     <= 1'b1;
+        memory_restart <= 1'b1;
+      end
+    end
+  end
+
+  // order table clear after reset
+  logic       clearing;
+  logic [9:0] clear_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clearing      <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 1'b1;
+      if (clear_address == 10'(NUM_CQ - 1)) clearing <= 1'b0;
+    end
+  end
+
+  // event gate, one cycle behind the event head
+  // an event waits while its flush mark lies in (merged, pushed] of its slice. a pending event
+  // can wait any time for its arm, so a mark of any age outside that window has been merged.
+  logic [15:0] event_lead;
+  logic [15:0] event_window;
+  logic        event_waits;
+  logic        event_gate;
+
+  assign event_lead   = event_write.flush_mark - merged_flushes[event_write.slice];
+  assign event_window = slice_flushes_pushed[event_write.slice] - merged_flushes[event_write.slice];
+  assign event_waits  = event_lead != '0 && event_lead <= event_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      event_gate <= 1'b0;
+    else
+      event_gate <= event_write_valid && !event_write_ready && !event_waits;
+  end
+
+  // merge round robin over four slices and the event head
+  // the choice is registered and reads zero in the two cycles after a grant, so a grant never
+  // uses a head that the grant before it has taken
+  logic [4:0] candidates;
+  logic [4:0] choice;
+  logic [4:0] choice_q;
+  logic [4:0] grant;
+  logic       granted;
+  logic       granted_q;
+  logic [2:0] round_robin;
+  logic [2:0] grant_index;
+  logic       log_room;
+
+  assign candidates = {event_write_valid && event_gate, flush_valid};
+
+  always_comb begin
+    choice = '0;
+    for (int step = 0; step < 5; step++) begin
+      logic [3:0] index;
+      index = 4'(round_robin) + 4'(step);
+      if (index >= 4'd5) index = index - 4'd5;
+      if (candidates[index[2:0]] && choice == '0) choice[index[2:0]] = 1'b1;
+    end
+  end
+
+  assign grant   = (log_room && !clearing) ? choice_q & {event_write_valid, flush_valid} : '0;
+  assign granted = grant != '0;
+
+  always_comb begin
+    grant_index = 3'd0;
+    for (int index = 0; index < 5; index++)
+      if (choice_q[index]) grant_index = 3'(index);
+  end
+
+  assign flush_ready       = grant[3:0];
+  assign event_write_ready = grant[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choice_q    <= '0;
+      granted_q   <= 1'b0;
+      round_robin <= '0;
+    end else begin
+      choice_q  <= (granted || granted_q) ? '0 : choice;
+      granted_q <= granted;
+      if (granted)
+        round_robin <= (grant_index == 3'd4) ? 3'd0 : grant_index + 3'd1;
+    end
+  end
+
+  // merge job, G is the grant
+  logic               job_event;
+  logic [1:0]         job_slice;
+  flush_t             job_flush;
+  event_write_t       job_write;
+  logic [1:0]         job_chip;
+  logic               job_two;
+  logic [3:1]         job_step;
+  logic               pred_chip;
+  logic [COUNT_W-1:0] pred_index;
+  logic [1:0][COUNT_W-1:0] sent_base;
+  logic [1:0][COUNT_W-1:0] sent_one;
+  logic [1:0][COUNT_W-1:0] sent_two;
+  logic [7:0][COUNT_W-1:0] sent;
+
   logic                        order_write;
   logic [9:0]                  order_write_address;
   logic [COUNT_W:0]            order_write_data;
@@ -170,275 +244,550 @@ module cqe_mem_writer
     .count_clear   (1'b0)
   );
 
-  // event gate, one cycle behind the event head
-  // an event waits while its flush mark lies in (merged, pushed] of its slice. a pending event
-  // can wait any time for its arm, so a mark of any age outside that window has been merged.
-  logic [15:0] event_lead;
-  logic [15:0] event_window;
-  logic        event_waits;
-  logic        event_gate;
-  logic        event_eligible;
-
-  assign event_lead     = event_write.flush_mark - merged_flushes[event_write.slice];
-  assign event_window   = slice_flushes_pushed[event_write.slice] - merged_flushes[event_write.slice];
-  assign event_waits    = event_lead != '0 && event_lead <= event_window;
-  assign event_eligible = event_write_valid && event_gate;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      event_gate <= 1'b0;
-    else
-      event_gate <= event_write_valid && !event_write_ready && !event_waits;
-  end
-
-  // reads are taken from one restart pulse to the next loss of the memory side, so that no
-  // beat of a read taken before a restart can arrive after it
-  logic reads_open;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reads_open     <= 1'b0;
-      memory_restart <= 1'b0;
-    end else begin
-      memory_restart <= 1'b0;
-      if (!memory_up || !memory_initialized) begin
-        reads_open <= 1'b0;
-      end else if (!reads_open) begin
-        reads_open     <= 1'b1;
-        memory_restart <= 1'b1;
-      end
-    end
-  end
-
-  // round robin over four slices, events and reads
-  // the choice is registered. a slice or the event unit keeps its head until it is granted,
-  // and every grant to one of them is followed by at least two cycles outside PICK, so the
-  // registered choice is never stale when it is used. a read is checked again when granted.
-  logic [5:0] candidates;
-  logic [5:0] choice;
-  logic [5:0] choice_q;
-  logic [5:0] grant;
-  logic       pick_allowed;
-  logic [1:0] grant_slice;
-  logic [2:0] grant_index;
-
-  assign candidates = {read_valid && reads_open, event_eligible, flush_valid};
-
-  always_comb begin
-    choice = '0;
-    for (int step = 0; step < 6; step++) begin
-      logic [3:0] index;
-      index = 4'(round_robin) + 4'(step);
-      if (index >= 4'd6) index = index - 4'd6;
-      if (candidates[index[2:0]] && choice == '0) choice[index[2:0]] = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      choice_q <= '0;
-    else
-      choice_q <= (state == PICK && choice_q != '0) ? '0 : choice;
-  end
-
-  // a read is granted only while it is still offered and reads are open
-  assign grant = (state == PICK && pick_allowed) ? choice_q & {read_valid && reads_open, 5'b11111} : '0;
-
-  always_comb begin
-    grant_index = 3'd0;
-    for (int index = 0; index < 6; index++)
-      if (choice_q[index]) grant_index = 3'(index);
-    grant_slice = grant_index[1:0];
-  end
-
-  assign flush_ready       = grant[3:0];
-  assign event_write_ready = grant[4];
-  assign read_ready        = grant[5];
-
-  // staging and order table reads
-  // the read ports are driven straight from flops, since the slices lie across the device. a
-  // slice returns the decoded staging word two cycles after its read, so a read set up in PICK
-  // or RESUME returns its data in FETCH_FULL, three cycles later, and the mini row one cycle
-  // after that.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_read         <= '0;
-      stage_buffer       <= '0;
-      stage_row          <= '0;
+      job_step           <= '0;
       order_read         <= 1'b0;
       order_read_address <= '0;
     end else begin
-      stage_read <= '0;
-      for (int k = 0; k < 4; k++) begin
-        stage_buffer[k] <= (state == PICK) ? flush[k].buffer : job_flush.buffer;
-        stage_row[k]    <= state == FETCH_WAIT;
-      end
-      if (state == PICK)
-        stage_read <= grant[3:0];
-      else if (state == RESUME && job_kind == JOB_FLUSH)
-        stage_read[job_slice] <= 1'b1;
-      else if (state == FETCH_WAIT && job_kind == JOB_FLUSH && job_flush.length > 4'd1)
-        stage_read[job_slice] <= 1'b1;
-
-      order_read         <= grant[4:0] != '0;
-      order_read_address <= grant[4] ? event_write.cq : flush[grant_slice].cq;
+      job_step           <= {job_step[2:1], granted};
+      order_read         <= granted;
+      order_read_address <= grant[4] ? event_write.cq : flush[grant_index[1:0]].cq;
     end
   end
 
-  // current line
-  logic [LINE_ADDR_W-1:0] line_addr;
-  logic                   line_chip_index;
-  logic                   line_has_data;
-  logic                   line_counted;
-  logic                   line_last;
-  logic                   line_single;
-  logic                   line_half;
-  logic                   beat_last;
-
-  always_comb begin
-    case (job_kind)
-      JOB_FLUSH: line_addr = line_index ? job_flush.line1_addr : job_flush.line0_addr;
-      JOB_EVENT: line_addr = job_event.line_addr;
-      default:   line_addr = job_read_line;
-    endcase
-    case (job_kind)
-      JOB_FLUSH: line_chip_index = flush_chip[line_index];
-      JOB_EVENT: line_chip_index = event_chip;
-      default:   line_chip_index = read_chip;
-    endcase
-    line_has_data   = job_kind != JOB_READ;
-    line_counted    = job_kind == JOB_FLUSH;
-    line_last       = job_kind != JOB_FLUSH || line_index || job_flush.length <= 4'd1;
-    // an event is one burst with two beats, of which only the beat of its entry is enabled
-    line_single     = job_kind == JOB_EVENT || job_kind == JOB_READ && job_read_single;
-    line_half       = (job_kind == JOB_EVENT) ? job_event.sub[1] : job_read_half;
-    beat_last       = line_single ? beat[0] : beat == 2'd3;
-  end
-
-  // line contents
-  trailer_t          trailer;
-  title_word_t       title;
-  event_entry_t      entry;
-  logic [15:0]       mini_tail;
-  logic [7:0][55:0]  minis;
-
-  always_comb begin
-    trailer.owner  = line_index ? job_flush.line1_owner : job_flush.line0_owner;
-    trailer.layout = job_flush.layout;
-    trailer.count  = job_flush.length;
-    if (line_index)
-      trailer.kind = LINE_MINI;
-    else if (job_flush.length > 4'd1)
-      trailer.kind = LINE_TITLE;
-    else
-      trailer.kind = LINE_FULL;
-
-    title.zero   = '0;
-    title.cq     = record.cq;
-    title.flow   = record.flow;
-    title.status = record.status;
-    title.opcode = record.opcode;
-    title.source = record.source;
-
-    mini_tail = (job_flush.layout == LAYOUT_HASH) ? record.flow_hash : record.checksum;
-
-    minis[0] = {mini_tail, record.byte_count, record.wqe_counter};
-    for (int i = 1; i < 8; i++)
-      minis[i] = (4'(i) < job_flush.length) ? mini_row[i] : '0;
-
-    entry                = '0;
-    entry.owner          = job_event.owner;
-    entry.kind           = job_event.kind;
-    entry.producer_index = job_event.producer_index;
-    entry.cq             = job_event.cq;
-  end
-
-  always_comb begin
-    beat_data = '0;
-    if (job_kind == JOB_EVENT) begin
-      if (job_event.sub[0] == beat[0]) beat_data = entry;
-    end else if (line_index) begin
-      case (beat)
-        2'd0: beat_data = {8'd0, minis[1], 8'd0, minis[0]};
-        2'd1: beat_data = {8'd0, minis[3], 8'd0, minis[2]};
-        2'd2: beat_data = {8'd0, minis[5], 8'd0, minis[4]};
-        default: beat_data = {trailer, minis[7], 8'd0, minis[6]};
-      endcase
-    end else if (beat == 2'd0) begin
-      beat_data = (job_flush.length > 4'd1) ? {64'd0, title} : record;
-    end else if (beat == 2'd3) begin
-      beat_data[127:120] = trailer;
+  // G: job register, G+2: predecessor and the sent counts of the slice
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      job_event <= grant[4];
+      job_slice <= grant[4] ? event_write.slice : grant_index[1:0];
+      job_flush <= flush[grant_index[1:0]];
+      job_write <= event_write;
+      job_two   <= flush[grant_index[1:0]].length > 4'd1;
+      job_chip  <= grant[4] ? {2{line_chip(event_write.line_addr)}}
+                            : {line_chip(flush[grant_index[1:0]].line1_addr),
+                               line_chip(flush[grant_index[1:0]].line0_addr)};
     end
-  end
-
-  // push handshake, the request goes with the last beat
-  logic push_request;
-  logic push_beat;
-
-  always_comb begin
-    request_valid = '0;
-    beat_valid    = '0;
-    push_request  = 1'b0;
-    push_beat     = 1'b0;
-    if (state == PUSH && !replay_wanted) begin
-      if (!line_has_data) begin
-        request_valid[line_chip_index] = 1'b1;
-        push_request = request_ready[line_chip_index];
-      end else if (!beat_last) begin
-        beat_valid[line_chip_index] = 1'b1;
-        push_beat = beat_ready[line_chip_index];
-      end else begin
-        request_valid[line_chip_index] = beat_ready[line_chip_index];
-        beat_valid[line_chip_index]    = request_ready[line_chip_index];
-        push_request = beat_ready[line_chip_index] && request_ready[line_chip_index];
-        push_beat    = push_request;
+    if (job_step[2]) begin
+      {pred_chip, pred_index} <= order_read_data;
+      for (int c = 0; c < 2; c++) begin
+        sent_base[c] <= sent[{job_slice, 1'(c)}];
+        sent_one[c]  <= sent[{job_slice, 1'(c)}] + COUNT_W'(1);
+        sent_two[c]  <= sent[{job_slice, 1'(c)}] + COUNT_W'(2);
       end
     end
   end
 
-  // request fields and ordering
-  logic [COUNT_W-1:0] line_sent_index;
+  // G+3: fields of the job's writes
+  logic               line0_chip;
+  logic               line1_chip;
+  logic [COUNT_W-1:0] line0_index;
+  logic [COUNT_W-1:0] line1_index;
+  logic               first_depend;
+  logic [COUNT_W-1:0] first_snapshot;
+  log_entry_t         first_entry;
+  log_entry_t         second_entry;
+  logic               second_chip;
+  logic               second_write;
+  logic               merge_write;
+  logic               merge_flush;
+  logic [1:0][1:0]    chip_lines;
 
-  assign line_sent_index = sent[{job_slice, line_chip_index}] + 1'b1;
+  assign merge_write = job_step[3];
+  assign merge_flush = job_step[3] && !job_event;
+
+  assign line0_chip     = job_chip[0];
+  assign line1_chip     = job_chip[1];
+  assign line0_index    = sent_one[line0_chip];
+  assign line1_index    = (line1_chip == line0_chip) ? sent_two[line0_chip] : sent_one[line1_chip];
+  assign first_depend   = pred_chip != line0_chip;
+  assign first_snapshot = sent_base[pred_chip];
 
   always_comb begin
-    request                 = '0;
-    request.read            = job_kind == JOB_READ;
-    request.single          = line_single;
-    request.half            = line_half;
-    request.chip_line       = chip_line(line_addr);
-    request.counted         = line_counted;
-    request.slice           = job_slice;
-    // byte enables are whole beats, so the request tag carries the beat mask of a write
-    case (job_kind)
-      JOB_READ:  request.tag = job_read_tag;
-      JOB_EVENT: request.tag = 4'b0001 << job_event.sub;
-      default:   request.tag = 4'b1111;
-    endcase
-    if (replaying) begin
-      request.depend          = replay_depend;
-      request.depend_slice    = job_slice;
-      request.depend_index    = replay_depend_index;
-      request.depend_snapshot = replay_depend_snapshot;
-    end else if (job_kind != JOB_READ && pred_chip != line_chip_index) begin
-      request.depend          = 1'b1;
-      request.depend_slice    = job_slice;
-      request.depend_index    = ORDER_COUNT_W'(pred_index);
-      request.depend_snapshot = ORDER_COUNT_W'(sent[{job_slice, pred_chip}]);
+    for (int c = 0; c < 2; c++)
+      chip_lines[c] = 2'(line0_chip == 1'(c)) + 2'(job_two && line1_chip == 1'(c));
+
+    first_entry                 = '0;
+    first_entry.is_event        = job_event;
+    first_entry.slice           = job_slice;
+    first_entry.line_index      = 1'b0;
+    first_entry.depend          = first_depend;
+    first_entry.depend_index    = first_depend ? ORDER_COUNT_W'(pred_index) : '0;
+    first_entry.depend_snapshot = first_depend ? ORDER_COUNT_W'(first_snapshot) : '0;
+    first_entry.payload         = job_event ? PAYLOAD_W'(job_write) : PAYLOAD_W'(job_flush);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent           <= '0;
+      merged_flushes <= '0;
+      second_write   <= 1'b0;
+      second_entry   <= '0;
+      second_chip    <= 1'b0;
+    end else begin
+      second_write <= merge_flush && job_two;
+      if (merge_flush) begin
+        for (int c = 0; c < 2; c++)
+          case (chip_lines[c])
+            2'd0:    sent[{job_slice, 1'(c)}] <= sent_base[c];
+            2'd1:    sent[{job_slice, 1'(c)}] <= sent_one[c];
+            default: sent[{job_slice, 1'(c)}] <= sent_two[c];
+          endcase
+        merged_flushes[job_slice] <= merged_flushes[job_slice] + 1'b1;
+        second_chip                  <= line1_chip;
+        second_entry                 <= first_entry;
+        second_entry.line_index      <= 1'b1;
+        second_entry.depend          <= line1_chip != line0_chip;
+        second_entry.depend_index    <= (line1_chip != line0_chip) ? ORDER_COUNT_W'(line0_index) : '0;
+        second_entry.depend_snapshot <= (line1_chip != line0_chip) ? ORDER_COUNT_W'(line0_index) : '0;
+      end
     end
   end
 
   always_comb begin
     order_write         = 1'b0;
     order_write_address = job_flush.cq;
-    order_write_data    = {line_chip_index, line_sent_index};
-    if (state == CLEAR) begin
+    order_write_data    = job_two ? {line1_chip, line1_index} : {line0_chip, line0_index};
+    if (clearing) begin
       order_write         = 1'b1;
       order_write_address = clear_address;
       order_write_data    = '0;
-    end else if (push_request && line_counted && line_last && !replaying) begin
+    end else if (merge_flush) begin
       order_write = 1'b1;
     end
+  end
+
+  // replay log, every merged write until its chip reports it issued
+  logic [LOG_INDEX_W:0]          log_head;
+  logic [LOG_INDEX_W:0]          log_tail;
+  logic [LOG_INDEX_W:0]          fetch_pointer;
+  logic [LOG_DEPTH-1:0]          log_chip;
+  logic                          log_write;
+  log_entry_t                    log_write_data;
+  logic                          log_write_chip;
+  logic                          log_read;
+  log_entry_t                    log_entry;
+  logic                          log_retire;
+  logic                          head_chip;
+  logic [1:0][WRITE_COUNT_W-1:0] retired;
+  logic                          log_single;
+  logic                          log_double;
+  logic [15:0]                   log_single_count;
+  logic [15:0]                   log_double_count;
+
+  assign log_write      = merge_write || second_write;
+  assign log_write_data = second_write ? second_entry : first_entry;
+  assign log_write_chip = second_write ? second_chip : line0_chip;
+
+  cqe_mem #(.DEPTH(LOG_DEPTH), .WIDTH($bits(log_entry_t)), .ECC(1)) replay_log (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_enable  (log_write),
+    .write_address (log_tail[LOG_INDEX_W-1:0]),
+    .write_data    (log_write_data),
+    .read_enable   (log_read),
+    .read_address  (fetch_pointer[LOG_INDEX_W-1:0]),
+    .read_data     (log_entry),
+    .read_single   (log_single),
+    .read_double   (log_double),
+    .single_count  (log_single_count),
+    .double_count  (log_double_count),
+    .count_clear   (1'b0)
+  );
+
+  // a chip issues in log order, so the head retires once its chip has issued one write more
+  // than the log has retired for it. the head never passes the fetch pointer, whose entries
+  // a replay walk has still to visit.
+  assign head_chip  = log_chip[log_head[LOG_INDEX_W-1:0]];
+  assign log_retire = log_head != log_tail && log_head != fetch_pointer && !capture
+                      && written[head_chip] != retired[head_chip];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_head <= '0;
+      log_tail <= '0;
+      log_chip <= '0;
+      log_room <= 1'b0;
+      retired  <= '0;
+    end else begin
+      if (log_write) begin
+        log_tail <= log_tail + 1'b1;
+        log_chip[log_tail[LOG_INDEX_W-1:0]] <= log_write_chip;
+      end
+      if (log_retire) begin
+        log_head <= log_head + 1'b1;
+        retired[head_chip] <= retired[head_chip] + 1'b1;
+      end
+      // a grant writes at most two entries, three and four cycles later
+      log_room <= (LOG_INDEX_W + 1)'(log_tail - log_head) <= (LOG_INDEX_W + 1)'(LOG_DEPTH - 4);
+    end
+  end
+
+  // fetch, with the replay skip of entries that their chip issued before a memory reset
+  logic [1:0][WRITE_COUNT_W-1:0] replay_written;
+  logic [1:0][WRITE_COUNT_W-1:0] walk_position;
+  logic [WRITE_COUNT_W-1:0]      walk_lag;
+  logic                          walk_skip;
+  logic                          fetch_chip;
+  logic                          fetch_go;
+  logic                          log_read_q;
+  logic [LOG_INDEX_W:0]          log_read_index;
+  logic                          next_full;
+  log_entry_t                    next_entry;
+  logic                          next_chip;
+  logic [LOG_INDEX_W:0]          next_index;
+  logic                          decide;
+
+  assign fetch_chip = log_chip[fetch_pointer[LOG_INDEX_W-1:0]];
+  assign walk_lag   = replay_written[fetch_chip] - walk_position[fetch_chip];
+  assign walk_skip  = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];
+  assign fetch_go   = !halt && !next_full && !log_read_q && fetch_pointer != log_tail;
+  assign log_read   = fetch_go && !walk_skip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_pointer  <= '0;
+      replay_written <= '0;
+      walk_position  <= '0;
+      log_read_q     <= 1'b0;
+      log_read_index <= '0;
+      next_full      <= 1'b0;
+      next_chip      <= 1'b0;
+      next_index     <= '0;
+    end else begin
+      log_read_q     <= log_read;
+      log_read_index <= fetch_pointer;
+      if (capture) begin
+        replay_written <= written;
+        walk_position  <= retired;
+        fetch_pointer  <= log_head;
+      end else if (fetch_go) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
+        if (walk_skip)
+          walk_position[fetch_chip] <= walk_position[fetch_chip] + 1'b1;
+      end
+      if (halt) begin
+        next_full <= 1'b0;
+      end else if (log_read_q) begin
+        next_full  <= 1'b1;
+        next_chip  <= log_chip[log_read_index[LOG_INDEX_W-1:0]];
+        next_index <= log_read_index;
+      end else if (decide) begin
+        next_full <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (log_read_q)
+      next_entry <= log_entry;
+  end
+
+  // decision, the next entry into the slot at the fill index
+  flush_t             next_flush;
+  event_write_t       next_write;
+  logic               next_title;
+  logic               next_follows;
+  logic               last_title_valid;
+  logic [LOG_INDEX_W:0] last_title_index;
+  slot_descriptor_t   next_descriptor;
+  logic [1:0]         slot_busy;
+  logic [1:0]         slot_ready;
+  logic               fill_index;
+
+  assign next_flush = next_entry.payload[$bits(flush_t)-1:0];
+  assign next_write = next_entry.payload;
+  assign next_title = !next_entry.is_event && !next_entry.line_index && next_flush.length > 4'd1;
+
+  // a line 1 follows its title only when the title was the decision before it. after a halt,
+  // which clears the record, or when a replay walk skipped the title, it reads its full row too.
+  assign next_follows = last_title_valid && next_index == last_title_index + 1'b1;
+
+  assign decide = next_full && !slot_busy[fill_index] && !halt;
+
+  always_comb begin
+    logic [LINE_ADDR_W-1:0] line_addr;
+
+    line_addr = next_entry.is_event ? next_write.line_addr
+              : next_entry.line_index ? next_flush.line1_addr : next_flush.line0_addr;
+
+    next_descriptor                         = '0;
+    next_descriptor.chip                    = next_chip;
+    next_descriptor.single                  = next_entry.is_event;
+    next_descriptor.mini                    = !next_entry.is_event && next_entry.line_index;
+    next_descriptor.event_beat              = next_write.sub[0];
+    next_descriptor.request.read            = 1'b0;
+    next_descriptor.request.single          = next_descriptor.single;
+    next_descriptor.request.half            = next_entry.is_event && next_write.sub[1];
+    next_descriptor.request.chip_line       = chip_line(line_addr);
+    next_descriptor.request.counted         = !next_entry.is_event;
+    next_descriptor.request.slice           = next_entry.slice;
+    next_descriptor.request.depend          = next_entry.depend;
+    next_descriptor.request.depend_slice    = next_entry.slice;
+    next_descriptor.request.depend_index    = next_entry.depend_index;
+    next_descriptor.request.depend_snapshot = next_entry.depend_snapshot;
+    // byte enables are whole beats, so the request tag carries the beat mask of a write
+    next_descriptor.request.tag             = next_entry.is_event ? 4'b0001 << next_write.sub : 4'b1111;
+    next_descriptor.trailer.owner           = next_entry.line_index ? next_flush.line1_owner : next_flush.line0_owner;
+    next_descriptor.trailer.layout          = next_flush.layout;
+    next_descriptor.trailer.count           = next_flush.length;
+    if (next_entry.line_index)
+      next_descriptor.trailer.kind = LINE_MINI;
+    else if (next_flush.length > 4'd1)
+      next_descriptor.trailer.kind = LINE_TITLE;
+    else
+      next_descriptor.trailer.kind = LINE_FULL;
+  end
+
+  // staging reads and the landing pipe
+  // the read ports are driven from flops, since the slices lie across the device. a row read
+  // in cycle D+1 lands in D+3, where the pipe carries its slot, slice and row.
+  typedef struct packed {
+    logic       valid;
+    logic       slot;
+    logic [1:0] slice;
+    logic       row;
+    logic       fill;
+    logic       last;
+  } landing_t;
+
+  landing_t [3:1] landing_pipe;
+  landing_t       landing;
+  landing_t       second_read;
+
+  assign landing = landing_pipe[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_read       <= '0;
+      stage_buffer     <= '0;
+      stage_row        <= '0;
+      landing_pipe     <= '0;
+      second_read      <= '0;
+      last_title_valid <= 1'b0;
+      last_title_index <= '0;
+    end else begin
+      stage_read   <= '0;
+      landing_pipe <= {landing_pipe[2:1], landing_t'(0)};
+      second_read  <= '0;
+      if (halt) begin
+        landing_pipe     <= '0;
+        last_title_valid <= 1'b0;
+      end else if (second_read.valid) begin
+        stage_read[second_read.slice] <= 1'b1;
+        stage_row[second_read.slice]  <= 1'b1;
+        landing_pipe[1]               <= second_read;
+      end else if (decide && !next_entry.is_event) begin
+        stage_read[next_entry.slice]   <= 1'b1;
+        stage_buffer[next_entry.slice] <= next_flush.buffer;
+        stage_row[next_entry.slice]    <= next_entry.line_index && next_follows;
+        landing_pipe[1].valid <= 1'b1;
+        landing_pipe[1].slot  <= fill_index;
+        landing_pipe[1].slice <= next_entry.slice;
+        landing_pipe[1].row   <= next_entry.line_index && next_follows;
+        landing_pipe[1].fill  <= !next_entry.line_index || next_follows;
+        landing_pipe[1].last  <= !next_entry.line_index || next_follows;
+        if (next_entry.line_index && !next_follows) begin
+          second_read.valid <= 1'b1;
+          second_read.slot  <= fill_index;
+          second_read.slice <= next_entry.slice;
+          second_read.row   <= 1'b1;
+          second_read.fill  <= 1'b1;
+          second_read.last  <= 1'b1;
+        end
+      end
+      if (decide) begin
+        last_title_valid <= next_title;
+        last_title_index <= next_index;
+      end
+    end
+  end
+
+  // landing, composed into the slot
+  record_t          stage_record;
+  logic [7:1][55:0] stage_minis;
+  logic [55:0]      mini_first;
+  logic [55:0]      stage_first;
+  title_word_t      stage_title;
+
+  always_comb begin
+    logic [511:0] row;
+
+    row = stage_data[0];
+    for (int k = 1; k < 4; k++)
+      if (landing.slice == 2'(k)) row = stage_data[k];
+
+    stage_record = row[127:0];
+    for (int i = 1; i < 8; i++)
+      stage_minis[i] = row[64 * i +: 56];
+  end
+
+  // line slots
+  logic [1:0][7:0][55:0]       slot_data;
+  slot_descriptor_t [1:0]      slot_descriptor;
+
+  always_comb begin
+    stage_title.zero   = '0;
+    stage_title.cq     = stage_record.cq;
+    stage_title.flow   = stage_record.flow;
+    stage_title.status = stage_record.status;
+    stage_title.opcode = stage_record.opcode;
+    stage_title.source = stage_record.source;
+  end
+
+  assign stage_first = {(slot_descriptor[landing.slot].trailer.layout == LAYOUT_HASH)
+                          ? stage_record.flow_hash : stage_record.checksum,
+                        stage_record.byte_count, stage_record.wqe_counter};
+
+  // push stage
+  logic         push_index;
+  logic [1:0]   beat;
+  logic         push_active;
+  logic         beat_last;
+  logic         push_beat;
+  logic         push_request;
+  logic         push_chip;
+  slot_descriptor_t push_descriptor;
+
+  assign push_descriptor = slot_descriptor[push_index];
+  assign push_chip       = push_descriptor.chip;
+  assign push_active     = slot_ready[push_index] && !halt;
+  assign beat_last       = push_descriptor.single ? beat[0] : beat == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy  <= '0;
+      slot_ready <= '0;
+      fill_index <= 1'b0;
+      push_index <= 1'b0;
+      beat       <= '0;
+    end else if (halt) begin
+      slot_busy  <= '0;
+      slot_ready <= '0;
+      fill_index <= 1'b0;
+      push_index <= 1'b0;
+      beat       <= '0;
+    end else begin
+      if (decide) begin
+        slot_busy[fill_index]  <= 1'b1;
+        slot_ready[fill_index] <= next_entry.is_event;
+        fill_index             <= !fill_index;
+      end
+      if (landing.valid && landing.last)
+        slot_ready[landing.slot] <= 1'b1;
+      if (push_beat)
+        beat <= beat + 1'b1;
+      if (push_request) begin
+        slot_busy[push_index]  <= 1'b0;
+        slot_ready[push_index] <= 1'b0;
+        push_index             <= !push_index;
+        beat                   <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      slot_descriptor[fill_index] <= next_descriptor;
+      if (next_entry.is_event) begin
+        event_entry_t entry;
+        entry                = '0;
+        entry.owner          = next_write.owner;
+        entry.kind           = next_write.kind;
+        entry.producer_index = next_write.producer_index;
+        entry.cq             = next_write.cq;
+        slot_data[fill_index] <= 448'(entry);
+      end
+    end
+    if (landing.valid && landing.row == 1'b0 && slot_descriptor[landing.slot].trailer.kind != LINE_FULL)
+      mini_first <= stage_first;
+    if (landing.valid && landing.fill) begin
+      if (landing.row) begin
+        slot_data[landing.slot][0] <= mini_first;
+        for (int i = 1; i < 8; i++)
+          slot_data[landing.slot][i] <= (4'(i) < slot_descriptor[landing.slot].trailer.count) ? stage_minis[i] : '0;
+      end else if (slot_descriptor[landing.slot].trailer.kind == LINE_TITLE) begin
+        slot_data[landing.slot] <= 448'({64'd0, stage_title});
+      end else begin
+        slot_data[landing.slot] <= 448'(stage_record);
+      end
+    end
+  end
+
+  // beats, the request goes with the last one
+  always_comb begin
+    logic [7:0][55:0] data;
+    logic [127:0]     flat;
+
+    data      = slot_data[push_index];
+    flat      = {data[2][15:0], data[1], data[0]};
+    beat_data = '0;
+    if (push_descriptor.mini) begin
+      beat_data = {8'd0, data[2 * beat + 1], 8'd0, data[2 * beat]};
+      if (beat == 2'd3) beat_data[127:120] = push_descriptor.trailer;
+    end else if (push_descriptor.single) begin
+      if (push_descriptor.event_beat == beat[0]) beat_data = flat[127:0];
+    end else if (beat == 2'd0) begin
+      beat_data = flat[127:0];
+    end else if (beat == 2'd3) begin
+      beat_data[127:120] = push_descriptor.trailer;
+    end
+  end
+
+  // consumer reads, in cycles in which the push stage sends no request
+  logic                   read_full;
+  logic                   read_chip;
+  logic                   read_bus;
+  logic                   read_taken;
+  mem_request_t           read_request;
+
+  assign read_ready = reads_open && !memory_restart && memory_up && !replay_wanted && !read_full;
+  assign read_bus   = read_full && !halt && !(push_active && beat_last);
+  assign read_taken = read_bus && request_ready[read_chip];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_full <= 1'b0;
+      read_chip <= 1'b0;
+    end else begin
+      if (halt || read_taken)
+        read_full <= 1'b0;
+      else if (read_valid && read_ready)
+        read_full <= 1'b1;
+      if (read_valid && read_ready)
+        read_chip <= line_chip(read_line);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid && read_ready) begin
+      read_request           <= '0;
+      read_request.read      <= 1'b1;
+      read_request.single    <= read_single;
+      read_request.half      <= read_half;
+      read_request.chip_line <= chip_line(read_line);
+      read_request.tag       <= read_tag;
+    end
+  end
+
+  always_comb begin
+    request_valid = '0;
+    beat_valid    = '0;
+    push_request  = 1'b0;
+    push_beat     = 1'b0;
+    request       = read_request;
+    if (push_active && !beat_last) begin
+      beat_valid[push_chip] = 1'b1;
+      push_beat = beat_ready[push_chip];
+    end else if (push_active) begin
+      request                  = push_descriptor.request;
+      request_valid[push_chip] = beat_ready[push_chip];
+      beat_valid[push_chip]    = request_ready[push_chip];
+      push_request = beat_ready[push_chip] && request_ready[push_chip];
+      push_beat    = push_request;
+    end
+    if (read_bus)
+      request_valid[read_chip] = 1'b1;
   end
 
   // release queues
@@ -452,7 +801,6 @@ module cqe_mem_writer
   logic [3:0]                   release_head_valid;
   logic [3:0][9:0]              release_head;
   logic [3:0]                   release_go;
-  logic [1:0][1:0]              final_lines;
   logic [1:0]                   fetch_slot;
   logic                         fetch_read;
   logic                         fetch_loading;
@@ -463,12 +811,7 @@ module cqe_mem_writer
   logic [15:0]                  release_single_count;
   logic [15:0]                  release_double_count;
 
-  always_comb begin
-    final_lines = chip_lines;
-    final_lines[line_chip_index] = chip_lines[line_chip_index] + 2'd1;
-  end
-
-  assign release_entry = {final_lines[1], final_lines[0], job_flush.buffer};
+  assign release_entry = {chip_lines[1], chip_lines[0], job_flush.buffer};
 
   // an entry written at an edge is read at a later edge only, so the memory's behaviour on a
   // read of the address being written does not matter
@@ -513,7 +856,7 @@ module cqe_mem_writer
     logic                    fetched;
     logic                    loaded;
 
-    assign release_push[k] = push_request && line_counted && line_last && !replaying && job_slice == 2'(k);
+    assign release_push[k] = merge_flush && job_slice == 2'(k);
     assign fetched         = fetch_read && fetch_slot == 2'(k);
     assign loaded          = fetch_loading && fetch_loading_slot == 2'(k);
 
@@ -562,312 +905,10 @@ module cqe_mem_writer
     end
   end
 
-  // replay log of pushed writes, oldest first, until their chip reports them issued
-  assign log_flush = log_entry.payload[$bits(flush_t)-1:0];
-  assign log_write = push_request && line_has_data && !replaying;
-  assign log_read  = state == REPLAY_NEXT;
-
-  always_comb begin
-    log_write_data                 = '0;
-    log_write_data.is_event        = job_kind == JOB_EVENT;
-    log_write_data.slice           = job_slice;
-    log_write_data.line_index      = line_index;
-    log_write_data.depend          = request.depend;
-    log_write_data.depend_index    = request.depend_index;
-    log_write_data.depend_snapshot = request.depend_snapshot;
-    log_write_data.payload         = (job_kind == JOB_EVENT) ? PAYLOAD_W'(job_event) : PAYLOAD_W'(job_flush);
-  end
-
-  cqe_mem #(.DEPTH(LOG_DEPTH), .WIDTH($bits(log_entry_t)), .ECC(1)) replay_log (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .write_enable  (log_write),
-    .write_address (log_tail[LOG_INDEX_W-1:0]),
-    .write_data    (log_write_data),
-    .read_enable   (log_read),
-    .read_address  (log_walk[LOG_INDEX_W-1:0]),
-    .read_data     (log_entry),
-    .read_single   (log_single),
-    .read_double   (log_double),
-    .single_count  (log_single_count),
-    .double_count  (log_double_count),
-    .count_clear   (1'b0)
-  );
-
-  // a chip issues in push order, so the head retires once its chip has issued one write
-  // more than the log has retired for it
-  assign head_chip  = log_chip[log_head[LOG_INDEX_W-1:0]];
-  assign log_retire = log_head != log_tail && written[head_chip] != retired[head_chip];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_head <= '0;
-      log_tail <= '0;
-      log_chip <= '0;
-      log_room <= 1'b0;
-      retired  <= '0;
-    end else begin
-      if (log_write) begin
-        log_tail <= log_tail + 1'b1;
-        log_chip[log_tail[LOG_INDEX_W-1:0]] <= line_chip_index;
-      end
-      if (log_retire) begin
-        log_head <= log_head + 1'b1;
-        retired[head_chip] <= retired[head_chip] + 1'b1;
-      end
-      // a job pushes at most two writes after it is picked
-      log_room <= (LOG_INDEX_W + 1)'(log_tail - log_head) <= (LOG_INDEX_W + 1)'(LOG_DEPTH - 4);
-    end
-  end
-
-  assign memory_lost  = memory_up_q && !memory_up;
-  assign pick_allowed = log_room && !replay_wanted;
-
-  // replay walk
-  assign walk_chip   = log_chip[log_walk[LOG_INDEX_W-1:0]];
-  assign walk_lag    = replay_written[walk_chip] - walk_position[walk_chip];
-  assign walk_issued = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];
-  assign walk_done   = log_walk == log_tail;
-
-  // job sequence
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state          <= CLEAR;
-      clear_address  <= '0;
-      round_robin    <= '0;
-      job_kind       <= JOB_FLUSH;
-      job_slice      <= '0;
-      line_index     <= 1'b0;
-      beat           <= '0;
-      pred_chip      <= 1'b0;
-      pred_index     <= '0;
-      chip_lines     <= '0;
-      sent           <= '0;
-      merged_flushes <= '0;
-      memory_up_q    <= 1'b0;
-      replay_wanted  <= 1'b0;
-      replaying      <= 1'b0;
-      suspended      <= 1'b0;
-      resuming       <= 1'b0;
-      replay_written <= '0;
-      walk_position  <= '0;
-      log_walk       <= '0;
-      replay_chip    <= 1'b0;
-      replay_depend  <= 1'b0;
-      replay_depend_index    <= '0;
-      replay_depend_snapshot <= '0;
-      saved_kind       <= JOB_FLUSH;
-      saved_slice      <= '0;
-      saved_line_index <= 1'b0;
-    end else begin
-      memory_up_q <= memory_up;
-      if (memory_lost)
-        replay_wanted <= 1'b1;
-
-      case (state)
-        CLEAR: begin
-          clear_address <= clear_address + 1'b1;
-          if (clear_address == 10'(NUM_CQ - 1)) state <= PICK;
-        end
-
-        PICK: begin
-          line_index <= 1'b0;
-          beat       <= '0;
-          chip_lines <= '0;
-          if (replay_wanted && memory_up && !memory_lost) begin
-            state <= REPLAY_NEXT;
-          end else if (grant != '0) begin
-            round_robin <= (grant_index == 3'd5) ? 3'd0 : grant_index + 3'd1;
-            if (grant[3:0] != '0) begin
-              job_kind  <= JOB_FLUSH;
-              job_slice <= grant_slice;
-              state     <= FETCH_WAIT;
-            end else if (grant[4]) begin
-              job_kind  <= JOB_EVENT;
-              job_slice <= event_write.slice;
-              state     <= FETCH_WAIT;
-            end else begin
-              job_kind  <= JOB_READ;
-              state     <= PUSH;
-            end
-          end
-        end
-
-        FETCH_WAIT:
-          if (job_kind == JOB_FLUSH)
-            state <= FETCH_DECODE;
-          else
-            state <= FETCH_FULL;
-
-        FETCH_DECODE: state <= FETCH_FULL;
-
-        FETCH_FULL: begin
-          if (!replaying && !resuming)
-            {pred_chip, pred_index} <= order_read_data;
-          // the mini records land in the first push cycle, which line 0 does not need them for,
-          // so only a job that starts at line 1 waits for them
-          if (job_kind == JOB_FLUSH && job_flush.length > 4'd1 && line_index)
-            state <= FETCH_MINI;
-          else
-            state <= PUSH;
-        end
-
-        FETCH_MINI: state <= PUSH;
-
-        PUSH: begin
-          resuming <= 1'b0;
-          if (replay_wanted) begin
-            // beats pushed before the reset were lost with the fifo, so the line starts again
-            beat <= '0;
-            if (memory_up && !memory_lost) begin
-              // a read in hand is dropped, and the consumer asks again after the restart
-              if (!replaying && job_kind != JOB_READ) begin
-                suspended        <= 1'b1;
-                saved_kind       <= job_kind;
-                saved_slice      <= job_slice;
-                saved_line_index <= line_index;
-              end
-              state <= REPLAY_NEXT;
-            end
-          end else begin
-            if (push_beat) beat <= beat + 1'b1;
-            if (push_request) begin
-              beat <= '0;
-              if (replaying) begin
-                state <= REPLAY_NEXT;
-              end else begin
-                if (line_counted) begin
-                  sent[{job_slice, line_chip_index}] <= line_sent_index;
-                  pred_chip  <= line_chip_index;
-                  pred_index <= line_sent_index;
-                  chip_lines <= final_lines;
-                end
-                if (line_last) begin
-                  state <= PICK;
-                  if (line_counted)
-                    merged_flushes[job_slice] <= merged_flushes[job_slice] + 1'b1;
-                end else begin
-                  line_index <= 1'b1;
-                end
-              end
-            end
-          end
-        end
-
-        REPLAY_NEXT: begin
-          if (replay_wanted) begin
-            // the walk starts at the oldest write not yet retired, once the issued counts
-            // are final
-            if (memory_up && !memory_lost) begin
-              replay_wanted  <= 1'b0;
-              replaying      <= 1'b1;
-              replay_written <= written;
-              walk_position  <= retired;
-              log_walk       <= log_head;
-            end
-          end else if (walk_done) begin
-            replaying <= 1'b0;
-            if (suspended) begin
-              suspended  <= 1'b0;
-              resuming   <= 1'b1;
-              job_kind   <= saved_kind;
-              job_slice  <= saved_slice;
-              line_index <= saved_line_index;
-              state      <= RESUME;
-            end else begin
-              state <= PICK;
-            end
-          end else begin
-            log_walk    <= log_walk + 1'b1;
-            replay_chip <= walk_chip;
-            walk_position[walk_chip] <= walk_position[walk_chip] + 1'b1;
-            if (!walk_issued)
-              state <= REPLAY_LOAD;
-          end
-        end
-
-        REPLAY_LOAD: begin
-          job_kind   <= log_entry.is_event ? JOB_EVENT : JOB_FLUSH;
-          job_slice  <= log_entry.slice;
-          line_index <= log_entry.line_index;
-          beat       <= '0;
-          replay_depend          <= log_entry.depend;
-          replay_depend_index    <= log_entry.depend_index;
-          replay_depend_snapshot <= log_entry.depend_snapshot;
-          state      <= RESUME;
-        end
-
-        RESUME: begin
-          beat  <= '0;
-          state <= state_t'((job_kind == JOB_FLUSH) ? FETCH_WAIT : PUSH);
-        end
-
-        default: state <= PICK;
-      endcase
-    end
-  end
-
-  // job payload
-  logic [511:0] stage_selected;
-  logic         mini_due;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      mini_due <= 1'b0;
-    else
-      mini_due <= state == FETCH_FULL;
-  end
-
-  always_comb begin
-    stage_selected = stage_data[0];
-    for (int k = 1; k < 4; k++)
-      if (job_slice == 2'(k)) stage_selected = stage_data[k];
-  end
-
-  // the chips of the job's lines are kept beside it, off the push path
-  event_write_t log_event;
-
-  assign log_event = log_entry.payload;
-
-  always_ff @(posedge clk) begin
-    if (state == PICK) begin
-      job_flush     <= flush[grant_slice];
-      job_event     <= event_write;
-      job_read_line <= read_line;
-      job_read_tag  <= read_tag;
-      job_read_single <= read_single;
-      job_read_half <= read_half;
-      flush_chip    <= {line_chip(flush[grant_slice].line1_addr), line_chip(flush[grant_slice].line0_addr)};
-      event_chip    <= line_chip(event_write.line_addr);
-      read_chip     <= line_chip(read_line);
-    end
-    if (state == PUSH && replay_wanted && !replaying) begin
-      saved_flush <= job_flush;
-      saved_event <= job_event;
-    end
-    if (state == REPLAY_LOAD) begin
-      job_flush  <= log_flush;
-      job_event  <= log_event;
-      flush_chip <= {2{replay_chip}};
-      event_chip <= replay_chip;
-    end
-    if (state == REPLAY_NEXT && walk_done && suspended) begin
-      job_flush  <= saved_flush;
-      job_event  <= saved_event;
-      flush_chip <= {line_chip(saved_flush.line1_addr), line_chip(saved_flush.line0_addr)};
-      event_chip <= line_chip(saved_event.line_addr);
-    end
-    if (state == FETCH_FULL)
-      record <= stage_selected[127:0];
-    if (mini_due)
-      for (int i = 1; i < 8; i++)
-        mini_row[i] <= stage_selected[64 * i +: 56];
-  end
-
   assign ecc_single = order_single_count + log_single_count + release_single_count;
   assign ecc_double = order_double_count + log_double_count + release_double_count;
 
   wire unused = &{1'b0, order_single, order_double, log_single, log_double, release_single, release_double,
-                  job_event.slice, job_event.flush_mark};
+                  job_write.flush_mark, next_write.slice, next_write.flush_mark, next_flush.cq};
 
 endmodule

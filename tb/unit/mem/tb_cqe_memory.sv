@@ -1011,8 +1011,20 @@ module tb_cqe_memory;
   int memory_resets = 0;
   int repeated_writes = 0;
 
-  always @(posedge clk_engine)
-    if (dut.writer.replaying && dut.writer.push_request) repeated_writes++;
+  // a write pushed during a replay walk, before the walk reaches the entry that the fetch
+  // stage would have read next when the writer halted
+  logic       replaying = 1'b0;
+  logic [6:0] walk_end;
+
+  always @(posedge clk_engine) begin
+    if (replaying && dut.writer.push_request) repeated_writes++;
+    if (dut.writer.capture) begin
+      replaying = dut.writer.log_head != dut.writer.fetch_pointer;
+      walk_end  = dut.writer.fetch_pointer;
+    end else if (replaying && dut.writer.fetch_go && dut.writer.fetch_pointer + 7'd1 == walk_end) begin
+      replaying = 1'b0;
+    end
+  end
 
   // the chip of the oldest logged write has a request in hand without a burst, and the other
   // chip has issued a later write and is on a write burst
