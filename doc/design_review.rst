@@ -218,10 +218,10 @@ and a planted fault where one is named.
      - A memory-domain reset empties the request FIFOs and loses event writes
        and consumer reads.
      - high
-     - Fixed. The writer logs every line and event write it pushes and
+     - Fixed. The writer logs every line and event write it merges and
        repeats those not issued after a memory-domain reset. Consumer reads
        are not logged. The memory unit drops every read in flight, including
-       one it holds itself, takes no read until a one-cycle restart pulse,
+       one in the writer's read register, takes no read until a one-cycle restart pulse,
        and a read not finished before the pulse returns nothing after it.
        The consumer then asks again for each such read.
      - reset_memory_events, reset_memory, tb_cqe_memory (configuration

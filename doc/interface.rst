@@ -845,23 +845,27 @@ Arm and events
 Host memory
 -----------
 
-The writer merges, in turn, the flushes of the four slices, the event writes
-and the consumer reads. It pushes both lines of a flush before the next job,
-and it takes an event only after the flush named by its flush mark has been
-merged. Lines of two slices and an event bound for one chip are therefore
-issued by that chip in merge order. A line whose predecessor in its queue is
-on the other chip is held, together with everything behind it on its chip,
-until the other chip has issued the predecessor or has reached the snapshot of
-its sent count taken when the line was pushed. An event is held the same way
-on the last line of its queue. The exact test is ordering rule 3 of the
-specification.
+The writer merges, in turn, the flushes of the four slices and the event
+writes. It merges both lines of a flush before the next job, takes an event
+only after the flush named by its flush mark has been merged, and pushes the
+writes to the chips in merge order. Lines of two slices and an event bound
+for one chip are therefore issued by that chip in merge order. A line whose
+predecessor in its queue is on the other chip is held, together with
+everything behind it on its chip, until the other chip has issued the
+predecessor or has reached the snapshot of its sent count taken when the line
+was merged. An event is held the same way on the last line of its queue. The
+exact test is ordering rule 3 of the specification.
 
-A read and a write of one line are issued by their chip in merge order. A
-read merged after the write returns the written data, and a read merged
-before it returns the old contents, which the owner bit of the line tells
-apart. The consumer reads a CQ line only after it has read back an event that
-covers the line, so it never races the write of that line. Rings that overlap
-are a configuration error, and their lines are written in merge order.
+Consumer reads do not take part in the merge. A read enters the request FIFO
+of its chip between two pushed writes and is ordered only against the write
+requests already pushed to that chip. A read and a write of one line that is
+merged but not yet pushed are in free order. The read returns either the old
+contents or the written line, and the owner bit of the line tells them apart.
+A read taken after the write has been pushed returns the written data. The
+consumer reads a CQ line only after it has read back an event that covers the
+line, by which time the line write has been issued, so it never races the
+write of that line. Rings that overlap are a configuration error, and their
+lines are written in merge order.
 
 Consumer
 --------

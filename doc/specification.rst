@@ -13,8 +13,9 @@ Dispatch routes each record by queue number to one of four queue slices of 256
 completion queues (CQs). A slice reads and updates the context of the queue,
 merges the record into the open run of the queue in its staging SRAM and
 decides when the run is flushed. The memory writer merges the flushed lines of
-the four slices, the event writes and the consumer reads onto two SDR SDRAMs
-that stand in for host memory. The event unit posts an entry to one of 64
+the four slices and the event writes into one order for two SDR SDRAMs that
+stand in for host memory, and passes the consumer reads to the SDRAMs beside
+that order. The event unit posts an entry to one of 64
 event queues (EQs) when moderation allows and the CQ is armed, and only after
 every line that the event covers has been issued to the SDRAM. A host-side
 consumer in the same device reads events and entries back, expands and checks
@@ -727,13 +728,17 @@ The rules below are those of the architecture, made concrete for the RTL.
    a slice has at most 128 (two lines for each of its 64 buffers). If P is on
    chip c, in-order issue covers it. The visible entries of every queue are
    therefore a prefix of its completions at every moment.
-4. Each controller issues its requests in FIFO order. Both per-chip FIFOs are
-   filled from one merge point, which takes in turn the flushes of the four
-   slices, the event writes and the consumer reads, one job at a time with
-   both lines of a flush before the next. A line can therefore only wait for a
-   line merged before it, and rule 3 cannot deadlock. The window test holds a
-   line at most until chip c' has issued the lines merged before it, even when
-   the stored index of an idle queue is stale or aliased.
+4. Each controller issues its requests in FIFO order. The writes of both
+   per-chip FIFOs come from one merge point, which takes in turn the flushes
+   of the four slices and the event writes, with both lines of a flush before
+   the next job, and they enter the FIFOs in merge order. Consumer reads do
+   not pass the merge point. They enter a chip FIFO at the push stage of the
+   writer, between two writes. A read is therefore ordered only against the
+   writes already pushed to its chip, and a read and a write of one line that
+   is merged but not yet pushed are issued in either order. A line can only
+   wait for a line merged before it, and rule 3 cannot deadlock. The window
+   test holds a line at most until chip c' has issued the lines merged before
+   it, even when the stored index of an idle queue is stale or aliased.
 5. Each chip counts issued[k][c], the lines of slice k that it has issued (the
    WRITE command of the last burst given), and sends the count to the engine
    domain. The count is reset only with the engine domain, so it runs on
@@ -1142,10 +1147,13 @@ into the slot as follows:
 
 The mini-0 register (56 bits) is loaded with mini-entry 0 of a run (tail,
 byte_count and wqe_counter, the tail by the layout of the flush) whenever the
-full row of a title or of a lone line 1 lands. A line 1 is taken as following
-its line 0 when the decision before it was that title line. Otherwise, which
-happens only when a replay walk has skipped the title, it is a lone line 1
-and reads the full row first. A lone line 1 also uses the staging port in
+full row of a title or of a lone line 1 lands. The fetch stage records the
+log index of the last decision that took a title, and a line 1 is taken as
+following its line 0 when that index is the one just before its own.
+Otherwise, which happens only when a replay walk has skipped the title, it
+is a lone line 1 and reads the full row first. The record is cleared when a
+memory reset halts the writer, because the title decided last before the
+halt can belong to a later flush than a line 1 that the walk fetches again. A lone line 1 also uses the staging port in
 D+2, which is free because decisions are at least three cycles apart. A slot holds 448 data bits (eight lanes
 of 56 bits, of which a full entry, a title or an event uses bits 127:0) and
 a descriptor of 75 bits.
@@ -1182,8 +1190,9 @@ Consumer reads
 ~~~~~~~~~~~~~~
 
 The read register holds one read (line, single, half, tag and chip).
-read_ready is asserted while reads are open and the register is empty, both
-from flops, and a read offered with read_ready is loaded into the register.
+read_ready is asserted while reads are open, the restart pulse is low,
+memory_up is high, no replay is wanted and the register is empty, all from
+flops, and a read offered with read_ready is loaded into the register.
 The register drives the request bus to its chip in any cycle in which the
 push stage does not (no slot ready, a beat before the last, or a memory reset
 pending), and it empties when the chip takes the request. A read therefore
@@ -1192,7 +1201,11 @@ read at most every second cycle. When reads close at a memory reset, a read
 in the register is dropped, and the consumer asks for it again after the
 restart pulse (section Consumer read port).
 
-Reads are not ordered against the writes in the writer. A CQ line is read
+Reads are not ordered against the writes in the writer. A read is ordered
+only against the write requests already pushed to its chip. A read and a
+write of one line that has been merged but not yet pushed are in free order,
+so the read can return the contents before the write, and the owner bit of
+the line tells the two apart. A CQ line is read
 only after the consumer has read back an event that covers it (section
 Ordering of reads), and by ordering rule 5 that event was issued after the
 line, so the line write has been issued before its read is taken. A poll can
@@ -1212,17 +1225,19 @@ Where order is decided
   advances merged[k], from which the event gate of rule 5 is formed.
 * The controllers hold a line by rule 3 and issue in FIFO order.
 * Consumer reads enter a chip FIFO between writes at the push stage, in the
-  order in which they were taken. Their order against writes follows from
-  the consumer, not from the writer.
+  order in which they were taken. A read follows every write pushed to its
+  chip before it and nothing else, so its order against a merged write
+  follows from the consumer, not from the writer.
 
 Replay after a memory reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When the writer sees the memory side go down (memory_up falls), it sets
 replay_wanted. From that cycle the push stage drives no request and no beat,
-both slots are freed, the landing pipe, the next-line register and any log
-read in flight are dropped, the push and fill indices and the beat count
-return to 0, and reads close. The merge stage goes on while the log has room.
+both slots are freed, the landing pipe, the next-line register, any log read
+in flight and the record of the last title decision are dropped, the push
+and fill indices and the beat count return to 0, and reads close. The merge
+stage goes on while the log has room.
 
 In the first cycle in which memory_up is high again with replay_wanted set,
 the writer captures written[c] of both chips as replay_written[c], sets
@@ -1524,9 +1539,12 @@ Ordering of reads
 
 The consumer reads a CQ line only after it has read back an event whose
 producer index lies beyond the line. By ordering rule 5 the event is written
-only after both chips have issued the lines that it covers, and the line read
-is merged after the event read has returned, so it is issued after the line
-write on the chip of the line. Line reads for the next event of a queue start
+only after both chips have issued the lines that it covers. The line read is
+offered after the event read has returned, when the line write has already
+been issued, so the read enters the FIFO of its chip after the write and
+returns the written line. The writer does not order a read against a write
+that it has merged but not yet pushed (ordering rule 4), which this rule
+never needs. Line reads for the next event of a queue start
 only after the checker has written back the previous event of that queue.
 With rearm set, the event unit writes no further event of a CQ until the
 doorbell of the consumer has armed it again, so at most one event per CQ is
