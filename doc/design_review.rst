@@ -442,6 +442,62 @@ and a planted fault where one is named.
        commit b014412, whose memory timing let a host read of queue 330
        meet its writeback.
 
+Memory writer redesign
+======================
+
+The pipelined memory writer (specification, section Memory writer) was
+reviewed as text before its RTL was written, against the requirements and the
+sections on ordering, host memory, the consumer, resets and sizes. Two faults
+were found. The cases that passed cover the order table and sent counts
+without a bypass, the event gate, the log room, deadlock with reads at the
+head of a chip FIFO, every point at which a memory reset can meet a write,
+the lone line 1 of a walk, the second memory reset during a walk, the engine
+reset, the buffer release rate, the storage and the rates of the section,
+recomputed cycle by cycle. The unit cases of tb_cqe_memory named below are
+written from the specification, and the table does not say that they pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - A flush of one line at address a is granted in cycle 0 on an idle
+       writer, and a read of line a is offered in cycle 1. The read register
+       takes it and puts it into the chip FIFO in cycle 2, while the write
+       reaches the FIFO with its last beat in cycle 13. The chip returns the
+       old contents, although ordering rule 4 and the interface said that a
+       read taken after a write was merged returns the written data.
+     - medium
+     - Fixed in the text. The merge point of rule 4 takes the flushes and
+       event writes only, and reads enter a chip FIFO at the push stage. A
+       read is ordered only against writes already pushed to its chip, and a
+       read and a write of one line that is merged but not yet pushed are in
+       free order. The overview, Ordering of reads, the interface's Host
+       memory section and case 4 of the second review say the same. The
+       consumer reads a line only after an event that covers it, so it is
+       not affected.
+     - tb_cqe_memory cases read_after_grant and reads_pass_pushed_writes,
+       the rate runs (``make sim-long``)
+   * - F2
+     - Log B0 (title of cq 12, chip 0), B1 (its mini slot, chip 1), T0
+       (title of cq 40). B0 is issued, B1 is pushed but not issued, T0 is
+       decided and loads mini-entry 0 of cq 40, and the memory domain resets.
+       The walk skips B0 and fetches B1, and a writer that only remembers
+       that the last decision was a title composes B1 with the mini-entry 0
+       of cq 40.
+     - low
+     - Fixed. The fetch stage records the log index of the last title
+       decision, takes a line 1 as following its title only when that index
+       is the one before its own, and clears the record when a memory reset
+       halts the writer.
+     - tb_cqe_memory cases replay_title_skipped, reset_unpushed and
+       line_after_event
+
 Consumer-side top-level scenarios
 =================================
 
