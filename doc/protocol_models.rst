@@ -4,8 +4,9 @@ Protocol models
 Two Murphi models cover the two protocols that the engine depends on for
 ordering. The link model holds the messages between the stimulus board and the
 receiver, with every loss and retraining path. The pipeline model holds one
-queue slice cycle by cycle, the writer with its two per-chip request queues and
-the event unit with its arm state. Both are checked with rumur. The rules
+queue slice cycle by cycle, the writer with its replay log and its two per-chip
+request queues, the event unit with its arm state and one line read of the
+host. Both are checked with rumur. The rules
 at the end of this document are what the models added to the specification.
 
 Link model
@@ -140,14 +141,22 @@ the open runs exceed the buffers less the low-water mark. The open runs are
 kept in order of opening, and a reclaim operation carries the queue of the
 oldest one.
 
-The writer and the event unit run in the same cycle rule. The writer releases
-the oldest merged buffer whose lines are issued, then merges either the head
-flush (both lines) or the head event write. The event unit takes one request
-per cycle. The two per-chip controllers issue on their own, in any interleaving
-with the engine, which stands for the memory clock and the count crossing.
-Lines of other queues of the slice enter the chip queues as counted lines with
-no predecessor. The host arms a queue at any time when the queue is not armed
-and the host is not already waiting for its event.
+The writer's merge and the event unit run in the same cycle rule. The writer
+releases the oldest merged buffer whose lines are issued, then merges either
+the head flush (both lines) or the head event write into the log, while the
+log has room for it. The merge fixes the chip, sent index, predecessor and
+snapshot of each write. The push stage moves the head of the log into the
+queue of its chip in a rule of its own, so that a write can wait any number
+of cycles between its merge and its push, as behind the fetch stage and the
+line slots of the RTL. The event unit takes one request per cycle. The two
+per-chip controllers issue on their own, in any interleaving with the engine,
+which stands for the memory clock and the count crossing. Lines of other
+queues of the slice are merged into the log as counted lines with no
+predecessor. The host arms a queue at any time when the queue is not armed
+and the host is not already waiting for its event. Once an event of a queue
+has been issued, the host may read the last line that the event covers. The
+read bypasses the merge and the log and enters the queue of its chip at once,
+between two pushes, as the read register of the RTL does.
 
 Sizes
 ~~~~~
@@ -182,6 +191,12 @@ Sizes
    * - requests per chip queue
      - 2
      - FIFO depth of the writer
+   * - replay log
+     - 2 merged writes not yet pushed
+     - 64 merged writes not yet retired
+   * - host line reads
+     - 1
+     - one per reported line
    * - lines of other queues
      - 1
      - unbounded
@@ -207,6 +222,8 @@ Properties
      - assertion
    * - an event is issued only after every line it covers
      - assertion
+   * - a line read after its event returns the written line (the read is issued after the line)
+     - assertion
    * - an armed queue holds no pending event
      - invariant
    * - a host waiting on a queue with a signaled event always has that event in flight
@@ -228,7 +245,12 @@ testbench (tb_slice) fails unless every one of those sources and the case of
 two flushes from one operation have been used.
 
 The model holds one slice, so the round robin of the writer between slices is
-not modelled. It leaves out the consumer index, ring-full errors, doorbells and
+not modelled. The log holds only the writes between merge and push. Its
+retirement, the replay walk after a memory reset and the record of the last
+title decision are not modelled, nor is the composition of lines in the two
+slots, which changes no order. The host reads only a line that an issued
+event covers, as the consumer does, so the free order of a read and a merged
+write that is not yet pushed is reached only by the mutant below. It leaves out the consumer index, ring-full errors, doorbells and
 configuration operations, the event queue ring and its full case, SECDED, the
 staging data and the deadline values (a timer may fire at any time while a
 deadline is set). The issued counts reach the engine at once, and the Gray
@@ -252,6 +274,9 @@ Decisions taken in the model
 * Event writes are not counted in the sent and issued counts.
 * The writer merges at most one flush or one event write per cycle, the flush
   first, and releases buffers in the order their flushes were merged.
+* The sent counts advance at the merge, and the snapshot of a line is the
+  sent count of the other chip at its merge. Because the log is pushed in
+  merge order, this equals the count at its push.
 * At most one reclaim operation is in S0 to S2 at a time. It closes the run of
   its queue if that run is still open in S2, and does nothing otherwise.
 * No timer operation is injected for a queue that already has one in S0 to S3,
@@ -323,6 +348,10 @@ as the trace kept with the test cases (model_<name>.txt).
    * - pipeline_arm_drops_pending
      - an arm that finds a pending event arms the queue instead of writing it
      - no lost wake-up
+   * - pipeline_read_at_merge
+     - the host reads a line once it is merged rather than after its event
+       (the free order of ordering rule 4)
+     - line read before its write
 
 Running the models
 ------------------
@@ -334,7 +363,10 @@ limit of 300 s. A counterexample, an error or the time limit fails the target.
 each one is caught. Neither target runs in CI. The run record *Protocol
 models, first checks* gives the state counts and times of the kept sizes
 (6.2 M states in 120 s for the link, 1.7 M states in 56 s for the pipeline)
-and the larger sizes that ran past the limit and were cut.
+and the larger sizes that ran past the limit and were cut. With the replay
+log and the host read the pipeline model has 7.1 M states and took 185 s on
+two threads (section Pipeline model with the replay log and a host read of
+that run record).
 
 Idle fields (empty FIFO slots, fields of a bubble, the run fields of a queue
 without an open run, FIFO entries outside the live range) are undefined in both

@@ -1,5 +1,5 @@
--- one queue slice cycle by cycle, the writer with its two per-chip queues,
--- and the event unit with arm state
+-- one queue slice cycle by cycle, the writer with its replay log and two
+-- per-chip queues, the event unit with arm state and one host line read
 
 const
   QUEUES: 2;
@@ -11,6 +11,7 @@ const
   RING: 4;              -- ring of four lines per queue
   FIRST_INDEX: RING - 1;
   CHIP_DEPTH: 2;        -- requests per chip queue
+  LOG_DEPTH: 2;         -- merged writes not yet pushed
   LOW_WATER: 1;         -- reclaim while open runs exceed BUFFERS - LOW_WATER
   OTHER_LINES: 1;       -- lines of queues outside the model
   LINES: 2 * COMPLETIONS;
@@ -59,7 +60,7 @@ type
     covered: LineNumber;     -- checker: lines of the queue that it covers
   end;
 
-  EntryKind: enum { LINE, EVENT, OTHER };
+  EntryKind: enum { LINE, EVENT, OTHER, READ };
 
   Entry: record
     kind: EntryKind;
@@ -126,6 +127,9 @@ var
   releases: array [0..BUFFERS - 1] of Release;
   release_count: 0..BUFFERS;
   event_chip: Chip;
+  log: array [0..LOG_DEPTH - 1] of Entry;
+  log_chip: array [0..LOG_DEPTH - 1] of Chip;
+  log_count: 0..LOG_DEPTH;
 
   -- controllers
   chip_queue: array [Chip] of array [0..CHIP_DEPTH - 1] of Entry;
@@ -138,6 +142,9 @@ var
   lines_issued: array [Queue] of LineNumber;
   signaled: array [Queue] of boolean;
   host_waiting: array [Queue] of boolean;
+  lines_merged: array [Queue] of LineNumber;
+  lines_reported: array [Queue] of LineNumber;   -- lines covered by the last event issued
+  read_left: 0..1;
 
 -- functions
 
@@ -213,6 +220,7 @@ begin
     | (exists i: 0..BUFFERS - 1 do i < flush_count & flush_fifo[i].buffer = b endexists)
     | (exists i: 0..1 do i < stage3_flush_count & stage3_flush[i].buffer = b endexists)
     | (exists i: 0..BUFFERS - 1 do i < release_count & releases[i].buffer = b endexists)
+    | (exists i: 0..LOG_DEPTH - 1 do i < log_count & log[i].kind = LINE & log[i].buffer = b endexists)
     | (exists c: Chip do exists i: 0..CHIP_DEPTH - 1 do
          i < chip_count[c] & chip_queue[c][i].kind = LINE & chip_queue[c][i].buffer = b
        endexists endexists);
@@ -221,6 +229,7 @@ end;
 function EventInFlight(cq: Queue): boolean;
 begin
   return (exists i: 0..COMPLETIONS - 1 do i < event_write_count & event_writes[i].cq = cq endexists)
+    | (exists i: 0..LOG_DEPTH - 1 do i < log_count & log[i].kind = EVENT & log[i].cq = cq endexists)
     | (exists c: Chip do exists i: 0..CHIP_DEPTH - 1 do
          i < chip_count[c] & chip_queue[c][i].kind = EVENT & chip_queue[c][i].cq = cq
        endexists endexists);
@@ -250,6 +259,28 @@ begin
   assert chip_count[c] < CHIP_DEPTH "chip queue overfilled";
   chip_queue[c][chip_count[c]] := entry;
   chip_count[c] := chip_count[c] + 1;
+end;
+
+-- the merge decides order, predecessor and snapshot, and the log keeps that order
+procedure PushLog(c: Chip; entry: Entry);
+begin
+  assert log_count < LOG_DEPTH "log overfilled";
+  log[log_count] := entry;
+  log_chip[log_count] := c;
+  log_count := log_count + 1;
+end;
+
+procedure PopLog();
+begin
+  for i: 0..LOG_DEPTH - 2 do
+    if i + 1 < log_count then
+      log[i] := log[i + 1];
+      log_chip[i] := log_chip[i + 1];
+    endif;
+  endfor;
+  log_count := log_count - 1;
+  undefine log[log_count];
+  undefine log_chip[log_count];
 end;
 
 procedure PopChip(c: Chip);
@@ -421,10 +452,7 @@ end;
 
 function FlushMergeable(): boolean;
 begin
-  return flush_count > 0
-    & chip_count[LineChip(flush_fifo[0].cq, flush_fifo[0].position)] < CHIP_DEPTH
-    & (Lines(flush_fifo[0].length) = 1
-       | chip_count[LineChip(flush_fifo[0].cq, (flush_fifo[0].position + 1) % RING)] < CHIP_DEPTH);
+  return flush_count > 0 & log_count + Lines(flush_fifo[0].length) <= LOG_DEPTH;
 end;
 
 procedure MergeFlush();
@@ -461,7 +489,7 @@ begin
         entry.depend_index := order_index[flush.cq];
         entry.snapshot := sent[order_chip[flush.cq]];
       endif;
-      PushChip(c, entry);
+      PushLog(c, entry);
       order_valid[flush.cq] := true;
       order_chip[flush.cq] := c;
       order_index[flush.cq] := sent[c];
@@ -472,11 +500,12 @@ begin
   releases[release_count] := release;
   release_count := release_count + 1;
   flushes_merged := (flushes_merged + 1) % MODULO;
+  lines_merged[flush.cq] := flush.number + Lines(flush.length);
 end;
 
 function EventMergeable(): boolean;
 begin
-  return event_write_count > 0 & chip_count[event_chip] < CHIP_DEPTH
+  return event_write_count > 0 & log_count < LOG_DEPTH
     & !InWindow(event_writes[0].flush_mark, flushes_merged, flushes_pushed);
 end;
 
@@ -503,7 +532,7 @@ begin
     entry.depend_index := order_index[request.cq];
     entry.snapshot := sent[order_chip[request.cq]];
   endif;
-  PushChip(event_chip, entry);
+  PushLog(event_chip, entry);
   event_chip := 1 - event_chip;
 end;
 
@@ -654,7 +683,10 @@ begin
     lines_issued[q] := 0;
     signaled[q] := false;
     host_waiting[q] := false;
+    lines_merged[q] := 0;
+    lines_reported[q] := 0;
   endfor;
+  read_left := 1;
   for b: Buffer do
     free_mask[b] := true;
   endfor;
@@ -672,6 +704,9 @@ begin
   undefine releases;
   release_count := 0;
   event_chip := 0;
+  undefine log;
+  undefine log_chip;
+  log_count := 0;
   undefine chip_queue;
 
   -- counts start next to the wrap so that it is reached early
@@ -758,7 +793,7 @@ end;
 -- lines of the other queues of the slice keep the counts moving
 ruleset c: Chip do
   rule "writer merges another queue's line"
-    chip_count[c] < CHIP_DEPTH & others_left > 0
+    log_count < LOG_DEPTH & others_left > 0
   ==>
   var
     entry: Entry;
@@ -767,8 +802,43 @@ ruleset c: Chip do
     entry.kind := OTHER;
     entry.depend := false;
     sent[c] := (sent[c] + 1) % MODULO;
-    PushChip(c, entry);
+    PushLog(c, entry);
     others_left := others_left - 1;
+  end;
+end;
+
+-- the push stage sends the log head to its chip, any number of cycles after
+-- its merge
+rule "writer pushes the log head"
+  log_count > 0 & chip_count[log_chip[0]] < CHIP_DEPTH
+==>
+begin
+  PushChip(log_chip[0], log[0]);
+  PopLog();
+end;
+
+-- the host reads the last line that an issued event reported. the read
+-- bypasses the merge and the log and enters its chip queue between two pushes.
+function ReadableLines(cq: Queue): LineNumber;
+begin
+  return lines_reported[cq];
+end;
+
+ruleset cq: Queue do
+  rule "host reads a reported line"
+    read_left > 0 & ReadableLines(cq) > 0
+    & chip_count[LineChip(cq, (FIRST_INDEX + ReadableLines(cq) - 1) % RING)] < CHIP_DEPTH
+  ==>
+  var
+    entry: Entry;
+  begin
+    undefine entry;
+    entry.kind := READ;
+    entry.cq := cq;
+    entry.number := ReadableLines(cq) - 1;
+    entry.depend := false;
+    PushChip(LineChip(cq, (FIRST_INDEX + entry.number) % RING), entry);
+    read_left := 0;
   end;
 end;
 
@@ -795,6 +865,9 @@ ruleset c: Chip do
     case EVENT:
       assert lines_issued[entry.cq] >= entry.number "event written ahead of its lines";
       host_waiting[entry.cq] := false;
+      lines_reported[entry.cq] := entry.number;
+    case READ:
+      assert lines_issued[entry.cq] > entry.number "line read before its write";
     else
       error "unknown request at a controller";
     endswitch;
@@ -824,4 +897,4 @@ liveness "slice drains"
   & (forall q: Queue do !expected[q].run_open & expected[q].unsignaled = 0 & !pending[q]
        & lines_issued[q] = lines_made[q] endforall)
   & flush_count = 0 & event_count = 0 & event_write_count = 0 & release_count = 0
-  & (forall c: Chip do chip_count[c] = 0 endforall);
+  & log_count = 0 & (forall c: Chip do chip_count[c] = 0 endforall);

@@ -52,3 +52,19 @@ The first `make model-mutants` run failed on link_commit_unchecked. On two threa
 ## Not checked
 
 An aged predecessor index and an aged flush mark need eight lines or flushes past them, which the kept sizes do not reach. The round robin between slices, ring-full errors, configuration operations and the event queue ring are outside both models.
+
+## Pipeline model with the replay log and a host read
+
+The pipeline model gained the replay log of the pipelined memory writer (merge into a log of two
+writes, push of the log head in a rule of its own) and one line read of the host that bypasses
+the log. `make model` on the model of this change (rumur 2025.02.02, two threads):
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| link | 6,242,384 | 50,572,582 | 85 s | no error, liveness proved |
+| pipeline | 7,115,041 | 26,521,974 | 185 s | no error, liveness proved |
+
+The pipeline model took 255 s on one thread, so it keeps under the limit of 300 s on two
+threads with some margin only. `make model-mutants` caught all seven broken copies, each on its
+stored property; the new one, pipeline_read_at_merge, fails "line read before its write" after
+5,217 states.
