@@ -1299,10 +1299,16 @@ read register          1 × 29                      flops              0
 =====================  ==========================  =================  ========
 
 The flops of the fetch and push stages replace the job, record, mini row and
-saved job registers of a writer that takes one job at a time, and add about
-500 flip-flops and 500 LUT4 to the 4,564 LUT4 and 1,772 flip-flops of the
-writer in the run record *Units out of context on the final RTL*. The figure
-is an estimate until the writer is synthesized.
+saved job registers of a writer that takes one job at a time. Synthesized and
+placed alone (``make ooc`` targets of the writer, run record *Rates with the
+pipelined memory writer*), the writer takes 6,584 LUT4, 271 carry cells,
+2,742 flip-flops and 7 EBRs, against 4,564 LUT4 and 1,772 flip-flops for the
+writer that took one job at a time (run record *Units out of context on the
+final RTL*). The estimate of about 500 of each before synthesis was low by a
+factor of two to four, and how the growth divides between the stages was not
+analysed. The writer reaches 72.96 to 74.52 MHz on three seeds against the
+67 MHz asked of an engine-clock unit, and its worst path runs from the replay
+log's block RAM through the SECDED decoder into the next-line register.
 
 Cycles and rates
 ~~~~~~~~~~~~~~~~
