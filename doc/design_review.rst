@@ -119,8 +119,10 @@ First review
      - rate runs dr08_aligned_rings and dr04_burst_one_queue
        (``make sim-long``). The first figures, without a consumer, are in the
        run record *First top-level simulation*. With the consumer the case is
-       run by rate_full_entries (section Consumer-side top-level scenarios).
-       For its figures see the run record *Rates with read-back*.
+       run by rate_full_entries (section Consumer-side top-level scenarios),
+       which reaches 4.91 M/s with the one-job writer (run record *Rates with
+       read-back*) and 5.01 M/s with the pipelined writer (run record *Rates
+       with the pipelined memory writer*).
    * - DR-09
      - A memory-domain reset in mid-traffic empties the record FIFO and
        clears the link counters. Acknowledged records are lost, each replay
@@ -159,7 +161,8 @@ First review
        rate_runs_of_eight and rate_full_entries (``make sim-long``) report
        the bus time of entry writes, event writes, CQ line reads and EQ
        polls apart (section Consumer-side top-level scenarios). For their
-       figures see the run record *Rates with read-back*.
+       figures see the run records *Rates with read-back* and *Rates with
+       the pipelined memory writer*.
    * - DR-12
      - A slice needs 16 EBRs of staging, 4 for context words and a deadline
        table with its own read port, 21 against the 18 estimated.
@@ -599,7 +602,8 @@ is taken between the times at which a quarter and three quarters of the
 completions were written, from the write logs of the SDRAM models. The bus
 time in the same window counts 32 bytes per burst, split by address into
 entry writes, event writes, CQ line reads and EQ polls, against 700 MB/s.
-For the figures and results see the run record *Rates with read-back*.
+For the figures and results see the run records *Rates with read-back* and,
+for the pipelined memory writer, *Rates with the pipelined memory writer*.
 
 .. list-table::
    :header-rows: 1

@@ -2290,8 +2290,9 @@ the link rate that are drained and read back, and rate_hot_queue raises the
 rate into one queue step by step until it is no longer sustained. Each run
 reports the bus time of entry writes, event writes, CQ line reads and EQ
 polls apart, as described in *olenek-cqe design review*, section
-Consumer-side top-level scenarios. For the figures see the run
-record *Rates with read-back*. The first rate runs, without a consumer, are in the
+Consumer-side top-level scenarios. For the figures see the run records
+*Rates with read-back* and *Rates with the pipelined memory writer*. The
+first rate runs, without a consumer, are in the
 run record *First top-level simulation*.
 
 The controller testbench measures how much of the bus time a stream of one
@@ -2639,7 +2640,9 @@ kept with its reason.
    * - The writer does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
-       rate_runs_of_eight (run record *Rates with read-back*).
+       rate_runs_of_eight (run record *Rates with the pipelined memory
+       writer*), which reach 5.01 and 20.01 M/s with 655.0 and 670.9 MB/s
+       of the 700 MB/s.
    * - The memory clock misses 125 MHz in every full-size place and route.
        In the second, the path from clk_engine to clk_mem through the
        issued-count reset synchronizer exceeded its bound of 8 ns.

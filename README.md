@@ -69,7 +69,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204; the specification counts them per bank), every port with its site, I/O standard and bank voltage | met | runs/top_pin_plan.rst, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up | met | `make ooc`, runs/units-ooc-final-rtl.md |
+| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/rates-writer-pipeline.md |
 | memory-clock blocks alone, 167 MHz | on commit b014412: SDRAM chip block 182.22 to 199.92 MHz; memory unit 163.69 to 178.95 (seed 2 misses); link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block, missed for the memory unit on one seed of three and for the link | `make ooc`, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
@@ -82,10 +82,10 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | protocol models under five minutes | link 6,242,384 states in 189 s, pipeline 1,736,342 states in 66 s on a loaded machine (93 s and 48 s before) | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
 | checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: 5 clean runs pass, 32 disturbed runs fail on their own check (commit b014412) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
-| rates with read-back against 700 MB/s | runs of eight 20.00 M/s (671.0 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s (20 M/s on RTL 489341a); full entries over 1,024 aligned rings 4.91 M/s with read-back behind (280.1 against 314.5 MB/s), commit b014412 | met except full entries (DR-08) | runs/rates-read-back.md |
+| rates with read-back against 700 MB/s | full entries over 1,024 aligned rings 5.01 M/s with read-back (319.3 MB/s read against 320.5 MB/s written, 655.0 MB/s in all), runs of eight 20.01 M/s (670.9 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, one hot queue 16 M/s, commit dcb380f; full entries reached 4.91 M/s with the one-job writer of commit b014412 | met | runs/rates-writer-pipeline.md, runs/rates-read-back.md |
 | CI wall time, 20-minute aim | 1,601 s (26.7 min) on a clean clone of commit 2ede454 while six place-and-route runs shared the machine; 1,082 to 1,130 s on a quieter machine for earlier commits | missed under load | runs/ci-clean-clone.md |
 
-Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown for the write side but not with read-back at 5 M/s.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown with read-back at 5.01 M/s on commit dcb380f.
 
 ## Known issues
 
@@ -93,8 +93,8 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
 3. The link's memory-clock part reaches 139.55 to 161.08 MHz alone against the 167 MHz aimed at (`make ooc` on commit b014412; 143.47 to 155.81 MHz in its third closure), with placement-bound worst paths of three to six LUT levels and over 5 ns of routing (runs/units-ooc-final-rtl.md), and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-5. 5 M completions/s of full entries over 1,024 aligned rings is not sustained with read-back (DR-08): 4.91 M/s written and 280.1 MB/s read back against 314.5 MB/s written (commit b014412; 280.5 against 314.4 MB/s on RTL 489341a). The memory writer's one-job sequencer (8 engine cycles per one-line flush, 2 per consumer read) uses the whole engine clock at this rate, and raising the consumer's outstanding reads from 8 to 14 gained nothing (runs/rates-read-back.md). One hot queue sustains 16 M/s with read-back on commit b014412, as on RTL 150ae10, and sustained 20 M/s on RTL 489341a, close to the same limit; the read room loop of b014412 holds one beat more in reserve and sees a burst a cycle later, which is a candidate cause of the change, not analysed.
-6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
+5. One hot queue sustains 16 M/s with read-back on commit dcb380f, as on commits b014412 and 150ae10, and sustained 20 M/s on RTL 489341a. With the pipelined writer of dcb380f the writer's cycles no longer limit the rates (full entries over 1,024 aligned rings now reach 5.01 M/s with read-back), so this limit lies elsewhere, and it has not been analysed. On the same RTL dr08_aligned_rings, without read-back, fell from 6.41 to 5.79 M/s, still above its 5 M/s, also not analysed (runs/rates-writer-pipeline.md).
+6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs; the pipelined writer of commit dcb380f adds about 2,000 LUT4 to it out of context), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
 9. A CQ configure keeps the queue's arm bit and pending event, and an event taken by the consumer before its CQ is reconfigured is checked against the new configuration and can count errors.
