@@ -1242,7 +1242,8 @@ stage goes on while the log has room.
 In the first cycle in which memory_up is high again with replay_wanted set,
 the writer captures written[c] of both chips as replay_written[c], sets
 walk_position[c] to retired[c] and the fetch pointer to the log head, and
-clears replay_wanted. The written counts are final by then, because no write
+clears replay_wanted. No entry retires in that cycle, so that the captured
+head and retired counts belong to the same entry. The written counts are final by then, because no write
 is issued from the halt of the controllers to the end of their power-up
 sequence, and the count senders run on through the reset. The fetch stage
 then works as in normal operation with one more test. An entry of chip c is

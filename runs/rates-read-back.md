@@ -95,3 +95,10 @@ RATE rate_hot_queue: highest rate sustained with read-back 16 M/s
 ```
 
 rate_full_entries fails as before (DR-08). One hot queue sustains 16 M/s with read-back, as on commit 150ae10; on commit 489341a it had sustained 20 M/s. At 20 M/s the line reads fell behind (193.2 MB/s) and the ring filled. The cause was not analysed; the read room loop now holds one beat more in reserve and sees a burst a cycle later, which is a candidate. The other scenarios of the target passed, the staging bursts at 49.82 to 50.02 M/s.
+
+## Rerun with the pipelined memory writer
+
+The rate runs on the RTL of commit dcb380f, whose writer pushes a line in four engine cycles and
+spends none on a consumer read, are in the run record *Rates with the pipelined memory writer*.
+rate_full_entries reaches 5.01 M/s there with line reads at 319.3 MB/s against 320.5 MB/s of
+entry writes, and the miss above is closed.
