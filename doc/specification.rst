@@ -1443,8 +1443,9 @@ memory-domain reset. memory_restart is asserted for one cycle when the memory
 side is out of reset, both controllers have finished their power-up sequence
 and the engine side has seen both. This happens once after every engine reset
 and once after every memory-domain reset, however short. read_ready is low
-before the first pulse after an engine reset, and from at most five engine
-cycles after the memory domain enters reset until the next pulse.
+before the first pulse after an engine reset, from at most five engine
+cycles after the memory domain enters reset until the next pulse, and in the
+cycle of every pulse.
 
 A read taken before a restart pulse that has not returned all its beats
 before the pulse returns no beat after it. The consumer drops the partial
