@@ -52,8 +52,13 @@ chips issue them, so a line held by ordering rule 3 at the head of a FIFO stalls
 behind it than when the writer fed one line every eight cycles.
 
 Other runs on the same RTL: `make lint` clean; `make sim` (SIM_PARALLEL=2) 39 passed, 0 failed;
-`bash tb/unit/mem/run.sh` passed all seven configurations and caught all 17 planted faults (the
-memory configuration repeated 26 writes over three memory resets).
+`make sim-collision` (SIM_PARALLEL=2) 38 passed, 0 failed; `bash tb/unit/mem/run.sh` passed all
+seven configurations and caught all 17 planted faults (the memory configuration repeated 26
+writes over three memory resets); `make synth pack` passed, with 57,897 LUT4 (69% of the
+device), 37,477 flip-flops and 187 of 208 EBRs, against 55,858 LUT4 and 36,505 flip-flops in
+run D of the run record *Sixth full-size place and route*. Run D packed to 79% of the logic
+cells, where routing already took 85 to 202 minutes per seed, so the 2,039 LUT4 more are a risk
+for the next whole-design run, which has not been made.
 
 Not run: rates at other seeds, rates on the netlist, and the unit cases of the writer review
 (read_after_grant, line_after_event, replay_title_skipped, reset_unpushed,
