@@ -456,8 +456,9 @@ without a bypass, the event gate, the log room, deadlock with reads at the
 head of a chip FIFO, every point at which a memory reset can meet a write,
 the lone line 1 of a walk, the second memory reset during a walk, the engine
 reset, the buffer release rate, the storage and the rates of the section,
-recomputed cycle by cycle. The unit cases of tb_cqe_memory named below are
-written from the specification, and the table does not say that they pass.
+recomputed cycle by cycle. The unit cases of tb_cqe_memory named below had
+not been run when this table was written. The rate runs had, and their
+figures are in the run record *Rates with the pipelined memory writer*.
 
 .. list-table::
    :header-rows: 1
