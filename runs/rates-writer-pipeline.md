@@ -62,7 +62,10 @@ for the next whole-design run, which has not been made.
 
 Not run: rates at other seeds, rates on the netlist, and the unit cases of the writer review
 (read_after_grant, line_after_event, replay_title_skipped, reset_unpushed,
-reads_pass_pushed_writes), which are not in the testbench of this tree.
+reads_pass_pushed_writes), which are not in the testbench of this tree. The present testbench
+does not cover the second finding of that review: a copy of the writer that keeps only a flag
+for the last title decision and does not clear it at the halt passes the memory configuration of
+tb_cqe_memory (`-GMEMORY_RESET=1 -GFLUSHES=3000`).
 
 ## Out of context timing
 
