@@ -93,7 +93,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
 3. The link's memory-clock part reaches 139.55 to 161.08 MHz alone against the 167 MHz aimed at (`make ooc` on commit b014412; 143.47 to 155.81 MHz in its third closure), with placement-bound worst paths of three to six LUT levels and over 5 ns of routing (runs/units-ooc-final-rtl.md), and 161 of its register inputs still sit behind more than four LUT levels, about 100 of them in the lane FIFO read side, the record memory's SECDED encoder and the read-count Gray conversion of shared wrappers (runs/link-mem-ooc-third-closure.md). Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-5. One hot queue sustains 16 M/s with read-back on commit dcb380f, as on commits b014412 and 150ae10, and sustained 20 M/s on RTL 489341a. With the pipelined writer of dcb380f the writer's cycles no longer limit the rates (full entries over 1,024 aligned rings now reach 5.01 M/s with read-back), so this limit lies elsewhere, and it has not been analysed. On the same RTL dr08_aligned_rings, without read-back, fell from 6.41 to 5.79 M/s, still above its 5 M/s, also not analysed (runs/rates-writer-pipeline.md).
+5. One hot queue sustains 16 M/s with read-back on commit dcb380f, as on commits b014412 and 150ae10, and sustained 20 M/s on RTL 489341a. With the pipelined writer of dcb380f the writer's cycles no longer limit the rates (full entries over 1,024 aligned rings now reach 5.01 M/s with read-back), so this limit lies elsewhere, and it has not been analysed. dr08_aligned_rings, without read-back, gives 5.79 M/s on dcb380f and 5.80 M/s with the one-job writer of 741a408, against 6.41 M/s on commit 46ace20; it is above its 5 M/s, and the change that lowered it has not been found (runs/rates-writer-pipeline.md).
 6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs; the pipelined writer of commit dcb380f adds about 2,000 LUT4 to it out of context), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.

@@ -32,7 +32,7 @@ RATE dr08_aligned_rings: 6144 completions in 1062.0 us, 5.79 M/s, entries 308.5 
 | rate_runs_of_eight, one event per 32 | 20 M/s | 20.00 M/s, 671.0 MB/s | 20.01 M/s, 670.9 MB/s | met |
 | rate_staging_burst, eight bursts of 1,536 at link rate | 50 M/s taken, nothing lost | 49.82 to 50.02 M/s | 49.83 to 50.02 M/s, credits never ran out, 460.6 MB/s in the middle half | met |
 | rate_hot_queue, one queue, 8 to 20 M/s in steps | none | 16 M/s sustained | 16 M/s sustained, 20 M/s not (line reads 198.8 MB/s) | as before |
-| dr08_aligned_rings, no read-back | 5 M/s | 6.41 M/s (commit 46ace20) | 5.79 M/s | passes, lower |
+| dr08_aligned_rings, no read-back | 5 M/s | 6.41 M/s (commit 46ace20), 5.80 M/s (commit 741a408) | 5.79 M/s | met |
 
 The staging bursts took every completion at 49.83 to 50.02 M/s and drained with nothing lost
 (credits ran out 0 in all eight bursts). The other scenarios of the target passed as well:
@@ -45,11 +45,12 @@ bandwidth section. The hot queue still stops at 16 M/s. At 20 M/s its line reads
 198.8 MB/s against 319.0 MB/s of writes, the same shape as on commit b014412, so the limit of
 that case does not lie in the writer's cycles. It was not analysed further.
 
-dr08_aligned_rings, the burst of 6,144 full entries over aligned rings without read-back, fell
-from 6.41 to 5.79 M/s. It is above the 5 M/s of the case and the scenario passes, but the cause
-of the drop was not analysed. A candidate is that lines now reach the chip FIFOs faster than the
-chips issue them, so a line held by ordering rule 3 at the head of a FIFO stalls more lines
-behind it than when the writer fed one line every eight cycles.
+dr08_aligned_rings, the burst of 6,144 full entries over aligned rings without read-back, gives
+5.79 M/s, against 6.41 M/s in the first record on commit 46ace20. The one-job writer of commit
+741a408, the parent of this change, built from an archive of that commit outside the tree and
+run the same way (`Vtb_top +scenario=dr08_aligned_rings +seed=1 +scale=16 +timeout_us=200000`),
+gives 5.80 M/s (`RATE dr08_aligned_rings: 6144 completions in 1059.0 us, 5.80 M/s`), so the drop
+came with earlier changes, not with the writer. Which change it was has not been analysed.
 
 Other runs on the same RTL: `make lint` clean; `make sim` (SIM_PARALLEL=2) 39 passed, 0 failed;
 `make sim-collision` (SIM_PARALLEL=2) 38 passed, 0 failed; `bash tb/unit/mem/run.sh` passed all
