@@ -386,17 +386,16 @@ enter reset 12 memory cycles after the memory domain, so that a write burst
 on the pins ends with all its data. They leave reset 12 cycles after it and
 then run the whole power-up sequence again, the 200 us wait included. The
 issued counts and their Gray senders are reset only with the engine domain.
-The writer keeps a replay log of the last 64 line and event writes that it
-has pushed. An entry is retired when its chip reports one more write issued,
-which the chip counts in a separate 8-bit count of all writes. When the
-memory domain is back, the writer pushes again every logged write that its
-chip had not issued, in the original order and with the original predecessor
-index and snapshot, and then resumes the job that the reset interrupted. No
-new job is taken while fewer than four log entries are free. Consumer reads
-are not logged. A read in flight at a memory reset is lost, and the consumer
-asks for it again after the restart pulse (the specification, section
-Consumer read port). The run record *Memory-domain reset with replay of
-unissued writes* gives the first results.
+The writer keeps every line and event write that it merges in a replay log
+of 64 entries until its chip reports one more write issued, which the chip
+counts in a separate 8-bit count of all writes. When the memory domain is
+back, the writer pushes again every logged write that its chip had not
+issued, merged writes never pushed included, in log order and with the
+original predecessor index and snapshot (the specification, section Memory
+writer). Consumer reads are not logged. A read in flight at a memory reset is
+lost, and the consumer asks for it again after the restart pulse (the
+specification, section Consumer read port). The run record *Memory-domain
+reset with replay of unissued writes* gives the first results.
 
 Refresh covers all rows in 62.9 ms, 1.09 ms inside the 64 ms of the part. A
 memory reset stops refresh for its own length plus the 200 us power-up wait,
