@@ -40,3 +40,6 @@ module DP16KD (
   parameter WRITEMODE_B = "NORMAL";
   parameter GSR = "ENABLED";
 endmodule
+
+// logic cell, placed directly by the SECDED decoder for its XOR and compare pieces
+(* blackbox *) module LUT4(input A, input B, input C, input D, output Z); parameter [15:0] INIT = 16'h0000; endmodule
