@@ -15,19 +15,12 @@ module cqe_slice_stage (
   logic [7:0]   single_error;
   logic [7:0]   double_error;
   logic         read_valid;
-  logic [7:0]   unused_parity;
 
-  // The decoder is written out here rather than taken from the memory wrapper, with the
-  // syndrome decoded in two groups and kept, so that each bit is corrected by a single lookup.
-  // The wrapper's decoder mapped to about ten levels behind the EBR and missed the cycle.
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [7:0]  check;
     logic [71:0] word;
-    logic [7:0]  recomputed;
-    (* keep *) logic [6:0]  syndrome;
-    (* keep *) logic        parity_error;
-    (* keep *) logic [7:0]  syndrome_high;
-    (* keep *) logic [15:0] syndrome_low;
+    logic        lane_single;
+    logic        lane_double;
 
     cqe_secded_encode #(.DATA_W(64)) encode (
       .data  (write_data[lane]),
@@ -50,31 +43,16 @@ module cqe_slice_stage (
       .count_clear   (1'b0)
     );
 
-    // syndrome and overall parity
-    cqe_secded_encode #(.DATA_W(64)) recheck (
-      .data  (word[63:0]),
-      .check (recomputed)
+    cqe_secded_decode #(.DATA_W(64)) decode (
+      .data         (word[63:0]),
+      .check        (word[71:64]),
+      .corrected    (corrected[64*lane +: 64]),
+      .single_error (lane_single),
+      .double_error (lane_double)
     );
 
-    assign syndrome = word[70:64] ^ recomputed[6:0];
-    assign parity_error = ^word;
-    assign unused_parity[lane] = recomputed[7];
-
-    for (genvar value = 0; value < 8; value++) begin : g_high
-      assign syndrome_high[value] = syndrome[6:4] == 3'(value);
-    end
-    for (genvar value = 0; value < 16; value++) begin : g_low
-      assign syndrome_low[value] = syndrome[3:0] == 4'(value);
-    end
-
-    for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_correct
-      localparam int POSITION = cqe_secded_pkg::data_position(bit_index);
-      assign corrected[64*lane + bit_index] = word[bit_index]
-          ^ (parity_error && syndrome_high[POSITION / 16] && syndrome_low[POSITION % 16]);
-    end
-
-    assign single_error[lane] = read_valid && parity_error;
-    assign double_error[lane] = read_valid && !parity_error && syndrome != '0;
+    assign single_error[lane] = read_valid && lane_single;
+    assign double_error[lane] = read_valid && lane_double;
   end
 
   // the corrected word is registered once more, so the row is valid two cycles after the read
