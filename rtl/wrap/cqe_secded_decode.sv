@@ -9,11 +9,9 @@ module cqe_secded_decode #(
   output logic               double_error
 );
 
-  // The decoder is built from pieces of at most four inputs, each given as a truth table. On
-  // the FPGA every piece is placed as a LUT of its own, because the mapper does not know that
-  // the block RAM outputs feeding the decoder arrive late: left to itself it shared XOR terms
-  // between the syndrome and parity trees and chained them up to eight levels deep, and kept
-  // wires did not stop it. Placed this way a bit is corrected five LUT levels behind the RAM.
+  // Every piece of the decoder is a truth table of four inputs, placed as a LUT of its own on
+  // the FPGA. The mapper does not know that block RAM outputs arrive late, so it otherwise
+  // shares XOR terms between the trees and chains them, even across kept wires.
 `ifdef CQE_FPGA
 `ifdef SYNTHESIS
 `define CQE_SECDED_PIECE(TABLE, IN, OUT) \
@@ -58,8 +56,7 @@ module cqe_secded_decode #(
     return at;
   endfunction
 
-  // Sums share the leaves and groups that cover the same positions, so each is built once and
-  // taken from its first place in the list.
+  // a leaf or group that covers the same positions as an earlier one is taken from it
   function automatic int first_leaf(input int sum, input int leaf);
     logic [127:0] mask;
     mask = cqe_secded_pkg::sum_leaf_mask(CODE_W, HAMMING_W, sum, leaf);
@@ -148,12 +145,11 @@ module cqe_secded_decode #(
     end
   end
 
-  // A bit is corrected when the overall parity fails and the syndrome is its position. Every
-  // position with the top syndrome bit lies in the upper half of the code word, so then the
-  // parity fails exactly when the lower half's parity differs from that bit. The compare is
-  // split into 4-bit pieces of {lower_parity, syndrome}, each decoded once into flags, one
-  // for every value that some bit's target takes, which all bits share, so that a bit's
-  // correction is one lookup of its flags and its data bit.
+  // A bit is corrected when the overall parity fails and the syndrome is its position. The
+  // positions with the top syndrome bit are the upper half of the code word, so the parity
+  // then fails when the lower half's parity differs from that bit. {lower_parity, syndrome} is
+  // decoded in 4-bit pieces into flags that all bits share, one for every value that some
+  // bit's target takes.
   localparam int KEY_W = HAMMING_W + 1;
   localparam int PIECES = (KEY_W + 3) / 4;
 
