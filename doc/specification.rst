@@ -25,11 +25,14 @@ The engine is ASIC RTL in SystemVerilog. Every memory, clock gate and the
 timer divider is instantiated through a wrapper, so that the same source maps
 to EBR, clock enables and a tick enable when the macro ``CQE_FPGA`` is set.
 Every block RAM holds SECDED code words of up to 64 data bits, and so do the
-EQ tables in LUT RAM of the event unit. The decoder of the wrappers splits the
-overall parity and the syndrome into 4-bit pieces, each decoded once into
-flags that all data bits share, so that a bit is corrected by one lookup
-behind the parity tree; ``make secded-equiv`` proves it equal to the plain
-per-bit compare for every width from 1 to 64 bits. The
+EQ tables in LUT RAM of the event unit. The decoder of the wrappers forms the
+syndrome and the parity of the lower half of the code word as trees of 4-input
+XOR pieces that the sums share, three levels deep for 64 data bits, and
+decodes {lower parity, syndrome} in 4-bit pieces into flags that all data bits
+share, so that a bit is corrected by one lookup five LUT levels behind the
+RAM. With ``CQE_FPGA`` every piece is placed as a LUT of its own, because the
+mapper otherwise chains the trees. ``make secded-equiv`` proves both forms
+equal to the plain per-bit compare for every width from 1 to 64 bits. The
 single-bit corrections and double-bit detections are counted per unit. The
 memories of the slices and the event unit are listed under Block RAM and
 logic. The pending-arm table of the event unit and the LUT RAM tables of the

@@ -69,10 +69,10 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204; the specification counts them per bank), every port with its site, I/O standard and bank voltage | met | runs/top_pin_plan.rst, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up | met | `make ooc`, runs/units-ooc-final-rtl.md |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.47 to 75.69 MHz and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md |
 | memory-clock blocks alone, 167 MHz | on commit b014412: SDRAM chip block 182.22 to 199.92 MHz; memory unit 163.69 to 178.95 (seed 2 misses); link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block, missed for the memory unit on one seed of three and for the link | `make ooc`, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
-| SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
+| SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | top-level testbench | 39 CI scenarios pass on the RTL of main: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 7 consumer-side (read-back, ring fill, corruption, a reset of each domain), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.8% (3,845 of 4,015 lines) over the 38 CI scenarios, commit b014412 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
@@ -110,4 +110,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 19. The RTL of main has two changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192) and each link PHY registers its soft reset (commit 06b3e86). Both passed `make sim`, the collision run (the first) and their unit testbenches; the consumer alone still reaches 69.12 to 73.39 MHz, but neither change was placed and routed in the whole design.
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit alone misses 167 MHz on seed 2 of three (163.69 MHz), inside chip 0's block from the controller's read mark through the capture word count into the read beat register's enable, with 4.42 of 6.11 ns in routing; the chip block alone meets it on every seed (182.22 to 199.92 MHz), and in the whole design each chip block has a floorplan region that this run lacks (runs/units-ooc-final-rtl.md).
-22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz). Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
+22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
