@@ -17,7 +17,7 @@ Every run met 67 MHz with no hold violation. The consumer's "before" row is its 
 
 ## Cause
 
-The decoder computed the syndrome from each check bit's mask and the overall parity over all 72 bits of the code word. Abc9 shares XOR terms between the eight trees and, seeing no late arrival at the block RAM outputs (the DP16KD box has no timing), relaxes them to the depth of the module's deepest register path. On seed 1 of the slice the path ran through a chain of seven XOR levels before the flags and the correction:
+The decoder computed the syndrome from each check bit's mask and the overall parity over all 72 bits of the code word. Abc9 shares XOR terms between the eight trees and chains them. It is given no arrival time for the block RAM outputs (the DP16KD box has no timing), so these paths most likely look no longer to it than the module's register paths. On seed 1 of the slice the path ran through eight LUT levels of XOR before the compare flag and two after it:
 
 ```
 Info:   clk-to-q  5.05  5.05 Source flush_fifo.g_bank[1].bank_memory.memory.storage.0.1.DOB17
@@ -25,11 +25,11 @@ Info:      setup  0.00  14.73 Source flush_fifo.read_data_TRELLIS_FF_Q_20.DI
 Info: 7.33 ns logic, 7.39 ns routing
 ```
 
-Kept wires on balanced pieces did not help. Abc9 treats a kept wire as a cut but remaps the cone between two cuts freely, and in the slice a leaf of four code bits was still built three levels deep from XOR terms shared with other leaves (eleven levels at worst, ten at 304 registers).
+Kept wires on balanced pieces were tried first and did not help. Abc9 keeps a kept wire but remaps the cone before it freely, and in the slice a leaf of four code bits was still built three levels deep from XOR terms shared with other leaves (eleven LUT levels behind a block RAM at worst, ten at 304 registers).
 
 ## Fix
 
-Every position with the top syndrome bit lies in the upper half of the code word, so the overall parity equals the parity of the lower half XOR that syndrome bit, and a bit at position p is corrected when the syndrome equals p and the lower half's parity equals the inverse of p's top bit. The decoder therefore forms the syndrome and the lower half's parity as three levels of 4-input XOR pieces: leaves of four positions, groups of four leaves, and a root per sum. Sums that cover the same positions share their leaves and groups, which gives 36 leaves and 16 groups for 64 data bits. The compare flags on {lower parity, syndrome} and the correction are unchanged. With `CQE_FPGA` under synthesis each piece, compare flag and error flag piece is placed as an LUT4 with its truth table. In simulation and in the proof the same table is looked up in RTL.
+Every position with the top syndrome bit lies in the upper half of the code word, so the overall parity equals the parity of the lower half XOR that syndrome bit, and a bit at position p is corrected when the syndrome equals p and the lower half's parity equals the inverse of p's top bit. The decoder therefore forms the syndrome and the lower half's parity as three levels of 4-input XOR pieces: leaves of four positions, groups of four leaves, and a root per sum. Sums that cover the same positions share their leaves and groups, which gives 36 leaves and 16 groups for 64 data bits. The compare flags and the correction are built as before, on {lower parity, syndrome} in place of {parity error, syndrome}. With `CQE_FPGA` under synthesis each piece, compare flag and error flag piece is placed as a LUT4 with its truth table. In simulation and in the proof the same table is looked up in RTL.
 
 The staging RAM of the slice had its own decoder of the same function, which was ten levels deep and became the slice's worst path once the wrapper's decoder was shorter (seed 1 69.57 MHz, seeds 2 and 3 72.37 and 72.39 MHz). It now instantiates `cqe_secded_decode`.
 
@@ -45,11 +45,11 @@ In the consumer every register fed from a block RAM is now at most six LUT level
 
 ## Proof
 
-`make secded-equiv` proves the decoder equal to the plain per-bit compare for every width from 1 to 64 bits, as written and with its pieces as LUT4 cells under the Yosys LUT4 model. The Yosys SAT pass did not finish within 30 minutes on the restructured XOR trees, so the outputs are ORed into one and proved zero with ABC's `iprove`, in about 2 seconds per form. The copy of the reference that never corrects bit 40 is still found different. A copy of the decoder whose LUT4 cells had bit 0 of every table inverted was also found different, by hand, once.
+`make secded-equiv` proves the decoder equal to the plain per-bit compare for every width from 1 to 64 bits, as written and with its pieces as LUT4 cells under the Yosys LUT4 model. The Yosys SAT pass did not finish within 30 minutes on the restructured XOR trees, so the outputs are ORed into one and proved zero with ABC's `iprove`, in about 2 seconds per form. The whole target takes 1 min 46 s, most of it in elaborating the 64 widths three times. The copy of the reference that never corrects bit 40 is still found different. A copy of the decoder whose LUT4 cells had bit 0 of every table inverted was also found different, by hand, once.
 
 ## Checks
 
-On the RTL of commit 7d1abf7, `make lint` reported no warning, `tb/unit/wrap/run.sh` passed, `make sim` passed its 39 scenarios (`SIM_PARALLEL=3`), and `tb/unit/slice/run.sh` passed on its four seeds, where the staging RAM's injected errors are counted as before, and its four planted faults were caught. `make synth` of the whole design gave 54,251 LUT4, 3,040 CCU2C and 36,509 FF (run D's netlist, two RTL changes earlier, had 55,858 LUT4), and `make pack` placed it in 65,077 of 83,640 logic cells (77%, 79% in run D).
+On the RTL of commit 7d1abf7 (d8a6ab5 changes comments only), `make lint` reported no warning, `tb/unit/wrap/run.sh` passed, `make sim` passed its 39 scenarios (`SIM_PARALLEL=3`), and `tb/unit/slice/run.sh` passed on its four seeds, where the staging RAM's injected errors are counted as before, and its four planted faults were caught. `make synth` of the whole design gave 54,251 LUT4, 3,040 CCU2C and 36,509 FF (run D's netlist, two RTL changes earlier, had 55,858 LUT4), and `make pack` placed it in 65,077 of 83,640 logic cells (77%, 79% in run D).
 
 ## Not checked
 
