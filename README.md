@@ -70,10 +70,10 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check`, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | on commit b014412, seeds 1 to 3: slice 67.90 to 68.44 MHz, consumer 67.53 to 73.27 (69.12 to 73.39 with the queue read wait of commit 8061192), event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/rates-writer-pipeline.md |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.47 to 75.69 MHz and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
 | memory-clock blocks alone, 167 MHz | on commit 753ff47: SDRAM chip block 179.18 to 201.82 MHz, memory unit 172.06 to 191.24; on commit b014412: link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block and the memory unit, missed for the link | `make ooc`, runs/mem-ooc-fourth-closure.md, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
-| SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
+| SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | top-level testbench | 41 CI scenarios pass on commit 940636a: the 22 earlier ones, 9 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation, 8,192-entry trace readout) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.8% (3,845 of 4,015 lines) over the 38 CI scenarios, commit b014412 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
@@ -111,5 +111,5 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 19. The RTL of main has five changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192), each link PHY registers its soft reset (commit 06b3e86), and the event request handshake is registered at both ends with the collision compares one stage later (runs/event-request-registered-ready.md). The first two passed `make sim`, the collision run (the first) and their unit testbenches, and the consumer alone still reaches 69.12 to 73.39 MHz. The third passed `make sim`, `make sim-collision`, tb_slice and tb_event_unit, whose selection monitor, drain and clear check now follow the holding and skid entries and whose port checks cover them (back to back, writer stopped, ready within a cycle, engine reset with both entries held). None of the three was placed and routed in the whole design. The configure generation (a 6-bit compare in the event unit's decision stage, wider CQ to EQ map, arm-state and consumer ring words, a configure wait in slice admission) and the consumer's per-EQ backoff cap (commits f99da3b and 940636a) were simulated and synthesized but not placed and routed.
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
-22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz), and with the registered event request handshake the slice misses it on seed 1 (66.29 MHz) on the same kind of path, which that change does not touch. Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
+22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
