@@ -1,5 +1,5 @@
 # nextpnr pre-place script: memory-clock blocks beside their pins, queue slices in quarters
-# Logic, flip-flop and LUT RAM cells are constrained, and the block RAM of each slice. I/O
+# Logic, flip-flop and LUT RAM cells are constrained, and some block RAM. I/O
 # cells and their IOLOGIC keep their own sites. Cells that the packer keeps together (a LUT and
 # the flip-flop it feeds, a carry chain, LUT RAM and its LUTs) get one region or none, decided
 # by the group's majority, because a group split over two regions never legalises.
@@ -14,18 +14,14 @@ REGIONS = [
     ("slice_3", "core.g_slice[3].", 48, 59, 94, 93),
 ]
 
-# block RAM rows of each quarter, the top quarters taking row 22 as well because row 46 holds
-# only 20 block RAMs under each of them
+# The lower slices take block RAM rows 70 and 82 of their quarters, where 40 sites lie under
+# each. The upper quarters hold only the 20 of row 46, so their slices keep their own sites.
 BLOCK_RAM_REGIONS = [
-    ("slice_0_ram", "core.g_slice[0].", 2, 22, 47, 58),
-    ("slice_1_ram", "core.g_slice[1].", 48, 22, 94, 58),
     ("slice_2_ram", "core.g_slice[2].", 2, 59, 47, 93),
     ("slice_3_ram", "core.g_slice[3].", 48, 59, 94, 93),
+    ("sdram_a_ram", "memory.chip[0].", 42, 1, 77, 22),
+    ("sdram_b_ram", "memory.chip[1].", 96, 56, 125, 93),
 ]
-
-# Synthesis merges registers that hold the same dispatched record in every slice, so one
-# slice's copy drives all four. Such groups go where the four quarters meet.
-SHARED_REGION = ("slice_shared", 36, 47, 59, 70)
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 TIED_PORTS = {"DI", "M", "FCI", "WAD0", "WAD1", "WAD2", "WAD3", "WDI0", "WDI1", "WDI2", "WDI3",
@@ -47,13 +43,6 @@ def find(name):
     return name
 
 
-def slice_of(name):
-    for region_name, prefix, *_ in REGIONS:
-        if region_name.startswith("slice_") and name.startswith(prefix):
-            return prefix
-    return None
-
-
 # groups joined through the ports that the packer ties to their driver
 for name, cell in cells.items():
     for entry in cell.ports:
@@ -64,20 +53,6 @@ for name, cell in cells.items():
         if driver is None or str(driver.name) not in cells:
             continue
         parent[find(name)] = find(str(driver.name))
-
-# groups driving another slice
-shared = set()
-for name, net in ctx.nets:
-    driver = net.driver.cell
-    if driver is None or str(driver.name) not in cells:
-        continue
-    home = slice_of(str(driver.name))
-    if home is None:
-        continue
-    for user in net.users:
-        if user.cell is not None and slice_of(str(user.cell.name)) not in (home, None):
-            shared.add(find(str(driver.name)))
-            break
 
 votes = {}
 for name in cells:
@@ -91,7 +66,6 @@ for name in cells:
 
 for name, prefix, x0, y0, x1, y1 in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
-ctx.createRectangularRegion(*SHARED_REGION)
 
 counts = {}
 for name in cells:
@@ -99,8 +73,6 @@ for name in cells:
     region = max(group, key=lambda key: group[key])
     if region is None:
         continue
-    if region.startswith("slice_") and find(name) in shared:
-        region = SHARED_REGION[0]
     ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
 
