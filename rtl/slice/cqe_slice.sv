@@ -350,8 +350,15 @@ module cqe_slice
     end
   end
 
+  // The record and command buses are shared by the four slices. Each slice loads them only
+  // while its own valid is high, so synthesis cannot merge the four copies of this pipeline
+  // into one that spans the device.
   always_ff @(posedge clk) begin
     read_op <= admit_op;
+    if (!cpl_valid)
+      read_op.record <= read_op.record;
+    if (!op_valid)
+      read_op.command <= read_op.command;
     bypass_op <= read_op;
     bypass_word <= context_read;
     decide_op <= bypass_op;
