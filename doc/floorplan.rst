@@ -20,11 +20,11 @@ name starts with the prefix.
 ==========  ====================  ========  ========  ===========================================
 Region      Cell name prefix      x         y         Content
 ==========  ====================  ========  ========  ===========================================
-sdram_a     ``memory.chip[0].``   28–100    1–22      SDRAM A chip block (request and beat FIFO
+sdram_a     ``memory.chip[0].``   42–77     1–21      SDRAM A chip block (request and beat FIFO
                                                       read sides, beat prefetch, controller),
                                                       engine-side receivers of its counts, along
                                                       the top edge over banks 0 and 1
-sdram_b     ``memory.chip[1].``   96–125    44–93     SDRAM B chip block and the receivers of its
+sdram_b     ``memory.chip[1].``   106–124   56–93     SDRAM B chip block and the receivers of its
                                                       counts, at the lower right over banks 3
                                                       and 4
 slice_0     ``core.g_slice[0].``  2–47      23–58     queue slice 0, upper left quarter
@@ -33,17 +33,39 @@ slice_2     ``core.g_slice[2].``  2–47      59–93     queue slice 2, lower l
 slice_3     ``core.g_slice[3].``  48–94     59–93     queue slice 3, lower right quarter
 ==========  ====================  ========  ========  ===========================================
 
-The slice regions lie clear of both SDRAM regions. The SDRAM A region shares
-columns 96 to 100 with the SDRAM B region but no rows.
+The slice regions lie clear of both SDRAM regions. The SDRAM regions are
+sized to their blocks, so that a chip block cannot spread over the whole
+top edge (chip 0's block spanned 73 columns in the larger region, on seed 3 of the old floorplan in the run record *Routing congestion at 79% logic use*).
+
+Block RAM regions
+-----------------
+
+Block RAM is constrained only where its unit's quarter or region holds
+enough sites. The lower slices take the block RAM rows 70 and 82 of their
+quarters, where 40 sites lie under each, and the two chip blocks take the
+rows beside their regions. The upper quarters hold only the 20 sites of row
+46, so slices 0 and 1 keep their block RAM unconstrained.
+
+==============  ====================  ========  ========
+Region          Cell name prefix      x         y
+==============  ====================  ========  ========
+slice_2_ram     ``core.g_slice[2].``  2–47      59–93
+slice_3_ram     ``core.g_slice[3].``  48–94     59–93
+sdram_a_ram     ``memory.chip[0].``   42–77     1–22
+sdram_b_ram     ``memory.chip[1].``   96–125    56–93
+==============  ====================  ========  ========
+
+The reasons for these sizes, and the floorplans tried before them, are in
+the run record *Routing congestion at 79% logic use*.
 
 What is constrained
 ===================
 
-Only logic, flip-flop and LUT RAM cells (TRELLIS_COMB, TRELLIS_FF and
-TRELLIS_RAMW) are given a region. I/O cells and their IOLOGIC keep the sites
-of the constraint file, and the block RAMs of a region's units (the slice
-staging, context, FIFO and deadline memories, the beat FIFO of a chip) are
-placed freely by nextpnr. The SDRAM pad registers are in the IOLOGIC of
+Logic, flip-flop and LUT RAM cells (TRELLIS_COMB, TRELLIS_FF and
+TRELLIS_RAMW) are given the region of their unit, and block RAM the block RAM
+region where one is listed above. I/O cells and their IOLOGIC keep the sites
+of the constraint file, and the block RAM of slices 0 and 1 and of the other
+units is placed freely by nextpnr. The SDRAM pad registers are in the IOLOGIC of
 their pins and so lie outside the region rules as well.
 
 Cells that the packer keeps together must share one region or have none,
