@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the memory unit testbench in its seven configurations, then once per planted fault,
+# Runs the memory unit testbench in each configuration, then once per planted fault,
 # each of which must make it fail.
 set -euo pipefail
 
@@ -35,6 +35,7 @@ AGED=(-GAGED_EVENT=1 -GFLUSHES=0)
 # reads asked for sixteen times over with the engine clock at 12.5 MHz, so the read beats outrun
 # the drain of the read-data FIFO and only the read room flag keeps it from overflowing
 STORM=(-GAGED_EVENT=1 -GFLUSHES=0 -GENGINE_HALF_PERIOD=40000 -GREAD_COPIES=16)
+directed() { args=(-GDIRECTED=\"$1\" -GFLUSHES="$2"); }
 
 arguments() {
   case $1 in
@@ -44,6 +45,9 @@ arguments() {
     aged)  args=("${AGED[@]}") ;;
     storm) args=("${STORM[@]}") ;;
     fpga)  args=(-DCQE_FPGA) ;;
+    read_after_grant|line_after_event|replay_title_skipped|throughput) directed "$1" 0 ;;
+    reads_pass_pushed_writes) directed "$1" 800 ;;
+    reset_unpushed) directed "$1" 2400 ;;
     *)     args=() ;;
   esac
 }
@@ -51,7 +55,9 @@ arguments() {
 status=0
 
 # configurations
-for config in full small reset memory aged storm fpga; do
+configs=${MEM_UNIT_CONFIGS:-full small reset memory aged storm fpga read_after_grant line_after_event
+  replay_title_skipped reset_unpushed reads_pass_pushed_writes throughput}
+for config in $configs; do
   arguments "$config"
   if ! build "$config" "$root/rtl/mem" "${args[@]}"; then
     echo "FAIL $config: build, see $out/$config.build.log"
@@ -61,8 +67,11 @@ for config in full small reset memory aged storm fpga; do
   if run "$config"; then
     echo "PASS $config: $(grep '^flushes' "$out/$config.log")"
     grep -E '^reads|^aged|^engine reset:|^memory reset:' "$out/$config.log" || true
+    grep -E "^$config:" "$out/$config.log" || true
   else
     echo "FAIL $config: see $out/$config.log"
+    grep -m5 -E 'ERROR|Fatal|FAIL' "$out/$config.log" || true
+    grep -E "^$config:" "$out/$config.log" || true
     status=1
   fi
 done

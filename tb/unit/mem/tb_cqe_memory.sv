@@ -17,6 +17,8 @@ module tb_cqe_memory;
   parameter int ENGINE_HALF_PERIOD = 10000;
   // each read is asked for this many times, so that reads can outnumber line writes
   parameter int READ_COPIES = 1;
+  // a directed case run in place of the random traffic, or beside it (see the README)
+  parameter string DIRECTED = "";
 
   localparam int CQS_PER_SLICE = 8;
   localparam int POWER_UP      = 200;
@@ -196,6 +198,14 @@ module tb_cqe_memory;
   int  reads_done = 0;
   int  held_cycles = 0;
 
+  // directed cases
+  bit  readback = 1'b1;
+  bit  key_issued [int];
+  bit  key_started [int];
+  int  pushed_at [int];
+  bit  title_line1 [int];
+  int  title_line1_checked = 0;
+
   function automatic int line_key(input logic chip, input logic [19:0] chip_line);
     return {11'd0, chip, chip_line};
   endfunction
@@ -303,8 +313,9 @@ module tb_cqe_memory;
     end
   end
 
-  // one run into the staging pool of slice k
-  task automatic make_flush(input int slice, input int cq, input int length);
+  // one run into the staging pool of slice k, at its ring positions or at the given line addresses
+  task automatic make_flush(input int slice, input int cq, input int length, input int address0 = -1,
+                            input int address1 = -1);
     record_t      first;
     record_t      later;
     flush_t       request;
@@ -351,6 +362,8 @@ module tb_cqe_memory;
     for (int line = 0; line < buffer_lines[slice][buffer]; line++) begin
       position = (index + line) % 4096;
       address  = 21'(cq_base(cq) * 8 + position + (epoch != 0 ? 32'h40000 : 32'h0));
+      if (line == 0 && address0 >= 0) address = 21'(address0);
+      if (line == 1 && address1 >= 0) address = 21'(address1);
       entry.cq       = cq;
       entry.position_in_queue = cq_lines_made.exists(cq) ? cq_lines_made[cq] : 0;
       entry.slice    = slice;
@@ -390,6 +403,7 @@ module tb_cqe_memory;
 
   // event for everything flushed so far on one queue
   pending_event_t held_event;
+  logic [20:0]    last_event_line;
 
   task automatic make_event(input int cq, input int delay, input bit hold = 1'b0);
     pending_event_t pending;
@@ -425,6 +439,7 @@ module tb_cqe_memory;
     entry.is_event = 1'b1;
     entry.covered  = cq_lines_made[cq];
     expected[line_key(line_chip(address), chip_line(address))].push_back(entry);
+    last_event_line = address;
     if (hold) held_event = pending;
     else event_queue.push_back(pending);
     event_count++;
@@ -460,9 +475,17 @@ module tb_cqe_memory;
     end
 
   // consumer reads of finished lines, whole or one half, with the beats to compare
+  // a read with either set may return the earlier contents in old_data if it is taken before the
+  // write of the line is pushed to its chip
   typedef struct {
     logic [20:0]  line;
     logic [511:0] data;
+    logic [511:0] old_data;
+    bit           either;
+    bit           strict;
+    int           key;
+    int           taken;
+    int           pushed;
     bit           single;
     bit           half;
     logic [3:0]   check;
@@ -479,6 +502,15 @@ module tb_cqe_memory;
   int            restarts = 0;
   int            reads_repeated = 0;
   int            partial_reads_repeated = 0;
+  bit            read_new_ok [16];
+  bit            read_old_ok [16];
+  bit            read_failed [16];
+  int            reads_after_push = 0;
+  int            reads_before_push = 0;
+  int            reads_before_issue = 0;
+  int            earlier_contents = 0;
+  string         read_outcomes [$];
+  int            outcome_base = 0;
 
   always_comb begin
     read_valid  = read_queue.size() != 0 && !tag_busy[next_tag];
@@ -500,12 +532,14 @@ module tb_cqe_memory;
     int           tag;
     logic [127:0] data;
     int           beat;
+    int           cycle;
     taken      = read_valid && read_ready;
     data_valid = read_data_valid;
     restart    = memory_restart;
     tag        = read_data_tag;
     data       = read_data;
     beat       = read_data_beat;
+    cycle      = engine_cycle;
     if (read_ready && !reads_allowed)
       fail("read taken while the memory side is down or before its restart");
     if (restart && (!rst_mem_n || status.init_done != 2'b11))
@@ -514,7 +548,20 @@ module tb_cqe_memory;
     memory_down_cycles = rst_mem_n ? 0 : memory_down_cycles + 1;
     if (memory_down_cycles > 4) reads_allowed = 1'b0;
     if (taken) begin
-      read_outstanding[next_tag] = read_queue.pop_front();
+      read_request_t r;
+      r = read_queue.pop_front();
+      r.taken  = cycle;
+      r.pushed = pushed_at.exists(r.key) ? pushed_at[r.key] : -1;
+      r.strict = !r.either || r.pushed >= 0 && r.pushed < cycle;
+      if (r.either || DIRECTED == "reads_pass_pushed_writes" && r.pushed >= 0) begin
+        if (r.pushed >= 0 && r.pushed < cycle) reads_after_push++;
+        else reads_before_push++;
+        if (r.pushed >= 0 && !key_issued.exists(r.key)) reads_before_issue++;
+      end
+      read_outstanding[next_tag] = r;
+      read_new_ok[next_tag] = 1'b1;
+      read_old_ok[next_tag] = 1'b1;
+      read_failed[next_tag] = 1'b0;
       tag_busy[next_tag]   = 1'b1;
       read_beats[next_tag] = 0;
       next_tag = (next_tag + 1) % 16;
@@ -529,11 +576,31 @@ module tb_cqe_memory;
         expected_beat = r.single ? 2 * r.half + read_beats[tag] : read_beats[tag];
         if (beat != expected_beat)
           fail($sformatf("read of line %h tag %0d: beat %0d where %0d was due", r.line, tag, beat, expected_beat));
-        else if (r.check[beat] && data !== r.data[128 * beat +: 128])
-          fail($sformatf("read of line %h beat %0d: got %h expected %h", r.line,
-                         beat, data, r.data[128 * beat +: 128]));
+        else if (r.check[beat]) begin
+          read_new_ok[tag] &= data === r.data[128 * beat +: 128];
+          read_old_ok[tag] &= data === r.old_data[128 * beat +: 128];
+          // every beat of one read must come from the same contents
+          if (!read_failed[tag] && !read_new_ok[tag] && (r.strict || !read_old_ok[tag])) begin
+            read_failed[tag] = 1'b1;
+            if (!r.either)
+              fail($sformatf("read of line %h beat %0d: got %h expected %h", r.line,
+                             beat, data, r.data[128 * beat +: 128]));
+            else if (r.strict)
+              fail($sformatf("read of line %h taken in cycle %0d, after its write was pushed in cycle %0d: beat %0d got %h, the written data is %h",
+                             r.line, r.taken, r.pushed, beat, data, r.data[128 * beat +: 128]));
+            else
+              fail($sformatf("read of line %h taken in cycle %0d: beat %0d got %h, neither the written %h nor the earlier %h",
+                             r.line, r.taken, beat, data, r.data[128 * beat +: 128], r.old_data[128 * beat +: 128]));
+          end
+        end
         read_beats[tag]++;
         if (read_beats[tag] == (r.single ? 2 : 4)) begin
+          if (r.either) begin
+            if (!read_new_ok[tag] && read_old_ok[tag]) earlier_contents++;
+            read_outcomes.push_back($sformatf("taken %0d pushed %0d %s", r.taken - outcome_base,
+                                              r.pushed < 0 ? -1 : r.pushed - outcome_base,
+                                              read_new_ok[tag] ? "written" : read_old_ok[tag] ? "earlier" : "wrong"));
+          end
           tag_busy[tag] = 1'b0;
           reads_done++;
           if (r.single) single_reads++;
@@ -570,6 +637,9 @@ module tb_cqe_memory;
     request.line = {chip_line_value[19:0], 1'b0};
     request.line[0] = chip[0] ^ request.line[5] ^ request.line[10] ^ request.line[15] ^ request.line[20];
     request.data   = data;
+    request.old_data = data;
+    request.either = 1'b0;
+    request.key    = line_key(chip[0], 20'(chip_line_value));
     request.single = single;
     request.half   = half;
     request.check  = check;
@@ -633,6 +703,7 @@ module tb_cqe_memory;
       return;
     end
     entry = expected[key].pop_front();
+    if (title_line1.exists(key)) check_title_line1(key, data, entry);
     // an event line is checked in every entry written so far, so that an event write that
     // disturbs its neighbours is seen
     if (entry.is_event) begin
@@ -656,7 +727,7 @@ module tb_cqe_memory;
       int sub;
       events_written++;
       sub = event_sub(key, entry);
-      if ($urandom_range(0, 1) == 0 && read_queue.size() < 8 * READ_COPIES) begin
+      if (readback && $urandom_range(0, 1) == 0 && read_queue.size() < 8 * READ_COPIES) begin
         queue_read(chip, chip_line_value, data, 1'b1, sub[1], 4'b0001 << sub);
         event_reads++;
       end
@@ -664,7 +735,7 @@ module tb_cqe_memory;
       lines_written++;
       line_done[entry.cq][entry.position_in_queue] = 1'b1;
       buffer_lines_done[entry.slice][entry.buffer]++;
-      if ($urandom_range(0, 3) == 0 && read_queue.size() < 8 * READ_COPIES) begin
+      if (readback && $urandom_range(0, 3) == 0 && read_queue.size() < 8 * READ_COPIES) begin
         bit single;
         bit half;
         single = 1'($urandom_range(0, 1));
@@ -703,6 +774,7 @@ module tb_cqe_memory;
     if (!expected.exists(key) || expected[key].size() == 0) return;
     entry = expected[key][0];
     if (!entry.is_event) begin
+      key_issued[key] = 1'b1;
       line_issued[entry.cq][entry.position_in_queue] = 1'b1;
       buffer_lines_issued[entry.slice][entry.buffer]++;
     end
@@ -716,6 +788,7 @@ module tb_cqe_memory;
     key = line_key(chip[0], 20'(chip_line_value));
     if (!expected.exists(key) || expected[key].size() == 0) return;
     entry = expected[key][0];
+    if (!entry.is_event) key_started[key] = 1'b1;
     if (entry.is_event) begin
       for (int s = 0; s < entry.covered; s++)
         if (!line_issued[entry.cq].exists(s)) begin
@@ -1065,6 +1138,468 @@ module tb_cqe_memory;
     rst_mem_n <= 1'b1;
   endtask
 
+  // writer output as the chip FIFOs take it, and the grants that fed it
+  typedef struct {
+    int           cycle;
+    int           chip;
+    mem_request_t request;
+  } push_t;
+
+  push_t write_pushes [$];
+  int    beat_cycles [$];
+  int    stall_cycles [$];
+  int    grant_cycles [$];
+  bit    write_seen [int];
+  int    writes_granted = 0;
+  int    beats_open = 0;
+
+  always @(posedge clk_engine) begin
+    mem_request_t request;
+    request = dut.writer_request;
+    for (int k = 0; k < 4; k++)
+      if (flush_valid[k] && flush_ready[k]) begin
+        grant_cycles.push_back(engine_cycle);
+        writes_granted += (flush[k].length > 4'd1) ? 2 : 1;
+      end
+    if (event_write_valid && event_write_ready) begin
+      grant_cycles.push_back(engine_cycle);
+      writes_granted++;
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (dut.writer_beat_valid[c] && dut.writer_beat_ready[c]) begin
+        beat_cycles.push_back(engine_cycle);
+        beats_open++;
+      end
+      if (DIRECTED == "throughput" && (dut.writer_beat_valid[c] && !dut.writer_beat_ready[c]
+          || dut.writer_request_valid[c] && !dut.writer_request_ready[c] && !request.read))
+        stall_cycles.push_back(engine_cycle);
+      if (dut.writer_request_valid[c] && dut.writer_request_ready[c] && !request.read) begin
+        push_t push;
+        push.cycle   = engine_cycle;
+        push.chip    = c;
+        push.request = request;
+        write_pushes.push_back(push);
+        write_seen[{c[0], request.chip_line, request.tag}] = 1'b1;
+        if (request.counted) pushed_at[line_key(c[0], request.chip_line)] = engine_cycle;
+        beats_open = 0;
+      end
+    end
+  end
+
+  // staging reads, which show the writer's decisions at its ports
+  int last_stage_slice  = -1;
+  int last_stage_buffer = -1;
+  int last_stage_row    = -1;
+
+  always @(posedge clk_engine)
+    for (int k = 0; k < 4; k++)
+      if (stage_read[k]) begin
+        last_stage_slice  = k;
+        last_stage_buffer = stage_buffer[k];
+        last_stage_row    = stage_row[k];
+      end
+
+  // the writer halts in the first engine cycle in which it sees the memory side down
+  logic memory_up_before = 1'b0;
+  int   halts = 0;
+  int   unpushed_hits = 0;
+  int   title_hits = 0;
+  bit   title_round = 1'b0;
+  int   title_slice = -1;
+  int   title_buffer = -1;
+  int   title_key0 = -1;
+  int   title_key1 = -1;
+
+  always @(posedge clk_engine) begin
+    bit falls;
+    falls = memory_up_before && !dut.memory_up;
+    memory_up_before = dut.memory_up;
+    if (falls) begin
+      #1;
+      halts++;
+      if (DIRECTED == "reset_unpushed") begin
+        $display("%0t halt %0d: %0d writes merged and not pushed, %0d beats of a write pushed without its request",
+                 $time, halts, writes_granted - write_seen.num(), beats_open);
+        if (writes_granted - write_seen.num() >= 2 && beats_open > 0) unpushed_hits++;
+      end
+      if (title_round) begin
+        bit hit;
+        hit = last_stage_slice == title_slice && last_stage_buffer == title_buffer && last_stage_row == 0
+              && key_issued.exists(title_key0) && !key_issued.exists(title_key1);
+        $display("%0t halt %0d: last staging read slice %0d buffer %0d row %0d, title line %0s, line 1 %0s%0s",
+                 $time, halts, last_stage_slice, last_stage_buffer, last_stage_row,
+                 key_issued.exists(title_key0) ? "issued" : "not issued",
+                 key_issued.exists(title_key1) ? "issued" : "not issued", hit ? ", case reached" : "");
+        if (hit) begin
+          title_hits++;
+          title_line1[title_key1] = 1'b1;
+        end
+        title_round = 1'b0;
+      end
+      beats_open = 0;
+    end
+  end
+
+  task automatic check_title_line1(input int key, input logic [511:0] data, input expected_line_t entry);
+    title_line1_checked++;
+    title_line1.delete(key);
+    if (data[55:0] !== entry.data[55:0])
+      fail($sformatf("replayed line 1 of queue %0d carries mini-entry 0 %h, its own is %h", entry.cq,
+                     data[55:0], entry.data[55:0]));
+  endtask
+
+  // directed sequences
+  typedef struct {
+    int chip;
+    int chip_line;
+    bit is_event;
+  } job_line_t;
+
+  job_line_t job_lines [$];
+  int        directed_next = 32'h80000;
+  int        offered_before_push = 0;
+
+  // a fresh line address on the given chip, away from the rings and the event lines
+  function automatic int directed_line(input int chip);
+    logic [20:0] address;
+    address = 21'(directed_next);
+    directed_next += 2;
+    if (line_chip(address) != chip[0]) address[0] = ~address[0];
+    return int'(address);
+  endfunction
+
+  task automatic wait_drained();
+    int limit;
+    limit = engine_cycle + 20000;
+    while ((lines_written < lines_total || events_written < events_total || releases < flushes_epoch
+            || reads_done < reads_total) && engine_cycle < limit)
+      @(posedge clk_engine);
+    if (engine_cycle >= limit) fail("directed sequence did not drain");
+    repeat (20) @(posedge clk_engine);
+    #2;
+  endtask
+
+  // returns in the cycle after the grant
+  task automatic wait_flush_granted(input int slice);
+    int limit;
+    limit = engine_cycle + 20000;
+    while (flush_queue[slice].size() != 0 && engine_cycle < limit) begin
+      @(posedge clk_engine);
+      #2;
+    end
+    if (flush_queue[slice].size() != 0) fail($sformatf("directed flush of slice %0d not granted", slice));
+  endtask
+
+  task automatic offer_flush(input int slice, input int cq, input int length, input int address0,
+                             input int address1 = -1);
+    job_line_t line;
+    make_flush(slice, cq, length, address0, address1);
+    line.is_event  = 1'b0;
+    line.chip      = line_chip(21'(address0));
+    line.chip_line = chip_line(21'(address0));
+    job_lines.push_back(line);
+    if (length > 1) begin
+      line.chip      = line_chip(21'(address1));
+      line.chip_line = chip_line(21'(address1));
+      job_lines.push_back(line);
+    end
+    wait_flush_granted(slice);
+  endtask
+
+  task automatic offer_event(input int cq);
+    int        limit;
+    job_line_t line;
+    make_event(cq, 0);
+    line.is_event  = 1'b1;
+    line.chip      = line_chip(last_event_line);
+    line.chip_line = chip_line(last_event_line);
+    job_lines.push_back(line);
+    limit = engine_cycle + 20000;
+    while (event_queue.size() != 0 && engine_cycle < limit) begin
+      @(posedge clk_engine);
+      #2;
+    end
+    if (event_queue.size() != 0) fail($sformatf("directed event of queue %0d not granted", cq));
+  endtask
+
+  // the writes pushed from index first on must be the job lines from index jobs on, in that order
+  task automatic check_push_order(input string name, input int first, input int jobs);
+    if (write_pushes.size() - first != job_lines.size() - jobs) begin
+      fail($sformatf("%s: %0d writes pushed for %0d", name, write_pushes.size() - first, job_lines.size() - jobs));
+      return;
+    end
+    for (int j = 0; j < job_lines.size() - jobs; j++) begin
+      push_t     push;
+      job_line_t line;
+      push = write_pushes[first + j];
+      line = job_lines[jobs + j];
+      if (push.chip != line.chip || push.request.chip_line != 20'(line.chip_line)
+          || push.request.counted != !line.is_event) begin
+        fail($sformatf("%s: write %0d pushed to chip %0d line %h, the merge order gives chip %0d line %h", name, j,
+                       push.chip, push.request.chip_line, line.chip, line.chip_line));
+        return;
+      end
+    end
+  endtask
+
+  // a consumer read of a line in the cycle after its flush grant and later. it may return the
+  // earlier contents while the write is not pushed, and must return the written data after.
+  task automatic read_after_grant_case();
+    int offsets [] = '{1, 2, 3, 4, 6, 8, 10, 11, 12, 13, 14, 15, 16, 20, 30};
+    readback = 1'b0;
+    foreach (offsets[i]) begin
+      int            address;
+      int            key;
+      logic [511:0]  earlier;
+      read_request_t request;
+      address = directed_line(0);
+      key     = line_key(1'b0, chip_line(21'(address)));
+      make_flush(0, i % CQS_PER_SLICE, 1, address);
+      earlier = expected[key][$].data;
+      wait_flush_granted(0);
+      wait_drained();
+      pushed_at.delete(key);
+      key_issued.delete(key);
+      make_flush(0, i % CQS_PER_SLICE, 1, address);
+      request.data = expected[key][$].data;
+      wait_flush_granted(0);
+      outcome_base = engine_cycle - 1;
+      if (offsets[i] > 1) begin
+        repeat (offsets[i] - 1) @(posedge clk_engine);
+        #2;
+      end
+      request.line     = 21'(address);
+      request.old_data = earlier;
+      request.either   = 1'b1;
+      request.key      = key;
+      request.single   = 1'b0;
+      request.half     = 1'b0;
+      request.check    = 4'b1111;
+      read_queue.push_back(request);
+      reads_total++;
+      wait_drained();
+      if (pushed_at.exists(key) && pushed_at[key] - outcome_base > offsets[i]) offered_before_push++;
+      $display("read_after_grant: read offered in cycle %0d after the grant, %s", offsets[i],
+               read_outcomes.size() != 0 ? read_outcomes[$] : "no outcome");
+    end
+  endtask
+
+  // the example of the specification, then lines and events back to back in steady state
+  task automatic line_after_event_case();
+    int    expected_beats [] = '{10, 11, 12, 13, 14, 15, 18, 19, 20, 21, 22, 23, 24, 25};
+    int    expected_grants [] = '{0, 3, 6};
+    int    beats_first;
+    int    grants_first;
+    int    pushes_first;
+    int    jobs_first;
+    int    base;
+    string beats_seen;
+    string pattern;
+    int    worst [int];
+    int    last_line_cycle;
+    int    events_between;
+    int    lines_seen;
+
+    readback = 1'b0;
+    make_flush(2, 512, 1);
+    make_flush(3, 768, 1);
+    wait_drained();
+
+    // one-line flush A, event E, two-line flush B, each offered in the cycle after the grant before
+    beats_first  = beat_cycles.size();
+    grants_first = grant_cycles.size();
+    pushes_first = write_pushes.size();
+    jobs_first   = job_lines.size();
+    offer_flush(0, 0, 1, directed_line(1));
+    offer_event(512);
+    offer_flush(1, 256, 5, directed_line(0), directed_line(1));
+    wait_drained();
+    base = grant_cycles[grants_first];
+    beats_seen = "";
+    for (int j = beats_first; j < beat_cycles.size(); j++)
+      beats_seen = {beats_seen, $sformatf(" %0d", beat_cycles[j] - base)};
+    $display("line_after_event: example grants %0d %0d %0d, beats%s", 0, grant_cycles[grants_first + 1] - base,
+             grant_cycles[grants_first + 2] - base, beats_seen);
+    for (int j = 0; j < 3; j++)
+      if (grant_cycles[grants_first + j] - base != expected_grants[j])
+        fail($sformatf("line_after_event: grant %0d of the example in cycle %0d, the specification gives %0d", j,
+                       grant_cycles[grants_first + j] - base, expected_grants[j]));
+    if (beat_cycles.size() - beats_first != expected_beats.size())
+      fail($sformatf("line_after_event: %0d beats pushed in the example, the specification gives %0d",
+                     beat_cycles.size() - beats_first, expected_beats.size()));
+    else
+      foreach (expected_beats[j])
+        if (beat_cycles[beats_first + j] - base != expected_beats[j]) begin
+          fail($sformatf("line_after_event: beat %0d of the example pushed in cycle %0d, the specification gives %0d",
+                         j, beat_cycles[beats_first + j] - base, expected_beats[j]));
+          break;
+        end
+    check_push_order("line_after_event example", pushes_first, jobs_first);
+
+    // steady state: the merge stage runs ahead of the push stage
+    pattern      = "LLLLLLLLLLLLLLELLLLLEELLLLLEEEEEELLLLLELELELLLL";
+    pushes_first = write_pushes.size();
+    jobs_first   = job_lines.size();
+    foreach (pattern[i]) begin
+      if (pattern[i] == "L") offer_flush(i % 4, (i % 4) * 256 + (i / 4) % CQS_PER_SLICE, 1, directed_line(i % 2));
+      else offer_event((i % 2 == 0) ? 512 : 768);
+    end
+    wait_drained();
+    check_push_order("line_after_event steady state", pushes_first, jobs_first);
+
+    // push cycles from one line to the next, by the number of events between them
+    lines_seen = 0;
+    events_between = 0;
+    last_line_cycle = 0;
+    for (int j = 0; j < job_lines.size() - jobs_first && pushes_first + j < write_pushes.size(); j++) begin
+      if (job_lines[jobs_first + j].is_event) begin
+        events_between++;
+      end else begin
+        int gap;
+        gap = write_pushes[pushes_first + j].cycle - last_line_cycle;
+        // the first lines fill the pipeline
+        if (lines_seen >= 8) begin
+          if (!worst.exists(events_between) || gap > worst[events_between]) worst[events_between] = gap;
+          if (gap > 4 + 4 * events_between)
+            fail($sformatf("line_after_event: %0d cycles from one line to the next with %0d events between, at most %0d allowed",
+                           gap, events_between, 4 + 4 * events_between));
+        end
+        lines_seen++;
+        last_line_cycle = write_pushes[pushes_first + j].cycle;
+        events_between = 0;
+      end
+    end
+    foreach (worst[k])
+      $display("line_after_event: steady state, %0d events between two lines, at most %0d cycles from line to line (limit %0d)",
+               k, worst[k], 4 + 4 * k);
+    if (!worst.exists(0) || !worst.exists(1) || !worst.exists(2) || !worst.exists(6))
+      fail("line_after_event: a gap of the steady-state pattern was not measured");
+  endtask
+
+  // one-line flushes with the memory taking every beat and request offered
+  task automatic throughput_case();
+    int first;
+    int times [$];
+    readback = 1'b0;
+    first = write_pushes.size();
+    for (int i = 0; i < 48; i++)
+      make_flush(i % 4, (i % 4) * 256 + (i / 4) % CQS_PER_SLICE, 1, directed_line(i % 2));
+    wait_drained();
+    for (int j = first; j < write_pushes.size(); j++)
+      if (write_pushes[j].request.counted) times.push_back(write_pushes[j].cycle);
+    if (times.size() != 48) begin
+      fail($sformatf("throughput: %0d line writes pushed for 48 flushes", times.size()));
+    end else begin
+      int span;
+      int stalled;
+      span = times[47] - times[8];
+      stalled = 0;
+      foreach (stall_cycles[j])
+        if (stall_cycles[j] >= times[8] - 4 && stall_cycles[j] <= times[47]) stalled++;
+      $display("throughput: lines 9 to 48 of 48 one-line flushes pushed in %0d cycles, %0.2f cycles per line, %0d cycles stalled by the chips",
+               span, real'(span) / 39.0, stalled);
+      if (stalled != 0) fail("throughput: the chip FIFOs stalled the writer during the measurement");
+      if (span > 4 * 39) fail($sformatf("throughput: %0.2f cycles per line, the specification gives 4", real'(span) / 39.0));
+    end
+  endtask
+
+  // a memory reset after the title line of a two-line flush is issued and before its line 1 is,
+  // while the title of another queue is the writer's last decision
+  int title_reset_key = -1;
+
+  always @(posedge clk_mem)
+    if (title_reset_key >= 0 && key_issued.exists(title_reset_key) && rst_mem_n) begin
+      title_reset_key = -1;
+      rst_mem_n <= 1'b0;
+      memory_resets++;
+      $display("%0t memory reset %0d", $time, memory_resets);
+      fork
+        begin
+          repeat (30) @(posedge clk_mem);
+          rst_mem_n <= 1'b1;
+        end
+      join_none
+    end
+
+  task automatic replay_title_case();
+    readback = 1'b0;
+    // the title of the other queue is offered a little later in each round, so that the halt
+    // falls between its decision and the next one in some rounds
+    for (int round = 0; round < 32 && title_hits < 3; round++) begin
+      int offset;
+      int line0;
+      int line1;
+      int limit;
+      int restarts_before;
+      offset = round % 8;
+      line0 = directed_line(0);
+      line1 = directed_line(1);
+      title_key0   = line_key(1'b0, chip_line(21'(line0)));
+      title_key1   = line_key(1'b1, chip_line(21'(line1)));
+      title_slice  = 1;
+      title_buffer = -1;
+      restarts_before = restarts;
+      make_flush(0, 4, $urandom_range(2, 8), line0, line1);
+      title_round     = 1'b1;
+      title_reset_key = title_key0;
+      limit = engine_cycle + 5000;
+      while (!key_started.exists(title_key0) && engine_cycle < limit)
+        @(posedge clk_engine);
+      repeat (offset) @(posedge clk_engine);
+      #2;
+      title_buffer = free_list[1][0];
+      make_flush(1, 256 + 5, $urandom_range(2, 8), directed_line(0), directed_line(1));
+      limit = engine_cycle + 5000;
+      while ((title_round || restarts == restarts_before) && engine_cycle < limit)
+        @(posedge clk_engine);
+      if (engine_cycle >= limit) begin
+        fail($sformatf("replay_title_skipped: no memory reset and restart in round %0d", round));
+        break;
+      end
+      #2;
+      wait_drained();
+    end
+  endtask
+
+  // a memory reset while merged writes wait for the push stage and a write is part pushed
+  task automatic unpushed_reset();
+    int limit;
+    limit = engine_cycle + 20000;
+    while (!(writes_granted - write_seen.num() >= 3 && beats_open > 0) && engine_cycle < limit) begin
+      @(posedge clk_engine);
+      #2;
+    end
+    if (engine_cycle >= limit) fail("reset_unpushed: no merged writes waiting for the push stage");
+    rst_mem_n = 1'b0;
+    memory_resets++;
+    $display("%0t memory reset %0d", $time, memory_resets);
+    repeat (40) @(posedge clk_mem);
+    rst_mem_n <= 1'b1;
+  endtask
+
+  // every line write pushed to its chip is read back at once
+  always @(posedge clk_engine)
+    if (DIRECTED == "reads_pass_pushed_writes") begin
+      mem_request_t request;
+      logic [1:0]   pushed;
+      request = dut.writer_request;
+      pushed  = dut.writer_request_valid & dut.writer_request_ready;
+      #2;
+      for (int c = 0; c < 2; c++)
+        if (pushed[c] && !request.read && request.counted) begin
+          int key;
+          key = line_key(c[0], request.chip_line);
+          if (expected.exists(key) && expected[key].size() != 0 && read_queue.size() < 4) begin
+            bit single;
+            bit half;
+            single = 1'($urandom_range(0, 1));
+            half   = 1'($urandom_range(0, 1));
+            queue_read(c, request.chip_line, expected[key][$].data, single, half,
+                       single ? (half ? 4'b1100 : 4'b0011) : 4'b1111);
+          end
+        end
+    end
+
   // a run that stops making progress fails rather than waits
   initial begin
     int last_lines;
@@ -1101,6 +1636,11 @@ module tb_cqe_memory;
       $display("%0t aged event released, %0d flushes after its mark", $time, slice_flushes[1] - mark);
     end
 
+    if (DIRECTED == "read_after_grant") read_after_grant_case();
+    if (DIRECTED == "line_after_event") line_after_event_case();
+    if (DIRECTED == "replay_title_skipped") replay_title_case();
+    if (DIRECTED == "throughput") throughput_case();
+
     while (flushes_made < FLUSHES) begin
       @(posedge clk_engine);
       #2;
@@ -1122,6 +1662,12 @@ module tb_cqe_memory;
       end
       if (MEMORY_RESET && memory_resets == 3 && flushes_made >= 7 * FLUSHES / 8) begin
         memory_reset(1'b0, 1'b0, 1'b1, 30);
+        wait (status.init_done == 2'b11);
+        @(posedge clk_engine);
+        #2;
+      end
+      if (DIRECTED == "reset_unpushed" && memory_resets < 5 && flushes_made >= (memory_resets + 1) * FLUSHES / 6) begin
+        unpushed_reset();
         wait (status.init_done == 2'b11);
         @(posedge clk_engine);
         #2;
@@ -1238,13 +1784,31 @@ module tb_cqe_memory;
       fail("memory reset case not exercised");
     if (MEMORY_RESET && (restarts < 3 || partial_reads_repeated == 0))
       fail("no read in flight at a memory restart");
-    if (lines_total > 100 && (whole_reads == 0 || single_reads == 0))
+    if (readback && lines_total > 100 && (whole_reads == 0 || single_reads == 0))
       fail("whole or single reads not exercised");
     if (events_written > 20 && event_reads == 0)
       fail("no event entry read back");
     if (event_bursts != events_written)
       fail($sformatf("%0d bursts written for %0d events", event_bursts, events_written));
     if (ENGINE_RESET && epoch == 0) fail("engine reset was not applied");
+    if (DIRECTED == "read_after_grant" || DIRECTED == "reads_pass_pushed_writes")
+      $display("%s: %0d reads offered before the write of their line was pushed, %0d taken after the push, %0d before, %0d taken before the line was issued, %0d returned the earlier contents",
+               DIRECTED, offered_before_push, reads_after_push, reads_before_push, reads_before_issue, earlier_contents);
+    if (DIRECTED == "read_after_grant" && (reads_after_push == 0 || offered_before_push == 0))
+      fail("read_after_grant: no read offered before the push of its line, or none taken after it");
+    if (DIRECTED == "reads_pass_pushed_writes" && (reads_after_push == 0 || reads_before_issue == 0))
+      fail("reads_pass_pushed_writes: no read taken between the push and the issue of its line");
+    if (DIRECTED == "reset_unpushed") begin
+      $display("reset_unpushed: %0d resets, %0d with merged writes unpushed and a push in progress at the halt",
+               memory_resets, unpushed_hits);
+      if (unpushed_hits == 0) fail("reset_unpushed: no reset fell on merged writes and a push in progress");
+    end
+    if (DIRECTED == "replay_title_skipped") begin
+      $display("replay_title_skipped: %0d resets, %0d after the title decision with the title line issued and line 1 not, %0d replayed lines 1 checked",
+               memory_resets, title_hits, title_line1_checked);
+      if (title_hits == 0) fail("replay_title_skipped: the case was not reached");
+      if (title_line1_checked != title_hits) fail("replay_title_skipped: a line 1 of the case was not written after the reset");
+    end
     if (RARE_CQ != 0 && aged_lines == 0) fail("no aged predecessor number was exercised");
     if (RARE_CQ != 0 && aged_held == 0) fail("no aged predecessor number was held by the window");
     if (engine_cycle >= cycle_limit) fail("time-out: traffic did not drain");
