@@ -66,7 +66,7 @@ for config in $configs; do
   fi
   if run "$config"; then
     echo "PASS $config: $(grep '^flushes' "$out/$config.log")"
-    grep -E '^reads|^aged|^engine reset:|^memory reset:' "$out/$config.log" || true
+    grep -E '^reads |^aged|^engine reset:|^memory reset:' "$out/$config.log" || true
     grep -E "^$config:" "$out/$config.log" || true
   else
     echo "FAIL $config: see $out/$config.log"

@@ -1470,20 +1470,20 @@ module tb_cqe_memory;
         int gap;
         gap = write_pushes[pushes_first + j].cycle - last_line_cycle;
         // the first lines fill the pipeline
-        if (lines_seen >= 8) begin
-          if (!worst.exists(events_between) || gap > worst[events_between]) worst[events_between] = gap;
-          if (gap > 4 + 4 * events_between)
-            fail($sformatf("line_after_event: %0d cycles from one line to the next with %0d events between, at most %0d allowed",
-                           gap, events_between, 4 + 4 * events_between));
-        end
+        if (lines_seen >= 8 && (!worst.exists(events_between) || gap > worst[events_between]))
+          worst[events_between] = gap;
         lines_seen++;
         last_line_cycle = write_pushes[pushes_first + j].cycle;
         events_between = 0;
       end
     end
-    foreach (worst[k])
+    foreach (worst[k]) begin
       $display("line_after_event: steady state, %0d events between two lines, at most %0d cycles from line to line (limit %0d)",
                k, worst[k], 4 + 4 * k);
+      if (worst[k] > 4 + 4 * k)
+        fail($sformatf("line_after_event: %0d cycles from one line to the next with %0d events between, at most %0d allowed",
+                       worst[k], k, 4 + 4 * k));
+    end
     if (!worst.exists(0) || !worst.exists(1) || !worst.exists(2) || !worst.exists(6))
       fail("line_after_event: a gap of the steady-state pattern was not measured");
   endtask
@@ -1535,15 +1535,13 @@ module tb_cqe_memory;
 
   task automatic replay_title_case();
     readback = 1'b0;
-    // the title of the other queue is offered a little later in each round, so that the halt
+    // the title of the other queue is offered a cycle later in each round, so that the halt
     // falls between its decision and the next one in some rounds
-    for (int round = 0; round < 32 && title_hits < 3; round++) begin
-      int offset;
+    for (int round = 0; round < 48 && title_hits < 3; round++) begin
       int line0;
       int line1;
       int limit;
       int restarts_before;
-      offset = round % 8;
       line0 = directed_line(0);
       line1 = directed_line(1);
       title_key0   = line_key(1'b0, chip_line(21'(line0)));
@@ -1554,10 +1552,8 @@ module tb_cqe_memory;
       make_flush(0, 4, $urandom_range(2, 8), line0, line1);
       title_round     = 1'b1;
       title_reset_key = title_key0;
-      limit = engine_cycle + 5000;
-      while (!key_started.exists(title_key0) && engine_cycle < limit)
-        @(posedge clk_engine);
-      repeat (offset) @(posedge clk_engine);
+      wait_flush_granted(0);
+      repeat (round) @(posedge clk_engine);
       #2;
       title_buffer = free_list[1][0];
       make_flush(1, 256 + 5, $urandom_range(2, 8), directed_line(0), directed_line(1));
