@@ -596,10 +596,15 @@ module tb_cqe_memory;
         read_beats[tag]++;
         if (read_beats[tag] == (r.single ? 2 : 4)) begin
           if (r.either) begin
+            string outcome;
+            outcome = read_new_ok[tag] ? "the written data" : read_old_ok[tag] ? "the earlier contents" : "wrong data";
             if (!read_new_ok[tag] && read_old_ok[tag]) earlier_contents++;
-            read_outcomes.push_back($sformatf("taken %0d pushed %0d %s", r.taken - outcome_base,
-                                              r.pushed < 0 ? -1 : r.pushed - outcome_base,
-                                              read_new_ok[tag] ? "written" : read_old_ok[tag] ? "earlier" : "wrong"));
+            if (r.pushed < 0 || r.pushed >= r.taken)
+              read_outcomes.push_back($sformatf("taken in cycle %0d before the push, returned %s", r.taken - outcome_base,
+                                                outcome));
+            else
+              read_outcomes.push_back($sformatf("taken in cycle %0d after the push in cycle %0d, returned %s",
+                                                r.taken - outcome_base, r.pushed - outcome_base, outcome));
           end
           tag_busy[tag] = 1'b0;
           reads_done++;
@@ -1238,9 +1243,10 @@ module tb_cqe_memory;
         bit hit;
         hit = last_stage_slice == title_slice && last_stage_buffer == title_buffer && last_stage_row == 0
               && key_issued.exists(title_key0) && !key_issued.exists(title_key1);
-        $display("%0t halt %0d: last staging read slice %0d buffer %0d row %0d, title line %0s, line 1 %0s%0s",
+        $display("%0t halt %0d: last staging read slice %0d buffer %0d row %0d, title line %0s, line 1 %0s and %0s%0s",
                  $time, halts, last_stage_slice, last_stage_buffer, last_stage_row,
                  key_issued.exists(title_key0) ? "issued" : "not issued",
+                 pushed_at.exists(title_key1) ? "pushed" : "not pushed",
                  key_issued.exists(title_key1) ? "issued" : "not issued", hit ? ", case reached" : "");
         if (hit) begin
           title_hits++;
