@@ -17,7 +17,7 @@ module tb_cqe_memory;
   parameter int ENGINE_HALF_PERIOD = 10000;
   // each read is asked for this many times, so that reads can outnumber line writes
   parameter int READ_COPIES = 1;
-  // a directed case run in place of the random traffic, or beside it (see the README)
+  // directed case, run in place of the random traffic or beside it
   parameter string DIRECTED = "";
 
   localparam int CQS_PER_SLICE = 8;
@@ -1402,7 +1402,7 @@ module tb_cqe_memory;
     end
   endtask
 
-  // the example of the specification, then lines and events back to back in steady state
+  // idle-writer example, then lines and events back to back in steady state
   task automatic line_after_event_case();
     int    expected_beats [] = '{10, 11, 12, 13, 14, 15, 18, 19, 20, 21, 22, 23, 24, 25};
     int    expected_grants [] = '{0, 3, 6};
@@ -1454,7 +1454,7 @@ module tb_cqe_memory;
         end
     check_push_order("line_after_event example", pushes_first, jobs_first);
 
-    // steady state: the merge stage runs ahead of the push stage
+    // steady state, with the merge stage ahead of the push stage
     pattern      = "LLLLLLLLLLLLLLELLLLLEELLLLLEEEEEELLLLLELELELLLL";
     pushes_first = write_pushes.size();
     jobs_first   = job_lines.size();
