@@ -143,6 +143,26 @@ module cqe_trace_capture
                          tap.completion.status, tap.completion.wqe_counter};
   end
 
+  // register access
+  logic control_write;
+  logic clear;
+
+  assign control_write = reg_valid && reg_write && reg_address == ADDRESS_CONTROL;
+  assign clear         = control_write && reg_data[4];
+
+  // The tap fields and the entry register stop while capture is off. The gate opens on a
+  // control write as well, because a source offered in the cycle that sets run is written.
+  logic capture_clk;
+  logic capture_enable;
+
+  cqe_clock_gate capture_gate (
+    .clk          (clk),
+    .enable       (run || control_write),
+    .test_enable  (1'b0),
+    .gated_clk    (capture_clk),
+    .clock_enable (capture_enable)
+  );
+
   // tap register, masked by the kind select
   logic [SOURCES-1:0]       offered;
   logic [SOURCES-1:0][43:0] offered_fields;
@@ -157,9 +177,11 @@ module cqe_trace_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    offered_fields <= source_fields;
-    offered_time   <= cycle[15:0];
+  always_ff @(posedge capture_clk) begin
+    if (capture_enable) begin
+      offered_fields <= source_fields;
+      offered_time   <= cycle[15:0];
+    end
   end
 
   // queue filter, trigger match and priority
@@ -225,13 +247,6 @@ module cqe_trace_capture
     for (int i = 0; i < SOURCES; i++)
       candidates_counted = candidates_counted + 5'(candidate[i]);
   end
-
-  // register access
-  logic control_write;
-  logic clear;
-
-  assign control_write = reg_valid && reg_write && reg_address == ADDRESS_CONTROL;
-  assign clear         = control_write && reg_data[4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,8 +370,9 @@ module cqe_trace_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_entry <= {chosen_kind, offered_time, chosen_fields};
+  always_ff @(posedge capture_clk) begin
+    if (capture_enable)
+      write_entry <= {chosen_kind, offered_time, chosen_fields};
   end
 
   // up four cycles after reset, once the pointer sender holds a stable 0

@@ -100,6 +100,48 @@ module tb_trace;
     else               engine_cycle = engine_cycle + 1;
   end
 
+  // The capture registers behind the clock gate are compared between the latch gate and the
+  // flop-enable form through a dump of their contents, written whenever they change. While the
+  // gate is closed they must hold, and the run must see them hold against changing sources.
+  int          gate_dump = 0;
+  int          held_cycles = 0;
+  bit          gate_open = 1'b0;
+  logic [703:0] fields_before;
+  logic [703:0] sources_before;
+  logic [63:0]  entry_before;
+  logic [15:0]  time_before;
+  string        gate_line;
+  string        gate_line_last = "";
+
+  initial begin
+    string name;
+    if ($value$plusargs("gate_dump=%s", name)) gate_dump = $fopen(name, "w");
+  end
+
+  always @(posedge clk_engine) begin
+    gate_open      = trace.capture.run || trace.capture.control_write;
+    fields_before  = trace.capture.offered_fields;
+    sources_before = trace.capture.source_fields;
+    entry_before   = trace.capture.write_entry;
+    time_before    = trace.capture.offered_time;
+  end
+
+  always @(negedge clk_engine) begin
+    if (rst_engine_n && !gate_open) begin
+      if (trace.capture.offered_fields !== fields_before || trace.capture.write_entry !== entry_before
+          || trace.capture.offered_time !== time_before)
+        check(0, "capture registers loaded while the gate was closed");
+      else if (sources_before !== fields_before)
+        held_cycles++;
+    end
+    if (gate_dump != 0) begin
+      gate_line = $sformatf("%h %h %h", trace.capture.offered_time, trace.capture.write_entry,
+                            trace.capture.offered_fields);
+      if (gate_line != gate_line_last) $fdisplay(gate_dump, "%0d %s", engine_cycle, gate_line);
+      gate_line_last = gate_line;
+    end
+  end
+
   // register access on the engine clock
   task automatic reg_access(input bit write, input logic [3:0] address, input logic [31:0] data,
                             output logic [31:0] value);
@@ -411,7 +453,28 @@ module tb_trace;
 
     // capture of every kind but time, one handshake per cycle and with gaps
     if ($test$plusargs("plant")) plant = 1'b1;
-    reg_set(TRACE_CONTROL, 32'h1);
+
+    // a handshake in the cycle of the control write that sets run is written
+    @(posedge clk_engine);
+    #1;
+    begin
+      trace_tap_t start;
+      start = '0;
+      recorded = tap_one(start, KIND_COMPLETION, 0, 10'h2c7, engine_cycle);
+      tap = start;
+    end
+    reg_valid   = 1'b1;
+    reg_write   = 1'b1;
+    reg_address = TRACE_CONTROL;
+    reg_data    = 32'h1;
+    @(posedge clk_engine);
+    #1;
+    tap       = '0;
+    reg_valid = 1'b0;
+    expected[next_pointer] = recorded;
+    next_pointer++;
+    idle(2);
+
     stream(200, 10'h3fe, 10'h3fe, 1'b0, '0, 0);
     stream(200, 10'h3fe, 10'h3fe, 1'b0, '0, 3);
     expect_status(next_pointer, next_pointer, 1, 0, 0, 0, "all kinds");
@@ -655,9 +718,12 @@ module tb_trace;
     settle();
     read_and_compare(0, 100, "after an engine reset");
 
+    check(held_cycles > 0, "the capture gate never held against changing sources");
+    $display("tb_trace: capture gate held in %0d cycles with the sources changing", held_cycles);
     $display("tb_trace: %0d checks", checks);
     if (errors == 0) $display("tb_trace: PASS");
     else $display("tb_trace: FAIL, %0d errors", errors);
+    if (gate_dump != 0) $fclose(gate_dump);
     $finish;
   end
 
