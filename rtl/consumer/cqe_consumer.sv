@@ -460,8 +460,20 @@ module cqe_consumer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_data_valid)
+  // beat register, clocked only on a returned beat
+  logic beat_clk;
+  logic beat_enable;
+
+  cqe_clock_gate beat_gate (
+    .clk          (clk),
+    .enable       (read_data_valid),
+    .test_enable  (1'b0),
+    .gated_clk    (beat_clk),
+    .clock_enable (beat_enable)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (beat_enable)
       beat_data <= read_data;
   end
 

@@ -49,6 +49,39 @@ module tb_consumer;
     failures++;
   endtask
 
+  // The beat register behind the clock gate is dumped whenever it changes, so that the latch
+  // gate and the flop-enable form can be compared. It must hold in every cycle without a beat.
+  int           gate_dump = 0;
+  int           beats_held = 0;
+  bit           beat_open = 1'b0;
+  logic [127:0] beat_before;
+  logic [127:0] read_before;
+  logic [127:0] beat_last = '0;
+
+  initial begin
+    string name;
+    if ($value$plusargs("gate_dump=%s", name))
+      gate_dump = $fopen(name, "w");
+  end
+
+  always @(posedge clk) begin
+    beat_open   = read_data_valid;
+    beat_before = dut.beat_data;
+    read_before = read_data;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && !beat_open) begin
+      if (dut.beat_data !== beat_before)
+        fail("beat register loaded without a beat");
+      else if (read_before !== beat_before)
+        beats_held++;
+    end
+    if (gate_dump != 0 && dut.beat_data !== beat_last)
+      $fdisplay(gate_dump, "%0t %h", $time, dut.beat_data);
+    beat_last = dut.beat_data;
+  end
+
   // host memory, 64-byte lines
   logic [511:0] host [int unsigned];
 
@@ -74,6 +107,7 @@ module tb_consumer;
   int           ready_percent = 80;
   int           latency_max = 30;
   longint       cycle = 0;
+  logic [63:0]  noise = 64'h0123_4567_89ab_cdef;
   bit [15:0]    tag_outstanding = '0;
   int           restarts_made = 0;
   int           line_requests = 0;
@@ -124,8 +158,10 @@ module tb_consumer;
       check_read_order(request);
     end
 
-    // one beat per cycle from one of the chips
+    // one beat per cycle from one of the chips, noise on the data between beats
     read_data_valid <= 1'b0;
+    noise = noise * 64'd6364136223846793005 + 64'd1442695040888963407;
+    read_data <= {noise, ~noise};
     if (!in_reset) begin
       bit ready0, ready1;
       int chip;
@@ -951,6 +987,11 @@ module tb_consumer;
       fail($sformatf("QUEUE_STATE after engine reset 0x%08h", value));
     repeat (500) @(posedge clk);
 
+    if (beats_held == 0)
+      fail("the beat gate never held against changing read data");
+    $display("beat gate held in %0d cycles with the read data changing", beats_held);
+    if (gate_dump != 0)
+      $fclose(gate_dump);
     if (failures == 0)
       $display("PASS consumer: %0d completions checked, %0d restarts, 12 fault cases", completions_made,
                restarts_made);
