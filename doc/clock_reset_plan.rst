@@ -10,8 +10,9 @@ edge clock and a divider. The clock domains are treated as asynchronous to
 each other, although the engine and memory clocks come from one PLL, and
 every crossing between them is made through a crossing cell of the wrapper
 library. The 1 us timer divider makes a tick enable on clk_engine, not a
-clock, and no clock gate of the wrapper library is instantiated, so the
-design has no gated clock.
+clock. On the ECP5 every clock gate of the wrapper library (the trace
+capture and consumer beat gates of the specification, section Clock gates)
+is a clock enable, and no gated clock exists.
 
 Clocks
 ======

@@ -88,6 +88,40 @@ Only the write-beat FIFO of each chip sets ``OUTPUT_REGISTER``. The link lane
 FIFOs, the record FIFO, the read-data FIFO of the memory unit and the trace
 memories keep the default.
 
+Clock gates
+-----------
+
+The clock gate wrapper ``cqe_clock_gate`` stops the clock of a register bank
+that loads rarely. In the ASIC form it is a latch-based gate: the enable is
+latched while the clock is low and the latch output is ANDed with the clock
+into ``gated_clk``, while ``clock_enable`` is tied high. With ``CQE_FPGA``
+``gated_clk`` is the clock itself and ``clock_enable`` carries the enable, so
+the gate becomes a flop enable. Every register behind a gate is clocked by
+``gated_clk`` and written only while ``clock_enable`` is high, so that it
+loads in the same cycles in both forms. ``test_enable`` is tied low, because
+the design has no scan. No gate is placed on the slice pipeline, the event
+unit or the memory clock.
+
+============  ==================  ====================  ========================  ==============================
+Gate          Unit                Enable                Registers behind it       Saved
+============  ==================  ====================  ========================  ==============================
+capture_gate  trace capture       run, or a write of    T0 tap fields of the 16   784 flops idle while capture
+                                  TRACE_CONTROL         sources (704 bits), the   is off, as it is after reset
+                                                        T0 time stamp (16 bits),
+                                                        T1 entry (64 bits)
+beat_gate     host-side consumer  read_data_valid       read beat register (128   128 flops idle in every cycle
+                                                        bits)                     without a returned beat, and
+                                                                                  while the consumer is disabled
+============  ==================  ====================  ========================  ==============================
+
+The capture gate opens on a write of TRACE_CONTROL as well as on run. A
+handshake offered in the cycle of the write that sets run is registered in T0
+then and written in T1, and a gate opened by run alone would write it with
+the fields of an older handshake. The trace and consumer unit testbenches are
+built once in each form. They compare the registers behind the gate in every
+cycle in which these change and check that the registers hold in every cycle
+with the gate closed.
+
 Formats
 =======
 
