@@ -48,6 +48,21 @@ Info: 2.33 ns logic, 4.26 ns routing
 
 This is a different mapping of the same flattened reader logic, not a path through the gates. The cause was not traced further.
 
-## Not run
+## Consumer out of context
 
-The consumer out of context, the full place and route, the gate-level smoke test and the four-state run were not run on these commits. The latch gate of the ASIC form is simulated only in the trace and consumer unit testbenches. It was not checked by any timing or equivalence tool.
+The beat register already loaded only on `read_data_valid`, so with `CQE_FPGA` the gate leaves its flop enable as it was. The runs used the same make targets with `consumer` in place of `trace`.
+
+| Commit | Seed | clk (67 MHz) | LUT4 | FF | Logic cells |
+|---|---|---|---|---|---|
+| 6f079f3 | 1 | 72.18 MHz | 4,226 | 2,269 | 5,872 |
+| 6f079f3 | 2 | 73.39 MHz | 4,226 | 2,269 | 5,872 |
+| 6f079f3 | 3 | 69.12 MHz | 4,226 | 2,269 | 5,872 |
+| 575e337 | 1 | 67.61 MHz | 4,245 | 2,269 | 5,891 |
+| 575e337 | 2 | 71.60 MHz | 4,245 | 2,269 | 5,891 |
+| 575e337 | 3 | 72.76 MHz | 4,245 | 2,269 | 5,891 |
+
+Every run meets the clock with no hold violation. The worst path on seed 1 of both commits is the known one from the totals memory through the SECDED decoder into `totals_held` (7.13 ns logic and 7.66 ns routing on 575e337, against 6.92 ns and 6.94 ns on 6f079f3), so the loss on that seed is in placement and routing. The 19 added LUT4s were not traced to their cells.
+
+## Simulation and what was not run
+
+On the RTL of 575e337, `make sim SIM_PARALLEL=3` passed its 39 scenarios, and `make sim-four-state` reported 2,000 samples with no unknown control output, although the gated registers have no reset. The full place and route, the gate-level smoke test and the coverage run were not run. The latch gate of the ASIC form is simulated only in the trace and consumer unit testbenches. It was not checked by any timing or equivalence tool.
