@@ -15,51 +15,53 @@ Ports
 All LVDS ports are the positive legs of their pairs. The negative legs are
 placed with them by the place-and-route tool.
 
-===================  =====  ===  ==============  ============  ==================================================
-Name                 Width  Dir  I/O standard    Clock         Function
-===================  =====  ===  ==============  ============  ==================================================
-clk_osc              1      in   LVCMOS33        own           25 MHz oscillator, reference of PLL 1
-reset_button_n       1      in   LVCMOS33,       none          full reset while low
-                                 pull-up
-led                  8      out  LVCMOS33, 8 mA  clk_engine    status lamps, see below
-link_left_clk        1      in   LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 0 to 9
-link_left_data       10     in   LVDS, 100 ohm   link left     lanes 0 to 9, 500 Mb/s, 8b/10b
-link_right_clk       1      in   LVDS, 100 ohm   own           250 MHz forwarded clock of lanes 10 to 19
-link_right_data      10     in   LVDS, 100 ohm   link right    lanes 10 to 19, 500 Mb/s, 8b/10b
-return_clk           1      out  LVDS            clk_mem       125 MHz forwarded clock of the return link
-return_data          2      out  LVDS            clk_mem       return link, 250 Mb/s per lane, 8b/10b
-sdram_a_clk          1      out  LVCMOS33, fast  clk_sdram     SDRAM A clock
-sdram_a_cke          1      out  LVCMOS33, fast  clk_mem       clock enable
-sdram_a_cs_n         1      out  LVCMOS33, fast  clk_mem       chip select
-sdram_a_ras_n        1      out  LVCMOS33, fast  clk_mem       command
-sdram_a_cas_n        1      out  LVCMOS33, fast  clk_mem       command
-sdram_a_we_n         1      out  LVCMOS33, fast  clk_mem       command
-sdram_a_ba           2      out  LVCMOS33, fast  clk_mem       bank address
-sdram_a_addr         13     out  LVCMOS33, fast  clk_mem       row, column and mode address
-sdram_a_dqm          4      out  LVCMOS33, fast  clk_mem       byte masks, high masks a byte
-sdram_a_dq           32     io   LVCMOS33, fast  clk_mem       data
-sdram_b_clk          1      out  LVCMOS33, fast  clk_sdram     SDRAM B clock
-sdram_b_cke          1      out  LVCMOS33, fast  clk_mem       clock enable
-sdram_b_cs_n         1      out  LVCMOS33, fast  clk_mem       chip select
-sdram_b_ras_n        1      out  LVCMOS33, fast  clk_mem       command
-sdram_b_cas_n        1      out  LVCMOS33, fast  clk_mem       command
-sdram_b_we_n         1      out  LVCMOS33, fast  clk_mem       command
-sdram_b_ba           2      out  LVCMOS33, fast  clk_mem       bank address
-sdram_b_addr         13     out  LVCMOS33, fast  clk_mem       row, column and mode address
-sdram_b_dqm          4      out  LVCMOS33, fast  clk_mem       byte masks
-sdram_b_dq           32     io   LVCMOS33, fast  clk_mem       data
-usb_clk              1      in   LVCMOS33        own           100 MHz from the FIFO device, reference of PLL 2
-usb_data             16     io   LVCMOS33, fast  clk_bridge    FIFO data
-usb_be               2      io   LVCMOS33, fast  clk_bridge    byte enables, driven 11 with every word sent,
-                                                               ignored on receive
-usb_txe_n            1      in   LVCMOS33        clk_bridge    low while the device can take a word
-usb_rxf_n            1      in   LVCMOS33        clk_bridge    low while the device holds a word
-usb_wr_n             1      out  LVCMOS33, fast  clk_bridge    write strobe
-usb_rd_n             1      out  LVCMOS33, fast  clk_bridge    read strobe
-usb_oe_n             1      out  LVCMOS33, fast  clk_bridge    device output enable
-usb_reset_n          1      out  LVCMOS33, fast  none          held high
-usb_wakeup_n         1      out  LVCMOS33, fast  none          held high
-===================  =====  ===  ==============  ============  ==================================================
+===================  =====  ===  ============  ============  ==================================================
+Name                 Width  Dir  Clock         Reset         Function
+===================  =====  ===  ============  ============  ==================================================
+clk_osc              1      in   own           none          25 MHz oscillator, reference of PLL 1
+reset_button_n       1      in   none          none          full reset while low
+led                  8      out  clk_engine    engine        status lamps, see below
+link_left_clk        1      in   own           link left     250 MHz forwarded clock of lanes 0 to 9
+link_left_data       10     in   link left     link left     lanes 0 to 9, 500 Mb/s, 8b/10b
+link_right_clk       1      in   own           link right    250 MHz forwarded clock of lanes 10 to 19
+link_right_data      10     in   link right    link right    lanes 10 to 19, 500 Mb/s, 8b/10b
+return_clk           1      out  clk_mem       memory        125 MHz forwarded clock of the return link
+return_data          2      out  clk_mem       memory        return link, 250 Mb/s per lane, 8b/10b
+sdram_a_clk          1      out  clk_sdram     none          SDRAM A clock
+sdram_a_cke          1      out  clk_mem       memory        clock enable
+sdram_a_cs_n         1      out  clk_mem       memory        chip select
+sdram_a_ras_n        1      out  clk_mem       memory        command
+sdram_a_cas_n        1      out  clk_mem       memory        command
+sdram_a_we_n         1      out  clk_mem       memory        command
+sdram_a_ba           2      out  clk_mem       memory        bank address
+sdram_a_addr         13     out  clk_mem       memory        row, column and mode address
+sdram_a_dqm          4      out  clk_mem       memory        byte masks, high masks a byte
+sdram_a_dq           32     io   clk_mem       memory        data
+sdram_b_clk          1      out  clk_sdram     none          SDRAM B clock
+sdram_b_cke          1      out  clk_mem       memory        clock enable
+sdram_b_cs_n         1      out  clk_mem       memory        chip select
+sdram_b_ras_n        1      out  clk_mem       memory        command
+sdram_b_cas_n        1      out  clk_mem       memory        command
+sdram_b_we_n         1      out  clk_mem       memory        command
+sdram_b_ba           2      out  clk_mem       memory        bank address
+sdram_b_addr         13     out  clk_mem       memory        row, column and mode address
+sdram_b_dqm          4      out  clk_mem       memory        byte masks
+sdram_b_dq           32     io   clk_mem       memory        data
+usb_clk              1      in   own           none          100 MHz from the FIFO device, reference of PLL 2
+usb_data             16     io   clk_bridge    bridge        FIFO data
+usb_be               2      io   clk_bridge    bridge        byte enables, driven 11 with every word sent,
+                                                             ignored on receive
+usb_txe_n            1      in   clk_bridge    bridge        low while the device can take a word
+usb_rxf_n            1      in   clk_bridge    bridge        low while the device holds a word
+usb_wr_n             1      out  clk_bridge    bridge        write strobe
+usb_rd_n             1      out  clk_bridge    bridge        read strobe
+usb_oe_n             1      out  clk_bridge    bridge        device output enable
+usb_reset_n          1      out  none          none          held high
+usb_wakeup_n         1      out  none          none          held high
+===================  =====  ===  ============  ============  ==================================================
+
+The Reset column names the domain whose reset the port follows, as given
+under Ports during reset.
 
 The FIFO device supplies usb_clk, which also feeds PLL 2, so the device is
 never reset from the FPGA.
@@ -76,6 +78,10 @@ LED     Lit while
 6       a flush was taken by the writer in the last 84 ms
 7       a command header was received in the last 84 ms
 ======  ==============================================================
+
+LEDs 0 and 1 are driven by the lock outputs of the PLLs and hold no state.
+LEDs 2 to 7 are engine flip-flops and are dark while the engine domain is in
+reset. LEDs 3 and 4 are also dark during a memory reset.
 
 Link ports
 ----------
@@ -129,13 +135,17 @@ No port accepts a transfer while the logic behind it is in reset.
 =================  ==============================================================
 Domain in reset    Ports
 =================  ==============================================================
+full               As below for every domain that the full reset holds. Which
+                   domains reset_button_n and each PLL's loss of lock hold is
+                   given in the clock and reset plan, section Resets.
 link left, right   Symbols of that side are not written into the lane FIFOs. The
                    other side and the return link keep running.
-memory             Lane symbols are dropped and the return link is silent. A
+memory             Lane symbols are dropped and the return link is silent
+                   (return_clk and return_data held low). A
                    write burst already on the pins is completed. From at most 13
                    memory cycles after the reset is asserted, both SDRAM ports
                    hold CKE low, NOP on the command pins, DQM high and DQ
-                   undriven.
+                   undriven. sdram_a_clk and sdram_b_clk keep running.
 engine             The register crossing refuses accesses as described under
                    Register access and resets. Records stay in the record FIFO.
                    The consumer makes no read and rings no doorbell, and after
@@ -243,6 +253,36 @@ Address          Name                        Access  Domain  Content
 0x0092           CONSUMER_STATUS             RO      engine  idle, reads, polls and events held
 0x0093           CONSUMER_BACKOFF            RW      engine  highest backoff level of EQ polls
 ===============  ==========================  ======  ======  ==========================================
+
+Side effects
+------------
+
+No register changes when it is read, and no counter clears on a read. Every
+counter is cleared only by the reset or the clear bit given in its section.
+The writes below act beyond storing their value.
+
+=========================  ==============================================  ==============================
+Write                      Action                                          Response
+=========================  ==============================================  ==============================
+CQ_DOORBELL                doorbell operation into the slice of the        when the slice takes it
+                           queue, then the arm if bit 31 is set
+CQ_CONFIG_COMMAND, bit 31  configure operation with the staged fields      when the slice takes it
+CQ_CONFIG_COMMAND, bit 30  disable operation                               when the slice takes it
+CQ_CONFIG_COMMAND, other   none                                            at once
+EQ_DOORBELL                EQ consumer index set in the event unit one     at once
+                           cycle later
+EQ_CONFIG_COMMAND          with bit 31, configuration of the EQ, applied   at once, before the event unit
+                           by the event unit once no event is in flight    has applied it
+                           there, within four engine cycles. Any write
+                           holds consumer EQ doorbells for eight cycles.
+TRACE_CONTROL              clear with bit 4, start of a run with bit 0     at once
+                           when run is 0
+CONSUMER_CONTROL           clear with bit 3                                at once, before the clear
+CONTROL                    soft resets                                     at once, from the bridge
+=========================  ==============================================  ==============================
+
+The bridge makes one register access at a time, so a write of the staged CQ
+or EQ fields never meets a configure that still waits in the register block.
 
 ID (0x0000)
 -----------
@@ -570,7 +610,8 @@ rings no doorbell until enable is set.
 The register block passes each access in this range to the consumer, which
 answers it once, one or more cycles later, with status 0. Reads of 0x0087 to
 0x0089 take three engine cycles more than the others, because they read the
-per-queue memories.
+per-queue memories. Such a read also waits while a configure, a writeback or
+a sweep step writes the selected queue, one cycle for each of those writes.
 
 =======  ======  ================  ======  ==========  ==========================================================
 Address  Bits    Name              Access  Reset       Function
@@ -935,6 +976,175 @@ Register bus
   also clears.
 * A clear in a cycle in which an entry is written. The entry is written and
   the pointer advances, but entries reads 0 after the clear.
+
+Reconfiguration against timers and reclaims
+-------------------------------------------
+
+* A timer operation and a configure of one queue. The timer is taken first
+  (section Slice admission) and acts on the old configuration. The
+  configure clears the deadline, and a timer operation taken after it finds
+  no unsignaled completion and makes no event.
+* A reclaim and a configure of one queue. The reclaim is taken first and
+  closes the open run, which is written with the old configuration. A reclaim
+  taken after the configure closes a run only if the open run of the queue
+  holds the buffer that the reclaim names. It can then close a run of the new
+  configuration early, which is written as any closed run, so the order is
+  free.
+* An EQ configure and events of that EQ that the event unit has already
+  posted to the writer. They are written at the entries computed with the old
+  base and size, after the configure. The host therefore reconfigures an EQ
+  only while no CQ mapped to it can raise an event.
+
+Trace and consumer clears
+-------------------------
+
+* A handshake of the trigger kind that loses the priority to another in its
+  cycle. It is counted in TRACE_LOST and does not trigger, because only the
+  entry that the priority chooses in its cycle can be the trigger entry.
+* stop_when_full and a run that starts with entries at 8,192. The trace
+  stops only on the entry that makes entries 8,192, so such a run is not
+  stopped by a full trace. A clear written with the start avoids this.
+* A CONSUMER_CONTROL write with clear set in the cycle in which a clear
+  starts. The clear bit is set again, and a second clear follows the first.
+* A poll, line read, event taken from an EQ or memory restart counted in the
+  cycle in which a clear starts. The clear wins and the count is lost. The
+  checker is held from the clear write, so no completion or error falls in
+  that cycle.
+
+Block RAM reads that meet a write
+---------------------------------
+
+A block RAM read of the word written at the same clock edge returns an
+undefined word on the device. The table gives every block RAM in which such a
+read can happen. In the staging memory, the flush and event FIFOs, the
+opening order, the record FIFO and the writer's order table, replay log and
+release queues a word is never read at the edge that writes it. LUT RAM reads
+return the stored word until the write edge.
+
+===================  =================================  =================================================
+Memory               Read that meets the write          Outcome
+===================  =================================  =================================================
+slice context        admission read of a queue at the   the newest write of the queue replaces the word
+                     write of that queue                read, and its SECDED flags are not counted
+slice deadlines      scanner read at a write of the     the read is dropped, and the next pass reads the
+                     entry                              new deadline
+event unit arm       admission read of a CQ at the      the newer of the last two writes of the CQ
+state                decision write of that CQ          replaces the word, and its flags are not counted
+CQ to EQ map         an arm or event request taken in   undefined EQ and generation for that request, and
+                     the cycle in which a configure     the SECDED flags are counted (specification,
+                     writes the map entry of its CQ     section Known weaknesses)
+consumer position    host read of 0x0087 to 0x0089 at   the read waits for a cycle without such a write
+and totals           a write of the selected queue
+trace                trace read of an entry at the      undefined entry, which word 4 can mark as
+                     engine edge that overwrites it     corrected or uncorrectable, or not at all
+                     (run 1 after a wrap)
+===================  =================================  =================================================
+
+Memory reset
+------------
+
+A memory reset meets every operation of the memory unit in flight.
+
+=============================================  =======================================================
+In flight when the memory reset is asserted    Outcome
+=============================================  =======================================================
+write burst on the SDRAM pins                  completed
+line or event write pushed to a chip and not   written again in full after the power-up sequence,
+issued, or cut between its two bursts          in the original order of its chip
+line or event write not yet pushed             pushed after the reset as usual
+consumer line read or poll not fully returned  requested again with the same tag (section Memory
+                                               restart)
+consumer read waiting to be taken              kept, and taken after the reset
+group received but not committed               discarded, and replayed by the stimulus board
+link counters, committed records, SDRAM       kept, the SDRAM contents if the reset ends within the
+contents                                       time given in the clock and reset plan
+=============================================  =======================================================
+
+Engine reset and operations already taken
+-----------------------------------------
+
+An engine reset after the engine side has taken a write answers it with
+status 1, as given under Register access and resets, and returns the engine
+domain to its reset state. A line or event write that the write caused and
+that an SDRAM controller has already taken is still made.
+
+Meeting points and their tests
+------------------------------
+
+The table lists every meeting point of this section with the tests that
+exercise it. A test named here makes the two requests meet under traffic. It
+forces the exact cycle only where the entry says so. Scenarios are those of
+the top-level testbench, and tb_* names are unit testbenches.
+
+===============================================  ==========================  ===============================================
+Requests that meet                               Outcome under               Exercised by
+===============================================  ==========================  ===============================================
+doorbell and completion, one queue               Slice admission             tb_slice (completion right behind the doorbell
+                                                                             that makes room for it)
+configure or disable and completion              Slice admission,            host_requests_meet, consumer_reconfigure,
+                                                 Reconfiguration             tb_slice (open run flushed with the old ring)
+timer and completion                             Slice admission             tb_slice and host_timer_moderation, not in one
+                                                                             cycle
+release and allocation of buffers                Slice admission             tb_slice (random traffic, slow writer)
+reclaim and completion, one queue                Slice admission             tb_slice (reclaim that finds its run replaced),
+                                                                             reclaim_after_burst
+configure and pending event                      Reconfiguration             host_requests_meet
+configure and armed CQ                           Reconfiguration             host_requests_meet
+configure and arm waiting in the event unit      Reconfiguration             none
+configure and event request in flight            Reconfiguration             none, see below
+configure and timer, configure and reclaim       Reconfiguration against     none
+                                                 timers and reclaims
+EQ configure and posted events                   Reconfiguration against     none
+                                                 timers and reclaims
+event request and arm, one CQ, one cycle         Arm and events              tb_event_unit (re-arm race, armed then
+                                                                             request, directed), host_arms
+doorbell with the arm bit                        Arm and events              host_arms, host_arms_all
+event and EQ doorbell, one EQ                    Arm and events              host_requests_meet, not in one cycle
+EQ configure and events in flight                Arm and events              tb_event_unit (applied once nothing is in
+                                                                             flight)
+event requests of the four slices                Arm and events              tb_event_unit (port checks, writer stopped)
+arms while the event unit is held or clears      Arm and events              tb_event_unit (directed)
+two arms to one CQ while the first waits         Arm and events              tb_event_unit (directed)
+flushes of the slices and events on one chip     Host memory                 dr01_four_queues, tb_cqe_memory (ordering
+                                                                             checks)
+consumer read and a merged, unpushed write of    Host memory                 none
+one line
+CQ configure and events in the consumer          Consumer                    consumer_reconfigure
+EQ configure and a poll in flight                Consumer                    none
+memory reset and consumer reads                  Consumer, Memory reset      consumer_reset_memory, tb_consumer
+register and consumer CQ operations              Register bus                tb_bridge (consumer doorbells meeting register
+                                                                             doorbells and commands)
+register and consumer EQ doorbells               Register bus                none
+counter read as it changes                       Register bus                free order, no test needed
+trace settings written during capture            Register bus                none
+TRACE_CONTROL write as capture stops             Register bus                none
+trace clear as an entry is written               Register bus                none
+trigger entry that loses the priority            Trace and consumer clears   none
+stop_when_full at 8,192 entries                  Trace and consumer clears   none
+consumer clear and counted events                Trace and consumer clears   tb_consumer (clear keeps rings and indices),
+                                                                             not in one cycle
+block RAM reads that meet a write                Block RAM reads that meet   make sim-collision for the slice context,
+                                                 a write                     deadlines, arm state and consumer queue reads;
+                                                                             none for the map and the trace
+memory reset and operations in flight            Memory reset                reset_memory, reset_memory_events,
+                                                                             reset_memory_sweep, consumer_reset_memory
+                                                                             (fails on seed 1), tb_cqe_memory
+engine reset and a register access               Register access and resets  host_reset_access, tb_bridge (access around
+                                                                             the end of the engine reset, swept)
+engine reset after a write was taken             Engine reset and            none
+                                                 operations already taken
+slice clearing and a register operation          Register access and resets  none
+trace read while capture runs, engine reset      Trace reads                 tb_trace (reads while capture runs, engine
+during a trace read                                                          reset during a trace read)
+===============================================  ==========================  ===============================================
+
+A configure of a CQ whose event request its slice has already handed to the
+event unit, while the request still waits in the holding or skid entry of
+that slice (the event unit held by arms, an EQ configuration or a full output
+FIFO), does not meet the outcome given under Reconfiguration in the RTL. The
+map is written before the request is decided, so the request becomes pending
+under the new generation, and the first arm after the configure writes it to
+the new EQ with its old producer index.
 
 Register access and resets
 --------------------------
