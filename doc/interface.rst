@@ -1091,7 +1091,8 @@ reclaim and completion, one queue                Slice admission             tb_
 configure and pending event                      Reconfiguration             host_requests_meet
 configure and armed CQ                           Reconfiguration             host_requests_meet
 configure and arm waiting in the event unit      Reconfiguration             none
-configure and event request in flight            Reconfiguration             none, see below
+configure and event request in flight            Reconfiguration             tb_configure_hold (directed, fails with the
+                                                                             writer stopped, see below)
 configure and timer, configure and reclaim       Reconfiguration against     none
                                                  timers and reclaims
 EQ configure and posted events                   Reconfiguration against     none

@@ -78,7 +78,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | line coverage of rtl/, 90% required | 95.8% (3,845 of 4,015 lines) over the 38 CI scenarios, commit b014412 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 40 CI scenarios pass with memory models that return a double error on such a read (commit 940636a, 38 on commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes | met | `make unit` |
+| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes; the thirteenth, configure, fails on the RTL of commit a55448d (Known issues) | missed | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown (commit b014412) | met | `make sim-four-state` |
 | protocol models under five minutes | link 6,242,384 states in 189 s, pipeline 1,736,342 states in 66 s on a loaded machine (93 s and 48 s before) | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
@@ -113,4 +113,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
-24. A CQ configure waits in its slice only until the slice's event FIFO is empty, but since the event request handshake was registered a request that has left that FIFO can still wait in the event unit's holding or skid entry (while arms go first, an EQ configuration is pending or the output FIFO is full behind the writer). If the configure's map write comes first, the request is decided with the new map and generation: it becomes pending under the new generation, and the first arm after the configure writes it to the new EQ with its old producer index, against the outcome in *olenek-cqe interface*, section Reconfiguration. A standalone event unit run outside the repository showed this (request held behind a stopped writer, map written, writer released, then an arm); no committed test covers it, and the RTL is unchanged.
+24. A CQ configure waits in its slice only until the slice's event FIFO is empty, but since the event request handshake was registered a request that has left that FIFO can still wait in the event unit's holding or skid entry (while arms go first, an EQ configuration is pending or the output FIFO is full behind the writer). If the configure's map write comes first, the request is decided with the new map and generation: it becomes pending under the new generation, and the first arm after the configure writes it to the new EQ with its old producer index, against the outcome in *olenek-cqe interface*, section Reconfiguration. The unit testbench tb/unit/configure shows it on the engine core: with the writer stopped the request waits in the holding entry, the configure is taken, and the arm after it writes the old request (producer index 1) to the new EQ with the new generation; with the writer running the same case passes. The testbench fails, so `make unit` fails, and the RTL is unchanged.
