@@ -1006,10 +1006,8 @@ Trace and consumer clears
   stopped by a full trace. A clear written with the start avoids this.
 * A CONSUMER_CONTROL write with clear set in the cycle in which a clear
   starts. The clear bit is set again, and a second clear follows the first.
-* A poll, line read, event taken from an EQ or memory restart counted in the
-  cycle in which a clear starts. The clear wins and the count is lost. The
-  checker is held from the clear write, so no completion or error falls in
-  that cycle.
+* A count of a consumer counter in the cycle in which a clear starts. The
+  clear wins and the count is lost.
 
 Block RAM reads that meet a write
 ---------------------------------
@@ -1056,7 +1054,7 @@ consumer line read or poll not fully returned  requested again with the same tag
                                                restart)
 consumer read waiting to be taken              kept, and taken after the reset
 group received but not committed               discarded, and replayed by the stimulus board
-link counters, committed records, SDRAM       kept, the SDRAM contents if the reset ends within the
+link counters, committed records, SDRAM        kept, the SDRAM contents if the reset ends within the
 contents                                       time given in the clock and reset plan
 =============================================  =======================================================
 
