@@ -444,10 +444,25 @@ module cqe_memory
   end
 
 `ifndef SYNTHESIS
-  // a beat that meets a full register in front of the FIFO would overwrite the one waiting there,
-  // which the read room flag must rule out
+  // A beat that meets a full register in front of the FIFO would overwrite the one waiting
+  // there, which the read room flag must rule out. A memory reset stops the FIFO at once while
+  // the controllers still return beats for their 12 drain cycles. Those beats belong to lost
+  // reads and may replace each other, so the check waits for memory_rst_n, and the registers
+  // must be empty when it rises.
+  logic read_fifo_up;
+
+  always @(posedge clk_mem or negedge memory_rst_n) begin
+    if (!memory_rst_n)
+      read_fifo_up <= 1'b0;
+    else begin
+      if (!read_fifo_up && pending_valid != '0)
+        $error("read beat from before the memory reset still waits for the read-data FIFO");
+      read_fifo_up <= 1'b1;
+    end
+  end
+
   always @(posedge clk_mem or negedge stream_rst_n) begin
-    if (stream_rst_n)
+    if (stream_rst_n && read_fifo_up)
       for (int c = 0; c < 2; c++)
         if (chip_beat_valid[c] && pending_valid[c]
             && !(read_write_valid && read_write_ready && read_pick == 1'(c)))
