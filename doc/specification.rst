@@ -1134,8 +1134,10 @@ miss the beat written in that cycle while the promised count has already
 dropped it. The fill is taken from the write side of the FIFO, where the read
 pointer arrives late, which can only overstate it. In simulation the memory
 unit stops with an error if a beat meets a full register in front of the
-FIFO. The beats of both chips wait in one register per chip
-in front of the FIFO, which writes one beat per memory cycle, while a chip
+FIFO outside a memory-domain reset, or if such a register is still full
+when the FIFO's write side leaves reset. The beats of both chips wait in one
+register per chip in front of the FIFO, which writes one beat per memory
+cycle, while a chip
 delivers at most one beat in four memory cycles. The FIFO is read at one beat
 per engine cycle, and the beat leaves the memory unit from an engine clock
 register.
@@ -1157,6 +1159,16 @@ pipeline of each controller, the beat registers in front of the read-data
 FIFO and the FIFO itself. A read that the writer holds when it sees the reset
 is dropped rather than resumed after the replay of logged writes, and no read
 is taken again before the pulse.
+
+The read-data FIFO enters reset with the memory domain, but the controllers
+enter reset 12 memory cycles later, and a burst started before the reset
+still returns its beats in that time. Such a beat meets a beat register that
+the FIFO no longer empties and replaces the beat waiting there. Both belong
+to reads that the reset loses. The beat registers are cleared when the
+controllers enter reset and stay clear until they leave it, in the cycle in
+which the FIFO's write side leaves reset too. A memory soft reset is held
+for far longer than 12 cycles, and a full reset resets the controllers at
+once, so no beat of a lost read is written into the FIFO.
 
 Host-side consumer
 ==================

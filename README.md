@@ -112,4 +112,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The slice and the consumer reach 67 MHz alone by less than 1% on their worst seeds (67.90 and 67.53 MHz), and with the registered event request handshake the slice misses it on seed 1 (66.29 MHz) on the same kind of path, which that change does not touch. Their worst paths run from a block RAM without output register through the SECDED decoder, whose overall parity the mapper builds as a chain of seven or eight LUT levels shared with the syndrome trees; balanced kept trees were not tried because they would cut that sharing in every decoder (runs/units-ooc-final-rtl.md).
-23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
+23. Fixed: consumer_reset_memory failed on seeds 1 and 3 since the link changes of the fourth closure, stopped by the memory unit's check that a read beat never overwrites a waiting one. On seed 1 the memory reset came in the cycle in which a beat of chip 1 entered its register in front of the read-data FIFO. The FIFO's write side entered reset at once, and the chip's next beat of the same burst arrived three cycles later, inside the controllers' 12 drain cycles. Both beats belong to a read that the reset loses, and the beat registers are cleared when the controllers enter reset, before the FIFO takes beats again, so the check fired on a state that the design allows and no RTL logic was changed. The check now runs only while the FIFO's write side is out of the memory reset (memory_rst_n), and a second check stops the simulation if a beat register is still full when that reset ends (runs/mem-reset-read-beats.md).
