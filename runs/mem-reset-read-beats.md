@@ -63,6 +63,8 @@ clock, fourth closure out of context*. `make sim` was not run before the fix.
 | consumer_reset_memory, SIM_SEED=4 | PASS | PASS, 3,048 records, 1,890 lines |
 | `make sim SIM_PARALLEL=3` | not run | 41 of 41 |
 | `make lint` | not run | passed |
+| `make sim-collision SIM_PARALLEL=3` | not run | 40 of 40 |
+| `bash tb/unit/mem/run.sh`, seven configurations | not run | 7 of 7 (memory: 4 resets, 8 reads repeated) |
 
 Both checks were seen to fail on a copy of cqe_memory.sv built into the build folder with two
 disturbances selected by plusarg, and the copy passed consumer_reset_memory on seed 1 without
@@ -74,4 +76,7 @@ them, at the same picosecond as the committed RTL:
 | the beat registers kept through a memory reset | consumer_reset_memory, seed 1 | 261.03 us, `read beat from before the memory reset still waits for the read-data FIFO`, at the release |
 
 The first disturbance did not show in the smoke scenario, which reads nothing back. The copy is
-not committed.
+not committed. The planted faults of the memory unit testbench were stopped after the first
+six (all caught), so room_margin_lost, no_drain and stale_stream, which meet the changed checks,
+were not run on this RTL, and the SDRAM controller testbench, which does not read cqe_memory.sv,
+was not run.
