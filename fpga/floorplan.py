@@ -52,6 +52,10 @@ for name, cell in cells.items():
         driver = port.net.driver.cell
         if driver is None or str(driver.name) not in cells:
             continue
+        # a flip-flop never packs with the flip-flop that feeds it, and the shared buses
+        # would otherwise join the four slices into one group
+        if str(driver.type) == "TRELLIS_FF":
+            continue
         parent[find(name)] = find(str(driver.name))
 
 votes = {}
