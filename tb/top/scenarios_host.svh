@@ -233,6 +233,7 @@
         end
       end
       HOST_DO_DOORBELL: begin
+        host_doorbell_ps.push_back($time);
         block = '{32'(arguments[0]) | (32'(arguments[1] & 16'h1fff) << 16) | (32'(arguments[2]) << 31)};
         host_call(HOST_DO_WRITE, '{int'(REG_CQ_DOORBELL)}, block, result, status);
         if (status != 0) fail($sformatf("doorbell of cq %0d answered status %0d", arguments[0], status));
@@ -1013,21 +1014,32 @@
     end
   endtask
 
-  // time moderation, with the event bounds of the section Scanner of the specification
+  // time moderation, with the bounds of the section Timer bound of the specification
   typedef struct {
     int     cq;
     int     producer_index;
+    int     moderation_time;
     bit     armed;
     longint earliest_ps;
+    longint taken_ps;
     longint latest_ps;
   } host_timer_event_t;
 
   host_timer_event_t host_timer_events [$];
 
-  // The first time the event unit took each event request, by cq and producer index. The
-  // bound of the specification holds where the slice writes the request into its event FIFO,
-  // which the pins cannot see, so a request is allowed 400 ns (20 engine cycles) more for
-  // each request of its slice that the event unit took ahead of it in the same window.
+  // the terms of the timer bound, in ps
+  localparam longint HOST_TIMER_REQUEST_PS = 263 * 20_000;
+  localparam longint HOST_TIMER_ENGINE_PS = 289 * 20_000;
+  localparam longint HOST_TIMER_MEMORY_PS = 116 * 8_000;
+  localparam longint HOST_TIMER_AHEAD_PS = 76 * 8_000;
+  localparam longint HOST_TIMER_DOORBELL_PS = 2 * 20_000;
+  localparam longint HOST_TIMER_REFRESH_PS = 28 * 8_000;
+  localparam longint HOST_TIMER_REFRESH_INTERVAL_PS = 960 * 8_000;
+
+  // register doorbells, which may hold a timer operation and an event request for a cycle each
+  longint host_doorbell_ps [$];
+
+  // The first time the event unit took each event request, by cq and producer index.
   longint host_request_ps [int];
 `ifndef GATE_NETLIST
   always @(posedge dut.clk_engine)
@@ -1064,8 +1076,32 @@
     return first;
   endfunction
 
-  function automatic longint host_requests_ahead(input host_timer_event_t expected, input longint taken_ps);
-    longint ahead = 0;
+  // event entries of the EQ written to either chip in [from_ps, to_ps)
+  function automatic int host_event_writes_between(input int eq, input longint from_ps, input longint to_ps);
+    int writes = 0;
+    for (int chip = 0; chip < 2; chip++) begin
+      int count = chip == 0 ? sdram_a.write_log.size() : sdram_b.write_log.size();
+      for (int k = 0; k < count; k++) begin
+        write_entry_t entry;
+        int offset;
+        entry = chip == 0 ? sdram_a.write_log[k] : sdram_b.write_log[k];
+        if (entry.time_ps < from_ps || entry.time_ps >= to_ps) continue;
+        offset = line_address_of(entry.chip, entry.chip_line) - reference.eq_base[eq];
+        if (offset < 0 || offset >= (1 << reference.eq_log2_size[eq])) continue;
+        for (int sub = 0; sub < 4; sub++) if (entry.byte_mask[16 * sub +: 16] != 0) writes++;
+      end
+    end
+    return writes;
+  endfunction
+
+  function automatic int host_doorbells_between(input longint from_ps, input longint to_ps);
+    int doorbells = 0;
+    foreach (host_doorbell_ps[i]) if (host_doorbell_ps[i] >= from_ps && host_doorbell_ps[i] < to_ps) doorbells++;
+    return doorbells;
+  endfunction
+
+  function automatic int host_requests_ahead(input host_timer_event_t expected, input longint taken_ps);
+    int ahead = 0;
     foreach (host_timer_events[i]) begin
       int key = host_timer_events[i].cq * 8192 + host_timer_events[i].producer_index;
       if (host_timer_events[i].cq / 256 == expected.cq / 256 && host_request_ps.exists(key) &&
@@ -1075,9 +1111,9 @@
     return ahead;
   endfunction
 
-  // The first unsignaled completion is sent at sent_ps and is taken by its slice before the
-  // stimulus sees the credit limit pass it. The deadline falls 1 us short of the moderation
-  // time at the earliest, and the event request follows within 5.3 us of the deadline.
+  // The first unsignaled completion writes the deadline in S4 of its slice before the
+  // stimulus sees the credit limit pass it (taken_ps), and the deadline falls 1 us short of
+  // the moderation time after it is sent at the earliest (earliest_ps).
   task automatic host_timer_burst(input int cq, input int length, input key_t key, input bit expect_armed);
     longint sent_ps, taken_ps;
     int index;
@@ -1090,9 +1126,10 @@
     if (ring.unsignaled > 0 && ring.moderation_time > 0) begin
       host_timer_event_t expected;
       expected.cq = cq;
+      expected.moderation_time = ring.moderation_time;
       expected.earliest_ps = sent_ps + longint'(ring.moderation_time - 1) * 1_000_000;
-      expected.latest_ps = host_plant ? expected.earliest_ps :
-                           taken_ps + longint'(ring.moderation_time) * 1_000_000 + 5_300_000;
+      expected.taken_ps = taken_ps;
+      expected.latest_ps = host_plant ? expected.earliest_ps : taken_ps + longint'(ring.moderation_time) * 1_000_000;
       expected.armed = ring.armed;
       ring.close_run();
       ring.unsignaled = 0;
@@ -1166,24 +1203,45 @@
     end
     #15_000_000;
 
+    // Each event is written within the timer bound of its deadline (latest_ps), plus its
+    // share for the events written ahead of it and the doorbells since its deadline.
     foreach (host_timer_events[i]) begin
       host_timer_event_t expected = host_timer_events[i];
       int key = expected.cq * 8192 + expected.producer_index;
       longint written = host_event_write_ps(2, expected.cq, expected.producer_index);
+      longint bound, request_bound;
+      int ahead, doorbells;
+      ahead = written < 0 ? 0 : host_event_writes_between(2, expected.earliest_ps, written);
+      doorbells = host_doorbells_between(expected.earliest_ps, written < 0 ? $time : written);
+      bound = expected.latest_ps + HOST_TIMER_ENGINE_PS + HOST_TIMER_MEMORY_PS + longint'(ahead) * HOST_TIMER_AHEAD_PS
+              + longint'(doorbells) * HOST_TIMER_DOORBELL_PS;
+      bound += (bound - expected.latest_ps) / HOST_TIMER_REFRESH_INTERVAL_PS * HOST_TIMER_REFRESH_PS;
 `ifndef GATE_NETLIST
-      if (!host_request_ps.exists(key))
+      if (!host_request_ps.exists(key)) begin
         fail($sformatf("cq %0d: no event request for producer %0d", expected.cq, expected.producer_index));
-      else if (host_request_ps[key] < expected.earliest_ps ||
-               host_request_ps[key] > expected.latest_ps + 400_000 * host_requests_ahead(expected, host_request_ps[key]))
-        fail($sformatf("cq %0d: event request for producer %0d at %0.2f us, bounds %0.2f to %0.2f us", expected.cq,
-                       expected.producer_index, host_request_ps[key] / 1.0e6, expected.earliest_ps / 1.0e6,
-                       expected.latest_ps / 1.0e6));
+      end else begin
+        int requests = host_requests_ahead(expected, host_request_ps[key]);
+        request_bound = expected.latest_ps + HOST_TIMER_REQUEST_PS + longint'(requests) * HOST_TIMER_AHEAD_PS
+                        + longint'(doorbells) * HOST_TIMER_DOORBELL_PS;
+        $display("INFO cq %0d producer %0d: request %0.2f us after the deadline, bound %0.2f us with %0d ahead",
+                 expected.cq, expected.producer_index,
+                 (host_request_ps[key] - expected.taken_ps) / 1.0e6 - expected.moderation_time,
+                 (request_bound - expected.taken_ps) / 1.0e6 - expected.moderation_time, requests);
+        if (host_request_ps[key] < expected.earliest_ps || host_request_ps[key] > request_bound)
+          fail($sformatf("cq %0d: event request for producer %0d at %0.2f us, bounds %0.2f to %0.2f us", expected.cq,
+                         expected.producer_index, host_request_ps[key] / 1.0e6, expected.earliest_ps / 1.0e6,
+                         request_bound / 1.0e6));
+      end
 `endif
+      if (expected.armed && written >= 0)
+        $display("INFO cq %0d producer %0d: written %0.2f us after the deadline, bound %0.2f us with %0d ahead, %0d doorbells",
+                 expected.cq, expected.producer_index, (written - expected.taken_ps) / 1.0e6 - expected.moderation_time,
+                 (bound - expected.taken_ps) / 1.0e6 - expected.moderation_time, ahead, doorbells);
       if (expected.armed && written < 0)
         fail($sformatf("cq %0d: no event written for producer %0d", expected.cq, expected.producer_index));
-      else if (expected.armed && written < expected.earliest_ps)
-        fail($sformatf("cq %0d: event for producer %0d written at %0.2f us, before %0.2f us", expected.cq,
-                       expected.producer_index, written / 1.0e6, expected.earliest_ps / 1.0e6));
+      else if (expected.armed && (written < expected.earliest_ps || written > bound))
+        fail($sformatf("cq %0d: event for producer %0d written at %0.2f us, bounds %0.2f to %0.2f us", expected.cq,
+                       expected.producer_index, written / 1.0e6, expected.earliest_ps / 1.0e6, bound / 1.0e6));
     end
     $display("INFO %0d timer events checked against their bounds", host_timer_events.size());
   endtask
