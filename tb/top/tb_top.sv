@@ -1345,6 +1345,7 @@ module tb_top;
   // scenario groups of their own files
   `include "scenarios_consumer.svh"
   `include "scenarios_host.svh"
+  `include "scenarios_trace.svh"
 
   int timeout_us = 5000;
 
@@ -1400,6 +1401,7 @@ module tb_top;
         bit found = 0;
         dispatch_consumer(scenario, found);
         if (!found) dispatch_host(scenario, found);
+        if (!found) dispatch_trace(scenario, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase

@@ -1,0 +1,623 @@
+  // Trace capture through the pins, kind by kind, with the triggers, the stop conditions,
+  // TRACE_LOST and reads while capture wraps, each against entries built from the stimulus
+  // and the reference model (interface, sections Trace registers, Trace entries, Trace reads).
+
+  // fields compared, all but the time
+  localparam logic [63:0] TRACE_FIELDS = ~(64'hffff << 44);
+
+  function automatic logic [63:0] trace_completion(input record_t r);
+    return {4'd1, 16'd0, r.cq, r.source, r.opcode, r.status, r.wqe_counter};
+  endfunction
+
+  function automatic logic [63:0] trace_operation(input int cq, input int kind, input bit layout, input int base,
+                                                  input int low);
+    return {4'd5, 16'd0, 10'(cq), 2'(kind), layout, 18'(base), 13'(low)};
+  endfunction
+
+  function automatic logic [63:0] trace_arm(input int cq);
+    return {4'd6, 16'd0, 10'(cq), 34'd0};
+  endfunction
+
+  // the flush entries of a ring from line index first on, the staging buffer left out
+  function automatic void trace_flushes(input cqe_tb_ring ring, input int first, output logic [63:0] flushes [$]);
+    flushes.delete();
+    for (int j = first; j < ring.lines.size(); j++) begin
+      logic [7:0] trailer;
+      trailer = ring.lines[j][511:504];
+      if (trailer[6:5] == LINE_MINI) continue;
+      flushes.push_back({4'd2, 16'd0, 10'(ring.cq), 6'd0, trailer[3:0], ring.layout, ring.owner(j), 1'b0,
+                         21'(ring.line_address(j))});
+    end
+  endfunction
+
+  localparam logic [63:0] TRACE_FLUSH_FIELDS = TRACE_FIELDS & ~(64'h3f << 28);
+
+  // the event requests of a ring from request first on, the flush mark left out
+  function automatic void trace_requests(input cqe_tb_ring ring, input int first, output logic [63:0] requests [$]);
+    requests.delete();
+    for (int j = first; j < ring.due.size(); j++)
+      requests.push_back({4'd3, 16'd0, 10'(ring.cq), 4'(ring.due[j].kind), 13'(ring.due[j].producer_index), 17'd0});
+  endfunction
+
+  localparam logic [63:0] TRACE_REQUEST_FIELDS = TRACE_FIELDS & ~64'hffff;
+
+  function automatic void trace_of_queue(input logic [63:0] entries [$], input int kind, input int cq,
+                                         output logic [63:0] picked [$]);
+    picked.delete();
+    foreach (entries[i])
+      if (int'(entries[i][63:60]) == kind && int'(entries[i][43:34]) == cq) picked.push_back(entries[i]);
+  endfunction
+
+  // +host_plant makes the first expected entry of every comparison a wrong kind
+  function automatic void trace_compare(input string what, input logic [63:0] seen [$], input logic [63:0] expected [$],
+                                        input logic [63:0] mask);
+    int reported = 0;
+    if (host_plant && expected.size() > 0) expected[0] ^= 64'h1 << 60;
+    if (seen.size() != expected.size())
+      fail($sformatf("%s: %0d entries, expected %0d", what, seen.size(), expected.size()));
+    for (int i = 0; i < seen.size() && i < expected.size(); i++)
+      if (((seen[i] ^ expected[i]) & mask) != 0) begin
+        if (reported < 8) fail($sformatf("%s: entry %0d is %016h, expected %016h", what, i, seen[i], expected[i]));
+        reported++;
+      end
+    $display("INFO %s: %0d entries, %0d expected, %0d differ", what, seen.size(), expected.size(), reported);
+  endfunction
+
+  // clear, settings and run in two commands
+  task automatic trace_start(input logic [31:0] select, input logic [31:0] trigger, input logic [31:0] post,
+                             input logic [31:0] modes);
+    int status;
+    host_write_block(HOST_TRACE_CONTROL, '{32'h0, select, trigger, post}, status);
+    if (status != 0) fail($sformatf("trace settings answered status %0d", status));
+    host_write_ok(HOST_TRACE_CONTROL, 32'h11 | modes, "TRACE_CONTROL start");
+  endtask
+
+  // the captured entries, oldest first, after an optional stop
+  task automatic trace_collect(input bit stop, output logic [63:0] entries [$], output logic [31:0] status_word);
+    logic [31:0] words [$];
+    int pointer, count, start, status;
+    if (stop) host_write_ok(HOST_TRACE_CONTROL, 0, "TRACE_CONTROL stop");
+    host_read(HOST_TRACE_STATUS, status_word, status);
+    pointer = int'(status_word[13:0]);
+    count = int'(status_word[27:14]);
+    start = (pointer - count) & 16'h3fff;
+    entries.delete();
+    for (int read = 0; read < count; read += 255) begin
+      int n = count - read < 255 ? count - read : 255;
+      host_trace((start + read) & 16'h3fff, n, words);
+      if (words.size() != 5 * n) begin
+        fail($sformatf("trace read of %0d entries at %0d returned %0d words", n, (start + read) & 16'h3fff,
+                       words.size()));
+        return;
+      end
+      for (int i = 0; i < n; i++) begin
+        logic [15:0] tail;
+        tail = 16'(words[5 * i + 4]);
+        if (tail != 16'((start + read + i) & 16'h3fff))
+          fail($sformatf("trace entry at pointer %0d read with word 4 %04h", (start + read + i) & 16'h3fff, tail));
+        entries.push_back({16'(words[5 * i + 3]), 16'(words[5 * i + 2]), 16'(words[5 * i + 1]), 16'(words[5 * i])});
+      end
+    end
+  endtask
+
+  function automatic void trace_expect_status(input string what, input logic [31:0] value, input int entries,
+                                              input bit stopped, input bit triggered);
+    if (int'(value[27:14]) != entries || value[28] || value[30] != stopped || value[29] != triggered || value[31])
+      fail($sformatf("%s: TRACE_STATUS %08h, expected %0d entries, stopped %0d, triggered %0d, not running or wrapped",
+                     what, value, entries, stopped, triggered));
+  endfunction
+
+  function automatic int trace_lines(input int cq);
+    return reference.current[cq].lines.size();
+  endfunction
+
+  // Every capture kind alone in its own run: operations, arms, flushes, event requests,
+  // event writes, releases, completions of one queue and the memory restart.
+  task automatic scenario_host_trace_kinds();
+    int cqs [$] = '{50, 306, 562, 818};
+    int arm_order [$] = '{818, 50, 562, 306};
+    logic [63:0] entries [$];
+    logic [63:0] expected [$];
+    logic [63:0] picked [$];
+    logic [31:0] value;
+    int first [int];
+    int status;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 8, i % 2, 4, 0, 1});
+    send_mixed(cqs, 200);
+    host_step(HOST_DO_DRAIN, '{3000});
+
+    // operations: doorbells carry the staged ring fields, the configure and disable their own
+    begin
+      cqe_tb_ring ring;
+      trace_start(32'h20, 0, 0, 0);
+      expected.delete();
+      foreach (cqs[i]) begin
+        int consumer = reference.current[cqs[i]].producer - i;
+        host_step(HOST_DO_DOORBELL, '{cqs[i], consumer, 0});
+        ring = reference.current[818];
+        expected.push_back(trace_operation(cqs[i], 0, ring.layout, ring.base, consumer));
+      end
+      host_step(HOST_DO_CONFIGURE_CQ, '{100, 5, 1, 4, 0, 0});
+      ring = reference.current[100];
+      expected.push_back(trace_operation(100, 1, 1, ring.base, 5));
+      host_step(HOST_DO_DISABLE, '{100});
+      expected.push_back(trace_operation(100, 2, 1, ring.base, 5));
+      host_step(HOST_DO_DOORBELL, '{306, reference.current[306].producer, 0});
+      expected.push_back(trace_operation(306, 0, 1, ring.base, reference.current[306].producer));
+      #2_000_000;
+      trace_collect(1, entries, value);
+      trace_expect_status("operations", value, expected.size(), 0, 0);
+      trace_compare("operations", entries, expected, TRACE_FIELDS);
+    end
+
+    // arms, in the order written
+    trace_start(32'h40, 0, 0, 0);
+    expected.delete();
+    foreach (arm_order[i]) begin
+      host_step(HOST_DO_DOORBELL, '{arm_order[i], reference.current[arm_order[i]].producer, 1});
+      expected.push_back(trace_arm(arm_order[i]));
+    end
+    #2_000_000;
+    trace_collect(1, entries, value);
+    trace_compare("arms", entries, expected, TRACE_FIELDS);
+
+    // flushes, in run order for each queue
+    foreach (cqs[i]) first[cqs[i]] = trace_lines(cqs[i]);
+    trace_start(32'h4, 0, 0, 0);
+    send_mixed(cqs, 300);
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(1, entries, value);
+    begin
+      int total = 0;
+      foreach (cqs[i]) begin
+        trace_of_queue(entries, 2, cqs[i], picked);
+        trace_flushes(reference.current[cqs[i]], first[cqs[i]], expected);
+        total += expected.size();
+        trace_compare($sformatf("flushes of cq %0d", cqs[i]), picked, expected, TRACE_FLUSH_FIELDS);
+      end
+      if (entries.size() != total) fail($sformatf("flushes: %0d entries, %0d runs closed", entries.size(), total));
+    end
+
+    // event requests, in order for each queue
+    foreach (cqs[i]) first[cqs[i]] = reference.current[cqs[i]].due.size();
+    trace_start(32'h8, 0, 0, 0);
+    send_mixed(cqs, 300);
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(1, entries, value);
+    begin
+      int total = 0;
+      foreach (cqs[i]) begin
+        trace_of_queue(entries, 3, cqs[i], picked);
+        trace_requests(reference.current[cqs[i]], first[cqs[i]], expected);
+        total += expected.size();
+        trace_compare($sformatf("event requests of cq %0d", cqs[i]), picked, expected, TRACE_REQUEST_FIELDS);
+      end
+      if (entries.size() != total) fail($sformatf("event requests: %0d entries, %0d expected", entries.size(), total));
+    end
+
+    // event writes at consecutive EQ entries, each with the CQ and kind that memory holds
+    begin
+      int position = 0;
+      int written [int];
+      int base = reference.eq_base[0];
+      int log2_size = reference.eq_log2_size[0];
+      foreach (reference.rings[r]) if (reference.rings[r].eq == 0) position += reference.rings[r].events.size();
+      foreach (cqs[i]) first[cqs[i]] = reference.current[cqs[i]].events.size();
+      trace_start(32'h10, 0, 0, 0);
+      for (int round = 0; round < 3; round++) begin
+        foreach (cqs[i]) host_step(HOST_DO_DOORBELL, '{cqs[i], reference.current[cqs[i]].producer, 1});
+        send_mixed(cqs, 60);
+        host_step(HOST_DO_DRAIN, '{3000});
+      end
+      trace_collect(1, entries, value);
+      expected.delete();
+      foreach (entries[i]) begin
+        int e = position + i;
+        int line = base + ((e / 4) & ((1 << log2_size) - 1));
+        logic [511:0] image;
+        event_entry_t stored;
+        image = host_line(line);
+        stored = image[128 * (e % 4) +: 128];
+        expected.push_back({4'd4, 16'd0, stored.cq, stored.kind, !1'((e >> (log2_size + 2)) & 1), 2'(e % 4), 6'd0,
+                            21'(line)});
+        written[int'(entries[i][43:34])]++;
+      end
+      trace_compare("event writes", entries, expected, TRACE_FIELDS);
+      foreach (cqs[i]) begin
+        int events = reference.current[cqs[i]].events.size() - first[cqs[i]];
+        if (!written.exists(cqs[i])) written[cqs[i]] = 0;
+        if (written[cqs[i]] != events || events == 0)
+          fail($sformatf("event writes of cq %0d: %0d entries, %0d events", cqs[i], written[cqs[i]], events));
+      end
+    end
+
+    // releases, one buffer for each run of each slice
+    foreach (cqs[i]) first[cqs[i]] = trace_lines(cqs[i]);
+    trace_start(32'h100, 0, 0, 0);
+    send_mixed(cqs, 300);
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(1, entries, value);
+    foreach (cqs[i]) begin
+      int released = 0;
+      trace_flushes(reference.current[cqs[i]], first[cqs[i]], expected);
+      foreach (entries[e]) begin
+        if (entries[e][63:60] != 4'd8 || entries[e][43:4] != 0) fail($sformatf("release entry %016h", entries[e]));
+        released += int'(entries[e][i]);
+      end
+      if (released != expected.size() + (host_plant ? 1 : 0))
+        fail($sformatf("slice %0d: %0d buffers released, %0d runs closed", i, released, expected.size()));
+    end
+
+    // completions of one queue
+    begin
+      int from = records_sent;
+      trace_start(32'h2 | 32'h8000 | (32'd306 << 16), 0, 0, 0);
+      send_mixed(cqs, 300);
+      host_step(HOST_DO_DRAIN, '{3000});
+      trace_collect(1, entries, value);
+      expected.delete();
+      for (int k = from; k < records_sent; k++) begin
+        record_t r = stimulus.record_at(k);
+        if (r.cq == 10'd306) expected.push_back(trace_completion(r));
+      end
+      trace_compare("completions of cq 306", entries, expected, TRACE_FIELDS);
+    end
+
+    // one memory restart for one memory reset
+    trace_start(32'h200, 0, 0, 0);
+    host_write_ok(REG_CONTROL, 32'h2, "CONTROL memory reset");
+    #2_000_000;
+    host_write_ok(REG_CONTROL, 0, "CONTROL memory reset end");
+    host_wait_status(32'h1f, 600);
+    trace_collect(1, entries, value);
+    trace_compare("memory restart", entries, '{{4'd9, 60'd0}}, TRACE_FIELDS);
+    host_read(HOST_TRACE_LOST, value, status);
+    if (value != 0) fail($sformatf("TRACE_LOST %0d with one kind selected", value));
+  endtask
+
+  // The three stop and start modes and the trigger of each kind that traffic makes,
+  // with and without the queue match.
+  task automatic scenario_host_trace_triggers();
+    int cqs [$] = '{50, 306, 562, 818};
+    logic [63:0] entries [$];
+    logic [63:0] expected [$];
+    logic [31:0] value, earlier;
+    int status, from;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 4, 0, 0});
+    send_mixed(cqs, 100);
+    host_step(HOST_DO_DRAIN, '{3000});
+
+    // start and stop on an arm of one queue: the only entry is that arm
+    host_read(HOST_TRACE_STATUS, earlier, status);
+    trace_start(32'h3fe, 32'h6 | 32'h10 | (32'd562 << 16), 0, 32'h6);
+    foreach (cqs[i]) host_step(HOST_DO_DOORBELL, '{cqs[i], reference.current[cqs[i]].producer, 1});
+    #2_000_000;
+    trace_collect(0, entries, value);
+    trace_expect_status("arm trigger", value, 1, 1, 1);
+    trace_compare("arm trigger", entries, '{trace_arm(562)}, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the arm trigger");
+
+    // a kind left out of the select never triggers
+    trace_start(32'h3fe & ~32'h40, 32'h6, 0, 32'h6);
+    foreach (cqs[i]) host_step(HOST_DO_DOORBELL, '{cqs[i], reference.current[cqs[i]].producer, 1});
+    #2_000_000;
+    trace_collect(1, entries, value);
+    trace_expect_status("arm trigger left out of the select", value, 0, 0, 0);
+
+    // start on any completion, stop nine entries after it
+    host_read(HOST_TRACE_STATUS, earlier, status);
+    trace_start(32'h2, 32'h1, 9, 32'h6);
+    from = records_sent;
+    send_mixed(cqs, 40);
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(0, entries, value);
+    trace_expect_status("completion trigger", value, 10, 1, 1);
+    expected.delete();
+    for (int k = from; k < from + 10; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    trace_compare("completion trigger with nine after", entries, expected, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the completion trigger");
+
+    // entries earlier the trigger, a doorbell of one queue, three after it
+    trace_start(32'h22, 32'h5 | 32'h10 | (32'd818 << 16), 3, 32'h4);
+    from = records_sent;
+    send_run(50, 5, random_key());
+    send_run(562, 4, random_key());
+    host_wait_taken();
+    host_read(HOST_TRACE_STATUS, earlier, status);
+    host_step(HOST_DO_DOORBELL, '{818, reference.current[818].producer, 0});
+    #2_000_000;
+    send_run(306, 6, random_key());
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(0, entries, value);
+    trace_expect_status("operation trigger", value, 13, 1, 1);
+    expected.delete();
+    for (int k = from; k < from + 9; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    begin
+      cqe_tb_ring ring = reference.current[818];
+      expected.push_back(trace_operation(818, 0, 1, ring.base, ring.producer));
+    end
+    for (int k = from + 9; k < from + 12; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    trace_compare("operation trigger with three after", entries, expected, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the operation trigger");
+
+    // Start and stop on the first flush, event request and event write of one queue, with
+    // only kinds of lower priority selected besides, so that the trigger kind is never lost.
+    // The traffic goes to the queue of the trigger and to one of another slice.
+    for (int step = 0; step < 3; step++) begin
+      int kind = 2 + step;
+      int cq = cqs[step + 1];
+      int first_line = trace_lines(cq);
+      int first_due = reference.current[cq].due.size();
+      logic [31:0] select [3] = '{32'h106, 32'h10e, 32'h11e};
+      int other [3] = '{50, 818, 50};
+      cqe_tb_ring ring = reference.current[cq];
+      trace_start(select[step], 32'(kind) | 32'h10 | (32'(cq) << 16), 0, 32'h6);
+      foreach (cqs[i]) host_step(HOST_DO_DOORBELL, '{cqs[i], reference.current[cqs[i]].producer, 1});
+      send_mixed('{cq, other[step]}, 60);
+      host_step(HOST_DO_DRAIN, '{3000});
+      trace_collect(0, entries, value);
+      trace_expect_status($sformatf("trigger of kind %0d", kind), value, 1, 1, 1);
+      if (kind == 2) begin
+        trace_flushes(ring, first_line, expected);
+        trace_compare("flush trigger", entries, '{expected[0]}, TRACE_FLUSH_FIELDS);
+      end else if (kind == 3) begin
+        trace_requests(ring, first_due, expected);
+        trace_compare("event request trigger", entries, '{expected[0]}, TRACE_REQUEST_FIELDS);
+      end else begin
+        if (entries.size() != 1 || entries[0][63:60] != 4'd4 || int'(entries[0][43:34]) != cq)
+          fail($sformatf("event write trigger on cq %0d caught %p", cq, entries));
+      end
+    end
+
+    // stop when full, which never wraps
+    host_read(HOST_TRACE_STATUS, earlier, status);
+    trace_start(32'h2, 0, 0, 32'h8);
+    from = records_sent;
+    for (int run = 0; run < 1040; run++) send_run(cqs[run % cqs.size()], 8, random_key());
+    host_step(HOST_DO_DRAIN, '{6000});
+    trace_collect(0, entries, value);
+    trace_expect_status("stop when full", value, 8192, 1, 0);
+    if (((int'(value[13:0]) - int'(earlier[13:0])) & 16'h3fff) != 8192)
+      fail($sformatf("pointer moved from %0d to %0d when full", earlier[13:0], value[13:0]));
+    expected.delete();
+    for (int k = from; k < from + 8192; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    trace_compare("stop when full", entries, expected, TRACE_FIELDS);
+  endtask
+
+  // Completions and flushes of one queue among traffic to four: each cycle writes the flush
+  // and counts a completion of the same cycle in TRACE_LOST, and the other queues count nothing.
+  task automatic scenario_host_trace_lost();
+    int cqs [$] = '{50, 306, 562, 818};
+    logic [63:0] entries [$];
+    logic [63:0] expected [$];
+    logic [63:0] picked [$];
+    logic [31:0] value, lost;
+    int status, from, line_from, completions, matched;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
+
+    for (int pass = 0; pass < 2; pass++) begin
+      bit filter = pass == 0;
+      int flushes = 0;
+      int first [int];
+      foreach (cqs[i]) first[cqs[i]] = trace_lines(cqs[i]);
+      trace_start(32'h6 | (filter ? 32'h8000 | (32'd50 << 16) : 0), 0, 0, 0);
+      from = records_sent;
+      for (int k = 0; k < 600; k++) begin
+        send_run(50, 1 + k % 2, random_key());
+        send_run(cqs[1 + k % 3], 3, random_key());
+      end
+      host_step(HOST_DO_DRAIN, '{3000});
+      trace_collect(1, entries, value);
+      host_read(HOST_TRACE_LOST, lost, status);
+
+      // every flush, in order for each queue
+      foreach (cqs[i]) begin
+        if (filter && cqs[i] != 50) continue;
+        trace_of_queue(entries, 2, cqs[i], picked);
+        trace_flushes(reference.current[cqs[i]], first[cqs[i]], expected);
+        flushes += expected.size();
+        trace_compare($sformatf("flushes of cq %0d, filter %0d", cqs[i], filter), picked, expected, TRACE_FLUSH_FIELDS);
+      end
+
+      // completion entries in stimulus order, the lost ones left out
+      picked.delete();
+      foreach (entries[i]) if (entries[i][63:60] == 4'd1) picked.push_back(entries[i]);
+      completions = 0;
+      matched = 0;
+      for (int k = from; k < records_sent; k++) begin
+        record_t r = stimulus.record_at(k);
+        if (filter && r.cq != 10'd50) continue;
+        completions++;
+        if (matched < picked.size() && ((picked[matched] ^ trace_completion(r)) & TRACE_FIELDS) == 0) matched++;
+      end
+      if (matched != picked.size())
+        fail($sformatf("filter %0d: completion entry %0d, %016h, is not in stimulus order", filter, matched,
+                       picked[matched]));
+      foreach (entries[i])
+        if (filter && int'(entries[i][43:34]) != 50) fail($sformatf("entry %016h passed the queue filter", entries[i]));
+      $display("INFO filter %0d: %0d entries, %0d flushes, %0d of %0d completions, TRACE_LOST %0d", filter,
+               entries.size(), flushes, picked.size(), completions, lost);
+      if (int'(lost) + picked.size() != completions + (host_plant ? 1 : 0))
+        fail($sformatf("filter %0d: %0d completion entries and %0d lost for %0d completions", filter, picked.size(),
+                       lost, completions));
+      if (lost == 0) fail($sformatf("filter %0d: no entry lost, the case is not reached", filter));
+    end
+    host_write_ok(HOST_TRACE_CONTROL, 32'h10, "TRACE_CONTROL clear");
+    host_expect(HOST_TRACE_LOST, 0, "TRACE_LOST after a clear");
+  endtask
+
+  // Reads of the oldest entries while completions overwrite them. An entry whose pointer
+  // lies within 8,192 of the pointer read from TRACE_STATUS after the response is the entry
+  // of that pointer, and any other one is that entry or the one 8,192 later.
+  task automatic scenario_host_trace_wrap_read();
+    int cqs [$] = '{50, 51, 306, 562, 818};
+    logic [31:0] value, words [$];
+    int status, from, origin, last, base_pointer;
+    longint absolute;
+    int intact = 0, kept = 0, newer = 0, flagged = 0, reads = 0;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
+    send_mixed(cqs, 100);
+    host_step(HOST_DO_DRAIN, '{3000});
+
+    host_read(HOST_TRACE_STATUS, value, status);
+    origin = int'(value[13:0]);
+    last = origin;
+    absolute = 0;
+    trace_start(32'h2, 0, 0, 0);
+    from = records_sent;
+    for (int run = 0; run < 3700; run++) send_run(cqs[run % cqs.size()], 8, random_key());
+
+    // wait for the first wrap, then read at several distances behind the pointer
+    forever begin
+      host_read(HOST_TRACE_STATUS, value, status);
+      absolute += longint'((int'(value[13:0]) - last) & 16'h3fff);
+      last = int'(value[13:0]);
+      if (absolute > 9000) break;
+      #5_000_000;
+    end
+    // The command is decoded about a microsecond after the status read, so the read starts
+    // at least 300 entries inside the 8,192 to keep D within 8,192.
+    for (int offset = 300; offset <= 2700 && stimulus.records_sent < longint'(records_sent) - 2000; offset += 300) begin
+      int start = (last - 8192 + offset) & 16'h3fff;
+      longint start_absolute = absolute - 8192 + offset;
+      host_trace(start, 255, words);
+      host_read(HOST_TRACE_STATUS, value, status);
+      absolute += longint'((int'(value[13:0]) - last) & 16'h3fff);
+      last = int'(value[13:0]);
+      reads++;
+      if (words.size() != 5 * 255) begin
+        fail($sformatf("wrap read at %0d returned %0d words", start, words.size()));
+        continue;
+      end
+      for (int i = 0; i < 255; i++) begin
+        logic [63:0] entry;
+        logic [15:0] tail;
+        longint p = start_absolute + i;
+        bit exact;
+        entry = {16'(words[5 * i + 3]), 16'(words[5 * i + 2]), 16'(words[5 * i + 1]), 16'(words[5 * i])};
+        tail = 16'(words[5 * i + 4]);
+        exact = absolute - p <= 8192;
+        if (tail[13:0] != 14'(longint'(origin) + p))
+          fail($sformatf("wrap read entry %0d carries pointer %0d", p, tail[13:0]));
+        if (tail[15:14] != 0) flagged++;
+        if (((entry ^ trace_completion(stimulus.record_at(from + p + (host_plant ? 1 : 0)))) & TRACE_FIELDS) == 0) begin
+          if (exact) intact++;
+          else kept++;
+        end else if (exact) begin
+          fail($sformatf("entry %0d, %0d behind the pointer %0d after the read, is %016h, not record %0d", p,
+                         absolute - p, last, entry, from + p));
+        end else if (tail[15:14] == 0 &&
+                     ((entry ^ trace_completion(stimulus.record_at(from + p + 8192))) & TRACE_FIELDS) == 0) begin
+          newer++;
+        end else if (tail[15:14] == 0) begin
+          fail($sformatf("entry %0d is %016h, neither record %0d nor %0d", p, entry, from + p, from + p + 8192));
+        end
+      end
+    end
+    $display("INFO %0d wrap reads: %0d entries within 8,192 of the pointer, %0d older ones unchanged, %0d overwritten, %0d flagged",
+             reads, intact, kept, newer, flagged);
+    if (intact == 0 || newer == 0) fail("the reads did not meet both intact and overwritten entries");
+    host_write_ok(HOST_TRACE_CONTROL, 0, "TRACE_CONTROL stop");
+    host_step(HOST_DO_DRAIN, '{6000});
+  endtask
+
+  // Time marks once every 65,536 cycles with consecutive counts, and a trigger on them. A
+  // mark can fall between a TRACE_TIME read and the write that follows it, so the first and
+  // last counts may each be one later.
+  task automatic scenario_host_trace_time();
+    logic [63:0] entries [$];
+    logic [31:0] value, time_before, time_after;
+    int status;
+
+    host_read(HOST_TRACE_TIME, time_before, status);
+    trace_start(32'h1, 0, 0, 0);
+    #2_700_000_000;
+    host_read(HOST_TRACE_TIME, time_after, status);
+    trace_collect(1, entries, value);
+    if (entries.size() == 0) fail("no time mark in 2.7 ms");
+    foreach (entries[i])
+      if (entries[i] != {4'd0, 16'd0, 12'd0, entries[0][31:0] + 32'(i)} || (host_plant && i == 0))
+        fail($sformatf("time mark %0d is %016h after %016h", i, entries[i], entries[0]));
+    if (entries.size() > 0 &&
+        (entries[0][31:0] < time_before + 1 || entries[0][31:0] > time_before + 2 ||
+         entries[entries.size() - 1][31:0] < time_after || entries[entries.size() - 1][31:0] > time_after + 1))
+      fail($sformatf("time marks %0d to %0d between TRACE_TIME reads of %0d and %0d", entries[0][31:0],
+                     entries[entries.size() - 1][31:0], time_before, time_after));
+    $display("INFO %0d time marks from %0d, TRACE_TIME %0d and %0d", entries.size(),
+             entries.size() > 0 ? entries[0][31:0] : 0, time_before, time_after);
+
+    // start and stop on a time mark, with the next mark after it
+    host_read(HOST_TRACE_TIME, time_before, status);
+    trace_start(32'h3ff, 32'h0, 1, 32'h6);
+    #2_700_000_000;
+    trace_collect(0, entries, value);
+    trace_expect_status("time trigger", value, 2, 1, 1);
+    if (entries.size() != 2 || entries[0][63:32] != 0 || entries[1] != entries[0] + 64'd1 ||
+        entries[0][31:0] < time_before + 1 || entries[0][31:0] > time_before + 2)
+      fail($sformatf("time trigger after count %0d caught %p", time_before, entries));
+  endtask
+
+  task automatic dispatch_trace(input string name, inout bit found);
+    found = 0;
+    case (name)
+      "host_trace_kinds",
+      "host_trace_triggers",
+      "host_trace_lost",
+      "host_trace_wrap_read",
+      "host_trace_time": found = 1;
+      default: ;
+    endcase
+    if (found) begin
+      host_scenario = name;
+      ->host_scenario_start;
+      while (!host_scenario_done) @(posedge usb_clk_host);
+    end
+  endtask
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_kinds") begin
+      scenario_host_trace_kinds();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_triggers") begin
+      scenario_host_trace_triggers();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_lost") begin
+      scenario_host_trace_lost();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_wrap_read") begin
+      scenario_host_trace_wrap_read();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_time") begin
+      scenario_host_trace_time();
+      host_scenario_done = 1;
+    end
+  end
