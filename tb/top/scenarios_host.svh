@@ -1029,8 +1029,8 @@
 
   // the terms of the timer bound, in ps
   localparam longint HOST_TIMER_REQUEST_PS = 263 * 20_000;
-  localparam longint HOST_TIMER_ENGINE_PS = 289 * 20_000;
-  localparam longint HOST_TIMER_MEMORY_PS = 116 * 8_000;
+  localparam longint HOST_TIMER_ENGINE_PS = 283 * 20_000;
+  localparam longint HOST_TIMER_MEMORY_PS = 118 * 8_000;
   localparam longint HOST_TIMER_AHEAD_PS = 76 * 8_000;
   localparam longint HOST_TIMER_DOORBELL_PS = 2 * 20_000;
   localparam longint HOST_TIMER_REFRESH_PS = 28 * 8_000;

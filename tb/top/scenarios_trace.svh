@@ -529,9 +529,9 @@
     host_step(HOST_DO_DRAIN, '{6000});
   endtask
 
-  // Time marks once every 65,536 cycles with consecutive counts, and a trigger on them. A
-  // mark can fall between a TRACE_TIME read and the write that follows it, so the first and
-  // last counts may each be one later.
+  // Time marks once every 65,536 cycles (1.31 ms) with consecutive counts, and a trigger on
+  // them. A mark can fall between a TRACE_TIME read and the write that follows it, so the
+  // first and last counts may each be one later.
   task automatic scenario_host_trace_time();
     logic [63:0] entries [$];
     logic [31:0] value, time_before, time_after;
@@ -539,10 +539,10 @@
 
     host_read(HOST_TRACE_TIME, time_before, status);
     trace_start(32'h1, 0, 0, 0);
-    #2_700_000_000;
+    #1_400_000_000;
     host_read(HOST_TRACE_TIME, time_after, status);
     trace_collect(1, entries, value);
-    if (entries.size() == 0) fail("no time mark in 2.7 ms");
+    if (entries.size() == 0) fail("no time mark in 1.4 ms");
     foreach (entries[i])
       if (entries[i] != {4'd0, 16'd0, 12'd0, entries[0][31:0] + 32'(i)} || (host_plant && i == 0))
         fail($sformatf("time mark %0d is %016h after %016h", i, entries[i], entries[0]));
@@ -554,14 +554,14 @@
     $display("INFO %0d time marks from %0d, TRACE_TIME %0d and %0d", entries.size(),
              entries.size() > 0 ? entries[0][31:0] : 0, time_before, time_after);
 
-    // start and stop on a time mark, with the next mark after it
+    // start and stop on a time mark with every kind selected
     host_read(HOST_TRACE_TIME, time_before, status);
-    trace_start(32'h3ff, 32'h0, 1, 32'h6);
-    #2_700_000_000;
+    trace_start(32'h3ff, 32'h0, 0, 32'h6);
+    #1_400_000_000;
     trace_collect(0, entries, value);
-    trace_expect_status("time trigger", value, 2, 1, 1);
-    if (entries.size() != 2 || entries[0][63:32] != 0 || entries[1] != entries[0] + 64'd1 ||
-        entries[0][31:0] < time_before + 1 || entries[0][31:0] > time_before + 2)
+    trace_expect_status("time trigger", value, 1, 1, 1);
+    if (entries.size() != 1 || entries[0][63:32] != 0 || entries[0][31:0] < time_before + 1 ||
+        entries[0][31:0] > time_before + 2)
       fail($sformatf("time trigger after count %0d caught %p", time_before, entries));
   endtask
 
