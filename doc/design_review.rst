@@ -178,8 +178,9 @@ the test must catch, and the results are in the run record *Second review
 cases*. Cases 7 to 17 were found later, by the unit testbenches, the
 place-and-route runs and the host-side scenarios, case 18 from the
 behaviour of the block RAM, case 19 from the sixth full-size place and
-route, and cases 20 and 21 from the consumer standing in for host
-software. Each has a directed test,
+route, cases 20 and 21 from the consumer standing in for host
+software, and cases 22 to 25 from the trace and timer scenarios of the host
+side. Each has a directed test,
 and a planted fault where one is named.
 
 .. list-table::
@@ -506,6 +507,59 @@ and a planted fault where one is named.
      - consumer_idle_burst (eight rings of 8 lines on an EQ idle for
        120 us, a burst of four full entries per queue right behind a poll of
        that EQ, then one completion per queue every 4 us)
+   * - 22
+     - A host reads the trace while capture runs and has wrapped. The
+       interface said only that an entry can be overwritten between the
+       pointer sample and its read and is then returned with its new
+       content, so the host could not tell which returned entries are those
+       of their pointers.
+     - medium
+     - Fixed in the interface, section Trace reads, without an RTL change.
+       An entry whose pointer lies within 8,192 of the pointer of a
+       TRACE_STATUS read made after the response is the entry of that
+       pointer, because the entry 8,192 later is written one engine cycle
+       after the pointer passes it. Any other entry is that entry or a later
+       one of the same index, with its own pointer in word 4.
+     - host_trace_wrap_read (nine reads of 255 entries while completions
+       overwrite them). A copy whose TRACE_STATUS reports the pointer 64
+       behind fails it.
+   * - 23
+     - A bridge read of a trace index meets the engine write of the same
+       index in one cycle. The block RAM returns an undefined word, and its
+       check bits can add to the reader's correction counters, which go into
+       ECC_SINGLE and ECC_DOUBLE, with no fault in any memory.
+     - low
+     - Not fixed. The specification, section Read path, states it, and such
+       an entry falls under the second rule of case 22, which the host
+       drops. Keeping these reads out of the counters would need the reader
+       to know the engine's write index.
+     - None. The simulation models return the stored word on such a read,
+       and host_trace_wrap_read saw no flagged entry in 2,295.
+   * - 24
+     - The specification gave the timer event only as an event request
+       within one scan and the pipeline (5.3 us) while the slice FIFOs have
+       room, and host_timer_moderation measured it where the event unit
+       takes the request, with 400 ns for each request ahead that no
+       document stated. Nothing bounded when the event reaches host memory.
+     - low
+     - Fixed in the specification, section Timer bound: the event is written
+       at most 6.60 us after the deadline, plus 608 ns for each event
+       written ahead of it, 40 ns for each doorbell and 224 ns for each
+       further refresh interval, with the consumer off. The scenario checks
+       every event write at the SDRAM pins against it.
+     - host_timer_moderation (22 event writes and 26 requests). Copies whose
+       scanner advances by two entries or only in every other cycle fail it
+       (8 events missing, and 3 bounds exceeded).
+   * - 25
+     - A handshake of the trigger kind meets one of higher priority in the
+       same cycle. Only the written entry is compared, so it does not
+       trigger, while the interface said the trigger entry is chosen among
+       those offered for writing.
+     - low
+     - The behaviour is kept and the interface, section Trace entries, now
+       says that only the entry that wins the priority can trigger.
+     - None at the top level, because such a meeting cannot be aligned from
+       the pins.
 
 Consumer-side top-level scenarios
 =================================
@@ -748,25 +802,114 @@ its CQ. The counts in the Result column are those of an earlier run on commit
    * - host_timer_moderation
      - time moderation on four queues, a count event followed by a timer
        event, an expiry on a disarmed queue, 16 queues of one slice expiring
-       in one scan, against the bounds of the specification, section Scanner
-     - pass, 25 expiries
+       in one scan, each event write at the SDRAM pins against the
+       specification, section Timer bound. The scenario takes
+       t\ :sub:`A` as the time the stimulus sees the credit of the first
+       completion return, which is later, and counts n from the write log
+       of the EQ.
+     - pass, 26 requests and 22 writes. The writes came at most 4.45 us
+       after the deadline against 6.60 us with none ahead, and the last of
+       the sixteen 6.31 us after against 16.17 us.
    * - host_trace
      - completions captured from a trigger in mid-traffic until the trace
        wraps, then all 8,192 entries read through the pins in 33 trace reads
        and compared field by field with the records in stimulus order
      - pass, no entry different
+   * - host_trace_kinds
+     - each kind alone in a run of its own, against the stimulus and the
+       reference model: operations (doorbells with the staged ring fields,
+       a configure and a disable), arms in the order written, flushes and
+       event requests in run order for each queue, event writes at
+       consecutive EQ entries with the CQ that memory holds, one release
+       for each run of each slice, the completions of one queue through the
+       queue filter, and the memory restart of one memory reset
+     - pass, every entry equal
+   * - host_trace_triggers
+     - start and stop on an arm of one queue, a trigger kind left out of the
+       select, stop nine entries after a completion, entries before an
+       operation trigger with three after, start and stop on the first
+       flush, event request and event write of one queue, stop when full
+       with all 8,192 entries read
+     - pass
+   * - host_trace_lost
+     - completions and flushes captured together, with and without the
+       queue filter: every flush written, the completion entries in stimulus
+       order, and entries plus TRACE_LOST equal to the completions, the
+       filtered queues counting nothing
+     - pass, 60 and 251 entries lost
+   * - host_trace_wrap_read
+     - nine reads of 255 entries at 300 to 2,700 entries inside the oldest,
+       while completions overwrite them, against the rules of case 22
+     - pass, 1,600 entries under the first rule, 427 others unchanged and
+       268 overwritten
+   * - host_trace_time
+     - time marks with consecutive counts between two TRACE_TIME reads, and
+       a start and stop on a time mark with every kind selected, in 3 ms of
+       simulated time
+     - pass
 
-The pins show when the event unit takes an event request, not when the slice
-writes it into its event FIFO, where the bound of the section Scanner holds.
-host_timer_moderation therefore allows 400 ns (20 engine cycles) more for
-every request of the same slice taken ahead of it.
+The trace scenarios use the pins, the stimulus, the SDRAM models and the
+reference model only. Each check of host_trace_kinds, host_trace_triggers,
+host_trace_lost, host_trace_time, host_trace_wrap_read and
+host_timer_moderation was also run against copies of the trace capture or
+the slice timer with disturbances, several to a copy, and failed with the
+messages of its own disturbance. The copies are not kept. Each scenario also
+fails with ``+host_plant``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Disturbance in the copy
+     - Check that failed
+   * - trigger compare inverted (kind not equal)
+     - host_trace_triggers: the arm trigger caught another entry, a kind left
+       out of the select triggered, the completion trigger wrote nothing,
+       and the stop-when-full run reported a trigger
+   * - consumer index and log2_size of the operation kind chosen the wrong
+       way round
+     - host_trace_kinds: all 7 operation entries
+   * - arm queue one higher
+     - host_trace_kinds: the 4 arms; host_trace_triggers: the arm trigger
+       never fired
+   * - owner bit of the flush inverted
+     - host_trace_kinds: every flush of the four queues
+   * - producer index of the event request one higher
+     - host_trace_kinds: every event request
+   * - entry within the EQ line inverted in the event write
+     - host_trace_kinds: all 12 event writes
+   * - release bits of the four slices in reverse order
+     - host_trace_kinds: the release counts of all four slices
+   * - completion queue with bit 0 inverted
+     - host_trace_kinds: no completion of cq 306 through the filter;
+       host_trace_triggers: every completion entry
+   * - memory restart never captured
+     - host_trace_kinds: no restart entry after the memory reset
+   * - time mark one cycle late
+     - host_trace_time: time field 1 in the marks and in the trigger entry
+   * - post count one short
+     - host_trace_triggers: 9 and 12 entries where 10 and 13 were due
+   * - stop when full one entry early
+     - host_trace_triggers: 8,191 entries
+   * - TRACE_LOST also counting entries of queues that the filter leaves out
+     - host_trace_lost: 199 lost against 60 missing completions
+   * - TRACE_STATUS pointer 64 entries behind
+     - host_trace_wrap_read: entries that match neither their pointer nor
+       the entry 8,192 later
+   * - scanner advancing by two entries
+     - host_timer_moderation: 8 of the 16 queues of one slice never
+       requested an event
+   * - scanner advancing in every other cycle only
+     - host_timer_moderation: two request bounds and one write bound
+       exceeded
 
 The host-side scenarios leave out the following. The first engine cycle after
 an engine reset cannot be reached from the pins, and arms during the clear of
 the event unit are covered only by tb_event_unit. Requests that meet in one
 cycle (a doorbell and a completion, a re-arm and a moderation event) cannot
 be aligned from the pins, so only their ordered outcomes are checked. The
-trace is run with completions only, so the priority between kinds and
-TRACE_LOST are checked only at 0, and stop_on_trigger, stop_when_full,
-queue_filter and a reset of the bridge side of the trace during a trace read
-are not exercised at the top level.
+trace scenarios leave out the consumer error kind, which needs the consumer
+running, triggers on the release, memory restart and consumer error kinds,
+a trigger that loses the priority in its cycle, the saturation of
+TRACE_LOST and a reset of the bridge side of the trace during a trace read.
+The priority is checked only between a flush and a completion.

@@ -548,8 +548,10 @@ kinds 1 to 7 for another queue, takes no part and is not counted.
 
 The trigger entry is the first entry of a run, among those offered for
 writing, whose kind equals TRACE_TRIGGER.kind and, with queue_match set, whose
-kind is 1 to 7 and whose queue equals TRACE_TRIGGER.cq. A kind that
-TRACE_SELECT leaves out can never trigger. With start_on_trigger set, entries
+kind is 1 to 7 and whose queue equals TRACE_TRIGGER.cq. Only the entry that
+wins the priority in its cycle can be the trigger entry, so a handshake of the
+trigger kind that meets one of higher priority in the same cycle does not
+trigger. A kind that TRACE_SELECT leaves out can never trigger. With start_on_trigger set, entries
 before the trigger entry are neither written nor counted as lost. With
 stop_on_trigger set, the trace writes the trigger entry and then TRACE_POST
 further entries, then clears run and sets stopped. With stop_when_full set,
@@ -981,9 +983,25 @@ Word  Content
 Entries written after the sample of P are not returned by the command. A
 trace read returns whatever the trace holds at those pointers, so the host
 reads the pointer and the entry count from TRACE_STATUS and asks only for
-captured entries. While run is 1 and the trace has wrapped, an entry can be
-overwritten between the sample and its read, and is then returned with its
-new content. A host that reads a wrapped trace clears run first.
+captured entries.
+
+The reader reads each entry from trace index p modulo 8,192 when it reaches
+it, so while run is 1 capture can overwrite an entry between the sample of P
+and its read. Let P' be the pointer of a TRACE_STATUS read made after the
+response. For the entry with pointer p the host sees:
+
+1. the entry with pointer p, if (P' − p) modulo 16,384 is at most 8,192;
+2. otherwise, the entry with pointer p or one with pointer p + 8,192 × k for
+   some k ≥ 1, or, where the read met the write of that index in the same
+   cycle, an undefined word, which may carry either error flag.
+
+Word 4 always carries p. Rule 1 holds because the entry with pointer
+p + 8,192 is written one engine cycle after the pointer passes p + 8,192, and
+it requires fewer than 8,192 entries to be captured between the sample and
+the TRACE_STATUS read. A host that reads a running trace therefore reads
+TRACE_STATUS after each trace read and keeps only the entries of rule 1. A
+host that clears run first sees the entry of every pointer, because nothing
+is written after the stop.
 
 The engine side of the trace reports itself up four engine cycles after its
 reset ends, and the bridge side sees that through a two-stage synchronizer.

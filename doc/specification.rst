@@ -640,9 +640,87 @@ old word.
 
 The counter steps once per microsecond, so the deadline is reached between
 moderation_time − 1 us and moderation_time after the first unsignaled
-completion. The event request follows within one scan and the pipeline,
-5.3 us, while the flush and event FIFOs of the slice have room. The reference
-model takes these two bounds.
+completion. The reference model takes the earlier of these times as the
+earliest time of the event.
+
+Timer bound
+-----------
+
+Let t\ :sub:`A` be the cycle in which S4 of the first unsignaled completion
+of a queue writes its deadline, and m its moderation_time in microseconds.
+The deadline passes at the m-th tick after t\ :sub:`A`, at t\ :sub:`D` with
+t\ :sub:`A` + (m − 1) us < t\ :sub:`D` ≤ t\ :sub:`A` + m us. The event
+of the queue is written, that is, the WRITE command of its burst reaches the
+SDRAM, no later than
+
+  t\ :sub:`W` = t\ :sub:`A` + m us + 283 T\ :sub:`E` + 118 T\ :sub:`M`
+  + n × 608 ns + d × 2 T\ :sub:`E` + r × 224 ns
+
+where T\ :sub:`E` is the engine cycle (20 ns), T\ :sub:`M` the memory cycle
+(8 ns), n the number of events written after t\ :sub:`D` and before this
+one, d the number of CQ doorbells taken after t\ :sub:`D`, and r the number
+of whole 7.68 us periods in t\ :sub:`W` − t\ :sub:`A` − m us. With n = d = 0
+the event is written at most 6.60 us after the deadline. The terms are these.
+
+==================  =========  ==============================================================
+Term                Cycles     Work
+==================  =========  ==============================================================
+scan                257 E      The entry is read once in 256 advances and compared two
+                               advances after its read. The last compare before
+                               t\ :sub:`D` misses, and so does a read dropped because it
+                               meets the deadline write, which is possible only for m = 1.
+                               The hit that follows sets the timer request at most 257
+                               cycles after t\ :sub:`D`, and the slice takes it in that
+                               cycle.
+slice               6 E        S1 to S4, the event FIFO write at the end of S4, the fetch
+                               and the output register, from which the event unit accepts
+                               the request in the cycle it is offered.
+event unit          5 E        holding entry, admission, stage 1, decision, output FIFO
+writer              15 E       the registered event gate and choice, which wait for the
+                               flush of the closed run (up to two lines, 12 cycles), and the
+                               event job (5 cycles), which pushes the burst to its chip
+memory              118 M      6 for the crossing and load into the controller, 8 before
+                               the first access, 2 × 28 for both lines of the flush on the
+                               same chip in another row of the bank, 20 for the event burst
+                               in another row, 28 for one refresh
+each event ahead    608 ns     the longer of a two-line flush and an event job in the
+                               writer (17 E, 340 ns) and two lines and an event burst in
+                               other rows on one chip (76 M, 608 ns)
+each doorbell       2 E        nothing is admitted in the cycle after a doorbell, and an arm
+                               goes ahead of the event requests in the event unit
+each 7.68 us        224 ns     one more refresh (28 M) in every refresh interval
+==================  =========  ==============================================================
+
+A row change costs 20 memory cycles from the last WRITE of the bank (WRITE to
+PRECHARGE 12, then a slot each for ACTIVE and WRITE), and the second burst of
+a line follows 8 cycles later. A one-line flush is counted as two lines.
+
+The bound holds while the slice admits at once: its flush and event FIFOs have
+room, no reclaim is due, and the event unit is not held by an EQ
+configuration or its arm-state clear. Every flush merged after t\ :sub:`D`
+must belong to an event counted in n. Consumer reads take turns in the
+merge (2 cycles and a burst each) and are not in the bound, so it is stated
+for a device whose consumer is off. For the cases of the top-level scenario
+host_timer_moderation the bound is:
+
+=========================================  ===========  ========  ===============================
+Case                                       m            n         t\ :sub:`W` − t\ :sub:`A`
+=========================================  ===========  ========  ===============================
+one queue (CQ 44, 300, 556, 812)           3, 10, 6,    0         9.60, 16.60, 12.60, 26.60 us
+                                           20 us
+sixteen queues of slice 2, one scan        4 us         0 to 15   10.60 us + n × 0.608 us, up to
+                                                                  20.17 us for n = 15 (r = 2)
+=========================================  ===========  ========  ===============================
+
+Each of these grows by 0.608 us for every event of another queue written in
+its window and by 40 ns for each doorbell. An event that finds its CQ
+disarmed stays pending and is written when the CQ is armed (section Arm state
+and event writes), so the bound applies only to a CQ that is armed when its
+request reaches the decision stage. The event request alone is accepted by
+the event unit at most t\ :sub:`A` + m us + 263 T\ :sub:`E` + d × 2
+T\ :sub:`E`, plus 608 ns for each request of the same slice accepted ahead of
+it, since the output FIFO of the event unit (5 entries) can hold the unit back
+to the pace of the writer and memory.
 
 Arm state and event writes
 --------------------------
@@ -1390,6 +1468,17 @@ R3     The check bits are recomputed and the syndrome is registered.
 R4     The single-bit error is located and corrected, the entry and its two
        error flags are registered and offered to the bridge.
 =====  =========================================================================
+
+A read of a running trace returns each entry as the bank holds it when the
+reader reaches it, which after a wrap can be a later entry of the same index.
+The entry with pointer p + 8,192 is written into the bank one engine cycle
+after the pointer steps past p + 8,192, so an entry whose pointer lies within
+8,192 of a pointer read from TRACE_STATUS after the read is the entry of its
+own pointer. The rules for the host are given in *olenek-cqe interface*,
+section Trace reads. A bridge read that meets the engine write of the same
+index returns an undefined word, whose check bits can then add to the reader's
+correction counters and so to ECC_SINGLE and ECC_DOUBLE without any fault in
+the memory.
 
 The block RAM clock-to-output time is 5.05 ns, so nothing but a register
 follows it in R1. An entry leaves the reader about seven cycles after the
