@@ -19,7 +19,10 @@ The scenarios named host\_ reach the device only through its pins, with
 every register access made by the bridge host model, and their results are
 given under Host-side top-level scenarios. All 41 scenarios of ``make sim``,
 the self-test included, passed on commit 940636a (``make sim
-SIM_PARALLEL=3``). The protocol models are
+SIM_PARALLEL=3``). On commit 8054a4d, with the five host_trace\_ scenarios
+added, 45 of the 46 passed. consumer_reset_memory failed on the memory
+unit's check that a read beat never overwrites a waiting one, in its memory
+reset, which is a known issue of the earlier RTL and not changed here. The protocol models are
 checked by ``make model``, and each mutant named below is a planted fault that
 ``make model-mutants`` must see fail. tb_slice, tb_event_unit,
 tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit
@@ -514,8 +517,8 @@ and a planted fault where one is named.
        content, so the host could not tell which returned entries are those
        of their pointers.
      - medium
-     - Fixed in the interface, section Trace reads, without an RTL change.
-       An entry whose pointer lies within 8,192 of the pointer of a
+     - Fixed in *olenek-cqe interface*, section Trace reads, without an RTL
+       change. An entry whose pointer lies within 8,192 of the pointer of a
        TRACE_STATUS read made after the response is the entry of that
        pointer, because the entry 8,192 later is written one engine cycle
        after the pointer passes it. Any other entry is that entry or a later
@@ -556,8 +559,9 @@ and a planted fault where one is named.
        trigger, while the interface said the trigger entry is chosen among
        those offered for writing.
      - low
-     - The behaviour is kept and the interface, section Trace entries, now
-       says that only the entry that wins the priority can trigger.
+     - The behaviour is kept, and *olenek-cqe interface*, section Trace
+       entries, now says that only the entry that wins the priority can
+       trigger.
      - None at the top level, because such a meeting cannot be aligned from
        the pins.
 
