@@ -1,7 +1,3 @@
-  // Trace capture through the pins, kind by kind, with the triggers, the stop conditions,
-  // TRACE_LOST and reads while capture wraps, each against entries built from the stimulus
-  // and the reference model (interface, sections Trace registers, Trace entries, Trace reads).
-
   // fields compared, all but the time
   localparam logic [63:0] TRACE_FIELDS = ~(64'hffff << 44);
 
@@ -283,7 +279,7 @@
     int cqs [$] = '{50, 306, 562, 818};
     logic [63:0] entries [$];
     logic [63:0] expected [$];
-    logic [31:0] value, earlier;
+    logic [31:0] value, start_status;
     int status, from;
 
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
@@ -292,14 +288,14 @@
     host_step(HOST_DO_DRAIN, '{3000});
 
     // start and stop on an arm of one queue: the only entry is that arm
-    host_read(HOST_TRACE_STATUS, earlier, status);
+    host_read(HOST_TRACE_STATUS, start_status, status);
     trace_start(32'h3fe, 32'h6 | 32'h10 | (32'd562 << 16), 0, 32'h6);
     foreach (cqs[i]) host_step(HOST_DO_DOORBELL, '{cqs[i], reference.current[cqs[i]].producer, 1});
     #2_000_000;
     trace_collect(0, entries, value);
     trace_expect_status("arm trigger", value, 1, 1, 1);
     trace_compare("arm trigger", entries, '{trace_arm(562)}, TRACE_FIELDS);
-    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the arm trigger");
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(start_status[13:0]), "TRACE_TRIGGER_POINTER after the arm trigger");
 
     // a kind left out of the select never triggers
     trace_start(32'h3fe & ~32'h40, 32'h6, 0, 32'h6);
@@ -309,7 +305,7 @@
     trace_expect_status("arm trigger left out of the select", value, 0, 0, 0);
 
     // start on any completion, stop nine entries after it
-    host_read(HOST_TRACE_STATUS, earlier, status);
+    host_read(HOST_TRACE_STATUS, start_status, status);
     trace_start(32'h2, 32'h1, 9, 32'h6);
     from = records_sent;
     send_mixed(cqs, 40);
@@ -319,15 +315,15 @@
     expected.delete();
     for (int k = from; k < from + 10; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
     trace_compare("completion trigger with nine after", entries, expected, TRACE_FIELDS);
-    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the completion trigger");
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(start_status[13:0]), "TRACE_TRIGGER_POINTER after the completion trigger");
 
-    // entries earlier the trigger, a doorbell of one queue, three after it
+    // entries ahead of the trigger, a doorbell of one queue, three after it
     trace_start(32'h22, 32'h5 | 32'h10 | (32'd818 << 16), 3, 32'h4);
     from = records_sent;
     send_run(50, 5, random_key());
     send_run(562, 4, random_key());
     host_wait_taken();
-    host_read(HOST_TRACE_STATUS, earlier, status);
+    host_read(HOST_TRACE_STATUS, start_status, status);
     host_step(HOST_DO_DOORBELL, '{818, reference.current[818].producer, 0});
     #2_000_000;
     send_run(306, 6, random_key());
@@ -342,7 +338,7 @@
     end
     for (int k = from + 9; k < from + 12; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
     trace_compare("operation trigger with three after", entries, expected, TRACE_FIELDS);
-    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(earlier[13:0]), "TRACE_TRIGGER_POINTER after the operation trigger");
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'(start_status[13:0]), "TRACE_TRIGGER_POINTER after the operation trigger");
 
     // Start and stop on the first flush, event request and event write of one queue, with
     // only kinds of lower priority selected besides, so that the trigger kind is never lost.
@@ -374,15 +370,15 @@
     end
 
     // stop when full, which never wraps
-    host_read(HOST_TRACE_STATUS, earlier, status);
+    host_read(HOST_TRACE_STATUS, start_status, status);
     trace_start(32'h2, 0, 0, 32'h8);
     from = records_sent;
     for (int run = 0; run < 1040; run++) send_run(cqs[run % cqs.size()], 8, random_key());
     host_step(HOST_DO_DRAIN, '{6000});
     trace_collect(0, entries, value);
     trace_expect_status("stop when full", value, 8192, 1, 0);
-    if (((int'(value[13:0]) - int'(earlier[13:0])) & 16'h3fff) != 8192)
-      fail($sformatf("pointer moved from %0d to %0d when full", earlier[13:0], value[13:0]));
+    if (((int'(value[13:0]) - int'(start_status[13:0])) & 16'h3fff) != 8192)
+      fail($sformatf("pointer moved from %0d to %0d when full", start_status[13:0], value[13:0]));
     expected.delete();
     for (int k = from; k < from + 8192; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
     trace_compare("stop when full", entries, expected, TRACE_FIELDS);
