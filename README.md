@@ -75,7 +75,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | top-level testbench | 45 of the 46 CI scenarios pass on commit 8054a4d (`make sim SIM_PARALLEL=3`, 3 min 37 s): the 22 earlier ones, 14 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, 8,192-entry trace readout, every trace kind, trace triggers and stops, TRACE_LOST, trace reads while capture wraps, time marks) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest; consumer_reset_memory fails (known issue 23) | met except known issue 23 | `make sim` |
-| line coverage of rtl/, 90% required | 95.8% (3,845 of 4,015 lines) over the 38 CI scenarios, commit b014412 | met | `make coverage` |
+| line coverage of rtl/, 90% required | 95.8% (3,971 of 4,147 lines) over the 44 CI scenarios that pass on commit 8054a4d, 95.7% (3,967 lines) without the five host_trace_ scenarios added there | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 40 CI scenarios pass with memory models that return a double error on such a read (commit 940636a, 38 on commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
 | unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes | met | `make unit` |
