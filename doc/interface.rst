@@ -551,8 +551,9 @@ writing, whose kind equals TRACE_TRIGGER.kind and, with queue_match set, whose
 kind is 1 to 7 and whose queue equals TRACE_TRIGGER.cq. Only the entry that
 wins the priority in its cycle can be the trigger entry, so a handshake of the
 trigger kind that meets one of higher priority in the same cycle does not
-trigger. A kind that TRACE_SELECT leaves out can never trigger. With start_on_trigger set, entries
-before the trigger entry are neither written nor counted as lost. With
+trigger. A kind that TRACE_SELECT leaves out can never trigger. With
+start_on_trigger set, entries before the trigger entry are neither written
+nor counted as lost. With
 stop_on_trigger set, the trace writes the trigger entry and then TRACE_POST
 further entries, then clears run and sets stopped. With stop_when_full set,
 the trace clears run and sets stopped when it writes the entry that makes
