@@ -536,8 +536,10 @@ and a planted fault where one is named.
        an entry falls under the second rule of case 22, which the host
        drops. Keeping these reads out of the counters would need the reader
        to know the engine's write index.
-     - None. The simulation models return the stored word on such a read,
-       and host_trace_wrap_read saw no flagged entry in 2,295.
+     - None that reaches it. host_trace_wrap_read saw no flagged entry in
+       2,295, and under ``make sim-collision`` one of its reads met a write
+       of the same address in bank 1 while it read another bank, which the
+       reader leaves unused.
    * - 24
      - The specification gave the timer event only as an event request
        within one scan and the pipeline (5.3 us) while the slice FIFOs have
