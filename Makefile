@@ -19,8 +19,8 @@ include mk/lint.mk
 # The parts run side by side, and the scenarios of make sim run six at a time.
 test:
 	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check \
-	  pin-plan-check secded-equiv
+	  pin-plan-check secded-equiv io-timing-check
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
 # broken checks
-full: pnr-seeds bit io-check coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks ooc
+full: pnr-seeds bit io-check io-timing coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks ooc

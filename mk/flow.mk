@@ -12,7 +12,8 @@ SEED ?= 1
 EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
-.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check pin-plan pin-plan-check
+.PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check pin-plan pin-plan-check \
+  io-timing io-timing-case io-timing-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
@@ -167,3 +168,60 @@ timing-summary-check:
 # every SDRAM pin registered in its I/O cell on the committed seed's routed design
 io-check: $(FLOW)/timing_seed$(SEED).txt
 	python3 fpga/check_io_registers.py $(FLOW)/routed_seed$(SEED).json
+
+# FPGA-side delays of every interface pin on the committed seed, per pin group
+io-timing: $(FLOW)/timing_seed$(SEED).txt fpga/io_timing.py
+	python3 fpga/io_timing.py $(FLOW)/report_seed$(SEED).json $(FLOW)/routed_seed$(SEED).json --pins \
+	  > $(FLOW)/io_timing_seed$(SEED).txt.tmp
+	mv $(FLOW)/io_timing_seed$(SEED).txt.tmp $(FLOW)/io_timing_seed$(SEED).txt
+	@cat $(FLOW)/io_timing_seed$(SEED).txt
+
+# small case with the design's I/O cells on its own pins, placed and routed in seconds; io-timing-case
+# copies its report and routed netlist into the case folder as the good case
+IO_CASE := tests/cases/io_timing
+IO_CASE_BUILD := $(BUILD)/io_case
+
+$(IO_CASE_BUILD)/report.json: $(IO_CASE)/io_case.sv $(IO_CASE)/io_case.lpf $(IO_CELLS)
+	@mkdir -p $(IO_CASE_BUILD)
+	yosys -q -l $(IO_CASE_BUILD)/synth.log -p "\
+	  read_slang --top io_case $(YOSYS_DATDIR)/ecp5/cells_bb.v $(IO_CELLS) $(IO_CASE)/io_case.sv; \
+	  synth_ecp5 -top io_case; \
+	  write_json $(IO_CASE_BUILD)/io_case.json"
+	nextpnr-ecp5 $(DEVICE) --json $(IO_CASE_BUILD)/io_case.json --lpf $(IO_CASE)/io_case.lpf --seed 1 \
+	  --report $@.tmp --detailed-timing-report --write $(IO_CASE_BUILD)/routed.json \
+	  --sdf $(IO_CASE_BUILD)/io_case.sdf --log $(IO_CASE_BUILD)/pnr.log > /dev/null 2>&1
+	mv $@.tmp $@
+
+io-timing-case: $(IO_CASE_BUILD)/report.json
+	cp $(IO_CASE_BUILD)/report.json $(IO_CASE)/report_good.json
+	cp $(IO_CASE_BUILD)/routed.json $(IO_CASE)/routed_good.json
+
+# the committed good case passes and each disturbed copy fails with its own message; a fresh run of
+# the case shows the clock network that nextpnr models
+IO_CASES := $(IO_CASE)/cases.tsv
+
+io-timing-check: $(IO_CASE_BUILD)/report.json fpga/io_timing.py $(IO_CASES)
+	python3 fpga/io_timing.py $(IO_CASE)/report_good.json $(IO_CASE)/routed_good.json > $(IO_CASE_BUILD)/good.log
+	python3 fpga/io_timing.py $(IO_CASE_BUILD)/report.json $(IO_CASE_BUILD)/routed.json \
+	  --sdf $(IO_CASE_BUILD)/io_case.sdf > $(IO_CASE_BUILD)/fresh.log
+	@grep "as nextpnr models it" $(IO_CASE_BUILD)/fresh.log
+	@cases=0; while IFS=$$'\t' read -r name file edit expected; do \
+	  case "$$name" in ""|"#"*) continue;; esac; \
+	  cp $(IO_CASE)/report_good.json $(IO_CASE_BUILD)/$$name.report.json; \
+	  cp $(IO_CASE)/routed_good.json $(IO_CASE_BUILD)/$$name.routed.json; \
+	  jq "$$edit" $(IO_CASE)/$${file}_good.json > $(IO_CASE_BUILD)/$$name.$$file.json || exit 1; \
+	  if cmp -s $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE)/$${file}_good.json \
+	    || jq -e --slurp '.[0] == .[1]' $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE)/$${file}_good.json \
+	    > /dev/null; then \
+	    echo "io-timing-check: case $$name changes nothing"; exit 1; \
+	  fi; \
+	  if python3 fpga/io_timing.py $(IO_CASE_BUILD)/$$name.report.json $(IO_CASE_BUILD)/$$name.routed.json \
+	    > $(IO_CASE_BUILD)/$$name.log 2>&1; then \
+	    echo "io-timing-check: case $$name passed, it must fail"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $(IO_CASE_BUILD)/$$name.log \
+	    || { echo "io-timing-check: case $$name failed without '$$expected'"; cat $(IO_CASE_BUILD)/$$name.log; exit 1; }; \
+	  echo "io-timing-check: case $$name fails: $$expected"; \
+	  cases=$$((cases + 1)); \
+	done < $(IO_CASES); \
+	test $$cases -gt 0 || { echo "io-timing-check: no cases in $(IO_CASES)"; exit 1; }

@@ -1,0 +1,557 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import os
+import re
+import shutil
+import sys
+
+# interface pin groups, by top-level port name
+GROUPS = [
+    ("LVDS receive", "data lanes", r"link_(left|right)_data"),
+    ("LVDS receive", "forwarded clocks", r"link_(left|right)_clk"),
+    ("return link", "lanes", r"return_data"),
+    ("return link", "clock", r"return_clk"),
+    ("SDRAM a", "clock", r"sdram_a_clk"),
+    ("SDRAM a", "commands", r"sdram_a_(cke|cs_n|ras_n|cas_n|we_n|ba|addr|dqm)"),
+    ("SDRAM a", "data", r"sdram_a_dq"),
+    ("SDRAM b", "clock", r"sdram_b_clk"),
+    ("SDRAM b", "commands", r"sdram_b_(cke|cs_n|ras_n|cas_n|we_n|ba|addr|dqm)"),
+    ("SDRAM b", "data", r"sdram_b_dq"),
+    ("USB FIFO", "clock", r"usb_clk"),
+    ("USB FIFO", "data", r"usb_data"),
+    ("USB FIFO", "byte enables", r"usb_be"),
+    ("USB FIFO", "flags", r"usb_(txe_n|rxf_n)"),
+    ("USB FIFO", "strobes", r"usb_(wr_n|rd_n|oe_n)"),
+    ("USB FIFO", "static", r"usb_(reset_n|wakeup_n)"),
+]
+FAMILIES = ("LVDS receive", "return link", "SDRAM", "USB FIFO")
+REPORT_SECTIONS = ("fmax", "critical_paths", "detailed_net_timings")
+CONSTANT_NETS = {"$PACKER_VCC_NET", "$PACKER_GND_NET"}
+EVENT = re.compile(r"(posedge|negedge) (\S+)|<async>")
+PIP = re.compile(r"X(\d+)/Y(\d+)/(-?\d+)_(-?\d+)_(\w+)->(-?\d+)_(-?\d+)_(\w+)")
+WIRE = re.compile(r"X(\d+)/Y(\d+)/(\w+)")
+
+
+def fail(message):
+    print("io_timing: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
+def load(path, what):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        fail("cannot read %s %s: %s" % (what, path, error))
+
+
+def default_database():
+    for tool in ("ecppack", "nextpnr-ecp5"):
+        found = shutil.which(tool)
+        if found:
+            prefix = os.path.dirname(os.path.dirname(os.path.realpath(found)))
+            path = os.path.join(prefix, "share", "trellis", "database")
+            if os.path.isdir(path):
+                return path
+    return "/usr/local/share/trellis/database"
+
+
+def clock_of(event):
+    match = EVENT.fullmatch(event) if isinstance(event, str) else None
+    if not match:
+        fail("unparsed clock event %r in the report" % (event,))
+    if match.group(0) == "<async>":
+        return "<async>"
+    return match.group(2).replace("$glbnet$", "", 1)
+
+
+def to_ns(values):
+    return [value / 1000.0 for value in values]
+
+
+class CellTiming:
+    """Speed-grade cell figures of the Trellis timing database, in ps, as [min, typ, max]."""
+
+    def __init__(self, database, speed):
+        path = os.path.join(database, "ECP5", "timing", "speed_%d" % speed, "cells.json")
+        self.path = path
+        self.cells = load(path, "cell timing database")
+
+    def entries(self, cell):
+        if cell not in self.cells:
+            fail("no %s in %s" % (cell, self.path))
+        return self.cells[cell]
+
+    def iopath(self, cell, source, sink):
+        for entry in self.entries(cell):
+            if entry.get("type") == "IOPath" and entry.get("from_pin") == source and entry.get("to_pin") == sink:
+                values = entry["rising"] + entry["falling"]
+                return to_ns([min(values), max(values)])
+        fail("no %s to %s delay of %s in %s" % (source, sink, cell, self.path))
+
+    def setup_hold(self, cell, pin, clock):
+        for entry in self.entries(cell):
+            if entry.get("type") == "SetupHold" and entry.get("pin") == pin and entry.get("clock") == ["posedge", clock]:
+                return max(entry["setup"]) / 1000.0, max(entry["hold"]) / 1000.0
+        fail("no %s setup and hold of %s in %s" % (pin, cell, self.path))
+
+
+def top_module(netlist):
+    modules = netlist.get("modules")
+    if not isinstance(modules, dict) or not modules:
+        fail("routed netlist has no modules")
+    tops = [module for module in modules.values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0")]
+    if len(tops) != 1:
+        fail("routed netlist has %d top modules" % len(tops))
+    for section in ("ports", "cells", "netnames"):
+        if section not in tops[0]:
+            fail("routed netlist has no %s section" % section)
+    return tops[0]
+
+
+class Design:
+    def __init__(self, module):
+        self.cells = module["cells"]
+        self.ports = module["ports"]
+        self.net_name = {}
+        self.routing = {}
+        for name, net in module["netnames"].items():
+            for bit in net.get("bits", []):
+                if isinstance(bit, int) and (bit not in self.net_name or len(name) < len(self.net_name[bit])):
+                    self.net_name[bit] = name
+            if "ROUTING" in net.get("attributes", {}) and len(net.get("bits", [])) == 1:
+                self.routing[net["bits"][0]] = net["attributes"]["ROUTING"]
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        self.pads = {}
+        for name, cell in self.cells.items():
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                for bit in bits:
+                    if not isinstance(bit, int):
+                        continue
+                    if cell.get("type") == "TRELLIS_IO" and port == "B":
+                        self.pads[bit] = name
+                    elif directions.get(port) == "output":
+                        self.drivers[bit] = (name, port)
+                    else:
+                        self.loads[bit].append((name, port))
+
+    def net(self, cell, port):
+        bits = self.cells[cell].get("connections", {}).get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def name(self, bit):
+        return self.net_name.get(bit, "?")
+
+    def constant(self, bit):
+        if bit is None:
+            return False
+        driver = self.drivers.get(bit)
+        return self.name(bit) in CONSTANT_NETS or (driver is not None and driver[0] in ("$PACKER_VCC", "$PACKER_GND"))
+
+    def bel(self, cell):
+        return self.cells[cell].get("attributes", {}).get("NEXTPNR_BEL", "unplaced")
+
+
+class Report:
+    def __init__(self, report):
+        for section in REPORT_SECTIONS:
+            if section not in report:
+                fail("report has no %s section" % section)
+        # arrival at each endpoint (cell, port): launch clock, capture clock, [min, max]
+        self.arrivals = collections.defaultdict(list)
+        for net in report["detailed_net_timings"]:
+            try:
+                launch = clock_of(net["event"])
+                endpoints = net["endpoints"]
+            except (KeyError, TypeError):
+                fail("unparsed net timing entry %r" % (net,))
+            for endpoint in endpoints:
+                try:
+                    capture = clock_of(endpoint["event"])
+                    low, high = (float(value) for value in endpoint["delay"])
+                    key = (endpoint["cell"], endpoint["port"])
+                except (KeyError, TypeError, ValueError):
+                    fail("unparsed endpoint %r of net %s" % (endpoint, net.get("net")))
+                self.arrivals[key].append((launch, capture, low, high, net.get("driver"), net.get("port")))
+
+    def into(self, cell, port):
+        return self.arrivals.get((cell, port), [])
+
+    def out_of(self, cell, port):
+        return [(key, entry) for key, entries in self.arrivals.items()
+                for entry in entries if entry[4] == cell and entry[5] == port]
+
+
+def io_type(design, pad):
+    return design.cells[pad].get("attributes", {}).get("IO_TYPE") or design.cells[pad].get("parameters", {}).get("IO_TYPE")
+
+
+def output_register(design, logic):
+    parameters = design.cells[logic].get("parameters", {})
+    mode = parameters.get("MODE", "")
+    if "ODDRX1" in mode:
+        return "ODDRX1F", "IOLOGIC:MODE=ODDRX1F"
+    if "ODDRX2" in mode:
+        return "ODDRX2F", "IOLOGIC:MODE=ODDRX2F"
+    if parameters.get("OUTREG.OUTREGMODE") == "FF":
+        return "output FF", "IOLOGIC:MODE=OREG"
+    return None, None
+
+
+def input_register(design, logic):
+    parameters = design.cells[logic].get("parameters", {})
+    if parameters.get("IDDRXN.MODE") == "IDDRX2":
+        return "IDDRX2F", "IOLOGIC:MODE=IDDRX2F", "ECLK", ("RXDATA0", "RXDATA1", "RXDATA2", "RXDATA3")
+    if "IDDRX1" in parameters.get("MODE", "") and design.net(logic, "RXDATA0") is not None:
+        return "IDDRX1F", "IOLOGIC:MODE=IDDRX1F", "CLK", ("RXDATA0", "RXDATA1")
+    if parameters.get("FF.INREGMODE") == "FF":
+        return "input FF", "IOLOGIC:MODE=IREG", "CLK", ("INFF",)
+    return None, None, None, None
+
+
+def clock_route(design, bit, sink):
+    """Wires from a sink back to the net's source, from ROUTING; None when the net has none."""
+    text = design.routing.get(bit)
+    if text is None:
+        return None
+    items = text.split(";")
+    if items and items[-1] == "":
+        items.pop()
+    if len(items) % 3 != 0:
+        fail("unparsed ROUTING of net %s" % design.name(bit))
+    uphill = {}
+    pip_location = {}
+    for index in range(0, len(items), 3):
+        wire, pip = items[index], items[index + 1]
+        if not WIRE.fullmatch(wire):
+            fail("unparsed routed wire %r of net %s" % (wire, design.name(bit)))
+        if pip:
+            match = PIP.fullmatch(pip)
+            if not match:
+                fail("unparsed pip %r of net %s" % (pip, design.name(bit)))
+            x, y = int(match.group(1)), int(match.group(2))
+            uphill[wire] = "X%d/Y%d/%s" % (x + int(match.group(3)), y + int(match.group(4)), match.group(5))
+            pip_location[wire] = (x, y)
+        else:
+            uphill[wire] = None
+
+    # Global wires span many tiles and are bound under one location, so a pip's source can name
+    # another tile than the bound wire, a branch (G_HPBX) is bound without a pip to its tap, and a
+    # spine feed (G_HPRX) is the quadrant clock of the same number.
+    def locate(wire):
+        match = WIRE.fullmatch(wire)
+        return int(match.group(1)), int(match.group(2)), match.group(3)
+
+    def alias(wire):
+        x, y, name = locate(wire)
+        if uphill.get(wire) is None and name.startswith("G_HPBX"):
+            taps = [other for other in uphill if locate(other)[1] == y
+                    and locate(other)[2] in ("L_" + name[2:], "R_" + name[2:])]
+        elif wire in uphill:
+            return uphill[wire]
+        elif re.fullmatch(r"G_HPRX\d{4}", name):
+            quadrant = re.compile(r"G_(UL|UR|LL|LR)PCLK%d" % int(name[6:8]))
+            taps = [other for other in uphill if quadrant.fullmatch(locate(other)[2]) and other in pip_location]
+            if not taps:
+                return None
+            return min(taps, key=lambda other: abs(pip_location[other][0] - x) + abs(pip_location[other][1] - y))
+        else:
+            taps = [other for other in uphill if locate(other)[2] == name]
+        if not taps:
+            return None
+        return min(taps, key=lambda other: abs(locate(other)[0] - x) + abs(locate(other)[1] - y))
+
+    hops = []
+    wire = sink
+    while wire is not None and wire not in hops and len(hops) < 50:
+        if wire not in uphill and hops:
+            wire = alias(wire)
+            continue
+        if wire not in uphill:
+            return None
+        hops.append(wire)
+        wire = uphill[wire] if uphill[wire] is not None else alias(wire)
+    return hops
+
+
+def register_clock(design, logic, port):
+    bit = design.net(logic, port)
+    if bit is None:
+        return None, None
+    name = design.name(bit).replace("$glbnet$", "", 1)
+    match = WIRE.fullmatch(design.bel(logic))
+    hops = None
+    if match:
+        suffix = "IOLOGIC" if design.cells[logic]["type"] == "IOLOGIC" else "SIOLOGIC"
+        letter = match.group(3)[-1]
+        kind = "ECLK" if port == "ECLK" else "JCLK"
+        hops = clock_route(design, bit, "X%s/Y%s/%s%s_%s" % (match.group(1), match.group(2), kind, letter, suffix))
+    return name, hops
+
+
+def figures(design, report, timing, pin, pad):
+    """Rows (path, register, clock, quantity, min ns, max ns, note) of one pin."""
+    rows = []
+    cell = design.cells[pad]
+    direction = cell.get("parameters", {}).get("DIR", "")
+    standard = io_type(design, pad)
+    if not standard:
+        fail("pin %s has no I/O type" % pin)
+    pio = "PIO:IOTYPE=" + standard
+
+    # output and tristate
+    if direction in ("OUTPUT", "BIDIR"):
+        for path, logic_port, pad_port, pio_pin in (("out", "IOLDO", "I", "PADDO"), ("tristate", "IOLTO", "T", "PADDT")):
+            if path == "tristate" and direction != "BIDIR":
+                continue
+            bit = design.net(pad, logic_port)
+            driver = design.drivers.get(bit) if bit is not None else None
+            if driver and design.cells[driver[0]]["type"] in ("IOLOGIC", "SIOLOGIC"):
+                logic = driver[0]
+                if path == "out":
+                    register, database_cell = output_register(design, logic)
+                    source_pin = "IOLDO"
+                else:
+                    register = "tristate FF" if design.cells[logic]["parameters"].get("TSREG.OUTREGMODE") == "FF" else None
+                    database_cell, source_pin = "IOLOGIC:MODE=TSREG", "IOLTO"
+                if register is None:
+                    fail("pin %s: I/O logic %s drives the pad with no register known here" % (pin, logic))
+                clock, hops = register_clock(design, logic, "CLK")
+                register_delay = timing.iopath(database_cell, "CLK", source_pin)
+                buffer_delay = timing.iopath(pio, pio_pin, "PAD")
+                rows.append((path, register, clock, "clock to pad",
+                             register_delay[0] + buffer_delay[0], register_delay[1] + buffer_delay[1], hops))
+                continue
+            bit = design.net(pad, pad_port)
+            if bit is None:
+                if path == "out" and direction == "BIDIR":
+                    continue
+                fail("pin %s: %s path not connected" % (pin, path))
+            if design.constant(bit):
+                rows.append((path, "constant", "-", "constant", None, None, None))
+                continue
+            arrivals = report.into(pad, pad_port)
+            if not arrivals:
+                fail("pin %s: fabric %s path has no arrival in the report" % (pin, path))
+            buffer_delay = timing.iopath(pio, pio_pin, "PAD")
+            launch = sorted({entry[0] for entry in arrivals})
+            rows.append((path, "fabric", ",".join(launch), "clock to pad",
+                         min(entry[2] for entry in arrivals) + buffer_delay[0],
+                         max(entry[3] for entry in arrivals) + buffer_delay[1], None))
+
+    # input
+    if direction in ("INPUT", "BIDIR"):
+        bit = design.net(pad, "O")
+        loads = design.loads.get(bit, []) if bit is not None else []
+        buffer_delay = timing.iopath(pio, "PAD", "PADDI")
+        done = False
+        for logic, port in loads:
+            kind = design.cells[logic]["type"]
+            if kind in ("IOLOGIC", "SIOLOGIC") and port == "PADDI":
+                register, database_cell, clock_pin, outputs = input_register(design, logic)
+                if register is None:
+                    continue
+                if not any(design.loads.get(design.net(logic, output)) for output in outputs):
+                    continue
+                setup, hold = timing.setup_hold(database_cell, "DI", clock_pin)
+                clock, hops = register_clock(design, logic, clock_pin)
+                rows.append(("in", register, clock, "pad to register", buffer_delay[0], buffer_delay[1], hops))
+                rows.append(("in", register, clock, "register setup, hold", setup, hold, None))
+                done = True
+            elif kind in ("EHXPLLL", "ECLKSYNCB", "DCCA", "TRELLIS_ECLKBUF"):
+                rows.append(("in", "clock input", "%s.%s" % (logic, port), "pad to buffer",
+                             buffer_delay[0], buffer_delay[1], None))
+                done = True
+        if not done and loads:
+            arrivals = report.out_of(pad, "O")
+            if not arrivals:
+                fail("pin %s: fabric input path has no arrival in the report" % pin)
+            capture = sorted({entry[1] for _, entry in arrivals})
+            rows.append(("in", "fabric", ",".join(capture), "pad to register",
+                         min(entry[2] for _, entry in arrivals) + buffer_delay[0],
+                         max(entry[3] for _, entry in arrivals) + buffer_delay[1], None))
+            done = True
+        if not done and direction == "INPUT":
+            fail("pin %s: input not used" % pin)
+    if not rows:
+        fail("pin %s has no figure" % pin)
+    return rows
+
+
+def pll_phases(design):
+    lines = []
+    for name, cell in sorted(design.cells.items()):
+        if cell.get("type") != "EHXPLLL":
+            continue
+        parameters = cell.get("parameters", {})
+
+        def number(key):
+            try:
+                return int(parameters[key], 2)
+            except (KeyError, ValueError):
+                fail("PLL %s has no readable %s" % (name, key))
+
+        feedback = parameters.get("FEEDBK_PATH", "")
+        feedback_output = {"CLKOP": "CLKOP", "CLKOS": "CLKOS", "CLKOS2": "CLKOS2", "CLKOS3": "CLKOS3"}.get(feedback)
+        if feedback_output is None:
+            fail("PLL %s feedback %r not handled" % (name, feedback))
+        frequency = cell.get("attributes", {}).get("FREQUENCY_PIN_CLKI")
+        try:
+            reference = float(frequency)
+        except (TypeError, ValueError):
+            fail("PLL %s has no FREQUENCY_PIN_CLKI" % name)
+        vco = reference / number("CLKI_DIV") * number("CLKFB_DIV") * number(feedback_output + "_DIV")
+        period = 1000.0 / vco
+
+        def offset(output):
+            return (number(output + "_CPHASE") - (number(output + "_DIV") - 1)) + number(output + "_FPHASE") / 8.0
+
+        reference_offset = offset(feedback_output)
+        for output in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            bit = design.net(name, output)
+            if bit is None or parameters.get(output + "_ENABLE") != "ENABLED":
+                continue
+            steps = offset(output) - reference_offset
+            lines.append("%s %-6s %-12s %7.2f MHz  phase %+5.3f VCO periods = %+6.3f ns after %s"
+                         % (name, output, design.name(bit), vco / number(output + "_DIV"), steps, steps * period,
+                            feedback_output))
+        fb_bit = design.net(name, "CLKFB")
+        if fb_bit is not None:
+            route = design.routing.get(fb_bit, "")
+            fabric = "fabric routing" if re.search(r"/JF\d|/[HV]0\d", route) else "dedicated path"
+            lines.append("%s feedback from %s through %s, before the global buffer" % (name, design.name(fb_bit), fabric))
+    return lines
+
+
+def sdf_clocks(path, design):
+    """Delays that nextpnr gives the clock nets of the I/O logic in its SDF output."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    logic = {name.replace("[", "\\[").replace("]", "\\]").replace("$", "\\$")
+             for name, cell in design.cells.items() if cell.get("type") in ("IOLOGIC", "SIOLOGIC")}
+    network = []
+    feedback = []
+    for line in text.splitlines():
+        if "INTERCONNECT" not in line:
+            continue
+        match = re.fullmatch(r"\s*\(INTERCONNECT (\S+)/(\w+) (\S+)/(\w+) \(([\d.]+):[\d.]+:([\d.]+)\) .*", line)
+        if not match:
+            fail("unparsed SDF line %r" % line.strip())
+        source, sink, sink_port = match.group(1), match.group(3), match.group(4)
+        delay = (float(match.group(5)) / 1000.0, float(match.group(6)) / 1000.0)
+        if sink in logic and sink_port in ("CLK", "ECLK"):
+            network.append(delay)
+        elif sink_port == "CLKFB":
+            feedback.append((sink, delay))
+    if not network:
+        fail("SDF %s has no clock net of the I/O logic" % path)
+    lines = ["clock network to %d I/O logic clock pins as nextpnr models it: %.3f to %.3f ns"
+             % (len(network), min(low for low, _ in network), max(high for _, high in network))]
+    for sink, (low, high) in sorted(feedback):
+        lines.append("PLL feedback route into %s: %.3f to %.3f ns" % (sink, low, high))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="FPGA-side delays of the external interfaces of a routed design, per pin group")
+    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("routed", help="routed nextpnr JSON (--write) of the same run")
+    parser.add_argument("--database", default=default_database(), help="Project Trellis database folder")
+    parser.add_argument("--speed", type=int, default=7)
+    parser.add_argument("--pins", action="store_true", help="print every pin")
+    parser.add_argument("--sdf", help="nextpnr --sdf output of the same run, for its clock network model")
+    args = parser.parse_args()
+
+    report = Report(load(args.report, "report"))
+    design = Design(top_module(load(args.routed, "routed netlist")))
+    timing = CellTiming(args.database, args.speed)
+
+    # pins of each group
+    rows = []
+    families = set()
+    for port, description in sorted(design.ports.items()):
+        group = next(((interface, name) for interface, name, pattern in GROUPS if re.fullmatch(pattern, port)), None)
+        if group is None:
+            continue
+        bits = description.get("bits", [])
+        for index, bit in enumerate(bits):
+            pin = "%s[%d]" % (port, index) if len(bits) > 1 else port
+            pad = design.pads.get(bit)
+            if pad is None:
+                fail("pin %s has no I/O cell in the routed netlist" % pin)
+            for row in figures(design, report, timing, pin, pad):
+                rows.append(group + (pin,) + row)
+            families.add(next(family for family in FAMILIES if group[0].startswith(family)))
+    for family in FAMILIES:
+        if family not in families:
+            fail("no pin of the %s interface" % family)
+
+    if args.pins:
+        for interface, group, pin, path, register, clock, quantity, low, high, hops in rows:
+            figure = "-" if low is None else "%6.3f %6.3f" % (low, high)
+            print("%-14s %-18s %-20s %-8s %-12s %-18s %-22s %s" % (interface, group, pin, path, register, clock,
+                                                                  quantity, figure))
+        print()
+
+    # summary per group
+    print("%-14s %-18s %5s  %-8s %-12s %-18s %-22s %7s %7s  %s" % (
+        "interface", "group", "pins", "path", "register", "clock", "figure, ns", "min", "max", "clock route"))
+    summary = collections.OrderedDict()
+    for interface, group, pin, path, register, clock, quantity, low, high, hops in rows:
+        key = (interface, group, path, register, clock, quantity)
+        entry = summary.setdefault(key, {"pins": set(), "low": None, "high": None, "routes": set()})
+        entry["pins"].add(pin)
+        if low is not None and quantity == "register setup, hold":
+            entry["low"] = low if entry["low"] is None else max(entry["low"], low)
+            entry["high"] = high if entry["high"] is None else max(entry["high"], high)
+        elif low is not None:
+            entry["low"] = low if entry["low"] is None else min(entry["low"], low)
+            entry["high"] = high if entry["high"] is None else max(entry["high"], high)
+        if hops:
+            entry["routes"].add(len(hops) - 1)
+    for (interface, group, path, register, clock, quantity), entry in summary.items():
+        if entry["low"] is None:
+            low, high = "-", "-"
+        else:
+            low, high = "%7.3f" % entry["low"], "%7.3f" % entry["high"]
+        routes = ", ".join("%d pips" % count for count in sorted(entry["routes"])) if entry["routes"] else ""
+        print("%-14s %-18s %5d  %-8s %-12s %-18s %-22s %7s %7s  %s" % (
+            interface, group, len(entry["pins"]), path, register, clock, quantity, low, high, routes))
+
+    # clock routes of the sdram clock pins against their data pins
+    print()
+    for interface in sorted({row[0] for row in rows if row[0].startswith("SDRAM")}):
+        seen = {}
+        for row in rows:
+            if row[0] == interface and row[9] and row[1] in ("clock", "data") and row[6] == "pad to register" \
+                    or row[0] == interface and row[9] and row[1] == "clock":
+                seen.setdefault((row[1], row[5]), row[9])
+        for (group, clock), hops in sorted(seen.items()):
+            print("%s %s register clock %s: %s" % (interface, group, clock, " <- ".join(hops)))
+
+    # pll outputs as placed
+    print()
+    for line in pll_phases(design):
+        print(line)
+    if args.sdf:
+        print()
+        for line in sdf_clocks(args.sdf, design):
+            print(line)
+    print()
+    print("clock to pad and pad to register start and end at the global or edge clock buffer, so they leave")
+    print("out its network to the I/O logic, and fabric paths carry nextpnr's own arrival at the pad cell")
+    print("io_timing: %d pins in %d groups, cell figures from %s" % (
+        len({row[2] for row in rows}), len({(row[0], row[1]) for row in rows}), timing.path))
+
+
+if __name__ == "__main__":
+    main()
