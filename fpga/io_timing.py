@@ -124,6 +124,7 @@ class Design:
                     self.net_name[bit] = name
             if "ROUTING" in net.get("attributes", {}) and len(net.get("bits", [])) == 1:
                 self.routing[net["bits"][0]] = net["attributes"]["ROUTING"]
+        self.parsed = {}
         self.drivers = {}
         self.loads = collections.defaultdict(list)
         self.pads = {}
@@ -214,8 +215,8 @@ def input_register(design, logic):
     return None, None, None, None
 
 
-def clock_route(design, bit, sink):
-    """Wires from a sink back to the net's source, from ROUTING; None when the net has none."""
+def parse_routing(design, bit):
+    """Uphill wire of every wire bound to a net, the pip locations and the wires by name."""
     text = design.routing.get(bit)
     if text is None:
         return None
@@ -226,10 +227,13 @@ def clock_route(design, bit, sink):
         fail("unparsed ROUTING of net %s" % design.name(bit))
     uphill = {}
     pip_location = {}
+    by_name = collections.defaultdict(list)
     for index in range(0, len(items), 3):
         wire, pip = items[index], items[index + 1]
-        if not WIRE.fullmatch(wire):
+        match = WIRE.fullmatch(wire)
+        if not match:
             fail("unparsed routed wire %r of net %s" % (wire, design.name(bit)))
+        by_name[match.group(3)].append((int(match.group(1)), int(match.group(2)), wire))
         if pip:
             match = PIP.fullmatch(pip)
             if not match:
@@ -239,43 +243,47 @@ def clock_route(design, bit, sink):
             pip_location[wire] = (x, y)
         else:
             uphill[wire] = None
+    return uphill, pip_location, by_name
+
+
+def clock_route(design, bit, sink):
+    """Wires from a sink back to the net's source; None when the net has no ROUTING."""
+    if bit not in design.parsed:
+        design.parsed[bit] = parse_routing(design, bit)
+    if design.parsed[bit] is None:
+        return None
+    uphill, pip_location, by_name = design.parsed[bit]
+
+    def nearest(candidates, x, y):
+        return min(candidates, key=lambda item: abs(item[0] - x) + abs(item[1] - y))[2] if candidates else None
 
     # Global wires span many tiles and are bound under one location, so a pip's source can name
     # another tile than the bound wire, a branch (G_HPBX) is bound without a pip to its tap, and a
     # spine feed (G_HPRX) is the quadrant clock of the same number.
-    def locate(wire):
-        match = WIRE.fullmatch(wire)
-        return int(match.group(1)), int(match.group(2)), match.group(3)
-
     def alias(wire):
-        x, y, name = locate(wire)
-        if uphill.get(wire) is None and name.startswith("G_HPBX"):
-            taps = [other for other in uphill if locate(other)[1] == y
-                    and locate(other)[2] in ("L_" + name[2:], "R_" + name[2:])]
-        elif wire in uphill:
+        match = WIRE.fullmatch(wire)
+        x, y, name = int(match.group(1)), int(match.group(2)), match.group(3)
+        if wire in uphill and uphill[wire] is None and name.startswith("G_HPBX"):
+            taps = [item for side in ("L_", "R_") for item in by_name.get(side + name[2:], []) if item[1] == y]
+            return nearest(taps, x, y)
+        if wire in uphill:
             return uphill[wire]
-        elif re.fullmatch(r"G_HPRX\d{4}", name):
-            quadrant = re.compile(r"G_(UL|UR|LL|LR)PCLK%d" % int(name[6:8]))
-            taps = [other for other in uphill if quadrant.fullmatch(locate(other)[2]) and other in pip_location]
-            if not taps:
-                return None
-            return min(taps, key=lambda other: abs(pip_location[other][0] - x) + abs(pip_location[other][1] - y))
-        else:
-            taps = [other for other in uphill if locate(other)[2] == name]
-        if not taps:
-            return None
-        return min(taps, key=lambda other: abs(locate(other)[0] - x) + abs(locate(other)[1] - y))
+        if re.fullmatch(r"G_HPRX\d{4}", name):
+            taps = [pip_location[item[2]] + (item[2],)
+                    for quadrant in ("UL", "UR", "LL", "LR")
+                    for item in by_name.get("G_%sPCLK%d" % (quadrant, int(name[6:8])), [])
+                    if item[2] in pip_location]
+            return nearest(taps, x, y)
+        return nearest(by_name.get(name, []), x, y)
 
+    if sink not in uphill:
+        return None
     hops = []
     wire = sink
     while wire is not None and wire not in hops and len(hops) < 50:
-        if wire not in uphill and hops:
-            wire = alias(wire)
-            continue
-        if wire not in uphill:
-            return None
-        hops.append(wire)
-        wire = uphill[wire] if uphill[wire] is not None else alias(wire)
+        if wire in uphill:
+            hops.append(wire)
+        wire = alias(wire)
     return hops
 
 

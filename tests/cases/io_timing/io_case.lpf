@@ -47,9 +47,13 @@ FREQUENCY PORT "usb_clk" 100 MHZ;
 FREQUENCY NET "clk_bridge" 100 MHZ;
 LOCATE COMP "usb_data" SITE "V3";
 IOBUF PORT "usb_data" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+LOCATE COMP "usb_be" SITE "W5";
+IOBUF PORT "usb_be" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "usb_rxf_n" SITE "U5";
 IOBUF PORT "usb_rxf_n" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_txe_n" SITE "V4";
 IOBUF PORT "usb_txe_n" IO_TYPE=LVCMOS33;
 LOCATE COMP "usb_wr_n" SITE "U6";
 IOBUF PORT "usb_wr_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
+LOCATE COMP "usb_reset_n" SITE "T5";
+IOBUF PORT "usb_reset_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST;

@@ -13,9 +13,11 @@ module io_case (
   inout  wire  [1:0] sdram_a_dq,
 
   inout  wire        usb_data,
+  inout  wire        usb_be,
   input  logic       usb_rxf_n,
   input  logic       usb_txe_n,
   (* syn_useioff = 1 *) output logic usb_wr_n,
+  output logic       usb_reset_n,
   output logic       led
 );
 
@@ -147,6 +149,8 @@ module io_case (
     led          <= data_sampled ^ ^dq_q;
   end
 
-  assign usb_data = data_enable ? data_out : 1'bz;
+  assign usb_data    = data_enable ? data_out : 1'bz;
+  assign usb_be      = data_enable ? 1'b1 : 1'bz;
+  assign usb_reset_n = 1'b1;
 
 endmodule
