@@ -218,7 +218,7 @@ def input_register(design, logic):
 def parse_routing(design, bit):
     """Uphill wire of every wire bound to a net, the pip locations and the wires by name."""
     text = design.routing.get(bit)
-    if text is None:
+    if not text:
         return None
     items = text.split(";")
     if items and items[-1] == "":
@@ -430,8 +430,13 @@ def pll_phases(design):
                             feedback_output))
         fb_bit = design.net(name, "CLKFB")
         if fb_bit is not None:
-            route = design.routing.get(fb_bit, "")
-            fabric = "fabric routing" if re.search(r"/JF\d|/[HV]0\d", route) else "dedicated path"
+            route = design.routing.get(fb_bit)
+            if not route:
+                fabric = "a route not in the netlist"
+            elif re.search(r"/JF\d|/[HV]0\d", route):
+                fabric = "fabric routing"
+            else:
+                fabric = "a dedicated path"
             lines.append("%s feedback from %s through %s, before the global buffer" % (name, design.name(fb_bit), fabric))
     return lines
 
