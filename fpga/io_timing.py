@@ -218,7 +218,7 @@ def input_register(design, logic):
 def parse_routing(design, bit):
     """Uphill wire of every wire bound to a net, the pip locations and the wires by name."""
     text = design.routing.get(bit)
-    if not text:
+    if not text or not text.strip():
         return None
     items = text.split(";")
     if items and items[-1] == "":
@@ -431,7 +431,7 @@ def pll_phases(design):
         fb_bit = design.net(name, "CLKFB")
         if fb_bit is not None:
             route = design.routing.get(fb_bit)
-            if not route:
+            if not route or not route.strip():
                 fabric = "a route not in the netlist"
             elif re.search(r"/JF\d|/[HV]0\d", route):
                 fabric = "fabric routing"
