@@ -1819,8 +1819,48 @@ Timing budgets
 ==============
 
 Figures marked (a) are assumed board or part figures and must be checked
-against the board and the data sheets before the board is built. The other
-figures follow from the design.
+against the board and the data sheets before the board is built. Figures
+marked (r) are the FPGA's own delays at its pins, taken from the routed
+committed seed of a whole-design run by ``make io-timing``. The other figures
+follow from the design.
+
+FPGA figures
+------------
+
+nextpnr-ecp5 0.11.1 does not time the pad side of an I/O cell register. Its
+report gives a fixed 0.5 ns clock to out where an I/O cell register feeds the
+fabric and a fixed 0.1 ns setup where the fabric feeds one, but no path from
+the register to its pad or from the pad to the register, and no path at all
+for an ODDRX1F with constant data (the forwarded clocks). A pad driven or read
+by a fabric register appears as a path to or from ``<async>``, with routing
+but no pad buffer delay. The global clock network is modelled as 0 ns from the
+global buffer to every register, and the clock network is in none of the
+reports. This is shown on the I/O case in the run record *I/O timing from
+nextpnr and the I/O case*.
+
+The (r) figures are therefore made of the following parts, which
+fpga/io_timing.py prints per interface and pin group.
+
+===============================================  ===============================================
+Part                                             Source
+===============================================  ===============================================
+register of each pin, its clock and I/O type     routed netlist
+I/O cell register and pad buffer delays          Project Trellis timing database, speed grade 7
+fabric register to or from a pad                 nextpnr's arrival, plus the buffer delay
+clock route to each I/O cell register            routed netlist, with no delay
+clk_sdram phase as placed                        PLL parameters of the routed netlist
+===============================================  ===============================================
+
+The Trellis database gives each pad buffer by I/O standard only, without its
+drive strength or slew rate. Clock-to-pad figures start at the global or edge
+clock buffer, and pad-to-register figures end there. The clock network from
+the buffer to the I/O cells is therefore an assumed figure (a) in every
+budget.
+
+The (r) figures are to be filled from run E of the seventh full-size run,
+seed 1, commit a55448d. Until then the column I/O case of each table gives
+the figures that the same cells have in the I/O case, and the SDRAM and USB
+checks are worked out with them beside the assumed figures.
 
 LVDS receive
 ------------
@@ -1841,9 +1881,24 @@ margin                                            760
 
 The setup and hold figures are those given for a centred GDDRX2 receive
 interface at 400 MHz in the technical note *ECP5 and ECP5-5G High-Speed I/O
-Interface*, section on receive centred interfaces. Skew between lanes larger
-than one bit is not part of this budget. It is absorbed by word alignment and
-deskew (up to four symbols).
+Interface*, section on receive centred interfaces. They are given at the pins,
+so they include the edge clock path from the clock pin to the IDDRX2F. Skew
+between lanes larger than one bit is not part of this budget. It is absorbed
+by word alignment and deskew (up to four symbols).
+
+==========================================  ==================  =====
+FPGA figure                                 I/O case            run E
+==========================================  ==================  =====
+LVDS buffer, pad to IDDRX2F, every lane     0.465 to 0.467 ns   (r)
+LVDS buffer of the forwarded clock          0.465 to 0.467 ns   (r)
+IDDRX2F setup, hold at the edge clock       0.365, 0.055 ns     (r)
+edge clock network to the IDDRX2F           not modelled
+==========================================  ==================  =====
+
+The lane and clock buffers differ by 2 ps at most, and the register window of
+0.42 ns lies within the 640 ps of the technical note. The budget keeps the
+technical note's figure, because it also covers the edge clock insertion,
+which no tool used here models.
 
 Return link
 -----------
@@ -1864,32 +1919,52 @@ stimulus board receiver setup and hold            −600       (a)
 margin                                            2,150
 ================================================  =========  ===
 
+==========================================  ==================  =====
+FPGA figure                                 I/O case            run E
+==========================================  ==================  =====
+ODDRX1F and LVDS buffer, lanes and clock    1.872 to 1.878 ns   (r)
+clock network to the three I/O cells        not modelled
+==========================================  ==================  =====
+
+The three pairs use the same cells, whose delays differ by 6 ps at most, so
+the assumed output skew of ±200 ps stands for the skew of the clock network
+between their I/O cells.
+
 SDRAM
 -----
 
 Commands, addresses, masks and write data leave registers in the I/O cells on
 clk_mem, and the SDRAM clock leaves an ODDRX1F on clk_sdram, φ after clk_mem.
 Read data is captured in the input register of each data pad (32 per chip)
-on clk_mem. Times are counted from the clk_mem edge at the PLL output. The assumed
-figures are as follows.
+on clk_mem. Times are counted from the clk_mem edge at the PLL output.
 
-========================================================  ==============
-Figure                                                    Value
-========================================================  ==============
-clock network to the I/O cells                            2.5 to 3.5 ns (a)
-I/O output register to pin                                1.5 ns (a)
-board flight, each way                                    0.4 to 0.6 ns (a)
-SDRAM tAC, tOH                                            5.4, 2.7 ns (a)
-SDRAM tIS, tIH                                            1.5, 0.8 ns (a)
-pin to I/O input register                                 0.8 to 1.2 ns (a)
-I/O input register setup, hold                            0.5, 1.0 ns (a)
-========================================================  ==============
+==========================================  =================  ==================  =====
+Figure                                      Value              I/O case            run E
+==========================================  =================  ==================  =====
+clock network to the I/O cells              2.5 to 3.5 ns (a)  not modelled
+I/O output register to pin                  1.5 ns (a)         3.012 to 3.542 ns   (r)
+ODDRX1F of the SDRAM clock to pin           1.5 ns (a)         2.764 to 3.298 ns   (r)
+board flight, each way                      0.4 to 0.6 ns (a)
+SDRAM tAC, tOH                              5.4, 2.7 ns (a)
+SDRAM tIS, tIH                              1.5, 0.8 ns (a)
+pin to I/O input register                   0.8 to 1.2 ns (a)  0.956 to 1.055 ns   (r)
+I/O input register setup, hold              0.5, 1.0 ns (a)    0.378, 0.285 ns     (r)
+clk_sdram phase as placed                   4.75 ns            4.75 ns             (r)
+==========================================  =================  ==================  =====
 
-Every output, the SDRAM clock included, therefore reaches its pin 4.0 to
-5.0 ns after its clock edge, and the SDRAM sees it 0.4 to 0.6 ns later. With
-a period T of 8 ns a command or write word launched on memory edge 0 is
-taken by the SDRAM clock edge at φ + 4.4 to φ + 5.6 ns. Its setup margin is
-(φ + 4.4) − 5.6 − 1.5 = φ − 2.7 ns, and its hold margin is
+The output figures of the I/O case are the I/O cell register (OREG 1.109 ns,
+ODDRX1F 0.861 to 0.865 ns) and the LVCMOS33 buffer (1.903 to 2.433 ns). The
+phase as placed is read from CLKOS2_CPHASE 5 and CLKOS2_FPHASE 3 of the routed
+PLL. The clock of the SDRAM clock's ODDRX1F and the clock of the data
+registers take the same kind of route from their global buffers (TDCC1 and
+TDCC0 in the I/O case), through a quadrant clock, a spine and a branch, and
+nextpnr gives neither a delay.
+
+With the assumed figures, every output, the SDRAM clock included, reaches its
+pin 4.0 to 5.0 ns after its clock edge, and the SDRAM sees it 0.4 to 0.6 ns
+later. With a period T of 8 ns a command or write word launched on memory
+edge 0 is taken by the SDRAM clock edge at φ + 4.4 to φ + 5.6 ns. Its setup
+margin is (φ + 4.4) − 5.6 − 1.5 = φ − 2.7 ns, and its hold margin is
 (8 + 4.4) − (φ + 5.6) − 0.8 = 6.0 − φ ns.
 
 The READ command leaves its I/O register on memory edge 0, which is two memory
@@ -1906,21 +1981,32 @@ the pins by 32 + 2.5 − 1.2 − 0.5 = 32.8 ns and stay until
 32 + 3.5 − 0.8 + 1.0 = 35.7 ns. Every figure in these sums except the 8 ns
 period is one of the assumed figures (a) of the table above.
 
-=====================================  ===============  ===========
-Check                                  Margin           φ = 4.75 ns
-=====================================  ===============  ===========
-read setup at capture                  5.2 ns − φ       0.45 ns
-read hold at capture                   φ − 4.2 ns       0.55 ns
-command and write setup at the SDRAM   φ − 2.7 ns       2.05 ns
-command and write hold at the SDRAM    6.0 ns − φ       1.25 ns
-=====================================  ===============  ===========
+The same sums with the I/O case's figures put the SDRAM clock at the SDRAM at
+φ + 5.664 to φ + 7.398 ns and a command at 5.912 to 7.642 ns. The read word is
+at the pins from φ + 29.398 until φ + 32.764 ns and is needed there from
+33.067 until 34.829 ns.
 
-The read checks are balanced at φ = 4.7 ns. The phase is set in steps of
-0.25 ns, one eighth of the 2 ns VCO period, by the top-level parameter
-SDRAM_PHASE_EIGHTHS. The value 19 gives φ = 4.75 ns, the step with the
-largest smallest margin, 0.45 ns. The steps on either side leave 0.3 ns
-(4.5 ns) and 0.2 ns (5.0 ns). The PLL settings that the value makes are
+=====================================  ===============  ===========  ===============  ===========  =====
+Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run E
+=====================================  ===============  ===========  ===============  ===========  =====
+read setup at capture                  5.2 ns − φ       0.45 ns      3.669 ns − φ     −1.081 ns    (r)
+read hold at capture                   φ − 4.2 ns       0.55 ns      φ − 2.065 ns     2.685 ns     (r)
+command and write setup at the SDRAM   φ − 2.7 ns       2.05 ns      φ − 3.478 ns     1.272 ns     (r)
+command and write hold at the SDRAM    6.0 ns − φ       1.25 ns      5.714 ns − φ     0.964 ns     (r)
+=====================================  ===============  ===========  ===============  ===========  =====
+
+With the assumed figures the read checks are balanced at φ = 4.7 ns. The
+phase is set in steps of 0.25 ns, one eighth of the 2 ns VCO period, by the
+top-level parameter SDRAM_PHASE_EIGHTHS. The value 19 gives φ = 4.75 ns, the
+step with the largest smallest margin, 0.45 ns. The steps on either side leave
+0.3 ns (4.5 ns) and 0.2 ns (5.0 ns). The PLL settings that the value makes are
 given in *olenek-cqe clock and reset plan*, section PLL settings.
+
+With the I/O case's figures, φ = 4.75 ns misses read setup by 1.081 ns. All
+four checks then hold only for φ from 3.478 to 3.669 ns, and the step of 3.5 ns
+leaves 0.022 ns of command setup. The clock network range is counted
+independently for the SDRAM clock and for the data registers, as above. The
+phase stays at 19 eighths until the figures of run E are in.
 
 The capture edge depends on the board delays, so it is a parameter of the
 controller, and the SDRAM models of the testbench must apply delays that
@@ -1961,9 +2047,42 @@ FIFO device input setup             10 − 4.5 − 0.2 − 0.3 − 1.0          
 FIFO device input hold              2.0 + 0.2 − 0.3 − 0                          1.9 ns
 ==================================  ===========================================  =======
 
-The bridge pin registers are placed in the I/O cells. The run record *Pin
-plan and host port run* gives 4.24 ns as the worst routed path from
-clk_bridge to a pin (the tristate enable), within the 4.5 ns assumed above.
+==========================================  ==================  =====
+FPGA figure                                 I/O case            run E
+==========================================  ==================  =====
+data and strobe registers to pin            3.012 to 3.542 ns   (r)
+tristate enable (fabric) to pin             4.607 to 5.345 ns   (r)
+pin to input register                       0.956 to 1.055 ns   (r)
+input register setup, hold                  0.378, 0.285 ns     (r)
+clock network to the I/O cells              not modelled
+==========================================  ==================  =====
+
+The bridge pin registers are placed in the I/O cells. The tristate enable
+stays in the fabric and changes one cycle before the FIFO device may drive, so
+its path has a spare cycle. The 4.24 ns given for it in the run record *Pin
+plan and host port run* is nextpnr's arrival at the pad cell, without the
+buffer's 2.158 to 2.783 ns.
+
+PLL 2 takes its feedback from clk_bridge before the global buffer, and
+nextpnr routes it through the fabric (0.674 to 0.793 ns in the I/O case), so
+the feedback does not pass the clock network to the I/O cells, and the
+alignment of ±0.3 ns is not what the build gives. With the register clock L
+after usb_clk at the pin and the I/O case's figures, the checks are
+
+==================================  ===========================================  ===============
+Check                               Arithmetic                                   Margin
+==================================  ===========================================  ===============
+FPGA input setup                    10 − 7.0 − 0.2 − 1.055 − 0.378 + L           1.367 ns + L
+FPGA input hold                     1.0 + 0.2 + 0.956 − 0.285 − L                1.871 ns − L
+FIFO device input setup             10 − L − 3.542 − 0.2 − 1.0                   5.258 ns − L
+FIFO device input hold              L + 3.012 + 0.2 − 0                          3.212 ns + L
+==================================  ===========================================  ===============
+
+so every check holds for L from −1.367 to 1.871 ns. L is the usb_clk buffer
+(0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL, less
+the feedback route, plus the clock network from the PLL output to the I/O
+cells. If that network is near the 2.5 to 3.5 ns assumed for the SDRAM, L is
+2.9 to 4.1 ns, and FPGA input hold fails by 1.0 to 2.3 ns.
 
 Sizes and margins
 =================

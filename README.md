@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 41 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 41 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees eleven disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -49,6 +49,8 @@ Other targets:
 | `make sim-long` | the rate runs with read-back |
 | `make sim-collision` | the CI scenarios with memory models that return a double error where a read meets a write to its address |
 | `make hold-check` | nextpnr's hold check on two cases built to fail it |
+| `make io-timing` | FPGA-side delays of every interface pin on the committed seed, per interface and pin group (fpga/io_timing.py), for the timing budgets |
+| `make io-timing-case` | place and route the I/O case again and copy its report and routed netlist into tests/cases/io_timing |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
 
@@ -66,6 +68,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | bridge clock 100 MHz | 131.58 MHz on the committed seed; at least 118.64 MHz on every routed seed of both runs | met | runs/full-sixth-place-route.md |
 | hold and crossings | no hold violation on any routed seed of runs C and D, shortest same-clock arrival 0.47 ns; every crossing within the shorter period, the longest 6.11 ns from clk_mem to clk_engine against 8 ns (run C seed 3); clk_bridge to clk_engine 1.43 to 1.82 ns | met | runs/full-sixth-place-route.md |
 | bitstream | not packed, because the committed seed misses the memory clock | open | |
+| FPGA-side figures of the interface timing budgets | not yet from a whole-design run (run E of commit a55448d is to give them); the I/O case gives SDRAM output registers 3.01 to 3.54 ns to the pin, the SDRAM clock 2.76 to 3.30 ns, pad to input register 0.96 to 1.06 ns, without the clock network, which nextpnr does not model; with these the SDRAM read setup at φ = 4.75 ns is −1.08 ns | open | runs/io-timing-case.md, `make io-timing` |
 | SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run D) | met | fpga/check_io_registers.py, runs/full-sixth-place-route.md |
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
@@ -113,3 +116,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
+24. The FPGA-side figures of the interface timing budgets are not yet taken from a whole-design run. The specification marks them (r), to be filled from run E (commit a55448d). nextpnr 0.11.1 does not time the pad side of I/O cell registers and models the global clock network as 0 ns, so fpga/io_timing.py takes the I/O cell and pad buffer delays from the Trellis speed grade 7 database, and the clock network to the I/O cells stays an assumed figure in every budget (runs/io-timing-case.md). With the I/O case's figures, which are those of the cells the design uses, the SDRAM read capture misses setup by 1.08 ns at φ = 4.75 ns, and all four SDRAM checks hold only for φ from 3.48 to 3.67 ns. PLL 2 takes its feedback before the global buffer, through fabric routing, so the bridge clock at the pin registers is not aligned with usb_clk as the USB budget assumes, and the FPGA input hold of the bridge fails if the clock network is near the 2.5 to 3.5 ns assumed for the SDRAM.
