@@ -88,6 +88,14 @@ The value is chosen in the specification, section Timing budgets, SDRAM. The
 RST, STDBY and dynamic phase inputs of both PLLs are tied inactive, so the
 design never resets a PLL.
 
+Both PLLs take their feedback from their CLKOP net ahead of its global
+buffer, and nextpnr routes that net to CLKFB through the fabric, 0.64 to
+0.79 ns in the I/O case of the run record *I/O timing from nextpnr and the I/O
+case*. The feedback therefore does not pass the global clock network, and
+clk_bridge reaches the bridge pin registers later than usb_clk reaches its
+pin by about that network's delay. The specification, section Timing budgets,
+USB FIFO bridge, gives the checks as a function of that offset.
+
 The clock ports sit on pins with the function that their buffer needs, a PLL
 input for clk_osc and usb_clk and a PCLK input of its own bank for each
 forwarded clock. The pins are listed in *olenek-cqe pin and bank plan*, and
