@@ -540,16 +540,19 @@ def main():
         print("%-14s %-18s %5d  %-8s %-12s %-18s %-22s %7s %7s  %s" % (
             interface, group, len(entry["pins"]), path, register, clock, quantity, low, high, routes))
 
-    # clock routes of the sdram clock pins against their data pins
+    # clock routes of the sdram clock pins against their data and command pins, by the global
+    # buffer, quadrant clock, spine and tap they pass
     print()
     for interface in sorted({row[0] for row in rows if row[0].startswith("SDRAM")}):
-        seen = {}
+        routes = collections.OrderedDict()
         for row in rows:
-            if row[0] == interface and row[9] and row[1] in ("clock", "data") and row[6] == "pad to register" \
-                    or row[0] == interface and row[9] and row[1] == "clock":
-                seen.setdefault((row[1], row[5]), row[9])
-        for (group, clock), hops in sorted(seen.items()):
-            print("%s %s register clock %s: %s" % (interface, group, clock, " <- ".join(hops)))
+            if row[0] != interface or not row[9] or row[1] not in ("clock", "commands", "data"):
+                continue
+            trunk = [wire for wire in row[9] if re.search(r"/(G_CLKO_\w+|G_\w+PCLK\d+|G_VPTX\d+|[LR]_HPBX\d+)$", wire)]
+            key = (row[1], row[3], row[5], " -> ".join(reversed(trunk)) if trunk else "no trunk found")
+            routes.setdefault(key, set()).add(row[2])
+        for (group, path, clock, trunk), pins in routes.items():
+            print("%s %-8s %-8s %-9s %3d pins: %s" % (interface, group, path, clock, len(pins), trunk))
 
     # pll outputs as placed
     print()
