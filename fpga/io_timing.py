@@ -290,7 +290,7 @@ def clock_route(design, bit, sink):
 def register_clock(design, logic, port):
     bit = design.net(logic, port)
     if bit is None:
-        return None, None
+        fail("I/O logic %s has no %s net" % (logic, port))
     name = design.name(bit).replace("$glbnet$", "", 1)
     match = WIRE.fullmatch(design.bel(logic))
     hops = None
@@ -299,6 +299,8 @@ def register_clock(design, logic, port):
         letter = match.group(3)[-1]
         kind = "ECLK" if port == "ECLK" else "JCLK"
         hops = clock_route(design, bit, "X%s/Y%s/%s%s_%s" % (match.group(1), match.group(2), kind, letter, suffix))
+    if not hops:
+        fail("no routed clock from %s to I/O logic %s" % (name, logic))
     return name, hops
 
 
