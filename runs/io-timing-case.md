@@ -95,8 +95,9 @@ The whole design was not placed and routed here. Run E of the seventh full-size 
 a55448d) was stopped during routing, with seed 1 about 45,000 arcs short, and wrote no report or
 routed netlist, so `make io-timing` has not run on a whole design. Its committed seed is to give
 the figures of the cells that the design uses, the arrival of its fabric tristate enable and its
-clock routes. On a packed netlist of the whole design (pins but no routes), the script found the
-same I/O cell modes and I/O standards for all 165 interface pins as in the I/O case, and stopped
-where the clock routes were missing, as it must. The Trellis buffer figures do not say which drive strength and slew
+clock routes. Run E's synthesized netlist was packed with `nextpnr-ecp5 --pack-only --write`
+(commit a55448d, pins placed, nothing routed). The script stopped on it at the first missing clock
+route, as it must, and a copy without that check found the I/O cell modes and I/O standards of the
+I/O case on all 165 interface pins. The Trellis buffer figures do not say which drive strength and slew
 rate they are for, so the effect of `SLEWRATE=FAST` is not known. The clock network delay, the
 skew between branches and the bridge PLL's alignment at the pin are modelled by no tool used here.
