@@ -13,7 +13,7 @@ EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
 .PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check pin-plan pin-plan-check \
-  io-timing io-timing-case io-timing-check
+  io-timing io-timing-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
@@ -176,8 +176,7 @@ io-timing: $(FLOW)/timing_seed$(SEED).txt fpga/io_timing.py
 	mv $(FLOW)/io_timing_seed$(SEED).txt.tmp $(FLOW)/io_timing_seed$(SEED).txt
 	@cat $(FLOW)/io_timing_seed$(SEED).txt
 
-# small case with the design's I/O cells on its own pins, placed and routed in seconds; io-timing-case
-# copies its report and routed netlist into the case folder as the good case
+# small case with the design's I/O cells on its own pins, placed and routed in seconds
 IO_CASE := tests/cases/io_timing
 IO_CASE_BUILD := $(BUILD)/io_case
 
@@ -192,26 +191,23 @@ $(IO_CASE_BUILD)/report.json: $(IO_CASE)/io_case.sv $(IO_CASE)/io_case.lpf $(IO_
 	  --sdf $(IO_CASE_BUILD)/io_case.sdf --log $(IO_CASE_BUILD)/pnr.log > /dev/null 2>&1
 	mv $@.tmp $@
 
-io-timing-case: $(IO_CASE_BUILD)/report.json
-	cp $(IO_CASE_BUILD)/report.json $(IO_CASE)/report_good.json
-	cp $(IO_CASE_BUILD)/routed.json $(IO_CASE)/routed_good.json
-
-# the committed good case passes and each disturbed copy fails with its own message; a fresh run of
-# the case shows the clock network that nextpnr models
+# the case passes and each disturbed copy of its report or routed netlist fails with its own
+# message; the run also shows the clock network that nextpnr models
 IO_CASES := $(IO_CASE)/cases.tsv
 
 io-timing-check: $(IO_CASE_BUILD)/report.json fpga/io_timing.py $(IO_CASES)
-	python3 fpga/io_timing.py $(IO_CASE)/report_good.json $(IO_CASE)/routed_good.json > $(IO_CASE_BUILD)/good.log
+	cp $(IO_CASE_BUILD)/report.json $(IO_CASE_BUILD)/report_good.json
+	cp $(IO_CASE_BUILD)/routed.json $(IO_CASE_BUILD)/routed_good.json
 	python3 fpga/io_timing.py $(IO_CASE_BUILD)/report.json $(IO_CASE_BUILD)/routed.json \
-	  --sdf $(IO_CASE_BUILD)/io_case.sdf > $(IO_CASE_BUILD)/fresh.log
-	@grep "as nextpnr models it" $(IO_CASE_BUILD)/fresh.log
+	  --sdf $(IO_CASE_BUILD)/io_case.sdf > $(IO_CASE_BUILD)/good.log
+	@grep "as nextpnr models it" $(IO_CASE_BUILD)/good.log
 	@cases=0; while IFS=$$'\t' read -r name file edit expected; do \
 	  case "$$name" in ""|"#"*) continue;; esac; \
-	  cp $(IO_CASE)/report_good.json $(IO_CASE_BUILD)/$$name.report.json; \
-	  cp $(IO_CASE)/routed_good.json $(IO_CASE_BUILD)/$$name.routed.json; \
-	  jq "$$edit" $(IO_CASE)/$${file}_good.json > $(IO_CASE_BUILD)/$$name.$$file.json || exit 1; \
-	  if cmp -s $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE)/$${file}_good.json \
-	    || jq -e --slurp '.[0] == .[1]' $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE)/$${file}_good.json \
+	  cp $(IO_CASE_BUILD)/report_good.json $(IO_CASE_BUILD)/$$name.report.json; \
+	  cp $(IO_CASE_BUILD)/routed_good.json $(IO_CASE_BUILD)/$$name.routed.json; \
+	  jq "$$edit" $(IO_CASE_BUILD)/$${file}_good.json > $(IO_CASE_BUILD)/$$name.$$file.json || exit 1; \
+	  if cmp -s $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE_BUILD)/$${file}_good.json \
+	    || jq -e --slurp '.[0] == .[1]' $(IO_CASE_BUILD)/$$name.$$file.json $(IO_CASE_BUILD)/$${file}_good.json \
 	    > /dev/null; then \
 	    echo "io-timing-check: case $$name changes nothing"; exit 1; \
 	  fi; \

@@ -50,7 +50,6 @@ Other targets:
 | `make sim-collision` | the CI scenarios with memory models that return a double error where a read meets a write to its address |
 | `make hold-check` | nextpnr's hold check on two cases built to fail it |
 | `make io-timing` | FPGA-side delays of every interface pin on the committed seed, per interface and pin group (fpga/io_timing.py), for the timing budgets |
-| `make io-timing-case` | place and route the I/O case again and copy its report and routed netlist into tests/cases/io_timing |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
 

@@ -7,9 +7,10 @@ design with the I/O cells of the top level was placed and routed on their real p
 on the left edge clock, ODDRX1F return lane and clock, the SDRAM clock ODDRX1F on clk_sdram,
 command output registers and two data pads with output, tristate and input registers in the I/O
 cells, and USB pins with I/O cell registers, a fabric tristate enable, a fabric input register, a
-constant byte enable and a constant output). The case was placed and routed by `make io-timing-case` on commit e591e3f,
+constant byte enable and a constant output). The case was placed and routed on commit e591e3f,
 with Yosys 0.69 and nextpnr-ecp5 0.11.1 (`--report --detailed-timing-report --write --sdf`, seed
-1, about 3 s), and its report and routed netlist are the good case of `make io-timing-check`.
+1, about 3 s). `make io-timing-check` places and routes it afresh and takes its report and routed
+netlist as the good case, from which each bad case is made.
 
 ## What nextpnr reports
 
