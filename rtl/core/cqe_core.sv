@@ -185,6 +185,7 @@ module cqe_core
   logic [3:0]                 event_valid;
   logic [3:0]                 event_ready;
   event_request_t [3:0]       event_request;
+  logic [3:0]                 event_held;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
     // the slice number comes in on a port, so the four slices are one module
@@ -211,6 +212,7 @@ module cqe_core
       .event_valid    (event_valid[slice]),
       .event_ready    (event_ready[slice]),
       .event_request    (event_request[slice]),
+      .event_held       (event_held[slice]),
       .free_buffers     (slice_status[slice].free_buffers),
       .open_runs        (slice_status[slice].open_runs),
       .dropped          (slice_status[slice].dropped),
@@ -228,6 +230,7 @@ module cqe_core
     .event_valid          (event_valid),
     .event_ready          (event_ready),
     .event_request        (event_request),
+    .event_held           (event_held),
     .arm_valid            (arm_valid),
     .arm_cq               (arm_cq),
     .cq_map_valid         (cq_map_valid),

@@ -7,6 +7,7 @@ module cqe_event_unit
   input  logic [3:0]           event_valid,
   output logic [3:0]           event_ready,
   input  event_request_t [3:0] event_request,
+  output logic [3:0]           event_held,
 
   input  logic                 arm_valid,
   input  logic [9:0]           arm_cq,
@@ -350,6 +351,10 @@ module cqe_event_unit
         skid_request[slice] <= event_request[slice];
     end
   end
+
+  // The skid entry is never occupied without the holding entry, so the holding entry's valid
+  // flop alone tells a slice that a request it handed over has not yet been taken.
+  assign event_held = hold_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -722,6 +727,8 @@ module cqe_event_unit
     end else begin
       if ((eq_config_valid || eq_doorbell_valid) && config_pending)
         $error("event unit %m took an EQ command while a configuration was pending");
+      if ((skid_valid & ~hold_valid) != '0)
+        $error("event unit %m has a skid entry without its holding entry, %b %b", skid_valid, hold_valid);
     end
   end
 `endif

@@ -30,6 +30,7 @@ module cqe_slice
   output logic           event_valid,
   input  logic           event_ready,
   output event_request_t event_request,
+  input  logic           event_held,
 
   output logic [6:0]     free_buffers,
   output logic [6:0]     open_runs,
@@ -175,6 +176,7 @@ module cqe_slice
   logic       room_ok;
   logic       buffer_ok;
   logic       configure_wait;
+  logic       event_unit_holding;
   logic       admit;
   logic       admit_register;
   logic       admit_completion;
@@ -192,10 +194,20 @@ module cqe_slice
                 && 32'(flush_count) + 2 * (32'(ops_in_flight) + 1) <= (1 << FLUSH_DEPTH_LOG2);
   assign buffer_ok = free_buffers > 7'(completions_in_flight);
 
-  // A configure waits until every event request made before it has left for the event unit,
-  // so that none of them meets the new CQ to EQ map and generation there.
+  // A configure waits until the event unit has taken every event request made before it, so
+  // that none of them meets the new CQ to EQ map and generation there. event_held is
+  // registered once more here to keep the wire from the middle of the device off admission.
+  // A request is in the holding entry from the cycle after its handover, so the handover
+  // itself covers the cycle that the extra register would otherwise miss.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      event_unit_holding <= 1'b0;
+    else
+      event_unit_holding <= event_held || (event_valid && event_ready);
+  end
+
   assign configure_wait = op_valid && op.kind == SLICE_OP_CONFIGURE
-                       && (event_count != '0 || ops_in_flight != '0);
+                       && (event_count != '0 || ops_in_flight != '0 || event_unit_holding);
 
   assign reclaim_taken = room_ok && reclaim_pending;
   assign timer_taken = room_ok && !reclaim_pending && timer_request_valid;

@@ -146,8 +146,17 @@ module tb_configure_hold;
 
   // event writes taken by the writer model
   bit configured = 0;
+  bit stop_writer = 0;
+  bit reconfiguring = 0;
+  bit writer_resumed = 0;
   int written_held = 0;
   int written_fill = 0;
+
+  // the slice takes the configure only after the event unit has taken the request
+  always @(posedge clk)
+    if (rst_n && reconfiguring && stop_writer && !writer_resumed && core.regs.slice_op_valid[0]
+        && core.regs.slice_op_ready[0] && core.regs.slice_op.kind == SLICE_OP_CONFIGURE)
+      fail("the configure was taken while the request of its queue waited in the event unit");
 
   always @(posedge clk)
     if (rst_n && event_write_valid && event_write_ready) begin
@@ -163,8 +172,6 @@ module tb_configure_hold;
     end
 
   initial begin
-    bit stop_writer;
-
     stop_writer = !$test$plusargs("writer_running");
     step(5);
     rst_n = 1'b1;
@@ -194,11 +201,22 @@ module tb_configure_hold;
              core.event_unit.out_count);
 
     // Configure onto another EQ, then arm as the host must. The request was made under the old
-    // configuration, so it may only become pending there and be dropped by the configure.
-    configure_cq(HELD_CQ, NEW_EQ, 'hc0);
+    // configuration, so it may only become pending there and be dropped by the configure. The
+    // writer resumes on its own 50 cycles after the command write, and the configure must not
+    // be answered before the event unit has taken the request.
+    reconfiguring = 1;
+    fork
+      configure_cq(HELD_CQ, NEW_EQ, 'hc0);
+      begin
+        wait (reg_request_valid && reg_request_address == CQ_CONFIG_COMMAND);
+        step(50);
+        if (stop_writer && core.event_unit.hold_valid[0] != 1'b1)
+          fail("the request is no longer in the holding entry when the writer resumes");
+        event_write_ready = 1'b1;
+        writer_resumed = 1;
+      end
+    join
     configured = 1;
-    step(10);
-    event_write_ready = 1'b1;
     step(100);
     arm(HELD_CQ, 0);
     step(100);

@@ -48,6 +48,7 @@ faults=(
   "wrong_slice#cqe_dispatch.sv#main_record.cq[9:8] == 2'(slice)#main_record.cq[8:7] == 2'(slice)"
   "skid_overwritten#cqe_event_unit.sv#if (!skid_valid[slice])#if (1'b1)"
   "skid_kept_in_reset#cqe_event_unit.sv#skid_valid[slice] <= 1'b0;#skid_valid[slice] <= skid_valid[slice];"
+  "held_from_skid#cqe_event_unit.sv#assign event_held = hold_valid;#assign event_held = skid_valid;"
   "ready_kept_in_reset#cqe_event_unit.sv#event_ready[slice] <= 1'b0;#event_ready[slice] <= event_ready[slice];"
 )
 

@@ -15,6 +15,7 @@ module tb_event_unit;
   logic [3:0]           event_valid;
   logic [3:0]           event_ready;
   event_request_t [3:0] event_request;
+  logic [3:0]           event_held;
   logic                 arm_valid;
   logic [9:0]           arm_cq;
   logic                 cq_map_valid;
@@ -276,6 +277,27 @@ module tb_event_unit;
     if (rst_n)
       for (int slice = 0; slice < 4; slice++)
         if (event_valid[slice] && event_ready[slice]) transfers[slice]++;
+
+  // event_held is high exactly while a request that the slice handed over waits to be taken
+  int held_count [4] = '{0, 0, 0, 0};
+  int held_errors = 0;
+
+  always @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!rst_n) begin
+        held_count[slice] = 0;
+      end else begin
+        if (event_held[slice] != (held_count[slice] != 0)) begin
+          held_errors++;
+          if (held_errors <= 3)
+            fail($sformatf("event_held[%0d] is %b with %0d request(s) waiting", slice, event_held[slice],
+                           held_count[slice]));
+        end
+        held_count[slice] += int'(event_valid[slice] && event_ready[slice])
+                           - int'(dut.admit && dut.take_event && dut.event_slice == 2'(slice));
+      end
+    end
+  end
 
   function automatic bit request_taken(input int slice);
     return taken_last[slice];

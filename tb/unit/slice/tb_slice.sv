@@ -25,6 +25,7 @@ module tb_slice;
   logic           event_valid;
   logic           event_ready = 1'b1;
   event_request_t event_request;
+  logic           event_held = 1'b0;
   logic [6:0]     free_buffers;
   logic [6:0]     open_runs;
   logic [15:0]    dropped;
@@ -218,6 +219,31 @@ module tb_slice;
   always @(posedge clk)
     if (event_valid && event_ready)
       events.push_back(event_request);
+
+  // event unit holding entry
+  // A request handed over waits in the model until the unit takes it, one per cycle unless the
+  // unit is stopped. event_held follows the count as the unit's holding flop does. Every request
+  // handed over before a configure must be taken no later than the cycle in which the slice
+  // takes the configure, because the CQ to EQ map is written in the cycle after.
+  bit unit_stopped = 1'b0;
+  int unit_waiting = 0;
+  int unit_taken_cycle = 0;
+  int configure_cycle = 0;
+
+  always @(posedge clk) begin
+    bit take;
+    take = unit_waiting != 0 && !unit_stopped;
+    if (take)
+      unit_taken_cycle = cycle;
+    if (rst_n && op_valid && op_ready && op.kind == SLICE_OP_CONFIGURE) begin
+      configure_cycle = cycle;
+      if (unit_waiting - int'(take) != 0)
+        fail($sformatf("configure of queue %0d taken while the event unit holds %0d request(s) of the slice",
+                       op.cq, unit_waiting - int'(take)));
+    end
+    unit_waiting = rst_n ? unit_waiting - int'(take) + int'(event_valid && event_ready) : 0;
+    event_held <= unit_waiting != 0;
+  end
 
   // cases the checks rely on having seen
   int seen_ahead = 0;
@@ -483,6 +509,40 @@ module tb_slice;
   endtask
 
   int event_total;
+
+  // configure behind an event request that the event unit holds
+  // The request leaves the event FIFO and waits in the unit for 20 cycles, and the configure,
+  // offered right behind its completion, must wait until the unit has taken it.
+  task automatic configure_behind_event();
+    int handed;
+    configure(240, 8, 'hb000, 1'b0, 0, 0);
+    wait_idle();
+    clear_log();
+    events.delete();
+    unit_stopped = 1'b1;
+    complete(240, 1);
+    fork
+      configure(240, 8, 'hb200, 1'b0, 0, 0);
+      begin
+        while (events.size() == 0)
+          @(negedge clk);
+        handed = cycle;
+        repeat (20) @(negedge clk);
+        unit_stopped = 1'b0;
+      end
+    join
+    $display("configure behind an event: handed over in cycle %0d, taken by the unit in cycle %0d, configure in cycle %0d",
+             handed, unit_taken_cycle, configure_cycle);
+    if (configure_cycle <= unit_taken_cycle)
+      fail("configure behind an event: the configure did not wait for the event unit");
+    if (events.size() != 1)
+      fail($sformatf("configure behind an event: %0d events, expected 1", events.size()));
+    check_events();
+    disable_queue(240);
+    wait_idle();
+    clear_log();
+    check_drained("configure behind an event");
+  endtask
 
   // bit errors planted in the LUT RAM tables, which must be corrected and counted
   task automatic flip_flush(input int position, input logic [79:0] bits);
@@ -861,6 +921,7 @@ module tb_slice;
     if (ecc_single != 0 || ecc_double != 0)
       fail("ecc counters moved");
     event_back_pressure(600);
+    configure_behind_event();
     table_errors();
     if (flushes_pushed != 16'(flushes_taken))
       fail($sformatf("flushes_pushed %0d, flushes taken %0d", flushes_pushed, flushes_taken));
