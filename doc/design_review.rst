@@ -509,6 +509,32 @@ and a planted fault where one is named.
      - consumer_idle_burst (eight rings of 8 lines on an EQ idle for
        120 us, a burst of four full entries per queue right behind a poll of
        that EQ, then one completion per queue every 4 us)
+   * - 22
+     - With the writer stopped, an event request of an unarmed CQ leaves its
+       slice's event FIFO and waits in the event unit's holding entry behind
+       a full output FIFO. The host configures the CQ onto another EQ. The
+       slice saw its FIFO empty and took the configure, the map entry was
+       written, and the request was decided under the new map and
+       generation once the writer resumed. It became pending there, and the
+       host's arm after the configure wrote it to the new EQ with its old
+       producer index 1 (tb_configure_hold, writer stopped).
+     - medium
+     - Fixed. The event unit drives event_held for each slice from its
+       holding entry's valid flip-flop, and the slice admits a configure
+       only while a register of event_held, set also by a handover in the
+       same cycle, is low. A request taken by the event unit in cycle a
+       lets the configure in from cycle a + 2, and its map write lands in
+       cycle a + 3 or later, when the request has been decided under the
+       old map. The register keeps the wire from the event unit off slice
+       admission.
+     - tb_configure_hold (both cases pass, and the writer-stopped case fails
+       on the previous RTL on the configure taken while the request waited
+       and on the old event written after it), tb_slice (a configure offered
+       right behind an event that a model of the event unit holds for 20
+       cycles, checked on every configure; planted fault
+       configure_wait_lag, the register without the handover, is caught),
+       tb_event_unit (event_held checked against the requests waiting;
+       planted fault held_from_skid is caught)
 
 Memory writer redesign
 ======================
@@ -737,7 +763,8 @@ ring-full error and the events written while stalled, and ``+plant_no_poll``
 (consumer disabled) fails the wait for the poll of EQ 1. host_requests_meet
 fails on the RTL of commit f992535 (4 mismatches) and with ``+host_plant``
 (the old pending event expected). The configure wait in slice admission is
-not exercised by any scenario in a way that fails without it.
+not exercised by any scenario in a way that fails without it. The unit
+testbenches of row 22 exercise it.
 
 Host-side top-level scenarios
 =============================

@@ -869,12 +869,19 @@ addresses. No event is made for them, but the next event of the queue is
 issued only after them, because the writer takes the queue's last line from
 its order table as the event's predecessor. Completions taken after the
 command use the new context, starting at producer index 0. Every event
-request made before a configure reaches the event unit before the CQ to EQ
-map changes. If the CQ is armed, the event is written to the old EQ with the
-old generation, and otherwise it becomes pending and the configure drops it.
-Once the map has changed, the CQ is disarmed and has no pending event. An arm
-that the slice took before the configure and that still waits in the event
-unit at that point arms the CQ afterwards.
+request made before a configure is decided in the event unit under the old
+CQ to EQ map entry and generation. If the CQ is armed, the event is written
+to the old EQ with the old generation, and otherwise it becomes pending and
+the configure drops it. Once the map has changed, the CQ is disarmed and has
+no pending event. An arm that the slice took before the configure and that
+still waits in the event unit at that point arms the CQ afterwards.
+
+The slice takes a configure only after the event unit has taken every
+earlier event request of the slice out of its holding and skid entries, and
+the register response of the configure follows when the slice takes it.
+While the event unit is held (arms first, an EQ configuration pending, its
+output FIFO full behind the writer, the arm state clear), the configure and
+its register access wait.
 
 Arm and events
 --------------
@@ -901,7 +908,10 @@ Arm and events
   cycle while the event unit takes them, and at most two beyond those taken
   when it stops taking. The requests of one slice are applied in the order
   of its event FIFO, and the order between slices is free. event_ready is
-  low during an engine reset, which empties both entries.
+  low during an engine reset, which empties both entries. event_held is a
+  flip-flop output for each slice that is high exactly while a request of
+  that slice waits in either entry, and it holds a CQ configure back in the
+  slice (section Reconfiguration).
 * Every arm is kept, whatever the rate of arms and however long the event
   unit cannot take them. An event request for the CQ that is in the holding
   entry of its slice when the arm is at the head of the arm FIFO is applied
@@ -1089,8 +1099,9 @@ reclaim and completion, one queue                Slice admission             tb_
 configure and pending event                      Reconfiguration             host_requests_meet
 configure and armed CQ                           Reconfiguration             host_requests_meet
 configure and arm waiting in the event unit      Reconfiguration             none
-configure and event request in flight            Reconfiguration             tb_configure_hold (directed, fails with the
-                                                                             writer stopped, see below)
+configure and event request in flight            Reconfiguration             tb_configure_hold (directed, writer running
+                                                                             and stopped), tb_slice (configure right behind
+                                                                             an event that the event unit holds)
 configure and timer, configure and reclaim       Reconfiguration against     none
                                                  timers and reclaims
 EQ configure and posted events                   Reconfiguration against     none
@@ -1136,14 +1147,6 @@ slice clearing and a register operation          Register access and resets  non
 trace read while capture runs, engine reset      Trace reads                 tb_trace (reads while capture runs, engine
 during a trace read                                                          reset during a trace read)
 ===============================================  ==========================  ===============================================
-
-A configure of a CQ whose event request its slice has already handed to the
-event unit, while the request still waits in the holding or skid entry of
-that slice (the event unit held by arms, an EQ configuration or a full output
-FIFO), does not meet the outcome given under Reconfiguration in the RTL. The
-map is written before the request is decided, so the request becomes pending
-under the new generation, and the first arm after the configure writes it to
-the new EQ with its old producer index.
 
 Register access and resets
 --------------------------

@@ -583,11 +583,13 @@ counted. An error queue leaves that state only by a configure operation.
 A configure operation closes and flushes any open run with the old context,
 then writes the new fields with both indices 0, unsignaled 0, no open run and
 state active, and clears the deadline. S0 admits a configure only while the
-event FIFO of the slice is empty and S1 to S4 hold no operation, so that
-every event request made before it has been taken by the event unit before
-the configure changes the CQ's map entry there. A disable operation closes
-any open run, clears unsignaled and the deadline and sets the state to
-disabled. A doorbell sets the consumer index in any state.
+event FIFO of the slice is empty, S1 to S4 hold no operation and the event
+unit holds no request of the slice, so that every event request made before
+the configure has been decided by the event unit before the configure
+changes the CQ's map entry there (section Arm state and event writes). A
+disable operation closes any open run, clears unsignaled and the deadline
+and sets the state to disabled. A doorbell sets the consumer index in any
+state.
 
 Buffers and reclaim
 -------------------
@@ -735,13 +737,13 @@ floorplan regions and the event unit in the middle of the device start and
 end at flip-flops, because this handshake was the worst engine path of the
 whole design when the ready was formed from the selection in the same cycle.
 
-The two entries act as the last entries of the slice's event FIFO. No part
-of the engine waits for the slice event FIFOs to be empty. An engine reset
-clears the slices and the event unit together, an EQ configuration waits
-only for the stages after the selection, and the admission of a slice counts
-the entries of its own FIFO, whose room the two entries do not take. An
-engine reset empties both entries and holds event_ready low until the reset
-ends, so requests in them are lost with the pending events.
+The two entries act as the last entries of the slice's event FIFO. Only a
+CQ configure waits for them, as given below. An engine reset clears the
+slices and the event unit together, an EQ configuration waits only for the
+stages after the selection, and the admission of a slice counts the entries
+of its own FIFO, whose room the two entries do not take. An engine reset
+empties both entries and holds event_ready low until the reset ends, so
+requests in them are lost with the pending events.
 
 The arm at the head of the arm FIFO takes priority over event requests, and
 an event request for the same CQ in a holding entry is taken with it and
@@ -775,11 +777,44 @@ read from the map. The decision stage takes a word of another generation as
 disarmed with no pending event, so a configure needs no write of its own to
 the arm memory. An event carries the generation of its CQ into the EQ entry,
 and the consumer passes over an event whose generation is not that of the CQ's
-last configure. Because the slice admits a configure only after its earlier
-event requests have left, none of them is taken under the new generation. An
-arm that the slice took before the configure and that still waits in the
-pending-arm table when the map entry is written takes effect afterwards and
-leaves the CQ armed.
+last configure. An arm that the slice took before the configure and that
+still waits in the pending-arm table when the map entry is written takes
+effect afterwards and leaves the CQ armed.
+
+No event request made before a configure is decided under the configure's
+map entry and generation. The register block writes the map entry in the
+cycle after the slice takes the configure, so a map read of that CQ in the
+same cycle meets the write, and reads from the next cycle return the new
+word. The slice therefore takes a configure only after the event unit has
+taken every earlier request of the slice into stage 1. The event unit drives
+event_held for each slice from the valid flip-flop of its holding entry,
+which is set while the slice has a request in either entry, because the
+skid entry is never occupied without the holding entry. The slice registers
+event_held once more (event_unit_holding), together with a handover in the
+same cycle, so the wire from the middle of the device ends at a flip-flop
+and does not reach admission. S0 admits a configure only while that register
+is low, its event FIFO count is zero and S1 to S4 are empty.
+
+The cycles are as follows for a request handed over in cycle c and taken
+into stage 1 in cycle a, where a is c + 1 or later.
+
+* Cycle c + 1 is the first in which the FIFO count can read zero. The
+  request is in the holding or skid entry, so event_held is set, but the
+  register still holds event_held of cycle c. The handover of cycle c sets
+  the register instead.
+* Cycles c + 2 to a + 1. The register holds event_held of the cycle before,
+  which is set from c + 1 to a.
+* Cycle a + 2 is the first in which the configure can be admitted, so the
+  map entry is written in cycle a + 3 or later.
+
+The request read its map word in cycle a and is in stage 3 or has left when
+the map is written. Stage 3 uses no map word, so the request is decided
+under the old map entry and generation. If the CQ is armed, the event is
+written to the old EQ with the old generation. Otherwise the request becomes
+pending under the old generation, and the next decision of the CQ, which
+reads the new generation, takes it as no pending event. No event request
+can be taken in the cycle of the map write, so none reads an undefined map
+word.
 
 An EQ configuration is applied only when no operation is in flight in the
 event unit. It sets the base, size and enable and clears both indices. Sizes
@@ -2482,10 +2517,13 @@ kept with its reason.
        the cycle in which the map entry is written, reads an undefined map
        word, and the SECDED flags of that read are counted.
    * - A CQ configure waits in its slice until the slice's event FIFO is
-       empty.
-     - While the event unit is held (an EQ configuration pending, its output
-       FIFO full behind the writer), the register access of the configure
-       and the completions behind it wait as well.
+       empty and the event unit has taken the slice's requests from its
+       holding and skid entries.
+     - While the event unit is held (arms first, an EQ configuration
+       pending, its output FIFO full behind the writer, the arm state
+       clear), the register access of the configure and the completions
+       behind it wait as well. The wait covers every CQ of the slice, not
+       only the one configured.
    * - The writer does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
