@@ -802,8 +802,8 @@ into stage 1 in cycle a, where a is c + 1 or later.
   request is in the holding or skid entry, so event_held is set, but the
   register still holds event_held of cycle c. The handover of cycle c sets
   the register instead.
-* Cycles c + 2 to a + 1. The register holds event_held of the cycle before,
-  which is set from c + 1 to a.
+* In cycles c + 2 to a + 1 the register holds event_held of the cycle
+  before, which is set from c + 1 to a.
 * Cycle a + 2 is the first in which the configure can be admitted, so the
   map entry is written in cycle a + 3 or later.
 
@@ -813,8 +813,8 @@ under the old map entry and generation. If the CQ is armed, the event is
 written to the old EQ with the old generation. Otherwise the request becomes
 pending under the old generation, and the next decision of the CQ, which
 reads the new generation, takes it as no pending event. No event request
-can be taken in the cycle of the map write, so none reads an undefined map
-word.
+of the CQ can be taken in the cycle of the map write, so none reads an
+undefined map word.
 
 An EQ configuration is applied only when no operation is in flight in the
 event unit. It sets the base, size and enable and clears both indices. Sizes
