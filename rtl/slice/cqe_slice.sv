@@ -176,7 +176,7 @@ module cqe_slice
   logic       room_ok;
   logic       buffer_ok;
   logic       configure_wait;
-  logic       event_unit_holding;
+  logic       events_outstanding;
   logic       admit;
   logic       admit_register;
   logic       admit_completion;
@@ -195,19 +195,22 @@ module cqe_slice
   assign buffer_ok = free_buffers > 7'(completions_in_flight);
 
   // A configure waits until the event unit has taken every event request made before it, so
-  // that none of them meets the new CQ to EQ map and generation there. event_held is
-  // registered once more here to keep the wire from the middle of the device off admission.
-  // A request is in the holding entry from the cycle after its handover, so the handover
-  // itself covers the cycle that the extra register would otherwise miss.
+  // that none of them meets the new CQ to EQ map and generation there. The flag is registered
+  // from the next FIFO count, event_held and the handover, so the wire from event_held in the
+  // middle of the device ends at a flip-flop. It sees event_held a cycle late, so a handover
+  // sets it for the first cycle of the request in the holding entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      event_unit_holding <= 1'b0;
+      events_outstanding <= 1'b0;
     else
-      event_unit_holding <= event_held || (event_valid && event_ready);
+      events_outstanding <= event_held || (event_valid && event_ready)
+                         || event_count > (EVENT_DEPTH_LOG2 + 1)'(1)
+                         || (event_count != '0 && !(event_valid && event_ready))
+                         || (write_valid && write_stage.event_fire);
   end
 
   assign configure_wait = op_valid && op.kind == SLICE_OP_CONFIGURE
-                       && (event_count != '0 || ops_in_flight != '0 || event_unit_holding);
+                       && (ops_in_flight != '0 || events_outstanding);
 
   assign reclaim_taken = room_ok && reclaim_pending;
   assign timer_taken = room_ok && !reclaim_pending && timer_request_valid;
