@@ -521,12 +521,13 @@ and a planted fault where one is named.
      - medium
      - Fixed. The event unit drives event_held for each slice from its
        holding entry's valid flip-flop, and the slice admits a configure
-       only while a register of event_held, set also by a handover in the
-       same cycle, is low. A request taken by the event unit in cycle a
-       lets the configure in from cycle a + 2, and its map write lands in
-       cycle a + 3 or later, when the request has been decided under the
-       old map. The register keeps the wire from the event unit off slice
-       admission.
+       only while a register loaded from its next event FIFO count,
+       event_held and a handover in the same cycle is low. A request taken
+       by the event unit in cycle a lets the configure in from cycle a + 2,
+       and its map write lands in cycle a + 3 or later, when the request
+       has been decided under the old map. The register keeps the wire from
+       the event unit off slice admission. Other forms of the same function
+       made abc9 abort on the slice alone.
      - tb_configure_hold (both cases pass, and the writer-stopped case fails
        on the previous RTL on the configure taken while the request waited
        and on the old event written after it), tb_slice (a configure offered

@@ -789,20 +789,21 @@ word. The slice therefore takes a configure only after the event unit has
 taken every earlier request of the slice into stage 1. The event unit drives
 event_held for each slice from the valid flip-flop of its holding entry,
 which is set while the slice has a request in either entry, because the
-skid entry is never occupied without the holding entry. The slice registers
-event_held once more (event_unit_holding), together with a handover in the
-same cycle, so the wire from the middle of the device ends at a flip-flop
-and does not reach admission. S0 admits a configure only while that register
-is low, its event FIFO count is zero and S1 to S4 are empty.
+skid entry is never occupied without the holding entry. The slice keeps a
+register (events_outstanding) that is loaded from next-state values: it is
+set when the event FIFO will hold a request, a request is handed over, or
+event_held is set. The wire from the middle of the device therefore ends at
+a flip-flop and does not reach admission. S0 admits a configure only while
+that register is low and S1 to S4 are empty.
 
 The cycles are as follows for a request handed over in cycle c and taken
 into stage 1 in cycle a, where a is c + 1 or later.
 
-* Cycle c + 1 is the first in which the FIFO count can read zero. The
+* Cycle c + 1 is the first in which the event FIFO can be empty. The
   request is in the holding or skid entry, so event_held is set, but the
-  register still holds event_held of cycle c. The handover of cycle c sets
-  the register instead.
-* In cycles c + 2 to a + 1 the register holds event_held of the cycle
+  register was loaded with event_held of cycle c. The handover of cycle c
+  sets the register instead.
+* In cycles c + 2 to a + 1 the register is set by event_held of the cycle
   before, which is set from c + 1 to a.
 * Cycle a + 2 is the first in which the configure can be admitted, so the
   map entry is written in cycle a + 3 or later.
