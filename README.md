@@ -70,7 +70,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check`, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.47 to 75.69 MHz and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.03 to 75.32 MHz on commit a5e370b (configure wait for the event unit, runs/configure-wait-event-unit.md), 74.47 to 75.69 on commit 7d1abf7, and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
 | memory-clock blocks alone, 167 MHz | on commit 753ff47: SDRAM chip block 179.18 to 201.82 MHz, memory unit 172.06 to 191.24; on commit b014412: link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block and the memory unit, missed for the link | `make ooc`, runs/mem-ooc-fourth-closure.md, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
@@ -113,4 +113,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
-24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. The change was simulated but not placed and routed in the whole design.
+24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. Other forms of the slice's register with the same function made abc9 abort on the slice alone, and the slice alone reaches 74.03 to 75.32 MHz with the form used; the runs and what was not run are in runs/configure-wait-event-unit.md. The change was not placed and routed in the whole design.
