@@ -790,11 +790,11 @@ taken every earlier request of the slice into stage 1. The event unit drives
 event_held for each slice from the valid flip-flop of its holding entry,
 which is set while the slice has a request in either entry, because the
 skid entry is never occupied without the holding entry. The slice keeps a
-register (events_outstanding) that is loaded from next-state values: it is
-set when the event FIFO will hold a request, a request is handed over, or
-event_held is set. The wire from the middle of the device therefore ends at
-a flip-flop and does not reach admission. S0 admits a configure only while
-that register is low and S1 to S4 are empty.
+register (events_outstanding), loaded from next-state values, that is set
+while its event FIFO holds a request, in the cycle after a handover, and in
+the cycle after event_held is set. The wire from the middle of the device
+therefore ends at a flip-flop and does not reach admission. S0 admits a
+configure only while that register is low and S1 to S4 are empty.
 
 The cycles are as follows for a request handed over in cycle c and taken
 into stage 1 in cycle a, where a is c + 1 or later.
