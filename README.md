@@ -113,4 +113,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. `make sim` fails consumer_reset_memory on seed 1 since the link changes of the fourth closure (seed 3 also fails, seeds 2 and 4 pass): the memory unit stops on its check that a read beat never overwrites a waiting one, during the scenario's memory reset. The base RTL with only the changed wrappers passes, so the cause lies in the memory unit's reset sequence and the new timing of the records only reveals it; a candidate is the read-data FIFO's write side, reset at once, while the chip controllers still return beats for their 12 drain cycles (runs/link-mem-ooc-fourth-closure.md). It is not fixed.
-24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. Other forms of the slice's register with the same function made abc9 abort on the slice alone, and the slice alone reaches 74.03 to 75.32 MHz with the form used; the runs and what was not run are in runs/configure-wait-event-unit.md. The change was not placed and routed in the whole design.
+24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. Other forms of the slice's register with the same function made abc9 abort on the slice alone, and the slice alone reaches 74.03 to 75.32 MHz with the form used; `make sim` (on the first form), `make sim-collision` and `make synth` pass; the runs and what was not run are in runs/configure-wait-event-unit.md. The change was not placed and routed in the whole design.

@@ -39,7 +39,9 @@ Every seed ends on the flush FIFO's double-error flag behind a block RAM, not on
 | the same on the RTL of commit 93f8633 | 93f8633 RTL, new testbench | writer_stopped fails: the configure taken while the request waited, and the old event written after it |
 | `bash tb/unit/slice/run.sh` | a5e370b | 4 seeds pass, 6 of 6 planted faults caught, configure_wait_lag among them |
 | `bash tb/unit/event/run.sh` | 2938bf8 | clean run passes, 14 of 14 planted faults caught |
-| `make sim SIM_PARALLEL=3` | 2938bf8 | 41 passed, 0 failed |
+| `make sim SIM_PARALLEL=3` | 2938bf8 | 41 passed, 0 failed (the selftest and the 40 CI scenarios) |
+| `make sim-collision SIM_PARALLEL=2` | a5e370b | 40 passed, 0 failed |
+| `make synth` | a5e370b | no abc9 abort, 57,338 LUT4, 3,071 CCU2C, 40,834 FF, 187 DP16KD after flattening |
 
 In the directed case of tb_slice the event unit model takes the request in cycle 33677 and the slice takes the configure in cycle 33679. The writer-stopped case of tb_configure_hold waited for the configure's register response with the writer stopped, and with the fix that response never came, because the configure now waits for the event unit and the event unit for the writer. The case now lets the writer resume 50 cycles after the command write and checks that the slice does not take the configure before that.
 
@@ -47,4 +49,4 @@ tb_event_unit's planted fault skid_kept_in_reset is now caught by the event unit
 
 ## Not run
 
-Commit 2938bf8 holds the first form of the slice register. `make sim` ran on it, and `bash tb/unit/event/run.sh` too, whose files did not change afterwards. The event unit was not placed and routed alone, and the whole design was not placed and routed. `make unit` as a whole, the rate runs and the protocol models were not run. The pipeline model has no holding or skid entries and no configure.
+Commit 2938bf8 holds the first form of the slice register. `make sim` ran on it, and `bash tb/unit/event/run.sh` too, whose files did not change afterwards. `make sim` was not run again on commit a5e370b, whose register has the same function; `make sim-collision` runs the same scenarios and checks on it with the collision models. The event unit was not placed and routed alone, and the whole design was not placed and routed. `make unit` as a whole, the rate runs and the protocol models were not run. The pipeline model has no holding or skid entries and no configure.
