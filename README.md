@@ -72,7 +72,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check`, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.47 to 75.69 MHz and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.03 to 75.32 MHz on commit a5e370b (configure wait for the event unit, runs/configure-wait-event-unit.md), 74.47 to 75.69 on commit 7d1abf7, and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
 | memory-clock blocks alone, 167 MHz | on commit 753ff47: SDRAM chip block 179.18 to 201.82 MHz, memory unit 172.06 to 191.24; on commit b014412: link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block and the memory unit, missed for the link | `make ooc`, runs/mem-ooc-fourth-closure.md, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
@@ -80,7 +80,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | line coverage of rtl/, 90% required | 95.8% (3,971 of 4,147 lines) over the 44 CI scenarios that pass on commit 8054a4d, 95.7% (3,967 lines) without the five host_trace_ scenarios added there | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 40 CI scenarios pass with memory models that return a double error on such a read (commit 940636a, 38 on commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes; the thirteenth, configure, fails on the RTL of commit a55448d (Known issues) | missed | `make unit` |
+| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes; configure (both cases) and slice pass with all their planted faults caught on commit a5e370b, event on commit 2938bf8 (same event unit), and configure fails on the RTL before it (Known issues, item 24); `make unit` as a whole was not run on that commit | met | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown (commit b014412) | met | `make sim-four-state` |
 | protocol models under five minutes | link 6,242,384 states in 189 s, pipeline 1,736,342 states in 66 s on a loaded machine (93 s and 48 s before) | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
@@ -100,7 +100,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs; the pipelined writer of commit dcb380f adds about 2,000 LUT4 to it out of context), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
-9. A CQ configure disarms the queue and drops its pending event, and events carry a configure generation counted modulo 64 over all queues, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm still waiting in the event unit's pending-arm table when a configure of its queue reaches the map arms the queue afterwards, and such an arm taken in the cycle of the map write reads an undefined map word. A configure waits in its slice until the slice's event FIFO is empty, so it also waits while the event unit is held.
+9. A CQ configure disarms the queue and drops its pending event, and events carry a configure generation counted modulo 64 over all queues, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm still waiting in the event unit's pending-arm table when a configure of its queue reaches the map arms the queue afterwards, and such an arm taken in the cycle of the map write reads an undefined map word. A configure waits in its slice until the event unit has taken the slice's earlier event requests (item 24), so it also waits while the event unit is held.
 10. The merge does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 11. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
 12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources. A read of a running trace can return, for a pointer more than 8,192 behind the TRACE_STATUS pointer read after it, a later entry of the same index, which the host must drop (interface, section Trace reads), and a bridge read that meets the engine write of the same index returns an undefined word whose error flags add to ECC_SINGLE and ECC_DOUBLE. That case has not been seen in simulation: under `make sim-collision` the one such meeting in host_trace_wrap_read fell in a bank that the read did not select. At the top level every kind but the consumer error is captured and checked, and a trigger that loses the priority in its cycle and a bridge-side reset during a trace read are not exercised.
@@ -115,5 +115,5 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
 22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
 23. Fixed: consumer_reset_memory failed on seeds 1 and 3 since the link changes of the fourth closure, stopped by the memory unit's check that a read beat never overwrites a waiting one. On seed 1 the memory reset came in the cycle in which a beat of chip 1 entered its register in front of the read-data FIFO. The FIFO's write side entered reset at once, and the chip's next beat of the same burst arrived three cycles later, inside the controllers' 12 drain cycles. Both beats belong to a read that the reset loses, and the beat registers are cleared when the controllers enter reset, before the FIFO takes beats again, so the check fired on a state that the design allows and no RTL logic was changed. The check now runs only while the FIFO's write side is out of the memory reset (memory_rst_n), and a second check stops the simulation if a beat register is still full when that reset ends (runs/mem-reset-read-beats.md).
-24. A CQ configure waits in its slice only until the slice's event FIFO is empty, but since the event request handshake was registered a request that has left that FIFO can still wait in the event unit's holding or skid entry (while arms go first, an EQ configuration is pending or the output FIFO is full behind the writer). If the configure's map write comes first, the request is decided with the new map and generation: it becomes pending under the new generation, and the first arm after the configure writes it to the new EQ with its old producer index, against the outcome in *olenek-cqe interface*, section Reconfiguration. The unit testbench tb/unit/configure shows it on the engine core: with the writer stopped the request waits in the holding entry, the configure is taken, and the arm after it writes the old request (producer index 1) to the new EQ with the new generation; with the writer running the same case passes. The testbench fails, so `make unit` fails, and the RTL is unchanged.
+24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. Other forms of the slice's register with the same function made abc9 abort on the slice alone, and the slice alone reaches 74.03 to 75.32 MHz with the form used; `make sim` (on the first form), `make sim-collision` and `make synth` pass; the runs and what was not run are in runs/configure-wait-event-unit.md. The change was not placed and routed in the whole design.
 25. The FPGA-side figures of the interface timing budgets are not yet taken from a whole-design run. The specification marks them (r), to be filled from run E (commit a55448d). nextpnr 0.11.1 does not time the pad side of I/O cell registers and models the global clock network as 0 ns, so fpga/io_timing.py takes the I/O cell and pad buffer delays from the Trellis speed grade 7 database, and the clock network to the I/O cells stays an assumed figure in every budget (runs/io-timing-case.md). With the I/O case's figures, which are those of the cells the design uses, the SDRAM read capture misses setup by 1.08 ns at φ = 4.75 ns, and all four SDRAM checks hold only for φ from 3.48 to 3.67 ns. PLL 2 takes its feedback before the global buffer, through fabric routing, so the bridge clock at the pin registers is not aligned with usb_clk as the USB budget assumes, and the FPGA input hold of the bridge fails if the clock network is near the 2.5 to 3.5 ns assumed for the SDRAM.
