@@ -679,7 +679,10 @@ A scan visits the 64 EQ numbers in turn, one per engine cycle. A round is one
 pass over all 64. An enabled EQ with no poll outstanding is polled in round R
 when (R + eq) mod 2\ :sup:`level` = 0, where level is the backoff level of
 the EQ. A poll that takes an entry sets the level to 0. A poll that takes
-none raises it by one, up to the cap of the EQ. The cap is the smaller of
+none raises it by one, up to the cap of the EQ. A CQ doorbell sent with the
+arm bit set wakes the EQ from which its event was taken: until the EQ is next
+polled, the scan takes its level as 0, and that poll sets the level to 0 or 1
+as if it had started from 0. The cap is the smaller of
 CONSUMER_BACKOFF and n − 3 for the smallest ring of 2\ :sup:`n` lines (0 for
 rings of 8 lines or fewer) that a CQ configure has placed on the EQ since the
 engine reset. A disable or a configure onto another EQ does not raise it. A

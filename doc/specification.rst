@@ -1565,7 +1565,8 @@ lines of the next event while the checker works on the current one.
 Part                         Content
 ===========================  ===========================================================
 poller                       64-entry scan, two poll slots (tags 8 and 9), EQ ring and
-                             progress tables, event buffer, EQ doorbell register
+                             progress tables, wake flags, event buffer, EQ doorbell
+                             register
 issuer                       queue lookup, range check, line tags 0 to 7 with their line
                              addresses and ring positions, read request register
 checker                      event queue, line sequencer, expansion pipeline, CRC,
@@ -1597,6 +1598,17 @@ not poll in the same round. At most one poll per EQ and two in all are
 outstanding, and the poll gap of CONSUMER_RATE is kept between polls. Two poll
 slots take 2 M polls/s at a read latency of 50 engine cycles, three times the
 event rate of the budget at 20 M/s even at one entry per poll.
+
+A CQ doorbell with the arm bit set wakes the EQ that its event was taken from.
+The event carries its EQ number from the poll through the issuer and the
+checker's event queue to the doorbell. A woken EQ is scanned as if at level 0,
+and its next poll starts from level 0, so that poll raises the level to 1 at
+most. The wake flag (one per EQ) is cleared when that poll is allocated. A
+queue armed by the doorbell writes its next event only after the arm, and the
+polls made while its previous event was read and checked find no entry, so
+without the wake the level would have climbed during that time and the next
+event would wait for it. The loop that this closes is derived under Sizes and
+margins, section Consumer polling and checking.
 
 Lines, expansion and checks
 ---------------------------
@@ -1682,7 +1694,7 @@ totals (count, CRC)         1,024 × (64 + 8)    EBR, SECDED       4
 queue enable bits           64 × 16             LUT RAM           0
 line buffer                 32 × 128            LUT RAM           0
 EQ ring, EQ progress        64 × 25, 64 × 17    LUT RAM           0
-event buffer                8 × 33              LUT RAM           0
+event buffer                8 × 39              LUT RAM           0
 tag line and position       8 × 21, 8 × 13      LUT RAM           0
 ==========================  ==================  ================  =====
 
@@ -2152,6 +2164,31 @@ completions/s against 20 M/s. An event of 32 full entries takes
 4 × 32 + 10 = 138 cycles, or 11.6 M/s against 5 M/s. Eight line reads
 outstanding sustain 5 M lines/s, the line rate of both cases, up to a read
 latency of 80 engine cycles (1.6 us).
+
+One queue with rearm set takes its events one at a time. Let λ be its line
+rate and r the rate at which the consumer reads and checks its lines, both in
+lines per engine cycle, and G the gap from a doorbell to the first line read
+of the next event. An event then covers N = λ(G + N / r) lines, so
+N = λG / (1 − λ / r), and they are read and checked in N / r = λG / (r − λ)
+cycles.
+
+Runs of eight at 20 M/s give λ = 0.1 (5 M lines/s). The checker takes 7 cycles
+per line of such runs and each of the eight tags is held for about 61 cycles
+from its allocation to its release at 20 M/s, so r is about 0.13, N is about
+0.42 G and the reading takes about 3.2 G. Each poll of the EQ in that time
+finds no entry, because the next event can only follow the arm. Without the
+wake of section Polling the level climbs through those polls, and the next
+event waits for a poll at that level, on average about half the reading
+time. G then grows by a factor of about λ / (2(r − λ)) from one event to the
+next, 1.6 at 20 M/s, until the level reaches its cap of 6. At that level the
+wait averages 2,048 cycles, which gives N of about 900 lines, and the ring
+holds those lines and the ones written while they are read, about 1,800 in
+all, more than its 1,024. Without the wake one queue is therefore sustained only below λ = 2r / 3, about
+17 M/s. With the wake G is the doorbell's way to the event unit, the event
+write and the one or two polls that follow, which do not depend on N. It was
+2.5 us (125 cycles) in the rate run, which gives N of about 55 lines, and the
+loop holds for every λ below r, about 26 M/s. One queue is then limited by
+the memory, at 21.9 M/s with read-back (section Memory bandwidth).
 
 Block RAM and logic
 -------------------

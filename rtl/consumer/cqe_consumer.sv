@@ -355,6 +355,8 @@ module cqe_consumer
   logic [RING_INDEX_W-1:0] event_producer;
   logic [3:0]              event_kind;
   logic [GENERATION_W-1:0] event_generation;
+  logic [5:0]              event_eq;
+  logic [5:0]              cq_doorbell_eq;
   logic                    event_pop;
   logic                    poll_started;
   logic                    event_taken;
@@ -375,6 +377,8 @@ module cqe_consumer
     .eq_config         (eq_config),
     .cq_config_valid   (cq_config_valid),
     .cq_config         (cq_config),
+    .wake_valid        (cq_doorbell_valid && cq_doorbell_ready && cq_doorbell.arm),
+    .wake_eq           (cq_doorbell_eq),
     .request_valid     (poll_request_valid),
     .request_slot      (poll_request_slot),
     .request_line      (poll_request_line),
@@ -393,6 +397,7 @@ module cqe_consumer
     .event_producer    (event_producer),
     .event_kind        (event_kind),
     .event_generation  (event_generation),
+    .event_eq          (event_eq),
     .event_pop         (event_pop),
     .eq_doorbell_valid (eq_doorbell_valid),
     .eq_doorbell_ready (eq_doorbell_ready),
@@ -569,6 +574,7 @@ module cqe_consumer
 
   issue_state_t            issue_state;
   logic [9:0]              issue_cq;
+  logic [5:0]              issue_eq;
   logic                    issue_cancel;
   logic [RING_INDEX_W-1:0] issue_producer;
   logic [3:0]              issue_kind;
@@ -596,10 +602,13 @@ module cqe_consumer
   assign event_pop     = issue_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       issue_cq <= '0;
-    else if (issue_read)
+      issue_eq <= '0;
+    end else if (issue_read) begin
       issue_cq <= event_cq;
+      issue_eq <= event_eq;
+    end
   end
 
   assign issue_lines = issue_producer - issue_position.consumer_index;
@@ -710,6 +719,7 @@ module cqe_consumer
     .rearm              (rearm),
     .push_valid         (push_valid),
     .push_cq            (issue_cq),
+    .push_eq            (issue_eq),
     .push_layout        (issue_ring.layout),
     .push_log2_size     (issue_ring.log2_size),
     .push_lines         (issue_lines),
@@ -738,6 +748,7 @@ module cqe_consumer
     .cq_doorbell_valid  (cq_doorbell_valid),
     .cq_doorbell_ready  (cq_doorbell_ready),
     .cq_doorbell        (cq_doorbell),
+    .cq_doorbell_eq     (cq_doorbell_eq),
     .error_valid        (check_error_valid),
     .error_kind         (check_error_kind),
     .error_cq           (check_error_cq),

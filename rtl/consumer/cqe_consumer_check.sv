@@ -14,6 +14,7 @@ module cqe_consumer_check
   // events handed over by the issuer, in order
   input  logic                    push_valid,
   input  logic [9:0]              push_cq,
+  input  logic [5:0]              push_eq,
   input  logic                    push_layout,
   input  logic [3:0]              push_log2_size,
   input  logic [RING_INDEX_W-1:0] push_lines,
@@ -48,6 +49,7 @@ module cqe_consumer_check
   output logic                    cq_doorbell_valid,
   input  logic                    cq_doorbell_ready,
   output cq_doorbell_t            cq_doorbell,
+  output logic [5:0]              cq_doorbell_eq,
 
   output logic                    error_valid,
   output logic [3:0]              error_kind,
@@ -70,6 +72,7 @@ module cqe_consumer_check
   logic [JOB_DEPTH-1:0]                   job_valid;
   logic [JOB_DEPTH-1:0]                   job_cancel;
   logic [JOB_DEPTH-1:0][9:0]              job_cq;
+  logic [JOB_DEPTH-1:0][5:0]              job_eq;
   logic [JOB_DEPTH-1:0]                   job_layout;
   logic [JOB_DEPTH-1:0][3:0]              job_log2_size;
   logic [JOB_DEPTH-1:0][RING_INDEX_W-1:0] job_lines;
@@ -120,6 +123,7 @@ module cqe_consumer_check
   always_ff @(posedge clk) begin
     if (push_valid) begin
       job_cq[job_tail]        <= push_cq;
+      job_eq[job_tail]        <= push_eq;
       job_layout[job_tail]    <= push_layout;
       job_log2_size[job_tail] <= push_log2_size;
       job_lines[job_tail]     <= push_lines;
@@ -306,6 +310,7 @@ module cqe_consumer_check
       item_valid    <= 1'b0;
       doorbell_held <= 1'b0;
       cq_doorbell   <= '0;
+      cq_doorbell_eq <= '0;
     end else begin
       item_valid <= 1'b0;
       if (doorbell_enable && cq_doorbell_ready)
@@ -377,6 +382,7 @@ module cqe_consumer_check
               cq_doorbell.cq <= head_cq;
               cq_doorbell.consumer_index <= head_end;
               cq_doorbell.arm <= rearm;
+              cq_doorbell_eq <= job_eq[job_head];
             end
           end
         end

@@ -18,6 +18,8 @@ module cqe_consumer_poll
   input  eq_config_t              eq_config,
   input  logic                    cq_config_valid,
   input  cq_config_t              cq_config,
+  input  logic                    wake_valid,
+  input  logic [5:0]              wake_eq,
 
   // request to the read arbiter
   output logic                    request_valid,
@@ -42,6 +44,7 @@ module cqe_consumer_poll
   output logic [RING_INDEX_W-1:0] event_producer,
   output logic [3:0]              event_kind,
   output logic [GENERATION_W-1:0] event_generation,
+  output logic [5:0]              event_eq,
   input  logic                    event_pop,
 
   output logic                    eq_doorbell_valid,
@@ -143,6 +146,13 @@ module cqe_consumer_poll
   assign done_cap = ring_cap[slot_eq[done_slot]] < level_cap ? ring_cap[slot_eq[done_slot]] : level_cap;
   assign scan_cap = ring_cap[scan_eq] < level_cap ? ring_cap[scan_eq] : level_cap;
 
+  // An armed CQ doorbell wakes the EQ of its event, which is then scanned and polled at level 0.
+  // The next event of that queue can only follow the arm, and the empty polls made while the
+  // previous event was read and checked must not delay it.
+  logic [NUM_EQ-1:0] wake;
+  logic [2:0]        scan_level;
+  logic              visit_wake;
+
   always_comb begin
     progress_write      = config_write || (done_write && !slot_cancel[done_slot]);
     progress_write_eq   = config_write ? config_held.eq : slot_eq[done_slot];
@@ -217,7 +227,8 @@ module cqe_consumer_poll
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_state[slot] != SLOT_FREE && slot_eq[slot] == scan_eq)
         scan_busy = 1'b1;
-    level_mask = 6'((7'd1 << (scan_progress.level < scan_cap ? scan_progress.level : scan_cap)) - 7'd1);
+    scan_level = wake[scan_eq] ? 3'd0 : scan_progress.level;
+    level_mask = 6'((7'd1 << (scan_level < scan_cap ? scan_level : scan_cap)) - 7'd1);
     line_mask  = 12'((13'd1 << scan_ring.log2_size) - 13'd1);
     scan_due   = eq_enabled[scan_eq] && !scan_busy && ((round + scan_eq) & level_mask) == 6'd0;
   end
@@ -254,6 +265,7 @@ module cqe_consumer_poll
       visit_line      <= '0;
       visit_half      <= 1'b0;
       visit_progress  <= '0;
+      visit_wake      <= 1'b0;
       visit_log2_size <= '0;
       gap_timer       <= '0;
     end else begin
@@ -266,7 +278,8 @@ module cqe_consumer_poll
         visit_due       <= scan_due;
         visit_line      <= scan_ring.base + LINE_ADDR_W'(scan_progress.index[13:2] & line_mask);
         visit_half      <= scan_progress.index[1];
-        visit_progress  <= scan_progress;
+        visit_progress  <= '{index: scan_progress.index, level: scan_level};
+        visit_wake      <= wake[scan_eq];
         visit_log2_size <= scan_ring.log2_size;
         scan_eq         <= scan_eq + 6'd1;
         if (scan_eq == 6'd63)
@@ -277,6 +290,18 @@ module cqe_consumer_poll
         gap_timer <= poll_gap == 16'd0 ? 16'd0 : poll_gap - 16'd1;
       else if (gap_timer != 16'd0)
         gap_timer <= gap_timer - 16'd1;
+    end
+  end
+
+  // a wake that arrives after the visit was read stays for the next visit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake <= '0;
+    end else begin
+      if (allocate && visit_wake)
+        wake[visit_eq] <= 1'b0;
+      if (wake_valid)
+        wake[wake_eq] <= 1'b1;
     end
   end
 
@@ -437,13 +462,13 @@ module cqe_consumer_poll
   // event buffer
   logic [EVENT_W-1:0] event_head;
   logic [EVENT_W-1:0] event_tail;
-  logic [32:0]        event_head_data;
+  logic [38:0]        event_head_data;
 
-  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(33)) event_buffer (
+  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(39)) event_buffer (
     .write_clk     (clk),
     .write_enable  (beat_take),
     .write_address (event_tail),
-    .write_data    ({beat_data[15:10], beat_data[35:32], beat_data[28:16], beat_data[9:0]}),
+    .write_data    ({slot_eq[beat_slot], beat_data[15:10], beat_data[35:32], beat_data[28:16], beat_data[9:0]}),
     .read_address  (event_head),
     .read_data     (event_head_data)
   );
@@ -469,6 +494,7 @@ module cqe_consumer_poll
   assign event_producer = event_head_data[22:10];
   assign event_kind     = event_head_data[26:23];
   assign event_generation = event_head_data[32:27];
+  assign event_eq       = event_head_data[38:33];
   assign events_waiting = event_count;
 
   logic unused;

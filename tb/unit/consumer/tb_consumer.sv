@@ -480,6 +480,24 @@ module tb_consumer;
     end
   end
 
+  // cycles from an armed doorbell of a queue on the watched EQ to the next poll of that EQ
+  int     wake_eq = -1;
+  longint wake_since = -1;
+  longint wake_delays [$];
+
+  always @(posedge clk) begin
+    if (rst_n && wake_eq >= 0) begin
+      if (cq_doorbell_valid && cq_doorbell_ready && cq_doorbell.arm && cq_eq.exists(int'(cq_doorbell.cq))
+          && cq_eq[int'(cq_doorbell.cq)] == wake_eq && wake_since < 0)
+        wake_since = cycle;
+      if (read_valid && read_ready && read_single && read_line >= LINE_ADDR_W'(eq_base[wake_eq])
+          && read_line < LINE_ADDR_W'(eq_base[wake_eq] + (1 << eq_log2[wake_eq])) && wake_since >= 0) begin
+        wake_delays.push_back(cycle - wake_since);
+        wake_since = -1;
+      end
+    end
+  end
+
   // totals written back at the end of each event
   bit check_totals = 1'b1;
 
@@ -904,6 +922,39 @@ module tb_consumer;
     produce(300, 50, 2, 1'b0);
     wait_drained(2000);
     check_queue(300);
+
+    // An armed doorbell wakes the EQ of its event. The lines of each event are read 300 cycles
+    // apart, so the EQ climbs to level 6 (a poll every 4,096 cycles) meanwhile, and the next
+    // event, posted at the doorbell, must still be polled within two rounds.
+    write_register(7'h13, 32'd6);
+    write_register(7'h01, 32'h0000_012c);
+    configure_eq(6, 32'h40040, 2);
+    configure_cq(702, 32'h3200, 10, 1'b0, 6);
+    repeat (8000) @(posedge clk);
+    wake_eq = 6;
+    for (int batch = 0; batch < 4; batch++) begin
+      for (int line = 0; line < 16; line++)
+        write_run(702, 1, FAULT_NONE);
+      request_event(702, 0);
+      if (batch > 0)
+        while (cq_pending[702]) @(posedge clk);
+    end
+    wait_drained(2000);
+    wake_eq = -1;
+    if (wake_delays.size() < 3)
+      fail($sformatf("%0d armed doorbells seen on EQ 6, expected at least 3", wake_delays.size()));
+    foreach (wake_delays[k])
+      if (wake_delays[k] > 160)
+        fail($sformatf("EQ 6 polled %0d cycles after an armed doorbell, more than two rounds", wake_delays[k]));
+    begin
+      string delays = "";
+      foreach (wake_delays[k])
+        delays = {delays, k == 0 ? "" : ", ", $sformatf("%0d", wake_delays[k])};
+      $display("wake: EQ 6 polled %s cycles after each armed doorbell", delays);
+    end
+    write_register(7'h01, 32'h0000_0000);
+    write_register(7'h13, 32'd3);
+    check_queue(702);
 
     // every check fails on a bad input
     check_totals = 1'b0;
