@@ -2173,22 +2173,27 @@ N = λG / (1 − λ / r), and they are read and checked in N / r = λG / (r − 
 cycles.
 
 Runs of eight at 20 M/s give λ = 0.1 (5 M lines/s). The checker takes 7 cycles
-per line of such runs and each of the eight tags is held for about 61 cycles
-from its allocation to its release at 20 M/s, so r is about 0.13, N is about
-0.42 G and the reading takes about 3.2 G. Each poll of the EQ in that time
-finds no entry, because the next event can only follow the arm. Without the
-wake of section Polling the level climbs through those polls, and the next
-event waits for a poll at that level, on average about half the reading
-time. G then grows by a factor of about λ / (2(r − λ)) from one event to the
-next, 1.6 at 20 M/s, until the level reaches its cap of 6. At that level the
-wait averages 2,048 cycles, which gives N of about 900 lines, and the ring
-holds those lines and the ones written while they are read, about 1,800 in
-all, more than its 1,024. Without the wake one queue is therefore sustained only below λ = 2r / 3, about
-17 M/s. With the wake G is the doorbell's way to the event unit, the event
-write and the one or two polls that follow, which do not depend on N. It was
-2.5 us (125 cycles) in the rate run, which gives N of about 55 lines, and the
-loop holds for every λ below r, about 26 M/s. One queue is then limited by
-the memory, at 21.9 M/s with read-back (section Memory bandwidth).
+per line of such runs, and each of the eight tags was held for about 62 cycles
+from its allocation to its release in the rate run of one hot queue at 20 M/s
+(run record *Rates with the pipelined memory writer*), so r is about 0.13, N
+is about 0.44 G and the reading takes about 3.4 G. Each poll of the EQ in that
+time finds no entry, because the next event can only follow the arm. Without
+the wake of section Polling the level climbs through those polls, and the next
+event waits for a poll at that level, on average about half the reading time.
+G then grows by a factor of about λ / (2(r − λ)) from one event to the next,
+1.7 at 20 M/s, until the level reaches its cap of 6. At that level the wait
+averages 2,048 cycles, which gives N of about 960 lines, and the ring holds
+those lines and the ones written while they are read, about 1,900 in all,
+more than its 1,024. Without the wake one queue is sustained on average only
+below λ = 2r / 3, about 17 M/s, and above that whether its ring fills depends
+on the phase of the scan.
+
+With the wake G is the doorbell's way to the event unit, the event write and
+the one or two polls that follow, none of which depends on N. G was 2.5 us
+(123 cycles) in the same run, which gives N of about 55 lines (65 were
+measured), and the loop holds for every λ below r, about 26 M/s. One queue is
+then limited by the memory, at 21.9 M/s with read-back (section Memory
+bandwidth).
 
 Block RAM and logic
 -------------------

@@ -100,3 +100,112 @@ specification's design text. The memory unit, with the writer inside it, is 1,99
 The memory clock of the memory unit is met on all three seeds with 0.06 to 0.21 ns of slack;
 that side was not changed, and its figures move with the placement of the larger writer. Not
 run: the other units of `make ooc` and a whole-design place and route.
+
+## One hot queue and the poll backoff
+
+rate_hot_queue had fallen from 20 M/s on the RTL of commit 489341a to 16 M/s on commits b014412
+and dcb380f, and stayed there on commit a55448d. The run was repeated with a testbench-side
+monitor, which was not committed, on a55448d and on worktrees of 489341a and b014412
+(`Vtb_top +scenario=rate_hot_queue +seed=1 +scale=16 +timeout_us=200000`). For every line it
+timed the tag allocation, the accepted read, the chip controller taking the read from its
+request FIFO, the first READ, the first beat, the last beat and the release of the tag by the
+checker. For every event it timed the armed doorbell, the event write taken by the memory unit,
+the poll that took the entry and the first line read, and it recorded the EQ's backoff level
+at every poll.
+
+The memory side is not the limit. A read at the head of a chip's FIFO waits for read room in
+2.2% to 2.8% of the memory cycles at 16 M/s and in 0.5% at 20 M/s. Most of the time from
+accept to the controller is spent behind the chip's own reads, because a new event allocates
+all eight tags at once. Registering the read room loop at both ends (commit 422efb9) made a
+line read 54 ns (2.7 engine cycles) longer. On 489341a and b014412 the one-job writer took a
+read in a grant of its merge, which is part of the first row there:
+
+| At 16 M/s, mean per line | 489341a | b014412 | a55448d |
+|---|---|---|---|
+| accept to controller take | 257.8 ns | 302.0 ns | 352.5 ns |
+| controller take to first READ | 70.6 ns | 77.4 ns | 78.8 ns |
+| first READ to first beat | 200.7 ns | 199.0 ns | 200.2 ns |
+| accept to last beat | 637.9 ns | 692.0 ns | 748.7 ns |
+| last beat to tag release by the checker | 365.2 ns | 338.5 ns | 340.3 ns |
+| read waiting for read room, share of memory cycles | 2.2% | 2.3% | 2.8% |
+
+The limit lies in the consumer's event loop. With rearm set the queue has one event in the
+consumer at a time. While its lines are read and checked, every poll of the EQ finds no entry
+and raises the EQ's backoff level, and the next event, written after the armed doorbell, waits
+for a poll at that level. A longer event gives a higher level, a longer wait and a still longer
+next event. At 20 M/s a tag is held about 62 engine cycles from allocation to release, so eight
+tags read 0.13 lines per cycle against 0.1 offered, and the loop grows on average
+(specification, section Consumer polling and checking). On 489341a the 20 M/s step settled at level 4 with 99 lines per event.
+On b014412 and a55448d the EQ reached level 6 (a poll every 82 us), events grew to 552 and 640
+lines, and the ring of 1,024 lines filled:
+
+| At 20 M/s, mean per event | 489341a | b014412 | a55448d | cdaf233 |
+|---|---|---|---|---|
+| lines per event, largest | 99.1, 120 | 255.0, 552 | 212.8, 640 | 64.6, 104 |
+| armed doorbell to event write | 1.19 us | 5.10 us | 3.89 us | 0.53 us |
+| event write to the poll that took it | 3.94 us | 28.60 us | 25.30 us | 1.87 us |
+| first line read to doorbell | 15.62 us | 37.09 us | 28.46 us | 10.80 us |
+| highest level at a poll | 4 | 6 | 6 | 4 (one poll; 14 at 3) |
+| line reads against entry writes | 310.6 of 320.0 MB/s | 193.2 of 319.2 MB/s | 198.2 of 319.2 MB/s | 314.7 of 319.9 MB/s |
+| result | sustained | ring full | ring full | sustained |
+
+Commit cdaf233 closes the loop in the consumer. Each event carries the number of its EQ from
+the poll through the issuer and the checker's event queue, and a CQ doorbell with the arm bit
+wakes that EQ, which is then scanned at level 0 and whose next poll starts from level 0
+(specification, section Polling). The wait after a doorbell no longer depends on the length of
+the event before it. The change is 64 wake flags, a 6-bit field in the event buffer and in each
+of the four entries of the event queue, and a 6-bit doorbell register.
+
+```
+RATE rate_hot_queue: 20 M/s offered, 16384 completions written in 819.0 us at 20.00 M/s, entry writes 319.9 MB/s, event writes 2.5 MB/s, line reads 314.7 MB/s, EQ reads 10.9 MB/s, 16384 read back, ring-full 0,     sustained
+RATE rate_hot_queue: 24 M/s offered, 5280 completions written in 223.4 us at 23.63 M/s, entry writes 377.5 MB/s, event writes 0.7 MB/s, line reads 122.6 MB/s, EQ reads 3.9 MB/s, 3360 read back, ring-full 1, not sustained
+RATE rate_hot_queue: highest rate sustained with read-back 20 M/s
+```
+
+The 24 M/s step fails. It asks for 377.5 MB/s of entry writes and as much again for the reads,
+above the 700 MB/s of the memory, whose limit for runs of eight with read-back is 21.9 M/s.
+
+The rate scenarios with read-back were run before the change on commit a55448d (rate_hot_queue
+with the monitor, which only reads signals: on cdaf233 the monitored and the plain build printed
+the same RATE lines; the others with
+`Vtb_top +scenario=... +seed=1 +scale=16 +timeout_us=200000`) and after it on commit cdaf233
+(`tools/run_scenarios.sh` with the options of `make sim-long`, SIM_PARALLEL=3):
+
+| Scenario | a55448d | cdaf233 |
+|---|---|---|
+| rate_full_entries | 5.00 M/s, reads 320.0 of writes 320.1 MB/s, EQ reads 6.4 MB/s, total 656.5 MB/s | 5.00 M/s, reads 320.0 of writes 320.1 MB/s, EQ reads 6.5 MB/s, total 656.6 MB/s |
+| rate_runs_of_eight | 20.01 M/s, EQ reads 10.9 MB/s, total 671.1 MB/s | 20.01 M/s, EQ reads 13.1 MB/s, total 673.6 MB/s |
+| rate_staging_burst | 49.82 to 50.02 M/s taken, credits never ran out, 456.3 MB/s | 49.82 to 50.02 M/s taken, credits never ran out, 456.3 MB/s |
+| rate_hot_queue | 16 M/s (at 20 M/s reads 198.2 of writes 319.2 MB/s, ring full) | 20 M/s (reads 314.7 of writes 319.9 MB/s), 24 M/s not sustained |
+
+The wake adds polls. With runs of eight over 64 queues on one EQ the EQ reads rose from 10.9 to
+13.1 MB/s, and with full entries over 1,024 queues from 6.4 to 6.5 MB/s, inside the 25 MB/s that
+the specification allows for polls. The staging bursts gave the same figures.
+
+The consumer testbench (`bash tb/unit/consumer/run.sh`) gained a case in which the lines of
+each event are read 300 cycles apart, so that EQ 6 climbs to level 6 meanwhile, and the poll
+after each armed doorbell must come within 160 cycles. It came after 70, 80, 68 and 52 cycles on
+seed 1 and 83, 48, 35 and 64 on seed 2. A planted copy without the wake (no_wake) fails it
+with polls 3,782, 3,737 and 3,802 cycles after the doorbells, and the seven earlier planted
+faults are still caught. On cdaf233 `make lint` is clean and `make sim` (SIM_PARALLEL=3)
+passed 41 of 41, selftest and consumer_reset_memory included.
+
+The consumer was placed and routed alone with `make -j3 build/ooc/consumer/timing_seed{1,2,3}.txt`
+(67 MHz on `clk`), on cdaf233 and on a worktree of a55448d:
+
+| Consumer | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
+|---|---|---|---|---|---|
+| a55448d | 69.11 MHz | 71.56 MHz | 64.90 MHz, missed | 4,784 | 2,479 |
+| cdaf233 | 63.89 MHz, missed | 68.83 MHz | 66.70 MHz, missed | 5,012 | 2,580 |
+
+The wake costs 228 LUT4 and 101 flip-flops. Neither version meets 67 MHz on every seed, and
+a55448d already missed seed 3, against 77.74 to 83.19 MHz on commit 7d1abf7 (run record
+*SECDED decoder levels behind the block RAM*). None of the worst paths of cdaf233 passes through the wake: on seed 1
+it runs from the poll slot states through the choice of the finished slot and its level cap
+into the progress table's write data, and on seeds 2 and 3 from the checker's line decision
+into its counters and the totals memory (14 and 15 LUT levels). No hold violation was
+reported. Both versions are above the 50 MHz of the engine clock, but `make ooc` fails on
+them, and the growth since 7d1abf7 has not been analysed.
+
+Not run: the rate runs at other seeds, `make sim-collision`, the other scenarios of
+`make sim-long`, and a whole-design synthesis or place and route with the wake.
