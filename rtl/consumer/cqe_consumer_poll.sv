@@ -278,7 +278,8 @@ module cqe_consumer_poll
         visit_due       <= scan_due;
         visit_line      <= scan_ring.base + LINE_ADDR_W'(scan_progress.index[13:2] & line_mask);
         visit_half      <= scan_progress.index[1];
-        visit_progress  <= '{index: scan_progress.index, level: scan_level};
+        visit_progress.index <= scan_progress.index;
+        visit_progress.level <= scan_level;
         visit_wake      <= wake[scan_eq];
         visit_log2_size <= scan_ring.log2_size;
         scan_eq         <= scan_eq + 6'd1;

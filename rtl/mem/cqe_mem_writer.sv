@@ -554,8 +554,11 @@ module cqe_mem_writer
   landing_t [3:1] landing_pipe;
   landing_t       landing;
   landing_t       second_read;
+  logic           landing_slot;
 
+  // a plain signal for the slot, which Icarus does not take from a struct as an index
   assign landing = landing_pipe[3];
+  assign landing_slot = landing.slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -625,6 +628,14 @@ module cqe_mem_writer
   // line slots
   logic [1:0][7:0][55:0]       slot_data;
   slot_descriptor_t [1:0]      slot_descriptor;
+  logic [7:0][55:0]            mini_word;
+
+  // mini slot as it lands, entries past the run length cleared
+  always_comb begin
+    mini_word[0] = mini_first;
+    for (int i = 1; i < 8; i++)
+      mini_word[i] = (4'(i) < slot_descriptor[landing_slot].trailer.count) ? stage_minis[i] : '0;
+  end
 
   always_comb begin
     stage_title.zero   = '0;
@@ -700,17 +711,15 @@ module cqe_mem_writer
         slot_data[fill_index] <= 448'(entry);
       end
     end
-    if (landing.valid && landing.row == 1'b0 && slot_descriptor[landing.slot].trailer.kind != LINE_FULL)
+    if (landing.valid && landing.row == 1'b0 && slot_descriptor[landing_slot].trailer.kind != LINE_FULL)
       mini_first <= stage_first;
     if (landing.valid && landing.fill) begin
       if (landing.row) begin
-        slot_data[landing.slot][0] <= mini_first;
-        for (int i = 1; i < 8; i++)
-          slot_data[landing.slot][i] <= (4'(i) < slot_descriptor[landing.slot].trailer.count) ? stage_minis[i] : '0;
-      end else if (slot_descriptor[landing.slot].trailer.kind == LINE_TITLE) begin
-        slot_data[landing.slot] <= 448'({64'd0, stage_title});
+        slot_data[landing_slot] <= mini_word;
+      end else if (slot_descriptor[landing_slot].trailer.kind == LINE_TITLE) begin
+        slot_data[landing_slot] <= 448'({64'd0, stage_title});
       end else begin
-        slot_data[landing.slot] <= 448'(stage_record);
+        slot_data[landing_slot] <= 448'(stage_record);
       end
     end
   end

@@ -7,7 +7,7 @@ mkdir -p "$build"
 
 sources=(rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv rtl/wrap/cqe_sync.sv rtl/wrap/cqe_reset_sync.sv
   rtl/wrap/cqe_secded_encode.sv rtl/wrap/cqe_mem_dual.sv rtl/wrap/cqe_count_send.sv
-  rtl/wrap/cqe_count_receive.sv rtl/wrap/cqe_bus_sync.sv
+  rtl/wrap/cqe_count_receive.sv rtl/wrap/cqe_bus_sync.sv rtl/wrap/cqe_clock_gate.sv
   rtl/trace/cqe_trace_capture.sv rtl/trace/cqe_trace_reader.sv rtl/trace/cqe_trace.sv)
 
 # build and run against one copy of the core files, print the verdict line
@@ -22,7 +22,7 @@ run() {
   grep "cqe_tb_bridge: " "$build/$name.log" || echo "cqe_tb_bridge: no verdict"
 }
 
-verdict=$(run clean rtl/core)
+verdict=$(run clean rtl/core) || true
 echo "clean: $verdict"
 [[ $verdict == "cqe_tb_bridge: PASS" ]] || { tail -20 "$build/clean.log"; exit 1; }
 
@@ -37,7 +37,7 @@ plant() {
   if cmp -s "rtl/core/$file" "$build/$name.rtl/$file"; then
     echo "$name: plant did not apply"; return 1
   fi
-  verdict=$(run "$name" "$build/$name.rtl")
+  verdict=$(run "$name" "$build/$name.rtl") || true
   echo "$name: $verdict"
   [[ $verdict == "cqe_tb_bridge: FAIL"* ]]
 }
