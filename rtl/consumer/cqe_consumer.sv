@@ -240,8 +240,9 @@ module cqe_consumer
   // takes the next cycle without such a write. A queue is written by a configure, a
   // writeback or a sweep step, each a single cycle; simulation stops if a read waits more
   // than 16 cycles.
-  assign queue_collision = position_write && position_write_address == queue_select
-                        || totals_write && totals_write_address == queue_select;
+  assign queue_collision = config_write && config_held.enable && config_held.cq == queue_select
+                        || !config_write && writeback && writeback_cq == queue_select
+                        || !config_write && !writeback && sweeping && sweep_address == queue_select;
 
 `ifndef SYNTHESIS
   int queue_read_waited;
@@ -512,11 +513,22 @@ module cqe_consumer
   assign poll_accept = read_accept && read_tag[3];
   assign line_complete = line_beat && (tag_received[beat_tag[2:0]] | (4'd1 << beat_index)) == 4'hf;
 
+  // reads repeated after a restart, counted a cycle later from a registered mask
+  logic [LINE_TAGS-1:0] line_repeat_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      line_repeat_mask <= '0;
+    else
+      for (int tag = 0; tag < LINE_TAGS; tag++)
+        line_repeat_mask[tag] <= memory_restart && tag_state[tag] == TAG_WAIT
+                                 && !(line_complete && beat_tag[2:0] == 3'(tag));
+  end
+
   always_comb begin
     line_repeated = '0;
     for (int tag = 0; tag < LINE_TAGS; tag++)
-      if (memory_restart && tag_state[tag] == TAG_WAIT && !(line_complete && beat_tag[2:0] == 3'(tag)))
-        line_repeated = line_repeated + 4'd1;
+      line_repeated = line_repeated + 4'(line_repeat_mask[tag]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -808,7 +820,6 @@ module cqe_consumer
   logic [15:0] ignored_events;
   logic [15:0] restarts;
   logic [15:0] repeats;
-  logic [3:0]  line_repeated_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -823,7 +834,6 @@ module cqe_consumer
       ignored_events   <= '0;
       restarts         <= '0;
       repeats          <= '0;
-      line_repeated_held <= '0;
     end else if (clear_start) begin
       completions      <= '0;
       errors           <= '0;
@@ -859,8 +869,7 @@ module cqe_consumer
         ignored_events <= ignored_events + 16'd1;
       if (memory_restart)
         restarts <= restarts + 16'd1;
-      line_repeated_held <= line_repeated;
-      repeats <= repeats + 16'(line_repeated_held) + 16'(poll_repeated);
+      repeats <= repeats + 16'(line_repeated) + 16'(poll_repeated);
     end
   end
 

@@ -94,6 +94,24 @@ module cqe_consumer_check
         query_busy = 1'b1;
   end
 
+  logic [JOB_DEPTH-1:0] cancel_next;
+  logic [JOB_W-1:0]     head_next;
+  logic                 head_pushed;
+
+  always_comb begin
+    cancel_next = job_cancel;
+    if (cancel_valid) begin
+      for (int job = 0; job < JOB_DEPTH; job++)
+        if (job_valid[job] && job_cq[job] == cancel_cq)
+          cancel_next[job] = 1'b1;
+    end
+    if (push_valid)
+      cancel_next[job_tail] = cancel_valid && cancel_cq == push_cq;
+  end
+
+  assign head_next   = job_head + JOB_W'(job_pop);
+  assign head_pushed = push_valid && job_tail == head_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_valid  <= '0;
@@ -102,14 +120,9 @@ module cqe_consumer_check
       job_tail   <= '0;
       job_count  <= '0;
     end else begin
-      if (cancel_valid) begin
-        for (int job = 0; job < JOB_DEPTH; job++)
-          if (job_valid[job] && job_cq[job] == cancel_cq)
-            job_cancel[job] <= 1'b1;
-      end
+      job_cancel <= cancel_next;
       if (push_valid) begin
-        job_valid[job_tail]  <= 1'b1;
-        job_cancel[job_tail] <= cancel_valid && cancel_cq == push_cq;
+        job_valid[job_tail] <= 1'b1;
         job_tail <= job_tail + JOB_W'(1);
       end
       if (job_pop) begin
@@ -133,21 +146,46 @@ module cqe_consumer_check
     end
   end
 
+  // The job at the head is kept in registers loaded from the entry that becomes the head, so
+  // the checks and the write-back start at a register and not behind a multiplexer.
   logic                    head_cancel;
   logic [9:0]              head_cq;
+  logic [5:0]              head_eq;
   logic                    head_layout;
   logic [3:0]              head_log2_size;
-  logic [RING_INDEX_W-1:0] head_lines;
+  logic                    head_empty;
   logic [RING_INDEX_W-1:0] head_end;
+  logic [15:0]             head_expected;
   logic [3:0]              head_error;
 
-  assign head_cancel    = job_cancel[job_head];
-  assign head_cq        = job_cq[job_head];
-  assign head_layout    = job_layout[job_head];
-  assign head_log2_size = job_log2_size[job_head];
-  assign head_lines     = job_lines[job_head];
-  assign head_end       = job_end[job_head];
-  assign head_error     = job_error[job_head];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      head_cancel <= 1'b0;
+    else
+      head_cancel <= cancel_next[head_next];
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pushed) begin
+      head_cq        <= push_cq;
+      head_eq        <= push_eq;
+      head_layout    <= push_layout;
+      head_log2_size <= push_log2_size;
+      head_empty     <= push_lines == '0;
+      head_end       <= push_end;
+      head_expected  <= push_expected;
+      head_error     <= push_error;
+    end else begin
+      head_cq        <= job_cq[head_next];
+      head_eq        <= job_eq[head_next];
+      head_layout    <= job_layout[head_next];
+      head_log2_size <= job_log2_size[head_next];
+      head_empty     <= job_lines[head_next] == '0;
+      head_end       <= job_end[head_next];
+      head_expected  <= job_expected[head_next];
+      head_error     <= job_error[head_next];
+    end
+  end
 
   // sequencer
   typedef enum logic [3:0] {
@@ -185,57 +223,74 @@ module cqe_consumer_check
   logic        owner_expected;
   logic [RING_INDEX_W+3:0] position_wide;
   title_word_t head_title;
-  record_t     head_record;
+  title_word_t line_title;
+  record_t     line_record;
+  logic [3:0]  check_error;
+  logic        check_title;
+  logic        check_full;
+  logic        check_mini;
   logic [3:0]  line_error;
   logic        line_is_title;
   logic        line_is_full;
   logic        line_is_mini;
   logic        line_last;
 
+  // The line is checked in CHECK_HEAD, on word 0 as it leaves the line buffer, and the result
+  // is registered for CHECK_DECIDE. Nothing that the check reads changes between the two.
   assign position_wide  = {4'd0, head_position};
   assign owner_expected = !position_wide[5'(head_log2_size)];
   assign head_title     = title_word_t'(head_word);
-  assign head_record    = record_t'({64'd0, head_word});
+  assign line_title     = title_word_t'(beat_data[63:0]);
+  assign line_record    = record_t'({64'd0, beat_data[63:0]});
   assign line_last      = remaining == RING_INDEX_W'(1);
 
   always_comb begin
-    line_error    = '0;
-    line_is_title = 1'b0;
-    line_is_full  = 1'b0;
-    line_is_mini  = 1'b0;
+    check_error = '0;
+    check_title = 1'b0;
+    check_full  = 1'b0;
+    check_mini  = 1'b0;
     if (trailer.owner != owner_expected) begin
-      line_error = ERROR_OWNER;
+      check_error = ERROR_OWNER;
     end else if (expect_mini) begin
       if (trailer.kind != LINE_MINI)
-        line_error = ERROR_LINE_KIND;
+        check_error = ERROR_LINE_KIND;
       else if (trailer.layout != head_layout)
-        line_error = ERROR_LAYOUT;
+        check_error = ERROR_LAYOUT;
       else if (trailer.count != title_count)
-        line_error = ERROR_COUNT;
+        check_error = ERROR_COUNT;
       else
-        line_is_mini = 1'b1;
+        check_mini = 1'b1;
     end else if (trailer.kind == LINE_FULL) begin
       if (trailer.layout != head_layout)
-        line_error = ERROR_LAYOUT;
+        check_error = ERROR_LAYOUT;
       else if (trailer.count != 4'd1)
-        line_error = ERROR_COUNT;
-      else if (head_record.cq != head_cq)
-        line_error = ERROR_QUEUE;
+        check_error = ERROR_COUNT;
+      else if (line_record.cq != head_cq)
+        check_error = ERROR_QUEUE;
       else
-        line_is_full = 1'b1;
+        check_full = 1'b1;
     end else if (trailer.kind == LINE_TITLE) begin
       if (trailer.layout != head_layout)
-        line_error = ERROR_LAYOUT;
+        check_error = ERROR_LAYOUT;
       else if (trailer.count < 4'd2 || trailer.count > 4'd8)
-        line_error = ERROR_COUNT;
-      else if (head_title.cq != head_cq)
-        line_error = ERROR_QUEUE;
+        check_error = ERROR_COUNT;
+      else if (line_title.cq != head_cq)
+        check_error = ERROR_QUEUE;
       else if (line_last)
-        line_error = ERROR_SPLIT;
+        check_error = ERROR_SPLIT;
       else
-        line_is_title = 1'b1;
+        check_title = 1'b1;
     end else begin
-      line_error = ERROR_LINE_KIND;
+      check_error = ERROR_LINE_KIND;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CHECK_HEAD) begin
+      line_error    <= check_error;
+      line_is_title <= check_title;
+      line_is_full  <= check_full;
+      line_is_mini  <= check_mini;
     end
   end
 
@@ -263,9 +318,9 @@ module cqe_consumer_check
   logic finish_go;
   logic finish_write;
 
-  assign finish_write = state == CHECK_FINISH && !head_cancel && head_lines != '0;
+  assign finish_write = state == CHECK_FINISH && !head_cancel && !head_empty;
   assign finish_go    = state == CHECK_FINISH
-                        && (head_cancel || (doorbell_free && (head_lines == '0 || writeback_grant)));
+                        && (head_cancel || (doorbell_free && (head_empty || writeback_grant)));
   assign writeback    = finish_write && doorbell_free;
   assign writeback_cq = head_cq;
   assign writeback_position = {expected, head_end};
@@ -319,7 +374,7 @@ module cqe_consumer_check
       unique case (state)
         CHECK_IDLE: begin
           if (job_count != '0 && !hold && head_error == 4'd0)
-            state <= check_state_t'(head_lines == '0 ? CHECK_FINISH : CHECK_LOAD);
+            state <= check_state_t'(head_empty ? CHECK_FINISH : CHECK_LOAD);
         end
         CHECK_LOAD: begin
           if (totals_grant)
@@ -329,7 +384,7 @@ module cqe_consumer_check
           state <= CHECK_LOADED;
         end
         CHECK_LOADED: begin
-          remaining   <= head_lines;
+          remaining   <= job_lines[job_head];
           expect_mini <= 1'b0;
           skip_next   <= 1'b0;
           state       <= CHECK_TRAILER;
@@ -360,7 +415,7 @@ module cqe_consumer_check
               state      <= CHECK_EMIT;
             end else begin
               // a title in error takes its mini slot with it
-              skip_next   <= !expect_mini && trailer.owner == owner_expected && trailer.kind == LINE_TITLE
+              skip_next   <= !expect_mini && line_error != ERROR_OWNER && trailer.kind == LINE_TITLE
                              && line_error != ERROR_SPLIT;
               expect_mini <= 1'b0;
             end
@@ -382,7 +437,7 @@ module cqe_consumer_check
               cq_doorbell.cq <= head_cq;
               cq_doorbell.consumer_index <= head_end;
               cq_doorbell.arm <= rearm;
-              cq_doorbell_eq <= job_eq[job_head];
+              cq_doorbell_eq <= head_eq;
             end
           end
         end
@@ -521,7 +576,7 @@ module cqe_consumer_check
       error_cq     <= head_cq;
 
       if (state == CHECK_LOADED) begin
-        expected <= job_expected[job_head];
+        expected <= head_expected;
         count    <= totals_data[31:0];
         crc      <= totals_data[63:32];
       end else begin
@@ -543,6 +598,6 @@ module cqe_consumer_check
   end
 
   logic unused;
-  assign unused = ^{item_mini.trailer, head_record, title.cq, title.zero};
+  assign unused = ^{item_mini.trailer, line_record, line_title, title.cq, title.zero};
 
 endmodule

@@ -81,7 +81,7 @@ faults=(
   "read_ahead#cqe_consumer.sv#assign issue_lines = issue_producer - issue_position.consumer_index;#assign issue_lines = issue_producer - issue_position.consumer_index + 13'd1;"
   "doorbell_index#cqe_consumer_check.sv#cq_doorbell.consumer_index <= head_end;#cq_doorbell.consumer_index <= head_end - 13'd1;"
   "beat_gate_narrow#cqe_consumer.sv#.enable       (read_data_valid),#.enable       (read_data_valid && !read_data_beat[0]),"
-  "queue_read_starved#cqe_consumer.sv#assign queue_collision = position_write#assign queue_collision = 1'b1 || position_write"
+  "queue_read_starved#cqe_consumer.sv#assign queue_collision = config_write#assign queue_collision = 1'b1 || config_write"
   "no_wake#cqe_consumer.sv#.wake_valid        (cq_doorbell_valid && cq_doorbell_ready && cq_doorbell.arm),#.wake_valid        (1'b0),"
 )
 
