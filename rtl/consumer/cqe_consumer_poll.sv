@@ -129,7 +129,6 @@ module cqe_consumer_poll
   // another EQ does not raise the level again before an engine reset.
   logic [NUM_EQ-1:0][2:0] ring_cap;
   logic [2:0]             config_ring_cap;
-  logic [2:0]             done_cap;
   logic [2:0]             scan_cap;
 
   assign config_ring_cap = cq_config.log2_size <= 4'd3 ? 3'd0
@@ -143,8 +142,34 @@ module cqe_consumer_poll
       ring_cap[cq_config.eq] <= config_ring_cap;
   end
 
-  assign done_cap = ring_cap[slot_eq[done_slot]] < level_cap ? ring_cap[slot_eq[done_slot]] : level_cap;
-  assign scan_cap = ring_cap[scan_eq] < level_cap ? ring_cap[scan_eq] : level_cap;
+  // The cap of the EQ at the scan, at the visit and in each slot is kept in a register that
+  // follows ring_cap, so the scan and the level update need no 64-way multiplexer.
+  function automatic logic [2:0] cap_after(input logic [2:0] cap, input logic [5:0] eq);
+    return cq_config_valid && cq_config.enable && cq_config.eq == eq && config_ring_cap < cap
+           ? config_ring_cap : cap;
+  endfunction
+
+  logic [2:0]             scan_ring_cap;
+  logic [2:0]             visit_ring_cap;
+  logic [SLOTS-1:0][2:0]  slot_ring_cap;
+  logic [SLOTS-1:0][2:0]  slot_next_level;
+  logic [5:0]             scan_eq_ahead;
+  logic                   scan_advance;
+
+  assign scan_cap = scan_ring_cap < level_cap ? scan_ring_cap : level_cap;
+
+  always_comb begin
+    logic [2:0] cap;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      cap = slot_ring_cap[slot] < level_cap ? slot_ring_cap[slot] : level_cap;
+      if (slot_taken[slot])
+        slot_next_level[slot] = 3'd0;
+      else if (slot_level[slot] >= cap)
+        slot_next_level[slot] = cap;
+      else
+        slot_next_level[slot] = slot_level[slot] + 3'd1;
+    end
+  end
 
   // An armed CQ doorbell wakes the EQ of its event, which is then scanned and polled at level 0.
   // The next event of that queue can only follow the arm, and the empty polls made while the
@@ -159,12 +184,7 @@ module cqe_consumer_poll
     progress_write_data = '0;
     if (!config_write) begin
       progress_write_data.index = slot_index[done_slot];
-      if (slot_taken[done_slot])
-        progress_write_data.level = 3'd0;
-      else if (slot_level[done_slot] >= done_cap)
-        progress_write_data.level = done_cap;
-      else
-        progress_write_data.level = slot_level[done_slot] + 3'd1;
+      progress_write_data.level = slot_next_level[done_slot];
     end
   end
 
@@ -222,15 +242,33 @@ module cqe_consumer_poll
   logic                   visit_advance;
   logic                   room;
 
+  // enable and wake flags of the EQ at the scan, registered like its cap, and the scan phase
+  // round + scan_eq kept as a register of its own
+  logic       scan_enabled;
+  logic       scan_wake;
+  logic [5:0] scan_phase;
+
+  function automatic logic enabled_after(input logic enabled, input logic [5:0] eq);
+    return eq_config_valid && eq_config.eq == eq ? eq_config.enable : enabled;
+  endfunction
+
+  function automatic logic wake_after(input logic woken, input logic [5:0] eq);
+    if (wake_valid && wake_eq == eq)
+      return 1'b1;
+    if (allocate && visit_wake && visit_eq == eq)
+      return 1'b0;
+    return woken;
+  endfunction
+
   always_comb begin
     scan_busy = 1'b0;
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_state[slot] != SLOT_FREE && slot_eq[slot] == scan_eq)
         scan_busy = 1'b1;
-    scan_level = wake[scan_eq] ? 3'd0 : scan_progress.level;
+    scan_level = scan_wake ? 3'd0 : scan_progress.level;
     level_mask = 6'((7'd1 << (scan_level < scan_cap ? scan_level : scan_cap)) - 7'd1);
     line_mask  = 12'((13'd1 << scan_ring.log2_size) - 13'd1);
-    scan_due   = eq_enabled[scan_eq] && !scan_busy && ((round + scan_eq) & level_mask) == 6'd0;
+    scan_due   = scan_enabled && !scan_busy && (scan_phase & level_mask) == 6'd0;
   end
 
   always_comb begin
@@ -267,21 +305,25 @@ module cqe_consumer_poll
       visit_progress  <= '0;
       visit_wake      <= 1'b0;
       visit_log2_size <= '0;
+      scan_eq_ahead   <= 6'd1;
+      scan_phase      <= '0;
       gap_timer       <= '0;
     end else begin
       // a configuration write makes the visit stale, so it is read again
       if (config_write) begin
         visit_valid <= 1'b0;
-      end else if (!visit_valid || visit_advance) begin
+      end else if (scan_advance) begin
         visit_valid     <= 1'b1;
         visit_eq        <= scan_eq;
         visit_due       <= scan_due;
         visit_line      <= scan_ring.base + LINE_ADDR_W'(scan_progress.index[13:2] & line_mask);
         visit_half      <= scan_progress.index[1];
         visit_progress  <= '{index: scan_progress.index, level: scan_level};
-        visit_wake      <= wake[scan_eq];
+        visit_wake      <= scan_wake;
         visit_log2_size <= scan_ring.log2_size;
         scan_eq         <= scan_eq + 6'd1;
+        scan_eq_ahead   <= scan_eq_ahead + 6'd1;
+        scan_phase      <= scan_phase + (scan_eq == 6'd63 ? 6'd2 : 6'd1);
         if (scan_eq == 6'd63)
           round <= round + 6'd1;
       end
@@ -290,6 +332,33 @@ module cqe_consumer_poll
         gap_timer <= poll_gap == 16'd0 ? 16'd0 : poll_gap - 16'd1;
       else if (gap_timer != 16'd0)
         gap_timer <= gap_timer - 16'd1;
+    end
+  end
+
+  assign scan_advance = !config_write && (!visit_valid || visit_advance);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_ring_cap  <= 3'(LEVEL_TOP);
+      visit_ring_cap <= 3'(LEVEL_TOP);
+      slot_ring_cap  <= {SLOTS{3'(LEVEL_TOP)}};
+      scan_enabled   <= 1'b0;
+      scan_wake      <= 1'b0;
+    end else begin
+      if (scan_advance) begin
+        scan_ring_cap  <= cap_after(ring_cap[scan_eq_ahead], scan_eq_ahead);
+        visit_ring_cap <= cap_after(scan_ring_cap, scan_eq);
+        scan_enabled   <= enabled_after(eq_enabled[scan_eq_ahead], scan_eq_ahead);
+        scan_wake      <= wake_after(wake[scan_eq_ahead], scan_eq_ahead);
+      end else begin
+        scan_ring_cap  <= cap_after(scan_ring_cap, scan_eq);
+        visit_ring_cap <= cap_after(visit_ring_cap, visit_eq);
+        scan_enabled   <= enabled_after(scan_enabled, scan_eq);
+        scan_wake      <= wake_after(scan_wake, scan_eq);
+      end
+      for (int slot = 0; slot < SLOTS; slot++)
+        slot_ring_cap[slot] <= allocate && free_slot == SLOT_W'(slot) ? cap_after(visit_ring_cap, visit_eq)
+                                                                       : cap_after(slot_ring_cap[slot], slot_eq[slot]);
     end
   end
 
