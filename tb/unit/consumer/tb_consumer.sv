@@ -82,6 +82,34 @@ module tb_consumer;
     beat_last = dut.beat_data;
   end
 
+  // Each process draws from a stream of its own. With one shared generator the values that a
+  // process gets depend on the order in which the simulator runs the processes of a time step,
+  // which differs between builds of the two clock gate forms.
+  localparam int STREAM_MEMORY   = 0;
+  localparam int STREAM_DOORBELL = 1;
+  localparam int STREAM_TRAFFIC  = 2;
+  localparam int STREAM_RESTART  = 3;
+
+  logic [63:0] random_state [4];
+  bit          random_seeded = 1'b0;
+
+  function automatic int unsigned draw(input int stream);
+    if (!random_seeded) begin
+      int unsigned seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      for (int index = 0; index < 4; index++)
+        random_state[index] = {32'(seed), 32'(index)} * 64'd2862933555777941757 + 64'd3037000493;
+      random_seeded = 1'b1;
+    end
+    random_state[stream] = random_state[stream] * 64'd6364136223846793005 + 64'd1442695040888963407;
+    return random_state[stream][63:32];
+  endfunction
+
+  function automatic int unsigned draw_range(input int stream, input int unsigned high, input int unsigned low = 0);
+    return low + draw(stream) % (high - low + 1);
+  endfunction
+
   // host memory, 64-byte lines
   logic [511:0] host [int unsigned];
 
@@ -125,7 +153,7 @@ module tb_consumer;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    ready_random <= ($urandom_range(99) < ready_percent);
+    ready_random <= (draw_range(STREAM_MEMORY, 99) < ready_percent);
 
     // a request must hold while it waits
     if (rst_n && last_valid && !last_ready && (!read_valid || read_line != last_line || read_tag != last_tag
@@ -148,7 +176,7 @@ module tb_consumer;
       request.tag = read_tag;
       request.single = read_single;
       request.half = read_half;
-      request.ready_time = cycle + $urandom_range(latency_max, 3);
+      request.ready_time = cycle + draw_range(STREAM_MEMORY, latency_max, 3);
       request.started = 1'b0;
       request.beat = read_single ? 2 * read_half : 0;
       request.last_beat = read_single ? 2 * read_half + 1 : 3;
@@ -169,7 +197,7 @@ module tb_consumer;
       ready1 = chip_queue[1].size() != 0 && chip_queue[1][0].ready_time <= cycle;
       chip = -1;
       if (ready0 && ready1)
-        chip = $urandom_range(1);
+        chip = draw_range(STREAM_MEMORY, 1);
       else if (ready0)
         chip = 0;
       else if (ready1)
@@ -395,7 +423,7 @@ module tb_consumer;
         request_event(cq, 0);
       @(posedge clk);
     end
-    shared = record_t'({$urandom, $urandom, $urandom, $urandom});
+    shared = record_t'({draw(STREAM_TRAFFIC), draw(STREAM_TRAFFIC), draw(STREAM_TRAFFIC), draw(STREAM_TRAFFIC)});
     shared.cq = 10'(cq);
     position = cq_producer[cq];
     owner = ring_owner(cq, position);
@@ -470,8 +498,8 @@ module tb_consumer;
   int doorbell_ready_percent = 70;
 
   always @(posedge clk) begin
-    cq_doorbell_ready <= ($urandom_range(99) < doorbell_ready_percent);
-    eq_doorbell_ready <= ($urandom_range(99) < doorbell_ready_percent);
+    cq_doorbell_ready <= (draw_range(STREAM_DOORBELL, 99) < doorbell_ready_percent);
+    eq_doorbell_ready <= (draw_range(STREAM_DOORBELL, 99) < doorbell_ready_percent);
   end
 
   always @(posedge clk) begin
@@ -676,14 +704,14 @@ module tb_consumer;
     made = 0;
     while (made < completions && !stop_production) begin
       int length;
-      length = long_runs ? $urandom_range(8, 5) : $urandom_range(8, 1);
+      length = long_runs ? draw_range(STREAM_TRAFFIC, 8, 5) : draw_range(STREAM_TRAFFIC, 8, 1);
       if (length > completions - made)
         length = completions - made;
       write_run(cq, length, FAULT_NONE);
       made += length;
       if (++cq_event_due[cq] >= runs_per_event)
         request_event(cq, 0);
-      repeat ($urandom_range(6)) @(posedge clk);
+      repeat (draw_range(STREAM_TRAFFIC, 6)) @(posedge clk);
     end
     if (cq_posted[cq] != cq_producer[cq])
       request_event(cq, 0);
@@ -722,9 +750,9 @@ module tb_consumer;
 
   initial begin
     forever begin
-      repeat ($urandom_range(1500, 400)) @(posedge clk);
+      repeat (draw_range(STREAM_RESTART, 1500, 400)) @(posedge clk);
       if (restarts_on)
-        memory_reset($urandom_range(12, 2));
+        memory_reset(draw_range(STREAM_RESTART, 12, 2));
     end
   end
 
@@ -823,10 +851,6 @@ module tb_consumer;
   logic [31:0] value;
 
   initial begin
-    int unsigned seed;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
 
     // the reference CRC against a library CRC-32 of bytes 1 to 16, which inverts its result
     if (~crc_bytes(32'hffffffff, 128'h100f0e0d0c0b0a090807060504030201) != 32'h094c80f1)

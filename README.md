@@ -72,7 +72,7 @@ The place-and-route figures below come from run D of runs/full-sixth-place-route
 | logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check`, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.03 to 75.32 MHz on commit a5e370b (configure wait for the event unit, runs/configure-wait-event-unit.md), 74.47 to 75.69 on commit 7d1abf7, and consumer 77.74 to 83.19 on commit 7d1abf7 (decoder five LUT levels behind the block RAM, runs/secded-decoder-levels.md); on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.03 to 75.32 MHz on commit a5e370b (configure wait for the event unit, runs/configure-wait-event-unit.md), 74.47 to 75.69 on commit 7d1abf7, and consumer 84.22 to 84.70 MHz on commit 2626e51 (head job, line check and per-EQ scan flags in registers, runs/consumer-ooc-second-closure.md), after 65.39 to 72.63 MHz with two seeds missed on commit 45e011a; on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md, runs/consumer-ooc-second-closure.md |
 | memory-clock blocks alone, 167 MHz | on commit 753ff47: SDRAM chip block 179.18 to 201.82 MHz, memory unit 172.06 to 191.24; on commit b014412: link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block and the memory unit, missed for the link | `make ooc`, runs/mem-ooc-fourth-closure.md, runs/units-ooc-final-rtl.md |
 | bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
@@ -96,7 +96,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. Commit 753ff47 registers the request FIFO's valid before the controller's take, which takes that path from five LUT levels to two; it was timed out of context only (runs/mem-ooc-fourth-closure.md). On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
 3. The link's memory-clock part reaches 176.03, 162.68 and 180.64 MHz alone on seeds 1 to 3 against the 167 MHz aimed at (commit 7f26eed; 139.55 to 161.08 MHz before), so seed 2 misses by 0.16 ns (runs/link-mem-ooc-fourth-closure.md). The lane FIFO read side, the record memory's SECDED encoder, the read-count Gray conversion, the return link lookup, the deskew search and the group's slot take are now cut by registers, and 22 register inputs remain behind more than four LUT levels (163 before), 19 of them in the group check (CRC, sequence compare, error decision). The mapper deepens cones up to the deepest one in the netlist, the record FIFO's SECDED decoder on the engine clock, and the error flag cannot take a register without acting on errors a cycle later. Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
 4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-5. One hot queue had fallen from 20 M/s with read-back on RTL 489341a to 16 M/s on commits b014412 to a55448d. The consumer's poll backoff caused it: the polls made while an event of a rearmed queue is read and checked raised the EQ's level, so the next event waited longer and grew, until the ring filled, and the 2.7 engine cycles that the registered read room loop of commit 422efb9 added to a line read were enough to tip the 20 M/s step. Since commit cdaf233 an armed CQ doorbell wakes the EQ of its event, and one hot queue sustains 20 M/s; 24 M/s is above the memory's 21.9 M/s with read-back and is not sustained. The wake adds 228 LUT4 to the consumer, which alone reaches 63.89, 68.83 and 66.70 MHz on seeds 1 to 3 against the 67 MHz out-of-context target (69.11, 71.56 and 64.90 MHz on a55448d, which already missed seed 3); its worst paths do not pass through the wake, and the whole design was not placed and routed with it (runs/rates-writer-pipeline.md, section One hot queue and the poll backoff). dr08_aligned_rings, without read-back, gives 5.79 M/s on dcb380f and 5.80 M/s with the one-job writer of 741a408, against 6.41 M/s on commit 46ace20; it is above its 5 M/s, and the change that lowered it has not been found (runs/rates-writer-pipeline.md).
+5. One hot queue had fallen from 20 M/s with read-back on RTL 489341a to 16 M/s on commits b014412 to a55448d. The consumer's poll backoff caused it: the polls made while an event of a rearmed queue is read and checked raised the EQ's level, so the next event waited longer and grew, until the ring filled, and the 2.7 engine cycles that the registered read room loop of commit 422efb9 added to a line read were enough to tip the 20 M/s step. Since commit cdaf233 an armed CQ doorbell wakes the EQ of its event, and one hot queue sustains 20 M/s; 24 M/s is above the memory's 21.9 M/s with read-back and is not sustained. The wake adds 228 LUT4 to the consumer, which alone reaches 63.89, 68.83 and 66.70 MHz on seeds 1 to 3 against the 67 MHz out-of-context target (69.11, 71.56 and 64.90 MHz on a55448d, which already missed seed 3); its worst paths do not pass through the wake, and since commit 2626e51 the consumer alone reaches 84.22 to 84.70 MHz on the same seeds (runs/consumer-ooc-second-closure.md). The whole design was not placed and routed with the wake (runs/rates-writer-pipeline.md, section One hot queue and the poll backoff). dr08_aligned_rings, without read-back, gives 5.79 M/s on dcb380f and 5.80 M/s with the one-job writer of 741a408, against 6.41 M/s on commit 46ace20; it is above its 5 M/s, and the change that lowered it has not been found (runs/rates-writer-pipeline.md).
 6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs; the pipelined writer of commit dcb380f adds about 2,000 LUT4 to it out of context), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
 7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
 8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
