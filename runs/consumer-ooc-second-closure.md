@@ -49,7 +49,7 @@ The changes were made so that the consumer's ports behave exactly as before, cyc
 
 `bash tb/unit/consumer/run.sh` first failed on its clock gate case: the ASIC form passed with exactly the traffic of main, but the FPGA form saw different traffic (3,148 lines against 3,180) and a different beat register, which the case compares. The testbench read_ready differed from the fifth cycle on, while the consumer was still in reset. Every process of the testbench drew from the one generator behind `$urandom`, so the values that a process got depended on the order in which Verilator runs the processes of a time step, and that order had changed between the two builds. Each of the four processes that draw (memory model, doorbell ready, traffic, memory resets) now has a stream of its own, seeded from `+seed`. With it the case passes (beat register equal in 18,730 changes), both seeds pass, and the nine planted faults and the gate fault are caught. The planted fault queue_read_starved now searches for the new first line of the queue collision. The same testbench on main's RTL gives the same traffic and beat register dump as on 2626e51.
 
-On commit 2626e51 `make lint` reported no warning, and `make sim SIM_PARALLEL=3` passed 46 of 46, the consumer scenarios included. rate_hot_queue was run with the options of `make sim-long` (`tools/run_scenarios.sh ... 3600 "+scale=16 +timeout_us=200000" rate_hot_queue`, 177 s) and gave the same RATE lines as commit cdaf233:
+On commit 2626e51 `make lint` reported no warning, `make sim SIM_PARALLEL=3` passed 46 of 46, the consumer scenarios included, and `make sim-collision SIM_PARALLEL=3`, whose memory models return a double error where a read meets a write, passed 45 of 45. rate_hot_queue was run with the options of `make sim-long` (`tools/run_scenarios.sh ... 3600 "+scale=16 +timeout_us=200000" rate_hot_queue`, 177 s) and gave the same RATE lines as commit cdaf233:
 
 ```
 RATE rate_hot_queue: 20 M/s offered, 16384 completions written in 819.0 us at 20.00 M/s, entry writes 319.9 MB/s, event writes 2.5 MB/s, line reads 314.7 MB/s, EQ reads 10.9 MB/s, 16384 read back, ring-full 0,     sustained
@@ -58,4 +58,4 @@ RATE rate_hot_queue: highest rate sustained with read-back 20 M/s
 
 ## Not checked
 
-Seeds beyond 3, the consumer inside the whole design (synthesis, packing, place and route), `make sim-collision`, the other scenarios of `make sim-long`, and `make test` as a whole were not run. The port comparison covers the traffic of the consumer testbench on three seeds and is no proof of equality. Paths from the input ports are not timed out of context, and the CQ configure's update of the per-EQ cap still compares the configured EQ's cap through a 64-way multiplexer behind the `cq_config` port.
+Seeds beyond 3, the consumer inside the whole design (synthesis, packing, place and route), the other scenarios of `make sim-long`, and `make test` as a whole were not run. `make sim-four-state` does not build, on main as on 2626e51: Icarus 13 rejects the named assignment pattern of `visit_progress` in the poller and two hierarchical array indices in the memory writer. With the first rewritten in a copy, the consumer's new code was accepted and only the writer's errors remained. The port comparison covers the traffic of the consumer testbench on three seeds and is no proof of equality. Paths from the input ports are not timed out of context, and the CQ configure's update of the per-EQ cap still compares the configured EQ's cap through a 64-way multiplexer behind the `cq_config` port.
