@@ -9,10 +9,10 @@ Each version was placed and routed with `make -j3 build/ooc/consumer/timing_seed
 | Version | Commit | Seed 1 | Seed 2 | Seed 3 | LUT4 | FF |
 |---|---|---|---|---|---|---|
 | main | 45e011a | 66.76 MHz, missed | 65.39 MHz, missed | 72.63 MHz | 5,038 | 2,580 |
-| checker and issuer change | 11ac44f | 70.27 MHz | 69.49 MHz | not run | 5,048 | 2,636 |
+| checker, queue collision and repeat mask | 11ac44f | 70.27 MHz | 69.49 MHz | not run | 5,048 | 2,636 |
 | with the poller change | 2626e51 | 84.70 MHz | 84.22 MHz | 84.37 MHz | 4,976 | 2,656 |
 
-Both versions have 309 CCU2C, 148 LUT RAM cells and 8 EBRs. No run reported a hold violation.
+Main and 2626e51 both have 309 CCU2C, 148 LUT RAM cells and 8 EBRs. No run reported a hold violation.
 
 ## Cause
 
