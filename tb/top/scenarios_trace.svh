@@ -561,6 +561,135 @@
       fail($sformatf("time trigger after count %0d caught %p", time_before, entries));
   endtask
 
+  function automatic logic [63:0] trace_consumer_error(input int cq);
+    return {4'd7, 16'd0, 10'(cq), 34'd0};
+  endfunction
+
+  function automatic logic [63:0] trace_release(input int slice);
+    return {4'd8, 16'd0, 40'd0, 4'(1 << slice)};
+  endfunction
+
+  // A gap error on one queue: its first full entry reads wqe counter 2 instead of 0, as in
+  // consumer_corruption. Returns once CONSUMER_ERRORS has stopped rising for 20 us.
+  task automatic trace_consumer_gap(input int cq, inout int errors);
+    logic [31:0] value;
+    int first = errors;
+    int quiet = 0;
+    plant_read_corruption(reference.current[cq].base * 8, 1, 32'h0020_0000);
+    send(cq, random_key());
+    send_run(cq, 7, random_key());
+    for (int waited = 0; quiet < 4; waited += 5) begin
+      #5_000_000;
+      reg_read(REG_CONSUMER_ERRORS, value);
+      if (int'(value[15:0]) == errors && errors != first) quiet++;
+      else quiet = 0;
+      errors = int'(value[15:0]);
+      if (waited > 500) begin
+        fail($sformatf("cq %0d: consumer errors went from %0d to %0d in 500 us", cq, first, errors));
+        break;
+      end
+    end
+  endtask
+
+  // The kinds that need the consumer or a reset, each captured and each as the trigger: a
+  // release and a memory restart behind the completions written before them, and the
+  // consumer errors of two queues, the second queue's first error as the trigger.
+  task automatic scenario_host_trace_consumer();
+    int clean [$] = '{330, 600, 900};
+    int broken [$] = '{70, 850, 520};
+    logic [63:0] entries [$];
+    logic [63:0] expected [$];
+    logic [31:0] value, start_status;
+    int status, from, errors, first_errors;
+
+    consumer_start();
+    reg_write(REG_CONSUMER_BACKOFF, 0);
+    configure_eq(0, 4);
+    foreach (clean[i]) configure_cq(clean[i], 7, i % 2, 8);
+    foreach (broken[i]) configure_cq(broken[i], 7, i % 2, 8);
+    wait_drain();
+
+    // release of slice 1 after the eight completions of its run, eight completions of
+    // slice 2 after it
+    host_read(HOST_TRACE_STATUS, start_status, status);
+    trace_start(32'h102, 32'h8, 8, 32'h4);
+    from = records_sent;
+    send_run(330, 8, random_key());
+    wait_drain();
+    send_run(600, 8, random_key());
+    wait_drain();
+    trace_collect(0, entries, value);
+    trace_expect_status("release trigger", value, 17, 1, 1);
+    expected.delete();
+    for (int k = from; k < from + 8; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    expected.push_back(trace_release(1));
+    for (int k = from + 8; k < from + 16; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    trace_compare("release trigger with eight after", entries, expected, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'((start_status[13:0] + 14'd8)), "TRACE_TRIGGER_POINTER after the release trigger");
+
+    // memory restart after a read-back run of slice 3, and nothing else with every kind
+    // selected but the time mark
+    send_run(900, 8, random_key());
+    wait_drain();
+    consumer_wait(queue_total(clean));
+    host_read(HOST_TRACE_STATUS, start_status, status);
+    trace_start(32'h202, 32'h9, 0, 32'h4);
+    from = records_sent;
+    send_run(900, 8, random_key());
+    wait_drain();
+    consumer_wait(queue_total(clean));
+    host_write_ok(REG_CONTROL, 32'h2, "CONTROL memory reset");
+    #2_000_000;
+    host_write_ok(REG_CONTROL, 0, "CONTROL memory reset end");
+    host_wait_status(32'h1f, 600);
+    trace_collect(0, entries, value);
+    trace_expect_status("memory restart trigger", value, 9, 1, 1);
+    expected.delete();
+    for (int k = from; k < from + 8; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+    expected.push_back({4'd9, 60'd0});
+    trace_compare("memory restart trigger", entries, expected, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'((start_status[13:0] + 14'd8)),
+                "TRACE_TRIGGER_POINTER after the memory restart trigger");
+    trace_start(32'h3fe, 32'h9, 0, 32'h6);
+    host_write_ok(REG_CONTROL, 32'h2, "CONTROL memory reset");
+    #2_000_000;
+    host_write_ok(REG_CONTROL, 0, "CONTROL memory reset end");
+    host_wait_status(32'h1f, 600);
+    trace_collect(0, entries, value);
+    trace_expect_status("memory restart trigger, all kinds", value, 1, 1, 1);
+    trace_compare("memory restart trigger, all kinds", entries, '{{4'd9, 60'd0}}, TRACE_FIELDS);
+
+    // every error of the first queue, then the first error of the second as the trigger
+    reg_read(REG_CONSUMER_ERRORS, value);
+    errors = int'(value[15:0]);
+    host_read(HOST_TRACE_STATUS, start_status, status);
+    trace_start(32'h80, 32'h7 | 32'h10 | (32'd850 << 16), 0, 32'h4);
+    first_errors = errors;
+    trace_consumer_gap(70, errors);
+    first_errors = errors - first_errors;
+    trace_consumer_gap(850, errors);
+    trace_collect(0, entries, value);
+    $display("INFO consumer errors: %0d on cq 70, %0d on cq 850", first_errors, errors - first_errors);
+    trace_expect_status("consumer error trigger", value, first_errors + 1, 1, 1);
+    expected.delete();
+    repeat (first_errors) expected.push_back(trace_consumer_error(70));
+    expected.push_back(trace_consumer_error(850));
+    trace_compare("consumer errors and trigger", entries, expected, TRACE_FIELDS);
+    host_expect(HOST_TRACE_TRIGGER_PTR, 32'((start_status[13:0] + 14'(first_errors))),
+                "TRACE_TRIGGER_POINTER after the consumer error trigger");
+    host_expect(HOST_TRACE_LOST, 0, "TRACE_LOST with consumer errors alone");
+
+    // a consumer error as the trigger of any queue among every other kind but the time mark
+    trace_start(32'h3fe, 32'h7, 0, 32'h6);
+    from = errors;
+    trace_consumer_gap(520, errors);
+    trace_collect(0, entries, value);
+    trace_expect_status("consumer error trigger, all kinds", value, 1, 1, 1);
+    trace_compare("consumer error trigger, all kinds", entries, '{trace_consumer_error(520)}, TRACE_FIELDS);
+    consumer_check_queues(clean, 1);
+    consumer_summary();
+  endtask
+
   task automatic dispatch_trace(input string name, inout bit found);
     found = 0;
     case (name)
@@ -568,7 +697,8 @@
       "host_trace_triggers",
       "host_trace_lost",
       "host_trace_wrap_read",
-      "host_trace_time": found = 1;
+      "host_trace_time",
+      "host_trace_consumer": found = 1;
       default: ;
     endcase
     if (found) begin
@@ -614,6 +744,14 @@
     @(host_scenario_start);
     if (host_scenario == "host_trace_time") begin
       scenario_host_trace_time();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_consumer") begin
+      scenario_host_trace_consumer();
       host_scenario_done = 1;
     end
   end
