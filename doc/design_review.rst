@@ -847,6 +847,8 @@ Every host\_ scenario passed on the tree of 20 December 2026, 22:33 UTC
 940636a, where host_requests_meet and host_arms expect a configure to disarm
 its CQ. The counts in the Result column are those of an earlier run on commit
 4ac563a, in which host_reset_access and host_arms failed as described below.
+host_trace_consumer was added later and passed on commit ad7eea3, with its
+own counts below.
 
 .. list-table::
    :header-rows: 1
@@ -942,13 +944,24 @@ its CQ. The counts in the Result column are those of an earlier run on commit
        a start and stop on a time mark with every kind selected, in 3 ms of
        simulated time
      - pass
+   * - host_trace_consumer
+     - with the consumer running: a release trigger behind the eight
+       completions of one run, with eight completions after it, a memory
+       restart trigger behind eight completions and again with every kind
+       but the time mark selected, the consumer errors of two queues whose
+       first full entry reads a planted wrong WQE counter, with the first
+       error of the second queue as the trigger, and a consumer error
+       trigger with every kind but the time mark selected. Kind, fields,
+       order, entry count, TRACE_TRIGGER_POINTER and TRACE_LOST are checked.
+     - pass, two consumer errors on each corrupted queue and every entry
+       equal
 
 The trace scenarios use the pins, the stimulus, the SDRAM models and the
 reference model only. Each check of host_trace_kinds, host_trace_triggers,
-host_trace_lost, host_trace_time, host_trace_wrap_read and
-host_timer_moderation was also run against copies of the trace capture or
-the slice timer with disturbances, several to a copy, and failed with the
-messages of its own disturbance. The copies are not kept. Each scenario also
+host_trace_lost, host_trace_time, host_trace_wrap_read, host_trace_consumer
+and host_timer_moderation was also run against copies of the trace capture,
+the consumer or the slice timer with disturbances, several to a copy, and
+failed with the messages of its own disturbance. The copies are not kept. Each scenario also
 fails with ``+host_plant``.
 
 .. list-table::
@@ -974,7 +987,36 @@ fails with ``+host_plant``.
    * - entry within the EQ line inverted in the event write
      - host_trace_kinds: all 12 event writes
    * - release bits of the four slices in reverse order
-     - host_trace_kinds: the release counts of all four slices
+     - host_trace_kinds: the release counts of all four slices, and
+       host_trace_consumer: the release of slice 1 read as slice 2
+   * - release never matching the trigger
+     - host_trace_consumer: 18 entries where 17 were due, and no trigger
+       pointer
+   * - memory restart never matching the trigger
+     - host_trace_consumer: no trigger in either restart run
+   * - memory restart entry with field bit 0 set
+     - host_trace_consumer: both restart entries
+   * - memory restart selected by the release bit of TRACE_SELECT
+     - host_trace_consumer: 8 entries and no trigger where the restart was
+       due
+   * - kind of the consumer error entry with bit 0 inverted
+     - host_trace_consumer: the three consumer error entries and the trigger
+       entry of the second run
+   * - consumer error queue with bit 0 inverted
+     - host_trace_consumer: every consumer error entry, and the queue-match
+       trigger on cq 850 never fired
+   * - consumer error taken as a kind without a queue in the trigger match
+     - host_trace_consumer: the trigger on cq 850 never fired, 4 entries
+       where 3 were due
+   * - TRACE_SELECT bit of the consumer error inverted
+     - host_trace_consumer: no consumer error entry in either run
+   * - trigger pointer one entry late
+     - host_trace_consumer: all three TRACE_TRIGGER_POINTER checks
+   * - every written entry also counted in TRACE_LOST
+     - host_trace_consumer: TRACE_LOST 3 after the consumer errors alone
+   * - CONSUMER_ERRORS never counting, in a copy of the consumer
+     - host_trace_consumer: no consumer error counted on any of the three
+       corrupted queues
    * - completion queue with bit 0 inverted
      - host_trace_kinds: no completion of cq 306 through the filter;
        host_trace_triggers: every completion entry
@@ -1003,8 +1045,7 @@ an engine reset cannot be reached from the pins, and arms during the clear of
 the event unit are covered only by tb_event_unit. Requests that meet in one
 cycle (a doorbell and a completion, a re-arm and a moderation event) cannot
 be aligned from the pins, so only their ordered outcomes are checked. The
-trace scenarios leave out the consumer error kind, which needs the consumer
-running, triggers on the release, memory restart and consumer error kinds,
-a trigger that loses the priority in its cycle, the saturation of
-TRACE_LOST and a reset of the bridge side of the trace during a trace read.
+trace scenarios leave out a trigger that loses the priority in its cycle,
+the saturation of TRACE_LOST and a reset of the bridge side of the trace
+during a trace read.
 The priority is checked only between a flush and a completion.

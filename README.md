@@ -103,7 +103,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 9. A CQ configure disarms the queue and drops its pending event, and events carry a configure generation counted modulo 64 over all queues, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm still waiting in the event unit's pending-arm table when a configure of its queue reaches the map arms the queue afterwards, and such an arm taken in the cycle of the map write reads an undefined map word. A configure waits in its slice until the event unit has taken the slice's earlier event requests (item 24), so it also waits while the event unit is held.
 10. The merge does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 11. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
-12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources. A read of a running trace can return, for a pointer more than 8,192 behind the TRACE_STATUS pointer read after it, a later entry of the same index, which the host must drop (interface, section Trace reads), and a bridge read that meets the engine write of the same index returns an undefined word whose error flags add to ECC_SINGLE and ECC_DOUBLE. That case has not been seen in simulation: under `make sim-collision` the one such meeting in host_trace_wrap_read fell in a bank that the read did not select. At the top level every kind but the consumer error is captured and checked, and a trigger that loses the priority in its cycle and a bridge-side reset during a trace read are not exercised.
+12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources. A read of a running trace can return, for a pointer more than 8,192 behind the TRACE_STATUS pointer read after it, a later entry of the same index, which the host must drop (interface, section Trace reads), and a bridge read that meets the engine write of the same index returns an undefined word whose error flags add to ECC_SINGLE and ECC_DOUBLE. That case has not been seen in simulation: under `make sim-collision` the one such meeting in host_trace_wrap_read fell in a bank that the read did not select. At the top level every kind is captured, checked and used as the trigger. A trigger that loses the priority in its cycle and a bridge-side reset during a trace read are not exercised.
 13. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
 14. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation. host_timer_moderation checks each event write at the SDRAM pins against the timer bound of the specification, which holds only with the consumer off, because consumer reads take turns in the writer's merge and are not in the bound. The bound takes 608 ns for each event written ahead of an event, from the slowest case of its chip, while the scenario sees 0.2 to 0.4 us per event.
 15. The consumer caps the poll backoff of each EQ at n − 3 for the smallest ring of 2^n lines configured onto it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s (a poll every 1.28 us for a ring of 8 lines, which fills in 1.46 us at that rate, specification section Consumer polling and checking). The event write, poll read and line reads add about 3 us, so a ring of 8 lines into which one queue writes at the whole line rate still fills, and a burst of more lines into one queue than its ring holds fills it in staging. An idle EQ at level 0 costs 25 MB/s of empty polls, and the cap is not raised again by a disable before an engine reset.
