@@ -25,7 +25,7 @@ The design is described in doc/specification.rst, its ports and registers in doc
 
 ## Build and test
 
-The tools are those installed on the machine: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1 with ecppack and the Trellis database, Verilator 5.046 and Icarus Verilog 13. `make model` installs rumur from Debian's packages.
+The tools are those installed on the machine: Yosys 0.69 with read_slang, nextpnr-ecp5 0.11.1 with ecppack and the Trellis database, Verilator 5.046 and Icarus Verilog 13. `.ci/run` installs jq from Debian's packages where it is missing, and `make model` installs rumur.
 
 The test command, which `.ci/run` calls, is:
 
@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 46 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 47 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -57,63 +57,60 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The place-and-route figures below come from run D of runs/full-sixth-place-route.md, the RTL of commit 422efb9, placed and routed from a clean clone; run C of the same record is the RTL of commit 489341a on all four seeds. The RTL of main differs from run D's in three changes made after it (a host read of the consumer's queue tables waits while that queue is written, commit 8061192, each link PHY registers its soft reset, commit 06b3e86, the event request handshake is registered at both ends with the collision compares one stage later, runs/event-request-registered-ready.md, a configure disarms its CQ through a configure generation, commit f99da3b, and the consumer caps each EQ's poll backoff by its smallest ring, commit 940636a), which were simulated but not placed and routed in the whole design. Rows that name another commit or run take their figures from it.
+No release has been made. The routed figures below come from run D of runs/full-sixth-place-route.md (RTL of commit 422efb9), the last run whose seeds finished routing. The seventh full-size run (runs/full-seventh-place-route.md) placed the RTL of commit 18f1ab8 (run F), which holds every timing change made since run D, on four seeds: seed 2 did not pass the placer's strict legalisation in 99 minutes and was stopped, and seeds 1, 3 and 4 had not finished routing when this was written (69,616, 49,093 and 46,705 of about 290,800 arcs left after 138 to 142 minutes of routing), so they have no routed figures. The RTL of main (commit cbd3a55) adds to run F's the configure wait for the event unit, the consumer's EQ wake and its timing restructure, and two changes for Icarus, none of them placed and routed in the whole design. The checks on the RTL of main come from a clean clone of commit cbd3a55 (`make -k coverage sim-gate sim-four-state sim-collision unit model hold-check sim-check-breaks sim-long secded-equiv` and `make ooc`), named "verification of cbd3a55" below.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | 53.88 MHz on the committed seed 1 of run D; seeds 2 and 4 58.46 and 49.19 MHz, seed 3 not finished; run C (RTL 489341a) 52.06 to 55.34 MHz on all four seeds | met on the committed seed, missed on seed 4 of run D | runs/full-sixth-place-route.md |
-| memory clock 125 MHz | 122.85 MHz on the committed seed 1 of run D, the best routed figure so far; seeds 2 and 4 104.43 and 111.68 MHz, seed 3 not finished; run C 111.57 to 115.46 MHz on all four seeds | missed after four attempts | runs/full-sixth-place-route.md |
-| link left and right SCLK 125 MHz | 169.43 MHz (left) and 163.48 MHz (right) on the committed seed; at least 147.93 MHz on every routed seed of both runs | met | runs/full-sixth-place-route.md |
-| bridge clock 100 MHz | 131.58 MHz on the committed seed; at least 118.64 MHz on every routed seed of both runs | met | runs/full-sixth-place-route.md |
-| hold and crossings | no hold violation on any routed seed of runs C and D, shortest same-clock arrival 0.47 ns; every crossing within the shorter period, the longest 6.11 ns from clk_mem to clk_engine against 8 ns (run C seed 3); clk_bridge to clk_engine 1.43 to 1.82 ns | met | runs/full-sixth-place-route.md |
-| bitstream | not packed, because the committed seed misses the memory clock | open | |
-| FPGA-side figures of the interface timing budgets | not yet from a whole-design run (run E of commit a55448d is to give them); the I/O case gives SDRAM output registers 3.01 to 3.54 ns to the pin, the SDRAM clock 2.76 to 3.30 ns, pad to input register 0.96 to 1.06 ns, without the clock network, which nextpnr does not model; with these the SDRAM read setup at φ = 4.75 ns is −1.08 ns | open | runs/io-timing-case.md, `make io-timing` |
-| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run D) | met | fpga/check_io_registers.py, runs/full-sixth-place-route.md |
-| logic | 55,858 LUT4, 3,035 CCU2C, 409 LUT RAM cells, 36,505 FF after synthesis; 66,672 of 83,640 logic cells (79%) after packing (run D) | within the device, above the requirements' unit estimates | `make synth`, runs/full-sixth-place-route.md |
-| block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188, which grew from 148 when the slice tables left LUT RAM | `make synth` |
-| I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check`, fpga/check_pins.py |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 74.03 to 75.32 MHz on commit a5e370b (configure wait for the event unit, runs/configure-wait-event-unit.md), 74.47 to 75.69 on commit 7d1abf7, and consumer 84.22 to 84.70 MHz on commit 2626e51 (head job, line check and per-EQ scan flags in registers, runs/consumer-ooc-second-closure.md), after 65.39 to 72.63 MHz with two seeds missed on commit 45e011a; on commit b014412 event unit 75.16 to 78.85, writer 71.24 to 77.91, trace 73.44 to 76.93, memory unit 69.37 to 74.23, register block 131.04 and up, dispatch 258.20 and up; the pipelined writer of commit dcb380f 72.96 to 74.52 MHz and its memory unit 71.23 to 74.81 MHz (memory clock 168.63 to 172.98) | met | `make ooc`, runs/units-ooc-final-rtl.md, runs/secded-decoder-levels.md, runs/rates-writer-pipeline.md, runs/consumer-ooc-second-closure.md |
-| memory-clock blocks alone, 167 MHz | on commit 753ff47: SDRAM chip block 179.18 to 201.82 MHz, memory unit 172.06 to 191.24; on commit b014412: link memory-clock part 139.55 to 161.08 | met for the SDRAM chip block and the memory unit, missed for the link | `make ooc`, runs/mem-ooc-fourth-closure.md, runs/units-ooc-final-rtl.md |
-| bridge clock units alone, 133 MHz | bridge 186.25 to 193.35 MHz, trace reader 163.48 to 166.83 | met | `make ooc`, runs/units-ooc-final-rtl.md |
+| engine clock 50 MHz | 53.88 MHz on the committed seed 1 of run D; seeds 2 and 4 58.46 and 49.19 MHz, seed 3 not finished; run C (RTL 489341a) 52.06 to 55.34 MHz on all four seeds; run F: no routed figure (placement estimates 40.20 to 46.20 MHz) | not shown on the RTL of main | runs/full-sixth-place-route.md, runs/full-seventh-place-route.md |
+| memory clock 125 MHz | 122.85 MHz on the committed seed 1 of run D, the best routed figure; run C 111.57 to 115.46 MHz; run F: no routed figure | missed after four attempts; a fifth (registered request FIFO valid and read capture enables) is not yet routed | runs/full-sixth-place-route.md, runs/mem-ooc-fourth-closure.md |
+| link left and right SCLK 125 MHz | 169.43 and 163.48 MHz on the committed seed of run D; at least 147.93 MHz on every routed seed of runs C and D | met in run D | runs/full-sixth-place-route.md |
+| bridge clock 100 MHz | 131.58 MHz on the committed seed of run D; at least 118.64 MHz on every routed seed of runs C and D | met in run D | runs/full-sixth-place-route.md |
+| hold and crossings | no hold violation on any routed seed of runs C and D; every crossing within the shorter period, the longest 6.11 ns from clk_mem to clk_engine against 8 ns | met in run D | runs/full-sixth-place-route.md |
+| bitstream | not packed: no seed of a run meets every clock | open | |
+| routing finishes | run D: 85 to 202 minutes per seed, one seed unfinished; run F: no seed finished, seed 2 did not legalise and seeds 1, 3 and 4 had 69,616, 49,093 and 46,705 arcs left after 138 to 142 minutes | missed | runs/route-congestion.md, runs/full-seventh-place-route.md |
+| FPGA-side figures of the interface timing budgets | not yet from a routed whole design; the I/O case gives SDRAM output registers 3.01 to 3.54 ns to the pin, the SDRAM clock 2.76 to 3.30 ns, pad to input register 0.96 to 1.06 ns, without the clock network, which nextpnr does not model; with these the SDRAM read capture misses setup by 1.08 ns at φ = 4.75 ns | open | runs/io-timing-case.md, `make io-timing` |
+| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run D) | met in run D | fpga/check_io_registers.py |
+| logic | 57,305 LUT4, 3,059 CCU2C, 40,830 FF after synthesis; 68,187 of 83,640 logic cells (81.5%) after packing (run F) | within the device, above the requirements' unit estimates | `make synth`, runs/full-seventh-place-route.md |
+| block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
+| I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
+| engine-clock units alone, 67 MHz | `make ooc` on the verification of cbd3a55, seeds 1 to 3: slice 74.03 to 75.32 MHz, event unit 78.55 to 80.49, consumer 84.22 to 84.70, writer 77.83 to 81.26, memory unit 79.49 to 81.81, trace 74.29 to 75.98, register block 132.80 and up, dispatch 258.20 and up | met | `make ooc` |
+| memory-clock blocks alone, 167 MHz | verification of cbd3a55: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 165.29, 176.40 and 162.05 MHz on seeds 1 to 3, and its right SCLK 161.37 MHz on seed 3 (176.03, 162.68 and 180.64 on commit 7f26eed) | met except the link on two seeds of three | `make ooc`, runs/link-mem-ooc-fourth-closure.md |
+| bridge clock units alone, 133 MHz | verification of cbd3a55: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 45 of the 46 CI scenarios pass on commit 8054a4d (`make sim SIM_PARALLEL=3`, 3 min 37 s): the 22 earlier ones, 14 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, 8,192-entry trace readout, every trace kind, trace triggers and stops, TRACE_LOST, trace reads while capture wraps, time marks) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest; consumer_reset_memory fails (known issue 23) | met except known issue 23 | `make sim` |
-| line coverage of rtl/, 90% required | 95.8% (3,971 of 4,147 lines) over the 44 CI scenarios that pass on commit 8054a4d, 95.7% (3,967 lines) without the five host_trace_ scenarios added there | met | `make coverage` |
-| smoke test on the synthesized netlist | passes on the netlist of run D, 19 completions checked | met | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 40 CI scenarios pass with memory models that return a double error on such a read (commit 940636a, 38 on commit 8061192); without the context and arm-state flag masks three scenarios fail on it, and without the consumer's queue read wait consumer_corruption fails | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all twelve pass (bridge, bridge host, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), commit b014412; consumer, link, mem and SDRAM again with their planted faults on the later changes; configure (both cases) and slice pass with all their planted faults caught on commit a5e370b, event on commit 2938bf8 (same event unit), and configure fails on the RTL before it (Known issues, item 24); `make unit` as a whole was not run on that commit | met | `make unit` |
-| four-state run, no unknown control output after reset | 2,000 samples, none unknown (commit b014412) | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 189 s, pipeline 1,736,342 states in 66 s on a loaded machine (93 s and 48 s before) | met | `make model`, runs/model-protocol-checks.md |
+| top-level testbench | 47 CI scenarios pass on a clean clone of commit CI_COMMIT (`make test`): the 22 earlier ones, 15 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
+| line coverage of rtl/, 90% required | 95.2% (4,088 of 4,296 lines) over the CI scenarios, verification of cbd3a55 | met | `make coverage` |
+| smoke test on the synthesized netlist | passes on the netlist of cbd3a55, 19 completions checked (verification of cbd3a55) | met | `make sim-gate` |
+| reads that meet a write to their address in block RAM | the 45 CI scenarios pass with memory models that return a double error on such a read (verification of cbd3a55); without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), verification of cbd3a55 | met | `make unit` |
+| four-state run, no unknown control output after reset | 2,000 samples, none unknown (verification of cbd3a55) | met | `make sim-four-state` |
+| protocol models under five minutes | link 6,242,384 states in 86 s, pipeline 7,115,041 states in 195 s (verification of cbd3a55; 110 s and 290 s on a more loaded machine the same day) | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: 5 clean runs pass, 32 disturbed runs fail on their own check (commit b014412) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
-| rates with read-back against 700 MB/s | full entries over 1,024 aligned rings 5.01 M/s with read-back (319.3 MB/s read against 320.5 MB/s written, 655.0 MB/s in all), runs of eight 20.01 M/s (670.9 MB/s), link-rate bursts taken at 49.8 to 50.0 M/s and drained, commit dcb380f; one hot queue 20 M/s since the EQ wake of commit cdaf233 (16 M/s before); full entries reached 4.91 M/s with the one-job writer of commit b014412 | met | runs/rates-writer-pipeline.md, runs/rates-read-back.md |
-| CI wall time, 20-minute aim | 1,601 s (26.7 min) on a clean clone of commit 2ede454 while six place-and-route runs shared the machine; 1,082 to 1,130 s on a quieter machine for earlier commits | missed under load | runs/ci-clean-clone.md |
+| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: the clean runs pass and every disturbed run fails on its own check (verification of cbd3a55) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
+| rates with read-back against 700 MB/s | verification of cbd3a55: full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
+| CI wall time, 20-minute aim | 796 s (13.3 min) on a clean clone of commit cbd3a55 with an empty HOME, while three place-and-route seeds routed on the machine | met | runs/ci-clean-clone.md |
 
-Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12) and the later review of the built design. DR-08 is shown with read-back at 5.01 M/s on commit dcb380f.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst; the floorplan has no placement picture of a final run yet.
 
 ## Known issues
 
-1. The engine clock misses 50 MHz on seed 4 of run D (49.19 MHz), and did on seed 1 of the fifth run's run A (46.96 MHz), on the same path: the event-request handshake from the event unit in the middle of the device into a slice's event FIFO in its floorplan quarter, eight LUT levels with 17.91 of 20.33 ns in routing (runs/full-sixth-place-route.md). The committed seed meets it in every run since the slice regions (53.88 MHz in run D). The event unit now drives event_ready from a flip-flop and takes each slice's requests into a holding and a skid entry of its own, so the handshake starts and ends at flip-flops (runs/event-request-registered-ready.md); this has not been placed and routed in the whole design, so whether it leaves the worst engine path is not shown. Routing takes 85 to 202 minutes per seed at 79% logic use with eight routers on the machine, and seed 3 is the slowest in every run (202 minutes in run C; in run D it still had 11,840 arcs left after 202 minutes and has no routed figures).
-2. The memory clock misses 125 MHz. Four attempts have been made: pipelining inside the controller (runs/mem-ooc-second-closure.md), the return link and FIFO ready changes (runs/full-second-place-route.md, best 89.29 MHz routed), a restructure with SDRAM chip blocks of 179.82 to 201.29 MHz alone in floorplan regions beside their pins and the link split into sides and a middle with registered hops (runs/full-fifth-place-route.md, best 119.59 MHz), and registering the read room loop between the two controllers and the read-data FIFO at both ends (runs/full-sixth-place-route.md). The best routed figure is 122.85 MHz on the committed seed of run D, 0.14 ns short; its worst path lies inside chip 0's block, from the controller's request take through the request FIFO's fetch into its head register, four LUT levels spread over 45 columns of the SDRAM A region with 6.43 of 8.14 ns in routing. Commit 753ff47 registers the request FIFO's valid before the controller's take, which takes that path from five LUT levels to two; it was timed out of context only (runs/mem-ooc-fourth-closure.md). On seeds 2 and 4 of run D (104.43 and 111.68 MHz) the worst path is the soft reset's wire from the middle of the device to the left link PHY; the PHY now registers it (commit 06b3e86), which was not placed and routed.
-3. The link's memory-clock part reaches 176.03, 162.68 and 180.64 MHz alone on seeds 1 to 3 against the 167 MHz aimed at (commit 7f26eed; 139.55 to 161.08 MHz before), so seed 2 misses by 0.16 ns (runs/link-mem-ooc-fourth-closure.md). The lane FIFO read side, the record memory's SECDED encoder, the read-count Gray conversion, the return link lookup, the deskew search and the group's slot take are now cut by registers, and 22 register inputs remain behind more than four LUT levels (163 before), 19 of them in the group check (CRC, sequence compare, error decision). The mapper deepens cones up to the deepest one in the netlist, the record FIFO's SECDED decoder on the engine clock, and the error flag cannot take a register without acting on errors a cycle later. Floorplan regions for the link sides did not legalise in the static placer, so the link has none; the two SDRAM blocks and the four slices have regions.
-4. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-5. One hot queue had fallen from 20 M/s with read-back on RTL 489341a to 16 M/s on commits b014412 to a55448d. The consumer's poll backoff caused it: the polls made while an event of a rearmed queue is read and checked raised the EQ's level, so the next event waited longer and grew, until the ring filled, and the 2.7 engine cycles that the registered read room loop of commit 422efb9 added to a line read were enough to tip the 20 M/s step. Since commit cdaf233 an armed CQ doorbell wakes the EQ of its event, and one hot queue sustains 20 M/s; 24 M/s is above the memory's 21.9 M/s with read-back and is not sustained. The wake adds 228 LUT4 to the consumer, which alone reaches 63.89, 68.83 and 66.70 MHz on seeds 1 to 3 against the 67 MHz out-of-context target (69.11, 71.56 and 64.90 MHz on a55448d, which already missed seed 3); its worst paths do not pass through the wake, and since commit 2626e51 the consumer alone reaches 84.22 to 84.70 MHz on the same seeds (runs/consumer-ooc-second-closure.md). The whole design was not placed and routed with the wake (runs/rates-writer-pipeline.md, section One hot queue and the poll backoff). dr08_aligned_rings, without read-back, gives 5.79 M/s on dcb380f and 5.80 M/s with the one-job writer of 741a408, against 6.41 M/s on commit 46ace20; it is above its 5 M/s, and the change that lowered it has not been found (runs/rates-writer-pipeline.md).
-6. The link (6,815 LUT4), the memory unit (8,553 LUT4, 15 EBRs; the pipelined writer of commit dcb380f adds about 2,000 LUT4 to it out of context), the slices (about 7,600 LUT4 each), the event unit (2,933) and the consumer (4,224) exceed the requirements' unit estimates (run D).
-7. The consumer's LUT RAM tables (line buffer, EQ tables, event buffer, read tag tables, queue enable bits), the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason (a few entries, flip-flops in the chip) or lists it as a weakness.
-8. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one.
-9. A CQ configure disarms the queue and drops its pending event, and events carry a configure generation counted modulo 64 over all queues, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm still waiting in the event unit's pending-arm table when a configure of its queue reaches the map arms the queue afterwards, and such an arm taken in the cycle of the map write reads an undefined map word. A configure waits in its slice until the event unit has taken the slice's earlier event requests (item 24), so it also waits while the event unit is held.
-10. The merge does not group reads and writes to limit bus turnarounds; the specification gives the reason.
-11. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
-12. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, so entries are lost under heavy traffic unless the kind select limits the sources. A read of a running trace can return, for a pointer more than 8,192 behind the TRACE_STATUS pointer read after it, a later entry of the same index, which the host must drop (interface, section Trace reads), and a bridge read that meets the engine write of the same index returns an undefined word whose error flags add to ECC_SINGLE and ECC_DOUBLE. That case has not been seen in simulation: under `make sim-collision` the one such meeting in host_trace_wrap_read fell in a bank that the read did not select. At the top level every kind is captured, checked and used as the trigger. A trigger that loses the priority in its cycle and a bridge-side reset during a trace read are not exercised.
-13. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
-14. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation. host_timer_moderation checks each event write at the SDRAM pins against the timer bound of the specification, which holds only with the consumer off, because consumer reads take turns in the writer's merge and are not in the bound. The bound takes 608 ns for each event written ahead of an event, from the slowest case of its chip, while the scenario sees 0.2 to 0.4 us per event.
-15. The consumer caps the poll backoff of each EQ at n − 3 for the smallest ring of 2^n lines configured onto it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s (a poll every 1.28 us for a ring of 8 lines, which fills in 1.46 us at that rate, specification section Consumer polling and checking). The event write, poll read and line reads add about 3 us, so a ring of 8 lines into which one queue writes at the whole line rate still fills, and a burst of more lines into one queue than its ring holds fills it in staging. An idle EQ at level 0 costs 25 MB/s of empty polls, and the cap is not raised again by a disable before an engine reset.
-16. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
-17. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
-18. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, and the 38 CI scenarios pass that way (runs/memory-collision-simulation.md), but only collisions that these scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and on seed 3 of the fifth run's run A the arm-state compare that masks the SECDED flags ended the worst engine path (18.00 ns, met). The context and arm-state compares now take the registered addresses one stage later, which a simulation check found equal to the old compares in every cycle out of reset of the 38 collision scenarios (runs/event-request-registered-ready.md), but this was not placed and routed in the whole design.
-19. The RTL of main has five changes after the last full-size run (run D): the consumer's host queue read waits while the queue is written (commit 8061192), each link PHY registers its soft reset (commit 06b3e86), and the event request handshake is registered at both ends with the collision compares one stage later (runs/event-request-registered-ready.md). The first two passed `make sim`, the collision run (the first) and their unit testbenches, and the consumer alone still reaches 69.12 to 73.39 MHz. The third passed `make sim`, `make sim-collision`, tb_slice and tb_event_unit, whose selection monitor, drain and clear check now follow the holding and skid entries and whose port checks cover them (back to back, writer stopped, ready within a cycle, engine reset with both entries held). None of the three was placed and routed in the whole design. The configure generation (a 6-bit compare in the event unit's decision stage, wider CQ to EQ map, arm-state and consumer ring words, a configure wait in slice admission) and the consumer's per-EQ backoff cap (commits f99da3b and 940636a) were simulated and synthesized but not placed and routed.
-20. CI passed on a clean clone of commit 2ede454 in 1,601 s with six place-and-route runs on the machine, above the 20-minute aim; it met the aim only on a quieter machine (1,082 to 1,130 s for earlier commits).
-21. The memory unit testbench misses its planted fault replay_issued (the writer's replay walk treats every logged write as unissued) since commit 753ff47: no replay walk of the memory configuration meets an issued write, so the fault changes nothing there. It was caught on the earlier RTL only because a memory reset happened to fall where one was logged; a reset that waits for that state did not find it in 50,000 engine cycles (runs/mem-ooc-fourth-closure.md).
-22. The SECDED decoder places its pieces as LUT cells and the slice's staging RAM uses it (commits e23edb3 and 7d1abf7). The slice and the consumer were placed and routed alone with it (runs/secded-decoder-levels.md), and `make sim`, `make synth` and `make pack` passed, but the other units that use the decoder were not run alone again and the whole design was not placed and routed with it.
-23. Fixed: consumer_reset_memory failed on seeds 1 and 3 since the link changes of the fourth closure, stopped by the memory unit's check that a read beat never overwrites a waiting one. On seed 1 the memory reset came in the cycle in which a beat of chip 1 entered its register in front of the read-data FIFO. The FIFO's write side entered reset at once, and the chip's next beat of the same burst arrived three cycles later, inside the controllers' 12 drain cycles. Both beats belong to a read that the reset loses, and the beat registers are cleared when the controllers enter reset, before the FIFO takes beats again, so the check fired on a state that the design allows and no RTL logic was changed. The check now runs only while the FIFO's write side is out of the memory reset (memory_rst_n), and a second check stops the simulation if a beat register is still full when that reset ends (runs/mem-reset-read-beats.md).
-24. Fixed on commit a5e370b: a CQ configure waited in its slice only until the slice's event FIFO was empty, so a request that had left that FIFO and still waited in the event unit's holding or skid entry (arms first, an EQ configuration pending, the output FIFO full behind the writer) was decided under the configure's map and generation, and the first arm after the configure wrote it to the new EQ with its old producer index. The event unit now drives a flip-flop output per slice (event_held, its holding entry's valid, which is set whenever either entry is occupied), and the slice admits a configure only while a register loaded from its next event FIFO count, event_held and a handover of the same cycle is low. A request taken by the event unit in cycle a lets the configure in from cycle a + 2, so the map write lands in cycle a + 3 or later, after the request was decided under the old map (specification, section Arm state and event writes). tb/unit/configure passes both cases and still fails on the RTL before the fix; its writer-stopped case now lets the writer resume on its own 50 cycles after the command write, because the configure waits for it. The configure and its register access now also wait while the event unit is held, which the specification lists as a weakness. Other forms of the slice's register with the same function made abc9 abort on the slice alone, and the slice alone reaches 74.03 to 75.32 MHz with the form used; `make sim` (on the first form), `make sim-collision` and `make synth` pass; the runs and what was not run are in runs/configure-wait-event-unit.md. The change was not placed and routed in the whole design.
-25. The FPGA-side figures of the interface timing budgets are not yet taken from a whole-design run. The specification marks them (r), to be filled from run E (commit a55448d). nextpnr 0.11.1 does not time the pad side of I/O cell registers and models the global clock network as 0 ns, so fpga/io_timing.py takes the I/O cell and pad buffer delays from the Trellis speed grade 7 database, and the clock network to the I/O cells stays an assumed figure in every budget (runs/io-timing-case.md). With the I/O case's figures, which are those of the cells the design uses, the SDRAM read capture misses setup by 1.08 ns at φ = 4.75 ns, and all four SDRAM checks hold only for φ from 3.48 to 3.67 ns. PLL 2 takes its feedback before the global buffer, through fabric routing, so the bridge clock at the pin registers is not aligned with usb_clk as the USB budget assumes, and the FPGA input hold of the bridge fails if the clock network is near the 2.5 to 3.5 ns assumed for the SDRAM.
+1. No seed of a run since run D has finished routing, so the RTL of main has no routed clock, hold or crossing figure and no bitstream. Run F (RTL of commit 18f1ab8) packs to 81.5% of the logic cells against 79% in run D, its placements are about 8% longer in wire than those of run D's netlist, and no seed finished routing before the run was stopped: seed 2 did not pass strict legalisation in 99 minutes, and seeds 1, 3 and 4 had 69,616, 49,093 and 46,705 of about 290,800 arcs left after 138 to 142 minutes of routing, removing only a few hundred arcs a minute by then. Three placements of this netlist and three of run E did not pass the static placer's strict legalisation in 20 to 99 minutes with the SDRAM regions sized on run D's netlist (runs/full-seventh-place-route.md). The cause of the slow routing found from the router's own figures is logic density: the slice quarters and the SDRAM A region at 80 to 84% of their logic cells carry 75% of the overuse, and tiles near the block RAM rows carry 48% of it (runs/route-congestion.md). Three floorplans tried on run D's netlist did not route faster. Less logic, or the larger SDRAM regions with the block RAM regions kept, is the next step.
+2. The memory clock misses 125 MHz after four attempts, best 122.85 MHz on the committed seed of run D (worst path inside chip 0's block, request take through the request FIFO's fetch, spread over 45 columns). A fifth attempt registers the request FIFO's valid before the take (head valid from five LUT levels to two) and the read capture enables, and sizes the SDRAM regions to their blocks; out of context the chip block reaches 179.18 to 201.82 MHz and the memory unit 168.63 to 191.24 MHz, but it has not been routed in the whole design.
+3. The engine clock missed 50 MHz on seed 4 of run D (49.19 MHz) on the event request handshake. The event unit now drives event_ready from a flip-flop and takes each slice's requests into a holding and a skid entry, the collision compares take registered addresses, and the SECDED decoder is five LUT levels deep, so every engine-clock unit reaches 67 MHz alone with 7% or more to spare, but none of this has been routed in the whole design.
+4. The link's memory-clock part misses the 167 MHz aimed at alone on two seeds of three on the RTL of main (165.29 and 162.05 MHz, and 161.37 MHz for the right SCLK on seed 3, `make ooc` in the verification of cbd3a55); on commit 7f26eed it missed on one seed (162.68 MHz, the group error flag at five or six LUT levels, because abc9 deepens logic up to the deepest path of the netlist), and 22 of its register inputs sit behind more than four LUT levels (runs/link-mem-ooc-fourth-closure.md). In the whole design these paths need 125 MHz.
+5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures are not yet taken from a routed whole design (runs/io-timing-case.md). A capture clock of its own for the SDRAM read data is the likely fix; it is not built.
+6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
+7. The link (6,986 LUT4), the memory unit (about 10,600 LUT4 with the pipelined writer), the slices (about 7,150 LUT4 each), the event unit (3,083) and the consumer (about 5,000) exceed the requirements' unit estimates.
+8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness.
+9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md).
+10. Configure generations are counted modulo 64 over all CQs, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm waiting in the pending-arm table across a configure arms the CQ after it. A configure now waits while the event unit holds a request of its slice (an arm first, an EQ configuration pending, the output FIFO full behind the writer), and the register access and the completions behind it wait with it.
+11. The writer does not group reads and writes to limit bus turnarounds; the specification gives the reason.
+12. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
+13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). At the top level every kind is captured, checked and used as the trigger (host_trace_consumer); a trigger that loses the priority in its cycle, TRACE_LOST saturation and a bridge-side reset during a trace read are not exercised, and the consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted.
+14. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
+15. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation. The timer bound of the specification holds only with the consumer off and was derived by reading the RTL; a scanner running at half rate broke only three of its bounds.
+16. The consumer caps each EQ's poll backoff at n − 3 for the smallest ring of 2^n lines on it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s, but the event write, poll and line reads add about 3 us, so a ring of 8 lines that one queue fills at the full line rate still fills. consumer_idle_burst therefore sends a burst followed by paced traffic.
+17. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
+18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
+19. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, but only collisions that the CI scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and several meeting points listed in the interface document have no test that aligns them (doc/interface.rst, the table of meeting points).
+20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
+21. The pipeline Murphi model runs in 185 to 290 s depending on machine load, close to the five-minute limit.

@@ -87,3 +87,13 @@ the timing summary check, `make secded-equiv` (decoder equal to its reference at
 broken copy found different), and the three planted faults caught (F01 at line 423, F02 at
 line 496, F03 at line 195). Wall time 1,601 s (26.7 min); the 20-minute aim is missed under
 that load. The commits after 2ede454 change only documents and run records.
+
+## With the pin plan and I/O timing checks
+
+A ninth run, of commit cbd3a55, on a fresh clone with an empty HOME and CI=true, passed while
+three place-and-route seeds routed on the machine: lint, 46 scenarios, synthesis and packing,
+the timing summary check (4 bad cases fail), the pin plan compared with a fresh one and its
+five bad cases failing, the I/O timing script on the I/O case placed and routed afresh with its
+twelve bad cases failing, `make secded-equiv` (as written and as LUT cells, broken copy found
+different), and the three planted faults caught. Wall time 796 s (13.3 min), within the
+20-minute aim.
