@@ -77,7 +77,7 @@ No release has been made. The routed figures below come from run D of runs/full-
 | memory-clock blocks alone, 167 MHz | verification of cbd3a55: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 165.29, 176.40 and 162.05 MHz on seeds 1 to 3, and its right SCLK 161.37 MHz on seed 3 (176.03, 162.68 and 180.64 on commit 7f26eed) | met except the link on two seeds of three | `make ooc`, runs/link-mem-ooc-fourth-closure.md |
 | bridge clock units alone, 133 MHz | verification of cbd3a55: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 47 CI scenarios pass on a clean clone of commit CI_COMMIT (`make test`): the 22 earlier ones, 15 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
+| top-level testbench | 47 CI scenarios pass on a clean clone of commit 737cc29 (`make test`): the 22 earlier ones, 15 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.2% (4,088 of 4,296 lines) over the CI scenarios, verification of cbd3a55 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of cbd3a55, 19 completions checked (verification of cbd3a55) | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 45 CI scenarios pass with memory models that return a double error on such a read (verification of cbd3a55); without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
@@ -87,7 +87,7 @@ No release has been made. The routed figures below come from run D of runs/full-
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
 | checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: the clean runs pass and every disturbed run fails on its own check (verification of cbd3a55) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
 | rates with read-back against 700 MB/s | verification of cbd3a55: full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
-| CI wall time, 20-minute aim | 796 s (13.3 min) on a clean clone of commit cbd3a55 with an empty HOME, while three place-and-route seeds routed on the machine | met | runs/ci-clean-clone.md |
+| CI wall time, 20-minute aim | 811 s (13.5 min) on a clean clone of commit 737cc29 with an empty HOME, while three place-and-route seeds routed on the machine (796 s for cbd3a55) | met | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst; the floorplan has no placement picture of a final run yet.
 

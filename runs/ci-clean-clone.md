@@ -97,3 +97,7 @@ five bad cases failing, the I/O timing script on the I/O case placed and routed 
 twelve bad cases failing, `make secded-equiv` (as written and as LUT cells, broken copy found
 different), and the three planted faults caught. Wall time 796 s (13.3 min), within the
 20-minute aim.
+
+A tenth run, of commit 737cc29, which adds host_trace_consumer to the CI scenarios and
+changes only documents otherwise, passed the same way with 47 scenarios in 811 s (13.5 min),
+again with three place-and-route seeds routing on the machine.

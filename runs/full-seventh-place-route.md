@@ -46,6 +46,7 @@ Run E's seed 1 and the placements of the congestion record came to 601,000 to 61
 | 60 min | 138,818 | 105,126 | 108,349 |
 | 80 min | 106,112 | 85,060 | 82,927 |
 | 120 min | 76,950 | 54,620 | 55,365 |
+| 155 to 159 min | 62,089 | 40,892 | 42,373 |
 
 A third placement of run F's netlist (run G) gave groups that two regions claim equally no region at all, which left the shared-bus flip-flops free. Its seeds 1 and 3 were still in strict legalisation after 25 minutes and were stopped.
 
