@@ -20,11 +20,11 @@ name starts with the prefix.
 ==========  ====================  ========  ========  ===========================================
 Region      Cell name prefix      x         y         Content
 ==========  ====================  ========  ========  ===========================================
-sdram_a     ``memory.chip[0].``   42–77     1–21      SDRAM A chip block (request and beat FIFO
+sdram_a     ``memory.chip[0].``   36–83     1–21      SDRAM A chip block (request and beat FIFO
                                                       read sides, beat prefetch, controller),
                                                       engine-side receivers of its counts, along
                                                       the top edge over banks 0 and 1
-sdram_b     ``memory.chip[1].``   106–124   56–93     SDRAM B chip block and the receivers of its
+sdram_b     ``memory.chip[1].``   100–124   50–93     SDRAM B chip block and the receivers of its
                                                       counts, at the lower right over banks 3
                                                       and 4
 slice_0     ``core.g_slice[0].``  2–47      23–58     queue slice 0, upper left quarter
@@ -34,8 +34,12 @@ slice_3     ``core.g_slice[3].``  48–94     59–93     queue slice 3, lower r
 ==========  ====================  ========  ========  ===========================================
 
 The slice regions lie clear of both SDRAM regions. The SDRAM regions are
-sized to their blocks, so that a chip block cannot spread over the whole
-top edge (chip 0's block spanned 73 columns in the larger region, on seed 3 of the old floorplan in the run record *Routing congestion at 79% logic use*).
+about a third larger than their blocks need, so that a chip block cannot spread
+over the whole top edge (chip 0's block spanned 73 columns in the larger
+region, on seed 3 of the old floorplan in the run record *Routing congestion at
+79% logic use*). Regions sized to the blocks alone (x 42–77 for SDRAM A, x
+106–124 y 56–93 for SDRAM B) did not pass strict legalisation on one of four
+seeds in the run record *Seventh full-size place and route*.
 
 Block RAM regions
 -----------------
@@ -51,8 +55,8 @@ Region          Cell name prefix      x         y
 ==============  ====================  ========  ========
 slice_2_ram     ``core.g_slice[2].``  2–47      59–93
 slice_3_ram     ``core.g_slice[3].``  48–94     59–93
-sdram_a_ram     ``memory.chip[0].``   42–77     1–22
-sdram_b_ram     ``memory.chip[1].``   96–125    56–93
+sdram_a_ram     ``memory.chip[0].``   36–83     1–22
+sdram_b_ram     ``memory.chip[1].``   96–125    50–93
 ==============  ====================  ========  ========
 
 The reasons for these sizes, and the floorplans tried before them, are in

@@ -5,8 +5,8 @@
 # by the group's majority, because a group split over two regions never legalises.
 REGIONS = [
     # name, cell name prefix, x0, y0, x1, y1
-    ("sdram_a", "memory.chip[0].", 42, 1, 77, 21),
-    ("sdram_b", "memory.chip[1].", 106, 56, 124, 93),
+    ("sdram_a", "memory.chip[0].", 36, 1, 83, 21),
+    ("sdram_b", "memory.chip[1].", 100, 50, 124, 93),
     # each queue slice in a quarter of the middle of the device, clear of the SDRAM regions
     ("slice_0", "core.g_slice[0].", 2, 23, 47, 58),
     ("slice_1", "core.g_slice[1].", 48, 23, 94, 58),
@@ -19,8 +19,8 @@ REGIONS = [
 BLOCK_RAM_REGIONS = [
     ("slice_2_ram", "core.g_slice[2].", 2, 59, 47, 93),
     ("slice_3_ram", "core.g_slice[3].", 48, 59, 94, 93),
-    ("sdram_a_ram", "memory.chip[0].", 42, 1, 77, 22),
-    ("sdram_b_ram", "memory.chip[1].", 96, 56, 125, 93),
+    ("sdram_a_ram", "memory.chip[0].", 36, 1, 83, 22),
+    ("sdram_b_ram", "memory.chip[1].", 96, 50, 125, 93),
 ]
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
