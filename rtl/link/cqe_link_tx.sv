@@ -15,6 +15,9 @@ module cqe_link_tx (
   // K28.5 has passed the three encoder registers when the shift registers load.
   // The byte is selected into a register a cycle ahead, from a selection
   // decoded two cycles ahead from a second count that runs a cycle early.
+  // starting is decoded from that count too: it is high in the cycles with
+  // pair 4 of symbol 5, where a message starts and the snapshot is taken, and
+  // it is a register, so the snapshot enables are not decoded from pair.
   logic [2:0] pair;
   logic [2:0] symbol;
   logic [2:0] pair_next;
@@ -23,12 +26,9 @@ module cqe_link_tx (
   logic [2:0] symbol_ahead;
   logic [2:0] pair_after;
   logic [2:0] symbol_after;
-  logic       message_start;
   logic       starting;
   logic [5:0] symbol_select;
   logic       byte_lane_select;
-
-  assign message_start = pair == 3'd4 && symbol == 3'd5;
 
   always_comb begin
     if (pair == 3'd4) begin
@@ -67,6 +67,16 @@ module cqe_link_tx (
     end
   end
 
+`ifndef SYNTHESIS
+  // starting stands for the decode of the message start from pair and symbol
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (starting != (pair == 3'd4 && symbol == 3'd5)) begin
+      $error("return link %m: starting differs from the message start of the count");
+    end
+  end
+`endif
+
   // snapshot and CRC-8, one byte per cycle
   logic [7:0]  status;
   logic [31:0] acknowledge_held;
@@ -90,7 +100,7 @@ module cqe_link_tx (
       crc_queue <= '0;
       crc <= '0;
       crc_count <= '0;
-    end else if (message_start) begin
+    end else if (starting) begin
       status <= {7'd0, running};
       acknowledge_held <= acknowledge;
       limit_held <= limit;
