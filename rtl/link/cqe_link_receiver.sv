@@ -27,6 +27,10 @@ module cqe_link_receiver #(
   // reset order: on entry the held state stops first and the rest is reset
   // two cycles later, on exit the rest leaves reset before the held state
   // moves again, so no held counter sees an enable from logic in reset
+  // hold_n is a register: it is decoded a cycle ahead from the synchronizer's
+  // stage before mem_run and from run_delay[2], and so equals
+  // mem_run && run_delay[3] in every cycle
+  logic       mem_run_ahead;
   logic       mem_run;
   logic [3:0] run_delay;
   logic       hold_n;
@@ -35,17 +39,30 @@ module cqe_link_receiver #(
     .clk   (clk_mem),
     .rst_n (rst_hold_n),
     .d     (rst_mem_n),
-    .q     (mem_run)
+    .q     (mem_run_ahead)
   );
 
   always_ff @(posedge clk_mem or negedge rst_hold_n) begin
-    if (!rst_hold_n)
+    if (!rst_hold_n) begin
+      mem_run <= 1'b0;
       run_delay <= '0;
-    else
+      hold_n <= 1'b0;
+    end else begin
+      mem_run <= mem_run_ahead;
       run_delay <= {run_delay[2:0], mem_run};
+      hold_n <= mem_run_ahead && run_delay[2];
+    end
   end
 
-  assign hold_n = mem_run && run_delay[3];
+`ifndef SYNTHESIS
+  always @(posedge clk_mem or negedge rst_hold_n) begin
+    if (!rst_hold_n) begin
+    end else if (hold_n != (mem_run && run_delay[3])) begin
+      $error("link receiver %m: hold_n differs from mem_run && run_delay[3]");
+    end
+  end
+`endif
+
   assign rst_link_n = run_delay[0];
 
   // each side keeps its lane fifos and their read logic; the middle sees
