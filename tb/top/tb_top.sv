@@ -176,6 +176,8 @@ module tb_top;
   int              host_errors_at_start;
   string           phase = "bring-up";
   longint          first_send_ps = -1;
+  int              ecc_single_expected;
+  int              ecc_double_expected;
 
   // resets seen since the scenario cleared them, taken as seen on the netlist, which keeps no reset names
   bit reset_seen [3];
@@ -529,9 +531,11 @@ module tb_top;
       if (value[31:16] != 0) fail($sformatf("%0d events dropped", value[31:16]));
     end
     reg_read(REG_ECC_SINGLE, value);
-    if (value != 0) fail($sformatf("%0d single-bit corrections without injected errors", value));
+    if (value != 32'(ecc_single_expected))
+      fail($sformatf("%0d single-bit corrections, %0d flipped words read", value, ecc_single_expected));
     reg_read(REG_ECC_DOUBLE, value);
-    if (value != 0) fail($sformatf("%0d double-bit detections", value));
+    if (value != 32'(ecc_double_expected))
+      fail($sformatf("%0d double-bit detections, %0d flipped words read", value, ecc_double_expected));
 
     if (sdram_a.violations != 0) fail($sformatf("%0d SDRAM A violations, first %s", sdram_a.violations, sdram_a.first_violation));
     if (sdram_b.violations != 0) fail($sformatf("%0d SDRAM B violations, first %s", sdram_b.violations, sdram_b.first_violation));
@@ -1346,6 +1350,7 @@ module tb_top;
   `include "scenarios_consumer.svh"
   `include "scenarios_host.svh"
   `include "scenarios_trace.svh"
+  `include "scenarios_secded.svh"
 
   int timeout_us = 5000;
 
@@ -1402,6 +1407,7 @@ module tb_top;
         dispatch_consumer(scenario, found);
         if (!found) dispatch_host(scenario, found);
         if (!found) dispatch_trace(scenario, found);
+        if (!found) dispatch_secded(scenario, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase

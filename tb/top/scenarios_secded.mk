@@ -1,0 +1,1 @@
+SIM_SCENARIOS_SECDED := secded_staging_single secded_staging_double secded_fifos_single secded_fifos_double
