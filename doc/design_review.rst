@@ -1049,3 +1049,70 @@ trace scenarios leave out a trigger that loses the priority in its cycle,
 the saturation of TRACE_LOST and a reset of the bridge side of the trace
 during a trace read.
 The priority is checked only between a flush and a completion.
+
+SECDED error-injection scenarios
+================================
+
+The secded\_ scenarios flip stored bits of block RAM words of the slices
+between the write of a word and its read, and check that the data reaching
+the host is right and that ECC_SINGLE and ECC_DOUBLE rise by exactly the
+number of flipped words read. The testbench watches the write port of a
+memory wrapper, and at the falling edge after the first matching write it
+inverts the chosen bits of the stored word (array ``storage`` of
+``cqe_mem_dual``). It then counts the reads of that address at the wrapper's
+read port and puts the word back after the first one. The expected counts are
+these reads, and a scenario fails if a planted flip was never applied, was
+overwritten before its read or was not read.
+
+A double error goes into the two Hamming check bits whose syndrome is the
+position of the data bit that the single error flips. The specification says
+only that a double error is detected and counted, and gives no outcome for
+the data, so the scenarios take the word to pass uncorrected. The entries
+then reach the host unchanged, and a decoder that corrects a double error
+corrupts the same field as an uncorrected single error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Scenario
+     - Injection
+   * - secded_staging_single
+     - one queue per slice, a run of eight and a run of three. In each slice,
+       lane 0 of the first full entry row (record bit 14, opcode bit 2, which
+       the title carries) and lane 3 of the first mini row (mini-entry 3,
+       byte count bit 2). 8 words, ECC_SINGLE 8
+   * - secded_staging_double
+     - as above, check bits 2 and 4 and check bits 3 and 4 of the lane word.
+       8 words, ECC_DOUBLE 8
+   * - secded_fifos_single
+     - slice 1, two queues with runs of two and an event per run. The first
+       entry of each bank of the flush FIFO (bit 26, line 0 address bit 3)
+       and of the event FIFO (bit 18, producer index bit 2). 4 words,
+       ECC_SINGLE 4
+   * - secded_fifos_double
+     - as above, check bits 0 and 5 of the flush request and 3 and 4 of the
+       event request. 4 words, ECC_DOUBLE 4
+
+Each scenario takes 6 to 10 s of wall time and 240 to 255 us of simulated
+time, so all four are in the CI list. The checks were run against two
+disturbed copies of the RTL of commit 772643b and with
+``+secded_no_injection``, which keeps every watch from firing.
+
+====================================  ==========================================================
+Disturbance                           Result
+====================================  ==========================================================
+decoder corrects a data bit only      all four fail. Staging: title opcode and mini-entry 3
+when the overall parity holds (no     byte count wrong in every slice, four CRCs differ. FIFOs:
+single correction, double errors      line 0 of cq 300 never written, 12 of 16 completions
+corrected)                            read back, 6 consumer errors
+stage, flush and event double flags   both double scenarios fail (0 double-bit detections, 8
+not counted in the slice              and 4 flipped words read), both single scenarios pass
+``+secded_no_injection``              secded_staging_single and secded_fifos_double fail
+                                      (0 of 8 and 0 of 4 planted flips applied)
+====================================  ==========================================================
+
+A single flag that is not counted was not tried as a disturbance. The
+scenarios leave out the context, deadline and opening-order memories, flips
+in the second code word of a flush request, two flipped lanes in one staging
+row, and a stale staging lane that keeps its flip when a buffer is reused.
