@@ -1108,8 +1108,7 @@ single correction, double errors      line 0 of cq 300 never written, 12 of 16 c
 corrected)                            read back, 6 consumer errors
 stage, flush and event double flags   both double scenarios fail (0 double-bit detections, 8
 not counted in the slice              and 4 flipped words read), both single scenarios pass
-``+secded_no_injection``              secded_staging_single and secded_fifos_double fail
-                                      (0 of 8 and 0 of 4 planted flips applied)
+``+secded_no_injection``              all four fail (0 of 8 and 0 of 4 planted flips applied)
 ====================================  ==========================================================
 
 A single flag that is not counted was not tried as a disturbance. The
