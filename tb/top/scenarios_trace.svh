@@ -690,6 +690,332 @@
     consumer_summary();
   endtask
 
+  // records sent from first on that carry queue cq, as indices into the stimulus
+  function automatic void trace_records_of_queue(input int first, input int cq, output int indices [$]);
+    indices.delete();
+    for (int k = first; k < records_sent; k++) begin
+      record_t r = stimulus.record_at(k);
+      if (int'(r.cq) == cq) indices.push_back(k);
+    end
+  endfunction
+
+  // A completion trigger on one queue, with completions and flushes selected. Each attempt
+  // starts on an idle engine and closes a run of eight on another slice a few records ahead
+  // of the first completion of the trigger queue, so that the flush and that completion can
+  // meet in one cycle. The trigger entry must then be a later completion of the queue, every
+  // earlier one is counted in TRACE_LOST, and no entry ahead of the trigger is one of them.
+  task automatic scenario_host_trace_trigger_lost();
+    int cqs [$] = '{50, 306, 562, 818};
+    int queue = 562;
+    logic [63:0] entries [$];
+    logic [31:0] value, start_status, lost, trigger_pointer;
+    int indices [$];
+    int status, from, hits = 0, attempts = 0;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
+    send_mixed(cqs, 100);
+    host_step(HOST_DO_DRAIN, '{3000});
+
+    for (int round = 0; round < 2; round++)
+      for (int ahead = 0; ahead < 8; ahead++) begin
+        int trigger_record = -1, skipped = -1, completions_written = 0;
+        attempts++;
+        host_read(HOST_TRACE_STATUS, start_status, status);
+        trace_start(32'h6, 32'h1 | 32'h10 | (32'(queue) << 16), 0, 32'h4);
+        from = records_sent;
+        send_run(50, 8, random_key());
+        send_run(306, ahead, random_key());
+        for (int k = 0; k < 6; k++) begin
+          send(queue, random_key());
+          send_run(818, 2, random_key());
+        end
+        host_step(HOST_DO_DRAIN, '{3000});
+        trace_collect(0, entries, value);
+        host_read(HOST_TRACE_LOST, lost, status);
+        host_read(HOST_TRACE_TRIGGER_PTR, trigger_pointer, status);
+
+        trace_records_of_queue(from, queue, indices);
+        if (entries.size() > 0)
+          foreach (indices[i])
+            if (((entries[entries.size() - 1] ^ trace_completion(stimulus.record_at(indices[i]))) & TRACE_FIELDS) == 0) begin
+              trigger_record = indices[i];
+              skipped = i;
+              break;
+            end
+        if (trigger_record < 0 || (host_plant && round == 0 && ahead == 0)) begin
+          fail($sformatf("attempt %0d: the last of %0d entries is %016h, no completion of cq %0d", attempts,
+                         entries.size(), entries.size() > 0 ? entries[entries.size() - 1] : 64'h0, queue));
+          continue;
+        end
+        trace_expect_status($sformatf("attempt %0d", attempts), value, entries.size(), 1, 1);
+        if (trigger_pointer[13:0] != 14'(value[13:0] - 14'd1))
+          fail($sformatf("attempt %0d: TRACE_TRIGGER_POINTER %0d, the trigger entry has pointer %0d", attempts,
+                         trigger_pointer[13:0], 14'(value[13:0] - 14'd1)));
+        foreach (entries[i]) begin
+          if (entries[i][63:60] == 4'd1) completions_written++;
+          if (i + 1 < entries.size() && entries[i][63:60] == 4'd1 && int'(entries[i][43:34]) == queue)
+            fail($sformatf("attempt %0d: entry %0d, %016h, is a completion of cq %0d ahead of the trigger", attempts,
+                           i, entries[i], queue));
+        end
+
+        // Only completions lose here, so every completion taken up to the trigger is either
+        // an entry or counted once.
+        if (int'(lost) != trigger_record - from + 1 - completions_written)
+          fail($sformatf("attempt %0d: TRACE_LOST %0d, expected %0d (%0d completions to the trigger, %0d written)",
+                         attempts, lost, trigger_record - from + 1 - completions_written, trigger_record - from + 1,
+                         completions_written));
+        if (skipped > 0) hits++;
+        $display("INFO attempt %0d, %0d records ahead: trigger on completion %0d of cq %0d, %0d entries, TRACE_LOST %0d",
+                 attempts, ahead, skipped + 1, queue, entries.size(), lost);
+      end
+    $display("INFO %0d of %0d attempts lost the first completion of cq %0d to a flush", hits, attempts, queue);
+    if (hits == 0) fail("no attempt lost the first completion of the trigger queue, the case is not reached");
+  endtask
+
+  // TRACE_LOST holds at 2^32 - 1. The counter is preloaded close to that value through the
+  // hierarchy, because 2^32 losses take at least 86 s of engine time. The losses that follow
+  // are counted from the trace itself: completions sent less completion entries.
+  task automatic trace_loss_traffic(input int cqs [$], input int rounds, output int lost);
+    logic [63:0] entries [$];
+    logic [31:0] value;
+    int from = records_sent;
+    int written = 0;
+    int status, first;
+    host_read(HOST_TRACE_STATUS, value, status);
+    first = int'(value[13:0]);
+    for (int k = 0; k < rounds; k++) begin
+      send_run(cqs[0], 1 + k % 2, random_key());
+      send_run(cqs[1 + k % 3], 3, random_key());
+    end
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(1, entries, value);
+
+    // entries of earlier runs since the clear come first
+    for (int i = entries.size() - ((int'(value[13:0]) - first) & 16'h3fff); i < entries.size(); i++)
+      if (i >= 0 && entries[i][63:60] == 4'd1) written++;
+    lost = records_sent - from - written;
+  endtask
+
+  task automatic scenario_host_trace_lost_saturation();
+    int cqs [$] = '{50, 306, 562, 818};
+    localparam logic [31:0] PRELOAD = 32'hffff_ffff - 32'd40;
+    logic [31:0] value;
+    int status, lost, more;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
+
+`ifdef GATE_NETLIST
+    fail("the TRACE_LOST preload needs the RTL hierarchy");
+`else
+    // preload with capture stopped, so no loss is counted at the same edge
+    host_write_ok(HOST_TRACE_CONTROL, 32'h10, "TRACE_CONTROL clear");
+    @(posedge dut.clk_engine);
+    dut.trace.capture.lost = PRELOAD;
+    host_expect(HOST_TRACE_LOST, PRELOAD, "TRACE_LOST after the preload");
+
+    // losses past the top, in a run started without a clear
+    host_write_ok(HOST_TRACE_SELECT, 32'h6, "TRACE_SELECT");
+    host_write_ok(HOST_TRACE_CONTROL, 32'h1, "TRACE_CONTROL run");
+    trace_loss_traffic(cqs, 300, lost);
+    $display("INFO %0d completions lost from %08h", lost, PRELOAD);
+    if (lost < 41 + 8) fail($sformatf("only %0d losses after the preload, the top is not passed", lost));
+    host_expect(HOST_TRACE_LOST, host_plant ? 32'(PRELOAD + 32'(lost)) : 32'hffff_ffff, "TRACE_LOST past the top");
+
+    // more losses hold it there
+    host_write_ok(HOST_TRACE_CONTROL, 32'h1, "TRACE_CONTROL run");
+    trace_loss_traffic(cqs, 100, more);
+    if (more == 0) fail("no loss in the second run, the hold is not reached");
+    host_expect(HOST_TRACE_LOST, 32'hffff_ffff, "TRACE_LOST held at the top");
+
+    // a clear returns it to 0 and it counts again from there
+    host_write_ok(HOST_TRACE_CONTROL, 32'h10, "TRACE_CONTROL clear");
+    host_expect(HOST_TRACE_LOST, 0, "TRACE_LOST after a clear at the top");
+    host_write_ok(HOST_TRACE_CONTROL, 32'h1, "TRACE_CONTROL run");
+    trace_loss_traffic(cqs, 100, more);
+    $display("INFO %0d completions lost after the clear", more);
+    if (more == 0) fail("no loss after the clear");
+    host_expect(HOST_TRACE_LOST, 32'(more), "TRACE_LOST counted again after the clear");
+`endif
+  endtask
+
+  // bridge pins and trace writes around a bridge reset, in bridge and engine cycles
+  bit bridge_watch;
+  int bridge_reset_edges;
+  int bridge_reset_pin_errors;
+  int bridge_since_release;
+  int bridge_first_transfer;
+  int trace_writes_in_bridge_reset;
+`ifndef GATE_NETLIST
+  always @(posedge dut.clk_bridge)
+    if (bridge_watch) begin
+      if (!dut.rst_bridge_n) begin
+        bridge_reset_edges++;
+        bridge_since_release = 0;
+        if (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1 || usb_be !== 2'b00) begin
+          bridge_reset_pin_errors++;
+          if (bridge_reset_pin_errors <= 4)
+            $display("FAIL %s: bridge in reset with rd_n %b, wr_n %b, oe_n %b, be %b", scenario, usb_rd_n, usb_wr_n,
+                     usb_oe_n, usb_be);
+        end
+      end else if (bridge_reset_edges > 0) begin
+        bridge_since_release++;
+        if (bridge_first_transfer < 0 && usb_rd_n === 1'b0 && usb_rxf_n === 1'b0)
+          bridge_first_transfer = bridge_since_release;
+      end
+    end
+
+  always @(posedge dut.clk_engine)
+    if (bridge_watch && !dut.rst_bridge_n && dut.trace.write_enable) trace_writes_in_bridge_reset++;
+`endif
+
+  // A trace read cut by a bridge reset (usb_clk stopped, so PLL 2 loses lock), with
+  // completions captured during the reset. Two commands wait in the device FIFO through the
+  // reset: a TRACE_STATUS read, taken at the first transfer edge that the bridge can make,
+  // and a trace read of the entries captured during the reset.
+  task automatic scenario_host_trace_bridge_reset();
+    int cqs [$] = '{50, 306, 562, 818};
+    logic [63:0] entries [$];
+    logic [63:0] seen [$];
+    logic [31:0] value;
+    logic [15:0] word, low, cut [$];
+    logic [3:0] tag, status_tag, trace_tag;
+    int status, ok, origin, from, during, reset_pointer, stray = 0;
+
+    host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
+    send_mixed(cqs, 100);
+    host_step(HOST_DO_DRAIN, '{3000});
+
+`ifdef GATE_NETLIST
+    fail("the bridge reset checks need the RTL hierarchy");
+`else
+    host_read(HOST_TRACE_STATUS, value, status);
+    origin = int'(value[13:0]);
+    trace_start(32'h2, 0, 0, 0);
+    from = records_sent;
+    for (int run = 0; run < 60; run++) send_run(cqs[run % cqs.size()], 8, random_key());
+    host_step(HOST_DO_DRAIN, '{3000});
+
+    // trace read of 255 entries, cut after 30 by stopping usb_clk
+    while (host.busy) @(posedge usb_clk_host);
+    host.busy = 1;
+    host.expecting = 1;
+    tag = host.next_tag;
+    host.next_tag = tag + 4'h1;
+    host.to_device.push_back({4'h3, tag, 8'd255});
+    host.to_device.push_back(16'(origin));
+    host.next_word(word, ok);
+    if (ok != 0 || word != {4'hb, tag, 8'd255}) fail($sformatf("trace read of 255 answered %04h", word));
+    for (int i = 0; i < 150 && ok == 0; i++) begin
+      host.next_word(word, ok);
+      cut.push_back(word);
+    end
+
+    bridge_reset_edges = 0;
+    bridge_reset_pin_errors = 0;
+    bridge_first_transfer = -1;
+    trace_writes_in_bridge_reset = 0;
+    reset_seen[2] = 0;
+    bridge_watch = 1;
+    usb_clock_stopped = 1;
+    during = records_sent;
+    for (int run = 0; run < 8; run++) send_run(cqs[run % cqs.size()], 8, random_key());
+    #1_000_000;
+    if (!reset_seen[2]) fail("no bridge reset 1 us after usb_clk stopped");
+
+    // words sent before the reset took hold belong to the cut response
+    while (host.from_device.size() > 0) cut.push_back(host.from_device.pop_front());
+    status_tag = host.next_tag;
+    trace_tag = status_tag + 4'h1;
+    host.next_tag = status_tag + 4'h2;
+    reset_pointer = (origin + 8 * 60) & 16'h3fff;
+    host.to_device.push_back({4'h2, status_tag, 8'd1});
+    host.to_device.push_back(HOST_TRACE_STATUS);
+    host.to_device.push_back({4'h3, trace_tag, 8'd8});
+    host.to_device.push_back(16'(reset_pointer));
+    #2_000_000;
+    usb_clock_stopped = 0;
+
+    // the first word after the reset is the header of the status read, nothing of the cut one
+    host.next_word(word, ok);
+    while (ok == 0 && word != {4'ha, status_tag, 8'd1} && stray < 1300) begin
+      stray++;
+      host.next_word(word, ok);
+    end
+    if (stray > 0) fail($sformatf("%0d words of the cut response after the bridge reset", stray));
+    host.next_word(low, ok);
+    if (ok == 0) host.next_word(word, ok);
+    value = {word, low};
+    if (ok == 0) host.next_word(word, ok);
+    if (ok != 0 || word != {4'hc, status_tag, 8'd0})
+      fail($sformatf("TRACE_STATUS read after the bridge reset: status word %04h", word));
+    $display("INFO TRACE_STATUS %08h in the first command after the bridge reset, %0d entries written in the reset",
+             value, trace_writes_in_bridge_reset);
+    if (!value[28] || int'(value[27:14]) != ((int'(value[13:0]) - origin) & 16'h3fff) ||
+        int'(value[27:14]) < 8 * 60 + trace_writes_in_bridge_reset || int'(value[27:14]) > records_sent - from)
+      fail($sformatf("TRACE_STATUS %08h after the bridge reset, %0d entries before it and %0d during it", value,
+                     8 * 60, trace_writes_in_bridge_reset));
+
+    host.next_word(word, ok);
+    if (ok != 0 || word != {4'hb, trace_tag, 8'd8})
+      fail($sformatf("trace read of 8 after the bridge reset answered %04h", word));
+    seen.delete();
+    for (int i = 0; i < 8 && ok == 0 && word[7:0] == 8'd8; i++) begin
+      logic [15:0] part [5];
+      for (int j = 0; j < 5 && ok == 0; j++) host.next_word(part[j], ok);
+      if (ok == 0) begin
+        if (part[4] != 16'((reset_pointer + i) & 16'h3fff))
+          fail($sformatf("entry %0d after the bridge reset carries word 4 %04h", i, part[4]));
+        seen.push_back({part[3], part[2], part[1], part[0]});
+      end
+    end
+    host.finish_command();
+    bridge_watch = 0;
+
+    begin
+      logic [63:0] expected [$];
+      for (int k = during; k < during + 8; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+      trace_compare("entries read in the first trace read after the bridge reset", seen, expected, TRACE_FIELDS);
+    end
+    $display("INFO bridge reset: %0d bridge cycles in reset with the clock running, first transfer at edge %0d after the release, %0d words of the cut read",
+             bridge_reset_edges, bridge_first_transfer, cut.size());
+    if (bridge_reset_edges == 0) fail("no bridge clock edge in the reset, the pins were not checked");
+    if (bridge_reset_pin_errors > 0) fail($sformatf("%0d bridge edges in reset with a strobe or the bus driven",
+                                                    bridge_reset_pin_errors));
+
+    // The flag is registered at the pin after the release, usb_oe_n falls at the next edge
+    // and usb_rd_n at the one after, so the first word moves at the fourth edge.
+    if (bridge_first_transfer != 4)
+      fail($sformatf("first transfer after the bridge reset at edge %0d, expected 4", bridge_first_transfer));
+    if (trace_writes_in_bridge_reset == 0) fail("no trace entry written during the bridge reset");
+
+    // the cut response is a whole-entry prefix of the 255 entries, the rest discarded
+    if (cut.size() < 150 || cut.size() >= 5 * 255) fail($sformatf("%0d words of the cut read", cut.size()));
+    for (int i = 0; 5 * i + 4 < cut.size(); i++) begin
+      logic [63:0] entry;
+      entry = {cut[5 * i + 3], cut[5 * i + 2], cut[5 * i + 1], cut[5 * i]};
+      if (cut[5 * i + 4] != 16'((origin + i) & 16'h3fff) ||
+          ((entry ^ trace_completion(stimulus.record_at(from + i + (host_plant ? 1 : 0)))) & TRACE_FIELDS) != 0)
+        fail($sformatf("entry %0d of the cut read is %016h with word 4 %04h", i, entry, cut[5 * i + 4]));
+    end
+
+    // capture went on: every completion since the start, in order, nothing lost
+    host_expect(REG_CONTROL, 0, "CONTROL after the bridge reset");
+    send_mixed(cqs, 100);
+    host_step(HOST_DO_DRAIN, '{3000});
+    trace_collect(1, entries, value);
+    begin
+      logic [63:0] expected [$];
+      for (int k = from; k < records_sent; k++) expected.push_back(trace_completion(stimulus.record_at(k)));
+      trace_compare("completions captured across the bridge reset", entries, expected, TRACE_FIELDS);
+    end
+    host_expect(HOST_TRACE_LOST, 0, "TRACE_LOST with completions alone");
+    if (!reset_seen[2]) fail("bridge reset never asserted");
+`endif
+  endtask
+
   task automatic dispatch_trace(input string name, inout bit found);
     found = 0;
     case (name)
@@ -698,7 +1024,10 @@
       "host_trace_lost",
       "host_trace_wrap_read",
       "host_trace_time",
-      "host_trace_consumer": found = 1;
+      "host_trace_consumer",
+      "host_trace_trigger_lost",
+      "host_trace_lost_saturation",
+      "host_trace_bridge_reset": found = 1;
       default: ;
     endcase
     if (found) begin
@@ -752,6 +1081,30 @@
     @(host_scenario_start);
     if (host_scenario == "host_trace_consumer") begin
       scenario_host_trace_consumer();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_trigger_lost") begin
+      scenario_host_trace_trigger_lost();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_lost_saturation") begin
+      scenario_host_trace_lost_saturation();
+      host_scenario_done = 1;
+    end
+  end
+
+  initial begin
+    @(host_scenario_start);
+    if (host_scenario == "host_trace_bridge_reset") begin
+      scenario_host_trace_bridge_reset();
       host_scenario_done = 1;
     end
   end
