@@ -97,7 +97,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 2. The memory clock misses 125 MHz after four attempts, best 122.85 MHz on the committed seed of run D (worst path inside chip 0's block, request take through the request FIFO's fetch, spread over 45 columns). A fifth attempt registers the request FIFO's valid before the take (head valid from five LUT levels to two) and the read capture enables, and sizes the SDRAM regions to their blocks; out of context the chip block reaches 179.18 to 201.82 MHz and the memory unit 168.63 to 191.24 MHz, but it has not been routed in the whole design.
 3. The engine clock missed 50 MHz on seed 4 of run D (49.19 MHz) on the event request handshake. The event unit now drives event_ready from a flip-flop and takes each slice's requests into a holding and a skid entry, the collision compares take registered addresses, and the SECDED decoder is five LUT levels deep, so every engine-clock unit reaches 67 MHz alone with 7% or more to spare, but none of this has been routed in the whole design.
 4. The link's memory-clock part misses the 167 MHz aimed at alone on two seeds of three on the RTL of main (165.29 and 162.05 MHz, and 161.37 MHz for the right SCLK on seed 3, `make ooc` in the verification of cbd3a55); on commit 7f26eed it missed on one seed (162.68 MHz, the group error flag at five or six LUT levels, because abc9 deepens logic up to the deepest path of the netlist), and 22 of its register inputs sit behind more than four LUT levels (runs/link-mem-ooc-fourth-closure.md). In the whole design these paths need 125 MHz.
-5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures are not yet taken from a routed whole design (runs/io-timing-case.md). A capture clock of its own for the SDRAM read data is the likely fix; it is not built.
+5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures are not yet taken from a routed whole design (runs/io-timing-case.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
 6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
 7. The link (6,986 LUT4), the memory unit (about 10,600 LUT4 with the pipelined writer), the slices (about 7,150 LUT4 each), the event unit (3,083) and the consumer (about 5,000) exceed the requirements' unit estimates.
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness.
