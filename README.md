@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 51 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 54 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -77,7 +77,7 @@ No release has been made. The routed figures below come from run D of runs/full-
 | memory-clock blocks alone, 167 MHz | verification of cbd3a55: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 165.29, 176.40 and 162.05 MHz on seeds 1 to 3, and its right SCLK 161.37 MHz on seed 3 (176.03, 162.68 and 180.64 on commit 7f26eed) | met except the link on two seeds of three | `make ooc`, runs/link-mem-ooc-fourth-closure.md |
 | bridge clock units alone, 133 MHz | verification of cbd3a55: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 47 CI scenarios pass on a clean clone of commit 737cc29 (`make test`): the 22 earlier ones, 15 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers) and 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ), with the selftest | met | `make sim` |
+| top-level testbench | 54 CI scenarios pass with `make sim` on commit fe5e537 (RTL of run J): the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.2% (4,088 of 4,296 lines) over the CI scenarios, verification of cbd3a55 | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist of cbd3a55, 19 completions checked (verification of cbd3a55) | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 45 CI scenarios pass with memory models that return a double error on such a read (verification of cbd3a55); without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
@@ -105,7 +105,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 10. Configure generations are counted modulo 64 over all CQs, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm waiting in the pending-arm table across a configure arms the CQ after it. A configure now waits while the event unit holds a request of its slice (an arm first, an EQ configuration pending, the output FIFO full behind the writer), and the register access and the completions behind it wait with it.
 11. The writer does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 12. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
-13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). At the top level every kind is captured, checked and used as the trigger (host_trace_consumer); a trigger that loses the priority in its cycle, TRACE_LOST saturation and a bridge-side reset during a trace read are not exercised, and the consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted.
+13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). At the top level every kind is captured, checked and used as the trigger (host_trace_consumer), a trigger that loses the priority is checked (host_trace_trigger_lost: 3 of 16 attempts lose it), and a bridge reset during a trace read is checked (host_trace_bridge_reset). TRACE_LOST saturation is reached only from a value written into the counter through the simulation hierarchy, because 2^32 losses take at least 86 s of engine time (host_trace_lost_saturation), so that scenario cannot run on the netlist. The specification does not say whether losers of the trigger or stop cycle are counted (the RTL counts them, and the scenario's exact TRACE_LOST figure relies on that), nor when the trace's bridge side can answer with entries after a bridge reset. The consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted. The disturbed designs that each of the three new scenarios fails on were built outside the repository and cannot be rerun from it.
 14. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
 15. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation. The timer bound of the specification holds only with the consumer off and was derived by reading the RTL; a scanner running at half rate broke only three of its bounds.
 16. The consumer caps each EQ's poll backoff at n − 3 for the smallest ring of 2^n lines on it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s, but the event write, poll and line reads add about 3 us, so a ring of 8 lines that one queue fills at the full line rate still fills. consumer_idle_burst therefore sends a burst followed by paced traffic.
@@ -114,3 +114,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 19. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, but only collisions that the CI scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and several meeting points listed in the interface document have no test that aligns them (doc/interface.rst, the table of meeting points).
 20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
 21. The pipeline Murphi model runs in 185 to 290 s depending on machine load, close to the five-minute limit.
+22. The specification says that SECDED errors of the staging lanes and the slice FIFOs are detected and counted, but not what happens to the data of a word with a double error (the SECDED scenarios assume it is passed on uncorrected, and a double error in a flush request's line address has no defined outcome), whether flags of lanes that a staging row read decodes but does not use are counted, whether a count is per code word or per read, or whether a second read of the same word counts again. The SECDED scenarios restore a flipped word after its first read, so a second read of it is never tested, place double errors only in check bits, and do not cover the context, deadline and opening-order memories. Their injections use the RTL hierarchy and fail on the netlist.
