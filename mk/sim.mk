@@ -117,7 +117,7 @@ $(SIM_GATE)/obj/Vtb_top: $(SIM_GATE)/cqe_top_netlist.v $(TB_PACKAGES) $(TB_MODEL
 	@grep -qs "^module DP16KD" $(TB_PRIMS) || { echo "sim-gate: no DP16KD model in tb/prims"; exit 1; }
 	$(VERILATOR_SIM) -j $(SIM_JOBS) -Mdir $(SIM_GATE)/obj --top-module tb_top -Wno-MODDUP -Wno-MULTIDRIVEN \
 	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
-	  -DGATE_NETLIST -I$(YOSYS_DATDIR)/ecp5 rtl/pkg/cqe_pkg.sv $(TB_PRIMS) $(SIM_GATE)/cqe_top_netlist.v \
+	  -DGATE_NETLIST -I$(YOSYS_DATDIR)/ecp5 rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv $(TB_PRIMS) $(SIM_GATE)/cqe_top_netlist.v \
 	  $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv -v $(GATE_CELLS) -v $(YOSYS_DATDIR)/simcells.v \
 	  > $(SIM_GATE)/build.log 2>&1 \
 	  || { grep -m20 '%Error' $(SIM_GATE)/build.log; exit 1; }
