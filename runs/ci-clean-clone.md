@@ -101,3 +101,12 @@ different), and the three planted faults caught. Wall time 796 s (13.3 min), wit
 A tenth run, of commit 737cc29, which adds host_trace_consumer to the CI scenarios and
 changes only documents otherwise, passed the same way with 47 scenarios in 811 s (13.5 min),
 again with three place-and-route seeds routing on the machine.
+
+## With the SECDED injection and the remaining trace scenarios
+
+An eleventh run, of commit c2b5536, on a fresh clone with an empty HOME and CI=true, passed while
+the four place-and-route seeds of run J routed on the machine and a netlist smoke build compiled:
+lint, 54 scenarios (the four SECDED injections and three trace scenarios added), synthesis and
+packing, the timing summary, pin plan and I/O timing checks with their bad cases, `make
+secded-equiv`, and the three planted faults caught. Wall time 906 s (15.1 min), within the
+20-minute aim.
