@@ -386,16 +386,10 @@ release the link logic leaves reset first and the hold follows three cycles
 later. The held logic is reset only by the full reset, which alone asserts
 asynchronously.
 
-The link synchronizes rst_hold_n again in a synchronizer of its own
-(link.hold_reset_sync, three flops), whose output resets the held link state,
-so that the release reaches the 388 held flops from a register that the placer
-puts among them rather than from memory_reset_sync across the device (run
-record *Eighth full-size place and route*). The held state therefore leaves the
-full reset two clk_mem cycles after the rest of the memory domain. It has no
-clk_mem path to the rest of that domain: its counters leave through
-link_status_sync and the record FIFO, which are crossings. The link's hold
-(hold_n) is a flop decoded a cycle ahead, so the synchronized memory reset
-reaches it through three flops.
+The link's hold (hold_n) is a flop decoded a cycle ahead from the stage before
+mem_run, so the synchronized memory reset reaches it through three flops and
+hold_n equals mem_run && run_delay[3] in every cycle (checked by an assertion
+in simulation).
 
 The soft reset of a link side leaves its synchronizer in the middle of the
 device and is registered again in the side's PHY at the device edge, so the

@@ -23,18 +23,6 @@ module cqe_link (
 
   logic rst_link_n;
 
-  // The full reset of the held link state is synchronized again inside the link, so that
-  // its release reaches the held registers from a register placed among them, not from
-  // the memory domain's synchronizer across the device. It leaves reset two clk_mem
-  // cycles after rst_hold_n, before the memory reset that the link follows is synchronized.
-  logic rst_link_hold_n;
-
-  cqe_reset_sync hold_reset_sync (
-    .clk         (clk_mem),
-    .async_rst_n (rst_hold_n),
-    .rst_n       (rst_link_hold_n)
-  );
-
   // capture, one phy per side
   logic [1:0]                   side_clk;
   logic [1:0]                   side_rst_n;
@@ -91,7 +79,7 @@ module cqe_link (
   cqe_link_receiver #(.LANES(LANES)) receiver (
     .clk_mem      (clk_mem),
     .rst_mem_n    (rst_mem_n),
-    .rst_hold_n   (rst_link_hold_n),
+    .rst_hold_n   (rst_hold_n),
     .rst_link_n   (rst_link_n),
     .side_clk     (side_clk),
     .side_rst_n   (side_rst_n),
