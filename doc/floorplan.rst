@@ -104,7 +104,7 @@ outward from each cell's solver position.
 Dispatch, the event unit, the consumer, the register block, the register
 crossing, the bridge, the trace and the rest of the memory unit (writer,
 read-data FIFO and the crossings outside the chip blocks) have no region
-either. In the picture of routed seed 1 of run D (runs/img, described
+either. In the picture of routed seed 1 of run H (runs/img, described
 in its run record) the link fills the top rows across the whole width, the
 memory unit spreads between the link and the slices and down the right
 side, the consumer sits at the right edge beside the sdram_b region, and the
@@ -113,9 +113,17 @@ trace and bridge lie inside the lower slice quarters.
 Placement of the release run
 ============================
 
-The placement picture of the release run belongs here, made by
-``fpga/placement_png.py`` from the routed netlist of the committed seed,
-with the run, its commit and its command named under it. No run of the
-present RTL has been placed and routed in the whole design, so the picture
-is missing. The picture in runs/img belongs to run D and its record, and
-does not show the design as it stands.
+No release run has been made. The picture in runs/img (placement-seed1.png,
+made by ``fpga/placement_png.py`` from the routed netlist) is of the committed
+seed 1 of run H of the run record *Eighth full-size place and route* (commit
+772643b, ``make -k -j4 pnr-seeds`` from a clean clone), the latest run whose
+committed seed finished routing, with the regions of the table above: link
+red, memory unit blue, slices four greens, consumer cyan, other core units
+orange, trace pink, bridge purple. The link fills the top rows across the
+whole width, its two sides beside their pins at the left and right edges, and
+its held registers and status counters spread between them, which is where
+the worst memory-clock paths of runs H and J lie. The memory unit sits below
+it in the sdram_a region and down the right side, the slices fill their
+quarters, and the consumer sits at the right edge beside the sdram_b region.
+The RTL of main differs from run H's in two link registers and has not been
+placed and routed as a whole.

@@ -2040,9 +2040,11 @@ clock buffer, and pad-to-register figures end there. The clock network from
 the buffer to the I/O cells is therefore an assumed figure (a) in every
 budget.
 
-The (r) figures are to be filled from run E of the seventh full-size run,
-seed 1, commit a55448d. Until then the column I/O case of each table gives
-the figures that the same cells have in the I/O case, and the SDRAM and USB
+The (r) figures are those of the committed seed 1 of run H of the run record
+*Eighth full-size place and route* (commit 772643b), printed by ``make
+io-timing``. Every I/O cell register and pad buffer of the design has the
+figure that the same cell has in the I/O case, because both come from the same
+cells of the timing database; only the fabric paths differ. The SDRAM and USB
 checks are worked out with them beside the assumed figures.
 
 LVDS receive
@@ -2070,11 +2072,11 @@ between lanes larger than one bit is not part of this budget. It is absorbed
 by word alignment and deskew (up to four symbols).
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run E
+FPGA figure                                 I/O case            run H
 ==========================================  ==================  =====
-LVDS buffer, pad to IDDRX2F, every lane     0.465 to 0.467 ns   (r)
-LVDS buffer of the forwarded clock          0.465 to 0.467 ns   (r)
-IDDRX2F setup, hold at the edge clock       0.365, 0.055 ns     (r)
+LVDS buffer, pad to IDDRX2F, every lane     0.465 to 0.467 ns   0.465 to 0.467 ns
+LVDS buffer of the forwarded clock          0.465 to 0.467 ns   0.465 to 0.467 ns
+IDDRX2F setup, hold at the edge clock       0.365, 0.055 ns     0.365, 0.055 ns
 edge clock network to the IDDRX2F           not modelled
 ==========================================  ==================  =====
 
@@ -2103,9 +2105,9 @@ margin                                            2,150
 ================================================  =========  ===
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run E
+FPGA figure                                 I/O case            run H
 ==========================================  ==================  =====
-ODDRX1F and LVDS buffer, lanes and clock    1.872 to 1.878 ns   (r)
+ODDRX1F and LVDS buffer, lanes and clock    1.872 to 1.878 ns   1.872 to 1.878 ns
 clock network to the three I/O cells        not modelled
 ==========================================  ==================  =====
 
@@ -2122,17 +2124,17 @@ Read data is captured in the input register of each data pad (32 per chip)
 on clk_mem. Times are counted from the clk_mem edge at the PLL output.
 
 ==========================================  =================  ==================  =====
-Figure                                      Value              I/O case            run E
+Figure                                      Value              I/O case            run H
 ==========================================  =================  ==================  =====
 clock network to the I/O cells              2.5 to 3.5 ns (a)  not modelled
-I/O output register to pin                  1.5 ns (a)         3.012 to 3.542 ns   (r)
-ODDRX1F of the SDRAM clock to pin           1.5 ns (a)         2.764 to 3.298 ns   (r)
+I/O output register to pin                  1.5 ns (a)         3.012 to 3.542 ns   3.012 to 3.542 ns
+ODDRX1F of the SDRAM clock to pin           1.5 ns (a)         2.764 to 3.298 ns   2.764 to 3.298 ns
 board flight, each way                      0.4 to 0.6 ns (a)
 SDRAM tAC, tOH                              5.4, 2.7 ns (a)
 SDRAM tIS, tIH                              1.5, 0.8 ns (a)
-pin to I/O input register                   0.8 to 1.2 ns (a)  0.956 to 1.055 ns   (r)
-I/O input register setup, hold              0.5, 1.0 ns (a)    0.378, 0.285 ns     (r)
-clk_sdram phase as placed                   4.75 ns            4.75 ns             (r)
+pin to I/O input register                   0.8 to 1.2 ns (a)  0.956 to 1.055 ns   0.956 to 1.055 ns
+I/O input register setup, hold              0.5, 1.0 ns (a)    0.378, 0.285 ns     0.378, 0.285 ns
+clk_sdram phase as placed                   4.75 ns            4.75 ns             4.75 ns
 ==========================================  =================  ==================  =====
 
 The output figures of the I/O case are the I/O cell register (OREG 1.109 ns,
@@ -2170,12 +2172,12 @@ at the pins from φ + 29.398 until φ + 32.764 ns and is needed there from
 33.067 until 34.829 ns.
 
 =====================================  ===============  ===========  ===============  ===========  =====
-Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run E
+Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run H
 =====================================  ===============  ===========  ===============  ===========  =====
-read setup at capture                  5.2 ns − φ       0.45 ns      3.669 ns − φ     −1.081 ns    (r)
-read hold at capture                   φ − 4.2 ns       0.55 ns      φ − 2.065 ns     2.685 ns     (r)
-command and write setup at the SDRAM   φ − 2.7 ns       2.05 ns      φ − 3.478 ns     1.272 ns     (r)
-command and write hold at the SDRAM    6.0 ns − φ       1.25 ns      5.714 ns − φ     0.964 ns     (r)
+read setup at capture                  5.2 ns − φ       0.45 ns      3.669 ns − φ     −1.081 ns    −1.081 ns
+read hold at capture                   φ − 4.2 ns       0.55 ns      φ − 2.065 ns     2.685 ns     2.685 ns
+command and write setup at the SDRAM   φ − 2.7 ns       2.05 ns      φ − 3.478 ns     1.272 ns     1.272 ns
+command and write hold at the SDRAM    6.0 ns − φ       1.25 ns      5.714 ns − φ     0.964 ns     0.964 ns
 =====================================  ===============  ===========  ===============  ===========  =====
 
 With the assumed figures the read checks are balanced at φ = 4.7 ns. The
@@ -2188,8 +2190,12 @@ given in *olenek-cqe clock and reset plan*, section PLL settings.
 With the I/O case's figures, φ = 4.75 ns misses read setup by 1.081 ns. All
 four checks then hold only for φ from 3.478 to 3.669 ns, and the step of 3.5 ns
 leaves 0.022 ns of command setup. The clock network range is counted
-independently for the SDRAM clock and for the data registers, as above. The
-phase stays at 19 eighths until the figures of run E are in.
+independently for the SDRAM clock and for the data registers, as above. Run H
+gives the same figures, so the miss of read setup at 19 eighths is the
+design's, not an estimate's. The phase stays at 19 eighths, and the miss is
+listed as a known issue: the window of 0.19 ns rests on assumed SDRAM and
+board figures, and the run record *A capture clock of its own for the SDRAM
+read data* gives the two captures that would centre the read checks.
 
 The capture edge depends on the board delays, so it is a parameter of the
 controller, and the SDRAM models of the testbench must apply delays that
@@ -2231,12 +2237,12 @@ FIFO device input hold              2.0 + 0.2 − 0.3 − 0                     
 ==================================  ===========================================  =======
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run E
+FPGA figure                                 I/O case            run H
 ==========================================  ==================  =====
-data and strobe registers to pin            3.012 to 3.542 ns   (r)
-tristate enable (fabric) to pin             4.607 to 5.345 ns   (r)
-pin to input register                       0.956 to 1.055 ns   (r)
-input register setup, hold                  0.378, 0.285 ns     (r)
+data and strobe registers to pin            3.012 to 3.542 ns   3.012 to 3.542 ns
+tristate enable (fabric) to pin             4.607 to 5.345 ns   3.869 to 6.430 ns
+pin to input register                       0.956 to 1.055 ns   0.956 to 1.055 ns
+input register setup, hold                  0.378, 0.285 ns     0.378, 0.285 ns
 clock network to the I/O cells              not modelled
 ==========================================  ==================  =====
 

@@ -57,47 +57,47 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-No release has been made. The routed figures below come from run D of runs/full-sixth-place-route.md (RTL of commit 422efb9), the last run whose seeds finished routing. The seventh full-size run (runs/full-seventh-place-route.md) placed the RTL of commit 18f1ab8 (run F), which holds every timing change made since run D, on four seeds: seed 2 did not pass the placer's strict legalisation in 99 minutes and was stopped, and seeds 1, 3 and 4 had not finished routing when this was written (69,616, 49,093 and 46,705 of about 290,800 arcs left after 138 to 142 minutes of routing), so they have no routed figures. The RTL of main (commit cbd3a55) adds to run F's the configure wait for the event unit, the consumer's EQ wake and its timing restructure, and two changes for Icarus, none of them placed and routed in the whole design. The checks on the RTL of main come from a clean clone of commit cbd3a55 (`make -k coverage sim-gate sim-four-state sim-collision unit model hold-check sim-check-breaks sim-long secded-equiv` and `make ooc`), named "verification of cbd3a55" below.
+No release has been made: no seed meets the memory clock. The routed figures below come from run H of runs/full-eighth-place-route.md (RTL of commit cbd3a55, floorplan of commit 772643b), whose four seeds all finished routing, and run J of the same record (commit c8a8f5a, `make -k -j10 full` from a clean clone), whose seeds 2 and 4 finished routing and whose seeds 1 and 3 had not finished when this was written. Run J's RTL adds three link changes for the memory clock; one of them, a second hold reset synchronizer in the link, put a crossing above its bound on seed 2 and was taken out again, so the RTL of main (run H's RTL with the return link snapshot on a registered flag and a registered hold_n, both checked by assertions) has not been placed and routed as a whole. The checks of the RTL come from run J's `make full` (commit c8a8f5a), named "run J" below; its netlist smoke build failed on a testbench package and passes since commit c2b5536.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | 53.88 MHz on the committed seed 1 of run D; seeds 2 and 4 58.46 and 49.19 MHz, seed 3 not finished; run C (RTL 489341a) 52.06 to 55.34 MHz on all four seeds; run F: no routed figure (placement estimates 40.20 to 46.20 MHz) | not shown on the RTL of main | runs/full-sixth-place-route.md, runs/full-seventh-place-route.md |
-| memory clock 125 MHz | 122.85 MHz on the committed seed 1 of run D, the best routed figure; run C 111.57 to 115.46 MHz; run F: no routed figure | missed after four attempts; a fifth (registered request FIFO valid and read capture enables) is not yet routed | runs/full-sixth-place-route.md, runs/mem-ooc-fourth-closure.md |
-| link left and right SCLK 125 MHz | 169.43 and 163.48 MHz on the committed seed of run D; at least 147.93 MHz on every routed seed of runs C and D | met in run D | runs/full-sixth-place-route.md |
-| bridge clock 100 MHz | 131.58 MHz on the committed seed of run D; at least 118.64 MHz on every routed seed of runs C and D | met in run D | runs/full-sixth-place-route.md |
-| hold and crossings | no hold violation on any routed seed of runs C and D; every crossing within the shorter period, the longest 6.11 ns from clk_mem to clk_engine against 8 ns | met in run D | runs/full-sixth-place-route.md |
-| bitstream | not packed: no seed of a run meets every clock | open | |
-| routing finishes | run D: 85 to 202 minutes per seed, one seed unfinished; run F: no seed finished, seed 2 did not legalise and seeds 1, 3 and 4 had 69,616, 49,093 and 46,705 arcs left after 138 to 142 minutes | missed | runs/route-congestion.md, runs/full-seventh-place-route.md |
-| FPGA-side figures of the interface timing budgets | not yet from a routed whole design; the I/O case gives SDRAM output registers 3.01 to 3.54 ns to the pin, the SDRAM clock 2.76 to 3.30 ns, pad to input register 0.96 to 1.06 ns, without the clock network, which nextpnr does not model; with these the SDRAM read capture misses setup by 1.08 ns at φ = 4.75 ns | open | runs/io-timing-case.md, `make io-timing` |
-| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run D) | met in run D | fpga/check_io_registers.py |
-| logic | 57,305 LUT4, 3,059 CCU2C, 40,830 FF after synthesis; 68,187 of 83,640 logic cells (81.5%) after packing (run F) | within the device, above the requirements' unit estimates | `make synth`, runs/full-seventh-place-route.md |
+| engine clock 50 MHz | run H: 55.49 MHz on the committed seed 1, 55.05, 55.65 and 55.46 MHz on seeds 2 to 4; run J: 52.80 and 56.36 MHz on seeds 2 and 4 | met on every routed seed of runs H and J | runs/full-eighth-place-route.md |
+| memory clock 125 MHz | run H: 109.35 MHz on the committed seed 1, 106.29 to 111.76 MHz on seeds 2 to 4; run J: 92.11 and 105.30 MHz on seeds 2 and 4; best routed figure 122.85 MHz (run D, RTL 422efb9) | missed after five attempts; the worst paths are now in the link (held-register reset, status counter enables) | runs/full-eighth-place-route.md, runs/full-sixth-place-route.md |
+| link left and right SCLK 125 MHz | run H: 155.76 and 167.03 MHz on the committed seed, at least 155.76 MHz on every seed; run J at least 161.37 MHz | met | runs/full-eighth-place-route.md |
+| bridge clock 100 MHz | run H: 122.82 MHz on the committed seed, at least 115.55 MHz on every seed; run J at least 119.13 MHz | met | runs/full-eighth-place-route.md |
+| hold and crossings | no hold violation on any routed seed of runs H and J (shortest same-clock arrival 0.47 ns); every crossing within its bound on all four seeds of run H (longest 6.60 ns from clk_mem to clk_engine against 8 ns) and on seed 4 of run J; on seed 2 of run J clk_mem to clk_engine is 8.38 ns against 8 ns, through the link hold reset synchronizer that main no longer has | met in run H, one crossing above its bound in run J | runs/full-eighth-place-route.md |
+| bitstream | not packed: `make bit` refuses because the committed seed misses clk_mem | open | |
+| routing finishes | run H: all four seeds, 68 to 117 minutes of routing, 2 hours 14 minutes from the start to the last seed; run J, with the other full-size runs on the machine: seeds 4 and 2 after 97 and 120 minutes of routing, seeds 1 and 3 not finished after 137 and 135 minutes of routing (55,468 and 93,113 arcs left at 20:28 UTC, when the record was written) | met in run H, missed in run J | runs/full-eighth-place-route.md |
+| FPGA-side figures of the interface timing budgets | from the routed committed seed 1 of run H, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.869 to 6.430 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed | `make io-timing`, runs/full-eighth-place-route.md |
+| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run H) | met | fpga/check_io_registers.py |
+| logic | 68,480 to 68,485 of 83,640 logic cells (81.9%) after packing, 40,735 flip-flops (runs H and J) | within the device, above the requirements' unit estimates | runs/full-eighth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
-| engine-clock units alone, 67 MHz | `make ooc` on the verification of cbd3a55, seeds 1 to 3: slice 74.03 to 75.32 MHz, event unit 78.55 to 80.49, consumer 84.22 to 84.70, writer 77.83 to 81.26, memory unit 79.49 to 81.81, trace 74.29 to 75.98, register block 132.80 and up, dispatch 258.20 and up | met | `make ooc` |
-| memory-clock blocks alone, 167 MHz | verification of cbd3a55: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 165.29, 176.40 and 162.05 MHz on seeds 1 to 3, and its right SCLK 161.37 MHz on seed 3 (176.03, 162.68 and 180.64 on commit 7f26eed) | met except the link on two seeds of three | `make ooc`, runs/link-mem-ooc-fourth-closure.md |
-| bridge clock units alone, 133 MHz | verification of cbd3a55: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
+| engine-clock units alone, 67 MHz | `make ooc` in run J, seeds 1 to 3: slice 74.03 to 75.32 MHz, event unit 78.55 to 80.49, consumer 84.22 to 84.70, writer 77.83 to 81.26, memory unit 79.49 to 81.81, trace 74.29 to 75.98, register block 132.80 and up, dispatch 258.20 and up | met | `make ooc` |
+| memory-clock blocks alone, 167 MHz | run J: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 164.96, 171.94 and 172.27 MHz on seeds 1 to 3, its SCLKs 170.68 MHz and up | met except the link on seed 1 | `make ooc` |
+| bridge clock units alone, 133 MHz | run J: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 54 CI scenarios pass with `make sim` on commit fe5e537 (RTL of run J): the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
-| line coverage of rtl/, 90% required | 95.2% (4,088 of 4,296 lines) over the CI scenarios, verification of cbd3a55 | met | `make coverage` |
-| smoke test on the synthesized netlist | passes on the netlist of cbd3a55, 19 completions checked (verification of cbd3a55) | met | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 45 CI scenarios pass with memory models that return a double error on such a read (verification of cbd3a55); without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), verification of cbd3a55 | met | `make unit` |
-| four-state run, no unknown control output after reset | 2,000 samples, none unknown (verification of cbd3a55) | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 86 s, pipeline 7,115,041 states in 195 s (verification of cbd3a55; 110 s and 290 s on a more loaded machine the same day) | met | `make model`, runs/model-protocol-checks.md |
+| top-level testbench | 54 CI scenarios pass with `make sim` on commit 6816693 (RTL of main), and on c2b5536 (RTL of run J) in the clean-clone CI run: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
+| line coverage of rtl/, 90% required | 95.2% (4,102 of 4,307 lines) over 50 CI scenarios, run J | met | `make coverage` |
+| smoke test on the synthesized netlist | passes on the netlist of commit c2b5536 (RTL of run J), 19 completions checked; in run J itself the build failed on the SECDED scenarios' package | met after the fix | `make sim-gate` |
+| reads that meet a write to their address in block RAM | the 50 CI scenarios of run J pass with memory models that return a double error on such a read; without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), run J | met | `make unit` |
+| four-state run, no unknown control output after reset | 2,000 samples, none unknown (run J) | met | `make sim-four-state` |
+| protocol models under five minutes | link 6,242,384 states in 80 s, pipeline 7,115,041 states in 172 s (run J) | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave: the clean runs pass and every disturbed run fails on its own check (verification of cbd3a55) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
-| rates with read-back against 700 MB/s | verification of cbd3a55: full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
-| CI wall time, 20-minute aim | 811 s (13.5 min) on a clean clone of commit 737cc29 with an empty HOME, while three place-and-route seeds routed on the machine (796 s for cbd3a55) | met | runs/ci-clean-clone.md |
+| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave (run J) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
+| rates with read-back against 700 MB/s | run J: full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 319.9, events 10.0, line reads 319.9, EQ reads 6.5, 656.3 of 700 MB/s); runs of eight 20.01 M/s (674.3 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (454.7 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
+| CI wall time, 20-minute aim | 906 s (15.1 min) on a clean clone of commit c2b5536 with an empty HOME, while run J's seeds routed on the machine | met | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst; the floorplan has no placement picture of a final run yet.
 
 ## Known issues
 
-1. No seed of a run since run D has finished routing, so the RTL of main has no routed clock, hold or crossing figure and no bitstream. Run F (RTL of commit 18f1ab8) packs to 81.5% of the logic cells against 79% in run D, its placements are about 8% longer in wire than those of run D's netlist, and no seed finished routing before the run was stopped: seed 2 did not pass strict legalisation in 99 minutes, and seeds 1, 3 and 4 had 69,616, 49,093 and 46,705 of about 290,800 arcs left after 138 to 142 minutes of routing, removing only a few hundred arcs a minute by then. Three placements of this netlist and three of run E did not pass the static placer's strict legalisation in 20 to 99 minutes with the SDRAM regions sized on run D's netlist (runs/full-seventh-place-route.md). The cause of the slow routing found from the router's own figures is logic density: the slice quarters and the SDRAM A region at 80 to 84% of their logic cells carry 75% of the overuse, and tiles near the block RAM rows carry 48% of it (runs/route-congestion.md). Three floorplans tried on run D's netlist did not route faster. Less logic, or the larger SDRAM regions with the block RAM regions kept, is the next step.
-2. The memory clock misses 125 MHz after four attempts, best 122.85 MHz on the committed seed of run D (worst path inside chip 0's block, request take through the request FIFO's fetch, spread over 45 columns). A fifth attempt registers the request FIFO's valid before the take (head valid from five LUT levels to two) and the read capture enables, and sizes the SDRAM regions to their blocks; out of context the chip block reaches 179.18 to 201.82 MHz and the memory unit 168.63 to 191.24 MHz, but it has not been routed in the whole design.
-3. The engine clock missed 50 MHz on seed 4 of run D (49.19 MHz) on the event request handshake. The event unit now drives event_ready from a flip-flop and takes each slice's requests into a holding and a skid entry, the collision compares take registered addresses, and the SECDED decoder is five LUT levels deep, so every engine-clock unit reaches 67 MHz alone with 7% or more to spare, but none of this has been routed in the whole design.
-4. The link's memory-clock part misses the 167 MHz aimed at alone on two seeds of three on the RTL of main (165.29 and 162.05 MHz, and 161.37 MHz for the right SCLK on seed 3, `make ooc` in the verification of cbd3a55); on commit 7f26eed it missed on one seed (162.68 MHz, the group error flag at five or six LUT levels, because abc9 deepens logic up to the deepest path of the netlist), and 22 of its register inputs sit behind more than four LUT levels (runs/link-mem-ooc-fourth-closure.md). In the whole design these paths need 125 MHz.
-5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures are not yet taken from a routed whole design (runs/io-timing-case.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
+1. Routing finishes only when the machine is otherwise idle. Run H routed all four seeds in 68 to 117 minutes (2 hours 14 minutes from the start), with SDRAM regions a third larger than their blocks; in run J, routed beside the rest of `make full`, seeds 1 and 3 still had 55,468 and 93,113 arcs left after 137 and 135 minutes of routing, and seed 1 is the committed one, so run J has no committed-seed figures (runs/full-eighth-place-route.md). Logic use of 81.9% of the cells is the main cause of the slow routing (runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started and not merged.
+2. The memory clock misses 125 MHz after five attempts: best routed figure 122.85 MHz (committed seed of run D, RTL 422efb9), 106.29 to 111.76 MHz on the four seeds of run H. Since the chip block's request FIFO fetch was registered, the worst clk_mem paths of runs H and J are in the link: the reset of its held registers (rst_hold_n through an inverter to 388 flops between columns 11 and 95, 9.15 to 9.41 ns), the enables of its status counters (8.3 to 9.7 ns) and the return link snapshot enables (8.95 ns, fixed on main). The link's two sides sit at opposite device edges beside their pins, so single nets cross 70 to 80 columns. A second hold reset synchronizer inside the link was placed away from its loads and did not help (run J). Splitting the held-register reset and the status counters per side, or link regions that legalise, is the next step.
+3. The engine clock meets 50 MHz on every routed seed of runs H and J with 1.06 to 2.26 ns of slack, but the RTL of main has not been routed as a whole; seed 2 of run J has the least slack (52.80 MHz).
+4. The link's memory-clock part misses the 167 MHz aimed at alone on one seed of three (164.96 MHz on seed 1 of run J; 171.94 and 172.27 MHz on seeds 2 and 3), and 22 of its register inputs sat behind more than four LUT levels on commit 7f26eed (runs/link-mem-ooc-fourth-closure.md). In the whole design these paths need 125 MHz and miss it (item 2).
+5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures of the routed committed seed of run H are those of the I/O case (the same cells), so the read setup miss of 1.081 ns is the design's (runs/io-timing-case.md, runs/full-eighth-place-route.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
 6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
 7. The link (6,986 LUT4), the memory unit (about 10,600 LUT4 with the pipelined writer), the slices (about 7,150 LUT4 each), the event unit (3,083) and the consumer (about 5,000) exceed the requirements' unit estimates.
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness.

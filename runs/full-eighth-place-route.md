@@ -65,3 +65,55 @@ nets cross 70 to 80 columns.
   with run_delay[1] in place of run_delay[2].
 
 The group position, PHY reset, CKE and encoder table paths were not changed.
+
+## Run J, commit c8a8f5a
+
+Run J was a clean clone of commit c8a8f5a (run H's RTL with the three link changes above, and the
+SECDED injection scenarios), started at 17:53 UTC with `make -k -j10 full`, so the four seeds
+routed beside the other parts of the full-size runs and, for part of the time, a clean-clone CI
+run and a netlist smoke build. Packing gives 68,480 logic cells (81.9%), 40,735 flip-flops, 187
+EBR and 412 distributed RAM write ports, as in run H. Placement took 5 to 7 minutes per seed.
+Routing was slower than in run H: seed 4 finished after 5,827 s of routing and seed 2 after
+7,180 s, and seeds 1 and 3 had 55,468 and 93,113 arcs left after 8,213 and 8,094 s (20:28 UTC),
+removing about 600 a minute. The record was written then; the two seeds were stopped before they finished,
+so run J has no figures of its committed seed 1: no bitstream attempt, I/O register
+check or I/O timing of its own. Whether the slower routing comes from the netlist or from the
+load of the other parts of `make full` was not separated.
+
+| Seed | clk_engine 50 MHz | clk_mem 125 MHz | side_clk[0] 125 MHz | side_clk[1] 125 MHz | clk_bridge 100 MHz |
+|---|---|---|---|---|---|
+| 2 | 52.80 met | 92.11 missed | 171.82 met | 161.37 met | 121.92 met |
+| 4 | 56.36 met | 105.30 missed | 173.79 met | 168.55 met | 119.13 met |
+
+Hold: no violation on seeds 2 and 4, shortest same-clock arrival 0.47 ns (clk_engine). On seed 4
+every crossing is within its bound (largest clk_mem to clk_engine, 5.22 ns of 8 ns). On seed 2
+the crossing from clk_mem to clk_engine is 8.38 ns, above its bound of 8 ns: it runs from the
+link's new hold reset synchronizer, which the placer put at (15,60), through the inverter at
+(86,32) to the engine-side reset synchronizer of the record FIFO at (95,57).
+
+The link's hold reset synchronizer did not help. On seeds 2 and 4 it sits at (15,60) and
+(41,69), far from the held registers, because the record FIFO's engine-side reset synchronizer
+is one of its loads; the worst clk_mem paths are again the reset of `lock_status_sync` (10.50
+and 9.14 ns of arrival) and the link status counters' enables (9.72 and 9.22 ns). The return
+link snapshot enables, worst on seed 3 of run H, no longer appear among the clk_mem endpoints
+later than 7.5 ns. The synchronizer was therefore taken out again after run J (commit 6816693; the return link and
+hold_n changes stay), and the RTL of main has not been placed and routed as a whole.
+
+The other parts of `make full` on commit c8a8f5a:
+
+| Part | Result |
+|---|---|
+| `make coverage` | 50 scenarios pass, rtl/ line coverage 95.2% (4,102 of 4,307 lines) |
+| `make sim-gate` | did not build: the SECDED scenarios use `cqe_secded_pkg`, which the netlist build did not read; fixed in commit c2b5536, after which the smoke test on the netlist passes (19 completions) |
+| `make sim-four-state` | 2,000 samples, no unknown control output |
+| `make sim-collision` | 50 scenarios pass |
+| `make unit` | all thirteen unit testbenches pass |
+| `make model` | link 6,242,384 states in 80 s, pipeline 7,115,041 states in 172 s |
+| `make hold-check` | the launch-late case fails with one hold violation and the capture-late case passes, as designed |
+| `make sim-check-breaks` | 37 of 37 rows behave |
+| `make sim-long` | 9 pass: full entries 5.00 M/s, 656.3 of 700 MB/s; runs of eight 20.01 M/s, 674.3 MB/s; eight bursts taken at 49.82 to 50.02 M/s and drained, 454.7 MB/s; one hot queue 20 M/s sustained with read-back |
+| `make ooc` | 32 of 33 runs meet; the link's memory-clock part reaches 164.96 MHz on seed 1 against 167 MHz, and 171.94 and 172.27 MHz on seeds 2 and 3 |
+
+The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens,
+consumer cyan, other core units orange, trace pink, bridge purple) is of the routed committed
+seed 1 of run H.

@@ -136,7 +136,7 @@ Every crossing is within its bound on all seven routed seeds. The crossing from 
 
 The committed seed does not meet every clock, since the memory clock misses, so no bitstream was packed.
 
-The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is of the routed seed 1 of run B. The slices fill their quarters, the memory unit and link share the top rows with the SDRAM A region, and the consumer sits at the right edge beside the SDRAM B region.
+The placement picture of the routed seed 1 of run B was kept in img/placement-seed1.png until a later run replaced it. The slices fill their quarters, the memory unit and link share the top rows with the SDRAM A region, and the consumer sits at the right edge beside the SDRAM B region.
 
 ## Not done
 

@@ -145,7 +145,7 @@ The engine clock meets 50 MHz on every seed of run C and on seeds 1 and 2 of run
 
 `make sim-collision` on run D's RTL failed consumer_corruption on two double-bit detections: a host read of the consumer's queue position and totals met that queue's writeback in the same cycle (run record *Block RAM read and write collisions in simulation*). The read now waits for a cycle without such a write (commit 8061192). With the soft reset register of the PHYs above, these are the two RTL changes after run D; neither was placed and routed. The consumer alone, with the wait, reaches 72.18, 73.39 and 69.12 MHz on seeds 1 to 3 against 67 MHz.
 
-The placement picture (img/placement-seed1.png: link red, memory unit blue, slices four greens, consumer cyan, other core units orange, trace pink, bridge purple) is of the routed seed 1 of run D.
+The placement picture of the routed seed 1 of run D was kept in img/placement-seed1.png until a later run replaced it (the repository keeps only the latest picture).
 
 No bitstream was packed, because the committed seed misses the memory clock in both runs.
 
