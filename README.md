@@ -115,3 +115,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
 21. The pipeline Murphi model runs in 185 to 290 s depending on machine load, close to the five-minute limit.
 22. The specification says that SECDED errors of the staging lanes and the slice FIFOs are detected and counted, but not what happens to the data of a word with a double error (the SECDED scenarios assume it is passed on uncorrected, and a double error in a flush request's line address has no defined outcome), whether flags of lanes that a staging row read decodes but does not use are counted, whether a count is per code word or per read, or whether a second read of the same word counts again. The SECDED scenarios restore a flipped word after its first read, so a second read of it is never tested, place double errors only in check bits, and do not cover the context, deadline and opening-order memories. Their injections use the RTL hierarchy and fail on the netlist.
+23. fpga/io_timing.py does not read an I/O cell's clock inversion (`CLKIMUX`) or its input delay setting, so a falling-edge or delayed capture would be reported as a plain rising-edge register without delay, and nextpnr's report has no falling-edge clock for such a register (runs/sdram-capture-clock.md). The design has neither today.
