@@ -19,7 +19,7 @@ include mk/lint.mk
 # The parts run side by side, and the scenarios of make sim run six at a time.
 test:
 	$(MAKE) --no-print-directory -j4 SIM_PARALLEL=6 lint sim synth pack faults timing-summary-check \
-	  pin-plan-check secded-equiv io-timing-check
+	  pin-plan-check secded-equiv io-timing-check reset-polarity-check
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
 # broken checks

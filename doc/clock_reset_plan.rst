@@ -287,12 +287,12 @@ the memory side from one flop of the memory unit (engine_reset), which the
 placer keeps next to the synchronizers it feeds, and inside the memory side it
 is combined with other resets only after synchronization. The memory-domain
 reset leaves for the engine clock from one flop (memory_reset) that already
-holds the reset of the controllers. Both flops are active high, because the
-reset input of an ECP5 flop is, and Yosys puts an inverter LUT behind an
-active-low source. One LUT remains between a launching flop and the first
-destination flop inside each asynchronous FIFO cell, which combines the
-resets of its two sides before the reset synchronizer of each side, and the
-flop FIFOs read their storage through the read-pointer multiplexer.
+holds the reset of the controllers. Both flops are active high, for the
+reason given in section Reset nets on the FPGA. One LUT remains between a
+launching flop and the first destination flop inside each asynchronous FIFO
+cell, which combines the resets of its two sides before the reset
+synchronizer of each side, and the flop FIFOs read their storage through the
+read-pointer multiplexer.
 
 Routed crossing delays
 ----------------------
@@ -391,9 +391,49 @@ mem_run, so the synchronized memory reset reaches it through three flops and
 hold_n equals mem_run && run_delay[3] in every cycle (checked by an assertion
 in simulation).
 
+The link logic's reset (rst_link_n) is the inverse of an active-high flop,
+link_reset, which takes !mem_run and so equals !run_delay[0] in every cycle
+(checked by an assertion in simulation, which failed on the smoke scenario
+when the flop took !run_delay[1]).
+
 The soft reset of a link side leaves its synchronizer in the middle of the
 device and is registered again in the side's PHY at the device edge, so the
-PHY restarts its capture one memory cycle after the synchronizer output.
+PHY restarts its capture one memory cycle after the synchronizer output. The
+PHY's start-up sequence drives the edge clock stop and the reset of the
+clock divider and input cells through one flop each, so both reach the cells
+beside the pins one memory cycle after the sequence sets them, in the
+sequence's order.
+
+Reset nets on the FPGA
+----------------------
+
+Yosys maps only active-high resets onto the ECP5 flop, so an active-low reset
+reaches its flops through a LUT4 inverter, one for each kept module the net
+enters, and every load waits behind it: the net runs from its source to the
+inverter and from there to the loads, two long hops. In run H of the run
+record *Eighth full-size place and route* the reset of the link's held
+registers ran this way and was the latest memory-clock endpoint on three
+seeds (9.05 ns before setup). Two measures remove the inverters:
+
+- Every flop that makes a reset holds it active high, and the active-low
+  name is its inverse: the stages of cqe_reset_sync, rst_engine and rst_mem
+  at the top level, link_reset in the link receiver, and engine_reset,
+  memory_reset and controller_reset in the memory unit. Inside one module the
+  two inversions cancel in synthesis. controller_reset equals
+  !drain[DRAIN_CYCLES-1] in every cycle, checked by an assertion in
+  simulation that failed on the smoke scenario when the flop took
+  !drain[DRAIN_CYCLES-3].
+- After synthesis, fpga/reset_polarity.py rewires every flop whose reset is
+  driven by a LUT4 that is a pure inverter (checked over its whole truth
+  table) to the inverter's input, flips the flop's own LSR multiplexer
+  (LSRMUX = INV, a slice setting) for each inverter passed, and removes the
+  inverters left without loads. ``make reset-polarity-check`` simulates a
+  small case before and after the rewrite and requires equal outputs, and
+  requires a rewrite that leaves the multiplexer unflipped to differ.
+
+In the synthesized netlist of the commit that introduced them, 10,400 of
+41,023 flops are rewired and every reset net with 20 or more loads starts at
+a flop (build/flow/reset_polarity.txt gives the figures of each run).
 
 In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst

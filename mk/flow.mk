@@ -13,19 +13,24 @@ EXTRA_SEEDS := 2 3 4
 DEVICE := --85k --package CABGA554 --speed 7
 
 .PHONY: synth pack pnr bit pnr-seeds hold-check timing-summary-check io-check pin-plan pin-plan-check \
-  io-timing io-timing-check
+  io-timing io-timing-check reset-polarity-check
 
 # synthesis
 # The units keep their hierarchy through synth_ecp5 so that stat reports each one, and the
 # netlist is flattened only before it is written. The slices are flattened into the engine
 # core, because abc9 crashed (Abc_LitIsCompl assertion) on the slice modules when each was kept
-# as a unit of its own; the core's count therefore includes the four slices.
-UNITS := cqe_link cqe_memory cqe_core cqe_dispatch cqe_event_unit cqe_regs \
+# as a unit of its own; the core's count therefore includes the four slices. The SDRAM chip
+# blocks and the link sides are kept as well: flattened, Yosys merged flops that compute the same
+# value in both copies (CKE, the request and beat FIFO reset synchronizer stages, the side's
+# read flag) into one flop whose loads lie at both edges of the device.
+# After synthesis fpga/reset_polarity.py moves the reset inverters into the flops' own LSR
+# multiplexers (see its header and the clock and reset plan, section Resets).
+UNITS := cqe_link cqe_link_side cqe_memory cqe_memory_chip cqe_core cqe_dispatch cqe_event_unit cqe_regs \
   cqe_bridge cqe_reg_crossing cqe_trace cqe_consumer
 
 synth: $(FLOW)/cqe_top.json
 
-$(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk
+$(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk fpga/reset_polarity.py
 	@mkdir -p $(FLOW)
 	yosys -q -l $(FLOW)/synth.log -p "\
 	  read_slang -D CQE_FPGA --keep-hierarchy --top cqe_top $(YOSYS_DATDIR)/ecp5/cells_bb.v $(IO_CELLS) \
@@ -41,7 +46,9 @@ $(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk
 	  write_json $@.tmp"
 	@! grep -m3 -E "ABC: execution of command .* failed|Assertion .* failed" $(FLOW)/synth.log \
 	  || { echo "synth: ABC failed on a module, its netlist is not trusted"; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	python3 fpga/reset_polarity.py $@.tmp $@.rewired --summary $(FLOW)/reset_polarity.txt
+	rm -f $@.tmp
+	mv $@.rewired $@
 
 # pin plan against the netlist ports and the device database, and the committed plan document
 # against a fresh one
@@ -221,3 +228,37 @@ io-timing-check: $(IO_CASE_BUILD)/report.json fpga/io_timing.py $(IO_CASES)
 	  cases=$$((cases + 1)); \
 	done < $(IO_CASES); \
 	test $$cases -gt 0 || { echo "io-timing-check: no cases in $(IO_CASES)"; exit 1; }
+
+# the reset inverter rewrite on a small case: the netlists before and after it are simulated
+# side by side in Verilator and must agree, and a rewrite that leaves the reset multiplexer unflipped must
+# be caught
+RESET_CASE := tests/cases/reset_polarity
+RESET_CASE_BUILD := $(BUILD)/reset_polarity
+
+reset-polarity-check: $(RESET_CASE)/case.v $(RESET_CASE)/tb.v fpga/reset_polarity.py
+	@mkdir -p $(RESET_CASE_BUILD)
+	yosys -q -l $(RESET_CASE_BUILD)/synth.log -p "read_verilog $(RESET_CASE)/case.v; hierarchy -top rp_case; \
+	  setattr -mod -set keep_hierarchy 1 rp_leaf; synth_ecp5 -nowidelut -top rp_case; \
+	  setattr -mod -unset keep_hierarchy *; flatten; opt_clean; write_json $(RESET_CASE_BUILD)/before.json"
+	python3 fpga/reset_polarity.py $(RESET_CASE_BUILD)/before.json $(RESET_CASE_BUILD)/after.json \
+	  > $(RESET_CASE_BUILD)/after.txt
+	python3 fpga/reset_polarity.py --no-flip $(RESET_CASE_BUILD)/before.json $(RESET_CASE_BUILD)/wrong.json \
+	  > $(RESET_CASE_BUILD)/wrong.txt
+	@grep -q "^flops rewired: [1-9]" $(RESET_CASE_BUILD)/after.txt \
+	  || { echo "reset-polarity-check: the case has no flop to rewire"; cat $(RESET_CASE_BUILD)/after.txt; exit 1; }
+	@for variant in after wrong; do \
+	  yosys -q -p "read_json $(RESET_CASE_BUILD)/before.json; write_verilog -noattr $(RESET_CASE_BUILD)/before.v" || exit 1; \
+	  yosys -q -p "read_json $(RESET_CASE_BUILD)/$$variant.json; rename rp_case rp_case_rewired; \
+	    write_verilog -noattr $(RESET_CASE_BUILD)/$$variant.v" || exit 1; \
+	  verilator --binary --timing -Wno-fatal -Wno-MODDUP -Wno-MULTIDRIVEN -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --top-module tb -Mdir $(RESET_CASE_BUILD)/obj_$$variant -I$(YOSYS_DATDIR)/ecp5 \
+	    $(RESET_CASE)/tb.v $(RESET_CASE_BUILD)/before.v $(RESET_CASE_BUILD)/$$variant.v -v $(YOSYS_DATDIR)/ecp5/cells_sim.v \
+	    > $(RESET_CASE_BUILD)/$$variant.build.log 2>&1 \
+	    || { grep -m10 '%Error' $(RESET_CASE_BUILD)/$$variant.build.log; exit 1; }; \
+	  $(RESET_CASE_BUILD)/obj_$$variant/Vtb > $(RESET_CASE_BUILD)/$$variant.sim.log 2>&1; \
+	done
+	@grep -q "reset-polarity-check: PASS" $(RESET_CASE_BUILD)/after.sim.log \
+	  || { echo "reset-polarity-check: the rewritten case differs"; cat $(RESET_CASE_BUILD)/after.sim.log; exit 1; }
+	@grep -q "reset-polarity-check: FAIL" $(RESET_CASE_BUILD)/wrong.sim.log \
+	  || { echo "reset-polarity-check: the unflipped rewrite was not caught"; cat $(RESET_CASE_BUILD)/wrong.sim.log; exit 1; }
+	@echo "reset-polarity-check: $$(grep '^flops rewired' $(RESET_CASE_BUILD)/after.txt); rewritten case equal over 2000 cycles, unflipped rewrite caught"

@@ -46,7 +46,7 @@ ooc: $(OOC_RUNS)
 	done; done; echo "ooc: $$failed of $(words $(OOC_RUNS)) runs miss a clock or fail"; test $$failed = 0
 
 # the unit's netlist, with the same reader and options as the whole design
-$(OOC)/%/net.json: $(RTL_SOURCES) $(IO_CELLS) mk/ooc.mk $(wildcard fpga/ooc/*)
+$(OOC)/%/net.json: $(RTL_SOURCES) $(IO_CELLS) mk/ooc.mk $(wildcard fpga/ooc/*) fpga/reset_polarity.py
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p "\
 	  read_slang -D CQE_FPGA --top $(OOC_TOP_$*) $(YOSYS_DATDIR)/ecp5/cells_bb.v $(IO_CELLS) $(RTL_SOURCES) \
@@ -60,7 +60,9 @@ $(OOC)/%/net.json: $(RTL_SOURCES) $(IO_CELLS) mk/ooc.mk $(wildcard fpga/ooc/*)
 	  write_json $@.tmp"
 	@! grep -m3 -E "ABC: execution of command .* failed|Assertion .* failed" $(@D)/synth.log \
 	  || { echo "ooc: ABC failed on $*, its netlist is not trusted"; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	python3 fpga/reset_polarity.py $@.tmp $@.rewired --summary $(@D)/reset_polarity.txt > /dev/null
+	rm -f $@.tmp
+	mv $@.rewired $@
 
 # the clocks of the unit, given to nextpnr before packing
 $(OOC)/%/clocks.py: mk/ooc.mk

@@ -17,16 +17,18 @@ module cqe_link_phy #(
   logic eclk;
   logic eclk_stop;
   logic ddr_reset;
+  logic eclk_stop_io;
+  logic ddr_reset_io;
 
   ECLKSYNCB edge_sync (
     .ECLKI (link_clk),
-    .STOP  (eclk_stop),
+    .STOP  (eclk_stop_io),
     .ECLKO (eclk)
   );
 
   CLKDIVF #(.DIV("2.0")) divider (
     .CLKI    (eclk),
-    .RST     (ddr_reset),
+    .RST     (ddr_reset_io),
     .ALIGNWD (1'b0),
     .CDIVX   (sclk)
   );
@@ -37,7 +39,7 @@ module cqe_link_phy #(
       .D       (link_data[lane]),
       .SCLK    (sclk),
       .ECLK    (eclk),
-      .RST     (ddr_reset),
+      .RST     (ddr_reset_io),
       .ALIGNWD (1'b0),
       .Q0      (lane_bits[lane][0]),
       .Q1      (lane_bits[lane][1]),
@@ -52,8 +54,8 @@ module cqe_link_phy #(
   logic       activity_previous;
   logic       activity_edge;
 
-  always_ff @(posedge sclk or posedge ddr_reset) begin
-    if (ddr_reset)
+  always_ff @(posedge sclk or posedge ddr_reset_io) begin
+    if (ddr_reset_io)
       activity <= '0;
     else
       activity <= activity + 3'd1;
@@ -159,6 +161,19 @@ module cqe_link_phy #(
           end
         endcase
       end
+    end
+  end
+
+  // The stop and reset reach the clock and input cells beside the pins from flops of their
+  // own, one cycle after the sequence above sets them, so that the sequence's flops stay with
+  // its logic. Both move by the same cycle, so their order is the sequence's.
+  always_ff @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      eclk_stop_io <= 1'b0;
+      ddr_reset_io <= 1'b1;
+    end else begin
+      eclk_stop_io <= eclk_stop;
+      ddr_reset_io <= ddr_reset;
     end
   end
 

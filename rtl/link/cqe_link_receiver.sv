@@ -34,6 +34,7 @@ module cqe_link_receiver #(
   logic       mem_run;
   logic [3:0] run_delay;
   logic       hold_n;
+  logic       link_reset;
 
   cqe_sync mem_reset_sync (
     .clk   (clk_mem),
@@ -47,23 +48,34 @@ module cqe_link_receiver #(
       mem_run <= 1'b0;
       run_delay <= '0;
       hold_n <= 1'b0;
+      link_reset <= 1'b1;
     end else begin
       mem_run <= mem_run_ahead;
       run_delay <= {run_delay[2:0], mem_run};
       hold_n <= mem_run_ahead && run_delay[2];
+      link_reset <= !mem_run;
     end
   end
 
 `ifndef SYNTHESIS
+  // compared from the first reset on; before it the flops hold their power-up values
+  logic delay_checked = 1'b0;
+
   always @(posedge clk_mem or negedge rst_hold_n) begin
     if (!rst_hold_n) begin
+      delay_checked <= 1'b1;
+    end else if (!delay_checked) begin
     end else if (hold_n != (mem_run && run_delay[3])) begin
       $error("link receiver %m: hold_n differs from mem_run && run_delay[3]");
+    end else if (link_reset != !run_delay[0]) begin
+      $error("link receiver %m: link_reset differs from !run_delay[0]");
     end
   end
 `endif
 
-  assign rst_link_n = run_delay[0];
+  // the link reset is an active-high copy of !run_delay[0], so that its net reaches the flop
+  // reset inputs without an inverter (see cqe_reset_sync)
+  assign rst_link_n = !link_reset;
 
   // each side keeps its lane fifos and their read logic; the middle sees
   // only registered side flags and sends registered commands back

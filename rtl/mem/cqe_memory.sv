@@ -162,13 +162,35 @@ module cqe_memory
   );
 
   // the engine reset enters the logic below only through count_rst_n, a memory clock flop
-  assign both_rst_n       = count_rst_n | rst_mem_n;
-  assign controller_rst_n = drain[DRAIN_CYCLES-1];
+  assign both_rst_n = count_rst_n | rst_mem_n;
 
   always_ff @(posedge clk_mem or negedge both_rst_n) begin
     if (!both_rst_n) drain <= '0;
     else             drain <= {drain[DRAIN_CYCLES-2:0], rst_mem_n};
   end
+
+  // the controllers' reset is an active-high copy of !drain[DRAIN_CYCLES-1], so that its net
+  // reaches the flop reset inputs in both chip blocks without an inverter (see cqe_reset_sync)
+  logic controller_reset;
+
+  always_ff @(posedge clk_mem or negedge both_rst_n) begin
+    if (!both_rst_n) controller_reset <= 1'b1;
+    else             controller_reset <= !drain[DRAIN_CYCLES-2];
+  end
+
+  assign controller_rst_n = !controller_reset;
+
+`ifndef SYNTHESIS
+  // compared from the first reset on; before it both flops hold their power-up values
+  logic controller_checked = 1'b0;
+
+  always @(posedge clk_mem or negedge both_rst_n) begin
+    if (!both_rst_n)
+      controller_checked <= 1'b1;
+    else if (controller_checked && controller_reset != !drain[DRAIN_CYCLES-1])
+      $error("memory %m: controller_reset differs from !drain[DRAIN_CYCLES-1]");
+  end
+`endif
 
   // the memory domain or the controllers in reset, kept in one active-high flop because it
   // leaves for the engine clock. it follows the drain stage before the controllers' own, so

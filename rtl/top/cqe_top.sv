@@ -194,24 +194,32 @@ module cqe_top
     .q     ({soft_link, soft_memory})
   );
 
-  // engine reset
+  // engine reset, held in an active-high flop so that its net reaches the flop reset inputs
+  // without an inverter (see cqe_reset_sync)
+  logic rst_engine;
   logic rst_engine_n;
 
   always_ff @(posedge clk_engine or negedge full_rst_engine_n) begin
-    if (!full_rst_engine_n) rst_engine_n <= 1'b0;
-    else                    rst_engine_n <= ~soft_engine;
+    if (!full_rst_engine_n) rst_engine <= 1'b1;
+    else                    rst_engine <= soft_engine;
   end
+
+  assign rst_engine_n = !rst_engine;
 
   // memory reset
   // A soft reset of the memory domain is asserted on a clock edge, never asynchronously,
   // because the held link counters keep running through it and must see the logic in
   // reset stop cleanly. The link holds them itself from rst_mem_n.
+  // The flop is active high for the same reason as the engine reset's.
+  logic rst_mem;
   logic rst_mem_n;
 
   always_ff @(posedge clk_mem or negedge rst_hold_n) begin
-    if (!rst_hold_n) rst_mem_n <= 1'b0;
-    else             rst_mem_n <= ~soft_memory;
+    if (!rst_hold_n) rst_mem <= 1'b1;
+    else             rst_mem <= soft_memory;
   end
+
+  assign rst_mem_n = !rst_mem;
 
   // link
   logic        record_valid;

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Move reset inverters into the flop reset multiplexers of an ECP5 netlist.
+
+Yosys maps only active-high resets onto TRELLIS_FF, so every flop reset written active low
+(`negedge rst_n`) reaches the LSR input through a LUT4 inverter. There is one such LUT per
+reset net and module, and all of the net's reset inputs wait behind it, so the net runs from
+its source to the LUT and from the LUT to every load: two long hops where one would do. The
+ECP5 slice can invert LSR itself (LSRMUX = INV). This script rewires each flop whose LSR is
+driven by a LUT4 that is a pure inverter of one signal to that signal, flips the flop's
+LSRMUX, repeats while the new driver is again such an inverter, and removes the inverters
+left without loads.
+
+A LUT4 counts as an inverter only when, with its constant inputs applied, its truth table is
+the complement of exactly one connected input and ignores the others; the table is checked
+over every input combination. The result is exact: the flop sees the same reset in every
+cycle. The netlist must be flattened (one module with cells).
+
+usage: reset_polarity.py IN.json OUT.json [--summary FILE] [--no-flip]
+--no-flip rewires without flipping LSRMUX; it exists only so that the check can show that a
+wrong rewrite is caught, and its netlist must never be placed.
+"""
+
+import argparse
+import collections
+import json
+import sys
+
+
+def fail(message):
+    print("reset_polarity: " + message, file=sys.stderr)
+    sys.exit(1)
+
+
+def lut_inverter_input(cell):
+    """The input port a LUT4 inverts, or None when it is not a pure inverter."""
+    init = cell["parameters"].get("INIT")
+    if init is None:
+        fail("LUT4 without INIT")
+    if isinstance(init, int):
+        table = init
+    else:
+        text = str(init).strip()
+        if len(text) != 16 or set(text) - set("01"):
+            fail("LUT4 INIT %r is not 16 binary digits" % text)
+        table = int(text, 2)
+    connections = cell["connections"]
+    ports = ["A", "B", "C", "D"]
+    fixed = {}
+    variable = []
+    for index, port in enumerate(ports):
+        bits = connections.get(port, ["0"])
+        if len(bits) != 1:
+            fail("LUT4 input %s has %d bits" % (port, len(bits)))
+        bit = bits[0]
+        if isinstance(bit, int):
+            variable.append(index)
+        elif bit in ("0", "1"):
+            fixed[index] = int(bit)
+        else:
+            return None  # an undefined input: leave the LUT alone
+    for candidate in variable:
+        inverts = True
+        for pattern in range(1 << len(variable)):
+            values = dict(fixed)
+            for position, index in enumerate(variable):
+                values[index] = (pattern >> position) & 1
+            address = sum(values[index] << index for index in range(4))
+            if ((table >> address) & 1) != 1 - values[candidate]:
+                inverts = False
+                break
+        if inverts:
+            return ports[candidate]
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("input")
+    parser.add_argument("output")
+    parser.add_argument("--summary")
+    parser.add_argument("--no-flip", action="store_true")
+    args = parser.parse_args()
+
+    with open(args.input) as handle:
+        design = json.load(handle)
+    def is_top(module):
+        text = str(module.get("attributes", {}).get("top", "0")).strip()
+        return text not in ("", "0") and set(text) <= set("01") and int(text, 2) != 0
+
+    modules = [name for name, module in design.get("modules", {}).items() if module.get("cells")]
+    tops = [name for name in modules if is_top(design["modules"][name])]
+    if len(tops) != 1:
+        fail("expected one top module, found %s" % (tops or "none"))
+    top = design["modules"][tops[0]]
+    for name in modules:
+        if name != tops[0]:
+            for cell in design["modules"][name]["cells"].values():
+                if cell["type"] == "TRELLIS_FF":
+                    fail("module %s below the top holds flops: flatten the netlist first" % name)
+    cells = top["cells"]
+
+    driver = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions")
+        if directions is None:
+            fail("cell %s has no port directions" % name)
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        driver[bit] = (name, port)
+
+    flops = 0
+    rewired = 0
+    flips = collections.Counter()
+    sources = collections.Counter()
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF":
+            continue
+        flops += 1
+        lsr = cell["connections"].get("LSR")
+        if not lsr or not isinstance(lsr[0], int):
+            continue
+        bit = lsr[0]
+        mux = str(cell["parameters"].get("LSRMUX", "LSR")).strip()
+        if mux not in ("LSR", "INV"):
+            fail("flop %s has LSRMUX %r" % (name, mux))
+        steps = 0
+        while bit in driver:
+            lut_name, port = driver[bit]
+            lut = cells[lut_name]
+            if lut["type"] != "LUT4" or port != "Z":
+                break
+            source_port = lut_inverter_input(lut)
+            if source_port is None:
+                break
+            bit = lut["connections"][source_port][0]
+            if not args.no_flip:
+                mux = "INV" if mux == "LSR" else "LSR"
+            steps += 1
+            if steps > 8:
+                fail("inverter chain longer than 8 at flop %s" % name)
+        if steps:
+            cell["connections"]["LSR"] = [bit]
+            cell["parameters"]["LSRMUX"] = mux
+            rewired += 1
+            flips[steps] += 1
+            sources[bit] += 1
+
+    # drop the LUT4 inverters that have no load left
+    removed = 0
+    while True:
+        used = set()
+        for cell in cells.values():
+            directions = cell["port_directions"]
+            for port, bits in cell["connections"].items():
+                if directions.get(port) != "output":
+                    used.update(bit for bit in bits if isinstance(bit, int))
+        for port in top.get("ports", {}).values():
+            if port.get("direction") != "input":
+                used.update(bit for bit in port["bits"] if isinstance(bit, int))
+        dead = [name for name, cell in cells.items()
+                if cell["type"] == "LUT4" and cell["connections"]["Z"][0] not in used
+                and lut_inverter_input(cell) is not None]
+        if not dead:
+            break
+        for name in dead:
+            del cells[name]
+        removed += len(dead)
+
+    # no flop may be left behind an inverter
+    left = 0
+    for name, cell in cells.items():
+        if cell["type"] == "TRELLIS_FF":
+            lsr = cell["connections"].get("LSR")
+            if lsr and isinstance(lsr[0], int) and lsr[0] in driver:
+                lut_name, port = driver[lsr[0]]
+                if lut_name in cells and cells[lut_name]["type"] == "LUT4" and \
+                        lut_inverter_input(cells[lut_name]) is not None:
+                    left += 1
+    if left and not args.no_flip:
+        fail("%d flops still have an inverter on LSR" % left)
+
+    lines = [
+        "flops: %d" % flops,
+        "flops rewired: %d" % rewired,
+        "inverters passed per flop: %s" % ", ".join("%d: %d" % item for item in sorted(flips.items())),
+        "reset sources after the rewrite: %d" % len(sources),
+        "inverter LUTs removed: %d" % removed,
+    ]
+    with open(args.output, "w") as handle:
+        json.dump(design, handle)
+    text = "\n".join(lines) + "\n"
+    if args.summary:
+        with open(args.summary, "w") as handle:
+            handle.write(text)
+    sys.stdout.write(text)
+
+
+if __name__ == "__main__":
+    main()
