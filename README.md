@@ -17,10 +17,10 @@ The design is described in doc/specification.rst, its ports and registers in doc
 | rtl/consumer | host-side consumer: event polling, line reads, expansion, checks, doorbells |
 | rtl/trace | trace capture and its bridge-side reader |
 | rtl/top | ECP5 top level, PLLs, reset sequencing |
-| fpga | constraint file, floorplan script, pin check and pin plan generator, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
+| fpga | constraint file, floorplan script, reset inverter rewrite after synthesis, pin check and pin plan generator, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
 | tb | top-level testbench and its scenario groups, stimulus board, SDRAM and bridge host models, reference model, primitive models, unit testbenches |
 | model | Murphi models of the link protocol and the slice pipeline |
-| tests | planted-fault table, model counterexample traces, timing summary, hold and pin plan cases, SECDED decoder reference |
+| tests | planted-fault table, model counterexample traces, timing summary, hold, pin plan and reset rewrite cases, SECDED decoder reference |
 | tools | planted-fault draw and run script, parallel scenario runner |
 
 ## Build and test
@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 54 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 54 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires them equal (and a wrong rewrite caught), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -52,6 +52,7 @@ Other targets:
 | `make io-timing` | FPGA-side delays of every interface pin on the committed seed, per interface and pin group (fpga/io_timing.py), for the timing budgets |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
+| `make reset-polarity-check` | the reset inverter rewrite on a small case, simulated before and after, with a wrong rewrite that must be caught |
 
 Build output goes to build/, which starts empty in CI.
 
