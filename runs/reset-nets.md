@@ -71,7 +71,7 @@ used. The design files of this case were written outside the repository for this
 | `make sim` (54 CI scenarios) | all pass |
 | `make sim-gate` on the rewritten netlist (flops with LSRMUX = INV, Yosys cell models) | smoke passes, 19 completions |
 | `make reset-polarity-check` | a 18-flop case, 10 flops rewired, equal to the netlist before the rewrite over 2,000 cycles with reset pulses; the unflipped rewrite differs in 1,953 cycles |
-| `make unit` | see the run record of the whole design on this commit |
+| `make unit` | all thirteen unit testbenches pass |
 | `make pack` on the rewritten netlist | packs |
 | out of context, memory unit | clk_mem 179.86, 171.06, 193.09 MHz on seeds 1 to 3 (167 MHz aimed at) |
 | out of context, link memory part | clk_mem 172.89, 159.62, 165.48 MHz on seeds 1 to 3; the worst paths are five LUT levels of a side's read decision and of the group's record check, not resets |
