@@ -26,6 +26,9 @@ import json
 import sys
 
 
+MIN_COPY_LOADS = 8
+
+
 def fail(message):
     print("reset_polarity: " + message, file=sys.stderr)
     sys.exit(1)
@@ -113,7 +116,7 @@ def main():
     flops = 0
     rewired = 0
     flips = collections.Counter()
-    sources = collections.Counter()
+    plans = {}
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
@@ -126,6 +129,7 @@ def main():
         if mux not in ("LSR", "INV"):
             fail("flop %s has LSRMUX %r" % (name, mux))
         steps = 0
+        last_lut = None
         while bit in driver:
             lut_name, port = driver[bit]
             lut = cells[lut_name]
@@ -134,6 +138,8 @@ def main():
             source_port = lut_inverter_input(lut)
             if source_port is None:
                 break
+            if last_lut is None:
+                last_lut = lut_name
             bit = lut["connections"][source_port][0]
             if not args.no_flip:
                 mux = "INV" if mux == "LSR" else "LSR"
@@ -141,11 +147,51 @@ def main():
             if steps > 8:
                 fail("inverter chain longer than 8 at flop %s" % name)
         if steps:
-            cell["connections"]["LSR"] = [bit]
-            cell["parameters"]["LSRMUX"] = mux
+            plans[name] = (bit, mux, last_lut)
             rewired += 1
             flips[steps] += 1
-            sources[bit] += 1
+
+    # The loads that shared one inverter, split by the first two levels of their names, get a
+    # copy of the source flop each, so that no reset net spans the device from one flop (the
+    # router slowed by an order of magnitude on a single net of 7,494 reset loads).
+    for name, (bit, mux, last_lut) in plans.items():
+        cells[name]["connections"]["LSR"] = [bit]
+        cells[name]["parameters"]["LSRMUX"] = mux
+    groups = collections.defaultdict(list)
+    for name, (bit, mux, last_lut) in plans.items():
+        groups[(bit, last_lut, ".".join(name.split(".")[:-1][:2]))].append(name)
+    by_source = collections.defaultdict(list)
+    for key, members in groups.items():
+        by_source[key[0]].append(members)
+    next_bit = 1 + max(bit for module in design["modules"].values()
+                       for net in module.get("netnames", {}).values()
+                       for bit in net["bits"] if isinstance(bit, int))
+    copies = 0
+    largest = 0
+    for bit, member_lists in by_source.items():
+        member_lists.sort(key=len, reverse=True)
+        source = driver.get(bit)
+        if source is None or cells[source[0]]["type"] != "TRELLIS_FF" or source[1] != "Q":
+            member_lists = [[name for members in member_lists for name in members]]
+        small = [name for members in member_lists[1:] if len(members) < MIN_COPY_LOADS
+                 for name in members]
+        member_lists = [member_lists[0] + small] + \
+            [members for members in member_lists[1:] if len(members) >= MIN_COPY_LOADS]
+        for index, members in enumerate(member_lists):
+            target = bit
+            if index:
+                copy = json.loads(json.dumps(cells[source[0]]))
+                copy["connections"]["Q"] = [next_bit]
+                copy_name = "%s$reset_copy%d" % (source[0], index)
+                cells[copy_name] = copy
+                top["netnames"][copy_name + "$q"] = {"hide_name": 0, "bits": [next_bit],
+                                                     "attributes": {}}
+                target = next_bit
+                next_bit += 1
+                copies += 1
+            for name in members:
+                cells[name]["connections"]["LSR"] = [target]
+            largest = max(largest, len(members))
 
     # drop the LUT4 inverters that have no load left
     removed = 0
@@ -185,7 +231,9 @@ def main():
         "flops: %d" % flops,
         "flops rewired: %d" % rewired,
         "inverters passed per flop: %s" % ", ".join("%d: %d" % item for item in sorted(flips.items())),
-        "reset sources after the rewrite: %d" % len(sources),
+        "reset sources after the rewrite: %d" % len(by_source),
+        "source flop copies added: %d" % copies,
+        "largest rewired reset net: %d loads" % largest,
         "inverter LUTs removed: %d" % removed,
     ]
     with open(args.output, "w") as handle:

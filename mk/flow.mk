@@ -46,8 +46,8 @@ $(FLOW)/cqe_top.json: $(FLOW_SOURCES) $(IO_CELLS) mk/flow.mk fpga/reset_polarity
 	  write_json $@.tmp"
 	@! grep -m3 -E "ABC: execution of command .* failed|Assertion .* failed" $(FLOW)/synth.log \
 	  || { echo "synth: ABC failed on a module, its netlist is not trusted"; rm -f $@.tmp; exit 1; }
-	python3 fpga/reset_polarity.py $@.tmp $@.rewired --summary $(FLOW)/reset_polarity.txt
-	rm -f $@.tmp
+	mv $@.tmp $(FLOW)/cqe_top_synth.json
+	python3 fpga/reset_polarity.py $(FLOW)/cqe_top_synth.json $@.rewired --summary $(FLOW)/reset_polarity.txt
 	mv $@.rewired $@
 
 # pin plan against the netlist ports and the device database, and the committed plan document

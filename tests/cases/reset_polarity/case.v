@@ -1,15 +1,16 @@
 // Check case for fpga/reset_polarity.py: active-low asynchronous resets that cross kept module
-// boundaries (an inverter on each side), a reset made from two resets (not an inverter) and a
-// flop without reset. tb.v drives it and the rewritten netlist with the same stimulus.
+// boundaries (an inverter on each side, two leaves that get a copy of the source flop each),
+// a reset made from two resets (not an inverter) and a flop without reset. tb.v drives it and
+// the rewritten netlist with the same stimulus.
 module rp_leaf (
   input  wire       clk,
   input  wire       rst_n,
   input  wire [3:0] d,
-  output reg  [3:0] q
+  output reg  [7:0] q
 );
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) q <= 4'b1010;
-    else        q <= q ^ d;
+    if (!rst_n) q <= 8'b10100110;
+    else        q <= {q[6:0], q[7]} ^ {d, ~d};
 endmodule
 
 module rp_case (
@@ -17,7 +18,7 @@ module rp_case (
   input  wire       async_rst_n,
   input  wire       other_rst_n,
   input  wire [3:0] d,
-  output wire [15:0] q
+  output wire [35:0] q
 );
   reg [1:0] stage;
   wire      rst_n;
@@ -28,16 +29,17 @@ module rp_case (
 
   assign rst_n = !stage[1];
 
-  rp_leaf leaf_a (.clk(clk), .rst_n(rst_n), .d(d), .q(q[3:0]));
-  rp_leaf leaf_b (.clk(clk), .rst_n(rst_n & other_rst_n), .d(~d), .q(q[7:4]));
+  rp_leaf leaf_a (.clk(clk), .rst_n(rst_n), .d(d), .q(q[7:0]));
+  rp_leaf leaf_b (.clk(clk), .rst_n(rst_n & other_rst_n), .d(~d), .q(q[15:8]));
+  rp_leaf leaf_c (.clk(clk), .rst_n(rst_n), .d(d ^ 4'b0101), .q(q[23:16]));
 
   reg [3:0] plain;
   always @(posedge clk) plain <= d + plain;
-  assign q[11:8] = plain;
+  assign q[27:24] = plain;
 
-  reg [3:0] direct;
+  reg [7:0] direct;
   always @(posedge clk or negedge rst_n)
-    if (!rst_n) direct <= 4'b0110;
-    else        direct <= direct + d;
-  assign q[15:12] = direct;
+    if (!rst_n) direct <= 8'b01100011;
+    else        direct <= direct + {d, d};
+  assign q[35:28] = direct;
 endmodule

@@ -6,8 +6,8 @@ module tb;
   reg async_rst_n = 0;
   reg other_rst_n = 1;
   reg [3:0] d = 0;
-  wire [15:0] q_before;
-  wire [15:0] q_after;
+  wire [35:0] q_before;
+  wire [35:0] q_after;
   integer cycle;
   integer errors = 0;
 
