@@ -427,13 +427,21 @@ seeds (9.05 ns before setup). Two measures remove the inverters:
   driven by a LUT4 that is a pure inverter (checked over its whole truth
   table) to the inverter's input, flips the flop's own LSR multiplexer
   (LSRMUX = INV, a slice setting) for each inverter passed, and removes the
-  inverters left without loads. ``make reset-polarity-check`` simulates a
-  small case before and after the rewrite and requires equal outputs, and
-  requires a rewrite that leaves the multiplexer unflipped to differ.
+  inverters left without loads. The loads that shared one inverter, split by
+  the first two levels of their instance names, get a copy of the source flop
+  each, with the same inputs, so that no reset net spans the device from one
+  flop. Without the copies the engine reset was one net of 7,494 loads, and
+  the router slowed by an order of magnitude on it (run record *Reset nets
+  without inverter LUTs, and flops merged across the two copies of a block*). ``make reset-polarity-check`` simulates a small
+  case before and after the rewrite and requires equal outputs, and requires
+  a rewrite that leaves the multiplexer unflipped to differ.
 
-In the synthesized netlist of the commit that introduced them, 10,400 of
-41,023 flops are rewired and every reset net with 20 or more loads starts at
-a flop (build/flow/reset_polarity.txt gives the figures of each run).
+The copies of a synchronizer's last stage all sample its middle stage, which
+has had a full clock cycle to settle, as any fanout of a synchronized signal
+does. In the synthesized netlist of commit 304c648, 10,400 of 41,023 flops
+are rewired, 26 source copies are added, every reset net with 20 or more
+loads starts at a flop and the largest has 1,916 loads
+(build/flow/reset_polarity.txt gives the figures of each run).
 
 In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst

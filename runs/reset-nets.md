@@ -63,6 +63,33 @@ used. The design files of this case were written outside the repository for this
   each (`eclk_stop_io`, `ddr_reset_io`), one memory cycle after its sequence sets them (run H
   seed 2 had `ddr_reset`'s enable at 8.41 ns).
 
+## Run L, and the copies of the source flops (commit 304c648)
+
+Run L was a clean clone of commit bc1d76d, started at 21:59 UTC with `make -k -j4 pnr-seeds`.
+Placement estimated clk_mem at 90.08, 90.75, 82.27 and 86.75 MHz on seeds 1 to 4 (run H: 67.90 to
+70.98 MHz) and clk_engine at 38.83 to 42.73 MHz (run H: 39.23 to 43.62). Routing then slowed by an
+order of magnitude once about 40,000 arcs were left. Seed 4 at the same point, against run K (a
+clean clone of b50c256, main before this change, stopped after 35 minutes of routing to free the
+machine):
+
+```
+run K seed 2: Info:     564000 |   167180     395178 |  568   432 |     47023|      15.22    2149.89|
+run L seed 4: Info:     450000 |   107645     340254 |  472   528 |     38817|     274.08    1203.87|
+run L seed 4: Info:     458000 |   111254     344645 |  463   537 |     38815|      75.88    2074.41|
+```
+
+Seed 4 removed no arcs in 15 minutes and seed 1 still had 148,022 arcs left after 33 minutes of
+routing, so run L was stopped at 22:50 UTC without routed figures. The rewrite had joined the
+engine reset loads of every unit into one net of 7,494 loads from the flop rst_engine, where the
+per-unit inverters had split it into nets of at most 2,991. That net is the only large difference
+between the two netlists; how router1 spends its time on it was not traced.
+
+The script now gives the loads that shared one inverter, split by the first two levels of their
+names, a copy of the source flop each, with the same inputs (groups under 8 loads stay on the
+source). On the netlist of commit 304c648 it adds 26 copies, the engine reset becomes ten nets
+(a slice's group is 730 loads) and the largest reset net has 1,916 loads. The check case gained
+two leaves on one reset, so that it contains a copy.
+
 ## Checks run on commit bc1d76d
 
 | Check | Result |
@@ -72,6 +99,6 @@ used. The design files of this case were written outside the repository for this
 | `make sim-gate` on the rewritten netlist (flops with LSRMUX = INV, Yosys cell models) | smoke passes, 19 completions |
 | `make reset-polarity-check` | a 18-flop case, 10 flops rewired, equal to the netlist before the rewrite over 2,000 cycles with reset pulses; the unflipped rewrite differs in 1,953 cycles |
 | `make unit` | all thirteen unit testbenches pass |
-| `make pack` on the rewritten netlist | packs |
+| `make pack` on the rewritten netlist | packs, also with the source copies of 304c648 |
 | out of context, memory unit | clk_mem 179.86, 171.06, 193.09 MHz on seeds 1 to 3 (167 MHz aimed at) |
 | out of context, link memory part | clk_mem 172.89, 159.62, 165.48 MHz on seeds 1 to 3; the worst paths are five LUT levels of a side's read decision and of the group's record check, not resets |
