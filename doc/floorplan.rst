@@ -104,26 +104,20 @@ outward from each cell's solver position.
 Dispatch, the event unit, the consumer, the register block, the register
 crossing, the bridge, the trace and the rest of the memory unit (writer,
 read-data FIFO and the crossings outside the chip blocks) have no region
-either. In the picture of routed seed 1 of run H (runs/img, described
-in its run record) the link fills the top rows across the whole width, the
-memory unit spreads between the link and the slices and down the right
-side, the consumer sits at the right edge beside the sdram_b region, and the
-trace and bridge lie inside the lower slice quarters.
+either. In routed seed 1 of run H of the run record *Eighth full-size place
+and route* the link filled the top rows across the whole width, with its
+held registers between its two sides; in the release run it is gathered in
+the upper left quarter (section Placement of the release run).
 
 Placement of the release run
 ============================
 
-No release run has been made. The picture in runs/img (placement-seed1.png,
-made by ``fpga/placement_png.py`` from the routed netlist) is of the committed
-seed 1 of run H of the run record *Eighth full-size place and route* (commit
-772643b, ``make -k -j4 pnr-seeds`` from a clean clone), the latest run whose
-committed seed finished routing, with the regions of the table above: link
-red, memory unit blue, slices four greens, consumer cyan, other core units
-orange, trace pink, bridge purple. The link fills the top rows across the
-whole width, its two sides beside their pins at the left and right edges, and
-its held registers and status counters spread between them, which is where
-the worst memory-clock paths of runs H and J lie. The memory unit sits below
-it in the sdram_a region and down the right side, the slices fill their
-quarters, and the consumer sits at the right edge beside the sdram_b region.
-The RTL of main differs from run H's in two link registers and has not been
-placed and routed as a whole.
+The picture in runs/img (placement-seed1.png, made by ``fpga/placement_png.py``
+from the routed netlist) is of the committed seed 1 of run M of the run record
+*Ninth full-size place and route, release 1.0* (commit 304c648), with the
+regions of the table above: link red, memory unit blue, slices four greens,
+consumer cyan, other core units orange, trace pink, bridge purple. The link is
+gathered in the upper left quarter and along the top edge. The memory unit fills the sdram_a region and
+runs down the right side, the slices fill their quarters, the consumer sits
+at the right edge beside the sdram_b region, and the trace and the other core
+units lie in the middle of the device beside the slice quarters.

@@ -2040,9 +2040,9 @@ clock buffer, and pad-to-register figures end there. The clock network from
 the buffer to the I/O cells is therefore an assumed figure (a) in every
 budget.
 
-The (r) figures are those of the committed seed 1 of run H of the run record
-*Eighth full-size place and route* (commit 772643b), printed by ``make
-io-timing``. Every I/O cell register and pad buffer of the design has the
+The (r) figures are those of the committed seed 1 of run M of the run record
+*Ninth full-size place and route, release 1.0* (commit 304c648), printed by
+``make io-timing``. Every I/O cell register and pad buffer of the design has the
 figure that the same cell has in the I/O case, because both come from the same
 cells of the timing database; only the fabric paths differ. The SDRAM and USB
 checks are worked out with them beside the assumed figures.
@@ -2072,7 +2072,7 @@ between lanes larger than one bit is not part of this budget. It is absorbed
 by word alignment and deskew (up to four symbols).
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run H
+FPGA figure                                 I/O case            run M
 ==========================================  ==================  =====
 LVDS buffer, pad to IDDRX2F, every lane     0.465 to 0.467 ns   0.465 to 0.467 ns
 LVDS buffer of the forwarded clock          0.465 to 0.467 ns   0.465 to 0.467 ns
@@ -2105,7 +2105,7 @@ margin                                            2,150
 ================================================  =========  ===
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run H
+FPGA figure                                 I/O case            run M
 ==========================================  ==================  =====
 ODDRX1F and LVDS buffer, lanes and clock    1.872 to 1.878 ns   1.872 to 1.878 ns
 clock network to the three I/O cells        not modelled
@@ -2124,7 +2124,7 @@ Read data is captured in the input register of each data pad (32 per chip)
 on clk_mem. Times are counted from the clk_mem edge at the PLL output.
 
 ==========================================  =================  ==================  =====
-Figure                                      Value              I/O case            run H
+Figure                                      Value              I/O case            run M
 ==========================================  =================  ==================  =====
 clock network to the I/O cells              2.5 to 3.5 ns (a)  not modelled
 I/O output register to pin                  1.5 ns (a)         3.012 to 3.542 ns   3.012 to 3.542 ns
@@ -2172,7 +2172,7 @@ at the pins from φ + 29.398 until φ + 32.764 ns and is needed there from
 33.067 until 34.829 ns.
 
 =====================================  ===============  ===========  ===============  ===========  =====
-Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run H
+Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run M
 =====================================  ===============  ===========  ===============  ===========  =====
 read setup at capture                  5.2 ns − φ       0.45 ns      3.669 ns − φ     −1.081 ns    −1.081 ns
 read hold at capture                   φ − 4.2 ns       0.55 ns      φ − 2.065 ns     2.685 ns     2.685 ns
@@ -2190,7 +2190,7 @@ given in *olenek-cqe clock and reset plan*, section PLL settings.
 With the I/O case's figures, φ = 4.75 ns misses read setup by 1.081 ns. All
 four checks then hold only for φ from 3.478 to 3.669 ns, and the step of 3.5 ns
 leaves 0.022 ns of command setup. The clock network range is counted
-independently for the SDRAM clock and for the data registers, as above. Run H
+independently for the SDRAM clock and for the data registers, as above. Run M
 gives the same figures, so the miss of read setup at 19 eighths is the
 design's, not an estimate's. The phase stays at 19 eighths, and the miss is
 listed as a known issue: the window of 0.19 ns rests on assumed SDRAM and
@@ -2237,10 +2237,10 @@ FIFO device input hold              2.0 + 0.2 − 0.3 − 0                     
 ==================================  ===========================================  =======
 
 ==========================================  ==================  =====
-FPGA figure                                 I/O case            run H
+FPGA figure                                 I/O case            run M
 ==========================================  ==================  =====
 data and strobe registers to pin            3.012 to 3.542 ns   3.012 to 3.542 ns
-tristate enable (fabric) to pin             4.607 to 5.345 ns   3.869 to 6.430 ns
+tristate enable (fabric) to pin             4.607 to 5.345 ns   3.674 to 6.264 ns
 pin to input register                       0.956 to 1.055 ns   0.956 to 1.055 ns
 input register setup, hold                  0.378, 0.285 ns     0.378, 0.285 ns
 clock network to the I/O cells              not modelled

@@ -58,49 +58,50 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-No release has been made: no seed meets the memory clock. The routed figures below come from run H of runs/full-eighth-place-route.md (RTL of commit cbd3a55, floorplan of commit 772643b), whose four seeds all finished routing, and run J of the same record (commit c8a8f5a, `make -k -j10 full` from a clean clone), whose seeds 2 and 4 finished routing and whose seeds 1 and 3 had not finished when this was written. Run J's RTL adds three link changes for the memory clock; one of them, a second hold reset synchronizer in the link, put a crossing above its bound on seed 2 and was taken out again, so the RTL of main (run H's RTL with the return link snapshot on a registered flag and a registered hold_n, both checked by assertions) has not been placed and routed as a whole. The checks of the RTL come from run J's `make full` (commit c8a8f5a), named "run J" below; its netlist smoke build failed on a testbench package and passes since commit c2b5536.
+Release 1.0 is commit 304c648. Every part of `make full` ran on a clean clone of it (run M of runs/full-ninth-place-route.md): all four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (known issue 4). Later commits change only documents and run records. The figures below come from run M unless another run is named.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | run H: 55.49 MHz on the committed seed 1, 55.05, 55.65 and 55.46 MHz on seeds 2 to 4; run J: 52.80 and 56.36 MHz on seeds 2 and 4 | met on every routed seed of runs H and J | runs/full-eighth-place-route.md |
-| memory clock 125 MHz | run H: 109.35 MHz on the committed seed 1, 106.29 to 111.76 MHz on seeds 2 to 4; run J: 92.11 and 105.30 MHz on seeds 2 and 4; best routed figure 122.85 MHz (run D, RTL 422efb9) | missed after five attempts; the worst paths are now in the link (held-register reset, status counter enables) | runs/full-eighth-place-route.md, runs/full-sixth-place-route.md |
-| link left and right SCLK 125 MHz | run H: 155.76 and 167.03 MHz on the committed seed, at least 155.76 MHz on every seed; run J at least 161.37 MHz | met | runs/full-eighth-place-route.md |
-| bridge clock 100 MHz | run H: 122.82 MHz on the committed seed, at least 115.55 MHz on every seed; run J at least 119.13 MHz | met | runs/full-eighth-place-route.md |
-| hold and crossings | no hold violation on any routed seed of runs H and J (shortest same-clock arrival 0.47 ns); every crossing within its bound on all four seeds of run H (longest 6.60 ns from clk_mem to clk_engine against 8 ns) and on seed 4 of run J; on seed 2 of run J clk_mem to clk_engine is 8.38 ns against 8 ns, through the link hold reset synchronizer that main no longer has | met in run H, one crossing above its bound in run J | runs/full-eighth-place-route.md |
-| bitstream | not packed: `make bit` refuses because the committed seed misses clk_mem | open | |
-| routing finishes | run H: all four seeds, 68 to 117 minutes of routing, 2 hours 14 minutes from the start to the last seed; run J, with the other full-size runs on the machine: seeds 4 and 2 after 97 and 120 minutes of routing, seeds 1 and 3 not finished after 137 and 135 minutes of routing (55,468 and 93,113 arcs left at 20:28 UTC, when the record was written) | met in run H, missed in run J | runs/full-eighth-place-route.md |
-| FPGA-side figures of the interface timing budgets | from the routed committed seed 1 of run H, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.869 to 6.430 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed | `make io-timing`, runs/full-eighth-place-route.md |
-| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing (routed seed 1 of run H) | met | fpga/check_io_registers.py |
-| logic | 68,480 to 68,485 of 83,640 logic cells (81.9%) after packing, 40,735 flip-flops (runs H and J) | within the device, above the requirements' unit estimates | runs/full-eighth-place-route.md |
+| engine clock 50 MHz | 53.61 MHz on the committed seed 1, 55.63, 55.13 and 54.87 MHz on seeds 2 to 4 | met on every seed | runs/full-ninth-place-route.md |
+| memory clock 125 MHz | 141.30 MHz on the committed seed 1, 129.65, 142.88 and 140.11 MHz on seeds 2 to 4 (run H of the eighth run: 106.29 to 111.76 MHz) | met on every seed since the reset nets reach their flops without inverter LUTs (runs/reset-nets.md) | runs/full-ninth-place-route.md |
+| link left and right SCLK 125 MHz | 172.92 and 148.24 MHz on the committed seed, at least 138.39 MHz on every seed | met | runs/full-ninth-place-route.md |
+| bridge clock 100 MHz | 110.11 MHz on the committed seed, at least 110.11 MHz on every seed | met | runs/full-ninth-place-route.md |
+| hold and crossings | no hold violation on any seed (shortest same-clock arrival 0.47 ns); every crossing within its bound on all four seeds, the longest 6.19 ns from link.side_clk[1] to clk_mem against 8 ns | met | runs/full-ninth-place-route.md |
+| bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-ninth-place-route.md |
+| routing finishes | all four seeds, 16 to 31 minutes of routing, 42 minutes from the start to the last seed | met | runs/full-ninth-place-route.md |
+| FPGA-side figures of the interface timing budgets | from the routed committed seed 1, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.674 to 6.264 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed (known issue 5) | `make io-timing`, runs/full-ninth-place-route.md |
+| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing | met | fpga/check_io_registers.py |
+| logic | 68,499 of 83,640 logic cells (81%) after packing, 40,772 flip-flops | within the device, above the requirements' unit estimates | runs/full-ninth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
-| engine-clock units alone, 67 MHz | `make ooc` in run J, seeds 1 to 3: slice 74.03 to 75.32 MHz, event unit 78.55 to 80.49, consumer 84.22 to 84.70, writer 77.83 to 81.26, memory unit 79.49 to 81.81, trace 74.29 to 75.98, register block 132.80 and up, dispatch 258.20 and up | met | `make ooc` |
-| memory-clock blocks alone, 167 MHz | run J: SDRAM chip block 188.68 to 193.31 MHz, memory unit 169.69 to 189.39; link memory-clock part 164.96, 171.94 and 172.27 MHz on seeds 1 to 3, its SCLKs 170.68 MHz and up | met except the link on seed 1 | `make ooc` |
-| bridge clock units alone, 133 MHz | run J: bridge 186.25 to 193.35 MHz, trace reader 160.23 to 163.21 | met | `make ooc` |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 71.38 to 75.85 MHz, event unit 77.74 to 79.00, consumer 82.08 to 82.32, writer 79.21 to 79.90, memory unit 74.96 to 80.53, trace 72.30 to 76.03, register block 130.12 and up, dispatch 275.79 and up | met | `make ooc` |
+| memory-clock blocks alone, 167 MHz | SDRAM chip block 200.72 to 210.66 MHz, memory unit 171.06 to 193.09; link memory-clock part 172.89, 159.62 and 165.48 MHz on seeds 1 to 3, its SCLKs 179.34 MHz and up | met except the link on seeds 2 and 3 | `make ooc` |
+| bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 163.61 to 166.67 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| top-level testbench | 54 CI scenarios pass with `make sim` on commit 6816693 (RTL of main), and on c2b5536 (RTL of run J) in the clean-clone CI run: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
-| line coverage of rtl/, 90% required | 95.2% (4,102 of 4,307 lines) over 50 CI scenarios, run J | met | `make coverage` |
-| smoke test on the synthesized netlist | passes on the netlist of commit c2b5536 (RTL of run J), 19 completions checked; in run J itself the build failed on the SECDED scenarios' package | met after the fix | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 50 CI scenarios of run J pass with memory models that return a double error on such a read; without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap), run J | met | `make unit` |
-| four-state run, no unknown control output after reset | 2,000 samples, none unknown (run J) | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 80 s, pipeline 7,115,041 states in 172 s (run J) | met | `make model`, runs/model-protocol-checks.md |
+| reset inverter rewrite | a small case simulated before and after the rewrite is equal over 2,000 cycles with reset pulses, and an unflipped rewrite is caught; the whole-design netlist after the rewrite passes the smoke test | met | `make reset-polarity-check`, `make sim-gate` |
+| top-level testbench | 54 CI scenarios pass with `make sim` on commit bc1d76d (the RTL of release 1.0) and in the clean-clone CI run: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
+| line coverage of rtl/, 90% required | 95.2% (4,121 of 4,327 lines) over 53 scenarios of `make coverage` | met | `make coverage` |
+| smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, 19 completions checked | met | `make sim-gate` |
+| reads that meet a write to their address in block RAM | the 53 scenarios of `make sim-collision` pass with memory models that return a double error on such a read; without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap) | met | `make unit` |
+| four-state run, no unknown control output after reset | 2,000 samples, none unknown | met | `make sim-four-state` |
+| protocol models under five minutes | link 6,242,384 states in 78 s, pipeline 7,115,041 states in 173 s | met | `make model`, runs/model-protocol-checks.md |
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave (run J) | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
-| rates with read-back against 700 MB/s | run J: full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 319.9, events 10.0, line reads 319.9, EQ reads 6.5, 656.3 of 700 MB/s); runs of eight 20.01 M/s (674.3 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (454.7 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
+| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
+| rates with read-back against 700 MB/s | full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
 | CI wall time, 20-minute aim | 906 s (15.1 min) on a clean clone of commit c2b5536 with an empty HOME, while run J's seeds routed on the machine | met | runs/ci-clean-clone.md |
 
-Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst; the floorplan has no placement picture of a final run yet.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of the release run.
 
 ## Known issues
 
-1. Routing finishes only when the machine is otherwise idle. Run H routed all four seeds in 68 to 117 minutes (2 hours 14 minutes from the start), with SDRAM regions a third larger than their blocks; in run J, routed beside the rest of `make full`, seeds 1 and 3 still had 55,468 and 93,113 arcs left after 137 and 135 minutes of routing, and seed 1 is the committed one, so run J has no committed-seed figures (runs/full-eighth-place-route.md). Logic use of 81.9% of the cells is the main cause of the slow routing (runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started and not merged.
-2. The memory clock misses 125 MHz after five attempts: best routed figure 122.85 MHz (committed seed of run D, RTL 422efb9), 106.29 to 111.76 MHz on the four seeds of run H. Since the chip block's request FIFO fetch was registered, the worst clk_mem paths of runs H and J are in the link: the reset of its held registers (rst_hold_n through an inverter to 388 flops between columns 11 and 95, 9.15 to 9.41 ns), the enables of its status counters (8.3 to 9.7 ns) and the return link snapshot enables (8.95 ns, fixed on main). The link's two sides sit at opposite device edges beside their pins, so single nets cross 70 to 80 columns. A second hold reset synchronizer inside the link was placed away from its loads and did not help (run J). Splitting the held-register reset and the status counters per side, or link regions that legalise, is the next step.
-3. The engine clock meets 50 MHz on every routed seed of runs H and J with 1.06 to 2.26 ns of slack, but the RTL of main has not been routed as a whole; seed 2 of run J has the least slack (52.80 MHz).
-4. The link's memory-clock part misses the 167 MHz aimed at alone on one seed of three (164.96 MHz on seed 1 of run J; 171.94 and 172.27 MHz on seeds 2 and 3), and 22 of its register inputs sat behind more than four LUT levels on commit 7f26eed (runs/link-mem-ooc-fourth-closure.md). In the whole design these paths need 125 MHz and miss it (item 2).
-5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures of the routed committed seed of run H are those of the I/O case (the same cells), so the read setup miss of 1.081 ns is the design's (runs/io-timing-case.md, runs/full-eighth-place-route.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
+1. Logic use is 81% of the cells (68,499 of 83,640 in run M). The release run routed all four seeds in 16 to 31 minutes on a machine that also ran the other parts of `make full`, but earlier netlists at the same use took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started and not merged.
+2. The memory clock meets 125 MHz on every seed of run M with 4.65 to 17.88 MHz to spare (129.65 MHz on seed 2). Its worst paths are now the link's status counter enables and a PHY reset enable, 7.00 to 7.71 ns, so the link still sets the memory clock's margin. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
+3. The engine clock meets 50 MHz on every seed of run M with 1.35 to 2.02 ns of slack (53.61 MHz on the committed seed); its worst path runs from a slice's event FIFO through the register block's configure logic.
+4. The link's memory-clock part misses the 167 MHz aimed at alone on two seeds of three in run M (159.62 and 165.48 MHz on seeds 2 and 3, 172.89 MHz on seed 1), on paths of five LUT levels in a side's read decision and in the group's record check, so `make ooc`, and with it `make full`, ends in an error. In the whole design these paths need 125 MHz and meet it on every seed. Run J's netlist missed on seed 1 (164.96 MHz); the earlier closures of this part are in runs/link-mem-ooc-third-closure.md and runs/link-mem-ooc-fourth-closure.md.
+5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures of the routed committed seed of run M are those of the I/O case (the same cells), so the read setup miss of 1.081 ns is the design's (runs/io-timing-case.md, runs/full-ninth-place-route.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
 6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-7. The link (6,986 LUT4), the memory unit (about 10,600 LUT4 with the pipelined writer), the slices (about 7,150 LUT4 each), the event unit (3,083) and the consumer (about 5,000) exceed the requirements' unit estimates.
+7. The link (7,056 LUT4 with its sides), the memory unit (10,419 with its chip blocks), the slices (28,940 for the four with the core's own logic), the event unit (3,201) and the consumer (5,024) exceed the requirements' unit estimates (run M).
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness.
 9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md).
 10. Configure generations are counted modulo 64 over all CQs, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm waiting in the pending-arm table across a configure arms the CQ after it. A configure now waits while the event unit holds a request of its slice (an arm first, an EQ configuration pending, the output FIFO full behind the writer), and the register access and the completions behind it wait with it.
@@ -117,3 +118,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The pipeline Murphi model runs in 185 to 290 s depending on machine load, close to the five-minute limit.
 22. The specification says that SECDED errors of the staging lanes and the slice FIFOs are detected and counted, but not what happens to the data of a word with a double error (the SECDED scenarios assume it is passed on uncorrected, and a double error in a flush request's line address has no defined outcome), whether flags of lanes that a staging row read decodes but does not use are counted, whether a count is per code word or per read, or whether a second read of the same word counts again. The SECDED scenarios restore a flipped word after its first read, so a second read of it is never tested, place double errors only in check bits, and do not cover the context, deadline and opening-order memories. Their injections use the RTL hierarchy and fail on the netlist.
 23. fpga/io_timing.py does not read an I/O cell's clock inversion (`CLKIMUX`) or its input delay setting, so a falling-edge or delayed capture would be reported as a plain rising-edge register without delay, and nextpnr's report has no falling-edge clock for such a register (runs/sdram-capture-clock.md). The design has neither today.
+24. fpga/reset_polarity.py changes the netlist after Yosys. Each rewired flop's truth-table check is exhaustive, but the rewritten whole-design netlist is checked only by the smoke scenario on it (`make sim-gate`), not proved equal to the netlist before; the small case of `make reset-polarity-check` is simulated, not proved. The copies of a reset synchronizer's last stage each sample its middle stage, so a middle stage that stays metastable for a whole cycle could release two groups of loads one cycle apart.
