@@ -185,8 +185,11 @@ cases*. Cases 7 to 17 were found later, by the unit testbenches, the
 place-and-route runs and the host-side scenarios, case 18 from the
 behaviour of the block RAM, case 19 from the sixth full-size place and
 route, cases 20 and 21 from the consumer standing in for host
-software, and cases 22 to 25 from the trace and timer scenarios of the host
-side. Each has a directed test,
+software, cases 22 to 25 from the trace and timer scenarios of the host
+side, and cases 27 to 29 from the place-and-route runs of the release (run
+records *Reset nets without inverter LUTs, and flops merged across the two
+copies of a block* and *Ninth full-size place and route, release 1.0*). Each
+has a directed test,
 and a planted fault where one is named.
 
 .. list-table::
@@ -596,6 +599,42 @@ and a planted fault where one is named.
        configure_wait_lag, the register without the handover, is caught),
        tb_event_unit (event_held checked against the requests waiting;
        planted fault held_from_skid is caught)
+   * - 27
+     - Every flop reset written active low reached its loads through a LUT4
+       inverter in each module, because Yosys maps only active-high resets.
+       The reset of the link's held registers ran from its synchronizer to
+       one inverter and on to 388 flops across 84 columns, 9.41 ns against
+       the 8 ns of clk_mem, the latest memory-clock endpoint of run H.
+     - high
+     - Fixed. Every flop that makes a reset holds it active high, and after
+       synthesis fpga/reset_polarity.py moves the remaining inverters into
+       the flops' LSR multiplexers. In run M no reset input is among the
+       worst paths, and clk_mem meets on all four seeds.
+     - ``make reset-polarity-check`` (a rewrite that leaves the multiplexer
+       unflipped is caught), ``make sim-gate`` on the rewritten netlist,
+       assertions on link_reset and controller_reset (each failed on a
+       disturbed copy), run M
+   * - 28
+     - With the memory unit and the link synthesized as whole units, Yosys
+       merged flops that compute the same value in both SDRAM chip blocks or
+       both link sides. One flop drove the CKE registers of both SDRAMs at
+       opposite device edges (8.56 ns in run H), and the side flag meant to
+       keep each side's read decision local was shared by both sides.
+     - medium
+     - Fixed. The chip blocks and link sides keep their hierarchy through
+       synthesis, so no flop of one copy is shared with the other.
+     - run M; the listing of shared flops in the run record was made once
+       with a script that is not committed, so it is not a repeatable check
+   * - 29
+     - With every inverter removed, the engine reset became one net of
+       7,494 loads from a single flop, and router1 slowed by an order of
+       magnitude once about 40,000 arcs were left (run L, stopped).
+     - high
+     - Fixed. The loads that shared an inverter, split by the first two
+       levels of their names, get a copy of the source flop each (26
+       copies, largest reset net 1,916 loads). Run M routed its four seeds
+       in 16 to 31 minutes.
+     - run M; ``make reset-polarity-check`` (its case contains a copy)
 
 Memory writer redesign
 ======================

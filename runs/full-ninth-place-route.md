@@ -23,6 +23,16 @@ minutes after the start (run H: 68 to 117 minutes of routing, 2 hours 14 minutes
 | 3 | 55.13 met | 142.88 met | 160.13 met | 160.67 met | 112.11 met |
 | 4 | 54.87 met | 140.11 met | 157.60 met | 154.51 met | 121.24 met |
 
+From the committed seed's log and timing summary:
+
+```
+Info: Router1 time 973.74s
+Info: Max frequency for clock          '$glbnet$clk_mem': 141.30 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock       '$glbnet$clk_engine': 53.61 MHz (PASS at 50.00 MHz)
+hold violations reported by nextpnr: 0
+timing_summary: 5 clocks met, 9 crossings within bounds, no hold violation
+```
+
 Placement estimates were 95.04 to 111.54 MHz for clk_mem (run H: 67.90 to 70.98) and 40.38 to
 41.82 MHz for clk_engine. Every clock meets on every seed, and `make pnr-seeds` printed
 `pnr-seeds: 3 of 3 other seeds meet timing`.
