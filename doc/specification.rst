@@ -2708,7 +2708,16 @@ MHz on the event-request handshake into a slice. Every crossing is within its
 bound and no hold violation is reported. The RTL of this specification adds
 to run D the consumer's queue read wait, the PHY's soft reset register, the
 configure generation and the consumer's backoff cap per EQ, which were not
-placed and routed.
+placed and routed in run D.
+
+In the ninth place and route (run record *Ninth full-size place and route,
+release 1.0*, run M, commit 304c648) every clock meets on all four seeds: the
+engine clock at 53.61 to 55.63 MHz and the memory clock at 129.65 to 142.88
+MHz, with no hold violation and every crossing within its bound. The design
+takes 68,499 logic cells (81%), 40,772 flip-flops and 187 EBRs. The memory
+clock had been limited by the reset inverters and by flops merged between
+the two chip blocks and the two link sides (*olenek-cqe clock and reset
+plan*, section Reset nets on the FPGA).
 
 Changes from the architecture
 =============================
@@ -2799,9 +2808,10 @@ kept with its reason.
        rate_runs_of_eight (run record *Rates with the pipelined memory
        writer*), which reach 5.01 and 20.01 M/s with 655.0 and 670.9 MB/s
        of the 700 MB/s.
-   * - The memory clock misses 125 MHz in every full-size place and route.
-       In the second, the path from clk_engine to clk_mem through the
-       issued-count reset synchronizer exceeded its bound of 8 ns.
+   * - The memory clock missed 125 MHz in every full-size place and route
+       before the ninth. In the second, the path from clk_engine to clk_mem
+       through the issued-count reset synchronizer exceeded its bound of
+       8 ns.
      - The figures are given under Block RAM and logic and in *olenek-cqe
        clock and reset plan*, section Crossings.
        The worst memory-clock paths are routing between blocks placed far
@@ -2813,7 +2823,9 @@ kept with its reason.
        region. In the fifth whole-design run the memory clock reaches
        115.46 MHz on the committed seed and 119.59 MHz at best, with most of
        its worst path in routing, and all 64 SDRAM data inputs are in their
-       I/O registers of the routed design.
+       I/O registers of the routed design. Run M meets it on all four seeds
+       since the reset nets run without inverters and the chip blocks and
+       link sides are synthesized apart.
    * - Some memory-clock paths of the link keep five or six LUT levels, and
        the link alone misses the 167 MHz asked of a memory-clock block out
        of context on one seed of three.
@@ -2825,7 +2837,9 @@ kept with its reason.
        deskew search and the group's slot take are now cut by registers
        (run record *Link memory clock, fourth closure out of context*). The
        group's error decision and sequence compare still reach five and six
-       levels. No whole-design run has been made with the split link.
+       levels. In run M these paths meet the 125 MHz of the whole design
+       on every seed, and the link alone misses 167 MHz on two seeds of
+       three (159.62 and 165.48 MHz).
    * - The two request FIFOs (16 entries of 65 bits each) and the read-data
        FIFO (16 entries of 134 bits) of the memory unit have no SECDED, and
        synthesis maps their flop arrays to LUT RAM.
