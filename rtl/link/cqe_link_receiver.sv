@@ -59,7 +59,9 @@ module cqe_link_receiver #(
 
 `ifndef SYNTHESIS
   // compared from the first reset on; before it the flops hold their power-up values
-  logic delay_checked = 1'b0;
+  logic delay_checked;
+
+  initial delay_checked = 1'b0;
 
   always @(posedge clk_mem or negedge rst_hold_n) begin
     if (!rst_hold_n) begin

@@ -182,7 +182,9 @@ module cqe_memory
 
 `ifndef SYNTHESIS
   // compared from the first reset on; before it both flops hold their power-up values
-  logic controller_checked = 1'b0;
+  logic controller_checked;
+
+  initial controller_checked = 1'b0;
 
   always @(posedge clk_mem or negedge both_rst_n) begin
     if (!both_rst_n)
