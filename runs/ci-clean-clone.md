@@ -110,3 +110,12 @@ lint, 54 scenarios (the four SECDED injections and three trace scenarios added),
 packing, the timing summary, pin plan and I/O timing checks with their bad cases, `make
 secded-equiv`, and the three planted faults caught. Wall time 906 s (15.1 min), within the
 20-minute aim.
+
+## Release 1.0
+
+A twelfth run, of commit bd024b5 (the RTL and flow of the release candidate 304c648 with
+documents), on a fresh clone with an empty HOME and CI=true, failed in `make lint`: Verilator
+`-Wall` reported PROCASSINIT for the declaration initializers of the two simulation-only guard
+flags of the reset assertions (rtl/mem/cqe_memory.sv, rtl/link/cqe_link_receiver.sv), which had
+been added after the last lint of that work. The other parts were stopped. Commit b1f336d sets
+the flags in initial blocks, `make lint` passes on it, and it became the release commit.
