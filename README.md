@@ -58,7 +58,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-Release 1.0 is commit 304c648. Every part of `make full` ran on a clean clone of it (run M of runs/full-ninth-place-route.md): all four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (known issue 4). Later commits change only documents and run records. The figures below come from run M unless another run is named.
+Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (run N of runs/full-ninth-place-route.md). Its netlist differs from that of run M (commit 304c648, the same RTL before a lint fix in simulation-only lines) only in source line attributes, and the routed configuration of every seed is identical to run M's, so the figures below, measured in run M, are run N's as well. All four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (known issue 4). Later commits change only documents and run records.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|

@@ -1,5 +1,8 @@
 # Ninth full-size place and route, release 1.0
 
+Release 1.0 is commit b1f336d, and its `make full` is run N, at the end of this record. Run N
+reproduced run M exactly, so the figures below, measured in run M, are those of the release.
+
 ## Run M, commit 304c648
 
 Run M was a clean clone of commit 304c648, the RTL of bc1d76d with the reset rewrite that gives
@@ -124,3 +127,21 @@ img/placement-seed1.png is of the routed committed seed 1 (link red, memory unit
 greens, consumer cyan, other core units orange, trace pink, bridge purple). Unlike run H, the link
 is gathered in the upper left quarter and along the top edge instead of filling the top rows
 across the whole width.
+
+## Run N, commit b1f336d, the release run
+
+A clean-clone CI run of the documents on top of 304c648 failed in `make lint` on two
+simulation-only guard flags (runs/ci-clean-clone.md, section Release 1.0). Commit b1f336d fixes
+them, and run N was a clean clone of it, started at 23:57 UTC with `make -k -j7 full`, which ran
+every part of the target on that one checkout and ended at 00:50 UTC with `make: Target 'full'
+not remade because of errors`, the only error being `make ooc`.
+
+The synthesized netlist differs from run M's only in the source line attributes of 716 cells,
+which moved by two lines. The routed configuration of each of the four seeds, every timing
+summary, the I/O timing listing, the out-of-context summaries compared (link memory part, slice,
+memory unit) and the bitstream are byte for byte those of run M. Router1 took 930 to 1,729 s per
+seed; the last seed ended at 00:44 UTC, 47 minutes after the start. The other parts gave the
+figures of run M: coverage 95.2% (4,121 of 4,327 lines), 53 collision scenarios, the smoke test on
+the netlist, the four-state run, nine rate runs with the same rates, thirteen unit testbenches,
+the models (link 75 s, pipeline 167 s), the hold check cases, 37 of 37 check breaks, the I/O
+register check, and `ooc: 2 of 33 runs miss a clock or fail`.
