@@ -58,7 +58,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (run N of runs/full-ninth-place-route.md). Its netlist differs from that of run M (commit 304c648, the same RTL before a lint fix in simulation-only lines) only in source line attributes, and the routed configuration of every seed is identical to run M's, so the figures below, measured in run M, are run N's as well. All four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (known issue 4). Later commits change only documents and run records.
+Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (run N of runs/full-ninth-place-route.md). Its netlist differs from that of run M (commit 304c648, the same RTL before a lint fix in simulation-only lines) only in source line attributes, and the routed configuration of every seed is identical to run M's, so the figures below, measured in run M, are run N's as well. All four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (see Known issues). Later commits change only documents and run records.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -69,7 +69,7 @@ Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (ru
 | hold and crossings | no hold violation on any seed (shortest same-clock arrival 0.47 ns); every crossing within its bound on all four seeds, the longest 6.19 ns from link.side_clk[1] to clk_mem against 8 ns | met | runs/full-ninth-place-route.md |
 | bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-ninth-place-route.md |
 | routing finishes | all four seeds, 16 to 31 minutes of routing, 42 minutes from the start to the last seed | met | runs/full-ninth-place-route.md |
-| FPGA-side figures of the interface timing budgets | from the routed committed seed 1, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.674 to 6.264 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed (known issue 5) | `make io-timing`, runs/full-ninth-place-route.md |
+| FPGA-side figures of the interface timing budgets | from the routed committed seed 1, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.674 to 6.264 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed (see Known issues) | `make io-timing`, runs/full-ninth-place-route.md |
 | SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing | met | fpga/check_io_registers.py |
 | logic | 68,499 of 83,640 logic cells (81%) after packing, 40,772 flip-flops | within the device, above the requirements' unit estimates | runs/full-ninth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
@@ -89,7 +89,7 @@ Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (ru
 | planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
 | checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
 | rates with read-back against 700 MB/s | full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
-| CI wall time, 20-minute aim | 906 s (15.1 min) on a clean clone of commit c2b5536 with an empty HOME, while run J's seeds routed on the machine | met | runs/ci-clean-clone.md |
+| CI wall time, 20-minute aim | 837 s (14.0 min) on a clean clone of commit 7928238 (release 1.0 with documents) with an empty HOME and nothing else on the machine | met | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of the release run.
 

@@ -119,3 +119,9 @@ documents), on a fresh clone with an empty HOME and CI=true, failed in `make lin
 flags of the reset assertions (rtl/mem/cqe_memory.sv, rtl/link/cqe_link_receiver.sv), which had
 been added after the last lint of that work. The other parts were stopped. Commit b1f336d sets
 the flags in initial blocks, `make lint` passes on it, and it became the release commit.
+
+A thirteenth run, of commit 7928238 (release 1.0, commit b1f336d, with documents), on a fresh
+clone with an empty HOME and CI=true and nothing else running on the machine, passed: lint, 54
+scenarios, synthesis with the reset rewrite and packing, the timing summary, pin plan, I/O timing
+and reset rewrite checks with their bad cases, `make secded-equiv`, and the three planted faults
+caught. Wall time 837 s (14.0 min), within the 20-minute aim.
