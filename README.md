@@ -79,7 +79,7 @@ Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (ru
 | bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 163.61 to 166.67 | met | `make ooc` |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | reset inverter rewrite | a small case simulated before and after the rewrite is equal over 2,000 cycles with reset pulses, and an unflipped rewrite is caught; the whole-design netlist after the rewrite passes the smoke test | met | `make reset-polarity-check`, `make sim-gate` |
-| top-level testbench | 54 CI scenarios pass with `make sim` on commit bc1d76d (the RTL of release 1.0) and in the clean-clone CI run: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
+| top-level testbench | 54 CI scenarios pass in the clean-clone CI run of the release: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
 | line coverage of rtl/, 90% required | 95.2% (4,121 of 4,327 lines) over 53 scenarios of `make coverage` | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, 19 completions checked | met | `make sim-gate` |
 | reads that meet a write to their address in block RAM | the 53 scenarios of `make sim-collision` pass with memory models that return a double error on such a read; without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
