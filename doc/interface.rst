@@ -580,7 +580,8 @@ unit.
 
 One entry is written per engine cycle at most. When several recorded
 handshakes of selected kinds fall in one cycle, the entry of highest priority
-is written and each other one adds 1 to TRACE_LOST. The priority, highest
+is written and each other one adds 1 to TRACE_LOST. This holds in the
+trigger cycle and in the cycle that stops the trace as well. The priority, highest
 first, is: TIME, MEMORY_RESTART, CONSUMER_ERROR, ARM, OPERATION, EVENT_WRITE,
 EVENT_REQUEST of slices 0 to 3, FLUSH of slices 0 to 3, RELEASE, COMPLETION.
 A kind whose bit in TRACE_SELECT is 0, and with queue_filter set an entry of
@@ -1186,7 +1187,12 @@ a Gray code and lags the engine by up to about eight bridge cycles. When the
 command is decoded, D = (P − S) modulo 16,384 is formed. The response count n
 is the smaller of the command's count and D, and n is 0 when D exceeds 8,192,
 when the bridge side of the trace is in reset (CONTROL bit 4 or a bridge
-reset), or when the engine side of the trace is not up. The n entries
+reset), or when the engine side of the trace is not up. A trace read that the
+trace takes in the first cycle after its bridge side leaves reset also returns
+n = 0. Every trace read after a bridge reset returns entries, because the
+bridge cannot bring a whole command in sooner. After a write that clears
+CONTROL bit 4, a trace read taken within six bridge cycles of that write
+returns n = 0. The n entries
 returned are those with the pointers S to S + n − 1, each as five words:
 
 ====  ===================================================================

@@ -1904,8 +1904,13 @@ T2     SECDED coding and the write into the bank of the index.
 The tap is registered in T0 before any decision, so the trace adds no logic
 to the handshake paths of the engine. The trigger is matched for each source
 in parallel and selected with the grant, which keeps the comparators off the
-priority chain. At most one entry is written per cycle. The other candidates
-of that cycle are counted in TRACE_LOST one cycle later, off the T1 path. At
+priority chain. At most one entry is written per cycle. In every cycle in
+which an entry is written, the other candidates of that cycle are counted in
+TRACE_LOST one cycle later, off the T1 path. The trigger cycle and the cycle
+that stops the trace are such cycles, so the candidates that lose the priority
+there are counted. Candidates of a cycle in which nothing is written (the
+trace stopped, or waiting for its trigger with start_on_trigger set) are not
+counted. At
 50 M entries/s the trace fills in 164 us, so a long capture needs the kind
 select or the queue filter, or a trigger with a post count.
 
@@ -1982,6 +1987,21 @@ side to their reset values, and the stored entries are no longer reachable.
 The bridge side is held in reset by the bridge reset and by CONTROL bit 4,
 through a reset synchronizer on the bridge clock. While it is in reset, trace
 reads answer with no entries. Capture goes on through it.
+
+After the bridge side leaves reset, its pointer copy and the engine-up level
+each pass a two-stage synchronizer and a holding register, which all start
+from 0. Counting bridge edges from the first one at which the reader is out of
+reset, the reader takes its first request at edge 2, and that request reads
+the held pointer and level before they are valid and is answered with no
+entries. A request taken at edge 3 or later is answered with entries. After a
+bridge reset the reader leaves reset three bridge cycles after the rest of the
+bridge domain, whose first word moves at the fourth edge after its own release,
+with at least three cycles between words. A command of two words therefore
+reaches the reader at its edge 5 at the earliest, and every trace read after a
+bridge reset is answered with entries. After CONTROL bit 4 is cleared, the
+reader leaves reset three bridge cycles after the edge at which CONTROL
+changes, so a trace read taken fewer than six bridge cycles after that edge is
+answered with no entries.
 
 Clocks, crossings and resets
 ============================

@@ -23,6 +23,9 @@ consumer_reset_memory|-|||
 consumer_reset_links|-|||
 consumer_reset_bridge|-|||
 rate_staging_burst|-|+scale=16 +timeout_us=200000||
+host_trace_trigger_lost|-|||
+host_trace_lost_saturation|-|||
+host_trace_bridge_reset|-|||
 consumer_reset_engine|engine_enable_lost||consumer enable taken with status 0, CONSUMER_CONTROL reads [0-9a-f]{8}|
 consumer_reset_engine|engine_refusal_taken||consumer enable refused with status 1, CONSUMER_CONTROL reads [0-9a-f]{8}|
 consumer_reset_engine|engine_status_garbled||consumer enable after the reset answered status -?[0-9]+|
@@ -55,6 +58,9 @@ consumer_reset_bridge|bridge_control_kept||CONTROL [0-9a-f]{8} after the bridge 
 consumer_reset_bridge|bridge_reset_unseen||bridge reset never asserted|
 consumer_reset_bridge|bridge_reset_suppressed||CONTROL [0-9a-f]{8} after the bridge reset|bridge reset never asserted
 rate_staging_burst|dispatch_slowed|+scale=16 +timeout_us=200000|burst 0 taken at [0-9.]+ M/s, below the 50 M/s engine rate|
+host_trace_trigger_lost|trace_trigger_unfiltered||attempt 1: the last of [0-9]+ entries is [0-9a-f]{16}, no completion of cq 562|
+host_trace_lost_saturation|trace_lost_wraps||TRACE_LOST past the top: 0076 reads [0-9a-f]{8} with status 0, expected ffffffff with status 0|
+host_trace_bridge_reset|trace_bridge_writes_blocked||entries read in the first trace read after the bridge reset: entry 0 is [0-9a-f]{16}, expected [0-9a-f]{16}|
 EOF
 }
 

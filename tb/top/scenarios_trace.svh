@@ -704,6 +704,48 @@
   // of the first completion of the trigger queue, so that the flush and that completion can
   // meet in one cycle. The trigger entry must then be a later completion of the queue, every
   // earlier one is counted in TRACE_LOST, and no entry ahead of the trigger is one of them.
+  // +break=trace_trigger_unfiltered lets a trigger-kind handshake trigger although it loses
+  // the priority, +break=trace_lost_wraps makes TRACE_LOST wrap at the top instead of holding,
+  // and +break=trace_bridge_writes_blocked stops the bank writes while the bridge domain is in
+  // reset. Each reproduces a design fault that one of the three scenarios below must catch.
+`ifndef GATE_NETLIST
+  bit          break_lost_wrap;
+  logic [31:0] break_lost_value;
+  bit          break_lost_due;
+
+  always @(posedge dut.clk_engine)
+    if (break_lost_wrap && dut.trace.capture.lost_step != '0
+        && dut.trace.capture.lost > 32'hffff_ffff - 32'(dut.trace.capture.lost_step)) begin
+      break_lost_value = dut.trace.capture.lost + 32'(dut.trace.capture.lost_step);
+      break_lost_due = 1;
+    end
+
+  // the counter has saturated at the edge, so the wrapped value replaces it half a cycle later
+  always @(negedge dut.clk_engine)
+    if (break_lost_due) begin
+      dut.trace.capture.lost = break_lost_value;
+      break_lost_due = 0;
+    end
+
+  bit break_bank_writes;
+
+  always @(dut.rst_bridge_n)
+    if (break_bank_writes) begin
+      if (!dut.rst_bridge_n) begin
+        force dut.trace.g_bank[0].memory.write_enable = 1'b0;
+        force dut.trace.g_bank[1].memory.write_enable = 1'b0;
+        force dut.trace.g_bank[2].memory.write_enable = 1'b0;
+        force dut.trace.g_bank[3].memory.write_enable = 1'b0;
+        break_applied("bridge reset");
+      end else begin
+        release dut.trace.g_bank[0].memory.write_enable;
+        release dut.trace.g_bank[1].memory.write_enable;
+        release dut.trace.g_bank[2].memory.write_enable;
+        release dut.trace.g_bank[3].memory.write_enable;
+      end
+    end
+`endif
+
   task automatic scenario_host_trace_trigger_lost();
     int cqs [$] = '{50, 306, 562, 818};
     int queue = 562;
@@ -716,6 +758,12 @@
     foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
     send_mixed(cqs, 100);
     host_step(HOST_DO_DRAIN, '{3000});
+`ifndef GATE_NETLIST
+    if (break_check == "trace_trigger_unfiltered") begin
+      force dut.trace.capture.trigger_hit = |(dut.trace.capture.candidate & dut.trace.capture.trigger_match);
+      break_applied("trace trigger");
+    end
+`endif
 
     for (int round = 0; round < 2; round++)
       for (int ahead = 0; ahead < 8; ahead++) begin
@@ -814,6 +862,10 @@
     @(posedge dut.clk_engine);
     dut.trace.capture.lost = PRELOAD;
     host_expect(HOST_TRACE_LOST, PRELOAD, "TRACE_LOST after the preload");
+    if (break_check == "trace_lost_wraps") begin
+      break_lost_wrap = 1;
+      break_applied("TRACE_LOST preload");
+    end
 
     // losses past the top, in a run started without a clear
     host_write_ok(HOST_TRACE_SELECT, 32'h6, "TRACE_SELECT");
@@ -919,6 +971,7 @@
     trace_writes_in_bridge_reset = 0;
     reset_seen[2] = 0;
     bridge_watch = 1;
+    break_bank_writes = break_check == "trace_bridge_writes_blocked";
     usb_clock_stopped = 1;
     during = records_sent;
     for (int run = 0; run < 8; run++) send_run(cqs[run % cqs.size()], 8, random_key());

@@ -21,15 +21,38 @@ repository (Verilator, `-j 3`):
 | trace bank writes blocked while the bridge side is in reset | host_trace_bridge_reset | the entries read after the reset are 0 |
 
 `+host_plant` makes each of the three fail on a planted expectation. The checks that fail when the
-intended cycle never happens were not seen to fail, and the disturbed copy is not in the
-repository, so these rows cannot be rerun from it.
+intended cycle never happens were not seen to fail.
 
-## What the specification leaves open
+## The disturbances rebuilt in the repository
 
-It says that a handshake that loses the priority does not trigger and is counted in TRACE_LOST.
-It does not say whether the losers of the trigger or stop cycle are counted (the RTL counts them,
-and the exact TRACE_LOST figure of host_trace_trigger_lost relies on that), when the trace's bridge
-side can answer with entries after a bridge reset (a trace read then may answer n = 0, so the
-scenario's first command is a register read), or what the host receives of a cut response (a
-word of a partial entry arrived before the reset, because the PLL runs a few cycles after usb_clk
-stops).
+The three disturbances above were first built as a copy of the RTL outside the repository. They
+are now testbench disturbances selected by `+break=`, and `make sim-check-breaks` runs each with
+its scenario (tools/check_breaks.sh). The trigger disturbance forces the capture's trigger_hit to
+the match of any candidate, the counter disturbance writes the wrapped sum into TRACE_LOST half a
+cycle after the counter has saturated, and the bank disturbance forces the four banks' write
+enables low while the bridge domain is in reset. The six rows were run on the testbench of commit
+cc555b4 with these changes (`bash tools/check_breaks.sh build/breaks` with the six rows, three at
+a time):
+
+| Row | Time | Result |
+|---|---|---|
+| host_trace_trigger_lost, clean | 15 s | passes |
+| host_trace_lost_saturation, clean | 35 s | passes |
+| host_trace_bridge_reset, clean | 12 s | passes |
+| host_trace_trigger_lost, trace_trigger_unfiltered | 16 s | attempt 1: the last of 9 entries is 22c230c835400806, no completion of cq 562 |
+| host_trace_lost_saturation, trace_lost_wraps | 42 s | TRACE_LOST past the top: 0076 reads 000000a1, expected ffffffff |
+| host_trace_bridge_reset, trace_bridge_writes_blocked | 13 s | entries read in the first trace read after the bridge reset: entry 0 is 0000000000000000, expected 100000ca223c008b |
+
+The first failures are those of the copy outside the repository.
+
+## What the specification now says
+
+The losers of the trigger cycle and of the stop cycle are counted in TRACE_LOST, as in every cycle
+in which an entry is written, and the RTL counts them so (*olenek-cqe specification*, section
+Trace capture, Capture). The reader of the bridge side answers a request that it takes in its
+first ready cycle after a reset with no entries and every later one with entries, and every trace
+read after a bridge reset is answered with entries (section Trace capture, Crossings and resets).
+host_trace_bridge_reset still sends a register read first. What the host receives of a response
+cut by a bridge reset (a word of a partial entry arrived before the reset, because the PLL runs a
+few cycles after usb_clk stops) is given in *olenek-cqe interface*, section Trace reads, only as
+a discarded response.
