@@ -15,9 +15,16 @@ the complement of exactly one connected input and ignores the others; the table 
 over every input combination. The result is exact: the flop sees the same reset in every
 cycle. The netlist must be flattened (one module with cells).
 
+A copy of a source flop is an exact duplicate of it: same type, parameters, attributes, inputs
+and initial value, with only its Q net new. The script checks every copy against its source
+after the rewrite and stops with an error on any difference, so more settling for a group of
+loads has to be a further synchronizer stage in the RTL.
+
 usage: reset_polarity.py IN.json OUT.json [--summary FILE] [--no-flip]
+       reset_polarity.py --check-copies NETLIST.json
 --no-flip rewires without flipping LSRMUX; it exists only so that the check can show that a
-wrong rewrite is caught, and its netlist must never be placed.
+wrong rewrite is caught, and its netlist must never be placed. --check-copies only checks the
+copies of a netlist that has already been rewritten.
 """
 
 import argparse
@@ -32,6 +39,64 @@ MIN_COPY_LOADS = 8
 def fail(message):
     print("reset_polarity: " + message, file=sys.stderr)
     sys.exit(1)
+
+
+def initial_value(netnames, bit):
+    """The init attribute of a net bit as one character, or None."""
+    for net in netnames.values():
+        value = net.get("attributes", {}).get("init")
+        if value is None or bit not in net["bits"]:
+            continue
+        text = str(value).strip()
+        if isinstance(value, int) or set(text) - set("01xz"):
+            fail("init attribute %r is not a bit string" % value)
+        return text.rjust(len(net["bits"]), "0")[-1 - net["bits"].index(bit)]
+    return None
+
+
+def check_copies(top):
+    """Stop unless every source flop copy duplicates its source exactly. Returns the count."""
+    cells = top["cells"]
+    netnames = top.get("netnames", {})
+    reset_loads = collections.Counter()
+    other_loads = set()
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                continue
+            if port == "LSR":
+                reset_loads.update(bit for bit in bits if isinstance(bit, int))
+            else:
+                other_loads.update(bit for bit in bits if isinstance(bit, int))
+    for port in top.get("ports", {}).values():
+        other_loads.update(bit for bit in port["bits"] if isinstance(bit, int))
+    count = 0
+    for name, copy in cells.items():
+        if "$reset_copy" not in name:
+            continue
+        source_name = name.rsplit("$reset_copy", 1)[0]
+        source = cells.get(source_name)
+        if source is None:
+            fail("copy %s has no source flop %s" % (name, source_name))
+        differences = [key for key in ("type", "parameters", "attributes", "port_directions")
+                       if copy.get(key) != source.get(key)]
+        ports = set(copy["connections"]) | set(source["connections"])
+        differences += ["input %s" % port for port in sorted(ports) if port != "Q"
+                        and copy["connections"].get(port) != source["connections"].get(port)]
+        copy_q = copy["connections"].get("Q", [None])[0]
+        source_q = source["connections"].get("Q", [None])[0]
+        if copy["type"] != "TRELLIS_FF" or not isinstance(copy_q, int) or copy_q == source_q:
+            differences.append("Q net")
+        elif initial_value(netnames, copy_q) != initial_value(netnames, source_q):
+            differences.append("initial value")
+        elif copy_q in other_loads:
+            differences.append("loads other than LSR")
+        if differences:
+            fail("copy %s is not an exact duplicate of %s: %s" % (name, source_name, ", ".join(differences)))
+        if not reset_loads[copy_q]:
+            fail("copy %s has no reset loads" % name)
+        count += 1
+    return count
 
 
 def lut_inverter_input(cell):
@@ -78,11 +143,18 @@ def lut_inverter_input(cell):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("input")
-    parser.add_argument("output")
+    parser.add_argument("input", nargs="?")
+    parser.add_argument("output", nargs="?")
     parser.add_argument("--summary")
     parser.add_argument("--no-flip", action="store_true")
+    parser.add_argument("--check-copies", metavar="NETLIST")
     args = parser.parse_args()
+    if args.check_copies:
+        if args.input or args.output or args.summary or args.no_flip:
+            fail("--check-copies takes one netlist and no other argument")
+        args.input = args.check_copies
+    elif not args.input or not args.output:
+        parser.error("IN.json and OUT.json are required")
 
     with open(args.input) as handle:
         design = json.load(handle)
@@ -101,6 +173,9 @@ def main():
                 if cell["type"] == "TRELLIS_FF":
                     fail("module %s below the top holds flops: flatten the netlist first" % name)
     cells = top["cells"]
+    if args.check_copies:
+        print("source flop copies checked: %d, each an exact duplicate" % check_copies(top))
+        return
 
     driver = {}
     for name, cell in cells.items():
@@ -184,8 +259,12 @@ def main():
                 copy["connections"]["Q"] = [next_bit]
                 copy_name = "%s$reset_copy%d" % (source[0], index)
                 cells[copy_name] = copy
+                attributes = {}
+                value = initial_value(top["netnames"], bit)
+                if value is not None:
+                    attributes["init"] = value
                 top["netnames"][copy_name + "$q"] = {"hide_name": 0, "bits": [next_bit],
-                                                     "attributes": {}}
+                                                     "attributes": attributes}
                 target = next_bit
                 next_bit += 1
                 copies += 1
@@ -226,13 +305,14 @@ def main():
                     left += 1
     if left and not args.no_flip:
         fail("%d flops still have an inverter on LSR" % left)
+    checked = check_copies(top)
 
     lines = [
         "flops: %d" % flops,
         "flops rewired: %d" % rewired,
         "inverters passed per flop: %s" % ", ".join("%d: %d" % item for item in sorted(flips.items())),
         "reset sources after the rewrite: %d" % len(by_source),
-        "source flop copies added: %d" % copies,
+        "source flop copies added: %d, %d checked as exact duplicates" % (copies, checked),
         "largest rewired reset net: %d loads" % largest,
         "inverter LUTs removed: %d" % removed,
     ]
