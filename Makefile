@@ -22,5 +22,6 @@ test:
 	  pin-plan-check secded-equiv io-timing-check reset-polarity-check
 
 # release: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run,
-# broken checks
-full: pnr-seeds bit io-check io-timing coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks ooc
+# broken checks, reset rewrite proof
+full: pnr-seeds bit io-check io-timing coverage sim-gate sim-four-state sim-long sim-collision unit model hold-check sim-check-breaks ooc \
+  reset-equiv

@@ -230,12 +230,13 @@ io-timing-check: $(IO_CASE_BUILD)/report.json fpga/io_timing.py $(IO_CASES)
 	test $$cases -gt 0 || { echo "io-timing-check: no cases in $(IO_CASES)"; exit 1; }
 
 # the reset inverter rewrite on a small case: the netlists before and after it are simulated
-# side by side in Verilator and must agree, and a rewrite that leaves the reset multiplexer unflipped must
-# be caught
+# side by side in Verilator and must agree, and the rewrite is proved equal as in make reset-equiv.
+# A rewrite that leaves the reset multiplexer unflipped must be caught by both, and a copy moved one
+# stage on by the copy check and by the proof.
 RESET_CASE := tests/cases/reset_polarity
 RESET_CASE_BUILD := $(BUILD)/reset_polarity
 
-reset-polarity-check: $(RESET_CASE)/case.v $(RESET_CASE)/tb.v fpga/reset_polarity.py
+reset-polarity-check: $(RESET_CASE)/case.v $(RESET_CASE)/tb.v fpga/reset_polarity.py fpga/reset_equiv.py mk/equiv.mk
 	@mkdir -p $(RESET_CASE_BUILD)
 	yosys -q -l $(RESET_CASE_BUILD)/synth.log -p "read_verilog $(RESET_CASE)/case.v; hierarchy -top rp_case; \
 	  setattr -mod -set keep_hierarchy 1 rp_leaf; synth_ecp5 -nowidelut -top rp_case; \
@@ -261,4 +262,24 @@ reset-polarity-check: $(RESET_CASE)/case.v $(RESET_CASE)/tb.v fpga/reset_polarit
 	  || { echo "reset-polarity-check: the rewritten case differs"; cat $(RESET_CASE_BUILD)/after.sim.log; exit 1; }
 	@grep -q "reset-polarity-check: FAIL" $(RESET_CASE_BUILD)/wrong.sim.log \
 	  || { echo "reset-polarity-check: the unflipped rewrite was not caught"; cat $(RESET_CASE_BUILD)/wrong.sim.log; exit 1; }
-	@echo "reset-polarity-check: $$(grep '^flops rewired' $(RESET_CASE_BUILD)/after.txt); rewritten case equal over 2000 cycles, unflipped rewrite caught"
+	jq -e '.modules.rp_case.cells as $$cells | ([$$cells | keys[] | select(contains("$$reset_copy"))] | first) as $$copy | if $$copy == null then error("no source flop copy in the case") else .modules.rp_case.cells[$$copy].connections.DI = $$cells[$$copy | split("$$reset_copy")[0]].connections.Q end' \
+	  $(RESET_CASE_BUILD)/after.json > $(RESET_CASE_BUILD)/late_copy.json
+	python3 fpga/reset_polarity.py --check-copies $(RESET_CASE_BUILD)/after.json
+	@if python3 fpga/reset_polarity.py --check-copies $(RESET_CASE_BUILD)/late_copy.json > $(RESET_CASE_BUILD)/late_copy.txt 2>&1; then \
+	  echo "reset-polarity-check: the copy check passed a copy moved one stage on"; exit 1; fi
+	@grep -q "is not an exact duplicate" $(RESET_CASE_BUILD)/late_copy.txt \
+	  || { echo "reset-polarity-check: the copy check failed without its message"; cat $(RESET_CASE_BUILD)/late_copy.txt; exit 1; }
+	@$(call reset_equiv_prove,$(RESET_CASE_BUILD)/before.json,$(RESET_CASE_BUILD)/after.json,rp_case,$(RESET_CASE_BUILD)/prove_after,300) \
+	  || { echo "reset-polarity-check: the rewritten case is not proved equal"; tail -20 $(RESET_CASE_BUILD)/prove_after.log; exit 1; }
+	@grep -q "Equivalence successfully proven" $(RESET_CASE_BUILD)/prove_after.log \
+	  || { echo "reset-polarity-check: no proof in $(RESET_CASE_BUILD)/prove_after.log"; exit 1; }
+	@for variant in wrong late_copy; do \
+	  if $(call reset_equiv_prove,$(RESET_CASE_BUILD)/before.json,$(RESET_CASE_BUILD)/$$variant.json,rp_case,$(RESET_CASE_BUILD)/prove_$$variant,300); then \
+	    echo "reset-polarity-check: the $$variant case was proved equal, it must differ"; exit 1; fi; \
+	  $(call reset_equiv_unproven,$(RESET_CASE_BUILD)/prove_$$variant) \
+	    || { echo "reset-polarity-check: the proof of the $$variant case stopped without a verdict"; tail -20 $(RESET_CASE_BUILD)/prove_$$variant.log; exit 1; }; \
+	done
+	@echo "reset-polarity-check: $$(grep '^flops rewired' $(RESET_CASE_BUILD)/after.txt); rewritten case equal over 2000 cycles and proved equal \
+	($(call reset_equiv_count,$(RESET_CASE_BUILD)/prove_after,proven) points); unflipped rewrite caught in simulation \
+	and proof ($(call reset_equiv_count,$(RESET_CASE_BUILD)/prove_wrong,unproven) points unproven); copy moved one stage on refused \
+	by the copy check and caught by the proof ($(call reset_equiv_count,$(RESET_CASE_BUILD)/prove_late_copy,unproven) unproven)"
