@@ -46,7 +46,10 @@ secded-equiv:
 # fpga/reset_equiv.py pairs each source flop copy with its source. Cells without a SAT model
 # ($_TBUF_) count as free inputs, so they can fail a point but never prove one. The $equiv cells
 # are kept through opt_clean, which only rewrites their inputs to one name per net, so that the
-# points shared by both netlists are seen as proven without a SAT call each.
+# points shared by both netlists are seen as proven without a SAT call each. equiv_induct is not
+# run: once a point is left its problem spans the whole design (6 million variables, 14 GB, no
+# result after 9 minutes on the moved copy), so a point that only induction could prove, such as
+# a copy with a clock enable, fails the target instead.
 # $(call reset_equiv_prove,before,after,top,prefix,seconds)
 RESET_EQUIV_MODELS := =TRELLIS_FF =LUT4 =LUT2 =CCU2C =PFUMX =L6MUX21
 
@@ -65,7 +68,6 @@ reset_equiv_prove = python3 fpga/reset_equiv.py $(1) $(2) $(4).pairs.ys > $(4).p
     cd equiv; script $(4).pairs.ys; cd ..; \
     setattr -set keep 1 equiv/t:\$$equiv; opt_clean; \
     equiv_simple -seq 2 -ignore-unknown-cells; \
-    equiv_induct -seq 2 -ignore-unknown-cells; \
     equiv_status -assert" > /dev/null 2>&1
 
 # a wrong rewrite must end in unproven points, not in a crash or a time-out
