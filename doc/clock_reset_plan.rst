@@ -429,19 +429,109 @@ seeds (9.05 ns before setup). Two measures remove the inverters:
   (LSRMUX = INV, a slice setting) for each inverter passed, and removes the
   inverters left without loads. The loads that shared one inverter, split by
   the first two levels of their instance names, get a copy of the source flop
-  each, with the same inputs, so that no reset net spans the device from one
-  flop. Without the copies the engine reset was one net of 7,494 loads, and
-  the router slowed by an order of magnitude on it (run record *Reset nets
-  without inverter LUTs, and flops merged across the two copies of a block*). ``make reset-polarity-check`` simulates a small
-  case before and after the rewrite and requires equal outputs, and requires
-  a rewrite that leaves the multiplexer unflipped to differ.
+  each, so that no reset net spans the device from one flop. Without the
+  copies the engine reset was one net of 7,494 loads, and the router slowed
+  by an order of magnitude on it (run record *Reset nets without inverter
+  LUTs, and flops merged across the two copies of a block*).
 
-The copies of a synchronizer's last stage all sample its middle stage, which
-has had a full clock cycle to settle, as any fanout of a synchronized signal
-does. In the synthesized netlist of commit 304c648, 10,400 of 41,023 flops
-are rewired, 26 source copies are added, every reset net with 20 or more
-loads starts at a flop and the largest has 1,916 loads
+A copy is an exact duplicate of its source, the last stage of a reset
+synchronizer: the same D input (the middle stage), clock, clock enable,
+reset, parameters and initial value, with only its Q net new. Its loads
+therefore leave reset in the same cycle as the loads left on the source. The
+script compares every copy with its source after the rewrite and stops with
+an error on any difference. A copy that sampled the last stage instead would
+release its group one cycle after the others. If a group ever needs more
+settling, it must get a further stage of cqe_reset_sync in the RTL, where
+simulation and the timing checks see it, and not a change in the rewrite.
+
+In the synthesized netlist of commit a31fb90 (the RTL of release 1.0),
+10,400 of 41,023 flops are rewired (11 through one inverter, 10,389 through
+two), 32 inverters are removed, 26 source copies are added, every reset net
+with 20 or more loads starts at a flop and the largest has 1,620 loads
 (build/flow/reset_polarity.txt gives the figures of each run).
+
+Proof of the rewrite
+--------------------
+
+``make reset-equiv`` proves the netlist after the rewrite
+(build/flow/cqe_top.json) equal to the netlist before it
+(build/flow/cqe_top_synth.json) for the whole design with the equivalence
+passes of Yosys. It is part of ``make full`` and runs outside CI.
+
+The two JSON netlists are read as they are, and ``equiv_make -inames`` pairs
+their nets and cells by name. Two cells of one name, type and parameters are
+merged into one, and each of their inputs, the clock included, becomes a
+point to prove. Every TRELLIS_FF, LUT4 and CCU2C cell, merged or not, is
+then replaced by its model in cells_sim.v of Yosys, so that LSRMUX, CEMUX,
+CLKMUX, REGSET and SRMODE act as they do in the netlist simulation. Block
+RAM, LUT RAM, PLL, clock, I/O and tristate cells stay black boxes, matched by
+name with their inputs compared. ``async2sync`` makes every asynchronous
+reset act within the cycle in which it is asserted. ``equiv_simple -seq 2``
+proves each point from the points around it over two cycles, and
+``equiv_status -assert`` fails the target on any point left unproven, as do
+a tool error and the time-out of one hour. Temporal induction
+(``equiv_induct``) is not used, because once a point is left its problem
+spans the whole design. A flop that only induction could prove, such as a
+copy of a flop with a clock enable or a flop with a clock enable behind one
+inverter, therefore fails the target. The current netlist has none.
+
+The copies have no partner by name, and a flop whose LSRMUX is flipped is
+not merged. fpga/reset_equiv.py pairs each copy with its source before the
+rewrite, by Q and by the clock after CLKMUX, and each flipped flop with
+itself by the clock, because the SAT model of a flop ignores its clock.
+
+The target then runs the same proof on two wrong forms of the rewrite, and
+each must end with unproven points rather than a crash or a time-out: the
+rewrite with ``--no-flip``, which leaves LSRMUX as it was, and the rewritten
+netlist with the D input of its first copy moved to its source's Q, so that
+the copy releases its loads one cycle late. ``make reset-polarity-check``
+runs the proof and both wrong forms on the check case in CI, next to its
+simulation of 2,000 cycles, and also requires the copy check of the rewrite
+to refuse the moved copy.
+
+The results below are those of ``make -j2 reset-equiv`` at commit 17975d7
+on the netlist synthesized from the RTL of release 1.0 (run record *Proof
+of the reset inverter rewrite*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - Netlist
+     - Result
+     - Wall time
+     - Peak memory
+   * - rewritten
+     - equal, 308,681 points, 26 copies and 11 flipped flops paired
+     - 248 s
+     - 3.5 GB
+   * - ``--no-flip``
+     - 11 points unproven (the flops behind one inverter)
+     - 222 s
+     - 3.5 GB
+   * - first copy one stage on (of link.receiver.link_reset)
+     - 1 point unproven (the copy's Q)
+     - 224 s
+     - 3.5 GB
+   * - check case, rewritten
+     - equal, 172 points
+     - 0.3 s
+     - 42 MB
+   * - check case, ``--no-flip``
+     - 11 points unproven
+     - 0.3 s
+     - 39 MB
+   * - check case, copy one stage on
+     - refused by the copy check, 1 point unproven
+     - 0.3 s
+     - 43 MB
+
+The proof shows that the two netlists give the same value at every matched
+point in every cycle once their matched flops agree, which they do after
+configuration because both give each flop the same REGSET value. It treats
+all clocks as one step and compares the clock of each flop by its net, so
+the timing of reset release is left to nextpnr. The out-of-context netlists
+of ``make ooc`` go through the same rewrite and are not proved.
 
 In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst

@@ -2877,6 +2877,28 @@ kept with its reason.
        of which 17.91 ns routing). The event unit registers that handshake
        at both ends (section Arm state and event writes), which has not been
        placed and routed in the whole design.
+   * - Each copy of a reset synchronizer's last stage that the netlist
+       rewrite makes samples the middle stage on its own.
+     - A middle stage still unresolved at the end of its cycle can be
+       resolved differently by the source and its copies, so that their
+       groups of loads leave reset one cycle apart. This needs the first and
+       middle stages together to stay metastable for two cycles, the event
+       that a single last stage would turn into a late or early release of
+       every load. The copies exist because one reset net of 7,494 loads
+       stalled the router (*olenek-cqe clock and reset plan*, section Reset
+       nets on the FPGA).
+   * - The proof of the reset rewrite (``make reset-equiv``) treats all
+       clocks as one step, makes asynchronous resets act within the cycle
+       and keeps block RAM, LUT RAM, PLL, clock, I/O and tristate cells as
+       black boxes.
+     - It proves the logic and the clock net of every flop, not the timing
+       of reset release, which rests on nextpnr. A black box is taken to
+       behave alike in both netlists when its name, parameters and inputs
+       agree, which holds because the rewrite changes none of them. Without
+       induction, a copy or a flop behind one inverter that has a clock
+       enable would be left unproven and fail the target. The proof runs outside CI on the whole
+       design, and the out-of-context netlists of ``make ooc`` are rewritten
+       without a proof.
 
 Floorplan
 =========
