@@ -53,7 +53,7 @@ secded-equiv:
 # $(call reset_equiv_prove,before,after,top,prefix,seconds)
 RESET_EQUIV_MODELS := =TRELLIS_FF =LUT4 =LUT2 =CCU2C =PFUMX =L6MUX21
 
-reset_equiv_prove = python3 fpga/reset_equiv.py $(1) $(2) $(4).pairs.ys > $(4).pairs.txt && \
+reset_equiv_prove = rm -f $(4).log && python3 fpga/reset_equiv.py $(1) $(2) $(4).pairs.ys > $(4).pairs.txt && \
   $(RESET_EQUIV_TIME) timeout $(5) yosys -q -l $(4).log -p "\
     read_json $(2); delete =A:blackbox; rename $(3) gate; design -stash gate; \
     read_json $(1); delete =A:blackbox; rename $(3) gold; \
