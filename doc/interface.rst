@@ -392,7 +392,8 @@ Address  Bits   Name              Access  Reset  Function
 =======  =====  ================  ======  =====  =================================================
 0x0020   17:0   base              RW      0      ring base in units of 8 lines
 0x0021   3:0    log2_size         RW      0      ring of 2\ :sup:`log2_size` lines, 3 to 12
-0x0021   8      layout            RW      0      mini layout, 0 checksum, 1 flow hash
+0x0021   8      layout            RW      0      mini layout, 0 checksum, 1 flow_hash in bits 55:40
+                                                 of each mini-entry
 0x0021   21:16  eq                RW      0      event queue of the CQ
 0x0022   7:0    moderation_count  RW      0      event after this many completions, 0 = off
 0x0022   15:8   moderation_time   RW      0      event this many us after the first unsignaled
@@ -577,6 +578,13 @@ into a holding or skid entry, an event write when
 the writer takes it, an operation (register or consumer doorbell, configure,
 disable) when its slice takes it, and an arm when it is issued to the event
 unit.
+
+The mini layout of a FLUSH entry is the layout bit of the flush request, which
+every line of the run carries in its trailer. The mini layout and ring base of
+an OPERATION entry are those held in CQ_CONFIG_RING and CQ_CONFIG_BASE at the
+register access that made the operation, and 0 for a doorbell of the
+consumer. A configure applies them, while a doorbell or a disable carries
+them without effect.
 
 One entry is written per engine cycle at most. When several recorded
 handshakes of selected kinds fall in one cycle, the entry of highest priority
@@ -778,9 +786,10 @@ one event of a CQ until the consumer has checked it.
 Each line is checked against its ring position and the queue. A full entry
 gives one completion. A title entry and the mini slot after it give the
 run length of the title in completions, rebuilt from the shared fields of the
-title and the mini-entries. Every completion is compared with the expected
-WQE counter, then counted and added to the CRC, and the expected counter
-becomes its WQE counter plus one. At most one error is counted for a line,
+title and the mini-entries. The tail of a mini-entry is taken as checksum for
+a queue of layout 0 and as flow_hash for a queue of layout 1. Every
+completion is compared with the expected WQE counter, then counted and added
+to the CRC, and the expected counter becomes its WQE counter plus one. At most one error is counted for a line,
 the first that applies of owner, line kind, layout, count, queue and split, in
 that order. A line or run with an error is not expanded, so its completions
 are not counted, and the next completion of the queue usually reports a gap

@@ -208,10 +208,14 @@ Bits     Field
 
 Mini slot. Word i holds mini-entry i of the run (i = 0 to 7). Mini-entries
 past the run length are zero. Bits 63:56 are zero in words 0 to 6 and hold
-the trailer in word 7. The mini layout of a queue is set when the queue is
-configured and is carried in every trailer of the queue. Layout 0 is that of
-the first release. Layout 1, which carries the flow hash, belongs to the
-later release and is selected per queue by the same configuration bit.
+the trailer in word 7.
+
+The mini layout is chosen per queue by the layout bit of CQ_CONFIG_RING when
+the queue is configured, and every line of the queue carries it in its
+trailer, full entries and titles included. Layout 0 places the record's
+checksum in bits 55:40 of each mini-entry, and layout 1, added in the second
+release, places its flow_hash there. The other fields of a mini-entry are the
+same in both layouts.
 
 =======  ===========  ===============  ===============
 Bits     Field        Layout 0         Layout 1
@@ -222,12 +226,20 @@ Bits     Field        Layout 0         Layout 1
 63:56    trailer      word 7 only      word 7 only
 =======  ===========  ===============  ===============
 
+A run therefore carries only the tail field of its layout. The other field
+and the reserved bits of its completions are not written to host memory,
+while a full entry holds the whole record in either layout.
+
 Staging keeps the first completion of a run as a full entry row (the whole
 full entry line, trailer included with count 1) and completions 2 to 8 as
 mini-entries 1 to 7 in lanes 1 to 7 of the mini row. Lane 0 of the mini row is
 unused. The writer builds the title and mini-entry 0 from the full entry row
 and the length in the flush request, so no staging lane is written twice in
-one cycle.
+one cycle. The slice takes the tail of mini-entries 1 to 7 by the layout in
+the queue's context, and the writer takes the tail of mini-entry 0 by the
+layout bit of the flush request, which is the layout of the context when the
+run was closed. A configure closes the open run before it writes the new
+layout (section Flush decision), so the lines of one run never mix layouts.
 
 Event entry
 -----------
@@ -581,7 +593,7 @@ Completions to a queue in the error or disabled state are dropped and
 counted. An error queue leaves that state only by a configure operation.
 
 A configure operation closes and flushes any open run with the old context,
-then writes the new fields with both indices 0, unsignaled 0, no open run and
+its layout included, then writes the new fields with both indices 0, unsignaled 0, no open run and
 state active, and clears the deadline. S0 admits a configure only while the
 event FIFO of the slice is empty, S1 to S4 hold no operation and the event
 unit holds no request of the slice, so that every event request made before
@@ -1788,6 +1800,16 @@ held and the next line must be its mini slot, whose count must equal the run
 length. A run is then emitted one completion per cycle. The expansion
 pipeline has three stages: the beat, the rebuilt record, and the stream check
 with the count and the CRC terms.
+
+The trailer of every line must carry the layout that the queue's ring word
+holds from its last configure, or the line counts as a layout error. A full
+entry is expanded to the record it holds. A mini-entry is expanded to a
+record with source, opcode, status and flow from the title, cq from the
+event, and wqe_counter, byte_count and the tail from the mini-entry. The
+tail becomes checksum in layout 0 and flow_hash in layout 1. In both layouts
+the field that the layout does not carry and the reserved bits are set to 0,
+for full entries as well, so the count and CRC of a queue do not depend on
+how its completions were grouped into runs.
 
 The CRC over 128 bits is split in two linear parts. The term of the record is
 computed in the stage after the record register, and only the 32-bit register
