@@ -112,12 +112,14 @@ def write_table(rows):
             table.write("\t".join(str(row[column]) for column in COLUMNS) + "\n")
 
 
-def candidates(path, operators):
+def candidates(path, operators, match=None):
     found = []
     with open(path) as source:
         for number, text in enumerate(source, start=1):
             stripped = text.strip()
             if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                continue
+            if match and not re.search(match, text):
                 continue
             usable = [op.__name__ for op in operators if op(text.rstrip("\n")) not in (None, text.rstrip("\n"))]
             if usable:
@@ -131,7 +133,7 @@ def draw(arguments):
     kind_operators = {"rtl": RTL_OPERATORS, "constraint": CONSTRAINT_OPERATORS, "flow": FLOW_OPERATORS}
     pool = []
     for path in arguments.files:
-        for number, text, usable in candidates(path, kind_operators[arguments.kind]):
+        for number, text, usable in candidates(path, kind_operators[arguments.kind], arguments.match):
             pool.append((path, number, text, usable))
     if not pool:
         sys.exit("faults: no candidate line")
@@ -235,6 +237,8 @@ def main():
     draw_parser.add_argument("--check", required=True)
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, default=2026)
+    # restricts the draw to lines that match, to aim a fault at one feature
+    draw_parser.add_argument("--match")
     draw_parser.add_argument("files", nargs="+")
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--build", default="build/faults")
