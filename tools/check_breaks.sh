@@ -55,6 +55,8 @@ consumer_reset_bridge|bridge_control_kept||CONTROL [0-9a-f]{8} after the bridge 
 consumer_reset_bridge|bridge_reset_unseen||bridge reset never asserted|
 consumer_reset_bridge|bridge_reset_suppressed||CONTROL [0-9a-f]{8} after the bridge reset|bridge reset never asserted
 rate_staging_burst|dispatch_slowed|+scale=16 +timeout_us=200000|burst 0 taken at [0-9.]+ M/s, below the 50 M/s engine rate|
+smoke|layouts_uniform||mini slots of layout 0 and 1: [0-9]+ and 0, expected both|
+rate_runs_of_eight|layouts_uniform||layouts not mixed: [0-9]+ and 0 completions of layout 0 and 1 in the middle half|
 EOF
 }
 

@@ -540,20 +540,20 @@
     send_mixed('{60}, 9, 3);
 
     // a configure drops a pending event, so the next arm writes none of the old ring
-    host_configure_cq(317, 4, 1, 0, 0);
+    host_configure_cq(317, 4, 1, 0, 0, 1);
     send(317, random_key());
     host_wait_taken();
     old_ring = reference.current[317];
-    host_configure_cq(317, 4, 200, 0, 0);
+    host_configure_cq(317, 4, 200, 0, 0, 1);
     if (host_plant) host_carry_arm(317, old_ring);
     for (int i = 0; i < 3; i++) send(317, random_key());
     host_wait_taken();
     host_step(HOST_DO_DOORBELL, '{317, 0, 1});
 
     // a configure disarms an armed queue, so its next event waits for an arm
-    host_configure_cq(575, 4, 200, 0, 0);
+    host_configure_cq(575, 4, 200, 0, 0, 1);
     host_step(HOST_DO_DOORBELL, '{575, 0, 1});
-    host_configure_cq(575, 4, 2, 0, 0);
+    host_configure_cq(575, 4, 2, 0, 0, 1);
     send_run(575, 2, random_key());
 
     // disable with an open run, then completions that are dropped and counted
@@ -679,7 +679,7 @@
     int cqs [$] = '{17, 273, 529, 785};
 
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 5});
-    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 7, 0, 32, 0, 1});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 7, i % 2, 32, 0, 1});
     send_mixed(cqs, 120);
     host_step(HOST_DO_DRAIN, '{3000});
     host_read(HOST_LANE_LOCK, lane_lock, status);
@@ -783,7 +783,7 @@
     // new queues after the engine reset
     cqs = '{18, 274, 530, 786};
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 5});
-    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 7, 0, 32, 0, 1});
+    foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 7, i % 2, 32, 0, 1});
     send_mixed(cqs, 120);
     host_step(HOST_DO_DRAIN, '{3000});
   endtask
@@ -838,7 +838,7 @@
         stream.push_back(REG_CQ_CONFIG_BASE);
         stream.push_back(32'(bases[k] & 16'hffff));
         stream.push_back(32'(bases[k] >> 16));
-        stream.push_back(32'd3);
+        stream.push_back(32'd3 | (32'(k % 2) << 8));
         stream.push_back(32'd0);
         stream.push_back(32'd1);
         stream.push_back(32'd0);
@@ -883,7 +883,7 @@
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 9});
     foreach (queues[k]) begin
       if (configure_statuses[k] != 0) continue;
-      void'(reference.configure_cq(queues[k], bases[k], 3, 0, 1, 0, 0));
+      void'(reference.configure_cq(queues[k], bases[k], 3, k % 2, 1, 0, 0));
       if (statuses[k] == 0) armed.push_back(queues[k]);
     end
     $display("INFO queues armed with status 0 after the engine reset: %p", armed);
@@ -897,7 +897,7 @@
     logic [15:0] word;
     int ok;
     host_step(HOST_DO_CONFIGURE_EQ, '{1, 8});
-    for (int cq = 0; cq < NUM_CQ; cq++) host_configure_cq(cq, 3, 1, 0, 1, 0, 0);
+    for (int cq = 0; cq < NUM_CQ; cq++) host_configure_cq(cq, 3, 1, 0, 1, cq % 2, 0);
     for (int cq = 0; cq < NUM_CQ; cq++) send(cq, random_key());
     host_wait_taken(2000);
     begin
@@ -1186,7 +1186,7 @@
 
     // sixteen queues of one slice expiring in the same scan
     for (int i = 0; i < 16; i++) begin
-      host_configure_cq(600 + i, 4, 0, 4, 2);
+      host_configure_cq(600 + i, 4, 0, 4, 2, i % 2);
       host_step(HOST_DO_DOORBELL, '{600 + i, 0, 1});
     end
     begin

@@ -178,6 +178,7 @@ module tb_top;
   longint          first_send_ps = -1;
   int              ecc_single_expected;
   int              ecc_double_expected;
+  bit              layouts_uniform = $test$plusargs("break=layouts_uniform");
 
   // resets seen since the scenario cleared them, taken as seen on the netlist, which keeps no reset names
   bit reset_seen [3];
@@ -331,6 +332,13 @@ module tb_top;
   task automatic configure_cq(input int cq, input int log2_size, input bit layout = 0,
                               input int moderation_count = 32, input int eq = 0, input bit arm = 1);
     int base;
+
+    // a break of sim-check-breaks that leaves every queue in layout 0
+    if (layouts_uniform && layout) begin
+      $display("INFO break layouts_uniform applied at the configure of cq %0d", cq);
+      layout = 0;
+    end
+
     base = allocate_ring(log2_size);
     reg_write(REG_CQ_CONFIG_BASE, 32'(base));
     reg_write(REG_CQ_CONFIG_RING, 32'(log2_size) | (32'(layout) << 8) | (32'(eq) << 16));
@@ -554,6 +562,21 @@ module tb_top;
     $finish;
   endtask
 
+  // Mini slots of each layout among the expected lines, which check_all compares field by
+  // field, so that a scenario meant to carry both layouts fails when one is missing.
+  function automatic void expect_both_layouts();
+    int minis [2] = '{0, 0};
+    foreach (reference.rings[i])
+      foreach (reference.rings[i].lines[j]) begin
+        trailer_t trailer;
+        trailer = reference.rings[i].lines[j][511:504];
+        if (trailer.kind == LINE_MINI) minis[trailer.layout]++;
+      end
+    $display("INFO mini slots expected: %0d of layout 0, %0d of layout 1", minis[0], minis[1]);
+    if (minis[0] == 0 || minis[1] == 0)
+      fail($sformatf("mini slots of layout 0 and 1: %0d and %0d, expected both", minis[0], minis[1]));
+  endfunction
+
   // scenarios
   task automatic scenario_smoke();
     key_t k1, k2, k3;
@@ -570,6 +593,7 @@ module tb_top;
     send_run(1, 2, k3);
     send_run(300, 4, k1);
     wait_drain();
+    expect_both_layouts();
   endtask
 
   task automatic scenario_runs_one_to_eight();
@@ -584,6 +608,7 @@ module tb_top;
     for (int length = 8; length >= 1; length--) send_run(10, length, random_key());
     send_run(11, 22, random_key());
     wait_drain();
+    expect_both_layouts();
   endtask
 
   task automatic scenario_runs_broken();
@@ -668,7 +693,7 @@ module tb_top;
     key_t keys [40];
     configure_eq(0, 6);
     for (int i = 0; i < 40; i++) begin
-      configure_cq(256 + i, 5, 0, 200);
+      configure_cq(256 + i, 5, i % 2, 200);
       keys[i] = random_key();
     end
     for (int round = 0; round < 12; round++)
@@ -676,10 +701,12 @@ module tb_top;
     wait_drain();
   endtask
 
+  // runs of eight to one queue, then to a second queue of the other layout
   task automatic scenario_dr04_burst_one_queue();
     configure_eq(0, 4);
     configure_cq(700, 8 + $clog2(scale), 0, 128);
-    for (int run = 0; run < 64 * scale; run++) send_run(700, 8, random_key());
+    configure_cq(701, 8 + $clog2(scale), 1, 128);
+    for (int run = 0; run < 64 * scale; run++) send_run(run < 32 * scale ? 700 : 701, 8, random_key());
     wait_drain();
     report_rate();
   endtask
@@ -688,7 +715,7 @@ module tb_top;
   // staging fills and credits run out without slowing the memory model.
   task automatic scenario_dr07_staging_burst();
     configure_eq(0, 5);
-    for (int i = 0; i < 16; i++) configure_cq(32 + i, 7 + $clog2(scale), 0, 64);
+    for (int i = 0; i < 16; i++) configure_cq(32 + i, 7 + $clog2(scale), i % 2, 64);
     for (int n = 0; n < 1024 * scale; n++) send(32 + n % 16, random_key());
     wait_drain();
     report_rate();
@@ -698,7 +725,7 @@ module tb_top;
   // full entries round robin over every queue, rings of 8 lines at aligned bases
   task automatic scenario_dr08_aligned_rings();
     configure_eq(0, 11);
-    for (int cq = 0; cq < NUM_CQ; cq++) configure_cq(cq, 3, 0, 64, 0, 0);
+    for (int cq = 0; cq < NUM_CQ; cq++) configure_cq(cq, 3, cq % 2, 64, 0, 0);
     for (int round = 0; round < 6; round++)
       for (int cq = 0; cq < NUM_CQ; cq++) send(cq, random_key());
     wait_drain(5000);
@@ -710,10 +737,10 @@ module tb_top;
     configure_eq(0, 6);
     for (int slice = 0; slice < 4; slice++)
       for (int i = 0; i < 4; i++) begin
-        configure_cq(256 * slice + 40 + i, 8 + $clog2(scale), 0, 64);
+        configure_cq(256 * slice + 40 + i, 8 + $clog2(scale), i % 2, 64);
         cqs.push_back(256 * slice + 40 + i);
       end
-    configure_cq(900, 3, 0, 64);
+    configure_cq(900, 3, 1, 64);
     for (int n = 0; n < 24; n++) send(900, random_key());
     for (int n = 0; n < 2400 * scale; n++) begin
       send(cqs[n % 16], random_key());
@@ -745,7 +772,7 @@ module tb_top;
     int retrains_before;
     logic [31:0] value;
     configure_eq(0, 5);
-    foreach (cqs[i]) configure_cq(cqs[i], 8, 0, 32);
+    foreach (cqs[i]) configure_cq(cqs[i], 8, i % 2, 32);
     for (int phase = 0; phase < 16; phase++) begin
       int waited = 0;
       retrains_before = stimulus.retrains;
@@ -782,7 +809,7 @@ module tb_top;
     int retrains_before;
     logic [31:0] value;
     configure_eq(0, 5);
-    foreach (cqs[i]) configure_cq(cqs[i], 8, 0, 32);
+    foreach (cqs[i]) configure_cq(cqs[i], 8, i % 2, 32);
     send_mixed(cqs, 150);
     wait_acknowledged(60);
     retrains_before = stimulus.retrains;
@@ -802,7 +829,7 @@ module tb_top;
     int retrains_before;
     logic [31:0] value;
     configure_eq(0, 5);
-    foreach (cqs[i]) configure_cq(cqs[i], 8, 0, 32);
+    foreach (cqs[i]) configure_cq(cqs[i], 8, i % 2, 32);
     send_mixed(cqs, 200);
     wait_acknowledged(80);
     retrains_before = stimulus.retrains;
@@ -821,7 +848,7 @@ module tb_top;
     int retrains_before;
     logic [31:0] committed_before, value;
     configure_eq(0, 5);
-    foreach (cqs[i]) configure_cq(cqs[i], 8, 0, 32);
+    foreach (cqs[i]) configure_cq(cqs[i], 8, i % 2, 32);
     send_mixed(cqs, 300);
     wait_acknowledged(120);
     retrains_before = stimulus.retrains;
@@ -954,7 +981,7 @@ module tb_top;
     int first [$] = '{13, 269, 525, 781};
     int second [$] = '{14, 270, 526, 782};
     configure_eq(0, 5);
-    foreach (first[i]) configure_cq(first[i], 8, 0, 32);
+    foreach (first[i]) configure_cq(first[i], 8, i % 2, 32);
     send_mixed(first, 300);
     wait_acknowledged(100);
     reset_seen[0] = 0;
@@ -964,7 +991,7 @@ module tb_top;
     reference.engine_reset();
     check_counters = 0;
     configure_eq(1, 5);
-    foreach (second[i]) configure_cq(second[i], 8, 0, 32, 1);
+    foreach (second[i]) configure_cq(second[i], 8, (i + 1) % 2, 32, 1);
     send_mixed(second, 300);
     wait_drain();
     if (!reset_seen[0]) fail("engine reset never asserted");
@@ -974,7 +1001,7 @@ module tb_top;
     int cqs [$] = '{15, 271, 527, 783};
     logic [31:0] value;
     configure_eq(0, 5);
-    foreach (cqs[i]) configure_cq(cqs[i], 8, 0, 32);
+    foreach (cqs[i]) configure_cq(cqs[i], 8, i % 2, 32);
     send_mixed(cqs, 300);
     wait_acknowledged(100);
     reset_seen[2] = 0;
@@ -1101,7 +1128,7 @@ module tb_top;
     logic [31:0] value;
     configure_eq(0, 8);
     for (int i = 0; i < 48; i++) begin
-      configure_cq(256 + 16 + i, 6 + $clog2(scale), 0, 64);
+      configure_cq(256 + 16 + i, 6 + $clog2(scale), i % 2, 64);
       cqs.push_back(256 + 16 + i);
     end
     if (8 * (burst_groups + paced_groups) > 65536) fail("wqe counters would wrap, use a smaller scale");
