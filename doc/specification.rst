@@ -2394,7 +2394,11 @@ the link rate that are drained and read back, and rate_hot_queue raises the
 rate into one queue step by step until it is no longer sustained. Each run
 reports the bus time of entry writes, event writes, CQ line reads and EQ
 polls apart, as described in *olenek-cqe design review*, section
-Consumer-side top-level scenarios. For the figures see the run records
+Consumer-side top-level scenarios. Both layouts have the same line sizes, so
+the rates hold for any mix of them. In rate_full_entries, rate_runs_of_eight
+and rate_staging_burst every other queue is of layout 1. The first two report
+the completions, ring writes and ring reads of each layout as well, and fail
+unless both layouts carry completions in the measured window. For the figures see the run records
 *Rates with read-back* and *Rates with the pipelined memory writer*. The
 first rate runs, without a consumer, are in the
 run record *First top-level simulation*.

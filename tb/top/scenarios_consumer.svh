@@ -906,13 +906,55 @@
     end
   endfunction
 
+  // completions, ring writes and ring reads of each layout in [from_ps, to_ps), by the ring
+  // that each line address belongs to
+  function automatic void layout_split(input longint from_ps, input longint to_ps, output longint completions [2],
+                                       output longint write_bytes [2], output longint read_bytes [2]);
+    int layout_of [int];
+    foreach (reference.rings[i])
+      for (int j = 0; j < reference.rings[i].size(); j++)
+        layout_of[reference.rings[i].base * 8 + j] = int'(reference.rings[i].layout);
+    completions = '{0, 0};
+    write_bytes = '{0, 0};
+    read_bytes = '{0, 0};
+    for (int chip = 0; chip < 2; chip++) begin
+      int writes = chip == 0 ? sdram_a.write_log.size() : sdram_b.write_log.size();
+      int reads = chip == 0 ? sdram_a.read_log.size() : sdram_b.read_log.size();
+      for (int k = 0; k < writes; k++) begin
+        write_entry_t entry;
+        trailer_t trailer;
+        int address, layout;
+        entry = chip == 0 ? sdram_a.write_log[k] : sdram_b.write_log[k];
+        address = line_address_of(entry.chip, entry.chip_line);
+        if (entry.time_ps < from_ps || entry.time_ps >= to_ps || !layout_of.exists(address)) continue;
+        layout = layout_of[address];
+        write_bytes[layout] += 32;
+        if (!entry.byte_mask[63]) continue;
+        trailer = entry.data[511:504];
+        if (trailer.kind == LINE_FULL) completions[layout]++;
+        else if (trailer.kind == LINE_MINI) completions[layout] += int'(trailer.count);
+      end
+      for (int k = 0; k < reads; k++) begin
+        read_entry_t entry;
+        int address;
+        entry = chip == 0 ? sdram_a.read_log[k] : sdram_b.read_log[k];
+        address = line_address_of(entry.chip, entry.chip_line);
+        if (entry.time_ps < from_ps || entry.time_ps >= to_ps || !layout_of.exists(address)) continue;
+        read_bytes[layout_of[address]] += 32;
+      end
+    end
+  endfunction
+
   // Completions by the time their line was written, from both write logs. The rate is taken
   // between the times at which a quarter and three quarters of them were written, so the
   // start of traffic and the drain stay out of it. Under steady traffic the line reads must
-  // keep pace with the entry writes in that window.
-  function automatic void report_rates(input real offered, input real required, input bit steady = 1);
+  // keep pace with the entry writes in that window. With mixed set, both layouts must carry
+  // completions in that window.
+  function automatic void report_rates(input real offered, input real required, input bit steady = 1,
+                                       input bit mixed = 0);
     longint times [$];
     longint from_ps, to_ps, entry_bytes, event_bytes, line_read_bytes, poll_bytes;
+    longint layout_completions [2], layout_writes [2], layout_reads [2];
     int total;
     real microseconds, rate, entries, events, reads, polls;
     bit is_eq [int];
@@ -949,6 +991,14 @@
              scenario, total, microseconds, rate, offered);
     $display("RATE %s: entry writes %0.1f MB/s, event writes %0.1f MB/s, line reads %0.1f MB/s, EQ reads %0.1f MB/s, total %0.1f of 700 MB/s",
              scenario, entries, events, reads, polls, entries + events + reads + polls);
+    layout_split(from_ps, to_ps, layout_completions, layout_writes, layout_reads);
+    for (int layout = 0; layout < 2; layout++)
+      $display("RATE %s: layout %0d %0d completions at %0.2f M/s, entry writes %0.1f MB/s, line reads %0.1f MB/s",
+               scenario, layout, layout_completions[layout], real'(layout_completions[layout]) / microseconds,
+               real'(layout_writes[layout]) / microseconds, real'(layout_reads[layout]) / microseconds);
+    if (mixed && (layout_completions[0] == 0 || layout_completions[1] == 0))
+      fail($sformatf("layouts not mixed: %0d and %0d completions of layout 0 and 1 in the middle half",
+                     layout_completions[0], layout_completions[1]));
     if (rate < required) fail($sformatf("%0.2f M/s against the %0.2f M/s required", rate, required));
     if (steady && reads < 0.9 * entries)
       fail($sformatf("line reads at %0.1f MB/s fall behind entry writes at %0.1f MB/s", reads, entries));
@@ -977,7 +1027,7 @@
       end
     wait_drain(20000);
     consumer_wait(queue_total(cqs), 20000);
-    report_rates(5.0, 4.75);
+    report_rates(5.0, 4.75, 1, 1);
     consumer_check_queues(cqs);
     consumer_summary();
   endtask
@@ -1004,7 +1054,7 @@
     pad_to_events(cqs);
     wait_drain(20000);
     consumer_wait(queue_total(cqs), 20000);
-    report_rates(20.0, 19.0);
+    report_rates(20.0, 19.0, 1, 1);
     consumer_check_queues(cqs);
     consumer_summary();
   endtask
