@@ -2398,10 +2398,11 @@ Consumer-side top-level scenarios. Both layouts have the same line sizes, so
 the rates hold for any mix of them. In rate_full_entries, rate_runs_of_eight
 and rate_staging_burst every other queue is of layout 1. The first two report
 the completions, ring writes and ring reads of each layout as well, and fail
-unless both layouts carry completions in the measured window. For the figures see the run records
-*Rates with read-back* and *Rates with the pipelined memory writer*. The
-first rate runs, without a consumer, are in the
-run record *First top-level simulation*.
+unless both layouts carry completions in the measured window. For the figures
+see the run records *Rates with read-back*, *Rates with the pipelined memory
+writer* and *Flow-hash layout in the top-level scenarios and the rate runs*.
+The first rate runs, without a consumer, are in the run record *First
+top-level simulation*.
 
 The controller testbench measures how much of the bus time a stream of one
 kind of request uses, with every request on a new row of its bank (a row miss
