@@ -593,8 +593,8 @@ Completions to a queue in the error or disabled state are dropped and
 counted. An error queue leaves that state only by a configure operation.
 
 A configure operation closes and flushes any open run with the old context,
-its layout included, then writes the new fields with both indices 0, unsignaled 0, no open run and
-state active, and clears the deadline. S0 admits a configure only while the
+its layout included, then writes the new fields with both indices 0,
+unsignaled 0, no open run and state active, and clears the deadline. S0 admits a configure only while the
 event FIFO of the slice is empty, S1 to S4 hold no operation and the event
 unit holds no request of the slice, so that every event request made before
 the configure has been decided by the event unit before the configure
