@@ -61,6 +61,8 @@ rate_staging_burst|dispatch_slowed|+scale=16 +timeout_us=200000|burst 0 taken at
 host_trace_trigger_lost|trace_trigger_unfiltered||attempt 1: the last of [0-9]+ entries is [0-9a-f]{16}, no completion of cq 562|
 host_trace_lost_saturation|trace_lost_wraps||TRACE_LOST past the top: 0076 reads [0-9a-f]{8} with status 0, expected ffffffff with status 0|
 host_trace_bridge_reset|trace_bridge_writes_blocked||entries read in the first trace read after the bridge reset: entry 0 is [0-9a-f]{16}, expected [0-9a-f]{16}|
+smoke|layouts_uniform||mini slots of layout 0 and 1: [0-9]+ and 0, expected both|
+rate_runs_of_eight|layouts_uniform||layouts not mixed: [0-9]+ and 0 completions of layout 0 and 1 in the middle half|
 EOF
 }
 
