@@ -3,6 +3,8 @@ module cqe_top
 #(
   // clk_sdram phase in eighths of the 2 ns VCO period, set by the memory timing budget
   parameter int SDRAM_PHASE_EIGHTHS = 19,
+  // clk_bridge delay after the feedback output in 1.667 ns VCO periods, set by the USB timing budget
+  parameter int BRIDGE_PHASE_STEPS = 4,
   parameter int LED_STRETCH_LOG2 = 22
 ) (
   input  logic        clk_osc,
@@ -104,8 +106,15 @@ module cqe_top
     .CLKINTFB     ()
   );
 
-  // pll 2, zero delay on the bridge clock, vco 600 MHz
-  (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  // pll 2, vco 600 MHz
+  // The feedback is taken from CLKOP ahead of the global buffer, so a clock on CLKOP would reach
+  // the pin registers a whole clock network after usb_clk. CLKOS is set four VCO periods (240°)
+  // after CLKOP, 3.33 ns ahead of its next edge, to cancel that delay (olenek-cqe specification,
+  // section USB FIFO bridge).
+  logic bridge_feedback;
+
+  (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV     (1),
     .CLKFB_DIV    (1),
@@ -113,10 +122,14 @@ module cqe_top
     .CLKOP_ENABLE ("ENABLED"),
     .CLKOP_DIV    (6),
     .CLKOP_CPHASE (5),
-    .CLKOP_FPHASE (0)
+    .CLKOP_FPHASE (0),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (6),
+    .CLKOS_CPHASE (5 + BRIDGE_PHASE_STEPS),
+    .CLKOS_FPHASE (0)
   ) pll_bridge (
     .CLKI         (usb_clk),
-    .CLKFB        (clk_bridge),
+    .CLKFB        (bridge_feedback),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -129,8 +142,8 @@ module cqe_top
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (clk_bridge),
-    .CLKOS        (),
+    .CLKOP        (bridge_feedback),
+    .CLKOS        (clk_bridge),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (pll_bridge_lock),
