@@ -395,6 +395,7 @@ def figures(design, report, timing, pin, pad):
 
 def pll_phases(design):
     lines = []
+    outputs = []
     for name, cell in sorted(design.cells.items()):
         if cell.get("type") != "EHXPLLL":
             continue
@@ -427,6 +428,8 @@ def pll_phases(design):
             if bit is None or parameters.get(output + "_ENABLE") != "ENABLED":
                 continue
             steps = offset(output) - reference_offset
+            if any(port != "CLKFB" for _, port in design.loads.get(bit, [])):
+                outputs.append((name, output, design.name(bit), steps * period, 1000.0 / (vco / number(output + "_DIV"))))
             lines.append("%s %-6s %-12s %7.2f MHz  phase %+5.3f VCO periods = %+6.3f ns after %s"
                          % (name, output, design.name(bit), vco / number(output + "_DIV"), steps, steps * period,
                             feedback_output))
@@ -440,7 +443,7 @@ def pll_phases(design):
             else:
                 fabric = "a dedicated path"
             lines.append("%s feedback from %s through %s, before the global buffer" % (name, design.name(fb_bit), fabric))
-    return lines
+    return lines, outputs
 
 
 def sdf_clocks(path, design):
@@ -454,6 +457,7 @@ def sdf_clocks(path, design):
              for name, cell in design.cells.items() if cell.get("type") in ("IOLOGIC", "SIOLOGIC")}
     network = []
     feedback = []
+    reference = []
     for line in text.splitlines():
         if "INTERCONNECT" not in line:
             continue
@@ -466,12 +470,39 @@ def sdf_clocks(path, design):
             network.append(delay)
         elif sink_port == "CLKFB":
             feedback.append((sink, delay))
+        elif sink_port == "CLKI" and design.cells.get(sink, {}).get("type") == "EHXPLLL":
+            reference.append((sink, delay))
     if not network:
         fail("SDF %s has no clock net of the I/O logic" % path)
     lines = ["clock network to %d I/O logic clock pins as nextpnr models it: %.3f to %.3f ns"
              % (len(network), min(low for low, _ in network), max(high for _, high in network))]
     for sink, (low, high) in sorted(feedback):
         lines.append("PLL feedback route into %s: %.3f to %.3f ns" % (sink, low, high))
+    for sink, (low, high) in sorted(reference):
+        lines.append("PLL reference route into %s: %.3f to %.3f ns" % (sink, low, high))
+    return lines, dict(feedback), dict(reference)
+
+
+def pll_offsets(rows, outputs, feedback, reference):
+    """Each output of a PLL fed from a pin, after that pin's edge at the registers, less the clock network."""
+    lines = []
+    for row in rows:
+        if row[4] != "clock input" or not row[5].endswith(".CLKI"):
+            continue
+        pll = row[5][:-len(".CLKI")]
+        if pll not in feedback:
+            fail("PLL %s has no feedback route in the SDF" % pll)
+        if pll not in reference:
+            fail("PLL %s has no reference route in the SDF" % pll)
+        for name, output, net, phase, period in outputs:
+            if name != pll:
+                continue
+            # an edge that leads by more than half a period is taken as the late edge of the cycle before
+            lead = phase - period if phase > period / 2 else phase
+            low = row[7] + reference[pll][0] - feedback[pll][1] + lead
+            high = row[8] + reference[pll][1] - feedback[pll][0] + lead
+            lines.append("%s %-6s %-12s at its registers %+.3f to %+.3f ns after %s at the pin, plus the clock network"
+                         % (pll, output, net, low, high, row[2]))
     return lines
 
 
@@ -558,11 +589,13 @@ def main():
 
     # pll outputs as placed
     print()
-    for line in pll_phases(design):
+    phase_lines, outputs = pll_phases(design)
+    for line in phase_lines:
         print(line)
     if args.sdf:
         print()
-        for line in sdf_clocks(args.sdf, design):
+        sdf_lines, feedback, reference = sdf_clocks(args.sdf, design)
+        for line in sdf_lines + pll_offsets(rows, outputs, feedback, reference):
             print(line)
     print()
     print("clock to pad and pad to register start and end at the global or edge clock buffer, so they leave")

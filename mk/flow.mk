@@ -177,9 +177,13 @@ io-check: $(FLOW)/timing_seed$(SEED).txt
 	python3 fpga/check_io_registers.py $(FLOW)/routed_seed$(SEED).json
 
 # FPGA-side delays of every interface pin on the committed seed, per pin group
+# The SDF is written from the routed netlist, which nextpnr loads without changing it, for the
+# PLL reference and feedback routes that its report leaves out.
 io-timing: $(FLOW)/timing_seed$(SEED).txt fpga/io_timing.py
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/routed_seed$(SEED).json --lpf $(LPF) --no-pack --no-place --no-route \
+	  --sdf $(FLOW)/routed_seed$(SEED).sdf --log $(FLOW)/sdf_seed$(SEED).log > /dev/null 2>&1
 	python3 fpga/io_timing.py $(FLOW)/report_seed$(SEED).json $(FLOW)/routed_seed$(SEED).json --pins \
-	  > $(FLOW)/io_timing_seed$(SEED).txt.tmp
+	  --sdf $(FLOW)/routed_seed$(SEED).sdf > $(FLOW)/io_timing_seed$(SEED).txt.tmp
 	mv $(FLOW)/io_timing_seed$(SEED).txt.tmp $(FLOW)/io_timing_seed$(SEED).txt
 	@cat $(FLOW)/io_timing_seed$(SEED).txt
 
@@ -208,6 +212,14 @@ io-timing-check: $(IO_CASE_BUILD)/report.json fpga/io_timing.py $(IO_CASES)
 	python3 fpga/io_timing.py $(IO_CASE_BUILD)/report.json $(IO_CASE_BUILD)/routed.json \
 	  --sdf $(IO_CASE_BUILD)/io_case.sdf > $(IO_CASE_BUILD)/good.log
 	@grep "as nextpnr models it" $(IO_CASE_BUILD)/good.log
+	@grep "clk_bridge .* at its registers" $(IO_CASE_BUILD)/good.log
+	grep -v "pll_bridge/CLKFB" $(IO_CASE_BUILD)/io_case.sdf > $(IO_CASE_BUILD)/no_feedback.sdf
+	@if python3 fpga/io_timing.py $(IO_CASE_BUILD)/report.json $(IO_CASE_BUILD)/routed.json \
+	  --sdf $(IO_CASE_BUILD)/no_feedback.sdf > $(IO_CASE_BUILD)/no_feedback.log 2>&1; then \
+	  echo "io-timing-check: case no_feedback passed, it must fail"; exit 1; \
+	fi; grep -qF "PLL pll_bridge has no feedback route in the SDF" $(IO_CASE_BUILD)/no_feedback.log \
+	  || { echo "io-timing-check: case no_feedback failed without its message"; cat $(IO_CASE_BUILD)/no_feedback.log; exit 1; }
+	@echo "io-timing-check: case no_feedback fails: PLL pll_bridge has no feedback route in the SDF"
 	@cases=0; while IFS=$$'\t' read -r name file edit expected; do \
 	  case "$$name" in ""|"#"*) continue;; esac; \
 	  cp $(IO_CASE_BUILD)/report_good.json $(IO_CASE_BUILD)/$$name.report.json; \

@@ -49,8 +49,11 @@ module io_case (
     .LOCK (), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
-  // pll 2, zero delay on the bridge clock
-  (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+  // pll 2 as in the design, clk_bridge four vco periods after the feedback
+  logic bridge_feedback;
+
+  (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100",
+     ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV     (1),
     .CLKFB_DIV    (1),
@@ -58,13 +61,17 @@ module io_case (
     .CLKOP_ENABLE ("ENABLED"),
     .CLKOP_DIV    (6),
     .CLKOP_CPHASE (5),
-    .CLKOP_FPHASE (0)
+    .CLKOP_FPHASE (0),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (6),
+    .CLKOS_CPHASE (9),
+    .CLKOS_FPHASE (0)
   ) pll_bridge (
-    .CLKI (usb_clk), .CLKFB (clk_bridge),
+    .CLKI (usb_clk), .CLKFB (bridge_feedback),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
     .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_bridge), .CLKOS (), .CLKOS2 (), .CLKOS3 (),
+    .CLKOP (bridge_feedback), .CLKOS (clk_bridge), .CLKOS2 (), .CLKOS3 (),
     .LOCK (), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
 
