@@ -13,8 +13,10 @@ module cqe_tb_bridge_host (
   input  wire         usb_wakeup_n
 );
   localparam int CLOCK_PERIOD = 10000;
-  localparam int OUTPUT_DELAY = 2000;
   localparam int REPORT_LIMIT = 20;
+
+  // the FIFO chip drives its outputs 1.0 to 7.0 ns after usb_clk
+  int output_delay_ps = 2000;
 
   localparam logic [3:0] OP_WRITE = 4'h1;
   localparam logic [3:0] OP_READ  = 4'h2;
@@ -52,6 +54,9 @@ module cqe_tb_bridge_host (
     usb_clk = 1'b0;
     usb_txe_n = 1'b0;
     usb_rxf_n = 1'b1;
+    void'($value$plusargs("usb_output_delay_ps=%d", output_delay_ps));
+    if (output_delay_ps < 1 || output_delay_ps > CLOCK_PERIOD - 2)
+      $fatal(1, "bridge host: output delay of %0d ps outside one clock period", output_delay_ps);
   end
 
   function automatic void report(input string message);
@@ -60,16 +65,19 @@ module cqe_tb_bridge_host (
   endfunction
 
   // The device pins are sampled 1 ps ahead of the rising edge, as the chip's setup
-  // window would, so a device clocked from a PLL aligned to usb_clk cannot race the host.
+  // window would, so a device output that changes at or after an edge is taken at the next.
   always begin
     #(CLOCK_PERIOD / 2 - 1);
     take_words();
     #1;
     usb_clk = 1'b1;
-    #(OUTPUT_DELAY);
-    drive_outputs();
-    #(CLOCK_PERIOD / 2 - OUTPUT_DELAY);
+    #(CLOCK_PERIOD / 2);
     usb_clk = 1'b0;
+  end
+
+  always @(posedge usb_clk) begin
+    #(output_delay_ps);
+    drive_outputs();
   end
 
   // The pins of an unconfigured FPGA float high, and the simulation starts every flop at 0

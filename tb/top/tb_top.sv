@@ -63,7 +63,46 @@ module tb_top;
   logic       usb_clock_stopped = 0;
 
   // the bridge reset test stops the clock on its way into the device only
-  assign usb_clk = usb_clk_host & !usb_clock_stopped;
+  wire usb_clk_pin;
+
+  assign usb_clk_pin = usb_clk_host & !usb_clock_stopped;
+
+  // PLL 2 puts clk_bridge BRIDGE_PHASE_STEPS VCO periods (1,667 ps) after its reference
+  localparam int BRIDGE_PHASE_STEPS = 4;
+
+  cqe_tb_bridge_clock #(.PLL_PHASE_PS(BRIDGE_PHASE_STEPS * 10000 / 6)) bridge_clock (
+    .usb_clk (usb_clk_pin),
+    .pll_clk (usb_clk)
+  );
+
+`ifndef GATE_NETLIST
+  initial begin
+    if (dut.BRIDGE_PHASE_STEPS != BRIDGE_PHASE_STEPS)
+      $fatal(1, "testbench assumes %0d bridge phase steps, the design has %0d", BRIDGE_PHASE_STEPS,
+             dut.BRIDGE_PHASE_STEPS);
+  end
+
+  // clk_bridge edges against the FIFO chip's clock while PLL 2 is locked
+  realtime usb_edge_ps = 0;
+  int bridge_offset_errors = 0;
+
+  always @(posedge usb_clk_host) usb_edge_ps = $realtime;
+
+  always @(posedge dut.clk_bridge) begin
+    if (dut.pll_bridge_lock && !usb_clock_stopped) begin
+      realtime measured;
+      realtime expected;
+      measured = $realtime - usb_edge_ps;
+      expected = real'(((bridge_clock.offset_ps % 10000) + 10000) % 10000);
+      if (measured - expected > 2.0 && measured - expected < 9998.0
+          || expected - measured > 2.0 && expected - measured < 9998.0) begin
+        bridge_offset_errors++;
+        if (bridge_offset_errors == 1)
+          $display("INFO clk_bridge %0.0f ps after usb_clk, the testbench sets %0.0f ps", measured, expected);
+      end
+    end
+  end
+`endif
 
   always begin
     #(osc_period_ps / 2) clk_osc = 1;
@@ -162,6 +201,12 @@ module tb_top;
 
   // harness state
   string           scenario = "smoke";
+  string           scenario_base = "smoke";
+
+  // A scenario name that ends in _fifo_early or _fifo_late runs with the FIFO chip's outputs
+  // at that end of their window, 1.0 or 7.0 ns after usb_clk.
+  localparam string FIFO_ENDINGS[2] = '{"_fifo_early", "_fifo_late"};
+  localparam int FIFO_OUTPUT_DELAYS[2] = '{1000, 7000};
   int              failures;
   cqe_tb_reference reference;
   int              records_sent;
@@ -542,6 +587,9 @@ module tb_top;
     if (stimulus.protocol_errors != 0) fail($sformatf("%0d stimulus protocol errors", stimulus.protocol_errors));
     if (host.protocol_errors != host_errors_at_start)
       fail($sformatf("%0d bridge host protocol errors", host.protocol_errors - host_errors_at_start));
+`ifndef GATE_NETLIST
+    if (bridge_offset_errors != 0) fail($sformatf("%0d clk_bridge edges off their offset", bridge_offset_errors));
+`endif
   endtask
 
   task automatic finish();
@@ -1356,6 +1404,14 @@ module tb_top;
 
   initial begin
     void'($value$plusargs("scenario=%s", scenario));
+    scenario_base = scenario;
+    for (int i = 0; i < 2; i++) begin
+      automatic int length = scenario.len() - FIFO_ENDINGS[i].len();
+      if (length > 0 && scenario.substr(length, scenario.len() - 1) == FIFO_ENDINGS[i]) begin
+        scenario_base = scenario.substr(0, length - 1);
+        host.output_delay_ps = FIFO_OUTPUT_DELAYS[i];
+      end
+    end
     void'($value$plusargs("timeout_us=%d", timeout_us));
     void'($value$plusargs("scale=%d", scale));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 1;
@@ -1377,7 +1433,7 @@ module tb_top;
     #1;
     bring_up();
     phase = "scenario";
-    case (scenario)
+    case (scenario_base)
       "smoke":                  scenario_smoke();
       "runs_one_to_eight":      scenario_runs_one_to_eight();
       "runs_broken":            scenario_runs_broken();
@@ -1404,10 +1460,10 @@ module tb_top;
       "reset_memory_sweep":     scenario_reset_memory_sweep();
       default: begin
         bit found = 0;
-        dispatch_consumer(scenario, found);
-        if (!found) dispatch_host(scenario, found);
-        if (!found) dispatch_trace(scenario, found);
-        if (!found) dispatch_secded(scenario, found);
+        dispatch_consumer(scenario_base, found);
+        if (!found) dispatch_host(scenario_base, found);
+        if (!found) dispatch_trace(scenario_base, found);
+        if (!found) dispatch_secded(scenario_base, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase

@@ -35,18 +35,24 @@ module cqe_tb_bridge_host_test;
   assign usb_be = usb_data_enable ? 2'b11 : 2'bzz;
   assign usb_wr_n = bridge_wr_n;
 
-  // bridge clock through PLL 2 settings of the top level, as on the board
+  // bridge clock through PLL 2 settings of the top level, at the budget's offset from usb_clk
   wire clk_bridge;
+  wire bridge_feedback;
+  wire pll_reference;
   wire pll_lock;
+
+  cqe_tb_bridge_clock #(.PLL_PHASE_PS(4 * 10000 / 6)) bridge_clock (.usb_clk(usb_clk), .pll_clk(pll_reference));
 
   EHXPLLL #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"), .CLKOP_ENABLE("ENABLED"),
-    .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
+    .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0)
   ) pll (
-    .CLKI(usb_clk), .CLKFB(clk_bridge), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
+    .CLKI(pll_reference), .CLKFB(bridge_feedback), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_bridge), .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
+    .CLKOP(bridge_feedback), .CLKOS(clk_bridge), .CLKOS2(), .CLKOS3(), .LOCK(pll_lock), .INTLOCK(), .REFCLK(),
+    .CLKINTFB()
   );
 
   cqe_bridge bridge (

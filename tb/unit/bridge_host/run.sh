@@ -26,10 +26,23 @@ done
 
 # the model against the bridge, clocked through the PLL model
 verilator $options --top-module cqe_tb_bridge_host_test -Mdir "$build/obj" -o bridge_host_test \
-  rtl/core/cqe_bridge.sv tb/prims/EHXPLLL.sv tb/bridge/cqe_tb_bridge_host.sv tb/unit/bridge_host/cqe_tb_bridge_host_test.sv \
+  rtl/core/cqe_bridge.sv tb/prims/EHXPLLL.sv tb/bridge/cqe_tb_bridge_host.sv tb/bridge/cqe_tb_bridge_clock.sv \
+  tb/unit/bridge_host/cqe_tb_bridge_host_test.sv \
   > "$build/build.log" 2>&1 || { grep -m20 '%Error' "$build/build.log"; exit 1; }
 
-"$build/obj/bridge_host_test" > "$build/run.log" 2>&1 || true
-grep -m3 "^FAIL bridge host:" "$build/run.log" || true
-grep "^bridge host:" "$build/run.log"
-grep -q "^bridge host: PASS" "$build/run.log"
+# FIFO outputs at both ends of their window, then with the bridge clock of release 1.0
+# (3.5 ns after usb_clk), which takes the early words a cycle late and must fail
+for delay in 2000 1000 7000; do
+  "$build/obj/bridge_host_test" +usb_output_delay_ps=$delay > "$build/run_$delay.log" 2>&1 || true
+  grep -m3 "^FAIL bridge host:" "$build/run_$delay.log" || true
+  echo "FIFO outputs $delay ps after usb_clk"
+  grep "^bridge host:" "$build/run_$delay.log"
+  grep -q "^bridge host: PASS" "$build/run_$delay.log"
+done
+
+"$build/obj/bridge_host_test" +usb_output_delay_ps=1000 +usb_clock_offset_ps=3500 > "$build/run_late_clock.log" 2>&1 || true
+if grep -q "^bridge host: PASS" "$build/run_late_clock.log"; then
+  echo "bridge host: clk_bridge 3.5 ns after usb_clk with the FIFO outputs at 1.0 ns passed, it must fail"
+  exit 1
+fi
+echo "bridge host: clk_bridge 3.5 ns after usb_clk fails: $(grep -m1 '^FAIL bridge host:' "$build/run_late_clock.log" | cut -d: -f3-)"
