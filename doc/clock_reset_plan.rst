@@ -4,8 +4,8 @@ olenek-cqe clock and reset plan
 
 Two PLLs make the fabric clocks. PLL 1 (pll_main) takes the 25 MHz
 oscillator and makes the memory, engine and SDRAM clocks. PLL 2 (pll_bridge)
-takes usb_clk from the FIFO device and makes the bridge clock with zero-delay
-feedback. Each side of the link runs on its own forwarded clock through an
+takes usb_clk from the FIFO device and makes the bridge clock, set ahead of
+its feedback by about the delay of the clock network. Each side of the link runs on its own forwarded clock through an
 edge clock and a divider. The clock domains are treated as asynchronous to
 each other, although the engine and memory clocks come from one PLL, and
 every crossing between them is made through a crossing cell of the wrapper
@@ -34,7 +34,7 @@ link right   250 MHz    link_right_clk              ECLKSYNCB, ECLK0 of   IDDRX2
 ECLK                                                bank 2
 link right   125 MHz    CLKDIVF of the right ECLK   global, DCCA          gearbox, alignment, decode, lane FIFO
 SCLK                                                                      write of lanes 10 to 19
-clk_bridge   100 MHz    PLL 2 CLKOP                 global, DCCA          bridge port, CONTROL, trace read
+clk_bridge   100 MHz    PLL 2 CLKOS                 global, DCCA          bridge port, CONTROL, trace read
 ===========  =========  ==========================  ====================  ======================================
 
 The SCLK nets are named link.side_clk[0] (left) and link.side_clk[1] (right)
@@ -64,7 +64,7 @@ Setting                     PLL 1 (pll_main)       PLL 2 (pll_bridge)
 reference                   clk_osc, 25 MHz        usb_clk, 100 MHz
 CLKI_DIV                    1                      1
 CLKFB_DIV                   5                      1
-feedback                    CLKOP (clk_mem)        CLKOP (clk_bridge)
+feedback                    CLKOP (clk_mem)        CLKOP (bridge_feedback)
 VCO                         25 × 5 × 4 = 500 MHz   100 × 1 × 6 = 600 MHz
 VCO period                  2 ns                   1.667 ns
 ICP_CURRENT, LPF_RESISTOR   12, 8                  12, 8
@@ -77,8 +77,8 @@ PLL     Output  Clock       DIV  CPHASE  FPHASE  Frequency  Phase
 1       CLKOP   clk_mem     4    3       0       125 MHz    reference
 1       CLKOS   clk_engine  10   9       0       50 MHz     0
 1       CLKOS2  clk_sdram   4    5       3       125 MHz    4.75 ns, 213.75°
-2       CLKOP   clk_bridge  6    5       0       100 MHz    0, aligned with
-                                                            usb_clk at the pin
+2       CLKOP   feedback    6    5       0       100 MHz    reference
+2       CLKOS   clk_bridge  6    9       0       100 MHz    6.667 ns, 240°
 ======  ======  ==========  ===  ======  ======  =========  =====================
 
 The phase of clk_sdram is 2 CPHASE steps and 3 FPHASE steps after clk_mem,
@@ -92,10 +92,13 @@ design never resets a PLL.
 Both PLLs take their feedback from their CLKOP net ahead of its global
 buffer, and nextpnr routes that net to CLKFB through the fabric, 0.64 to
 0.79 ns in the I/O case of the run record *I/O timing from nextpnr and the I/O
-case*. The feedback therefore does not pass the global clock network, and
-clk_bridge reaches the bridge pin registers later than usb_clk reaches its
-pin by about that network's delay. The specification, section Timing budgets,
-USB FIFO bridge, gives the checks as a function of that offset.
+case*. The feedback therefore does not pass the global clock network. In
+PLL 2, CLKOP (bridge_feedback) drives CLKFB only, and clk_bridge is CLKOS,
+BRIDGE_PHASE_STEPS VCO periods after CLKOP. The top-level parameter
+BRIDGE_PHASE_STEPS (4) gives CLKOS_CPHASE = 5 + 4 = 9, so every clk_bridge
+edge comes 3.333 ns ahead of the next CLKOP edge and makes up for most of
+the clock network to the bridge pin registers. The value is chosen in the
+specification, section Timing budgets, USB FIFO bridge.
 
 The clock ports sit on pins with the function that their buffer needs, a PLL
 input for clk_osc and usb_clk and a PCLK input of its own bank for each

@@ -127,6 +127,11 @@ the bus while usb_oe_n is low. Words waiting to be sent go ahead of words to
 be received. While the bridge domain is in reset, usb_rd_n, usb_wr_n and
 usb_oe_n are high and the bus is not driven.
 
+The pin registers of the bridge run on clk_bridge, which PLL 2 places a
+fixed offset after usb_clk at the pin. The offset, the window of the FIFO
+device's output delay and the setting of the testbench are given in the
+*olenek-cqe specification*, section Timing budgets, USB FIFO bridge.
+
 Ports during reset
 ------------------
 

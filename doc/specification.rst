@@ -2220,58 +2220,79 @@ on the routed netlist that they are placed in their I/O cells.
 USB FIFO bridge
 ---------------
 
-The bridge runs at 100 MHz with clk_bridge aligned to usb_clk at the pin by
-the zero-delay feedback of PLL 2, within ±0.3 ns (a). The FIFO device drives
-its outputs 1.0 to 7.0 ns after usb_clk and needs 1.0 ns setup and 0 ns hold
-(a). The FPGA output delay is 2.0 to 4.5 ns (a), its input register needs
-1.0 ns setup and 0.5 ns hold at the pin clock (a), and the board adds 0.2 ns
-each way (a).
+The bridge runs at 100 MHz on clk_bridge, which PLL 2 makes from usb_clk.
+The FIFO device drives its outputs 1.0 to 7.0 ns after usb_clk and needs
+1.0 ns setup and 0 ns hold (a). The board adds 0.2 ns each way (a), and each
+PLL 2 output lies within ±0.3 ns of its set phase (a). The clock network from
+the global buffer to the I/O cells is taken as 2.5 to 3.5 ns (a), as for the
+SDRAM.
 
-==================================  ===========================================  =======
-Check                               Arithmetic                                   Margin
-==================================  ===========================================  =======
-FPGA input setup                    10 − 7.0 − 0.2 − 1.0 − 0.3                   1.5 ns
-FPGA input hold                     1.0 + 0.2 − 0.5 − 0.3                        0.4 ns
-FIFO device input setup             10 − 4.5 − 0.2 − 0.3 − 1.0                   4.0 ns
-FIFO device input hold              2.0 + 0.2 − 0.3 − 0                          1.9 ns
-==================================  ===========================================  =======
-
-==========================================  ==================  =====
-FPGA figure                                 I/O case            run M
-==========================================  ==================  =====
-data and strobe registers to pin            3.012 to 3.542 ns   3.012 to 3.542 ns
-tristate enable (fabric) to pin             4.607 to 5.345 ns   3.674 to 6.264 ns
-pin to input register                       0.956 to 1.055 ns   0.956 to 1.055 ns
-input register setup, hold                  0.378, 0.285 ns     0.378, 0.285 ns
+==========================================  ==================  =================  ==================
+FPGA figure                                 I/O case            run M              commit 92b9fda
+==========================================  ==================  =================  ==================
+data and strobe registers to pin            3.012 to 3.542 ns   3.012 to 3.542 ns  3.012 to 3.542 ns
+tristate enable (fabric) to pin             4.607 to 5.345 ns   3.674 to 6.264 ns  3.726 to 5.780 ns
+pin to input register                       0.956 to 1.055 ns   0.956 to 1.055 ns  0.956 to 1.055 ns
+input register setup, hold                  0.378, 0.285 ns     0.378, 0.285 ns    0.378, 0.285 ns
+usb_clk pin to the PLL 2 reference input    1.206 to 1.305 ns                      1.206 to 1.305 ns
+PLL 2 feedback route, CLKOP to CLKFB        0.674 to 0.793 ns                      0.674 to 0.793 ns
 clock network to the I/O cells              not modelled
-==========================================  ==================  =====
+==========================================  ==================  =================  ==================
 
-The bridge pin registers are placed in the I/O cells. The tristate enable
-stays in the fabric and changes one cycle before the FIFO device may drive, so
-its path has a spare cycle. The 4.24 ns given for it in the run record *Pin
-plan and host port run* is nextpnr's arrival at the pad cell, without the
+The figures of commit 92b9fda come from its routed seed 1 (run record *Bridge
+clock phase from PLL 2*). The reference input figure is the LVCMOS33 buffer
+(0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL. The
+bridge pin registers are placed in the I/O cells. The tristate enable stays
+in the fabric and changes one cycle before the FIFO device may drive, so its
+path has a spare cycle. The 4.24 ns given for it in the run record *Pin plan
+and host port run* is nextpnr's arrival at the pad cell, without the
 buffer's 2.158 to 2.783 ns.
 
-PLL 2 takes its feedback from clk_bridge before the global buffer, and
-nextpnr routes it through the fabric (0.674 to 0.793 ns in the I/O case), so
-the feedback does not pass the clock network to the I/O cells, and the
-alignment of ±0.3 ns is not what the build gives. With the register clock L
-after usb_clk at the pin and the I/O case's figures, the checks are
+PLL 2 takes its feedback from CLKOP ahead of the global buffer, and nextpnr
+routes it to CLKFB through the fabric. The PLL aligns CLKFB with its
+reference input, so CLKOP leaves the PLL 1.206 − 0.793 = 0.413 to
+1.305 − 0.674 = 0.631 ns after usb_clk at the pin. A clock on CLKOP would
+reach the pin registers one clock network later, 2.9 to 4.1 ns after
+usb_clk. clk_bridge is therefore taken from CLKOS, set BRIDGE_PHASE_STEPS = 4
+VCO periods (6.667 ns, 240°) after CLKOP, which places each of its edges
+3.333 ns ahead of the next CLKOP edge. The settings are given in *olenek-cqe
+clock and reset plan*, section PLL settings. With N the clock network, the
+register clock is
 
-==================================  ===========================================  ===============
-Check                               Arithmetic                                   Margin
-==================================  ===========================================  ===============
-FPGA input setup                    10 − 7.0 − 0.2 − 1.055 − 0.378 + L           1.367 ns + L
-FPGA input hold                     1.0 + 0.2 + 0.956 − 0.285 − L                1.871 ns − L
-FIFO device input setup             10 − L − 3.542 − 0.2 − 1.0                   5.258 ns − L
-FIFO device input hold              L + 3.012 + 0.2 − 0                          3.212 ns + L
-==================================  ===========================================  ===============
+  L = 0.413 to 0.631 ns − 3.333 ns + N ± 0.3 ns = −0.720 to 1.098 ns
 
-so every check holds for L from −1.367 to 1.871 ns. L is the usb_clk buffer
-(0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL, less
-the feedback route, plus the clock network from the PLL output to the I/O
-cells. If that network is near the 2.5 to 3.5 ns assumed for the SDRAM, L is
-2.9 to 4.1 ns, and FPGA input hold fails by 1.0 to 2.3 ns.
+after usb_clk at the pin, for N from 2.5 to 3.5 ns. With L the checks are
+
+==================================  ===========================================  ===============  ==========
+Check                               Arithmetic                                   Margin           Worst case
+==================================  ===========================================  ===============  ==========
+FPGA input setup                    10 − 7.0 − 0.2 − 1.055 − 0.378 + L           1.367 ns + L     0.647 ns
+FPGA input hold                     1.0 + 0.2 + 0.956 − 0.285 − L                1.871 ns − L     0.773 ns
+FIFO device input setup             10 − L − 3.542 − 0.2 − 1.0                   5.258 ns − L     4.160 ns
+FIFO device input hold              L + 3.012 + 0.2 − 0                          3.212 ns + L     2.492 ns
+==================================  ===========================================  ===============  ==========
+
+Every check holds for L from −1.367 to 1.871 ns, which the range of L
+leaves with 0.647 ns at the setup end and 0.773 ns at the hold end. The
+clock network can therefore lie anywhere from 1.85 to 4.27 ns. A CPHASE step
+moves L by 1.667 ns, which leaves either FPGA input check negative (3 steps
+give −2.387 to −0.569 ns, 5 steps 0.946 to 2.764 ns). An FPHASE step of
+0.208 ns, one way or the other, leaves 0.565 or 0.438 ns, so 4 steps with
+FPHASE 0 give the largest smallest margin. In release 1.0, clk_bridge was
+CLKOP itself, L was 2.9 to 4.1 ns, and FPGA input hold failed by 1.0 to
+2.3 ns.
+
+The testbench has no pad, board or clock network delay, so it reproduces
+the cycle relation of the port, not its margins. The testbench clock cell
+delays usb_clk into the design so that clk_bridge reaches the bridge
+L = 0.19 ns after the host model's usb_clk (plusarg usb_clock_offset_ps,
+the middle of the range above), and the host model drives its outputs D
+after usb_clk (plusarg usb_output_delay_ps, 2.0 ns by default). Because the
+host model samples the design's outputs 1 ps before its clock edge, every
+word moves in its own cycle when L, taken modulo the 10 ns period, is less
+than D. The host scenarios are run with D = 1.0 ns (names ending in
+_fifo_early) and D = 7.0 ns (_fifo_late), and the top-level testbench fails
+a scenario in which a clk_bridge edge is more than 2 ps away from L.
 
 Sizes and margins
 =================
@@ -2877,6 +2898,21 @@ kept with its reason.
        of which 17.91 ns routing). The event unit registers that handshake
        at both ends (section Arm state and event writes), which has not been
        placed and routed in the whole design.
+   * - The phase of clk_bridge at the bridge pin registers rests on the
+       assumed clock network delay and PLL 2 phase error.
+     - The USB input checks hold for a clock network from 1.85 to 4.27 ns
+       (section Timing budgets, USB FIFO bridge), but no tool used here
+       models the network or the PLL, and a board outside that range fails
+       setup or hold on the bridge inputs with nothing reported. The
+       testbenches have no I/O delay, so they check the cycle relation of
+       the port at one offset (0.19 ns) and the margins only by the
+       arithmetic, and an offset below zero, which the budget allows down
+       to −1.367 ns, fails in them.
+   * - The PLL 2 feedback route through the fabric (0.674 to 0.793 ns on
+       seed 1 of commit 92b9fda) enters the bridge clock offset directly.
+     - nextpnr routes it afresh on every run and seed. ``make io-timing``
+       prints the offset for the committed seed only, so the other seeds of
+       ``make pnr-seeds`` are not checked against the USB budget.
 
 Floorplan
 =========
