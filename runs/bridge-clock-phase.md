@@ -84,7 +84,10 @@ The bridge host model drives its outputs `usb_output_delay_ps` after usb_clk, an
 delays usb_clk into PLL 2 so that clk_bridge reaches the design `usb_clock_offset_ps` (190 ps)
 after it. The top level checks every clk_bridge edge against that offset. All 18 host scenarios
 pass with the outputs at 1.0 ns (`_fifo_early`) and at 7.0 ns (`_fifo_late`), on commit 36933d6.
-The unit testbench of the host model passes at 2.0, 1.0 and 7.0 ns.
+The unit testbench of the host model passes at 2.0, 1.0 and 7.0 ns. On commit 245fb3f, `make sim`
+passes all 57 CI scenarios and the selftest (979 s of scenario time at two at a time, of which the
+four new `_fifo_` scenarios take 119 s), `make lint` is clean and `make sim-four-state` reports
+2,000 samples with no unknown control output.
 
 Settings outside the budget's window fail, each seen once on host_protocol (commit 36933d6):
 
@@ -109,5 +112,6 @@ process of its own.
 ## Not run
 
 Seeds 2 to 4, the bitstream, the netlist smoke test, coverage and the rest of `make full` were not
-run on this commit. The margins rest on the assumed clock network and PLL phase error, which no tool
+run on this commit, and `make test` was not run as one target (its parts lint, sim, pin-plan-check
+and io-timing-check were). The margins rest on the assumed clock network and PLL phase error, which no tool
 used here models, and no board was measured.
