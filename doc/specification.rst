@@ -135,6 +135,7 @@ cycle in which these change and check that the registers hold in every cycle
 with the gate closed.
 
 Formats
+=======
 
 Completion record
 -----------------
