@@ -141,6 +141,8 @@ package cqe_tb_ref_pkg;
     // order check state
     int completed;
     int rewrites;
+    // ring positions that are never written, as for a discarded flush request
+    bit unwritten [int];
 
     function new(input int id, input int cq, input int base, input int log2_size, input bit layout,
                  input int moderation_count, input int moderation_time, input int eq);
@@ -584,6 +586,7 @@ package cqe_tb_ref_pkg;
       foreach (rings[i]) begin
         rings[i].completed = 0;
         rings[i].rewrites = 0;
+        while (rings[i].unwritten.exists(rings[i].completed)) rings[i].completed++;
         if (rings[i].abandoned) continue;
         for (int j = 0; j < rings[i].size(); j++) ring_of[rings[i].base * 8 + j] = i;
       end
@@ -638,6 +641,7 @@ package cqe_tb_ref_pkg;
         end
         foreach (advance[a]) begin
           rings[advance[a]].completed++;
+          while (rings[advance[a]].unwritten.exists(rings[advance[a]].completed)) rings[advance[a]].completed++;
           if (!written_ring.exists(rings[advance[a]].cq) || written_ring[rings[advance[a]].cq] < advance[a])
             written_ring[rings[advance[a]].cq] = advance[a];
         end

@@ -1,1 +1,3 @@
-SIM_SCENARIOS_SECDED := secded_staging_single secded_staging_double secded_fifos_single secded_fifos_double
+SIM_SCENARIOS_SECDED := secded_staging_single secded_staging_double secded_fifos_single secded_fifos_double \
+  secded_staging_data_double secded_fifos_data_double secded_context_single secded_context_double \
+  secded_deadline_single secded_deadline_double secded_order_single secded_order_double
