@@ -479,6 +479,46 @@ engine cycles before. A counter restarts at 0 when its own domain is reset, so
 the counts of the write-beat checks in the memory unit restart at 0 after a
 memory reset.
 
+SECDED errors
+~~~~~~~~~~~~~
+
+A count is made per read of a word whose data is used, at most one in each
+register per read however many code words of the word are in error, and a
+word read again is counted again. The rules and the outcome in each memory
+are given in the specification, section SECDED errors. A host sees a double
+error as follows.
+
+==================================  ==========================================================
+Memory                              What the host sees
+==================================  ==========================================================
+staging lanes                       The lines built from the lane are written with bit 63 of
+                                    word 6 set (the poison bit), with a correct trailer. The
+                                    consumer counts error kind 11 once per poisoned full entry
+                                    or run and passes over its completions without a gap error.
+slice flush FIFO                    The lines of the run are not written and keep the owner
+                                    bit of the previous pass. The consumer counts an owner
+                                    error for each of them and a gap at the next completion
+                                    of the queue. SLICE_STATUS free_buffers stays one lower
+                                    until an engine reset.
+slice event FIFO                    The event is not written. A later event of the CQ reports
+                                    its lines.
+record FIFO                         The completion is lost. The consumer counts a gap at the
+                                    next completion of its queue.
+slice context                       The queue enters the error state without an event, and its
+                                    open run is lost. Its completions are counted as dropped in
+                                    SLICE_STATUS until it is configured again.
+deadline table                      An event of the queue can be written early.
+opening order                       The run is not reclaimed.
+writer replay log, release queues   Writes, or the releases of one slice, stop until an engine
+                                    reset.
+writer order table                  Nothing but a write that can wait longer.
+trace                               Word 4 bit 15 of the entry is set.
+==================================  ==========================================================
+
+A double error in the memories of the event unit, the consumer and the
+write-beat FIFOs is counted and the word is used as read (specification,
+section Known weaknesses).
+
 Trace registers (0x0070 to 0x007f)
 ----------------------------------
 
@@ -781,10 +821,12 @@ run length of the title in completions, rebuilt from the shared fields of the
 title and the mini-entries. Every completion is compared with the expected
 WQE counter, then counted and added to the CRC, and the expected counter
 becomes its WQE counter plus one. At most one error is counted for a line,
-the first that applies of owner, line kind, layout, count, queue and split, in
-that order. A line or run with an error is not expanded, so its completions
-are not counted, and the next completion of the queue usually reports a gap
-as well.
+the first that applies of owner, line kind, layout, count, poisoned, queue
+and split, in that order. A line or run with an error is not expanded, so its
+completions are not counted, and the next completion of the queue usually
+reports a gap as well. A poisoned line is the exception: the expected WQE
+counter advances by the completions that the line holds (1 for a full entry,
+the trailer count for a title or mini slot), so no gap follows it.
 
 ====  ==========  ============================================================================
 Kind  Name        Counted when
@@ -805,6 +847,8 @@ Kind  Name        Counted when
 9     range       an event whose producer index is more than the ring size ahead of the
                   consumer index
 10    event kind  an event of kind 2 to 15
+11    poisoned    a line with the poison bit set (bit 63 of word 6) whose owner, kind, layout
+                  and count are right
 ====  ==========  ============================================================================
 
 A title with an error other than split makes the next line be taken as its

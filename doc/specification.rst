@@ -34,7 +34,8 @@ share, so that a bit is corrected by one lookup five LUT levels behind the
 RAM. With ``CQE_FPGA`` every piece is placed as a LUT of its own, because the
 mapper otherwise chains the trees. ``make secded-equiv`` proves both forms
 equal to the plain per-bit compare for every width from 1 to 64 bits. The
-single-bit corrections and double-bit detections are counted per unit. The
+single-bit corrections and double-bit detections are counted per unit, and
+what a double error does in each memory is given under SECDED errors. The
 memories of the slices and the event unit are listed under Block RAM and
 logic. The pending-arm table of the event unit and the LUT RAM tables of the
 consumer have no check bits, which is listed under Known weaknesses. The
@@ -189,11 +190,16 @@ is the inverse of bit n of i. It is 1 on the first pass, after configuration,
 and toggles on each pass. Memory is zero after power-up, so an unwritten line
 reads as not owned.
 
-Full entry. Words 0 and 1 hold the record (word 0 = record bits 63:0). Words
-2 to 6 are zero. Word 7 holds the trailer and is zero below it.
+Bit 63 of word 6 is the poison bit. It is 1 in a line built from a staging
+word with a double error (section SECDED errors) and 0 otherwise, and it lies
+in bits that are zero in every line kind.
 
-Title entry. Word 0 holds the title word below. Words 1 to 6 are zero, and
-word 7 holds the trailer.
+Full entry. Words 0 and 1 hold the record (word 0 = record bits 63:0). Words
+2 to 6 are zero apart from the poison bit. Word 7 holds the trailer and is
+zero below it.
+
+Title entry. Word 0 holds the title word below. Words 1 to 6 are zero apart
+from the poison bit, and word 7 holds the trailer.
 
 =======  ======
 Bits     Field
@@ -207,8 +213,8 @@ Bits     Field
 =======  ======
 
 Mini slot. Word i holds mini-entry i of the run (i = 0 to 7). Mini-entries
-past the run length are zero. Bits 63:56 are zero in words 0 to 6 and hold
-the trailer in word 7. The mini layout of a queue is set when the queue is
+past the run length are zero. Bits 63:56 hold the trailer in word 7 and are
+zero in words 0 to 6, except for the poison bit. The mini layout of a queue is set when the queue is
 configured and is carried in every trailer of the queue. Layout 0 is that of
 the first release. Layout 1, which carries the flow hash, belongs to the
 later release and is selected per queue by the same configuration bit.
@@ -622,7 +628,11 @@ entry is read from its bank into a fetch stage and decoded into an output
 register in the next cycle, which is refilled in the cycle it is taken. A
 request written at the end of one cycle is therefore offered two cycles
 later, and the FIFO still delivers one entry per cycle. The entry counts that
-admission checks include the fetch stage and the output register.
+admission checks include the fetch stage and the output register. An entry
+with a double error is marked uncorrectable as it moves into the output
+register. The flush FIFO offers it to the writer with flush_uncorrectable
+set, and the event FIFO discards it there and never offers it (section SECDED
+errors).
 
 Staging read port
 -----------------
@@ -637,6 +647,13 @@ the slice forms and checks the code words itself with the SECDED encoder of
 the package. Its decoder splits the syndrome into a 3-bit and a 4-bit one-hot
 group, so each data bit is corrected by a single lookup, which keeps the path
 from the EBR within the cycle.
+
+With stage_read the writer gives the lanes that it will use (stage_lanes, one
+bit per lane), and only the flags of those lanes are registered, counted and
+returned with the row as stage_uncorrectable (one bit per lane). The mask is
+folded into the gate of each lane's flag, so the flag path gains no LUT
+level. A full entry row is read with lanes 0 and 1, and a mini row of a run
+of length L with lanes 1 to L − 1.
 
 Moderation and events
 =====================
@@ -1983,6 +2000,176 @@ The bridge side is held in reset by the bridge reset and by CONTROL bit 4,
 through a reset synchronizer on the bridge clock. While it is in reset, trace
 reads answer with no entries. Capture goes on through it.
 
+SECDED errors
+=============
+
+A SECDED word with one wrong bit is corrected, and a word with two is
+flagged as a double error. A word with a double error is never passed on as
+good data. Depending on the memory, the line built from it is marked as
+poisoned, the word is discarded, a safe value takes its place, or the unit
+that reads it stops. The outcome for every memory is given in the table
+below, and what a host sees in *olenek-cqe interface*, section SECDED
+errors.
+
+Counting
+--------
+
+A count is made per read of a word. A word is what one read of one memory
+returns: one address of a memory wrapper, one lane of the staging memory, or
+one record of the record FIFO. A read adds at most one to the single-bit
+counter and one to the double-bit counter of its unit, however many code
+words of the word are in error, so a word with a corrected code word and a
+code word with a double error is counted in both.
+
+Only a read whose word is used is counted. The staging lanes that a row read
+decodes but that its line does not take are not counted (section Staging
+read port). A context read that the bypass from S4 or the hold registers
+replaces is not counted, and this covers every read that meets the S4 write
+of its queue. An arm-state read that meets the decision write of its CQ and
+a deadline read that meets a write of its entry are not counted either.
+
+A second read of the same word counts again, because no memory is
+scrubbed. A context word and a deadline with a double error are written again
+by the operation that read them, so a double error there is counted once. A
+staging row that the writer reads again, for a lone line 1 or in a replay
+walk after a memory reset, is counted again, and so is a trace entry that
+more than one trace read returns.
+
+Outcomes
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Memory
+     - Word with a double error
+     - Effect on the queue and the engine
+   * - record FIFO
+     - The record is discarded at the output of the FIFO and not dispatched.
+       The read pointer passes it, so its credit is returned.
+     - The completion is lost. The consumer reports the next completion of
+       its queue as a gap.
+   * - context
+     - S1 registers the word as a queue in the error state with no open run
+       and unsignaled at 0, and S4 writes it back so. The other fields are
+       kept as read.
+     - The open run is lost, and its buffer with it until an engine reset.
+       Completions are dropped and counted in SLICE_STATUS until the queue
+       is configured. No flush, event or ring-full error is made.
+   * - deadline table
+     - Taken as a deadline that has passed. The scanner offers a timer
+       operation, which writes the entry again.
+     - The event of the queue can come early, never late.
+   * - opening order
+     - The entry is dropped when it reaches the head, as the opening of a
+       closed run.
+     - Its run is not reclaimed. It is closed by its own completions, its
+       moderation or a configure.
+   * - staging lanes
+     - Every line built from the lane is written with its poison bit set
+       (section Poisoned lines).
+     - The consumer counts a poisoned line and passes over its completions.
+   * - flush FIFO
+     - The request is offered to the writer with flush_uncorrectable set and
+       merged as a discarded flush (section Discarded flush requests).
+     - Its lines are not written, and its buffer is lost until an engine
+       reset.
+   * - event FIFO
+     - The request is discarded at the output register of the FIFO.
+     - No event is written, and the arm state of the CQ is unchanged. The
+       next event of the CQ reports the lines.
+   * - replay log
+     - The writer makes no decision on the entry, so nothing after it is
+       fetched or pushed.
+     - Writes stop until an engine reset, and the slices stall once their
+       buffers are used up. A memory reset walks the log again and stops at
+       the same entry.
+   * - order table
+     - The predecessor is taken to be the last line of the job's slice merged
+       to the other chip (index and snapshot both sent[k][c']).
+     - The write waits until that chip has issued every earlier line of the
+       slice, so order is kept.
+   * - release queues
+     - The head entry is loaded but never released, so the releases of that
+       slice stop.
+     - The slice stalls once its buffers are used up, until an engine reset.
+   * - arm state, CQ to EQ map, EQ tables
+     - Used as read.
+     - Listed under Known weaknesses.
+   * - consumer ring, position and totals
+     - Used as read.
+     - The checks report whatever follows. Listed under Known weaknesses.
+   * - write-beat FIFO of each chip
+     - The beat is written as read.
+     - Listed under Known weaknesses.
+   * - trace
+     - The entry is returned with its uncorrectable flag.
+     - None. The host discards the entry.
+
+A double error can hit any field of a request or a record, so the outcomes
+above use no field of the word except where the table says so.
+
+Poisoned lines
+--------------
+
+A line is poisoned when a staging lane that it is built from has a double
+error. The writer sets bit 63 of word 6 of the line, the poison bit, and
+writes the rest as decoded, with the double error left in place. The trailer
+comes from the flush request, not from staging, so the owner bit, kind,
+layout and count of a poisoned line are right, and the line takes its ring
+position and its place in the sent, issued and merged counts like any other.
+Ordering rules 3 to 5, the replay log and the release of the buffer therefore
+work unchanged.
+
+The full entry row holds the record in lanes 0 and 1, from which the writer
+builds the full entry, the title and mini-entry 0. A double error in either
+lane poisons the full entry, or the title and also the mini slot of its run.
+A double error in lane 1 to L − 1 of the mini row of a run of length L
+poisons the mini slot. The writer records the poison of mini-entry 0 with the
+mini-0 register, so a lone line 1 that reads its full row again gets it from
+that read.
+
+The consumer takes the poison bit after the owner, line kind, layout and
+count checks and ahead of the queue check, and counts a poisoned line as
+error kind 11. It does not expand the line. It advances the expected WQE
+counter of the queue by the completions that the line holds, which is 1 for a
+full entry and the count of the trailer for a title or a mini slot, so the
+next completion is not reported as a gap. A poisoned title is counted once,
+and the mini slot after it is passed over unchecked, as after a title with
+any other error. The completions of a poisoned line are not added to
+CONSUMER_COMPLETIONS, QUEUE_COUNT or QUEUE_CRC.
+
+Marking the line was chosen over putting the queue into its error state for
+two reasons. The error state would need a path from the writer back into the
+slice pipeline, whose decision loop sets the engine clock, and it would lose
+every later completion of the queue instead of those of one run.
+
+Discarded flush requests
+------------------------
+
+A flush request with a double error can name any buffer, length, layout and
+line address, so none of its fields is used. The flush FIFO offers it with
+flush_uncorrectable set, and the merge stage grants it in its turn like any
+flush. In cycle G+3 the writer advances merged[k] and does nothing else. It
+writes no log entry, no order table entry and no release entry, and leaves
+the sent counts as they are.
+
+* The event gate of ordering rule 5 compares flush marks with merged[k],
+  which counts the discarded flush, so the events that cover it are not held.
+* No write of it enters the log or a chip, so the sent, issued, written and
+  retired counts stay equal for every chip, and a replay walk has nothing of
+  it to repeat.
+* The order table keeps the last line written for the queue, so a later line
+  of the queue waits on a line that is issued.
+
+Its lines are not written, and they keep the contents of the previous pass of
+the ring, whose owner bit is that of the previous pass. The consumer reports
+each of them as an owner error (kind 3) when an event covers them, and the
+next completion of the queue as a gap. The buffer that the request named is
+not released, so the slice has one buffer fewer (SLICE_STATUS free_buffers)
+until an engine reset.
+
 Clocks, crossings and resets
 ============================
 
@@ -2611,7 +2798,7 @@ of the arm, while the read port of the same cycle serves the row being taken.
 
 The single-bit and double-bit flags of every memory of a unit are registered
 and added into the saturating counters of the unit (ecc_single and
-ecc_double). A flag counts only for a read whose data is used: a FIFO entry
+ecc_double), by the rules of section SECDED errors. A FIFO entry is counted
 when it is fetched from its bank, a deadline on every scan unless the read met
 a write, an opening when it is fetched as the head of the order, and the EQ
 tables when an event is written or dropped.
@@ -2877,6 +3064,44 @@ kept with its reason.
        of which 17.91 ns routing). The event unit registers that handshake
        at both ends (section Arm state and event writes), which has not been
        placed and routed in the whole design.
+
+   * - A double error in the arm state, the CQ to EQ map or the EQ tables of
+       the event unit is counted, and the word is used as read.
+     - An event can be written with a wrong producer index, kind, generation
+       or EQ entry, or lost, and a CQ can be left armed or disarmed wrongly.
+       Taking such an arm-state word as disarmed with no pending event, and
+       dropping an event whose map or EQ word has a double error, would keep
+       every written event right. It is not built.
+   * - A double error in the write-beat FIFO of a chip is counted, and the
+       beat is written as read.
+     - The line is written as if it were good. The beat is checked on the
+       memory clock after the FIFO, where the poison bit of word 6 has
+       already left with beat 3 when the error is in that beat, and the
+       memory clock has the least margin of the design.
+   * - A double error in the consumer's ring, position or totals memory is
+       counted, and the word is used as read.
+     - The consumer stands in for host software. Its checks report the
+       errors that follow, and a wrong consumer index can reach the slice in
+       a doorbell.
+   * - A discarded flush request and a context with a double error each leave
+       a staging buffer unreleased until an engine reset.
+     - Reclaim starts above 56 open runs, so once eight buffers of a slice
+       are lost the slice can use up its buffers with no reclaim due and stop
+       taking completions.
+   * - A double error in the replay log or a release queue stops the writer
+       or the releases of a slice until an engine reset.
+     - Neither has a safe value to take: a log entry holds the place and
+       order of a write, and a release entry the lines that its buffer
+       waits for. The host sees ECC_DOUBLE rise and traffic stop, but the
+       counters do not say which memory was hit.
+   * - An event request discarded for a double error is not made again.
+     - Its lines are reported only by the next event of the CQ, so a CQ that
+       takes no further completion never reports them. Its unsignaled count
+       was already cleared.
+   * - A context with a double error puts its queue into the error state
+       without a ring-full event.
+     - The host learns of it only from ECC_DOUBLE and the dropped count of
+       SLICE_STATUS, which do not name the queue.
 
 Floorplan
 =========
