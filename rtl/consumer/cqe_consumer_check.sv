@@ -67,6 +67,7 @@ module cqe_consumer_check
   localparam logic [3:0] ERROR_LAYOUT     = 4'd6;
   localparam logic [3:0] ERROR_QUEUE      = 4'd7;
   localparam logic [3:0] ERROR_SPLIT      = 4'd8;
+  localparam logic [3:0] ERROR_POISONED   = 4'd11;
 
   // job queue
   logic [JOB_DEPTH-1:0]                   job_valid;
@@ -198,6 +199,7 @@ module cqe_consumer_check
   logic                    expect_mini;
   logic                    skip_next;
   trailer_t                trailer;
+  logic                    poisoned;
   logic [63:0]             head_word;
   title_word_t             title;
   logic [3:0]              title_count;
@@ -258,6 +260,8 @@ module cqe_consumer_check
         check_error = ERROR_LAYOUT;
       else if (trailer.count != title_count)
         check_error = ERROR_COUNT;
+      else if (poisoned)
+        check_error = ERROR_POISONED;
       else
         check_mini = 1'b1;
     end else if (trailer.kind == LINE_FULL) begin
@@ -265,6 +269,8 @@ module cqe_consumer_check
         check_error = ERROR_LAYOUT;
       else if (trailer.count != 4'd1)
         check_error = ERROR_COUNT;
+      else if (poisoned)
+        check_error = ERROR_POISONED;
       else if (line_record.cq != head_cq)
         check_error = ERROR_QUEUE;
       else
@@ -274,6 +280,8 @@ module cqe_consumer_check
         check_error = ERROR_LAYOUT;
       else if (trailer.count < 4'd2 || trailer.count > 4'd8)
         check_error = ERROR_COUNT;
+      else if (poisoned)
+        check_error = ERROR_POISONED;
       else if (line_title.cq != head_cq)
         check_error = ERROR_QUEUE;
       else if (line_last)
@@ -356,6 +364,7 @@ module cqe_consumer_check
       expect_mini   <= 1'b0;
       skip_next     <= 1'b0;
       trailer       <= '0;
+      poisoned      <= 1'b0;
       head_word     <= '0;
       title         <= '0;
       title_count   <= '0;
@@ -391,8 +400,9 @@ module cqe_consumer_check
         end
         CHECK_TRAILER: begin
           if (head_ready) begin
-            trailer <= trailer_t'(beat_data[127:120]);
-            state   <= CHECK_HEAD;
+            trailer  <= trailer_t'(beat_data[127:120]);
+            poisoned <= beat_data[63];
+            state    <= CHECK_HEAD;
           end
         end
         CHECK_HEAD: begin
@@ -583,6 +593,9 @@ module cqe_consumer_check
         if (record_valid) begin
           expected <= record.wqe_counter + 16'd1;
           count    <= count + 32'd1;
+        end else if (state == CHECK_DECIDE && line_report && line_error == ERROR_POISONED) begin
+          // the completions of a poisoned line are passed over, so none is reported as a gap
+          expected <= expected + 16'(trailer.count);
         end
         if (sum_valid)
           crc <= crc_next;

@@ -155,6 +155,8 @@ module cqe_link_record_fifo (
   logic [1:0]            held;
   logic                  head;
   logic [1:0][127:0]     entry;
+  logic [1:0]            entry_uncorrectable;
+  logic                  discard;
   logic                  pop;
   logic [1:0]            occupied;
 
@@ -165,9 +167,11 @@ module cqe_link_record_fifo (
       engine_run <= 1'b1;
   end
 
-  assign record_valid = engine_run && held != 2'd0;
+  // a record with a double error is never dispatched, and it is popped like a taken one
+  assign record_valid = engine_run && held != 2'd0 && !entry_uncorrectable[head];
+  assign discard = engine_run && held != 2'd0 && entry_uncorrectable[head];
   assign record = entry[head];
-  assign pop = record_valid && record_ready;
+  assign pop = record_valid && record_ready || discard;
   assign occupied = held + 2'(in_flight) - 2'(pop);
   assign fetch = commit_at_engine != fetch_pointer && occupied < 2'd2;
 
@@ -178,7 +182,10 @@ module cqe_link_record_fifo (
       in_flight <= 1'b0;
       held <= '0;
       head <= 1'b0;
+      entry_uncorrectable <= '0;
     end else begin
+      if (in_flight)
+        entry_uncorrectable[head ^ held[0]] <= |half_double;
       in_flight <= fetch;
       if (fetch)
         fetch_pointer <= fetch_pointer + 10'd1;

@@ -11,11 +11,14 @@ module cqe_mem_writer
   input  logic [3:0]                     flush_valid,
   output logic [3:0]                     flush_ready,
   input  flush_t [3:0]                   flush,
+  input  logic [3:0]                     flush_uncorrectable,
 
   output logic [3:0]                     stage_read,
   output logic [3:0][5:0]                stage_buffer,
   output logic [3:0]                     stage_row,
+  output logic [3:0][7:0]                stage_lanes,
   input  logic [3:0][511:0]              stage_data,
+  input  logic [3:0][7:0]                stage_uncorrectable,
 
   output logic [3:0]                     release_valid,
   output logic [3:0][5:0]                release_buffer,
@@ -204,6 +207,7 @@ module cqe_mem_writer
 
   // merge job, G is the grant
   logic               job_event;
+  logic               job_discard;
   logic [1:0]         job_slice;
   flush_t             job_flush;
   event_write_t       job_write;
@@ -260,6 +264,7 @@ module cqe_mem_writer
   always_ff @(posedge clk) begin
     if (granted) begin
       job_event <= grant[4];
+      job_discard <= !grant[4] && flush_uncorrectable[grant_index[1:0]];
       job_slice <= grant[4] ? event_write.slice : grant_index[1:0];
       job_flush <= flush[grant_index[1:0]];
       job_write <= event_write;
@@ -270,6 +275,12 @@ module cqe_mem_writer
     end
     if (job_step[2]) begin
       {pred_chip, pred_index} <= order_read_data;
+      // an order word with a double error is replaced by the last line of the slice on the
+      // other chip, which the write can only wait for longer than its true predecessor
+      if (order_double) begin
+        pred_chip  <= !job_chip[0];
+        pred_index <= sent[{job_slice, !job_chip[0]}];
+      end
       for (int c = 0; c < 2; c++) begin
         sent_base[c] <= sent[{job_slice, 1'(c)}];
         sent_one[c]  <= sent[{job_slice, 1'(c)}] + COUNT_W'(1);
@@ -290,11 +301,14 @@ module cqe_mem_writer
   logic               second_chip;
   logic               second_write;
   logic               merge_write;
+  logic               merge_count;
   logic               merge_flush;
   logic [1:0][1:0]    chip_lines;
 
-  assign merge_write = job_step[3];
-  assign merge_flush = job_step[3] && !job_event;
+  // a flush request with a double error is counted as merged and writes nothing else
+  assign merge_write = job_step[3] && !job_discard;
+  assign merge_count = job_step[3] && !job_event;
+  assign merge_flush = merge_count && !job_discard;
 
   assign line0_chip     = job_chip[0];
   assign line1_chip     = job_chip[1];
@@ -326,6 +340,8 @@ module cqe_mem_writer
       second_chip    <= 1'b0;
     end else begin
       second_write <= merge_flush && job_two;
+      if (merge_count)
+        merged_flushes[job_slice] <= merged_flushes[job_slice] + 1'b1;
       if (merge_flush) begin
         for (int c = 0; c < 2; c++)
           case (chip_lines[c])
@@ -333,7 +349,6 @@ module cqe_mem_writer
             2'd1:    sent[{job_slice, 1'(c)}] <= sent_one[c];
             default: sent[{job_slice, 1'(c)}] <= sent_two[c];
           endcase
-        merged_flushes[job_slice] <= merged_flushes[job_slice] + 1'b1;
         second_chip                  <= line1_chip;
         second_entry                 <= first_entry;
         second_entry.line_index      <= 1'b1;
@@ -433,6 +448,7 @@ module cqe_mem_writer
   logic                          log_read_q;
   logic [LOG_INDEX_W:0]          log_read_index;
   logic                          next_full;
+  logic                          next_uncorrectable;
   log_entry_t                    next_entry;
   logic                          next_chip;
   logic [LOG_INDEX_W:0]          next_index;
@@ -452,9 +468,12 @@ module cqe_mem_writer
       log_read_q     <= 1'b0;
       log_read_index <= '0;
       next_full      <= 1'b0;
+      next_uncorrectable <= 1'b0;
       next_chip      <= 1'b0;
       next_index     <= '0;
     end else begin
+      if (log_read_q)
+        next_uncorrectable <= log_double;
       log_read_q     <= log_read;
       log_read_index <= fetch_pointer;
       if (capture) begin
@@ -503,7 +522,8 @@ module cqe_mem_writer
   // which clears the record, or when a replay walk skipped the title, it reads its full row too.
   assign next_follows = last_title_valid && next_index == last_title_index + 1'b1;
 
-  assign decide = next_full && !slot_busy[fill_index] && !halt;
+  // a log entry with a double error is never decided, so the writer stops before it
+  assign decide = next_full && !next_uncorrectable && !slot_busy[fill_index] && !halt;
 
   always_comb begin
     logic [LINE_ADDR_W-1:0] line_addr;
@@ -554,7 +574,13 @@ module cqe_mem_writer
   landing_t [3:1] landing_pipe;
   landing_t       landing;
   landing_t       second_read;
+  logic [7:0]     second_lanes;
   logic           landing_slot;
+  logic [7:0]     mini_lanes;
+
+  // the full row is read for the record in lanes 0 and 1, the mini row for mini-entries 1 to
+  // length - 1
+  assign mini_lanes = 8'((9'd1 << next_flush.length) - 9'd1) & 8'hfe;
 
   // a plain signal for the slot, which Icarus does not take from a struct as an index
   assign landing = landing_pipe[3];
@@ -565,8 +591,10 @@ module cqe_mem_writer
       stage_read       <= '0;
       stage_buffer     <= '0;
       stage_row        <= '0;
+      stage_lanes      <= '0;
       landing_pipe     <= '0;
       second_read      <= '0;
+      second_lanes     <= '0;
       last_title_valid <= 1'b0;
       last_title_index <= '0;
     end else begin
@@ -577,13 +605,15 @@ module cqe_mem_writer
         landing_pipe     <= '0;
         last_title_valid <= 1'b0;
       end else if (second_read.valid) begin
-        stage_read[second_read.slice] <= 1'b1;
-        stage_row[second_read.slice]  <= 1'b1;
+        stage_read[second_read.slice]  <= 1'b1;
+        stage_row[second_read.slice]   <= 1'b1;
+        stage_lanes[second_read.slice] <= second_lanes;
         landing_pipe[1]               <= second_read;
       end else if (decide && !next_entry.is_event) begin
         stage_read[next_entry.slice]   <= 1'b1;
         stage_buffer[next_entry.slice] <= next_flush.buffer;
         stage_row[next_entry.slice]    <= next_entry.line_index && next_follows;
+        stage_lanes[next_entry.slice]  <= (next_entry.line_index && next_follows) ? mini_lanes : 8'h03;
         landing_pipe[1].valid <= 1'b1;
         landing_pipe[1].slot  <= fill_index;
         landing_pipe[1].slice <= next_entry.slice;
@@ -597,6 +627,7 @@ module cqe_mem_writer
           second_read.row   <= 1'b1;
           second_read.fill  <= 1'b1;
           second_read.last  <= 1'b1;
+          second_lanes      <= mini_lanes;
         end
       end
       if (decide) begin
@@ -610,6 +641,9 @@ module cqe_mem_writer
   record_t          stage_record;
   logic [7:1][55:0] stage_minis;
   logic [55:0]      mini_first;
+  logic             mini_first_uncorrectable;
+  logic             landing_uncorrectable;
+  logic [1:0]       slot_poisoned;
   logic [55:0]      stage_first;
   title_word_t      stage_title;
 
@@ -621,6 +655,7 @@ module cqe_mem_writer
       if (landing.slice == 2'(k)) row = stage_data[k];
 
     stage_record = row[127:0];
+    landing_uncorrectable = |stage_uncorrectable[landing.slice];
     for (int i = 1; i < 8; i++)
       stage_minis[i] = row[64 * i +: 56];
   end
@@ -672,6 +707,8 @@ module cqe_mem_writer
       fill_index <= 1'b0;
       push_index <= 1'b0;
       beat       <= '0;
+      slot_poisoned <= '0;
+      mini_first_uncorrectable <= 1'b0;
     end else if (halt) begin
       slot_busy  <= '0;
       slot_ready <= '0;
@@ -686,6 +723,16 @@ module cqe_mem_writer
       end
       if (landing.valid && landing.last)
         slot_ready[landing.slot] <= 1'b1;
+
+      // poison of the line, from the full row for mini-entry 0 as well
+      if (decide)
+        slot_poisoned[fill_index] <= 1'b0;
+      if (landing.valid && landing.row == 1'b0
+          && slot_descriptor[landing_slot].trailer.kind != LINE_FULL)
+        mini_first_uncorrectable <= landing_uncorrectable;
+      if (landing.valid && landing.fill)
+        slot_poisoned[landing_slot] <= landing_uncorrectable
+                                    || (landing.row && mini_first_uncorrectable);
       if (push_beat)
         beat <= beat + 1'b1;
       if (push_request) begin
@@ -735,12 +782,14 @@ module cqe_mem_writer
     if (push_descriptor.mini) begin
       beat_data = {8'd0, data[2 * beat + 1], 8'd0, data[2 * beat]};
       if (beat == 2'd3) beat_data[127:120] = push_descriptor.trailer;
+      if (beat == 2'd3) beat_data[63] = slot_poisoned[push_index];
     end else if (push_descriptor.single) begin
       if (push_descriptor.event_beat == beat[0]) beat_data = flat[127:0];
     end else if (beat == 2'd0) begin
       beat_data = flat[127:0];
     end else if (beat == 2'd3) begin
       beat_data[127:120] = push_descriptor.trailer;
+      beat_data[63]      = slot_poisoned[push_index];
     end
   end
 
@@ -865,6 +914,7 @@ module cqe_mem_writer
     logic [1:0]              chip_done;
     logic                    fetched;
     logic                    loaded;
+    logic                    head_uncorrectable;
 
     assign release_push[k] = merge_flush && job_slice == 2'(k);
     assign fetched         = fetch_read && fetch_slot == 2'(k);
@@ -878,7 +928,8 @@ module cqe_mem_writer
       assign chip_done[c]  = lines == 2'd0 || lines == 2'd1 && one_issued[c] || two_issued[c];
     end
 
-    assign release_go[k] = release_head_valid[k] && chip_done == 2'b11;
+    // a head with a double error is never released, so the releases of the slice stop there
+    assign release_go[k] = release_head_valid[k] && !head_uncorrectable && chip_done == 2'b11;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -887,6 +938,7 @@ module cqe_mem_writer
         release_stored[k]     <= '0;
         release_head_valid[k] <= 1'b0;
         release_head[k]       <= '0;
+        head_uncorrectable    <= 1'b0;
         released              <= '0;
         released_next         <= {RELEASE_W'(1), RELEASE_W'(1)};
         release_valid[k]      <= 1'b0;
@@ -902,6 +954,7 @@ module cqe_mem_writer
         if (loaded) begin
           release_head_valid[k] <= 1'b1;
           release_head[k]       <= fetch_data;
+          head_uncorrectable    <= release_double;
         end else if (release_go[k]) begin
           release_head_valid[k] <= 1'b0;
         end
@@ -918,7 +971,7 @@ module cqe_mem_writer
   assign ecc_single = order_single_count + log_single_count + release_single_count;
   assign ecc_double = order_double_count + log_double_count + release_double_count;
 
-  wire unused = &{1'b0, order_single, order_double, log_single, log_double, release_single, release_double,
+  wire unused = &{1'b0, order_single, log_single, release_single,
                   job_write.flush_mark, next_write.slice, next_write.flush_mark, next_flush.cq};
 
 endmodule

@@ -17,12 +17,15 @@ module cqe_slice
   output logic           flush_valid,
   input  logic           flush_ready,
   output flush_t         flush,
+  output logic           flush_uncorrectable,
   output logic [15:0]    flushes_pushed,
 
   input  logic           stage_read,
   input  logic [5:0]     stage_buffer,
   input  logic           stage_row,
+  input  logic [7:0]     stage_lanes,
   output logic [511:0]   stage_data,
+  output logic [7:0]     stage_uncorrectable,
 
   input  logic           release_valid,
   input  logic [5:0]     release_buffer,
@@ -144,6 +147,7 @@ module cqe_slice
     logic [3:0] event_kind;
     logic       deadline_write;
     logic       deadline_set;
+    logic [5:0] reclaim_buffer;
     logic       dropped;
     logic       ring_full;
   } result_t;
@@ -255,18 +259,13 @@ module cqe_slice
   logic       context_double;
   logic [15:0] unused_context_single_count;
   logic [15:0] unused_context_double_count;
-  logic       context_collision;
+  logic       context_single_held;
+  logic       context_double_held;
+  logic       context_used;
 
   assign context_write = init_busy || write_valid;
   assign context_write_address = init_busy ? init_index : write_stage.cq;
   assign context_write_data = init_busy ? '0 : write_stage.value;
-
-  // A read in S0 that meets the S4 write of its queue gets an undefined word from the block
-  // RAM. The hold registers replace that word before the decision, so its SECDED flags are
-  // not counted. The compare is made one stage later, of S1 with the first hold register, to
-  // keep it off the admission. Nothing is admitted during the reset sweep, so every write that
-  // a read can meet is one of S4 and reaches that register.
-  assign context_collision = read_valid && hold_valid[0] && hold_queue[0] == read_op.cq;
 
   cqe_mem #(.DEPTH(QUEUES_PER_SLICE), .WIDTH($bits(context_t)), .ECC(1)) contexts (
     .clk           (clk),
@@ -319,6 +318,13 @@ module cqe_slice
                         : word_derived;
   assign bypass_ahead = decide_valid && decide_op.cq == bypass_op.cq;
 
+  // The flags of a word are counted in S2, and only when no newer context replaces the word
+  // there or in S3.
+  // A read in S0 that meets the S4 write of its queue gets an undefined word from the block
+  // RAM, and the second hold register always replaces it. Nothing is admitted during the
+  // reset sweep, so every write that a read can meet is one of S4.
+  assign context_used = !(source_write || source_hold[0] || source_hold[1] || bypass_ahead);
+
   // decision stage input, the loop closes through write_stage
   assign decide_input = decide_ahead ? write_stage.value : decide_context;
 
@@ -358,8 +364,12 @@ module cqe_slice
       read_valid <= 1'b0;
       bypass_valid <= 1'b0;
       decide_valid <= 1'b0;
+      context_single_held <= 1'b0;
+      context_double_held <= 1'b0;
     end else begin
       read_valid <= admit;
+      context_single_held <= context_single;
+      context_double_held <= context_double;
       bypass_valid <= read_valid;
       decide_valid <= bypass_valid;
     end
@@ -376,6 +386,12 @@ module cqe_slice
       read_op.command <= read_op.command;
     bypass_op <= read_op;
     bypass_word <= context_read;
+    // a word with a double error is taken as a queue in the error state with no open run
+    if (context_double) begin
+      bypass_word.state <= QUEUE_ERROR;
+      bypass_word.run_open <= 1'b0;
+      bypass_word.unsignaled <= '0;
+    end
     decide_op <= bypass_op;
     decide_context <= bypass_context;
     decide_derived <= bypass_derived;
@@ -469,6 +485,7 @@ module cqe_slice
     decided.geometry_base = in.base;
     decided.flush_index = in.producer_index;
     decided.new_buffer = candidate;
+    decided.reclaim_buffer = decide_op.buffer;
 
     // flushes, the open run first
     decided.flush_first = decide_valid && in.run_open
@@ -666,6 +683,7 @@ module cqe_slice
     .read_valid        (flush_valid),
     .read_ready        (flush_ready),
     .read_data         (flush),
+    .read_uncorrectable (flush_uncorrectable),
     .count             (flush_count),
     .read_single       (flush_single),
     .read_double       (flush_double)
@@ -684,7 +702,7 @@ module cqe_slice
     event_entry.flush_mark = flush_total_next;
   end
 
-  cqe_slice_fifo #(.WIDTH($bits(event_request_t)), .DEPTH_LOG2(EVENT_DEPTH_LOG2)) event_fifo (
+  cqe_slice_fifo #(.WIDTH($bits(event_request_t)), .DEPTH_LOG2(EVENT_DEPTH_LOG2), .DISCARD(1)) event_fifo (
     .clk               (clk),
     .rst_n             (rst_n),
     .write_first       (write_valid && write_stage.event_fire),
@@ -694,6 +712,7 @@ module cqe_slice
     .read_valid        (event_valid),
     .read_ready        (event_ready),
     .read_data         (event_request),
+    .read_uncorrectable (),
     .count             (event_count),
     .read_single       (event_single),
     .read_double       (event_double)
@@ -752,6 +771,7 @@ module cqe_slice
     .write_data    (stage_write_data),
     .read_enable   (stage_read),
     .read_address  ({stage_buffer, stage_row}),
+    .read_lanes    (stage_lanes),
     .read_data     (stage_data),
     .read_single   (stage_single),
     .read_double   (stage_double)
@@ -787,8 +807,9 @@ module cqe_slice
     .insert_valid  (write_valid && write_stage.run_opened),
     .insert_buffer (write_stage.new_buffer),
     .insert_queue  (write_stage.cq),
-    .remove_valid  (write_valid && write_stage.flush_first),
-    .remove_buffer (write_stage.flush_first_buffer),
+    .remove_valid  (write_valid && (write_stage.flush_first || write_stage.kind == OP_RECLAIM)),
+    .remove_buffer (write_stage.kind == OP_RECLAIM ? write_stage.reclaim_buffer
+                                                   : write_stage.flush_first_buffer),
     .head_valid    (head_valid),
     .head_buffer   (head_buffer),
     .head_queue    (head_queue),
@@ -859,15 +880,17 @@ module cqe_slice
         ring_full_errors <= ring_full_errors + 1'b1;
 
       single_flags <= {order_single, deadline_single, event_single, flush_single, stage_single,
-                       context_single & ~context_collision};
+                       context_single_held && context_used};
       double_flags <= {order_double, deadline_double, event_double, flush_double, stage_double,
-                       context_double & ~context_collision};
+                       context_double_held && context_used};
       ecc_single <= 17'(ecc_single) + 17'(single_pulses) > 17'hffff ? 16'hffff
                   : ecc_single + 16'(single_pulses);
       ecc_double <= 17'(ecc_double) + 17'(double_pulses) > 17'hffff ? 16'hffff
                   : ecc_double + 16'(double_pulses);
     end
   end
+
+  assign stage_uncorrectable = stage_double;
 
   logic unused_candidate;
   assign unused_candidate = candidate_valid;

@@ -1,6 +1,7 @@
 module cqe_slice_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 5
+  parameter int DEPTH_LOG2 = 5,
+  parameter bit DISCARD = 0
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -11,6 +12,7 @@ module cqe_slice_fifo #(
   output logic                read_valid,
   input  logic                read_ready,
   output logic [WIDTH-1:0]    read_data,
+  output logic                read_uncorrectable,
   output logic [DEPTH_LOG2:0] count,
   output logic                read_single,
   output logic                read_double
@@ -28,6 +30,11 @@ module cqe_slice_fifo #(
   logic                fetched_valid;
   logic                fetched_bank;
   logic                move;
+  logic                arrived;
+  logic                held_double;
+  logic                fetched_double;
+  logic                discard;
+  logic                discarded;
 
   assign write_pointer_next = write_pointer[DEPTH_LOG2-1:1] + (DEPTH_LOG2 - 1)'(write_pointer[0]);
 
@@ -71,6 +78,11 @@ module cqe_slice_fifo #(
   assign read_single = |bank_single;
   assign read_double = |bank_double;
 
+  // The wrapper flags a word only in the cycle after its read, and the word can wait in the
+  // fetch stage, so the flag is held until the word moves on.
+  assign fetched_double = arrived ? read_double : held_double;
+  assign discard = DISCARD && move && fetched_double;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -79,11 +91,18 @@ module cqe_slice_fifo #(
       fetched_bank <= 1'b0;
       read_valid <= 1'b0;
       count <= '0;
+      arrived <= 1'b0;
+      held_double <= 1'b0;
+      discarded <= 1'b0;
     end else begin
+      arrived <= fetch;
+      held_double <= fetched_double;
+      // a discarded entry leaves the count a cycle late, to keep the decoder off the adder
+      discarded <= discard;
       write_pointer <= write_pointer + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second);
       // entries in the banks, the fetch stage and the output register, kept as a register for admission
       count <= count + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second)
-             - (DEPTH_LOG2 + 1)'(read_valid && read_ready);
+             - (DEPTH_LOG2 + 1)'(read_valid && read_ready) - (DEPTH_LOG2 + 1)'(discarded);
       if (fetch) begin
         fetch_pointer <= fetch_pointer + 1'b1;
         fetched_bank <= fetch_pointer[0];
@@ -93,15 +112,17 @@ module cqe_slice_fifo #(
       else if (move)
         fetched_valid <= 1'b0;
       if (move)
-        read_valid <= 1'b1;
+        read_valid <= !discard;
       else if (read_ready)
         read_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move)
+    if (move) begin
       read_data <= bank_data[fetched_bank];
+      read_uncorrectable <= fetched_double;
+    end
   end
 
 endmodule

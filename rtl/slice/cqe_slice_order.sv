@@ -30,6 +30,7 @@ module cqe_slice_order #(
   logic [DEPTH_LOG2:0] used;
   opening_t         head;
   opening_t         head_held;
+  logic             head_uncorrectable;
   logic [DEPTH_LOG2:0] fetch_pointer;
   logic [DEPTH_LOG2:0] head_pointer;
   logic             fetched;
@@ -65,7 +66,8 @@ module cqe_slice_order #(
   // a full list that takes an insert overwrites the head entry, which is then not read
   assign fetch = used != '0 && !(fetched && fetch_pointer == read_pointer) && !(full && insert_valid);
   assign head_current = head_written && head_pointer == read_pointer;
-  assign head_live = head_current && open[head_held.buffer]
+  // an opening with a double error is dropped at the head like that of a closed run
+  assign head_live = head_current && !head_uncorrectable && open[head_held.buffer]
                   && generation[head_held.buffer] == head_held.generation;
 
   // a full list gives up its oldest entry, which is then no longer reclaimed
@@ -103,6 +105,7 @@ module cqe_slice_order #(
       fetch_pointer <= '0;
       fetch_arrived <= 1'b0;
       head_held <= '0;
+      head_uncorrectable <= 1'b0;
       head_pointer <= '0;
       head_written <= 1'b0;
     end else begin
@@ -113,6 +116,7 @@ module cqe_slice_order #(
       end
       if (fetch_arrived) begin
         head_held <= head;
+        head_uncorrectable <= read_double;
         head_pointer <= fetch_pointer;
         head_written <= 1'b1;
       end

@@ -6,6 +6,7 @@ module cqe_slice_stage (
   input  logic [7:0][63:0] write_data,
   input  logic            read_enable,
   input  logic [6:0]      read_address,
+  input  logic [7:0]      read_lanes,
   output logic [511:0]    read_data,
   output logic [7:0]      read_single,
   output logic [7:0]      read_double
@@ -14,7 +15,7 @@ module cqe_slice_stage (
   logic [511:0] corrected;
   logic [7:0]   single_error;
   logic [7:0]   double_error;
-  logic         read_valid;
+  logic [7:0]   read_used;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [7:0]  check;
@@ -51,8 +52,8 @@ module cqe_slice_stage (
       .double_error (lane_double)
     );
 
-    assign single_error[lane] = read_valid && lane_single;
-    assign double_error[lane] = read_valid && lane_double;
+    assign single_error[lane] = read_used[lane] && lane_single;
+    assign double_error[lane] = read_used[lane] && lane_double;
   end
 
   // the corrected word is registered once more, so the row is valid two cycles after the read
@@ -62,11 +63,12 @@ module cqe_slice_stage (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
+      read_used <= '0;
       read_single <= '0;
       read_double <= '0;
     end else begin
-      read_valid <= read_enable;
+      // flags of lanes that the reader does not take are neither counted nor returned
+      read_used <= read_enable ? read_lanes : '0;
       read_single <= single_error;
       read_double <= double_error;
     end

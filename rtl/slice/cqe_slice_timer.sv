@@ -24,6 +24,7 @@ module cqe_slice_timer (
   logic        probe_valid;
   logic [7:0]  probe_queue;
   logic [16:0] probe_entry;
+  logic        probe_uncorrectable;
   logic [15:0] remaining;
   logic        probe_hit;
   logic        advance;
@@ -52,7 +53,9 @@ module cqe_slice_timer (
 
   // deadlines lie at most 255 us ahead, so anything outside that window has passed
   assign remaining = probe_entry[15:0] - now;
-  assign probe_hit = probe_valid && probe_entry[16] && (remaining == '0 || remaining[15:8] != '0);
+  // an entry with a double error is taken as passed, and the timer operation writes it again
+  assign probe_hit = probe_valid && (probe_uncorrectable
+                                     || probe_entry[16] && (remaining == '0 || remaining[15:8] != '0));
 
   assign advance = enable && (!request_valid || request_taken);
 
@@ -66,6 +69,7 @@ module cqe_slice_timer (
       probe_valid <= 1'b0;
       probe_queue <= '0;
       probe_entry <= '0;
+      probe_uncorrectable <= 1'b0;
       request_valid <= 1'b0;
       request_queue <= '0;
     end else begin
@@ -82,6 +86,7 @@ module cqe_slice_timer (
         probe_valid <= read_valid;
         probe_queue <= read_queue;
         probe_entry <= entry;
+        probe_uncorrectable <= read_double;
         if (probe_hit) begin
           request_valid <= 1'b1;
           request_queue <= probe_queue;

@@ -251,10 +251,13 @@ module cqe_top
   logic [3:0]                 flush_valid;
   logic [3:0]                 flush_ready;
   flush_t [3:0]               flush;
+  logic [3:0]                 flush_uncorrectable;
   logic [3:0]                 stage_read;
   logic [3:0][5:0]            stage_buffer;
   logic [3:0]                 stage_row;
+  logic [3:0][7:0]            stage_lanes;
   logic [3:0][511:0]          stage_data;
+  logic [3:0][7:0]            stage_uncorrectable;
   logic [3:0]                 release_valid;
   logic [3:0][5:0]            release_buffer;
   logic [3:0][15:0]           flushes_pushed;
@@ -283,10 +286,13 @@ module cqe_top
     .flush_valid       (flush_valid),
     .flush_ready       (flush_ready),
     .flush             (flush),
+    .flush_uncorrectable (flush_uncorrectable),
     .stage_read        (stage_read),
     .stage_buffer      (stage_buffer),
     .stage_row         (stage_row),
+    .stage_lanes       (stage_lanes),
     .stage_data        (stage_data),
+    .stage_uncorrectable (stage_uncorrectable),
     .release_valid     (release_valid),
     .release_buffer    (release_buffer),
     .merged_flushes    (),
@@ -496,10 +502,13 @@ module cqe_top
     .flush_valid          (flush_valid),
     .flush_ready          (flush_ready),
     .flush                (flush),
+    .flush_uncorrectable (flush_uncorrectable),
     .stage_read           (stage_read),
     .stage_buffer         (stage_buffer),
     .stage_row            (stage_row),
+    .stage_lanes          (stage_lanes),
     .stage_data           (stage_data),
+    .stage_uncorrectable (stage_uncorrectable),
     .release_valid        (release_valid),
     .release_buffer       (release_buffer),
     .flushes_pushed       (flushes_pushed),
