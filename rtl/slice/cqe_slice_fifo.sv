@@ -101,8 +101,8 @@ module cqe_slice_fifo #(
       discarded <= discard;
       write_pointer <= write_pointer + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second);
       // entries in the banks, the fetch stage and the output register, kept as a register for admission
-      count <= count + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second)
-             - (DEPTH_LOG2 + 1)'(read_valid && read_ready) - (DEPTH_LOG2 + 1)'(discarded);
+      count <= count + (DEPTH_LOG2 + 1)'(write_first) + (DEPTH_LOG2 + 1)'(write_second) - (DEPTH_LOG2 + 1)'(discarded)
+             - (DEPTH_LOG2 + 1)'(read_valid && read_ready);
       if (fetch) begin
         fetch_pointer <= fetch_pointer + 1'b1;
         fetched_bank <= fetch_pointer[0];

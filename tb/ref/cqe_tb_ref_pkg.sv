@@ -142,6 +142,12 @@ package cqe_tb_ref_pkg;
     int completed;
     int rewrites;
 
+    // ring indices that a scenario expects poisoned or never written, and the completions in
+    // the lines never written
+    bit poisoned [int];
+    bit lost [int];
+    int lost_completions;
+
     function new(input int id, input int cq, input int base, input int log2_size, input bit layout,
                  input int moderation_count, input int moderation_time, input int eq);
       this.id = id;
@@ -390,11 +396,15 @@ package cqe_tb_ref_pkg;
         first = ring.lines.size() > ring.size() ? ring.lines.size() - ring.size() : 0;
         for (int j = first; j < ring.lines.size(); j++) begin
           logic [511:0] actual;
+          logic [511:0] expected;
           actual = image[ring.line_address(j)];
-          if (actual != ring.lines[j]) begin
+          expected = ring.lines[j];
+          if (ring.poisoned.exists(j)) expected[64*6+63] = 1'b1;
+          if (ring.lost.exists(j)) expected = '0;
+          if (actual != expected) begin
             if (reported < REPORT_LIMIT)
               fail($sformatf("cq %0d ring index %0d line %0d (expected/actual):%s", ring.cq, j,
-                             ring.line_address(j), line_difference(ring.lines[j], actual)));
+                             ring.line_address(j), line_difference(expected, actual)));
             else errors++;
             reported++;
           end
@@ -435,7 +445,7 @@ package cqe_tb_ref_pkg;
             if (!seen.exists(key)) losses++;
             else if (seen[key] > 1) repeats++;
           end
-          if (losses != 0 || repeats != 0)
+          if (losses != ring.lost_completions || repeats != 0)
             fail($sformatf("cq %0d: %0d completions lost, %0d repeated", ring.cq, losses, repeats));
         end
       end
@@ -583,6 +593,7 @@ package cqe_tb_ref_pkg;
       int written_ring [int];
       foreach (rings[i]) begin
         rings[i].completed = 0;
+        while (rings[i].lost.exists(rings[i].completed)) rings[i].completed++;
         rings[i].rewrites = 0;
         if (rings[i].abandoned) continue;
         for (int j = 0; j < rings[i].size(); j++) ring_of[rings[i].base * 8 + j] = i;
@@ -638,6 +649,7 @@ package cqe_tb_ref_pkg;
         end
         foreach (advance[a]) begin
           rings[advance[a]].completed++;
+          while (rings[advance[a]].lost.exists(rings[advance[a]].completed)) rings[advance[a]].completed++;
           if (!written_ring.exists(rings[advance[a]].cq) || written_ring[rings[advance[a]].cq] < advance[a])
             written_ring[rings[advance[a]].cq] = advance[a];
         end

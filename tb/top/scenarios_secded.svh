@@ -96,15 +96,46 @@
     ecc_double_expected = secded_reads_double;
   endtask
 
+  // count, CRC and next WQE counter of each queue when the consumer has passed over the first
+  // completions of the queue, and the consumer's error count and first error kind
+  task automatic secded_check_consumer(input int cqs [$], input int passed_over, input int errors,
+                                       input int first_kind);
+    logic [31:0] count, crc, state, value, expected_crc;
+    foreach (cqs[i]) begin
+      cqe_tb_ring ring;
+      ring = reference.current[cqs[i]];
+      expected_crc = 32'hffff_ffff;
+      for (int k = passed_over; k < ring.accepted.size(); k++)
+        expected_crc = cqe_tb_ref_pkg::stream_crc(expected_crc, ring.accepted[k], ring.layout);
+      consumer_queue(cqs[i], count, crc, state);
+      if (count != 32'(ring.accepted.size() - passed_over))
+        fail($sformatf("cq %0d: consumer checked %0d completions, expected %0d", cqs[i], count,
+                       ring.accepted.size() - passed_over));
+      if (crc != expected_crc)
+        fail($sformatf("cq %0d: consumer CRC %08h, expected %08h", cqs[i], crc, expected_crc));
+      if (state[31:16] != 16'(stimulus.queue_count[cqs[i]]))
+        fail($sformatf("cq %0d: consumer expects wqe counter %0d next, %0d sent", cqs[i], state[31:16],
+                       stimulus.queue_count[cqs[i]]));
+      if (state[12:0] != 13'(ring.producer))
+        fail($sformatf("cq %0d: consumer index %0d, producer index %0d", cqs[i], state[12:0], ring.producer));
+    end
+    reg_read(REG_CONSUMER_ERRORS, value);
+    $display("INFO consumer counted %0d errors, first of kind %0d on cq %0d", value[15:0], value[31:28], value[25:16]);
+    if (value[15:0] != 16'(errors) || (errors != 0 && value[31:28] != 4'(first_kind)))
+      fail($sformatf("consumer counted %0d errors, first of kind %0d, expected %0d of kind %0d", value[15:0],
+                     value[31:28], errors, first_kind));
+  endtask
+
   // One queue per slice takes a run of eight and then a run of three. The flips go into the
   // first run: lane 0 of its full entry row (record bit 14, opcode bit 2, which the title
   // carries) and lane 3 of its mini row (mini-entry 3, bit 18, byte count bit 2). Each
   // flipped word is read once by the writer, for the title line or for the mini line.
   //
-  // A single error must be corrected and counted once in ECC_SINGLE. For a double error the
-  // specification says only that it is detected and counted in ECC_DOUBLE, and gives no
-  // outcome for the data. The scenario expects the word to pass uncorrected, so with both
-  // flips in check bits the entries reach the host unchanged and the consumer finds no error.
+  // A single error must be corrected and counted once in ECC_SINGLE. A double error is
+  // counted in ECC_DOUBLE and poisons the lines built from the word. A double error in lane 0
+  // of the full row poisons the title and the mini slot of the run, so the consumer counts one
+  // poisoned line per queue and passes over the eight completions of the run. With the flips
+  // in check bits, the poison bit is the only change in the lines.
   task automatic scenario_secded_staging(input bit double);
     int cqs [$] = '{40, 296, 552, 808};
     consumer_start();
@@ -117,14 +148,29 @@
     foreach (cqs[i]) send_run(cqs[i], 8, random_key());
     foreach (cqs[i]) send_run(cqs[i], 3, random_key());
     pad_to_events(cqs);
-    consumer_wait(queue_total(cqs));
-    consumer_check_queues(cqs);
+    if (double) begin
+      foreach (cqs[i]) begin
+        reference.current[cqs[i]].poisoned[0] = 1;
+        reference.current[cqs[i]].poisoned[1] = 1;
+      end
+      consumer_wait(queue_total(cqs) - 8 * cqs.size());
+      secded_check_consumer(cqs, 8, cqs.size(), 11);
+    end else begin
+      consumer_wait(queue_total(cqs));
+      consumer_check_queues(cqs);
+    end
     secded_check_flips(8);
   endtask
 
   // Slice 1 only. The first entry written into each bank of the flush FIFO and of the event
   // FIFO is flipped: flush request bit 26 (line 0 address bit 3) and event request bit 18
-  // (producer index bit 2), or for a double error the two check bits named above.
+  // (producer index bit 2), or for a double error the two check bits named above. These are
+  // the flush and the event request of the first run of each queue.
+  //
+  // A double error discards the flush request in the writer and the event request in the
+  // slice. The first two lines of each ring are then never written, and the event of the next
+  // run covers them: the consumer counts two owner errors and a gap per queue and checks six
+  // of the eight completions. The two buffers named by the lost requests stay unreleased.
   task automatic scenario_secded_fifos(input bit double);
     int cqs [$] = '{300, 301};
     consumer_start();
@@ -140,8 +186,21 @@
       send_run(301, 2, random_key());
     end
     pad_to_events(cqs);
-    consumer_wait(queue_total(cqs));
-    consumer_check_queues(cqs);
+    if (double) begin
+      logic [31:0] value;
+      foreach (cqs[i]) begin
+        reference.current[cqs[i]].lost[0] = 1;
+        reference.current[cqs[i]].lost[1] = 1;
+        reference.current[cqs[i]].lost_completions = 2;
+      end
+      consumer_wait(queue_total(cqs) - 2 * cqs.size());
+      secded_check_consumer(cqs, 2, 3 * cqs.size(), 3);
+      reg_read(REG_SLICE_STATUS + 16'd1, value);
+      if (value[6:0] != 7'd62) fail($sformatf("slice 1 has %0d free buffers, expected 62", value[6:0]));
+    end else begin
+      consumer_wait(queue_total(cqs));
+      consumer_check_queues(cqs);
+    end
     secded_check_flips(4);
   endtask
 

@@ -16,10 +16,13 @@ module tb_slice;
   logic           flush_valid;
   logic           flush_ready = 1'b0;
   flush_t         flush;
+  logic           flush_uncorrectable;
   logic           stage_read = 1'b0;
   logic [5:0]     stage_buffer = '0;
   logic           stage_row = 1'b0;
+  logic [7:0]     stage_lanes = '0;
   logic [511:0]   stage_data;
+  logic [7:0]     stage_uncorrectable;
   logic           release_valid = 1'b0;
   logic [5:0]     release_buffer = '0;
   logic           event_valid;
@@ -84,6 +87,7 @@ module tb_slice;
   int release_delay_max = 12;
   int flush_ready_percent = 100;
   int flushes_taken = 0;
+  int flushes_uncorrectable = 0;
 
   function automatic logic [63:0] lane(input logic [511:0] row, input int index);
     return row[64*index +: 64];
@@ -93,17 +97,22 @@ module tb_slice;
     return {value.source, value.opcode, value.status, value.flow};
   endfunction
 
-  // both rows back to back, as the writer reads them, each valid two cycles after its read
+  // both rows back to back, as the writer reads them, each valid two cycles after its read.
+  // The lanes are those of a run of eight, so lanes 2 to 7 of the full row and lane 0 of the
+  // mini row are read without their flags.
   task automatic read_rows(input logic [5:0] buffer, output logic [511:0] full_row,
                            output logic [511:0] mini_row);
     @(negedge clk);
     stage_read = 1'b1;
     stage_buffer = buffer;
     stage_row = 1'b0;
+    stage_lanes = 8'h03;
     @(negedge clk);
     stage_row = 1'b1;
+    stage_lanes = 8'hfe;
     @(negedge clk);
     stage_read = 1'b0;
+    stage_lanes = '0;
     full_row = stage_data;
     @(negedge clk);
     mini_row = stage_data;
@@ -193,6 +202,7 @@ module tb_slice;
       @(posedge clk);
       if (flush_valid && flush_ready) begin
         flushes_taken++;
+        if (flush_uncorrectable) flushes_uncorrectable++;
         request = flush;
         @(negedge clk);
         flush_ready = 1'b0;
@@ -606,12 +616,16 @@ module tb_slice;
     flush_ready_percent = 100;
     event_ready = 1'b1;
     wait_idle();
+    // the flush with a double error is offered marked, the event request is discarded, and
+    // lane 3 of a full row is not used, so its double error is not counted
     expect_lengths("table errors, FIFOs", '{1, 1, 1, 1});
-    if (events.size() != 4)
-      fail($sformatf("table errors: %0d events", events.size()));
+    if (events.size() != 3)
+      fail($sformatf("table errors: %0d events, expected 3", events.size()));
+    if (flushes_uncorrectable != 1)
+      fail($sformatf("table errors: %0d flushes marked uncorrectable, expected 1", flushes_uncorrectable));
     check_events();
     single_count += 3;
-    double_count += 3;
+    double_count += 2;
     expect_counts("FIFOs and staging", single_count, double_count);
     disable_queue(90);
     wait_idle();
