@@ -95,7 +95,8 @@ module cqe_slice_order #(
       end
       if (pop)
         read_pointer <= read_pointer + 1'b1;
-      count <= count - 7'(remove_valid) + 7'(insert_valid);
+      // a reclaim that finds its run closed removes a buffer that may no longer be open
+      count <= count - 7'(remove_valid && open[remove_buffer]) + 7'(insert_valid);
     end
   end
 
