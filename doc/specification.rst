@@ -518,11 +518,11 @@ sets the engine clock. A context read misses the four operations ahead of it,
 so S2 takes the newest of S4 and the two hold registers, and S3 takes S4. A
 read in S0 can meet the S4 write of its own queue, and the block RAM then
 returns an undefined word. The second hold register replaces that word in
-S2, and the SECDED flags of such a read are not counted. They are masked by
-a compare in S1 of the registered read (S1 valid and queue) with the first
-hold register, which holds the S4 write one cycle later, so no compare sits
-on the admission. Nothing is admitted during the reset sweep, so its writes
-need no compare.
+S2, and the SECDED flags of such a read are not counted. The flags of a
+context read are registered in S1 and counted in S2 only when the word read
+is the one that S2 selects and S3 does not take S4 instead, so the selects
+of the bypass mask them and no compare sits on the admission. Nothing is
+admitted during the reset sweep, so its writes need no compare.
 
 Admission
 ---------
@@ -619,7 +619,13 @@ entry whose run has been closed in the meantime is dropped when it reaches
 the head. A reclaim of the head is also made while the FIFO holds 112 entries
 or more, and when it is full a new opening pushes out the oldest entry, whose
 run is then no longer reclaimed. A reclaim that finds the run already closed
-does nothing.
+changes no context and clears the open bit of its buffer in the order, which
+a context with a double error can have left set (section SECDED errors). The
+buffer cannot be allocated again before that reclaim reaches S4, because
+nothing is admitted between the choice of the reclaim and its admission and
+the writer takes far longer than four cycles to release a buffer, so the bit
+never belongs to a newer run. The open-run count drops only for a bit that
+was set.
 
 Flush requests and event requests wait in FIFOs of 64 and 32 entries in
 block RAM with SECDED. Each FIFO has two banks of alternate entries, so that
@@ -2023,9 +2029,8 @@ code word with a double error is counted in both.
 
 Only a read whose word is used is counted. The staging lanes that a row read
 decodes but that its line does not take are not counted (section Staging
-read port). A context read that the bypass from S4 or the hold registers
-replaces is not counted, and this covers every read that meets the S4 write
-of its queue. An arm-state read that meets the decision write of its CQ and
+read port). A context read that a newer context replaces in S2 or S3 is not
+counted, and this covers every read that meets the S4 write of its queue. An arm-state read that meets the decision write of its CQ and
 a deadline read that meets a write of its entry are not counted either.
 
 A second read of the same word counts again, because no memory is
@@ -2055,6 +2060,7 @@ Outcomes
        and unsignaled at 0, and S4 writes it back so. The other fields are
        kept as read.
      - The open run is lost, and its buffer with it until an engine reset.
+       Its opening is dropped from the order by the next reclaim of it.
        Completions are dropped and counted in SLICE_STATUS until the queue
        is configured. No flush, event or ring-full error is made.
    * - deadline table
