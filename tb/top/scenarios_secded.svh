@@ -152,15 +152,46 @@
     ecc_double_expected = secded_reads_double;
   endtask
 
+  // count, CRC and next WQE counter of each queue when the consumer has passed over the first
+  // completions of the queue, and the consumer's error count and first error kind
+  task automatic secded_check_consumer(input int cqs [$], input int passed_over, input int errors,
+                                       input int first_kind);
+    logic [31:0] count, crc, state, value, expected_crc;
+    foreach (cqs[i]) begin
+      cqe_tb_ring ring;
+      ring = reference.current[cqs[i]];
+      expected_crc = 32'hffff_ffff;
+      for (int k = passed_over; k < ring.accepted.size(); k++)
+        expected_crc = cqe_tb_ref_pkg::stream_crc(expected_crc, ring.accepted[k], ring.layout);
+      consumer_queue(cqs[i], count, crc, state);
+      if (count != 32'(ring.accepted.size() - passed_over))
+        fail($sformatf("cq %0d: consumer checked %0d completions, expected %0d", cqs[i], count,
+                       ring.accepted.size() - passed_over));
+      if (crc != expected_crc)
+        fail($sformatf("cq %0d: consumer CRC %08h, expected %08h", cqs[i], crc, expected_crc));
+      if (state[31:16] != 16'(stimulus.queue_count[cqs[i]]))
+        fail($sformatf("cq %0d: consumer expects wqe counter %0d next, %0d sent", cqs[i], state[31:16],
+                       stimulus.queue_count[cqs[i]]));
+      if (state[12:0] != 13'(ring.producer))
+        fail($sformatf("cq %0d: consumer index %0d, producer index %0d", cqs[i], state[12:0], ring.producer));
+    end
+    reg_read(REG_CONSUMER_ERRORS, value);
+    $display("INFO consumer counted %0d errors, first of kind %0d on cq %0d", value[15:0], value[31:28], value[25:16]);
+    if (value[15:0] != 16'(errors) || (errors != 0 && value[31:28] != 4'(first_kind)))
+      fail($sformatf("consumer counted %0d errors, first of kind %0d, expected %0d of kind %0d", value[15:0],
+                     value[31:28], errors, first_kind));
+  endtask
+
   // One queue per slice takes a run of eight and then a run of three. The flips go into the
   // first run: lane 0 of its full entry row (record bit 14, opcode bit 2, which the title
   // carries) and lane 3 of its mini row (mini-entry 3, bit 18, byte count bit 2). Each
   // flipped word is read once by the writer, for the title line or for the mini line.
   //
-  // A single error must be corrected and counted once in ECC_SINGLE. For a double error the
-  // specification says only that it is detected and counted in ECC_DOUBLE, and gives no
-  // outcome for the data. The scenario expects the word to pass uncorrected, so with both
-  // flips in check bits the entries reach the host unchanged and the consumer finds no error.
+  // A single error must be corrected and counted once in ECC_SINGLE. A double error is
+  // counted in ECC_DOUBLE and poisons the lines built from the word. A double error in lane 0
+  // of the full row poisons the title and the mini slot of the run, so the consumer counts one
+  // poisoned line per queue and passes over the eight completions of the run. With the flips
+  // in check bits, the poison bit is the only change in the lines.
   task automatic scenario_secded_staging(input bit double);
     int cqs [$] = '{40, 296, 552, 808};
     consumer_start();
@@ -173,14 +204,29 @@
     foreach (cqs[i]) send_run(cqs[i], 8, random_key());
     foreach (cqs[i]) send_run(cqs[i], 3, random_key());
     pad_to_events(cqs);
-    consumer_wait(queue_total(cqs));
-    consumer_check_queues(cqs);
+    if (double) begin
+      foreach (cqs[i]) begin
+        reference.current[cqs[i]].poisoned[0] = 1;
+        reference.current[cqs[i]].poisoned[1] = 1;
+      end
+      consumer_wait(queue_total(cqs) - 8 * cqs.size());
+      secded_check_consumer(cqs, 8, cqs.size(), 11);
+    end else begin
+      consumer_wait(queue_total(cqs));
+      consumer_check_queues(cqs);
+    end
     secded_check_flips(8);
   endtask
 
   // Slice 1 only. The first entry written into each bank of the flush FIFO and of the event
   // FIFO is flipped: flush request bit 26 (line 0 address bit 3) and event request bit 18
-  // (producer index bit 2), or for a double error the two check bits named above.
+  // (producer index bit 2), or for a double error the two check bits named above. These are
+  // the flush and the event request of the first run of each queue.
+  //
+  // A double error discards the flush request in the writer and the event request in the
+  // slice. The first two lines of each ring are then never written, and the event of the next
+  // run covers them: the consumer counts two owner errors and a gap per queue and checks six
+  // of the eight completions. The two buffers named by the lost requests stay unreleased.
   task automatic scenario_secded_fifos(input bit double);
     int cqs [$] = '{300, 301};
     consumer_start();
@@ -196,8 +242,22 @@
       send_run(301, 2, random_key());
     end
     pad_to_events(cqs);
-    consumer_wait(queue_total(cqs));
-    consumer_check_queues(cqs);
+    if (double) begin
+      logic [31:0] value;
+      foreach (cqs[i]) begin
+        reference.current[cqs[i]].lost[0] = 1;
+        reference.current[cqs[i]].lost[1] = 1;
+        reference.current[cqs[i]].lost_completions = 2;
+      end
+      staging_lost[1] = 2;
+      consumer_wait(queue_total(cqs) - 2 * cqs.size());
+      secded_check_consumer(cqs, 2, 3 * cqs.size(), 3);
+      reg_read(REG_SLICE_STATUS + 16'd1, value);
+      if (value[6:0] != 7'd62) fail($sformatf("slice 1 has %0d free buffers, expected 62", value[6:0]));
+    end else begin
+      consumer_wait(queue_total(cqs));
+      consumer_check_queues(cqs);
+    end
     secded_check_flips(4);
   endtask
 
@@ -212,55 +272,9 @@
 
   // a line built from a staging lane with a double error, as decoded and with the poison bit
   function automatic void secded_poison_line(input int cq, input int index, input logic [511:0] flips);
-    cqe_tb_ring ring;
-    ring = reference.current[cq];
-    ring.lines[index] ^= flips;
-    ring.lines[index][6 * 64 + 63] = 1'b1;
+    reference.current[cq].lines[index] ^= flips;
+    reference.current[cq].poisoned[index] = 1;
   endfunction
-
-  // completions of poisoned lines, which the consumer passes over
-  bit secded_unread [int][int];
-
-  function automatic void secded_skip(input int cq, input int first, input int count);
-    for (int wqe = first; wqe < first + count; wqe++) secded_unread[cq][wqe] = 1;
-  endfunction
-
-  // count, CRC and next WQE counter of each queue from the completions that the consumer
-  // expands, and the consumer's error count with the kind of its first error
-  task automatic secded_check_consumer(input int cqs [$], input int errors, input int first_kind);
-    logic [31:0] count, crc, state, value;
-    foreach (cqs[i]) begin
-      cqe_tb_ring ring;
-      int cq, expected_count;
-      logic [31:0] expected_crc;
-      cq = cqs[i];
-      ring = reference.current[cq];
-      expected_count = 0;
-      expected_crc = 32'hffff_ffff;
-      foreach (ring.accepted[k]) begin
-        if (secded_unread.exists(cq) && secded_unread[cq].exists(int'(ring.accepted[k].wqe_counter))) continue;
-        expected_count++;
-        expected_crc = stream_crc(expected_crc, ring.accepted[k], ring.layout);
-      end
-      consumer_queue(cq, count, crc, state);
-      if (count != 32'(expected_count))
-        fail($sformatf("cq %0d: consumer checked %0d completions, expected %0d", cq, count, expected_count));
-      if (crc != expected_crc)
-        fail($sformatf("cq %0d: consumer CRC %08h, expected %08h", cq, crc, expected_crc));
-      if (state[31:16] != 16'(stimulus.queue_count[cq]))
-        fail($sformatf("cq %0d: consumer expects wqe counter %0d next, %0d sent", cq, state[31:16],
-                       stimulus.queue_count[cq]));
-      if (state[12:0] != 13'(ring.producer))
-        fail($sformatf("cq %0d: consumer index %0d, producer index %0d", cq, state[12:0], ring.producer & 13'h1fff));
-    end
-    reg_read(REG_CONSUMER_ERRORS, value);
-    if (value[15:0] != 16'(errors))
-      fail($sformatf("consumer counted %0d errors, expected %0d (first of kind %0d on cq %0d)", value[15:0], errors,
-                     value[31:28], value[25:16]));
-    else if (errors != 0 && value[31:28] != 4'(first_kind))
-      fail($sformatf("first consumer error of kind %0d on cq %0d, expected kind %0d", value[31:28], value[25:16],
-                     first_kind));
-  endtask
 
   function automatic void secded_expect_reads(input int watch, input int reads, input string what);
     if (secded_reads[watch] != reads)
@@ -298,15 +312,15 @@
     // title bits 4 and 5 hold opcode bits 2 and 3
     secded_poison_line(40, 0, 512'(3) << 4);
     secded_poison_line(40, 1, '0);
-    secded_skip(40, 0, 8);
     secded_poison_line(296, 1, 512'(3) << (3 * 64 + 18));
-    secded_skip(296, 0, 8);
     secded_poison_line(552, 0, 512'(3) << 84);
-    secded_skip(552, 0, 1);
 
     pad_to_events(cqs);
     consumer_wait(queue_total(cqs) - 17);
-    secded_check_consumer(cqs, 3, 11);
+    secded_check_consumer('{40}, 8, 3, 11);
+    secded_check_consumer('{296}, 8, 3, 11);
+    secded_check_consumer('{552}, 1, 3, 11);
+    secded_check_consumer('{808}, 0, 3, 11);
     secded_check_applied();
     secded_expect_reads(0, 1, "full row lane 0 of slice 0");
     secded_expect_reads(5, 1, "mini row lane 3 of slice 1");
@@ -338,18 +352,16 @@
 
     ring = reference.current[300];
     if (!secded_plant_expectation) begin
-      for (int index = 0; index < 2; index++) begin
-        ring.lines[index] = '0;
-        ring.unwritten[index] = 1;
-      end
-      void'(ring.accepted.pop_front());
-      void'(ring.accepted.pop_front());
+      ring.lost[0] = 1;
+      ring.lost[1] = 1;
+      ring.lost_completions = 2;
       staging_lost[1] = 1;
     end
 
     pad_to_events(cqs);
     consumer_wait(queue_total(cqs) - (secded_plant_expectation ? 0 : 2));
-    secded_check_consumer(cqs, secded_plant_expectation ? 0 : 3, 3);
+    secded_check_consumer('{300}, secded_plant_expectation ? 0 : 2, secded_plant_expectation ? 0 : 3, 3);
+    secded_check_consumer('{301}, 0, secded_plant_expectation ? 0 : 3, 3);
     secded_check_applied();
     secded_expect_reads(8, 1, "first flush request of bank 0");
     secded_expect_reads(11, 1, "first event request of bank 1");
@@ -426,7 +438,9 @@
     consumer_wait_queues(cqs, 500);
     consumer_check_queues(cqs);
     secded_check_applied();
-    secded_expect_reads(12, 1, "context of cq 291");
+    // the completion behind the first can read the word again before it is written back
+    $display("INFO context of cq 291 read %0d times with its flips", secded_reads[12]);
+    if (secded_reads[12] == 0) fail("the flipped context of cq 291 was never read");
 
     // The lost buffer never returns to the free mask. Whether SLICE_STATUS still counts the
     // lost run as open is not specified, so the drain at the end takes what the slice reports.
