@@ -3108,6 +3108,14 @@ kept with its reason.
        without a ring-full event.
      - The host learns of it only from ECC_DOUBLE and the dropped count of
        SLICE_STATUS, which do not name the queue.
+   * - A single error in a deadline entry is corrected and counted on every
+       scan until the entry is written again.
+     - The scanner reads every entry each 5.12 us, so one flipped bit in the
+       entry of an idle queue adds about 195,000 counts a second and
+       saturates the slice's 16-bit single-bit counter in about 0.34 s.
+       ECC_SINGLE then no longer shows other single errors of that slice.
+       The scenario secded_deadline_single counts six reads of such an entry
+       in 30 us.
 
 Floorplan
 =========

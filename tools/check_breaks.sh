@@ -55,6 +55,22 @@ consumer_reset_bridge|bridge_control_kept||CONTROL [0-9a-f]{8} after the bridge 
 consumer_reset_bridge|bridge_reset_unseen||bridge reset never asserted|
 consumer_reset_bridge|bridge_reset_suppressed||CONTROL [0-9a-f]{8} after the bridge reset|bridge reset never asserted
 rate_staging_burst|dispatch_slowed|+scale=16 +timeout_us=200000|burst 0 taken at [0-9.]+ M/s, below the 50 M/s engine rate|
+secded_staging_data_double|-|||
+secded_fifos_data_double|-|||
+secded_context_single|-|||
+secded_context_double|-|||
+secded_deadline_single|-|||
+secded_deadline_double|-|||
+secded_order_single|-|||
+secded_order_double|-|||
+secded_staging_data_double|secded_poison_dropped||consumer checked [0-9]+ of [0-9]+ completions after 1500 us|
+secded_fifos_data_double|secded_flush_taken||slice 1 has 64 free buffers with every run closed, expected 63|
+secded_context_single|secded_bypassed_counted||[0-9]+ single-bit corrections, 1 flipped words read|
+secded_context_double|secded_context_taken||slice 1 dropped 0 completions after the double error, expected 2|
+secded_deadline_single|secded_deadline_uncounted||ECC_SINGLE 0 after the flip was put back, expected [0-9]+|
+secded_deadline_double|secded_deadline_waited||consumer checked 0 of 3 completions after 40 us|
+secded_order_single|secded_opening_uncounted||0 single-bit corrections, 1 flipped words read|
+secded_order_double|secded_opening_taken||cq [0-9]+, opening [0-9]+: run (open|reclaimed), expected (reclaimed|open)|
 EOF
 }
 

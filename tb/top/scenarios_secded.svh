@@ -265,6 +265,24 @@
   // does not give, to show that its checks fail
   bit secded_plant_expectation = $test$plusargs("plant_secded");
 
+  // +break=<name> disturbs the slices at the start of a scenario below, so that its checks must fail
+  task automatic secded_break();
+`ifndef GATE_NETLIST
+    case (break_check)
+      "secded_poison_dropped":     force dut.core.g_slice[0].queue_slice.stage_uncorrectable = '0;
+      "secded_flush_taken":        force dut.core.g_slice[1].queue_slice.flush_uncorrectable = 1'b0;
+      "secded_bypassed_counted":   force dut.core.g_slice[1].queue_slice.context_used = 1'b1;
+      "secded_context_taken":      force dut.core.g_slice[1].queue_slice.context_double = 1'b0;
+      "secded_deadline_uncounted": force dut.core.g_slice[1].queue_slice.deadline_single = 1'b0;
+      "secded_deadline_waited":    force dut.core.g_slice[1].queue_slice.timer.probe_uncorrectable = 1'b0;
+      "secded_opening_uncounted":  force dut.core.g_slice[1].queue_slice.order_single = 1'b0;
+      "secded_opening_taken":      force dut.core.g_slice[1].queue_slice.order.head_uncorrectable = 1'b0;
+      default: return;
+    endcase
+    break_applied("the start of the scenario");
+`endif
+  endtask
+
   function automatic void secded_check_applied();
     if (secded_applied != secded_planted)
       fail($sformatf("%0d of %0d planted flips were applied", secded_applied, secded_planted));
@@ -294,6 +312,7 @@
     int cqs [$] = '{40, 296, 552, 808};
     int stale [$];
     logic [511:0] flips;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     foreach (cqs[i]) configure_cq(cqs[i], 6, i % 2, 16);
@@ -339,6 +358,8 @@
   task automatic scenario_secded_fifos_data();
     int cqs [$] = '{300, 301};
     cqe_tb_ring ring;
+    logic [31:0] value;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     configure_cq(300, 6, 0, 2);
@@ -362,6 +383,10 @@
     consumer_wait(queue_total(cqs) - (secded_plant_expectation ? 0 : 2));
     secded_check_consumer('{300}, secded_plant_expectation ? 0 : 2, secded_plant_expectation ? 0 : 3, 3);
     secded_check_consumer('{301}, 0, secded_plant_expectation ? 0 : 3, 3);
+    reg_read(REG_SLICE_STATUS + 16'(1), value);
+    if (int'(value[6:0]) != NUM_BUFFERS - staging_lost[1])
+      fail($sformatf("slice 1 has %0d free buffers with every run closed, expected %0d", value[6:0],
+                     NUM_BUFFERS - staging_lost[1]));
     secded_check_applied();
     secded_expect_reads(8, 1, "first flush request of bank 0");
     secded_expect_reads(11, 1, "first event request of bank 1");
@@ -376,6 +401,7 @@
   task automatic scenario_secded_context_single();
     int cqs [$] = '{290};
     key_t key;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     configure_cq(290, 6, 0, 16);
@@ -406,6 +432,7 @@
     cqe_tb_ring ring;
     key_t key;
     logic [31:0] value;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     configure_cq(291, 6, 0, 16);
@@ -481,6 +508,7 @@
     int cqs [$] = '{300};
     logic [31:0] value;
     int expected;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     configure_cq(300, 6, 0, 4);
@@ -510,6 +538,7 @@
     int cqs [$] = '{260};
     cqe_tb_ring ring;
     logic [31:0] count, crc, state;
+    secded_break();
     consumer_start();
     configure_eq(0, 4);
     secded_configure_timed(260, 6, 200);
@@ -541,6 +570,7 @@
     int cqs [$];
     int first;
     logic [31:0] value;
+    secded_break();
     configure_eq(0, 4);
     for (int i = 0; i < 60; i++) begin
       configure_cq(356 + i, 4, 0, 200, 0, 0);
