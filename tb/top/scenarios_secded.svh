@@ -197,6 +197,7 @@
       secded_check_consumer(cqs, 2, 3 * cqs.size(), 3);
       reg_read(REG_SLICE_STATUS + 16'd1, value);
       if (value[6:0] != 7'd62) fail($sformatf("slice 1 has %0d free buffers, expected 62", value[6:0]));
+      buffers_lost[1] = 2;
     end else begin
       consumer_wait(queue_total(cqs));
       consumer_check_queues(cqs);

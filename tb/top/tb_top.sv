@@ -178,6 +178,8 @@ module tb_top;
   longint          first_send_ps = -1;
   int              ecc_single_expected;
   int              ecc_double_expected;
+  // staging buffers that a scenario expects a slice never to get back
+  int              buffers_lost [4];
 
   // resets seen since the scenario cleared them, taken as seen on the netlist, which keeps no reset names
   bit reset_seen [3];
@@ -437,7 +439,7 @@ module tb_top;
       for (int slice = 0; slice < 4; slice++) begin
         logic [31:0] value;
         reg_read(REG_SLICE_STATUS + 16'(slice), value);
-        if (int'(value[6:0]) + int'(value[14:8]) != NUM_BUFFERS) busy = 1;
+        if (int'(value[6:0]) + int'(value[14:8]) != NUM_BUFFERS - buffers_lost[slice]) busy = 1;
       end
       quiet = busy ? 0 : quiet + 1;
       #1_000_000;

@@ -390,7 +390,7 @@ module tb_consumer;
   // faults for one run
   typedef enum int {
     FAULT_NONE, FAULT_GAP, FAULT_REPEAT, FAULT_TITLE_COUNT, FAULT_OWNER, FAULT_LAYOUT, FAULT_QUEUE,
-    FAULT_LINE_KIND, FAULT_SPLIT
+    FAULT_LINE_KIND, FAULT_SPLIT, FAULT_POISON_FULL, FAULT_POISON_TITLE, FAULT_POISON_MINI
   } fault_t;
 
   function automatic logic [7:0] trailer_byte(input logic owner, input logic [1:0] kind, input logic layout,
@@ -446,6 +446,7 @@ module tb_consumer;
       data[511:504] = trailer_byte(fault == FAULT_OWNER ? !owner : owner,
                                    fault == FAULT_LINE_KIND ? LINE_MINI : LINE_FULL,
                                    fault == FAULT_LAYOUT ? !cq_layout[cq] : cq_layout[cq], 1);
+      data[64 * 6 + 63] = fault == FAULT_POISON_FULL;
       host[ring_line(cq, position)] = data;
       cq_wqe[cq]++;
       if (fault inside {FAULT_NONE, FAULT_GAP, FAULT_REPEAT})
@@ -457,6 +458,7 @@ module tb_consumer;
       data = '0;
       data[63:0] = {12'd0, 10'(cq), shared.flow, shared.status, shared.opcode, shared.source};
       data[511:504] = trailer_byte(owner, LINE_TITLE, cq_layout[cq], length);
+      data[64 * 6 + 63] = fault == FAULT_POISON_TITLE;
       host[ring_line(cq, position)] = data;
       if (fault == FAULT_SPLIT) begin
         cq_producer[cq] = (cq_producer[cq] + 1) % INDEX_MOD;
@@ -484,6 +486,7 @@ module tb_consumer;
           add_reference(cq, record);
       end
       mini[511:504] = trailer_byte(ring_owner(cq, position + 1), LINE_MINI, cq_layout[cq], mini_count);
+      mini[64 * 6 + 63] = fault == FAULT_POISON_MINI;
       host[ring_line(cq, position + 1)] = mini;
       lines_written += 2;
     end
@@ -766,7 +769,8 @@ module tb_consumer;
     wait_sweep();
     for (int run = 0; run < 5; run++) begin
       if (run == 2)
-        write_run(cq, fault inside {FAULT_GAP, FAULT_REPEAT, FAULT_TITLE_COUNT, FAULT_SPLIT} ? 3 : 1, fault);
+        write_run(cq, fault inside {FAULT_GAP, FAULT_REPEAT, FAULT_TITLE_COUNT, FAULT_SPLIT, FAULT_POISON_TITLE,
+                                    FAULT_POISON_MINI} ? 3 : 1, fault);
       else
         write_run(cq, run + 1, FAULT_NONE);
       request_event(cq, 0);
@@ -1026,6 +1030,10 @@ module tb_consumer;
     fault_case("queue", FAULT_QUEUE, 7, 0);
     fault_case("line kind", FAULT_LINE_KIND, 4, 0);
     fault_case("split", FAULT_SPLIT, 8, 0);
+    // a poisoned line is counted once and its completions are passed over without a gap
+    fault_case("poisoned full entry", FAULT_POISON_FULL, 11, 1);
+    fault_case("poisoned title", FAULT_POISON_TITLE, 11, 1);
+    fault_case("poisoned mini slot", FAULT_POISON_MINI, 11, 1);
     event_case("ring full", 1, 0, 1'b0, 7'h10, 0, 0);
     event_case("disabled queue", 0, 1, 1'b1, 7'h10, 1, 0);
     event_case("range", 0, 9, 1'b0, 7'h03, 0, 9);
