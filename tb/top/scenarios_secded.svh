@@ -249,11 +249,11 @@
         reference.current[cqs[i]].lost[1] = 1;
         reference.current[cqs[i]].lost_completions = 2;
       end
-      staging_lost[1] = 2;
       consumer_wait(queue_total(cqs) - 2 * cqs.size());
       secded_check_consumer(cqs, 2, 3 * cqs.size(), 3);
       reg_read(REG_SLICE_STATUS + 16'd1, value);
       if (value[6:0] != 7'd62) fail($sformatf("slice 1 has %0d free buffers, expected 62", value[6:0]));
+      buffers_lost[1] = 2;
     end else begin
       consumer_wait(queue_total(cqs));
       consumer_check_queues(cqs);
@@ -376,7 +376,7 @@
       ring.lost[0] = 1;
       ring.lost[1] = 1;
       ring.lost_completions = 2;
-      staging_lost[1] = 1;
+      buffers_lost[1] = 1;
     end
 
     pad_to_events(cqs);
@@ -384,9 +384,9 @@
     secded_check_consumer('{300}, secded_plant_expectation ? 0 : 2, secded_plant_expectation ? 0 : 3, 3);
     secded_check_consumer('{301}, 0, secded_plant_expectation ? 0 : 3, 3);
     reg_read(REG_SLICE_STATUS + 16'(1), value);
-    if (int'(value[6:0]) != NUM_BUFFERS - staging_lost[1])
+    if (int'(value[6:0]) != NUM_BUFFERS - buffers_lost[1])
       fail($sformatf("slice 1 has %0d free buffers with every run closed, expected %0d", value[6:0],
-                     NUM_BUFFERS - staging_lost[1]));
+                     NUM_BUFFERS - buffers_lost[1]));
     secded_check_applied();
     secded_expect_reads(8, 1, "first flush request of bank 0");
     secded_expect_reads(11, 1, "first event request of bank 1");
@@ -483,7 +483,7 @@
       #1_000_000;
     end
     $display("INFO slice 1 after the lost run: %0d free buffers, %0d open runs", value[6:0], value[14:8]);
-    staging_lost[1] = 1 - int'(value[14:8]);
+    buffers_lost[1] = 1 - int'(value[14:8]);
     ecc_single_expected = 1;
     ecc_double_expected = 1;
   endtask
