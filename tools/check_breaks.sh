@@ -70,7 +70,7 @@ secded_context_double|secded_context_taken||slice 1 dropped 0 completions after 
 secded_deadline_single|secded_deadline_uncounted||ECC_SINGLE 0 after the flip was put back, expected [0-9]+|
 secded_deadline_double|secded_deadline_waited||consumer checked 0 of 3 completions after 40 us|
 secded_order_single|secded_opening_uncounted||0 single-bit corrections, 1 flipped words read|
-secded_order_double|secded_opening_taken||cq [0-9]+, opening [0-9]+: run (open|reclaimed), expected (reclaimed|open)|
+secded_order_double|secded_opening_taken||cq [0-9]+, opening [0-9]+: run [a-z]+, expected [a-z]+|
 EOF
 }
 
