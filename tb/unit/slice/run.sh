@@ -40,6 +40,10 @@ faults=(
   "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[fetched_bank];#read_data <= bank_data[0];"
   "configure_wait_lag#cqe_slice.sv#events_outstanding <= event_held || (event_valid && event_ready)#events_outstanding <= event_held"
   "event_room_one_over#cqe_slice.sv#32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)#32'(event_count) + 32'(ops_in_flight) <= (1 << EVENT_DEPTH_LOG2)"
+  "stage_lanes_unmasked#cqe_slice_stage.sv#read_used <= read_enable ? read_lanes : '0;#read_used <= read_enable ? 8'hff : '0;"
+  "event_double_kept#cqe_slice_fifo.sv#assign discard = DISCARD && move && fetched_double;#assign discard = 1'b0;"
+  "deadline_double_ignored#cqe_slice_timer.sv#assign probe_hit = probe_valid && (probe_uncorrectable#assign probe_hit = probe_valid && (1'b0"
+  "opening_double_kept#cqe_slice_order.sv#head_current && !head_uncorrectable && open#head_current && open"
 )
 
 status=0

@@ -666,6 +666,45 @@ module tb_slice;
     disable_queue(93);
     wait_idle();
     clear_log();
+
+    // a deadline with a double error is taken as passed: the timer operation closes the run
+    // early, makes the event and writes the entry again, so it is counted once
+    configure(94, 8, 'h6400, 1'b0, 0, 200);
+    complete(94, 1);
+    wait_idle();
+    events.delete();
+    dut.timer.deadlines.memory.storage[94] ^= 23'h3 << 17;
+    repeat (600) @(negedge clk);
+    if (events.size() != 1 || events[0].cq[7:0] != 8'd94)
+      fail($sformatf("deadline double error: %0d events, expected one of queue 94", events.size()));
+    double_count += 1;
+    expect_counts("deadline double error", single_count, double_count);
+    repeat (600) @(negedge clk);
+    expect_counts("deadline double error rewritten", single_count, double_count);
+    disable_queue(94);
+    wait_idle();
+    clear_log();
+
+    // an opening with a double error is dropped at the head like that of a closed run
+    configure(95, 8, 'h6500, 1'b0, 200, 0);
+    configure(96, 8, 'h6600, 1'b0, 200, 0);
+    position = int'(dut.order.write_pointer);
+    complete(95, 1);
+    complete(96, 1);
+    wait_idle();
+    dut.order.openings.memory.storage[(position + 1) % 128] ^= 24'h3 << 18;
+    complete(95, 2);
+    wait_idle();
+    repeat (10) @(negedge clk);
+    double_count += 1;
+    expect_counts("opening order double error", single_count, double_count);
+    if (!dut.order.head_valid || dut.order.head_queue != 8'd95)
+      fail($sformatf("opening order double error: head queue %0d, valid %0d", dut.order.head_queue,
+                     dut.order.head_valid));
+    disable_queue(95);
+    disable_queue(96);
+    wait_idle();
+    clear_log();
     check_drained("table errors");
   endtask
 
