@@ -2176,6 +2176,20 @@ next completion of the queue as a gap. The buffer that the request named is
 not released, so the slice has one buffer fewer (SLICE_STATUS free_buffers)
 until an engine reset.
 
+Tests
+-----
+
+The top-level scenarios secded_staging_double and secded_fifos_double place
+double errors in check bits of the staging lanes and of the flush and event
+FIFOs of slice 1, and check the poisoned lines, the lines and events that are
+not written, the lost buffers, the consumer's errors, counts and CRCs and
+ECC_DOUBLE. The slice unit testbench checks the lane mask of the counts, the
+marked flush request, the discarded event request, the deadline taken as
+passed and written again, and the dropped opening, and catches a planted
+fault of each. The consumer unit testbench checks a poisoned full entry,
+title and mini slot. The outcomes in the context, the record FIFO, the replay
+log, the order table and the release queues have no test.
+
 Clocks, crossings and resets
 ============================
 
