@@ -2187,8 +2187,25 @@ ECC_DOUBLE. The slice unit testbench checks the lane mask of the counts, the
 marked flush request, the discarded event request, the deadline taken as
 passed and written again, and the dropped opening, and catches a planted
 fault of each. The consumer unit testbench checks a poisoned full entry,
-title and mini slot. The outcomes in the context, the record FIFO, the replay
-log, the order table and the release queues have no test.
+title and mini slot.
+
+Eight more top-level scenarios flip data bits and keep flips across reads.
+secded_staging_data_double poisons a title and its mini slot, a mini slot
+alone and a full entry with the flipped bits left in place, and keeps a double
+error in a mini row lane that runs of up to three never use, which is decoded
+on every read and never counted. secded_fifos_data_double discards a flush
+request with a double error in its line address and an event request with one
+in its producer index. secded_context_single reads a context with a single
+error in each code word four times in a burst and counts it once,
+secded_context_double puts a queue with an open run into the error state, and
+secded_deadline_single counts a kept single error in a deadline on every scan.
+secded_deadline_double brings an event forward from a deadline 200 us ahead,
+and secded_order_single and secded_order_double check which runs are reclaimed
+after an error in the oldest opening. Each checks ECC_SINGLE and ECC_DOUBLE
+exactly and fails on a disturbance of the slice in ``make sim-check-breaks``
+(run record *SECDED outcome scenarios*). The outcomes in the record FIFO, the
+replay log, the order table and the release queues have no test, nor has a
+staging row read again for a lone line 1 or in a replay walk.
 
 Clocks, crossings and resets
 ============================
