@@ -311,7 +311,6 @@
   task automatic scenario_secded_staging_data();
     int cqs [$] = '{40, 296, 552, 808};
     int stale [$];
-    logic [511:0] flips;
     secded_break();
     consumer_start();
     configure_eq(0, 4);
