@@ -60,7 +60,8 @@ other four openings reclaimed). All eight fail.
 `make sim-check-breaks` has sixteen more rows: each scenario clean, and each with a +break that
 forces one slice signal from the start of the scenario. All sixteen behave (1 min 30 s, two at
 a time, on the build of `make sim`). A row with an unknown break was reported as `BAD ...
-passes`.
+passes`. The whole target on commit 3a3805a, the same testbench and RTL, took 17 min 55 s with
+its own build at -j 2, and 53 of 53 rows behaved.
 
 | Break | Disturbance | First failure seen |
 |---|---|---|
