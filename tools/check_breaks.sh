@@ -63,6 +63,22 @@ host_trace_lost_saturation|trace_lost_wraps||TRACE_LOST past the top: 0076 reads
 host_trace_bridge_reset|trace_bridge_writes_blocked||entries read in the first trace read after the bridge reset: entry 0 is [0-9a-f]{16}, expected [0-9a-f]{16}|
 smoke|layouts_uniform||mini slots of layout 0 and 1: [0-9]+ and 0, expected both|
 rate_runs_of_eight|layouts_uniform||layouts not mixed: [0-9]+ and 0 completions of layout 0 and 1 in the middle half|
+secded_staging_data_double|-|||
+secded_fifos_data_double|-|||
+secded_context_single|-|||
+secded_context_double|-|||
+secded_deadline_single|-|||
+secded_deadline_double|-|||
+secded_order_single|-|||
+secded_order_double|-|||
+secded_staging_data_double|secded_poison_dropped||consumer checked [0-9]+ of [0-9]+ completions after 1500 us|
+secded_fifos_data_double|secded_flush_taken||slice 1 has 64 free buffers with every run closed, expected 63|
+secded_context_single|secded_bypassed_counted||[0-9]+ single-bit corrections, 1 flipped words read|
+secded_context_double|secded_context_taken||slice 1 dropped 0 completions after the double error, expected 2|
+secded_deadline_single|secded_deadline_uncounted||ECC_SINGLE 0 after the flip was put back, expected [0-9]+|
+secded_deadline_double|secded_deadline_waited||consumer checked 0 of 3 completions after 40 us|
+secded_order_single|secded_opening_uncounted||0 single-bit corrections, 1 flipped words read|
+secded_order_double|secded_opening_taken||cq [0-9]+, opening [0-9]+: run [a-z]+, expected [a-z]+|
 EOF
 }
 

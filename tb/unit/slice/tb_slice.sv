@@ -16,10 +16,13 @@ module tb_slice;
   logic           flush_valid;
   logic           flush_ready = 1'b0;
   flush_t         flush;
+  logic           flush_uncorrectable;
   logic           stage_read = 1'b0;
   logic [5:0]     stage_buffer = '0;
   logic           stage_row = 1'b0;
+  logic [7:0]     stage_lanes = '0;
   logic [511:0]   stage_data;
+  logic [7:0]     stage_uncorrectable;
   logic           release_valid = 1'b0;
   logic [5:0]     release_buffer = '0;
   logic           event_valid;
@@ -84,6 +87,7 @@ module tb_slice;
   int release_delay_max = 12;
   int flush_ready_percent = 100;
   int flushes_taken = 0;
+  int flushes_uncorrectable = 0;
 
   function automatic logic [63:0] lane(input logic [511:0] row, input int index);
     return row[64*index +: 64];
@@ -93,17 +97,22 @@ module tb_slice;
     return {value.source, value.opcode, value.status, value.flow};
   endfunction
 
-  // both rows back to back, as the writer reads them, each valid two cycles after its read
+  // both rows back to back, as the writer reads them, each valid two cycles after its read.
+  // The lanes are those of a run of eight, so lanes 2 to 7 of the full row and lane 0 of the
+  // mini row are read without their flags.
   task automatic read_rows(input logic [5:0] buffer, output logic [511:0] full_row,
                            output logic [511:0] mini_row);
     @(negedge clk);
     stage_read = 1'b1;
     stage_buffer = buffer;
     stage_row = 1'b0;
+    stage_lanes = 8'h03;
     @(negedge clk);
     stage_row = 1'b1;
+    stage_lanes = 8'hfe;
     @(negedge clk);
     stage_read = 1'b0;
+    stage_lanes = '0;
     full_row = stage_data;
     @(negedge clk);
     mini_row = stage_data;
@@ -193,6 +202,7 @@ module tb_slice;
       @(posedge clk);
       if (flush_valid && flush_ready) begin
         flushes_taken++;
+        if (flush_uncorrectable) flushes_uncorrectable++;
         request = flush;
         @(negedge clk);
         flush_ready = 1'b0;
@@ -606,12 +616,16 @@ module tb_slice;
     flush_ready_percent = 100;
     event_ready = 1'b1;
     wait_idle();
+    // the flush with a double error is offered marked, the event request is discarded, and
+    // lane 3 of a full row is not used, so its double error is not counted
     expect_lengths("table errors, FIFOs", '{1, 1, 1, 1});
-    if (events.size() != 4)
-      fail($sformatf("table errors: %0d events", events.size()));
+    if (events.size() != 3)
+      fail($sformatf("table errors: %0d events, expected 3", events.size()));
+    if (flushes_uncorrectable != 1)
+      fail($sformatf("table errors: %0d flushes marked uncorrectable, expected 1", flushes_uncorrectable));
     check_events();
     single_count += 3;
-    double_count += 3;
+    double_count += 2;
     expect_counts("FIFOs and staging", single_count, double_count);
     disable_queue(90);
     wait_idle();
@@ -650,6 +664,45 @@ module tb_slice;
       fail($sformatf("opening order: head queue %0d", dut.order.head_queue));
     disable_queue(92);
     disable_queue(93);
+    wait_idle();
+    clear_log();
+
+    // a deadline with a double error is taken as passed: the timer operation closes the run
+    // early, makes the event and writes the entry again, so it is counted once
+    configure(94, 8, 'h6400, 1'b0, 0, 200);
+    complete(94, 1);
+    wait_idle();
+    events.delete();
+    dut.timer.deadlines.memory.storage[94] ^= 23'h3 << 17;
+    repeat (600) @(negedge clk);
+    if (events.size() != 1 || events[0].cq[7:0] != 8'd94)
+      fail($sformatf("deadline double error: %0d events, expected one of queue 94", events.size()));
+    double_count += 1;
+    expect_counts("deadline double error", single_count, double_count);
+    repeat (600) @(negedge clk);
+    expect_counts("deadline double error rewritten", single_count, double_count);
+    disable_queue(94);
+    wait_idle();
+    clear_log();
+
+    // an opening with a double error is dropped at the head like that of a closed run
+    configure(95, 8, 'h6500, 1'b0, 200, 0);
+    configure(96, 8, 'h6600, 1'b0, 200, 0);
+    position = int'(dut.order.write_pointer);
+    complete(95, 1);
+    complete(96, 1);
+    wait_idle();
+    dut.order.openings.memory.storage[(position + 1) % 128] ^= 24'h3 << 18;
+    complete(95, 2);
+    wait_idle();
+    repeat (10) @(negedge clk);
+    double_count += 1;
+    expect_counts("opening order double error", single_count, double_count);
+    if (!dut.order.head_valid || dut.order.head_queue != 8'd95)
+      fail($sformatf("opening order double error: head queue %0d, valid %0d", dut.order.head_queue,
+                     dut.order.head_valid));
+    disable_queue(95);
+    disable_queue(96);
     wait_idle();
     clear_log();
     check_drained("table errors");
