@@ -15,7 +15,7 @@ TB_MODELS := $(sort $(filter-out %_pkg.sv,$(wildcard tb/link/*.sv tb/bridge/*.sv
 TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TB_TOP := tb/top/tb_top.sv $(wildcard tb/top/scenarios_*.svh)
 
-include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_secded.mk
+include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_secded.mk tb/top/scenarios_configure.mk
 
 VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps -Itb/top
@@ -25,7 +25,8 @@ SIM_SCENARIOS := smoke runs_one_to_eight runs_broken ring_wrap dr01_four_queues 
   dr04_forty_queues dr04_burst_one_queue dr07_staging_burst stalls drifting_clocks \
   dr03_training_phases dr10_header_error link_error_replay reset_engine reset_memory \
   reset_link_left reset_link_right reset_bridge ring_full_open_run reset_memory_events \
-  reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST) $(SIM_SCENARIOS_SECDED)
+  reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST) $(SIM_SCENARIOS_SECDED) \
+  $(SIM_SCENARIOS_CONFIGURE)
 
 SIM_PARALLEL ?= 1
 

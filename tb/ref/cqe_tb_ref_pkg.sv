@@ -8,7 +8,19 @@ package cqe_tb_ref_pkg;
     int cq;
     int kind;
     int producer_index;
+    int completions;
+    int generation;
+    int ring;
   } event_t;
+
+  // fields of an event entry past those of the first release
+  function automatic int entry_completions(input logic [127:0] entry);
+    return int'(entry[51:36]);
+  endfunction
+
+  function automatic int entry_epoch(input logic [127:0] entry);
+    return int'(entry[67:52]);
+  endfunction
 
   function automatic logic [7:0] trailer_byte(input bit owner, input logic [1:0] kind, input bit layout,
                                               input int count);
@@ -120,6 +132,9 @@ package cqe_tb_ref_pkg;
     int eq;
     int state;
     bit abandoned;
+    int generation;
+    longint created_ps;
+    bit before_reset;
 
     int producer;
     int consumer;
@@ -129,6 +144,8 @@ package cqe_tb_ref_pkg;
     bit pending;
     int pending_kind;
     int pending_index;
+    int pending_completions;
+    int discarded;
 
     logic [511:0] lines [$];
     record_t accepted [$];
@@ -153,6 +170,7 @@ package cqe_tb_ref_pkg;
       this.moderation_time = moderation_time;
       this.eq = eq;
       state = 1;
+      created_ps = $time;
     endfunction
 
     function int size();
@@ -212,22 +230,24 @@ package cqe_tb_ref_pkg;
       run.delete();
     endfunction
 
-    function void post_event(input int kind, input int index);
+    // a pending event keeps the latest index and kind and sums the completions it reports
+    function void post_event(input int kind, input int index, input int completions);
       event_t entry;
       entry.cq = cq;
       entry.kind = kind;
       entry.producer_index = index & 13'h1fff;
+      entry.completions = completions;
+      entry.generation = generation;
+      entry.ring = id;
       due.push_back(entry);
       if (armed) begin
-        entry.cq = cq;
-        entry.kind = kind;
-        entry.producer_index = index & 13'h1fff;
         events.push_back(entry);
         armed = 0;
       end else begin
         pending = 1;
         pending_kind = kind;
         pending_index = index & 13'h1fff;
+        pending_completions += completions;
       end
     endfunction
 
@@ -237,12 +257,38 @@ package cqe_tb_ref_pkg;
         entry.cq = cq;
         entry.kind = pending_kind;
         entry.producer_index = pending_index;
+        entry.completions = pending_completions;
+        entry.generation = generation;
+        entry.ring = id;
         events.push_back(entry);
         pending = 0;
+        pending_completions = 0;
         armed = 0;
       end else begin
         armed = 1;
       end
+    endfunction
+
+    // A configure or disable closes the open run, requests a last event for the unsignaled
+    // completions under this ring's generation, and drops whatever is then pending.
+    function void retire();
+      if (state == 1 && unsignaled != 0) begin
+        close_run();
+        post_event(EVENT_COMPLETION, producer, unsignaled);
+        unsignaled = 0;
+      end
+      close_run();
+      if (pending) discarded += pending_completions;
+      pending = 0;
+      pending_completions = 0;
+      armed = 0;
+      state = 0;
+    endfunction
+
+    function int written_completions();
+      int total = 0;
+      foreach (events[k]) total += events[k].completions;
+      return total;
     endfunction
 
     function bit same_run(input record_t r);
@@ -265,7 +311,7 @@ package cqe_tb_ref_pkg;
         state = 2;
         ring_full++;
         dropped++;
-        post_event(EVENT_RING_FULL, producer);
+        post_event(EVENT_RING_FULL, producer, unsignaled);
         return;
       end
       if (!extend) close_run();
@@ -276,8 +322,8 @@ package cqe_tb_ref_pkg;
       if ((moderation_count != 0 && unsignaled >= moderation_count) ||
           (moderation_count == 0 && moderation_time == 0)) begin
         close_run();
+        post_event(EVENT_COMPLETION, producer, unsignaled);
         unsignaled = 0;
-        post_event(EVENT_COMPLETION, producer);
       end
     endfunction
   endclass
@@ -291,6 +337,14 @@ package cqe_tb_ref_pkg;
     int order_violations;
     bit consumer_live;
     int events_logged;
+    int events_stale;
+
+    // configures of each CQ and each EQ, both held through an engine reset
+    int cq_generation [int];
+    int eq_epoch [int];
+
+    // checks of the event entry fields of the second release
+    bit check_entry_fields;
 
     function void fail(input string text);
       if (errors < 4 * REPORT_LIMIT) $display("MISMATCH %s", text);
@@ -300,16 +354,20 @@ package cqe_tb_ref_pkg;
     function void configure_eq(input int eq, input int base, input int log2_size);
       eq_base[eq] = base;
       eq_log2_size[eq] = log2_size;
+      eq_epoch[eq] = eq_epoch.exists(eq) ? (eq_epoch[eq] + 1) & 16'hffff : 1;
+    endfunction
+
+    function int next_generation(input int cq);
+      cq_generation[cq] = cq_generation.exists(cq) ? (cq_generation[cq] + 1) & 6'h3f : 1;
+      return cq_generation[cq];
     endfunction
 
     function cqe_tb_ring configure_cq(input int cq, input int base, input int log2_size, input bit layout,
                                       input int moderation_count, input int moderation_time, input int eq);
       cqe_tb_ring ring;
-      if (current.exists(cq)) begin
-        current[cq].close_run();
-        current[cq].state = 0;
-      end
+      if (current.exists(cq)) current[cq].retire();
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
+      ring.generation = next_generation(cq);
       ring.consumer_live = consumer_live;
       rings.push_back(ring);
       current[cq] = ring;
@@ -317,9 +375,31 @@ package cqe_tb_ref_pkg;
     endfunction
 
     function void disable_cq(input int cq);
+      void'(next_generation(cq));
       if (!current.exists(cq)) return;
-      current[cq].close_run();
-      current[cq].state = 0;
+      current[cq].retire();
+    endfunction
+
+    // completions of events that the event unit dropped as pending at a configure or disable
+    function int event_discarded();
+      int total = 0;
+      foreach (rings[i]) if (!rings[i].abandoned) total += rings[i].discarded;
+      return total;
+    endfunction
+
+    // completions of events written for rings that are no longer current, which the consumer
+    // passes over when it reads them after the configure
+    function int stale_completions();
+      int total = 0;
+      foreach (rings[i])
+        if (!rings[i].abandoned && rings[i].state == 0) total += rings[i].written_completions();
+      return total;
+    endfunction
+
+    function int stale_events();
+      int total = 0;
+      foreach (rings[i]) if (!rings[i].abandoned && rings[i].state == 0) total += rings[i].events.size();
+      return total;
     endfunction
 
     function void doorbell(input int cq, input int consumer, input bit arm);
@@ -337,6 +417,7 @@ package cqe_tb_ref_pkg;
     function void engine_reset();
       foreach (rings[i]) begin
         rings[i].abandoned = 1;
+        rings[i].before_reset = 1;
         rings[i].state = 0;
       end
       current.delete();
@@ -504,7 +585,8 @@ package cqe_tb_ref_pkg;
       event_t expected [int][$];
       bit unchecked [int];
       events_logged = 0;
-      foreach (rings[i]) if (rings[i].abandoned) unchecked[rings[i].cq] = 1;
+      events_stale = 0;
+      foreach (rings[i]) if (rings[i].abandoned && !(check_entry_fields && rings[i].before_reset)) unchecked[rings[i].cq] = 1;
       foreach (eq_base[eq])
         for (int j = 0; j < (1 << eq_log2_size[eq]); j++) eq_of[eq_base[eq] + j] = eq;
       foreach (log[k]) begin
@@ -517,18 +599,25 @@ package cqe_tb_ref_pkg;
           event_t taken;
           int entries, position, pass, index;
           if (log[k].byte_mask[16 * sub +: 16] == 0) continue;
+          entry = log[k].data[128 * sub +: 128];
+          // entries of an earlier configuration of the EQ, before an engine reset
+          if (check_entry_fields && entry_epoch(entry) != eq_epoch[eq]) begin
+            events_stale++;
+            continue;
+          end
           entries = 4 << eq_log2_size[eq];
           position = 4 * (address - eq_base[eq]) + sub;
           pass = passes[eq].exists(position) ? passes[eq][position] : 0;
           passes[eq][position] = pass + 1;
           index = pass * entries + position;
-          entry = log[k].data[128 * sub +: 128];
           if (entry.owner != !(pass & 1))
             fail($sformatf("%0t ps: eq %0d entry %0d written with owner %0d on pass %0d", log[k].time_ps, eq, position,
                            entry.owner, pass));
           taken.cq = int'(entry.cq);
           taken.kind = int'(entry.kind);
           taken.producer_index = int'(entry.producer_index);
+          taken.completions = entry_completions(entry);
+          taken.generation = int'(entry.generation);
           written[eq][index] = taken;
           events_logged++;
         end
@@ -545,8 +634,12 @@ package cqe_tb_ref_pkg;
       end
       foreach (rings[i])
         if (!rings[i].abandoned) foreach (rings[i].due[k]) expected[rings[i].cq].push_back(rings[i].due[k]);
+      // A written event reports the completions of its own due request and of those of the
+      // same ring that were pending before it. Pending requests left at a configure are dropped.
       foreach (seen[cq]) begin
         int next = 0;
+        int sum = 0;
+        int sum_ring = -1;
         if (unchecked.exists(cq)) continue;
         if (!expected.exists(cq)) begin
           fail($sformatf("cq %0d: %0d events written, none due", cq, seen[cq].size()));
@@ -554,12 +647,26 @@ package cqe_tb_ref_pkg;
         end
         foreach (seen[cq][k]) begin
           while (next < expected[cq].size() && (expected[cq][next].producer_index != seen[cq][k].producer_index ||
-                                                expected[cq][next].kind != seen[cq][k].kind)) next++;
+                                                expected[cq][next].kind != seen[cq][k].kind ||
+                                                (check_entry_fields &&
+                                                 expected[cq][next].generation != seen[cq][k].generation))) begin
+            if (expected[cq][next].ring != sum_ring) sum = 0;
+            sum_ring = expected[cq][next].ring;
+            sum += expected[cq][next].completions;
+            next++;
+          end
           if (next == expected[cq].size()) begin
-            fail($sformatf("cq %0d event %0d (producer %0d kind %0d) is not a due event in order", cq, k,
-                           seen[cq][k].producer_index, seen[cq][k].kind));
+            fail($sformatf("cq %0d event %0d (producer %0d kind %0d generation %0d) is not a due event in order", cq, k,
+                           seen[cq][k].producer_index, seen[cq][k].kind, seen[cq][k].generation));
             break;
           end
+          if (expected[cq][next].ring != sum_ring) sum = 0;
+          sum += expected[cq][next].completions;
+          if (check_entry_fields && seen[cq][k].completions != sum)
+            fail($sformatf("cq %0d event %0d (producer %0d generation %0d) reports %0d completions, expected %0d", cq, k,
+                           seen[cq][k].producer_index, seen[cq][k].generation, seen[cq][k].completions, sum));
+          sum = 0;
+          sum_ring = expected[cq][next].ring;
           next++;
         end
       end
@@ -599,7 +706,7 @@ package cqe_tb_ref_pkg;
         for (int k = index; k < group_end; k++) begin
           int address;
           address = line_address_of(log[k].chip, log[k].chip_line);
-          if (ring_of.exists(address)) begin
+          if (ring_of.exists(address) && log[k].time_ps >= rings[ring_of[address]].created_ps) begin
             cqe_tb_ring ring;
             int position, j;
             ring = rings[ring_of[address]];
@@ -629,7 +736,7 @@ package cqe_tb_ref_pkg;
               if (written_ring.exists(int'(entry.cq)) || current.exists(int'(entry.cq))) begin
                 cqe_tb_ring ring;
                 ring = written_ring.exists(int'(entry.cq)) ? rings[written_ring[int'(entry.cq)]] : current[int'(entry.cq)];
-                if (((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
+                if (log[k].time_ps >= ring.created_ps && ((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
                   order_fail($sformatf("%0t ps: event for cq %0d producer %0d written with only %0d lines written",
                                        log[k].time_ps, entry.cq, entry.producer_index, ring.completed));
               end

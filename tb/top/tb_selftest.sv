@@ -472,7 +472,7 @@ module tb_selftest;
     write_entry_t log [$];
     record_t r;
     int errors;
-    int cases [4][$] = '{'{2, 6}, '{6, 2}, '{2, 4}, '{2, 3, 6}};
+    int cases [4][$] = '{'{2, 7}, '{7, 2}, '{2, 4}, '{2, 3, 7}};
     bit bad [4] = '{0, 1, 1, 1};
 
     reference = new();
@@ -488,9 +488,9 @@ module tb_selftest;
       reference.completion(r);
       if (i == 6) reference.disable_cq(9);
     end
-    if (reference.current[9].due.size() != 3 || reference.current[9].lines.size() != 7)
+    if (reference.current[9].due.size() != 4 || reference.current[9].lines.size() != 7)
       begin
-        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 3 and 7",
+        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 4 and 7",
                  reference.current[9].due.size(), reference.current[9].lines.size());
         failures++;
       end
@@ -507,7 +507,7 @@ module tb_selftest;
 
     // an entry written out of place
     log.delete();
-    log_events(log, '{2, 6});
+    log_events(log, '{2, 7});
     log[1].chip = line_chip(21'('h2001));
     log[1].chip_line = 'h2001 >> 1;
     errors = reference.errors;

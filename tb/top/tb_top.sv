@@ -1351,6 +1351,7 @@ module tb_top;
   `include "scenarios_host.svh"
   `include "scenarios_trace.svh"
   `include "scenarios_secded.svh"
+  `include "scenarios_configure.svh"
 
   int timeout_us = 5000;
 
@@ -1360,7 +1361,8 @@ module tb_top;
     void'($value$plusargs("scale=%d", scale));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 1;
     reference = new();
-    #(longint'(timeout_us) * 1_000_000);
+    // a scenario can raise timeout_us when it starts
+    while ($time < longint'(timeout_us) * 1_000_000) #1_000_000;
     fail($sformatf("time-out after %0d us in %s: %0d records sent, %0d acknowledged, limit %0d, link %s, %0d mode register loads",
                    timeout_us, phase, records_sent, stimulus.acknowledged, stimulus.limit,
                    stimulus.running ? "running" : "training", sdram_a.mode_loads + sdram_b.mode_loads));
@@ -1408,6 +1410,7 @@ module tb_top;
         if (!found) dispatch_host(scenario, found);
         if (!found) dispatch_trace(scenario, found);
         if (!found) dispatch_secded(scenario, found);
+        if (!found) dispatch_configure(scenario, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase

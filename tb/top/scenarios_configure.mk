@@ -1,0 +1,1 @@
+SIM_SCENARIOS_CONFIGURE := configure_all_twice configure_each_state configure_after_engine_reset
