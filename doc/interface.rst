@@ -228,6 +228,7 @@ Address          Name                        Access  Domain  Content
 0x0040 - 0x0043  SLICE_STATUS_0 to 3         RO      engine  free buffers, open runs, dropped
 0x0044 - 0x0047  SLICE_RING_FULL_0 to 3      RO      engine  ring-full errors
 0x0050           EVENT_STATUS                RO      engine  events written and dropped
+0x0051           EVENT_DISCARDED             RO      engine  completions of events dropped
 0x0060           ECC_SINGLE                  RO      engine  single-bit corrections
 0x0061           ECC_DOUBLE                  RO      engine  double-bit detections
 0x0070           TRACE_CONTROL               RW      engine  run, trigger modes, clear
@@ -252,6 +253,7 @@ Address          Name                        Access  Domain  Content
 0x0091           CONSUMER_RESTARTS           RO      engine  memory restarts, reads repeated
 0x0092           CONSUMER_STATUS             RO      engine  idle, reads, polls and events held
 0x0093           CONSUMER_BACKOFF            RW      engine  highest backoff level of EQ polls
+0x0094           CONSUMER_DISCARDED          RO      engine  completions of events passed over
 ===============  ==========================  ======  ======  ==========================================
 
 Side effects
@@ -266,15 +268,18 @@ Write                      Action                                          Respo
 =========================  ==============================================  ==============================
 CQ_DOORBELL                doorbell operation into the slice of the        when the slice takes it
                            queue, then the arm if bit 31 is set
-CQ_CONFIG_COMMAND, bit 31  configure operation with the staged fields      when the slice takes it
-CQ_CONFIG_COMMAND, bit 30  disable operation                               when the slice takes it
+CQ_CONFIG_COMMAND, bit 31  configure operation with the staged fields      when the event unit has
+                                                                           applied it
+CQ_CONFIG_COMMAND, bit 30  disable operation                               when the event unit has
+                                                                           applied it
 CQ_CONFIG_COMMAND, other   none                                            at once
 EQ_DOORBELL                EQ consumer index set in the event unit one     at once
                            cycle later
-EQ_CONFIG_COMMAND          with bit 31, configuration of the EQ, applied   at once, before the event unit
-                           by the event unit once no event is in flight    has applied it
-                           there, within four engine cycles. Any write
-                           holds consumer EQ doorbells for eight cycles.
+EQ_CONFIG_COMMAND          with bit 31, configuration of the EQ with its   at once, before the event unit
+                           epoch raised by one, applied by the event unit  has applied it
+                           once no event is in flight there, within four
+                           engine cycles. Any write holds consumer EQ
+                           doorbells for eight cycles.
 TRACE_CONTROL              clear with bit 4, start of a run with bit 0     at once
                            when run is 0
 CONSUMER_CONTROL           clear with bit 3                                at once, before the clear
@@ -404,14 +409,15 @@ Address  Bits   Name              Access  Reset  Function
 
 Bits not listed are reserved, read 0 and are ignored on write. A
 CQ_CONFIG_COMMAND write with neither bit 30 nor bit 31 set does nothing. A
-configure or disable completes when the slice takes it. A slice takes a
-configure only after every event request that it made before has gone to the
-event unit, so a configure can wait while the event unit is held. A configure
-sets the CQ to EQ map one cycle later, disarms the CQ and drops its pending
-event. The host therefore arms the CQ after each configure. Each configure
-taken gets the next configure generation (0 to 63, wrapping, restarting at 0
-with an engine reset), and every event written for the CQ until its next
-configure carries that generation in bits 15:10 of the entry (specification,
+configure or disable is sent to the slice once no arm is in flight in the
+event unit, and its write is answered when the event unit has applied it
+(section Reconfiguration). It leaves the CQ disarmed with no pending event,
+so the host arms the CQ after each configure, once the write has been
+answered. Each configure or disable gives the CQ its own generation plus one
+(0 to 63, wrapping). The generation of every CQ is 0 after the device is
+configured and is kept through engine resets, and configures of other CQs do
+not change it. Every event written for the CQ until its next configure or
+disable carries that generation in bits 15:10 of the entry (specification,
 section Event entry), so events written before the configure can be told
 apart. A log2_size of 13 to 15 is not supported, because the producer index
 has 13 bits, and is not checked. The ring of such a queue is undefined. Values
@@ -428,9 +434,16 @@ Address  Bits   Name          Access  Reset  Function
                                              larger values taken as 11
 0x0031   8      enable        RW      0      EQ accepts events
 0x0032   5:0    eq            WO      0      event queue of the command
-0x0032   31     configure     WO      0      apply base, size and enable to the EQ and clear its
-                                             producer and consumer indices
+0x0032   31     configure     WO      0      apply base, size and enable to the EQ, raise its epoch
+                                             by one and clear its producer and consumer indices
 =======  =====  ============  ======  =====  =======================================================
+
+The epoch of an EQ counts its configures modulo 2\ :sup:`16`. It is 0 after
+the device is configured, so the first configure of an EQ gives epoch 1, and
+no reset clears it. Every entry that the event unit writes carries the epoch
+of its EQ in bits 67:52, and the consumer takes only entries of the EQ's
+current epoch. Entries left in host memory by an earlier configuration of the
+EQ, also those written before an engine reset, therefore never read as new.
 
 Slice status (0x0040 to 0x0047)
 -------------------------------
@@ -461,6 +474,23 @@ Bits    Name      Access  Reset  Function
 15:0    written   RO      0      events written to an EQ, wrapping
 31:16   dropped   RO      0      events dropped for a disabled or full EQ, wrapping
 ======  ========  ======  =====  ==================================================
+
+EVENT_DISCARDED (0x0051)
+------------------------
+
+======  =========  ======  =====  ==================================================
+Bits    Name       Access  Reset  Function
+======  =========  ======  =====  ==================================================
+31:0    discarded  RO      0      completions reported by events that the event
+                                  unit dropped, wrapping
+======  =========  ======  =====  ==================================================
+
+The event unit adds the count field of every event that it does not write:
+an event for a disabled or full EQ (also counted in EVENT_STATUS.dropped),
+and the pending event of a CQ that a configure or disable drops. The latter
+is added when the configure takes effect in the event unit, before its
+register write is answered. An engine reset clears the register, and pending
+events lost in the reset are not counted.
 
 ECC_SINGLE and ECC_DOUBLE (0x0060, 0x0061)
 ------------------------------------------
@@ -552,7 +582,8 @@ Kind  Name              Bits    Field
                         22      owner bit of the first line
                         20:0    address of the first line
 3     EVENT_REQUEST     43:34   cq
-                        33:30   event kind (0 completion, 1 ring full)
+                        33:30   request kind (0 completion, 1 ring full, 2 configure,
+                                3 disable)
                         29:17   producer index
                         15:0    flush mark
 4     EVENT_WRITE       43:34   cq
@@ -651,7 +682,7 @@ Address  Bits    Name              Access  Reset       Function
 0x0089   31:16   next_wqe          RO      0           next expected WQE counter of the queue
 0x0090   15:0    ring_full_events  RO      0           ring-full events, wrapping
 0x0090   31:16   disabled_events   RO      0           events for a queue that is not enabled or of an earlier
-                                                       configure generation, wrapping
+                                                       generation, wrapping
 0x0091   15:0    restarts          RO      0           restarts of the memory unit seen, wrapping
 0x0091   31:16   repeated_reads    RO      0           reads requested again after them, wrapping
 0x0092   0       idle              RO      1           no read, event, check or doorbell is held
@@ -662,6 +693,8 @@ Address  Bits    Name              Access  Reset       Function
 0x0093   2:0     backoff           RW      6           highest backoff level of an EQ poll, 0 to 6 (larger
                                                        values are taken as 6), lowered per EQ by its smallest
                                                        ring (section Polling event queues)
+0x0094   31:0    discarded         RO      0           completions of the events passed over or cancelled,
+                                                       wrapping (section Reading and checking CQ lines)
 =======  ======  ================  ======  ==========  ==========================================================
 
 Bits not listed are reserved, read 0 and are ignored on write. A read
@@ -673,21 +706,35 @@ Queue state
 
 The consumer keeps for each CQ its ring (base, size, layout), an enable bit,
 its consumer index, the next expected WQE counter, a completion count and a
-CRC. A CQ configure seen on its way to the slice sets the ring, enables the
-queue, and sets the consumer index and expected WQE counter to 0, the count to
-0 and the CRC to 0xFFFFFFFF. A CQ disable clears only the enable bit, so the
-count, CRC and state of a disabled queue stay readable. A configure or
-disable also cancels the work in progress for that queue. Lines already
-requested for its events are read and discarded, no state is written back
-and no CQ doorbell is sent for them. The consumer also keeps the configure
-generation of each CQ from its last configure and passes over an event of
-another generation, which was written before that configure. Such an event is
-counted in disabled_events of CONSUMER_EVENT_OTHER, nothing is read for it and
-no doorbell is sent, as for a queue that is not enabled.
+CRC. The register block passes a CQ configure or disable to the consumer in
+the cycle after the event unit has applied it, together with the new
+generation. A configure sets the ring and generation, enables the queue, and
+sets the consumer index and expected WQE counter to 0, the count to 0 and the
+CRC to 0xFFFFFFFF. A CQ disable clears only the enable bit, so the count, CRC
+and state of a disabled queue stay readable. A configure or disable also
+cancels the work in progress for that queue, one cycle after it arrives:
+
+* an event in the issuer's read or decide cycle is dropped, and its count is
+  added to CONSUMER_DISCARDED;
+* an event being read or checked, or waiting for that, is cancelled. Lines
+  already requested for it are read and discarded, no state is written back,
+  no CQ doorbell is sent, and when it leaves the checker its count less the
+  completions already checked for it is added to CONSUMER_DISCARDED. The
+  completions checked before the cancel stay in CONSUMER_COMPLETIONS;
+* a CQ doorbell of the queue that waits to be sent is dropped.
+
+The register block takes no consumer CQ doorbell from the moment it sends
+the command to the slice until three cycles after it has passed the command
+to the consumer, so no doorbell of the old ring reaches the slice. The
+consumer keeps the generation of each CQ from its last configure and passes
+over an event of another generation, which was written before that
+configure. Such an event is counted in disabled_events of
+CONSUMER_EVENT_OTHER, its count is added to CONSUMER_DISCARDED, nothing is
+read for it and no doorbell is sent, as for a queue that is not enabled.
 
 An EQ configure seen on its way to the event unit sets the base, size (log2
-sizes above 11 are taken as 11) and enable of the EQ, its consumer index to 0
-and its backoff level to 0. A poll in flight for that EQ is then discarded,
+sizes above 11 are taken as 11), epoch and enable of the EQ, its consumer
+index to 0 and its backoff level to 0. A poll in flight for that EQ is then discarded,
 and its EQ doorbell is not sent. For eight engine cycles after any EQ
 configure the consumer sends no EQ doorbell, and the register block takes no
 consumer EQ doorbell in the cycle of an EQ configure write or the seven cycles
@@ -713,7 +760,9 @@ For an EQ of 2\ :sup:`n` lines with consumer index c (in entries, modulo
 2\ :sup:`14`), a poll is a single-burst read of line base +
 (c / 4 mod 2\ :sup:`n`), half c bit 1. It returns the two entries of that
 half. The entry at index c is taken when its owner bit equals the inverse of
-c bit n+2, and c then advances by one. The second entry of the half is taken
+c bit n+2 and its epoch (bits 67:52) equals the epoch of the EQ's last
+configure, and c then advances by one. An entry that fails either test is
+not yet written, and the EQ is polled again later. The second entry of the half is taken
 the same way, against the advanced index, if the first was taken. At most one
 poll per EQ and two polls in all are outstanding. When the last beat of a
 poll has arrived and at least one entry was taken, an EQ doorbell with the
@@ -752,12 +801,13 @@ enabled                 producer index of the event, then sends a CQ doorbell wi
                         CONSUMER_CONTROL.rearm
 completion, no new      sends the CQ doorbell alone
 lines
-ring full (kind 1)      counts it in CONSUMER_EVENT_OTHER, reads nothing and sends no
-                        doorbell, so the queue stays where it was until it is
-                        reconfigured
-queue not enabled       counts it in CONSUMER_EVENT_OTHER, nothing else
-generation of an        counts it in CONSUMER_EVENT_OTHER, nothing else
-earlier configure
+ring full (kind 1)      counts it in CONSUMER_EVENT_OTHER and its count in
+                        CONSUMER_DISCARDED, reads nothing and sends no doorbell, so
+                        the queue stays where it was until it is reconfigured
+queue not enabled       counts it in CONSUMER_EVENT_OTHER and its count in
+                        CONSUMER_DISCARDED, nothing else
+generation of an        counts it in CONSUMER_EVENT_OTHER and its count in
+earlier configure       CONSUMER_DISCARDED, nothing else
 producer index more     counts a range error, reads nothing and sends no doorbell
 than the ring size
 ahead
@@ -813,11 +863,28 @@ zero (unused words, unused mini-entries) is not checked. Every error counted
 asserts error_valid for one cycle with error_cq set to the queue, which the
 trace can capture (entry kind CONSUMER_ERROR).
 
+Completion accounting
+~~~~~~~~~~~~~~~~~~~~~
+
+The count field of an event entry (bits 51:36) gives the completions that
+the event reports. Once traffic has stopped, no queue has unsignaled
+completions or a pending event (a disable of every CQ ensures both), the
+writer and the consumer are idle and CONSUMER_ERRORS is 0, the completions
+that the slices accepted since the engine reset (those sent less the dropped
+counts of SLICE_STATUS) equal CONSUMER_COMPLETIONS + CONSUMER_DISCARDED +
+EVENT_DISCARDED, modulo 2\ :sup:`32`. This requires that no EQ was
+configured while it held entries that the consumer had not taken, and that
+no CQ was armed by a register doorbell after an event of its current
+generation had been dropped for a full or disabled EQ. After a consumer
+clear, the value of EVENT_DISCARDED at the clear is subtracted. The argument
+is given in *olenek-cqe specification*, section Completion accounting.
+
 Clear and reset
 ~~~~~~~~~~~~~~~
 
 A clear waits until the checker is between two events. It then zeroes
-CONSUMER_COMPLETIONS, ERRORS, EVENTS, READS, EVENT_OTHER and RESTARTS, and
+CONSUMER_COMPLETIONS, ERRORS, EVENTS, READS, EVENT_OTHER, RESTARTS and
+DISCARDED, and
 sets the count of every queue to 0 and its CRC to 0xFFFFFFFF in a sweep of
 1,024 engine cycles, during which no event is checked (polls, line reads and
 EQ doorbells go on). It keeps the enable bits, rings, consumer indices and
@@ -868,26 +935,126 @@ cycle after a doorbell.
 Reconfiguration
 ---------------
 
-A configure or disable of a queue with an open run closes that run with the
-old configuration. Its flush request carries the old base, size, layout and
-producer index. Lines in the flush FIFO or the writer are written at their old
-addresses. No event is made for them, but the next event of the queue is
-issued only after them, because the writer takes the queue's last line from
-its order table as the event's predecessor. Completions taken after the
-command use the new context, starting at producer index 0. Every event
-request made before a configure is decided in the event unit under the old
-CQ to EQ map entry and generation. If the CQ is armed, the event is written
-to the old EQ with the old generation, and otherwise it becomes pending and
-the configure drops it. Once the map has changed, the CQ is disarmed and has
-no pending event. An arm that the slice took before the configure and that
-still waits in the event unit at that point arms the CQ afterwards.
+A CQ configure or disable (the command) goes through four steps, and each
+step orders it against the requests that can meet it.
 
-The slice takes a configure only after the event unit has taken every
-earlier event request of the slice out of its holding and skid entries, and
-the register response of the configure follows when the slice takes it.
-While the event unit is held (arms first, an EQ configuration pending, its
-output FIFO full behind the writer, the arm state clear), the configure and
-its register access wait.
+1. The register block holds the command until no arm is in flight in the
+   event unit (pending-arm table, work register and arm FIFO empty) and no
+   other slice operation is pending. Consumer doorbells wait behind it.
+2. The slice takes the command like any register operation. It closes an
+   open run of the queue with the old configuration and writes one event
+   request for the command into its event FIFO, behind every event request
+   it made before. Completions taken after the command use the new context,
+   starting at producer index 0, and are not held.
+3. The event unit decides the requests ahead of the command under the old
+   EQ and generation, then the command's request. That request writes a
+   final event for the completions not yet reported, if there are any, and
+   then drops a pending event, disarms the CQ and gives it its generation
+   plus one, and for a configure the new EQ.
+4. The register block answers the register write, passes the command with
+   the new generation to the consumer, and takes further operations. It
+   takes consumer CQ doorbells again three cycles later.
+
+Let u be the completions of the queue accepted since its last event request
+(unsignaled) and g its generation before the command. The outcome of a
+command that meets each state of the queue is as follows. The states can be
+combined, and each row applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - State when the slice takes the command
+     - Outcome seen by the host
+   * - Idle: no open run, u = 0, no event of the queue outstanding, CQ
+       armed or not
+     - No line, no event. The CQ ends disarmed with generation g + 1 and
+       no pending event. EVENT_DISCARDED does not change.
+   * - Open run staged in the slice
+     - The run is written as any closed run at the next positions of the
+       old ring, with the old base, size, layout and owner bits. u > 0,
+       and the final event (kind 0, count u, generation g, producer index
+       of the old ring after the run) is decided as in the rows on arm
+       state below. Its flush mark covers the run, so it is written after
+       the run's lines.
+   * - Runs closed and their flushes in the flush FIFO or the writer
+     - They are written at their old addresses in the old ring. The final
+       event, if u > 0, is written after them, because its flush mark and
+       the queue's last line in the writer's order table hold it back.
+   * - CQ armed, u > 0
+     - The final event is written to the old EQ with generation g and
+       count u. The consumer passes it over, since it arrives after the
+       command, and adds u to CONSUMER_DISCARDED.
+   * - CQ disarmed with or without a pending event, u > 0
+     - The final event joins the pending event (count added, producer index
+       and flush mark the newest), and the command drops the pending event
+       and adds its count to EVENT_DISCARDED.
+   * - CQ disarmed with a pending event, u = 0
+     - The command drops the pending event and adds its count to
+       EVENT_DISCARDED.
+   * - Event requests of the queue in the slice's event FIFO or the event
+       unit's holding entries
+     - Decided before the command under the old EQ and generation g, each
+       written (CQ armed) or joined to the pending event (CQ disarmed),
+       which the command then drops and counts.
+   * - Events of the queue written or posted and not yet taken by the
+       consumer
+     - Written with generation g to the old EQ. The consumer passes each
+       over when it takes it and adds its count to CONSUMER_DISCARDED. An
+       event for a full or disabled EQ is dropped and counted in
+       EVENT_DISCARDED.
+   * - Events of the queue in the consumer (event buffer, issuer, checker)
+     - Events in the event buffer are passed over when issued. The event
+       in the issuer and the events in the checker are cancelled (section
+       Queue state). Either way the completions not checked are added to
+       CONSUMER_DISCARDED, and no CQ doorbell of the old ring is sent.
+   * - Arm pending: a register or consumer doorbell with the arm bit taken
+       before the command, its arm still in the pending-arm table or the
+       arm FIFO
+     - The command waits in the register block until the arm has been
+       decided, so the arm acts on the old configuration (writes the pending
+       event with generation g, or arms the CQ), and the command then
+       leaves the CQ disarmed. No arm taken before the command arms the CQ
+       after it.
+   * - Arm sent by the host after the register response
+     - Decided after the command. It arms the new configuration, and the
+       first event of the new ring carries generation g + 1.
+
+The command completes, and its register write is answered, only when the
+event unit has decided its request, so it can wait while the event unit is
+held (arms first, an EQ configuration pending, its output FIFO full behind
+the writer, the arm-state sweep after an engine reset).
+
+The generation of a CQ is 0 after the device is configured, and each command
+adds one to it, modulo 64. It does not depend on the order or number of
+commands to other CQs, so configuring every CQ again in any order gives each
+one a generation it did not have at its previous configure. It repeats only
+after 64 commands to the same CQ.
+
+Engine reset and configure in power-up order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine reset loses the staged completions, open runs, event requests,
+pending events and arms of every queue, and clears EVENT_STATUS,
+EVENT_DISCARDED and the consumer with its counters. It keeps the generation
+and EQ of every CQ in the event unit and the epoch of every EQ in the register
+block, and host memory keeps the lines and entries written before it. A host
+that then configures every EQ and CQ with the same commands as after power-up
+sees the following.
+
+* Each EQ configure gives the EQ its epoch plus one. The consumer polls the
+  EQ from index 0 and takes only entries with the new epoch, so the entries
+  written before the reset read as not written, whatever their owner bits.
+  The first entry taken is the first one that the event unit writes after
+  the configure.
+* Each CQ configure gives the CQ its generation before the reset plus one,
+  so events of earlier generations that the consumer might still take are
+  passed over.
+* Event writes and line writes that an SDRAM controller had taken before the
+  reset are still made (section Engine reset and operations already taken).
+  They carry the old epoch and generation and are never taken as current.
+* The completion accounting of *olenek-cqe specification*, section
+  Completion accounting, holds for the completions accepted after the reset.
 
 Arm and events
 --------------
@@ -914,18 +1081,15 @@ Arm and events
   cycle while the event unit takes them, and at most two beyond those taken
   when it stops taking. The requests of one slice are applied in the order
   of its event FIFO, and the order between slices is free. event_ready is
-  low during an engine reset, which empties both entries. event_held is a
-  flip-flop output for each slice that is high exactly while a request of
-  that slice waits in either entry, and it holds a CQ configure back in the
-  slice (section Reconfiguration).
+  low during an engine reset, which empties both entries.
 * Every arm is kept, whatever the rate of arms and however long the event
   unit cannot take them. An event request for the CQ that is in the holding
   entry of its slice when the arm is at the head of the arm FIFO is applied
   no later than the arm. A request behind an older one of its slice, in the
   skid entry or still in the slice's event FIFO, can be applied after the
   arm.
-* Arms that arrive while the event unit clears its arm state after an engine
-  reset (1,024 cycles) take effect after the clear.
+* Arms that arrive while the event unit sweeps its arm state after an engine
+  reset (1,024 cycles) take effect after the sweep.
 * Two or more arms to one CQ that arrive while the first of them still waits
   act as two arms in a row. A pending event, if there is one, is written, and
   the CQ ends armed.
@@ -959,9 +1123,10 @@ Consumer
 --------
 
 * A CQ configure or disable and events of that queue in the consumer. The
-  command cancels the events being read or checked, as given under Queue
-  state. Events not yet started carry the old generation after a configure
-  and are passed over.
+  command reaches the consumer after the event unit has applied it, and
+  cancels the events being read or checked, as given under Queue state.
+  Events not yet started carry the old generation and are passed over. The
+  completions of both are added to CONSUMER_DISCARDED.
 * An EQ configure and a poll of that EQ in flight. The data of the poll is
   discarded, and the EQ is polled again from index 0.
 * A memory reset with consumer reads outstanding. They are requested again
@@ -975,8 +1140,11 @@ Register bus
   no operation is pending is issued at once and a consumer doorbell of the
   same cycle waits. A register operation offered while a consumer doorbell is
   pending waits until the slice takes the doorbell (and its arm is issued),
-  and is then issued before any further consumer doorbell. Its register
-  response follows when its slice takes it.
+  and is then issued before any further consumer doorbell. The register
+  response of a doorbell follows when its slice takes it, and that of a
+  configure or disable when the event unit has applied it. No consumer
+  doorbell is taken from the issue of a configure or disable until three
+  cycles after it has been applied (section Reconfiguration).
 * A register EQ_DOORBELL write and a consumer EQ doorbell in one cycle. The
   register write is taken first and the consumer doorbell one cycle later. A
   host that writes EQ_DOORBELL for an EQ that the consumer polls makes the
@@ -1043,10 +1211,8 @@ slice context        admission read of a queue at the   the newest write of the 
 slice deadlines      scanner read at a write of the     the read is dropped, and the next pass reads the
                      entry                              new deadline
 event unit arm       admission read of a CQ at the      the newer of the last two writes of the CQ
-state                decision write of that CQ          replaces the word, and its flags are not counted
-CQ to EQ map         an arm or event request taken in   undefined EQ and generation for that request, and
-                     the cycle in which a configure     the SECDED flags are counted (specification,
-                     writes the map entry of its CQ     section Known weaknesses)
+state and CQ to EQ   decision write of that CQ          replaces the word, and its flags are not counted
+map
 consumer position    host read of 0x0087 to 0x0089 at   the read waits for a cycle without such a write
 and totals           a write of the selected queue
 trace                trace read of an entry at the      undefined entry, which word 4 can mark as
@@ -1106,8 +1272,10 @@ configure and pending event                      Reconfiguration             hos
 configure and armed CQ                           Reconfiguration             host_requests_meet
 configure and arm waiting in the event unit      Reconfiguration             none
 configure and event request in flight            Reconfiguration             tb_configure_hold (directed, writer running
-                                                                             and stopped), tb_slice (configure right behind
-                                                                             an event that the event unit holds)
+                                                                             and stopped), tb_slice (configure request
+                                                                             behind an event request)
+engine reset, then configure in power-up order   Reconfiguration             consumer_reset_engine, without stale entries
+                                                                             of the same owner bit placed on purpose
 configure and timer, configure and reclaim       Reconfiguration against     none
                                                  timers and reclaims
 EQ configure and posted events                   Reconfiguration against     none
@@ -1141,7 +1309,7 @@ consumer clear and counted events                Trace and consumer clears   tb_
                                                                              not in one cycle
 block RAM reads that meet a write                Block RAM reads that meet   make sim-collision for the slice context,
                                                  a write                     deadlines, arm state and consumer queue reads;
-                                                                             none for the map and the trace
+                                                                             none for the trace
 memory reset and operations in flight            Memory reset                reset_memory, reset_memory_events,
                                                                              reset_memory_sweep, consumer_reset_memory
                                                                              (fails on seed 1), tb_cqe_memory

@@ -238,15 +238,26 @@ An event entry is 16 bytes. Entry j of an EQ line is bytes 16j to 16j+15.
 Bits      Field           Value
 ========  ==============  =================================================
 9:0       cq              queue that the event reports
-15:10     generation      generation of the CQ's configure (section Arm state
-                          and event writes)
+15:10     generation      generation of the CQ, from its last configure or
+                          disable (section Arm state and event writes)
 28:16     producer_index  CQ producer index after the lines the event covers
 31:29     zero
 35:32     kind            0 completion, 1 ring full
-126:36    zero
+51:36     count           completions that the event reports, modulo
+                          2\ :sup:`16`
+67:52     epoch           epoch of the EQ, the number of its configures
+                          modulo 2\ :sup:`16`
+126:68    zero
 127       owner           inverse of bit n+2 of the EQ producer index, for an
                           EQ of 2\ :sup:`n` lines
 ========  ==============  =================================================
+
+The count of an event is the number of completions accepted for the CQ since
+its previous event request. An event that was pending in the arm state
+reports the completions of every request that it stands for. An entry is
+current only when its owner bit is that of the pass and its epoch is the
+EQ's epoch, so an entry left in host memory by an earlier configuration of
+the EQ, also one written before an engine reset, never reads as written.
 
 Link slot and group
 -------------------
@@ -405,6 +416,7 @@ Address          Name                    Access  Content
 0x0040 - 0x0043  SLICE_STATUS_0 to 3     RO      free buffers, open runs, dropped
 0x0044 - 0x0047  SLICE_RING_FULL_0..3    RO      ring-full errors
 0x0050           EVENT_STATUS            RO      events written and dropped
+0x0051           EVENT_DISCARDED         RO      completions of events dropped
 0x0060           ECC_SINGLE              RO      single-bit corrections
 0x0061           ECC_DOUBLE              RO      double-bit detections
 0x0070           TRACE_CONTROL           RW      run, trigger modes, clear
@@ -443,7 +455,7 @@ Bits      Field             Meaning
 44:42     run_length_m1     length of the open run minus one
 50:45     run_buffer        staging buffer of the open run
 51        run_open          a run is open
-59:52     unsignaled        completions since the last event, saturating at 255
+59:52     unsignaled        completions since the last event request, 0 to 255
 67:60     moderation_time   microseconds after the first unsignaled completion,
                             0 = time moderation off
 75:68     moderation_count  event after this many unsignaled completions,
@@ -479,9 +491,25 @@ Bits      Field        Meaning
 64:55     cq           queue
 ========  ===========  =====================================================
 
-The slice also sends an event request (cq, kind, producer_index and a 16-bit
-flush_mark) to the event unit. The flush mark is the slice's count of flush
-requests up to and including the last one that the event covers.
+The slice also sends event requests to the event unit through its event
+FIFO. The flush mark is the slice's count of flush requests up to and
+including the last one that the request covers.
+
+========  ==============  =================================================
+Bits      Field           Meaning
+========  ==============  =================================================
+5:0       eq              EQ of a configure (kind 2), otherwise zero
+13:6      count           completions since the CQ's previous request, 0 to
+                          255
+29:14     flush_mark      flush count of the slice
+42:30     producer_index  CQ producer index after the lines covered
+46:43     kind            0 completion, 1 ring full, 2 configure, 3 disable
+56:47     cq              queue
+========  ==============  =================================================
+
+A configure or disable of a CQ sends one request of kind 2 or 3 in the order
+of the slice's other requests. It carries the final event of the CQ's old
+configuration when count is not zero.
 
 Queue slice
 ===========
@@ -581,15 +609,17 @@ Completions to a queue in the error or disabled state are dropped and
 counted. An error queue leaves that state only by a configure operation.
 
 A configure operation closes and flushes any open run with the old context,
+so the run keeps the old base, size and layout and no line mixes layouts. It
 then writes the new fields with both indices 0, unsignaled 0, no open run and
-state active, and clears the deadline. S0 admits a configure only while the
-event FIFO of the slice is empty, S1 to S4 hold no operation and the event
-unit holds no request of the slice, so that every event request made before
-the configure has been decided by the event unit before the configure
-changes the CQ's map entry there (section Arm state and event writes). A
-disable operation closes any open run, clears unsignaled and the deadline
-and sets the state to disabled. A doorbell sets the consumer index in any
-state.
+state active, and clears the deadline. In the same cycle it writes one event
+request of kind 2 into the event FIFO, with the EQ of the new configuration,
+the producer index of the old ring after the closed run and the old
+unsignaled as count. A disable operation closes any open run in the same
+way, clears unsignaled and the deadline, sets the state to disabled and
+writes a request of kind 3. A configure is admitted like any register
+operation and waits for nothing in the slice, because its request follows
+every earlier request of the slice through the event FIFO (section Arm state
+and event writes). A doorbell sets the consumer index in any state.
 
 Buffers and reclaim
 -------------------
@@ -647,9 +677,11 @@ Count and time
 After a completion is accepted, unsignaled is incremented. An event is due
 when unsignaled reaches moderation_count (count moderation on), or when the
 deadline of the queue has passed (time moderation on), or after every
-completion when both fields are 0. A due event closes and flushes the open
-run, sends an event request with the producer index after that run, clears
-unsignaled and clears the deadline.
+completion when both fields are 0. It is also due when unsignaled reaches 255,
+whatever the moderation, so the count of every request is exact in 8 bits. A
+due event closes and flushes the open run, sends an event request with the
+producer index after that run and unsignaled as its count, clears unsignaled
+and clears the deadline.
 
 The first unsignaled completion of a queue with time moderation on writes the
 deadline now + moderation_time into the deadline table of the slice (256
@@ -737,7 +769,7 @@ a line follows 8 cycles later. A one-line flush is counted as two lines.
 
 The bound holds while the slice admits at once: its flush and event FIFOs have
 room, no reclaim is due, and the event unit is not held by an EQ
-configuration or its arm-state clear. Every flush merged after t\ :sub:`D`
+configuration or its arm-state sweep. Every flush merged after t\ :sub:`D`
 must belong to an event counted in n. Consumer reads take turns in the
 merge (2 cycles and a burst each) and are not in the bound, so it is stated
 for a device whose consumer is off. For the cases of the top-level scenario
@@ -765,13 +797,18 @@ to the pace of the writer and memory.
 Arm state and event writes
 --------------------------
 
-The event unit holds the CQ to EQ map, one arm bit and one pending event per
-CQ, and the base, size, enable, producer index and consumer index of each EQ.
+The event unit keeps an arm-state word for each CQ and the state of each EQ.
+The word of a CQ holds its EQ and generation (the CQ to EQ map), an arm bit
+and one pending event with its kind, producer index, flush mark and count.
+The state of an EQ is its base, size, epoch, enable, producer index and
+consumer index.
 
 1. An event request for an armed CQ is written to its EQ, and the CQ is
    disarmed.
 2. An event request for a CQ that is not armed becomes pending. A pending
-   event keeps the latest producer index and kind.
+   event keeps the latest producer index, kind and flush mark, and its count
+   is the sum of the counts of the requests that it stands for, modulo
+   2\ :sup:`16`.
 3. Arming a CQ with a pending event writes the event at once and disarms the
    CQ. Arming a CQ with none sets the arm bit.
 4. When an event request and an arm for one CQ are taken in the same cycle,
@@ -781,6 +818,12 @@ CQ, and the base, size, enable, producer index and consumer index of each EQ.
 5. Two or more arms to one CQ that wait together in the pending-arm table
    act as two arms in a row. A pending event, if there is one, is written,
    and the CQ ends armed.
+6. A configure request (kind 2) or disable request (kind 3) with a count
+   other than 0 first acts as a completion event with that count, under rules
+   1 and 2 and the old EQ and generation. The request then drops the pending
+   event, if there is one, and adds its count to EVENT_DISCARDED, clears the
+   arm bit and writes the generation plus one, modulo 64. A configure also
+   writes its new EQ, and a disable keeps the old one.
 
 No arm is ever lost. The register block cannot hold an arm back, so each arm
 is written into the pending-arm table in the cycle it arrives. The table keeps
@@ -794,7 +837,8 @@ its waiting bit, and also its repeat bit if the waiting bit was already set.
 A row that is not live holds no arm whatever its RAM contents, so the table
 needs no clearing after a reset. The work register hands its arms, lowest
 lane first, to an arm FIFO of four entries. An arm can reach the head of that
-FIFO two cycles after it arrives.
+FIFO two cycles after it arrives. The flip-flop arms_idle is set while no row
+is live, the work register and the arm FIFO are empty and no arm arrives.
 
 Each slice hands its event requests to the event unit over a valid and
 ready pair at the output register of its event FIFO (event_valid,
@@ -809,105 +853,118 @@ skid entry moves into it and event_ready rises from the next cycle. The
 selection takes requests only from the holding entries. A slice can
 therefore hand over one request per cycle while the event unit takes them,
 and at most two beyond those taken when the unit stops taking (output FIFO
-full, EQ configuration pending, arm state clear). Requests of one slice are
+full, EQ configuration pending, arm-state sweep). Requests of one slice are
 never lost, repeated or reordered. The wires between the slices in their
 floorplan regions and the event unit in the middle of the device start and
 end at flip-flops, because this handshake was the worst engine path of the
 whole design when the ready was formed from the selection in the same cycle.
 
-The two entries act as the last entries of the slice's event FIFO. Only a
-CQ configure waits for them, as given below. An engine reset clears the
-slices and the event unit together, an EQ configuration waits only for the
-stages after the selection, and the admission of a slice counts the entries
-of its own FIFO, whose room the two entries do not take. An engine reset
-empties both entries and holds event_ready low until the reset ends, so
-requests in them are lost with the pending events.
+The two entries act as the last entries of the slice's event FIFO. An engine
+reset clears the slices and the event unit together, an EQ configuration
+waits only for the stages after the selection, and the admission of a slice
+counts the entries of its own FIFO, whose room the two entries do not take.
+An engine reset empties both entries and holds event_ready low until the
+reset ends, so requests in them are lost with the pending events.
 
 The arm at the head of the arm FIFO takes priority over event requests, and
 an event request for the same CQ in a holding entry is taken with it and
 applied first. Otherwise the holding entries of the four slices are taken in
 turn.
 
-The arm state of a CQ is read in the cycle a request is taken and written
-two cycles later, in the decision stage. The decision takes the newer of the
-last two writes of its CQ in place of the word read, since the read misses
-both. When the read meets the write of its own CQ in one cycle, the block RAM
-returns an undefined word, which the older of those writes replaces. The
-SECDED flags of that read are kept out of the counters by a compare one
-stage later, of stage 1 (valid and CQ) with the registered write of the
-decision stage, so the compare stays off the select of the CQ. Nothing is
-admitted while the arm state is cleared, so the writes of the clear need no
-compare.
+The arm-state word of a CQ is read in the cycle a request is taken and
+written two cycles later, in the decision stage. The decision takes the newer
+of the last two writes of its CQ in place of the word read, since the read
+misses both. The EQ and generation of an event come from that word, so a
+request taken one or two cycles after a configure request of its CQ sees the
+new EQ and generation. When the read meets the write of its own CQ in one
+cycle, the block RAM returns an undefined word, which the older of those
+writes replaces. The SECDED flags of that read are kept out of the counters
+by a compare one stage later, of stage 1 (valid and CQ) with the registered
+write of the decision stage, so the compare stays off the select of the CQ.
 
-After reset the event unit clears the arm bits and pending events of the
-1,024 CQs in 1,024 cycles and takes no arm or event meanwhile, so pending
-events are lost on an engine reset. Arms that arrive during the clear wait in
-the pending-arm table and take effect after it. Arms still waiting when an
-engine reset is asserted are lost with the pending events. The CQ to EQ map
-is not cleared and keeps its contents through a reset.
+After reset the event unit passes each of the 1,024 CQs once through its
+pipeline, in 1,024 cycles, and writes its word back with the arm bit and the
+pending event cleared. The EQ and generation are kept, so an engine reset
+returns no CQ to an earlier generation. The unit takes no arm or event during
+the sweep. Pending events are lost on an engine reset and are not counted,
+because the reset also clears EVENT_DISCARDED. Arms that arrive during the
+sweep wait in the pending-arm table and take effect after it. Arms still
+waiting when an engine reset is asserted are lost with the pending events.
+After configuration of the device the block RAM holds zeros, a valid code
+word with generation 0 and EQ 0.
 
-A configure disarms its CQ and drops the CQ's pending event. The register
-block numbers the configures that the slices take, modulo 64, and sends the
-number (the configure generation) with the map entry to the event unit and
-with the configuration to the consumer. The map holds the EQ and the
-generation of each CQ, and every arm-state word is written with the generation
-read from the map. The decision stage takes a word of another generation as
-disarmed with no pending event, so a configure needs no write of its own to
-the arm memory. An event carries the generation of its CQ into the EQ entry,
-and the consumer passes over an event whose generation is not that of the CQ's
-last configure. An arm that the slice took before the configure and that
-still waits in the pending-arm table when the map entry is written takes
-effect afterwards and leaves the CQ armed.
+Configure and disable
+~~~~~~~~~~~~~~~~~~~~~
 
-No event request made before a configure is decided under the configure's
-map entry and generation. The register block writes the map entry in the
-cycle after the slice takes the configure, so a map read of that CQ in the
-same cycle meets the write, and reads from the next cycle return the new
-word. The slice therefore takes a configure only after the event unit has
-taken every earlier request of the slice into stage 1. The event unit drives
-event_held for each slice from the valid flip-flop of its holding entry,
-which is set while the slice has a request in either entry, because the
-skid entry is never occupied without the holding entry. The slice keeps a
-register (events_outstanding), loaded from next-state values, that is set
-while its event FIFO holds a request, in the cycle after a handover, and in
-the cycle after event_held is set. The wire from the middle of the device
-therefore ends at a flip-flop and does not reach admission. S0 admits a
-configure only while that register is low and S1 to S4 are empty.
+The register block sends a CQ configure or disable to its slice only while
+arms_idle is set and it has no arm of its own to send. Until the event unit
+reports the command applied, it then sends no other slice operation, neither
+a register doorbell nor a consumer doorbell, so no arm arrives in between.
+The slice takes the command in S0 like any register operation, closes the
+open run under the old context and writes its request of kind 2 or 3 into
+the event FIFO behind every request it made before. The event unit decides
+the configure request under rule 6 and, in the cycle after the decision
+stage, raises configure_done for one cycle with the new generation. The
+register block then answers the register write and passes the
+configuration, with that generation, to the consumer. For a configure of
+CQ c this gives the following.
 
-The cycles are as follows for a request handed over in cycle c and taken
-into stage 1 in cycle a, where a is c + 1 or later.
+* Every event request of c made before the configure is ahead of the
+  configure request in the FIFO of the same slice and is decided before it,
+  under the old EQ and generation. An event that finds c armed is written to
+  the old EQ with the old generation. One that does not becomes pending and
+  is dropped and counted by the configure request.
+* Every arm of c sent before the configure has been decided before the slice
+  takes it, because arms_idle was set, so the configure leaves c disarmed and
+  no arm that waits in the pending-arm table can arm c after the configure.
+  An arm that the host sends after the register response is decided after
+  the configure request and arms the new configuration.
+* Every request of c made after the configure follows the configure request
+  through the same FIFO and is decided under the new word.
+* The generation of c after k configures and disables of c is its value
+  before them plus k, modulo 64, whatever happens to other CQs and across
+  engine resets. It returns to a value that c had only after 64 configures
+  or disables of c itself.
 
-* Cycle c + 1 is the first in which the event FIFO can be empty. The
-  request is in the holding or skid entry, so event_held is set, but the
-  register was loaded with event_held of cycle c. The handover of cycle c
-  sets the register instead.
-* In cycles c + 2 to a + 1 the register is set by event_held of the cycle
-  before, which is set from c + 1 to a.
-* Cycle a + 2 is the first in which the configure can be admitted, so the
-  map entry is written in cycle a + 3 or later.
+The final event of a configure reports every completion of c accepted since
+its last event request, because unsignaled counts them and only an event
+request clears it. Its flush mark covers the flush of the closed run, so the
+writer merges the event only after that flush, and the order table makes it
+wait for the last line of c (ordering rule 5).
 
-The request read its map word in cycle a and is in stage 3 or has left when
-the map is written. Stage 3 uses no map word, so the request is decided
-under the old map entry and generation. If the CQ is armed, the event is
-written to the old EQ with the old generation. Otherwise the request becomes
-pending under the old generation, and the next decision of the CQ, which
-reads the new generation, takes it as no pending event. No event request
-of the CQ can be taken in the cycle of the map write, so none reads an
-undefined map word.
+EQ configuration and epoch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block counts the configures of each EQ in a table of 64 × 16
+bits of LUT RAM with SECDED, which no reset clears. An EQ configure command
+reads the epoch of its EQ, writes it back plus one and sends the new epoch
+with the base, size and enable to the event unit and to the consumer. The
+table holds zeros after configuration of the device, so the first configure
+of an EQ gives epoch 1.
 
 An EQ configuration is applied only when no operation is in flight in the
-event unit. It sets the base, size and enable and clears both indices. Sizes
-above 2,048 lines (log2 size above 11) are taken as 2,048. The EQ tables are
-read in the decision stage and used one stage later, where the event is
-written or dropped. A write to the same EQ in that later stage is forwarded
-to the read, so consecutive events for one EQ take consecutive entries. An EQ
-doorbell in the cycle of the read is seen by the next event.
+event unit. It sets the base, size, epoch and enable and clears both
+indices. Sizes above 2,048 lines (log2 size above 11) are taken as 2,048. The
+EQ tables are read in the decision stage and used one stage later, where the
+event is written or dropped. A write to the same EQ in that later stage is
+forwarded to the read, so consecutive events for one EQ take consecutive
+entries. An EQ doorbell in the cycle of the read is seen by the next event.
 
 For an EQ of 2\ :sup:`n` lines, the event at EQ producer index i is entry e =
 i mod (4 × 2\ :sup:`n`), written in line base + e / 4 as sub-entry e mod 4.
 The EQ producer and consumer indices count entries modulo 2\ :sup:`14`, so an
 EQ has at most 2,048 lines. An event for a disabled or full EQ (producer −
-consumer = 4 × 2\ :sup:`n`) is dropped and counted.
+consumer = 4 × 2\ :sup:`n`) is dropped and counted in EVENT_STATUS.
+
+Discarded completions
+~~~~~~~~~~~~~~~~~~~~~
+
+EVENT_DISCARDED (32 bits, wrapping, cleared by an engine reset) adds the
+count of every event that the event unit does not write: an event dropped
+for a disabled or full EQ, counted in the cycle after it is dropped, and a
+pending event dropped by a configure or disable request, counted in the
+cycle after the decision stage of that request. The two can be added in one
+cycle.
 
 Ordering and visibility
 =======================
@@ -1740,8 +1797,11 @@ Polling
 A poll is a single-burst read of the half line that holds entry c of the EQ,
 where c is the consumer index of the EQ. Of the two entries returned, the one
 at c is taken when its owner bit is that of pass c (the inverse of bit n+2 of
-c for an EQ of 2\ :sup:`n` lines), and the other one is then taken under the
-same rule against c+1. Because each beat is compared with the current
+c for an EQ of 2\ :sup:`n` lines) and its epoch equals the epoch of the EQ's
+last configure, and the other one is then taken under the same rule against
+c+1. An entry that fails either test is taken as not yet written. The poller
+keeps the epoch of each EQ in its EQ ring table and gives it to a poll slot
+when the poll starts. Because each beat is compared with the current
 consumer index of the EQ, a poll repeated after a memory restart cannot take
 an entry twice.
 
@@ -1781,6 +1841,26 @@ configure belongs to an earlier ring. It is counted with the events of
 disabled queues and nothing else is done for it. An event that reports
 more lines than the ring holds is counted as a range error. Otherwise the
 lines are requested one per free tag, in ring order, as whole-line reads.
+
+The consumer passes over an event of an earlier generation, of a queue that
+is not enabled, or of kind ring full, and adds its count to
+CONSUMER_DISCARDED (32 bits, wrapping, cleared with the other counters). It
+learns of a CQ configure or disable from the register block in the cycle
+after the event unit has applied it, and cancels the work of that queue in
+the next cycle:
+
+* an event in the issuer's read or decide cycle is dropped, and its count is
+  added to CONSUMER_DISCARDED;
+* each job of the queue in the checker is marked cancelled. Its remaining
+  lines are read and dropped, and when it leaves the checker its count less
+  the completions already checked for it is added to CONSUMER_DISCARDED;
+* a CQ doorbell of the queue that waits in the checker is dropped, and a job
+  that finishes in the cycle of the cancel sends none.
+
+The register block takes no consumer doorbell from the moment it sends the
+command to the slice until the third cycle after it has passed the
+configuration to the consumer, so no doorbell for the old ring reaches the
+slice after the configure.
 
 The checker reads for each line first the trailer (beat 3) and then word 0,
 and decides in a third cycle. A full entry gives one completion. A title is
@@ -1840,6 +1920,63 @@ memory is not swept, because a queue is read only when its enable bit is set,
 and a configure writes its ring. The EQ enable bits are flip-flops and clear
 at once.
 
+Completion accounting
+---------------------
+
+Let A be the number of completions that the slices accept, that is the
+completions sent less those counted as dropped in SLICE_STATUS. Once traffic
+has stopped, no CQ has unsignaled completions, no event is pending in the
+event unit, the writer is idle, the consumer is idle with CONSUMER_ERRORS at
+0, and
+
+  A = CONSUMER_COMPLETIONS + CONSUMER_DISCARDED + EVENT_DISCARDED
+
+modulo 2\ :sup:`32`, with A counted from the last engine reset. A consumer
+clear zeroes CONSUMER_COMPLETIONS and CONSUMER_DISCARDED but not
+EVENT_DISCARDED, so after a clear A is counted from the clear and the value
+of EVENT_DISCARDED at the clear is subtracted. Two conditions apply: no EQ is configured while it holds entries that the
+consumer has not taken, and no CQ is armed by a register doorbell after an
+event of its current generation was dropped for a full or disabled EQ. A
+disable of every CQ after the traffic leaves no unsignaled completion and no
+pending event, because each disable sends the final event of its queue and
+drops its pending event.
+
+The equation holds because each accepted completion is counted in exactly one
+of the three counters.
+
+1. Unsignaled counts the completion until the next event request of its CQ,
+   which carries it in its count. Every request carries an exact count,
+   because an event is due at 255. A configure or disable sends a request as
+   well, so no completion stays uncounted when a configure clears unsignaled.
+2. In the event unit a request is written (rules 1 and 3), joins the pending
+   event and its count (rule 2), or is dropped with its count added to
+   EVENT_DISCARDED, for a full or disabled EQ or as the pending event of a
+   configure or disable (rule 6). Nothing else removes a pending event,
+   except an engine reset, which clears the counters as well.
+3. A written entry carries the epoch of its EQ and lies at the next index
+   that the consumer polls, so the consumer takes it exactly once while the
+   EQ is not configured again.
+4. The consumer passes over an event of an earlier generation, of a disabled
+   queue or of kind ring full and counts its count in CONSUMER_DISCARDED.
+   Otherwise it checks the lines from the queue's consumer index up to the
+   event's producer index. Those lines hold exactly the count completions of
+   the event, because every request closes the runs that it covers before it
+   is sent, and every earlier event of the same generation was checked (the
+   second condition above keeps a dropped event from being reported again by
+   a later one). A job that a configure cancels adds its count less the
+   completions already checked, which CONSUMER_COMPLETIONS holds.
+
+Events in flight inside the consumer when a configure passes it are covered
+by point 4. The consumer learns of the configure in the cycle after the event
+unit has decided the configure request, and an event of the new generation
+can only be written after that decision and then has to pass the writer,
+the SDRAM and a poll, so every event that the consumer holds at that moment
+is of the old generation. An event in the event buffer is passed over when
+it is issued, because its generation is no longer that of the ring word. An
+event in the issuer's read or decide cycle and the jobs of the queue in the
+checker are cancelled and counted. The final event of the configure, if
+written, reaches the consumer later and is passed over.
+
 Memories
 --------
 
@@ -1853,8 +1990,8 @@ expected WQE counter)
 totals (count, CRC)         1,024 × (64 + 8)    EBR, SECDED       4
 queue enable bits           64 × 16             LUT RAM           0
 line buffer                 32 × 128            LUT RAM           0
-EQ ring, EQ progress        64 × 25, 64 × 17    LUT RAM           0
-event buffer                8 × 39              LUT RAM           0
+EQ ring, EQ progress        64 × 41, 64 × 17    LUT RAM           0
+event buffer                8 × 55              LUT RAM           0
 tag line and position       8 × 21, 8 × 13      LUT RAM           0
 ==========================  ==================  ================  =====
 
@@ -2555,7 +2692,7 @@ and the rest, the LUT RAM wrapper into words of equal width.
      - SECDED, counted
    * - event FIFO, two banks
      - slice
-     - 2 × 16 × (43 + 7)
+     - 2 × 16 × (57 + 7)
      - EBR, 4
      - SECDED, counted
    * - deadline table
@@ -2573,19 +2710,19 @@ and the rest, the LUT RAM wrapper into words of equal width.
      - 64 × 1, 64 × 1, 64 × 4, 3 × 6
      - flip-flops
      - none
-   * - arm state
+   * - arm state with the CQ to EQ map and generations
      - event unit
-     - 1,024 × (41 + 7)
-     - EBR, 3
+     - 1,024 × (63 + 8)
+     - EBR, 4
      - SECDED, counted
-   * - CQ to EQ map and configure generations
+   * - EQ base, size and epoch
      - event unit
-     - 1,024 × (12 + 6)
-     - EBR, 1
+     - 64 × (41 + 7)
+     - LUT RAM
      - SECDED, counted
-   * - EQ base and size
-     - event unit
-     - 64 × (25 + 6)
+   * - EQ epoch
+     - register block
+     - 64 × (16 + 6)
      - LUT RAM
      - SECDED, counted
    * - EQ producer index, EQ consumer index
@@ -2781,27 +2918,39 @@ kept with its reason.
    * - The pending-arm table of the event unit has no SECDED.
      - It stands for flip-flops of the chip, which carry no code. A bit
        error there can lose or invent one arm.
-   * - Configure generations are counted modulo 64 over all CQs.
-     - An event written before a configure of its CQ is taken for a current
-       one when a multiple of 64 configures, of any queues, lie between the
-       configure under which it was written and the CQ's last one, and it is
-       then checked against the new ring. Six bits keep the CQ to EQ map in
-       one EBR word of 18 bits.
-   * - An arm that waits in the pending-arm table across a configure of its
-       CQ takes effect after the configure.
-     - The table keeps no order between arms and configures. The CQ is then
-       armed, and its next event is written without a host arm, which a host
-       that arms after every configure does not notice. Such an arm, taken in
-       the cycle in which the map entry is written, reads an undefined map
-       word, and the SECDED flags of that read are counted.
-   * - A CQ configure waits in its slice until the slice's event FIFO is
-       empty and the event unit has taken the slice's requests from its
-       holding and skid entries.
-     - While the event unit is held (arms first, an EQ configuration
-       pending, its output FIFO full behind the writer, the arm state
-       clear), the register access of the configure and the completions
-       behind it wait as well. The wait covers every CQ of the slice, not
-       only the one configured.
+   * - The generation of a CQ has 6 bits.
+     - An event of CQ c is taken for a current one, and checked against the
+       new ring, when it was written under a generation that c has again
+       after exactly a multiple of 64 configures and disables of c, and it is
+       still unread in its EQ or waiting in the consumer's event buffer.
+       Configures of other CQs and engine resets do not advance the
+       generation of c. Six bits keep the arm-state word, with the CQ to EQ
+       map and the pending event's count, within the four EBRs of 72 bits.
+   * - The epoch of an EQ has 16 bits.
+     - An entry left in host memory by an earlier configuration of an EQ
+       reads as current when exactly a multiple of 65,536 configures of that
+       EQ lie between the one under which it was written and the EQ's last,
+       and its owner bit is that of the pass at its index.
+   * - The count of a pending event has 16 bits.
+     - A pending event that stands for more than 65,535 completions reports
+       its count modulo 2\ :sup:`16`. A disarmed CQ fills its ring first
+       unless the host returns ring space by register doorbells without
+       reading events, since a ring of 4,096 lines holds at most 16,384
+       completions.
+   * - Completion accounting has two conditions (section Completion
+       accounting).
+     - Entries of an EQ that is configured again before the consumer took
+       them are in none of the counters. An event dropped for a full or
+       disabled EQ is counted in EVENT_DISCARDED, and if the host then arms
+       the CQ by register, the next event covers the same lines, so those
+       completions are counted twice.
+   * - A CQ configure or disable waits in the register block until no arm is
+       in flight in the event unit, and its register access waits until the
+       event unit has applied it.
+     - While the event unit is held (an EQ configuration pending, its output
+       FIFO full behind the writer, the arm-state sweep), the register
+       access of the configure and every slice operation behind it wait, and
+       so do consumer doorbells. Completions are not held.
    * - The writer does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and
