@@ -68,6 +68,7 @@ module cqe_consumer
   localparam logic [6:0] ADDRESS_RESTARTS     = 7'h11;
   localparam logic [6:0] ADDRESS_STATUS       = 7'h12;
   localparam logic [6:0] ADDRESS_BACKOFF      = 7'h13;
+  localparam logic [6:0] ADDRESS_DISCARDED    = 7'h14;
 
   localparam logic [2:0] TAG_FREE  = 3'd0;
   localparam logic [2:0] TAG_ISSUE = 3'd1;
@@ -356,6 +357,7 @@ module cqe_consumer
   logic [RING_INDEX_W-1:0] event_producer;
   logic [3:0]              event_kind;
   logic [GENERATION_W-1:0] event_generation;
+  logic [EVENT_COUNT_W-1:0]      event_completions;
   logic [5:0]              event_eq;
   logic [5:0]              cq_doorbell_eq;
   logic                    event_pop;
@@ -398,6 +400,7 @@ module cqe_consumer
     .event_producer    (event_producer),
     .event_kind        (event_kind),
     .event_generation  (event_generation),
+    .event_completions (event_completions),
     .event_eq          (event_eq),
     .event_pop         (event_pop),
     .eq_doorbell_valid (eq_doorbell_valid),
@@ -603,6 +606,8 @@ module cqe_consumer
   logic [RING_INDEX_W-1:0] issue_producer;
   logic [3:0]              issue_kind;
   logic [GENERATION_W-1:0] issue_generation;
+  logic [EVENT_COUNT_W-1:0]      issue_completions;
+  logic                    issue_discard;
   logic                    issue_enabled;
   queue_ring_t             issue_ring;
   queue_position_t         issue_position;
@@ -661,6 +666,9 @@ module cqe_consumer
     end
   end
 
+  // completions of an event passed over or cancelled before it becomes a job
+  assign issue_discard = issue_state == ISSUE_DECIDE && (issue_cancel || ignored_event || ring_full_event);
+
   assign allocate_line     = (LINE_ADDR_W'(issue_ring.base) << 3) + LINE_ADDR_W'(issue_next & RING_INDEX_W'(ring_mask));
   assign allocate_position = issue_next;
   assign tag_allocate      = issue_state == ISSUE_LINES && tag_state[tag_tail] == TAG_FREE
@@ -673,6 +681,7 @@ module cqe_consumer
       issue_producer  <= '0;
       issue_kind      <= '0;
       issue_generation <= '0;
+      issue_completions <= '0;
       issue_enabled   <= 1'b0;
       issue_ring      <= '0;
       issue_position  <= '0;
@@ -687,6 +696,7 @@ module cqe_consumer
             issue_producer <= event_producer;
             issue_kind     <= event_kind;
             issue_generation <= event_generation;
+            issue_completions <= event_completions;
             issue_enabled  <= bitmap_word[event_cq[3:0]];
             issue_state    <= ISSUE_READ;
           end
@@ -730,6 +740,7 @@ module cqe_consumer
   logic [3:0] check_error_kind;
   logic [9:0] check_error_cq;
   logic       completion;
+  logic [EVENT_COUNT_W-1:0] check_discarded;
   logic       doorbell_pending;
   logic       check_hold;
 
@@ -749,6 +760,7 @@ module cqe_consumer
     .push_lines         (issue_lines),
     .push_end           (issue_producer),
     .push_expected      (issue_position.expected),
+    .push_completions   (issue_completions),
     .push_error         (push_error),
     .job_room           (job_room),
     .jobs_held          (jobs_held),
@@ -777,6 +789,7 @@ module cqe_consumer
     .error_kind         (check_error_kind),
     .error_cq           (check_error_cq),
     .completion         (completion),
+    .discarded          (check_discarded),
     .between_events     (between_events),
     .doorbell_pending   (doorbell_pending)
   );
@@ -820,6 +833,8 @@ module cqe_consumer
   logic [15:0] ignored_events;
   logic [15:0] restarts;
   logic [15:0] repeats;
+  logic [31:0] discarded;
+  logic [EVENT_COUNT_W-1:0] issue_discarded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -834,6 +849,8 @@ module cqe_consumer
       ignored_events   <= '0;
       restarts         <= '0;
       repeats          <= '0;
+      discarded        <= '0;
+      issue_discarded  <= '0;
     end else if (clear_start) begin
       completions      <= '0;
       errors           <= '0;
@@ -846,7 +863,11 @@ module cqe_consumer
       ignored_events   <= '0;
       restarts         <= '0;
       repeats          <= '0;
+      discarded        <= '0;
+      issue_discarded  <= '0;
     end else begin
+      issue_discarded <= issue_discard ? issue_completions : '0;
+      discarded <= discarded + 32'(issue_discarded) + 32'(check_discarded);
       if (completion)
         completions <= completions + 32'd1;
       if (check_error_valid) begin
@@ -908,6 +929,7 @@ module cqe_consumer
       ADDRESS_RESTARTS:     read_word = {repeats, restarts};
       ADDRESS_STATUS:       read_word = status_word;
       ADDRESS_BACKOFF:      read_word = {29'd0, backoff_max};
+      ADDRESS_DISCARDED:    read_word = discarded;
       default:              read_word = '0;
     endcase
   end

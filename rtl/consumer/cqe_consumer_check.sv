@@ -20,6 +20,7 @@ module cqe_consumer_check
   input  logic [RING_INDEX_W-1:0] push_lines,
   input  logic [RING_INDEX_W-1:0] push_end,
   input  logic [15:0]             push_expected,
+  input  logic [EVENT_COUNT_W-1:0]      push_completions,
   input  logic [3:0]              push_error,
   output logic                    job_room,
   output logic [JOB_W:0]          jobs_held,
@@ -55,6 +56,7 @@ module cqe_consumer_check
   output logic [3:0]              error_kind,
   output logic [9:0]              error_cq,
   output logic                    completion,
+  output logic [EVENT_COUNT_W-1:0]      discarded,
   output logic                    between_events,
   output logic                    doorbell_pending
 );
@@ -78,6 +80,7 @@ module cqe_consumer_check
   logic [JOB_DEPTH-1:0][RING_INDEX_W-1:0] job_lines;
   logic [JOB_DEPTH-1:0][RING_INDEX_W-1:0] job_end;
   logic [JOB_DEPTH-1:0][15:0]             job_expected;
+  logic [JOB_DEPTH-1:0][EVENT_COUNT_W-1:0]      job_completions;
   logic [JOB_DEPTH-1:0][3:0]              job_error;
   logic [JOB_W-1:0] job_head;
   logic [JOB_W-1:0] job_tail;
@@ -142,6 +145,7 @@ module cqe_consumer_check
       job_lines[job_tail]     <= push_lines;
       job_end[job_tail]       <= push_end;
       job_expected[job_tail]  <= push_expected;
+      job_completions[job_tail] <= push_completions;
       job_error[job_tail]     <= push_error;
     end
   end
@@ -156,6 +160,7 @@ module cqe_consumer_check
   logic                    head_empty;
   logic [RING_INDEX_W-1:0] head_end;
   logic [15:0]             head_expected;
+  logic [EVENT_COUNT_W-1:0]      head_completions;
   logic [3:0]              head_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,6 +179,7 @@ module cqe_consumer_check
       head_empty     <= push_lines == '0;
       head_end       <= push_end;
       head_expected  <= push_expected;
+      head_completions <= push_completions;
       head_error     <= push_error;
     end else begin
       head_cq        <= job_cq[head_next];
@@ -183,6 +189,7 @@ module cqe_consumer_check
       head_empty     <= job_lines[head_next] == '0;
       head_end       <= job_end[head_next];
       head_expected  <= job_expected[head_next];
+      head_completions <= job_completions[head_next];
       head_error     <= job_error[head_next];
     end
   end
@@ -370,6 +377,9 @@ module cqe_consumer_check
       item_valid <= 1'b0;
       if (doorbell_enable && cq_doorbell_ready)
         doorbell_held <= 1'b0;
+      // a doorbell for the old ring of a configured queue is never sent
+      if (cancel_valid && cq_doorbell.cq == cancel_cq)
+        doorbell_held <= 1'b0;
 
       unique case (state)
         CHECK_IDLE: begin
@@ -432,7 +442,7 @@ module cqe_consumer_check
         CHECK_FINISH: begin
           if (finish_go) begin
             state <= CHECK_IDLE;
-            if (!head_cancel) begin
+            if (!head_cancel && !(cancel_valid && cancel_cq == head_cq)) begin
               doorbell_held <= 1'b1;
               cq_doorbell.cq <= head_cq;
               cq_doorbell.consumer_index <= head_end;
@@ -595,6 +605,22 @@ module cqe_consumer_check
       record <= item_record;
     if (record_valid)
       sum <= record_sum;
+  end
+
+  // completions checked for the head job, so that a cancelled job reports the rest as discarded
+  logic [EVENT_COUNT_W-1:0] checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checked   <= '0;
+      discarded <= '0;
+    end else begin
+      discarded <= job_pop && head_cancel ? head_completions - checked : '0;
+      if (job_pop)
+        checked <= '0;
+      else if (record_valid && !head_cancel)
+        checked <= checked + EVENT_COUNT_W'(1);
+    end
   end
 
   logic unused;

@@ -44,6 +44,7 @@ module cqe_consumer_poll
   output logic [RING_INDEX_W-1:0] event_producer,
   output logic [3:0]              event_kind,
   output logic [GENERATION_W-1:0] event_generation,
+  output logic [EVENT_COUNT_W-1:0]      event_completions,
   output logic [5:0]              event_eq,
   input  logic                    event_pop,
 
@@ -70,6 +71,7 @@ module cqe_consumer_poll
   typedef struct packed {
     logic [LINE_ADDR_W-1:0] base;
     logic [3:0]             log2_size;
+    logic [EPOCH_W-1:0]     epoch;
   } eq_ring_t;
 
   typedef struct packed {
@@ -86,6 +88,7 @@ module cqe_consumer_poll
   logic [SLOTS-1:0]                   slot_half;
   logic [SLOTS-1:0][EQ_INDEX_W-1:0]   slot_index;
   logic [SLOTS-1:0]                   slot_owner;
+  logic [SLOTS-1:0][EPOCH_W-1:0]      slot_epoch;
   logic [SLOTS-1:0][3:0]              slot_log2_size;
   logic [SLOTS-1:0][2:0]              slot_level;
 
@@ -114,7 +117,7 @@ module cqe_consumer_poll
     .write_clk     (clk),
     .write_enable  (config_write),
     .write_address (config_held.eq),
-    .write_data    ({config_held.base, config_held.log2_size}),
+    .write_data    ({config_held.base, config_held.log2_size, config_held.epoch}),
     .read_address  (scan_eq),
     .read_data     (scan_ring)
   );
@@ -228,6 +231,7 @@ module cqe_consumer_poll
   logic                   visit_half;
   eq_progress_t           visit_progress;
   logic [3:0]             visit_log2_size;
+  logic [EPOCH_W-1:0]     visit_epoch;
   logic [EQ_INDEX_W+3:0]  visit_index_wide;
   logic                   scan_due;
   logic                   scan_busy;
@@ -305,6 +309,7 @@ module cqe_consumer_poll
       visit_progress  <= '0;
       visit_wake      <= 1'b0;
       visit_log2_size <= '0;
+      visit_epoch     <= '0;
       scan_eq_ahead   <= 6'd1;
       scan_phase      <= '0;
       gap_timer       <= '0;
@@ -322,6 +327,7 @@ module cqe_consumer_poll
         visit_progress.level <= scan_level;
         visit_wake      <= scan_wake;
         visit_log2_size <= scan_ring.log2_size;
+        visit_epoch     <= scan_ring.epoch;
         scan_eq         <= scan_eq + 6'd1;
         scan_eq_ahead   <= scan_eq_ahead + 6'd1;
         scan_phase      <= scan_phase + (scan_eq == 6'd63 ? 6'd2 : 6'd1);
@@ -405,7 +411,8 @@ module cqe_consumer_poll
   assign beat_last = beat_valid && slot_state[beat_slot] == SLOT_WAIT && beat_second;
   assign beat_take = beat_valid && slot_state[beat_slot] == SLOT_WAIT && !slot_cancel[beat_slot]
                      && beat_index == beat_slot_index[1:0]
-                     && beat_data[127] == slot_owner[beat_slot];
+                     && beat_data[127] == slot_owner[beat_slot]
+                     && beat_data[67:52] == slot_epoch[beat_slot];
   assign index_next = beat_slot_index + EQ_INDEX_W'(1);
   assign index_wide = {4'd0, index_next};
 
@@ -457,6 +464,7 @@ module cqe_consumer_poll
       slot_half         <= '0;
       slot_index        <= '0;
       slot_owner        <= '0;
+      slot_epoch        <= '0;
       slot_log2_size    <= '0;
       slot_level        <= '0;
       eq_doorbell_valid <= 1'b0;
@@ -477,6 +485,7 @@ module cqe_consumer_poll
         slot_index[free_slot]     <= visit_progress.index;
         slot_owner[free_slot]     <= !visit_index_wide[5'(visit_log2_size) + 5'd2];
         slot_log2_size[free_slot] <= visit_log2_size;
+        slot_epoch[free_slot]     <= visit_epoch;
         slot_level[free_slot]     <= visit_progress.level;
       end
 
@@ -532,13 +541,14 @@ module cqe_consumer_poll
   // event buffer
   logic [EVENT_W-1:0] event_head;
   logic [EVENT_W-1:0] event_tail;
-  logic [38:0]        event_head_data;
+  logic [54:0]        event_head_data;
 
-  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(39)) event_buffer (
+  cqe_lutram #(.DEPTH(EVENT_DEPTH), .WIDTH(55)) event_buffer (
     .write_clk     (clk),
     .write_enable  (beat_take),
     .write_address (event_tail),
-    .write_data    ({slot_eq[beat_slot], beat_data[15:10], beat_data[35:32], beat_data[28:16], beat_data[9:0]}),
+    .write_data    ({beat_data[51:36], slot_eq[beat_slot], beat_data[15:10], beat_data[35:32], beat_data[28:16],
+                     beat_data[9:0]}),
     .read_address  (event_head),
     .read_data     (event_head_data)
   );
@@ -565,10 +575,11 @@ module cqe_consumer_poll
   assign event_kind     = event_head_data[26:23];
   assign event_generation = event_head_data[32:27];
   assign event_eq       = event_head_data[38:33];
+  assign event_completions = event_head_data[54:39];
   assign events_waiting = event_count;
 
   logic unused;
-  assign unused = ^{beat_data[126:36], beat_data[31:29], config_held.enable, cq_config.cq, cq_config.base,
+  assign unused = ^{beat_data[126:68], beat_data[31:29], config_held.enable, cq_config.cq, cq_config.base,
                     cq_config.layout, cq_config.generation};
 
   always_comb begin

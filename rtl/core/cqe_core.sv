@@ -93,15 +93,15 @@ module cqe_core
   slice_op_t       slice_op;
   logic            arm_valid;
   logic [9:0]      arm_cq;
-  logic            cq_map_valid;
-  logic [9:0]      cq_map_cq;
-  logic [5:0]      cq_map_eq;
-  logic [GENERATION_W-1:0] cq_map_generation;
+  logic            arms_idle;
+  logic            configure_done;
+  logic [GENERATION_W-1:0] configure_generation;
   logic            eq_config_valid;
   logic [5:0]      eq_config_eq;
   logic [20:0]     eq_config_base;
   logic [3:0]      eq_config_log2_size;
   logic            eq_config_enable;
+  logic [EPOCH_W-1:0] eq_config_epoch;
   logic            eq_doorbell_valid;
   logic [5:0]      eq_doorbell_eq;
   logic [13:0]     eq_doorbell_index;
@@ -141,15 +141,15 @@ module cqe_core
     .slice_op             (slice_op),
     .arm_valid            (arm_valid),
     .arm_cq               (arm_cq),
-    .cq_map_valid         (cq_map_valid),
-    .cq_map_cq            (cq_map_cq),
-    .cq_map_eq            (cq_map_eq),
-    .cq_map_generation    (cq_map_generation),
+    .arms_idle            (arms_idle),
+    .configure_done       (configure_done),
+    .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),
     .eq_config_base       (eq_config_base),
     .eq_config_log2_size  (eq_config_log2_size),
     .eq_config_enable     (eq_config_enable),
+    .eq_config_epoch      (eq_config_epoch),
     .eq_doorbell_valid    (eq_doorbell_valid),
     .eq_doorbell_eq       (eq_doorbell_eq),
     .eq_doorbell_index    (eq_doorbell_index),
@@ -185,7 +185,6 @@ module cqe_core
   logic [3:0]                 event_valid;
   logic [3:0]                 event_ready;
   event_request_t [3:0]       event_request;
-  logic [3:0]                 event_held;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
     // the slice number comes in on a port, so the four slices are one module
@@ -212,7 +211,6 @@ module cqe_core
       .event_valid    (event_valid[slice]),
       .event_ready    (event_ready[slice]),
       .event_request    (event_request[slice]),
-      .event_held       (event_held[slice]),
       .free_buffers     (slice_status[slice].free_buffers),
       .open_runs        (slice_status[slice].open_runs),
       .dropped          (slice_status[slice].dropped),
@@ -230,18 +228,17 @@ module cqe_core
     .event_valid          (event_valid),
     .event_ready          (event_ready),
     .event_request        (event_request),
-    .event_held           (event_held),
     .arm_valid            (arm_valid),
     .arm_cq               (arm_cq),
-    .cq_map_valid         (cq_map_valid),
-    .cq_map_cq            (cq_map_cq),
-    .cq_map_eq            (cq_map_eq),
-    .cq_map_generation    (cq_map_generation),
+    .arms_idle            (arms_idle),
+    .configure_done       (configure_done),
+    .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),
     .eq_config_base       (eq_config_base),
     .eq_config_log2_size  (eq_config_log2_size),
     .eq_config_enable     (eq_config_enable),
+    .eq_config_epoch      (eq_config_epoch),
     .eq_doorbell_valid    (eq_doorbell_valid),
     .eq_doorbell_eq       (eq_doorbell_eq),
     .eq_doorbell_index    (eq_doorbell_index),
@@ -258,6 +255,7 @@ module cqe_core
   assign eq_config.base      = eq_config_base;
   assign eq_config.log2_size = eq_config_log2_size;
   assign eq_config.enable    = eq_config_enable;
+  assign eq_config.epoch     = eq_config_epoch;
 
   cqe_consumer consumer (
     .clk                (clk_engine),

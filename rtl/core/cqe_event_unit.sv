@@ -7,21 +7,20 @@ module cqe_event_unit
   input  logic [3:0]           event_valid,
   output logic [3:0]           event_ready,
   input  event_request_t [3:0] event_request,
-  output logic [3:0]           event_held,
 
   input  logic                 arm_valid,
   input  logic [9:0]           arm_cq,
+  output logic                 arms_idle,
 
-  input  logic                 cq_map_valid,
-  input  logic [9:0]           cq_map_cq,
-  input  logic [5:0]           cq_map_eq,
-  input  logic [GENERATION_W-1:0] cq_map_generation,
+  output logic                 configure_done,
+  output logic [GENERATION_W-1:0] configure_generation,
 
   input  logic                 eq_config_valid,
   input  logic [5:0]           eq_config_eq,
   input  logic [20:0]          eq_config_base,
   input  logic [3:0]           eq_config_log2_size,
   input  logic                 eq_config_enable,
+  input  logic [EPOCH_W-1:0]   eq_config_epoch,
 
   input  logic                 eq_doorbell_valid,
   input  logic [5:0]           eq_doorbell_eq,
@@ -40,18 +39,21 @@ module cqe_event_unit
   localparam int TABLE_LANES = NUM_CQ / TABLE_ROWS;
   localparam logic [3:0] LOG2_SIZE_MAX = 4'd11;
 
+  // the CQ to EQ map shares the word, so the sweep after reset keeps it with the generation
   typedef struct packed {
     logic        armed;
     logic        pending;
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
     logic [ORDER_COUNT_W-1:0] flush_mark;
+    logic [EVENT_COUNT_W-1:0] count;
+    logic [5:0]  eq;
     logic [GENERATION_W-1:0] generation;
   } arm_state_t;
 
   localparam int ARM_STATE_W = $bits(arm_state_t);
 
-  // arm state clear after reset
+  // arm state sweep after reset
   logic       clearing;
   logic [9:0] clear_address;
 
@@ -200,6 +202,14 @@ module cqe_event_unit
     end
   end
 
+  // no arm anywhere between the register block and admission, for CQ configures
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      arms_idle <= 1'b0;
+    else
+      arms_idle <= row_live == '0 && work_empty && arm_count == '0 && !arm_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (arm_pop) begin
       for (int i = 0; i < ARM_DEPTH - 1; i++) begin
@@ -219,6 +229,7 @@ module cqe_event_unit
   logic [20:0] config_base;
   logic [3:0]  config_log2_size;
   logic        config_enable;
+  logic [EPOCH_W-1:0] config_epoch;
   logic        config_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,11 +248,13 @@ module cqe_event_unit
       config_base <= eq_config_base;
       config_log2_size <= eq_config_log2_size > LOG2_SIZE_MAX ? LOG2_SIZE_MAX : eq_config_log2_size;
       config_enable <= eq_config_enable;
+      config_epoch <= eq_config_epoch;
     end
   end
 
   // pipeline registers
   logic                     stage1_valid;
+  logic                     stage1_sweep;
   logic                     stage1_event;
   logic                     stage1_arm;
   logic                     stage1_again;
@@ -249,14 +262,13 @@ module cqe_event_unit
   event_request_t           stage1_request;
 
   logic                     stage2_valid;
+  logic                     stage2_sweep;
   logic                     stage2_event;
   logic                     stage2_arm;
   logic                     stage2_again;
   logic [9:0]               stage2_cq;
   event_request_t           stage2_request;
   arm_state_t               stage2_read;
-  logic [5:0]               stage2_eq;
-  logic [GENERATION_W-1:0]  stage2_generation;
 
   logic                     write_valid;
   logic [9:0]               write_cq;
@@ -287,6 +299,7 @@ module cqe_event_unit
   logic [1:0] event_slice;
   logic [9:0] select_cq;
   logic       admit;
+  logic       admit_work;
   logic       room;
 
   always_comb begin
@@ -320,14 +333,16 @@ module cqe_event_unit
 
   assign room = 32'(out_count) + 32'(stage1_valid) + 32'(stage2_valid) + 32'(stage3_valid)
               < OUT_DEPTH;
-  assign admit = !clearing && !config_pending && room && (take_arm || take_event);
-  assign arm_pop = admit && take_arm;
-  assign select_cq = take_arm ? arm_queue[0] : hold_request[event_slice].cq;
+  // the sweep after reset passes every CQ through the pipeline, one per cycle
+  assign admit_work = !clearing && !config_pending && room && (take_arm || take_event);
+  assign admit = clearing || admit_work;
+  assign arm_pop = admit_work && take_arm;
+  assign select_cq = clearing ? clear_address : take_arm ? arm_queue[0] : hold_request[event_slice].cq;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_entry
     logic accept;
 
-    assign hold_free[slice] = !hold_valid[slice] || (admit && take_event && event_slice == 2'(slice));
+    assign hold_free[slice] = !hold_valid[slice] || (admit_work && take_event && event_slice == 2'(slice));
     assign accept = event_valid[slice] && event_ready[slice];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -352,35 +367,29 @@ module cqe_event_unit
     end
   end
 
-  // The skid entry is never occupied without the holding entry, so the holding entry's valid
-  // flop alone tells a slice that a request it handed over has not yet been taken.
-  assign event_held = hold_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_robin <= '0;
-    end else if (admit && take_event && !take_arm) begin
+    end else if (admit_work && take_event && !take_arm) begin
       round_robin <= event_slice + 2'd1;
     end
   end
 
   // arm state and CQ to EQ map
   arm_state_t arm_read;
-  logic [GENERATION_W+5:0] map_read;
   logic       arm_write_enable;
   logic [9:0] arm_write_address;
   arm_state_t arm_write_data;
   logic       arm_single;
   logic       arm_double;
-  logic       map_single;
-  logic       map_double;
   logic       arm_collision;
 
   // A read in the admit stage that meets the write of its queue from the decision stage gets
   // an undefined word from the block RAM. The bypass from the last two writes replaces that
   // word, so its SECDED flags are not counted. The compare is made one stage later, of stage 1
-  // with the registered write, to keep it off the select of the CQ. Nothing is admitted while
-  // the arm state is cleared, so every write that a read can meet is one of the decision stage.
+  // with the registered write, to keep it off the select of the CQ. The sweep after reset
+  // writes through the decision stage as well, so every write that a read can meet is one of
+  // that stage.
   assign arm_collision = stage1_valid && write_valid && write_cq == stage1_cq;
 
   cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(ARM_STATE_W)) arm_memory (
@@ -399,22 +408,6 @@ module cqe_event_unit
     .count_clear   (1'b0)
   );
 
-  cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(GENERATION_W + 6)) map_memory (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .write_enable  (cq_map_valid),
-    .write_address (cq_map_cq),
-    .write_data    ({cq_map_generation, cq_map_eq}),
-    .read_enable   (admit),
-    .read_address  (select_cq),
-    .read_data     (map_read),
-    .read_single   (map_single),
-    .read_double   (map_double),
-    .single_count  (),
-    .double_count  (),
-    .count_clear   (1'b0)
-  );
-
   // memory output registered for the decision stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,28 +421,33 @@ module cqe_event_unit
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      stage1_event <= take_event;
-      stage1_arm <= take_arm;
+      stage1_sweep <= clearing;
+      stage1_event <= admit_work && take_event;
+      stage1_arm <= admit_work && take_arm;
       stage1_again <= arm_queue_again[0];
       stage1_cq <= select_cq;
       stage1_request <= hold_request[event_slice];
     end
+    stage2_sweep <= stage1_sweep;
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
     stage2_again <= stage1_again;
     stage2_cq <= stage1_cq;
     stage2_request <= stage1_request;
     stage2_read <= arm_read;
-    {stage2_generation, stage2_eq} <= map_read;
   end
 
   // decision: bypass from the last two writes, the older one missed the read
   arm_state_t state;
   arm_state_t next_state;
+  logic       command;
+  logic       final_event;
   logic       emit;
   logic [3:0] emit_kind;
   logic [RING_INDEX_W-1:0] emit_producer;
   logic [ORDER_COUNT_W-1:0] emit_mark;
+  logic [EVENT_COUNT_W-1:0] emit_count;
+  logic [EVENT_COUNT_W-1:0] command_dropped;
 
   always_comb begin
     if (write_valid && write_cq == stage2_cq)
@@ -459,26 +457,28 @@ module cqe_event_unit
     else
       state = stage2_read;
 
-    // a configure since the arm state was written voids its arm and pending event
-    if (state.generation != stage2_generation) begin
-      state.armed = 1'b0;
-      state.pending = 1'b0;
-    end
+    // a configure or disable carries the final event of the old configuration when its count
+    // is not zero
+    command = stage2_event && (stage2_request.kind == EVENT_CONFIGURE
+                               || stage2_request.kind == EVENT_DISABLE);
+    final_event = stage2_event && (!command || stage2_request.count != '0);
 
-    // event first, then the arm, then the repeated arm
+    // event first, then the arm, then the repeated arm, then the configure
     next_state = state;
-    next_state.generation = stage2_generation;
     emit = 1'b0;
-    emit_kind = stage2_request.kind;
+    emit_kind = command ? EVENT_COMPLETION : stage2_request.kind;
     emit_producer = stage2_request.producer_index;
     emit_mark = stage2_request.flush_mark;
-    if (stage2_event) begin
+    emit_count = EVENT_COUNT_W'(stage2_request.count);
+    command_dropped = '0;
+    if (final_event) begin
       if (next_state.armed) begin
         emit = 1'b1;
         next_state.armed = 1'b0;
       end else begin
+        next_state.count = (next_state.pending ? next_state.count : '0) + EVENT_COUNT_W'(stage2_request.count);
         next_state.pending = 1'b1;
-        next_state.kind = stage2_request.kind;
+        next_state.kind = emit_kind;
         next_state.producer_index = stage2_request.producer_index;
         next_state.flush_mark = stage2_request.flush_mark;
       end
@@ -489,25 +489,40 @@ module cqe_event_unit
         emit_kind = next_state.kind;
         emit_producer = next_state.producer_index;
         emit_mark = next_state.flush_mark;
+        emit_count = next_state.count;
         next_state.pending = 1'b0;
         next_state.armed = stage2_again;
       end else begin
         next_state.armed = 1'b1;
       end
     end
+    if (command) begin
+      command_dropped = next_state.pending ? next_state.count : '0;
+      next_state.pending = 1'b0;
+      next_state.armed = 1'b0;
+      next_state.generation = state.generation + GENERATION_W'(1);
+      if (stage2_request.kind == EVENT_CONFIGURE)
+        next_state.eq = stage2_request.eq;
+    end
+    if (stage2_sweep) begin
+      next_state.armed = 1'b0;
+      next_state.pending = 1'b0;
+    end
   end
 
-  assign arm_write_enable = clearing || stage2_valid;
-  assign arm_write_address = clearing ? clear_address : stage2_cq;
-  assign arm_write_data = clearing ? '0 : next_state;
+  assign arm_write_enable = stage2_valid;
+  assign arm_write_address = stage2_cq;
+  assign arm_write_data = next_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       older_valid <= 1'b0;
+      configure_done <= 1'b0;
     end else begin
       write_valid <= stage2_valid;
       older_valid <= write_valid;
+      configure_done <= stage2_valid && command;
     end
   end
 
@@ -516,12 +531,14 @@ module cqe_event_unit
     write_state <= next_state;
     older_cq <= write_cq;
     older_state <= write_state;
+    configure_generation <= next_state.generation;
   end
 
   // EQ tables, read in the decision stage and used one stage later
   typedef struct packed {
     logic [20:0] base;
     logic [3:0]  log2_size;
+    logic [EPOCH_W-1:0] epoch;
   } eq_shape_t;
 
   logic [NUM_EQ-1:0] eq_enable;
@@ -541,6 +558,7 @@ module cqe_event_unit
   logic [RING_INDEX_W-1:0]  stage3_producer_index;
   logic [ORDER_COUNT_W-1:0] stage3_mark;
   logic [GENERATION_W-1:0]  stage3_generation;
+  logic [EVENT_COUNT_W-1:0]       stage3_count;
   logic                     stage3_enable;
   eq_shape_t                stage3_shape;
   logic [13:0]              stage3_producer;
@@ -555,16 +573,16 @@ module cqe_event_unit
   end
 
   assign config_apply = config_pending && !stage1_valid && !stage2_valid && !stage3_valid;
-  assign table_read = stage2_valid && emit && eq_enable[stage2_eq];
+  assign table_read = stage2_valid && emit && eq_enable[state.eq];
 
   cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH($bits(eq_shape_t))) eq_shape (
     .clk           (clk),
     .rst_n         (rst_n),
     .write_enable  (config_apply),
     .write_address (config_eq),
-    .write_data    ({config_base, config_log2_size}),
+    .write_data    ({config_base, config_log2_size, config_epoch}),
     .read_enable   (table_read),
-    .read_address  (stage2_eq),
+    .read_address  (state.eq),
     .read_data     (shape_read),
     .read_single   (table_single[0]),
     .read_double   (table_double[0]),
@@ -580,7 +598,7 @@ module cqe_event_unit
     .write_address (config_apply ? config_eq : stage3_eq),
     .write_data    (config_apply ? 14'd0 : stage3_producer + 14'd1),
     .read_enable   (table_read),
-    .read_address  (stage2_eq),
+    .read_address  (state.eq),
     .read_data     (producer_read),
     .read_single   (table_single[1]),
     .read_double   (table_double[1]),
@@ -596,7 +614,7 @@ module cqe_event_unit
     .write_address (config_apply ? config_eq : eq_doorbell_eq),
     .write_data    (config_apply ? 14'd0 : eq_doorbell_index),
     .read_enable   (table_read),
-    .read_address  (stage2_eq),
+    .read_address  (state.eq),
     .read_data     (consumer_read),
     .read_single   (table_single[2]),
     .read_double   (table_double[2]),
@@ -617,14 +635,15 @@ module cqe_event_unit
   always_ff @(posedge clk) begin
     stage3_emit <= emit;
     stage3_cq <= stage2_cq;
-    stage3_eq <= stage2_eq;
+    stage3_eq <= state.eq;
     stage3_kind <= emit_kind;
     stage3_producer_index <= emit_producer;
     stage3_mark <= emit_mark;
-    stage3_generation <= stage2_generation;
-    stage3_enable <= eq_enable[stage2_eq];
+    stage3_generation <= state.generation;
+    stage3_count <= emit_count;
+    stage3_enable <= eq_enable[state.eq];
     stage3_shape <= shape_read;
-    stage3_producer <= post && stage3_eq == stage2_eq ? stage3_producer + 14'd1 : producer_read;
+    stage3_producer <= post && stage3_eq == state.eq ? stage3_producer + 14'd1 : producer_read;
     stage3_consumer <= consumer_read;
   end
 
@@ -651,6 +670,8 @@ module cqe_event_unit
     post_write.kind = stage3_kind;
     post_write.producer_index = stage3_producer_index;
     post_write.generation = stage3_generation;
+    post_write.count = stage3_count;
+    post_write.epoch = stage3_shape.epoch;
     post_write.line_addr = stage3_shape.base + LINE_ADDR_W'(stage3_producer[13:2] & line_mask);
     post_write.sub = stage3_producer[1:0];
     post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd2];
@@ -684,12 +705,14 @@ module cqe_event_unit
   // status, error flags registered before they are counted
   logic [15:0] written;
   logic [15:0] dropped;
-  logic [4:0]  single_flags;
-  logic [4:0]  double_flags;
+  logic [31:0] discarded;
+  logic [EVENT_COUNT_W-1:0] command_discard;
+  logic [3:0]  single_flags;
+  logic [3:0]  double_flags;
   logic [15:0] ecc_single;
   logic [15:0] ecc_double;
 
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] flags);
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [3:0] flags);
     logic [16:0] sum;
     sum = {1'b0, count} + 17'($countones(flags));
     return sum[16] ? 16'hffff : sum[15:0];
@@ -699,6 +722,8 @@ module cqe_event_unit
     if (!rst_n) begin
       written <= '0;
       dropped <= '0;
+      discarded <= '0;
+      command_discard <= '0;
       single_flags <= '0;
       double_flags <= '0;
       ecc_single <= '0;
@@ -706,8 +731,10 @@ module cqe_event_unit
     end else begin
       written <= written + 16'(post);
       dropped <= dropped + 16'(drop);
-      single_flags <= {table_single, map_single, arm_single & ~arm_collision};
-      double_flags <= {table_double, map_double, arm_double & ~arm_collision};
+      command_discard <= stage2_valid ? command_dropped : '0;
+      discarded <= discarded + 32'(command_discard) + (drop ? 32'(stage3_count) : 32'd0);
+      single_flags <= {table_single, arm_single & ~arm_collision};
+      double_flags <= {table_double, arm_double & ~arm_collision};
       ecc_single <= saturating_add(ecc_single, single_flags);
       ecc_double <= saturating_add(ecc_double, double_flags);
     end
@@ -715,6 +742,7 @@ module cqe_event_unit
 
   assign status.written = written;
   assign status.dropped = dropped;
+  assign status.discarded = discarded;
   assign status.ecc_single = ecc_single;
   assign status.ecc_double = ecc_double;
 

@@ -17,15 +17,15 @@ module cqe_regs
   output slice_op_t               slice_op,
   output logic                    arm_valid,
   output logic [9:0]              arm_cq,
-  output logic                    cq_map_valid,
-  output logic [9:0]              cq_map_cq,
-  output logic [5:0]              cq_map_eq,
-  output logic [GENERATION_W-1:0] cq_map_generation,
+  input  logic                    arms_idle,
+  input  logic                    configure_done,
+  input  logic [GENERATION_W-1:0] configure_generation,
   output logic                    eq_config_valid,
   output logic [5:0]              eq_config_eq,
   output logic [LINE_ADDR_W-1:0]  eq_config_base,
   output logic [3:0]              eq_config_log2_size,
   output logic                    eq_config_enable,
+  output logic [EPOCH_W-1:0]      eq_config_epoch,
   output logic                    eq_doorbell_valid,
   output logic [5:0]              eq_doorbell_eq,
   output logic [EQ_INDEX_W-1:0]   eq_doorbell_index,
@@ -81,6 +81,7 @@ module cqe_regs
   localparam logic [15:0] ADDRESS_EQ_CONFIG_RING       = 16'h0031;
   localparam logic [15:0] ADDRESS_EQ_CONFIG_COMMAND    = 16'h0032;
   localparam logic [15:0] ADDRESS_EVENT_STATUS         = 16'h0050;
+  localparam logic [15:0] ADDRESS_EVENT_DISCARDED      = 16'h0051;
   localparam logic [15:0] ADDRESS_ECC_SINGLE           = 16'h0060;
   localparam logic [15:0] ADDRESS_ECC_DOUBLE           = 16'h0061;
 
@@ -128,6 +129,31 @@ module cqe_regs
     hit_trace       <= request_address[15:4] == 12'h007;
   end
 
+  // EQ epochs, counted per EQ and never reset, so that entries of an earlier configuration of
+  // an EQ, also from before an engine reset, never read as current
+  logic               epoch_configure;
+  logic [EPOCH_W-1:0] epoch_read;
+  logic [15:0]        epoch_single;
+  logic [15:0]        epoch_double;
+
+  assign epoch_configure = access_valid && access_write && hit_eq_command && access_data[31];
+
+  cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH(EPOCH_W)) epochs (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .write_enable  (eq_config_valid),
+    .write_address (eq_config_eq),
+    .write_data    (eq_config_epoch),
+    .read_enable   (epoch_configure),
+    .read_address  (access_data[5:0]),
+    .read_data     (epoch_read),
+    .read_single   (),
+    .read_double   (),
+    .single_count  (epoch_single),
+    .double_count  (epoch_double),
+    .count_clear   (1'b0)
+  );
+
   // ECC sums over two registered levels, because the counters lie all over the device: the
   // four slices in pairs, the link with the memory unit, and the event unit with the consumer
   // and trace. ECC_SINGLE and ECC_DOUBLE read the counts of two cycles before.
@@ -149,12 +175,12 @@ module cqe_regs
       ecc_single_part[1] <= 18'(slice_status[2].ecc_single) + 18'(slice_status[3].ecc_single);
       ecc_single_part[2] <= 18'(link_status.ecc_single) + 18'(memory_status.ecc_single);
       ecc_single_part[3] <= 18'(event_status.ecc_single) + 18'(consumer_ecc_single)
-                          + 18'(trace_ecc_single);
+                          + 18'(trace_ecc_single) + 18'(epoch_single);
       ecc_double_part[0] <= 18'(slice_status[0].ecc_double) + 18'(slice_status[1].ecc_double);
       ecc_double_part[1] <= 18'(slice_status[2].ecc_double) + 18'(slice_status[3].ecc_double);
       ecc_double_part[2] <= 18'(link_status.ecc_double) + 18'(memory_status.ecc_double);
       ecc_double_part[3] <= 18'(event_status.ecc_double) + 18'(consumer_ecc_double)
-                          + 18'(trace_ecc_double);
+                          + 18'(trace_ecc_double) + 18'(epoch_double);
       ecc_single_sum <= 32'(ecc_single_part[0]) + 32'(ecc_single_part[1])
                       + 32'(ecc_single_part[2]) + 32'(ecc_single_part[3]);
       ecc_double_sum <= 32'(ecc_double_part[0]) + 32'(ecc_double_part[1])
@@ -190,6 +216,7 @@ module cqe_regs
                                                   slice_status[access_address[1:0]].free_buffers};
       16'b0000_0000_0100_01??:      read_value = {16'd0, slice_status[access_address[1:0]].ring_full_errors};
       ADDRESS_EVENT_STATUS:         read_value = {event_status.dropped, event_status.written};
+      ADDRESS_EVENT_DISCARDED:      read_value = event_status.discarded;
       ADDRESS_ECC_SINGLE:           read_value = ecc_single_sum;
       ADDRESS_ECC_DOUBLE:           read_value = ecc_double_sum;
       default:                      read_value = '0;
@@ -241,7 +268,10 @@ module cqe_regs
   slice_op_t held_op;
   logic      held_arm;
   logic      register_issue;
-  logic [GENERATION_W-1:0] configure_generation;
+  logic      command_next;
+  logic      command_ready;
+  logic      configure_busy;
+  logic [1:0] configure_quiet;
 
   assign write_cq_doorbell    = access_valid && access_write && hit_cq_doorbell;
   assign write_cq_command     = access_valid && access_write && hit_cq_command;
@@ -253,10 +283,18 @@ module cqe_regs
   assign eq_doorbell_write    = access_valid && access_write && hit_eq_doorbell;
 
   // A register operation that finds a consumer doorbell pending is held until the slice
-  // takes the doorbell, and then goes ahead of further consumer doorbells.
-  assign register_issue             = (op_issue || held_valid) && !op_pending;
+  // takes the doorbell, and then goes ahead of further consumer doorbells. A CQ configure or
+  // disable also waits until no arm is left in the event unit or on its way there, and nothing
+  // else is issued until the event unit has applied it, so that no arm meets it there.
+  // Consumer doorbells wait three cycles more, until the consumer has cancelled its work for the
+  // configured queue.
+  assign command_next               = held_valid ? held_op.kind != SLICE_OP_DOORBELL
+                                                 : !write_cq_doorbell;
+  assign command_ready              = arms_idle && !arm_valid;
+  assign register_issue             = (op_issue || held_valid) && !op_pending && !configure_busy
+                                      && (!command_next || command_ready);
   assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !held_valid
-                                      && !op_pending;
+                                      && !op_pending && !configure_busy && configure_quiet == '0;
   assign consumer_cq_doorbell_ready = consumer_op_issue;
   // A consumer EQ doorbell keeps clear of an EQ configure until the event unit has applied it,
   // which takes at most its three pipeline stages.
@@ -284,6 +322,7 @@ module cqe_regs
     op_next.base             = cq_base;
     op_next.moderation_count = cq_moderation_count;
     op_next.moderation_time  = cq_moderation_time;
+    op_next.eq               = cq_eq;
     if (write_cq_doorbell) begin
       op_next.kind           = SLICE_OP_DOORBELL;
       op_next.consumer_index = access_data[28:16];
@@ -311,16 +350,14 @@ module cqe_regs
       arm_pending         <= 1'b0;
       arm_valid           <= 1'b0;
       arm_cq              <= '0;
-      cq_map_valid        <= 1'b0;
-      cq_map_cq           <= '0;
-      cq_map_eq           <= '0;
-      cq_map_generation   <= '0;
-      configure_generation <= '0;
+      configure_busy      <= 1'b0;
+      configure_quiet     <= '0;
       eq_config_valid     <= 1'b0;
       eq_config_eq        <= '0;
       eq_config_base      <= '0;
       eq_config_log2_size <= '0;
       eq_config_enable    <= 1'b0;
+      eq_config_epoch     <= '0;
       eq_doorbell_valid   <= 1'b0;
       eq_doorbell_eq      <= '0;
       eq_doorbell_index   <= '0;
@@ -335,7 +372,6 @@ module cqe_regs
       response_data   <= '0;
     end else begin
       arm_valid          <= 1'b0;
-      cq_map_valid       <= 1'b0;
       eq_config_valid    <= 1'b0;
       eq_doorbell_valid  <= 1'b0;
       cq_config_valid    <= 1'b0;
@@ -365,6 +401,7 @@ module cqe_regs
             eq_config_base      <= eq_base;
             eq_config_log2_size <= eq_log2_size;
             eq_config_enable    <= eq_enable;
+            eq_config_epoch     <= epoch_read + EPOCH_W'(1);
           end
           ADDRESS_EQ_DOORBELL: begin
             eq_doorbell_valid <= 1'b1;
@@ -380,12 +417,7 @@ module cqe_regs
         eq_doorbell_index <= consumer_eq_doorbell.consumer_index;
       end
 
-      if (write_cq_command && cq_command_configure) begin
-        cq_map_cq <= access_data[9:0];
-        cq_map_eq <= cq_eq;
-      end
-
-      if (op_issue && op_pending) begin
+      if (op_issue && !register_issue) begin
         held_valid <= 1'b1;
         held_op    <= op_next;
         held_arm   <= write_cq_doorbell && access_data[31];
@@ -421,18 +453,23 @@ module cqe_regs
         op_pending      <= 1'b0;
         slice_op_valid  <= '0;
         arm_valid       <= slice_op.kind == SLICE_OP_DOORBELL && arm_pending;
-        cq_map_valid    <= slice_op.kind == SLICE_OP_CONFIGURE;
-        cq_map_generation <= configure_generation;
-        if (slice_op.kind == SLICE_OP_CONFIGURE)
-          configure_generation <= configure_generation + GENERATION_W'(1);
-        cq_config_valid <= slice_op.kind != SLICE_OP_DOORBELL;
-        cq_config.cq        <= slice_op.cq;
-        cq_config.enable    <= slice_op.kind == SLICE_OP_CONFIGURE;
-        cq_config.base      <= slice_op.base;
-        cq_config.log2_size <= slice_op.log2_size;
-        cq_config.layout    <= slice_op.layout;
-        cq_config.eq        <= cq_map_eq;
+        configure_busy  <= slice_op.kind != SLICE_OP_DOORBELL;
+      end
+
+      // the command has taken effect in the event unit, slice_op still holds it
+      if (configure_done) begin
+        configure_busy       <= 1'b0;
+        configure_quiet      <= 2'd3;
+        cq_config_valid      <= 1'b1;
+        cq_config.cq         <= slice_op.cq;
+        cq_config.enable     <= slice_op.kind == SLICE_OP_CONFIGURE;
+        cq_config.base       <= slice_op.base;
+        cq_config.log2_size  <= slice_op.log2_size;
+        cq_config.layout     <= slice_op.layout;
+        cq_config.eq         <= slice_op.eq;
         cq_config.generation <= configure_generation;
+      end else if (configure_quiet != '0) begin
+        configure_quiet <= configure_quiet - 2'd1;
       end
 
       // responses
@@ -446,7 +483,8 @@ module cqe_regs
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= access_write ? '0 : read_value;
-      end else if (op_pending && op_taken && !op_from_consumer) begin
+      end else if ((op_pending && op_taken && !op_from_consumer && slice_op.kind == SLICE_OP_DOORBELL)
+                   || configure_done) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= '0;

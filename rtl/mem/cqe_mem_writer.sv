@@ -52,7 +52,8 @@ module cqe_mem_writer
 
   localparam int RELEASE_W   = (COUNT_W < 8) ? COUNT_W : 8;
   localparam int LOG_INDEX_W = $clog2(LOG_DEPTH);
-  localparam int PAYLOAD_W   = $bits(event_write_t);
+  // the slice and flush mark of an event are spent at the merge, so the log drops them
+  localparam int PAYLOAD_W   = $bits(event_write_t) - 2 - ORDER_COUNT_W;
 
   typedef struct packed {
     logic                     is_event;
@@ -496,7 +497,7 @@ module cqe_mem_writer
   logic               fill_index;
 
   assign next_flush = next_entry.payload[$bits(flush_t)-1:0];
-  assign next_write = next_entry.payload;
+  assign next_write = event_write_t'(next_entry.payload);
   assign next_title = !next_entry.is_event && !next_entry.line_index && next_flush.length > 4'd1;
 
   // a line 1 follows its title only when the title was the decision before it. after a halt,
@@ -708,6 +709,8 @@ module cqe_mem_writer
         entry.producer_index = next_write.producer_index;
         entry.generation     = next_write.generation;
         entry.cq             = next_write.cq;
+        entry.count          = next_write.count;
+        entry.epoch          = next_write.epoch;
         slot_data[fill_index] <= 448'(entry);
       end
     end
@@ -919,6 +922,6 @@ module cqe_mem_writer
   assign ecc_double = order_double_count + log_double_count + release_double_count;
 
   wire unused = &{1'b0, order_single, order_double, log_single, log_double, release_single, release_double,
-                  job_write.flush_mark, next_write.slice, next_write.flush_mark, next_flush.cq};
+                  job_write.slice, job_write.flush_mark, next_write.slice, next_write.flush_mark, next_flush.cq};
 
 endmodule

@@ -20,6 +20,9 @@ package cqe_pkg;
   localparam int BASE_W        = 18;
   localparam int ORDER_COUNT_W = 16;
   localparam int GENERATION_W  = 6;
+  localparam int EPOCH_W       = 16;
+  localparam int EVENT_COUNT_W = 16;
+  localparam int REQUEST_COUNT_W = 8;
 
   // completion record, queue number in the low bits
   typedef struct packed {
@@ -72,9 +75,15 @@ package cqe_pkg;
   localparam logic [3:0] EVENT_COMPLETION = 4'd0;
   localparam logic [3:0] EVENT_RING_FULL  = 4'd1;
 
+  // request kinds that only pass from a slice to the event unit
+  localparam logic [3:0] EVENT_CONFIGURE  = 4'd2;
+  localparam logic [3:0] EVENT_DISABLE    = 4'd3;
+
   typedef struct packed {
     logic        owner;
-    logic [90:0] zero_high;
+    logic [58:0] zero_high;
+    logic [EPOCH_W-1:0] epoch;
+    logic [EVENT_COUNT_W-1:0] count;
     logic [3:0]  kind;
     logic [2:0]  zero_mid;
     logic [12:0] producer_index;
@@ -125,12 +134,16 @@ package cqe_pkg;
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
     logic [ORDER_COUNT_W-1:0] flush_mark;
+    logic [REQUEST_COUNT_W-1:0] count;
+    logic [5:0]  eq;
   } event_request_t;
 
-  // event unit to writer
+  // event unit to writer, slice and flush mark on top because the writer's log drops them
   typedef struct packed {
     logic [1:0]  slice;
     logic [ORDER_COUNT_W-1:0] flush_mark;
+    logic [EPOCH_W-1:0] epoch;
+    logic [EVENT_COUNT_W-1:0] count;
     logic [9:0]  cq;
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
@@ -154,6 +167,7 @@ package cqe_pkg;
     logic [BASE_W-1:0] base;
     logic [7:0]  moderation_count;
     logic [7:0]  moderation_time;
+    logic [5:0]  eq;
   } slice_op_t;
 
   // writer to controller request, one line
@@ -210,6 +224,7 @@ package cqe_pkg;
   typedef struct packed {
     logic [15:0] written;
     logic [15:0] dropped;
+    logic [31:0] discarded;
     logic [15:0] ecc_single;
     logic [15:0] ecc_double;
   } event_status_t;
@@ -230,6 +245,7 @@ package cqe_pkg;
     logic [LINE_ADDR_W-1:0] base;
     logic [3:0]             log2_size;
     logic                   enable;
+    logic [EPOCH_W-1:0]     epoch;
   } eq_config_t;
 
   // doorbells from the consumer

@@ -30,7 +30,6 @@ module cqe_slice
   output logic           event_valid,
   input  logic           event_ready,
   output event_request_t event_request,
-  input  logic           event_held,
 
   output logic [6:0]     free_buffers,
   output logic [6:0]     open_runs,
@@ -50,6 +49,7 @@ module cqe_slice
   localparam int EVENT_DEPTH_LOG2 = 5;
   localparam int FLUSH_DEPTH_LOG2 = 6;
   localparam int RECLAIM_LIMIT    = NUM_BUFFERS - 8;
+  localparam logic [8:0] UNSIGNALED_TOP = 9'd255;
   localparam int HEADROOM_W       = 16;
 
   typedef struct packed {
@@ -97,7 +97,8 @@ module cqe_slice
     result.room = !result.headroom[HEADROOM_W-1] && result.headroom != '0;
     next_unsignaled = {1'b0, unsignaled} + 9'd1;
     result.hit = always_signal(moderation_count, moderation_time)
-              || (moderation_count != '0 && next_unsignaled >= {1'b0, moderation_count});
+              || (moderation_count != '0 && next_unsignaled >= {1'b0, moderation_count})
+              || next_unsignaled >= UNSIGNALED_TOP;
     result.first = unsignaled == '0;
     return result;
   endfunction
@@ -142,6 +143,9 @@ module cqe_slice
     record_t    record;
     logic       event_fire;
     logic [3:0] event_kind;
+    logic [REQUEST_COUNT_W-1:0] event_count;
+    logic [RING_INDEX_W-1:0] event_producer;
+    logic [5:0] event_eq;
     logic       deadline_write;
     logic       deadline_set;
     logic       dropped;
@@ -175,8 +179,6 @@ module cqe_slice
   logic [FLUSH_DEPTH_LOG2:0] flush_count;
   logic       room_ok;
   logic       buffer_ok;
-  logic       configure_wait;
-  logic       events_outstanding;
   logic       admit;
   logic       admit_register;
   logic       admit_completion;
@@ -194,27 +196,9 @@ module cqe_slice
                 && 32'(flush_count) + 2 * (32'(ops_in_flight) + 1) <= (1 << FLUSH_DEPTH_LOG2);
   assign buffer_ok = free_buffers > 7'(completions_in_flight);
 
-  // A configure waits until the event unit has taken every event request made before it, so
-  // that none of them meets the new CQ to EQ map and generation there. The flag is registered
-  // from the next FIFO count, event_held and the handover, so the wire from event_held in the
-  // middle of the device ends at a flip-flop. It sees event_held a cycle late, so a handover
-  // sets it for the first cycle of the request in the holding entry.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      events_outstanding <= 1'b0;
-    else
-      events_outstanding <= event_held || (event_valid && event_ready)
-                         || event_count > (EVENT_DEPTH_LOG2 + 1)'(1)
-                         || (event_count != '0 && !(event_valid && event_ready))
-                         || (write_valid && write_stage.event_fire);
-  end
-
-  assign configure_wait = op_valid && op.kind == SLICE_OP_CONFIGURE
-                       && (ops_in_flight != '0 || events_outstanding);
-
   assign reclaim_taken = room_ok && reclaim_pending;
   assign timer_taken = room_ok && !reclaim_pending && timer_request_valid;
-  assign admit_register = room_ok && !reclaim_pending && !timer_request_valid && !configure_wait;
+  assign admit_register = room_ok && !reclaim_pending && !timer_request_valid;
   assign op_ready = admit_register;
   assign cpl_ready = admit_register && !op_valid && buffer_ok;
   assign admit_completion = cpl_ready && cpl_valid;
@@ -488,8 +472,15 @@ module cqe_slice
     decided.stage_mini = accept && match;
 
     // event and deadline
-    decided.event_fire = signal;
-    decided.event_kind = ring_full ? EVENT_RING_FULL : EVENT_COMPLETION;
+    // A configure or disable always sends a request, which carries the final event of the old
+    // configuration when unsignaled is not zero and changes the CQ's word in the event unit.
+    decided.event_fire = signal || (decide_valid && (is_configure || is_disable));
+    decided.event_kind = ring_full    ? EVENT_RING_FULL
+                       : is_configure ? EVENT_CONFIGURE
+                       : is_disable   ? EVENT_DISABLE
+                       : EVENT_COMPLETION;
+    decided.event_count = accept ? in.unsignaled + 8'd1 : in.unsignaled;
+    decided.event_eq = decide_op.command.eq;
     decided.deadline_write = decide_valid
                           && (clear_moderation || is_configure || is_timer
                               || (accept && state.first && in.moderation_time != '0));
@@ -503,7 +494,8 @@ module cqe_slice
 
     unsignaled_plus_two = {1'b0, in.unsignaled} + 9'd2;
     hit_next = always_signal(in.moderation_count, in.moderation_time)
-            || (in.moderation_count != '0 && unsignaled_plus_two >= {1'b0, in.moderation_count});
+            || (in.moderation_count != '0 && unsignaled_plus_two >= {1'b0, in.moderation_count})
+            || unsignaled_plus_two >= UNSIGNALED_TOP;
     hit_clear = always_signal(in.moderation_count, in.moderation_time)
              || in.moderation_count == 8'd1;
     two_room = !state.headroom[HEADROOM_W-1] && state.headroom[HEADROOM_W-2:1] != '0;
@@ -512,6 +504,7 @@ module cqe_slice
     decided.value = in;
     decided.derived = state;
     decided.value.producer_index = producer_plus[advance];
+    decided.event_producer = producer_plus[advance];
     if (accept) begin
       decided.value.unsignaled = in.unsignaled == 8'hff ? 8'hff : in.unsignaled + 8'd1;
       decided.value.run_open = !close_current;
@@ -680,8 +673,10 @@ module cqe_slice
   always_comb begin
     event_entry.cq = {slice_number, write_stage.cq};
     event_entry.kind = write_stage.event_kind;
-    event_entry.producer_index = write_stage.value.producer_index;
+    event_entry.producer_index = write_stage.event_producer;
     event_entry.flush_mark = flush_total_next;
+    event_entry.count = write_stage.event_count;
+    event_entry.eq = write_stage.event_eq;
   end
 
   cqe_slice_fifo #(.WIDTH($bits(event_request_t)), .DEPTH_LOG2(EVENT_DEPTH_LOG2)) event_fifo (

@@ -80,9 +80,12 @@ module cqe_trace_capture
   logic [SOURCES-1:0]       source_valid;
   logic [SOURCES-1:0][43:0] source_fields;
 
+  // the count and EQ of a request are not traced
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [43:0] event_fields(input event_request_t request);
     return {request.cq, request.kind, request.producer_index, 1'b0, request.flush_mark};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // the second line of a flush is not traced
   /* verilator lint_off UNUSEDSIGNAL */

@@ -8,6 +8,8 @@ package cqe_tb_ref_pkg;
     int cq;
     int kind;
     int producer_index;
+    int count;
+    int generation;
   } event_t;
 
   function automatic logic [7:0] trailer_byte(input bit owner, input logic [1:0] kind, input bit layout,
@@ -119,6 +121,7 @@ package cqe_tb_ref_pkg;
     int moderation_time;
     int eq;
     int state;
+    int generation;
     bit abandoned;
 
     int producer;
@@ -129,6 +132,8 @@ package cqe_tb_ref_pkg;
     bit pending;
     int pending_kind;
     int pending_index;
+    int pending_count;
+    int discarded;
 
     logic [511:0] lines [$];
     record_t accepted [$];
@@ -217,18 +222,19 @@ package cqe_tb_ref_pkg;
       entry.cq = cq;
       entry.kind = kind;
       entry.producer_index = index & 13'h1fff;
+      entry.count = unsignaled;
+      entry.generation = generation;
       due.push_back(entry);
       if (armed) begin
-        entry.cq = cq;
-        entry.kind = kind;
-        entry.producer_index = index & 13'h1fff;
         events.push_back(entry);
         armed = 0;
       end else begin
+        pending_count = (pending ? pending_count : 0) + unsignaled;
         pending = 1;
         pending_kind = kind;
         pending_index = index & 13'h1fff;
       end
+      unsignaled = 0;
     endfunction
 
     function void arm();
@@ -237,12 +243,25 @@ package cqe_tb_ref_pkg;
         entry.cq = cq;
         entry.kind = pending_kind;
         entry.producer_index = pending_index;
+        entry.count = pending_count & 16'hffff;
+        entry.generation = generation;
         events.push_back(entry);
         pending = 0;
         armed = 0;
       end else begin
         armed = 1;
       end
+    endfunction
+
+    // a configure or disable closes the open run, sends the final event of the ring when
+    // completions are unsignaled, then drops the pending event and disarms the queue
+    function void retire();
+      close_run();
+      if (state == 1 && unsignaled > 0) post_event(EVENT_COMPLETION, producer);
+      if (pending) discarded += pending_count;
+      pending = 0;
+      armed = 0;
+      state = 0;
     endfunction
 
     function bit same_run(input record_t r);
@@ -274,9 +293,8 @@ package cqe_tb_ref_pkg;
       unsignaled++;
       if (run.size() == 8) close_run();
       if ((moderation_count != 0 && unsignaled >= moderation_count) ||
-          (moderation_count == 0 && moderation_time == 0)) begin
+          (moderation_count == 0 && moderation_time == 0) || unsignaled >= 255) begin
         close_run();
-        unsignaled = 0;
         post_event(EVENT_COMPLETION, producer);
       end
     endfunction
@@ -287,6 +305,9 @@ package cqe_tb_ref_pkg;
     cqe_tb_ring current [int];
     int eq_base [int];
     int eq_log2_size [int];
+    // generations of CQs and epochs of EQs count from power-up and survive engine resets
+    int cq_generation [int];
+    int eq_epoch [int];
     int errors;
     int order_violations;
     bit consumer_live;
@@ -300,16 +321,20 @@ package cqe_tb_ref_pkg;
     function void configure_eq(input int eq, input int base, input int log2_size);
       eq_base[eq] = base;
       eq_log2_size[eq] = log2_size;
+      eq_epoch[eq] = ((eq_epoch.exists(eq) ? eq_epoch[eq] : 0) + 1) & 16'hffff;
+    endfunction
+
+    function void next_generation(input int cq);
+      cq_generation[cq] = ((cq_generation.exists(cq) ? cq_generation[cq] : 0) + 1) & 63;
     endfunction
 
     function cqe_tb_ring configure_cq(input int cq, input int base, input int log2_size, input bit layout,
                                       input int moderation_count, input int moderation_time, input int eq);
       cqe_tb_ring ring;
-      if (current.exists(cq)) begin
-        current[cq].close_run();
-        current[cq].state = 0;
-      end
+      if (current.exists(cq)) current[cq].retire();
+      next_generation(cq);
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
+      ring.generation = cq_generation[cq];
       ring.consumer_live = consumer_live;
       rings.push_back(ring);
       current[cq] = ring;
@@ -317,9 +342,9 @@ package cqe_tb_ref_pkg;
     endfunction
 
     function void disable_cq(input int cq);
+      next_generation(cq);
       if (!current.exists(cq)) return;
-      current[cq].close_run();
-      current[cq].state = 0;
+      current[cq].retire();
     endfunction
 
     function void doorbell(input int cq, input int consumer, input bit arm);
@@ -463,7 +488,7 @@ package cqe_tb_ref_pkg;
           line = image[eq_line_address(eq, e)];
           entry = line[128*(e % 4) +: 128];
           if (e == count) begin
-            if (entry.owner == !((e / entries) & 1))
+            if (entry.owner == !((e / entries) & 1) && int'(entry.epoch) == eq_epoch[eq])
               fail($sformatf("eq %0d entry %0d: unexpected event cq %0d producer %0d", eq, e, entry.cq,
                              entry.producer_index));
             break;
@@ -480,9 +505,13 @@ package cqe_tb_ref_pkg;
           begin
             event_t head;
             head = expected[int'(entry.cq)].pop_front();
-            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind))
-              fail($sformatf("eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d", eq, e,
-                             entry.cq, head.producer_index, entry.producer_index, head.kind, entry.kind));
+            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind)
+                || head.count != int'(entry.count) || head.generation != int'(entry.generation)
+                || eq_epoch[eq] != int'(entry.epoch))
+              fail($sformatf({"eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d count %0d/%0d",
+                              " generation %0d/%0d epoch %0d/%0d"}, eq, e, entry.cq, head.producer_index,
+                             entry.producer_index, head.kind, entry.kind, head.count, entry.count, head.generation,
+                             entry.generation, eq_epoch[eq], entry.epoch));
           end
         end
       end
