@@ -8,19 +8,10 @@ package cqe_tb_ref_pkg;
     int cq;
     int kind;
     int producer_index;
-    int completions;
+    int count;
     int generation;
     int ring;
   } event_t;
-
-  // fields of an event entry past those of the first release
-  function automatic int entry_completions(input logic [127:0] entry);
-    return int'(entry[51:36]);
-  endfunction
-
-  function automatic int entry_epoch(input logic [127:0] entry);
-    return int'(entry[67:52]);
-  endfunction
 
   function automatic logic [7:0] trailer_byte(input bit owner, input logic [1:0] kind, input bit layout,
                                               input int count);
@@ -131,10 +122,10 @@ package cqe_tb_ref_pkg;
     int moderation_time;
     int eq;
     int state;
-    bit abandoned;
     int generation;
-    longint created_ps;
+    bit abandoned;
     bit before_reset;
+    longint created_ps;
 
     int producer;
     int consumer;
@@ -144,7 +135,7 @@ package cqe_tb_ref_pkg;
     bit pending;
     int pending_kind;
     int pending_index;
-    int pending_completions;
+    int pending_count;
     int discarded;
 
     logic [511:0] lines [$];
@@ -230,13 +221,12 @@ package cqe_tb_ref_pkg;
       run.delete();
     endfunction
 
-    // a pending event keeps the latest index and kind and sums the completions it reports
-    function void post_event(input int kind, input int index, input int completions);
+    function void post_event(input int kind, input int index);
       event_t entry;
       entry.cq = cq;
       entry.kind = kind;
       entry.producer_index = index & 13'h1fff;
-      entry.completions = completions;
+      entry.count = unsignaled;
       entry.generation = generation;
       entry.ring = id;
       due.push_back(entry);
@@ -244,11 +234,12 @@ package cqe_tb_ref_pkg;
         events.push_back(entry);
         armed = 0;
       end else begin
+        pending_count = (pending ? pending_count : 0) + unsignaled;
         pending = 1;
         pending_kind = kind;
         pending_index = index & 13'h1fff;
-        pending_completions += completions;
       end
+      unsignaled = 0;
     endfunction
 
     function void arm();
@@ -257,37 +248,31 @@ package cqe_tb_ref_pkg;
         entry.cq = cq;
         entry.kind = pending_kind;
         entry.producer_index = pending_index;
-        entry.completions = pending_completions;
+        entry.count = pending_count & 16'hffff;
         entry.generation = generation;
         entry.ring = id;
         events.push_back(entry);
         pending = 0;
-        pending_completions = 0;
         armed = 0;
       end else begin
         armed = 1;
       end
     endfunction
 
-    // A configure or disable closes the open run, requests a last event for the unsignaled
-    // completions under this ring's generation, and drops whatever is then pending.
+    // a configure or disable closes the open run, sends the final event of the ring when
+    // completions are unsignaled, then drops the pending event and disarms the queue
     function void retire();
-      if (state == 1 && unsignaled != 0) begin
-        close_run();
-        post_event(EVENT_COMPLETION, producer, unsignaled);
-        unsignaled = 0;
-      end
       close_run();
-      if (pending) discarded += pending_completions;
+      if (state == 1 && unsignaled > 0) post_event(EVENT_COMPLETION, producer);
+      if (pending) discarded += pending_count;
       pending = 0;
-      pending_completions = 0;
       armed = 0;
       state = 0;
     endfunction
 
     function int written_completions();
       int total = 0;
-      foreach (events[k]) total += events[k].completions;
+      foreach (events[k]) total += events[k].count;
       return total;
     endfunction
 
@@ -311,7 +296,7 @@ package cqe_tb_ref_pkg;
         state = 2;
         ring_full++;
         dropped++;
-        post_event(EVENT_RING_FULL, producer, unsignaled);
+        post_event(EVENT_RING_FULL, producer);
         return;
       end
       if (!extend) close_run();
@@ -320,10 +305,9 @@ package cqe_tb_ref_pkg;
       unsignaled++;
       if (run.size() == 8) close_run();
       if ((moderation_count != 0 && unsignaled >= moderation_count) ||
-          (moderation_count == 0 && moderation_time == 0)) begin
+          (moderation_count == 0 && moderation_time == 0) || unsignaled >= 255) begin
         close_run();
-        post_event(EVENT_COMPLETION, producer, unsignaled);
-        unsignaled = 0;
+        post_event(EVENT_COMPLETION, producer);
       end
     endfunction
   endclass
@@ -333,17 +317,16 @@ package cqe_tb_ref_pkg;
     cqe_tb_ring current [int];
     int eq_base [int];
     int eq_log2_size [int];
+    // generations of CQs and epochs of EQs count from power-up and survive engine resets
+    int cq_generation [int];
+    int eq_epoch [int];
     int errors;
     int order_violations;
     bit consumer_live;
     int events_logged;
     int events_stale;
 
-    // configures of each CQ and each EQ, both held through an engine reset
-    int cq_generation [int];
-    int eq_epoch [int];
-
-    // checks of the event entry fields of the second release
+    // generation and count of every entry checked in check_events_live
     bit check_entry_fields;
 
     function void fail(input string text);
@@ -354,20 +337,20 @@ package cqe_tb_ref_pkg;
     function void configure_eq(input int eq, input int base, input int log2_size);
       eq_base[eq] = base;
       eq_log2_size[eq] = log2_size;
-      eq_epoch[eq] = eq_epoch.exists(eq) ? (eq_epoch[eq] + 1) & 16'hffff : 1;
+      eq_epoch[eq] = ((eq_epoch.exists(eq) ? eq_epoch[eq] : 0) + 1) & 16'hffff;
     endfunction
 
-    function int next_generation(input int cq);
-      cq_generation[cq] = cq_generation.exists(cq) ? (cq_generation[cq] + 1) & 6'h3f : 1;
-      return cq_generation[cq];
+    function void next_generation(input int cq);
+      cq_generation[cq] = ((cq_generation.exists(cq) ? cq_generation[cq] : 0) + 1) & 63;
     endfunction
 
     function cqe_tb_ring configure_cq(input int cq, input int base, input int log2_size, input bit layout,
                                       input int moderation_count, input int moderation_time, input int eq);
       cqe_tb_ring ring;
       if (current.exists(cq)) current[cq].retire();
+      next_generation(cq);
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
-      ring.generation = next_generation(cq);
+      ring.generation = cq_generation[cq];
       ring.consumer_live = consumer_live;
       rings.push_back(ring);
       current[cq] = ring;
@@ -375,20 +358,20 @@ package cqe_tb_ref_pkg;
     endfunction
 
     function void disable_cq(input int cq);
-      void'(next_generation(cq));
+      next_generation(cq);
       if (!current.exists(cq)) return;
       current[cq].retire();
     endfunction
 
-    // completions of events that the event unit dropped as pending at a configure or disable
+    // completions of pending events dropped by configures and disables
     function int event_discarded();
       int total = 0;
       foreach (rings[i]) if (!rings[i].abandoned) total += rings[i].discarded;
       return total;
     endfunction
 
-    // completions of events written for rings that are no longer current, which the consumer
-    // passes over when it reads them after the configure
+    // Completions and events written for rings that are no longer current, which the consumer
+    // passes over. Exact only where the harness made every arm of those rings.
     function int stale_completions();
       int total = 0;
       foreach (rings[i])
@@ -544,7 +527,7 @@ package cqe_tb_ref_pkg;
           line = image[eq_line_address(eq, e)];
           entry = line[128*(e % 4) +: 128];
           if (e == count) begin
-            if (entry.owner == !((e / entries) & 1))
+            if (entry.owner == !((e / entries) & 1) && int'(entry.epoch) == eq_epoch[eq])
               fail($sformatf("eq %0d entry %0d: unexpected event cq %0d producer %0d", eq, e, entry.cq,
                              entry.producer_index));
             break;
@@ -561,9 +544,13 @@ package cqe_tb_ref_pkg;
           begin
             event_t head;
             head = expected[int'(entry.cq)].pop_front();
-            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind))
-              fail($sformatf("eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d", eq, e,
-                             entry.cq, head.producer_index, entry.producer_index, head.kind, entry.kind));
+            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind)
+                || head.count != int'(entry.count) || head.generation != int'(entry.generation)
+                || eq_epoch[eq] != int'(entry.epoch))
+              fail($sformatf({"eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d count %0d/%0d",
+                              " generation %0d/%0d epoch %0d/%0d"}, eq, e, entry.cq, head.producer_index,
+                             entry.producer_index, head.kind, entry.kind, head.count, entry.count, head.generation,
+                             entry.generation, eq_epoch[eq], entry.epoch));
           end
         end
       end
@@ -586,7 +573,7 @@ package cqe_tb_ref_pkg;
       bit unchecked [int];
       events_logged = 0;
       events_stale = 0;
-      foreach (rings[i]) if (rings[i].abandoned && !(check_entry_fields && rings[i].before_reset)) unchecked[rings[i].cq] = 1;
+      foreach (rings[i]) if (rings[i].abandoned && !rings[i].before_reset) unchecked[rings[i].cq] = 1;
       foreach (eq_base[eq])
         for (int j = 0; j < (1 << eq_log2_size[eq]); j++) eq_of[eq_base[eq] + j] = eq;
       foreach (log[k]) begin
@@ -600,8 +587,9 @@ package cqe_tb_ref_pkg;
           int entries, position, pass, index;
           if (log[k].byte_mask[16 * sub +: 16] == 0) continue;
           entry = log[k].data[128 * sub +: 128];
-          // entries of an earlier configuration of the EQ, before an engine reset
-          if (check_entry_fields && entry_epoch(entry) != eq_epoch[eq]) begin
+
+          // an entry of an earlier configuration of the EQ, also from before an engine reset
+          if (int'(entry.epoch) != eq_epoch[eq]) begin
             events_stale++;
             continue;
           end
@@ -616,7 +604,7 @@ package cqe_tb_ref_pkg;
           taken.cq = int'(entry.cq);
           taken.kind = int'(entry.kind);
           taken.producer_index = int'(entry.producer_index);
-          taken.completions = entry_completions(entry);
+          taken.count = int'(entry.count);
           taken.generation = int'(entry.generation);
           written[eq][index] = taken;
           events_logged++;
@@ -635,7 +623,7 @@ package cqe_tb_ref_pkg;
       foreach (rings[i])
         if (!rings[i].abandoned) foreach (rings[i].due[k]) expected[rings[i].cq].push_back(rings[i].due[k]);
       // A written event reports the completions of its own due request and of those of the
-      // same ring that were pending before it. Pending requests left at a configure are dropped.
+      // same ring that were pending before it. Requests pending at a configure are dropped.
       foreach (seen[cq]) begin
         int next = 0;
         int sum = 0;
@@ -652,7 +640,7 @@ package cqe_tb_ref_pkg;
                                                  expected[cq][next].generation != seen[cq][k].generation))) begin
             if (expected[cq][next].ring != sum_ring) sum = 0;
             sum_ring = expected[cq][next].ring;
-            sum += expected[cq][next].completions;
+            sum += expected[cq][next].count;
             next++;
           end
           if (next == expected[cq].size()) begin
@@ -661,10 +649,10 @@ package cqe_tb_ref_pkg;
             break;
           end
           if (expected[cq][next].ring != sum_ring) sum = 0;
-          sum += expected[cq][next].completions;
-          if (check_entry_fields && seen[cq][k].completions != sum)
+          sum += expected[cq][next].count;
+          if (check_entry_fields && seen[cq][k].count != (sum & 16'hffff))
             fail($sformatf("cq %0d event %0d (producer %0d generation %0d) reports %0d completions, expected %0d", cq, k,
-                           seen[cq][k].producer_index, seen[cq][k].generation, seen[cq][k].completions, sum));
+                           seen[cq][k].producer_index, seen[cq][k].generation, seen[cq][k].count, sum));
           sum = 0;
           sum_ring = expected[cq][next].ring;
           next++;

@@ -1134,8 +1134,7 @@
       ring.close_run();
       expected.producer_index = ring.producer & 16'h1fff;
       if (expect_armed != ring.armed) fail($sformatf("cq %0d arm state in the reference differs from the plan", cq));
-      ring.post_event(EVENT_COMPLETION, ring.producer, ring.unsignaled);
-      ring.unsignaled = 0;
+      ring.post_event(EVENT_COMPLETION, ring.producer);
       host_timer_events.push_back(expected);
     end
   endtask
