@@ -409,8 +409,8 @@ Address  Bits   Name              Access  Reset  Function
 
 Bits not listed are reserved, read 0 and are ignored on write. A
 CQ_CONFIG_COMMAND write with neither bit 30 nor bit 31 set does nothing. A
-configure or disable is sent to the slice once no arm is in flight in the
-event unit, and its write is answered when the event unit has applied it
+configure or disable is sent to the slice once no arm of its CQ is on its way
+in the event unit, and its write is answered when the event unit has applied it
 (section Reconfiguration). It leaves the CQ disarmed with no pending event,
 so the host arms the CQ after each configure, once the write has been
 answered. Each configure or disable gives the CQ its own generation plus one
@@ -938,9 +938,11 @@ Reconfiguration
 A CQ configure or disable (the command) goes through four steps, and each
 step orders it against the requests that can meet it.
 
-1. The register block holds the command until no arm is in flight in the
-   event unit (pending-arm table, work register and arm FIFO empty) and no
-   other slice operation is pending. Consumer doorbells wait behind it.
+1. The register block holds the command for at least one cycle, until no
+   other slice operation is pending and the event unit reports no arm of
+   the CQ on its way (at its port, in the arm FIFO or work register, or any
+   arm in the CQ's row of the pending-arm table, which is the 64 CQs of
+   equal cq[3:0]). Consumer doorbells wait behind it.
 2. The slice takes the command like any register operation. It closes an
    open run of the queue with the old configuration and writes one event
    request for the command into its event FIFO, behind every event request
@@ -1023,7 +1025,10 @@ combined, and each row applies.
 The command completes, and its register write is answered, only when the
 event unit has decided its request, so it can wait while the event unit is
 held (arms first, an EQ configuration pending, its output FIFO full behind
-the writer, the arm-state sweep after an engine reset).
+the writer). During the 1,024-cycle sweep of the arm state after an engine
+reset, configure and disable requests are taken in place of sweep steps, so
+a host can configure and arm queues then. Arms and events wait for the end
+of the sweep.
 
 The generation of a CQ is 0 after the device is configured, and each command
 adds one to it, modulo 64. It does not depend on the order or number of

@@ -837,8 +837,15 @@ its waiting bit, and also its repeat bit if the waiting bit was already set.
 A row that is not live holds no arm whatever its RAM contents, so the table
 needs no clearing after a reset. The work register hands its arms, lowest
 lane first, to an arm FIFO of four entries. An arm can reach the head of that
-FIFO two cycles after it arrives. The flip-flop arms_idle is set while no row
-is live, the work register and the arm FIFO are empty and no arm arrives.
+FIFO two cycles after it arrives.
+
+The register block can probe for the arms of one CQ c (probe_cq). The
+flip-flop probe_busy is set in the cycle after an arm of c arrives, waits in
+the arm FIFO or waits in the work register, or any arm waits in the live row
+c[3:0] of the table. The row test stands for its 64 CQs, because the table
+has one read port, so probe_busy can be set without an arm of c, which only
+delays a configure. Arms that have left the arm FIFO are decided before any
+request that is taken later.
 
 Each slice hands its event requests to the event unit over a valid and
 ready pair at the output register of its event FIFO (event_valid,
@@ -883,23 +890,31 @@ by a compare one stage later, of stage 1 (valid and CQ) with the registered
 write of the decision stage, so the compare stays off the select of the CQ.
 
 After reset the event unit passes each of the 1,024 CQs once through its
-pipeline, in 1,024 cycles, and writes its word back with the arm bit and the
+pipeline, one per cycle, and writes its word back with the arm bit and the
 pending event cleared. The EQ and generation are kept, so an engine reset
-returns no CQ to an earlier generation. The unit takes no arm or event during
-the sweep. Pending events are lost on an engine reset and are not counted,
-because the reset also clears EVENT_DISCARDED. Arms that arrive during the
-sweep wait in the pending-arm table and take effect after it. Arms still
-waiting when an engine reset is asserted are lost with the pending events.
-After configuration of the device the block RAM holds zeros, a valid code
-word with generation 0 and EQ 0.
+returns no CQ to an earlier generation. The unit takes no arm and no event
+request of kind 0 or 1 during the sweep. A configure or disable request at
+the head of a slice takes the place of one sweep step, so that a host can
+configure and arm its queues during the sweep, and the sweep takes 1,024
+cycles plus one for each such request. A configure request for a CQ that the
+sweep has not reached yet takes its word as disarmed with no pending event,
+since the word still holds its state from before the reset. No arm is taken
+during the sweep, so no event is written. Pending events are lost on an
+engine reset and are not counted, because the reset also clears
+EVENT_DISCARDED. Arms that arrive during the sweep wait in the pending-arm
+table and take effect after it. Arms still waiting when an engine reset is
+asserted are lost with the pending events. After configuration of the device
+the block RAM holds zeros, a valid code word with generation 0 and EQ 0.
 
 Configure and disable
 ~~~~~~~~~~~~~~~~~~~~~
 
-The register block sends a CQ configure or disable to its slice only while
-arms_idle is set and it has no arm of its own to send. Until the event unit
-reports the command applied, it then sends no other slice operation, neither
-a register doorbell nor a consumer doorbell, so no arm arrives in between.
+The register block holds every CQ configure or disable for at least one
+cycle and probes the event unit for the arms of its CQ. It sends the command
+to the slice once probe_busy, read from the second cycle of the hold, is
+clear and it has no arm of its own to send. Until the event unit reports the
+command applied, it then sends no other slice operation, neither a register
+doorbell nor a consumer doorbell, so no arm arrives in between.
 The slice takes the command in S0 like any register operation, closes the
 open run under the old context and writes its request of kind 2 or 3 into
 the event FIFO behind every request it made before. The event unit decides
@@ -914,9 +929,10 @@ CQ c this gives the following.
   under the old EQ and generation. An event that finds c armed is written to
   the old EQ with the old generation. One that does not becomes pending and
   is dropped and counted by the configure request.
-* Every arm of c sent before the configure has been decided before the slice
-  takes it, because arms_idle was set, so the configure leaves c disarmed and
-  no arm that waits in the pending-arm table can arm c after the configure.
+* Every arm of c sent before the configure has left the arm FIFO before the
+  slice takes the configure, because probe_busy was clear, and is decided
+  before the configure request. The configure leaves c disarmed, and no arm
+  that waited in the pending-arm table can arm c after it.
   An arm that the host sends after the register response is decided after
   the configure request and arms the new configuration.
 * Every request of c made after the configure follows the configure request
@@ -962,9 +978,9 @@ Discarded completions
 EVENT_DISCARDED (32 bits, wrapping, cleared by an engine reset) adds the
 count of every event that the event unit does not write: an event dropped
 for a disabled or full EQ, counted in the cycle after it is dropped, and a
-pending event dropped by a configure or disable request, counted in the
-cycle after the decision stage of that request. The two can be added in one
-cycle.
+pending event dropped by a configure or disable request, counted two cycles
+after the decision stage of that request, one cycle after configure_done.
+The two can be added in one cycle.
 
 Ordering and visibility
 =======================
@@ -2944,13 +2960,16 @@ kept with its reason.
        disabled EQ is counted in EVENT_DISCARDED, and if the host then arms
        the CQ by register, the next event covers the same lines, so those
        completions are counted twice.
-   * - A CQ configure or disable waits in the register block until no arm is
-       in flight in the event unit, and its register access waits until the
-       event unit has applied it.
+   * - A CQ configure or disable waits in the register block while an arm of
+       its CQ, or any arm in the same row of the pending-arm table, is on its
+       way, and its register access waits until the event unit has applied
+       it.
      - While the event unit is held (an EQ configuration pending, its output
-       FIFO full behind the writer, the arm-state sweep), the register
-       access of the configure and every slice operation behind it wait, and
-       so do consumer doorbells. Completions are not held.
+       FIFO full behind the writer), the register access of the configure
+       and every slice operation behind it wait, and so do consumer
+       doorbells. Completions are not held. During the sweep after an engine
+       reset the configure request is taken, but a configure of a CQ in a row
+       with a waiting arm waits for the end of the sweep.
    * - The writer does not group reads and writes.
      - Every change of direction on a chip costs a bus turnaround. Its cost
        with the consumer's reads is measured by rate_full_entries and

@@ -93,7 +93,8 @@ module cqe_core
   slice_op_t       slice_op;
   logic            arm_valid;
   logic [9:0]      arm_cq;
-  logic            arms_idle;
+  logic [9:0]      probe_cq;
+  logic            probe_busy;
   logic            configure_done;
   logic [GENERATION_W-1:0] configure_generation;
   logic            eq_config_valid;
@@ -141,7 +142,8 @@ module cqe_core
     .slice_op             (slice_op),
     .arm_valid            (arm_valid),
     .arm_cq               (arm_cq),
-    .arms_idle            (arms_idle),
+    .probe_cq             (probe_cq),
+    .probe_busy           (probe_busy),
     .configure_done       (configure_done),
     .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),
@@ -230,7 +232,8 @@ module cqe_core
     .event_request        (event_request),
     .arm_valid            (arm_valid),
     .arm_cq               (arm_cq),
-    .arms_idle            (arms_idle),
+    .probe_cq             (probe_cq),
+    .probe_busy           (probe_busy),
     .configure_done       (configure_done),
     .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),

@@ -10,7 +10,8 @@ module cqe_event_unit
 
   input  logic                 arm_valid,
   input  logic [9:0]           arm_cq,
-  output logic                 arms_idle,
+  input  logic [9:0]           probe_cq,
+  output logic                 probe_busy,
 
   output logic                 configure_done,
   output logic [GENERATION_W-1:0] configure_generation,
@@ -56,12 +57,13 @@ module cqe_event_unit
   // arm state sweep after reset
   logic       clearing;
   logic [9:0] clear_address;
+  logic       sweep_command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_address <= '0;
-    end else if (clearing) begin
+    end else if (clearing && !sweep_command) begin
       clear_address <= clear_address + 10'd1;
       if (clear_address == 10'd1023)
         clearing <= 1'b0;
@@ -202,12 +204,23 @@ module cqe_event_unit
     end
   end
 
-  // no arm anywhere between the register block and admission, for CQ configures
+  // An arm of the probed CQ somewhere between the register block and admission, for CQ
+  // configures. A live row stands for all 64 CQs in it, which only delays a configure.
+  logic probe_hit;
+
+  always_comb begin
+    probe_hit = row_live[probe_cq[3:0]] || (arm_valid && arm_cq == probe_cq)
+             || (work_row == probe_cq[3:0] && work_waiting[probe_cq[9:4]]);
+    for (int i = 0; i < ARM_DEPTH; i++)
+      if (3'(i) < arm_count && arm_queue[i] == probe_cq)
+        probe_hit = 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      arms_idle <= 1'b0;
+      probe_busy <= 1'b1;
     else
-      arms_idle <= row_live == '0 && work_empty && arm_count == '0 && !arm_valid;
+      probe_busy <= probe_hit;
   end
 
   always_ff @(posedge clk) begin
@@ -255,6 +268,7 @@ module cqe_event_unit
   // pipeline registers
   logic                     stage1_valid;
   logic                     stage1_sweep;
+  logic                     stage1_stale;
   logic                     stage1_event;
   logic                     stage1_arm;
   logic                     stage1_again;
@@ -263,6 +277,7 @@ module cqe_event_unit
 
   logic                     stage2_valid;
   logic                     stage2_sweep;
+  logic                     stage2_stale;
   logic                     stage2_event;
   logic                     stage2_arm;
   logic                     stage2_again;
@@ -298,6 +313,9 @@ module cqe_event_unit
   logic       take_event;
   logic [1:0] event_slice;
   logic [9:0] select_cq;
+  logic [3:0] command_head;
+  logic [1:0] command_slice;
+  logic [1:0] take_slice;
   logic       admit;
   logic       admit_work;
   logic       room;
@@ -333,16 +351,33 @@ module cqe_event_unit
 
   assign room = 32'(out_count) + 32'(stage1_valid) + 32'(stage2_valid) + 32'(stage3_valid)
               < OUT_DEPTH;
-  // the sweep after reset passes every CQ through the pipeline, one per cycle
+  // The sweep after reset passes every CQ through the pipeline, one per cycle. A configure or
+  // disable request at the head of a slice takes the place of a sweep step, so that a host can
+  // configure and arm queues during the sweep. No arm is taken meanwhile, so none is written.
+  always_comb begin
+    command_slice = '0;
+    for (int slice = NUM_SLICES - 1; slice >= 0; slice--) begin
+      command_head[slice] = hold_valid[slice] && (hold_request[slice].kind == EVENT_CONFIGURE
+                                                  || hold_request[slice].kind == EVENT_DISABLE);
+      if (command_head[slice])
+        command_slice = 2'(slice);
+    end
+  end
+
+  assign sweep_command = clearing && command_head != '0;
+  assign take_slice = clearing ? command_slice : event_slice;
   assign admit_work = !clearing && !config_pending && room && (take_arm || take_event);
   assign admit = clearing || admit_work;
   assign arm_pop = admit_work && take_arm;
-  assign select_cq = clearing ? clear_address : take_arm ? arm_queue[0] : hold_request[event_slice].cq;
+  assign select_cq = sweep_command ? hold_request[command_slice].cq
+                   : clearing ? clear_address
+                   : take_arm ? arm_queue[0] : hold_request[event_slice].cq;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_entry
     logic accept;
 
-    assign hold_free[slice] = !hold_valid[slice] || (admit_work && take_event && event_slice == 2'(slice));
+    assign hold_free[slice] = !hold_valid[slice] || (admit_work && take_event && event_slice == 2'(slice))
+                           || (sweep_command && command_slice == 2'(slice));
     assign accept = event_valid[slice] && event_ready[slice];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -421,14 +456,18 @@ module cqe_event_unit
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      stage1_sweep <= clearing;
-      stage1_event <= admit_work && take_event;
+      stage1_sweep <= clearing && !sweep_command;
+      // a CQ that the sweep has not reached still holds its arm and pending event from before
+      // the reset
+      stage1_stale <= sweep_command && hold_request[command_slice].cq >= clear_address;
+      stage1_event <= (admit_work && take_event) || sweep_command;
       stage1_arm <= admit_work && take_arm;
       stage1_again <= arm_queue_again[0];
       stage1_cq <= select_cq;
-      stage1_request <= hold_request[event_slice];
+      stage1_request <= hold_request[take_slice];
     end
     stage2_sweep <= stage1_sweep;
+    stage2_stale <= stage1_stale;
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
     stage2_again <= stage1_again;
@@ -456,6 +495,10 @@ module cqe_event_unit
       state = older_state;
     else
       state = stage2_read;
+    if (stage2_stale) begin
+      state.armed = 1'b0;
+      state.pending = 1'b0;
+    end
 
     // a configure or disable carries the final event of the old configuration when its count
     // is not zero

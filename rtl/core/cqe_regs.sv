@@ -17,7 +17,8 @@ module cqe_regs
   output slice_op_t               slice_op,
   output logic                    arm_valid,
   output logic [9:0]              arm_cq,
-  input  logic                    arms_idle,
+  output logic [9:0]              probe_cq,
+  input  logic                    probe_busy,
   input  logic                    configure_done,
   input  logic [GENERATION_W-1:0] configure_generation,
   output logic                    eq_config_valid,
@@ -270,6 +271,7 @@ module cqe_regs
   logic      register_issue;
   logic      command_next;
   logic      command_ready;
+  logic      held_probed;
   logic      configure_busy;
   logic [1:0] configure_quiet;
 
@@ -284,13 +286,15 @@ module cqe_regs
 
   // A register operation that finds a consumer doorbell pending is held until the slice
   // takes the doorbell, and then goes ahead of further consumer doorbells. A CQ configure or
-  // disable also waits until no arm is left in the event unit or on its way there, and nothing
-  // else is issued until the event unit has applied it, so that no arm meets it there.
-  // Consumer doorbells wait three cycles more, until the consumer has cancelled its work for the
-  // configured queue.
+  // disable is always held, and the event unit is asked whether an arm of its CQ is still on
+  // its way. It is issued once none is, and nothing else is issued until the event unit has
+  // applied it, so that no arm meets it there. The answer comes from a flop, so it is taken
+  // from the second cycle of the hold. Consumer doorbells wait three cycles more, until the
+  // consumer has cancelled its work for the configured queue.
   assign command_next               = held_valid ? held_op.kind != SLICE_OP_DOORBELL
                                                  : !write_cq_doorbell;
-  assign command_ready              = arms_idle && !arm_valid;
+  assign command_ready              = held_valid && held_probed && !probe_busy && !arm_valid;
+  assign probe_cq                   = held_op.cq;
   assign register_issue             = (op_issue || held_valid) && !op_pending && !configure_busy
                                       && (!command_next || command_ready);
   assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !held_valid
@@ -363,6 +367,7 @@ module cqe_regs
       eq_doorbell_index   <= '0;
       op_from_consumer    <= 1'b0;
       held_valid          <= 1'b0;
+      held_probed         <= 1'b0;
       held_op             <= '0;
       held_arm            <= 1'b0;
       cq_config_valid     <= 1'b0;
@@ -417,6 +422,7 @@ module cqe_regs
         eq_doorbell_index <= consumer_eq_doorbell.consumer_index;
       end
 
+      held_probed <= held_valid && !register_issue;
       if (op_issue && !register_issue) begin
         held_valid <= 1'b1;
         held_op    <= op_next;

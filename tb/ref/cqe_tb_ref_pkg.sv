@@ -133,7 +133,6 @@ package cqe_tb_ref_pkg;
     int pending_kind;
     int pending_index;
     int pending_count;
-    int discarded;
 
     logic [511:0] lines [$];
     record_t accepted [$];
@@ -258,7 +257,6 @@ package cqe_tb_ref_pkg;
     function void retire();
       close_run();
       if (state == 1 && unsignaled > 0) post_event(EVENT_COMPLETION, producer);
-      if (pending) discarded += pending_count;
       pending = 0;
       armed = 0;
       state = 0;
@@ -508,8 +506,8 @@ package cqe_tb_ref_pkg;
             if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind)
                 || head.count != int'(entry.count) || head.generation != int'(entry.generation)
                 || eq_epoch[eq] != int'(entry.epoch))
-              fail($sformatf({"eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d count %0d/%0d",
-                              " generation %0d/%0d epoch %0d/%0d"}, eq, e, entry.cq, head.producer_index,
+              fail($sformatf("eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d count %0d/%0d generation %0d/%0d epoch %0d/%0d",
+                             eq, e, entry.cq, head.producer_index,
                              entry.producer_index, head.kind, entry.kind, head.count, entry.count, head.generation,
                              entry.generation, eq_epoch[eq], entry.epoch));
           end

@@ -14,6 +14,7 @@
   localparam logic [15:0] REG_CONSUMER_QUEUE_STATE  = 16'h0089;
   localparam logic [15:0] REG_CONSUMER_EVENT_OTHER  = 16'h0090;
   localparam logic [15:0] REG_CONSUMER_BACKOFF      = 16'h0093;
+  localparam logic [15:0] REG_CONSUMER_DISCARDED    = 16'h0094;
 
   localparam logic [31:0] CONSUMER_ENABLE = 32'h1;
   localparam logic [31:0] CONSUMER_STALL  = 32'h2;
@@ -1152,6 +1153,26 @@
     end
   endtask
 
+  // completions accepted = checked + passed over by the consumer + dropped by the event unit,
+  // once every queue is signaled and the consumer is idle. The reference does not follow the
+  // consumer's arms, so the two discard counts are checked by the caller.
+  task automatic consumer_accounting(input int consumer_expected, input int event_expected);
+    longint accepted = 0;
+    logic [31:0] checked, consumer_discarded, event_discarded;
+    foreach (reference.rings[i]) if (!reference.rings[i].abandoned) accepted += reference.rings[i].accepted.size();
+    reg_read(REG_CONSUMER_COMPLETIONS, checked);
+    reg_read(REG_CONSUMER_DISCARDED, consumer_discarded);
+    reg_read(REG_EVENT_DISCARDED, event_discarded);
+    $display("INFO accounting: %0d accepted, %0d checked, %0d passed over by the consumer, %0d dropped by the event unit",
+             accepted, checked, consumer_discarded, event_discarded);
+    if (longint'(checked) + longint'(consumer_discarded) + longint'(event_discarded) != accepted)
+      fail($sformatf("%0d completions accepted, %0d checked + %0d + %0d discarded", accepted, checked,
+                     consumer_discarded, event_discarded));
+    if (consumer_discarded != 32'(consumer_expected) || event_discarded != 32'(event_expected))
+      fail($sformatf("CONSUMER_DISCARDED %0d and EVENT_DISCARDED %0d, expected %0d and %0d", consumer_discarded,
+                     event_discarded, consumer_expected, event_expected));
+  endtask
+
   task automatic expect_events_written(input int expected, input string when);
     logic [31:0] value;
     reg_read(REG_EVENT_STATUS, value);
@@ -1163,8 +1184,10 @@
   // disarmed with an event pending, with entries staged, and in the error state after a full
   // ring. The consumer is stalled meanwhile, so the first events of the pending and ring-full
   // queues wait in the EQ, written under the old configuration. The configure must disarm
-  // each queue and drop its pending event, and the consumer must pass over the two old events
-  // and then read back the new rings without an error. +plant_idle_queues leaves out the
+  // each queue and drop its pending event, the staged queue's configure writes a final event
+  // for its five unsignaled completions, and the consumer must pass over the three old events
+  // and then read back the new rings without an error. Every accepted completion is then
+  // checked or counted as discarded by the consumer or the event unit. +plant_idle_queues leaves out the
   // traffic that sets up the pending, staged and ring-full states, which the checks of those
   // states must catch.
   task automatic scenario_consumer_reconfigure();
@@ -1215,6 +1238,9 @@
     configure_cq(full_cq, 3, 0, 4, 0, 0);
     #2_000_000;
 
+    // the staged queue was armed, so its final event is written
+    written += 1;
+
     // arms find no event of the old rings to write
     doorbell(pending_cq, 0, 1);
     doorbell(full_cq, 0, 1);
@@ -1242,8 +1268,12 @@
     reg_read(REG_CONSUMER_EVENT_OTHER, value);
     $display("INFO consumer: %0d events passed over as disabled or of an earlier configuration, %0d ring-full events",
              value[31:16], value[15:0]);
-    if (value[31:16] != 2) fail($sformatf("%0d events passed over, expected the 2 written before the configures", value[31:16]));
+    if (value[31:16] != 3) fail($sformatf("%0d events passed over, expected the 3 written before the configures", value[31:16]));
     if (value[15:0] != 0) fail($sformatf("%0d ring-full events reached the consumer", value[15:0]));
+    // passed over: the first events of the pending and ring-full queues (4 each) and the final
+    // event of the staged queue (5). dropped: the pending events of those two queues, 4 each,
+    // since the ring-full event reports no completion.
+    consumer_accounting(13, 8);
     consumer_summary();
   endtask
 

@@ -1132,7 +1132,6 @@
       expected.latest_ps = host_plant ? expected.earliest_ps : taken_ps + longint'(ring.moderation_time) * 1_000_000;
       expected.armed = ring.armed;
       ring.close_run();
-      ring.unsignaled = 0;
       expected.producer_index = ring.producer & 16'h1fff;
       if (expect_armed != ring.armed) fail($sformatf("cq %0d arm state in the reference differs from the plan", cq));
       ring.post_event(EVENT_COMPLETION, ring.producer);

@@ -382,6 +382,9 @@ module tb_selftest;
       entry = '0;
       entry.cq = 5;
       entry.producer_index = 13'(ring.events[0].producer_index);
+      entry.count = 16'(ring.events[0].count);
+      entry.generation = 6'(ring.events[0].generation);
+      entry.epoch = 16'(reference.eq_epoch[0]);
       entry.owner = 1;
       image['h1000][127:0] = entry;
       write.time_ps = 1000 * ring.lines.size();
@@ -486,11 +489,12 @@ module tb_selftest;
       r.opcode = 8'(i);
       r.wqe_counter = 16'(i);
       reference.completion(r);
-      if (i == 6) reference.disable_cq(9);
+      // disabled with nothing unsignaled, so no final event is due
+      if (i == 5) reference.disable_cq(9);
     end
-    if (reference.current[9].due.size() != 3 || reference.current[9].lines.size() != 7)
+    if (reference.current[9].due.size() != 3 || reference.current[9].lines.size() != 6)
       begin
-        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 3 and 7",
+        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 3 and 6",
                  reference.current[9].due.size(), reference.current[9].lines.size());
         failures++;
       end

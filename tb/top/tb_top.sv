@@ -24,6 +24,7 @@ module tb_top;
   localparam logic [15:0] REG_SLICE_STATUS      = 16'h0040;
   localparam logic [15:0] REG_SLICE_RING_FULL   = 16'h0044;
   localparam logic [15:0] REG_EVENT_STATUS      = 16'h0050;
+  localparam logic [15:0] REG_EVENT_DISCARDED   = 16'h0051;
   localparam logic [15:0] REG_ECC_SINGLE        = 16'h0060;
   localparam logic [15:0] REG_ECC_DOUBLE        = 16'h0061;
 

@@ -105,6 +105,24 @@ module cqe_tb_bridge;
     end
   end
 
+  // event unit: a configure or disable that a slice takes is applied 2 to 9 cycles later, and no
+  // slice operation may be taken meanwhile. The arm probe is busy at random.
+  logic       probe_busy;
+  logic [9:0] probe_cq;
+  logic       configure_done = 1'b0;
+  int         apply_countdown = 0;
+
+  always_ff @(posedge clk_engine) begin
+    probe_busy <= $urandom_range(0, 3) == 0;
+    configure_done <= apply_countdown == 1;
+    if (apply_countdown != 0) apply_countdown <= apply_countdown - 1;
+    if (|(slice_op_valid & slice_op_ready)) begin
+      if (apply_countdown != 0 || configure_done)
+        check(0, "slice operation taken while a configure waits for the event unit");
+      if (slice_op.kind != SLICE_OP_DOORBELL) apply_countdown <= $urandom_range(2, 9);
+    end
+  end
+
   function automatic void expect_op(input logic [1:0] kind, input logic [9:0] cq,
                                     input logic [12:0] index, input bit arm);
     logic [26:0] key;
@@ -253,14 +271,16 @@ module cqe_tb_bridge;
     .slice_op            (slice_op),
     .arm_valid           (arm_valid),
     .arm_cq              (arm_cq),
-    .cq_map_valid        (),
-    .cq_map_cq           (),
-    .cq_map_eq           (),
+    .probe_cq            (probe_cq),
+    .probe_busy          (probe_busy),
+    .configure_done      (configure_done),
+    .configure_generation ('0),
     .eq_config_valid     (),
     .eq_config_eq        (),
     .eq_config_base      (),
     .eq_config_log2_size (),
     .eq_config_enable    (),
+    .eq_config_epoch     (),
     .eq_doorbell_valid   (eq_doorbell_valid),
     .eq_doorbell_eq      (eq_doorbell_eq),
     .eq_doorbell_index   (eq_doorbell_index),

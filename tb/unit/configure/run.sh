@@ -1,7 +1,8 @@
 #!/bin/bash
 # Runs the configure meeting an event request held in the event unit, with the writer running
 # (the request is decided before the configure) and stopped (the request waits in the event
-# unit, and the configure must wait for it until the writer resumes). Both must print PASS.
+# unit, the configure request behind it, and the register write is answered only after both
+# once the writer resumes). Both must print PASS.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build}/unit_configure

@@ -152,11 +152,16 @@ module tb_configure_hold;
   int written_held = 0;
   int written_fill = 0;
 
-  // the slice takes the configure only after the event unit has taken the request
-  always @(posedge clk)
-    if (rst_n && reconfiguring && stop_writer && !writer_resumed && core.regs.slice_op_valid[0]
-        && core.regs.slice_op_ready[0] && core.regs.slice_op.kind == SLICE_OP_CONFIGURE)
-      fail("the configure was taken while the request of its queue waited in the event unit");
+  // The configure request follows the held request through the slice's event FIFO, and the
+  // register write is answered only once the event unit has applied the configure.
+  bit applied = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && reconfiguring && core.event_unit.configure_done)
+      applied = 1;
+    if (rst_n && reconfiguring && !configured && reg_response_valid && !applied)
+      fail("the configure was answered before the event unit applied it");
+  end
 
   always @(posedge clk)
     if (rst_n && event_write_valid && event_write_ready) begin
@@ -217,9 +222,13 @@ module tb_configure_hold;
       end
     join
     configured = 1;
+    if (!applied) fail("the configure was never applied in the event unit");
     step(100);
     arm(HELD_CQ, 0);
     step(100);
+    if (core.event_unit.status.discarded != 32'd1)
+      fail($sformatf("EVENT_DISCARDED %0d, expected the one completion of the dropped pending event",
+                     core.event_unit.status.discarded));
 
     if (written_fill != 5) fail($sformatf("%0d events of the filling queues written, expected 5", written_fill));
     $display("events of cq %0d written: %0d, of the filling queues: %0d", HELD_CQ, written_held, written_fill);

@@ -294,7 +294,7 @@ module tb_consumer;
       host[base + line] = '0;
     @(posedge clk);
     eq_config_valid <= 1'b1;
-    eq_config <= '{eq: 6'(eq), base: LINE_ADDR_W'(base), log2_size: 4'(log2_size), enable: 1'b1};
+    eq_config <= '{eq: 6'(eq), base: LINE_ADDR_W'(base), log2_size: 4'(log2_size), enable: 1'b1, epoch: '0};
     @(posedge clk);
     eq_config_valid <= 1'b0;
     repeat (4) @(posedge clk);

@@ -43,12 +43,15 @@ faults=(
   "repeat_arm_lost#cqe_event_unit.sv#next_state.armed = stage2_again;#next_state.armed = 1'b0;"
   "arm_into_dead_row#cqe_event_unit.sv#          row_live[table_row] <= 1'b1;#          row_live[table_row] <= row_live[table_row];"
   "arm_beside_take#cqe_event_unit.sv#work_waiting <= row_waiting | arrival_lane;#work_waiting <= row_waiting;"
-  "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == stage2_eq ?#1'b0 ?"
-  "table_flags_dropped#cqe_event_unit.sv#single_flags <= {table_single, map_single, arm_single & ~arm_collision};#single_flags <= {3'b000, map_single, arm_single & ~arm_collision};"
+  "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == state.eq ?#1'b0 ?"
+  "table_flags_dropped#cqe_event_unit.sv#single_flags <= {table_single, arm_single & ~arm_collision};#single_flags <= {3'b000, arm_single & ~arm_collision};"
   "wrong_slice#cqe_dispatch.sv#main_record.cq[9:8] == 2'(slice)#main_record.cq[8:7] == 2'(slice)"
   "skid_overwritten#cqe_event_unit.sv#if (!skid_valid[slice])#if (1'b1)"
   "skid_kept_in_reset#cqe_event_unit.sv#skid_valid[slice] <= 1'b0;#skid_valid[slice] <= skid_valid[slice];"
-  "held_from_skid#cqe_event_unit.sv#assign event_held = hold_valid;#assign event_held = skid_valid;"
+  "probe_misses_fifo#cqe_event_unit.sv#if (3'(i) < arm_count && arm_queue[i] == probe_cq)#if (1'b0)"
+  "generation_kept#cqe_event_unit.sv#next_state.generation = state.generation + GENERATION_W'(1);#next_state.generation = state.generation;"
+  "discard_not_counted#cqe_event_unit.sv#command_dropped = next_state.pending ? next_state.count : '0;#command_dropped = '0;"
+  "configure_keeps_eq#cqe_event_unit.sv#next_state.eq = stage2_request.eq;#next_state.eq = state.eq;"
   "ready_kept_in_reset#cqe_event_unit.sv#event_ready[slice] <= 1'b0;#event_ready[slice] <= event_ready[slice];"
 )
 

@@ -15,13 +15,13 @@ module tb_event_unit;
   logic [3:0]           event_valid;
   logic [3:0]           event_ready;
   event_request_t [3:0] event_request;
-  logic [3:0]           event_held;
   logic                 arm_valid;
   logic [9:0]           arm_cq;
-  logic                 cq_map_valid;
-  logic [9:0]           cq_map_cq;
-  logic [5:0]           cq_map_eq;
-  logic [GENERATION_W-1:0] cq_map_generation = '0;
+  logic [9:0]           probe_cq;
+  logic                 probe_busy;
+  logic                 configure_done;
+  logic [GENERATION_W-1:0] configure_generation;
+  logic [EPOCH_W-1:0]   eq_config_epoch;
   logic                 eq_config_valid;
   logic [5:0]           eq_config_eq;
   logic [20:0]          eq_config_base;
@@ -63,10 +63,15 @@ module tb_event_unit;
     bit armed;
     bit pending;
     event_request_t request;
+    int count;
   } arm_reference_t;
 
   arm_reference_t arm_state [1024];
   int             cq_eq [1024];
+  int             cq_generation [1024];
+  int             eq_epoch [64];
+  int             expected_discarded = 0;
+  int             configures_done = 0;
   bit             eq_enabled [64];
   logic [20:0]    eq_base [64];
   int             eq_log2 [64];
@@ -92,39 +97,58 @@ module tb_event_unit;
   function automatic void apply(input operation_t op);
     arm_reference_t state = arm_state[op.cq];
     bit emit = 0;
+    bit command;
     event_request_t data = op.request;
+    int count = int'(op.request.count);
     int eq;
-    if (op.has_event) begin
+    eq = cq_eq[op.cq];
+    command = op.has_event && (op.request.kind == EVENT_CONFIGURE || op.request.kind == EVENT_DISABLE);
+    if (command) data.kind = EVENT_COMPLETION;
+    if (op.has_event && (!command || op.request.count != 0)) begin
       if (state.armed) begin
         emit = 1;
         state.armed = 0;
       end else begin
+        state.count = ((state.pending ? state.count : 0) + count) & 16'hffff;
         state.pending = 1;
-        state.request = op.request;
+        state.request = data;
       end
     end
     if (op.has_arm) begin
       if (state.pending) begin
         emit = 1;
         data = state.request;
+        count = state.count;
         state.pending = 0;
         state.armed = op.again;
       end else begin
         state.armed = 1;
       end
     end
+    if (command) begin
+      if (state.pending) expected_discarded += state.count;
+      state.pending = 0;
+      state.armed = 0;
+      if (op.request.kind == EVENT_CONFIGURE) cq_eq[op.cq] = int'(op.request.eq);
+      configures_done++;
+    end
     arm_state[op.cq] = state;
-    if (!emit) return;
+    if (!emit) begin
+      if (command) cq_generation[op.cq] = (cq_generation[op.cq] + 1) & 63;
+      return;
+    end
 
-    eq = cq_eq[op.cq];
     if (eq_enabled[eq] && 14'(eq_producer[eq] - eq_consumer[eq]) < 14'(4 << eq_log2[eq])) begin
       event_write_t write;
       logic [13:0] index = eq_producer[eq];
       write.slice = op.cq[9:8];
       write.flush_mark = data.flush_mark;
+      write.epoch = 16'(eq_epoch[eq]);
+      write.count = 16'(count);
       write.cq = op.cq;
       write.kind = data.kind;
       write.producer_index = data.producer_index;
+      write.generation = 6'(cq_generation[op.cq]);
       write.line_addr = eq_base[eq] + 21'((index >> 2) & ((1 << eq_log2[eq]) - 1));
       write.sub = index[1:0];
       write.owner = !index[eq_log2[eq] + 2];
@@ -132,27 +156,29 @@ module tb_event_unit;
       eq_producer[eq] = eq_producer[eq] + 1;
     end else begin
       expected_dropped++;
+      expected_discarded += count;
     end
+    if (command) cq_generation[op.cq] = (cq_generation[op.cq] + 1) & 63;
   endfunction
 
   // monitor of the selection and of the decision stage
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.stage2_valid) begin
+      if (dut.stage2_valid && !dut.stage2_sweep) begin
         if (selected.size() == 0)
           fail("decision stage holds an operation that was never selected");
         else
           apply(selected.pop_front());
       end
-      if (dut.admit && dut.clearing)
-        fail("operation admitted while the arm state was cleared");
-      if (dut.admit) begin
+      if (dut.clearing && (dut.arm_pop || (dut.hold_free & dut.hold_valid & ~dut.command_head) != '0))
+        fail("arm or event request admitted while the arm state was swept");
+      if (dut.admit_work || dut.sweep_command) begin
         operation_t op;
-        op.has_event = dut.take_event;
-        op.has_arm = dut.take_arm;
-        op.again = dut.take_arm && dut.arm_queue_again[0];
+        op.has_event = (dut.admit_work && dut.take_event) || dut.sweep_command;
+        op.has_arm = dut.admit_work && dut.take_arm;
+        op.again = op.has_arm && dut.arm_queue_again[0];
         op.cq = dut.select_cq;
-        op.request = dut.hold_request[dut.event_slice];
+        op.request = dut.hold_request[dut.take_slice];
         if (op.has_event && op.request.cq != op.cq)
           fail("selected event belongs to another cq");
         selected.push_back(op);
@@ -234,16 +260,26 @@ module tb_event_unit;
     #1;
   endtask
 
-  task automatic map_cq(input int cq, input int eq);
-    cq_map_valid = 1; cq_map_cq = 10'(cq); cq_map_eq = 6'(eq);
-    cq_eq[cq] = eq;
-    tick();
-    cq_map_valid = 0;
+  // a configure request of the CQ through its slice, which disarms it and sets its EQ
+  task automatic map_cq(input int cq, input int eq, input int count = 0);
+    int slice = cq >> 8;
+    event_valid[slice] = 1;
+    event_request[slice] = '0;
+    event_request[slice].cq = 10'(cq);
+    event_request[slice].kind = EVENT_CONFIGURE;
+    event_request[slice].producer_index = 13'(cq);
+    event_request[slice].flush_mark = 16'(cq);
+    event_request[slice].count = 8'(count);
+    event_request[slice].eq = 6'(eq);
+    do tick(); while (!request_taken(slice));
+    event_valid[slice] = 0;
   endtask
 
   task automatic configure_eq(input int eq, input logic [20:0] base, input int log2_size);
+    eq_epoch[eq] = (eq_epoch[eq] + 1) & 16'hffff;
     eq_config_valid = 1; eq_config_eq = 6'(eq); eq_config_base = base;
     eq_config_log2_size = 4'(log2_size); eq_config_enable = 1;
+    eq_config_epoch = 16'(eq_epoch[eq]);
     tick();
     eq_config_valid = 0;
     // the unit applies it once nothing is in flight
@@ -265,6 +301,8 @@ module tb_event_unit;
     event_request[slice].kind = EVENT_COMPLETION;
     event_request[slice].producer_index = 13'(producer);
     event_request[slice].flush_mark = 16'(mark);
+    event_request[slice].count = 8'(producer % 200 + 1);
+    event_request[slice].eq = '0;
     do tick(); while (!request_taken(slice));
     event_valid[slice] = 0;
   endtask
@@ -278,26 +316,27 @@ module tb_event_unit;
       for (int slice = 0; slice < 4; slice++)
         if (event_valid[slice] && event_ready[slice]) transfers[slice]++;
 
-  // event_held is high exactly while a request that the slice handed over waits to be taken
-  int held_count [4] = '{0, 0, 0, 0};
-  int held_errors = 0;
+  // The probe follows the latest arm. probe_busy may be high without an arm of the probed CQ,
+  // but never low while one is on its way: at the port, in the table or in the arm FIFO.
+  int probe_errors = 0;
+  bit probe_outstanding = 0;
 
-  always @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
-      if (!rst_n) begin
-        held_count[slice] = 0;
-      end else begin
-        if (event_held[slice] != (held_count[slice] != 0)) begin
-          held_errors++;
-          if (held_errors <= 3)
-            fail($sformatf("event_held[%0d] is %b with %0d request(s) waiting", slice, event_held[slice],
-                           held_count[slice]));
-        end
-        held_count[slice] += int'(event_valid[slice] && event_ready[slice])
-                           - int'(dut.admit && dut.take_event && dut.event_slice == 2'(slice));
+  // checked at the falling edge, where the arm bookkeeping of the rising edge is complete
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      probe_outstanding = 0;
+    end else begin
+      if (!probe_busy && probe_outstanding) begin
+        probe_errors++;
+        if (probe_errors <= 3)
+          fail($sformatf("probe of cq %0d not busy with an arm of it on its way", probe_cq));
       end
+      probe_outstanding = (arm_valid && arm_cq == probe_cq) || arm_waiting[probe_cq] != 0
+                        || arm_groups[probe_cq].size() != 0;
     end
   end
+
+  always @(posedge clk) if (arm_valid) probe_cq <= arm_cq;
 
   function automatic bit request_taken(input int slice);
     return taken_last[slice];
@@ -398,6 +437,31 @@ module tb_event_unit;
     arm(10'h2ff);
     request(10'h2ff, 30, 30);
     expect_writes(1, "after the EQ doorbell");
+
+    // configure of a queue with a pending event: its final event joins it, both are dropped
+    // and counted, and the queue is disarmed with a new generation and EQ
+    map_cq(10'h010, 7);
+    arm(10'h010);
+    request(10'h010, 40, 40);
+    request(10'h010, 41, 41);
+    expect_writes(1, "before the configure");
+    map_cq(10'h010, 12, 5);
+    expect_writes(0, "configure of a pending queue");
+    if (status.discarded != 32'(expected_discarded) || expected_discarded == 0)
+      fail($sformatf("configure of a pending queue: %0d discarded, expected %0d", status.discarded,
+                     expected_discarded));
+    request(10'h010, 1, 1);
+    arm(10'h010);
+    expect_writes(1, "first event after the configure");
+
+    // configure of an armed queue: the final event goes to the old EQ with the old generation
+    arm(10'h010);
+    map_cq(10'h010, 7, 3);
+    expect_writes(1, "final event of an armed queue");
+    request(10'h010, 2, 2);
+    expect_writes(0, "request after the configure of an armed queue");
+    arm(10'h010);
+    expect_writes(1, "arm after the configure of an armed queue");
   endtask
 
 
@@ -496,10 +560,10 @@ module tb_event_unit;
     case_start = written;
     arm(10'h2ff);
     dut.eq_producer_table.memory.storage[7] = dut.eq_producer_table.memory.storage[7] ^ 20'h00008;
-    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ 31'h00100000;
+    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ (48'd1 << 20);
     request(10'h2ff, 77, 77);
     expect_writes(1, "corrected table");
-    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ 31'h00100000;
+    dut.eq_shape.memory.storage[7] = dut.eq_shape.memory.storage[7] ^ (48'd1 << 20);
     ecc_single_expected += 2;
     tick(3);
     if (status.ecc_single != 16'(ecc_single_expected) || status.ecc_double != 16'(ecc_double_expected))
@@ -575,7 +639,8 @@ module tb_event_unit;
     ecc_double_expected = 0;
     written = 0;
     expected_dropped = 0;
-    for (int cq = 0; cq < 1024; cq++) arm_state[cq] = '{0, 0, '0};
+    expected_discarded = 0;
+    for (int cq = 0; cq < 1024; cq++) arm_state[cq] = '{0, 0, '0, 0};
     for (int eq = 0; eq < 64; eq++) eq_enabled[eq] = 0;
   endtask
 
@@ -1008,22 +1073,27 @@ module tb_event_unit;
     port_end("reset with entries held");
   endtask
 
+  int before_offer;
+
   initial begin
     void'($urandom(SEED));
     event_valid = '0;
     event_request = '0;
     arm_valid = 0; arm_cq = '0;
-    cq_map_valid = 0; cq_map_cq = '0; cq_map_eq = '0;
+    probe_cq = '0;
+    eq_config_epoch = '0;
     eq_config_valid = 0; eq_config_eq = '0; eq_config_base = '0;
     eq_config_log2_size = '0; eq_config_enable = 0;
     eq_doorbell_valid = 0; eq_doorbell_eq = '0; eq_doorbell_index = '0;
     event_write_ready = 1;
     record_valid = 0; record = '0; slice_ready = '1;
     for (int cq = 0; cq < 1024; cq++) begin
-      arm_state[cq] = '{0, 0, '0};
+      arm_state[cq] = '{0, 0, '0, 0};
       cq_eq[cq] = 0;
+      cq_generation[cq] = 0;
     end
     for (int eq = 0; eq < 64; eq++) begin
+      eq_epoch[eq] = 0;
       eq_enabled[eq] = 0; eq_producer[eq] = 0; eq_consumer[eq] = 0;
       eq_base[eq] = '0; eq_log2[eq] = 0;
     end
@@ -1031,10 +1101,27 @@ module tb_event_unit;
     tick(3);
     rst_n = 1;
 
-    // No request is selected while the arm state is being cleared, and a slice that keeps
-    // offering fills only its two entries. Arms sent meanwhile, the first in the first cycle
-    // after reset and the last in the last cycle of the clear, wait for it.
+    // Configure requests are taken while the arm state is swept after reset. Then no request
+    // is selected, and a slice that keeps offering fills only its two entries. Arms sent
+    // meanwhile, the last in the last cycle of the sweep, wait for it.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 3; k++) map_cq((slice << 8) | k, slice[0] ? 12 : 7);
+      map_cq((slice << 8) | 5, 7);
+      map_cq((slice << 8) | 6, 12);
+      map_cq((slice << 8) | 8'hff, 7);
+    end
+    map_cq(10'h105, 12);
+    for (int cq = 10'h300; cq <= 10'h340; cq++) map_cq(cq, 30);
+    for (int cq = 10'h2e0; cq <= 10'h2f0; cq++) map_cq(cq, 30);
+    for (int cq = 10'h1e0; cq <= 10'h1e7; cq++) map_cq(cq, 30);
+    tick(4);
+    if (!dut.clearing)
+      fail("the configure requests after reset outlasted the sweep");
+    if (configures_done != 115)
+      fail($sformatf("%0d configure requests applied during the sweep, 115 sent", configures_done));
+    before_offer = transfers[2];
     event_valid[2] = 1;
+    event_request[2] = '0;
     event_request[2].cq = 10'h200;
     for (int k = 0; k < 64; k++) begin
       arm_valid = 1; arm_cq = 10'h300 + 10'(k);
@@ -1051,24 +1138,14 @@ module tb_event_unit;
     end
     if (arms_sent != 66)
       fail($sformatf("%0d arms sent during the clear, 66 intended", arms_sent));
-    if (transfers[2] > 2)
-      fail($sformatf("%0d requests of slice 2 taken during the clear after reset", transfers[2]));
+    if (transfers[2] - before_offer > 2)
+      fail($sformatf("%0d requests of slice 2 taken during the sweep after reset", transfers[2] - before_offer));
     event_valid[2] = 0;
     tick();
 
     configure_eq(7, 21'h01000, 1);
     configure_eq(12, 21'h1ffff0, 3);
     configure_eq(30, 21'h20000, 7);
-    for (int slice = 0; slice < 4; slice++) begin
-      for (int k = 0; k < 3; k++) map_cq((slice << 8) | k, slice[0] ? 12 : 7);
-      map_cq((slice << 8) | 5, 7);
-      map_cq((slice << 8) | 6, 12);
-      map_cq((slice << 8) | 8'hff, 7);
-    end
-    map_cq(10'h105, 12);
-    for (int cq = 10'h300; cq <= 10'h340; cq++) map_cq(cq, 30);
-    for (int cq = 10'h2e0; cq <= 10'h2f0; cq++) map_cq(cq, 30);
-    for (int cq = 10'h1e0; cq <= 10'h1e7; cq++) map_cq(cq, 30);
     tick(4);
 
     drain();
@@ -1101,6 +1178,8 @@ module tb_event_unit;
       fail($sformatf("status counts %0d written, monitor %0d", status.written, written));
     if (status.dropped != 16'(expected_dropped))
       fail($sformatf("status counts %0d dropped, expected %0d", status.dropped, expected_dropped));
+    if (status.discarded != 32'(expected_discarded))
+      fail($sformatf("EVENT_DISCARDED %0d, expected %0d", status.discarded, expected_discarded));
     if (status.ecc_single != 16'(ecc_single_expected) || status.ecc_double != 16'(ecc_double_expected))
       fail("ECC errors counted on clean memories");
     if (arms_sent != arms_applied || arms_outstanding() != 0)

@@ -38,7 +38,8 @@ faults=(
   "fifo_flags_dropped#cqe_slice_fifo.sv#assign read_single = |bank_single;#assign read_single = 1'b0;"
   "fifo_count_never_drops#cqe_slice_fifo.sv#- (DEPTH_LOG2 + 1)'(read_valid && read_ready);#- (DEPTH_LOG2 + 1)'(1'b0);"
   "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[fetched_bank];#read_data <= bank_data[0];"
-  "configure_wait_lag#cqe_slice.sv#events_outstanding <= event_held || (event_valid && event_ready)#events_outstanding <= event_held"
+  "final_count_lost#cqe_slice.sv#decided.event_count = accept ? in.unsignaled + 8'd1 : in.unsignaled;#decided.event_count = accept ? in.unsignaled + 8'd1 : '0;"
+  "final_producer_old#cqe_slice.sv#decided.event_producer = producer_plus[advance];#decided.event_producer = in.producer_index;"
   "event_room_one_over#cqe_slice.sv#32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)#32'(event_count) + 32'(ops_in_flight) <= (1 << EVENT_DEPTH_LOG2)"
 )
 

@@ -25,7 +25,6 @@ module tb_slice;
   logic           event_valid;
   logic           event_ready = 1'b1;
   event_request_t event_request;
-  logic           event_held = 1'b0;
   logic [6:0]     free_buffers;
   logic [6:0]     open_runs;
   logic [15:0]    dropped;
@@ -216,15 +215,26 @@ module tb_slice;
     end
   end
 
+  // configure and disable requests are kept apart from the events, in handover order
+  event_request_t commands [$];
+  int             event_handed_cycle = 0;
+  int             command_handed_cycle = 0;
+
   always @(posedge clk)
-    if (event_valid && event_ready)
-      events.push_back(event_request);
+    if (event_valid && event_ready) begin
+      if (event_request.kind == EVENT_CONFIGURE || event_request.kind == EVENT_DISABLE) begin
+        commands.push_back(event_request);
+        command_handed_cycle = cycle;
+      end else begin
+        events.push_back(event_request);
+        event_handed_cycle = cycle;
+      end
+    end
 
   // event unit holding entry
   // A request handed over waits in the model until the unit takes it, one per cycle unless the
-  // unit is stopped. event_held follows the count as the unit's holding flop does. Every request
-  // handed over before a configure must be taken no later than the cycle in which the slice
-  // takes the configure, because the CQ to EQ map is written in the cycle after.
+  // unit is stopped. A configure does not wait for it, because its own request follows through
+  // the event FIFO.
   bit unit_stopped = 1'b0;
   int unit_waiting = 0;
   int unit_taken_cycle = 0;
@@ -235,14 +245,9 @@ module tb_slice;
     take = unit_waiting != 0 && !unit_stopped;
     if (take)
       unit_taken_cycle = cycle;
-    if (rst_n && op_valid && op_ready && op.kind == SLICE_OP_CONFIGURE) begin
+    if (rst_n && op_valid && op_ready && op.kind == SLICE_OP_CONFIGURE)
       configure_cycle = cycle;
-      if (unit_waiting - int'(take) != 0)
-        fail($sformatf("configure of queue %0d taken while the event unit holds %0d request(s) of the slice",
-                       op.cq, unit_waiting - int'(take)));
-    end
     unit_waiting = rst_n ? unit_waiting - int'(take) + int'(event_valid && event_ready) : 0;
-    event_held <= unit_waiting != 0;
   end
 
   // cases the checks rely on having seen
@@ -511,14 +516,18 @@ module tb_slice;
   int event_total;
 
   // configure behind an event request that the event unit holds
-  // The request leaves the event FIFO and waits in the unit for 20 cycles, and the configure,
-  // offered right behind its completion, must wait until the unit has taken it.
+  // The request leaves the event FIFO and waits in the unit for 20 cycles. The configure,
+  // offered right behind its completion, is taken at once, and its own request follows the
+  // event request. A queue with completions unsignaled sends them in its configure request,
+  // with the producer index of the old ring after the run that the configure closes.
   task automatic configure_behind_event();
     int handed;
+    int producer_before;
     configure(240, 8, 'hb000, 1'b0, 0, 0);
     wait_idle();
     clear_log();
     events.delete();
+    commands.delete();
     unit_stopped = 1'b1;
     complete(240, 1);
     fork
@@ -531,13 +540,31 @@ module tb_slice;
         unit_stopped = 1'b0;
       end
     join
+    wait_idle();
     $display("configure behind an event: handed over in cycle %0d, taken by the unit in cycle %0d, configure in cycle %0d",
              handed, unit_taken_cycle, configure_cycle);
-    if (configure_cycle <= unit_taken_cycle)
-      fail("configure behind an event: the configure did not wait for the event unit");
     if (events.size() != 1)
       fail($sformatf("configure behind an event: %0d events, expected 1", events.size()));
+    if (commands.size() != 1 || commands[0].kind != EVENT_CONFIGURE || commands[0].count != '0
+        || command_handed_cycle <= event_handed_cycle)
+      fail($sformatf("configure behind an event: %0d configure requests, the first after the event: %0b",
+                     commands.size(), command_handed_cycle > event_handed_cycle));
     check_events();
+
+    // final event of the old configuration in the configure request
+    configure(241, 8, 'hb400, 1'b0, 200, 0);
+    wait_idle();
+    commands.delete();
+    for (int k = 0; k < 3; k++) complete(241, k);
+    wait_idle();
+    producer_before = int'(queue_index[241]);
+    configure(241, 8, 'hb600, 1'b0, 0, 0);
+    if (commands.size() != 1 || commands[0].kind != EVENT_CONFIGURE || commands[0].count != 8'd3
+        || int'(commands[0].producer_index) != producer_before + 1)
+      fail($sformatf("final event: %0d requests, count %0d, producer %0d, expected 3 and %0d", commands.size(),
+                     commands.size() > 0 ? commands[0].count : 0, commands.size() > 0 ? commands[0].producer_index : 0,
+                     producer_before + 1));
+    disable_queue(241);
     disable_queue(240);
     wait_idle();
     clear_log();
