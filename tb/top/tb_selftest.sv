@@ -382,6 +382,9 @@ module tb_selftest;
       entry = '0;
       entry.cq = 5;
       entry.producer_index = 13'(ring.events[0].producer_index);
+      entry.count = 16'(ring.events[0].count);
+      entry.generation = 6'(ring.events[0].generation);
+      entry.epoch = 16'(reference.eq_epoch[0]);
       entry.owner = 1;
       image['h1000][127:0] = entry;
       write.time_ps = 1000 * ring.lines.size();
@@ -472,7 +475,7 @@ module tb_selftest;
     write_entry_t log [$];
     record_t r;
     int errors;
-    int cases [4][$] = '{'{2, 7}, '{7, 2}, '{2, 4}, '{2, 3, 7}};
+    int cases [4][$] = '{'{2, 6}, '{6, 2}, '{2, 4}, '{2, 3, 6}};
     bit bad [4] = '{0, 1, 1, 1};
 
     reference = new();
@@ -486,11 +489,12 @@ module tb_selftest;
       r.opcode = 8'(i);
       r.wqe_counter = 16'(i);
       reference.completion(r);
-      if (i == 6) reference.disable_cq(9);
+      // disabled with nothing unsignaled, so no final event is due
+      if (i == 5) reference.disable_cq(9);
     end
-    if (reference.current[9].due.size() != 4 || reference.current[9].lines.size() != 7)
+    if (reference.current[9].due.size() != 3 || reference.current[9].lines.size() != 6)
       begin
-        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 4 and 7",
+        $display("FAIL selftest: %0d due events and %0d lines on a live ring of 8, expected 3 and 6",
                  reference.current[9].due.size(), reference.current[9].lines.size());
         failures++;
       end
@@ -507,7 +511,7 @@ module tb_selftest;
 
     // an entry written out of place
     log.delete();
-    log_events(log, '{2, 7});
+    log_events(log, '{2, 6});
     log[1].chip = line_chip(21'('h2001));
     log[1].chip_line = 'h2001 >> 1;
     errors = reference.errors;
