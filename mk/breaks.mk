@@ -10,6 +10,6 @@ $(BREAKS)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(BREAKS)/build.log 2>&1 \
 	  || { grep -m20 '%Error' $(BREAKS)/build.log; exit 1; }
 
-# each check of the consumer reset scenarios and the burst rate, broken once
+# each check of the consumer reset scenarios, the burst rate and the configure scenarios, broken once
 sim-check-breaks: $(BREAKS)/obj/Vtb_top
 	BREAKS_PARALLEL=$(BREAKS_PARALLEL) bash tools/check_breaks.sh $(BREAKS)

@@ -55,6 +55,12 @@ consumer_reset_bridge|bridge_control_kept||CONTROL [0-9a-f]{8} after the bridge 
 consumer_reset_bridge|bridge_reset_unseen||bridge reset never asserted|
 consumer_reset_bridge|bridge_reset_suppressed||CONTROL [0-9a-f]{8} after the bridge reset|bridge reset never asserted
 rate_staging_burst|dispatch_slowed|+scale=16 +timeout_us=200000|burst 0 taken at [0-9.]+ M/s, below the 50 M/s engine rate|
+configure_all_twice|-|||
+configure_each_state|-|||
+configure_after_engine_reset|-|||
+configure_all_twice|configure_entry_current||CONSUMER_DISCARDED [0-9]+, expected [0-9]+|[0-9]+ completions sent, [0-9]+ checked and [0-9]+ discarded
+configure_each_state|configure_layout_flip||consumer checked [0-9]+ of [0-9]+ completions after [0-9]+ us|consumer counted [0-9]+ errors, first of kind 6 on cq 557
+configure_after_engine_reset|configure_stale_epoch||consumer checked [0-9]+ of [0-9]+ completions after [0-9]+ us|cq 48: consumer checked [0-9]+ completions, [0-9]+ sent
 EOF
 }
 

@@ -136,6 +136,8 @@ package cqe_tb_ref_pkg;
     int pending_kind;
     int pending_index;
     int pending_count;
+    int discarded;
+    bit pending_dropped;
 
     logic [511:0] lines [$];
     record_t accepted [$];
@@ -260,9 +262,15 @@ package cqe_tb_ref_pkg;
 
     // a configure or disable closes the open run, sends the final event of the ring when
     // completions are unsignaled, then drops the pending event and disarms the queue
-    function void retire();
+    // note_drop marks a ring whose pending event the harness knows to be dropped, which holds
+    // only while the harness makes every arm of the ring
+    function void retire(input bit note_drop = 0);
       close_run();
       if (state == 1 && unsignaled > 0) post_event(EVENT_COMPLETION, producer);
+      if (pending) begin
+        discarded += pending_count;
+        pending_dropped = note_drop;
+      end
       pending = 0;
       armed = 0;
       state = 0;
@@ -324,8 +332,11 @@ package cqe_tb_ref_pkg;
     int events_logged;
     int events_stale;
 
-    // generation and count of every entry checked in check_events_live
+    // generation, count and epoch of every entry checked in check_events_live
     bit check_entry_fields;
+
+    // writes before the last engine reset belong to no current ring
+    longint reset_ps;
 
     function void fail(input string text);
       if (errors < 4 * REPORT_LIMIT) $display("MISMATCH %s", text);
@@ -345,7 +356,7 @@ package cqe_tb_ref_pkg;
     function cqe_tb_ring configure_cq(input int cq, input int base, input int log2_size, input bit layout,
                                       input int moderation_count, input int moderation_time, input int eq);
       cqe_tb_ring ring;
-      if (current.exists(cq)) current[cq].retire();
+      if (current.exists(cq)) current[cq].retire(check_entry_fields);
       next_generation(cq);
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
       ring.generation = cq_generation[cq];
@@ -401,6 +412,7 @@ package cqe_tb_ref_pkg;
         rings[i].before_reset = 1;
         rings[i].state = 0;
       end
+      reset_ps = $time;
       current.delete();
       eq_base.delete();
       eq_log2_size.delete();
@@ -571,7 +583,7 @@ package cqe_tb_ref_pkg;
       bit unchecked [int];
       events_logged = 0;
       events_stale = 0;
-      foreach (rings[i]) if (rings[i].abandoned && !rings[i].before_reset) unchecked[rings[i].cq] = 1;
+      foreach (rings[i]) if (rings[i].abandoned && !(check_entry_fields && rings[i].before_reset)) unchecked[rings[i].cq] = 1;
       foreach (eq_base[eq])
         for (int j = 0; j < (1 << eq_log2_size[eq]); j++) eq_of[eq_base[eq] + j] = eq;
       foreach (log[k]) begin
@@ -587,7 +599,7 @@ package cqe_tb_ref_pkg;
           entry = log[k].data[128 * sub +: 128];
 
           // an entry of an earlier configuration of the EQ, also from before an engine reset
-          if (int'(entry.epoch) != eq_epoch[eq]) begin
+          if (check_entry_fields && int'(entry.epoch) != eq_epoch[eq]) begin
             events_stale++;
             continue;
           end
@@ -660,10 +672,15 @@ package cqe_tb_ref_pkg;
         event_t last;
         if (unchecked.exists(cq)) continue;
         last = expected[cq][expected[cq].size() - 1];
+
+        // the last request of a retired ring may have been pending and dropped with it
+        if (rings[last.ring].pending_dropped) continue;
         if (!seen.exists(cq) || seen[cq][seen[cq].size() - 1].producer_index != last.producer_index ||
             seen[cq][seen[cq].size() - 1].kind != last.kind)
-          fail($sformatf("cq %0d: last due event (producer %0d kind %0d) never written", cq, last.producer_index,
-                         last.kind));
+          fail($sformatf("cq %0d: last due event (producer %0d kind %0d generation %0d) never written, %0d written, the last producer %0d kind %0d generation %0d",
+                         cq, last.producer_index, last.kind, last.generation, seen.exists(cq) ? seen[cq].size() : 0,
+                         seen.exists(cq) ? seen[cq][$].producer_index : -1, seen.exists(cq) ? seen[cq][$].kind : -1,
+                         seen.exists(cq) ? seen[cq][$].generation : -1));
       end
     endfunction
 
@@ -692,7 +709,7 @@ package cqe_tb_ref_pkg;
         for (int k = index; k < group_end; k++) begin
           int address;
           address = line_address_of(log[k].chip, log[k].chip_line);
-          if (ring_of.exists(address) && log[k].time_ps >= rings[ring_of[address]].created_ps) begin
+          if (ring_of.exists(address) && log[k].time_ps >= reset_ps) begin
             cqe_tb_ring ring;
             int position, j;
             ring = rings[ring_of[address]];
@@ -722,7 +739,7 @@ package cqe_tb_ref_pkg;
               if (written_ring.exists(int'(entry.cq)) || current.exists(int'(entry.cq))) begin
                 cqe_tb_ring ring;
                 ring = written_ring.exists(int'(entry.cq)) ? rings[written_ring[int'(entry.cq)]] : current[int'(entry.cq)];
-                if (log[k].time_ps >= ring.created_ps && ((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
+                if (log[k].time_ps >= reset_ps && ((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
                   order_fail($sformatf("%0t ps: event for cq %0d producer %0d written with only %0d lines written",
                                        log[k].time_ps, entry.cq, entry.producer_index, ring.completed));
               end

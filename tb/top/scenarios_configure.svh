@@ -1,6 +1,3 @@
-  localparam logic [15:0] REG_EVENT_DISCARDED    = 16'h0051;
-  localparam logic [15:0] REG_CONSUMER_DISCARDED = 16'h0094;
-
   // completions sent to and taken by the slices, per queue
   int configure_queued [1024];
   int configure_admitted [1024];
@@ -220,8 +217,8 @@
   // dropped. Four of the queues are armed on the first pass only and must write no event until
   // the host arms them at the end. Against release 1.0 every generation came back after 1,024
   // configures, so the consumer took the first pass's events as current and counted errors.
-  // +plant_current_entry gives one passed-over entry the generation of its queue's last
-  // configure in the SDRAM model.
+  // +break=configure_entry_current gives one passed-over entry the generation of its queue's
+  // last configure in the SDRAM model.
   task automatic scenario_configure_all_twice();
     int traffic [$];
     int unarmed [$];
@@ -263,6 +260,8 @@
         configure_fast(cq, is_traffic[cq] ? 8 : 3, layout[cq], is_traffic[cq] ? 8 : 1, cq / 256, arm);
         configure_blocked[cq] = 0;
       end
+      $display("INFO configure pass %0d ended at %0.1f us, %0d completions sent", pass, real'($time) / 1.0e6,
+               records_sent);
     end
     configure_traffic_end(traffic);
     passes_end_ps = $time;
@@ -273,13 +272,15 @@
     expected_event_discarded = reference.event_discarded();
     expected_consumer_discarded = reference.stale_completions();
     expected_stale = reference.stale_events();
-    if ($test$plusargs("plant_current_entry"))
+    if (break_check == "configure_entry_current") begin
       plant_current_entry(0, passes_end_ps);
+      break_applied("consumer start");
+    end
     phase = "consumer after the configures";
     reg_write(REG_CONSUMER_CONTROL, CONSUMER_RUN);
     configure_pad(traffic);
     wait_drain(5000);
-    consumer_wait_queues(traffic, 3000);
+    consumer_wait(queue_total(traffic), 2000);
     foreach (unarmed[i]) begin
       consumer_queue(unarmed[i], count, crc, state);
       if (count != 0 || eq_entries_for(unarmed[i], passes_end_ps) != 0)
@@ -288,7 +289,7 @@
       doorbell(unarmed[i], 0, 1);
     end
     configure_pad(unarmed);
-    consumer_wait_queues(cqs, 3000);
+    consumer_wait(queue_total(cqs), 1000);
     consumer_check_queues(cqs);
     expect_accounting(records_sent, expected_event_discarded, expected_consumer_discarded, expected_stale);
     consumer_summary();
@@ -302,8 +303,8 @@
   // queues. The consumer is stalled across the last four, and every line of each old and new
   // ring must carry the layout it was written under. Against release 1.0 the arm that waited
   // across the configure armed the queue, and the completions of the closed run and of the
-  // pending requests were counted nowhere. +plant_layout_flip inverts the layout bit of the
-  // first line that the consumer reads from the new ring of the staged queue.
+  // pending requests were counted nowhere. +break=configure_layout_flip inverts the layout
+  // bit of the first line that the consumer reads from the new ring of the staged queue.
   task automatic scenario_configure_each_state();
     int arm_cq = 40;
     int idle_cq = 300;
@@ -317,7 +318,10 @@
     logic [31:0] value, count, crc, state;
     reference.check_entry_fields = 1;
 
-    // arm pending: the arm and the second configure land within the clear of the arm state
+    // Arm pending: the arm waits in the pending-arm table while the event unit sweeps its
+    // arm state after an engine reset, and the configure is written behind it. The register
+    // block holds the configure until the sweep has ended and the arm is decided, which can
+    // take longer than the bridge host's usual response limit.
     phase = "arm across a configure";
     reset_seen[0] = 0;
     reg_write(REG_CONTROL, 32'h1);
@@ -325,12 +329,18 @@
     reg_write(REG_CONTROL, 0);
     reference.engine_reset();
     check_counters = 0;
-    configure_fast(arm_cq, 5, 0, 4, 0, 1);
-    old_rings[arm_cq] = reference.current[arm_cq];
-    configure_fast(arm_cq, 5, 1, 4, 0, 0);
+    doorbell(arm_cq, 0, 1);
+    begin
+      longint start_ps = $time;
+      host.timeout_ns = 60_000;
+      configure_fast(arm_cq, 5, 1, 4, 0, 0);
+      host.timeout_ns = 20_000;
+      $display("INFO configure of cq %0d behind its arm in the arm state sweep answered after %0.2f us", arm_cq,
+               real'($time - start_ps) / 1.0e6);
+    end
     configure_eq(0, 6);
     if (!reset_seen[0]) fail("engine reset never asserted");
-    #30_000_000;
+    #10_000_000;
     consumer_start(CONSUMER_RUN);
     reg_write(REG_CONSUMER_BACKOFF, 0);
     for (int n = 0; n < 8; n++) configure_send(arm_cq, random_key());
@@ -343,7 +353,7 @@
       fail($sformatf("cq %0d: the arm made before its configure wrote %0d events, %0d completions read back", arm_cq,
                      written, count));
     doorbell(arm_cq, 0, 1);
-    consumer_wait_queues('{arm_cq}, 500);
+    consumer_wait(queue_total('{arm_cq}), 500);
 
     // idle and armed, a staged run, an event written with requests pending
     phase = "queue states";
@@ -351,7 +361,7 @@
     configure_fast(idle_cq, 6, 0, 4, 0, 1);
     configure_fast(staged_cq, 6, 1, 200, 0, 1);
     configure_fast(events_cq, 6, 1, 4, 0, 1);
-    configure_fast(flush_cq, 6, 0, 200, 0, 1);
+    configure_fast(flush_cq, 6, 0, 8, 0, 1);
     for (int i = 0; i < 16; i++) begin
       load.push_back(768 + 64 + i);
       configure_fast(768 + 64 + i, 7, i % 2, 64, 0, 1);
@@ -382,7 +392,7 @@
     // staging, the queue's own completions follow, and it is configured as soon as the
     // slice has taken them
     for (int round = 0; round < 40; round++) foreach (load[i]) configure_send(load[i], random_key());
-    for (int n = 0; n < 24; n++) configure_send(flush_cq, random_key());
+    for (int n = 0; n < 26; n++) configure_send(flush_cq, random_key());
     wait_queue_quiet(flush_cq);
     ring_layouts(old_rings[flush_cq], lines_at_configure, wrong);
     configure_fast(flush_cq, 6, 1, 4, 0, 1);
@@ -396,17 +406,18 @@
     // new rings in use, then the consumer passes over the old events and reads the new rings
     phase = "read-back after the configures";
     foreach (cqs[i]) if (i > 0) for (int n = 0; n < 12; n++) configure_send(cqs[i], random_key());
-    if ($test$plusargs("plant_layout_flip"))
+    if (break_check == "configure_layout_flip") begin
       plant_read_corruption(reference.current[staged_cq].base * 8, 15, 32'h1000_0000);
+      break_applied("consumer start");
+    end
     reg_write(REG_CONSUMER_CONTROL, CONSUMER_RUN);
     configure_pad(cqs);
     configure_pad(load);
     wait_drain(3000);
-    consumer_wait_queues(cqs, 1000);
-    consumer_wait_queues(load, 1000);
+    consumer_wait(queue_total({cqs, load}), 1000);
     consumer_check_queues({cqs, load});
     foreach (cqs[i]) begin
-      expect_layouts(old_rings[cqs[i]], "before the configure");
+      if (old_rings.exists(cqs[i])) expect_layouts(old_rings[cqs[i]], "before the configure");
       expect_layouts(reference.current[cqs[i]], "after the configure");
     end
     expect_accounting(records_sent, reference.event_discarded(), reference.stale_completions(),
@@ -420,8 +431,8 @@
   // same order with the same values. The EQ lines then still hold entries of the earlier
   // configuration with the owner bit of the first pass, which the consumer must not take.
   // Against release 1.0 it took them, because generations restarted at 0 with the reset and
-  // EQ entries carried no epoch. +plant_stale_epoch gives one entry from before the reset
-  // the epoch of the new configuration in the SDRAM model.
+  // EQ entries carried no epoch. +break=configure_stale_epoch gives one entry from before the
+  // reset the epoch of the new configuration in the SDRAM model.
   task automatic scenario_configure_after_engine_reset();
     int cqs [$];
     int ring_start, eq_start, sent_before;
@@ -474,15 +485,17 @@
     end
 
     sent_after = records_sent;
-    if ($test$plusargs("plant_stale_epoch"))
+    if (break_check == "configure_stale_epoch") begin
       plant_current_entry(0, reset_ps);
+      break_applied("traffic after the reset");
+    end
     for (int n = 0; n < 30 * cqs.size(); n++) begin
       configure_send(cqs[n % cqs.size()], random_key());
       #250_000;
     end
     configure_pad(cqs);
     wait_drain();
-    consumer_wait_queues(cqs, 1000);
+    consumer_wait(queue_total(cqs), 1000);
     consumer_check_queues(cqs);
     expect_accounting(records_sent - sent_after, 0, 0, 0);
     reg_read(REG_CONSUMER_EVENTS, events);
