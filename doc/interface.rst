@@ -1013,8 +1013,9 @@ combined, and each row applies.
    * - Arm pending: a register or consumer doorbell with the arm bit taken
        before the command, its arm still in the pending-arm table or the
        arm FIFO
-     - The command waits in the register block until the arm has been
-       decided, so the arm acts on the old configuration (writes the pending
+     - The command waits in the register block until the arm has left the
+       arm FIFO, so the arm is decided first and acts on the old
+       configuration (writes the pending
        event with generation g, or arms the CQ), and the command then
        leaves the CQ disarmed. No arm taken before the command arms the CQ
        after it.

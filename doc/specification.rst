@@ -883,7 +883,10 @@ written two cycles later, in the decision stage. The decision takes the newer
 of the last two writes of its CQ in place of the word read, since the read
 misses both. The EQ and generation of an event come from that word, so a
 request taken one or two cycles after a configure request of its CQ sees the
-new EQ and generation. When the read meets the write of its own CQ in one
+new EQ and generation. The EQ is also worked out one stage earlier, in stage
+1, from the same three sources (the decision of the request ahead, the
+registered write and the word read), and registered, so the EQ tables are
+addressed from a flip-flop and not through the bypass. When the read meets the write of its own CQ in one
 cycle, the block RAM returns an undefined word, which the older of those
 writes replaces. The SECDED flags of that read are kept out of the counters
 by a compare one stage later, of stage 1 (valid and CQ) with the registered
@@ -3035,6 +3038,14 @@ kept with its reason.
    * - The consumer takes more logic than its estimate.
      - The figures are given under Block RAM and logic. The unit is sized by
        its function.
+   * - The configure request, the per-CQ generation and count, the EQ epoch
+       and the discard counters add 1,980 LUT4 (3.4%) to synthesis.
+     - Commit 0a41f2f synthesizes to 59,928 LUT4 and 187 EBRs, against
+       57,948 LUT4 in run M: slices and core 29,604 (+664), event unit 3,934
+       (+733), consumer 5,304 (+280), register block 1,104 (+199), memory
+       unit 10,534 (+115). The whole design has not been placed and routed
+       with them, and earlier netlists near 88% of the logic cells did not
+       route.
    * - Each slice is held in a floorplan region, a quarter of the middle of
        the device.
      - Handshakes between the event unit and dispatch in the middle and the

@@ -278,6 +278,11 @@ module cqe_event_unit
   logic                     stage2_valid;
   logic                     stage2_sweep;
   logic                     stage2_stale;
+  logic                     stage1_eq_ahead;
+  logic [5:0]               stage1_eq;
+  logic                     stage2_eq_ahead;
+  logic [5:0]               stage2_eq_bypass;
+  logic [5:0]               stage2_eq;
   logic                     stage2_event;
   logic                     stage2_arm;
   logic                     stage2_again;
@@ -468,6 +473,8 @@ module cqe_event_unit
     end
     stage2_sweep <= stage1_sweep;
     stage2_stale <= stage1_stale;
+    stage2_eq_ahead <= stage1_eq_ahead;
+    stage2_eq_bypass <= stage1_eq;
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
     stage2_again <= stage1_again;
@@ -475,6 +482,16 @@ module cqe_event_unit
     stage2_request <= stage1_request;
     stage2_read <= arm_read;
   end
+
+  // EQ of the request in stage 1 from the two writes ahead, the same sources as the decision's
+  // bypass one cycle later. Only a two-way choice with the registered word is then left in front
+  // of the EQ tables, and the block RAM output and its decoder stay off the choice.
+  logic [5:0] eq_ahead;
+
+  assign eq_ahead = stage2_event && stage2_request.kind == EVENT_CONFIGURE ? stage2_request.eq : stage2_eq;
+  assign stage1_eq_ahead = (stage2_valid && stage2_cq == stage1_cq) || (write_valid && write_cq == stage1_cq);
+  assign stage1_eq = stage2_valid && stage2_cq == stage1_cq ? eq_ahead : write_state.eq;
+  assign stage2_eq = stage2_eq_ahead ? stage2_eq_bypass : stage2_read.eq;
 
   // decision: bypass from the last two writes, the older one missed the read
   arm_state_t state;
@@ -601,7 +618,7 @@ module cqe_event_unit
   logic [RING_INDEX_W-1:0]  stage3_producer_index;
   logic [ORDER_COUNT_W-1:0] stage3_mark;
   logic [GENERATION_W-1:0]  stage3_generation;
-  logic [EVENT_COUNT_W-1:0]       stage3_count;
+  logic [EVENT_COUNT_W-1:0] stage3_count;
   logic                     stage3_enable;
   eq_shape_t                stage3_shape;
   logic [13:0]              stage3_producer;
@@ -616,7 +633,7 @@ module cqe_event_unit
   end
 
   assign config_apply = config_pending && !stage1_valid && !stage2_valid && !stage3_valid;
-  assign table_read = stage2_valid && emit && eq_enable[state.eq];
+  assign table_read = stage2_valid && emit && eq_enable[stage2_eq];
 
   cqe_lutram_ecc #(.DEPTH(NUM_EQ), .WIDTH($bits(eq_shape_t))) eq_shape (
     .clk           (clk),
@@ -625,7 +642,7 @@ module cqe_event_unit
     .write_address (config_eq),
     .write_data    ({config_base, config_log2_size, config_epoch}),
     .read_enable   (table_read),
-    .read_address  (state.eq),
+    .read_address  (stage2_eq),
     .read_data     (shape_read),
     .read_single   (table_single[0]),
     .read_double   (table_double[0]),
@@ -641,7 +658,7 @@ module cqe_event_unit
     .write_address (config_apply ? config_eq : stage3_eq),
     .write_data    (config_apply ? 14'd0 : stage3_producer + 14'd1),
     .read_enable   (table_read),
-    .read_address  (state.eq),
+    .read_address  (stage2_eq),
     .read_data     (producer_read),
     .read_single   (table_single[1]),
     .read_double   (table_double[1]),
@@ -657,7 +674,7 @@ module cqe_event_unit
     .write_address (config_apply ? config_eq : eq_doorbell_eq),
     .write_data    (config_apply ? 14'd0 : eq_doorbell_index),
     .read_enable   (table_read),
-    .read_address  (state.eq),
+    .read_address  (stage2_eq),
     .read_data     (consumer_read),
     .read_single   (table_single[2]),
     .read_double   (table_double[2]),
@@ -678,15 +695,15 @@ module cqe_event_unit
   always_ff @(posedge clk) begin
     stage3_emit <= emit;
     stage3_cq <= stage2_cq;
-    stage3_eq <= state.eq;
+    stage3_eq <= stage2_eq;
     stage3_kind <= emit_kind;
     stage3_producer_index <= emit_producer;
     stage3_mark <= emit_mark;
     stage3_generation <= state.generation;
     stage3_count <= emit_count;
-    stage3_enable <= eq_enable[state.eq];
+    stage3_enable <= eq_enable[stage2_eq];
     stage3_shape <= shape_read;
-    stage3_producer <= post && stage3_eq == state.eq ? stage3_producer + 14'd1 : producer_read;
+    stage3_producer <= post && stage3_eq == stage2_eq ? stage3_producer + 14'd1 : producer_read;
     stage3_consumer <= consumer_read;
   end
 
@@ -798,6 +815,9 @@ module cqe_event_unit
     end else begin
       if ((eq_config_valid || eq_doorbell_valid) && config_pending)
         $error("event unit %m took an EQ command while a configuration was pending");
+      if (stage2_valid && stage2_eq != state.eq)
+        $error("event unit %m: EQ of cq %0d from stage 1 is %0d, the decision has %0d", stage2_cq, stage2_eq,
+               state.eq);
       if ((skid_valid & ~hold_valid) != '0)
         $error("event unit %m has a skid entry without its holding entry, %b %b", skid_valid, hold_valid);
     end

@@ -43,7 +43,7 @@ faults=(
   "repeat_arm_lost#cqe_event_unit.sv#next_state.armed = stage2_again;#next_state.armed = 1'b0;"
   "arm_into_dead_row#cqe_event_unit.sv#          row_live[table_row] <= 1'b1;#          row_live[table_row] <= row_live[table_row];"
   "arm_beside_take#cqe_event_unit.sv#work_waiting <= row_waiting | arrival_lane;#work_waiting <= row_waiting;"
-  "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == state.eq ?#1'b0 ?"
+  "no_producer_forward#cqe_event_unit.sv#post && stage3_eq == stage2_eq ?#1'b0 ?"
   "table_flags_dropped#cqe_event_unit.sv#single_flags <= {table_single, arm_single & ~arm_collision};#single_flags <= {3'b000, arm_single & ~arm_collision};"
   "wrong_slice#cqe_dispatch.sv#main_record.cq[9:8] == 2'(slice)#main_record.cq[8:7] == 2'(slice)"
   "skid_overwritten#cqe_event_unit.sv#if (!skid_valid[slice])#if (1'b1)"

@@ -219,7 +219,7 @@ module tb_event_unit;
             arm_waiting[cq] = 0;
           end
         end
-      if (dut.admit && dut.take_arm) begin
+      if (dut.arm_pop) begin
         int cq;
         int count;
         cq = int'(dut.select_cq);

@@ -421,12 +421,16 @@ module tb_cqe_memory;
     pending.request.line_addr      = address;
     pending.request.sub            = 2'(event_count % 4);
     pending.request.owner          = 1'b1;
+    pending.request.count          = 16'(cq * 3 + 1);
+    pending.request.epoch          = 16'(event_count + 7);
     pending.due = engine_cycle + delay;
 
     body = '0;
     body[9:0]   = 10'(cq);
     body[28:16] = 13'(cq_index[cq]);
     body[35:32] = 4'd0;
+    body[51:36] = 16'(cq * 3 + 1);
+    body[67:52] = 16'(event_count + 7);
     body[127]   = 1'b1;
     entry.data   = '0;
     entry.enable = '0;
