@@ -79,6 +79,12 @@ secded_deadline_single|secded_deadline_uncounted||ECC_SINGLE 0 after the flip wa
 secded_deadline_double|secded_deadline_waited||consumer checked 0 of 3 completions after 40 us|
 secded_order_single|secded_opening_uncounted||0 single-bit corrections, 1 flipped words read|
 secded_order_double|secded_opening_taken||cq [0-9]+, opening [0-9]+: run [a-z]+, expected [a-z]+|
+configure_all_twice|-|||
+configure_each_state|-|||
+configure_after_engine_reset|-|||
+configure_all_twice|configure_entry_current||CONSUMER_DISCARDED [0-9]+, expected [0-9]+|[0-9]+ completions sent, [0-9]+ checked and [0-9]+ discarded
+configure_each_state|configure_layout_flip||consumer checked [0-9]+ of [0-9]+ completions after [0-9]+ us|consumer counted [0-9]+ errors, first of kind 6 on cq 557
+configure_after_engine_reset|configure_stale_epoch||consumer checked [0-9]+ of [0-9]+ completions after [0-9]+ us|cq 48: consumer checked [0-9]+ completions, [0-9]+ sent
 EOF
 }
 

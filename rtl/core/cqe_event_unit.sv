@@ -7,21 +7,21 @@ module cqe_event_unit
   input  logic [3:0]           event_valid,
   output logic [3:0]           event_ready,
   input  event_request_t [3:0] event_request,
-  output logic [3:0]           event_held,
 
   input  logic                 arm_valid,
   input  logic [9:0]           arm_cq,
+  input  logic [9:0]           probe_cq,
+  output logic                 probe_busy,
 
-  input  logic                 cq_map_valid,
-  input  logic [9:0]           cq_map_cq,
-  input  logic [5:0]           cq_map_eq,
-  input  logic [GENERATION_W-1:0] cq_map_generation,
+  output logic                 configure_done,
+  output logic [GENERATION_W-1:0] configure_generation,
 
   input  logic                 eq_config_valid,
   input  logic [5:0]           eq_config_eq,
   input  logic [20:0]          eq_config_base,
   input  logic [3:0]           eq_config_log2_size,
   input  logic                 eq_config_enable,
+  input  logic [EPOCH_W-1:0]   eq_config_epoch,
 
   input  logic                 eq_doorbell_valid,
   input  logic [5:0]           eq_doorbell_eq,
@@ -40,26 +40,30 @@ module cqe_event_unit
   localparam int TABLE_LANES = NUM_CQ / TABLE_ROWS;
   localparam logic [3:0] LOG2_SIZE_MAX = 4'd11;
 
+  // the CQ to EQ map shares the word, so the sweep after reset keeps it with the generation
   typedef struct packed {
     logic        armed;
     logic        pending;
     logic [3:0]  kind;
     logic [RING_INDEX_W-1:0] producer_index;
     logic [ORDER_COUNT_W-1:0] flush_mark;
+    logic [EVENT_COUNT_W-1:0] count;
+    logic [5:0]  eq;
     logic [GENERATION_W-1:0] generation;
   } arm_state_t;
 
   localparam int ARM_STATE_W = $bits(arm_state_t);
 
-  // arm state clear after reset
+  // arm state sweep after reset
   logic       clearing;
   logic [9:0] clear_address;
+  logic       sweep_command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_address <= '0;
-    end else if (clearing) begin
+    end else if (clearing && !sweep_command) begin
       clear_address <= clear_address + 10'd1;
       if (clear_address == 10'd1023)
         clearing <= 1'b0;
@@ -200,6 +204,25 @@ module cqe_event_unit
     end
   end
 
+  // An arm of the probed CQ somewhere between the register block and admission, for CQ
+  // configures. A live row stands for all 64 CQs in it, which only delays a configure.
+  logic probe_hit;
+
+  always_comb begin
+    probe_hit = row_live[probe_cq[3:0]] || (arm_valid && arm_cq == probe_cq)
+             || (work_row == probe_cq[3:0] && work_waiting[probe_cq[9:4]]);
+    for (int i = 0; i < ARM_DEPTH; i++)
+      if (3'(i) < arm_count && arm_queue[i] == probe_cq)
+        probe_hit = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      probe_busy <= 1'b1;
+    else
+      probe_busy <= probe_hit;
+  end
+
   always_ff @(posedge clk) begin
     if (arm_pop) begin
       for (int i = 0; i < ARM_DEPTH - 1; i++) begin
@@ -219,6 +242,7 @@ module cqe_event_unit
   logic [20:0] config_base;
   logic [3:0]  config_log2_size;
   logic        config_enable;
+  logic [EPOCH_W-1:0] config_epoch;
   logic        config_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -237,11 +261,14 @@ module cqe_event_unit
       config_base <= eq_config_base;
       config_log2_size <= eq_config_log2_size > LOG2_SIZE_MAX ? LOG2_SIZE_MAX : eq_config_log2_size;
       config_enable <= eq_config_enable;
+      config_epoch <= eq_config_epoch;
     end
   end
 
   // pipeline registers
   logic                     stage1_valid;
+  logic                     stage1_sweep;
+  logic                     stage1_stale;
   logic                     stage1_event;
   logic                     stage1_arm;
   logic                     stage1_again;
@@ -249,14 +276,19 @@ module cqe_event_unit
   event_request_t           stage1_request;
 
   logic                     stage2_valid;
+  logic                     stage2_sweep;
+  logic                     stage2_stale;
+  logic                     stage1_eq_ahead;
+  logic [5:0]               stage1_eq;
+  logic                     stage2_eq_ahead;
+  logic [5:0]               stage2_eq_bypass;
+  logic [5:0]               stage2_eq;
   logic                     stage2_event;
   logic                     stage2_arm;
   logic                     stage2_again;
   logic [9:0]               stage2_cq;
   event_request_t           stage2_request;
   arm_state_t               stage2_read;
-  logic [5:0]               stage2_eq;
-  logic [GENERATION_W-1:0]  stage2_generation;
 
   logic                     write_valid;
   logic [9:0]               write_cq;
@@ -286,7 +318,11 @@ module cqe_event_unit
   logic       take_event;
   logic [1:0] event_slice;
   logic [9:0] select_cq;
+  logic [3:0] command_head;
+  logic [1:0] command_slice;
+  logic [1:0] take_slice;
   logic       admit;
+  logic       admit_work;
   logic       room;
 
   always_comb begin
@@ -320,14 +356,33 @@ module cqe_event_unit
 
   assign room = 32'(out_count) + 32'(stage1_valid) + 32'(stage2_valid) + 32'(stage3_valid)
               < OUT_DEPTH;
-  assign admit = !clearing && !config_pending && room && (take_arm || take_event);
-  assign arm_pop = admit && take_arm;
-  assign select_cq = take_arm ? arm_queue[0] : hold_request[event_slice].cq;
+  // The sweep after reset passes every CQ through the pipeline, one per cycle. A configure or
+  // disable request at the head of a slice takes the place of a sweep step, so that a host can
+  // configure and arm queues during the sweep. No arm is taken meanwhile, so none is written.
+  always_comb begin
+    command_slice = '0;
+    for (int slice = NUM_SLICES - 1; slice >= 0; slice--) begin
+      command_head[slice] = hold_valid[slice] && (hold_request[slice].kind == EVENT_CONFIGURE
+                                                  || hold_request[slice].kind == EVENT_DISABLE);
+      if (command_head[slice])
+        command_slice = 2'(slice);
+    end
+  end
+
+  assign sweep_command = clearing && command_head != '0;
+  assign take_slice = clearing ? command_slice : event_slice;
+  assign admit_work = !clearing && !config_pending && room && (take_arm || take_event);
+  assign admit = clearing || admit_work;
+  assign arm_pop = admit_work && take_arm;
+  assign select_cq = sweep_command ? hold_request[command_slice].cq
+                   : clearing ? clear_address
+                   : take_arm ? arm_queue[0] : hold_request[event_slice].cq;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_entry
     logic accept;
 
-    assign hold_free[slice] = !hold_valid[slice] || (admit && take_event && event_slice == 2'(slice));
+    assign hold_free[slice] = !hold_valid[slice] || (admit_work && take_event && event_slice == 2'(slice))
+                           || (sweep_command && command_slice == 2'(slice));
     assign accept = event_valid[slice] && event_ready[slice];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -352,35 +407,29 @@ module cqe_event_unit
     end
   end
 
-  // The skid entry is never occupied without the holding entry, so the holding entry's valid
-  // flop alone tells a slice that a request it handed over has not yet been taken.
-  assign event_held = hold_valid;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       round_robin <= '0;
-    end else if (admit && take_event && !take_arm) begin
+    end else if (admit_work && take_event && !take_arm) begin
       round_robin <= event_slice + 2'd1;
     end
   end
 
   // arm state and CQ to EQ map
   arm_state_t arm_read;
-  logic [GENERATION_W+5:0] map_read;
   logic       arm_write_enable;
   logic [9:0] arm_write_address;
   arm_state_t arm_write_data;
   logic       arm_single;
   logic       arm_double;
-  logic       map_single;
-  logic       map_double;
   logic       arm_collision;
 
   // A read in the admit stage that meets the write of its queue from the decision stage gets
   // an undefined word from the block RAM. The bypass from the last two writes replaces that
   // word, so its SECDED flags are not counted. The compare is made one stage later, of stage 1
-  // with the registered write, to keep it off the select of the CQ. Nothing is admitted while
-  // the arm state is cleared, so every write that a read can meet is one of the decision stage.
+  // with the registered write, to keep it off the select of the CQ. The sweep after reset
+  // writes through the decision stage as well, so every write that a read can meet is one of
+  // that stage.
   assign arm_collision = stage1_valid && write_valid && write_cq == stage1_cq;
 
   cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(ARM_STATE_W)) arm_memory (
@@ -399,22 +448,6 @@ module cqe_event_unit
     .count_clear   (1'b0)
   );
 
-  cqe_mem #(.DEPTH(NUM_CQ), .WIDTH(GENERATION_W + 6)) map_memory (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .write_enable  (cq_map_valid),
-    .write_address (cq_map_cq),
-    .write_data    ({cq_map_generation, cq_map_eq}),
-    .read_enable   (admit),
-    .read_address  (select_cq),
-    .read_data     (map_read),
-    .read_single   (map_single),
-    .read_double   (map_double),
-    .single_count  (),
-    .double_count  (),
-    .count_clear   (1'b0)
-  );
-
   // memory output registered for the decision stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,28 +461,49 @@ module cqe_event_unit
 
   always_ff @(posedge clk) begin
     if (admit) begin
-      stage1_event <= take_event;
-      stage1_arm <= take_arm;
+      stage1_sweep <= clearing && !sweep_command;
+      // a CQ that the sweep has not reached still holds its arm and pending event from before
+      // the reset
+      stage1_stale <= sweep_command && hold_request[command_slice].cq >= clear_address;
+      stage1_event <= (admit_work && take_event) || sweep_command;
+      stage1_arm <= admit_work && take_arm;
       stage1_again <= arm_queue_again[0];
       stage1_cq <= select_cq;
-      stage1_request <= hold_request[event_slice];
+      stage1_request <= hold_request[take_slice];
     end
+    stage2_sweep <= stage1_sweep;
+    stage2_stale <= stage1_stale;
+    stage2_eq_ahead <= stage1_eq_ahead;
+    stage2_eq_bypass <= stage1_eq;
     stage2_event <= stage1_event;
     stage2_arm <= stage1_arm;
     stage2_again <= stage1_again;
     stage2_cq <= stage1_cq;
     stage2_request <= stage1_request;
     stage2_read <= arm_read;
-    {stage2_generation, stage2_eq} <= map_read;
   end
+
+  // EQ of the request in stage 1 from the two writes ahead, the same sources as the decision's
+  // bypass one cycle later. Only a two-way choice with the registered word is then left in front
+  // of the EQ tables, and the block RAM output and its decoder stay off the choice.
+  logic [5:0] eq_ahead;
+
+  assign eq_ahead = stage2_event && stage2_request.kind == EVENT_CONFIGURE ? stage2_request.eq : stage2_eq;
+  assign stage1_eq_ahead = (stage2_valid && stage2_cq == stage1_cq) || (write_valid && write_cq == stage1_cq);
+  assign stage1_eq = stage2_valid && stage2_cq == stage1_cq ? eq_ahead : write_state.eq;
+  assign stage2_eq = stage2_eq_ahead ? stage2_eq_bypass : stage2_read.eq;
 
   // decision: bypass from the last two writes, the older one missed the read
   arm_state_t state;
   arm_state_t next_state;
+  logic       command;
+  logic       final_event;
   logic       emit;
   logic [3:0] emit_kind;
   logic [RING_INDEX_W-1:0] emit_producer;
   logic [ORDER_COUNT_W-1:0] emit_mark;
+  logic [EVENT_COUNT_W-1:0] emit_count;
+  logic [EVENT_COUNT_W-1:0] command_dropped;
 
   always_comb begin
     if (write_valid && write_cq == stage2_cq)
@@ -458,27 +512,33 @@ module cqe_event_unit
       state = older_state;
     else
       state = stage2_read;
-
-    // a configure since the arm state was written voids its arm and pending event
-    if (state.generation != stage2_generation) begin
+    if (stage2_stale) begin
       state.armed = 1'b0;
       state.pending = 1'b0;
     end
 
-    // event first, then the arm, then the repeated arm
+    // a configure or disable carries the final event of the old configuration when its count
+    // is not zero
+    command = stage2_event && (stage2_request.kind == EVENT_CONFIGURE
+                               || stage2_request.kind == EVENT_DISABLE);
+    final_event = stage2_event && (!command || stage2_request.count != '0);
+
+    // event first, then the arm, then the repeated arm, then the configure
     next_state = state;
-    next_state.generation = stage2_generation;
     emit = 1'b0;
-    emit_kind = stage2_request.kind;
+    emit_kind = command ? EVENT_COMPLETION : stage2_request.kind;
     emit_producer = stage2_request.producer_index;
     emit_mark = stage2_request.flush_mark;
-    if (stage2_event) begin
+    emit_count = EVENT_COUNT_W'(stage2_request.count);
+    command_dropped = '0;
+    if (final_event) begin
       if (next_state.armed) begin
         emit = 1'b1;
         next_state.armed = 1'b0;
       end else begin
+        next_state.count = (next_state.pending ? next_state.count : '0) + EVENT_COUNT_W'(stage2_request.count);
         next_state.pending = 1'b1;
-        next_state.kind = stage2_request.kind;
+        next_state.kind = emit_kind;
         next_state.producer_index = stage2_request.producer_index;
         next_state.flush_mark = stage2_request.flush_mark;
       end
@@ -489,25 +549,40 @@ module cqe_event_unit
         emit_kind = next_state.kind;
         emit_producer = next_state.producer_index;
         emit_mark = next_state.flush_mark;
+        emit_count = next_state.count;
         next_state.pending = 1'b0;
         next_state.armed = stage2_again;
       end else begin
         next_state.armed = 1'b1;
       end
     end
+    if (command) begin
+      command_dropped = next_state.pending ? next_state.count : '0;
+      next_state.pending = 1'b0;
+      next_state.armed = 1'b0;
+      next_state.generation = state.generation + GENERATION_W'(1);
+      if (stage2_request.kind == EVENT_CONFIGURE)
+        next_state.eq = stage2_request.eq;
+    end
+    if (stage2_sweep) begin
+      next_state.armed = 1'b0;
+      next_state.pending = 1'b0;
+    end
   end
 
-  assign arm_write_enable = clearing || stage2_valid;
-  assign arm_write_address = clearing ? clear_address : stage2_cq;
-  assign arm_write_data = clearing ? '0 : next_state;
+  assign arm_write_enable = stage2_valid;
+  assign arm_write_address = stage2_cq;
+  assign arm_write_data = next_state;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       older_valid <= 1'b0;
+      configure_done <= 1'b0;
     end else begin
       write_valid <= stage2_valid;
       older_valid <= write_valid;
+      configure_done <= stage2_valid && command;
     end
   end
 
@@ -516,12 +591,14 @@ module cqe_event_unit
     write_state <= next_state;
     older_cq <= write_cq;
     older_state <= write_state;
+    configure_generation <= next_state.generation;
   end
 
   // EQ tables, read in the decision stage and used one stage later
   typedef struct packed {
     logic [20:0] base;
     logic [3:0]  log2_size;
+    logic [EPOCH_W-1:0] epoch;
   } eq_shape_t;
 
   logic [NUM_EQ-1:0] eq_enable;
@@ -541,6 +618,7 @@ module cqe_event_unit
   logic [RING_INDEX_W-1:0]  stage3_producer_index;
   logic [ORDER_COUNT_W-1:0] stage3_mark;
   logic [GENERATION_W-1:0]  stage3_generation;
+  logic [EVENT_COUNT_W-1:0] stage3_count;
   logic                     stage3_enable;
   eq_shape_t                stage3_shape;
   logic [13:0]              stage3_producer;
@@ -562,7 +640,7 @@ module cqe_event_unit
     .rst_n         (rst_n),
     .write_enable  (config_apply),
     .write_address (config_eq),
-    .write_data    ({config_base, config_log2_size}),
+    .write_data    ({config_base, config_log2_size, config_epoch}),
     .read_enable   (table_read),
     .read_address  (stage2_eq),
     .read_data     (shape_read),
@@ -621,7 +699,8 @@ module cqe_event_unit
     stage3_kind <= emit_kind;
     stage3_producer_index <= emit_producer;
     stage3_mark <= emit_mark;
-    stage3_generation <= stage2_generation;
+    stage3_generation <= state.generation;
+    stage3_count <= emit_count;
     stage3_enable <= eq_enable[stage2_eq];
     stage3_shape <= shape_read;
     stage3_producer <= post && stage3_eq == stage2_eq ? stage3_producer + 14'd1 : producer_read;
@@ -651,6 +730,8 @@ module cqe_event_unit
     post_write.kind = stage3_kind;
     post_write.producer_index = stage3_producer_index;
     post_write.generation = stage3_generation;
+    post_write.count = stage3_count;
+    post_write.epoch = stage3_shape.epoch;
     post_write.line_addr = stage3_shape.base + LINE_ADDR_W'(stage3_producer[13:2] & line_mask);
     post_write.sub = stage3_producer[1:0];
     post_write.owner = !stage3_producer[stage3_shape.log2_size + 4'd2];
@@ -684,12 +765,14 @@ module cqe_event_unit
   // status, error flags registered before they are counted
   logic [15:0] written;
   logic [15:0] dropped;
-  logic [4:0]  single_flags;
-  logic [4:0]  double_flags;
+  logic [31:0] discarded;
+  logic [EVENT_COUNT_W-1:0] command_discard;
+  logic [3:0]  single_flags;
+  logic [3:0]  double_flags;
   logic [15:0] ecc_single;
   logic [15:0] ecc_double;
 
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [4:0] flags);
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [3:0] flags);
     logic [16:0] sum;
     sum = {1'b0, count} + 17'($countones(flags));
     return sum[16] ? 16'hffff : sum[15:0];
@@ -699,6 +782,8 @@ module cqe_event_unit
     if (!rst_n) begin
       written <= '0;
       dropped <= '0;
+      discarded <= '0;
+      command_discard <= '0;
       single_flags <= '0;
       double_flags <= '0;
       ecc_single <= '0;
@@ -706,8 +791,10 @@ module cqe_event_unit
     end else begin
       written <= written + 16'(post);
       dropped <= dropped + 16'(drop);
-      single_flags <= {table_single, map_single, arm_single & ~arm_collision};
-      double_flags <= {table_double, map_double, arm_double & ~arm_collision};
+      command_discard <= stage2_valid ? command_dropped : '0;
+      discarded <= discarded + 32'(command_discard) + (drop ? 32'(stage3_count) : 32'd0);
+      single_flags <= {table_single, arm_single & ~arm_collision};
+      double_flags <= {table_double, arm_double & ~arm_collision};
       ecc_single <= saturating_add(ecc_single, single_flags);
       ecc_double <= saturating_add(ecc_double, double_flags);
     end
@@ -715,6 +802,7 @@ module cqe_event_unit
 
   assign status.written = written;
   assign status.dropped = dropped;
+  assign status.discarded = discarded;
   assign status.ecc_single = ecc_single;
   assign status.ecc_double = ecc_double;
 
@@ -727,6 +815,9 @@ module cqe_event_unit
     end else begin
       if ((eq_config_valid || eq_doorbell_valid) && config_pending)
         $error("event unit %m took an EQ command while a configuration was pending");
+      if (stage2_valid && stage2_eq != state.eq)
+        $error("event unit %m: EQ of cq %0d from stage 1 is %0d, the decision has %0d", stage2_cq, stage2_eq,
+               state.eq);
       if ((skid_valid & ~hold_valid) != '0)
         $error("event unit %m has a skid entry without its holding entry, %b %b", skid_valid, hold_valid);
     end

@@ -8,6 +8,9 @@ package cqe_tb_ref_pkg;
     int cq;
     int kind;
     int producer_index;
+    int count;
+    int generation;
+    int ring;
   } event_t;
 
   function automatic logic [7:0] trailer_byte(input bit owner, input logic [1:0] kind, input bit layout,
@@ -119,7 +122,10 @@ package cqe_tb_ref_pkg;
     int moderation_time;
     int eq;
     int state;
+    int generation;
     bit abandoned;
+    bit before_reset;
+    longint created_ps;
 
     int producer;
     int consumer;
@@ -129,6 +135,9 @@ package cqe_tb_ref_pkg;
     bit pending;
     int pending_kind;
     int pending_index;
+    int pending_count;
+    int discarded;
+    bit pending_dropped;
 
     logic [511:0] lines [$];
     record_t accepted [$];
@@ -159,6 +168,7 @@ package cqe_tb_ref_pkg;
       this.moderation_time = moderation_time;
       this.eq = eq;
       state = 1;
+      created_ps = $time;
     endfunction
 
     function int size();
@@ -223,18 +233,20 @@ package cqe_tb_ref_pkg;
       entry.cq = cq;
       entry.kind = kind;
       entry.producer_index = index & 13'h1fff;
+      entry.count = unsignaled;
+      entry.generation = generation;
+      entry.ring = id;
       due.push_back(entry);
       if (armed) begin
-        entry.cq = cq;
-        entry.kind = kind;
-        entry.producer_index = index & 13'h1fff;
         events.push_back(entry);
         armed = 0;
       end else begin
+        pending_count = (pending ? pending_count : 0) + unsignaled;
         pending = 1;
         pending_kind = kind;
         pending_index = index & 13'h1fff;
       end
+      unsignaled = 0;
     endfunction
 
     function void arm();
@@ -243,12 +255,37 @@ package cqe_tb_ref_pkg;
         entry.cq = cq;
         entry.kind = pending_kind;
         entry.producer_index = pending_index;
+        entry.count = pending_count & 16'hffff;
+        entry.generation = generation;
+        entry.ring = id;
         events.push_back(entry);
         pending = 0;
         armed = 0;
       end else begin
         armed = 1;
       end
+    endfunction
+
+    // a configure or disable closes the open run, sends the final event of the ring when
+    // completions are unsignaled, then drops the pending event and disarms the queue
+    // note_drop marks a ring whose pending event the harness knows to be dropped, which holds
+    // only while the harness makes every arm of the ring
+    function void retire(input bit note_drop = 0);
+      close_run();
+      if (state == 1 && unsignaled > 0) post_event(EVENT_COMPLETION, producer);
+      if (pending) begin
+        discarded += pending_count;
+        pending_dropped = note_drop;
+      end
+      pending = 0;
+      armed = 0;
+      state = 0;
+    endfunction
+
+    function int written_completions();
+      int total = 0;
+      foreach (events[k]) total += events[k].count;
+      return total;
     endfunction
 
     function bit same_run(input record_t r);
@@ -280,9 +317,8 @@ package cqe_tb_ref_pkg;
       unsignaled++;
       if (run.size() == 8) close_run();
       if ((moderation_count != 0 && unsignaled >= moderation_count) ||
-          (moderation_count == 0 && moderation_time == 0)) begin
+          (moderation_count == 0 && moderation_time == 0) || unsignaled >= 255) begin
         close_run();
-        unsignaled = 0;
         post_event(EVENT_COMPLETION, producer);
       end
     endfunction
@@ -293,10 +329,20 @@ package cqe_tb_ref_pkg;
     cqe_tb_ring current [int];
     int eq_base [int];
     int eq_log2_size [int];
+    // generations of CQs and epochs of EQs count from power-up and survive engine resets
+    int cq_generation [int];
+    int eq_epoch [int];
     int errors;
     int order_violations;
     bit consumer_live;
     int events_logged;
+    int events_stale;
+
+    // generation, count and epoch of every entry checked in check_events_live
+    bit check_entry_fields;
+
+    // writes before the last engine reset belong to no current ring
+    longint reset_ps;
 
     function void fail(input string text);
       if (errors < 4 * REPORT_LIMIT) $display("MISMATCH %s", text);
@@ -306,16 +352,20 @@ package cqe_tb_ref_pkg;
     function void configure_eq(input int eq, input int base, input int log2_size);
       eq_base[eq] = base;
       eq_log2_size[eq] = log2_size;
+      eq_epoch[eq] = ((eq_epoch.exists(eq) ? eq_epoch[eq] : 0) + 1) & 16'hffff;
+    endfunction
+
+    function void next_generation(input int cq);
+      cq_generation[cq] = ((cq_generation.exists(cq) ? cq_generation[cq] : 0) + 1) & 63;
     endfunction
 
     function cqe_tb_ring configure_cq(input int cq, input int base, input int log2_size, input bit layout,
                                       input int moderation_count, input int moderation_time, input int eq);
       cqe_tb_ring ring;
-      if (current.exists(cq)) begin
-        current[cq].close_run();
-        current[cq].state = 0;
-      end
+      if (current.exists(cq)) current[cq].retire(check_entry_fields);
+      next_generation(cq);
       ring = new(rings.size(), cq, base, log2_size, layout, moderation_count, moderation_time, eq);
+      ring.generation = cq_generation[cq];
       ring.consumer_live = consumer_live;
       rings.push_back(ring);
       current[cq] = ring;
@@ -323,9 +373,31 @@ package cqe_tb_ref_pkg;
     endfunction
 
     function void disable_cq(input int cq);
+      next_generation(cq);
       if (!current.exists(cq)) return;
-      current[cq].close_run();
-      current[cq].state = 0;
+      current[cq].retire();
+    endfunction
+
+    // completions of pending events dropped by configures and disables
+    function int event_discarded();
+      int total = 0;
+      foreach (rings[i]) if (!rings[i].abandoned) total += rings[i].discarded;
+      return total;
+    endfunction
+
+    // Completions and events written for rings that are no longer current, which the consumer
+    // passes over. Exact only where the harness made every arm of those rings.
+    function int stale_completions();
+      int total = 0;
+      foreach (rings[i])
+        if (!rings[i].abandoned && rings[i].state == 0) total += rings[i].written_completions();
+      return total;
+    endfunction
+
+    function int stale_events();
+      int total = 0;
+      foreach (rings[i]) if (!rings[i].abandoned && rings[i].state == 0) total += rings[i].events.size();
+      return total;
     endfunction
 
     function void doorbell(input int cq, input int consumer, input bit arm);
@@ -343,8 +415,10 @@ package cqe_tb_ref_pkg;
     function void engine_reset();
       foreach (rings[i]) begin
         rings[i].abandoned = 1;
+        rings[i].before_reset = 1;
         rings[i].state = 0;
       end
+      reset_ps = $time;
       current.delete();
       eq_base.delete();
       eq_log2_size.delete();
@@ -473,7 +547,7 @@ package cqe_tb_ref_pkg;
           line = image[eq_line_address(eq, e)];
           entry = line[128*(e % 4) +: 128];
           if (e == count) begin
-            if (entry.owner == !((e / entries) & 1))
+            if (entry.owner == !((e / entries) & 1) && int'(entry.epoch) == eq_epoch[eq])
               fail($sformatf("eq %0d entry %0d: unexpected event cq %0d producer %0d", eq, e, entry.cq,
                              entry.producer_index));
             break;
@@ -490,9 +564,13 @@ package cqe_tb_ref_pkg;
           begin
             event_t head;
             head = expected[int'(entry.cq)].pop_front();
-            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind))
-              fail($sformatf("eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d", eq, e,
-                             entry.cq, head.producer_index, entry.producer_index, head.kind, entry.kind));
+            if (head.producer_index != int'(entry.producer_index) || head.kind != int'(entry.kind)
+                || head.count != int'(entry.count) || head.generation != int'(entry.generation)
+                || eq_epoch[eq] != int'(entry.epoch))
+              fail($sformatf("eq %0d entry %0d cq %0d (expected/actual): producer %0d/%0d kind %0d/%0d count %0d/%0d generation %0d/%0d epoch %0d/%0d",
+                             eq, e, entry.cq, head.producer_index,
+                             entry.producer_index, head.kind, entry.kind, head.count, entry.count, head.generation,
+                             entry.generation, eq_epoch[eq], entry.epoch));
           end
         end
       end
@@ -514,7 +592,8 @@ package cqe_tb_ref_pkg;
       event_t expected [int][$];
       bit unchecked [int];
       events_logged = 0;
-      foreach (rings[i]) if (rings[i].abandoned) unchecked[rings[i].cq] = 1;
+      events_stale = 0;
+      foreach (rings[i]) if (rings[i].abandoned && !(check_entry_fields && rings[i].before_reset)) unchecked[rings[i].cq] = 1;
       foreach (eq_base[eq])
         for (int j = 0; j < (1 << eq_log2_size[eq]); j++) eq_of[eq_base[eq] + j] = eq;
       foreach (log[k]) begin
@@ -527,18 +606,26 @@ package cqe_tb_ref_pkg;
           event_t taken;
           int entries, position, pass, index;
           if (log[k].byte_mask[16 * sub +: 16] == 0) continue;
+          entry = log[k].data[128 * sub +: 128];
+
+          // an entry of an earlier configuration of the EQ, also from before an engine reset
+          if (check_entry_fields && int'(entry.epoch) != eq_epoch[eq]) begin
+            events_stale++;
+            continue;
+          end
           entries = 4 << eq_log2_size[eq];
           position = 4 * (address - eq_base[eq]) + sub;
           pass = passes[eq].exists(position) ? passes[eq][position] : 0;
           passes[eq][position] = pass + 1;
           index = pass * entries + position;
-          entry = log[k].data[128 * sub +: 128];
           if (entry.owner != !(pass & 1))
             fail($sformatf("%0t ps: eq %0d entry %0d written with owner %0d on pass %0d", log[k].time_ps, eq, position,
                            entry.owner, pass));
           taken.cq = int'(entry.cq);
           taken.kind = int'(entry.kind);
           taken.producer_index = int'(entry.producer_index);
+          taken.count = int'(entry.count);
+          taken.generation = int'(entry.generation);
           written[eq][index] = taken;
           events_logged++;
         end
@@ -555,8 +642,12 @@ package cqe_tb_ref_pkg;
       end
       foreach (rings[i])
         if (!rings[i].abandoned) foreach (rings[i].due[k]) expected[rings[i].cq].push_back(rings[i].due[k]);
+      // A written event reports the completions of its own due request and of those of the
+      // same ring that were pending before it. Requests pending at a configure are dropped.
       foreach (seen[cq]) begin
         int next = 0;
+        int sum = 0;
+        int sum_ring = -1;
         if (unchecked.exists(cq)) continue;
         if (!expected.exists(cq)) begin
           fail($sformatf("cq %0d: %0d events written, none due", cq, seen[cq].size()));
@@ -564,12 +655,26 @@ package cqe_tb_ref_pkg;
         end
         foreach (seen[cq][k]) begin
           while (next < expected[cq].size() && (expected[cq][next].producer_index != seen[cq][k].producer_index ||
-                                                expected[cq][next].kind != seen[cq][k].kind)) next++;
+                                                expected[cq][next].kind != seen[cq][k].kind ||
+                                                (check_entry_fields &&
+                                                 expected[cq][next].generation != seen[cq][k].generation))) begin
+            if (expected[cq][next].ring != sum_ring) sum = 0;
+            sum_ring = expected[cq][next].ring;
+            sum += expected[cq][next].count;
+            next++;
+          end
           if (next == expected[cq].size()) begin
-            fail($sformatf("cq %0d event %0d (producer %0d kind %0d) is not a due event in order", cq, k,
-                           seen[cq][k].producer_index, seen[cq][k].kind));
+            fail($sformatf("cq %0d event %0d (producer %0d kind %0d generation %0d) is not a due event in order", cq, k,
+                           seen[cq][k].producer_index, seen[cq][k].kind, seen[cq][k].generation));
             break;
           end
+          if (expected[cq][next].ring != sum_ring) sum = 0;
+          sum += expected[cq][next].count;
+          if (check_entry_fields && seen[cq][k].count != (sum & 16'hffff))
+            fail($sformatf("cq %0d event %0d (producer %0d generation %0d) reports %0d completions, expected %0d", cq, k,
+                           seen[cq][k].producer_index, seen[cq][k].generation, seen[cq][k].count, sum));
+          sum = 0;
+          sum_ring = expected[cq][next].ring;
           next++;
         end
       end
@@ -577,10 +682,15 @@ package cqe_tb_ref_pkg;
         event_t last;
         if (unchecked.exists(cq)) continue;
         last = expected[cq][expected[cq].size() - 1];
+
+        // the last request of a retired ring may have been pending and dropped with it
+        if (rings[last.ring].pending_dropped) continue;
         if (!seen.exists(cq) || seen[cq][seen[cq].size() - 1].producer_index != last.producer_index ||
             seen[cq][seen[cq].size() - 1].kind != last.kind)
-          fail($sformatf("cq %0d: last due event (producer %0d kind %0d) never written", cq, last.producer_index,
-                         last.kind));
+          fail($sformatf("cq %0d: last due event (producer %0d kind %0d generation %0d) never written, %0d written, the last producer %0d kind %0d generation %0d",
+                         cq, last.producer_index, last.kind, last.generation, seen.exists(cq) ? seen[cq].size() : 0,
+                         seen.exists(cq) ? seen[cq][$].producer_index : -1, seen.exists(cq) ? seen[cq][$].kind : -1,
+                         seen.exists(cq) ? seen[cq][$].generation : -1));
       end
     endfunction
 
@@ -610,7 +720,7 @@ package cqe_tb_ref_pkg;
         for (int k = index; k < group_end; k++) begin
           int address;
           address = line_address_of(log[k].chip, log[k].chip_line);
-          if (ring_of.exists(address)) begin
+          if (ring_of.exists(address) && log[k].time_ps >= reset_ps) begin
             cqe_tb_ring ring;
             int position, j;
             ring = rings[ring_of[address]];
@@ -640,7 +750,7 @@ package cqe_tb_ref_pkg;
               if (written_ring.exists(int'(entry.cq)) || current.exists(int'(entry.cq))) begin
                 cqe_tb_ring ring;
                 ring = written_ring.exists(int'(entry.cq)) ? rings[written_ring[int'(entry.cq)]] : current[int'(entry.cq)];
-                if (((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
+                if (log[k].time_ps >= reset_ps && ((ring.completed - int'(entry.producer_index)) & 13'h1fff) >= 4096)
                   order_fail($sformatf("%0t ps: event for cq %0d producer %0d written with only %0d lines written",
                                        log[k].time_ps, entry.cq, entry.producer_index, ring.completed));
               end

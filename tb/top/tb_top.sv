@@ -24,6 +24,7 @@ module tb_top;
   localparam logic [15:0] REG_SLICE_STATUS      = 16'h0040;
   localparam logic [15:0] REG_SLICE_RING_FULL   = 16'h0044;
   localparam logic [15:0] REG_EVENT_STATUS      = 16'h0050;
+  localparam logic [15:0] REG_EVENT_DISCARDED   = 16'h0051;
   localparam logic [15:0] REG_ECC_SINGLE        = 16'h0060;
   localparam logic [15:0] REG_ECC_DOUBLE        = 16'h0061;
 
@@ -1428,6 +1429,7 @@ module tb_top;
   `include "scenarios_host.svh"
   `include "scenarios_trace.svh"
   `include "scenarios_secded.svh"
+  `include "scenarios_configure.svh"
 
   int timeout_us = 5000;
 
@@ -1445,7 +1447,8 @@ module tb_top;
     void'($value$plusargs("scale=%d", scale));
     if ($value$plusargs("seed=%d", random_state)) random_state = random_state * 64'h9e37_79b9_7f4a_7c15 + 1;
     reference = new();
-    #(longint'(timeout_us) * 1_000_000);
+    // a scenario can raise timeout_us when it starts
+    while ($time < longint'(timeout_us) * 1_000_000) #1_000_000;
     fail($sformatf("time-out after %0d us in %s: %0d records sent, %0d acknowledged, limit %0d, link %s, %0d mode register loads",
                    timeout_us, phase, records_sent, stimulus.acknowledged, stimulus.limit,
                    stimulus.running ? "running" : "training", sdram_a.mode_loads + sdram_b.mode_loads));
@@ -1493,6 +1496,7 @@ module tb_top;
         if (!found) dispatch_host(scenario_base, found);
         if (!found) dispatch_trace(scenario_base, found);
         if (!found) dispatch_secded(scenario_base, found);
+        if (!found) dispatch_configure(scenario_base, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase
