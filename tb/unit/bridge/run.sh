@@ -8,6 +8,7 @@ mkdir -p "$build"
 sources=(rtl/pkg/cqe_secded_pkg.sv rtl/pkg/cqe_pkg.sv rtl/wrap/cqe_sync.sv rtl/wrap/cqe_reset_sync.sv
   rtl/wrap/cqe_secded_encode.sv rtl/wrap/cqe_mem_dual.sv rtl/wrap/cqe_count_send.sv
   rtl/wrap/cqe_count_receive.sv rtl/wrap/cqe_bus_sync.sv rtl/wrap/cqe_clock_gate.sv
+  rtl/wrap/cqe_lutram.sv rtl/wrap/cqe_lutram_ecc.sv rtl/wrap/cqe_secded_decode.sv
   rtl/trace/cqe_trace_capture.sv rtl/trace/cqe_trace_reader.sv rtl/trace/cqe_trace.sv)
 
 # build and run against one copy of the core files, print the verdict line

@@ -155,11 +155,14 @@ module tb_configure_hold;
   // The configure request follows the held request through the slice's event FIFO, and the
   // register write is answered only once the event unit has applied the configure.
   bit applied = 0;
+  bit command_sent = 0;
 
   always @(posedge clk) begin
+    if (rst_n && reconfiguring && reg_request_valid && reg_request_address == CQ_CONFIG_COMMAND)
+      command_sent = 1;
     if (rst_n && reconfiguring && core.event_unit.configure_done)
       applied = 1;
-    if (rst_n && reconfiguring && !configured && reg_response_valid && !applied)
+    if (rst_n && command_sent && !configured && reg_response_valid && !applied)
       fail("the configure was answered before the event unit applied it");
   end
 

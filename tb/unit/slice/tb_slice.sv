@@ -585,9 +585,9 @@ module tb_slice;
     int address;
     address = position[4:1];
     if (position[0] == 0)
-      dut.event_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 50'(bits);
+      dut.event_fifo.g_bank[0].bank_memory.memory.storage[address] ^= 64'(bits);
     else
-      dut.event_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 50'(bits);
+      dut.event_fifo.g_bank[1].bank_memory.memory.storage[address] ^= 64'(bits);
   endtask
 
   task automatic expect_counts(input string name, input int single_count, input int double_count);
@@ -629,7 +629,7 @@ module tb_slice;
     flip_flush(position + 1, 80'h3 << 65);
     position = int'(dut.event_fifo.fetch_pointer);
     flip_event(position, 80'h1 << 20);
-    flip_event(position + 1, 80'h3 << 43);
+    flip_event(position + 1, 80'h3 << 57);
     flush_ready_percent = 100;
     event_ready = 1'b1;
     wait_idle();
