@@ -83,6 +83,8 @@ faults=(
   "beat_gate_narrow#cqe_consumer.sv#.enable       (read_data_valid),#.enable       (read_data_valid && !read_data_beat[0]),"
   "queue_read_starved#cqe_consumer.sv#assign queue_collision = config_write#assign queue_collision = 1'b1 || config_write"
   "no_wake#cqe_consumer.sv#.wake_valid        (cq_doorbell_valid && cq_doorbell_ready && cq_doorbell.arm),#.wake_valid        (1'b0),"
+  "poison_ignored#cqe_consumer_check.sv#poisoned <= beat_data[63];#poisoned <= 1'b0;"
+  "poison_gap#cqe_consumer_check.sv#expected <= expected + 16'(trailer.count);#expected <= expected;"
 )
 
 for fault in "${faults[@]}"; do
