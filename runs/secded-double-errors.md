@@ -42,6 +42,10 @@ Info:      setup  0.36  14.02 Source bypass_word_TRELLIS_FF_Q_21.LSR
 Info: 7.07 ns logic, 6.96 ns routing
 ```
 
+The writer alone on seed 1 (`make build/ooc/writer/timing_seed1.txt`) reaches 78.52 MHz with 2.19 ns of slack, against 79.21 to 79.90 MHz in the release run, with 6,606 LUT4 and 2,816 flip-flops. Its worst path is the new predecessor select, from the order table through the decoder's double-error flag into pred_index (12.74 ns, 6.71 ns logic, 6.03 ns routing).
+
+`make sim-collision` was not run as a whole. Its model was built and four scenarios were run on it: smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records pass (consumer_readback with 409 reads that met a write), so the context flags masked by the bypass selects keep the counters at zero, as the compare that they replace did.
+
 ## Not run
 
-The other 48 CI scenarios, the netlist smoke test, the four-state run, seeds 2 and 3 of the slice and every other unit alone, and any place and route of the whole design were not run on this RTL, so the engine clock's margin in the whole design with the new flag paths is not measured. The outcomes in the context, the record FIFO, the replay log, the order table and the release queues have no test.
+The other 48 CI scenarios, the rest of `make sim-collision`, the netlist smoke test, the four-state run, seeds 2 and 3 of the slice and the writer and every other unit alone, and any place and route of the whole design were not run on this RTL, so the engine clock's margin in the whole design with the new flag paths is not measured. The outcomes in the context, the record FIFO, the replay log, the order table and the release queues have no test.
