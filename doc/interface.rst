@@ -537,7 +537,9 @@ slice flush FIFO                    The lines of the run are not written and kee
                                     of the queue. SLICE_STATUS free_buffers stays one lower
                                     until an engine reset.
 slice event FIFO                    The event is not written. A later event of the CQ reports
-                                    its lines.
+                                    its lines. A CQ_CONFIG_COMMAND of the slice that is waiting
+                                    is answered at once, and the consumer takes that CQ as
+                                    disabled until its next configure.
 record FIFO                         The completion is lost. The consumer counts a gap at the
                                     next completion of its queue.
 slice context                       The queue enters the error state without an event, and its

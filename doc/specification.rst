@@ -2281,7 +2281,15 @@ Outcomes
    * - event FIFO
      - The request is discarded at the output register of the FIFO.
      - No event is written, and the arm state of the CQ is unchanged. The
-       next event of the CQ reports the lines.
+       next event of the CQ reports the lines. A configure or disable of the
+       slice that waits for the event unit when the request is discarded ends
+       at once, because its own request may be the one lost. The register
+       block answers the command and gives the consumer the CQ as disabled,
+       so the consumer passes over and counts the CQ's events until it is
+       configured again. A configure whose request still reaches the event
+       unit changes the arm state there as usual, and the register block,
+       which compares the CQ of every applied command with its own, ignores
+       the late report.
    * - replay log
      - The writer makes no decision on the entry, so nothing after it is
        fetched or pushed.

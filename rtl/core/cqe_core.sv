@@ -99,6 +99,7 @@ module cqe_core
   logic [9:0]      probe_cq;
   logic            probe_busy;
   logic            configure_done;
+  logic [9:0]      configure_cq;
   logic [GENERATION_W-1:0] configure_generation;
   logic            eq_config_valid;
   logic [5:0]      eq_config_eq;
@@ -148,6 +149,8 @@ module cqe_core
     .probe_cq             (probe_cq),
     .probe_busy           (probe_busy),
     .configure_done       (configure_done),
+    .configure_cq         (configure_cq),
+    .event_discarded      (event_discarded),
     .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),
@@ -189,6 +192,7 @@ module cqe_core
   // queue slices
   logic [3:0]                 event_valid;
   logic [3:0]                 event_ready;
+  logic [3:0]                 event_discarded;
   event_request_t [3:0]       event_request;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
@@ -217,6 +221,7 @@ module cqe_core
       .release_valid  (release_valid[slice]),
       .release_buffer (release_buffer[slice]),
       .event_valid    (event_valid[slice]),
+      .event_discarded (event_discarded[slice]),
       .event_ready    (event_ready[slice]),
       .event_request    (event_request[slice]),
       .free_buffers     (slice_status[slice].free_buffers),
@@ -241,6 +246,7 @@ module cqe_core
     .probe_cq             (probe_cq),
     .probe_busy           (probe_busy),
     .configure_done       (configure_done),
+    .configure_cq         (configure_cq),
     .configure_generation (configure_generation),
     .eq_config_valid      (eq_config_valid),
     .eq_config_eq         (eq_config_eq),

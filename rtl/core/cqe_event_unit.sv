@@ -14,6 +14,7 @@ module cqe_event_unit
   output logic                 probe_busy,
 
   output logic                 configure_done,
+  output logic [9:0]           configure_cq,
   output logic [GENERATION_W-1:0] configure_generation,
 
   input  logic                 eq_config_valid,
@@ -592,6 +593,7 @@ module cqe_event_unit
     older_cq <= write_cq;
     older_state <= write_state;
     configure_generation <= next_state.generation;
+    configure_cq <= stage2_cq;
   end
 
   // EQ tables, read in the decision stage and used one stage later

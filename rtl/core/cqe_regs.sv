@@ -20,6 +20,8 @@ module cqe_regs
   output logic [9:0]              probe_cq,
   input  logic                    probe_busy,
   input  logic                    configure_done,
+  input  logic [9:0]              configure_cq,
+  input  logic [3:0]              event_discarded,
   input  logic [GENERATION_W-1:0] configure_generation,
   output logic                    eq_config_valid,
   output logic [5:0]              eq_config_eq,
@@ -273,6 +275,9 @@ module cqe_regs
   logic      command_ready;
   logic      held_probed;
   logic      configure_busy;
+  logic      configure_taken;
+  logic      configure_lost;
+  logic      configure_finished;
   logic [1:0] configure_quiet;
 
   assign write_cq_doorbell    = access_valid && access_write && hit_cq_doorbell;
@@ -295,6 +300,10 @@ module cqe_regs
                                                  : !write_cq_doorbell;
   assign command_ready              = held_valid && held_probed && !probe_busy && !arm_valid;
   assign probe_cq                   = held_op.cq;
+  assign configure_taken    = configure_busy && configure_done && configure_cq == slice_op.cq;
+  assign configure_lost     = configure_busy && !configure_taken && event_discarded[slice_op.cq[9:8]];
+  assign configure_finished = configure_taken || configure_lost;
+
   assign register_issue             = (op_issue || held_valid) && !op_pending && !configure_busy
                                       && (!command_next || command_ready);
   assign consumer_op_issue          = consumer_cq_doorbell_valid && !op_issue && !held_valid
@@ -462,13 +471,16 @@ module cqe_regs
         configure_busy  <= slice_op.kind != SLICE_OP_DOORBELL;
       end
 
-      // the command has taken effect in the event unit, slice_op still holds it
-      if (configure_done) begin
+      // The command has taken effect in the event unit, and slice_op still holds it. A
+      // double error in the slice's event FIFO can discard the command's request, so a discard
+      // there ends the wait with the queue disabled at the consumer, which then passes over and
+      // counts its events until it is configured again.
+      if (configure_finished) begin
         configure_busy       <= 1'b0;
         configure_quiet      <= 2'd3;
         cq_config_valid      <= 1'b1;
         cq_config.cq         <= slice_op.cq;
-        cq_config.enable     <= slice_op.kind == SLICE_OP_CONFIGURE;
+        cq_config.enable     <= slice_op.kind == SLICE_OP_CONFIGURE && !configure_lost;
         cq_config.base       <= slice_op.base;
         cq_config.log2_size  <= slice_op.log2_size;
         cq_config.layout     <= slice_op.layout;
@@ -490,7 +502,7 @@ module cqe_regs
         response_status <= 1'b0;
         response_data   <= access_write ? '0 : read_value;
       end else if ((op_pending && op_taken && !op_from_consumer && slice_op.kind == SLICE_OP_DOORBELL)
-                   || configure_done) begin
+                   || configure_finished) begin
         response_valid  <= 1'b1;
         response_status <= 1'b0;
         response_data   <= '0;

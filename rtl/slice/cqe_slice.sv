@@ -31,6 +31,7 @@ module cqe_slice
   input  logic [5:0]     release_buffer,
 
   output logic           event_valid,
+  output logic           event_discarded,
   input  logic           event_ready,
   output event_request_t event_request,
 
@@ -677,6 +678,7 @@ module cqe_slice
     .read_ready        (flush_ready),
     .read_data         (flush),
     .read_uncorrectable (flush_uncorrectable),
+    .read_discarded    (),
     .count             (flush_count),
     .read_single       (flush_single),
     .read_double       (flush_double)
@@ -708,6 +710,7 @@ module cqe_slice
     .read_ready        (event_ready),
     .read_data         (event_request),
     .read_uncorrectable (),
+    .read_discarded    (event_discarded),
     .count             (event_count),
     .read_single       (event_single),
     .read_double       (event_double)

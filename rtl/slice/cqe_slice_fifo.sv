@@ -13,6 +13,7 @@ module cqe_slice_fifo #(
   input  logic                read_ready,
   output logic [WIDTH-1:0]    read_data,
   output logic                read_uncorrectable,
+  output logic                read_discarded,
   output logic [DEPTH_LOG2:0] count,
   output logic                read_single,
   output logic                read_double
@@ -82,6 +83,7 @@ module cqe_slice_fifo #(
   // fetch stage, so the flag is held until the word moves on.
   assign fetched_double = arrived ? read_double : held_double;
   assign discard = DISCARD && move && fetched_double;
+  assign read_discarded = discarded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -109,15 +109,38 @@ module cqe_tb_bridge;
   // slice operation may be taken meanwhile. The arm probe is busy at random.
   logic       probe_busy;
   logic [9:0] probe_cq;
+
+  // One command in four ends with a discard in its slice's event FIFO instead, which must
+  // give the consumer the queue as disabled.
   logic       configure_done = 1'b0;
+  logic [3:0] event_discarded = '0;
+  logic       ended_by_discard = 1'b0;
   int         apply_countdown = 0;
+  int         discards_seen = 0;
+  cq_config_t cq_config;
+  logic       cq_config_valid;
 
   always_ff @(posedge clk_engine) begin
     probe_busy <= $urandom_range(0, 3) == 0;
-    configure_done <= apply_countdown == 1;
+    configure_done <= 1'b0;
+    event_discarded <= '0;
+    if (apply_countdown == 1) begin
+      if ($urandom_range(0, 3) == 0) begin
+        ended_by_discard <= 1'b1;
+        event_discarded <= 4'b0001 << slice_op.cq[9:8];
+      end else begin
+        ended_by_discard <= 1'b0;
+        configure_done <= 1'b1;
+      end
+    end
+    if (cq_config_valid) begin
+      check(cq_config.enable == (slice_op.kind == SLICE_OP_CONFIGURE && !ended_by_discard),
+            "queue enable given to the consumer does not follow how the command ended");
+      if (ended_by_discard) discards_seen <= discards_seen + 1;
+    end
     if (apply_countdown != 0) apply_countdown <= apply_countdown - 1;
     if (|(slice_op_valid & slice_op_ready)) begin
-      if (apply_countdown != 0 || configure_done)
+      if (apply_countdown != 0 || configure_done || |event_discarded)
         check(0, "slice operation taken while a configure waits for the event unit");
       if (slice_op.kind != SLICE_OP_DOORBELL) apply_countdown <= $urandom_range(2, 9);
     end
@@ -274,6 +297,8 @@ module cqe_tb_bridge;
     .probe_cq            (probe_cq),
     .probe_busy          (probe_busy),
     .configure_done      (configure_done),
+    .configure_cq        (slice_op.cq),
+    .event_discarded     (event_discarded),
     .configure_generation ('0),
     .eq_config_valid     (),
     .eq_config_eq        (),
@@ -284,8 +309,8 @@ module cqe_tb_bridge;
     .eq_doorbell_valid   (eq_doorbell_valid),
     .eq_doorbell_eq      (eq_doorbell_eq),
     .eq_doorbell_index   (eq_doorbell_index),
-    .cq_config_valid     (),
-    .cq_config           (),
+    .cq_config_valid     (cq_config_valid),
+    .cq_config           (cq_config),
     .consumer_cq_doorbell_valid  (consumer_cq_doorbell_valid),
     .consumer_cq_doorbell_ready  (consumer_cq_doorbell_ready),
     .consumer_cq_doorbell        (consumer_cq_doorbell),
@@ -441,6 +466,7 @@ module cqe_tb_bridge;
       if (waited > 20_000) begin
         errors++;
         $display("%0t error: no answer from the bridge", $time);
+        $display("cqe_tb_bridge: FAIL, %0d errors", errors);
         $finish;
       end
     end
@@ -521,6 +547,7 @@ module cqe_tb_bridge;
       if (waited > 1000) begin
         errors++;
         $display("%0t error: probe access hangs", $time);
+        $display("cqe_tb_bridge: FAIL, %0d errors", errors);
         $finish;
       end
     end
@@ -724,6 +751,8 @@ module cqe_tb_bridge;
 
     $display("strobes: %0d read, %0d write", read_strobes, write_strobes);
     check(read_strobes > 300 && write_strobes > 1000, "too few strobes to judge the FIFO protocol");
+    $display("configures ended by an event FIFO discard: %0d", discards_seen);
+    check(discards_seen > 0, "no configure ended by an event FIFO discard");
     if (errors == 0) $display("cqe_tb_bridge: PASS");
     else $display("cqe_tb_bridge: FAIL, %0d errors", errors);
     $finish;

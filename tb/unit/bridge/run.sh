@@ -28,8 +28,9 @@ echo "clean: $verdict"
 [[ $verdict == "cqe_tb_bridge: PASS" ]] || { tail -20 "$build/clean.log"; exit 1; }
 
 # Each planted copy brings back one fault and must fail: the read strobe issued before the
-# flag of the previous transfer is seen, a read status that ignores refusals, and a
-# register doorbell that overwrites a pending consumer doorbell.
+# flag of the previous transfer is seen, a read status that ignores refusals, a register
+# doorbell that overwrites a pending consumer doorbell, and a configure ended by an event FIFO
+# discard that leaves its queue enabled or is never ended.
 plant() {
   local name=$1 file=$2 pattern=$3 replacement=$4
   mkdir -p "$build/$name.rtl"
@@ -46,5 +47,7 @@ plant() {
 plant overread cqe_bridge.sv '!read_strobe \&\& !read_strobed \&\& output_enable' '!read_strobe \&\& output_enable'
 plant read_status cqe_bridge.sv '{REPLY_STATUS, command_tag, command_status}' "{REPLY_STATUS, command_tag, 8'd0}"
 plant doorbell_overwrite cqe_regs.sv '(op_issue || held_valid) \&\& !op_pending' 'op_issue || (held_valid \&\& !op_pending)'
+plant discard_enabled cqe_regs.sv 'SLICE_OP_CONFIGURE \&\& !configure_lost' 'SLICE_OP_CONFIGURE'
+plant discard_ignored cqe_regs.sv 'configure_taken || configure_lost;' 'configure_taken;'
 
 echo "bridge: PASS"
