@@ -13,6 +13,7 @@ FREQUENCY PORT "clk_osc" 25 MHZ;
 FREQUENCY NET "clk_mem" 125 MHZ;
 FREQUENCY NET "clk_engine" 50 MHZ;
 FREQUENCY NET "clk_sdram" 125 MHZ;
+FREQUENCY NET "clk_capture" 125 MHZ;
 
 # reset and leds
 LOCATE COMP "reset_button_n" SITE "H3";

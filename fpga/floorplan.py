@@ -24,12 +24,69 @@ BLOCK_RAM_REGIONS = [
 ]
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+CONTROL_PORTS = {"CLK", "LSR", "CE"}
+
+
+def port_net(cell, port_name):
+    for entry in cell.ports:
+        if str(entry.first) == port_name:
+            return entry.second.net
+    return None
+
+
+def clock_of(cell):
+    net = port_net(cell, "CLK")
+    return str(net.name).replace("$glbnet$", "", 1) if net is not None else None
+
+
+# the python binding gives the users of a net by index only
+def data_loads(net):
+    users = [net.users[index] for index in range(len(net.users))]
+    return [user.cell for user in users
+            if str(user.cell.type) == "TRELLIS_FF" and str(user.port) not in CONTROL_PORTS]
+
+
+# Every SDRAM read data pad feeds one flip-flop on clk_capture, which feeds one on clk_mem. The
+# capture flip-flop goes in the logic tile nearest the pad and the clk_mem one in the next tile
+# inward, outside the SDRAM regions, so that the pad route and the transfer between the two
+# clocks stay short and alike from pin to pin. One tile cannot hold both, because nextpnr allows
+# a single clock among the flip-flops of a logic tile.
+logic_tiles = set()
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        logic_tiles.add((location.x, location.y))
+
+capture_pairs = []
+for name, cell in ctx.cells:
+    pad_net = port_net(cell, "O") if str(cell.type) == "TRELLIS_IO" else None
+    if pad_net is None:
+        continue
+    captures = [load for load in data_loads(pad_net) if clock_of(load) == "clk_capture"]
+    if not captures:
+        continue
+    if len(captures) != 1:
+        raise RuntimeError("floorplan: pad %s feeds %d capture flip-flops" % (name, len(captures)))
+    capture = captures[0]
+    capture_net = port_net(capture, "Q")
+    transfers = [load for load in data_loads(capture_net) if clock_of(load) == "clk_mem"]
+    if len(transfers) != 1 or len(capture_net.users) != 1:
+        raise RuntimeError("floorplan: capture flip-flop %s must feed exactly one clk_mem flip-flop" % capture.name)
+    x, y = (int(part[1:]) for part in str(cell.attrs["BEL"]).split("/")[:2])
+    tile = min(logic_tiles, key=lambda item: (abs(item[0] - x) + abs(item[1] - y), item))
+    inward = (tile[0] + (tile[0] > x) - (tile[0] < x), tile[1] + (tile[1] > y) - (tile[1] < y))
+    if inward not in logic_tiles:
+        raise RuntimeError("floorplan: no logic tile inward of %s for pad %s" % (tile, name))
+    capture_pairs.append((str(name), str(capture.name), str(transfers[0].name), tile, inward))
+if not capture_pairs:
+    raise RuntimeError("floorplan: no pad feeds a flip-flop on clk_capture")
 TIED_PORTS = {"DI", "M", "FCI", "WAD0", "WAD1", "WAD2", "WAD3", "WDI0", "WDI1", "WDI2", "WDI3",
               "WCK", "WRE"}
 
+capture_cells = {cell for _, capture, transfer, _, _ in capture_pairs for cell in (capture, transfer)}
 cells = {}
 for name, cell in ctx.cells:
-    if str(cell.type) in FABRIC:
+    if str(cell.type) in FABRIC and str(name) not in capture_cells:
         cells[str(name)] = cell
 parent = {}
 for name in cells:
@@ -87,6 +144,19 @@ for name, prefix, x0, y0, x1, y1 in BLOCK_RAM_REGIONS:
         if str(cell.type) == "DP16KD" and str(cell_name).startswith(prefix):
             ctx.constrainCellToRegion(str(cell_name), name)
             counts[name] = counts.get(name, 0) + 1
+
+# read capture tiles
+tiles = {}
+for pad, capture, transfer, capture_tile, transfer_tile in capture_pairs:
+    for cell, (x, y) in ((capture, capture_tile), (transfer, transfer_tile)):
+        region = "capture_x%d_y%d" % (x, y)
+        if region not in tiles:
+            ctx.createRectangularRegion(region, x, y, x, y)
+            tiles[region] = 0
+        ctx.constrainCellToRegion(cell, region)
+        tiles[region] += 1
+print("floorplan: %d read capture pairs in %d tiles beside their pads"
+      % (len(capture_pairs), len(tiles)))
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in region %s" % (count, region))

@@ -4,7 +4,7 @@ module cqe_memory
   parameter int    COUNT_W            = ORDER_COUNT_W,
   parameter int    POWER_UP_CYCLES    = 25000,
   parameter int    REFRESH_INTERVAL   = 960,
-  parameter int    CAPTURE_DELAY      = 4,
+  parameter int    CAPTURE_DELAY      = 5,
   parameter int    REQUEST_DEPTH_LOG2 = 4,
   parameter int    BEAT_DEPTH_LOG2    = 9,
   parameter int    READ_DEPTH_LOG2    = 4,
@@ -16,6 +16,7 @@ module cqe_memory
   input  logic                    clk_mem,
   input  logic                    rst_mem_n,
   input  logic                    clk_sdram,
+  input  logic                    clk_capture,
 
   input  logic [3:0]              flush_valid,
   output logic [3:0]              flush_ready,
@@ -346,6 +347,7 @@ module cqe_memory
       cqe_sdram_io pads (
         .clk         (clk_mem),
         .clk_sdram   (clk_sdram),
+        .clk_capture (clk_capture),
         .cke         (cke),
         .cs_n        (cs_n),
         .ras_n       (ras_n),
@@ -372,6 +374,7 @@ module cqe_memory
       cqe_sdram_io pads (
         .clk         (clk_mem),
         .clk_sdram   (clk_sdram),
+        .clk_capture (clk_capture),
         .cke         (cke),
         .cs_n        (cs_n),
         .ras_n       (ras_n),

@@ -5,7 +5,7 @@ module cqe_memory_chip
   parameter int WRITE_COUNT_W      = 8,
   parameter int POWER_UP_CYCLES    = 25000,
   parameter int REFRESH_INTERVAL   = 960,
-  parameter int CAPTURE_DELAY      = 4,
+  parameter int CAPTURE_DELAY      = 5,
   parameter int REQUEST_DEPTH_LOG2 = 4,
   parameter int BEAT_DEPTH_LOG2    = 9
 ) (

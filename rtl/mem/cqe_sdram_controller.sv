@@ -14,9 +14,9 @@ module cqe_sdram_controller
   parameter int T_RFC            = 9,
   parameter int REFRESH_INTERVAL = 960,
   parameter int POWER_UP_CYCLES  = 25000,
-  // memory clocks from the READ leaving its I/O register to the edge that captures the first
-  // word, which the phase of clk_sdram places in the middle of the data eye
-  parameter int CAPTURE_DELAY    = 4
+  // memory clocks from the READ leaving its I/O register to the clk_mem edge that takes the
+  // first word from its capture register, one cycle after the clk_capture edge that samples it
+  parameter int CAPTURE_DELAY    = 5
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

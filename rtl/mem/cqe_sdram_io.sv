@@ -1,6 +1,7 @@
 module cqe_sdram_io (
   input  logic        clk,
   input  logic        clk_sdram,
+  input  logic        clk_capture,
 
   input  logic        cke,
   input  logic        cs_n,
@@ -54,12 +55,19 @@ module cqe_sdram_io (
   // data pads
   for (genvar i = 0; i < 32; i++) begin : data_pad
     (* syn_useioff *) logic out_q;
-    (* syn_useioff *) logic in_q;
     logic tristate_q;
     logic pad_in;
+    logic capture_q;
+    logic in_q;
+
+    // Read data is sampled in the fabric on clk_capture, because the I/O cell has a single
+    // clock for its input, output and tristate registers. The floorplan script puts both
+    // registers in the tile beside the pad.
+    always_ff @(posedge clk_capture)
+      capture_q <= pad_in;
 
     always_ff @(posedge clk)
-      in_q <= pad_in;
+      in_q <= capture_q;
 
     assign dq_in[i] = in_q;
 

@@ -1,8 +1,10 @@
 module cqe_top
   import cqe_pkg::*;
 #(
-  // clk_sdram phase in eighths of the 2 ns VCO period, set by the memory timing budget
+  // clk_sdram and clk_capture phases in eighths of the 2 ns VCO period, set by the memory
+  // timing budget
   parameter int SDRAM_PHASE_EIGHTHS = 19,
+  parameter int CAPTURE_PHASE_EIGHTHS = 10,
   parameter int LED_STRETCH_LOG2 = 22
 ) (
   input  logic        clk_osc,
@@ -52,17 +54,21 @@ module cqe_top
 
   localparam int SDRAM_CPHASE = 3 + SDRAM_PHASE_EIGHTHS / 8;
   localparam int SDRAM_FPHASE = SDRAM_PHASE_EIGHTHS % 8;
+  localparam int CAPTURE_CPHASE = 3 + CAPTURE_PHASE_EIGHTHS / 8;
+  localparam int CAPTURE_FPHASE = CAPTURE_PHASE_EIGHTHS % 8;
 
   logic clk_mem;
   logic clk_engine;
   logic clk_sdram;
+  logic clk_capture;
   logic clk_bridge;
   logic pll_main_lock;
   logic pll_bridge_lock;
 
   // pll 1, vco 500 MHz
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50",
-     FREQUENCY_PIN_CLKOS2 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+     FREQUENCY_PIN_CLKOS2 = "125", FREQUENCY_PIN_CLKOS3 = "125", ICP_CURRENT = "12",
+     LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (5),
@@ -78,7 +84,11 @@ module cqe_top
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (4),
     .CLKOS2_CPHASE (SDRAM_CPHASE),
-    .CLKOS2_FPHASE (SDRAM_FPHASE)
+    .CLKOS2_FPHASE (SDRAM_FPHASE),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (4),
+    .CLKOS3_CPHASE (CAPTURE_CPHASE),
+    .CLKOS3_FPHASE (CAPTURE_FPHASE)
   ) pll_main (
     .CLKI         (clk_osc),
     .CLKFB        (clk_mem),
@@ -97,7 +107,7 @@ module cqe_top
     .CLKOP        (clk_mem),
     .CLKOS        (clk_engine),
     .CLKOS2       (clk_sdram),
-    .CLKOS3       (),
+    .CLKOS3       (clk_capture),
     .LOCK         (pll_main_lock),
     .INTLOCK      (),
     .REFCLK       (),
@@ -280,6 +290,7 @@ module cqe_top
     .clk_mem           (clk_mem),
     .rst_mem_n         (rst_mem_n),
     .clk_sdram         (clk_sdram),
+    .clk_capture       (clk_capture),
     .flush_valid       (flush_valid),
     .flush_ready       (flush_ready),
     .flush             (flush),
