@@ -13,6 +13,14 @@ TARGETS = {
 
 ASYNC = "<async>"
 
+# Related-clock transfers from the assumed figures of the specification's SDRAM budget: each
+# global clock network is 2.5 to 3.5 ns, so two of them differ by up to 1.0 ns. The flip-flop
+# figures are those of SLOGICB in the Project Trellis database, speed grade 7 (M input hold,
+# smallest clock to Q), because nextpnr reports neither.
+NETWORK_SKEW = 1.0
+REGISTER_HOLD = 0.269
+CLOCK_TO_Q_MIN = 0.378
+
 
 def fail(message):
     print("timing_summary: " + message, file=sys.stderr)
@@ -27,6 +35,16 @@ def clock_name(event):
     if not match:
         fail("unparsed clock event %r" % event)
     return match.group(2).replace("$glbnet$", "", 1)
+
+
+def related_pair(text):
+    parts = text.split(":")
+    try:
+        if len(parts) != 3 or not float(parts[2]) > 0:
+            raise ValueError
+        return parts[0], parts[1], float(parts[2])
+    except ValueError:
+        raise argparse.ArgumentTypeError("expected LAUNCH:CAPTURE:OFFSET_NS, got %r" % text)
 
 
 def read_log(path):
@@ -53,7 +71,12 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log of the same run")
     parser.add_argument("--require", action="append", default=[],
                         help="clock net that must appear in the report (repeatable)")
+    parser.add_argument("--related", action="append", default=[], type=related_pair,
+                        help="LAUNCH:CAPTURE:OFFSET_NS, a launch clock from the capture clock's PLL running "
+                             "OFFSET_NS after it, checked against its own bounds (repeatable)")
     args = parser.parse_args()
+    related = {(launch, capture): offset for launch, capture, offset in args.related}
+    related_clocks = {launch for launch, _ in related}
 
     try:
         with open(args.report) as handle:
@@ -96,6 +119,7 @@ def main():
     print()
     print("%-20s %-20s %9s %9s  %s" % ("launch", "capture", "delay", "bound", "result"))
     crossings = 0
+    related_worst = {}
     for path in report["critical_paths"]:
         try:
             launch = clock_name(path["from"])
@@ -108,6 +132,15 @@ def main():
         if any(step.get("type") == "clk-to-clk" for step in path["path"]):
             errors.append("related clocks %s and %s, whose hold check is not trusted" % (launch, capture))
         if launch == capture:
+            continue
+        if (launch, capture) in related:
+            if not path["from"].startswith("posedge $glbnet$") or not path["to"].startswith("posedge $glbnet$"):
+                errors.append("related clocks %s and %s not both on global networks, so their skew is unknown"
+                              % (launch, capture))
+            related_worst[(launch, capture)] = max(related_worst.get((launch, capture), delay), delay)
+            continue
+        if ASYNC not in (launch, capture) and (launch in related_clocks or capture in related_clocks):
+            errors.append("related clocks %s and %s have no bound here" % (launch, capture))
             continue
         if ASYNC in (launch, capture):
             # pad and asynchronous reset paths, covered by the I/O budgets and reset plan
@@ -126,16 +159,47 @@ def main():
     # hold: nextpnr's own min-delay check, and the shortest arrival per clock
     hold_violations = read_log(args.log)
     shortest = {}
+    related_routes = {}
     for net in report["detailed_net_timings"]:
         for endpoint in net.get("endpoints", []):
             try:
                 launch = clock_name(net["event"])
                 capture = clock_name(endpoint["event"])
                 minimum = float(endpoint["delay"][0])
+                maximum = float(endpoint["delay"][1])
             except (KeyError, TypeError, ValueError, IndexError):
                 fail("net timing without events or delays")
             if launch == capture and launch != ASYNC:
                 shortest[launch] = min(shortest.get(launch, minimum), minimum)
+            if (launch, capture) in related:
+                related_routes.setdefault((launch, capture), []).append((minimum, maximum))
+
+    # related-clock transfers: the worst path against the period less the offset and the network
+    # skew, and the shortest route against the skew and hold less the offset and clock to Q
+    if related:
+        print()
+        print("%-20s %-20s %6s %9s %9s %9s %9s  %s" % ("launch", "capture", "paths", "longest", "maximum",
+                                                       "shortest", "minimum", "result"))
+    for (launch, capture), offset in sorted(related.items()):
+        routes = related_routes.get((launch, capture), [])
+        if (launch, capture) not in related_worst or not routes:
+            errors.append("related clocks %s to %s absent from the report, so their bounds are not checked"
+                          % (launch, capture))
+            continue
+        if capture not in periods and capture not in TARGETS:
+            fail("related capture clock %s has no period" % capture)
+        period = periods.get(capture, 1000.0 / TARGETS.get(capture, 1.0))
+        maximum = period - offset - NETWORK_SKEW
+        minimum = NETWORK_SKEW + REGISTER_HOLD - offset
+        longest = related_worst[(launch, capture)]
+        shortest_path = min(low for low, _ in routes) + CLOCK_TO_Q_MIN
+        result = "within" if longest <= maximum and shortest_path >= minimum else "OUTSIDE"
+        if longest > maximum:
+            errors.append("related clocks %s to %s above their maximum" % (launch, capture))
+        if shortest_path < minimum:
+            errors.append("related clocks %s to %s below their minimum" % (launch, capture))
+        print("%-20s %-20s %6d %6.2f ns %6.2f ns %6.2f ns %6.2f ns  %s" % (
+            launch, capture, len(routes), longest, maximum, shortest_path, minimum, result))
     print()
     print("hold violations reported by nextpnr: %d" % hold_violations)
     for clock in sorted(shortest):
@@ -145,8 +209,8 @@ def main():
 
     if errors:
         fail("; ".join(errors))
-    print("timing_summary: %d clocks met, %d crossings within bounds, no hold violation"
-          % (len(fmax), crossings))
+    print("timing_summary: %d clocks met, %d crossings and %d related transfers within bounds, no hold violation"
+          % (len(fmax), crossings, len(related)))
 
 
 if __name__ == "__main__":

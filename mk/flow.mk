@@ -100,6 +100,12 @@ $(FLOW)/pack.log: $(FLOW)/cqe_top.json $(LPF) $(FLOW)/pins.txt
 # so nextpnr reports no Fmax for them.
 REQUIRED_CLOCKS := $(foreach clock,clk_engine clk_mem clk_bridge link.side_clk[0] link.side_clk[1],--require '$(clock)')
 
+# clk_capture runs CAPTURE_PHASE_EIGHTHS eighths of the 2 ns VCO period after clk_mem, read from
+# the top level, and its transfer to clk_mem gets the related-clock bounds of the timing summary
+CAPTURE_OFFSET := $(shell awk '/parameter int CAPTURE_PHASE_EIGHTHS = [0-9]+,/ { sub(",", "", $$5); print $$5 / 4 }' \
+  rtl/top/cqe_top.sv)
+RELATED_CLOCKS := --related 'clk_capture:clk_mem:$(CAPTURE_OFFSET)'
+
 # floorplan regions from a pre-place script, none with FLOORPLAN=
 FLOORPLAN ?= fpga/floorplan.py
 # nextpnr exits with an error when a clock misses. The rule records that and goes on, so
@@ -112,7 +118,8 @@ $(FLOW)/timing_seed%.txt: $(FLOW)/cqe_top.json $(LPF) $(FLOORPLAN)
 	  --write $(FLOW)/routed_seed$*.json --textcfg $(FLOW)/cqe_top_seed$*.config \
 	  2>&1 | tee $(FLOW)/pnr_seed$*.log; \
 	  pnr_status=$${PIPESTATUS[0]}; \
-	  python3 fpga/timing_summary.py $(REQUIRED_CLOCKS) --log $(FLOW)/pnr_seed$*.log $(FLOW)/report_seed$*.json \
+	  python3 fpga/timing_summary.py $(REQUIRED_CLOCKS) $(RELATED_CLOCKS) --log $(FLOW)/pnr_seed$*.log \
+	    $(FLOW)/report_seed$*.json \
 	  > $@.tmp 2>&1; timing_status=$$?; \
 	  echo "nextpnr exit status $$pnr_status" >> $@.tmp; \
 	  echo $$((pnr_status | timing_status)) > $(FLOW)/timing_seed$*.status
@@ -161,16 +168,37 @@ hold-check: tests/cases/hold/hold_launch_late.v tests/cases/hold/hold_capture_la
 	@grep -q "Hold/min time violation for path" $(HOLD_CASE)/hold_launch_late.log \
 	  || { echo "hold-check: nextpnr did not flag the launch-late case"; exit 1; }
 
-# the timing summary against its own cases, each bad one must fail
+# the timing summary against its own cases, each bad one must fail, the related-clock ones
+# with their own message
+TIMING_CASES := tests/cases/timing
+TIMING_CASE_BUILD := $(BUILD)/timing_cases
+
 timing-summary-check:
-	python3 fpga/timing_summary.py tests/cases/timing/report_good.json --log tests/cases/timing/log_good.txt > /dev/null
+	python3 fpga/timing_summary.py $(TIMING_CASES)/report_good.json --log $(TIMING_CASES)/log_good.txt > /dev/null
+	python3 fpga/timing_summary.py $(TIMING_CASES)/report_related.json --log $(TIMING_CASES)/log_good.txt \
+	  --related clk_capture:clk_mem:2.5 > /dev/null
 	@for bad in "report_crossing_above.json log_good.txt" "report_good.json log_hold.txt" \
 	  "report_good.json log_truncated.txt" "report_no_net_timings.json log_good.txt"; do \
 	  set -- $$bad; \
-	  if python3 fpga/timing_summary.py tests/cases/timing/$$1 --log tests/cases/timing/$$2 > /dev/null 2>&1; then \
+	  if python3 fpga/timing_summary.py $(TIMING_CASES)/$$1 --log $(TIMING_CASES)/$$2 > /dev/null 2>&1; then \
 	    echo "timing-summary-check: $$1 with $$2 passed, it must fail"; exit 1; \
 	  fi; \
-	done; echo "timing-summary-check: good case passes, 4 bad cases fail"
+	done
+	@mkdir -p $(TIMING_CASE_BUILD)
+	@cases=0; while IFS=$$'\t' read -r name edit pair expected; do \
+	  case "$$name" in ""|"#"*) continue;; esac; \
+	  jq "$$edit" $(TIMING_CASES)/report_related.json > $(TIMING_CASE_BUILD)/$$name.json || exit 1; \
+	  related=; [ "$$pair" = - ] || related="--related $$pair"; \
+	  if python3 fpga/timing_summary.py $(TIMING_CASE_BUILD)/$$name.json --log $(TIMING_CASES)/log_good.txt \
+	    $$related > $(TIMING_CASE_BUILD)/$$name.log 2>&1; then \
+	    echo "timing-summary-check: case $$name passed, it must fail"; exit 1; \
+	  fi; \
+	  grep -qF -- "$$expected" $(TIMING_CASE_BUILD)/$$name.log \
+	    || { echo "timing-summary-check: case $$name failed without '$$expected'"; cat $(TIMING_CASE_BUILD)/$$name.log; exit 1; }; \
+	  cases=$$((cases + 1)); \
+	done < $(TIMING_CASES)/related_cases.tsv; \
+	test $$cases -gt 0 || { echo "timing-summary-check: no related-clock cases"; exit 1; }; \
+	echo "timing-summary-check: 2 good cases pass, 4 bad cases and $$cases related-clock cases fail"
 
 # every SDRAM pin registered in its I/O cell on the committed seed's routed design
 io-check: $(FLOW)/timing_seed$(SEED).txt
