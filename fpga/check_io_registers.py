@@ -50,6 +50,37 @@ def register_mode(cell, path):
     return None
 
 
+def location(cell):
+    match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def fabric_capture(cells, names, loads, io_bits, io_location):
+    """The clk_capture flip-flop that the pad feeds and the clk_mem one behind it, each in the logic
+    tile next to the one before it; a reason when they are not."""
+    captures = [name for net in io_bits for name, port in loads.get(net, [])
+                if cells[name].get("type") == "TRELLIS_FF" and port not in ("CLK", "LSR", "CE")]
+    if len(captures) != 1:
+        return None, "pad feeds %d fabric flip-flops" % len(captures)
+    capture = cells[captures[0]]
+    clock = names.get((capture["connections"].get("CLK") or [None])[0], "none")
+    if clock != "$glbnet$clk_capture":
+        return None, "fabric flip-flop on %s, not on the global clk_capture" % clock
+    onward = [name for net in capture["connections"].get("Q", []) for name, port in loads.get(net, [])]
+    if len(onward) != 1 or cells[onward[0]].get("type") != "TRELLIS_FF" \
+            or names.get((cells[onward[0]]["connections"].get("CLK") or [None])[0]) != "$glbnet$clk_mem":
+        return None, "capture flip-flop does not feed exactly one clk_mem flip-flop"
+    capture_tile, transfer_tile = location(capture), location(cells[onward[0]])
+    if io_location is None or capture_tile is None or transfer_tile is None:
+        return None, "capture flip-flops or pad unplaced"
+    # the nearest logic tile is two rows or columns from an edge pad
+    if abs(capture_tile[0] - io_location[0]) + abs(capture_tile[1] - io_location[1]) > 2:
+        return None, "capture flip-flop at %s, not beside the pad at %s" % (capture_tile, io_location)
+    if abs(transfer_tile[0] - capture_tile[0]) + abs(transfer_tile[1] - capture_tile[1]) > 1:
+        return None, "clk_mem flip-flop at %s, not next to the capture tile %s" % (transfer_tile, capture_tile)
+    return ("X%d/Y%d, X%d/Y%d" % (capture_tile + transfer_tile), clock), None
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="SDRAM pads whose registers are not packed in their I/O cells, from a routed nextpnr netlist")
@@ -129,6 +160,13 @@ def main():
                             mode = None
                         if mode:
                             found = (name, mode)
+            if found is None and path == "in":
+                pair, reason = fabric_capture(cells, names, loads, io_bits, location(io))
+                if pair is not None:
+                    rows.append((pin, "capture", "fabric, clk_capture", pair[0], "clk_capture, clk_mem"))
+                    continue
+                missing.append((pin, path, reason))
+                continue
             if found is None:
                 reason = "no register in the I/O cell"
                 if path == "in" and not any(loads.get(net) for net in io_bits):
@@ -148,8 +186,9 @@ def main():
         print("%-*s  %-8s  MISSING  %s" % (width, pin, path, reason))
 
     counts = collections.Counter(row[1] for row in rows)
-    print("%d pins, registers in I/O cells: %d output, %d tristate, %d input, %d missing"
-          % (len(pins), counts["out"], counts["tristate"], counts["in"], len(missing)))
+    print("%d pins, registers in I/O cells: %d output, %d tristate, %d input; %d fabric capture pairs beside "
+          "their pads; %d missing" % (len(pins), counts["out"], counts["tristate"], counts["in"], counts["capture"],
+                                     len(missing)))
     sys.exit(1 if missing else 0)
 
 

@@ -204,6 +204,22 @@ def output_register(design, logic):
     return None, None
 
 
+def check_plain(design, logic, pin):
+    """Refuse I/O logic that inverts a register clock or delays a signal, which no figure here covers."""
+    parameters = design.cells[logic].get("parameters", {})
+    for mux in ("CLKIMUX", "CLKOMUX"):
+        if parameters.get(mux, "CLK").strip() not in ("CLK", "NONE"):
+            fail("pin %s: I/O logic %s has %s %s, a falling-edge register is not handled"
+                 % (pin, logic, mux, parameters[mux]))
+    for key, value in parameters.items():
+        if not key.startswith("DELAY."):
+            continue
+        plain = {"DELAY.DEL_VALUE": set("0"), "DELAY.OUTDEL": {"DISABLED"},
+                 "DELAY.WAIT_FOR_EDGE": {"DISABLED"}}.get(key)
+        if plain is None or (set(value.strip()) if key == "DELAY.DEL_VALUE" else {value.strip()}) - plain:
+            fail("pin %s: I/O logic %s has %s %s, a delayed path is not handled" % (pin, logic, key, value))
+
+
 def input_register(design, logic):
     parameters = design.cells[logic].get("parameters", {})
     if parameters.get("IDDRXN.MODE") == "IDDRX2":
@@ -323,6 +339,7 @@ def figures(design, report, timing, pin, pad):
             driver = design.drivers.get(bit) if bit is not None else None
             if driver and design.cells[driver[0]]["type"] in ("IOLOGIC", "SIOLOGIC"):
                 logic = driver[0]
+                check_plain(design, logic, pin)
                 if path == "out":
                     register, database_cell = output_register(design, logic)
                     source_pin = "IOLDO"
@@ -363,6 +380,7 @@ def figures(design, report, timing, pin, pad):
         for logic, port in loads:
             kind = design.cells[logic]["type"]
             if kind in ("IOLOGIC", "SIOLOGIC") and port == "PADDI":
+                check_plain(design, logic, pin)
                 register, database_cell, clock_pin, outputs = input_register(design, logic)
                 if register is None:
                     continue
@@ -385,6 +403,12 @@ def figures(design, report, timing, pin, pad):
             rows.append(("in", "fabric", ",".join(capture), "pad to register",
                          min(entry[2] for _, entry in arrivals) + buffer_delay[0],
                          max(entry[3] for _, entry in arrivals) + buffer_delay[1], None))
+            # the route from a fabric capture register to the register behind it
+            onward = [entry for (cell, _), _ in arrivals for _, entry in report.out_of(cell, "Q")]
+            if len(capture) == 1 and onward:
+                rows.append(("in", "fabric", capture[0] + ">" + ",".join(sorted({entry[1] for entry in onward})),
+                             "transfer arrival", min(entry[2] for entry in onward),
+                             max(entry[3] for entry in onward), None))
             done = True
         if not done and direction == "INPUT":
             fail("pin %s: input not used" % pin)
@@ -394,6 +418,12 @@ def figures(design, report, timing, pin, pad):
 
 
 def pll_phases(design):
+    return pll_outputs(design)[1]
+
+
+def pll_outputs(design):
+    """Phase of every enabled PLL output after the PLL's feedback output, in ns, by net name."""
+    phases = {}
     lines = []
     for name, cell in sorted(design.cells.items()):
         if cell.get("type") != "EHXPLLL":
@@ -427,6 +457,13 @@ def pll_phases(design):
             if bit is None or parameters.get(output + "_ENABLE") != "ENABLED":
                 continue
             steps = offset(output) - reference_offset
+            phases[design.name(bit).replace("$glbnet$", "", 1)] = steps * period
+            # a clock buffer placed in the design passes the phase on
+            for load, port in design.loads.get(bit, []):
+                if design.cells[load].get("type") == "DCCA" and port == "CLKI":
+                    buffered = design.net(load, "CLKO")
+                    if buffered is not None:
+                        phases[design.name(buffered).replace("$glbnet$", "", 1)] = steps * period
             lines.append("%s %-6s %-12s %7.2f MHz  phase %+5.3f VCO periods = %+6.3f ns after %s"
                          % (name, output, design.name(bit), vco / number(output + "_DIV"), steps, steps * period,
                             feedback_output))
@@ -440,7 +477,86 @@ def pll_phases(design):
             else:
                 fabric = "a dedicated path"
             lines.append("%s feedback from %s through %s, before the global buffer" % (name, design.name(fb_bit), fabric))
-    return lines
+    return phases, lines
+
+
+# Assumed board and part figures of the specification, section Timing budgets, SDRAM, in ns.
+# A READ leaves its I/O register on memory edge 0, and the first word is captured on the edge
+# of its capture clock that follows memory edge 4 by the clock's phase.
+NETWORK = (2.5, 3.5)
+FLIGHT = (0.4, 0.6)
+T_AC, T_OH = 5.4, 2.7
+T_IS, T_IH = 1.5, 0.8
+PERIOD = 8.0
+CAS_LATENCY = 3
+CAPTURE_EDGE = 4 * PERIOD
+
+
+def sdram_budget(rows, phases, timing):
+    """Read, command and write margins at every SDRAM pin; lines to print and the failed checks."""
+    lines = []
+    failed = []
+    chips = sorted({row[0] for row in rows if row[0].startswith("SDRAM")})
+    for chip in chips:
+        chip_rows = [row for row in rows if row[0] == chip]
+        clock_rows = [row for row in chip_rows if row[1] == "clock" and row[3] == "out"]
+        if len(clock_rows) != 1 or clock_rows[0][7] is None:
+            fail("%s: no single clock output figure" % chip)
+        clock = clock_rows[0]
+        for name in (clock[5], "clk_mem"):
+            if name not in phases:
+                fail("%s: the phase of %s is not known from the PLLs" % (chip, name))
+        phase = phases[clock[5]] - phases["clk_mem"]
+
+        # the SDRAM clock edge at the part, and the window in which it takes a command
+        edge_early = phase + NETWORK[0] + clock[7] + FLIGHT[0]
+        edge_late = phase + NETWORK[1] + clock[8] + FLIGHT[1]
+        lines.append("%s: clk_sdram %.3f ns after clk_mem, its edge at the SDRAM %.3f to %.3f ns after the "
+                     "clk_mem edge" % (chip, phase, edge_early, edge_late))
+
+        checks = []
+        for row in chip_rows:
+            interface, group, pin, path, register, clock_name, quantity, low, high, hops = row
+            if group in ("commands", "data") and path == "out" and quantity == "clock to pad":
+                if low is None or clock_name != "clk_mem":
+                    fail("pin %s: output not registered on clk_mem" % pin)
+                setup = edge_early - (NETWORK[1] + high + FLIGHT[1]) - T_IS
+                hold = (PERIOD + NETWORK[0] + low + FLIGHT[0]) - edge_late - T_IH
+                checks.append((pin, "command and write", low, high, setup, hold))
+            if group == "data" and path == "in" and quantity == "pad to register":
+                if clock_name not in phases:
+                    fail("pin %s: capture clock %s is not a PLL output" % (pin, clock_name))
+                offset = phases[clock_name] - phases["clk_mem"]
+                if register == "fabric":
+                    register_setup, register_hold = timing.setup_hold("SLOGICB", "M0", "CLK")
+                else:
+                    figures = [other for other in chip_rows if other[2] == pin and other[6] == "register setup, hold"]
+                    if len(figures) != 1:
+                        fail("pin %s: no setup and hold of its input register" % pin)
+                    register_setup, register_hold = figures[0][7], figures[0][8]
+                first = CAPTURE_EDGE + offset
+                valid_from = edge_late + (CAS_LATENCY - 1) * PERIOD + T_AC + FLIGHT[1] + high
+                valid_until = edge_early + CAS_LATENCY * PERIOD + T_OH + FLIGHT[0] + low
+                setup = first + NETWORK[0] - register_setup - valid_from
+                hold = valid_until - (first + NETWORK[1]) - register_hold
+                checks.append((pin, "read on " + clock_name, low, high, setup, hold))
+
+        for pin, check, low, high, setup, hold in checks:
+            lines.append("%s %-20s %-28s %6.3f %6.3f  setup %+6.3f  hold %+6.3f" % (
+                chip, pin, check, low, high, setup, hold))
+        for check in sorted({entry[1] for entry in checks}):
+            group = [entry for entry in checks if entry[1] == check]
+            worst_setup = min(group, key=lambda entry: entry[4])
+            worst_hold = min(group, key=lambda entry: entry[5])
+            lines.append("%s %-28s %3d pins  setup margin %+6.3f ns (%s)  hold margin %+6.3f ns (%s)" % (
+                chip, check, len(group), worst_setup[4], worst_setup[0], worst_hold[5], worst_hold[0]))
+            if worst_setup[4] < 0:
+                failed.append("%s %s setup margin negative at %s" % (chip, check, worst_setup[0]))
+            if worst_hold[5] < 0:
+                failed.append("%s %s hold margin negative at %s" % (chip, check, worst_hold[0]))
+        if not any(entry[1].startswith("read") for entry in checks):
+            fail("%s: no read data pin" % chip)
+    return lines, failed
 
 
 def sdf_clocks(path, design):
@@ -557,8 +673,15 @@ def main():
             print("%s %-8s %-8s %-9s %3d pins: %s" % (interface, group, path, clock, len(pins), trunk))
 
     # pll outputs as placed
+    phases, pll_lines = pll_outputs(design)
     print()
-    for line in pll_phases(design):
+    for line in pll_lines:
+        print(line)
+
+    # sdram budget with the routed figures of every pin
+    budget_lines, failed = sdram_budget(rows, phases, timing)
+    print()
+    for line in budget_lines:
         print(line)
     if args.sdf:
         print()
@@ -569,6 +692,8 @@ def main():
     print("out its network to the I/O logic, and fabric paths carry nextpnr's own arrival at the pad cell")
     print("io_timing: %d pins in %d groups, cell figures from %s" % (
         len({row[2] for row in rows}), len({(row[0], row[1]) for row in rows}), timing.path))
+    if failed:
+        fail("; ".join(failed))
 
 
 if __name__ == "__main__":

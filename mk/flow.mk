@@ -215,13 +215,14 @@ io-timing: $(FLOW)/timing_seed$(SEED).txt fpga/io_timing.py
 IO_CASE := tests/cases/io_timing
 IO_CASE_BUILD := $(BUILD)/io_case
 
-$(IO_CASE_BUILD)/report.json: $(IO_CASE)/io_case.sv $(IO_CASE)/io_case.lpf $(IO_CELLS)
+$(IO_CASE_BUILD)/report.json: $(IO_CASE)/io_case.sv $(IO_CASE)/io_case.lpf $(IO_CELLS) $(FLOORPLAN)
 	@mkdir -p $(IO_CASE_BUILD)
 	yosys -q -l $(IO_CASE_BUILD)/synth.log -p "\
 	  read_slang --top io_case $(YOSYS_DATDIR)/ecp5/cells_bb.v $(IO_CELLS) $(IO_CASE)/io_case.sv; \
 	  synth_ecp5 -top io_case; \
 	  write_json $(IO_CASE_BUILD)/io_case.json"
 	nextpnr-ecp5 $(DEVICE) --json $(IO_CASE_BUILD)/io_case.json --lpf $(IO_CASE)/io_case.lpf --seed 1 \
+	  --placer static --pre-place $(FLOORPLAN) \
 	  --report $@.tmp --detailed-timing-report --write $(IO_CASE_BUILD)/routed.json \
 	  --sdf $(IO_CASE_BUILD)/io_case.sdf --log $(IO_CASE_BUILD)/pnr.log > /dev/null 2>&1
 	mv $@.tmp $@

@@ -9,6 +9,7 @@ IOBUF PORT "clk_osc" IO_TYPE=LVCMOS33;
 FREQUENCY PORT "clk_osc" 25 MHZ;
 FREQUENCY NET "clk_mem" 125 MHZ;
 FREQUENCY NET "clk_sdram" 125 MHZ;
+FREQUENCY NET "clk_capture" 125 MHZ;
 LOCATE COMP "led" SITE "J3";
 IOBUF PORT "led" IO_TYPE=LVCMOS33 DRIVE=8;
 

@@ -23,11 +23,13 @@ module io_case (
 
   logic clk_mem;
   logic clk_sdram;
+  logic clk_capture;
+  logic capture_pll;
   logic clk_bridge;
 
-  // pll 1 as in the design, clk_sdram 19 eighths of the vco period late
+  // pll 1 as in the design, clk_sdram 19 and clk_capture 10 eighths of the vco period late
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS2 = "125",
-     ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
+     FREQUENCY_PIN_CLKOS3 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
     .CLKI_DIV      (1),
     .CLKFB_DIV     (5),
@@ -39,15 +41,22 @@ module io_case (
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (4),
     .CLKOS2_CPHASE (5),
-    .CLKOS2_FPHASE (3)
+    .CLKOS2_FPHASE (3),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (4),
+    .CLKOS3_CPHASE (4),
+    .CLKOS3_FPHASE (2)
   ) pll_main (
     .CLKI (clk_osc), .CLKFB (clk_mem),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
     .STDBY (1'b0), .PLLWAKESYNC (1'b0), .RST (1'b0),
     .ENCLKOP (1'b0), .ENCLKOS (1'b0), .ENCLKOS2 (1'b0), .ENCLKOS3 (1'b0),
-    .CLKOP (clk_mem), .CLKOS (), .CLKOS2 (clk_sdram), .CLKOS3 (),
+    .CLKOP (clk_mem), .CLKOS (), .CLKOS2 (clk_sdram), .CLKOS3 (capture_pll),
     .LOCK (), .INTLOCK (), .REFCLK (), .CLKINTFB ()
   );
+
+  // two capture registers are too few loads for nextpnr to promote the clock, as the design's 64 are
+  DCCA capture_buffer (.CLKI (capture_pll), .CE (1'b1), .CLKO (clk_capture));
 
   // pll 2, zero delay on the bridge clock
   (* FREQUENCY_PIN_CLKI = "100", FREQUENCY_PIN_CLKOP = "100", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
@@ -113,13 +122,17 @@ module io_case (
                                               .Q (sdram_a_addr));
 
   for (genvar i = 0; i < 2; i++) begin : g_dq
-    (* syn_useioff *) logic in_q;
+    logic capture_q;
+    logic in_q;
     logic out_q;
     logic tristate_q;
     logic pad_in;
 
+    always_ff @(posedge clk_capture)
+      capture_q <= pad_in;
+
     always_ff @(posedge clk_mem)
-      in_q <= pad_in;
+      in_q <= capture_q;
 
     assign dq_q[i] = in_q;
 
