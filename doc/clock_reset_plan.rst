@@ -3,13 +3,14 @@ olenek-cqe clock and reset plan
 ===============================
 
 Two PLLs make the fabric clocks. PLL 1 (pll_main) takes the 25 MHz
-oscillator and makes the memory, engine and SDRAM clocks. PLL 2 (pll_bridge)
+oscillator and makes the memory, engine, SDRAM and read capture clocks. PLL 2 (pll_bridge)
 takes usb_clk from the FIFO device and makes the bridge clock with zero-delay
 feedback. Each side of the link runs on its own forwarded clock through an
 edge clock and a divider. The clock domains are treated as asynchronous to
 each other, although the engine and memory clocks come from one PLL, and
 every crossing between them is made through a crossing cell of the wrapper
-library. The 1 us timer divider makes a tick enable on clk_engine, not a
+library. The one exception is the read capture clock, whose transfer to the
+memory clock is timed as a related-clock path (section Crossings). The 1 us timer divider makes a tick enable on clk_engine, not a
 clock. On the ECP5 every clock gate of the wrapper library (the trace
 capture and consumer beat gates of the specification, section Clock gates)
 is a clock enable, and no gated clock exists.
@@ -26,6 +27,8 @@ clk_mem      125 MHz    PLL 1 CLKOP                 global, DCCA          SDRAM 
                                                                           deskew, group check, record FIFO
                                                                           write, return link
 clk_sdram    125 MHz    PLL 1 CLKOS2                global, DCCA          SDRAM clock pins only (ODDRX1F)
+clk_capture  125 MHz    PLL 1 CLKOS3                global, DCCA          SDRAM read data capture flip-flops
+                                                                          only, 64
 link left    250 MHz    link_left_clk               ECLKSYNCB, ECLK0 of   IDDRX2F of lanes 0 to 9
 ECLK                                                bank 7
 link left    125 MHz    CLKDIVF of the left ECLK    global, DCCA          gearbox, alignment, decode, lane FIFO
@@ -42,11 +45,15 @@ in the netlist and in the timing reports. The buffers are those that
 nextpnr-ecp5 0.11.1 reports when it packs the netlist of commit 2294eb1
 (``make pack``). It promotes the six fabric clocks to global networks
 through six of the 56 DCCA cells and each edge clock to ECLK0 of its bank.
-No other net is promoted to a global network.
+No other net is promoted to a global network. clk_capture was added later
+and is promoted the same way, because nextpnr promotes every clock with five
+or more flip-flop loads.
 
-SDRAM read data is captured in the input registers on clk_mem, so there is
-no separate capture clock and no capture crossing. The link units take SCLK
-itself at their boundary.
+SDRAM read data is sampled on clk_capture by a fabric flip-flop beside each
+data pad and passed to the memory clock in the next logic tile, because the
+I/O cell of a data pad has one clock for its input, output and tristate
+registers and its output and tristate registers stay on clk_mem. The link
+units take SCLK itself at their boundary.
 
 PLL settings
 ------------
@@ -77,6 +84,7 @@ PLL     Output  Clock       DIV  CPHASE  FPHASE  Frequency  Phase
 1       CLKOP   clk_mem     4    3       0       125 MHz    reference
 1       CLKOS   clk_engine  10   9       0       50 MHz     0
 1       CLKOS2  clk_sdram   4    5       3       125 MHz    4.75 ns, 213.75°
+1       CLKOS3  clk_capture 4    4       2       125 MHz    2.5 ns, 112.5°
 2       CLKOP   clk_bridge  6    5       0       100 MHz    0, aligned with
                                                             usb_clk at the pin
 ======  ======  ==========  ===  ======  ======  =========  =====================
@@ -85,9 +93,11 @@ The phase of clk_sdram is 2 CPHASE steps and 3 FPHASE steps after clk_mem,
 19 eighths of the 2 ns VCO period, which is 4.75 ns or 213.75° of the 8 ns
 period. It is set by the top-level parameter SDRAM_PHASE_EIGHTHS (19), from
 which CLKOS2_CPHASE is 3 + (19 div 8) = 5 and CLKOS2_FPHASE is 19 mod 8 = 3.
-The value is chosen in the specification, section Timing budgets, SDRAM. The
-RST, STDBY and dynamic phase inputs of both PLLs are tied inactive, so the
-design never resets a PLL.
+The phase of clk_capture is set the same way by CAPTURE_PHASE_EIGHTHS (10):
+CLKOS3_CPHASE is 3 + (10 div 8) = 4 and CLKOS3_FPHASE is 10 mod 8 = 2, which
+is 2.5 ns or 112.5°. Both values are chosen in the specification, section
+Timing budgets, SDRAM. The RST, STDBY and dynamic phase inputs of both PLLs
+are tied inactive, so the design never resets a PLL.
 
 Both PLLs take their feedback from their CLKOP net ahead of its global
 buffer, and nextpnr routes that net to CLKFB through the fabric, 0.64 to
@@ -124,6 +134,19 @@ clk_engine and clk_bridge          10 ns
 
 Crossings from the reset button and the PLL lock outputs have no launching
 clock and are not timed. Their synchronizers are listed with the others.
+
+The SDRAM read data transfer from clk_capture to clk_mem is not a crossing of
+this table. It carries one word per pin and cycle without a synchronizer, and
+relies on the fixed phase θ between two outputs of PLL 1. Each of its 64
+paths, from a capture flip-flop to the clk_mem flip-flop in the next tile, is
+bounded from above by 8 ns − θ less the skew between the two global networks
+and the setup of the flip-flop, and from below by that skew and the hold of
+the flip-flop less θ and the clock to Q. With the assumed skew of 1.0 ns
+these are 4.5 ns and −1.231 ns at θ = 2.5 ns (the specification, section
+Timing budgets, SDRAM). ``fpga/timing_summary.py`` checks the longest path of
+the pair against the upper bound and the shortest against the lower one on
+every seed (``make pnr`` passes it θ from CAPTURE_PHASE_EIGHTHS), and fails
+a routed design that has any other path to or from clk_capture.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,10 @@ olenek-cqe floorplan
 ====================
 
 The memory-clock block of each SDRAM chip is kept in a region beside its
-pins, and each of the four queue slices in a quarter of the middle of the
-device. Every other unit is placed freely by nextpnr's static placer. The
+pins, each of the four queue slices in a quarter of the middle of the
+device, and the read capture flip-flops of the 64 SDRAM data pads in the
+logic tiles beside their pads. Every other unit is placed freely by nextpnr's
+static placer. The
 regions are set by the pre-place script ``fpga/floorplan.py``, which
 ``make pnr`` passes to nextpnr with ``--pre-place`` (``FLOORPLAN=`` runs
 without it).
@@ -62,6 +64,37 @@ sdram_b_ram     ``memory.chip[1].``   96–125    50–93
 The reasons for these sizes, and the floorplans tried before them, are in
 the run record *Routing congestion at 79% logic use*.
 
+Read capture tiles
+------------------
+
+Each SDRAM data pad feeds one flip-flop on clk_capture, which feeds one
+flip-flop on clk_mem. The script finds both through the pad's input net and
+constrains the capture flip-flop to the logic tile nearest the pad and the
+clk_mem flip-flop to the next tile inward, each tile a region of its own.
+Neither is given the region of its chip block, although both belong to it by
+name, because 16 of the 32 data pads of SDRAM A lie up to 29 columns beyond
+the sdram_a region.
+
+=========  ==========================  =====================  =====================
+Chip       Pads                        Capture tiles          clk_mem tiles
+=========  ==========================  =====================  =====================
+SDRAM A    top edge, x 69 to 112, two  x of the pad, y 2      x of the pad, y 3
+           per column
+SDRAM B    right edge, y 56 to 89,     x 124, y of the pads   x 123, y of the pads
+           four per row
+=========  ==========================  =====================  =====================
+
+The tiles of SDRAM B lie inside the rectangle of the sdram_b region, which
+other cells of that region may share. The two flip-flops of a pin cannot
+share a tile, because nextpnr allows one clock and one set or reset signal
+among the flip-flops of a logic tile, and a region of one tile holding both
+did not legalise in the I/O case. A capture tile of SDRAM B holds the four
+capture flip-flops of its row, all its flip-flops. The script fails when a
+pad feeds more than one capture flip-flop, when a capture flip-flop feeds
+anything but one clk_mem flip-flop, or when no pad feeds a flip-flop on
+clk_capture at all. The I/O case of ``make io-timing-check`` is placed with the
+same script.
+
 What is constrained
 ===================
 
@@ -69,8 +102,9 @@ Logic, flip-flop and LUT RAM cells (TRELLIS_COMB, TRELLIS_FF and
 TRELLIS_RAMW) are given the region of their unit, and block RAM the block RAM
 region where one is listed above. I/O cells and their IOLOGIC keep the sites
 of the constraint file, and the block RAM of slices 0 and 1 and of the other
-units is placed freely by nextpnr. The SDRAM pad registers are in the IOLOGIC of
-their pins and so lie outside the region rules as well.
+units is placed freely by nextpnr. The SDRAM output and tristate registers are
+in the IOLOGIC of their pins and so lie outside the region rules as well, and
+the read capture flip-flops have their own tiles.
 
 Cells that the packer keeps together must share one region or have none,
 because a group split between a region and none, or between two regions,

@@ -2,7 +2,8 @@
 # usage: run_scenarios.sh OUT_DIR SELFTEST_BINARY TIMEOUT "EXTRA_ARGS" SCENARIO...
 # A scenario passes only with its own PASS line and a zero exit code, so a crash, an
 # assertion stop or a time-out fails it. SIM_PARALLEL scenarios run at once; with
-# SIM_FAIL_FAST set, no scenario starts after the first failure.
+# SIM_FAIL_FAST set, no scenario starts after the first failure. A scenario written as
+# name@early or name@late runs with the SDRAM read data at that end of its timing budget.
 set -u
 out=$1 selftest=$2 limit=$3 extra=$4
 shift 4
@@ -10,7 +11,8 @@ mkdir -p "$out/logs"
 rm -f "$out/logs/"*.result "$out/logs/.failed"
 
 run_one() {
-  local scenario=$1 log=$out/logs/$1.log start code seconds reason
+  local scenario=$1 log=$out/logs/$1.log start code seconds reason name=${1%@*} read_end=
+  [ "$name" != "$scenario" ] && read_end=+sdram_read_end=${scenario#*@}
   if [ -n "${SIM_FAIL_FAST:-}" ] && [ -e "$out/logs/.failed" ]; then
     echo "SKIP $scenario (after a failure)" > "$out/logs/$scenario.result"
     return
@@ -20,11 +22,11 @@ run_one() {
     timeout "$limit" "$selftest" > "$log" 2>&1; code=$?
   else
     # the coverage file name takes the scenario name
-    timeout "$limit" "$out/obj/Vtb_top" +scenario="$scenario" +seed="${SIM_SEED:-1}" \
+    timeout "$limit" "$out/obj/Vtb_top" +scenario="$name" +seed="${SIM_SEED:-1}" $read_end \
       ${extra//@scenario@/$scenario} > "$log" 2>&1; code=$?
   fi
   seconds=$(( $(date +%s) - start ))
-  if [ $code -eq 0 ] && grep -q "^RESULT $scenario PASS" "$log"; then
+  if [ $code -eq 0 ] && grep -q "^RESULT $name PASS" "$log"; then
     echo "PASS $scenario ($seconds s) $(grep '^RESULT' "$log" | cut -d' ' -f4-)" > "$out/logs/$scenario.result"
   else
     reason=$(grep -m1 -E '^(FAIL|MISMATCH|ORDER|SDRAM VIOLATION|%Error|%Fatal)' "$log")

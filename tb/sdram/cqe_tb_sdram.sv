@@ -4,13 +4,10 @@ module cqe_tb_sdram #(
   parameter int    CHIP = 0,
   parameter string NAME = "sdram",
   parameter int    T_AC_PS = 5400,
-  parameter int    T_OH_PS = 2500,
-  // Read data reaches the capture registers later than the model drives it, by the path to
-  // the SDRAM clock pin (4.4 to 5.6 ns after clk_mem) and the way back (1.2 to 1.8 ns), less
-  // the 2.5 to 3.5 ns of the capture clock network, none of which the simulation has. The
-  // middle of each range gives 3.5 ns, so the first word is valid from 29.65 to 34.75 ns
-  // after the READ leaves on a clk_mem edge, around the capture edge at 32 ns.
-  parameter int    READ_DELAY_PS = 3500,
+  parameter int    T_OH_PS = 2700,
+  // read data delay of the board and FPGA (cqe_tb_sdram_pkg); a model built with none takes no
+  // plusarg either, because its testbench applies the delay
+  parameter int    READ_DELAY_PS = cqe_tb_sdram_pkg::READ_DELAY_NOMINAL_PS,
   parameter int    REPORT_LIMIT = 10,
   // every row is refreshed once per window, 8192 AUTO REFRESH per 64 ms
   parameter int     REFRESH_COUNT = 8192,
@@ -127,7 +124,13 @@ module cqe_tb_sdram #(
     pins_changed_ps = $time;
   end
 
+  int read_delay = READ_DELAY_PS;
+
   initial begin
+    if (READ_DELAY_PS != 0) begin
+      read_delay = cqe_tb_sdram_pkg::read_delay_ps(READ_DELAY_PS);
+      if (REPORT_LIMIT > 0) $display("%s: read data %0d ps late", NAME, read_delay);
+    end
     drive_enable = 0;
     drive_value = 0;
     for (int b = 0; b < 4; b++) begin
@@ -455,7 +458,7 @@ module cqe_tb_sdram #(
       begin
         automatic logic enable = next_enable;
         automatic logic [31:0] value = next_value;
-        #(T_OH_PS + READ_DELAY_PS - 1);
+        #(T_OH_PS + read_delay - 1);
         if (drive_enable) drive_value = ~drive_value;
         #(T_AC_PS - T_OH_PS);
         drive_enable = enable;

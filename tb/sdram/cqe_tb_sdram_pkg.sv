@@ -29,6 +29,30 @@ package cqe_tb_sdram_pkg;
   localparam int T_MRD       = 2;
   localparam int T_RFC       = 9;
 
+  // Read data reaches the capture registers later than the model drives it by the clock
+  // network and pin delay of the SDRAM clock, the board both ways and the pad route, less the
+  // network of the capture clock, none of which the simulation has. The two ends are those of
+  // the SDRAM budget of the specification with the routed figures of the committed seed.
+  localparam int READ_DELAY_EARLY_PS   = 4372;
+  localparam int READ_DELAY_LATE_PS    = 7445;
+  localparam int READ_DELAY_NOMINAL_PS = (READ_DELAY_EARLY_PS + READ_DELAY_LATE_PS) / 2;
+
+  // +sdram_read_end=early or late picks an end of the range, +sdram_read_delay_ps any delay
+  function automatic int read_delay_ps(input int default_ps);
+    string end_name;
+    int    delay = default_ps;
+    if ($value$plusargs("sdram_read_end=%s", end_name)) begin
+      if (end_name == "early")
+        delay = READ_DELAY_EARLY_PS;
+      else if (end_name == "late")
+        delay = READ_DELAY_LATE_PS;
+      else
+        $fatal(1, "sdram_read_end must be early or late, not %s", end_name);
+    end
+    void'($value$plusargs("sdram_read_delay_ps=%d", delay));
+    return delay;
+  endfunction
+
   // power-up, picoseconds
   localparam longint POWER_UP_PS = 200_000_000;
 

@@ -25,10 +25,11 @@ module tb_cqe_memory;
   localparam int T_RCD = 3, T_RP = 3, T_RAS = 6, T_RC = 8, T_WR = 2, T_RRD = 2, T_RFC = 9;
   localparam int REFRESH_LIMIT = 960 + 64;
 
-  // clocks, the SDRAM clock lags the memory clock by 3.5 ns
-  logic clk_engine = 1'b0;
-  logic clk_mem    = 1'b0;
-  logic clk_sdram  = 1'b0;
+  // clocks, the SDRAM clock lags the memory clock by 3.5 ns and the capture clock by 2.5 ns
+  logic clk_engine  = 1'b0;
+  logic clk_mem     = 1'b0;
+  logic clk_sdram   = 1'b0;
+  logic clk_capture = 1'b0;
 
   always #(ENGINE_HALF_PERIOD) clk_engine = ~clk_engine;
   always #4000  clk_mem    = ~clk_mem;
@@ -38,6 +39,11 @@ module tb_cqe_memory;
       clk_sdram = ~clk_sdram;
       #4000;
     end
+  end
+
+  initial begin
+    #2500;
+    forever #4000 clk_capture = ~clk_capture;
   end
 
   logic rst_engine_n = 1'b0;
@@ -106,6 +112,7 @@ module tb_cqe_memory;
     .clk_mem           (clk_mem),
     .rst_mem_n         (rst_mem_n),
     .clk_sdram         (clk_sdram),
+    .clk_capture       (clk_capture),
     .flush_valid       (flush_valid),
     .flush_ready       (flush_ready),
     .flush             (flush),

@@ -60,6 +60,19 @@ for config in "seed1:-GSEED=1" "seed2:-GSEED=2"; do
   fi
 done
 
+# read data at each end of the delay range of the SDRAM budget, on the seed 1 build
+for read_end in early late; do
+  name=seed1_$read_end
+  if timeout 900 "$out/seed1/Vtb_sdram_controller" +sdram_read_end=$read_end > "$out/$name.log" 2>&1 \
+    && grep -q '^PASS' "$out/$name.log"; then
+    echo "PASS $name ($(grep -m1 'read data' "$out/$name.log"))"
+  else
+    echo "FAIL $name: see $out/$name.log"
+    grep -m5 -E 'ERROR|FAIL' "$out/$name.log" | sed 's/^/  /'
+    status=1
+  fi
+done
+
 for mode in plain fpga; do
   name=fifo_$mode
   if ! build_fifo "$name" "$root/rtl/wrap" "$mode"; then

@@ -6,10 +6,9 @@ module tb_sdram_controller
   parameter int     SEED          = 1,
   parameter int     RANDOM_OPS    = 3000,
   parameter int     STREAM_OPS    = 200,
-  // clk_sdram after clk_mem, and the board and I/O delay of read data relative to the
-  // capture clock, from the SDRAM timing budget
+  // clk_sdram and clk_capture after clk_mem, from the SDRAM timing budget
   parameter longint PHASE_PS      = 4750,
-  parameter longint RETURN_PS     = 3500,
+  parameter longint CAPTURE_PS    = 2500,
   parameter int     REFRESH_LIMIT = 1040
 );
 
@@ -19,6 +18,7 @@ module tb_sdram_controller
   logic clk_engine = 1'b0;
   logic clk_mem    = 1'b0;
   logic clk_sdram  = 1'b0;
+  logic clk_capture = 1'b0;
 
   always #10000 clk_engine = ~clk_engine;
   always #4000  clk_mem    = ~clk_mem;
@@ -26,6 +26,19 @@ module tb_sdram_controller
   initial begin
     #(PHASE_PS);
     forever #4000 clk_sdram = ~clk_sdram;
+  end
+
+  initial begin
+    #(CAPTURE_PS);
+    forever #4000 clk_capture = ~clk_capture;
+  end
+
+  // read data delay of the board and FPGA, an end of the budget's range with +sdram_read_end
+  longint return_ps;
+
+  initial begin
+    return_ps = cqe_tb_sdram_pkg::read_delay_ps(cqe_tb_sdram_pkg::READ_DELAY_NOMINAL_PS);
+    $display("read data %0d ps late", return_ps);
   end
 
   logic rst_engine_n = 1'b0;
@@ -114,6 +127,7 @@ module tb_sdram_controller
   cqe_sdram_io pads (
     .clk         (clk_mem),
     .clk_sdram   (clk_sdram),
+    .clk_capture (clk_capture),
     .cke         (cke),
     .cs_n        (cs_n),
     .ras_n       (ras_n),
@@ -162,7 +176,7 @@ module tb_sdram_controller
   task automatic delayed_return(input logic enable, input logic [31:0] value);
     fork
       begin
-        #(RETURN_PS);
+        #(return_ps);
         return_enable = enable;
         return_value  = value;
       end
