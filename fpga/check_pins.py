@@ -34,7 +34,7 @@ CLOCK_PINS = {
 
 # clock frequencies of the specification, MHz
 CLOCKS = {
-    "clk_osc": 25, "clk_mem": 125, "clk_engine": 50, "clk_sdram": 125,
+    "clk_osc": 25, "clk_mem": 125, "clk_engine": 50, "clk_sdram": 125, "clk_capture": 125,
     "link_left_clk": 250, "link.side_clk[0]": 125, "link_right_clk": 250,
     "link.side_clk[1]": 125, "usb_clk": 100, "clk_bridge": 100,
 }

@@ -20,12 +20,17 @@ include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_s
 VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps -Itb/top
 
+# reading scenarios again with the SDRAM read data at each end of its timing budget
+SIM_SCENARIOS_READ_ENDS := $(foreach read_end,early late,consumer_readback@$(read_end) consumer_ring_fill@$(read_end))
+
 # short frames, each well under a minute of wall time
 SIM_SCENARIOS := smoke runs_one_to_eight runs_broken ring_wrap dr01_four_queues dr05_first_completions \
   dr04_forty_queues dr04_burst_one_queue dr07_staging_burst stalls drifting_clocks \
   dr03_training_phases dr10_header_error link_error_replay reset_engine reset_memory \
   reset_link_left reset_link_right reset_bridge ring_full_open_run reset_memory_events \
-  reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST) $(SIM_SCENARIOS_SECDED)
+  reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST) $(SIM_SCENARIOS_SECDED) \
+  $(SIM_SCENARIOS_READ_ENDS)
+
 
 SIM_PARALLEL ?= 1
 
