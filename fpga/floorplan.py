@@ -51,11 +51,12 @@ def data_loads(net):
 # inward, outside the SDRAM regions, so that the pad route and the transfer between the two
 # clocks stay short and alike from pin to pin. One tile cannot hold both, because nextpnr allows
 # a single clock among the flip-flops of a logic tile.
-logic_tiles = set()
+flip_flop_sites = {}
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "TRELLIS_FF":
         location = ctx.getBelLocation(bel)
-        logic_tiles.add((location.x, location.y))
+        flip_flop_sites.setdefault((location.x, location.y), []).append((location.z, str(bel)))
+logic_tiles = set(flip_flop_sites)
 
 capture_pairs = []
 for name, cell in ctx.cells:
@@ -145,18 +146,21 @@ for name, prefix, x0, y0, x1, y1 in BLOCK_RAM_REGIONS:
             ctx.constrainCellToRegion(str(cell_name), name)
             counts[name] = counts.get(name, 0) + 1
 
-# read capture tiles
-tiles = {}
+# Read capture sites. The flip-flops are given fixed sites rather than regions of one tile,
+# because the strict legaliser did not finish when another unit's flip-flop, on another clock,
+# had taken such a tile first.
+free_sites = {tile: [name for _, name in sorted(sites)] for tile, sites in flip_flop_sites.items()}
+ff_cells = {}
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_FF":
+        ff_cells[str(name)] = cell
 for pad, capture, transfer, capture_tile, transfer_tile in capture_pairs:
-    for cell, (x, y) in ((capture, capture_tile), (transfer, transfer_tile)):
-        region = "capture_x%d_y%d" % (x, y)
-        if region not in tiles:
-            ctx.createRectangularRegion(region, x, y, x, y)
-            tiles[region] = 0
-        ctx.constrainCellToRegion(cell, region)
-        tiles[region] += 1
-print("floorplan: %d read capture pairs in %d tiles beside their pads"
-      % (len(capture_pairs), len(tiles)))
+    for cell, tile in ((capture, capture_tile), (transfer, transfer_tile)):
+        if not free_sites[tile]:
+            raise RuntimeError("floorplan: no flip-flop site left in tile %s for %s" % (tile, cell))
+        ff_cells[cell].setAttr("BEL", free_sites[tile].pop(0))
+print("floorplan: %d read capture pairs on fixed sites in %d tiles beside their pads"
+      % (len(capture_pairs), len({tile for pair in capture_pairs for tile in pair[3:]})))
 
 for region, count in sorted(counts.items()):
     print("floorplan: %d cells in region %s" % (count, region))
