@@ -69,11 +69,11 @@ Read capture tiles
 
 Each SDRAM data pad feeds one flip-flop on clk_capture, which feeds one
 flip-flop on clk_mem. The script finds both through the pad's input net and
-constrains the capture flip-flop to the logic tile nearest the pad and the
-clk_mem flip-flop to the next tile inward, each tile a region of its own.
-Neither is given the region of its chip block, although both belong to it by
-name, because 16 of the 32 data pads of SDRAM A lie up to 29 columns beyond
-the sdram_a region.
+gives the capture flip-flop a fixed site in the logic tile nearest the pad and
+the clk_mem flip-flop one in the next tile inward, taking the flip-flop sites
+of each tile in order. Neither is given the region of its chip block, although
+both belong to it by name, because 16 of the 32 data pads of SDRAM A lie up to
+29 columns beyond the sdram_a region.
 
 =========  ==========================  =====================  =====================
 Chip       Pads                        Capture tiles          clk_mem tiles
@@ -84,12 +84,15 @@ SDRAM B    right edge, y 56 to 89,     x 124, y of the pads   x 123, y of the pa
            four per row
 =========  ==========================  =====================  =====================
 
-The tiles of SDRAM B lie inside the rectangle of the sdram_b region, which
-other cells of that region may share. The two flip-flops of a pin cannot
-share a tile, because nextpnr allows one clock and one set or reset signal
-among the flip-flops of a logic tile, and a region of one tile holding both
-did not legalise in the I/O case. A capture tile of SDRAM B holds the four
-capture flip-flops of its row, all its flip-flops. The script fails when a
+The tiles of SDRAM B lie inside the rectangle of the sdram_b region, whose
+cells may use their LUTs. The two flip-flops of a pin cannot share a tile,
+because nextpnr allows one clock and one set or reset signal among the
+flip-flops of a logic tile, and a region of one tile holding both did not
+legalise in the I/O case. Sites are fixed rather than given as regions of one
+tile, because with such regions the strict legalisation of the whole design
+made no progress for 17 minutes: a tile that a flip-flop of another clock
+holds first is never freed (run record *Read capture on a clock of its own*).
+A capture tile of SDRAM B holds the four capture flip-flops of its row. The script fails when a
 pad feeds more than one capture flip-flop, when a capture flip-flop feeds
 anything but one clk_mem flip-flop, or when no pad feeds a flip-flop on
 clk_capture at all. The I/O case of ``make io-timing-check`` is placed with the

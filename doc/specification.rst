@@ -2734,9 +2734,14 @@ findings behind several of them are listed in *olenek-cqe design review*.
    writer's order table with sent and issued counts per slice and chip and a
    window test. A stale stored index can then only delay a line, never hold
    it forever.
-3. There is no separate SDRAM capture clock. Read data is captured on the
-   memory clock, and the phase of clk_sdram places the read eye, which
-   removes a crossing that could not be timed.
+3. SDRAM read data is sampled by a fabric flip-flop on a capture clock of
+   its own (clk_capture, PLL 1 CLKOS3, θ after the memory clock) beside each
+   data pad and passed to a memory-clock flip-flop in the next logic tile
+   inward, where the architecture puts both flip-flops in one tile. nextpnr
+   allows one clock among the flip-flops of a logic tile, so the pair could
+   not be placed that way. The transfer is a related-clock path with its own
+   upper and lower bounds in the timing summary, not a synchronized
+   crossing.
 4. The memory soft reset is applied on a clock edge, and the link derives
    from it a hold that leads its own reset. Asynchronous assertion is kept
    for the full reset only, so that held counters cannot be caught in
@@ -2822,8 +2827,8 @@ kept with its reason.
        memory unit placed alone, and the blocks of each chip are kept in a
        region. In the fifth whole-design run the memory clock reaches
        115.46 MHz on the committed seed and 119.59 MHz at best, with most of
-       its worst path in routing, and all 64 SDRAM data inputs are in their
-       I/O registers of the routed design. Run M meets it on all four seeds
+       its worst path in routing, and all 64 SDRAM data pads have their
+       registers in their I/O cells in the routed design. Run M meets it on all four seeds
        since the reset nets run without inverters and the chip blocks and
        link sides are synthesized apart.
    * - Some memory-clock paths of the link keep five or six LUT levels, and
@@ -2864,6 +2869,28 @@ kept with its reason.
        configure reaches the event unit while that configuration is pending.
      - The configuration clears the consumer index anyway, so the doorbell
        has no effect, but the simulation check of the event unit reports it.
+   * - The read capture flip-flop of an SDRAM data pad and the memory-clock
+       flip-flop behind it sit in neighbouring logic tiles, not in one.
+     - nextpnr 0.11.1 allows one clock among the flip-flops of a tile. The
+       transfer takes one extra tile hop of routing, which the timing
+       summary bounds on every seed with the routed delays.
+   * - The read capture and command checks of the SDRAM budget and the
+       bounds of the capture transfer rest on an assumed clock network of
+       2.5 to 3.5 ns for every global clock, and so on an assumed skew of
+       up to 1.0 ns between clk_capture and clk_mem.
+     - nextpnr models the global network as 0 ns, and no tool used here
+       gives its delay. The budget counts the range independently for
+       each clock, which is pessimistic if the networks track each other.
+   * - The pad route of each read data pin, and with it the read margins,
+       is worked out by ``make io-timing`` on the committed seed only.
+     - The other seeds are checked for the capture transfer bounds, not for
+       the pad routes. Their capture flip-flops are constrained to the same
+       tiles, so their pad routes differ only in the router's choice of
+       wires.
+   * - The setup and hold of the capture flip-flop come from the Trellis
+       database (SLOGICB, M input: 0 and 0.269 ns), not from nextpnr.
+     - nextpnr's report gives a setup of 0 ns and no hold for the path from
+       the pad.
    * - The consumer takes more logic than its estimate.
      - The figures are given under Block RAM and logic. The unit is sized by
        its function.

@@ -120,6 +120,7 @@ def main():
     print("%-20s %-20s %9s %9s  %s" % ("launch", "capture", "delay", "bound", "result"))
     crossings = 0
     related_worst = {}
+    related_clock_to_q = {}
     for path in report["critical_paths"]:
         try:
             launch = clock_name(path["from"])
@@ -138,6 +139,10 @@ def main():
                 errors.append("related clocks %s and %s not both on global networks, so their skew is unknown"
                               % (launch, capture))
             related_worst[(launch, capture)] = max(related_worst.get((launch, capture), delay), delay)
+            clock_to_q = [float(step["delay"]) for step in path["path"] if step.get("type") == "clk-to-q"]
+            if len(clock_to_q) != 1:
+                fail("related path %s to %s without one clock to Q step" % (launch, capture))
+            related_clock_to_q[(launch, capture)] = clock_to_q[0]
             continue
         if ASYNC not in (launch, capture) and (launch in related_clocks or capture in related_clocks):
             errors.append("related clocks %s and %s have no bound here" % (launch, capture))
@@ -192,7 +197,8 @@ def main():
         maximum = period - offset - NETWORK_SKEW
         minimum = NETWORK_SKEW + REGISTER_HOLD - offset
         longest = related_worst[(launch, capture)]
-        shortest_path = min(low for low, _ in routes) + CLOCK_TO_Q_MIN
+        # nextpnr's arrival carries its own clock to Q, which is replaced by the database's smallest
+        shortest_path = min(low for low, _ in routes) - related_clock_to_q[(launch, capture)] + CLOCK_TO_Q_MIN
         result = "within" if longest <= maximum and shortest_path >= minimum else "OUTSIDE"
         if longest > maximum:
             errors.append("related clocks %s to %s above their maximum" % (launch, capture))
