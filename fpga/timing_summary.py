@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--related", action="append", default=[], type=related_pair,
                         help="LAUNCH:CAPTURE:OFFSET_NS, a launch clock from the capture clock's PLL running "
                              "OFFSET_NS after it, checked against its own bounds (repeatable)")
+    parser.add_argument("--out-of-context", action="store_true",
+                        help="a unit placed alone, whose clocks nextpnr does not put on global networks")
     args = parser.parse_args()
     related = {(launch, capture): offset for launch, capture, offset in args.related}
     related_clocks = {launch for launch, _ in related}
@@ -110,8 +112,9 @@ def main():
         if result != "met":
             errors.append("clock %s missed" % clock)
         print("%-32s %7.2f MHz %6.2f MHz %5.2f ns  %s" % (clock, achieved, target, slack, result))
+    # a capture clock with no path of its own is present through its related transfer
     for clock in args.require:
-        if clock not in fmax:
+        if clock not in fmax and clock not in related_clocks:
             print("%-32s %10s %10s %8s  %s" % (clock, "-", "-", "-", "ABSENT"))
             errors.append("required clock %s absent" % clock)
 
@@ -135,7 +138,8 @@ def main():
         if launch == capture:
             continue
         if (launch, capture) in related:
-            if not path["from"].startswith("posedge $glbnet$") or not path["to"].startswith("posedge $glbnet$"):
+            on_globals = path["from"].startswith("posedge $glbnet$") and path["to"].startswith("posedge $glbnet$")
+            if not on_globals and not args.out_of_context:
                 errors.append("related clocks %s and %s not both on global networks, so their skew is unknown"
                               % (launch, capture))
             related_worst[(launch, capture)] = max(related_worst.get((launch, capture), delay), delay)

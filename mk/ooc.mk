@@ -24,10 +24,13 @@ OOC_CLOCKS_regs := clk=67
 OOC_CLOCKS_consumer := clk=67
 OOC_CLOCKS_writer := clk=67
 OOC_CLOCKS_trace := clk_engine=67 clk_bridge=133
-OOC_CLOCKS_memory := clk_mem=167 clk_engine=67
+OOC_CLOCKS_memory := clk_mem=167 clk_engine=67 clk_capture=167
 OOC_CLOCKS_memory_chip := clk_mem=167 clk_engine=67
 OOC_CLOCKS_bridge := clk_bridge=133
 OOC_CLOCKS_link_mem := clk_mem=167 side_clk_left=167 side_clk_right=167 clk_engine=67
+
+# the read capture transfer of the memory unit keeps its related-clock bounds at the faster clock
+OOC_RELATED_memory := --related clk_capture:clk_mem:$(CAPTURE_OFFSET)
 
 # the link's memory-clock part has a top level of its own; pad cells become logic out of context
 OOC_EXTRA_link_mem := fpga/ooc/cqe_link_mem_ooc.sv
@@ -77,7 +80,8 @@ $$(OOC)/$(1)/timing_seed$(2).txt: $$(OOC)/$(1)/net.json $$(OOC)/$(1)/clocks.py f
 	  --report $$(OOC)/$(1)/report_seed$(2).json --detailed-timing-report \
 	  --log $$(OOC)/$(1)/pnr_seed$(2).log > /dev/null 2>&1; \
 	  pnr_status=$$$$?; \
-	  python3 fpga/timing_summary.py $$(foreach clock,$$(OOC_CLOCKS_$(1)),--require '$$(word 1,$$(subst =, ,$$(clock)))') \
+	  python3 fpga/timing_summary.py --out-of-context $$(OOC_RELATED_$(1)) \
+	    $$(foreach clock,$$(OOC_CLOCKS_$(1)),--require '$$(word 1,$$(subst =, ,$$(clock)))') \
 	    --log $$(OOC)/$(1)/pnr_seed$(2).log $$(OOC)/$(1)/report_seed$(2).json > $$@.tmp 2>&1; \
 	  timing_status=$$$$?; \
 	  echo "nextpnr exit status $$$$pnr_status" >> $$@.tmp; \
