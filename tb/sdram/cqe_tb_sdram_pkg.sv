@@ -30,12 +30,20 @@ package cqe_tb_sdram_pkg;
   localparam int T_RFC       = 9;
 
   // Read data reaches the capture registers later than the model drives it by the clock
-  // network and pin delay of the SDRAM clock, the board both ways and the pad route, less the
-  // network of the capture clock, none of which the simulation has. The two ends are those of
-  // the SDRAM budget of the specification with the routed figures of the committed seed.
-  localparam int READ_DELAY_EARLY_PS   = 4372;
-  localparam int READ_DELAY_LATE_PS    = 7445;
-  localparam int READ_DELAY_NOMINAL_PS = (READ_DELAY_EARLY_PS + READ_DELAY_LATE_PS) / 2;
+  // network and pin delay of the SDRAM clock, the board both ways and the pad route P, less the
+  // network of the capture clock, none of which the simulation has. The ends are those of the
+  // SDRAM budget of the specification, with P of the routed committed seed.
+  localparam int PAD_TO_REGISTER_MIN_PS = 1808;
+  localparam int PAD_TO_REGISTER_MAX_PS = 1947;
+  localparam int READ_DELAY_EARLY_PS    = 2564 + PAD_TO_REGISTER_MIN_PS;
+  localparam int READ_DELAY_LATE_PS     = 5498 + PAD_TO_REGISTER_MAX_PS;
+  localparam int READ_DELAY_NOMINAL_PS  = (READ_DELAY_EARLY_PS + READ_DELAY_LATE_PS) / 2;
+
+  // On the same time scale the FPGA's own data drivers act later than their registers by the
+  // memory clock network, the tristate path to the pin (3.056 to 3.681 ns) and P, less the
+  // capture clock network: at the earliest when they turn on, at the latest when they turn off.
+  localparam int DRIVE_DELAY_EARLY_PS = 2056 + PAD_TO_REGISTER_MIN_PS;
+  localparam int DRIVE_DELAY_LATE_PS  = 4681 + PAD_TO_REGISTER_MAX_PS;
 
   // +sdram_read_end=early or late picks an end of the range, +sdram_read_delay_ps any delay
   function automatic int read_delay_ps(input int default_ps);

@@ -196,8 +196,26 @@ module tb_sdram_controller
   always @(sdram.drive_enable, fpga_drive)
     if (sdram.drive_enable && fpga_drive != '0) fail("bus contention at the SDRAM pins");
 
-  always @(return_enable, fpga_drive)
-    if (return_enable && fpga_drive != '0) fail("bus contention at the FPGA pins");
+  // the FPGA's drivers as seen at its pins on the time scale of the delayed read data
+  logic [31:0] drive_on_early = '0;
+  logic [31:0] drive_off_late = '0;
+
+  always @(fpga_drive) begin
+    automatic logic [31:0] value = fpga_drive;
+    fork
+      begin
+        #(cqe_tb_sdram_pkg::DRIVE_DELAY_EARLY_PS);
+        drive_on_early = value;
+      end
+      begin
+        #(cqe_tb_sdram_pkg::DRIVE_DELAY_LATE_PS);
+        drive_off_late = value;
+      end
+    join_none
+  end
+
+  always @(return_enable, drive_on_early, drive_off_late)
+    if (return_enable && (drive_on_early | drive_off_late) != '0) fail("bus contention at the FPGA pins");
 
   // reference image, one 32-bit word per column
   logic [31:0] image [int];
