@@ -33,8 +33,8 @@ package cqe_tb_sdram_pkg;
   // network and pin delay of the SDRAM clock, the board both ways and the pad route P, less the
   // network of the capture clock, none of which the simulation has. The ends are those of the
   // SDRAM budget of the specification, with P of the routed committed seed.
-  localparam int PAD_TO_REGISTER_MIN_PS = 1808;
-  localparam int PAD_TO_REGISTER_MAX_PS = 1947;
+  localparam int PAD_TO_REGISTER_MIN_PS = 1406;
+  localparam int PAD_TO_REGISTER_MAX_PS = 2609;
   localparam int READ_DELAY_EARLY_PS    = 2564 + PAD_TO_REGISTER_MIN_PS;
   localparam int READ_DELAY_LATE_PS     = 5498 + PAD_TO_REGISTER_MAX_PS;
   localparam int READ_DELAY_NOMINAL_PS  = (READ_DELAY_EARLY_PS + READ_DELAY_LATE_PS) / 2;
