@@ -78,16 +78,16 @@ ICP_CURRENT, LPF_RESISTOR   12, 8                  12, 8
 site after packing          X1/Y4, upper left      X2/Y94, lower left
 ==========================  =====================  =====================
 
-======  ======  ==========  ===  ======  ======  =========  =====================
-PLL     Output  Clock       DIV  CPHASE  FPHASE  Frequency  Phase
-======  ======  ==========  ===  ======  ======  =========  =====================
-1       CLKOP   clk_mem     4    3       0       125 MHz    reference
-1       CLKOS   clk_engine  10   9       0       50 MHz     0
-1       CLKOS2  clk_sdram   4    5       3       125 MHz    4.75 ns, 213.75°
-1       CLKOS3  clk_capture 4    4       2       125 MHz    2.5 ns, 112.5°
-2       CLKOP   clk_bridge  6    5       0       100 MHz    0, aligned with
-                                                            usb_clk at the pin
-======  ======  ==========  ===  ======  ======  =========  =====================
+======  ======  ===========  ===  ======  ======  =========  =====================
+PLL     Output  Clock        DIV  CPHASE  FPHASE  Frequency  Phase
+======  ======  ===========  ===  ======  ======  =========  =====================
+1       CLKOP   clk_mem      4    3       0       125 MHz    reference
+1       CLKOS   clk_engine   10   9       0       50 MHz     0
+1       CLKOS2  clk_sdram    4    5       3       125 MHz    4.75 ns, 213.75°
+1       CLKOS3  clk_capture  4    4       2       125 MHz    2.5 ns, 112.5°
+2       CLKOP   clk_bridge   6    5       0       100 MHz    0, aligned with
+                                                             usb_clk at the pin
+======  ======  ===========  ===  ======  ======  =========  =====================
 
 The phase of clk_sdram is 2 CPHASE steps and 3 FPHASE steps after clk_mem,
 19 eighths of the 2 ns VCO period, which is 4.75 ns or 213.75° of the 8 ns

@@ -2120,102 +2120,114 @@ SDRAM
 
 Commands, addresses, masks and write data leave registers in the I/O cells on
 clk_mem, and the SDRAM clock leaves an ODDRX1F on clk_sdram, φ after clk_mem.
-Read data is captured in the input register of each data pad (32 per chip)
-on clk_mem. Times are counted from the clk_mem edge at the PLL output.
+Read data is sampled by a fabric flip-flop on clk_capture, θ after clk_mem,
+in the logic tile nearest its pad, and passed to a clk_mem flip-flop in the
+next tile inward (32 pairs per chip). The input register of the I/O cell is
+not used, because an I/O cell has one clock for its input, output and
+tristate registers. Times are counted from the clk_mem edge at the PLL output.
 
-==========================================  =================  ==================  =====
-Figure                                      Value              I/O case            run M
-==========================================  =================  ==================  =====
-clock network to the I/O cells              2.5 to 3.5 ns (a)  not modelled
-I/O output register to pin                  1.5 ns (a)         3.012 to 3.542 ns   3.012 to 3.542 ns
-ODDRX1F of the SDRAM clock to pin           1.5 ns (a)         2.764 to 3.298 ns   2.764 to 3.298 ns
+==========================================  =================  ======================
+Figure                                      Value              Run A, seed 1
+==========================================  =================  ======================
+clock network to every register             2.5 to 3.5 ns (a)  not modelled
+I/O output register to pin                                     3.012 to 3.542 ns (r)
+ODDRX1F of the SDRAM clock to pin                              2.764 to 3.298 ns (r)
 board flight, each way                      0.4 to 0.6 ns (a)
 SDRAM tAC, tOH                              5.4, 2.7 ns (a)
 SDRAM tIS, tIH                              1.5, 0.8 ns (a)
-pin to I/O input register                   0.8 to 1.2 ns (a)  0.956 to 1.055 ns   0.956 to 1.055 ns
-I/O input register setup, hold              0.5, 1.0 ns (a)    0.378, 0.285 ns     0.378, 0.285 ns
-clk_sdram phase as placed                   4.75 ns            4.75 ns             4.75 ns
-==========================================  =================  ==================  =====
+pin to capture flip-flop, per pin (P)                          1.406 to 2.609 ns (r)
+capture flip-flop setup, hold                                  0, 0.269 ns
+clk_sdram phase φ as placed                 4.75 ns            4.75 ns
+clk_capture phase θ as placed               2.5 ns             2.5 ns
+==========================================  =================  ======================
 
-The output figures of the I/O case are the I/O cell register (OREG 1.109 ns,
-ODDRX1F 0.861 to 0.865 ns) and the LVCMOS33 buffer (1.903 to 2.433 ns). The
-phase as placed is read from CLKOS2_CPHASE 5 and CLKOS2_FPHASE 3 of the routed
-PLL. The clock of the SDRAM clock's ODDRX1F and the clock of the data
-registers take the same kind of route from their global buffers (TDCC1 and
-TDCC0 in the I/O case), through a quadrant clock, a spine and a branch, and
-nextpnr gives neither a delay.
+Run A is that of the run record *Read capture on a clock of its own*
+(commit a679b8c, floorplan of 59ce87c). P is the LVCMOS33 input buffer (0.956 to 1.055 ns) and
+nextpnr's route from the pad to the capture flip-flop. The flip-flop figures
+are those of the M input of SLOGICB in the Trellis database, because
+nextpnr's report gives the setup only (0 ns) and no hold.
 
-With the assumed figures, every output, the SDRAM clock included, reaches its
-pin 4.0 to 5.0 ns after its clock edge, and the SDRAM sees it 0.4 to 0.6 ns
-later. With a period T of 8 ns a command or write word launched on memory
-edge 0 is taken by the SDRAM clock edge at φ + 4.4 to φ + 5.6 ns. Its setup
-margin is (φ + 4.4) − 5.6 − 1.5 = φ − 2.7 ns, and its hold margin is
-(8 + 4.4) − (φ + 5.6) − 0.8 = 6.0 − φ ns.
+The SDRAM clock edge reaches the part at E = φ + 5.664 to φ + 7.398 ns (clock
+network, ODDRX1F and buffer, flight), and a command or write word launched on
+memory edge 0 at 5.912 to 7.642 ns. The part takes it on the following edge,
+so its setup margin is (φ + 5.664) − 7.642 − 1.5 = φ − 3.478 ns and its hold
+margin is (8 + 5.912) − (φ + 7.398) − 0.8 = 5.714 − φ ns.
 
-The READ command leaves its I/O register on memory edge 0, which is two memory
-cycles after the controller issues it. The SDRAM takes it on the clock edge
-that arrives at φ + 4.4 to φ + 5.6 ns. With CAS latency 3 the first word is
-driven tAC after the second SDRAM edge after that one and held until tOH
-after the third. Adding the board flight back to the FPGA, the word is at
-the FPGA pins from φ + 5.6 + 16 + 5.4 + 0.6 = φ + 27.6 ns at the latest until
-φ + 4.4 + 24 + 2.7 + 0.4 = φ + 31.5 ns at the earliest.
+The READ command leaves its I/O register on memory edge 0, two memory cycles
+after the controller issues it, and the part takes it on edge E. With CAS
+latency 3 the first word is driven tAC after the second part edge after that
+one and held until tOH after the third. At the capture flip-flop of a pin it
+is therefore valid from E + 16 + 5.4 + 0.6 + P at the latest until
+E + 24 + 2.7 + 0.4 + P at the earliest. The clk_capture edge θ after memory
+edge 4 reaches the flip-flop at 32 + θ + 2.5 to 32 + θ + 3.5 ns, which gives
 
-The controller captures it on memory edge 4 (32 ns, CAPTURE_DELAY = 4). That
-edge reaches the input registers at 34.5 to 35.5 ns, so the word must be at
-the pins by 32 + 2.5 − 1.2 − 0.5 = 32.8 ns and stay until
-32 + 3.5 − 0.8 + 1.0 = 35.7 ns. Every figure in these sums except the 8 ns
-period is one of the assumed figures (a) of the table above.
+=====================================  =======================  ==============
+Check                                  Arithmetic               Margin, run A
+=====================================  =======================  ==============
+read setup at the capture flip-flop    θ − φ + 5.102 − P        0.243 ns
+read hold at the capture flip-flop     φ − θ − 3.005 + P        0.652 ns
+command and write setup at the SDRAM   φ − 3.478                1.272 ns
+command and write hold at the SDRAM    5.714 − φ                0.964 ns
+=====================================  =======================  ==============
 
-The same sums with the I/O case's figures put the SDRAM clock at the SDRAM at
-φ + 5.664 to φ + 7.398 ns and a command at 5.912 to 7.642 ns. The read word is
-at the pins from φ + 29.398 until φ + 32.764 ns and is needed there from
-33.067 until 34.829 ns.
+with the largest P of the 64 pins in the setup margin and the smallest in the
+hold margin. Every assumed figure is taken at the end of its range that
+shrinks the margin, and the clock network is counted independently for each
+clock, so the checks hold over the whole range of every assumed figure. The
+two read margins add up to 2.097 ns less the spread of P over the pins, which
+is 1.203 ns in run A (1.406 ns at sdram_b_dq[0], 2.609 ns at sdram_b_dq[7]).
 
-=====================================  ===============  ===========  ===============  ===========  =====
-Check                                  Assumed figures  φ = 4.75 ns  I/O case         φ = 4.75 ns  run M
-=====================================  ===============  ===========  ===============  ===========  =====
-read setup at capture                  5.2 ns − φ       0.45 ns      3.669 ns − φ     −1.081 ns    −1.081 ns
-read hold at capture                   φ − 4.2 ns       0.55 ns      φ − 2.065 ns     2.685 ns     2.685 ns
-command and write setup at the SDRAM   φ − 2.7 ns       2.05 ns      φ − 3.478 ns     1.272 ns     1.272 ns
-command and write hold at the SDRAM    6.0 ns − φ       1.25 ns      5.714 ns − φ     0.964 ns     0.964 ns
-=====================================  ===============  ===========  ===============  ===========  =====
+The phases are set in steps of 0.25 ns, one eighth of the 2 ns VCO period, by
+the top-level parameters SDRAM_PHASE_EIGHTHS (19, φ = 4.75 ns) and
+CAPTURE_PHASE_EIGHTHS (10, θ = 2.5 ns). φ = 4.75 ns keeps the command checks
+of release 1.0 (the step of 4.5 ns gives 1.022 and 1.214 ns, a smallest
+margin larger by 0.06 ns, and was not taken so that the SDRAM clock stays as
+released). The read checks depend on θ − φ only. θ = 2.5 ns was chosen on the routes of
+the I/O case (P of 1.808 to 1.947 ns), where it is the step with the largest
+smallest margin. With the routes of run A the step of 2.25 ns misses read
+setup by 0.007 ns at sdram_b_dq[7], and the step of 2.75 ns would give 0.493
+and 0.402 ns. The PLL settings are given in
+*olenek-cqe clock and reset plan*, section PLL settings.
 
-With the assumed figures the read checks are balanced at φ = 4.7 ns. The
-phase is set in steps of 0.25 ns, one eighth of the 2 ns VCO period, by the
-top-level parameter SDRAM_PHASE_EIGHTHS. The value 19 gives φ = 4.75 ns, the
-step with the largest smallest margin, 0.45 ns. The steps on either side leave
-0.3 ns (4.5 ns) and 0.2 ns (5.0 ns). The PLL settings that the value makes are
-given in *olenek-cqe clock and reset plan*, section PLL settings.
+``make io-timing`` works out the four checks for every pin of both chips from
+the routed committed seed, with the assumed figures above, and fails on a
+negative margin. fpga/check_io_registers.py checks on the routed netlist that
+every data pad has its output and tristate registers in its I/O cell and a
+capture flip-flop on the global clk_capture in the tile beside it, with its
+clk_mem flip-flop in the next tile.
 
-With the I/O case's figures, φ = 4.75 ns misses read setup by 1.081 ns. All
-four checks then hold only for φ from 3.478 to 3.669 ns, and the step of 3.5 ns
-leaves 0.022 ns of command setup. The clock network range is counted
-independently for the SDRAM clock and for the data registers, as above. Run M
-gives the same figures, so the miss of read setup at 19 eighths is the
-design's, not an estimate's. The phase stays at 19 eighths, and the miss is
-listed as a known issue: the window of 0.19 ns rests on assumed SDRAM and
-board figures, and the run record *A capture clock of its own for the SDRAM
-read data* gives the two captures that would centre the read checks.
+Transfer to the memory clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capture edge depends on the board delays, so it is a parameter of the
-controller, and the SDRAM models of the testbench must apply delays that
-place the first word at the same edge.
+The clk_mem flip-flop takes the word on memory edge 5, 8 − θ after the capture
+edge, and the controller takes it one cycle later (CAPTURE_DELAY = 5, memory
+clocks from the READ leaving its I/O register to the clk_mem edge that takes
+the first word). The two clocks come from one PLL, so the transfer is a
+related-clock path rather than a synchronized crossing. Its clocks run on two
+global networks of 2.5 to 3.5 ns each (a), whose skew is up to 1.0 ns. The
+path from the capture flip-flop's clock to the clk_mem flip-flop's input,
+clock to Q included, must therefore be at most 8 − θ − 1.0 − 0 = 4.5 ns and at
+least 1.0 + 0.269 − θ = −1.231 ns. fpga/timing_summary.py checks both bounds
+on every seed (the clock and reset plan, section Crossings). In run A the
+64 paths take 0.968 to 1.332 ns.
 
-With the nominal figures (clock network 3.0 ns, output 1.5 ns, flight 0.5 ns,
-pin to register 1.0 ns) read data reaches the input registers 3.5 ns later,
-relative to the capture clock, than it would with no delays. The controller
-testbench and the SDRAM models of the top-level testbench apply φ = 4.75 ns
-and that 3.5 ns delay to read data. A model drives tAC 5.4 ns and tOH 2.5 ns
-with an invalid value in between, so the first word is valid from 29.65 to
-34.75 ns after the READ leaves on a clk_mem edge. The capture edge at 32 ns
-falls 2.35 ns after the word becomes valid and 2.75 ns before it ends.
-Without the delay the word would be valid from 26.15 to 31.25 ns, and the
-capture would take the invalid value of the model.
+Simulation
+~~~~~~~~~~
 
-The words of a burst follow at memory edges 5 to 11. Single and whole reads
-use the same capture. Synthesis keeps the 64 input registers only while the
-read data reaches a user (the consumer), and fpga/check_io_registers.py checks
-on the routed netlist that they are placed in their I/O cells.
+The simulation has no clock network, pad or board delay, so the SDRAM models
+of the top-level testbench and the controller testbench delay read data by
+D = (SDRAM clock network, ODDRX1F and buffer, two flights, P) − (capture
+clock network). With the figures above D runs from 2.564 + P to 5.498 + P,
+3.970 to 8.107 ns over the pins of run A. The models take the middle of
+that range by default, and ``+sdram_read_end=early`` or ``late`` takes either
+end (cqe_tb_sdram_pkg). A model drives tAC 5.4 ns and tOH 2.7 ns after its
+clock with inverted data in between, so in simulation the first word is valid
+at the capture flip-flop from φ + 21.4 + D to φ + 26.7 + D after the READ
+leaves, against the capture edge at 32 + θ = 34.5 ns. The right word is then
+taken for D from 3.05 to 8.35 ns, which contains the budget's range with the
+read setup margin to spare at the late end and the read hold margin plus the
+flip-flop hold at the early end. The words of a burst follow at memory edges
+6 to 12 in the controller. Single and whole reads use the same capture.
 
 USB FIFO bridge
 ---------------
