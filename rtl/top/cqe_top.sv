@@ -4,7 +4,7 @@ module cqe_top
   // clk_sdram and clk_capture phases in eighths of the 2 ns VCO period, set by the memory
   // timing budget
   parameter int SDRAM_PHASE_EIGHTHS = 19,
-  parameter int CAPTURE_PHASE_EIGHTHS = 10,
+  parameter int CAPTURE_PHASE_EIGHTHS = 11,
   parameter int LED_STRETCH_LOG2 = 22
 ) (
   input  logic        clk_osc,

@@ -25,7 +25,7 @@ module tb_cqe_memory;
   localparam int T_RCD = 3, T_RP = 3, T_RAS = 6, T_RC = 8, T_WR = 2, T_RRD = 2, T_RFC = 9;
   localparam int REFRESH_LIMIT = 960 + 64;
 
-  // clocks, the SDRAM clock lags the memory clock by 3.5 ns and the capture clock by 2.5 ns
+  // clocks, the SDRAM clock lags the memory clock by 3.5 ns and the capture clock by 2.75 ns
   logic clk_engine  = 1'b0;
   logic clk_mem     = 1'b0;
   logic clk_sdram   = 1'b0;
@@ -42,7 +42,7 @@ module tb_cqe_memory;
   end
 
   initial begin
-    #2500;
+    #2750;
     forever #4000 clk_capture = ~clk_capture;
   end
 

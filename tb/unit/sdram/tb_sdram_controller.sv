@@ -8,7 +8,7 @@ module tb_sdram_controller
   parameter int     STREAM_OPS    = 200,
   // clk_sdram and clk_capture after clk_mem, from the SDRAM timing budget
   parameter longint PHASE_PS      = 4750,
-  parameter longint CAPTURE_PS    = 2500,
+  parameter longint CAPTURE_PS    = 2750,
   parameter int     REFRESH_LIMIT = 1040
 );
 

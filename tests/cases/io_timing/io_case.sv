@@ -27,7 +27,7 @@ module io_case (
   logic capture_pll;
   logic clk_bridge;
 
-  // pll 1 as in the design, clk_sdram 19 and clk_capture 10 eighths of the vco period late
+  // pll 1 as in the design, clk_sdram 19 and clk_capture 11 eighths of the vco period late
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS2 = "125",
      FREQUENCY_PIN_CLKOS3 = "125", ICP_CURRENT = "12", LPF_RESISTOR = "8" *)
   EHXPLLL #(
@@ -45,7 +45,7 @@ module io_case (
     .CLKOS3_ENABLE ("ENABLED"),
     .CLKOS3_DIV    (4),
     .CLKOS3_CPHASE (4),
-    .CLKOS3_FPHASE (2)
+    .CLKOS3_FPHASE (3)
   ) pll_main (
     .CLKI (clk_osc), .CLKFB (clk_mem),
     .PHASESEL1 (1'b0), .PHASESEL0 (1'b0), .PHASEDIR (1'b0), .PHASESTEP (1'b0), .PHASELOADREG (1'b0),
