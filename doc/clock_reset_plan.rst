@@ -84,7 +84,7 @@ PLL     Output  Clock        DIV  CPHASE  FPHASE  Frequency  Phase
 1       CLKOP   clk_mem      4    3       0       125 MHz    reference
 1       CLKOS   clk_engine   10   9       0       50 MHz     0
 1       CLKOS2  clk_sdram    4    5       3       125 MHz    4.75 ns, 213.75°
-1       CLKOS3  clk_capture  4    4       2       125 MHz    2.5 ns, 112.5°
+1       CLKOS3  clk_capture  4    4       3       125 MHz    2.75 ns, 123.75°
 2       CLKOP   clk_bridge   6    5       0       100 MHz    0, aligned with
                                                              usb_clk at the pin
 ======  ======  ===========  ===  ======  ======  =========  =====================
@@ -93,9 +93,9 @@ The phase of clk_sdram is 2 CPHASE steps and 3 FPHASE steps after clk_mem,
 19 eighths of the 2 ns VCO period, which is 4.75 ns or 213.75° of the 8 ns
 period. It is set by the top-level parameter SDRAM_PHASE_EIGHTHS (19), from
 which CLKOS2_CPHASE is 3 + (19 div 8) = 5 and CLKOS2_FPHASE is 19 mod 8 = 3.
-The phase of clk_capture is set the same way by CAPTURE_PHASE_EIGHTHS (10):
-CLKOS3_CPHASE is 3 + (10 div 8) = 4 and CLKOS3_FPHASE is 10 mod 8 = 2, which
-is 2.5 ns or 112.5°. Both values are chosen in the specification, section
+The phase of clk_capture is set the same way by CAPTURE_PHASE_EIGHTHS (11):
+CLKOS3_CPHASE is 3 + (11 div 8) = 4 and CLKOS3_FPHASE is 11 mod 8 = 3, which
+is 2.75 ns or 123.75°. Both values are chosen in the specification, section
 Timing budgets, SDRAM. The RST, STDBY and dynamic phase inputs of both PLLs
 are tied inactive, so the design never resets a PLL.
 
@@ -142,7 +142,7 @@ paths, from a capture flip-flop to the clk_mem flip-flop in the next tile, is
 bounded from above by 8 ns − θ less the skew between the two global networks
 and the setup of the flip-flop, and from below by that skew and the hold of
 the flip-flop less θ and the clock to Q. With the assumed skew of 1.0 ns
-these are 4.5 ns and −1.231 ns at θ = 2.5 ns (the specification, section
+these are 4.25 ns and −1.481 ns at θ = 2.75 ns (the specification, section
 Timing budgets, SDRAM). ``fpga/timing_summary.py`` checks the longest path of
 the pair against the upper bound and the shortest against the lower one on
 every seed (``make pnr`` passes it θ from CAPTURE_PHASE_EIGHTHS), and fails

@@ -2127,7 +2127,7 @@ not used, because an I/O cell has one clock for its input, output and
 tristate registers. Times are counted from the clk_mem edge at the PLL output.
 
 ==========================================  =================  ======================
-Figure                                      Value              Run A, seed 1
+Figure                                      Value              Run B, seed 1
 ==========================================  =================  ======================
 clock network to every register             2.5 to 3.5 ns (a)  not modelled
 I/O output register to pin                                     3.012 to 3.542 ns (r)
@@ -2138,11 +2138,11 @@ SDRAM tIS, tIH                              1.5, 0.8 ns (a)
 pin to capture flip-flop, per pin (P)                          1.406 to 2.609 ns (r)
 capture flip-flop setup, hold                                  0, 0.269 ns
 clk_sdram phase φ as placed                 4.75 ns            4.75 ns
-clk_capture phase θ as placed               2.5 ns             2.5 ns
+clk_capture phase θ as placed               2.75 ns            2.75 ns
 ==========================================  =================  ======================
 
-Run A is that of the run record *Read capture on a clock of its own*
-(commit a679b8c, floorplan of 59ce87c). P is the LVCMOS33 input buffer (0.956 to 1.055 ns) and
+Run B is that of the run record *Read capture on a clock of its own*
+(commit 5c07673 for the RTL, floorplan of commit 59ce87c). P is the LVCMOS33 input buffer (0.956 to 1.055 ns) and
 nextpnr's route from the pad to the capture flip-flop. The flip-flop figures
 are those of the M input of SLOGICB in the Trellis database, because
 nextpnr's report gives the setup only (0 ns) and no hold.
@@ -2162,10 +2162,10 @@ E + 24 + 2.7 + 0.4 + P at the earliest. The clk_capture edge θ after memory
 edge 4 reaches the flip-flop at 32 + θ + 2.5 to 32 + θ + 3.5 ns, which gives
 
 =====================================  =======================  ==============
-Check                                  Arithmetic               Margin, run A
+Check                                  Arithmetic               Margin, run B
 =====================================  =======================  ==============
-read setup at the capture flip-flop    θ − φ + 5.102 − P        0.243 ns
-read hold at the capture flip-flop     φ − θ − 3.005 + P        0.652 ns
+read setup at the capture flip-flop    θ − φ + 5.102 − P        0.493 ns
+read hold at the capture flip-flop     φ − θ − 3.005 + P        0.402 ns
 command and write setup at the SDRAM   φ − 3.478                1.272 ns
 command and write hold at the SDRAM    5.714 − φ                0.964 ns
 =====================================  =======================  ==============
@@ -2175,18 +2175,19 @@ hold margin. Every assumed figure is taken at the end of its range that
 shrinks the margin, and the clock network is counted independently for each
 clock, so the checks hold over the whole range of every assumed figure. The
 two read margins add up to 2.097 ns less the spread of P over the pins, which
-is 1.203 ns in run A (1.406 ns at sdram_b_dq[0], 2.609 ns at sdram_b_dq[7]).
+is 1.203 ns in run B (1.406 ns at sdram_b_dq[0], 2.609 ns at sdram_b_dq[7]).
+Both smallest margins are those of SDRAM B, whose four pads of a row share a
+capture tile. SDRAM A has 0.940 and 0.804 ns.
 
 The phases are set in steps of 0.25 ns, one eighth of the 2 ns VCO period, by
 the top-level parameters SDRAM_PHASE_EIGHTHS (19, φ = 4.75 ns) and
-CAPTURE_PHASE_EIGHTHS (10, θ = 2.5 ns). φ = 4.75 ns keeps the command checks
+CAPTURE_PHASE_EIGHTHS (11, θ = 2.75 ns). φ = 4.75 ns keeps the command checks
 of release 1.0 (the step of 4.5 ns gives 1.022 and 1.214 ns, a smallest
 margin larger by 0.06 ns, and was not taken so that the SDRAM clock stays as
-released). The read checks depend on θ − φ only. θ = 2.5 ns was chosen on the routes of
-the I/O case (P of 1.808 to 1.947 ns), where it is the step with the largest
-smallest margin. With the routes of run A the step of 2.25 ns misses read
-setup by 0.007 ns at sdram_b_dq[7], and the step of 2.75 ns would give 0.493
-and 0.402 ns. The PLL settings are given in
+released). The read checks depend on θ − φ only, and θ = 2.75 ns is the step with the
+largest smallest margin on the routes of run B. The step of 2.5 ns gives 0.243
+and 0.652 ns (run A, whose routed configuration differs from run B's only in
+the phase of CLKOS3), and the step of 3.0 ns 0.743 and 0.152 ns. The PLL settings are given in
 *olenek-cqe clock and reset plan*, section PLL settings.
 
 ``make io-timing`` works out the four checks for every pin of both chips from
@@ -2206,10 +2207,10 @@ the first word). The two clocks come from one PLL, so the transfer is a
 related-clock path rather than a synchronized crossing. Its clocks run on two
 global networks of 2.5 to 3.5 ns each (a), whose skew is up to 1.0 ns. The
 path from the capture flip-flop's clock to the clk_mem flip-flop's input,
-clock to Q included, must therefore be at most 8 − θ − 1.0 − 0 = 4.5 ns and at
-least 1.0 + 0.269 − θ = −1.231 ns. fpga/timing_summary.py checks both bounds
-on every seed (the clock and reset plan, section Crossings). In run A the
-64 paths take 0.968 to 1.332 ns.
+clock to Q included, must therefore be at most 8 − θ − 1.0 − 0 = 4.25 ns and at
+least 1.0 + 0.269 − θ = −1.481 ns. fpga/timing_summary.py checks both bounds
+on every seed (the clock and reset plan, section Crossings). In run B the
+64 paths take 0.968 to 1.332 ns, nextpnr's clock to Q of 0.46 ns included.
 
 Simulation
 ~~~~~~~~~~
@@ -2218,13 +2219,13 @@ The simulation has no clock network, pad or board delay, so the SDRAM models
 of the top-level testbench and the controller testbench delay read data by
 D = (SDRAM clock network, ODDRX1F and buffer, two flights, P) − (capture
 clock network). With the figures above D runs from 2.564 + P to 5.498 + P,
-3.970 to 8.107 ns over the pins of run A. The models take the middle of
+3.970 to 8.107 ns over the pins of run B. The models take the middle of
 that range by default, and ``+sdram_read_end=early`` or ``late`` takes either
 end (cqe_tb_sdram_pkg). A model drives tAC 5.4 ns and tOH 2.7 ns after its
 clock with inverted data in between, so in simulation the first word is valid
 at the capture flip-flop from φ + 21.4 + D to φ + 26.7 + D after the READ
-leaves, against the capture edge at 32 + θ = 34.5 ns. The right word is then
-taken for D from 3.05 to 8.35 ns, which contains the budget's range with the
+leaves, against the capture edge at 32 + θ = 34.75 ns. The right word is then
+taken for D from 3.30 to 8.60 ns, which contains the budget's range with the
 read setup margin to spare at the late end and the read hold margin plus the
 flip-flop hold at the early end. The words of a burst follow at memory edges
 6 to 12 in the controller. Single and whole reads use the same capture.

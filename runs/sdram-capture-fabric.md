@@ -10,7 +10,7 @@ tristate registers run on clk_mem.
 ## Fix
 
 Read data of each pad is now sampled by a fabric flip-flop on clk_capture (PLL 1 CLKOS3, 125 MHz,
-θ = 2.5 ns after clk_mem) and passed to a clk_mem flip-flop, which the controller reads one
+θ = 2.75 ns after clk_mem) and passed to a clk_mem flip-flop, which the controller reads one
 memory cycle later than before (CAPTURE_DELAY 5). The floorplan script puts the capture flip-flop
 in the logic tile nearest the pad and the clk_mem flip-flop in the next tile inward. The
 second-release plan put both in one tile, which nextpnr 0.11.1 does not allow: its placement
@@ -22,8 +22,8 @@ I/O capture behind an input delay, which the plan keeps as the fallback, was not
 it rests on a delay-cell figure that no tool here gives.
 
 The transfer from clk_capture to clk_mem is bounded in fpga/timing_summary.py as a related-clock
-path: at most 8 − θ − 1.0 = 4.5 ns from clock to the clk_mem flip-flop's input and at least
-1.0 + 0.269 − θ = −1.231 ns, with the skew of 1.0 ns between the two global networks (each assumed
+path: at most 8 − θ − 1.0 = 4.25 ns from clock to the clk_mem flip-flop's input and at least
+1.0 + 0.269 − θ = −1.481 ns, with the skew of 1.0 ns between the two global networks (each assumed
 2.5 to 3.5 ns) and the SLOGICB hold of 0.269 ns. fpga/io_timing.py now works out the read,
 command and write margins of every SDRAM pin with the routed figures and fails on a negative one,
 and refuses I/O registers on an inverted clock or behind an input delay.
@@ -54,7 +54,23 @@ SDRAM b command and write             56 pins  setup margin +1.272 ns (sdram_b_a
 114 pins, registers in I/O cells: 114 output, 64 tristate, 0 input; 64 fabric capture pairs beside their pads; 0 missing
 ```
 
-| Figure, seed 1 | Release 1.0 (run M) | Run A |
+Run A was placed with θ = 2.5 ns, the step that the I/O case's routes favoured. Its pad routes
+make 2.75 ns the step with the largest smallest read margin (0.402 against 0.243 ns), so the top
+level was set to CAPTURE_PHASE_EIGHTHS 11 and run B placed and routed the changed netlist (RTL of
+commit 5c07673, the same floorplan, θ passed to the summary as 2.75 ns). It placed in 448 s and
+routed in 1,324 s, and its routed configuration differs from run A's in one line,
+`word: CLKOS3_FPHASE 011` for `010`. Every clock figure, crossing, pad route and transfer is
+therefore run A's, and only the read margins move by 0.25 ns. Run B is the design as committed.
+
+```
+clk_capture          clk_mem                  64   1.33 ns   4.25 ns   0.89 ns  -1.48 ns  within
+timing_summary: 5 clocks met, 9 crossings and 1 related transfers within bounds, no hold violation
+pll_main CLKOS3 clk_capture   125.00 MHz  phase +1.375 VCO periods = +2.750 ns after CLKOP
+SDRAM a read on clk_capture           32 pins  setup margin +0.940 ns (sdram_a_dq[2])  hold margin +0.804 ns (sdram_a_dq[0])
+SDRAM b read on clk_capture           32 pins  setup margin +0.493 ns (sdram_b_dq[7])  hold margin +0.402 ns (sdram_b_dq[0])
+```
+
+| Figure, seed 1 | Release 1.0 (run M) | Runs A and B |
 |---|---|---|
 | clk_engine, 50 MHz | 53.61 MHz | 53.94 MHz |
 | clk_mem, 125 MHz | 141.30 MHz | 131.25 MHz |
@@ -63,10 +79,10 @@ SDRAM b command and write             56 pins  setup margin +1.272 ns (sdram_b_a
 | clk_bridge, 100 MHz | 110.11 MHz | 113.78 MHz |
 | hold violations, shortest same-clock arrival | 0, 0.47 ns | 0, 0.47 ns |
 | longest crossing against 8 ns | 6.16 ns | 5.82 ns (clk_mem to link.side_clk[0]) |
-| SDRAM read setup, worst pin | −1.081 ns | +0.243 ns (sdram_b_dq[7]) |
-| SDRAM read hold, worst pin | +2.685 ns | +0.652 ns (sdram_b_dq[0]) |
+| SDRAM read setup, worst pin | −1.081 ns | +0.243 ns at θ = 2.5 ns, +0.493 ns at 2.75 ns (sdram_b_dq[7]) |
+| SDRAM read hold, worst pin | +2.685 ns | +0.652 ns at θ = 2.5 ns, +0.402 ns at 2.75 ns (sdram_b_dq[0]) |
 | command and write setup, hold | 1.272, 0.964 ns | 1.272, 0.964 ns |
-| capture to clk_mem transfer, 64 paths | none | 0.968 to 1.332 ns arrival, within 4.50 and −1.23 ns |
+| capture to clk_mem transfer, 64 paths | none | 0.968 to 1.332 ns arrival, within 4.25 and −1.48 ns at θ = 2.75 ns |
 | logic cells, flip-flops | 68,499, 40,772 | 68,536, 40,912 |
 
 The transfer arrival is nextpnr's, clock to Q (0.46 ns in its model) included; the summary's
@@ -77,75 +93,75 @@ buffer, although every capture flip-flop sits in the tile next to its pad: the f
 share one tile, and the router reaches some of its flip-flops through longer wires. SDRAM A's
 routes lie within 0.354 ns of each other. The spread of SDRAM B sets both read margins.
 
-Every pin, from `make io-timing` of run A (pad to capture includes the LVCMOS33 input buffer of
+Every pin, from `make io-timing` of run B (pad to capture includes the LVCMOS33 input buffer of
 0.956 to 1.055 ns, transfer is nextpnr's arrival at the clk_mem flip-flop, margins in ns):
 
 | Pin | Capture, clk_mem tile | Pad to capture | Transfer | Read setup | Read hold |
 |---|---|---|---|---|---|
-| sdram_a_dq[0] | X69/Y2, X69/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[1] | X69/Y2, X69/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[2] | X71/Y2, X71/Y3 | 2.063 to 2.162 | 0.975 to 1.056 | +0.690 | +1.309 |
-| sdram_a_dq[3] | X71/Y2, X71/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[4] | X74/Y2, X74/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[5] | X74/Y2, X74/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[6] | X76/Y2, X76/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[7] | X76/Y2, X76/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[8] | X78/Y2, X78/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[9] | X78/Y2, X78/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[10] | X80/Y2, X80/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[11] | X80/Y2, X80/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[12] | X83/Y2, X83/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[13] | X83/Y2, X83/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[14] | X85/Y2, X85/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[15] | X85/Y2, X85/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[16] | X96/Y2, X96/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[17] | X96/Y2, X96/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[18] | X98/Y2, X98/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[19] | X98/Y2, X98/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[20] | X101/Y2, X101/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[21] | X101/Y2, X101/Y3 | 1.846 to 1.945 | 0.982 to 1.063 | +0.907 | +1.092 |
-| sdram_a_dq[22] | X103/Y2, X103/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[23] | X103/Y2, X103/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[24] | X105/Y2, X105/Y3 | 2.056 to 2.155 | 0.975 to 1.056 | +0.697 | +1.302 |
-| sdram_a_dq[25] | X105/Y2, X105/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[26] | X107/Y2, X107/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[27] | X107/Y2, X107/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[28] | X110/Y2, X110/Y3 | 1.910 to 2.009 | 0.975 to 1.056 | +0.843 | +1.156 |
-| sdram_a_dq[29] | X110/Y2, X110/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +0.905 | +1.094 |
-| sdram_a_dq[30] | X112/Y2, X112/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +0.945 | +1.054 |
-| sdram_a_dq[31] | X112/Y2, X112/Y3 | 1.846 to 1.945 | 0.982 to 1.063 | +0.907 | +1.092 |
-| sdram_b_dq[0] | X124/Y56, X123/Y56 | 1.406 to 1.505 | 1.085 to 1.166 | +1.347 | +0.652 |
-| sdram_b_dq[1] | X124/Y56, X123/Y56 | 2.028 to 2.127 | 1.251 to 1.332 | +0.725 | +1.274 |
-| sdram_b_dq[2] | X124/Y56, X123/Y56 | 1.705 to 1.804 | 0.968 to 1.049 | +1.048 | +0.951 |
-| sdram_b_dq[3] | X124/Y56, X123/Y56 | 1.854 to 1.953 | 0.971 to 1.052 | +0.899 | +1.100 |
-| sdram_b_dq[4] | X124/Y71, X123/Y71 | 1.751 to 1.850 | 1.242 to 1.323 | +1.002 | +0.997 |
-| sdram_b_dq[5] | X124/Y71, X123/Y71 | 2.171 to 2.270 | 1.085 to 1.166 | +0.582 | +1.417 |
-| sdram_b_dq[6] | X124/Y71, X123/Y71 | 1.705 to 1.804 | 0.968 to 1.049 | +1.048 | +0.951 |
-| sdram_b_dq[7] | X124/Y71, X123/Y71 | 2.510 to 2.609 | 0.971 to 1.052 | +0.243 | +1.756 |
-| sdram_b_dq[8] | X124/Y74, X123/Y74 | 1.860 to 1.959 | 1.085 to 1.166 | +0.893 | +1.106 |
-| sdram_b_dq[9] | X124/Y74, X123/Y74 | 2.195 to 2.294 | 0.971 to 1.052 | +0.558 | +1.441 |
-| sdram_b_dq[10] | X124/Y74, X123/Y74 | 1.853 to 1.952 | 0.968 to 1.049 | +0.900 | +1.099 |
-| sdram_b_dq[11] | X124/Y74, X123/Y74 | 1.854 to 1.953 | 1.251 to 1.332 | +0.899 | +1.100 |
-| sdram_b_dq[12] | X124/Y77, X123/Y77 | 1.406 to 1.505 | 0.968 to 1.049 | +1.347 | +0.652 |
-| sdram_b_dq[13] | X124/Y77, X123/Y77 | 2.203 to 2.302 | 0.971 to 1.052 | +0.550 | +1.449 |
-| sdram_b_dq[14] | X124/Y77, X123/Y77 | 1.853 to 1.952 | 1.085 to 1.166 | +0.900 | +1.099 |
-| sdram_b_dq[15] | X124/Y77, X123/Y77 | 2.277 to 2.376 | 1.251 to 1.332 | +0.476 | +1.523 |
-| sdram_b_dq[16] | X124/Y80, X123/Y80 | 2.324 to 2.423 | 1.242 to 1.323 | +0.429 | +1.570 |
-| sdram_b_dq[17] | X124/Y80, X123/Y80 | 2.203 to 2.302 | 1.085 to 1.166 | +0.550 | +1.449 |
-| sdram_b_dq[18] | X124/Y80, X123/Y80 | 1.852 to 1.951 | 0.968 to 1.049 | +0.901 | +1.098 |
-| sdram_b_dq[19] | X124/Y80, X123/Y80 | 1.847 to 1.946 | 0.971 to 1.052 | +0.906 | +1.093 |
-| sdram_b_dq[20] | X124/Y83, X123/Y83 | 1.860 to 1.959 | 1.085 to 1.166 | +0.893 | +1.106 |
-| sdram_b_dq[21] | X124/Y83, X123/Y83 | 2.171 to 2.270 | 0.971 to 1.052 | +0.582 | +1.417 |
-| sdram_b_dq[22] | X124/Y83, X123/Y83 | 2.121 to 2.220 | 0.968 to 1.049 | +0.632 | +1.367 |
-| sdram_b_dq[23] | X124/Y83, X123/Y83 | 1.854 to 1.953 | 1.251 to 1.332 | +0.899 | +1.100 |
-| sdram_b_dq[24] | X124/Y86, X123/Y86 | 1.692 to 1.791 | 1.242 to 1.323 | +1.061 | +0.938 |
-| sdram_b_dq[25] | X124/Y86, X123/Y86 | 1.751 to 1.850 | 1.085 to 1.166 | +1.002 | +0.997 |
-| sdram_b_dq[26] | X124/Y86, X123/Y86 | 1.866 to 1.965 | 0.968 to 1.049 | +0.887 | +1.112 |
-| sdram_b_dq[27] | X124/Y86, X123/Y86 | 1.847 to 1.946 | 0.971 to 1.052 | +0.906 | +1.093 |
-| sdram_b_dq[28] | X124/Y89, X123/Y89 | 1.406 to 1.505 | 0.968 to 1.049 | +1.347 | +0.652 |
-| sdram_b_dq[29] | X124/Y89, X123/Y89 | 2.201 to 2.300 | 1.085 to 1.166 | +0.552 | +1.447 |
-| sdram_b_dq[30] | X124/Y89, X123/Y89 | 1.847 to 1.946 | 1.242 to 1.323 | +0.906 | +1.093 |
-| sdram_b_dq[31] | X124/Y89, X123/Y89 | 2.197 to 2.296 | 0.971 to 1.052 | +0.556 | +1.443 |
+| sdram_a_dq[0] | X69/Y2, X69/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[1] | X69/Y2, X69/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[2] | X71/Y2, X71/Y3 | 2.063 to 2.162 | 0.975 to 1.056 | +0.940 | +1.059 |
+| sdram_a_dq[3] | X71/Y2, X71/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[4] | X74/Y2, X74/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[5] | X74/Y2, X74/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[6] | X76/Y2, X76/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[7] | X76/Y2, X76/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[8] | X78/Y2, X78/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[9] | X78/Y2, X78/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[10] | X80/Y2, X80/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[11] | X80/Y2, X80/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[12] | X83/Y2, X83/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[13] | X83/Y2, X83/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[14] | X85/Y2, X85/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[15] | X85/Y2, X85/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[16] | X96/Y2, X96/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[17] | X96/Y2, X96/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[18] | X98/Y2, X98/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[19] | X98/Y2, X98/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[20] | X101/Y2, X101/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[21] | X101/Y2, X101/Y3 | 1.846 to 1.945 | 0.982 to 1.063 | +1.157 | +0.842 |
+| sdram_a_dq[22] | X103/Y2, X103/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[23] | X103/Y2, X103/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[24] | X105/Y2, X105/Y3 | 2.056 to 2.155 | 0.975 to 1.056 | +0.947 | +1.052 |
+| sdram_a_dq[25] | X105/Y2, X105/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[26] | X107/Y2, X107/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[27] | X107/Y2, X107/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[28] | X110/Y2, X110/Y3 | 1.910 to 2.009 | 0.975 to 1.056 | +1.093 | +0.906 |
+| sdram_a_dq[29] | X110/Y2, X110/Y3 | 1.848 to 1.947 | 0.982 to 1.063 | +1.155 | +0.844 |
+| sdram_a_dq[30] | X112/Y2, X112/Y3 | 1.808 to 1.907 | 0.975 to 1.056 | +1.195 | +0.804 |
+| sdram_a_dq[31] | X112/Y2, X112/Y3 | 1.846 to 1.945 | 0.982 to 1.063 | +1.157 | +0.842 |
+| sdram_b_dq[0] | X124/Y56, X123/Y56 | 1.406 to 1.505 | 1.085 to 1.166 | +1.597 | +0.402 |
+| sdram_b_dq[1] | X124/Y56, X123/Y56 | 2.028 to 2.127 | 1.251 to 1.332 | +0.975 | +1.024 |
+| sdram_b_dq[2] | X124/Y56, X123/Y56 | 1.705 to 1.804 | 0.968 to 1.049 | +1.298 | +0.701 |
+| sdram_b_dq[3] | X124/Y56, X123/Y56 | 1.854 to 1.953 | 0.971 to 1.052 | +1.149 | +0.850 |
+| sdram_b_dq[4] | X124/Y71, X123/Y71 | 1.751 to 1.850 | 1.242 to 1.323 | +1.252 | +0.747 |
+| sdram_b_dq[5] | X124/Y71, X123/Y71 | 2.171 to 2.270 | 1.085 to 1.166 | +0.832 | +1.167 |
+| sdram_b_dq[6] | X124/Y71, X123/Y71 | 1.705 to 1.804 | 0.968 to 1.049 | +1.298 | +0.701 |
+| sdram_b_dq[7] | X124/Y71, X123/Y71 | 2.510 to 2.609 | 0.971 to 1.052 | +0.493 | +1.506 |
+| sdram_b_dq[8] | X124/Y74, X123/Y74 | 1.860 to 1.959 | 1.085 to 1.166 | +1.143 | +0.856 |
+| sdram_b_dq[9] | X124/Y74, X123/Y74 | 2.195 to 2.294 | 0.971 to 1.052 | +0.808 | +1.191 |
+| sdram_b_dq[10] | X124/Y74, X123/Y74 | 1.853 to 1.952 | 0.968 to 1.049 | +1.150 | +0.849 |
+| sdram_b_dq[11] | X124/Y74, X123/Y74 | 1.854 to 1.953 | 1.251 to 1.332 | +1.149 | +0.850 |
+| sdram_b_dq[12] | X124/Y77, X123/Y77 | 1.406 to 1.505 | 0.968 to 1.049 | +1.597 | +0.402 |
+| sdram_b_dq[13] | X124/Y77, X123/Y77 | 2.203 to 2.302 | 0.971 to 1.052 | +0.800 | +1.199 |
+| sdram_b_dq[14] | X124/Y77, X123/Y77 | 1.853 to 1.952 | 1.085 to 1.166 | +1.150 | +0.849 |
+| sdram_b_dq[15] | X124/Y77, X123/Y77 | 2.277 to 2.376 | 1.251 to 1.332 | +0.726 | +1.273 |
+| sdram_b_dq[16] | X124/Y80, X123/Y80 | 2.324 to 2.423 | 1.242 to 1.323 | +0.679 | +1.320 |
+| sdram_b_dq[17] | X124/Y80, X123/Y80 | 2.203 to 2.302 | 1.085 to 1.166 | +0.800 | +1.199 |
+| sdram_b_dq[18] | X124/Y80, X123/Y80 | 1.852 to 1.951 | 0.968 to 1.049 | +1.151 | +0.848 |
+| sdram_b_dq[19] | X124/Y80, X123/Y80 | 1.847 to 1.946 | 0.971 to 1.052 | +1.156 | +0.843 |
+| sdram_b_dq[20] | X124/Y83, X123/Y83 | 1.860 to 1.959 | 1.085 to 1.166 | +1.143 | +0.856 |
+| sdram_b_dq[21] | X124/Y83, X123/Y83 | 2.171 to 2.270 | 0.971 to 1.052 | +0.832 | +1.167 |
+| sdram_b_dq[22] | X124/Y83, X123/Y83 | 2.121 to 2.220 | 0.968 to 1.049 | +0.882 | +1.117 |
+| sdram_b_dq[23] | X124/Y83, X123/Y83 | 1.854 to 1.953 | 1.251 to 1.332 | +1.149 | +0.850 |
+| sdram_b_dq[24] | X124/Y86, X123/Y86 | 1.692 to 1.791 | 1.242 to 1.323 | +1.311 | +0.688 |
+| sdram_b_dq[25] | X124/Y86, X123/Y86 | 1.751 to 1.850 | 1.085 to 1.166 | +1.252 | +0.747 |
+| sdram_b_dq[26] | X124/Y86, X123/Y86 | 1.866 to 1.965 | 0.968 to 1.049 | +1.137 | +0.862 |
+| sdram_b_dq[27] | X124/Y86, X123/Y86 | 1.847 to 1.946 | 0.971 to 1.052 | +1.156 | +0.843 |
+| sdram_b_dq[28] | X124/Y89, X123/Y89 | 1.406 to 1.505 | 0.968 to 1.049 | +1.597 | +0.402 |
+| sdram_b_dq[29] | X124/Y89, X123/Y89 | 2.201 to 2.300 | 1.085 to 1.166 | +0.802 | +1.197 |
+| sdram_b_dq[30] | X124/Y89, X123/Y89 | 1.847 to 1.946 | 1.242 to 1.323 | +1.156 | +0.843 |
+| sdram_b_dq[31] | X124/Y89, X123/Y89 | 2.197 to 2.296 | 0.971 to 1.052 | +0.806 | +1.193 |
 
 ## Seen to fail
 
@@ -158,9 +174,10 @@ io-timing-check` and `make timing-summary-check` fail with their own messages.
 
 ## Simulation at both ends
 
-The SDRAM models delay read data by the budget's range of D with run A's P, 3.970 to 8.107 ns
-(cqe_tb_sdram_pkg). In simulation the word is taken right for D from 3.05 to 8.35 ns at θ = 2.5 ns
-and φ = 4.75 ns, which the following runs (commit 03e8057) confirm on both sides:
+The SDRAM models delay read data by the budget's range of D with the routed P, 3.970 to 8.107 ns
+(cqe_tb_sdram_pkg), which does not depend on θ. In simulation the word is taken right for D from
+3.05 to 8.35 ns at θ = 2.5 ns and from 3.30 to 8.60 ns at θ = 2.75 ns, with φ = 4.75 ns. The
+following runs at θ = 2.5 ns (commit 03e8057) confirm the window on both sides:
 
 | Read data delay | consumer_readback | controller testbench, seed 1 |
 |---|---|---|
