@@ -177,32 +177,40 @@ io-timing-check` and `make timing-summary-check` fail with their own messages.
 The SDRAM models delay read data by the budget's range of D with the routed P, 3.970 to 8.107 ns
 (cqe_tb_sdram_pkg), which does not depend on θ. In simulation the word is taken right for D from
 3.05 to 8.35 ns at θ = 2.5 ns and from 3.30 to 8.60 ns at θ = 2.75 ns, with φ = 4.75 ns. The
-following runs at θ = 2.5 ns (commit 03e8057) confirm the window on both sides:
+following runs confirm the window on both sides, at θ = 2.5 ns (commit 03e8057) and at θ = 2.75 ns
+(commit 9782d4d):
 
-| Read data delay | consumer_readback | controller testbench, seed 1 |
-|---|---|---|
-| 2.950 ns | `FAIL consumer_readback: consumer checked 0 of 1058 completions after 1500 us` | `ERROR 201244000 ps: line 002a3 read beat 0 data dbbeec0c…` |
-| 3.100 ns | pass | pass |
-| 3.970 ns (early end) | pass | pass |
-| 8.107 ns (late end) | pass | pass |
-| 8.300 ns | pass | pass |
-| 8.450 ns | `FAIL consumer_readback: consumer checked 0 of 1058 completions after 1500 us` | `ERROR 201244000 ps: line 002a3 read beat 0 data 48ddf8d2…` |
+| θ | Read data delay | consumer_readback | controller testbench, seed 1 |
+|---|---|---|---|
+| 2.5 ns | 2.950 ns | `FAIL consumer_readback: consumer checked 0 of 1058 completions after 1500 us` | `ERROR 201244000 ps: line 002a3 read beat 0 data dbbeec0c…` |
+| 2.5 ns | 3.100, 3.970, 8.107, 8.300 ns | pass | pass |
+| 2.5 ns | 8.450 ns | `FAIL consumer_readback: …` as above | `ERROR 201244000 ps: line 002a3 read beat 0 data 48ddf8d2…` |
+| 2.75 ns | 3.150 ns | `FAIL consumer_readback: consumer checked 0 of 1058 completions after 1500 us` | `ERROR 201244000 ps: line 002a3 read beat 0 data dbbeec0c…` |
+| 2.75 ns | 3.450, 3.970, 8.107, 8.450 ns | pass | pass |
+| 2.75 ns | 8.750 ns | `FAIL consumer_readback: …` as above | `ERROR 201244000 ps: line 002a3 read beat 0 data 48ddf8d2…` |
 
-consumer_ring_fill behaves the same at 2.95, 3.10, 8.30 and 8.45 ns. With D near the late end, the
-controller testbench first reported `bus contention at the FPGA pins` at every read to write
+3.970 and 8.107 ns are the early and late ends, run as `consumer_readback@early` and `@late` and
+as `seed1_early` and `seed1_late` of the controller testbench. consumer_ring_fill behaves the
+same at 2.95, 3.10, 8.30 and 8.45 ns with θ = 2.5 ns, and passes at both ends with 2.75 ns.
+
+With D near the late end, the controller testbench first reported `bus contention at the FPGA pins` at every read to write
 turnaround of seeds 1 and 2, because it compared the delayed read data with the FPGA's drivers
 switching at their register edge. It now turns the drivers on at their earliest and off at their
 latest on the same time scale (the tristate path of 3.056 to 3.681 ns, the networks and P), and
 seeds 1 and 2 and seed 1 at both ends pass. The CI list runs consumer_readback and
-consumer_ring_fill at each end in addition to the nominal set. smoke, reset_memory,
-reset_memory_sweep, runs_one_to_eight, dr07_staging_burst, consumer_reset_memory and the self
-test passed at the nominal delay; the whole CI set was not run here.
+consumer_ring_fill at each end in addition to the nominal set. At θ = 2.75 ns smoke,
+reset_memory, reset_memory_sweep, dr07_staging_burst, consumer_reset_memory and the self test
+passed at the nominal delay (runs_one_to_eight as well at 2.5 ns), and the memory unit testbench
+passed in its full and memory-reset configurations; the whole CI set was not run here.
 
 ## Not checked
 
-Only seed 1 was placed and routed; seeds 2 to 4, the bitstream and the rest of `make full`
-(coverage, netlist smoke test, four-state run, rate runs, collision run, models, out-of-context
-runs) were not run on this netlist. The planted faults of the unit testbenches were not run. The
+Only seed 1 was placed and routed (runs A and B); seeds 2 to 4, the bitstream and the rest of
+`make full` (coverage, netlist smoke test, four-state run, rate runs, collision run, models,
+out-of-context runs, among them the memory unit with clk_capture at 167 MHz) were not run on this
+netlist. `make test` was not run as a whole: lint, the pin plan check, the timing summary check
+and the I/O timing check passed, synthesis and packing passed within `make pnr`, and the planted
+faults of `make faults` and of the unit testbenches were not run. The
 clock network delays and their skew remain assumed, and the fabric flip-flop's setup and hold are
 taken from the Trellis database because nextpnr gives neither. The routed pad routes of seeds
 other than the committed one are not read by any check.
