@@ -100,6 +100,7 @@ module cqe_core
   logic            probe_busy;
   logic            configure_done;
   logic [9:0]      configure_cq;
+  logic [3:0]      event_discarded;
   logic [GENERATION_W-1:0] configure_generation;
   logic            eq_config_valid;
   logic [5:0]      eq_config_eq;
@@ -192,7 +193,6 @@ module cqe_core
   // queue slices
   logic [3:0]                 event_valid;
   logic [3:0]                 event_ready;
-  logic [3:0]                 event_discarded;
   event_request_t [3:0]       event_request;
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
