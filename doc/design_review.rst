@@ -17,12 +17,13 @@ consumer\_ run the whole device with the consumer reading back every
 completion, and they are described under Consumer-side top-level scenarios.
 The scenarios named host\_ reach the device only through its pins, with
 every register access made by the bridge host model, and their results are
-given under Host-side top-level scenarios. All 41 scenarios of ``make sim``,
-the self-test included, passed on commit 940636a (``make sim
-SIM_PARALLEL=3``). On commit 8054a4d, with the five host_trace\_ scenarios
-added, 45 of the 46 passed. consumer_reset_memory failed on the memory
-unit's check that a read beat never overwrites a waiting one, in its memory
-reset, which is a known issue of the earlier RTL and not changed here. The protocol models are
+given under Host-side top-level scenarios. The scenarios named secded\_
+inject SECDED errors through the memories' hierarchy, and those named
+configure\_ configure queues in mid-traffic. A name that ends in @early or
+@late runs its scenario with the SDRAM read data at that end of its window,
+and one that ends in _fifo_early or _fifo_late runs it with the USB FIFO
+outputs 1.0 or 7.0 ns after usb_clk. The 72 scenarios of ``make sim`` and the
+self-test passed on commit 5637640 in ``make test``. The protocol models are
 checked by ``make model``, and each mutant named below is a planted fault that
 ``make model-mutants`` must see fail. tb_slice, tb_event_unit,
 tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit
@@ -255,9 +256,11 @@ and a planted fault where one is named.
      - The path from the SDRAM capture clock to the memory clock was not
        timed.
      - medium
-     - Fixed at the cause. There is no capture clock. Read data is captured
-       on the memory clock in the I/O cells, and the clk_sdram phase places
-       the eye.
+     - Fixed at the cause in release 1.0, where read data was captured on
+       the memory clock in the I/O cells and the clk_sdram phase placed the
+       eye. The second release captures read data on clk_capture again, in
+       the fabric beside each pad, and times the transfer to the memory clock
+       as a related-clock path (finding DR-14).
      - specification, section Timing budgets, SDRAM, the run record *SDRAM
        pad registers in the I/O cells* and fpga/check_io_registers.py on the
        routed netlist. It has not been run on a routed whole design with
@@ -693,6 +696,87 @@ figures are in the run record *Rates with the pipelined memory writer*.
      - tb_cqe_memory cases replay_title_skipped, reset_unpushed and
        line_after_event
 
+Second release
+==============
+
+The plan for the second release (the flow-hash layout per queue, sound
+configures in mid-traffic, the SDRAM read capture and the USB bridge clock
+closed, and the reset rewrite proved) was reviewed as text against the
+requirements and the documents of release 1.0, working cases through
+ordinary operation, mode changes and budgets. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-13
+     - The host configures CQ 0 to 1023 in order, then again in the same
+       order to move every queue to layout 1. With configure generations
+       counted modulo 64 over all CQs, each CQ gets its old generation back,
+       so an unpolled event of the old ring looks current. The consumer
+       reads positions that were never written, counts layout errors, rings
+       a doorbell past the producer, and the CQ enters its error state. A
+       pending event survives the configure, an engine reset followed by
+       configuring in power-up order makes stale EQ entries look current,
+       and the completions that a configure closes are reported only by
+       events that the consumer passes over.
+     - high
+     - Fixed. Each configure or disable gives its CQ that CQ's own
+       generation plus one, kept with the CQ to EQ map in the arm-state word
+       through resets. The command travels through the slice's event FIFO
+       behind every earlier request, carries the final event of the old
+       configuration and drops the pending event, and the register block
+       holds it while an arm of its CQ is in flight. Event entries carry the
+       EQ epoch, the count of the EQ's configures kept through resets, which
+       the consumer compares with the owner bit, and the number of
+       completions they report. EVENT_DISCARDED and CONSUMER_DISCARDED count
+       the completions of dropped and passed-over events, so completions
+       sent equal those checked plus those counted as discarded.
+     - configure_all_twice (every CQ twice in order, layouts switched,
+       events unpolled, 17,356 completions accounted for),
+       configure_each_state, configure_after_engine_reset,
+       consumer_reconfigure; each of the first three fails on release 1.0
+       and on its row of ``make sim-check-breaks``; tb_event_unit, tb_slice,
+       tb_configure_hold; runs/configure-scenarios.md
+   * - DR-14
+     - Fabric capture at θ = 2.75 ns leaves 5.25 ns to the memory-clock
+       register. The two global networks are each assumed 2.5 to 3.5 ns and
+       nextpnr models neither, so up to 1.0 ns comes off. The crossing table
+       bounds every pair at the shorter period, 8 ns, so a capture register
+       far from its memory-clock register would pass every check and read
+       wrong data, and nothing checks hold on the pair.
+     - high
+     - Fixed. Each capture register is placed beside its pad and its
+       memory-clock register in the next logic tile inward, both outside the
+       SDRAM region, by fixed sites of the floorplan script. nextpnr admits
+       one clock per logic tile, so the two registers cannot share a tile.
+       The pair is a related-clock transfer with a maximum bound (4.25 ns)
+       and a minimum bound (−1.481 ns) in the timing summary, which refuses
+       any other pair that involves the capture clock.
+     - ``make timing-summary-check`` (six related-clock cases fail),
+       the timing summary of every seed of ``make pnr-seeds``, ``make
+       io-timing`` (read, command and write margins of all 64 pins, fails on
+       a negative one); runs/sdram-capture-fabric.md
+   * - DR-15
+     - A rule that the reset copies sample the synchronizer's last stage
+       would release their loads one cycle after the groups left on that
+       stage, and a comparison of the rewrite before and after would differ
+       in the first cycle after every reset pulse.
+     - medium
+     - Fixed as built. fpga/reset_polarity.py refuses any copy that is not
+       an exact duplicate of its source, and more settling would be a
+       further stage of the reset synchronizer in the RTL (*olenek-cqe clock
+       and reset plan*, section Reset nets on the FPGA).
+     - ``make reset-equiv`` (the whole netlist after the rewrite proved
+       equal to the netlist before it; an unflipped rewrite and a copy moved
+       one stage on are caught), ``make reset-polarity-check`` (the same on
+       the check case in CI); runs/reset-rewrite-proof.md
+
 Consumer-side top-level scenarios
 =================================
 
@@ -723,8 +807,9 @@ stimulus                      WQE counters numbered per queue from its configure
                               CRC per queue
 SDRAM model                   read log per burst, single-burst (BL8) reads and writes with
                               word masks, a read or write burst cut short is a violation, a
-                              planted read corruption, read data delayed by 3.5 ns as in the
-                              specification, section Timing budgets, SDRAM
+                              planted read corruption, read data delayed within the range of
+                              the specification, section Timing budgets, SDRAM, and in CI
+                              also at either end of it
 reference model               no ring-full prediction for rings whose consumer is in the
                               device, all due events kept, event check for a consumer that
                               re-arms, events of a queue configured again checked against

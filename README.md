@@ -17,7 +17,7 @@ The design is described in doc/specification.rst, its ports and registers in doc
 | rtl/consumer | host-side consumer: event polling, line reads, expansion, checks, doorbells |
 | rtl/trace | trace capture and its bridge-side reader |
 | rtl/top | ECP5 top level, PLLs, reset sequencing |
-| fpga | constraint file, floorplan script, reset inverter rewrite after synthesis, pin check and pin plan generator, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
+| fpga | constraint file, floorplan script, reset inverter rewrite after synthesis and its proof, pin check and pin plan generator, timing summary, I/O register check, placement picture, top level and pad-cell rules for timing units alone (fpga/ooc) |
 | tb | top-level testbench and its scenario groups, stimulus board, SDRAM and bridge host models, reference model, primitive models, unit testbenches |
 | model | Murphi models of the link protocol and the slice pipeline |
 | tests | planted-fault table, model counterexample traces, timing summary, hold, pin plan and reset rewrite cases, SECDED decoder reference |
@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 54 short scenarios six at a time, synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases, checks the I/O timing script on a small routed I/O case and sees twelve disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires them equal (and a wrong rewrite caught), and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 72 short scenarios six at a time (consumer read-back and ring fill also with the SDRAM read data at either end of its window, and two host scenarios also with the USB FIFO outputs at 1.0 and 7.0 ns), synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases and six related-clock cases of the read capture, checks the I/O timing script on a small routed I/O case and sees eighteen disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates and proves a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires an unflipped rewrite and a source flop copy moved one stage on to be caught, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -42,17 +42,18 @@ Other targets:
 | `make sim-one SCENARIO=name` | one testbench scenario |
 | `make pin-plan` | regenerate the pin and bank plan document from the constraint file, the synthesized ports and the device database |
 | `make pnr SEED=n` | place and route one seed with the floorplan script, with the timing summary (clocks, crossings, hold) |
-| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run, unit testbenches, protocol models, hold check, broken checks, units alone |
+| `make full` | the full-size runs: four seeds, bitstream, coverage, netlist smoke test, four-state run, rate runs, collision run, unit testbenches, protocol models, hold check, broken checks, units alone, proof of the reset rewrite |
 | `make ooc` | each of eleven units placed and routed alone on three seeds, every clock a third above its design figure |
 | `make secded-equiv` | the SECDED decoder proved equal to its reference |
-| `make sim-check-breaks` | each check of the consumer reset scenarios and the burst rate run once against a disturbance it must catch |
+| `make sim-check-breaks` | each check of the consumer reset scenarios, the burst rate run, the three trace cases, the layout mix, the SECDED outcome scenarios and the configure scenarios run once against a disturbance it must catch |
 | `make sim-long` | the rate runs with read-back |
 | `make sim-collision` | the CI scenarios with memory models that return a double error where a read meets a write to its address |
 | `make hold-check` | nextpnr's hold check on two cases built to fail it |
-| `make io-timing` | FPGA-side delays of every interface pin on the committed seed, per interface and pin group (fpga/io_timing.py), for the timing budgets |
+| `make io-timing` | FPGA-side delays of every interface pin on the committed seed, per interface and pin group (fpga/io_timing.py), the read, command and write margins of every SDRAM pin (failing on a negative one), and the PLL routes and output offsets from an SDF of the routed netlist |
 | `make model` | both Murphi models; `make model-mutants` runs their broken copies |
 | `make unit` | every unit testbench |
-| `make reset-polarity-check` | the reset inverter rewrite on a small case, simulated before and after, with a wrong rewrite that must be caught |
+| `make reset-polarity-check` | the reset inverter rewrite on a small case, simulated and proved equal before and after, with two wrong rewrites that must be caught |
+| `make reset-equiv` | the whole netlist after the reset inverter rewrite proved equal to the netlist before it with the equivalence passes of Yosys; the unflipped rewrite and a copy moved one stage on must leave unproven points |
 
 Build output goes to build/, which starts empty in CI.
 
