@@ -20,6 +20,7 @@ module tb_event_unit;
   logic [9:0]           probe_cq;
   logic                 probe_busy;
   logic                 configure_done;
+  logic [9:0]           configure_cq;
   logic [GENERATION_W-1:0] configure_generation;
   logic [EPOCH_W-1:0]   eq_config_epoch;
   logic                 eq_config_valid;

@@ -26,6 +26,7 @@ module tb_slice;
   logic           release_valid = 1'b0;
   logic [5:0]     release_buffer = '0;
   logic           event_valid;
+  logic           event_discarded;
   logic           event_ready = 1'b1;
   event_request_t event_request;
   logic [6:0]     free_buffers;
@@ -87,6 +88,9 @@ module tb_slice;
   int flush_ready_percent = 100;
   int flushes_taken = 0;
   int flushes_uncorrectable = 0;
+  int events_discarded = 0;
+
+  always @(posedge clk) if (event_discarded) events_discarded++;
 
   function automatic logic [63:0] lane(input logic [511:0] row, input int index);
     return row[64*index +: 64];
@@ -650,6 +654,8 @@ module tb_slice;
       fail($sformatf("table errors: %0d events, expected 3", events.size()));
     if (flushes_uncorrectable != 1)
       fail($sformatf("table errors: %0d flushes marked uncorrectable, expected 1", flushes_uncorrectable));
+    if (events_discarded != 1)
+      fail($sformatf("table errors: %0d event FIFO discards reported, expected 1", events_discarded));
     check_events();
     single_count += 3;
     double_count += 2;

@@ -96,27 +96,26 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. Logic use is 81% of the cells (68,499 of 83,640 in run M). The release run routed all four seeds in 16 to 31 minutes on a machine that also ran the other parts of `make full`, but earlier netlists at the same use took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started and not merged.
-2. The memory clock meets 125 MHz on every seed of run M with 4.65 to 17.88 MHz to spare (129.65 MHz on seed 2). Its worst paths are now the link's status counter enables and a PHY reset enable, 7.00 to 7.71 ns, so the link still sets the memory clock's margin. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
-3. The engine clock meets 50 MHz on every seed of run M with 1.35 to 2.02 ns of slack (53.61 MHz on the committed seed); its worst path runs from a slice's event FIFO through the register block's configure logic.
-4. The link's memory-clock part misses the 167 MHz aimed at alone on two seeds of three in run M (159.62 and 165.48 MHz on seeds 2 and 3, 172.89 MHz on seed 1), on paths of five LUT levels in a side's read decision and in the group's record check, so `make ooc`, and with it `make full`, ends in an error. In the whole design these paths need 125 MHz and meet it on every seed. Run J's netlist missed on seed 1 (164.96 MHz); the earlier closures of this part are in runs/link-mem-ooc-third-closure.md and runs/link-mem-ooc-fourth-closure.md.
-5. With the I/O cell and pad delays of the Trellis speed grade 7 database, the SDRAM read capture on clk_mem misses setup by 1.08 ns at the clk_sdram phase of 4.75 ns, and the four SDRAM checks hold together only for a phase of 3.48 to 3.67 ns, a window of 0.19 ns that rests on assumed SDRAM and board figures. nextpnr 0.11.1 models the global clock network as 0 ns, so the clock network to the I/O cells is an assumed figure in every budget. PLL 2 takes its feedback ahead of the global buffer through fabric routing, so clk_bridge at the pin registers is not aligned with usb_clk as the USB budget assumed; the checks hold for an offset of −1.37 to 1.87 ns. The FPGA-side budget figures of the routed committed seed of run M are those of the I/O case (the same cells), so the read setup miss of 1.081 ns is the design's (runs/io-timing-case.md, runs/full-ninth-place-route.md). A capture clock of its own cannot clock the read data registers in the I/O cells, because nextpnr gives each I/O logic cell one clock for its input, output and tristate registers (`has conflicting clocks 'clk_mem' and 'clk_capture'`). A slice register on such a clock beside each pad, or a falling-edge capture in the I/O cell behind an input delay, would centre the read checks on the I/O case's figures; neither is built (runs/sdram-capture-clock.md).
-6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one.
-7. The link (7,056 LUT4 with its sides), the memory unit (10,419 with its chip blocks), the slices (28,940 for the four with the core's own logic), the event unit (3,201) and the consumer (5,024) exceed the requirements' unit estimates (run M).
-8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness.
+1. Logic use is «P_LOGIC» of the cells after the second release's changes (68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). «P_ROUTE» Earlier netlists at 81% took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
+2. «P_MEM»
+3. «P_ENGINE»
+4. «P_OOC»
+5. Every interface margin of the specification's budgets rests on assumed figures for the clock network (2.5 to 3.5 ns), the PLL phase error, the board and the parts, which no tool here models, and the routed figures of the committed seed only. The SDRAM read data is captured in the fabric on clk_capture (PLL 1 CLKOS3, 2.75 ns) beside each pad, and its clk_mem register sits in the next logic tile inward, not in the same tile as the plan had it, because nextpnr admits one clock per logic tile; the transfer is bounded as a related-clock path on every seed. The falling-edge I/O capture was not built. The four pads of SDRAM B that share a capture tile spread their routes by 1.2 ns, which sets both read margins (runs/sdram-capture-fabric.md). clk_bridge is PLL 2 CLKOS, four VCO periods after the CLKOP feedback, and the USB checks hold for a clock network from 1.85 to 4.27 ns with the routes of the committed seed; the feedback route through the fabric is routed afresh on every seed and is checked for the committed seed only, and the testbench has no I/O delay, so an offset below zero, which the budget allows, fails in simulation (runs/bridge-clock-phase.md).
+6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one. The related-clock transfer from clk_capture to clk_mem is checked by the timing summary's own bounds, which take the skew between the two global networks as assumed (1.0 ns).
+7. The link, the memory unit, the slices, the event unit and the consumer exceed the requirements' unit estimates («P_UNITS»).
+8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness. The event unit's arm-state word (with the CQ to EQ map), its EQ tables, the consumer's memories and the write-beat FIFOs detect double errors but still use such a word as read.
 9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md).
-10. Configure generations are counted modulo 64 over all CQs, so an event written a multiple of 64 configures before its queue's last configure is taken for a current one. An arm waiting in the pending-arm table across a configure arms the CQ after it. A configure now waits while the event unit holds a request of its slice (an arm first, an EQ configuration pending, the output FIFO full behind the writer), and the register access and the completions behind it wait with it.
+10. A CQ's generation returns to a value after 64 configures and disables of that CQ, and an EQ's epoch after 65,536 configures of that EQ, so an event left unread that long is taken for a current one. The completion accounting (completions sent equal CONSUMER_COMPLETIONS, CONSUMER_DISCARDED and EVENT_DISCARDED together) holds only while no EQ is reconfigured with untaken entries and the host does not arm a CQ by register after one of its events was dropped for a full or disabled EQ. A configure waits while any arm of its row of the pending-arm table is on its way, and during the arm-state sweep after an engine reset its answer can take about 20.5 us. A configure whose request meets a double error in its slice's event FIFO ends with the CQ disabled at the consumer (specification, section SECDED errors). The configure scenarios count admissions inside the slices and cannot run on the netlist (runs/configure-scenarios.md).
 11. The writer does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 12. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
-13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). At the top level every kind is captured, checked and used as the trigger (host_trace_consumer), a trigger that loses the priority is checked (host_trace_trigger_lost: 3 of 16 attempts lose it), and a bridge reset during a trace read is checked (host_trace_bridge_reset). TRACE_LOST saturation is reached only from a value written into the counter through the simulation hierarchy, because 2^32 losses take at least 86 s of engine time (host_trace_lost_saturation), so that scenario cannot run on the netlist. The specification does not say whether losers of the trigger or stop cycle are counted (the RTL counts them, and the scenario's exact TRACE_LOST figure relies on that), nor when the trace's bridge side can answer with entries after a bridge reset. The consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted. The disturbed designs that each of the three new scenarios fails on were built outside the repository and cannot be rerun from it.
+13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, the trigger and stop cycles included; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). TRACE_LOST saturation is reached only from a value written into the counter through the simulation hierarchy, because 2^32 losses take at least 86 s of engine time, so host_trace_lost_saturation cannot run on the netlist. The consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted. The disturbances that the three trace cases must catch are now rows of `make sim-check-breaks` (runs/trace-top-level-cases.md).
 14. The bridge asserts a strobe at most every third cycle in each direction, 33.3 M words/s, to keep every strobe inside the FIFO protocol.
 15. Six checks of the host-side scenarios look at signals inside the design and are left out of the netlist simulation. The timer bound of the specification holds only with the consumer off and was derived by reading the RTL; a scanner running at half rate broke only three of its bounds.
 16. The consumer caps each EQ's poll backoff at n − 3 for the smallest ring of 2^n lines on it, which keeps the poll wait within the time that ring takes to fill at 5.47 M lines/s, but the event write, poll and line reads add about 3 us, so a ring of 8 lines that one queue fills at the full line rate still fills. consumer_idle_burst therefore sends a burst followed by paced traffic.
-17. All external part and board timing figures in the specification's budgets are assumed; the top-level SDRAM models delay read data by 3.5 ns.
+17. All external part and board timing figures in the specification's budgets are assumed. The top-level SDRAM models delay read data within the window of the budget (3.970 to 8.107 ns), nominally at its middle, and CI runs two consumer scenarios at each end.
 18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
 19. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, but only collisions that the CI scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and several meeting points listed in the interface document have no test that aligns them (doc/interface.rst, the table of meeting points).
 20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
-21. The pipeline Murphi model runs in 185 to 290 s depending on machine load, close to the five-minute limit.
-22. The specification says that SECDED errors of the staging lanes and the slice FIFOs are detected and counted, but not what happens to the data of a word with a double error (the SECDED scenarios assume it is passed on uncorrected, and a double error in a flush request's line address has no defined outcome), whether flags of lanes that a staging row read decodes but does not use are counted, whether a count is per code word or per read, or whether a second read of the same word counts again. The SECDED scenarios restore a flipped word after its first read, so a second read of it is never tested, place double errors only in check bits, and do not cover the context, deadline and opening-order memories. Their injections use the RTL hierarchy and fail on the netlist.
-23. fpga/io_timing.py does not read an I/O cell's clock inversion (`CLKIMUX`) or its input delay setting, so a falling-edge or delayed capture would be reported as a plain rising-edge register without delay, and nextpnr's report has no falling-edge clock for such a register (runs/sdram-capture-clock.md). The design has neither today.
-24. fpga/reset_polarity.py changes the netlist after Yosys. Each rewired flop's truth-table check is exhaustive, but the rewritten whole-design netlist is checked only by the smoke scenario on it (`make sim-gate`), not proved equal to the netlist before; the small case of `make reset-polarity-check` is simulated, not proved. The copies of a reset synchronizer's last stage each sample its middle stage, so a middle stage that stays metastable for a whole cycle could release two groups of loads one cycle apart.
+21. «P_MODEL»
+22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
+23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
