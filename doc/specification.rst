@@ -2619,6 +2619,15 @@ and 0.652 ns (run A, whose routed configuration differs from run B's only in
 the phase of CLKOS3), and the step of 3.0 ns 0.743 and 0.152 ns. The PLL settings are given in
 *olenek-cqe clock and reset plan*, section PLL settings.
 
+The release run P (commit 5637640, run record *Tenth full-size place and
+route, second release*) routes the read pads of its committed seed 1 with P
+from 1.406 to 2.779 ns. Its read margins are 0.323 ns (setup, sdram_b_dq[17])
+and 0.402 ns (hold, sdram_b_dq[4]) for SDRAM B and 0.740 and 0.804 ns for
+SDRAM A, and the command and write margins are those of run B. Its
+simulation delay range is 3.970 to 8.277 ns, inside the window of 3.30 to
+8.60 ns given under Simulation below, while the late end that the
+testbench applies stays at run B's 8.107 ns.
+
 ``make io-timing`` works out the four checks for every pin of both chips from
 the routed committed seed, with the assumed figures above, and fails on a
 negative margin. fpga/check_io_registers.py checks on the routed netlist that
@@ -2682,7 +2691,10 @@ clock network to the I/O cells              not modelled
 ==========================================  ==================  =================  ==================
 
 The figures of commit 92b9fda come from its routed seed 1 (run record *Bridge
-clock phase from PLL 2*). The reference input figure is the LVCMOS33 buffer
+clock phase from PLL 2*). The committed seed of the release run P (commit
+5637640) gives the same figures for the registers, the pins and both PLL 2
+routes, and its tristate enable takes 3.897 to 5.856 ns, so the checks below
+are those of run P as well. The reference input figure is the LVCMOS33 buffer
 (0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL. The
 bridge pin registers are placed in the I/O cells. The tristate enable stays
 in the fabric and changes one cycle before the FIFO device may drive, so its
