@@ -59,50 +59,54 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-Release 1.0 is commit b1f336d. `make -k -j7 full` ran on a clean clone of it (run N of runs/full-ninth-place-route.md). Its netlist differs from that of run M (commit 304c648, the same RTL before a lint fix in simulation-only lines) only in source line attributes, and the routed configuration of every seed is identical to run M's, so the figures below, measured in run M, are run N's as well. All four seeds meet every clock with hold, every crossing is within its bound, the bitstream packs from the committed seed 1, and every other part passes except two of the 33 out-of-context runs of the link's memory-clock part, a target set a third above the design clock for units alone (see Known issues). Later commits change only documents and run records.
+The second release is the RTL and flow of commit 97cae7c. `make -k -j7 full` ran on a clean clone of commit 5637640, which has the same RTL and flow (run P of runs/full-tenth-place-route.md); commit 97cae7c declares two signals that the event unit and slice testbenches had missing, and those two testbenches, which did not build in run P, passed on it. Seeds 1 (committed), 2 and 4 meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. Seed 3 slowed in routing and was stopped without figures. Two of the 33 out-of-context runs of the link's memory part and one of the slice miss the targets set a third above the design clocks for units alone (see Known issues). Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. Later commits change only documents and run records.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | 53.61 MHz on the committed seed 1, 55.63, 55.13 and 54.87 MHz on seeds 2 to 4 | met on every seed | runs/full-ninth-place-route.md |
-| memory clock 125 MHz | 141.30 MHz on the committed seed 1, 129.65, 142.88 and 140.11 MHz on seeds 2 to 4 (run H of the eighth run: 106.29 to 111.76 MHz) | met on every seed since the reset nets reach their flops without inverter LUTs (runs/reset-nets.md) | runs/full-ninth-place-route.md |
-| link left and right SCLK 125 MHz | 172.92 and 148.24 MHz on the committed seed, at least 138.39 MHz on every seed | met | runs/full-ninth-place-route.md |
-| bridge clock 100 MHz | 110.11 MHz on the committed seed, at least 110.11 MHz on every seed | met | runs/full-ninth-place-route.md |
-| hold and crossings | no hold violation on any seed (shortest same-clock arrival 0.47 ns); every crossing within its bound on all four seeds, the longest 6.19 ns from link.side_clk[1] to clk_mem against 8 ns | met | runs/full-ninth-place-route.md |
-| bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-ninth-place-route.md |
-| routing finishes | all four seeds, 16 to 31 minutes of routing, 42 minutes from the start to the last seed | met | runs/full-ninth-place-route.md |
-| FPGA-side figures of the interface timing budgets | from the routed committed seed 1, in the specification's budgets: SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, pad to input register 0.956 to 1.055 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.674 to 6.264 ns, clk_sdram at 4.75 ns, all without the clock network, which nextpnr does not model; SDRAM read setup misses by 1.081 ns | filled; read capture missed (see Known issues) | `make io-timing`, runs/full-ninth-place-route.md |
-| SDRAM I/O registers in the routed design | 114 output, 64 tristate and 64 input registers, none missing | met | fpga/check_io_registers.py |
-| logic | 68,499 of 83,640 logic cells (81%) after packing, 40,772 flip-flops | within the device, above the requirements' unit estimates | runs/full-ninth-place-route.md |
+| engine clock 50 MHz | 56.58 MHz on the committed seed 1, 56.76 and 56.10 MHz on seeds 2 and 4 | met on every routed seed | runs/full-tenth-place-route.md |
+| memory clock 125 MHz | 132.52 MHz on seed 1, 142.49 and 137.65 MHz on seeds 2 and 4 | met on every routed seed | runs/full-tenth-place-route.md |
+| link left and right SCLK 125 MHz | 154.13 and 162.23 MHz on seed 1, at least 146.07 MHz on every routed seed | met | runs/full-tenth-place-route.md |
+| bridge clock 100 MHz | 125.16 MHz on seed 1, 121.24 and 107.87 MHz on seeds 2 and 4 | met | runs/full-tenth-place-route.md |
+| hold, crossings and the capture transfer | no hold violation on any routed seed (shortest same-clock arrival 0.47 ns); every crossing within its bound, the longest 7.27 ns from clk_mem to link.side_clk[0] against 8 ns; the 64 clk_capture to clk_mem paths 0.89 to 1.34 ns against −1.48 to 4.25 ns | met | runs/full-tenth-place-route.md |
+| seeds reported | seeds 1, 2 and 4 routed in 32 to 45 minutes of routing; seed 3 stopped after about 40 minutes of routing with 33,713 arcs left | committed seed and two others met; seed 3 not finished | runs/full-tenth-place-route.md |
+| bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-tenth-place-route.md |
+| SDRAM interface budget | at the routed figures of seed 1 with every assumed figure at its worst end: read setup 0.323 ns and hold 0.402 ns (SDRAM B), command and write setup 1.272 ns and hold 0.964 ns; pad to capture flip-flop 1.406 to 2.779 ns | met; release 1.0 missed read setup by 1.081 ns | `make io-timing`, runs/sdram-capture-fabric.md |
+| USB FIFO budget | clk_bridge −2.920 to −2.702 ns after usb_clk at the registers plus the clock network; smallest margin 0.647 ns (FPGA input setup) for a network of 2.5 to 3.5 ns, and the checks hold for 1.85 to 4.27 ns | met; release 1.0 failed input hold by 1.0 to 2.3 ns | `make io-timing`, runs/bridge-clock-phase.md |
+| other FPGA-side figures | SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.897 to 5.856 ns, all without the clock network, which nextpnr does not model | filled | `make io-timing` |
+| SDRAM I/O registers in the routed design | 114 output and 64 tristate registers in their I/O cells, 64 capture pairs beside their pads, none missing | met | fpga/check_io_registers.py |
+| same pins as release 1.0 | `git diff b1f336d -- fpga/cqe_top.lpf` adds only the clk_capture frequency line; no LOCATE or IOBUF line changed; doc/pin_plan.rst unchanged | met | `make pin-plan-check` |
+| logic | 69,345 of 83,640 logic cells (83%) after packing, 42,515 flip-flops (release 1.0: 68,499, 81%) | within the device, above the requirements' unit estimates | runs/full-tenth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 71.38 to 75.85 MHz, event unit 77.74 to 79.00, consumer 82.08 to 82.32, writer 79.21 to 79.90, memory unit 74.96 to 80.53, trace 72.30 to 76.03, register block 130.12 and up, dispatch 275.79 and up | met | `make ooc` |
-| memory-clock blocks alone, 167 MHz | SDRAM chip block 200.72 to 210.66 MHz, memory unit 171.06 to 193.09; link memory-clock part 172.89, 159.62 and 165.48 MHz on seeds 1 to 3, its SCLKs 179.34 MHz and up | met except the link on seeds 2 and 3 | `make ooc` |
-| bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 163.61 to 166.67 | met | `make ooc` |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 69.33, 66.61 and 70.56 MHz, event unit 76.06 to 78.19, consumer 81.80 to 84.02, writer 75.27 to 76.64, memory unit 71.98 to 75.52, trace 72.28 to 74.72, register block 88.83 to 93.15, dispatch 275.79 and up | met except the slice on seed 2 | `make ooc`, run P |
+| memory-clock blocks alone, 167 MHz | SDRAM chip block 188.39 to 198.49 MHz, memory unit 176.71 to 190.88; link memory-clock part 147.84, 162.44 and 170.27 MHz on seeds 1 to 3, its SCLKs 182.48 MHz and up | met except the link on seeds 1 and 2 | `make ooc`, run P |
+| bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 164.83 to 166.83 | met | `make ooc`, run P |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| reset inverter rewrite | a small case simulated before and after the rewrite is equal over 2,000 cycles with reset pulses, and an unflipped rewrite is caught; the whole-design netlist after the rewrite passes the smoke test | met | `make reset-polarity-check`, `make sim-gate` |
-| top-level testbench | 54 CI scenarios pass in the clean-clone CI run of the release: the 22 earlier ones, 18 host-side (registers through the pins, reset accesses, arms, engine reset over the record handshake, timer moderation against the timer bound, trace readout, every trace kind, trigger and stop, TRACE_LOST, reads while capture wraps, time marks, the consumer's trace kinds and triggers, a trigger that loses the priority, TRACE_LOST saturation from a preloaded value, a bridge reset during a trace read), 9 consumer-side (read-back, ring fill, corruption, a reset of each domain, a configure in four queue states, a link-rate burst on an idle EQ) and 4 SECDED injections (single and double errors in the staging lanes of all four slices and in one slice's flush and event FIFOs, counted exactly in ECC_SINGLE and ECC_DOUBLE), with the selftest | met | `make sim` |
-| line coverage of rtl/, 90% required | 95.2% (4,121 of 4,327 lines) over 53 scenarios of `make coverage` | met | `make coverage` |
-| smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, 19 completions checked | met | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 53 scenarios of `make sim-collision` pass with memory models that return a double error on such a read; without the context and arm-state flag masks smoke, dr04_burst_one_queue, consumer_readback and host_engine_reset_records fail (runs/event-request-registered-ready.md) | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all thirteen pass with their planted faults (bridge, bridge host, configure, consumer, event, link, mem, prims, sdram, slice, stimulus, trace, wrap) | met | `make unit` |
+| reset inverter rewrite | the whole netlist after the rewrite proved equal to the netlist before it (318,829 points, 268 s, 3.6 GB in run P); the unflipped rewrite (11 points) and a copy moved one stage on (1 point) caught; all 26 copies checked as exact duplicates; the small case simulated and proved in CI | met | `make reset-equiv`, `make reset-polarity-check`, runs/reset-rewrite-proof.md |
+| top-level testbench | CI_SCENARIOS | met | `make sim` |
+| configures in mid-traffic | every CQ configured twice in order with layouts switched and events unpolled: 17,356 completions sent = 4,664 checked + 948 passed over by the consumer + 11,744 dropped by the event unit; a configure in each queue state; an engine reset then configuring in power-up order with no stale EQ entry taken; each fails on release 1.0 and on its disturbance | met | runs/configure-scenarios.md |
+| line coverage of rtl/, 90% required | COVERAGE_README | COVERAGE_STATUS | `make coverage` |
+| smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, with mini slots of both layouts among the checked lines | met | `make sim-gate` |
+| reads that meet a write to their address in block RAM | the 72 CI scenarios pass under `make sim-collision` in run P | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| unit testbenches | all thirteen pass with their planted faults (run P, and event and slice on 97cae7c) | met | `make unit` |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 78 s, pipeline 7,115,041 states in 173 s | met | `make model`, runs/model-protocol-checks.md |
-| planted faults | 3 of 3 caught | met | tests/faults.tsv, `make faults` |
-| checks of the consumer reset scenarios and the burst rate seen to fail | 37 of 37 rows behave | met | runs/consumer-reset-check-breaks.md, `make sim-check-breaks` |
-| rates with read-back against 700 MB/s | full entries over 1,024 aligned rings 5.00 M/s with everything read back (entry writes 320.1, events 10.0, line reads 320.0, EQ reads 6.5, 656.6 of 700 MB/s); runs of eight 20.01 M/s (673.6 MB/s); eight link-rate bursts taken at 49.82 to 50.02 M/s and drained (456.3 MB/s), nothing lost; one hot queue 20 M/s sustained with read-back (24 M/s asks more than the memory) | met | runs/rates-writer-pipeline.md, `make sim-long` |
-| CI wall time, 20-minute aim | 837 s (14.0 min) on a clean clone of commit 7928238 (release 1.0 with documents) with an empty HOME and nothing else on the machine | met | runs/ci-clean-clone.md |
+| protocol models under five minutes | link 6,242,384 states in 78 s, pipeline 7,115,041 states in 183 s | met | `make model` |
+| planted faults | 4 of 4 caught (F04 on the consumer's layout select) | met | tests/faults.tsv, `make faults` |
+| checks seen to fail | 67 of 67 rows of `make sim-check-breaks` behave, including the trace, layout, SECDED and configure disturbances | met | `make sim-check-breaks`, run P |
+| rates with read-back against 700 MB/s, layouts mixed | full entries over 1,024 aligned rings 5.00 M/s (656.9 of 700 MB/s; 2.50 M/s per layout); runs of eight 20.01 M/s (674.1 MB/s; 10.01 M/s per layout); eight link-rate bursts taken at 49.82 to 50.03 M/s and drained; one hot queue 20 M/s sustained (24 M/s asks more than the memory) | met | `make sim-long`, run P, runs/flow-hash-layout.md |
+| CI wall time, 20-minute aim | CI_TIME | CI_STATUS | runs/ci-clean-clone.md |
 
-Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design and the review of the pipelined memory writer. The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of the release run.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design, the review of the pipelined memory writer and the review of the second release (DR-13 to DR-15). The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of run P.
 
 ## Known issues
 
-1. Logic use is «P_LOGIC» of the cells after the second release's changes (68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). «P_ROUTE» Earlier netlists at 81% took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
-2. «P_MEM»
-3. «P_ENGINE»
-4. «P_OOC»
+1. Logic use is 83% (69,345 of 83,640 in run P) of the cells after the second release's changes (68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). Run P routed three seeds in 32 to 45 minutes of routing each, and its seed 3 slowed at about 33,000 arcs and was stopped after about 40 minutes (runs/full-tenth-place-route.md). Earlier netlists at 81% took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
+2. The memory clock meets 125 MHz on every routed seed of run P with 0.45 to 0.98 ns of slack (132.52 MHz on the committed seed). Its worst paths are the link's status counter enables and a PHY reset enable, 7.02 to 7.55 ns, so the link still sets the memory clock's margin. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
+3. The engine clock meets 50 MHz on every routed seed of run P with 2.17 to 2.38 ns of slack (56.58 MHz on the committed seed); its worst path runs from a slice's event FIFO output register through the register block's response or dispatch.
+4. Units alone miss the targets set a third above the design clocks in three of 33 runs of run P: the link's memory-clock part reaches 147.84 and 162.44 MHz against 167 MHz on seeds 1 and 2 (170.27 MHz on seed 3), on paths of five LUT levels in a side's read decision and in the group's record check, and the slice reaches 66.61 MHz against 67 MHz on seed 2 (69.33 and 70.56 MHz on seeds 1 and 3), with the context block RAM's new double-error flag on its worst path (runs/secded-double-errors.md). `make ooc`, and with it `make full`, therefore ends in an error. In the whole design these paths meet 125 and 50 MHz on every routed seed. The earlier closures of the link part are in runs/link-mem-ooc-third-closure.md and runs/link-mem-ooc-fourth-closure.md.
 5. Every interface margin of the specification's budgets rests on assumed figures for the clock network (2.5 to 3.5 ns), the PLL phase error, the board and the parts, which no tool here models, and the routed figures of the committed seed only. The SDRAM read data is captured in the fabric on clk_capture (PLL 1 CLKOS3, 2.75 ns) beside each pad, and its clk_mem register sits in the next logic tile inward, not in the same tile as the plan had it, because nextpnr admits one clock per logic tile; the transfer is bounded as a related-clock path on every seed. The falling-edge I/O capture was not built. The four pads of SDRAM B that share a capture tile spread their routes by 1.2 ns, which sets both read margins (runs/sdram-capture-fabric.md). clk_bridge is PLL 2 CLKOS, four VCO periods after the CLKOP feedback, and the USB checks hold for a clock network from 1.85 to 4.27 ns with the routes of the committed seed; the feedback route through the fabric is routed afresh on every seed and is checked for the committed seed only, and the testbench has no I/O delay, so an offset below zero, which the budget allows, fails in simulation (runs/bridge-clock-phase.md).
 6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one. The related-clock transfer from clk_capture to clk_mem is checked by the timing summary's own bounds, which take the skew between the two global networks as assumed (1.0 ns).
-7. The link, the memory unit, the slices, the event unit and the consumer exceed the requirements' unit estimates («P_UNITS»).
+7. The link, the memory unit, the slices, the event unit and the consumer exceed the requirements' unit estimates (run P: the link 7,050 LUT4 with its sides, the memory unit 10,668 with its chip blocks, the slices 29,903 for the four with the core's own logic, the event unit 3,966 and the consumer 5,299).
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness. The event unit's arm-state word (with the CQ to EQ map), its EQ tables, the consumer's memories and the write-beat FIFOs detect double errors but still use such a word as read.
 9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md).
 10. A CQ's generation returns to a value after 64 configures and disables of that CQ, and an EQ's epoch after 65,536 configures of that EQ, so an event left unread that long is taken for a current one. The completion accounting (completions sent equal CONSUMER_COMPLETIONS, CONSUMER_DISCARDED and EVENT_DISCARDED together) holds only while no EQ is reconfigured with untaken entries and the host does not arm a CQ by register after one of its events was dropped for a full or disabled EQ. A configure waits while any arm of its row of the pending-arm table is on its way, and during the arm-state sweep after an engine reset its answer can take about 20.5 us. A configure whose request meets a double error in its slice's event FIFO ends with the CQ disabled at the consumer (specification, section SECDED errors). The configure scenarios count admissions inside the slices and cannot run on the netlist (runs/configure-scenarios.md).
@@ -116,6 +120,6 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
 19. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, but only collisions that the CI scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and several meeting points listed in the interface document have no test that aligns them (doc/interface.rst, the table of meeting points).
 20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
-21. «P_MODEL»
+21. The pipeline Murphi model runs in 173 to 290 s depending on machine load (183 s in run P), close to the five-minute limit.
 22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
 23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
