@@ -3199,6 +3199,15 @@ clock had been limited by the reset inverters and by flops merged between
 the two chip blocks and the two link sides (*olenek-cqe clock and reset
 plan*, section Reset nets on the FPGA).
 
+The tenth place and route (run record *Tenth full-size place and route,
+second release*, run P, commit 5637640) carries the RTL of this
+specification. Seeds 1, 2 and 4 meet every clock with hold, the engine clock
+at 56.10 to 56.76 MHz and the memory clock at 132.52 to 142.49 MHz, every
+crossing and the capture transfer are within their bounds, and every check of
+the SDRAM and USB budgets holds at the routed figures of seed 1. Seed 3
+slowed in routing and was stopped. The design takes 69,345 logic cells (83%),
+42,515 flip-flops and 187 EBRs.
+
 Changes from the architecture
 =============================
 

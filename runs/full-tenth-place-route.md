@@ -4,8 +4,10 @@ Run P is `make -k -j7 full` on a clean clone of commit 5637640, the RTL of the s
 flow-hash layout documented and tested, configures sound in mid-traffic (per-CQ generations, EQ
 epochs, discard counts), defined SECDED outcomes, the SDRAM read capture on clk_capture in the
 fabric, clk_bridge from PLL 2 CLKOS, and the proof of the reset rewrite. It started at 06:26 UTC
-on a machine that also ran `make test` for the first 26 minutes. The flow is the committed one:
-static placer, router1, `fpga/floorplan.py`, `--detailed-timing-report`, no allow-fail or
+on a machine that also ran `make test` for the first 26 minutes, and ended at 07:57 UTC after
+5,391 s with errors in three parts: `pnr-seeds` (seed 3 stopped), `unit` (two testbenches did
+not build) and `ooc` (three of 33 runs missed), each described below. The flow is the committed
+one: static placer, router1, `fpga/floorplan.py`, `--detailed-timing-report`, no allow-fail or
 allow-unconstrained option.
 
 ## Place and route
@@ -116,7 +118,7 @@ against 60,165 in the flattened netlist.
 | check breaks | 67 of 67 rows behaved |
 | units alone (`make ooc`) | 31 of 33 met; link memory part 147.84 and 162.44 MHz on seeds 1 and 2 against 167, slice 66.61 MHz on seed 2 against 67 |
 | reset rewrite proof | equal at 318,829 points (268 s, 3.6 GB); the unflipped rewrite (11 points) and the moved copy (1 point) caught |
-| coverage | COVERAGE_RESULT |
+| coverage | rtl/ line coverage 95.9% (4,298 of 4,480 lines) over 72 scenarios (run M: 95.2%, 4,121 of 4,327) |
 
 The event unit and slice testbenches connect the design with `.*`, and commit 5637640 had added a
 port to each (the discard pulse of a slice's event FIFO and the CQ of an applied configure)
