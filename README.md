@@ -59,7 +59,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The second release is the RTL and flow of commit 97cae7c. `make -k -j7 full` ran on a clean clone of commit 5637640, which has the same RTL and flow (run P of runs/full-tenth-place-route.md); commit 97cae7c declares two signals that the event unit and slice testbenches had missing, and those two testbenches, which did not build in run P, passed on it. Seeds 1 (committed), 2 and 4 meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. Seed 3 slowed in routing and was stopped without figures. Two of the 33 out-of-context runs of the link's memory part and one of the slice miss the targets set a third above the design clocks for units alone (see Known issues). Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. Later commits change only documents and run records.
+The RTL and flow of the second release are those of commit 97cae7c, which is not yet released as 2.0: seed 3 of its full-size run slowed in routing and was stopped, so not all four seeds meet every clock. `make -k -j7 full` ran on a clean clone of commit 5637640, which has the same RTL and flow (run P of runs/full-tenth-place-route.md); commit 97cae7c declares two signals that the event unit and slice testbenches had missing, and those two testbenches, which did not build in run P, passed on it. Seeds 1 (committed), 2 and 4 meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. Two of the 33 out-of-context runs of the link's memory part and one of the slice miss the targets set a third above the design clocks for units alone (see Known issues). Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. Later commits change only documents and run records.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -100,7 +100,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 
 ## Known issues
 
-1. Logic use is 83% (69,345 of 83,640 in run P) of the cells after the second release's changes (68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). Run P routed three seeds in 32 to 45 minutes of routing each, and its seed 3 slowed at about 33,000 arcs and was stopped after about 40 minutes (runs/full-tenth-place-route.md). Earlier netlists at 81% took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
+1. Release 2.0 is not declared: seed 3 of run P slowed in routing at about 33,000 arcs and was stopped after about 40 minutes, so the second release has three routed seeds that meet every clock, not four. Logic use is 83% (69,345 of 83,640 in run P) of the cells after the second release's changes (68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). Run P routed three seeds in 32 to 45 minutes of routing each (runs/full-tenth-place-route.md). Earlier netlists at 81% took 68 to 202 minutes per seed, and run L (commit bc1d76d, with the engine reset joined into one net of 7,494 loads) stopped making progress at about 40,000 arcs (runs/reset-nets.md, runs/route-congestion.md). Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
 2. The memory clock meets 125 MHz on every routed seed of run P with 0.45 to 0.98 ns of slack (132.52 MHz on the committed seed). Its worst paths are the link's status counter enables and a PHY reset enable, 7.02 to 7.55 ns, so the link still sets the memory clock's margin. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
 3. The engine clock meets 50 MHz on every routed seed of run P with 2.17 to 2.38 ns of slack (56.58 MHz on the committed seed); its worst path runs from a slice's event FIFO output register through the register block's response or dispatch.
 4. Units alone miss the targets set a third above the design clocks in three of 33 runs of run P: the link's memory-clock part reaches 147.84 and 162.44 MHz against 167 MHz on seeds 1 and 2 (170.27 MHz on seed 3), on paths of five LUT levels in a side's read decision and in the group's record check, and the slice reaches 66.61 MHz against 67 MHz on seed 2 (69.33 and 70.56 MHz on seeds 1 and 3), with the context block RAM's new double-error flag on its worst path (runs/secded-double-errors.md). `make ooc`, and with it `make full`, therefore ends in an error. In the whole design these paths meet 125 and 50 MHz on every routed seed. The earlier closures of the link part are in runs/link-mem-ooc-third-closure.md and runs/link-mem-ooc-fourth-closure.md.
