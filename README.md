@@ -94,7 +94,7 @@ The RTL and flow of the second release are those of commit 97cae7c, which is not
 | planted faults | 4 of 4 caught (F04 on the consumer's layout select) | met | tests/faults.tsv, `make faults` |
 | checks seen to fail | 67 of 67 rows of `make sim-check-breaks` behave, including the trace, layout, SECDED and configure disturbances | met | `make sim-check-breaks`, run P |
 | rates with read-back against 700 MB/s, layouts mixed | full entries over 1,024 aligned rings 5.00 M/s (656.9 of 700 MB/s; 2.50 M/s per layout); runs of eight 20.01 M/s (674.1 MB/s; 10.01 M/s per layout); eight link-rate bursts taken at 49.82 to 50.03 M/s and drained; one hot queue 20 M/s sustained (24 M/s asks more than the memory) | met | `make sim-long`, run P, runs/flow-hash-layout.md |
-| CI wall time, 20-minute aim | CI_TIME | CI_STATUS | runs/ci-clean-clone.md |
+| CI wall time, 20-minute aim | 1,412 s (23.5 min) on a clean clone of commit 897705e with an empty HOME and nothing else on the machine | missed (see Known issues) | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design, the review of the pipelined memory writer and the review of the second release (DR-13 to DR-15). The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of run P.
 
@@ -123,3 +123,4 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The pipeline Murphi model runs in 173 to 290 s depending on machine load (183 s in run P), close to the five-minute limit.
 22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
 23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
+24. CI takes 1,412 s (23.5 min) on a clean clone with nothing else on the machine, above the 20-minute aim (release 1.0: 837 s). The main testbench build is the critical path: one generated C++ file of the testbench, 13.7 MB, compiles alone for most of its 829 s build, and the scenarios start about 15 minutes into the run. A compiler cache shortens the planted fault copies' builds to about a minute but not the main build, and was not merged (runs/ci-clean-clone.md).

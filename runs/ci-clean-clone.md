@@ -125,3 +125,32 @@ clone with an empty HOME and CI=true and nothing else running on the machine, pa
 scenarios, synthesis with the reset rewrite and packing, the timing summary, pin plan, I/O timing
 and reset rewrite checks with their bad cases, `make secded-equiv`, and the three planted faults
 caught. Wall time 837 s (14.0 min), within the 20-minute aim.
+
+## Second release
+
+A fourteenth run, of commit 897705e (the RTL and flow of the second release with documents), on
+a fresh clone with an empty HOME and CI=true and nothing else running on the machine, passed:
+lint, 72 scenarios and the selftest, synthesis with the reset rewrite and packing, the timing
+summary (with its six related-clock cases), pin plan, I/O timing (18 disturbed copies) and reset
+rewrite checks, `make secded-equiv`, and the four planted faults caught. Wall time 1,412 s
+(23.5 min), above the 20-minute aim.
+
+```
+73 passed, 0 failed
+faults: 4 caught, 0 missed or not built
+ci: wall time 1412 s
+```
+
+The first scenario started about 15 minutes after the run began. The main testbench build is the
+critical path: on an idle machine it took 894 s, of which 829 s were the C++ build, and the
+build's user time was only 18 minutes, because one generated file of the testbench
+(Vtb_top_tb_top__8.cpp, 13.7 MB) is compiled alone for most of that time. The file has grown with
+the configure and SECDED scenarios. The scenarios then took about 7 minutes six at a time, and
+the planted fault copies, each built again in full beside the main build, ended about two
+minutes after them.
+
+A compiler cache was tried outside CI: with ccache in front of the C++ compiler and the cache
+shared between the main build and a copy with the change of F01, the copy built in 67 s with 64
+of its 68 compiles taken from the cache. It does not shorten the main build, so it was not
+merged, and the wall time stays above the aim until the large testbench file is split or built
+at a lower optimization level, which was not tried.
