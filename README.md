@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 72 short scenarios six at a time (consumer read-back and ring fill also with the SDRAM read data at either end of its window, and two host scenarios also with the USB FIFO outputs at 1.0 and 7.0 ns), synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases and six related-clock cases of the read capture, checks the I/O timing script on a small routed I/O case and sees eighteen disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates and proves a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires an unflipped rewrite and a source flop copy moved one stage on to be caught, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 72 short scenarios six at a time (consumer read-back and ring fill also with the SDRAM read data at either end of its window, and two host scenarios also with the USB FIFO outputs at 1.0 and 7.0 ns), synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases and six related-clock cases of the read capture, checks the I/O timing script on a small routed I/O case and sees nineteen disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates and proves a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires an unflipped rewrite and a source flop copy moved one stage on to be caught, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 

@@ -131,7 +131,7 @@ caught. Wall time 837 s (14.0 min), within the 20-minute aim.
 A fourteenth run, of commit 897705e (the RTL and flow of the second release with documents), on
 a fresh clone with an empty HOME and CI=true and nothing else running on the machine, passed:
 lint, 72 scenarios and the selftest, synthesis with the reset rewrite and packing, the timing
-summary (with its six related-clock cases), pin plan, I/O timing (18 disturbed copies) and reset
+summary (with its six related-clock cases), pin plan, I/O timing (19 disturbed copies) and reset
 rewrite checks, `make secded-equiv`, and the four planted faults caught. Wall time 1,412 s
 (23.5 min), above the 20-minute aim.
 
