@@ -15,7 +15,8 @@ TB_MODELS := $(sort $(filter-out %_pkg.sv,$(wildcard tb/link/*.sv tb/bridge/*.sv
 TB_PRIMS := $(sort $(wildcard tb/prims/*.sv))
 TB_TOP := tb/top/tb_top.sv $(wildcard tb/top/scenarios_*.svh)
 
-include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_secded.mk tb/top/scenarios_configure.mk
+include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_secded.mk tb/top/scenarios_configure.mk \
+  tb/top/scenarios_crossings.mk tb/top/scenarios_events.mk tb/top/scenarios_sdram.mk
 
 VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ps/1ps -Itb/top
@@ -29,7 +30,8 @@ SIM_SCENARIOS := smoke runs_one_to_eight runs_broken ring_wrap dr01_four_queues 
   dr03_training_phases dr10_header_error link_error_replay reset_engine reset_memory \
   reset_link_left reset_link_right reset_bridge ring_full_open_run reset_memory_events \
   reset_memory_sweep $(SIM_SCENARIOS_CONSUMER) $(SIM_SCENARIOS_HOST) $(SIM_SCENARIOS_SECDED) \
-  $(SIM_SCENARIOS_CONFIGURE) $(SIM_SCENARIOS_READ_ENDS)
+  $(SIM_SCENARIOS_CONFIGURE) $(SIM_SCENARIOS_CROSSINGS) $(SIM_SCENARIOS_EVENTS) $(SIM_SCENARIOS_SDRAM) \
+  $(SIM_SCENARIOS_READ_ENDS)
 
 
 SIM_PARALLEL ?= 1

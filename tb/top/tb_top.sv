@@ -1430,6 +1430,9 @@ module tb_top;
   `include "scenarios_trace.svh"
   `include "scenarios_secded.svh"
   `include "scenarios_configure.svh"
+  `include "scenarios_crossings.svh"
+  `include "scenarios_events.svh"
+  `include "scenarios_sdram.svh"
 
   int timeout_us = 5000;
 
@@ -1497,6 +1500,9 @@ module tb_top;
         if (!found) dispatch_trace(scenario_base, found);
         if (!found) dispatch_secded(scenario_base, found);
         if (!found) dispatch_configure(scenario_base, found);
+        if (!found) dispatch_crossings(scenario_base, found);
+        if (!found) dispatch_events(scenario_base, found);
+        if (!found) dispatch_sdram(scenario_base, found);
         if (!found) fail($sformatf("unknown scenario %s", scenario));
       end
     endcase
