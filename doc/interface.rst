@@ -142,7 +142,8 @@ Domain in reset    Ports
 =================  ==============================================================
 full               As below for every domain that the full reset holds. Which
                    domains reset_button_n and each PLL's loss of lock hold is
-                   given in the clock and reset plan, section Resets.
+                   given in the clock and reset plan, section Resets. A full
+                   reset can cut a write burst on the pins.
 link left, right   Symbols of that side are not written into the lane FIFOs. The
                    other side and the return link keep running.
 memory             Lane symbols are dropped and the return link is silent
@@ -362,6 +363,11 @@ Address  Bits   Name             Access  Reset  Function
 0x0006   31:16  clock_losses     RO      0      forwarded clock losses
 0x0007   31:0   replay_discards  RO      0      replayed records discarded
 =======  =====  ===============  ======  =====  ====================================================
+
+Code and disparity errors are counted in the slots that the group check
+reads. Noise on one lane can end its word lock before a corrupted slot is
+read, and the link then returns to training with no error counted.
+LINK_RETRAINS counts the retrain.
 
 CQ_DOORBELL (0x0010)
 --------------------
@@ -739,7 +745,8 @@ Address  Bits    Name              Access  Reset       Function
 0x0090   15:0    ring_full_events  RO      0           ring-full events, wrapping
 0x0090   31:16   disabled_events   RO      0           events for a queue that is not enabled or of an earlier
                                                        generation, wrapping
-0x0091   15:0    restarts          RO      0           restarts of the memory unit seen, wrapping
+0x0091   15:0    restarts          RO      0           restarts of the memory unit seen, wrapping (the first
+                                                       start after a full reset counts as one)
 0x0091   31:16   repeated_reads    RO      0           reads requested again after them, wrapping
 0x0092   0       idle              RO      1           no read, event, check or doorbell is held
 0x0092   11:8    reads_held        RO      0           line reads held, 0 to 8
@@ -747,8 +754,8 @@ Address  Bits    Name              Access  Reset       Function
 0x0092   19:16   events_waiting    RO      0           events waiting, 0 to 8
 0x0092   22:20   events_active     RO      0           events being read or checked, 0 to 4
 0x0093   2:0     backoff           RW      6           highest backoff level of an EQ poll, 0 to 6 (larger
-                                                       values are taken as 6), lowered per EQ by its smallest
-                                                       ring (section Polling event queues)
+                                                       values read back as written and act as 6), lowered per
+                                                       EQ by its smallest ring (section Polling event queues)
 0x0094   31:0    discarded         RO      0           completions of the events passed over or cancelled,
                                                        wrapping (section Reading and checking CQ lines)
 =======  ======  ================  ======  ==========  ==========================================================
@@ -1174,7 +1181,9 @@ predecessor in its queue is on the other chip is held, together with
 everything behind it on its chip, until the other chip has issued the
 predecessor or has reached the snapshot of its sent count taken when the line
 was merged. An event is held the same way on the last line of its queue. The
-exact test is ordering rule 3 of the specification.
+exact test is ordering rule 3 of the specification. Event entries of one EQ
+on different chips can become visible out of index order. A host takes them
+in index order by their owner bit and epoch, as the consumer does.
 
 Consumer reads do not take part in the merge. A read enters the request FIFO
 of its chip between two pushed writes and is ordered only against the write

@@ -281,14 +281,15 @@ Link slot and group
 -------------------
 
 Each lane carries one 8b/10b symbol per 20 ns. The 10-bit code is sent bit
-``a`` first, and IDDRX2F output Q0 is the earliest of its four bits. A slot is
-one symbol from every lane, and lane i carries byte i of the slot. A group is
-16 slots (320 bytes). Group byte b is in slot b/20 on lane b mod 20. The group
-is divided into 20 positions of 16 bytes, position p being bytes 16p to
-16p+15. Position 0 is the header. Positions 1 to 19 each carry one record
-(record byte 0 first) or idle (16 K28.5). A position that mixes control and
-data characters, or a control character anywhere else, is a misplaced control
-character.
+``a`` first, and IDDRX2F output Q0 is the earliest of its four bits. The
+encoder block takes code bit 0 as bit ``a``, and a disparity of 1 on its ports
+is RD+. A slot is one symbol from every lane, and lane i carries byte i of the
+slot. A group is 16 slots (320 bytes). Group byte b is in slot b/20 on lane b
+mod 20. The group is divided into 20 positions of 16 bytes, position p being
+bytes 16p to 16p+15. Position 0 is the header. Positions 1 to 19 each carry
+one record (record byte 0 first) or idle (16 K28.5). A position that mixes
+control and data characters, or a control character anywhere else, is a
+misplaced control character.
 
 ========  ===========  ==================================  ==================
 Position  Group bytes  Slots and lanes                     Content
@@ -1145,14 +1146,14 @@ the engine until the next header arrives with a matching CRC and a sequence
 number equal to the sequence number of the group plus its record count. On a
 mismatch the write pointer returns to the last commit. The first header after
 training is not checked against a CRC. Its sequence number may be below the
-expected count, and that many leading records of the group are then discarded
-as replays and counted. A sequence number above the expected count is a
-protocol error. A record position that finds the record FIFO full (512
-records written past the read pointer) is also a protocol error and is never
-written, because a corrupted header can number positions beyond the limit
-before its CRC is checked. Group boundaries come from the slot count fixed at
-training and never from the content of the link, so a lost or damaged
-position spoils the CRC of its own group.
+expected count, and that many leading records, in this group and the groups
+after it, are then discarded as replays and counted. A sequence number above
+the expected count is a protocol error. A record position that finds the
+record FIFO full (512 records written past the read pointer) is also a
+protocol error and is never written, because a corrupted header can number
+positions beyond the limit before its CRC is checked. Group boundaries come
+from the slot count fixed at training and never from the content of the link,
+so a lost or damaged position spoils the CRC of its own group.
 
 A record enters the record memory one memory cycle after the group check
 writes it. The write stage holds the record with the parity of each 16-bit
@@ -1217,9 +1218,10 @@ on the rates can only be judged with the consumer's read traffic. The rate
 runs with the consumer (section Memory bandwidth) give that traffic, and their
 figures are in the run record *Rates with read-back*.
 
-A controller issues at most one command in every four memory cycles. The four
-cycles form a slot, and each cycle of the slot is one pipeline stage of the
-command choice, so that every stage starts from registers.
+Outside the power-up sequence, a controller issues at most one command in
+every four memory cycles. The four cycles form a slot, and each cycle of the
+slot is one pipeline stage of the command choice, so that every stage starts
+from registers. The power-up commands keep only the part figures.
 
 =====  ===============================================================================
 Cycle  Work
