@@ -938,14 +938,18 @@ Completion accounting
 The count field of an event entry (bits 51:36) gives the completions that
 the event reports. Once traffic has stopped, no queue has unsignaled
 completions or a pending event (a disable of every CQ ensures both), the
-writer and the consumer are idle and CONSUMER_ERRORS is 0, the completions
+writer is idle, the consumer has taken every event entry written and is idle,
+and CONSUMER_ERRORS is 0, the completions
 that the slices accepted since the engine reset (those sent less the dropped
 counts of SLICE_STATUS) equal CONSUMER_COMPLETIONS + CONSUMER_DISCARDED +
 EVENT_DISCARDED, modulo 2\ :sup:`32`. This requires that no EQ was
 configured while it held entries that the consumer had not taken, and that
 no CQ was armed by a register doorbell after an event of its current
-generation had been dropped for a full or disabled EQ. After a consumer
-clear, the value of EVENT_DISCARDED at the clear is subtracted. The argument
+generation had been dropped for a full or disabled EQ. For a clear made
+after traffic has stopped, with no unsignaled completion or pending event, the
+writer idle and every event entry written taken by the consumer, the
+completions are counted from the clear and the value of EVENT_DISCARDED at the
+clear is subtracted. The argument
 is given in *olenek-cqe specification*, section Completion accounting.
 
 Clear and reset

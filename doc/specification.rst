@@ -1992,16 +1992,18 @@ Completion accounting
 Let A be the number of completions that the slices accept, that is the
 completions sent less those counted as dropped in SLICE_STATUS. Once traffic
 has stopped, no CQ has unsignaled completions, no event is pending in the
-event unit, the writer is idle, the consumer is idle with CONSUMER_ERRORS at
-0, and
+event unit, the writer is idle, the consumer has taken every event entry
+written and is idle with CONSUMER_ERRORS at 0, and
 
   A = CONSUMER_COMPLETIONS + CONSUMER_DISCARDED + EVENT_DISCARDED
 
 modulo 2\ :sup:`32`, with A counted from the last engine reset. A consumer
 clear zeroes CONSUMER_COMPLETIONS and CONSUMER_DISCARDED but not
-EVENT_DISCARDED, so after a clear A is counted from the clear and the value
-of EVENT_DISCARDED at the clear is subtracted. Two conditions apply: no EQ is configured while it holds entries that the
-consumer has not taken, and no CQ is armed by a register doorbell after an
+EVENT_DISCARDED. For a clear made after traffic has stopped, with no
+unsignaled completion or pending event, the writer idle and every event entry
+written taken by the consumer, A is counted from the clear and the value of
+EVENT_DISCARDED at the clear is subtracted. Two conditions apply: no EQ is
+configured while it holds entries that the consumer has not taken, and no CQ is armed by a register doorbell after an
 event of its current generation was dropped for a full or disabled EQ. A
 disable of every CQ after the traffic leaves no unsignaled completion and no
 pending event, because each disable sends the final event of its queue and
