@@ -238,7 +238,7 @@ a routed design that has any other path to or from clk_capture.
    * - bridge and engine, register bus
      - cqe_reg_crossing: request and acknowledge levels (four-phase) with
        held data, which the engine side copies into its own flops when it
-       takes the synchronized request, engine-up level
+       takes the synchronized request, engine-up and access-open levels
      - reg_crossing (to_engine_sync, to_bridge_sync)
      - 1
    * - bridge to engine and memory, CONTROL bits
@@ -246,7 +246,7 @@ a routed design that has any other path to or from clk_capture.
      - engine_soft_sync (bit 0), memory_soft_sync (bits 1 to 3)
      - 2
    * - bridge to engine, command activity lamp
-     - cqe_sync
+     - cqe_sync of a toggle
      - bridge_activity_sync
      - 1
    * - PLL lock to engine, for STATUS
@@ -294,7 +294,9 @@ a routed design that has any other path to or from clk_capture.
 In the instance names s is a side or a slice, l a lane, c a chip and b a
 bank. Every asynchronous FIFO also contains a reset synchronizer for each of
 its sides (write_reset, read_reset), which combine the resets of both
-sides.
+sides. Every cqe_bus_sync does the same with three reset stages on each side
+(source_stage, dest_stage), fed from one flop per side that holds that
+side's own reset (source_reset, dest_reset).
 
 The Gray count sender ``cqe_count_send`` steps its sent count by one in
 every cycle in which it differs from the target, and the Gray word is
@@ -319,7 +321,8 @@ reason given in section Reset nets on the FPGA. One LUT remains between a
 launching flop and the first destination flop inside each asynchronous FIFO
 cell, which combines the resets of its two sides before the reset
 synchronizer of each side, and the flop FIFOs read their storage through the
-read-pointer multiplexer.
+read-pointer multiplexer. In cqe_bus_sync that LUT combines the two reset
+flops of the cell, so its reset crossings start and end inside the cell.
 
 Routed crossing delays
 ----------------------
@@ -356,7 +359,11 @@ hold a domain in reset until they are written back to 0. A domain in reset
 drives not ready on every port it owns, and no port accepts a transfer while
 the logic behind it is in reset. A FIFO between two domains is emptied when
 either side is reset, and each side stays not ready until both have left
-reset.
+reset. A cqe_bus_sync is reset on both sides by a reset of either side, so
+its destination word is 0 from the assertion of either reset until the
+handshake delivers a word sampled after both have ended. STATUS bits 4:3 therefore
+read 0 through a memory reset, and the trace's correction counts add 0 to the
+ECC sums through a trace reset.
 
 .. list-table::
    :header-rows: 1
@@ -443,9 +450,10 @@ registers ran this way and was the latest memory-clock endpoint on three
 seeds (9.05 ns before setup). Two measures remove the inverters:
 
 - Every flop that makes a reset holds it active high, and the active-low
-  name is its inverse: the stages of cqe_reset_sync, rst_engine and rst_mem
-  at the top level, link_reset in the link receiver, and engine_reset,
-  memory_reset and controller_reset in the memory unit. Inside one module the
+  name is its inverse: the stages of cqe_reset_sync, the reset flops and
+  stages of cqe_bus_sync, rst_engine and rst_mem at the top level,
+  link_reset in the link receiver, and engine_reset, memory_reset and
+  controller_reset in the memory unit. Inside one module the
   two inversions cancel in synthesis. controller_reset equals
   !drain[DRAIN_CYCLES-1] in every cycle, checked by an assertion in
   simulation that failed on the smoke scenario when the flop took
@@ -632,7 +640,8 @@ Reset of one domain alone
        returns to 0, which releases every soft reset. The USB strobes are
        held inactive.
      - Every other domain. An access already taken by the engine side
-       completes there, and its response is discarded.
+       completes there, and its response is discarded. The next access
+       waits for it.
    * - trace, bridge side
      - bridge reset, CONTROL[4]
      - The reader drops a read in progress, its correction counters restart
@@ -642,3 +651,17 @@ Reset of one domain alone
 Register accesses while the engine domain is in reset, and for at least
 three engine cycles after it, are answered by the bridge side of the register
 crossing as given in *olenek-cqe interface*.
+
+After a bridge reset the bridge side of the register crossing stays down for
+eight bridge cycles and then holds every new access until the engine side
+reports no access open. The engine side opens an access when it takes the
+request and closes it when it drops the acknowledge. The eight cycles cover a
+request that the reset dropped but the engine still takes, up to three
+engine cycles later, so the acknowledge of an access from before the reset is
+never taken as the answer to a new one.
+
+The command activity lamp (LED 7) restarts its stretch on every change of
+the synchronized toggle. After an engine reset the first change is taken
+three engine cycles after the release, once the synchronizer and the flop
+that holds its last value have refilled, because the bridge keeps its toggle
+through that reset.

@@ -32,14 +32,19 @@ module cqe_reg_crossing (
   logic        waiting;
   logic        acknowledge_bridge;
   logic        engine_up_bridge;
+  logic        open_bridge;
   logic        bridge_up;
+  logic [2:0]  bridge_settle;
 
   logic        acknowledge_level;
   logic        engine_up;
+  logic        access_open;
   logic        answer_status;
   logic [31:0] answer_data;
 
-  assign request_ready = bridge_up & ~waiting & ~request_level & ~acknowledge_bridge;
+  // A new access waits until the engine side has no access open. After a bridge reset that
+  // keeps it off an acknowledge that belongs to an access taken before the reset.
+  assign request_ready = bridge_up & ~waiting & ~request_level & ~open_bridge;
 
   always_ff @(posedge clk_bridge) begin
     if (request_valid && request_ready) begin
@@ -51,8 +56,12 @@ module cqe_reg_crossing (
 
   // An access is refused at once while the engine is not up. A wait is also ended by the
   // engine going down, because its reset drops the request.
+  // After reset the bridge side stays down for eight cycles. The engine can still take a
+  // request that the reset dropped up to three engine cycles after the drop, and its open
+  // level needs two more bridge cycles to arrive here.
   always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
     if (!rst_bridge_n) begin
+      bridge_settle   <= '0;
       bridge_up       <= 1'b0;
       request_level   <= 1'b0;
       waiting         <= 1'b0;
@@ -60,7 +69,9 @@ module cqe_reg_crossing (
       response_status <= 1'b0;
       response_data   <= '0;
     end else begin
-      bridge_up      <= 1'b1;
+      if (bridge_settle != '1)
+        bridge_settle <= bridge_settle + 3'd1;
+      bridge_up      <= bridge_settle == '1;
       response_valid <= 1'b0;
       if (request_valid && request_ready) begin
         if (engine_up_bridge) begin
@@ -87,11 +98,11 @@ module cqe_reg_crossing (
     end
   end
 
-  cqe_sync #(.WIDTH(2)) to_bridge_sync (
+  cqe_sync #(.WIDTH(3)) to_bridge_sync (
     .clk   (clk_bridge),
     .rst_n (rst_bridge_n),
-    .d     ({engine_up, acknowledge_level}),
-    .q     ({engine_up_bridge, acknowledge_bridge})
+    .d     ({engine_up, acknowledge_level, access_open}),
+    .q     ({engine_up_bridge, acknowledge_bridge, open_bridge})
   );
 
   // engine side
@@ -117,6 +128,7 @@ module cqe_reg_crossing (
       settle            <= '0;
       engine_up         <= 1'b0;
       acknowledge_level <= 1'b0;
+      access_open       <= 1'b0;
       busy              <= 1'b0;
       reg_request_valid <= 1'b0;
       answer_status     <= 1'b1;
@@ -130,6 +142,7 @@ module cqe_reg_crossing (
       end else begin
         if (take_request) begin
           busy              <= 1'b1;
+          access_open       <= 1'b1;
           reg_request_valid <= 1'b1;
         end
         if (busy && reg_response_valid) begin
@@ -140,6 +153,7 @@ module cqe_reg_crossing (
         end
         if (acknowledge_level && !request_engine) begin
           acknowledge_level <= 1'b0;
+          access_open       <= 1'b0;
         end
       end
     end

@@ -573,17 +573,35 @@ module cqe_top
 
   // leds
   logic       host_activity;
+  logic       host_activity_seen;
+  logic [2:0] host_settle;
+  logic       host_header;
   logic [2:0] activity;
   logic [2:0] led_stretch;
 
-  assign activity = {host_activity, |(flush_valid & flush_ready), record_valid & record_ready};
+  assign activity = {host_header, |(flush_valid & flush_ready), record_valid & record_ready};
 
+  // the bridge toggles its activity flop once per command header
   cqe_sync #(.WIDTH(1)) bridge_activity_sync (
     .clk   (clk_engine),
     .rst_n (rst_engine_n),
     .d     (bridge_activity),
     .q     (host_activity)
   );
+
+  // A change is taken only once the synchronizer has refilled after an engine reset, because
+  // the bridge keeps its toggle through that reset.
+  always_ff @(posedge clk_engine or negedge rst_engine_n) begin
+    if (!rst_engine_n) begin
+      host_activity_seen <= 1'b0;
+      host_settle        <= '0;
+    end else begin
+      host_activity_seen <= host_activity;
+      host_settle        <= {host_settle[1:0], 1'b1};
+    end
+  end
+
+  assign host_header = host_settle[2] & (host_activity ^ host_activity_seen);
 
   logic [2:0][LED_STRETCH_LOG2-1:0] stretch_count;
 
