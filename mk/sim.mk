@@ -18,8 +18,10 @@ TB_TOP := tb/top/tb_top.sv $(wildcard tb/top/scenarios_*.svh)
 include tb/top/scenarios_consumer.mk tb/top/scenarios_host.mk tb/top/scenarios_secded.mk tb/top/scenarios_configure.mk \
   tb/top/scenarios_crossings.mk tb/top/scenarios_events.mk tb/top/scenarios_sdram.mk
 
+# the make of every model also reads mk/verilated_large.mk, which compiles the largest files at -O0
+VERILATED_LARGE := mk/verilated_large.mk
 VERILATOR_SIM := verilator --binary --timing -DCQE_FPGA -DCQE_PRIMITIVE_MODELS -Wno-fatal -Wno-lint -Wno-style \
-  --timescale 1ps/1ps -Itb/top
+  --timescale 1ps/1ps -Itb/top -MAKEFLAGS "-f $(abspath $(VERILATED_LARGE))"
 
 # reading scenarios again with the SDRAM read data at each end of its timing budget
 SIM_SCENARIOS_READ_ENDS := $(foreach read_end,early late,consumer_readback@$(read_end) consumer_ring_fill@$(read_end))
@@ -43,7 +45,7 @@ endef
 
 .PHONY: sim sim-build sim-one sim-long sim-collision coverage sim-gate sim-four-state
 
-$(SIM)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
+$(SIM)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk $(VERILATED_LARGE)
 	@mkdir -p $(SIM)
 	$(VERILATOR_SIM) -j $(SIM_JOBS) -Mdir $(SIM)/obj --top-module tb_top \
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(SIM)/build.log 2>&1 \
@@ -76,7 +78,7 @@ sim-long: sim-build
 # of memories without SECDED fail the data checks. Outside ci.
 SIM_COLLISION := $(BUILD)/sim_collision
 
-$(SIM_COLLISION)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
+$(SIM_COLLISION)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk $(VERILATED_LARGE)
 	@mkdir -p $(SIM_COLLISION)
 	$(VERILATOR_SIM) -DCQE_MEM_COLLISION_UNDEFINED -j $(SIM_JOBS) -Mdir $(SIM_COLLISION)/obj --top-module tb_top \
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(SIM_COLLISION)/build.log 2>&1 \
@@ -89,7 +91,7 @@ sim-collision: $(SIM_COLLISION)/obj/Vtb_top
 COVERAGE := $(BUILD)/coverage
 COVERAGE_MIN ?= 90
 
-$(COVERAGE)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
+$(COVERAGE)/obj/Vtb_top: $(RTL_SOURCES) $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk $(VERILATED_LARGE)
 	@mkdir -p $(COVERAGE)
 	$(VERILATOR_SIM) --coverage-line -j $(SIM_JOBS) -Mdir $(COVERAGE)/obj --top-module tb_top \
 	  $(RTL_SOURCES) $(TB_PRIMS) $(TB_PACKAGES) $(TB_MODELS) tb/top/tb_top.sv > $(COVERAGE)/build.log 2>&1 \
@@ -119,7 +121,7 @@ $(SIM_GATE)/cqe_top_netlist.v: $(BUILD)/flow/cqe_top.json
 	@mkdir -p $(SIM_GATE)
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
 
-$(SIM_GATE)/obj/Vtb_top: $(SIM_GATE)/cqe_top_netlist.v $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk
+$(SIM_GATE)/obj/Vtb_top: $(SIM_GATE)/cqe_top_netlist.v $(TB_PACKAGES) $(TB_MODELS) $(TB_PRIMS) $(TB_TOP) mk/sim.mk $(VERILATED_LARGE)
 	@test -f $(GATE_CELLS) || { echo "sim-gate: no cells_sim.v under the Yosys data directory"; exit 1; }
 	@grep -qs "^module DP16KD" $(TB_PRIMS) || { echo "sim-gate: no DP16KD model in tb/prims"; exit 1; }
 	$(VERILATOR_SIM) -j $(SIM_JOBS) -Mdir $(SIM_GATE)/obj --top-module tb_top -Wno-MODDUP -Wno-MULTIDRIVEN \
