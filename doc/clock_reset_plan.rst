@@ -562,7 +562,10 @@ of ``make ooc`` go through the same rewrite and are not proved.
 
 In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst
-on the pins ends with all its data. They leave reset 12 cycles after it and
+on the pins ends with all its data. This holds as well when the engine domain
+enters reset with the memory domain (CONTROL = 3) or is already in reset,
+because the drain is cleared asynchronously only once it has run out, which
+at power-up gives it a known value. They leave reset 12 cycles after it and
 then run the whole power-up sequence again, the 200 us wait included. The
 issued counts and their Gray senders are reset only with the engine domain.
 The writer keeps every line and event write that it merges in a replay log
@@ -601,10 +604,10 @@ Reset of one domain alone
        entry count and flags of the trace return to their reset values, and
        capture stops until run is written again. Staged runs, the
        records held in dispatch (up to two), pending events, arms waiting in
-       the event unit and lines not yet issued are lost. The per-chip FIFOs are
-       emptied, and the issued counts restart with the sent counts. Records
-       read after the reset go to disabled queues and are dropped and
-       counted.
+       the event unit and lines whose first burst has not issued are lost.
+       The per-chip FIFOs are emptied, and the issued counts restart with the
+       sent counts. Records read after the reset go to disabled queues and
+       are dropped and counted.
      - Record FIFO contents and read pointer, so the credit limit never steps
        back. CQ to EQ map. SDRAM and its contents, bank state and refresh.
        Link state.

@@ -1254,6 +1254,14 @@ longer before it is loaded. While requests wait in the FIFO, the next request
 is loaded at the end of the issue cycle in which the one before it moves up,
 so the command rate is set by the slots alone.
 
+A write burst issues only when both its beats are in the controller, the
+first in its beat register or the head of the beat prefetch and the second
+in the prefetch. A whole-line write also waits until all four of its beats
+have left the chip's write-beat FIFO for the prefetch, which holds six beats
+in its correction stages and queue together. Six beats let the four of the
+next line be taken while the last beat of the line in progress still waits,
+so the rule costs a stream of whole-line writes no slot.
+
 A timer reads ready three cycles ahead of the issue it allows, so a limit of T
 cycles between two commands loads its timer with T − 3, and a limit of four
 cycles or less is met by the slot alone. The limits between two issues are
@@ -1300,6 +1308,22 @@ refresh           8,192 rows per 64 ms, one AUTO REFRESH every 960 cycles
 power-up          200 us of NOP, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE
                   0x033 (burst of 8, sequential, CAS latency 3, burst write)
 ================  =========================================================
+
+The slot stages, the bank state, the timers, refresh and the write burst in
+progress are reset only with the controller, which follows the memory domain.
+An engine reset empties the chip's request and write-beat FIFOs and drops
+every request that has not started. The request behind the current one is
+dropped at once, and the current request at the end of the next issue cycle,
+unless it is a write whose first burst has issued by then. The second burst
+of such a line follows as usual from the beats held in the prefetch, and the
+prefetch and the beat register are cleared once its last beat has left them.
+A read is dropped even after its first burst, because its beats would reach
+the consumer after the reset. Refresh and precharge go on through an engine
+reset, so the refresh limits above hold at all times. The kept line's second
+burst issues at most 12 memory cycles after the engine reset reaches the
+controller, inside any engine reset of three engine cycles or more, so the
+issued counts are still held in reset and do not count it. An assertion in
+the controller checks this in simulation.
 
 Address mapping
 ---------------
@@ -1806,8 +1830,9 @@ the FIFO no longer empties and replaces the beat waiting there. Both belong
 to reads that the reset loses. The beat registers are cleared when the
 controllers enter reset and stay clear until they leave it, in the cycle in
 which the FIFO's write side leaves reset too. A memory soft reset is held
-for far longer than 12 cycles, and a full reset resets the controllers at
-once, so no beat of a lost read is written into the FIFO.
+for far longer than 12 cycles, and a reset of both domains clears the capture
+pipelines and the beat registers at once with the engine reset, so no beat of
+a lost read is written into the FIFO.
 
 Host-side consumer
 ==================

@@ -1,5 +1,7 @@
 module cqe_beat_prefetch #(
-  parameter int DEPTH = 5
+  // six, so that the four beats of the next line are held while the running line's last beat
+  // still waits, which the controller needs before it starts a line
+  parameter int DEPTH = 6
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -10,6 +12,7 @@ module cqe_beat_prefetch #(
 
   output logic          beat_valid,
   output logic          beat_pair,
+  output logic [3:2]    beats_held,
   input  logic          beat_ready,
   output logic [127:0]  beat_data,
 
@@ -142,6 +145,8 @@ module cqe_beat_prefetch #(
   assign pop        = beat_valid && beat_ready;
   assign beat_valid      = queued[0];
   assign beat_pair       = queued[1];
+  // beats taken from the fifo and not yet popped, three or more and four or more
+  assign beats_held      = held[3:2];
 
   // fill levels are thermometer codes, and beats in the four stages ahead of the queue count
   // against it, so that room is one flop

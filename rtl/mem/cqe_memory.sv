@@ -150,9 +150,9 @@ module cqe_memory
   );
 
   // memory side resets
-  // the controllers leave reset a few cycles after the memory domain, so a write burst on the
-  // pins when it enters reset still ends with all its data. a reset of both domains, which
-  // is also what a full reset gives, resets them at once.
+  // the controllers enter and leave reset a few cycles after the memory domain, so a write
+  // burst on the pins when it enters reset still ends with all its data. this holds when the
+  // engine domain enters reset as well.
   logic                    both_rst_n;
   logic [DRAIN_CYCLES-1:0] drain;
   logic                    controller_rst_n;
@@ -168,8 +168,10 @@ module cqe_memory
     .rst_n       (count_rst_n)
   );
 
-  // the engine reset enters the logic below only through count_rst_n, a memory clock flop
-  assign both_rst_n = count_rst_n | rst_mem_n;
+  // The drain is cleared at once only where both domains are in reset and it has already run
+  // out, which gives it a known value at power-up without cutting a burst. The engine reset
+  // enters here only through count_rst_n, a memory clock flop.
+  assign both_rst_n = count_rst_n | rst_mem_n | drain[DRAIN_CYCLES-1];
 
   always_ff @(posedge clk_mem or negedge both_rst_n) begin
     if (!both_rst_n) drain <= '0;

@@ -147,17 +147,20 @@ module cqe_memory_chip
 
   logic         next_beat_valid;
   logic         next_beat_pair;
+  logic [3:2]   beats_held;
+  logic         beat_rst_n;
   logic         next_beat_ready;
   logic [127:0] next_beat;
 
   cqe_beat_prefetch prefetch (
     .clk          (clk_mem),
-    .rst_n        (stream_rst_n),
+    .rst_n        (beat_rst_n),
     .fifo_valid   (fifo_beat_valid),
     .fifo_ready   (fifo_beat_ready),
     .fifo_data    (fifo_beat),
     .beat_valid   (next_beat_valid),
     .beat_pair    (next_beat_pair),
+    .beats_held   (beats_held),
     .beat_ready   (next_beat_ready),
     .beat_data    (next_beat),
     .single_count (ecc_single),
@@ -195,7 +198,9 @@ module cqe_memory_chip
     .request         (head_request),
     .beat_valid      (next_beat_valid),
     .beat_pair       (next_beat_pair),
+    .beats_held      (beats_held),
     .beat_ready      (next_beat_ready),
+    .beat_rst_n      (beat_rst_n),
     .beat_data       (next_beat),
     .read_room       (read_room_near),
     .read_burst      (read_burst),

@@ -30,8 +30,10 @@ module cqe_sdram_controller
 
   input  logic                         beat_valid,
   input  logic                         beat_pair,
+  input  logic [3:2]                   beats_held,
   output logic                         beat_ready,
   input  logic [127:0]                 beat_data,
+  output logic                         beat_rst_n,
 
   input  logic                         read_room,
   output logic                         read_burst,
@@ -282,6 +284,13 @@ module cqe_sdram_controller
   // takes before then
   assign write_data_ready = beat_pair || !write_active && write_beat_valid && beat_valid;
 
+  // A line starts only once its second burst's beats have left the beat FIFO as well, because
+  // an engine reset empties that FIFO and the line must then still be written whole. A running
+  // burst has taken both its beats from the prefetch by the time this is read.
+  logic line_data_ready;
+
+  assign line_data_ready = beats_held[3] || !write_active && write_beat_valid && beats_held[2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_row_equal   <= '0;
@@ -317,7 +326,8 @@ module cqe_sdram_controller
       if (current.read)
         column_ready <= current_age[3] && read_ready && read_room;
       else
-        column_ready <= current_age[3] && write_ready && write_data_ready && (current_burst || !current_hold);
+        column_ready <= current_age[3] && write_ready && write_data_ready && (current_burst || !current_hold)
+                        && (current_burst || current.single || line_data_ready);
       next_elsewhere  <= current_valid && head_valid && next_bank != current_bank;
       refresh_wait    <= refresh_due && !(current_valid && current_burst);
       refresh_pending <= refresh_due;
@@ -341,8 +351,8 @@ module cqe_sdram_controller
   assign close_now  = running && !refresh_wait && (current_close_bank & ~current_row_equal) != '0;
   assign open_now   = running && !refresh_wait && current_open_bank != '0;
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       may_access      <= 1'b0;
       may_close       <= 1'b0;
       may_open        <= 1'b0;
@@ -367,8 +377,8 @@ module cqe_sdram_controller
 
   assign head_take_next = phase[2] && running && head_valid && (!current_valid || may_access && current_last);
 
-  always_ff @(posedge clk or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_access        <= 1'b0;
       current_precharge   <= 1'b0;
       current_activate    <= 1'b0;
@@ -376,7 +386,6 @@ module cqe_sdram_controller
       ahead_activate      <= 1'b0;
       issue_precharge_all <= 1'b0;
       issue_refresh       <= 1'b0;
-      head_take           <= 1'b0;
       bank_activate       <= '0;
       bank_precharge      <= '0;
       bank_access         <= '0;
@@ -388,7 +397,6 @@ module cqe_sdram_controller
       ahead_activate      <= phase[2] && may_open_ahead;
       issue_precharge_all <= phase[2] && may_close_all;
       issue_refresh       <= phase[2] && may_refresh;
-      head_take           <= head_take_next;
       for (int b = 0; b < 4; b++) begin
         bank_activate[b]  <= phase[2] && (may_open && current_bank == 2'(b)
                                           || may_open_ahead && next_bank == 2'(b));
@@ -576,36 +584,79 @@ module cqe_sdram_controller
     end
   end
 
-  // requests and write data restart with the engine side as well, because an engine reset
-  // empties both crossings. the bank state and refresh carry on.
+  // The head, the take and the count pulses restart with the engine side, because an engine
+  // reset empties both crossings. The current request and the write burst below are on the
+  // controller reset, so a line whose first burst has issued is still written whole.
   always_ff @(posedge clk or negedge stream_rst_n) begin
     if (!stream_rst_n) begin
-      head               <= '0;
       head_valid         <= 1'b0;
       request_ready      <= 1'b1;
-      current            <= '0;
-      current_valid      <= 1'b0;
-      current_age        <= '0;
-      current_burst      <= 1'b0;
+      head_take          <= 1'b0;
       line_written       <= 1'b0;
       request_written    <= 1'b0;
       line_written_slice <= '0;
-      write_beat_valid   <= 1'b0;
-      write_active       <= 1'b0;
-      write_word         <= '0;
-      beat_consumed      <= 1'b0;
-      write_mask         <= '0;
-      column_beats       <= '0;
       read_burst         <= 1'b0;
+    end else begin
+      head_valid    <= head_valid_next;
+      // ready assumes that a request offered now is taken, which keeps the fifo's valid
+      // off this register; at worst the head waits one cycle more
+      request_ready <= request_ready ? head_take_next : !head_valid || head_take || head_take_next;
+      head_take     <= head_take_next;
+
+      // issued counts step one cycle after the last write of a request, off the command path
+      line_written       <= issue_write && current_last && current.counted;
+      request_written    <= issue_write && current_last;
+      line_written_slice <= current.slice;
+
+      read_burst <= issue_read;
+    end
+  end
+
+  // engine reset in progress, until no taken write is left
+  logic stopping;
+  logic beat_reset;
+  logic write_left;
+
+  assign write_left = current_valid || write_active || issue_access;
+
+  always_ff @(posedge clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) stopping <= 1'b1;
+    else               stopping <= stopping && write_left;
+  end
+
+  // the prefetch and the staged beat are cleared once the kept line is out, because the beats
+  // behind it belong to dropped requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) beat_reset <= 1'b1;
+    else        beat_reset <= stopping && !write_left;
+  end
+
+  assign beat_rst_n = !beat_reset;
+
+`ifndef SYNTHESIS
+  // the kept line must be written while the count pulses are still held in reset
+  always @(posedge clk or negedge stream_rst_n) begin
+    if (stream_rst_n && stopping && current_valid && current_burst)
+      $error("sdram %m: engine reset ended before the line it keeps was written");
+  end
+`endif
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head          <= '0;
+      current       <= '0;
+      current_valid <= 1'b0;
+      current_age   <= '0;
+      current_burst <= 1'b0;
+      write_active  <= 1'b0;
+      write_word    <= '0;
+      write_mask    <= '0;
+      column_beats  <= '0;
     end else begin
       // request in hand
       current_age <= {current_age[2:0], current_valid};
       if (request_valid && request_ready)
         head <= request;
-      head_valid    <= head_valid_next;
-      // ready assumes that a request offered now is taken, which keeps the fifo's valid
-      // off this register; at worst the head waits one cycle more
-      request_ready <= request_ready ? head_take_next : !head_valid || head_take || head_take_next;
       if (issue_access) begin
         current_burst <= !current_burst;
         if (current_last)
@@ -617,20 +668,13 @@ module cqe_sdram_controller
         current_age   <= '0;
         current_burst <= 1'b0;
       end
+      // An engine reset drops the request at the issue edge, so that no slot sees it go, unless
+      // it is a line write whose first burst has issued. A started read goes too, because its
+      // beats would reach the consumer after the reset.
+      if (stopping && phase[3] && (head_take || current.read || current_burst == issue_access))
+        current_valid <= 1'b0;
 
-      // issued counts step one cycle after the last write of a request, off the command path
-      line_written       <= issue_write && current_last && current.counted;
-      request_written    <= issue_write && current_last;
-      line_written_slice <= current.slice;
-
-      // write burst data
-      if (beat_ready) begin
-        write_beat_valid <= 1'b1;
-      end else if (beat_consumed) begin
-        write_beat_valid <= 1'b0;
-      end
-      // the last word of a beat goes out next cycle, registered to keep beat ready one lookup
-      beat_consumed <= !issue_write && write_active && write_word[1:0] == 2'd2;
+      // write burst words
       if (issue_write) begin
         write_active      <= 1'b1;
         write_word        <= 3'd1;
@@ -641,7 +685,22 @@ module cqe_sdram_controller
       end
 
       column_beats <= current_column ? current.tag[3:2] : current.tag[1:0];
-      read_burst   <= issue_read;
+    end
+  end
+
+  // staged write beat
+  always_ff @(posedge clk or negedge beat_rst_n) begin
+    if (!beat_rst_n) begin
+      write_beat_valid <= 1'b0;
+      beat_consumed    <= 1'b0;
+    end else begin
+      if (beat_ready) begin
+        write_beat_valid <= 1'b1;
+      end else if (beat_consumed) begin
+        write_beat_valid <= 1'b0;
+      end
+      // the last word of a beat goes out next cycle, registered to keep beat ready one lookup
+      beat_consumed <= !issue_write && write_active && write_word[1:0] == 2'd2;
     end
   end
 
