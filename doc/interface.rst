@@ -1129,8 +1129,9 @@ sees the following.
 * Each CQ configure gives the CQ its generation before the reset plus one,
   so events of earlier generations that the consumer might still take are
   passed over.
-* Event writes and line writes that an SDRAM controller had taken before the
-  reset are still made (section Engine reset and operations already taken).
+* Event writes and line writes whose first burst an SDRAM controller had
+  issued before the reset are still made (section Engine reset and operations
+  already taken).
   They carry the old epoch and generation and are never taken as current.
 * The completion accounting of *olenek-cqe specification*, section
   Completion accounting, holds for the completions accepted after the reset.
@@ -1327,7 +1328,9 @@ Engine reset and operations already taken
 An engine reset after the engine side has taken a write answers it with
 status 1, as given under Register access and resets, and returns the engine
 domain to its reset state. A line or event write that the write caused and
-that an SDRAM controller has already taken is still made.
+whose first burst an SDRAM controller has already issued is still made whole.
+Requests that have not started on the SDRAM pins are dropped, and refresh goes
+on through the reset.
 
 Meeting points and their tests
 ------------------------------

@@ -89,7 +89,7 @@ faults=(
   "stale_stream#cqe_memory.sv#.stream_rst_n     (stream_rst_n),#.stream_rst_n     (rst_mem_n),#reset"
   "no_replay#cqe_mem_writer.sv#replay_wanted <= 1'b1;#replay_wanted <= 1'b0;#memory"
   "replay_issued#cqe_mem_writer.sv#assign walk_skip  = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];#assign walk_skip  = 1'b0;#memory"
-  "no_drain#cqe_memory.sv#assign controller_rst_n = drain[DRAIN_CYCLES-1];#assign controller_rst_n = rst_mem_n;#memory"
+  "no_drain#cqe_memory.sv#else             controller_reset <= !drain[DRAIN_CYCLES-2];#else             controller_reset <= !rst_mem_n;#memory"
   "counts_with_memory#cqe_memory_chip.sv#.count_rst_n     (count_rst_n),#.count_rst_n     (stream_rst_n),#memory"
   "stage_early#cqe_mem_writer.sv#assign landing = landing_pipe[3];#assign landing = landing_pipe[2];#full"
   "event_whole_line#cqe_mem_writer.sv#next_descriptor.single                  = next_entry.is_event;#next_descriptor.single                  = 1'b0;#full"
@@ -121,7 +121,7 @@ for fault in "${faults[@]}"; do
     echo "FAIL $name: the planted fault was not caught"
     status=1
   else
-    echo "caught $name: $(grep -m1 -E 'ERROR|Fatal|time-out' "$out/$name.log" || echo 'no message')"
+    echo "caught $name: $(grep -m1 -E 'ERROR|Fatal|time-out|%Error' "$out/$name.log" || echo 'no message')"
   fi
 done
 
