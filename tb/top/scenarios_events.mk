@@ -1,1 +1,1 @@
-SIM_SCENARIOS_EVENTS :=
+SIM_SCENARIOS_EVENTS := eq_configure_during_sweep eq_configure_at_poll consumer_reads_meet_writes
