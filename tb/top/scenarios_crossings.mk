@@ -1,1 +1,1 @@
-SIM_SCENARIOS_CROSSINGS :=
+SIM_SCENARIOS_CROSSINGS := crossing_bridge_reset_waiting crossing_status_memory_reset led_command_activity

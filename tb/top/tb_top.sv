@@ -110,7 +110,13 @@ module tb_top;
     #(osc_period_ps - osc_period_ps / 2) clk_osc = 0;
   end
 
-  cqe_top dut (
+  // LEDs 5 to 7 stretch over 1,024 engine cycles (20.5 us) in place of 84 ms, so that a scenario can
+  // see them go dark. The netlist keeps its 84 ms.
+  cqe_top
+`ifndef GATE_NETLIST
+    #(.LED_STRETCH_LOG2(10))
+`endif
+    dut (
     .clk_osc         (clk_osc),
     .reset_button_n  (reset_button_n),
     .led             (led),
