@@ -1283,6 +1283,13 @@ state and CQ to EQ   decision write of that CQ          replaces the word, and i
 map
 consumer position    host read of 0x0087 to 0x0089 at   the read waits for a cycle without such a write
 and totals           a write of the selected queue
+consumer totals      checker read of the queue of a     the read waits for a cycle without a configure
+                     job at a configure write of that   write, and is not made while a host read waits
+                     queue
+consumer ring and    issuer read of the queue of an     the read waits for a cycle without a configure
+position             event at a configure write of      write. No writeback or sweep step meets it,
+                     that queue                         because no event is issued for a queue with a job
+                                                        in the checker or during the sweep after reset
 trace                trace read of an entry at the      undefined entry, which word 4 can mark as
                      engine edge that overwrites it     corrected or uncorrectable, or not at all
                      (run 1 after a wrap)

@@ -933,12 +933,14 @@ pending event cleared. The EQ and generation are kept, so an engine reset
 returns no CQ to an earlier generation. The unit takes no arm and no event
 request of kind 0 or 1 during the sweep. A configure or disable request at
 the head of a slice takes the place of one sweep step, so that a host can
-configure and arm its queues during the sweep, and the sweep takes 1,024
-cycles plus one for each such request. A configure request for a CQ that the
-sweep has not reached yet takes its word as disarmed with no pending event,
-since the word still holds its state from before the reset. No arm is taken
-during the sweep, so no event is written. Pending events are lost on an
-engine reset and are not counted, because the reset also clears
+configure and arm its queues during the sweep. The sweep also pauses while an
+EQ configuration is pending, so the configuration is applied within four
+cycles as at any other time. The sweep takes 1,024 cycles plus one for each
+such request and four for each EQ configure. A configure request for a CQ
+that the sweep has not reached yet takes its word as disarmed with no
+pending event, since the word still holds its state from before the reset.
+No arm is taken during the sweep, so no event is written. Pending events are
+lost on an engine reset and are not counted, because the reset also clears
 EVENT_DISCARDED. Arms that arrive during the sweep wait in the pending-arm
 table and take effect after it. Arms still waiting when an engine reset is
 asserted are lost with the pending events. After configuration of the device

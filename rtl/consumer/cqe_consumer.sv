@@ -201,8 +201,11 @@ module cqe_consumer
   queue_totals_t   totals_read_data;
   logic [9:0]      checker_cq;
 
+  // The checker reads the totals of its queue only in a cycle without a configure write, the only
+  // write that can meet that read. Its read enable follows the grant, so that it never reads the
+  // selected queue while a host read waits for a write there.
   assign writeback_grant = !config_write;
-  assign totals_grant    = !queue_read_pending;
+  assign totals_grant    = !queue_read_pending && !config_write;
   assign sweep_step      = sweeping && !config_write && !writeback;
 
   always_comb begin
@@ -303,7 +306,7 @@ module cqe_consumer
     .write_enable  (totals_write),
     .write_address (totals_write_address),
     .write_data    (totals_write_data),
-    .read_enable   (queue_read || totals_read),
+    .read_enable   (queue_read || totals_read && totals_grant),
     .read_address  (totals_read_address),
     .read_data     (totals_read_data),
     .read_single   (memory_flag_single[2]),

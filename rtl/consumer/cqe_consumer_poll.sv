@@ -293,8 +293,11 @@ module cqe_consumer_poll
   assign visit_index_wide = {4'd0, visit_progress.index};
 
   assign room = 32'(event_count) + 2 * (32'(slots_open) + 1) <= EVENT_DEPTH;
-  assign allocate = visit_valid && visit_due && run && !config_pending && gap_timer == 16'd0
-                    && |slot_free && room;
+
+  // No poll starts in the cycle of an EQ configure either, because the cancel below does not see
+  // a slot allocated in that cycle and its visit holds the old index.
+  assign allocate = visit_valid && visit_due && run && !config_pending && !eq_config_valid
+                    && gap_timer == 16'd0 && |slot_free && room;
   assign visit_advance = visit_valid && (!visit_due || allocate);
 
   always_ff @(posedge clk or negedge rst_n) begin

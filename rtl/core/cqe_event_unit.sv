@@ -59,12 +59,13 @@ module cqe_event_unit
   logic       clearing;
   logic [9:0] clear_address;
   logic       sweep_command;
+  logic       config_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_address <= '0;
-    end else if (clearing && !sweep_command) begin
+    end else if (clearing && !sweep_command && !config_pending) begin
       clear_address <= clear_address + 10'd1;
       if (clear_address == 10'd1023)
         clearing <= 1'b0;
@@ -238,7 +239,6 @@ module cqe_event_unit
   end
 
   // EQ configuration waits until no event is in flight
-  logic        config_pending;
   logic [5:0]  config_eq;
   logic [20:0] config_base;
   logic [3:0]  config_log2_size;
@@ -360,6 +360,9 @@ module cqe_event_unit
   // The sweep after reset passes every CQ through the pipeline, one per cycle. A configure or
   // disable request at the head of a slice takes the place of a sweep step, so that a host can
   // configure and arm queues during the sweep. No arm is taken meanwhile, so none is written.
+  // The sweep also pauses while an EQ configuration is pending, so that it is applied within
+  // four cycles as at any other time. The register block relies on that bound for the next EQ
+  // configure or doorbell.
   always_comb begin
     command_slice = '0;
     for (int slice = NUM_SLICES - 1; slice >= 0; slice--) begin
@@ -370,10 +373,10 @@ module cqe_event_unit
     end
   end
 
-  assign sweep_command = clearing && command_head != '0;
+  assign sweep_command = clearing && !config_pending && command_head != '0;
   assign take_slice = clearing ? command_slice : event_slice;
   assign admit_work = !clearing && !config_pending && room && (take_arm || take_event);
-  assign admit = clearing || admit_work;
+  assign admit = (clearing && !config_pending) || admit_work;
   assign arm_pop = admit_work && take_arm;
   assign select_cq = sweep_command ? hold_request[command_slice].cq
                    : clearing ? clear_address
