@@ -11,7 +11,9 @@ module cqe_tb_sdram #(
   parameter int    REPORT_LIMIT = 10,
   // every row is refreshed once per window, 8192 AUTO REFRESH per 64 ms
   parameter int     REFRESH_COUNT = 8192,
-  parameter longint REFRESH_WINDOW_PS = 64_000_000_000
+  parameter longint REFRESH_WINDOW_PS = 64_000_000_000,
+  // the controller's own bound on the cycles between two AUTO REFRESH, 0 for none
+  parameter int     REFRESH_GAP_LIMIT = 1040
 ) (
   input        clk,
   input        cke,
@@ -73,6 +75,13 @@ module cqe_tb_sdram #(
   longint refresh_times [$];
   bit     refresh_late;
   longint longest_refresh_gap_ps;
+  bit     refresh_gap_open;
+  bit     cke_before;
+  int     power_up_restarts;
+
+  // The design moves DQM only at 16-byte beats. The selftest writes single masked words, so
+  // the top-level testbench sets this.
+  bit     whole_beat_masks = 0;
 
   // write burst in progress
   bit          write_active;
@@ -82,6 +91,7 @@ module cqe_tb_sdram #(
   int          write_beat;
   longint      write_start_ps;
   logic [63:0] write_mask;
+  logic [3:0]  write_dqm [BURST];
 
   // scheduled read beats
   typedef struct {
@@ -190,8 +200,22 @@ module cqe_tb_sdram #(
     write_bursts++;
   endfunction
 
+  function automatic void check_beat_masks();
+    string pattern = "";
+    bit    split = 0;
+    for (int word = 0; word < write_beat; word++) begin
+      pattern = {pattern, word == 0 ? "" : " ", $sformatf("%h", write_dqm[word])};
+      if (write_dqm[word] != write_dqm[word - word % 4] || !(write_dqm[word] inside {4'h0, 4'hf})) split = 1;
+    end
+    if (split)
+      violation($sformatf("write burst with DQM %s, expected it constant over each 16-byte beat of 4 words", pattern));
+  endfunction
+
   function automatic void end_write_burst();
-    if (write_active) log_write(write_mask);
+    if (write_active) begin
+      if (whole_beat_masks) check_beat_masks();
+      log_write(write_mask);
+    end
     write_active = 0;
   endfunction
 
@@ -342,6 +366,9 @@ module cqe_tb_sdram #(
     if (!initialized && !precharged_all) violation("AUTO REFRESH before PRECHARGE ALL in power-up");
     if (refresh_times.size() > 0 && $time - refresh_times[$] > longest_refresh_gap_ps)
       longest_refresh_gap_ps = $time - refresh_times[$];
+    if (refresh_gap_open && REPORT_LIMIT > 0)
+      $display("%s: AUTO REFRESH %0d cycles after the one before", NAME, cycle - last_refresh);
+    refresh_gap_open = 0;
     last_refresh = cycle;
     refreshes++;
     init_refreshes++;
@@ -363,8 +390,8 @@ module cqe_tb_sdram #(
     mode_loads++;
     if (!initialized) begin
       initialized = 1;
+      if (initializations == 0) initialized_ps = $time;
       initializations++;
-      initialized_ps = $time;
     end
   endfunction
 
@@ -380,6 +407,26 @@ module cqe_tb_sdram #(
         bank_active[b] = 0;
         bank_precharge_cycle[b] = bank_auto_precharge_cycle[b];
       end
+
+    // CKE falls only when the controller is reset, which begins a new power-up sequence
+    if (cke_before && pins.cke !== 1'b1) begin
+      if (write_active && write_beat < BURST)
+        violation($sformatf("CKE falls %0d words into a write burst, expected the burst completed first", write_beat));
+      end_write_burst();
+      initialized = 0;
+      precharged_all = 0;
+      init_refreshes = 0;
+      refresh_gap_open = 0;
+      power_up_restarts++;
+    end
+    cke_before = pins.cke === 1'b1;
+
+    if (REFRESH_GAP_LIMIT > 0 && initialized && last_refresh != NEVER && !refresh_gap_open
+        && cycle - last_refresh > REFRESH_GAP_LIMIT) begin
+      violation($sformatf("no AUTO REFRESH in the %0d cycles since the one at cycle %0d, expected the next within %0d",
+                          cycle - last_refresh, last_refresh, REFRESH_GAP_LIMIT));
+      refresh_gap_open = 1;
+    end
 
     // the row refreshed REFRESH_COUNT commands ago, or at initialization, must not age past the window
     if (initialized && !refresh_late) begin
@@ -421,6 +468,7 @@ module cqe_tb_sdram #(
         logic [31:0] word;
         key = beat_key(write_chip_line, write_column, write_beat);
         word = words.exists(key) ? words[key] : 32'h0;
+        write_dqm[write_beat] = pins.dqm;
         for (int lane = 0; lane < 4; lane++)
           if (!pins.dqm[lane]) begin
             word[8*lane +: 8] = pins.dq[8*lane +: 8];
