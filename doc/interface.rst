@@ -1376,7 +1376,8 @@ event request and arm, one CQ, one cycle         Arm and events              tb_
 doorbell with the arm bit                        Arm and events              host_arms, host_arms_all
 event and EQ doorbell, one EQ                    Arm and events              host_requests_meet, not in one cycle
 EQ configure and events in flight                Arm and events              tb_event_unit (applied once nothing is in
-                                                                             flight)
+                                                                             flight), eq_configure_during_sweep (three EQ
+                                                                             configures during the arm-state sweep)
 event requests of the four slices                Arm and events              tb_event_unit (port checks, writer stopped)
 arms while the event unit is held or clears      Arm and events              tb_event_unit (directed)
 two arms to one CQ while the first waits         Arm and events              tb_event_unit (directed)
@@ -1385,7 +1386,8 @@ flushes of the slices and events on one chip     Host memory                 dr0
 consumer read and a merged, unpushed write of    Host memory                 none
 one line
 CQ configure and events in the consumer          Consumer                    consumer_reconfigure
-EQ configure and a poll in flight                Consumer                    none
+EQ configure and a poll in flight                Consumer                    eq_configure_at_poll (configure aimed at the
+                                                                             cycle in which a poll of that EQ starts)
 memory reset and consumer reads                  Consumer, Memory reset      consumer_reset_memory, tb_consumer
 register and consumer CQ operations              Register bus                tb_bridge (consumer doorbells meeting register
                                                                              doorbells and commands)
@@ -1400,15 +1402,22 @@ consumer clear and counted events                Trace and consumer clears   tb_
                                                                              not in one cycle
 block RAM reads that meet a write                Block RAM reads that meet   make sim-collision for the slice context,
                                                  a write                     deadlines, arm state and consumer queue reads;
-                                                                             none for the trace
+                                                                             consumer_reads_meet_writes (checker read aimed
+                                                                             at a configure write) with a monitor of the
+                                                                             consumer memories in every scenario; none for
+                                                                             the trace
 memory reset and operations in flight            Memory reset                reset_memory, reset_memory_events,
                                                                              reset_memory_sweep, consumer_reset_memory
                                                                              (fails on seed 1), tb_cqe_memory
 engine reset and a register access               Register access and resets  host_reset_access, tb_bridge (access around
                                                                              the end of the engine reset, swept)
-engine reset after a write was taken             Engine reset and            none
-                                                 operations already taken
+engine reset after a write was taken             Engine reset and            sdram_engine_reset_traffic,
+                                                 operations already taken    sdram_both_resets_traffic (whole lines, DQM
+                                                                             beats, refresh and CKE checked by the SDRAM
+                                                                             models)
 slice clearing and a register operation          Register access and resets  none
+bridge reset with an access open in the engine   Register access and resets  crossing_bridge_reset_waiting (configure
+                                                                             waiting for the arm-state sweep)
 trace read while capture runs, engine reset      Trace reads                 tb_trace (reads while capture runs, engine
 during a trace read                                                          reset during a trace read)
 ===============================================  ==========================  ===============================================
@@ -1430,6 +1439,9 @@ time and is never refused. The link counters are readable through a memory
 reset and keep their values. LANE_LOCK stays readable, but it reads 0 during
 a memory reset, because that reset restarts the link PHY and the lanes find
 word lock again after it. STATUS bits 4:3 read 0 during a memory reset.
+After a bridge reset, the next access waits until an access that the engine
+side took before the reset has completed there, and the answer of that older
+access is discarded.
 
 A CQ doorbell, configure or disable for a slice that is clearing its contexts
 after an engine reset (256 cycles) completes when the slice takes it after
