@@ -572,8 +572,8 @@ In the memory unit the SDRAM controllers stop taking requests at once but
 enter reset 12 memory cycles after the memory domain, so that a write burst
 on the pins ends with all its data. This holds as well when the engine domain
 enters reset with the memory domain (CONTROL = 3) or is already in reset,
-because the drain is cleared asynchronously only once it has run out, which
-at power-up gives it a known value. They leave reset 12 cycles after it and
+because only the full reset (rst_hold_n) clears the drain asynchronously. A
+full reset therefore can cut a burst. They leave reset 12 cycles after it and
 then run the whole power-up sequence again, the 200 us wait included. The
 issued counts and their Gray senders are reset only with the engine domain.
 The writer keeps every line and event write that it merges in a replay log

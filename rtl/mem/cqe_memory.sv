@@ -15,6 +15,7 @@ module cqe_memory
   input  logic                    rst_engine_n,
   input  logic                    clk_mem,
   input  logic                    rst_mem_n,
+  input  logic                    rst_full_n,
   input  logic                    clk_sdram,
   input  logic                    clk_capture,
 
@@ -153,7 +154,6 @@ module cqe_memory
   // the controllers enter and leave reset a few cycles after the memory domain, so a write
   // burst on the pins when it enters reset still ends with all its data. this holds when the
   // engine domain enters reset as well.
-  logic                    both_rst_n;
   logic [DRAIN_CYCLES-1:0] drain;
   logic                    controller_rst_n;
   logic                    memory_reset;
@@ -168,13 +168,10 @@ module cqe_memory
     .rst_n       (count_rst_n)
   );
 
-  // The drain is cleared at once only where both domains are in reset and it has already run
-  // out, which gives it a known value at power-up without cutting a burst. The engine reset
-  // enters here only through count_rst_n, a memory clock flop.
-  assign both_rst_n = count_rst_n | rst_mem_n | drain[DRAIN_CYCLES-1];
-
-  always_ff @(posedge clk_mem or negedge both_rst_n) begin
-    if (!both_rst_n) drain <= '0;
+  // Only the full reset clears the drain at once. A soft reset of the memory domain, with the
+  // engine's or alone, runs it out first, so that no burst is cut.
+  always_ff @(posedge clk_mem or negedge rst_full_n) begin
+    if (!rst_full_n) drain <= '0;
     else             drain <= {drain[DRAIN_CYCLES-2:0], rst_mem_n};
   end
 
@@ -182,8 +179,8 @@ module cqe_memory
   // reaches the flop reset inputs in both chip blocks without an inverter (see cqe_reset_sync)
   logic controller_reset;
 
-  always_ff @(posedge clk_mem or negedge both_rst_n) begin
-    if (!both_rst_n) controller_reset <= 1'b1;
+  always_ff @(posedge clk_mem or negedge rst_full_n) begin
+    if (!rst_full_n) controller_reset <= 1'b1;
     else             controller_reset <= !drain[DRAIN_CYCLES-2];
   end
 
@@ -195,8 +192,8 @@ module cqe_memory
 
   initial controller_checked = 1'b0;
 
-  always @(posedge clk_mem or negedge both_rst_n) begin
-    if (!both_rst_n)
+  always @(posedge clk_mem or negedge rst_full_n) begin
+    if (!rst_full_n)
       controller_checked <= 1'b1;
     else if (controller_checked && controller_reset != !drain[DRAIN_CYCLES-1])
       $error("memory %m: controller_reset differs from !drain[DRAIN_CYCLES-1]");

@@ -305,6 +305,7 @@ module cqe_top
     .rst_engine_n      (rst_engine_n),
     .clk_mem           (clk_mem),
     .rst_mem_n         (rst_mem_n),
+    .rst_full_n        (rst_hold_n),
     .clk_sdram         (clk_sdram),
     .clk_capture       (clk_capture),
     .flush_valid       (flush_valid),

@@ -48,6 +48,7 @@ module tb_cqe_memory;
 
   logic rst_engine_n = 1'b0;
   logic rst_mem_n    = 1'b0;
+  logic rst_full_n   = 1'b0;
 
   initial begin
     repeat (5) @(posedge clk_engine);
@@ -56,6 +57,7 @@ module tb_cqe_memory;
   initial begin
     repeat (12) @(posedge clk_mem);
     rst_mem_n <= 1'b1;
+    rst_full_n <= 1'b1;
   end
 
   // device
@@ -111,6 +113,7 @@ module tb_cqe_memory;
     .rst_engine_n      (rst_engine_n),
     .clk_mem           (clk_mem),
     .rst_mem_n         (rst_mem_n),
+    .rst_full_n        (rst_full_n),
     .clk_sdram         (clk_sdram),
     .clk_capture       (clk_capture),
     .flush_valid       (flush_valid),
