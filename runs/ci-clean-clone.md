@@ -154,3 +154,34 @@ shared between the main build and a copy with the change of F01, the copy built 
 of its 68 compiles taken from the cache. It does not shorten the main build, so it was not
 merged, and the wall time stays above the aim until the large testbench file is split or built
 at a lower optimization level, which was not tried.
+
+## The large testbench file at -O0
+
+The 13.7 MB file was compiled alone with the flags of the build, at three levels, on a machine
+shared with other builds:
+
+| Level | Compile time | Peak memory |
+|---|---|---|
+| -Os (Verilator's default) | 877.6 s | 2.34 GB |
+| -O1 | 998.0 s | 2.19 GB |
+| -O0 | 38.6 s | 1.94 GB |
+
+The file holds the initial blocks of the testbench, which wait on events and call the reference
+model. mk/verilated_large.mk, which every testbench build reads after Verilator's own makefile,
+compiles each generated file over 4 MB at -O0, without the precompiled header made for -Os. The
+whole testbench build then took 2.5 minutes. A scenario runs within about 12% of its time
+with the file at -Os (host_protocol 11.06 against 11.13 s, configure_each_state 14.38 against
+12.79 s, measured back to back).
+
+A fifteenth run, of commit 79958ca, on a fresh clone with an empty HOME and CI=true, passed
+while the full-size run of the same commit (run Q) used seven jobs on the machine: lint with
+the rule that every module is instantiated, 81 scenarios and the self-test, synthesis with the
+reset rewrite and packing, the timing summary, pin plan, I/O timing, SECDED and reset rewrite
+checks, and the four planted faults caught. Wall time 703 s (11.7 min), within the 20-minute
+aim.
+
+```
+82 passed, 0 failed
+faults: 4 caught, 0 missed or not built
+ci: wall time 703 s
+```
