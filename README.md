@@ -33,7 +33,7 @@ The test command, which `.ci/run` calls, is:
 make test
 ```
 
-It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason), builds the top-level testbench and runs its 72 short scenarios six at a time (consumer read-back and ring fill also with the SDRAM read data at either end of its window, and two host scenarios also with the USB FIFO outputs at 1.0 and 7.0 ns), synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases and six related-clock cases of the read capture, checks the I/O timing script on a small routed I/O case and sees nineteen disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates and proves a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires an unflipped rewrite and a source flop copy moved one stage on to be caught, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
+It lints every RTL file with Verilator `-Wall` (waivers in lint/waivers.vlt, each with its reason) and requires every RTL module to be instantiated by the design or a testbench, builds the top-level testbench (generated files over 4 MB at -O0, mk/verilated_large.mk) and runs its 81 short scenarios six at a time (consumer read-back and ring fill also with the SDRAM read data at either end of its window, and two host scenarios also with the USB FIFO outputs at 1.0 and 7.0 ns), synthesizes the whole design for the LFE5U-85F (failing if ABC crashes on any module), checks the pin plan and compares the committed pin plan document with a fresh one (and sees five disturbed copies of the constraints and the document fail), packs the netlist with nextpnr, checks the timing summary script against its own good and bad cases and six related-clock cases of the read capture, checks the I/O timing script on a small routed I/O case and sees nineteen disturbed copies of it fail, proves the SECDED decoder equal to its reference for every width from 1 to 64 bits (and sees a broken copy fail), simulates and proves a small netlist before and after the reset inverter rewrite of fpga/reset_polarity.py and requires an unflipped rewrite and a source flop copy moved one stage on to be caught, and runs the planted faults of tests/faults.tsv side by side, each of which must make its check fail. The parts run in parallel.
 
 Other targets:
 
@@ -83,7 +83,7 @@ The RTL and flow of the second release are those of commit 97cae7c, which is not
 | bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 164.83 to 166.83 | met | `make ooc`, run P |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | reset inverter rewrite | the whole netlist after the rewrite proved equal to the netlist before it (318,829 points, 268 s, 3.6 GB in run P); the unflipped rewrite (11 points) and a copy moved one stage on (1 point) caught; all 26 copies checked as exact duplicates; the small case simulated and proved in CI | met | `make reset-equiv`, `make reset-polarity-check`, runs/reset-rewrite-proof.md |
-| top-level testbench | 72 CI scenarios and the self-test pass in `make test` on commit 5637640: the scenarios of release 1.0, 12 SECDED injections (data-bit and check-bit double errors in staging and the slice FIFOs, the context, deadline and opening-order memories, words read more than once), 3 configures in mid-traffic, both layouts in every family that configures queues, consumer read-back and ring fill with the SDRAM read data at each end of its window, and two host scenarios with the USB FIFO outputs at 1.0 and 7.0 ns | met | `make sim` |
+| top-level testbench | 81 CI scenarios and the self-test pass in `make test` on commit 79958ca: the scenarios of release 1.0, 12 SECDED injections (data-bit and check-bit double errors in staging and the slice FIFOs, the context, deadline and opening-order memories, words read more than once), 3 configures in mid-traffic, both layouts in every family that configures queues, consumer read-back and ring fill with the SDRAM read data at each end of its window, two host scenarios with the USB FIFO outputs at 1.0 and 7.0 ns, and nine scenarios of bridge, memory and engine resets and of EQ configures that meet the sweep, a poll or the checker, each of which failed on the RTL of run P; the SDRAM models check every refresh interval, DQM in whole beats and CKE against write bursts in every scenario | met | `make sim`, runs/reset-crossing-repairs.md |
 | configures in mid-traffic | every CQ configured twice in order with layouts switched and events unpolled: 17,356 completions sent = 4,664 checked + 948 passed over by the consumer + 11,744 dropped by the event unit; a configure in each queue state; an engine reset then configuring in power-up order with no stale EQ entry taken; each fails on release 1.0 and on its disturbance | met | runs/configure-scenarios.md |
 | line coverage of rtl/, 90% required | 95.9% (4,298 of 4,480 lines) over the 72 scenarios of `make coverage` in run P | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, with mini slots of both layouts among the checked lines | met | `make sim-gate` |
@@ -94,7 +94,7 @@ The RTL and flow of the second release are those of commit 97cae7c, which is not
 | planted faults | 4 of 4 caught (F04 on the consumer's layout select) | met | tests/faults.tsv, `make faults` |
 | checks seen to fail | 67 of 67 rows of `make sim-check-breaks` behave, including the trace, layout, SECDED and configure disturbances | met | `make sim-check-breaks`, run P |
 | rates with read-back against 700 MB/s, layouts mixed | full entries over 1,024 aligned rings 5.00 M/s (656.9 of 700 MB/s; 2.50 M/s per layout); runs of eight 20.01 M/s (674.1 MB/s; 10.01 M/s per layout); eight link-rate bursts taken at 49.82 to 50.03 M/s and drained; one hot queue 20 M/s sustained (24 M/s asks more than the memory) | met | `make sim-long`, run P, runs/flow-hash-layout.md |
-| CI wall time, 20-minute aim | 1,412 s (23.5 min) on a clean clone of commit 897705e with an empty HOME and nothing else on the machine | missed (see Known issues) | runs/ci-clean-clone.md |
+| CI wall time, 20-minute aim | 703 s (11.7 min) on a clean clone of commit 79958ca with an empty HOME, while run Q used seven jobs on the machine (1,412 s before the large testbench file was built at -O0) | met | runs/ci-clean-clone.md |
 
 Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design, the review of the pipelined memory writer and the review of the second release (DR-13 to DR-15). The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of run P.
 
@@ -109,7 +109,7 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 7. The link, the memory unit, the slices, the event unit and the consumer exceed the requirements' unit estimates (run P: the link 7,050 LUT4 with its sides, the memory unit 10,668 with its chip blocks, the slices 29,903 for the four with the core's own logic, the event unit 3,966 and the consumer 5,299).
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness. The event unit's arm-state word (with the CQ to EQ map), its EQ tables, the consumer's memories and the write-beat FIFOs detect double errors but still use such a word as read.
 9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md).
-10. A CQ's generation returns to a value after 64 configures and disables of that CQ, and an EQ's epoch after 65,536 configures of that EQ, so an event left unread that long is taken for a current one. The completion accounting (completions sent equal CONSUMER_COMPLETIONS, CONSUMER_DISCARDED and EVENT_DISCARDED together) holds only while no EQ is reconfigured with untaken entries and the host does not arm a CQ by register after one of its events was dropped for a full or disabled EQ. A configure waits while any arm of its row of the pending-arm table is on its way, and during the arm-state sweep after an engine reset its answer can take about 20.5 us. A configure whose request meets a double error in its slice's event FIFO ends with the CQ disabled at the consumer (specification, section SECDED errors). The configure scenarios count admissions inside the slices and cannot run on the netlist (runs/configure-scenarios.md).
+10. A CQ's generation returns to a value after 64 configures and disables of that CQ, and an EQ's epoch after 65,536 configures of that EQ, so an event left unread that long is taken for a current one. The completion accounting (completions sent equal CONSUMER_COMPLETIONS, CONSUMER_DISCARDED and EVENT_DISCARDED together) holds only while no EQ is reconfigured with untaken entries and the host does not arm a CQ by register after one of its events was dropped for a full or disabled EQ. A configure waits while any arm of its row of the pending-arm table is on its way, and during the arm-state sweep after an engine reset its answer can take about 20.5 us, four engine cycles more for each EQ configure made during the sweep, which pauses it. A configure whose request meets a double error in its slice's event FIFO ends with the CQ disabled at the consumer (specification, section SECDED errors). The configure scenarios count admissions inside the slices and cannot run on the netlist (runs/configure-scenarios.md).
 11. The writer does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 12. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
 13. The trace writes one entry per engine cycle by fixed priority and counts the others in TRACE_LOST, the trigger and stop cycles included; only the entry that wins the priority can trigger. A bridge read that meets the engine's write of the same trace index returns an undefined word whose flags can raise ECC_SINGLE or ECC_DOUBLE (design review case 23). TRACE_LOST saturation is reached only from a value written into the counter through the simulation hierarchy, because 2^32 losses take at least 86 s of engine time, so host_trace_lost_saturation cannot run on the netlist. The consumer errors of host_trace_consumer are counted from CONSUMER_ERRORS rather than predicted. The disturbances that the three trace cases must catch are now rows of `make sim-check-breaks` (runs/trace-top-level-cases.md).
@@ -123,4 +123,6 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The pipeline Murphi model runs in 173 to 290 s depending on machine load (183 s in run P), close to the five-minute limit.
 22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
 23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
-24. CI takes 1,412 s (23.5 min) on a clean clone with nothing else on the machine, above the 20-minute aim (release 1.0: 837 s). The main testbench build is the critical path: one generated C++ file of the testbench, 13.7 MB, compiles alone for most of its 829 s build, and the scenarios start about 15 minutes into the run. A compiler cache shortens the planted fault copies' builds to about a minute but not the main build, and was not merged (runs/ci-clean-clone.md).
+24. With CONTROL = 3, a line whose first burst issued as the memory reset came stays half written, because the controllers' drain covers one burst and the writer's replay log goes with the engine reset. A full reset (reset button or PLL 1 lock) clears the drain at once and can cut a write burst, as the interface states.
+25. After an engine reset made through CONTROL, the header of the write that ends it reaches the engine while it is still in reset, so LED 7 stays dark for that header. An event entry that a poll beat delivers in the very cycle of an EQ configure still enters the consumer's event buffer; it is an entry of the old ring, written before the configure.
+26. crossing_status_memory_reset meets the stuck status word in about one memory reset in ten, and each memory reset costs about 9 s of simulation for the SDRAM power-up, so the CI run makes five and fails the old RTL on every seed through its trace resets (about 115 per run). `+crossing_memory_resets=N` runs more: 40 on seed 4 passed (runs/reset-crossing-repairs.md). eq_configure_at_poll and consumer_reads_meet_writes aim their cycle from signals inside the design and fall back to random delays in the netlist build, and the nine new scenarios were not run on the netlist.
