@@ -1,8 +1,9 @@
 // Techmap rules for timing out of context, where pad cells cannot be packed: an ODDRX1F becomes
-// a flop for each of its two data inputs, joined into the output by an XOR, and a BB becomes a
-// select between the pad and the output data, so that the registers on both sides of each pad
-// stay in the netlist with their paths. Not for the device build, where the cells stay in their
-// I/O cells.
+// a flop for each of its two data inputs, joined into the output by an XOR, and a BB passes the
+// pad to its input side only. The output and tristate registers of a BB are kept by their own
+// keep attribute. A select of the output data into O would make a clk_mem to clk_capture path
+// that on the device runs through the pad, which nextpnr does not time. Not for the device
+// build, where the cells stay in their I/O cells.
 module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
   parameter GSR = "ENABLED";
   reg rise;
@@ -15,5 +16,5 @@ module ODDRX1F (input SCLK, input RST, input D0, input D1, output Q);
 endmodule
 
 module BB (input I, input T, output O, inout B);
-  assign O = T ? B : I;
+  assign O = B;
 endmodule
