@@ -22,8 +22,8 @@ inject SECDED errors through the memories' hierarchy, and those named
 configure\_ configure queues in mid-traffic. A name that ends in @early or
 @late runs its scenario with the SDRAM read data at that end of its window,
 and one that ends in _fifo_early or _fifo_late runs it with the USB FIFO
-outputs 1.0 or 7.0 ns after usb_clk. The 72 scenarios of ``make sim`` and the
-self-test passed on commit 5637640 in ``make test``. The protocol models are
+outputs 1.0 or 7.0 ns after usb_clk. The 81 scenarios of ``make sim`` and the
+self-test passed on commit 79958ca in ``make test``. The protocol models are
 checked by ``make model``, and each mutant named below is a planted fault that
 ``make model-mutants`` must see fail. tb_slice, tb_event_unit,
 tb_link_receiver, tb_link_record_fifo and tb_cqe_memory are the unit

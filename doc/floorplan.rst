@@ -150,8 +150,8 @@ Placement of the release run
 ============================
 
 The picture in runs/img (placement-seed1.png, made by ``fpga/placement_png.py``
-from the routed netlist) is of the committed seed 1 of run P of the run record
-*Tenth full-size place and route, second release* (commit 5637640), with the
+from the routed netlist) is of the committed seed 1 of run Q of the run record
+*Eleventh full-size place and route, second release* (commit 79958ca), with the
 regions of the table above: link red, memory unit blue, slices four greens,
 consumer cyan, other core units orange, trace pink, bridge purple. The link is
 gathered in the upper left quarter and along the top edge. The memory unit fills the sdram_a region and

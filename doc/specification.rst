@@ -2650,12 +2650,12 @@ and 0.652 ns (run A, whose routed configuration differs from run B's only in
 the phase of CLKOS3), and the step of 3.0 ns 0.743 and 0.152 ns. The PLL settings are given in
 *olenek-cqe clock and reset plan*, section PLL settings.
 
-The release run P (commit 5637640, run record *Tenth full-size place and
+The release run Q (commit 79958ca, run record *Eleventh full-size place and
 route, second release*) routes the read pads of its committed seed 1 with P
-from 1.406 to 2.779 ns. Its read margins are 0.323 ns (setup, sdram_b_dq[17])
-and 0.402 ns (hold, sdram_b_dq[4]) for SDRAM B and 0.740 and 0.804 ns for
+from 1.406 to 2.797 ns. Its read margins are 0.305 ns (setup, sdram_b_dq[17])
+and 0.402 ns (hold, sdram_b_dq[28]) for SDRAM B and 0.444 and 0.804 ns for
 SDRAM A, and the command and write margins are those of run B. Its
-simulation delay range is 3.970 to 8.277 ns, inside the window of 3.30 to
+simulation delay range is 3.970 to 8.295 ns, inside the window of 3.30 to
 8.60 ns given under Simulation below, while the late end that the
 testbench applies stays at run B's 8.107 ns.
 
@@ -2722,10 +2722,10 @@ clock network to the I/O cells              not modelled
 ==========================================  ==================  =================  ==================
 
 The figures of commit 92b9fda come from its routed seed 1 (run record *Bridge
-clock phase from PLL 2*). The committed seed of the release run P (commit
-5637640) gives the same figures for the registers, the pins and both PLL 2
-routes, and its tristate enable takes 3.897 to 5.856 ns, so the checks below
-are those of run P as well. The reference input figure is the LVCMOS33 buffer
+clock phase from PLL 2*). The committed seed of the release run Q (commit
+79958ca) gives the same figures for the registers, the pins and both PLL 2
+routes, and its tristate enable takes 3.612 to 6.348 ns, so the checks below
+are those of run Q as well. The reference input figure is the LVCMOS33 buffer
 (0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL. The
 bridge pin registers are placed in the I/O cells. The tristate enable stays
 in the fabric and changes one cycle before the FIFO device may drive, so its
@@ -3231,13 +3231,20 @@ the two chip blocks and the two link sides (*olenek-cqe clock and reset
 plan*, section Reset nets on the FPGA).
 
 The tenth place and route (run record *Tenth full-size place and route,
-second release*, run P, commit 5637640) carries the RTL of this
-specification. Seeds 1, 2 and 4 meet every clock with hold, the engine clock
-at 56.10 to 56.76 MHz and the memory clock at 132.52 to 142.49 MHz, every
-crossing and the capture transfer are within their bounds, and every check of
-the SDRAM and USB budgets holds at the routed figures of seed 1. Seed 3
-slowed in routing and was stopped. The design takes 69,345 logic cells (83%),
+second release*, run P, commit 5637640) carried the second release before
+the repairs of the run record *Resets, crossings and meeting points*. Seeds
+1, 2 and 4 met every clock with hold, the engine clock at 56.10 to 56.76 MHz
+and the memory clock at 132.52 to 142.49 MHz, and seed 3 slowed in routing
+and was stopped. The design takes 69,345 logic cells (83%),
 42,515 flip-flops and 187 EBRs.
+
+The eleventh place and route (run record *Eleventh full-size place and
+route, second release*, run Q, commit 79958ca) carries the RTL of this
+specification. All four seeds meet every clock with hold, the engine clock at
+51.92 to 55.24 MHz and the memory clock at 129.68 to 151.61 MHz, every
+crossing and the capture transfer are within their bounds, and every check of
+the SDRAM and USB budgets holds at the routed figures of seed 1. The design
+takes 69,630 logic cells (83%), 42,825 flip-flops and 187 EBRs.
 
 Changes from the architecture
 =============================
