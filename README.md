@@ -59,7 +59,7 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The RTL of the second release is that of commit 79958ca, which carries eight repairs over run P of the tenth run record, each with a test that failed before it (runs/reset-crossing-repairs.md). Its full-size run, `make -k -j7 full` on a clean clone of 79958ca, is run Q of runs/full-eleventh-place-route.md. All four seeds meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. `make full` ended in one error, in `make ooc`, whose pad model was then corrected in commit 14306dc; two of the 33 runs of units alone still miss the targets set a third above the design clocks (see Known issues). Release 2.0 is declared on a full-size run of a clean clone of 14306dc, which was started and had not ended when this was written. Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. The only netlist edit of the flow, the reset inverter rewrite of fpga/reset_polarity.py, is part of these runs and proved by them; no earlier netlist edit is left outside the flow.
+Release 2.0 is commit 14306dc. Its full-size run, `make -k -j8 full` on a clean clone of 14306dc, is run R of runs/full-eleventh-place-route.md, which gives the figures of run Q of commit 79958ca: the RTL is the same, and the flow differs only in the pad model of the units alone. All four seeds meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. `make full` ends in one error, in `make ooc`: two of the 33 runs of units alone miss the targets set a third above the design clocks (see Known issues). The release carries eight repairs over run P of the tenth run record, each with a test that failed before it (runs/reset-crossing-repairs.md). Later commits change only documents and run records. Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. The only netlist edit of the flow, the reset inverter rewrite of fpga/reset_polarity.py, is part of these runs and proved by them; no earlier netlist edit is left outside the flow.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -78,8 +78,8 @@ The RTL of the second release is that of commit 79958ca, which carries eight rep
 | logic | 69,630 of 83,640 logic cells (83%) after packing, 42,825 flip-flops (run P: 69,345; release 1.0: 68,499, 81%) | within the device, above the requirements' unit estimates | runs/full-eleventh-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 69.33, 66.61 and 70.56 MHz, event unit 72.96 to 79.23, consumer 79.61 to 83.54, writer 75.27 to 76.64, memory unit 68.93 to 75.56, trace 74.12 to 77.65, register block 88.83 to 93.15, dispatch 275.79 and up | met except the slice on seed 2 | `make ooc`, run Q and the memory unit routed again |
-| memory-clock blocks alone, 167 MHz | SDRAM chip block 178.76 to 195.77 MHz; memory unit 167.79, 173.94 and 146.54 MHz on seeds 1 to 3; link memory-clock part 172.62, 167.70 and 178.32 MHz, its SCLKs 177.12 MHz and up | met except the memory unit on seed 3 | `make ooc`, run Q and the memory unit routed again |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 69.33, 66.61 and 70.56 MHz, event unit 72.96 to 79.23, consumer 79.61 to 83.54, writer 75.27 to 76.64, memory unit 68.93 to 75.56, trace 74.12 to 77.65, register block 88.83 to 93.15, dispatch 275.79 and up | met except the slice on seed 2 | `make ooc`, run R |
+| memory-clock blocks alone, 167 MHz | SDRAM chip block 178.76 to 195.77 MHz; memory unit 167.79, 173.94 and 146.54 MHz on seeds 1 to 3; link memory-clock part 172.62, 167.70 and 178.32 MHz, its SCLKs 177.12 MHz and up | met except the memory unit on seed 3 | `make ooc`, run R |
 | bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 156.96 to 165.10 | met | `make ooc`, run Q |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
 | reset inverter rewrite | the whole netlist after the rewrite proved equal to the netlist before it (319,200 points, 188 s in run Q); the unflipped rewrite (11 points) and a copy moved one stage on (1 point) caught; all 24 copies checked as exact duplicates; the small case simulated and proved in CI | met | `make reset-equiv`, `make reset-polarity-check`, runs/reset-rewrite-proof.md |

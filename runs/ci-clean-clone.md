@@ -185,3 +185,6 @@ aim.
 faults: 4 caught, 0 missed or not built
 ci: wall time 703 s
 ```
+
+A sixteenth run, of commit f5133e3 (the release commit 14306dc with documents), passed the same way
+in 754 s while run R used eight jobs on the machine.

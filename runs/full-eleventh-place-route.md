@@ -134,3 +134,23 @@ Seed 3 misses on a path of two LUT levels and 5.8 ns of routing, from the contro
 `write_word_now` through the write-beat prefetch's `queued_next`, which the whole design meets
 on every seed. `make ooc` thus still ends in an error, with two of 33 runs below the targets
 set a third above the design clocks: the slice on seed 2 and the memory unit on seed 3.
+
+## Run R, the release commit
+
+Run R is `make -k -j8 full` on a clean clone of commit 14306dc, which has the RTL of run Q and
+the corrected pad model. It started at 02:59 UTC on a machine that also ran the CI of a later
+commit for its first 13 minutes, and ended at 04:18 UTC after 4,745 s with an error in `ooc`
+only. The timing summaries of all four seeds are identical to run Q's, line for line, and so are
+the interface margins, coverage (96.1%), the collision run (81 passed), the rate runs (9 passed),
+the check breaks (67 of 67), the unit testbenches (13 of 13), the netlist smoke test, the
+four-state run and the reset rewrite proof (319,200 points). Router1 took 1,791, 3,169, 1,830
+and 1,939 s on seeds 1 to 4, longer than in run Q because of the shared machine.
+
+```
+pnr-seeds: 3 of 3 other seeds meet timing
+memory seed 3: clk_engine 71.50 MHz met, clk_mem 146.54 MHz MISSED, status 1
+ooc: 2 of 33 runs miss a clock or fail
+```
+
+The models took 84 and 173 s. The two runs of units alone that miss are the slice on seed 2
+and the memory unit on seed 3, with the figures given above.
