@@ -81,7 +81,9 @@ LED     Lit while
 
 LEDs 0 and 1 are driven by the lock outputs of the PLLs and hold no state.
 LEDs 2 to 7 are engine flip-flops and are dark while the engine domain is in
-reset. LEDs 3 and 4 are also dark during a memory reset.
+reset. LEDs 3 and 4 are also dark during a memory reset. A command header
+received while the engine domain is in reset, such as that of the write that
+ends an engine reset, does not light LED 7.
 
 Link ports
 ----------
