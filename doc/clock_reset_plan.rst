@@ -569,11 +569,14 @@ the timing of reset release is left to nextpnr. The out-of-context netlists
 of ``make ooc`` go through the same rewrite and are not proved.
 
 In the memory unit the SDRAM controllers stop taking requests at once but
-enter reset 12 memory cycles after the memory domain, so that a write burst
-on the pins ends with all its data. This holds as well when the engine domain
-enters reset with the memory domain (CONTROL = 3) or is already in reset,
-because only the full reset (rst_hold_n) clears the drain asynchronously. A
-full reset therefore can cut a burst. They leave reset 12 cycles after it and
+enter reset 20 memory cycles after the memory domain. In that time a line
+write whose first burst has issued issues its second burst as well, and the
+last burst on the pins ends with all its data, so no line is left half
+written. This holds as well when the engine domain enters reset with the
+memory domain (CONTROL = 3) or is already in reset, because only the full
+reset (rst_hold_n) clears the drain asynchronously. A full reset therefore
+can cut a burst or a line. The controllers leave reset 20 cycles after the
+memory domain and
 then run the whole power-up sequence again, the 200 us wait included. The
 issued counts and their Gray senders are reset only with the engine domain.
 The writer keeps every line and event write that it merges in a replay log
@@ -621,7 +624,8 @@ Reset of one domain alone
        Link state.
    * - memory
      - full reset, CONTROL[1] (on a clock edge)
-     - A write burst on the pins is completed, then the SDRAM controllers run
+     - A write burst on the pins is completed, and so is a line write whose
+       first burst has issued, then the SDRAM controllers run
        the whole power-up sequence again. The lanes realign, the uncommitted
        group is discarded and the stimulus board replays. The per-chip FIFOs
        are emptied. The writer pushes again every line and event write that

@@ -150,7 +150,8 @@ link left, right   Symbols of that side are not written into the lane FIFOs. The
                    other side and the return link keep running.
 memory             Lane symbols are dropped and the return link is silent
                    (return_clk and return_data held low). A
-                   write burst already on the pins is completed. From at most 13
+                   write burst already on the pins is completed, and so is a
+                   line write whose first burst has issued. From at most 21
                    memory cycles after the reset is asserted, both SDRAM ports
                    hold CKE low, NOP on the command pins, DQM high and DQ
                    undriven. sdram_a_clk and sdram_b_clk keep running.

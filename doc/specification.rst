@@ -1329,6 +1329,17 @@ controller, inside any engine reset of three engine cycles or more, so the
 issued counts are still held in reset and do not count it. An assertion in
 the controller checks this in simulation.
 
+A memory reset stops the controller at once. It takes no request and issues
+no command, except the second burst of a line write whose first burst has
+issued, which follows as usual from the beats held in the prefetch. The
+controller enters reset 20 cycles after the memory domain (the drain). A
+first burst issues at most one cycle after the memory reset reaches the
+controller, its second burst eight cycles later, and the last word of that
+burst is on the pins in cycle 17, so CKE falls two cycles after it. With
+CONTROL = 3 the engine reset takes the writer's replay log, and the line is
+whole only because of this rule. An assertion in the controller checks that
+no line is half written when the drain ends.
+
 Address mapping
 ---------------
 
@@ -1612,7 +1623,7 @@ the writer captures written[c] of both chips as replay_written[c], sets
 walk_position[c] to retired[c] and the fetch pointer to the log head, and
 clears replay_wanted. No entry retires in that cycle, so that the captured
 head and retired counts belong to the same entry. The written counts are final by then, because no write
-is issued from the halt of the controllers to the end of their power-up
+is issued from the end of the controllers' drain to the end of their power-up
 sequence, and the count senders run on through the reset. The fetch stage
 then works as in normal operation with one more test. An entry of chip c is
 skipped, without a log read, while replay_written[c] − walk_position[c]
@@ -1630,8 +1641,9 @@ reset during the walk starts it again from the head.
 Every line that the walk fetches still has its staging buffer, because a
 buffer is released only when all its lines are issued. The sent counts, the
 order table, merged[k] and the release queues are written only by the merge
-stage, so a repeated write changes none of them. A line that had one burst
-written before the reset is written again in full.
+stage, so a repeated write changes none of them. A line whose first burst
+issued before the reset has its second burst issued in the drain and is
+counted, so it is not written again.
 
 Buffer release
 ~~~~~~~~~~~~~~
@@ -1828,13 +1840,13 @@ is dropped rather than resumed after the replay of logged writes, and no read
 is taken again before the pulse.
 
 The read-data FIFO enters reset with the memory domain, but the controllers
-enter reset 12 memory cycles later, and a burst started before the reset
+enter reset 20 memory cycles later, and a burst started before the reset
 still returns its beats in that time. Such a beat meets a beat register that
 the FIFO no longer empties and replaces the beat waiting there. Both belong
 to reads that the reset loses. The beat registers are cleared when the
 controllers enter reset and stay clear until they leave it, in the cycle in
 which the FIFO's write side leaves reset too. A memory soft reset is held
-for far longer than 12 cycles, and a reset of both domains clears the capture
+for far longer than 20 cycles, and a reset of both domains clears the capture
 pipelines and the beat registers at once with the engine reset, so no beat of
 a lost read is written into the FIFO.
 

@@ -9,7 +9,7 @@ module cqe_memory
   parameter int    BEAT_DEPTH_LOG2    = 9,
   parameter int    READ_DEPTH_LOG2    = 4,
   parameter int    WRITE_COUNT_W      = 8,
-  parameter int    DRAIN_CYCLES       = 12
+  parameter int    DRAIN_CYCLES       = 20
 ) (
   input  logic                    clk_engine,
   input  logic                    rst_engine_n,
@@ -151,9 +151,10 @@ module cqe_memory
   );
 
   // memory side resets
-  // the controllers enter and leave reset a few cycles after the memory domain, so a write
-  // burst on the pins when it enters reset still ends with all its data. this holds when the
-  // engine domain enters reset as well.
+  // The controllers enter and leave reset 20 cycles after the memory domain. A line whose first
+  // burst issues at most one cycle after the memory reset has its second burst out eight cycles
+  // later and its last word on the pins at cycle 17, so no line is left half written, with the
+  // engine domain in reset as well.
   logic [DRAIN_CYCLES-1:0] drain;
   logic                    controller_rst_n;
   logic                    memory_reset;
@@ -478,7 +479,7 @@ module cqe_memory
 `ifndef SYNTHESIS
   // A beat that meets a full register in front of the FIFO would overwrite the one waiting
   // there, which the read room flag must rule out. A memory reset stops the FIFO at once while
-  // the controllers still return beats for their 12 drain cycles. Those beats belong to lost
+  // the controllers still return beats for their 20 drain cycles. Those beats belong to lost
   // reads and may replace each other, so the check waits for memory_rst_n, and the registers
   // must be empty when it rises.
   logic read_fifo_up;

@@ -346,8 +346,13 @@ module cqe_sdram_controller
   logic                  may_close_all;
   logic                  may_refresh;
 
+  // A line write whose first burst has issued goes on to its second burst through a memory
+  // reset, because after the reset nothing writes the rest of the line. The flag is a cycle
+  // behind the request, which the slot allows.
+  logic line_open;
+
   // the bank look-ahead only when the current request has nothing to issue
-  assign access_now = running && !refresh_wait && column_ready && (current_access_bank & current_row_equal) != '0;
+  assign access_now = (running || line_open) && !refresh_wait && column_ready && (current_access_bank & current_row_equal) != '0;
   assign close_now  = running && !refresh_wait && (current_close_bank & ~current_row_equal) != '0;
   assign open_now   = running && !refresh_wait && current_open_bank != '0;
 
@@ -634,6 +639,16 @@ module cqe_sdram_controller
   assign beat_rst_n = !beat_reset;
 
 `ifndef SYNTHESIS
+  // a reset that follows the drain of a memory reset must find no line half written
+  logic halt_before;
+
+  always @(posedge clk) halt_before <= halt;
+
+  always @(negedge rst_n) begin
+    if (halt_before && (write_active || current_valid && current_burst && !current.read))
+      $error("sdram %m: controller reset before the second burst of a line was written");
+  end
+
   // the kept line must be written while the count pulses are still held in reset
   always @(posedge clk or negedge stream_rst_n) begin
     if (stream_rst_n && stopping && current_valid && current_burst)
@@ -652,9 +667,11 @@ module cqe_sdram_controller
       write_word    <= '0;
       write_mask    <= '0;
       column_beats  <= '0;
+      line_open     <= 1'b0;
     end else begin
       // request in hand
       current_age <= {current_age[2:0], current_valid};
+      line_open   <= current_valid && current_burst && !current.read;
       if (request_valid && request_ready)
         head <= request;
       if (issue_access) begin

@@ -123,6 +123,6 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 21. The pipeline Murphi model runs in 166 to 290 s depending on machine load (166 s in run Q), close to the five-minute limit.
 22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
 23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
-24. With CONTROL = 3, a line whose first burst issued as the memory reset came stays half written, because the controllers' drain covers one burst and the writer's replay log goes with the engine reset. A full reset (reset button or PLL 1 lock) clears the drain at once and can cut a write burst, as the interface states.
+24. A full reset (reset button or PLL 1 lock) clears the SDRAM controllers' drain at once, so it can cut a write burst or leave a line half written, as the interface states.
 25. An event entry that a poll beat delivers in the very cycle of an EQ configure still enters the consumer's event buffer; it is an entry of the old ring, written before the configure.
 26. crossing_status_memory_reset meets the stuck status word in about one memory reset in ten, and each memory reset costs about 9 s of simulation for the SDRAM power-up, so the CI run makes five and fails the old RTL on every seed through its trace resets (about 115 per run). `+crossing_memory_resets=N` runs more: 40 on seed 4 passed (runs/reset-crossing-repairs.md). eq_configure_at_poll and consumer_reads_meet_writes aim their cycle from signals inside the design and fall back to random delays in the netlist build, and the nine new scenarios were not run on the netlist.
