@@ -78,6 +78,7 @@ module cqe_tb_sdram #(
   bit     refresh_gap_open;
   bit     cke_before;
   int     power_up_restarts;
+  longint restart_times [$];
 
   // The design moves DQM only at 16-byte beats. The selftest writes single masked words, so
   // the top-level testbench sets this.
@@ -418,6 +419,7 @@ module cqe_tb_sdram #(
       init_refreshes = 0;
       refresh_gap_open = 0;
       power_up_restarts++;
+      restart_times.push_back($time);
     end
     cke_before = pins.cke === 1'b1;
 

@@ -1,1 +1,1 @@
-SIM_SCENARIOS_SDRAM := sdram_engine_reset_idle sdram_engine_reset_traffic sdram_both_resets_traffic
+SIM_SCENARIOS_SDRAM := sdram_engine_reset_idle sdram_engine_reset_traffic sdram_both_resets_traffic sdram_both_resets_lines
