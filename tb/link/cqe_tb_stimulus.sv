@@ -388,6 +388,15 @@ module cqe_tb_stimulus (
   always @(return_clk) begin
     if (return_last_edge > 0 && $realtime - return_last_edge < 20000)
       return_quarter = ($realtime - return_last_edge) / 2.0;
+    // The device stops the return clock in a memory reset, in any bit of a message. The
+    // receiver starts again from comma search, so that no cut message is joined to new bits.
+    if (return_last_edge > 0 && $realtime - return_last_edge >= 20000)
+      for (int lane = 0; lane < 2; lane++) begin
+        return_aligned[lane] = 0;
+        return_index[lane] = 0;
+        return_complete[lane] = 0;
+        return_wait[lane] = 0;
+      end
     return_last_edge = $realtime;
     #(return_quarter);
     for (int lane = 0; lane < 2; lane++) return_bit(lane, return_data[lane] === 1'b1);

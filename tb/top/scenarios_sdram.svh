@@ -15,13 +15,11 @@
   endfunction
 
   // A line write is one whole half and then the other half of the same line, with no other write
-  // of that chip between them. Every other write is an event write of one whole 16-byte entry.
-  // A line whose second half has not come when CKE falls must be written whole again after the
-  // restart, as the replay of a memory reset does. Returns the number of writes not made whole
-  // and counts the lines written whole again after a restart.
-  function automatic int whole_write_faults(input bit report, output int rewritten);
+  // of that chip between them and no CKE fall, since the controllers' drain finishes a line
+  // whose first burst has issued. Every other write is an event write of one whole 16-byte
+  // entry. Returns the number of writes not made whole.
+  function automatic int whole_write_faults(input bit report);
     int cut = 0;
-    rewritten = 0;
     for (int chip = 0; chip < 2; chip++) begin
       int count = chip == 0 ? sdram_a.write_log.size() : sdram_b.write_log.size();
       int restarts = chip == 0 ? sdram_a.restart_times.size() : sdram_b.restart_times.size();
@@ -30,25 +28,21 @@
       logic [63:0] open_mask;
       longint open_ps;
 
-      // lines left with one half at a restart
-      logic [63:0] left_mask [int];
-      longint left_ps [int];
-      longint left_restart_ps [int];
-
       for (int k = 0; k <= count; k++) begin
         write_entry_t entry;
         int line;
         longint restart_ps;
 
-        // restarts before this write
+        // CKE falls before this write
         while (next_restart < restarts) begin
           restart_ps = chip == 0 ? sdram_a.restart_times[next_restart] : sdram_b.restart_times[next_restart];
           if (k < count && restart_ps > (chip == 0 ? sdram_a.write_log[k].time_ps : sdram_b.write_log[k].time_ps))
             break;
           if (open_line >= 0) begin
-            left_mask[open_line] = open_mask;
-            left_ps[open_line] = open_ps;
-            left_restart_ps[open_line] = restart_ps;
+            if (report && cut < 4)
+              fail($sformatf("chip %0d line %0d: byte mask %h written at %0t ps, then CKE fell at %0t ps with the line half written, expected its other half first",
+                             chip, open_line, open_mask, open_ps, restart_ps));
+            cut++;
             open_line = -1;
           end
           next_restart++;
@@ -60,12 +54,6 @@
 
         if (open_line >= 0) begin
           if (line == open_line && entry.byte_mask == ~open_mask) begin
-            if (left_mask.exists(line)) begin
-              rewritten++;
-              left_mask.delete(line);
-              left_ps.delete(line);
-              left_restart_ps.delete(line);
-            end
             open_line = -1;
             continue;
           end
@@ -103,20 +91,13 @@
                          chip, open_line, open_mask, open_ps));
         cut++;
       end
-      foreach (left_mask[line]) begin
-        if (report && cut < 4)
-          fail($sformatf("chip %0d line %0d: byte mask %h written at %0t ps, then CKE fell at %0t ps and the line was left with one half written, expected the other half before CKE fell or the whole line after the restart",
-                         chip, line, left_mask[line], left_ps[line], left_restart_ps[line]));
-        cut++;
-      end
     end
     if (report && cut > 0) fail($sformatf("%0d line and event writes not made whole", cut));
     return cut;
   endfunction
 
   function automatic void check_whole_writes();
-    int rewritten;
-    void'(whole_write_faults(1, rewritten));
+    void'(whole_write_faults(1));
   endfunction
 
   task automatic wait_sdram_ready(input int timeout_us);
@@ -155,13 +136,13 @@
   // stopped
   task automatic sdram_reset_try(input int attempt, input control_list_t controls, input int delay_ns,
                                  input int_queue_t gaps_ns);
-    int violations_before, restarts_before, faults_before, rewritten_before, faults, rewritten;
+    int violations_before, restarts_before, faults_before, faults;
     bit engine = 0;
     bit memory = 0;
     string order;
     violations_before = sdram_a.violations + sdram_b.violations;
     restarts_before = sdram_a.power_up_restarts + sdram_b.power_up_restarts;
-    faults_before = whole_write_faults(0, rewritten_before);
+    faults_before = whole_write_faults(0);
     order = $sformatf("%0d at %0d ns into the traffic", controls[0], delay_ns);
     foreach (controls[i]) begin
       engine |= controls[i][0];
@@ -184,11 +165,10 @@
     if (!engine) wait_drain();
     #5_000_000;
 
-    faults = whole_write_faults(0, rewritten) - faults_before;
-    rewritten -= rewritten_before;
+    faults = whole_write_faults(0) - faults_before;
     if (faults > 0) sdram_faulty_tries = $sformatf("%s %0d", sdram_faulty_tries, attempt);
-    $display("INFO try %0d: CONTROL %s, %0d SDRAM violations, %0d writes not made whole, %0d lines written whole again after the restart",
-             attempt, order, sdram_a.violations + sdram_b.violations - violations_before, faults, rewritten);
+    $display("INFO try %0d: CONTROL %s, %0d SDRAM violations, %0d writes not made whole",
+             attempt, order, sdram_a.violations + sdram_b.violations - violations_before, faults);
     if (engine && !reset_seen[0]) fail($sformatf("try %0d: engine reset never asserted", attempt));
     if (memory && !reset_seen[1]) fail($sformatf("try %0d: memory reset never asserted", attempt));
     if (memory && sdram_a.power_up_restarts + sdram_b.power_up_restarts - restarts_before != 2)
