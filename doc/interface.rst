@@ -1410,14 +1410,17 @@ block RAM reads that meet a write                Block RAM reads that meet   mak
                                                                              consumer memories in every scenario; none for
                                                                              the trace
 memory reset and operations in flight            Memory reset                reset_memory, reset_memory_events,
-                                                                             reset_memory_sweep, consumer_reset_memory
-                                                                             (fails on seed 1), tb_cqe_memory
+                                                                             reset_memory_sweep, consumer_reset_memory,
+                                                                             sdram_both_resets_lines (memory reset
+                                                                             alone), tb_cqe_memory
 engine reset and a register access               Register access and resets  host_reset_access, tb_bridge (access around
                                                                              the end of the engine reset, swept)
-engine reset after a write was taken             Engine reset and            sdram_engine_reset_traffic,
-                                                 operations already taken    sdram_both_resets_traffic (whole lines, DQM
-                                                                             beats, refresh and CKE checked by the SDRAM
-                                                                             models)
+engine reset after a write was taken             Engine reset and            sdram_engine_reset_traffic (whole lines),
+                                                 operations already taken    sdram_both_resets_traffic,
+                                                                             sdram_both_resets_lines (whole lines in every
+                                                                             order of setting and clearing both soft
+                                                                             resets), with DQM beats, refresh and CKE
+                                                                             checked by the SDRAM models
 slice clearing and a register operation          Register access and resets  none
 bridge reset with an access open in the engine   Register access and resets  crossing_bridge_reset_waiting (configure
                                                                              waiting for the arm-state sweep)
