@@ -457,6 +457,7 @@
     int status, from, origin, last, base_pointer;
     longint absolute;
     int intact = 0, kept = 0, newer = 0, flagged = 0, reads = 0;
+    int flagged_single = 0, flagged_double = 0;
 
     host_step(HOST_DO_CONFIGURE_EQ, '{0, 6});
     foreach (cqs[i]) host_step(HOST_DO_CONFIGURE_CQ, '{cqs[i], 11, i % 2, 64, 0, 0});
@@ -504,6 +505,8 @@
         if (tail[13:0] != 14'(longint'(origin) + p))
           fail($sformatf("wrap read entry %0d carries pointer %0d", p, tail[13:0]));
         if (tail[15:14] != 0) flagged++;
+        if (!exact && tail[14]) flagged_single++;
+        if (!exact && tail[15]) flagged_double++;
         if (((entry ^ trace_completion(stimulus.record_at(from + p + (host_plant ? 1 : 0)))) & TRACE_FIELDS) == 0) begin
           if (exact) intact++;
           else kept++;
@@ -521,6 +524,11 @@
     $display("INFO %0d wrap reads: %0d entries within 8,192 of the pointer, %0d older ones unchanged, %0d overwritten, %0d flagged",
              reads, intact, kept, newer, flagged);
     if (intact == 0 || newer == 0) fail("the reads did not meet both intact and overwritten entries");
+
+    // A read that meets the write of its index returns an undefined word, whose flags are
+    // counted. Only an entry more than 8,192 behind the pointer can meet its write.
+    ecc_single_expected += flagged_single;
+    ecc_double_expected += flagged_double;
     host_write_ok(HOST_TRACE_CONTROL, 0, "TRACE_CONTROL stop");
     host_step(HOST_DO_DRAIN, '{6000});
   endtask
