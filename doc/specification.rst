@@ -704,6 +704,13 @@ folded into the gate of each lane's flag, so the flag path gains no LUT
 level. A full entry row is read with lanes 0 and 1, and a mini row of a run
 of length L with lanes 1 to L − 1.
 
+In every cycle other than the one in which its row is valid, a slice holds
+stage_data and stage_uncorrectable at zero (a synchronous clear of the output
+register). The writer reads at most one slice per cycle, so at the landing it
+takes the OR of the four slices' rows and flags. This keeps a 4:1 select of
+the rows, whose two select flops drove about 470 LUTs each, out of the middle
+of the device, where the slices' rows meet.
+
 Moderation and events
 =====================
 
@@ -1512,8 +1519,10 @@ event write                none                        D (composed from the entr
 =========================  ==========================  ===========================  ===============
 
 stage_data is valid two cycles after stage_read is asserted and is used only
-in that cycle. A landing pipe of flops carries the slot, the slice and the
-row of each read from D to its landing. At the landing the line is composed
+in that cycle. A landing pipe of flops carries the slot and the row of each
+read from D to its landing, where the row is the OR of the four slices'
+stage_data (section Staging read port). An assertion in simulation fails
+staging reads of two slices in one cycle. At the landing the line is composed
 into the slot as follows:
 
 * a full entry: the record, bits 127:0 of the full row;

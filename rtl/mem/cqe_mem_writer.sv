@@ -562,11 +562,10 @@ module cqe_mem_writer
 
   // staging reads and the landing pipe
   // the read ports are driven from flops, since the slices lie across the device. a row read
-  // in cycle D+1 lands in D+3, where the pipe carries its slot, slice and row.
+  // in cycle D+1 lands in D+3, where the pipe carries its slot and row.
   typedef struct packed {
     logic       valid;
     logic       slot;
-    logic [1:0] slice;
     logic       row;
     logic       fill;
     logic       last;
@@ -575,6 +574,7 @@ module cqe_mem_writer
   landing_t [3:1] landing_pipe;
   landing_t       landing;
   landing_t       second_read;
+  logic [1:0]     second_slice;
   logic [7:0]     second_lanes;
   logic           landing_slot;
   logic [7:0]     mini_lanes;
@@ -595,6 +595,7 @@ module cqe_mem_writer
       stage_lanes      <= '0;
       landing_pipe     <= '0;
       second_read      <= '0;
+      second_slice     <= '0;
       second_lanes     <= '0;
       last_title_valid <= 1'b0;
       last_title_index <= '0;
@@ -606,9 +607,9 @@ module cqe_mem_writer
         landing_pipe     <= '0;
         last_title_valid <= 1'b0;
       end else if (second_read.valid) begin
-        stage_read[second_read.slice]  <= 1'b1;
-        stage_row[second_read.slice]   <= 1'b1;
-        stage_lanes[second_read.slice] <= second_lanes;
+        stage_read[second_slice]  <= 1'b1;
+        stage_row[second_slice]   <= 1'b1;
+        stage_lanes[second_slice] <= second_lanes;
         landing_pipe[1]               <= second_read;
       end else if (decide && !next_entry.is_event) begin
         stage_read[next_entry.slice]   <= 1'b1;
@@ -617,14 +618,13 @@ module cqe_mem_writer
         stage_lanes[next_entry.slice]  <= (next_entry.line_index && next_follows) ? mini_lanes : 8'h03;
         landing_pipe[1].valid <= 1'b1;
         landing_pipe[1].slot  <= fill_index;
-        landing_pipe[1].slice <= next_entry.slice;
         landing_pipe[1].row   <= next_entry.line_index && next_follows;
         landing_pipe[1].fill  <= !next_entry.line_index || next_follows;
         landing_pipe[1].last  <= !next_entry.line_index || next_follows;
         if (next_entry.line_index && !next_follows) begin
           second_read.valid <= 1'b1;
           second_read.slot  <= fill_index;
-          second_read.slice <= next_entry.slice;
+          second_slice      <= next_entry.slice;
           second_read.row   <= 1'b1;
           second_read.fill  <= 1'b1;
           second_read.last  <= 1'b1;
@@ -638,6 +638,14 @@ module cqe_mem_writer
     end
   end
 
+`ifndef SYNTHESIS
+  // the landing or of the slices' rows holds only with one read per cycle
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && !$onehot0(stage_read))
+      $error("writer: staging reads of two slices in one cycle, %b", stage_read);
+  end
+`endif
+
   // landing, composed into the slot
   record_t          stage_record;
   logic [7:1][55:0] stage_minis;
@@ -648,15 +656,15 @@ module cqe_mem_writer
   logic [55:0]      stage_first;
   title_word_t      stage_title;
 
+  // a slice drives its row and flags only in the cycle of its own landing, and one slice is
+  // read per cycle, so the rows merge with an or
   always_comb begin
     logic [511:0] row;
 
-    row = stage_data[0];
-    for (int k = 1; k < 4; k++)
-      if (landing.slice == 2'(k)) row = stage_data[k];
+    row = stage_data[0] | stage_data[1] | stage_data[2] | stage_data[3];
 
     stage_record = row[127:0];
-    landing_uncorrectable = |stage_uncorrectable[landing.slice];
+    landing_uncorrectable = |stage_uncorrectable;
     for (int i = 1; i < 8; i++)
       stage_minis[i] = row[64 * i +: 56];
   end

@@ -16,6 +16,7 @@ module cqe_slice_stage (
   logic [7:0]   single_error;
   logic [7:0]   double_error;
   logic [7:0]   read_used;
+  logic         read_idle;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [7:0]  check;
@@ -56,17 +57,22 @@ module cqe_slice_stage (
     assign double_error[lane] = read_used[lane] && lane_double;
   end
 
-  // the corrected word is registered once more, so the row is valid two cycles after the read
+  // The corrected word is registered once more, so the row is valid two cycles after the read.
+  // In every other cycle the register holds zero, because the writer merges the four slices'
+  // rows with an or rather than a select across the device.
   always_ff @(posedge clk) begin
-    read_data <= corrected;
+    if (read_idle) read_data <= '0;
+    else           read_data <= corrected;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_idle <= 1'b1;
       read_used <= '0;
       read_single <= '0;
       read_double <= '0;
     end else begin
+      read_idle <= !read_enable;
       // flags of lanes that the reader does not take are neither counted nor returned
       read_used <= read_enable ? read_lanes : '0;
       read_single <= single_error;

@@ -89,6 +89,7 @@ faults=(
   "stale_stream#cqe_memory.sv#.stream_rst_n     (stream_rst_n),#.stream_rst_n     (rst_mem_n),#reset"
   "no_replay#cqe_mem_writer.sv#replay_wanted <= 1'b1;#replay_wanted <= 1'b0;#memory"
   "replay_issued#cqe_mem_writer.sv#assign walk_skip  = walk_lag != '0 && !walk_lag[WRITE_COUNT_W-1];#assign walk_skip  = 1'b0;#memory"
+  "two_slice_reads#cqe_mem_writer.sv#        stage_read[next_entry.slice]   <= 1'b1;#        stage_read                     <= 4'hf;#full"
   "no_drain#cqe_memory.sv#else             controller_reset <= !drain[DRAIN_CYCLES-2];#else             controller_reset <= !rst_mem_n;#memory"
   "counts_with_memory#cqe_memory_chip.sv#.count_rst_n     (count_rst_n),#.count_rst_n     (stream_rst_n),#memory"
   "stage_early#cqe_mem_writer.sv#assign landing = landing_pipe[3];#assign landing = landing_pipe[2];#full"

@@ -281,7 +281,7 @@ module tb_cqe_memory;
   int engine_cycle = 0;
 
   // a slice registers its decoded staging word, which is valid two cycles after the cycle of
-  // its read and holds noise otherwise
+  // its read and is zero otherwise
   logic [3:0][511:0] stage_early;
   logic [3:0]        stage_early_valid = '0;
 
@@ -302,10 +302,11 @@ module tb_cqe_memory;
     #1;
     engine_cycle++;
     for (int k = 0; k < 4; k++) begin
+      // a slice's row is zero outside the cycle of its own landing
       if (stage_early_valid[k])
         stage_data[k] = stage_early[k];
       else
-        for (int w = 0; w < 16; w++) stage_data[k][32 * w +: 32] = $urandom;
+        stage_data[k] = '0;
       stage_early_valid[k] = read_now[k];
       if (read_now[k])
         stage_early[k] = read_row[k] ? mini_row[k][read_buffer[k]] : full_row[k][read_buffer[k]];
@@ -1000,10 +1001,11 @@ module tb_cqe_memory;
   always @(posedge sd_clk[0]) model_edge(0);
   always @(posedge sd_clk[1]) model_edge(1);
 
-  // the consumer takes every beat, so the read path must never lose one for want of room
+  // The consumer takes every beat, so the read path must never lose one for want of room.
+  // Beats of the controllers' drain after a memory reset belong to lost reads and are left out.
   always @(posedge clk_mem)
     for (int c = 0; c < 2; c++)
-      if (dut.chip_beat_valid[c] && dut.pending_valid[c]
+      if (dut.memory_rst_n && dut.chip_beat_valid[c] && dut.pending_valid[c]
           && !(dut.read_write_valid && dut.read_write_ready && dut.read_pick == 1'(c)))
         fail($sformatf("read beat of chip %0d lost for want of room", c));
 
@@ -1104,6 +1106,8 @@ module tb_cqe_memory;
   // repeats the writes lost in the first, the third while a read has returned some of its
   // beats, the fourth just before a controller takes a request from its FIFO.
   int memory_resets = 0;
+  int read_resets = 0;
+  bit take_reset_done = 1'b0;
   int repeated_writes = 0;
 
   // a write pushed during a replay walk, before the walk reaches the entry that the fetch
@@ -1685,17 +1689,23 @@ module tb_cqe_memory;
         @(posedge clk_engine);
         #2;
       end
-      if (MEMORY_RESET && memory_resets == 2 && flushes_made >= 3 * FLUSHES / 4) begin
-        memory_reset(1'b0, 1'b1, 1'b0, 60);
-        wait (status.init_done == 2'b11);
-        @(posedge clk_engine);
-        #2;
+      // A read met by the reset can still finish from beats already in the read-data FIFO, so
+      // the read reset is made again, up to six times, until one leaves a read partly returned.
+      if (MEMORY_RESET && read_resets == 0 && flushes_made >= 3 * FLUSHES / 4) begin
+        do begin
+          memory_reset(1'b0, 1'b1, 1'b0, 60);
+          wait (status.init_done == 2'b11);
+          repeat (100) @(posedge clk_engine);
+          #2;
+          read_resets++;
+        end while (partial_reads_repeated == 0 && read_resets < 6);
       end
-      if (MEMORY_RESET && memory_resets == 3 && flushes_made >= 7 * FLUSHES / 8) begin
+      if (MEMORY_RESET && !take_reset_done && flushes_made >= 7 * FLUSHES / 8) begin
         memory_reset(1'b0, 1'b0, 1'b1, 30);
         wait (status.init_done == 2'b11);
         @(posedge clk_engine);
         #2;
+        take_reset_done = 1'b1;
       end
       if (DIRECTED == "reset_unpushed" && memory_resets < 5 && flushes_made >= (memory_resets + 1) * FLUSHES / 6) begin
         unpushed_reset();
@@ -1811,7 +1821,7 @@ module tb_cqe_memory;
     if (MEMORY_RESET)
       $display("memory reset: %0d resets, %0d writes repeated, chips initialized again %0d and %0d times",
                memory_resets, repeated_writes, reinitialized[0], reinitialized[1]);
-    if (MEMORY_RESET && (memory_resets != 4 || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
+    if (MEMORY_RESET && (memory_resets < 4 || !take_reset_done || repeated_writes == 0 || reinitialized[0] == 0 || reinitialized[1] == 0))
       fail("memory reset case not exercised");
     if (MEMORY_RESET && (restarts < 3 || partial_reads_repeated == 0))
       fail("no read in flight at a memory restart");

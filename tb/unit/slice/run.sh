@@ -33,8 +33,10 @@ echo "slice unit test: 4 seeds passed"
 # planted faults: name, file, search, replacement, split at #
 faults=(
   "stage_unregistered#cqe_slice_stage.sv#  always_ff @(posedge clk) begin
-    read_data <= corrected;#  always_comb begin
-    read_data = corrected;"
+    if (read_idle) read_data <= '0;
+    else           read_data <= corrected;#  always_comb begin
+    if (read_idle) read_data = '0;
+    else           read_data = corrected;"
   "fifo_flags_dropped#cqe_slice_fifo.sv#assign read_single = |bank_single;#assign read_single = 1'b0;"
   "fifo_count_never_drops#cqe_slice_fifo.sv#- (DEPTH_LOG2 + 1)'(read_valid && read_ready);#- (DEPTH_LOG2 + 1)'(1'b0);"
   "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[fetched_bank];#read_data <= bank_data[0];"
