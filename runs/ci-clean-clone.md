@@ -188,3 +188,14 @@ ci: wall time 703 s
 
 A sixteenth run, of commit f5133e3 (the release commit 14306dc with documents), passed the same way
 in 754 s while run R used eight jobs on the machine.
+
+A seventeenth run, of commit 6e8678f (the line drain and sdram_both_resets_lines), passed in
+1,013 s while run T used eight jobs on the machine. An eighteenth, of commit 1a648f6 (the
+staging rows merged by an OR), passed in 702 s while run U used eight jobs, with 82 scenarios
+and the self-test:
+
+```
+83 passed, 0 failed
+faults: 4 caught, 0 missed or not built
+ci: wall time 702 s
+```
