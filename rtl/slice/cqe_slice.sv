@@ -195,10 +195,20 @@ module cqe_slice
                                + 3'(decide_valid && decide_op.kind == OP_COMPLETION)
                                + 3'(write_valid && write_stage.kind == OP_COMPLETION);
 
-  // every operation in flight may still add one event and two flushes
-  assign room_ok = !init_busy && !doorbell_bubble
-                && 32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)
-                && 32'(flush_count) + 2 * (32'(ops_in_flight) + 1) <= (1 << FLUSH_DEPTH_LOG2);
+  // Every operation in flight may still add one event and two flushes. The room is
+  // registered and counts one more admission than the exact check, because a cycle moves at
+  // most one operation into the pipeline, so the register path ends inside the slice.
+  logic room_count_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      room_count_ok <= 1'b0;
+    else
+      room_count_ok <= 32'(event_count) + 32'(ops_in_flight) + 2 <= (1 << EVENT_DEPTH_LOG2)
+                    && 32'(flush_count) + 2 * (32'(ops_in_flight) + 2) <= (1 << FLUSH_DEPTH_LOG2);
+  end
+
+  assign room_ok = !init_busy && !doorbell_bubble && room_count_ok;
   assign buffer_ok = free_buffers > 7'(completions_in_flight);
 
   assign reclaim_taken = room_ok && reclaim_pending;
@@ -896,8 +906,14 @@ module cqe_slice
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (admit && init_busy) begin
-      $error("slice %m admitted an operation during its reset sweep");
+    end else begin
+      if (admit && init_busy)
+        $error("slice %m admitted an operation during its reset sweep");
+      if (room_count_ok
+          && !(32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)
+               && 32'(flush_count) + 2 * (32'(ops_in_flight) + 1) <= (1 << FLUSH_DEPTH_LOG2)))
+        $error("slice %m: registered room with %0d events, %0d flushes and %0d operations in flight",
+               event_count, flush_count, ops_in_flight);
     end
   end
 `endif

@@ -42,7 +42,7 @@ faults=(
   "fifo_one_bank#cqe_slice_fifo.sv#read_data <= bank_data[fetched_bank];#read_data <= bank_data[0];"
   "final_count_lost#cqe_slice.sv#decided.event_count = accept ? in.unsignaled + 8'd1 : in.unsignaled;#decided.event_count = accept ? in.unsignaled + 8'd1 : '0;"
   "final_producer_old#cqe_slice.sv#decided.event_producer = producer_plus[advance];#decided.event_producer = in.producer_index;"
-  "event_room_one_over#cqe_slice.sv#32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)#32'(event_count) + 32'(ops_in_flight) <= (1 << EVENT_DEPTH_LOG2)"
+  "event_room_one_over#cqe_slice.sv#32'(event_count) + 32'(ops_in_flight) + 2 <= (1 << EVENT_DEPTH_LOG2)#32'(event_count) + 32'(ops_in_flight) + 1 <= (1 << EVENT_DEPTH_LOG2)"
   "stage_lanes_unmasked#cqe_slice_stage.sv#read_used <= read_enable ? read_lanes : '0;#read_used <= read_enable ? 8'hff : '0;"
   "event_double_kept#cqe_slice_fifo.sv#assign discard = DISCARD && move && fetched_double;#assign discard = 1'b0;"
   "deadline_double_ignored#cqe_slice_timer.sv#assign probe_hit = probe_valid && (probe_uncorrectable#assign probe_hit = probe_valid && (1'b0"
@@ -72,7 +72,7 @@ for fault in "${faults[@]}"; do
     echo "FAIL $name: the planted fault was not caught"
     status=1
   else
-    echo "caught $name: $(grep -m1 -E 'ERROR|Fatal|time-out' "$out/$name.seed1.log" || echo 'no message')"
+    echo "caught $name: $(grep -m1 -E 'ERROR|%Error|Fatal|time-out' "$out/$name.seed1.log" || echo 'no message')"
   fi
 done
 
