@@ -81,26 +81,54 @@ module cqe_async_fifo #(
   // write only selects one; the read pointer is registered once more, which is safe
   // because a late read pointer can only make the fifo look fuller
   logic [POINTER_W-1:0] read_pointer_held;
+  logic [POINTER_W-1:0] write_pointer_after;
+  logic [POINTER_W-1:0] full_pointer;
   logic                 room_after_write;
   logic                 room_without_write;
 
+  // The fifo is full when the write pointer is the read pointer with its wrap bit inverted.
+  // Equality compares, with the incremented pointer kept in a register, keep the carry chain
+  // off the ready path.
   assign write_count = write_pointer - read_pointer_held;
   assign write_fire = write_valid && write_ready;
-  assign room_after_write = write_pointer + 1'b1 - read_pointer_held != POINTER_W'(DEPTH);
-  assign room_without_write = write_pointer - read_pointer_held != POINTER_W'(DEPTH);
+  assign full_pointer = read_pointer_held ^ POINTER_W'(DEPTH);
+  assign room_after_write = write_pointer_after != full_pointer;
+  assign room_without_write = write_pointer != full_pointer;
 
   always_ff @(posedge write_clk or negedge write_local_rst_n) begin
     if (!write_local_rst_n) begin
       write_pointer <= '0;
+      write_pointer_after <= POINTER_W'(1);
       write_ready <= 1'b0;
       read_pointer_held <= '0;
     end else begin
       read_pointer_held <= read_pointer_at_write;
-      if (write_fire)
-        write_pointer <= write_pointer + 1'b1;
+      if (write_fire) begin
+        write_pointer <= write_pointer_after;
+        write_pointer_after <= write_pointer_after + 1'b1;
+      end
       write_ready <= write_fire ? room_after_write : room_without_write;
     end
   end
+
+`ifndef SYNTHESIS
+  // checked only once a reset has set the pointers
+  logic write_reset_seen;
+
+  initial write_reset_seen = 1'b0;
+
+  always @(posedge write_clk or negedge write_local_rst_n) begin
+    if (!write_local_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end else if (write_reset_seen) begin
+      if (write_pointer_after != write_pointer + 1'b1)
+        $error("async fifo %m: write pointer %0d with %0d held as the next", write_pointer,
+               write_pointer_after);
+      if (room_without_write != (write_pointer - read_pointer_held != POINTER_W'(DEPTH)))
+        $error("async fifo %m: room compare differs from the pointer difference");
+    end
+  end
+`endif
 
   // read side
   // Whether words are waiting is a register, set from Gray compares against the pointer before
