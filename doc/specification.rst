@@ -572,7 +572,10 @@ S0 admits in this priority: reclaim, timer, register operation (doorbell,
 configure, disable), completion. A completion waits while a register
 operation is offered. An operation is admitted only while the flush FIFO (64
 entries) and the event FIFO (32 entries) have room for two flushes and one
-event from every operation in flight and from the new one. A completion is
+event from every operation in flight, from the new one and from one more. The
+room is a register computed a cycle ahead, and a cycle admits at most one
+operation, so the spare operation's share covers the admission made while the
+register is loaded. A completion is
 admitted only while the free buffers exceed the completions in S1 to S4, so
 an admitted completion never stalls. Nothing is admitted in the cycle after a
 doorbell. A register operation of kind 3 is taken like the others and has no
