@@ -397,20 +397,26 @@ module cqe_link_group #(
   assign header_pass = header_waiting && header_crc_good && mode != TRAIN;
   assign crc_error = header_waiting && !header_crc_good && mode != TRAIN;
 
-  // error counts one cycle after the event
+  // error and discard counts one cycle after the event
   logic count_code;
   logic count_group;
   logic count_retrain;
+  logic count_discard;
 
+  // A discard takes hold_n of its own cycle, so that the count is the same as if the counter
+  // took the discard at once. The flop is still set in the cycle after the hold is raised,
+  // and the link reset one cycle later only confirms the 0 it then loads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_code <= 1'b0;
       count_group <= 1'b0;
       count_retrain <= 1'b0;
+      count_discard <= 1'b0;
     end else begin
       count_code <= !error_seen && (error_code || (wait_fault && wait_fault_code));
       count_group <= !error_seen && (error_group || crc_error || (wait_fault && !wait_fault_code));
       count_retrain <= mode != TRAIN && error_seen;
+      count_discard <= hold_n && discard_record;
     end
   end
 
@@ -563,7 +569,6 @@ module cqe_link_group #(
       code_errors <= '0;
       group_errors <= '0;
       retrains <= '0;
-      replay_discards <= '0;
       write_enable <= 1'b0;
     end else begin
       write_enable <= hold_n && take_record;
@@ -574,8 +579,6 @@ module cqe_link_group #(
           accepted <= accepted + 32'd1;
         if (header_pass)
           committed <= accepted_at_header;
-        if (discard_record)
-          replay_discards <= replay_discards + 32'd1;
         if (count_code)
           code_errors <= code_errors + 16'd1;
         if (count_group)
@@ -585,6 +588,33 @@ module cqe_link_group #(
       end
     end
   end
+
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n)
+      replay_discards <= '0;
+    else if (count_discard)
+      replay_discards <= replay_discards + 32'd1;
+  end
+
+`ifndef SYNTHESIS
+  // the discard count trails by exactly one cycle the count of discards taken under hold_n
+  logic [31:0] discards_direct;
+  logic [31:0] discards_direct_previous;
+
+  always @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      discards_direct <= '0;
+      discards_direct_previous <= '0;
+    end else begin
+      if (hold_n && discard_record)
+        discards_direct <= discards_direct + 32'd1;
+      discards_direct_previous <= discards_direct;
+      if (replay_discards != discards_direct_previous)
+        $error("%m: replay_discards %0d differs from the direct count %0d of one cycle before",
+               replay_discards, discards_direct_previous);
+    end
+  end
+`endif
 
   always_ff @(posedge clk) begin
     write_address <= accepted[8:0];
