@@ -27,6 +27,41 @@ module cqe_link_side #(
   localparam logic [1:0] SEARCH = 2'd1;
   localparam logic [1:0] ALIGNED = 2'd3;
 
+  // Each side leaves the link reset from a flop of its own, one memory cycle after the middle,
+  // so that the reset of its lane FIFOs and flags starts near them and not at the receiver's
+  // link_reset at the far side of the device. Entry is still asynchronous with rst_n.
+  logic side_reset;
+  logic local_rst_n;
+
+  always_ff @(posedge clk_mem or negedge rst_n) begin
+    if (!rst_n)
+      side_reset <= 1'b1;
+    else
+      side_reset <= 1'b0;
+  end
+
+  assign local_rst_n = !side_reset;
+
+`ifndef SYNTHESIS
+  // the side stays in reset exactly one cycle longer than rst_n; checked from the first link
+  // reset on, before which the flops hold their power-up values
+  logic reset_checked;
+  logic released;
+
+  initial reset_checked = 1'b0;
+
+  always @(posedge clk_mem or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_checked <= 1'b1;
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      if (reset_checked && side_reset == released)
+        $error("link side %m: side_reset is not rst_n held for one more cycle");
+    end
+  end
+`endif
+
   // commands from the middle, registered on arrival and decoded so that a
   // lane's pop is one gate: searching lanes pop up to the marker, and every
   // lane pops on a drain, a release or a slot read
@@ -34,8 +69,8 @@ module cqe_link_side #(
   logic take_here;
   logic read_here;
 
-  always_ff @(posedge clk_mem or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_mem or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       search_here <= 1'b0;
       take_here <= 1'b1;
       read_here <= 1'b0;
@@ -78,7 +113,7 @@ module cqe_link_side #(
       .write_data   ({symbol[lane] == MARKER, symbol[lane]}),
       .write_count  (),
       .read_clk     (clk_mem),
-      .read_rst_n   (rst_n),
+      .read_rst_n   (local_rst_n),
       .read_valid   (fifo_valid[lane]),
       .read_ready   (fifo_ready[lane]),
       .read_data    (fifo_data[lane]),
@@ -91,8 +126,8 @@ module cqe_link_side #(
     assign fifo_ready[lane] = !head_valid[lane] || take_here || (search_here && !head_marker[lane]);
     assign held[lane] = head_valid[lane] && head_marker[lane] && search_here;
 
-    always_ff @(posedge clk_mem or negedge rst_n) begin
-      if (!rst_n)
+    always_ff @(posedge clk_mem or negedge local_rst_n) begin
+      if (!local_rst_n)
         head_valid[lane] <= 1'b0;
       else
         head_valid[lane] <= fifo_valid[lane] || (head_valid[lane] && !pop[lane]);
@@ -113,8 +148,8 @@ module cqe_link_side #(
   end
 
   // side flags, registered before they travel to the middle
-  always_ff @(posedge clk_mem or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_mem or negedge local_rst_n) begin
+    if (!local_rst_n) begin
       count_seen <= '0;
       valid_seen <= '0;
       all_held <= 1'b0;
@@ -133,7 +168,7 @@ module cqe_link_side #(
 
   cqe_sync #(.WIDTH(LANES)) lock_sync (
     .clk   (clk_mem),
-    .rst_n (rst_n),
+    .rst_n (local_rst_n),
     .d     (lane_locked),
     .q     (locked)
   );
@@ -151,8 +186,8 @@ module cqe_link_side #(
                               head_symbol[lane][9] || !head_valid[lane], head_symbol[lane][8:0]};
   end
 
-  always_ff @(posedge clk_mem or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk_mem or negedge local_rst_n) begin
+    if (!local_rst_n)
       slot_valid <= 1'b0;
     else
       slot_valid <= read_here;
