@@ -90,17 +90,37 @@ module cqe_link_phy #(
   phase_t     phase;
   logic [7:0] timer;
   logic [3:0] edges;
+  logic       soft_reset_taken;
   logic       soft_reset_near;
 
   // The soft reset comes from the register block's synchronizer in the middle of the device,
-  // while this phy sits at its side beside the link pins. It is registered here first, so that
-  // the long wire ends at a flop and not at the enables of the state below.
+  // while this phy sits at its side beside the link pins. It passes two flops here before it
+  // reaches the enables of the state below. With one flop the placer left it halfway, and the
+  // wire from there to the sequence's logic limited the memory clock.
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
-    if (!rst_mem_n)
+    if (!rst_mem_n) begin
+      soft_reset_taken <= 1'b0;
       soft_reset_near <= 1'b0;
-    else
-      soft_reset_near <= soft_reset;
+    end else begin
+      soft_reset_taken <= soft_reset;
+      soft_reset_near <= soft_reset_taken;
+    end
   end
+
+`ifndef SYNTHESIS
+  // soft_reset_near is soft_reset of two cycles before
+  logic [1:0] soft_reset_past;
+
+  always @(posedge clk_mem or negedge rst_mem_n) begin
+    if (!rst_mem_n) begin
+      soft_reset_past <= '0;
+    end else begin
+      soft_reset_past <= {soft_reset_past[0], soft_reset};
+      if (soft_reset_near != soft_reset_past[1])
+        $error("link phy %m: soft_reset_near differs from soft_reset two cycles before");
+    end
+  end
+`endif
 
   always_ff @(posedge clk_mem or negedge rst_mem_n) begin
     if (!rst_mem_n) begin
