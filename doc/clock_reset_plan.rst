@@ -420,6 +420,23 @@ release the link logic leaves reset first and the hold follows three cycles
 later. The held logic is reset only by the full reset, which alone asserts
 asynchronously.
 
+Each link side takes the link reset into a flop of its own (side_reset), which
+resets the side's lane FIFO read ends, head registers, flags and lock
+synchronizer. The side enters reset together with the rest of the link logic
+and leaves it one memory cycle later, which is two cycles before the hold is
+released. The lane FIFO read ends then pass their own three-stage
+synchronizers and leave reset four cycles after the link logic, one cycle
+after the hold. Until then they read as empty, so the deskew cannot lock and
+no slot reaches the group check. The order above therefore holds for every
+part of the link.
+
+The replay discard count takes its enable from a flop that samples the
+discard together with the hold, and counts one memory cycle after the discard.
+A discard in the last cycle before the hold is raised is therefore counted in
+the first cycle of the hold, and the link reset of the cycle after clears a
+flop that already holds 0. The count after a memory reset is the same as if
+the counter took each discard at once.
+
 The link's hold (hold_n) is a flop decoded a cycle ahead from the stage before
 mem_run, so the synchronized memory reset reaches it through three flops and
 hold_n equals mem_run && run_delay[3] in every cycle (checked by an assertion
@@ -431,8 +448,9 @@ link_reset, which takes !mem_run and so equals !run_delay[0] in every cycle
 when the flop took !run_delay[1]).
 
 The soft reset of a link side leaves its synchronizer in the middle of the
-device and is registered again in the side's PHY at the device edge, so the
-PHY restarts its capture one memory cycle after the synchronizer output. The
+device and passes two flops in the side's PHY, which the placer can spread
+along the route to the device edge, so the PHY restarts its capture two
+memory cycles after the synchronizer output. The
 PHY's start-up sequence drives the edge clock stop and the reset of the
 clock divider and input cells through one flop each, so both reach the cells
 beside the pins one memory cycle after the sequence sets them, in the

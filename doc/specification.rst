@@ -1184,7 +1184,9 @@ An error found by the group check is acted on one memory cycle later. In that
 cycle a record may still be written beyond the last commit, which the return
 to training discards, and a header may still pass its sequence check, which
 commits nothing because the receiver is already training when its CRC result
-is due. Replay discards and error counts are not counted in that cycle. The
+is due. Replay discards and error counts are not counted in that cycle.
+Outside it, each discard and error reaches its counter one memory cycle after
+the event. The
 header CRC is compared three cycles after the slot of the header is taken,
 once the last slot of the previous group has been folded in.
 
