@@ -94,9 +94,8 @@ module cqe_link_side #(
   logic [LANES-1:0]        head_header;
   logic [LANES-1:0]        pop;
   logic [LANES-1:0]        held;
-  logic [LANES-1:0][4:0]   count_seen;
-  logic [LANES-1:0]        valid_seen;
   logic [LANES-1:0]        deep;
+  logic [LANES-1:0]        deep_seen;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     cqe_async_fifo #(
@@ -142,26 +141,24 @@ module cqe_link_side #(
       end
     end
 
-    // three or more symbols in the fifo and the head, as registered
-    assign deep[lane] = |count_seen[lane][4:2]
-                        || (count_seen[lane][1] && (count_seen[lane][0] || valid_seen[lane]));
+    // three or more symbols in the fifo and the head
+    assign deep[lane] = |fifo_count[lane][4:2]
+                        || (fifo_count[lane][1] && (fifo_count[lane][0] || head_valid[lane]));
   end
 
   // side flags, registered before they travel to the middle
   always_ff @(posedge clk_mem or negedge local_rst_n) begin
     if (!local_rst_n) begin
-      count_seen <= '0;
-      valid_seen <= '0;
+      deep_seen <= '0;
       all_held <= 1'b0;
       any_held <= 1'b0;
       all_deep <= 1'b0;
       all_locked <= 1'b0;
     end else begin
-      count_seen <= fifo_count;
-      valid_seen <= head_valid;
+      deep_seen <= deep;
       all_held <= &held;
       any_held <= |held;
-      all_deep <= &deep;
+      all_deep <= &deep_seen;
       all_locked <= &locked;
     end
   end
