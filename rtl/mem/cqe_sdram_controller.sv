@@ -444,14 +444,18 @@ module cqe_sdram_controller
 
   // write data words
   logic        write_word_now;
-  logic [1:0]  word_index;
+  logic [3:0]  word_select;
   logic [31:0] word_data;
   logic [3:0]  word_mask;
   logic        beat_consumed;
 
   assign write_word_now = write_active || issue_write;
-  assign word_index     = write_active ? write_word[1:0] : 2'd0;
-  assign word_data      = write_beat[32 * word_index +: 32];
+
+  always_comb begin
+    word_data = '0;
+    for (int word = 0; word < 4; word++)
+      word_data |= write_beat[32 * word +: 32] & {32{word_select[word]}};
+  end
 
   // beats of the burst that the current request issues next, kept a cycle ahead of the issue
   logic [1:0] column_beats;
@@ -666,6 +670,7 @@ module cqe_sdram_controller
       write_active  <= 1'b0;
       write_word    <= '0;
       write_mask    <= '0;
+      word_select   <= 4'b0001;
       column_beats  <= '0;
       line_open     <= 1'b0;
     end else begin
@@ -701,6 +706,15 @@ module cqe_sdram_controller
         if (write_word == 3'd7) write_active <= 1'b0;
       end
 
+      // The word of the beat for the next cycle is kept one-hot in a register, so that the 32
+      // data selects and the beat release start from flops and not from a decode of the count.
+      if (issue_write)
+        word_select <= 4'b0010;
+      else if (write_active)
+        word_select <= {word_select[2:0], word_select[3]};
+      else
+        word_select <= 4'b0001;
+
       column_beats <= current_column ? current.tag[3:2] : current.tag[1:0];
     end
   end
@@ -717,9 +731,17 @@ module cqe_sdram_controller
         write_beat_valid <= 1'b0;
       end
       // the last word of a beat goes out next cycle, registered to keep beat ready one lookup
-      beat_consumed <= !issue_write && write_active && write_word[1:0] == 2'd2;
+      beat_consumed <= !issue_write && word_select[2];
     end
   end
+
+`ifndef SYNTHESIS
+  // the word select must name the word of the burst count, and word 0 outside a burst
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && word_select != 4'(1 << (write_active ? write_word[1:0] : 2'd0)))
+      $error("sdram %m: word select %b does not match burst word %0d", word_select, write_word);
+  end
+`endif
 
   // the counts live through a memory reset, so the engine side sees them continue
   always_ff @(posedge clk or negedge count_rst_n) begin
