@@ -736,9 +736,14 @@ module cqe_sdram_controller
   end
 
 `ifndef SYNTHESIS
-  // the word select must name the word of the burst count, and word 0 outside a burst
+  // the word select must name the word of the burst count, and word 0 outside a burst, from
+  // the first reset on
+  logic select_checked;
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n && word_select != 4'(1 << (write_active ? write_word[1:0] : 2'd0)))
+    if (!rst_n)
+      select_checked <= 1'b1;
+    else if (select_checked && word_select != 4'(1 << (write_active ? write_word[1:0] : 2'd0)))
       $error("sdram %m: word select %b does not match burst word %0d", word_select, write_word);
   end
 `endif
