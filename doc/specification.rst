@@ -51,7 +51,7 @@ Block RAM output register
 The dual-clock memory wrapper ``cqe_mem_dual`` and the asynchronous FIFO
 ``cqe_async_fifo`` take a parameter ``OUTPUT_REGISTER`` (default 0). With 1
 the wrapper uses the output register of the block RAM (DP16KD with
-``REGMODE_A`` and ``REGMODE_B`` set to ``OUTREG``). The speed grade 7
+``REGMODE_B`` set to ``OUTREG``). The speed grade 7
 database gives 0.78 to 0.86 ns from clock to output with it and 4.80 to
 5.05 ns without it (run record *Memory clock, third closure out of
 context*).
@@ -69,11 +69,13 @@ read_double                  cycle after read_output_enable
 
 The error counters count each word once, in the cycle after it is moved
 into the output register, however long it stays there. With ``CQE_FPGA``
-the wrapper places the block RAMs itself in synthesis, as 36-bit pseudo dual
-port memories (write on port A, read on port B), because Yosys does not
-infer the output register. It then takes at most 512 words. The low half of
-a 36-bit word leaves on the port A pins, so both ports need ``REGMODE`` set.
-A simulation uses the primitive only where it defines
+the wrapper places the block RAMs itself in synthesis, written on port A and
+read on port B, because Yosys does not infer the output register. Up to 512
+words the blocks are 36-bit pseudo dual port memories. The low half of a
+36-bit word leaves on the port A pins, so both ports need ``REGMODE`` set.
+Deeper memories use blocks of 18 bits (up to 1,024 words) or 9 bits (up to
+2,048 words), which read on port B alone. The wrapper then takes at most
+2,048 words. A simulation uses the primitive only where it defines
 ``CQE_PRIMITIVE_MODELS`` and compiles the DP16KD model, and otherwise the
 same two stages in plain code, which is also the form that ``make lint``
 checks.
@@ -97,9 +99,10 @@ registered flag the read count is formed from the converted write pointer of
 the cycle before, so it lags the synchronized pointer by one cycle like the
 flag, and never shows a word that the flag does not.
 
-Only the write-beat FIFO of each chip sets ``OUTPUT_REGISTER``, and only the
-link lane FIFOs set ``EMPTY_REGISTER``. The record FIFO, the read-data FIFO of
-the memory unit and the trace memories keep the defaults.
+The write-beat FIFO of each chip and the four trace banks set
+``OUTPUT_REGISTER``, the trace banks with read_output_enable held high. Only
+the link lane FIFOs set ``EMPTY_REGISTER``. The record FIFO and the read-data
+FIFO of the memory unit keep the defaults.
 
 Clock gates
 -----------
@@ -2197,7 +2200,7 @@ entries one at a time through five bridge cycles.
 Cycle  Work
 =====  =========================================================================
 R0     Read enable and index to all four banks.
-R1     The four bank outputs are registered as they leave the EBRs.
+R1     The four bank words are held in the EBR output registers.
 R2     The bank of the index is selected and registered.
 R3     The check bits are recomputed and the syndrome is registered.
 R4     The single-bit error is located and corrected, the entry and its two
@@ -2215,11 +2218,13 @@ index returns an undefined word, whose check bits can then add to the reader's
 correction counters and so to ECC_SINGLE and ECC_DOUBLE without any fault in
 the memory.
 
-The block RAM clock-to-output time is 5.05 ns, so nothing but a register
-follows it in R1. An entry leaves the reader about seven cycles after the
-previous one was taken, while the bridge needs 15 cycles to send its five
-words, so the reader never limits the readout. The whole trace is 40,960
-words and takes 1.23 ms at 33.3 M words/s, in 33 commands.
+The trace banks are placed as DP16KD blocks with REGMODE_B OUTREG, because
+Yosys does not infer the EBR output register. Its clock-to-output time is
+0.81 ns, against 5.05 ns for a read without it, so the bank select of R2 has
+nearly the whole bridge cycle. An entry leaves the reader about seven cycles
+after the previous one was taken, while the bridge needs 15 cycles to send
+its five words, so the reader never limits the readout. The whole trace is
+40,960 words and takes 1.23 ms at 33.3 M words/s, in 33 commands.
 
 Crossings and resets
 --------------------

@@ -72,22 +72,23 @@ module cqe_trace
 
     assign read_data[bank] = bank_data;
 
-    cqe_mem_dual #(.DEPTH(2048), .WIDTH(72), .ECC(0)) memory (
-      .write_clk     (clk_engine),
-      .write_rst_n   (rst_engine_n),
-      .write_enable  (write_enable && write_index[12:11] == bank),
-      .write_address (write_index[10:0]),
-      .write_data    ({write_check, write_entry}),
-      .read_clk      (clk_bridge),
-      .read_rst_n    (rst_bridge_n),
-      .read_enable   (read_enable),
-      .read_address  (read_index),
-      .read_data     (bank_data),
-      .read_single   (),
-      .read_double   (),
-      .single_count  (),
-      .double_count  (),
-      .count_clear   (1'b0)
+    cqe_mem_dual #(.DEPTH(2048), .WIDTH(72), .ECC(0), .OUTPUT_REGISTER(1)) memory (
+      .write_clk          (clk_engine),
+      .write_rst_n        (rst_engine_n),
+      .write_enable       (write_enable && write_index[12:11] == bank),
+      .write_address      (write_index[10:0]),
+      .write_data         ({write_check, write_entry}),
+      .read_clk           (clk_bridge),
+      .read_rst_n         (rst_bridge_n),
+      .read_enable        (read_enable),
+      .read_address       (read_index),
+      .read_output_enable (1'b1),
+      .read_data          (bank_data),
+      .read_single        (),
+      .read_double        (),
+      .single_count       (),
+      .double_count       (),
+      .count_clear        (1'b0)
     );
   end
 

@@ -60,9 +60,8 @@ module cqe_trace_reader (
     end
   end
 
-  // read pipeline: bank registers, bank select, syndrome, correction
+  // read pipeline after the bank output registers: bank select, syndrome, correction
   logic [4:0]         stage_valid;
-  logic [3:0][71:0]   bank_word;
   logic [1:0]         bank;
   logic [71:0]        raw;
   logic [63:0]        checked_data;
@@ -77,9 +76,8 @@ module cqe_trace_reader (
   logic               word_double;
 
   always_ff @(posedge clk) begin
-    bank      <= address[12:11];
-    bank_word <= read_data;
-    raw       <= bank_word[bank];
+    bank <= address[12:11];
+    raw  <= read_data[bank];
   end
 
   cqe_secded_encode #(.DATA_W(64)) recompute (

@@ -121,36 +121,51 @@ module cqe_mem_dual #(
 
 `ifdef CQE_MEM_DUAL_PRIMITIVE
   if (OUTPUT_REGISTER) begin : g_block
-    // Yosys does not infer the block RAM output register, so the blocks are placed here as
-    // 36-bit pseudo dual port memories, the write on port A and the read on port B. The low
-    // half of a word leaves on the port A pins, so both ports need REGMODE set.
+    // Yosys does not infer the block RAM output register, so the blocks are placed here,
+    // written on port A and read on port B. Up to 512 words they are 36-bit pseudo dual port
+    // memories whose low half leaves on the port A pins, so both ports need REGMODE set.
+    // Deeper memories use 18-bit or 9-bit blocks that read on port B alone.
     localparam int CODE_W = WIDTH + CHECK_TOTAL;
-    localparam int BLOCKS = (CODE_W + 35) / 36;
+    localparam int BLOCK_W = DEPTH <= 512 ? 36 : DEPTH <= 1024 ? 18 : 9;
+    localparam int BLOCKS = (CODE_W + BLOCK_W - 1) / BLOCK_W;
+    localparam int ADDRESS_AT = BLOCK_W == 36 ? 5 : BLOCK_W == 18 ? 4 : 3;
+    localparam logic [3:0] BYTE_ENABLES = BLOCK_W == 36 ? 4'b1111 : BLOCK_W == 18 ? 4'b0011 : 4'b0000;
 
-    logic [36*BLOCKS-1:0] block_in;
-    logic [36*BLOCKS-1:0] block_out;
-    logic [13:0]          block_write_address;
-    logic [13:0]          block_read_address;
+    logic [BLOCK_W*BLOCKS-1:0] block_in;
+    logic [BLOCK_W*BLOCKS-1:0] block_out;
+    logic [13:0]               block_write_address;
+    logic [13:0]               block_read_address;
 
-    if (DEPTH > 512) begin : g_too_deep
-      $error("cqe_mem_dual: OUTPUT_REGISTER takes at most 512 words, not %0d", DEPTH);
+    if (DEPTH > 2048) begin : g_too_deep
+      $error("cqe_mem_dual: OUTPUT_REGISTER takes at most 2048 words, not %0d", DEPTH);
     end
 
-    assign block_in = (36*BLOCKS)'(store_in[CODE_W-1:0]);
-    assign block_write_address = {9'(write_address), 1'b0, 4'b1111};
-    assign block_read_address = {9'(read_address), 5'b0};
+    assign block_in = (BLOCK_W*BLOCKS)'(store_in[CODE_W-1:0]);
+    assign block_write_address = (14'(write_address) << ADDRESS_AT) | 14'(BYTE_ENABLES);
+    assign block_read_address = 14'(read_address) << ADDRESS_AT;
 
     for (genvar block = 0; block < BLOCKS; block++) begin : g_block_ram
-      logic [35:0] data_in;
-      logic [35:0] data_out;
+      logic [17:0] in_a;
+      logic [17:0] in_b;
+      logic [17:0] out_a;
+      logic [17:0] out_b;
 
-      assign data_in = block_in[36*block +: 36];
-      assign block_out[36*block +: 36] = data_out;
+      if (BLOCK_W == 36) begin : g_wide
+        assign {in_b, in_a} = block_in[36*block +: 36];
+        assign block_out[36*block +: 36] = {out_b, out_a};
+      end else begin : g_narrow
+        logic unused_out;
+
+        assign in_a = 18'(block_in[BLOCK_W*block +: BLOCK_W]);
+        assign in_b = '0;
+        assign block_out[BLOCK_W*block +: BLOCK_W] = out_b[BLOCK_W-1:0];
+        assign unused_out = ^{out_a, out_b};
+      end
 
       DP16KD #(
-        .DATA_WIDTH_A (36),
-        .DATA_WIDTH_B (36),
-        .REGMODE_A    ("OUTREG"),
+        .DATA_WIDTH_A (BLOCK_W),
+        .DATA_WIDTH_B (BLOCK_W),
+        .REGMODE_A    (BLOCK_W == 36 ? "OUTREG" : "NOREG"),
         .REGMODE_B    ("OUTREG"),
         .RESETMODE    ("SYNC"),
         .CSDECODE_A   ("0b000"),
@@ -168,16 +183,16 @@ module cqe_mem_dual #(
         .ADA8 (block_write_address[8]), .ADA9 (block_write_address[9]),
         .ADA10 (block_write_address[10]), .ADA11 (block_write_address[11]),
         .ADA12 (block_write_address[12]), .ADA13 (block_write_address[13]),
-        .DIA0 (data_in[0]), .DIA1 (data_in[1]), .DIA2 (data_in[2]), .DIA3 (data_in[3]),
-        .DIA4 (data_in[4]), .DIA5 (data_in[5]), .DIA6 (data_in[6]), .DIA7 (data_in[7]),
-        .DIA8 (data_in[8]), .DIA9 (data_in[9]), .DIA10 (data_in[10]), .DIA11 (data_in[11]),
-        .DIA12 (data_in[12]), .DIA13 (data_in[13]), .DIA14 (data_in[14]), .DIA15 (data_in[15]),
-        .DIA16 (data_in[16]), .DIA17 (data_in[17]),
-        .DIB0 (data_in[18]), .DIB1 (data_in[19]), .DIB2 (data_in[20]), .DIB3 (data_in[21]),
-        .DIB4 (data_in[22]), .DIB5 (data_in[23]), .DIB6 (data_in[24]), .DIB7 (data_in[25]),
-        .DIB8 (data_in[26]), .DIB9 (data_in[27]), .DIB10 (data_in[28]), .DIB11 (data_in[29]),
-        .DIB12 (data_in[30]), .DIB13 (data_in[31]), .DIB14 (data_in[32]), .DIB15 (data_in[33]),
-        .DIB16 (data_in[34]), .DIB17 (data_in[35]),
+        .DIA0 (in_a[0]), .DIA1 (in_a[1]), .DIA2 (in_a[2]), .DIA3 (in_a[3]),
+        .DIA4 (in_a[4]), .DIA5 (in_a[5]), .DIA6 (in_a[6]), .DIA7 (in_a[7]),
+        .DIA8 (in_a[8]), .DIA9 (in_a[9]), .DIA10 (in_a[10]), .DIA11 (in_a[11]),
+        .DIA12 (in_a[12]), .DIA13 (in_a[13]), .DIA14 (in_a[14]), .DIA15 (in_a[15]),
+        .DIA16 (in_a[16]), .DIA17 (in_a[17]),
+        .DIB0 (in_b[0]), .DIB1 (in_b[1]), .DIB2 (in_b[2]), .DIB3 (in_b[3]),
+        .DIB4 (in_b[4]), .DIB5 (in_b[5]), .DIB6 (in_b[6]), .DIB7 (in_b[7]),
+        .DIB8 (in_b[8]), .DIB9 (in_b[9]), .DIB10 (in_b[10]), .DIB11 (in_b[11]),
+        .DIB12 (in_b[12]), .DIB13 (in_b[13]), .DIB14 (in_b[14]), .DIB15 (in_b[15]),
+        .DIB16 (in_b[16]), .DIB17 (in_b[17]),
         .CLKB (read_clk), .CEB (read_enable), .OCEB (read_output_enable), .WEB (1'b0), .RSTB (1'b0),
         .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
         .ADB0 (block_read_address[0]), .ADB1 (block_read_address[1]),
@@ -187,16 +202,16 @@ module cqe_mem_dual #(
         .ADB8 (block_read_address[8]), .ADB9 (block_read_address[9]),
         .ADB10 (block_read_address[10]), .ADB11 (block_read_address[11]),
         .ADB12 (block_read_address[12]), .ADB13 (block_read_address[13]),
-        .DOA0 (data_out[0]), .DOA1 (data_out[1]), .DOA2 (data_out[2]), .DOA3 (data_out[3]),
-        .DOA4 (data_out[4]), .DOA5 (data_out[5]), .DOA6 (data_out[6]), .DOA7 (data_out[7]),
-        .DOA8 (data_out[8]), .DOA9 (data_out[9]), .DOA10 (data_out[10]), .DOA11 (data_out[11]),
-        .DOA12 (data_out[12]), .DOA13 (data_out[13]), .DOA14 (data_out[14]), .DOA15 (data_out[15]),
-        .DOA16 (data_out[16]), .DOA17 (data_out[17]),
-        .DOB0 (data_out[18]), .DOB1 (data_out[19]), .DOB2 (data_out[20]), .DOB3 (data_out[21]),
-        .DOB4 (data_out[22]), .DOB5 (data_out[23]), .DOB6 (data_out[24]), .DOB7 (data_out[25]),
-        .DOB8 (data_out[26]), .DOB9 (data_out[27]), .DOB10 (data_out[28]), .DOB11 (data_out[29]),
-        .DOB12 (data_out[30]), .DOB13 (data_out[31]), .DOB14 (data_out[32]), .DOB15 (data_out[33]),
-        .DOB16 (data_out[34]), .DOB17 (data_out[35])
+        .DOA0 (out_a[0]), .DOA1 (out_a[1]), .DOA2 (out_a[2]), .DOA3 (out_a[3]),
+        .DOA4 (out_a[4]), .DOA5 (out_a[5]), .DOA6 (out_a[6]), .DOA7 (out_a[7]),
+        .DOA8 (out_a[8]), .DOA9 (out_a[9]), .DOA10 (out_a[10]), .DOA11 (out_a[11]),
+        .DOA12 (out_a[12]), .DOA13 (out_a[13]), .DOA14 (out_a[14]), .DOA15 (out_a[15]),
+        .DOA16 (out_a[16]), .DOA17 (out_a[17]),
+        .DOB0 (out_b[0]), .DOB1 (out_b[1]), .DOB2 (out_b[2]), .DOB3 (out_b[3]),
+        .DOB4 (out_b[4]), .DOB5 (out_b[5]), .DOB6 (out_b[6]), .DOB7 (out_b[7]),
+        .DOB8 (out_b[8]), .DOB9 (out_b[9]), .DOB10 (out_b[10]), .DOB11 (out_b[11]),
+        .DOB12 (out_b[12]), .DOB13 (out_b[13]), .DOB14 (out_b[14]), .DOB15 (out_b[15]),
+        .DOB16 (out_b[16]), .DOB17 (out_b[17])
       );
     end
 
