@@ -2221,7 +2221,10 @@ the memory.
 The trace banks are placed as DP16KD blocks with REGMODE_B OUTREG, because
 Yosys does not infer the EBR output register. Its clock-to-output time is
 0.81 ns, against 5.05 ns for a read without it, so the bank select of R2 has
-nearly the whole bridge cycle. An entry leaves the reader about seven cycles
+nearly the whole bridge cycle. The test for a nonzero syndrome is registered
+in R3 next to the syndrome, and the correction counters take the flags of an
+entry one cycle after the entry is registered, so each counter enable comes
+from a flop through one LUT. An entry leaves the reader about seven cycles
 after the previous one was taken, while the bridge needs 15 cycles to send
 its five words, so the reader never limits the readout. The whole trace is
 40,960 words and takes 1.23 ms at 33.3 M words/s, in 33 commands.

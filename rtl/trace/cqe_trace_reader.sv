@@ -70,10 +70,13 @@ module cqe_trace_reader (
   logic [CHECK_W-1:0] recomputed;
   logic [63:0]        located_data;
   logic [HAMMING_W-1:0] located_syndrome;
+  logic               syndrome_nonzero;
   logic               parity_error;
   logic [63:0]        corrected;
   logic               word_single;
   logic               word_double;
+  logic               single_seen;
+  logic               double_seen;
 
   always_ff @(posedge clk) begin
     bank <= address[12:11];
@@ -91,11 +94,12 @@ module cqe_trace_reader (
     parity_change    <= raw[64 + HAMMING_W] ^ recomputed[HAMMING_W];
     located_data     <= checked_data;
     located_syndrome <= syndrome;
+    syndrome_nonzero <= syndrome != '0;
     parity_error     <= parity_change ^ (^syndrome);
   end
 
   assign word_single = parity_error;
-  assign word_double = !parity_error && located_syndrome != '0;
+  assign word_double = !parity_error && syndrome_nonzero;
 
   for (genvar i = 0; i < 64; i++) begin : g_correct
     localparam logic [HAMMING_W-1:0] POSITION = HAMMING_W'(cqe_secded_pkg::data_position(i));
@@ -118,12 +122,14 @@ module cqe_trace_reader (
       stage_valid  <= '0;
       entry_valid  <= 1'b0;
       entry        <= '0;
-      single_count <= '0;
-      double_count <= '0;
+      single_seen  <= 1'b0;
+      double_seen  <= 1'b0;
     end else begin
       up           <= 1'b1;
       answer_valid <= 1'b0;
       read_enable  <= 1'b0;
+      single_seen  <= 1'b0;
+      double_seen  <= 1'b0;
       stage_valid  <= {stage_valid[3:0], read_enable};
 
       unique case (state)
@@ -162,9 +168,9 @@ module cqe_trace_reader (
           if (stage_valid[4]) begin
             entry_valid <= 1'b1;
             entry       <= {word_double, word_single, address, corrected};
+            single_seen <= word_single;
+            double_seen <= word_double;
             state       <= READER_HOLD;
-            if (word_single && single_count != 16'hffff) single_count <= single_count + 16'd1;
-            if (word_double && double_count != 16'hffff) double_count <= double_count + 16'd1;
           end
         end
 
@@ -184,5 +190,64 @@ module cqe_trace_reader (
       endcase
     end
   end
+
+  // Error counts follow the entry by one cycle, and a full flag replaces the all-ones compare,
+  // so each counter enable is a flop and one LUT.
+  logic single_full;
+  logic double_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_count <= '0;
+      double_count <= '0;
+      single_full  <= 1'b0;
+      double_full  <= 1'b0;
+    end else begin
+      if (single_seen && !single_full) begin
+        single_count <= single_count + 16'd1;
+        single_full  <= single_count == 16'hfffe;
+      end
+      if (double_seen && !double_full) begin
+        double_count <= double_count + 16'd1;
+        double_full  <= double_count == 16'hfffe;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // entry-cycle form of the double flag and the counts
+  logic [15:0] single_direct;
+  logic [15:0] double_direct;
+  logic [15:0] single_lagged;
+  logic [15:0] double_lagged;
+  logic        double_exact;
+
+  assign double_exact = !parity_error && located_syndrome != '0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_direct <= '0;
+      double_direct <= '0;
+      single_lagged <= '0;
+      double_lagged <= '0;
+    end else begin
+      if (state == READER_WAIT && stage_valid[4]) begin
+        if (word_double != double_exact)
+          $error("trace reader %m: double flag %b, syndrome %h and parity error %b give %b",
+                 word_double, located_syndrome, parity_error, double_exact);
+        if (word_single && single_direct != 16'hffff) single_direct <= single_direct + 16'd1;
+        if (double_exact && double_direct != 16'hffff) double_direct <= double_direct + 16'd1;
+      end
+      single_lagged <= single_direct;
+      double_lagged <= double_direct;
+      if (single_count != single_lagged || double_count != double_lagged)
+        $error("trace reader %m: counts %0d and %0d, expected %0d and %0d",
+               single_count, double_count, single_lagged, double_lagged);
+      if (single_full != (single_count == 16'hffff) || double_full != (double_count == 16'hffff))
+        $error("trace reader %m: full flags %b %b with counts %0d and %0d",
+               single_full, double_full, single_count, double_count);
+    end
+  end
+`endif
 
 endmodule
