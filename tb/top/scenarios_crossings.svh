@@ -184,11 +184,12 @@
       int index;
       pointer = (int'(value[13:0]) - 1) & 16'h3fff;
       index = pointer & 16'h1fff;
+      // bit 0 of the entry, in the first 9-bit block RAM of its bank, two words to a row
       case (index >> 11)
-        0: dut.trace.g_bank[0].memory.storage[index & 16'h7ff] ^= 73'h1;
-        1: dut.trace.g_bank[1].memory.storage[index & 16'h7ff] ^= 73'h1;
-        2: dut.trace.g_bank[2].memory.storage[index & 16'h7ff] ^= 73'h1;
-        default: dut.trace.g_bank[3].memory.storage[index & 16'h7ff] ^= 73'h1;
+        0: dut.trace.g_bank[0].memory.g_block.g_block_ram[0].memory.rows[(index & 16'h7ff) >> 1][9 * (index & 1)] ^= 1'b1;
+        1: dut.trace.g_bank[1].memory.g_block.g_block_ram[0].memory.rows[(index & 16'h7ff) >> 1][9 * (index & 1)] ^= 1'b1;
+        2: dut.trace.g_bank[2].memory.g_block.g_block_ram[0].memory.rows[(index & 16'h7ff) >> 1][9 * (index & 1)] ^= 1'b1;
+        default: dut.trace.g_bank[3].memory.g_block.g_block_ram[0].memory.rows[(index & 16'h7ff) >> 1][9 * (index & 1)] ^= 1'b1;
       endcase
     end
 `endif
