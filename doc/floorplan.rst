@@ -150,11 +150,11 @@ Placement of the release run
 ============================
 
 The picture in runs/img (placement-seed1.png, made by ``fpga/placement_png.py``
-from the routed netlist) is of the committed seed 1 of run U of the run record
-*Twelfth full-size place and route* (commit 1a648f6), with the regions of the
-table above: link red, memory unit blue, slices four greens, consumer cyan,
+from the routed netlist) is of the committed seed 1 of run V of the run record
+*Thirteenth full-size place and route* (commit 46e0b64), with the regions of
+the table above: link red, memory unit blue, slices four greens, consumer cyan,
 other core units orange, trace pink, bridge purple. The link fills the upper
-left, the memory unit the top edge and the right side, and the consumer the
-upper right corner. The slices fill their quarters, and the trace and the
-other core units lie in the middle of the device between the slice quarters
-and the right side.
+left, the memory unit the top edge, the right side and part of the lower left,
+and the consumer the upper right corner. The slices fill their quarters, and
+the trace and the other core units lie in the middle of the device between the
+slice quarters and the right side.

@@ -2684,12 +2684,12 @@ and 0.652 ns (run A, whose routed configuration differs from run B's only in
 the phase of CLKOS3), and the step of 3.0 ns 0.743 and 0.152 ns. The PLL settings are given in
 *olenek-cqe clock and reset plan*, section PLL settings.
 
-Run U (commit 1a648f6, run record *Twelfth full-size place and route*)
-routes the read pads of its committed seed 1 with P from 1.406 to 2.769 ns.
-Its read margins are 0.333 ns (setup, sdram_b_dq[23]) and 0.402 ns (hold,
-sdram_b_dq[24]) for SDRAM B and 0.866 and 0.804 ns for SDRAM A, and the
+Run V (commit 46e0b64, run record *Thirteenth full-size place and route*)
+routes the read pads of its committed seed 1 with P from 1.406 to 2.819 ns.
+Its read margins are 0.184 ns (setup, sdram_b_dq[29]) and 0.402 ns (hold,
+sdram_b_dq[0]) for SDRAM B and 0.718 and 0.804 ns for SDRAM A, and the
 command and write margins are those of run B. Its simulation delay range is
-3.970 to 8.267 ns, inside the window of 3.30 to
+3.970 to 8.317 ns, inside the window of 3.30 to
 8.60 ns given under Simulation below, while the late end that the
 testbench applies stays at run B's 8.107 ns.
 
@@ -2756,10 +2756,10 @@ clock network to the I/O cells              not modelled
 ==========================================  ==================  =================  ==================
 
 The figures of commit 92b9fda come from its routed seed 1 (run record *Bridge
-clock phase from PLL 2*). The committed seed of run U (commit 1a648f6) gives
+clock phase from PLL 2*). The committed seed of run V (commit 46e0b64) gives
 the same figures for the registers, the pins and both PLL 2 routes, and its
-tristate enable takes 4.012 to 6.093 ns, so the checks below are those of
-run U as well. The reference input figure is the LVCMOS33 buffer
+tristate enable takes 3.636 to 5.969 ns, so the checks below are those of
+run V as well. The reference input figure is the LVCMOS33 buffer
 (0.956 to 1.055 ns) and nextpnr's fixed 0.25 ns from the pad to the PLL. The
 bridge pin registers are placed in the I/O cells. The tristate enable stays
 in the fabric and changes one cycle before the FIFO device may drive, so its
@@ -3278,12 +3278,17 @@ all four seeds, the engine clock at 51.92 to 55.24 MHz and the memory clock
 at 129.68 to 151.61 MHz, with 69,630 LUT4 sites (83%).
 
 The twelfth place and route (run record *Twelfth full-size place and route*,
-run U, commit 1a648f6) carries the RTL of this specification. All four seeds
-meet every clock with hold, the engine clock at 51.92 to 56.27 MHz and the
-memory clock at 126.57 to 135.63 MHz, every crossing and the capture transfer
-are within their bounds, and every check of the SDRAM and USB budgets holds
-at the routed figures of seed 1. The design takes 69,082 LUT4 sites (82%),
-42,620 flip-flops and 187 EBRs.
+run U, commit 1a648f6) met every clock with hold on all four seeds, the engine
+clock at 51.92 to 56.27 MHz and the memory clock at 126.57 to 135.63 MHz, with
+69,082 LUT4 sites (82%).
+
+The thirteenth place and route (run record *Thirteenth full-size place and
+route*, run V, commit 46e0b64) carries the RTL of this specification. All four
+seeds meet every clock with hold, the engine clock at 55.32 to 62.39 MHz and
+the memory clock at 154.20 to 164.50 MHz, every crossing and the capture
+transfer are within their bounds, and every check of the SDRAM and USB budgets
+holds at the routed figures of seed 1. The design takes 68,888 LUT4 sites
+(82%) and 187 EBRs.
 
 Changes from the architecture
 =============================

@@ -59,56 +59,56 @@ Build output goes to build/, which starts empty in CI.
 
 ## Status
 
-The figures below come from run U of runs/full-twelfth-place-route.md, `make -k -j8 full` on a clean clone of commit 1a648f6; later commits change only documents and run records. All four seeds meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. `make full` ends in one error, in `make ooc`: the slice alone is refused because ABC aborted on it, and the memory unit misses its target on two seeds (see Known issues). Over release 2.0 (commit 14306dc, run R of runs/full-eleventh-place-route.md) this commit finishes a line whose first burst has issued through a memory reset, with or without an engine reset, and merges the slices' staging rows in the writer by an OR, after which all four seeds routed; in run T of the same record, without the OR, seeds 2 and 3 stalled in routing. Eleven of the twenty clock figures of run U are below those of run Q for the same seed (known issue 27). Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. The only netlist edit of the flow, the reset inverter rewrite of fpga/reset_polarity.py, is part of these runs and proved by them; no earlier netlist edit is left outside the flow.
+The figures below come from run V of runs/full-thirteenth-place-route.md, `make -k -j8 full` on a clean clone of commit 46e0b64. Commit b82cc61 then changed one scenario (crossing_status_memory_reset plants its trace error in the block RAM model that the trace banks now use), and `make coverage` and `make sim-collision` were run again at commit 6eadb7f, which has the same RTL; later commits change only documents, run records and the analysis script tools/endpoint_timing.py. All four seeds meet every clock with hold, every crossing and the capture transfer are within their bounds, the bitstream packs from seed 1, and every interface check of the specification's budgets has a positive margin at the routed figures of seed 1. `make full` at 46e0b64 ends in errors in `make ooc` (the slice alone misses 67 MHz on seed 1) and in the collision and coverage runs through crossing_status_memory_reset, which b82cc61 mends (see Known issues). Over release 2.0 (commit 14306dc, run R of runs/full-eleventh-place-route.md) the RTL finishes a line whose first burst has issued through a memory reset, with or without an engine reset, merges the slices' staging rows in the writer by an OR, and cuts the limiting paths of run U found by tools/endpoint_timing.py: the slices' room check, the async FIFOs' write ready, the link's status, reset and depth flags, the SDRAM controllers' write word select and the trace reader's block RAM outputs and error counts. 19 of the 20 clock figures of run V are at or above those of run Q for the same seed; the bridge clock on seed 1 is below (known issue 27). Release 1.0 is commit b1f336d; its figures are kept in runs/full-ninth-place-route.md. The only netlist edit of the flow, the reset inverter rewrite of fpga/reset_polarity.py, is part of these runs and proved by them; no earlier netlist edit is left outside the flow.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| engine clock 50 MHz | 52.11 MHz on the committed seed 1, 51.92, 52.15 and 56.27 MHz on seeds 2 to 4 | met on all four seeds | runs/full-twelfth-place-route.md |
-| memory clock 125 MHz | 134.48 MHz on seed 1, 135.63, 126.57 and 131.23 MHz on seeds 2 to 4 | met on all four seeds | runs/full-twelfth-place-route.md |
-| link left and right SCLK 125 MHz | 164.50 and 133.58 MHz on seed 1, at least 132.89 MHz on every seed | met | runs/full-twelfth-place-route.md |
-| bridge clock 100 MHz | 118.12 MHz on seed 1, 114.00, 109.89 and 108.80 MHz on seeds 2 to 4 | met | runs/full-twelfth-place-route.md |
-| hold, crossings and the capture transfer | no hold violation on any seed (shortest same-clock arrival 0.47 ns); every crossing within its bound, the longest 7.26 ns from clk_mem to link.side_clk[0] against 8 ns on seed 3; the 64 clk_capture to clk_mem paths 0.89 to 1.34 ns against −1.48 to 4.25 ns on every seed | met | runs/full-twelfth-place-route.md |
-| seeds reported | all four seeds routed, in 21 to 35 minutes of routing; in run T of the same RTL less the staging OR, seeds 2 and 3 stalled in routing | committed seed and three others met | runs/full-twelfth-place-route.md |
-| bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-twelfth-place-route.md |
-| SDRAM interface budget | at the routed figures of seed 1 with every assumed figure at its worst end: read setup 0.333 ns and hold 0.402 ns (SDRAM B; SDRAM A 0.866 and 0.804 ns), command and write setup 1.272 ns and hold 0.964 ns; pad to capture flip-flop 1.406 to 2.769 ns | met; release 1.0 missed read setup by 1.081 ns | `make io-timing`, runs/full-twelfth-place-route.md |
+| engine clock 50 MHz | 55.32 MHz on the committed seed 1, 57.55, 60.46 and 62.39 MHz on seeds 2 to 4 | met on all four seeds | runs/full-thirteenth-place-route.md |
+| memory clock 125 MHz | 156.67 MHz on seed 1, 154.20, 161.94 and 164.50 MHz on seeds 2 to 4 | met on all four seeds | runs/full-thirteenth-place-route.md |
+| link left and right SCLK 125 MHz | 193.91 and 169.84 MHz on seed 1, at least 166.06 MHz on every seed | met | runs/full-thirteenth-place-route.md |
+| bridge clock 100 MHz | 111.56 MHz on seed 1, 124.61, 118.29 and 129.47 MHz on seeds 2 to 4 | met | runs/full-thirteenth-place-route.md |
+| hold, crossings and the capture transfer | no hold violation on any seed (shortest same-clock arrival 0.47 ns); every crossing within its bound, the longest 6.57 ns from link.side_clk[1] to clk_mem against 8 ns on seed 2; the 64 clk_capture to clk_mem paths 0.89 to 1.34 ns against −1.48 to 4.25 ns on every seed | met | runs/full-thirteenth-place-route.md |
+| seeds reported | all four seeds routed, in 34 to 55 minutes of routing | committed seed and three others met | runs/full-thirteenth-place-route.md |
+| bitstream | packed from the committed seed 1 by `make bit` (not committed) | met | runs/full-thirteenth-place-route.md |
+| SDRAM interface budget | at the routed figures of seed 1 with every assumed figure at its worst end: read setup 0.184 ns and hold 0.402 ns (SDRAM B; SDRAM A 0.718 and 0.804 ns), command and write setup 1.272 ns and hold 0.964 ns; pad to capture flip-flop 1.406 to 2.819 ns | met; release 1.0 missed read setup by 1.081 ns | `make io-timing`, runs/full-thirteenth-place-route.md |
 | USB FIFO budget | clk_bridge −2.920 to −2.702 ns after usb_clk at the registers plus the clock network; smallest margin 0.647 ns (FPGA input setup) for a network of 2.5 to 3.5 ns, and the checks hold for 1.85 to 4.27 ns | met; release 1.0 failed input hold by 1.0 to 2.3 ns | `make io-timing`, runs/bridge-clock-phase.md |
-| other FPGA-side figures | SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 4.012 to 6.093 ns, all without the clock network, which nextpnr does not model | filled | `make io-timing` |
+| other FPGA-side figures | SDRAM output registers 3.012 to 3.542 ns to the pin, SDRAM clock 2.764 to 3.298 ns, return link 1.872 to 1.878 ns, LVDS buffers 0.465 to 0.467 ns, USB tristate enable (fabric) 3.636 to 5.969 ns, all without the clock network, which nextpnr does not model | filled | `make io-timing` |
 | SDRAM I/O registers in the routed design | 114 output and 64 tristate registers in their I/O cells, 64 capture pairs beside their pads, none missing | met | fpga/check_io_registers.py |
 | same pins as release 1.0 | `git diff b1f336d -- fpga/cqe_top.lpf` adds only the clk_capture frequency line; no LOCATE or IOBUF line changed; doc/pin_plan.rst unchanged | met | `make pin-plan-check` |
-| logic | 69,082 of 83,640 LUT4 sites (82%) before packing, 42,620 flip-flops; synthesis 59,931 LUT4 (run Q: 69,630, 83%; release 1.0: 68,499, 81%) | within the device, above the requirements' unit estimates | runs/full-twelfth-place-route.md |
+| logic | 68,888 of 83,640 LUT4 sites (82%) before packing, 42,861 flip-flops in synthesis; synthesis 59,994 LUT4 (run Q: 69,630, 83%; release 1.0: 68,499, 81%) | within the device, above the requirements' unit estimates | runs/full-thirteenth-place-route.md |
 | block RAM | 187 of 208 EBRs: consumer 8, event unit 4, trace 32, memory unit 15, link 4, slices and dispatch 124 | within the specification's budget of 188 | `make synth` |
 | I/O | 200 of 259 pins (the requirements say about 204), every port with its site, I/O standard and bank voltage | met | doc/pin_plan.rst, `make pin-plan-check` |
-| engine-clock units alone, 67 MHz | seeds 1 to 3: slice not run (ABC aborted on it alone); event unit 72.96 to 79.23, consumer 79.61 to 83.54, writer 70.70 to 75.18, memory unit 72.04 to 73.91, trace 74.12 to 77.65, register block 88.83 to 93.15, dispatch 275.79 and up | met except the slice, which was not run | `make ooc`, run U |
-| memory-clock blocks alone, 167 MHz | SDRAM chip block 182.72 to 201.98 MHz; memory unit 176.43, 162.15 and 129.58 MHz on seeds 1 to 3; link memory-clock part 172.62, 167.70 and 178.32 MHz, its SCLKs 177.12 MHz and up | met except the memory unit on seeds 2 and 3 | `make ooc`, run U |
-| bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace reader 156.96 to 165.10 | met | `make ooc`, run U |
+| engine-clock units alone, 67 MHz | seeds 1 to 3: slice 65.45, 70.36 and 70.86; event unit 72.96 to 79.23, consumer 79.61 to 83.54, writer 70.70 to 75.18, memory unit 73.30 to 74.99, trace 76.29 to 76.72, register block 88.83 to 93.15, dispatch 275.79 and up | met except the slice on seed 1 | `make ooc`, run V |
+| memory-clock blocks alone, 167 MHz | SDRAM chip block 198.89 to 224.67 MHz; memory unit 190.26, 169.72 and 180.44 MHz on seeds 1 to 3; link memory-clock part 183.99, 169.64 and 172.92 MHz, its SCLKs 225.12 MHz and up | met | `make ooc`, run V |
+| bridge clock units alone, 133 MHz | bridge 184.91 to 194.63 MHz, trace 172.65 to 192.86 | met | `make ooc`, run V |
 | SECDED decoder equal to its reference | proved for every width from 1 to 64 bits, as written and as LUT cells; a copy that never corrects bit 40 is found different | met | `make secded-equiv` |
-| reset inverter rewrite | the whole netlist after the rewrite proved equal to the netlist before it (314,837 points, 175 s in run U); the unflipped rewrite (11 points) and a copy moved one stage on (1 point) caught; all 24 copies checked as exact duplicates; the small case simulated and proved in CI | met | `make reset-equiv`, `make reset-polarity-check`, runs/reset-rewrite-proof.md |
-| top-level testbench | 82 CI scenarios and the self-test pass in `make test` on commit 1a648f6: the scenarios of release 1.0, 12 SECDED injections (data-bit and check-bit double errors in staging and the slice FIFOs, the context, deadline and opening-order memories, words read more than once), 3 configures in mid-traffic, both layouts in every family that configures queues, consumer read-back and ring fill with the SDRAM read data at each end of its window, two host scenarios with the USB FIFO outputs at 1.0 and 7.0 ns, nine scenarios of bridge, memory and engine resets and of EQ configures that meet the sweep, a poll or the checker, each of which failed on the RTL of run P, and sdram_both_resets_lines (both soft resets in every order under line writes), which failed on the RTL before the line drain; the SDRAM models check every refresh interval, DQM in whole beats and CKE against write bursts in every scenario | met | `make sim`, runs/reset-crossing-repairs.md, runs/full-twelfth-place-route.md |
+| reset inverter rewrite | the whole netlist after the rewrite proved equal to the netlist before it (315,629 points, 171 s in run V); the unflipped rewrite (11 points) and a copy moved one stage on (1 point) caught; all 23 copies checked as exact duplicates; the small case simulated and proved in CI | met | `make reset-equiv`, `make reset-polarity-check`, runs/reset-rewrite-proof.md |
+| top-level testbench | 82 CI scenarios and the self-test pass in `make test` on commit 6eadb7f: the scenarios of release 1.0, 12 SECDED injections (data-bit and check-bit double errors in staging and the slice FIFOs, the context, deadline and opening-order memories, words read more than once), 3 configures in mid-traffic, both layouts in every family that configures queues, consumer read-back and ring fill with the SDRAM read data at each end of its window, two host scenarios with the USB FIFO outputs at 1.0 and 7.0 ns, nine scenarios of bridge, memory and engine resets and of EQ configures that meet the sweep, a poll or the checker, each of which failed on the RTL of run P, and sdram_both_resets_lines (both soft resets in every order under line writes), which failed on the RTL before the line drain; the SDRAM models check every refresh interval, DQM in whole beats and CKE against write bursts in every scenario | met | `make sim`, runs/reset-crossing-repairs.md, runs/full-twelfth-place-route.md |
 | configures in mid-traffic | every CQ configured twice in order with layouts switched and events unpolled: 17,356 completions sent = 4,664 checked + 948 passed over by the consumer + 11,744 dropped by the event unit; a configure in each queue state; an engine reset then configuring in power-up order with no stale EQ entry taken; each fails on release 1.0 and on its disturbance | met | runs/configure-scenarios.md |
-| line coverage of rtl/, 90% required | 96.1% (4,353 of 4,530 lines) over the 82 scenarios of `make coverage` in run U | met | `make coverage` |
+| line coverage of rtl/, 90% required | 96.1% (4,441 of 4,621 lines) over the 82 scenarios of `make coverage`, run again at commit 6eadb7f after run V | met | `make coverage` |
 | smoke test on the synthesized netlist | passes on the netlist after the reset rewrite, with mini slots of both layouts among the checked lines | met | `make sim-gate` |
-| reads that meet a write to their address in block RAM | the 82 CI scenarios pass under `make sim-collision` in run U, and a monitor in every scenario fails a consumer block RAM read at a write of its address | met | `make sim-collision`, runs/memory-collision-simulation.md |
-| unit testbenches | all thirteen pass in run U; the planted faults of the bridge, wrapper, event unit, consumer and SDRAM controller testbenches were caught on the RTL of release 2.0, those of the slice testbench and 18 of 19 of the memory unit testbench on commit 1a648f6 (replay_issued is not caught, known issue 28) | met except one planted fault | `make unit`, runs/full-twelfth-place-route.md |
+| reads that meet a write to their address in block RAM | the 82 CI scenarios pass under `make sim-collision`, run again at commit 6eadb7f after run V, and a monitor in every scenario fails a consumer block RAM read at a write of its address | met | `make sim-collision`, runs/memory-collision-simulation.md |
+| unit testbenches | all thirteen pass in run V; the planted faults of the bridge, wrapper, event unit, consumer, trace and SDRAM controller testbenches, and those of the slice testbench were caught in run V, and 18 of 19 of the memory unit testbench on commit 4c9038d, whose memory unit RTL is that of run V (replay_issued is not caught, known issue 28) | met except one planted fault | `make unit`, runs/full-thirteenth-place-route.md |
 | four-state run, no unknown control output after reset | 2,000 samples, none unknown | met | `make sim-four-state` |
-| protocol models under five minutes | link 6,242,384 states in 81 s, pipeline 7,115,041 states in 163 s (run U) | met | `make model` |
+| protocol models under five minutes | link 6,242,384 states in 68 s, pipeline 7,115,041 states in 145 s (run V) | met | `make model` |
 | planted faults | 4 of 4 caught (F04 on the consumer's layout select) | met | tests/faults.tsv, `make faults` |
-| checks seen to fail | 67 of 67 rows of `make sim-check-breaks` behave in run U; each of the nine scenarios of the earlier repairs and the SDRAM model checks failed on the RTL of run P, sdram_both_resets_lines and the controller's drain assertion on the RTL before the line drain, and the writer's one-read assertion on a planted fault; the lint rule on modules failed on the unused pulse synchronizer | met | `make sim-check-breaks`, runs/reset-crossing-repairs.md, runs/full-twelfth-place-route.md |
-| rates with read-back against 700 MB/s, layouts mixed | full entries over 1,024 aligned rings 5.00 M/s (656.4 of 700 MB/s; 2.50 M/s per layout); runs of eight 20.02 M/s (674.2 MB/s; 10.01 M/s per layout); eight link-rate bursts taken at 49.82 to 50.03 M/s and drained; one hot queue 20 M/s sustained (24 M/s asks more than the memory) | met | `make sim-long`, run U, runs/flow-hash-layout.md |
-| CI wall time, 20-minute aim | 702 s (11.7 min) on a clean clone of commit 1a648f6 with an empty HOME, while run U used eight jobs on the machine | met | runs/ci-clean-clone.md |
+| checks seen to fail | 67 of 67 rows of `make sim-check-breaks` behave in run V; the assertions of run V's path cuts each failed on a broken copy (runs/full-thirteenth-place-route.md); each of the nine scenarios of the earlier repairs and the SDRAM model checks failed on the RTL of run P, sdram_both_resets_lines and the controller's drain assertion on the RTL before the line drain, and the writer's one-read assertion on a planted fault; the lint rule on modules failed on the unused pulse synchronizer | met | `make sim-check-breaks`, runs/reset-crossing-repairs.md, runs/full-twelfth-place-route.md |
+| rates with read-back against 700 MB/s, layouts mixed | full entries over 1,024 aligned rings 5.00 M/s (656.4 of 700 MB/s; 2.50 M/s per layout); runs of eight 20.02 M/s (674.2 MB/s; 10.01 M/s per layout); eight link-rate bursts taken at 49.76 to 50.03 M/s (run Q 49.82 to 50.03) and drained; one hot queue 20 M/s sustained (24 M/s asks more than the memory) | met | `make sim-long`, run V, runs/flow-hash-layout.md |
+| CI wall time, 20-minute aim | 750 s (12.5 min) on a clean clone of commit 6eadb7f with an empty HOME, while run V used eight jobs on the machine | met | runs/ci-clean-clone.md |
 
-Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design, the review of the pipelined memory writer and the review of the second release (DR-13 to DR-15). The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of run U.
+Design review rows with their tests are in doc/design_review.rst, for the architecture review (DR-01 to DR-12), the later review of the built design, the review of the pipelined memory writer and the review of the second release (DR-13 to DR-15). The hand-off documents are doc/pin_plan.rst (generated), doc/clock_reset_plan.rst and doc/floorplan.rst, with the placement picture of run V.
 
 ## Known issues
 
-1. Logic use is 82% of the LUT4 sites (69,082 of 83,640 in run U; 69,630, 83%, in run Q; 68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). Router1 stalls on some seeds at this use. In run T of runs/full-twelfth-place-route.md seeds 2 and 3 stopped making progress at 92,000 and 101,000 arcs and were stopped after about 31 minutes, as seed 3 of run P did at about 33,000 arcs and run L (commit bc1d76d) at about 40,000 (runs/reset-nets.md, runs/route-congestion.md). Router2's congestion maps put the writer's select nets in the middle of the device first; merging the slices' rows by an OR took the largest of them away and 534 LUT4 with it, and run U routed all four seeds in 21 to 35 minutes. Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
-2. The memory clock meets 125 MHz on every seed of run U with 0.10 to 0.63 ns of slack (134.48 MHz on the committed seed, 126.57 MHz on seed 3). Its worst paths are the link's status counter enables and its deskew, so the link still sets the memory clock's margin. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
-3. The engine clock meets 50 MHz on every seed of run U with 0.74 to 2.23 ns of slack (52.11 MHz on the committed seed, 51.92 MHz on seed 2), against 0.74 to 1.90 ns in run Q; its worst path runs from slice 2's event FIFO output register (`read_valid`) through the register block's response data.
-4. Units alone miss the targets set a third above the design clocks. The slice alone was not timed in run U: Yosys's ABC aborted on it (`Assertion 'Lit >= 0' failed`) once its staging output register gained its clear, and `make ooc` refuses a netlist after such an abort. The same function written as an AND with the inverted idle flag passed ABC alone but was not adopted, because it changes the netlist that run U routed. In run R the slice reached 66.61 MHz against 67 MHz on seed 2. The memory unit reaches 176.43, 162.15 and 129.58 MHz against 167 MHz on seeds 1 to 3, on a path of two LUT levels and up to 6.8 ns of routing from a controller flop (`column_beats` or the write word) through the write-beat prefetch, whose middle LUT is placed 40 or more columns away; run R gave 167.79, 173.94 and 146.54 MHz. `make ooc`, and with it `make full`, therefore ends in an error. In the whole design these paths meet 50 and 125 MHz on every seed (runs/full-twelfth-place-route.md).
+1. Logic use is 82% of the LUT4 sites (68,888 of 83,640 in run V, 69,082 in run U; 69,630, 83%, in run Q; 68,499, 81%, in run M of release 1.0): the configure rework added about 1,980 LUT4 and the SECDED outcomes about 460 (runs/configure-generation-ooc.md, runs/secded-double-errors.md). Router1 stalls on some seeds at this use. In run T of runs/full-twelfth-place-route.md seeds 2 and 3 stopped making progress at 92,000 and 101,000 arcs and were stopped after about 31 minutes, as seed 3 of run P did at about 33,000 arcs and run L (commit bc1d76d) at about 40,000 (runs/reset-nets.md, runs/route-congestion.md). Router2's congestion maps put the writer's select nets in the middle of the device first; merging the slices' rows by an OR took the largest of them away and 534 LUT4 with it, and runs U and V routed all four seeds, run V in 34 to 55 minutes. Moving the SECDED decoders of the staging lanes and the slice FIFOs behind their selects would save an estimated 4,300 LUT4 (about 7.5%); it was started for release 1.0 and not merged, and it was not redone.
+2. The memory clock meets 125 MHz on every seed of run V with 1.51 to 1.92 ns of slack (156.67 MHz on the committed seed). Its worst paths are the memory reset synchronizer's fan-out on seed 1, the link PHY's reset sequence after its soft reset flops on seeds 2 and 3 and the link group's code check on seed 4. Five earlier attempts missed it (best 122.85 MHz in run D, 106.29 to 111.76 MHz in run H); the cause was the inverter LUT that Yosys puts behind every active-low reset and the flops that Yosys merged between the two SDRAM chip blocks and the two link sides (runs/reset-nets.md).
+3. The engine clock meets 50 MHz on every seed of run V with 1.92 to 3.97 ns of slack (55.32 MHz on the committed seed). Its worst path runs from the writer's beat select into a chip block's write-beat FIFO block RAM (18.07 ns on seed 1); the path from a slice's event FIFO through the register block's handshake that limited runs Q and U is cut by the registered room check.
+4. Units alone miss the targets set a third above the design clocks. In run V the slice reaches 65.45 MHz against 67 MHz on seed 1, on a read of its flush FIFO's block RAM (5.05 ns from clock to output) through the SECDED double-error flag into the FIFO's fetch stage; run R gave 66.61 MHz on seed 2, and in run U the slice was not timed because ABC aborted on it. `make ooc`, and with it `make full`, therefore ends in an error. Every other unit meets its targets on every seed in run V, the memory unit among them (169.72 MHz and up, run U 129.58 MHz). In the whole design these paths meet 50 and 125 MHz on every seed (runs/full-thirteenth-place-route.md).
 5. Every interface margin of the specification's budgets rests on assumed figures for the clock network (2.5 to 3.5 ns), the PLL phase error, the board and the parts, which no tool here models, and the routed figures of the committed seed only. The SDRAM read data is captured in the fabric on clk_capture (PLL 1 CLKOS3, 2.75 ns) beside each pad, and its clk_mem register sits in the next logic tile inward, not in the same tile as the plan had it, because nextpnr admits one clock per logic tile; the transfer is bounded as a related-clock path on every seed. The falling-edge I/O capture was not built. The four pads of SDRAM B that share a capture tile spread their routes by 1.2 ns, which sets both read margins (runs/sdram-capture-fabric.md). clk_bridge is PLL 2 CLKOS, four VCO periods after the CLKOP feedback, and the USB checks hold for a clock network from 1.85 to 4.27 ns with the routes of the committed seed; the feedback route through the fabric is routed afresh on every seed and is checked for the committed seed only, and the testbench has no I/O delay, so an offset below zero, which the budget allows, fails in simulation (runs/bridge-clock-phase.md).
 6. Hold is checked by nextpnr, which fails a run on a violation (runs/hold-analysis-check.md), but nextpnr applies the delay between clocks related through logic with the sign reversed and does not model skew on the global clock network. The design has no such related clocks, and the timing summary refuses a routed design that has one. The related-clock transfer from clk_capture to clk_mem is checked by the timing summary's own bounds, which take the skew between the two global networks as assumed (1.0 ns).
 7. The link, the memory unit, the slices, the event unit and the consumer exceed the requirements' unit estimates (run P: the link 7,050 LUT4 with its sides, the memory unit 10,668 with its chip blocks, the slices 29,903 for the four with the core's own logic, the event unit 3,966 and the consumer 5,299).
 8. The consumer's LUT RAM tables, the event unit's pending-arm table and the memory unit's request and read-data FIFOs have no SECDED; the specification's memory list gives for each the reason or lists it as a weakness. The event unit's arm-state word (with the CQ to EQ map), its EQ tables, the consumer's memories and the write-beat FIFOs detect double errors but still use such a word as read.
-9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md), and on the slice alone with the staging row clear of run U (known issue 4).
+9. abc9 aborts on the slice modules when each slice is kept as a unit, so the slices are flattened into the engine core for synthesis and are not reported one by one, and abc9 on the slice alone aborts on many forms of new admission logic (runs/configure-wait-event-unit.md), and on the slice alone with the staging row clear of run U; with the registered room check of run V it passes again.
 10. A CQ's generation returns to a value after 64 configures and disables of that CQ, and an EQ's epoch after 65,536 configures of that EQ, so an event left unread that long is taken for a current one. The completion accounting (completions sent equal CONSUMER_COMPLETIONS, CONSUMER_DISCARDED and EVENT_DISCARDED together) holds only while no EQ is reconfigured with untaken entries and the host does not arm a CQ by register after one of its events was dropped for a full or disabled EQ. A configure waits while any arm of its row of the pending-arm table is on its way, and during the arm-state sweep after an engine reset its answer can take about 20.5 us, four engine cycles more for each EQ configure made during the sweep, which pauses it. A configure whose request meets a double error in its slice's event FIFO ends with the CQ disabled at the consumer (specification, section SECDED errors). The configure scenarios count admissions inside the slices and cannot run on the netlist (runs/configure-scenarios.md).
 11. The writer does not group reads and writes to limit bus turnarounds; the specification gives the reason.
 12. The first engine cycle after an engine reset cannot be reached from the USB pins (the earliest access lands 8 engine cycles later); the register crossing's unit testbench sweeps that window directly.
@@ -120,11 +120,14 @@ Design review rows with their tests are in doc/design_review.rst, for the archit
 18. The block RAM output register path of the memory wrapper maps the two 36-bit halves to port pins in opposite order in Yosys and nextpnr; the FIFO writes and reads through the same mapping, but this was not checked on hardware.
 19. Where a block RAM read meets a write to its address, the device returns an undefined word. The simulation models return a double error there under `make sim-collision`, but only collisions that the CI scenarios produce are shown, collisions between two clocks are modelled only at the read edge, and several meeting points listed in the interface document have no test that aligns them (doc/interface.rst, the table of meeting points).
 20. The clock gates of the trace capture and the consumer's read beat register are simulated in their ASIC (latch) form only in their unit testbenches; the top-level runs use the FPGA form, and no timing or equivalence check covers the latch gate. The trace unit's bridge clock alone fell from 163.48 to 148.24 MHz with the gate on one commit and reached 160.23 to 163.21 MHz on the verification of cbd3a55, for causes not traced.
-21. The pipeline Murphi model runs in 166 to 290 s depending on machine load (163 s in run U), close to the five-minute limit.
+21. The pipeline Murphi model runs in 145 to 290 s depending on machine load (145 s in run V), close to the five-minute limit.
 22. A SECDED double error has a defined outcome in every memory (specification, section SECDED errors): staging lanes poison their lines (bit 63 of word 6, consumer error kind 11), flush requests are merged as discarded flushes, event requests and records are discarded, contexts, deadlines and openings take safe values, and the writer stops on a replay-log or release-queue entry. A discarded flush request or a lost context leaves a buffer unreleased until an engine reset, so after about eight such errors a slice can run short of buffers. A single error kept in an idle queue's deadline is counted on every scan and saturates its slice's counter in about 0.34 s. The twelve SECDED scenarios cover check-bit and data-bit double errors in staging and the slice FIFOs, single and double errors in the context, deadline and opening order, and words read more than once; the lone line 1 and replay re-reads of staging rows, the record FIFO, replay log, order table and release queues have no top-level scenario, and the injections use the RTL hierarchy, so none runs on the netlist (runs/secded-outcome-scenarios.md).
 23. fpga/reset_polarity.py changes the netlist after Yosys. `make reset-equiv` proves the rewritten whole-design netlist equal to the netlist before it, outside CI; CI proves only the small case. The proof uses no induction, so a copy, or a flop behind one inverter, that has a clock enable would fail it; there are none today. All clocks are one step in the proof, and the out-of-context netlists are rewritten without a proof. Each copy of a synchronizer's last stage samples the middle stage on its own, so a middle stage unresolved after its cycle could release two groups of loads one cycle apart (runs/reset-rewrite-proof.md).
 24. A full reset (reset button or PLL 1 lock) clears the SDRAM controllers' drain at once, so it can cut a write burst or leave a line half written, as the interface states.
 25. An event entry that a poll beat delivers in the very cycle of an EQ configure still enters the consumer's event buffer; it is an entry of the old ring, written before the configure.
 26. crossing_status_memory_reset meets the stuck status word in about one memory reset in ten, and each memory reset costs about 9 s of simulation for the SDRAM power-up, so the CI run makes five and fails the old RTL on every seed through its trace resets (about 115 per run). `+crossing_memory_resets=N` runs more: 40 on seed 4 passed (runs/reset-crossing-repairs.md). eq_configure_at_poll and consumer_reads_meet_writes aim their cycle from signals inside the design and fall back to random delays in the netlist build, and those nine scenarios and sdram_both_resets_lines were not run on the netlist.
-27. The figures of run Q are not kept seed by seed, which the repair of the half-written line asked for: in run U 11 of the 20 clock figures are below run Q's for the same seed (the engine clock 52.11 against 55.24 MHz on seed 1, the memory clock 126.57 against 133.83 MHz on seed 3, the bridge clock 108.80 against 110.38 MHz on seed 4), though every clock meets its target on every seed; in run T, without the staging OR, seeds 2 and 3 did not route. The placement moves with any change of the netlist, and no change was made to hold every figure (runs/full-twelfth-place-route.md).
+27. The figures of run Q are not kept seed by seed, which the repair of the half-written line asked for. Three attempts were made. In run T seeds 2 and 3 did not route; in run U 11 of the 20 clock figures were below run Q's; in run V, after the limiting paths of run U were cut, 19 of the 20 are at or above them. The bridge clock on seed 1 is 111.56 MHz against 116.44 MHz, limited by the USB write handshake from the `usb_txe_n` input register to the `usb_data` output registers, both in I/O cells, with 7.53 of 8.96 ns in routing. 11 of the 36 crossing delays are longer than run Q's for the same seed (the longest, 6.57 ns, is shorter than run Q's 7.17 ns), one of the eight staging bursts is taken at 49.76 M/s against run Q's lowest of 49.82 M/s, and the SDRAM B read setup margin is 0.184 ns against 0.305 ns. Every clock meets its target and every crossing its bound on every seed (runs/full-thirteenth-place-route.md).
 28. The memory unit testbench no longer catches its planted fault replay_issued (the replay walk pushing writes that its chip has already issued). The early retirements that the fault causes show only when a later memory reset meets them, which the reset timing of the testbench no longer gives; 18 of its 19 planted faults are caught.
+29. Under `make sim-collision` a trace bank read that meets the engine's write of its index is no longer disturbed: the trace banks are now DP16KD models in 9-bit mode, and the model marks such reads in 36-bit mode only, so the undefined word of design review case 23 is not simulated for the trace.
+30. The 18-bit block mode that `cqe_mem_dual` places for memories of 513 to 1,024 words with the output register is used by no memory of the design and has no project test.
+31. The link sides' new reset flops are merged into one flop in the out-of-context netlist of the link, so their per-side placement is seen only in the whole design.

@@ -199,3 +199,12 @@ and the self-test:
 faults: 4 caught, 0 missed or not built
 ci: wall time 702 s
 ```
+
+A nineteenth run, of commit 6eadb7f (the path cuts of run V, the trace scenario fix and
+tools/endpoint_timing.py), passed in 750 s while run V used eight jobs on the machine:
+
+```
+83 passed, 0 failed
+faults: 4 caught, 0 missed or not built
+ci: wall time 750 s
+```
